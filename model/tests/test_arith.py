@@ -74,6 +74,12 @@ def test_phase_index_63_wraps():
         (1000, 37, 5, -3, -24),
         # -1 * 31 = -31, floor(-31 / 32) = -1, k = -1, m = -1, floor(63 / 128) = 0
         (0, -1, 31, 1, 0),
+        # Step 128 makes r = k, so the floor of the interpolation shows: floor(-185 / 32) = -6
+        (-1000, -37, 5, 128, -1006),
+        # floor(-31 / 32) = -1
+        (0, -1, 31, 128, -1),
+        # floor(-33 / 32) = -2
+        (500, -33, 1, 128, 498),
         # m = 64 rounds half up to 1; m = -64 rounds to 0; m = -65 to -1
         (64, 0, 0, 1, 1),
         (-64, 0, 0, 1, 0),

@@ -2,7 +2,7 @@
 
 import pytest
 
-from model.sundog_ebc_model import EbcModel, d_c, drain_group
+from model.sundog_ebc_model import EbcModel, d_c, drain_group, make_kernel
 from model.tests.handmade import (
     load_constant,
     load_synthetic,
@@ -237,3 +237,22 @@ def test_reset_clears_registers_and_keeps_kernel():
     assert model.high[2] == 0
     assert model.read_kernel(1, 77) == word
     assert not model.sums.any()
+
+
+# One edge through the generated kernel
+
+def test_single_edge_with_generated_kernel():
+    # Step 1000 at 10.25 on channel 9: the residual cancels the step at sample 11, and is gone 31 samples on
+    model = EbcModel()
+    words = make_kernel()
+    for bank in range(4):
+        for word in range(256):
+            model.write_kernel(bank, word, words[bank][word])
+    for _ in range(10):
+        model.drain()
+    assert model.pop(pack_event(9, 1000, 10, 256), 10, 2) == "taken"
+    outputs = [model.drain()[9] for _ in range(40)]
+    assert outputs[0] == 0
+    assert abs(outputs[1]) <= 10
+    assert outputs[32:] == [1000] * 8
+    assert max(outputs) > 1000

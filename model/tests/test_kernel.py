@@ -3,7 +3,7 @@
 import numpy as np
 import pytest
 
-from model.sundog_ebc_model import make_kernel
+from model.sundog_ebc_model import EbcModel, make_kernel
 from model.tests.handmade import signed
 
 
@@ -61,6 +61,13 @@ def test_phase_31_slope_runs_to_next_tap(words):
     assert slope[31][31] == -coef[31][31]
 
 
+def test_last_slope_runs_to_zero():
+    # A short window leaves a residual at the last point, so the rule after tap 31 shows
+    coef, slope = unpack(make_kernel(beta=2.0))
+    assert coef[31][31] != 0
+    assert slope[31][31] == -coef[31][31]
+
+
 def test_phases_continuous_across_taps(words):
     # The step from phase 31 of tap j to phase 0 of tap j+1 is no larger than the steps around it
     coef, _ = unpack(words)
@@ -96,3 +103,21 @@ def test_minimum_phase_energy_early(words):
 
 def test_cutoff_changes_kernel():
     assert make_kernel(cutoff=0.3) != make_kernel(cutoff=0.45)
+
+
+def test_lane_interpolation_continuous_over_edge_time(words):
+    # With step 128 the rounded product equals k exactly, so k can be followed over all 32 x 1024 edge times
+    model = EbcModel()
+    for bank in range(4):
+        for word in range(256):
+            model.write_kernel(bank, word, words[bank][word])
+    _, slope = unpack(words)
+    bound = max(abs(value) for row in slope for value in row) // 32 + 1
+    series = []
+    for tap in range(32):
+        for phi in range(1024):
+            series.append(int(model.lane_products(128, phi >> 5, phi & 31)[tap]))
+    jumps = [abs(series[point + 1] - series[point]) for point in range(len(series) - 1)]
+    assert max(jumps) <= bound
+    assert series[0] <= -32700
+    assert abs(series[-1]) <= 8
