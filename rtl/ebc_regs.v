@@ -1,0 +1,305 @@
+// Register file and the core side of the APB request/acknowledge crossing.
+// A synchronized request captures the held address, data and direction, the
+// next cycle decodes and performs the access, and the acknowledge rises with
+// the read data and error flag held until the request falls. Kernel reads
+// wait two cycles for the kernel read register. The file also keeps the
+// event counters, HTW_MAX and the thresholds.
+module ebc_regs #(
+    parameter LANES = 4,
+    parameter N = 89,
+    parameter W = 2
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // APB crossing
+    input  wire         req,
+    input  wire [12:0]  req_addr,
+    input  wire [31:0]  req_wdata,
+    input  wire         req_write,
+    output reg          ack,
+    output reg  [31:0]  ack_rdata,
+    output reg          ack_err,
+
+    // control and status
+    output reg          enable,
+    output reg          xdet_enable,
+    output reg          core_ready,
+    input  wire         running,
+    input  wire         clear_busy,
+    input  wire [5:0]   sample,
+    input  wire [5:0]   in_index,
+    output reg  [511:0] thresh,          // channel c at [32c+31:32c]
+
+    // counted events
+    input  wire         evt_edge,
+    input  wire         evt_late,
+    input  wire         evt_htw_valid,
+    input  wire [7:0]   evt_htw,
+    input  wire         evt_xout,
+    input  wire         evt_xdrop,
+
+    // level access
+    output wire         lvl_wr_en,
+    output wire [3:0]   lvl_wr_chan,
+    output wire [19:0]  lvl_wr_data,
+    output wire [3:0]   lvl_rd_chan,
+    input  wire [19:0]  lvl_rd_data,
+
+    // kernel access
+    output wire [3:0]   cfg_en,
+    output wire         cfg_we,
+    output wire [7:0]   cfg_addr,
+    output wire [31:0]  cfg_wdata,
+    input  wire [127:0] ker_rd_data
+);
+
+    localparam IDLE = 2'd0;
+    localparam EXEC = 2'd1;
+    localparam KERNEL_WAIT = 2'd2;
+    localparam ANSWER = 2'd3;
+
+    wire        req_sync;
+    reg  [1:0]  state;
+    reg         kernel_wait_second;
+    reg  [12:0] op_addr;
+    reg  [31:0] op_wdata;
+    reg         op_write;
+
+    reg  [31:0] edge_count;
+    reg  [31:0] late_count;
+    reg  [31:0] xout_count;
+    reg  [31:0] xdrop_count;
+    reg  [7:0]  htw_max;
+
+    wire        exec;
+    wire        aligned;
+    wire        sel_ctrl;
+    wire        sel_status;
+    wire        sel_info;
+    wire        sel_edge;
+    wire        sel_late;
+    wire        sel_xout;
+    wire        sel_xdrop;
+    wire        sel_htw;
+    wire        sel_thresh;
+    wire        sel_level;
+    wire        sel_kernel;
+    wire        known;
+    wire        error;
+    wire        write_ok;
+    wire [3:0]  chan;
+    wire [1:0]  bank;
+    reg  [31:0] read_data;
+    wire [31:0] kernel_data;
+
+    integer c;
+
+    ebc_sync u_req_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(req),
+        .q(req_sync)
+    );
+
+    // handshake
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            kernel_wait_second <= 1'b0;
+            op_addr <= 13'd0;
+            op_wdata <= 32'd0;
+            op_write <= 1'b0;
+            ack <= 1'b0;
+            ack_rdata <= 32'd0;
+            ack_err <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (req_sync) begin
+                        op_addr <= req_addr;
+                        op_wdata <= req_wdata;
+                        op_write <= req_write;
+                        state <= EXEC;
+                    end
+                end
+
+                EXEC: begin
+                    if (sel_kernel && !error && !op_write) begin
+                        kernel_wait_second <= 1'b0;
+                        state <= KERNEL_WAIT;
+                    end else begin
+                        ack <= 1'b1;
+                        ack_rdata <= (error || op_write) ? 32'd0 : read_data;
+                        ack_err <= error;
+                        state <= ANSWER;
+                    end
+                end
+
+                // kernel read data is in ker_rd_data two cycles after cfg_en
+                KERNEL_WAIT: begin
+                    kernel_wait_second <= 1'b1;
+                    if (kernel_wait_second) begin
+                        ack <= 1'b1;
+                        ack_rdata <= kernel_data;
+                        ack_err <= 1'b0;
+                        state <= ANSWER;
+                    end
+                end
+
+                default: begin
+                    if (!req_sync) begin
+                        ack <= 1'b0;
+                        ack_rdata <= 32'd0;
+                        ack_err <= 1'b0;
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // address decode
+    assign exec = (state == EXEC);
+    assign aligned = (op_addr[1:0] == 2'b00);
+    assign chan = op_addr[5:2];
+    assign bank = op_addr[11:10];
+    assign sel_ctrl = aligned & (op_addr[12:2] == 11'h000);
+    assign sel_status = aligned & (op_addr[12:2] == 11'h001);
+    assign sel_info = aligned & (op_addr[12:2] == 11'h002);
+    assign sel_edge = aligned & (op_addr[12:2] == 11'h004);
+    assign sel_late = aligned & (op_addr[12:2] == 11'h005);
+    assign sel_xout = aligned & (op_addr[12:2] == 11'h006);
+    assign sel_xdrop = aligned & (op_addr[12:2] == 11'h007);
+    assign sel_htw = aligned & (op_addr[12:2] == 11'h008);
+    assign sel_thresh = aligned & (op_addr[12:6] == 7'h01);
+    assign sel_level = aligned & (op_addr[12:6] == 7'h02);
+    assign sel_kernel = aligned & op_addr[12];
+    assign known = sel_ctrl | sel_status | sel_info | sel_edge | sel_late | sel_xout
+                 | sel_xdrop | sel_htw | sel_thresh | sel_level | sel_kernel;
+
+    // errors of the specification, section 9
+    assign error = ~known
+                 | (op_write & (sel_status | sel_info))
+                 | (op_write & sel_level & enable)
+                 | (sel_kernel & enable);
+    assign write_ok = exec & op_write & ~error;
+
+    // read data
+    assign lvl_rd_chan = chan;
+    assign kernel_data = ker_rd_data[32*bank +: 32];
+
+    always @(*) begin
+        read_data = 32'd0;
+        if (sel_ctrl) begin
+            read_data = {30'd0, xdet_enable, enable};
+        end
+        if (sel_status) begin
+            read_data = {10'd0, in_index, 2'd0, sample, 6'd0, running, clear_busy};
+        end
+        if (sel_info) begin
+            read_data = {8'd0, W[7:0], N[7:0], 4'd0, LANES[3:0]};
+        end
+        if (sel_edge) begin
+            read_data = edge_count;
+        end
+        if (sel_late) begin
+            read_data = late_count;
+        end
+        if (sel_xout) begin
+            read_data = xout_count;
+        end
+        if (sel_xdrop) begin
+            read_data = xdrop_count;
+        end
+        if (sel_htw) begin
+            read_data = {24'd0, htw_max};
+        end
+        if (sel_thresh) begin
+            read_data = thresh[32*chan +: 32];
+        end
+        if (sel_level) begin
+            read_data = {{12{lvl_rd_data[19]}}, lvl_rd_data};
+        end
+    end
+
+    // control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= 1'b0;
+            xdet_enable <= 1'b0;
+            core_ready <= 1'b0;
+        end else begin
+            if (write_ok && sel_ctrl) begin
+                enable <= op_wdata[0];
+                xdet_enable <= op_wdata[1];
+            end
+            core_ready <= running;
+        end
+    end
+
+    // thresholds
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            thresh <= 512'd0;
+        end else begin
+            for (c = 0; c < 16; c = c + 1) begin
+                if (write_ok && sel_thresh && chan == c[3:0]) begin
+                    thresh[32*c +: 32] <= op_wdata;
+                end
+            end
+        end
+    end
+
+    // counters: a write clears and wins over a count in the same cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_count <= 32'd0;
+            late_count <= 32'd0;
+            xout_count <= 32'd0;
+            xdrop_count <= 32'd0;
+            htw_max <= 8'd0;
+        end else begin
+            if (write_ok && sel_edge) begin
+                edge_count <= 32'd0;
+            end else if (evt_edge) begin
+                edge_count <= edge_count + 32'd1;
+            end
+
+            if (write_ok && sel_late) begin
+                late_count <= 32'd0;
+            end else if (evt_late) begin
+                late_count <= late_count + 32'd1;
+            end
+
+            if (write_ok && sel_xout) begin
+                xout_count <= 32'd0;
+            end else if (evt_xout) begin
+                xout_count <= xout_count + 32'd1;
+            end
+
+            if (write_ok && sel_xdrop) begin
+                xdrop_count <= 32'd0;
+            end else if (evt_xdrop) begin
+                xdrop_count <= xdrop_count + 32'd1;
+            end
+
+            if (write_ok && sel_htw) begin
+                htw_max <= 8'd0;
+            end else if (evt_htw_valid && evt_htw > htw_max) begin
+                htw_max <= evt_htw;
+            end
+        end
+    end
+
+    // level and kernel ports
+    assign lvl_wr_en = write_ok & sel_level;
+    assign lvl_wr_chan = chan;
+    assign lvl_wr_data = op_wdata[19:0];
+
+    assign cfg_en = (exec & sel_kernel & ~error) ? (4'b0001 << bank) : 4'b0000;
+    assign cfg_we = op_write;
+    assign cfg_addr = op_addr[9:2];
+    assign cfg_wdata = op_wdata;
+
+endmodule

@@ -1,0 +1,160 @@
+// Outbound crossing detector.
+// An arbiter takes the pending crossing of the lowest channel each cycle into
+// an eleven-stage restoring divider that produces one quotient bit per stage
+// and accepts one division a cycle. A last stage rounds the quotient up,
+// forms the event and writes it into u_qout, or drops and counts it when the
+// queue has no room. It also counts the input frames for the slices.
+module ebc_xdet (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         xdet_enable,
+    input  wire         smp_valid,
+    output reg  [5:0]   in_index,
+
+    input  wire [15:0]  slice_pending,
+    input  wire [255:0] slice_num,       // channel c at [16c+15:16c]
+    input  wire [255:0] slice_den,
+    input  wire [95:0]  slice_index0,    // channel c at [6c+5:6c]
+    input  wire [15:0]  slice_falling,
+    output wire [15:0]  slice_take,
+
+    output wire         wr_en,
+    output wire [31:0]  wr_data,
+    input  wire         wr_room,
+    output wire         evt_written,
+    output wire         evt_dropped
+);
+
+    localparam STAGES = 11;
+
+    wire [15:0] pick;
+    reg  [15:0] pick_num;
+    reg  [15:0] pick_den;
+    reg  [5:0]  pick_index0;
+    reg         pick_falling;
+    reg  [3:0]  pick_chan;
+
+    // divider pipeline, slot 0 holds the operands, slot s + 1 the result of stage s
+    reg  [STAGES:0]          div_valid;
+    reg  [16*(STAGES+1)-1:0] div_rem;
+    reg  [16*(STAGES+1)-1:0] div_den;
+    reg  [11*(STAGES+1)-1:0] div_quotient;
+    reg  [11*(STAGES+1)-1:0] div_tag;        // {chan, index0, falling}
+    wire [16*STAGES-1:0]     stage_rem;
+    wire [STAGES-1:0]        stage_bit;
+
+    wire [15:0] last_rem;
+    wire [10:0] last_quotient;
+    wire [10:0] last_tag;
+    wire [10:0] quotient;
+    wire [5:0]  event_index;
+    reg         event_valid;
+    reg  [31:0] event_data;
+
+    integer c;
+    integer s;
+
+    // input frame index
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_index <= 6'd0;
+        end else if (!xdet_enable) begin
+            in_index <= 6'd0;
+        end else if (smp_valid) begin
+            in_index <= in_index + 6'd1;
+        end
+    end
+
+    // arbiter: lowest pending channel
+    assign pick = slice_pending & (~slice_pending + 16'd1);
+    assign slice_take = xdet_enable ? pick : 16'd0;
+
+    always @(*) begin
+        pick_num = 16'd0;
+        pick_den = 16'd0;
+        pick_index0 = 6'd0;
+        pick_falling = 1'b0;
+        pick_chan = 4'd0;
+        for (c = 0; c < 16; c = c + 1) begin
+            if (pick[c]) begin
+                pick_num = pick_num | slice_num[16*c +: 16];
+                pick_den = pick_den | slice_den[16*c +: 16];
+                pick_index0 = pick_index0 | slice_index0[6*c +: 6];
+                pick_falling = pick_falling | slice_falling[c];
+                pick_chan = pick_chan | c[3:0];
+            end
+        end
+    end
+
+    // divider stages: trial = remainder (stage 0) or twice the remainder
+    genvar g;
+    generate
+        for (g = 0; g < STAGES; g = g + 1) begin : gen_stage
+            wire [15:0] rem_in;
+            wire [15:0] den_in;
+            wire [16:0] trial;
+            wire [15:0] difference;
+
+            assign rem_in = div_rem[16*g +: 16];
+            assign den_in = div_den[16*g +: 16];
+
+            if (g == 0) begin : gen_integer
+                assign trial = {1'b0, rem_in};
+            end else begin : gen_fraction
+                assign trial = {rem_in, 1'b0};
+            end
+
+            // the new remainder is below den_in, so 16 bits of the difference are exact
+            assign stage_bit[g] = (trial >= {1'b0, den_in});
+            assign difference = trial[15:0] - den_in;
+            assign stage_rem[16*g +: 16] = stage_bit[g] ? difference : trial[15:0];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            div_valid <= {(STAGES+1){1'b0}};
+            div_rem <= {(16*(STAGES+1)){1'b0}};
+            div_den <= {(16*(STAGES+1)){1'b0}};
+            div_quotient <= {(11*(STAGES+1)){1'b0}};
+            div_tag <= {(11*(STAGES+1)){1'b0}};
+        end else begin
+            div_valid[0] <= xdet_enable & (slice_pending != 16'd0);
+            div_rem[15:0] <= pick_num;
+            div_den[15:0] <= pick_den;
+            div_quotient[10:0] <= 11'd0;
+            div_tag[10:0] <= {pick_chan, pick_index0, pick_falling};
+            for (s = 0; s < STAGES; s = s + 1) begin
+                div_valid[s+1] <= xdet_enable & div_valid[s];
+                div_rem[16*(s+1) +: 16] <= stage_rem[16*s +: 16];
+                div_den[16*(s+1) +: 16] <= div_den[16*s +: 16];
+                div_quotient[11*(s+1) +: 11] <= {div_quotient[11*s +: 10], stage_bit[s]};
+                div_tag[11*(s+1) +: 11] <= div_tag[11*s +: 11];
+            end
+        end
+    end
+
+    // round up and form the event
+    assign last_rem = div_rem[16*STAGES +: 16];
+    assign last_quotient = div_quotient[11*STAGES +: 11];
+    assign last_tag = div_tag[11*STAGES +: 11];
+    assign quotient = last_quotient + {10'd0, (last_rem != 16'd0)};
+    assign event_index = last_tag[6:1] + {5'd0, quotient[10]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_valid <= 1'b0;
+            event_data <= 32'd0;
+        end else begin
+            event_valid <= xdet_enable & div_valid[STAGES];
+            event_data <= {last_tag[10:7], (last_tag[0] ? 12'hfff : 12'h001), event_index, quotient[9:0]};
+        end
+    end
+
+    // write or drop
+    assign wr_en = event_valid & wr_room;
+    assign wr_data = event_data;
+    assign evt_written = event_valid & wr_room;
+    assign evt_dropped = event_valid & ~wr_room;
+
+endmodule
