@@ -1,0 +1,199 @@
+// Drain: held levels, pending steps and the output frame.
+// In drain cycle T of group q the four levels of channels 4q to 4q+3 take their pending
+// steps of sample s. The accumulator sums of these channels arrive in cycle T+6, are
+// rounded, added to the levels, saturated and staged; the staged frame goes to
+// smp_o_data at f = 8 of the next period.
+module ebc_drain (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         running,
+    input  wire [4:0]   frame,
+    input  wire [1:0]   sample_low,
+    input  wire         drain,
+    input  wire         pend_valid,
+    input  wire [3:0]   pend_chan,
+    input  wire         pend_slot,
+    input  wire [11:0]  pend_step,
+    input  wire [3:0]   sum_valid,
+    input  wire [95:0]  sum,
+    input  wire         lvl_wr_en,
+    input  wire [3:0]   lvl_wr_chan,
+    input  wire [19:0]  lvl_wr_data,
+    input  wire [3:0]   lvl_rd_chan,
+    output wire [19:0]  lvl_rd_data,
+    output wire [255:0] smp_o_data,
+    output wire         smp_o_valid
+);
+
+    reg [19:0] level [0:15];
+    reg [18:0] pend [0:31];
+
+    wire [1:0] drain_group;
+    assign drain_group = frame[4:3];
+
+    // pending step add, one slot a cycle
+    wire [4:0]  pend_index;
+    wire [18:0] pend_added;
+
+    assign pend_index = {pend_chan, pend_slot};
+    assign pend_added = pend[pend_index] + {{7{pend_step[11]}}, pend_step};
+
+    // level update of the drained channels
+    wire [20:0] level_total [0:3];
+    wire [19:0] level_new [0:3];
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_level
+            localparam [1:0] POSITION = g;
+            wire [3:0]  chan;
+            wire [19:0] chan_level;
+            wire [18:0] chan_pend;
+
+            assign chan = {drain_group, POSITION};
+            assign chan_level = level[chan];
+            assign chan_pend = pend[{chan, sample_low[0]}];
+            assign level_total[g] = {chan_level[19], chan_level} + {{2{chan_pend[18]}}, chan_pend};
+
+            // sat20
+            assign level_new[g] = (level_total[g][20:19] == 2'b01) ? 20'h7ffff :
+                                  (level_total[g][20:19] == 2'b10) ? 20'h80000 :
+                                  level_total[g][19:0];
+        end
+    endgenerate
+
+    // A pending add never meets the clear of its slot: an add lands one cycle after
+    // its pop, and no pop happens in the cycle before a drain cycle.
+    integer c;
+    integer p;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (p = 0; p < 32; p = p + 1)
+                pend[p] <= 19'd0;
+        end else if (~running) begin
+            for (p = 0; p < 32; p = p + 1)
+                pend[p] <= 19'd0;
+        end else begin
+            if (pend_valid)
+                pend[pend_index] <= pend_added;
+            if (drain) begin
+                for (p = 0; p < 4; p = p + 1)
+                    pend[{drain_group, p[1:0], sample_low[0]}] <= 19'd0;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (c = 0; c < 16; c = c + 1)
+                level[c] <= 20'd0;
+        end else if (drain) begin
+            for (c = 0; c < 4; c = c + 1)
+                level[{drain_group, c[1:0]}] <= level_new[c];
+        end else if (lvl_wr_en) begin
+            level[lvl_wr_chan] <= lvl_wr_data;
+        end
+    end
+
+    assign lvl_rd_data = level[lvl_rd_chan];
+
+    // drain group and sample alignment to the sums (T+1 to T+6)
+    reg [1:0] line_group [0:5];
+    reg [1:0] line_sample [0:5];
+    integer s;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (s = 0; s < 6; s = s + 1) begin
+                line_group[s] <= 2'd0;
+                line_sample[s] <= 2'd0;
+            end
+        end else begin
+            line_group[0] <= drain_group;
+            line_sample[0] <= sample_low;
+            for (s = 1; s < 6; s = s + 1) begin
+                line_group[s] <= line_group[s - 1];
+                line_sample[s] <= line_sample[s - 1];
+            end
+        end
+    end
+
+    wire [1:0] out_group;
+    wire [1:0] out_sample;
+    wire       out_strobe;
+
+    assign out_group = line_group[5];
+    assign out_sample = line_sample[5];
+    assign out_strobe = running & (&sum_valid);
+
+    // output arithmetic: channel 4q+i comes from bank (i + s) mod 4
+    wire [15:0] out_value [0:3];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_out
+            localparam [1:0] POSITION = g;
+            wire [1:0]  bank;
+            wire [23:0] bank_sum;
+            wire [24:0] bank_sum_round;
+            wire [16:0] bank_rounded;
+            wire [7:0]  bank_fraction_unused;
+            wire [19:0] chan_level;
+            wire [20:0] total;
+
+            assign bank = POSITION + out_sample;
+            assign bank_sum = sum[24 * bank +: 24];
+            assign bank_sum_round = {bank_sum[23], bank_sum} + 25'd128;
+            assign {bank_rounded, bank_fraction_unused} = bank_sum_round;
+            assign chan_level = level[{out_group, POSITION}];
+            assign total = {chan_level[19], chan_level} + {{4{bank_rounded[16]}}, bank_rounded};
+
+            // sat16
+            assign out_value[g] = (~total[20] & (total[19:15] != 5'b00000)) ? 16'h7fff :
+                                  (total[20] & (total[19:15] != 5'b11111)) ? 16'h8000 :
+                                  total[15:0];
+        end
+    endgenerate
+
+    // frame staging
+    reg [15:0]  staging [0:15];
+    reg         frame_ready;
+    reg [255:0] out_data;
+    reg         out_valid;
+    integer k;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 16; k = k + 1)
+                staging[k] <= 16'd0;
+        end else if (out_strobe) begin
+            for (k = 0; k < 4; k = k + 1)
+                staging[{out_group, k[1:0]}] <= out_value[k];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_ready <= 1'b0;
+            out_valid <= 1'b0;
+            out_data <= 256'd0;
+        end else if (~running) begin
+            frame_ready <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= 1'b0;
+            if (out_strobe & (out_group == 2'd3))
+                frame_ready <= 1'b1;
+            else if (frame_ready & (frame == 5'd7)) begin
+                frame_ready <= 1'b0;
+                out_valid <= 1'b1;
+                for (k = 0; k < 16; k = k + 1)
+                    out_data[16 * k +: 16] <= staging[k];
+            end
+        end
+    end
+
+    assign smp_o_data = out_data;
+    assign smp_o_valid = out_valid;
+
+endmodule

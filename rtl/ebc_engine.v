@@ -1,0 +1,354 @@
+// Inbound engine: scheduler, tap lanes, rotator and drain around the kernel and accumulator banks.
+// A tap group issued in cycle I addresses the kernel banks in I, the lanes interpolate in
+// I+2 and scale in I+3, the accumulator read goes out in I+3, the rotator moves each lane
+// product to the bank of its sample in I+4, and the bank adds it in I+5. A drain issued in
+// cycle T reads and clears one word per bank in T+3; its sums reach the drain in T+6.
+module ebc_engine #(
+    parameter LANES = 4
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          enable,
+    output wire          running,
+    output wire          clear_busy,
+    output wire [5:0]    sample,
+    input  wire          head_valid,
+    input  wire [31:0]   head_data,
+    output wire          head_pop,
+    output wire [3:0]    ker_rd_en,
+    output wire [31:0]   ker_rd_addr,
+    input  wire [127:0]  ker_rd_data,
+    output wire          acc_clear_start,
+    input  wire [3:0]    acc_clear_busy,
+    output wire [3:0]    acc_op_valid,
+    output wire [31:0]   acc_op_addr,
+    output wire [3:0]    acc_op_drain,
+    output wire [95:0]   acc_op_addend,
+    input  wire [95:0]   acc_sum,
+    input  wire [3:0]    acc_sum_valid,
+    input  wire          lvl_wr_en,
+    input  wire [3:0]    lvl_wr_chan,
+    input  wire [19:0]   lvl_wr_data,
+    input  wire [3:0]    lvl_rd_chan,
+    output wire [19:0]   lvl_rd_data,
+    output wire          evt_edge,
+    output wire          evt_late,
+    output wire          evt_htw_valid,
+    output wire [7:0]    evt_htw,
+    output wire [255:0]  smp_o_data,
+    output wire          smp_o_valid
+);
+
+    // scheduler
+    wire [4:0]  frame;
+    wire        drain;
+    wire        pend_valid;
+    wire [3:0]  pend_chan;
+    wire        pend_slot;
+    wire [11:0] pend_step;
+    wire        issue_valid;
+    wire [3:0]  issue_group;
+    wire [3:0]  issue_chan;
+    wire [11:0] issue_step;
+    wire [5:0]  issue_n0;
+    wire [4:0]  issue_phase;
+    wire [4:0]  issue_weight;
+    wire [7:0]  issue_stamp;
+    wire [7:0]  cycle_stamp;
+
+    ebc_sched #(
+        .LANES(LANES)
+    ) u_sched (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(enable),
+        .acc_clear_busy(|acc_clear_busy),
+        .running(running),
+        .clear_busy(clear_busy),
+        .clear_start(acc_clear_start),
+        .frame(frame),
+        .sample(sample),
+        .drain(drain),
+        .head_valid(head_valid),
+        .head_data(head_data),
+        .head_pop(head_pop),
+        .pend_valid(pend_valid),
+        .pend_chan(pend_chan),
+        .pend_slot(pend_slot),
+        .pend_step(pend_step),
+        .evt_edge(evt_edge),
+        .evt_late(evt_late),
+        .issue_valid(issue_valid),
+        .issue_group(issue_group),
+        .issue_chan(issue_chan),
+        .issue_step(issue_step),
+        .issue_n0(issue_n0),
+        .issue_phase(issue_phase),
+        .issue_weight(issue_weight),
+        .issue_stamp(issue_stamp),
+        .cycle_stamp(cycle_stamp)
+    );
+
+    // issue (I): kernel addresses, lane l reads tap g*LANES + l from bank j mod 4
+    localparam [5:0] LANE_COUNT = LANES[5:0];
+
+    wire [5:0] issue_tap [0:LANES-1];
+    wire [5:0] op_tap [0:LANES-1];
+    wire [5:0] op_sample [0:LANES-1];
+    wire [1:0] op_bank [0:LANES-1];
+
+    genvar gt;
+    generate
+        for (gt = 0; gt < LANES; gt = gt + 1) begin : gen_tap
+            localparam [5:0] LANE_INDEX = gt;
+            assign issue_tap[gt] = {2'd0, issue_group} * LANE_COUNT + LANE_INDEX;
+            assign op_tap[gt] = {2'd0, s2_group} * LANE_COUNT + LANE_INDEX;
+            assign op_sample[gt] = s2_n0 + op_tap[gt];
+            assign op_bank[gt] = op_sample[gt][1:0] + s2_chan[1:0];
+        end
+    endgenerate
+
+    reg [3:0]  kernel_en;
+    reg [7:0]  kernel_addr [0:3];
+    integer    b;
+    integer    l;
+
+    always @* begin
+        for (b = 0; b < 4; b = b + 1) begin
+            kernel_en[b] = 1'b0;
+            kernel_addr[b] = 8'd0;
+        end
+        for (l = 0; l < LANES; l = l + 1) begin
+            if (issue_valid & ~issue_tap[l][5]) begin
+                kernel_en[issue_tap[l][1:0]] = 1'b1;
+                kernel_addr[issue_tap[l][1:0]] = {issue_phase, issue_tap[l][4:2]};
+            end
+        end
+    end
+
+    assign ker_rd_en = kernel_en;
+    assign ker_rd_addr = {kernel_addr[3], kernel_addr[2], kernel_addr[1], kernel_addr[0]};
+
+    // group pipeline, I+1 and I+2
+    reg        s1_valid;
+    reg        s1_drain;
+    reg [3:0]  s1_group;
+    reg [3:0]  s1_chan;
+    reg [11:0] s1_step;
+    reg [5:0]  s1_n0;
+    reg [4:0]  s1_weight;
+    reg [7:0]  s1_stamp;
+    reg [1:0]  s1_drain_group;
+    reg [5:0]  s1_sample;
+
+    reg        s2_valid;
+    reg        s2_drain;
+    reg [3:0]  s2_group;
+    reg [3:0]  s2_chan;
+    reg [11:0] s2_step;
+    reg [5:0]  s2_n0;
+    reg [4:0]  s2_weight;
+    reg [7:0]  s2_stamp;
+    reg [1:0]  s2_drain_group;
+    reg [5:0]  s2_sample;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_drain <= 1'b0;
+            s1_group <= 4'd0;
+            s1_chan <= 4'd0;
+            s1_step <= 12'd0;
+            s1_n0 <= 6'd0;
+            s1_weight <= 5'd0;
+            s1_stamp <= 8'd0;
+            s1_drain_group <= 2'd0;
+            s1_sample <= 6'd0;
+            s2_valid <= 1'b0;
+            s2_drain <= 1'b0;
+            s2_group <= 4'd0;
+            s2_chan <= 4'd0;
+            s2_step <= 12'd0;
+            s2_n0 <= 6'd0;
+            s2_weight <= 5'd0;
+            s2_stamp <= 8'd0;
+            s2_drain_group <= 2'd0;
+            s2_sample <= 6'd0;
+        end else begin
+            s1_valid <= issue_valid;
+            s1_drain <= drain;
+            s1_group <= issue_group;
+            s1_chan <= issue_chan;
+            s1_step <= issue_step;
+            s1_n0 <= issue_n0;
+            s1_weight <= issue_weight;
+            s1_stamp <= issue_stamp;
+            s1_drain_group <= frame[4:3];
+            s1_sample <= sample;
+            s2_valid <= s1_valid & running;
+            s2_drain <= s1_drain & running;
+            s2_group <= s1_group;
+            s2_chan <= s1_chan;
+            s2_step <= s1_step;
+            s2_n0 <= s1_n0;
+            s2_weight <= s1_weight;
+            s2_stamp <= s1_stamp;
+            s2_drain_group <= s1_drain_group;
+            s2_sample <= s1_sample;
+        end
+    end
+
+    // lanes (I+2, I+3), each fed by the kernel bank of its tap
+    wire [21:0] lane_product [0:3];
+
+    genvar gl;
+    generate
+        for (gl = 0; gl < LANES; gl = gl + 1) begin : gen_lane
+            wire [1:0] bank;
+
+            assign bank = op_tap[gl][1:0];
+
+            ebc_lane u_lane (
+                .clk(clk),
+                .rst_n(rst_n),
+                .kernel_word(ker_rd_data[32 * bank +: 32]),
+                .weight(s2_weight),
+                .step(s2_step),
+                .product(lane_product[gl])
+            );
+        end
+        for (gl = LANES; gl < 4; gl = gl + 1) begin : gen_no_lane
+            assign lane_product[gl] = 22'd0;
+        end
+    endgenerate
+
+    // accumulator operations for R = I+3: lane l goes to bank (n0 + j + c) mod 4,
+    // word 16c + ((n0 + j) mod 64) div 4; drain group q reads channel 4q + ((b - s) mod 4)
+    reg [3:0]  op_valid_next;
+    reg [7:0]  op_addr_next [0:3];
+    reg [1:0]  op_lane_next [0:3];
+    reg [1:0]  drain_chan_low;
+
+    always @* begin
+        for (b = 0; b < 4; b = b + 1) begin
+            drain_chan_low = b[1:0] - s2_sample[1:0];
+            op_valid_next[b] = s2_drain;
+            op_addr_next[b] = {s2_drain_group, drain_chan_low, s2_sample[5:2]};
+            op_lane_next[b] = 2'd0;
+        end
+        for (l = 0; l < LANES; l = l + 1) begin
+            if (s2_valid & ~op_tap[l][5]) begin
+                op_valid_next[op_bank[l]] = 1'b1;
+                op_addr_next[op_bank[l]] = {s2_chan, op_sample[l][5:2]};
+                op_lane_next[op_bank[l]] = l[1:0];
+            end
+        end
+    end
+
+    // read stage (I+3) and rotate stage (I+4)
+    reg [3:0]  op_valid;
+    reg [3:0]  op_drain;
+    reg [7:0]  op_addr [0:3];
+    reg [1:0]  op_lane [0:3];
+    reg        s3_first;
+    reg [7:0]  s3_stamp;
+    reg [1:0]  rotate_lane [0:3];
+    reg        s4_first;
+    reg [7:0]  s4_stamp;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op_valid <= 4'd0;
+            op_drain <= 4'd0;
+            s3_first <= 1'b0;
+            s3_stamp <= 8'd0;
+            s4_first <= 1'b0;
+            s4_stamp <= 8'd0;
+            for (b = 0; b < 4; b = b + 1) begin
+                op_addr[b] <= 8'd0;
+                op_lane[b] <= 2'd0;
+                rotate_lane[b] <= 2'd0;
+            end
+        end else begin
+            op_valid <= op_valid_next & {4{running}};
+            op_drain <= {4{s2_drain & running}};
+            s3_first <= s2_valid & running & (s2_group == 4'd0);
+            s3_stamp <= s2_stamp;
+            s4_first <= s3_first & running;
+            s4_stamp <= s3_stamp;
+            for (b = 0; b < 4; b = b + 1) begin
+                op_addr[b] <= op_addr_next[b];
+                op_lane[b] <= op_lane_next[b];
+                rotate_lane[b] <= op_lane[b];
+            end
+        end
+    end
+
+    assign acc_op_valid = op_valid;
+    assign acc_op_drain = op_drain;
+    assign acc_op_addr = {op_addr[3], op_addr[2], op_addr[1], op_addr[0]};
+
+    // rotator: lane products to banks, addend for the add stage (I+5)
+    reg [23:0] addend [0:3];
+    wire [21:0] rotated [0:3];
+
+    genvar gb;
+    generate
+        for (gb = 0; gb < 4; gb = gb + 1) begin : gen_rotate
+            assign rotated[gb] = lane_product[rotate_lane[gb]];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (b = 0; b < 4; b = b + 1)
+                addend[b] <= 24'd0;
+        end else begin
+            for (b = 0; b < 4; b = b + 1)
+                addend[b] <= {{2{rotated[b][21]}}, rotated[b]};
+        end
+    end
+
+    assign acc_op_addend = {addend[3], addend[2], addend[1], addend[0]};
+
+    // head_to_write, measured at the first accumulator write of each taken edge (I+5)
+    reg       htw_valid;
+    reg [7:0] htw;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            htw_valid <= 1'b0;
+            htw <= 8'd0;
+        end else begin
+            htw_valid <= s4_first & running;
+            htw <= cycle_stamp + 8'd1 - s4_stamp;
+        end
+    end
+
+    assign evt_htw_valid = htw_valid;
+    assign evt_htw = htw;
+
+    // drain
+    ebc_drain u_drain (
+        .clk(clk),
+        .rst_n(rst_n),
+        .running(running),
+        .frame(frame),
+        .sample_low(sample[1:0]),
+        .drain(drain),
+        .pend_valid(pend_valid),
+        .pend_chan(pend_chan),
+        .pend_slot(pend_slot),
+        .pend_step(pend_step),
+        .sum_valid(acc_sum_valid),
+        .sum(acc_sum),
+        .lvl_wr_en(lvl_wr_en),
+        .lvl_wr_chan(lvl_wr_chan),
+        .lvl_wr_data(lvl_wr_data),
+        .lvl_rd_chan(lvl_rd_chan),
+        .lvl_rd_data(lvl_rd_data),
+        .smp_o_data(smp_o_data),
+        .smp_o_valid(smp_o_valid)
+    );
+
+endmodule

@@ -1,0 +1,283 @@
+// Scheduler: frame counter, window classification of the queue head, slot queue and issue.
+// The head is classified for the issue cycle P+1 of a pop in cycle P, against the last
+// drained sample of its channel's drain group in that cycle, which is kept one cycle
+// ahead in registers. Taken edges enter a four-slot queue in pop order and issue one
+// tap group a cycle: the drain first, then the first group of the edge popped in the
+// previous cycle, then the next group of the oldest edge.
+module ebc_sched #(
+    parameter LANES = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    input  wire        acc_clear_busy,
+    output wire        running,
+    output wire        clear_busy,
+    output wire        clear_start,
+    output wire [4:0]  frame,
+    output wire [5:0]  sample,
+    output wire        drain,
+    input  wire        head_valid,
+    input  wire [31:0] head_data,
+    output wire        head_pop,
+    output wire        pend_valid,
+    output wire [3:0]  pend_chan,
+    output wire        pend_slot,
+    output wire [11:0] pend_step,
+    output wire        evt_edge,
+    output wire        evt_late,
+    output wire        issue_valid,
+    output wire [3:0]  issue_group,
+    output wire [3:0]  issue_chan,
+    output wire [11:0] issue_step,
+    output wire [5:0]  issue_n0,
+    output wire [4:0]  issue_phase,
+    output wire [4:0]  issue_weight,
+    output wire [7:0]  issue_stamp,
+    output wire [7:0]  cycle_stamp
+);
+
+    localparam integer GROUPS = (32 + LANES - 1) / LANES;
+    localparam [3:0] LAST_GROUP = GROUPS[3:0] - 4'd1;
+
+    // run control
+    reg enable_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            enable_q <= 1'b0;
+        else
+            enable_q <= enable;
+    end
+
+    // The clear of the banks starts on the rising edge of enable; running stays low
+    // in that cycle, before the banks raise clear_busy.
+    assign clear_start = enable & ~enable_q;
+    assign clear_busy = acc_clear_busy | clear_start;
+    assign running = enable & enable_q & ~acc_clear_busy;
+
+    // frame counter
+    reg [4:0] frame_pos;
+    reg [5:0] sample_num;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_pos <= 5'd0;
+            sample_num <= 6'd0;
+        end else if (clear_busy) begin
+            frame_pos <= 5'd0;
+            sample_num <= 6'd0;
+        end else if (running) begin
+            frame_pos <= frame_pos + 5'd1;
+            if (frame_pos == 5'd31)
+                sample_num <= sample_num + 6'd1;
+        end
+    end
+
+    assign frame = frame_pos;
+    assign sample = sample_num;
+    assign drain = running & (frame_pos[2:0] == 3'd4);
+
+    wire drain_next;
+    assign drain_next = (frame_pos[2:0] == 3'd3);
+
+    // Last drained sample per drain group, as it will be in the next cycle: group q
+    // takes the current sample at the end of the cycle before its drain cycle.
+    reg [5:0] drained_next [0:3];
+    integer q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (q = 0; q < 4; q = q + 1)
+                drained_next[q] <= 6'd63;
+        end else if (clear_busy) begin
+            for (q = 0; q < 4; q = q + 1)
+                drained_next[q] <= 6'd63;
+        end else if (running & drain_next) begin
+            drained_next[frame_pos[4:3]] <= sample_num;
+        end
+    end
+
+    // head decode
+    wire [3:0]  head_chan;
+    wire [11:0] head_step;
+    wire [5:0]  head_index;
+    wire [9:0]  head_frac;
+    wire [5:0]  head_n0;
+    wire [9:0]  head_phi;
+    wire [5:0]  head_drained;
+    wire [5:0]  head_distance;
+
+    assign head_chan = head_data[31:28];
+    assign head_step = head_data[27:16];
+    assign head_index = head_data[15:10];
+    assign head_frac = head_data[9:0];
+    assign head_n0 = head_index + {5'd0, |head_frac};
+    assign head_phi = 10'd0 - head_frac;
+    assign head_drained = drained_next[head_chan[3:2]];
+    assign head_distance = head_n0 - head_drained;
+
+    // window classes, W = 2
+    wire head_taken;
+    wire head_late;
+
+    assign head_taken = (head_distance == 6'd1) | (head_distance == 6'd2);
+    assign head_late = (head_distance == 6'd0) | (head_distance[5] & (head_distance[4:0] != 5'd0));
+
+    // slot queue
+    reg [2:0]  slot_count;
+    reg [1:0]  slot_first;
+    reg [1:0]  slot_next;
+    reg        new_pending;
+    reg [3:0]  slot_chan [0:3];
+    reg [11:0] slot_step [0:3];
+    reg [5:0]  slot_n0 [0:3];
+    reg [4:0]  slot_phase [0:3];
+    reg [4:0]  slot_weight [0:3];
+    reg [7:0]  slot_stamp [0:3];
+    reg [3:0]  slot_group [0:3];
+
+    // pop
+    wire pop_taken;
+    wire pop_late;
+    wire pop;
+
+    assign pop_taken = running & head_valid & head_taken & ~drain_next & ~slot_count[2];
+    assign pop_late = running & head_valid & head_late & ~drain_next;
+    assign pop = pop_taken | pop_late;
+    assign head_pop = pop | (~enable & head_valid);
+
+    // head_to_write start stamp
+    reg [7:0] stamp_count;
+    reg       head_seen;
+    reg [7:0] head_stamp;
+    wire [7:0] head_first_stamp;
+
+    assign head_first_stamp = head_seen ? head_stamp : stamp_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stamp_count <= 8'd0;
+            head_seen <= 1'b0;
+            head_stamp <= 8'd0;
+        end else begin
+            stamp_count <= stamp_count + 8'd1;
+            if (~running | pop) begin
+                head_seen <= 1'b0;
+            end else if (head_valid & head_taken & ~head_seen) begin
+                head_seen <= 1'b1;
+                head_stamp <= stamp_count;
+            end
+        end
+    end
+
+    assign cycle_stamp = stamp_count;
+
+    // issue select
+    wire [1:0] new_slot;
+    wire [1:0] issue_slot;
+    wire       issue_last;
+
+    assign new_slot = slot_next - 2'd1;
+    assign issue_slot = new_pending ? new_slot : slot_first;
+    assign issue_valid = running & ~drain & (new_pending | (slot_count != 3'd0));
+    assign issue_group = slot_group[issue_slot];
+    assign issue_chan = slot_chan[issue_slot];
+    assign issue_step = slot_step[issue_slot];
+    assign issue_n0 = slot_n0[issue_slot];
+    assign issue_phase = slot_phase[issue_slot];
+    assign issue_weight = slot_weight[issue_slot];
+    assign issue_stamp = slot_stamp[issue_slot];
+    assign issue_last = (issue_group == LAST_GROUP);
+
+    // Only the oldest edge issues beyond its first group, so only the oldest slot frees.
+    wire retire;
+    assign retire = issue_valid & issue_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_count <= 3'd0;
+            slot_first <= 2'd0;
+            slot_next <= 2'd0;
+            new_pending <= 1'b0;
+        end else if (~running) begin
+            slot_count <= 3'd0;
+            slot_first <= 2'd0;
+            slot_next <= 2'd0;
+            new_pending <= 1'b0;
+        end else begin
+            new_pending <= pop_taken;
+            if (pop_taken)
+                slot_next <= slot_next + 2'd1;
+            if (retire)
+                slot_first <= slot_first + 2'd1;
+            if (pop_taken & ~retire)
+                slot_count <= slot_count + 3'd1;
+            else if (retire & ~pop_taken)
+                slot_count <= slot_count - 3'd1;
+        end
+    end
+
+    // slot contents
+    integer i;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                slot_chan[i] <= 4'd0;
+                slot_step[i] <= 12'd0;
+                slot_n0[i] <= 6'd0;
+                slot_phase[i] <= 5'd0;
+                slot_weight[i] <= 5'd0;
+                slot_stamp[i] <= 8'd0;
+                slot_group[i] <= 4'd0;
+            end
+        end else begin
+            if (issue_valid)
+                slot_group[issue_slot] <= issue_group + 4'd1;
+            if (pop_taken) begin
+                slot_chan[slot_next] <= head_chan;
+                slot_step[slot_next] <= head_step;
+                slot_n0[slot_next] <= head_n0;
+                slot_phase[slot_next] <= head_phi[9:5];
+                slot_weight[slot_next] <= head_phi[4:0];
+                slot_stamp[slot_next] <= head_first_stamp;
+                slot_group[slot_next] <= 4'd0;
+            end
+        end
+    end
+
+    // level steps and events, one cycle after the pop
+    reg        pend_valid_q;
+    reg [3:0]  pend_chan_q;
+    reg        pend_slot_q;
+    reg [11:0] pend_step_q;
+    reg        evt_edge_q;
+    reg        evt_late_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pend_valid_q <= 1'b0;
+            pend_chan_q <= 4'd0;
+            pend_slot_q <= 1'b0;
+            pend_step_q <= 12'd0;
+            evt_edge_q <= 1'b0;
+            evt_late_q <= 1'b0;
+        end else begin
+            pend_valid_q <= pop;
+            pend_chan_q <= head_chan;
+            pend_slot_q <= pop_taken ? head_n0[0] : ~head_drained[0];
+            pend_step_q <= head_step;
+            evt_edge_q <= pop;
+            evt_late_q <= pop_late;
+        end
+    end
+
+    assign pend_valid = pend_valid_q;
+    assign pend_chan = pend_chan_q;
+    assign pend_slot = pend_slot_q;
+    assign pend_step = pend_step_q;
+    assign evt_edge = evt_edge_q;
+    assign evt_late = evt_late_q;
+
+endmodule
