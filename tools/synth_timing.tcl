@@ -1,0 +1,29 @@
+# Timing of the synthesized netlist in OpenSTA: slow corner, ideal clocks, pin loads without wires.
+# Run from the repository root; the environment variable MODE picks func (the default), shift or capture.
+
+set top sundog_ebc
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set mode func
+if {[info exists env(MODE)]} {
+    set mode $env(MODE)
+}
+set out build/synth/timing_$mode
+file mkdir $out
+
+# Libraries and netlist
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_verilog build/synth/$top.v
+link_design $top
+
+read_sdc flow/$mode.sdc
+
+# Reports
+check_setup -verbose > $out/check_setup.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.txt
+report_wns > $out/wns.txt
+report_tns > $out/tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
