@@ -202,6 +202,8 @@ module engine_tb #(
     bit          expect_late = 1'b0;
     int          expect_htw [int];
     logic [255:0] expect_frame [int];
+    logic [95:0] expect_sums [int];
+    logic [95:0] sums_model;
 
     // statistics
     int pops_taken = 0;
@@ -230,13 +232,16 @@ module engine_tb #(
         head_seen = 1'b0;
         expect_frame.delete();
         expect_htw.delete();
+        expect_sums.delete();
     endtask
 
+    // bank b holds channel 4q + ((b - s) mod 4)
     task automatic model_drain(input int group, input int smp);
         for (int i = 0; i < 4; i++) begin
             int c;
             int y;
             c = 4 * group + i;
+            sums_model[24 * ((i + smp) % 4) +: 24] = 24'(acc_model[c][smp]);
             level_model[c] = saturate(level_model[c] + pend_model[c][smp], 20);
             pend_model[c][smp] = 0;
             y = saturate(level_model[c] + ((acc_model[c][smp] + 128) >>> 8), 16);
@@ -313,6 +318,12 @@ module engine_tb #(
         end else begin
             check(smp_o_valid == 1'b0, "smp_o_valid without a frame");
         end
+        if (expect_sums.exists(cycle)) begin
+            check(acc_sum_valid == 4'hf, "acc_sum_valid missing six cycles after a drain cycle");
+            check(acc_sum == expect_sums[cycle],
+                  $sformatf("drained sums\n  got      %024h\n  expected %024h", acc_sum, expect_sums[cycle]));
+            expect_sums.delete(cycle);
+        end
 
         // RUNNING is ENABLE and not CLEAR_BUSY
         check(running == (enable & ~clear_busy), "running differs from enable and not clear_busy");
@@ -323,6 +334,7 @@ module engine_tb #(
             was_running = 1'b0;
             expect_htw.delete();
             expect_frame.delete();
+            expect_sums.delete();
             flight_count = 0;
             new_edge = 1'b0;
             head_seen = 1'b0;
@@ -374,6 +386,7 @@ module engine_tb #(
         if (frame_pos % 8 == 4) begin
             check(u_dut.u_sched.issue_valid == 1'b0, "group issued in a drain cycle");
             model_drain(frame_pos / 8, period % 64);
+            expect_sums[cycle + 6] = sums_model;
             if (frame_pos / 8 == 3)
                 expect_frame[cycle + 12] = frame_model;
         end else if (flight_count > 0) begin
