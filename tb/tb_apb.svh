@@ -11,20 +11,22 @@ task automatic apb_access(input bit write, input logic [12:0] addr, input logic 
     end
     apb_busy = 1'b1;
 
-    // Setup phase
+    // Setup phase; the bench drives DRIVE_DELAY after the clock edge
     @(posedge clk_apb);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
+    #(DRIVE_DELAY);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
 
-    // Access phase, counted from its first cycle
+    // Access phase, counted from its first cycle; outputs sampled mid-cycle
     @(posedge clk_apb);
-    apb_penable <= 1'b1;
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
     cycles = 0;
     forever begin
-        @(posedge clk_apb);
+        @(negedge clk_apb);
         cycles++;
         if (apb_pready !== 1'b0 || cycles >= APB_LIMIT) begin
             break;
@@ -44,9 +46,11 @@ task automatic apb_access(input bit write, input logic [12:0] addr, input logic 
         fail($sformatf("APB read 0x%03h: apb_prdata is %h", addr, rdata));
     end
 
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
+    @(posedge clk_apb);
+    #(DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
     apb_busy = 1'b0;
 endtask
 

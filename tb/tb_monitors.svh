@@ -3,6 +3,7 @@
 // Output frames of the current segment
 bit frames_expected = 1'b0;
 bit loopback_on = 1'b0;
+int loopback_limit = 0;
 int frame_count = 0;
 longint frame_origin = 0;
 longint last_frame_cycle = 0;
@@ -13,8 +14,12 @@ bit xin_pending = 1'b0;
 int xin_index = 0;
 int xin_sent = 0;
 
-always @(posedge clk_core) begin
-    smp_i_valid <= 1'b0;
+// Outputs are sampled mid-cycle at the falling edge, so that the bench never
+// races the gated clocks inside the block
+bit loop_pending = 1'b0;
+logic [255:0] loop_data = '0;
+
+always @(negedge clk_core) begin
     if (rst_n === 1'b1 && smp_o_valid !== 1'b0) begin
         if (smp_o_valid !== 1'b1) begin
             fail($sformatf("smp_o_valid is %b", smp_o_valid));
@@ -31,18 +36,28 @@ always @(posedge clk_core) begin
             if (frame_count < MAX_FRAMES) begin
                 got_frames[frame_count] = smp_o_data;
             end
+            if (loopback_on && frame_count < loopback_limit) begin
+                loop_pending = 1'b1;
+                loop_data = smp_o_data;
+            end
             frame_count++;
             last_frame_cycle = core_cycle;
-            if (loopback_on) begin
-                smp_i_data <= smp_o_data;
-                smp_i_valid <= 1'b1;
-                xin_sent++;
-            end
         end
     end
-    if (xin_pending) begin
-        smp_i_data <= xin_mem[xin_index];
-        smp_i_valid <= 1'b1;
+end
+
+// Input frames: one cycle of smp_i_valid, driven after the clock edge
+always @(posedge clk_core) begin
+    #(DRIVE_DELAY);
+    smp_i_valid = 1'b0;
+    if (loop_pending) begin
+        smp_i_data = loop_data;
+        smp_i_valid = 1'b1;
+        loop_pending = 1'b0;
+        xin_sent++;
+    end else if (xin_pending) begin
+        smp_i_data = xin_mem[xin_index];
+        smp_i_valid = 1'b1;
         xin_pending = 1'b0;
         xin_sent++;
     end
@@ -57,7 +72,7 @@ endfunction
 longint accept_count = 0;
 longint accept_last_cycle = 0;
 
-always @(posedge clk_link) begin
+always @(negedge clk_link) begin
     if (lnk_i_valid === 1'b1 && lnk_i_ready === 1'b1) begin
         accept_count++;
         accept_last_cycle = core_cycle;
@@ -73,7 +88,7 @@ logic [31:0] xout_got [0:MAX_XOUT-1];
 bit out_stalled = 1'b0;
 logic [31:0] out_held = '0;
 
-always @(posedge clk_link) begin
+always @(negedge clk_link) begin
     if (rst_n !== 1'b1) begin
         out_stalled = 1'b0;
     end else begin

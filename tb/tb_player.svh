@@ -14,21 +14,30 @@ int probe_total = 0;
 // Set by a hook to abandon a segment's remaining link traffic
 bit link_abort = 1'b0;
 
-// Waits at link clock edges until the frame counter reaches a cycle
+// Waits at link clock edges until the frame counter reaches a cycle; the
+// player then stands DRIVE_DELAY after a clk_link edge
 task automatic wait_rel(input longint target);
     do begin
         @(posedge clk_link);
+        #(DRIVE_DELAY);
     end while (now_rel() < target && !link_abort);
 endtask
 
-// Holds valid and data until accepted, section 1
+// Holds valid and data until accepted, section 1; ready sampled mid-cycle
 task automatic send_word(input logic [31:0] word);
-    lnk_i_valid <= 1'b1;
-    lnk_i_data <= word;
-    do begin
+    bit accepted;
+    lnk_i_valid = 1'b1;
+    lnk_i_data = word;
+    forever begin
+        @(negedge clk_link);
+        accepted = lnk_i_ready === 1'b1;
         @(posedge clk_link);
-    end while (lnk_i_ready !== 1'b1 && !link_abort);
-    lnk_i_valid <= 1'b0;
+        #(DRIVE_DELAY);
+        if (accepted || link_abort) begin
+            break;
+        end
+    end
+    lnk_i_valid = 1'b0;
 endtask
 
 // Calibration probe: step 0 on channel 0 with n0 = K, sent x cycles before
@@ -155,7 +164,11 @@ task automatic mark_end();
     longint cycles;
     logic [31:0] edges_start;
     longint read_start;
-    real count_interval;
+    real handshake_interval;
+    real design_interval;
+    int lanes;
+    int groups;
+    lanes = par_mem[P_LANES];
     while (!mark_read_done) begin
         @(posedge clk_apb);
     end
@@ -168,14 +181,21 @@ task automatic mark_end();
     while (!mark_read_done) begin
         @(posedge clk_apb);
     end
-    edge_interval = real'(cycles) / real'(accepts);
-    count_interval = real'(mark_read_at - read_start) / real'(mark_read_value - edges_start);
-    $display("saturated phase: %0d accepted edges in %0d core cycles; EDGE_COUNT rose %0d in %0d cycles (%0.3f cycles per edge)",
-             accepts, cycles, mark_read_value - edges_start, mark_read_at - read_start, count_interval);
+    handshake_interval = real'(cycles) / real'(accepts);
+    edge_interval = real'(mark_read_at - read_start) / real'(mark_read_value - edges_start);
+    $display("saturated phase: EDGE_COUNT rose %0d in %0d core cycles; %0d edges accepted in %0d cycles (%0.3f cycles per edge)",
+             mark_read_value - edges_start, mark_read_at - read_start, accepts, cycles, handshake_interval);
     $display("FIGURE edge_interval %0.3f", edge_interval);
-    if (count_interval < edge_interval * 0.97 || count_interval > edge_interval * 1.03) begin
+    if (handshake_interval < edge_interval * 0.97 || handshake_interval > edge_interval * 1.03) begin
         fail($sformatf("edge interval from EDGE_COUNT %0.3f differs from the handshake count %0.3f",
-                       count_interval, edge_interval));
+                       edge_interval, handshake_interval));
+    end
+    // Section 8: G * 32 / 28 cycles an edge with the queue never empty
+    groups = (32 + lanes - 1) / lanes;
+    design_interval = real'(groups) * 32.0 / 28.0;
+    if (edge_interval > design_interval * 1.01) begin
+        fail($sformatf("edge interval %0.3f exceeds G * 32 / 28 = %0.3f cycles (section 8)",
+                       edge_interval, design_interval));
     end
 endtask
 
@@ -203,9 +223,8 @@ task automatic do_control(input logic [31:0] word);
         end
         OP_MARK_START: mark_start();
         OP_MARK_END: mark_end();
-        OP_LINK_O_READY: lnk_o_ready <= arg[0];
+        OP_LINK_O_READY: lnk_o_ready = arg[0];
         OP_INPUT_FRAME: begin
-            @(posedge clk_core);
             xin_index = arg;
             xin_pending = 1'b1;
             while (xin_pending) begin
@@ -282,6 +301,7 @@ task automatic start_segment(input string name);
         end
     end
     loopback_on = par_mem[P_FLAGS][F_LOOPBACK];
+    loopback_limit = par_mem[P_FRAMES];
     xin_sent = 0;
     xout_count = 0;
     frame_count = 0;

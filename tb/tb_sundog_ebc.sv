@@ -26,6 +26,9 @@ module tb_sundog_ebc;
     localparam logic [12:0] A_LEVEL = 13'h080;
     localparam logic [12:0] A_KERNEL = 13'h1000;
 
+    // The bench drives its inputs this long after a clock edge
+    localparam real DRIVE_DELAY = 1.0;
+
     // Clock periods in ns
     real period_core = 6.998;
     localparam real PERIOD_LINK = 8.0;

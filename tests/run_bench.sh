@@ -1,0 +1,97 @@
+#!/bin/bash
+# Builds tb_sundog_ebc with Verilator against rtl/ and runs every bench run.
+# Usage: tests/run_bench.sh [--poppy] [RUN ...]
+# A run passes when its last line, after the simulator's own "- " report
+# lines, is BENCH PASS, with no BENCH FAIL, %Error or failed assertion.
+
+set -u
+cd "$(dirname "$0")/.."
+
+simulator=verilator
+if [ "${1:-}" = "--poppy" ]; then
+    simulator=poppy
+    shift
+fi
+
+runs="$*"
+if [ -z "$runs" ]; then
+    runs="workload close window fullqueue crossing apb corestop reset saturation"
+fi
+
+period_ns=6.998
+out=build/bench
+mkdir -p "$out"
+
+# Kit models: SRAM macros with their behavioural cores, and the standard cells
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+files="tb/tb_sundog_ebc.sv $(ls rtl/*.v)
+ $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+ $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+ $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
+
+# Build
+start=$(date +%s.%N)
+if [ "$simulator" = verilator ]; then
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        +define+FUNCTIONAL +incdir+tb --top-module tb_sundog_ebc \
+        -Mdir "$out/obj" $files > "$out/build.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || [ ! -x "$out/obj/Vtb_sundog_ebc" ]; then
+        echo "build FAILED, see $out/build.log"
+        grep -m 20 "%Error" "$out/build.log"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+else
+    {
+        echo "+define+FUNCTIONAL"
+        echo "+incdir+tb"
+        for file in $files; do
+            echo "$file"
+        done
+    } > "$out/poppy.f"
+fi
+build_time=$(echo "$(date +%s.%N) - $start" | bc)
+printf "build %s: %.1f s\n" "$simulator" "$build_time"
+
+# Runs
+passed=0
+failed=0
+total=0
+for run in $runs; do
+    log="$out/$run.log"
+    start=$(date +%s.%N)
+    if [ "$simulator" = verilator ]; then
+        timeout 300 "$out/obj/Vtb_sundog_ebc" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+    else
+        timeout 1800 poppy sim -f "$out/poppy.f" --top tb_sundog_ebc --seed 1 --threads 2 --build-threads 2 \
+            "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+    fi
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+
+    # Last line other than the simulator's report lines
+    last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+    verdict=PASS
+    if [ $status -ne 0 ]; then
+        verdict=FAIL
+    elif [ "$last" != "BENCH PASS" ]; then
+        verdict=FAIL
+    elif grep -q -E "BENCH FAIL|%Error|Assertion failed|%Fatal" "$log"; then
+        verdict=FAIL
+    fi
+    if [ $verdict = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    printf "%-11s %s %6.2f s  %s\n" "$run" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+done
+
+printf "runs together: %.2f s wall time\n" "$total"
+echo "$passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+    exit 1
+fi
