@@ -1,9 +1,10 @@
 // Asynchronous FIFO of 256 words on a two-port SRAM.
 // Binary and Gray pointers of 9 bits; each Gray pointer crosses through a
-// two-flop synchronizer. The write side counts its occupancy against the
-// synchronized read pointer and reports room below THRESHOLD. The read side
-// reads ahead into a four-entry buffer whose first entry is the head register,
-// so one word leaves per cycle although SRAM data is registered at the macro.
+// two-flop synchronizer. The read side reads ahead into a four-entry buffer
+// whose first entry is the head register, so one word leaves per cycle
+// although SRAM data is registered at the macro. The pointer that crosses to
+// the write side counts pops, so the write-side count includes the words read
+// ahead, and room is reported while that count is below THRESHOLD.
 module ebc_queue #(
     parameter THRESHOLD = 256
 ) (
@@ -40,14 +41,17 @@ module ebc_queue #(
     reg  [8:0]  wr_binary;
     reg  [8:0]  wr_gray;
     wire [8:0]  wr_binary_next;
-    wire [8:0]  rd_gray_at_wr;
-    wire [8:0]  rd_binary_at_wr;
+    wire [8:0]  pop_gray_at_wr;
+    wire [8:0]  pop_binary_at_wr;
     wire [8:0]  wr_count;
     wire [31:0] wr_count_wide;
 
     reg  [8:0]  rd_binary;
     reg  [8:0]  rd_gray;
     wire [8:0]  rd_binary_next;
+    reg  [8:0]  pop_binary;
+    reg  [8:0]  pop_gray;
+    wire [8:0]  pop_binary_next;
     wire [8:0]  wr_gray_at_rd;
     wire        sram_not_empty;
     wire        read_enable;
@@ -79,15 +83,15 @@ module ebc_queue #(
     // write-side count and room
     ebc_sync #(
         .WIDTH(9)
-    ) u_rd_gray_sync (
+    ) u_pop_gray_sync (
         .clk(wr_clk),
         .rst_n(wr_rst_n),
-        .d(rd_gray),
-        .q(rd_gray_at_wr)
+        .d(pop_gray),
+        .q(pop_gray_at_wr)
     );
 
-    assign rd_binary_at_wr = gray_to_binary(rd_gray_at_wr);
-    assign wr_count = wr_binary - rd_binary_at_wr;
+    assign pop_binary_at_wr = gray_to_binary(pop_gray_at_wr);
+    assign wr_count = wr_binary - pop_binary_at_wr;
     assign wr_count_wide = {23'd0, wr_count};
 
     // one comparison per reserved value keeps the upstream handshake off the adder
@@ -113,7 +117,7 @@ module ebc_queue #(
         .tst_scan_en(tst_scan_en)
     );
 
-    // read pointer
+    // read pointer of the SRAM
     ebc_sync #(
         .WIDTH(9)
     ) u_wr_gray_sync (
@@ -159,6 +163,17 @@ module ebc_queue #(
     // head register and read-ahead buffer
     assign pop = head_pop & buffer_valid[0];
     assign valid_after_pop = pop ? (buffer_valid >> 1) : buffer_valid;
+    assign pop_binary_next = pop_binary + 9'd1;
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            pop_binary <= 9'd0;
+            pop_gray <= 9'd0;
+        end else if (pop) begin
+            pop_binary <= pop_binary_next;
+            pop_gray <= pop_binary_next ^ (pop_binary_next >> 1);
+        end
+    end
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
