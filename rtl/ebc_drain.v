@@ -1,8 +1,8 @@
 // Drain: held levels, pending steps and the output frame.
 // In drain cycle T of group q the four levels of channels 4q to 4q+3 take their pending
-// steps of sample s. The accumulator sums of these channels arrive in cycle T+6, are
-// rounded, added to the levels, saturated and staged; the staged frame goes to
-// smp_o_data at f = 8 of the next period.
+// steps of sample s. The accumulator sums of these channels arrive in cycle T+6 and are
+// rounded; in T+7 they are added to the levels, saturated and staged. The staged frame
+// goes to smp_o_data at f = 8 of the next period.
 module ebc_drain (
     input  wire         clk,
     input  wire         rst_n,
@@ -119,36 +119,64 @@ module ebc_drain (
         end
     end
 
-    wire [1:0] out_group;
-    wire [1:0] out_sample;
-    wire       out_strobe;
+    wire [1:0] sum_group;
+    wire [1:0] sum_sample;
+    wire       sum_strobe;
 
-    assign out_group = line_group[5];
-    assign out_sample = line_sample[5];
-    assign out_strobe = running & (&sum_valid);
+    assign sum_group = line_group[5];
+    assign sum_sample = line_sample[5];
+    assign sum_strobe = running & (&sum_valid);
 
-    // output arithmetic: channel 4q+i comes from bank (i + s) mod 4
+    // rounding (T+6): channel 4q+i comes from bank (i + s) mod 4
+    wire [16:0] sum_rounded [0:3];
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_round
+            localparam [1:0] POSITION = g;
+            wire [1:0]  bank;
+            wire [23:0] bank_sum;
+            wire [24:0] bank_sum_round;
+            wire [7:0]  bank_fraction_unused;
+
+            assign bank = POSITION + sum_sample;
+            assign bank_sum = sum[24 * bank +: 24];
+            assign bank_sum_round = {bank_sum[23], bank_sum} + 25'd128;
+            assign {sum_rounded[g], bank_fraction_unused} = bank_sum_round;
+        end
+    endgenerate
+
+    reg        out_strobe;
+    reg [1:0]  out_group;
+    reg [16:0] out_rounded [0:3];
+    integer r;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_strobe <= 1'b0;
+            out_group <= 2'd0;
+            for (r = 0; r < 4; r = r + 1)
+                out_rounded[r] <= 17'd0;
+        end else begin
+            out_strobe <= sum_strobe;
+            out_group <= sum_group;
+            for (r = 0; r < 4; r = r + 1)
+                out_rounded[r] <= sum_rounded[r];
+        end
+    end
+
+    // level add and sat16 (T+7); the level of a channel changes only in its drain cycle
     wire [15:0] out_value [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : gen_out
             localparam [1:0] POSITION = g;
-            wire [1:0]  bank;
-            wire [23:0] bank_sum;
-            wire [24:0] bank_sum_round;
-            wire [16:0] bank_rounded;
-            wire [7:0]  bank_fraction_unused;
             wire [19:0] chan_level;
+            wire [16:0] rounded;
             wire [20:0] total;
 
-            assign bank = POSITION + out_sample;
-            assign bank_sum = sum[24 * bank +: 24];
-            assign bank_sum_round = {bank_sum[23], bank_sum} + 25'd128;
-            assign {bank_rounded, bank_fraction_unused} = bank_sum_round;
             assign chan_level = level[{out_group, POSITION}];
-            assign total = {chan_level[19], chan_level} + {{4{bank_rounded[16]}}, bank_rounded};
-
-            // sat16
+            assign rounded = out_rounded[g];
+            assign total = {chan_level[19], chan_level} + {{4{rounded[16]}}, rounded};
             assign out_value[g] = (~total[20] & (total[19:15] != 5'b00000)) ? 16'h7fff :
                                   (total[20] & (total[19:15] != 5'b11111)) ? 16'h8000 :
                                   total[15:0];

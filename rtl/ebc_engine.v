@@ -93,18 +93,12 @@ module ebc_engine #(
     localparam [5:0] LANE_COUNT = LANES[5:0];
 
     wire [5:0] issue_tap [0:LANES-1];
-    wire [5:0] op_tap [0:LANES-1];
-    wire [5:0] op_sample [0:LANES-1];
-    wire [1:0] op_bank [0:LANES-1];
 
     genvar gt;
     generate
-        for (gt = 0; gt < LANES; gt = gt + 1) begin : gen_tap
+        for (gt = 0; gt < LANES; gt = gt + 1) begin : gen_issue_tap
             localparam [5:0] LANE_INDEX = gt;
             assign issue_tap[gt] = {2'd0, issue_group} * LANE_COUNT + LANE_INDEX;
-            assign op_tap[gt] = {2'd0, s2_group} * LANE_COUNT + LANE_INDEX;
-            assign op_sample[gt] = s2_n0 + op_tap[gt];
-            assign op_bank[gt] = op_sample[gt][1:0] + s2_chan[1:0];
         end
     endgenerate
 
@@ -130,73 +124,87 @@ module ebc_engine #(
     assign ker_rd_addr = {kernel_addr[3], kernel_addr[2], kernel_addr[1], kernel_addr[0]};
 
     // group pipeline, I+1 and I+2
-    reg        s1_valid;
-    reg        s1_drain;
-    reg [3:0]  s1_group;
-    reg [3:0]  s1_chan;
-    reg [11:0] s1_step;
-    reg [5:0]  s1_n0;
-    reg [4:0]  s1_weight;
-    reg [7:0]  s1_stamp;
-    reg [1:0]  s1_drain_group;
-    reg [5:0]  s1_sample;
+    reg        stage1_valid;
+    reg        stage1_drain;
+    reg [3:0]  stage1_group;
+    reg [3:0]  stage1_chan;
+    reg [11:0] stage1_step;
+    reg [5:0]  stage1_n0;
+    reg [4:0]  stage1_weight;
+    reg [7:0]  stage1_stamp;
+    reg [1:0]  stage1_drain_group;
+    reg [5:0]  stage1_sample;
 
-    reg        s2_valid;
-    reg        s2_drain;
-    reg [3:0]  s2_group;
-    reg [3:0]  s2_chan;
-    reg [11:0] s2_step;
-    reg [5:0]  s2_n0;
-    reg [4:0]  s2_weight;
-    reg [7:0]  s2_stamp;
-    reg [1:0]  s2_drain_group;
-    reg [5:0]  s2_sample;
+    reg        stage2_valid;
+    reg        stage2_drain;
+    reg [3:0]  stage2_group;
+    reg [3:0]  stage2_chan;
+    reg [11:0] stage2_step;
+    reg [5:0]  stage2_n0;
+    reg [4:0]  stage2_weight;
+    reg [7:0]  stage2_stamp;
+    reg [1:0]  stage2_drain_group;
+    reg [5:0]  stage2_sample;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_valid <= 1'b0;
-            s1_drain <= 1'b0;
-            s1_group <= 4'd0;
-            s1_chan <= 4'd0;
-            s1_step <= 12'd0;
-            s1_n0 <= 6'd0;
-            s1_weight <= 5'd0;
-            s1_stamp <= 8'd0;
-            s1_drain_group <= 2'd0;
-            s1_sample <= 6'd0;
-            s2_valid <= 1'b0;
-            s2_drain <= 1'b0;
-            s2_group <= 4'd0;
-            s2_chan <= 4'd0;
-            s2_step <= 12'd0;
-            s2_n0 <= 6'd0;
-            s2_weight <= 5'd0;
-            s2_stamp <= 8'd0;
-            s2_drain_group <= 2'd0;
-            s2_sample <= 6'd0;
+            stage1_valid <= 1'b0;
+            stage1_drain <= 1'b0;
+            stage1_group <= 4'd0;
+            stage1_chan <= 4'd0;
+            stage1_step <= 12'd0;
+            stage1_n0 <= 6'd0;
+            stage1_weight <= 5'd0;
+            stage1_stamp <= 8'd0;
+            stage1_drain_group <= 2'd0;
+            stage1_sample <= 6'd0;
+            stage2_valid <= 1'b0;
+            stage2_drain <= 1'b0;
+            stage2_group <= 4'd0;
+            stage2_chan <= 4'd0;
+            stage2_step <= 12'd0;
+            stage2_n0 <= 6'd0;
+            stage2_weight <= 5'd0;
+            stage2_stamp <= 8'd0;
+            stage2_drain_group <= 2'd0;
+            stage2_sample <= 6'd0;
         end else begin
-            s1_valid <= issue_valid;
-            s1_drain <= drain;
-            s1_group <= issue_group;
-            s1_chan <= issue_chan;
-            s1_step <= issue_step;
-            s1_n0 <= issue_n0;
-            s1_weight <= issue_weight;
-            s1_stamp <= issue_stamp;
-            s1_drain_group <= frame[4:3];
-            s1_sample <= sample;
-            s2_valid <= s1_valid & running;
-            s2_drain <= s1_drain & running;
-            s2_group <= s1_group;
-            s2_chan <= s1_chan;
-            s2_step <= s1_step;
-            s2_n0 <= s1_n0;
-            s2_weight <= s1_weight;
-            s2_stamp <= s1_stamp;
-            s2_drain_group <= s1_drain_group;
-            s2_sample <= s1_sample;
+            stage1_valid <= issue_valid;
+            stage1_drain <= drain;
+            stage1_group <= issue_group;
+            stage1_chan <= issue_chan;
+            stage1_step <= issue_step;
+            stage1_n0 <= issue_n0;
+            stage1_weight <= issue_weight;
+            stage1_stamp <= issue_stamp;
+            stage1_drain_group <= frame[4:3];
+            stage1_sample <= sample;
+            stage2_valid <= stage1_valid & running;
+            stage2_drain <= stage1_drain & running;
+            stage2_group <= stage1_group;
+            stage2_chan <= stage1_chan;
+            stage2_step <= stage1_step;
+            stage2_n0 <= stage1_n0;
+            stage2_weight <= stage1_weight;
+            stage2_stamp <= stage1_stamp;
+            stage2_drain_group <= stage1_drain_group;
+            stage2_sample <= stage1_sample;
         end
     end
+
+    // taps of the group in I+2
+    wire [5:0] op_tap [0:LANES-1];
+    wire [5:0] op_sample [0:LANES-1];
+    wire [1:0] op_bank [0:LANES-1];
+
+    generate
+        for (gt = 0; gt < LANES; gt = gt + 1) begin : gen_op_tap
+            localparam [5:0] LANE_INDEX = gt;
+            assign op_tap[gt] = {2'd0, stage2_group} * LANE_COUNT + LANE_INDEX;
+            assign op_sample[gt] = stage2_n0 + op_tap[gt];
+            assign op_bank[gt] = op_sample[gt][1:0] + stage2_chan[1:0];
+        end
+    endgenerate
 
     // lanes (I+2, I+3), each fed by the kernel bank of its tap
     wire [21:0] lane_product [0:3];
@@ -212,8 +220,8 @@ module ebc_engine #(
                 .clk(clk),
                 .rst_n(rst_n),
                 .kernel_word(ker_rd_data[32 * bank +: 32]),
-                .weight(s2_weight),
-                .step(s2_step),
+                .weight(stage2_weight),
+                .step(stage2_step),
                 .product(lane_product[gl])
             );
         end
@@ -231,15 +239,15 @@ module ebc_engine #(
 
     always @* begin
         for (b = 0; b < 4; b = b + 1) begin
-            drain_chan_low = b[1:0] - s2_sample[1:0];
-            op_valid_next[b] = s2_drain;
-            op_addr_next[b] = {s2_drain_group, drain_chan_low, s2_sample[5:2]};
+            drain_chan_low = b[1:0] - stage2_sample[1:0];
+            op_valid_next[b] = stage2_drain;
+            op_addr_next[b] = {stage2_drain_group, drain_chan_low, stage2_sample[5:2]};
             op_lane_next[b] = 2'd0;
         end
         for (l = 0; l < LANES; l = l + 1) begin
-            if (s2_valid & ~op_tap[l][5]) begin
+            if (stage2_valid & ~op_tap[l][5]) begin
                 op_valid_next[op_bank[l]] = 1'b1;
-                op_addr_next[op_bank[l]] = {s2_chan, op_sample[l][5:2]};
+                op_addr_next[op_bank[l]] = {stage2_chan, op_sample[l][5:2]};
                 op_lane_next[op_bank[l]] = l[1:0];
             end
         end
@@ -250,20 +258,20 @@ module ebc_engine #(
     reg [3:0]  op_drain;
     reg [7:0]  op_addr [0:3];
     reg [1:0]  op_lane [0:3];
-    reg        s3_first;
-    reg [7:0]  s3_stamp;
+    reg        stage3_first;
+    reg [7:0]  stage3_stamp;
     reg [1:0]  rotate_lane [0:3];
-    reg        s4_first;
-    reg [7:0]  s4_stamp;
+    reg        stage4_first;
+    reg [7:0]  stage4_stamp;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             op_valid <= 4'd0;
             op_drain <= 4'd0;
-            s3_first <= 1'b0;
-            s3_stamp <= 8'd0;
-            s4_first <= 1'b0;
-            s4_stamp <= 8'd0;
+            stage3_first <= 1'b0;
+            stage3_stamp <= 8'd0;
+            stage4_first <= 1'b0;
+            stage4_stamp <= 8'd0;
             for (b = 0; b < 4; b = b + 1) begin
                 op_addr[b] <= 8'd0;
                 op_lane[b] <= 2'd0;
@@ -271,11 +279,11 @@ module ebc_engine #(
             end
         end else begin
             op_valid <= op_valid_next & {4{running}};
-            op_drain <= {4{s2_drain & running}};
-            s3_first <= s2_valid & running & (s2_group == 4'd0);
-            s3_stamp <= s2_stamp;
-            s4_first <= s3_first & running;
-            s4_stamp <= s3_stamp;
+            op_drain <= {4{stage2_drain & running}};
+            stage3_first <= stage2_valid & running & (stage2_group == 4'd0);
+            stage3_stamp <= stage2_stamp;
+            stage4_first <= stage3_first & running;
+            stage4_stamp <= stage3_stamp;
             for (b = 0; b < 4; b = b + 1) begin
                 op_addr[b] <= op_addr_next[b];
                 op_lane[b] <= op_lane_next[b];
@@ -320,8 +328,8 @@ module ebc_engine #(
             htw_valid <= 1'b0;
             htw <= 8'd0;
         end else begin
-            htw_valid <= s4_first & running;
-            htw <= cycle_stamp + 8'd1 - s4_stamp;
+            htw_valid <= stage4_first & running;
+            htw <= cycle_stamp + 8'd1 - stage4_stamp;
         end
     end
 

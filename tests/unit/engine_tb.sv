@@ -133,6 +133,7 @@ module engine_tb #(
     end
 
     // checks
+    int cycle = 0;
     int checks = 0;
     int errors = 0;
 
@@ -184,7 +185,6 @@ module engine_tb #(
     int level_model [0:15];
     logic [255:0] frame_model;
 
-    int cycle = 0;
     int run_count = 0;
     bit was_running = 1'b0;
     int frame_pos = 0;
