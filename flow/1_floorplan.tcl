@@ -1,0 +1,114 @@
+# Stage 1: die, core, rows and tracks, sized from the netlist's cell area after the scan swap
+source flow/settings.tcl
+source flow/util.tcl
+
+set_thread_count $threads
+read_kit_lefs
+read_kit_libs
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Areas of the netlist
+array set twin_of $scan_twins
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+set swap_count 0
+set swap_delta 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macro_count
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[info exists twin_of($name)] && ![scan_excluded [$inst getName]]} {
+        set twin [$db findMaster $twin_of($name)]
+        set swap_delta [expr {$swap_delta + [master_area $twin] - $area}]
+        incr swap_count
+    }
+}
+
+# Cells that scan stitching adds: the enable tree, lockups with their ties, the output buffers
+set tree_buffers 0
+set level $swap_count
+while {$level > 1} {
+    set level [expr {int(ceil(double($level) / $scan_fanout))}]
+    incr tree_buffers $level
+}
+set buffer_area [master_area [$db findMaster $scan_enable_buffer]]
+set lockup_area [master_area [$db findMaster $lockup_cell]]
+set tie_area [master_area [$db findMaster $tiehi_cell]]
+set out_area [master_area [$db findMaster $scan_out_buffer]]
+set lockup_count [expr {2 * $scan_chain_count}]
+set scan_added [expr {$tree_buffers * $buffer_area + $lockup_count * ($lockup_area + $tie_area) \
+    + $scan_chain_count * $out_area}]
+
+set placed_area [expr {$cell_area + $swap_delta + $scan_added}]
+set needed [expr {$placed_area + $macro_area}]
+set core_target [expr {$needed / $target_utilization}]
+
+# Die height H from (aspect * H - 2 mx) (H - 2 my) = core area, mx and my the core margins
+set a $die_aspect
+set mx $core_margin_x
+set my $core_margin_y
+set qa $a
+set qb [expr {-2.0 * ($mx + $a * $my)}]
+set qc [expr {4.0 * $mx * $my - $core_target}]
+set height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+
+# Rows and sites
+set rows [expr {int(round(($height - 2.0 * $my) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $my}]
+set sites [expr {int(round(($a * $die_height - 2.0 * $mx) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $mx}]
+set core_area [expr {$core_width * $core_height}]
+
+# Arithmetic
+file mkdir $report_dir
+set report [open $report_dir/1_floorplan.txt w]
+set lines {}
+lappend lines "netlist                       $netlist"
+lappend lines [format "standard cells, as synthesized %12.1f um2 (%d instances)" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]]
+lappend lines [format "scan swap, %5d flops         %+12.1f um2" $swap_count $swap_delta]
+lappend lines [format "scan enable tree, %4d buffers %+12.1f um2" $tree_buffers [expr {$tree_buffers * $buffer_area}]]
+lappend lines [format "lockups and ties, %4d         %+12.1f um2" $lockup_count [expr {$lockup_count * ($lockup_area + $tie_area)}]]
+lappend lines [format "scan output buffers, %2d        %+12.1f um2" $scan_chain_count [expr {$scan_chain_count * $out_area}]]
+lappend lines [format "standard cells after scan      %12.1f um2" $placed_area]
+lappend lines [format "macros, %2d                     %12.1f um2" $macro_count $macro_area]
+lappend lines [format "cells + macros                 %12.1f um2" $needed]
+lappend lines [format "core at %.0f%% utilization        %12.1f um2 = %.1f / %.2f" \
+    [expr {100.0 * $target_utilization}] $core_target $needed $target_utilization]
+lappend lines [format "die height from (%.0f H - %.2f)(H - %.2f) = core: H = %.2f um" $a [expr {2 * $mx}] [expr {2 * $my}] $height]
+lappend lines [format "rows %d x %.2f um = core height %.2f um, die height %.2f um" $rows $row_height $core_height $die_height]
+lappend lines [format "sites %d x %.2f um = core width %.2f um, die width %.2f um" $sites $site_width $core_width $die_width]
+lappend lines [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+lappend lines [format "core %.2f x %.2f um = %.1f um2, utilization %.2f%%" $core_width $core_height $core_area \
+    [expr {100.0 * $needed / $core_area}]]
+foreach line $lines {
+    puts $line
+    puts $report $line
+}
+close $report
+
+# Die, core and rows
+initialize_floorplan \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]] \
+    -site $site
+
+# Tracks
+foreach layer $track_layers {
+    make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+save_stage 1_floorplan

@@ -1,0 +1,154 @@
+# Stage 2: macros in two rows facing the logic band, channels, halos and the slices' north band
+source flow/settings.tcl
+source flow/util.tcl
+
+open_stage 1_floorplan
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Core and macro sizes
+set core [$block getCoreArea]
+set cx0 [to_um [$core xMin]]
+set cy0 [to_um [$core yMin]]
+set cx1 [to_um [$core xMax]]
+set cy1 [to_um [$core yMax]]
+set die_width [to_um [[$block getDieArea] dx]]
+set master_1p [$db findMaster $sram_1p]
+set master_2p [$db findMaster $sram_2p]
+set w1 [to_um [$master_1p getWidth]]
+set h1 [to_um [$master_1p getHeight]]
+set w2 [to_um [$master_2p getWidth]]
+set h2 [to_um [$master_2p getHeight]]
+
+# Positions snap to sites in x and to rows in y, both on the manufacturing grid
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# North band: the channel slices' cells, counted as scan flops, at the band's density
+array set twin_of $scan_twins
+set slice_area 0.0
+set slice_count 0
+foreach inst [$block getInsts] {
+    if {[slice_of [$inst getName]] < 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[info exists twin_of([$master getName])]} {
+        set master [$db findMaster $twin_of([$master getName])]
+    }
+    set slice_area [expr {$slice_area + [master_area $master]}]
+    incr slice_count
+}
+set band_height [expr {$slice_area / (($cx1 - $cx0) * $slice_band_density)}]
+if {$band_height < $slice_band_min} {
+    set band_height $slice_band_min
+}
+set band_y0 [snap_down [expr {$cy1 - $band_height}] $row_height]
+set band_height [expr {$cy1 - $band_y0}]
+
+# Plan: name, master's width, x, y, orientation
+# Lower row on the south core edge, mirrored so that the pins face north
+set y_low $cy0
+set x_qin [snap_up [expr {$cx0 + $west_zone}] $site_width]
+set x_qout [snap_up [expr {$x_qin + $w2 + $link_gap}] $site_width]
+set x_ker2 [snap_down [expr {$cx1 - $w1}] $site_width]
+set x_ker1 [snap_down [expr {$x_ker2 - $macro_channel - $w1}] $site_width]
+set x_ker0 [snap_down [expr {$x_ker1 - $macro_channel - $w1}] $site_width]
+# u_ker3 above u_ker2, pins facing south towards u_ker2's
+set y_ker3 [snap_up [expr {$cy0 + $h1 + $kernel_gap}] $row_height]
+# Upper row under the north band, pins facing south, u_acc3 at the east edge
+set y_acc [snap_down [expr {$band_y0 - $macro_halo - $h2}] $row_height]
+set x_acc3 [snap_down [expr {$cx1 - $w2}] $site_width]
+set x_acc2 [snap_down [expr {$x_acc3 - $macro_channel - $w2}] $site_width]
+set x_acc1 [snap_down [expr {$x_acc2 - $macro_channel - $w2}] $site_width]
+set x_acc0 [snap_down [expr {$x_acc1 - $macro_channel - $w2}] $site_width]
+
+set plan [list \
+    u_qin  $x_qin  $y_low MX \
+    u_qout $x_qout $y_low MX \
+    u_ker0 $x_ker0 $y_low MX \
+    u_ker1 $x_ker1 $y_low MX \
+    u_ker2 $x_ker2 $y_low MX \
+    u_ker3 $x_ker2 $y_ker3 R0 \
+    u_acc0 $x_acc0 $y_acc R0 \
+    u_acc1 $x_acc1 $y_acc R0 \
+    u_acc2 $x_acc2 $y_acc R0 \
+    u_acc3 $x_acc3 $y_acc R0]
+
+# Fit
+set misses {}
+if {$x_acc0 < $cx0 + $west_zone} {
+    lappend misses [format "accumulator row needs %.2f um from the west zone, core gives %.2f" \
+        [expr {$x_acc3 + $w2 - $x_acc0}] [expr {$cx1 - $cx0 - $west_zone}]]
+}
+if {$x_ker0 < $x_qout + $w2 + $macro_channel} {
+    lappend misses "lower row overlaps: u_ker0 at $x_ker0, u_qout ends at [expr {$x_qout + $w2}]"
+}
+if {$y_acc < $y_ker3 + $h1 + $macro_row_gap} {
+    lappend misses "u_acc3 at y $y_acc lies within $macro_row_gap um of u_ker3's top [expr {$y_ker3 + $h1}]"
+}
+if {[llength $misses]} {
+    foreach miss $misses {
+        puts "ERROR: $miss"
+    }
+    error "the macro plan does not fit the core"
+}
+
+# Placement
+set report [open $report_dir/2_macros.txt w]
+puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f (%d slice cells, %.1f um2 after scan)" \
+    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $slice_area]
+foreach {prefix x y orient} $plan {
+    set inst [macro_named $prefix]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    set line [format "%-6s %-24s %-4s %9.3f %8.3f %9.3f %8.3f" $prefix [$inst getName] [$inst getOrient] \
+        [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    puts $line
+    puts $report $line
+}
+close $report
+
+# Halos: no rows within the halo of a macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Channels between neighbouring macros of a row: soft blockages keep global placement out
+proc channel_blockage {left right} {
+    set a [[macro_named $left] getBBox]
+    set b [[macro_named $right] getBBox]
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+    create_blockage -region [list [to_um [$a xMax]] [to_um $y0] [to_um [$b xMin]] [to_um $y1]] -soft
+}
+
+foreach {left right} {u_qin u_qout u_ker0 u_ker1 u_ker1 u_ker2 u_acc0 u_acc1 u_acc1 u_acc2 u_acc2 u_acc3} {
+    channel_blockage $left $right
+}
+
+# North band: one region per channel slice, under its sixteenth of the north edge
+for {set channel 0} {$channel < 16} {incr channel} {
+    set x0 [expr {max($cx0, $die_width * $channel / 16.0)}]
+    set x1 [expr {min($cx1, $die_width * ($channel + 1) / 16.0)}]
+    set region [odb::dbRegion_create $block slice_$channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $band_y0] [to_dbu $x1] [to_dbu $cy1]
+    set group [odb::dbGroup_create $region slice_$channel]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[slice_of [$inst getName]] == $channel} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "gen_slice\[$channel\].u_slice has no cells"
+    }
+}
+
+save_stage 2_macros

@@ -1,0 +1,119 @@
+# Settings of the physical flow of sundog_ebc, by stage; every stage script sources this file
+
+# Design and folders
+set design sundog_ebc
+set netlist $::env(PNR_NETLIST)
+set result_dir $::env(PNR_DIR)
+set report_dir $result_dir/reports
+set threads 4
+
+# Kit views: slow corner for placement and timing at placement
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_1p RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_lefs [list $kit_ref/sg13g2_sram/lef/$sram_1p.lef $kit_ref/sg13g2_sram/lef/$sram_2p.lef]
+set slow_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib]
+
+# Modes and their constraints, read from the repository root
+set mode_sdcs [list func flow/func.sdc shift flow/shift.sdc capture flow/capture.sdc]
+set place_sdc flow/func.sdc
+
+# Wire values: the kit's ORFS platform (per-layer RC correlated to extraction)
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# 1 floorplan
+set target_utilization 0.52
+set die_aspect 4.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+# Core margins: 21 sites at the sides and 3 rows at the top and bottom, as rows start on
+# multiples of the row height from the die's corner; both on the track grid
+set core_margin_x 10.08
+set core_margin_y 11.34
+# Tracks on Metal1 to Metal5 at the cells' own grid, not the LEF pitches (0.42 vertical, 0.48 horizontal)
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# Signals on Metal1 to Metal5 (Metal1 for pin access); TopMetal1 and TopMetal2 carry no signal
+set signal_layers {Metal1 Metal5}
+set route_layers Metal2-Metal5
+# Cells added after synthesis, counted ahead into the area: scan enable buffers (one per 8 flops)
+# and lockup latches with their tie cells (at most two per chain)
+set scan_fanout 8
+set lockup_cell sg13g2_dllrq_1
+set tiehi_cell sg13g2_tiehi
+set tielo_cell sg13g2_tielo
+set scan_enable_buffer sg13g2_buf_2
+set scan_out_buffer sg13g2_buf_4
+
+# 2 macros
+set west_zone 60.0
+set macro_channel 35.0
+# The link pins (68) need the qin to qout gap; 40 um gives 83 tracks on each of Metal2 and Metal4
+set link_gap 40.0
+# Gap between the facing pin edges of u_ker2 and u_ker3, for their read registers
+set kernel_gap 40.0
+set macro_halo 4.0
+# North band of the channel slices: at least this high, more if their cells need it at this density
+set slice_band_min 60.0
+set slice_band_density 0.55
+set macro_row_gap 30.0
+
+# 3 pins
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_corner_avoidance 20.0
+
+# 4 scan swap: plain flop and its scan twin
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+# The clock controllers' own flops stay unscanned (the specification, section 11.1)
+set scan_exclude {u_occ_core u_occ_link}
+
+# 5 power grid
+set rail_width 0.44
+# Metal5 straps lie over rails of their own net, or they block the rails' via stacks to TopMetal1:
+# rails alternate VSS, VDD every row (3.78 um) from VSS at the core's bottom, so the pitch is an
+# odd number of row pairs (7 x 7.56 um) and the first (VSS) strap is centred on the fifth rail
+set strap_m5_width 2.0
+set strap_m5_pitch 52.92
+set strap_m5_offset 14.12
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+# Over the SRAMs: one VDD and VSS pair in the lower part of the macro (VDD! pins reach only 47 um up
+# from the pin edge) and pairs over the upper part (VDDARRAY! starts at 45 or 53 um)
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 10.0
+
+# 6 global placement
+set place_density 0.62
+set place_timing_driven 1
+set place_seed 1
+
+# 7 scan stitch
+set scan_chain_count 8
+set scan_length_spread 0.10
+set scan_first_stage_pattern {*sync_stage1*}
+
+# 8 detailed placement
+set max_displacement 50
+
+# Cells that placement repairs may not use: clock gates, hold delay cells, bus keeper, the flop the
+# platform bars, physical cells
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+}
