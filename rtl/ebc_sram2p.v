@@ -14,6 +14,7 @@ module ebc_sram2p (
     // MEN is held low in scan shift so that the array keeps its contents
     wire rd_men;
     wire wr_men;
+    wire [31:0] wr_port_dout_unused;
     assign rd_men = rd_en & ~tst_scan_en;
     assign wr_men = wr_en & ~tst_scan_en;
 
@@ -42,7 +43,7 @@ module ebc_sram2p (
         .B_ADDR(wr_addr),
         .B_DIN(wr_data),
         .B_DLY(1'b1),
-        .B_DOUT(),
+        .B_DOUT(wr_port_dout_unused),
         .B_BM({32{1'b1}}),
         .B_BIST_CLK(1'b0),
         .B_BIST_EN(1'b0),
