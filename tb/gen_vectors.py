@@ -64,6 +64,9 @@ P_THRESH = 32
 P_XTOTAL = 48
 P_PROBES = 49
 P_BAND = 50
+P_XDROP_FIRST = 51
+P_XDROP_END = 52
+P_IN_INDEX = 53
 PARAMS = 64
 
 F_SETUP = 1 << 0
@@ -89,6 +92,8 @@ APB_OP_WRITE = 1
 APB_OP_EXPECT = 2
 
 A_CTRL = 0x000
+A_EDGE_COUNT = 0x010
+A_LATE_COUNT = 0x014
 A_HTW_MAX = 0x020
 A_THRESH = 0x040
 A_LEVEL = 0x080
@@ -179,11 +184,16 @@ class Segment:
         self.probe_ok = False
         self.flushed = set()
         self.frames = 0
-        self.start = CAL_END * PERIOD if calibrate else 2 * PERIOD
-        for chan in range(16):
-            self.model.set_level(chan, self.levels[chan])
-            high, low = self.thresholds[chan]
-            self.model.set_threshold(chan, high, low)
+        self.start = CAL_END * PERIOD if calibrate else 6 * PERIOD
+        self.xdrop = (0, 0)
+        if not calibrate:
+            self.apb_write(3 * PERIOD, A_EDGE_COUNT, 0)
+            self.apb_write(3 * PERIOD, A_LATE_COUNT, 0)
+        if flags & F_SETUP:
+            for chan in range(16):
+                self.model.set_level(chan, self.levels[chan])
+                high, low = self.thresholds[chan]
+                self.model.set_threshold(chan, high, low)
 
     # Timeline
 
@@ -342,6 +352,14 @@ class Segment:
         self.alts.sort()
         self.probes = probe_number
 
+        # The bench reads LATE_COUNT before and after a probe: no other pop nearby
+        issues = [(r["issue"], n) for n, r in enumerate(self.records) if "issue" in r and not r["flushed"]]
+        for number, record in enumerate(self.records):
+            if record.get("probe"):
+                for issue, other in issues:
+                    if other != number and record["target"] - 100 <= issue <= record["target"] + 40:
+                        raise RuntimeError(f"{self.name}: record {other} pops within a probe's reads")
+
         if self.flags & F_LOOPBACK:
             loop = copy.deepcopy(self.model_start)
             loop.xdet_restart()
@@ -385,6 +403,8 @@ class Segment:
         params[P_XTOTAL] = self.xtotal if hasattr(self, "xtotal") else len(self.xout)
         params[P_PROBES] = self.probes
         params[P_BAND] = BAND
+        params[P_XDROP_FIRST], params[P_XDROP_END] = self.xdrop
+        params[P_IN_INDEX] = self.model.in_index
         events = []
         for record in self.records:
             events.append((record["kind"] << 56) | ((record["target"] & 0xFFFFFF) << 32) | record["word"])
@@ -504,11 +524,374 @@ def run_workload(directory, lanes, kernel):
     paced_phase(segment, drained + 2 * PERIOD, 600, toggler, rng)
     segment.finish(rng)
     segment.write(directory)
-    return segment
+    return [segment]
+
+
+def toward_zero(level, magnitude):
+    """Step of the given size towards level 0, so that levels stay bounded."""
+    return magnitude if level <= 0 else -magnitude
+
+
+def run_close(directory, lanes, kernel):
+    """Edges on one channel closer than a kernel span: bypass distances 1, 2, 3 and more."""
+    rng = random.Random(2002)
+    model = new_model(lanes, kernel)
+    segment = Segment("close_0", model, lanes)
+    segment.begin()
+    segment.probe_ok = True
+    level = [0] * 16
+    cycle = segment.start
+
+    def step_for(chan):
+        step = toward_zero(level[chan], rng.randint(300, 2047))
+        level[chan] += step
+        return step
+
+    # Queued bursts of four: an edge early until its group's drain holds three
+    # more behind it, then all four pop in consecutive cycles, so the first
+    # groups meet at distances 1, 2 and 3
+    offsets = ([0, 0, 0], [0, 1, 1], [1, 0, 1], [1, 1, 0], [0, 0, 1], [1, 1, 1])
+    for burst, chan in enumerate((0, 5, 10, 15, 3, 12, 6, 9, 1, 14, 7, 8)):
+        group = chan // 4
+        period = cycle // PERIOD + 2
+        drain = PERIOD * period + 8 * group + 4
+        first = period + 2
+        segment.edge(drain - 12, lambda i, c=chan, s=step_for(chan):
+                     event_word(c, s, (first - 1) % 64, rng.randint(1, 1023)))
+        for offset in offsets[burst % len(offsets)]:
+            n0 = first - offset
+            segment.edge(0, lambda i, c=chan, s=step_for(chan), n=n0:
+                         event_word(c, s, (n - 1) % 64, rng.randint(1, 1023)), asap=True)
+        cycle = drain + 4 * PERIOD
+
+    # Timed edges on one channel 2 to 32 cycles apart, four at a time
+    timing = PacedTime()
+    for chan, spacings in ((2, (2, 3, 4)), (11, (5, 6, 8)), (4, (11, 16, 23)), (13, (2, 32, 3)),
+                           (7, (4, 2, 5)), (8, (3, 3, 3))):
+        issue = cycle
+        for spacing in (0,) + spacings:
+            issue += spacing
+            segment.edge(issue, lambda i, c=chan, s=step_for(chan): timing.word(c, s, i))
+        cycle = issue + 3 * PERIOD
+
+    # A tap one or two cycles before the drain of the same word, tap first
+    for chan in (0, 5, 10, 15, 2, 7, 8, 13):
+        group = chan // 4
+        for distance in (2, 1):
+            period = cycle // PERIOD + 1
+            issue = PERIOD * period + 8 * group + 4 - distance
+            segment.edge(issue, lambda i, c=chan, s=step_for(chan), k=period:
+                         event_word(c, s, k % 64, 0), probe=True)
+            cycle = issue + 4 * PERIOD
+            chan = (chan + 1) % 16 if chan % 4 != 3 else chan - 1
+
+    toggler = Toggler([rng.randint(300, 2000) for _ in range(16)])
+    paced_phase(segment, cycle + 2 * PERIOD, 80, toggler, rng)
+    segment.finish(rng)
+    segment.write(directory)
+    return [segment]
+
+
+def run_window(directory, lanes, kernel):
+    """Window classes: n0 = d + 1 arriving at each cycle (DR-2), d + W and d + W + 1 (DR-6), late edges."""
+    rng = random.Random(3003)
+    model = new_model(lanes, kernel)
+    segment = Segment("window_0", model, lanes)
+    segment.begin()
+    segment.probe_ok = True
+    level = [0] * 16
+    cycle = segment.start
+
+    def step_for(chan):
+        step = toward_zero(level[chan], rng.randint(300, 2047))
+        level[chan] += step
+        return step
+
+    def word_for(chan, n0, step):
+        return event_word(chan, step, (n0 - 1) % 64, rng.randint(1, 1023))
+
+    # n0 = d + 1 with d seen at the arrival cycle P; I = P + 1
+    for arrival in range(PERIOD):
+        for group in range(4):
+            chan = 4 * group + arrival % 4
+            period = cycle // PERIOD + 1
+            n0 = d_c(chan, period, arrival) + 1
+            step = step_for(chan)
+            segment.edge(PERIOD * period + arrival + 1, lambda i, c=chan, n=n0, s=step: word_for(c, n, s),
+                         probe=True)
+            cycle = PERIOD * period + arrival + 1 + 3 * PERIOD
+
+    # Distances W, W + 1, both pending slots at once, and late distances
+    for group in range(4):
+        chan = 4 * group + 1
+        for distances in ((2,), (1, 2), (2, 1), (3,), (3, 1), (0,), (-5,), (33,), (63,), (0, 1), (1, 0)):
+            period = cycle // PERIOD + 1
+            issue = PERIOD * period + 16
+            d = d_c(chan, period, 16)
+            for number, distance in enumerate(distances):
+                step = step_for(chan)
+                segment.edge(issue, lambda i, n=(d + distance) % 64, s=step: word_for(chan, n, s),
+                             asap=number > 0)
+            cycle = issue + 3 * PERIOD
+
+    # n0 = d + 32: early, waits 30 samples at the head; d + 33 above is late
+    chan = 6
+    period = cycle // PERIOD + 1
+    issue = PERIOD * period + 16
+    d = d_c(chan, period, 16)
+    segment.edge(issue, lambda i, n=(d + 32) % 64, s=step_for(chan): word_for(chan, n, s))
+    cycle = segment.last_issue() + 2 * PERIOD
+
+    toggler = Toggler([rng.randint(300, 2000) for _ in range(16)])
+    paced_phase(segment, cycle, 80, toggler, rng)
+    segment.finish(rng)
+    segment.write(directory)
+    return [segment]
+
+
+def run_fullqueue(directory, lanes, kernel):
+    """Full inbound queue (DR-5): an early edge holds the head while the link fills the queue."""
+    rng = random.Random(4004)
+    model = new_model(lanes, kernel)
+    segment = Segment("fullqueue_0", model, lanes)
+    segment.begin()
+    queue = 840 // segment.groups - 16
+    toggler = Toggler([rng.randint(300, 2000) for _ in range(16)])
+    chan = 7
+    issue = segment.start + 8
+    d = d_c(chan, issue // PERIOD, issue % PERIOD)
+    segment.control(issue - 48, OP_HOOK, 1)
+    segment.edge(issue, lambda i: event_word(chan, toggler.step(chan), (d + 13) % 64, 512))
+    for _ in range(queue + 40):
+        follower = rng.randrange(16)
+        step = toggler.step(follower)
+        segment.edge(0, lambda i, c=follower, s=step: window_word(c, s, i, rng), asap=True)
+    drained = segment.last_issue() + 4 * PERIOD
+    segment.control(drained, OP_CLEAR_HTW)
+    paced_phase(segment, drained + 2 * PERIOD, 80, toggler, rng)
+    segment.finish(rng)
+    segment.write(directory)
+    return [segment]
+
+
+def run_crossing(directory, lanes, kernel):
+    """Crossing detector: thresholds hit exactly (DR-7), thresholds moved, first frames, full outbound queue."""
+    rng = random.Random(5005)
+    model = new_model(lanes, kernel)
+    thresholds = [(rng.randint(200, 3000), -rng.randint(200, 3000)) for _ in range(16)]
+    segment = Segment("crossing_0", model, lanes, ctrl=3, flags=F_SETUP | F_COUNTS | F_XDROP,
+                      thresholds=thresholds)
+    segment.begin()
+    high = [h for h, _ in thresholds]
+    low = [lo for _, lo in thresholds]
+    cycle = segment.start
+    frame = [0] * 16
+
+    def send(values, spacing=PERIOD):
+        nonlocal cycle
+        segment.input_frame(cycle, values)
+        cycle += spacing
+
+    def set_threshold(chan, new_high, new_low):
+        nonlocal cycle
+        segment.set_threshold(cycle, chan, new_high, new_low)
+        high[chan] = new_high
+        low[chan] = new_low
+        cycle += PERIOD
+
+    # First frame: state only, no crossing, whichever side
+    send([high[c] + 5 if c % 2 else low[c] - 5 for c in range(16)])
+
+    # Crossings exactly at each threshold: q = 1024 carries into the index
+    send([high[c] - 37 if c % 2 == 0 else low[c] + 1 for c in range(16)])
+    send([high[c] if c % 2 == 0 else low[c] for c in range(16)])
+    send([high[c] + 100 if c % 2 else low[c] - 100 for c in range(16)])
+    send([high[c] - 1 if c % 2 else low[c] + 1 for c in range(16)])
+    send([high[c] if c % 2 else low[c] for c in range(16)])
+
+    # Quotients near 1 and near 1024, largest span
+    send([32767 if c % 2 == 0 else -32768 for c in range(16)])
+    send([-32768 if c % 2 == 0 else 32767 for c in range(16)])
+    send([high[c] + 1 if c % 2 == 0 else low[c] - 1 for c in range(16)])
+
+    # Random walks
+    for _ in range(40):
+        frame = [max(-32768, min(32767, rng.randint(-4000, 4000))) for _ in range(16)]
+        send(frame)
+
+    # Thresholds moved under the state give no crossing (R2-5)
+    send([0] * 16)
+    for chan in range(16):
+        if chan % 2 == 0:
+            set_threshold(chan, -50, -400)
+        else:
+            set_threshold(chan, 400, 50)
+    send([10 if c % 2 == 0 else -10 for c in range(16)])
+    send([rng.randint(-3000, 3000) for _ in range(16)])
+
+    # XDET_ENABLE off: frames ignored; on again: a first frame at index 0
+    segment.apb_write(cycle, A_CTRL, 1)
+    cycle += PERIOD
+    segment.xin.append(EbcModel.frame_word([3000] * 16))
+    segment.control(cycle, OP_INPUT_FRAME, len(segment.xin) - 1)
+    cycle += PERIOD
+    segment.apb_write(cycle, A_CTRL, 3)
+    segment.model.xdet_restart()
+    cycle += PERIOD
+    send([-3000] * 16)
+    send([3000] * 16)
+
+    # Sixteen crossings a frame, frames 16 cycles apart
+    for number in range(12):
+        send([(5000 if number % 2 == 0 else -5000)] * 16, spacing=16)
+    cycle += PERIOD
+
+    # Outbound queue held full: events beyond its depth are dropped
+    segment.control(cycle, OP_LINK_O_READY, 0)
+    cycle += PERIOD
+    first = len(segment.xout)
+    for number in range(28):
+        send([(5000 if number % 2 == 0 else -5000)] * 16)
+    end = len(segment.xout)
+    cycle += 4 * PERIOD
+    segment.control(cycle, OP_LINK_O_READY, 1)
+    cycle += 20 * PERIOD
+    segment.xdrop = (first, end)
+
+    # Detector after the drops
+    for number in range(8):
+        send([(2500 if number % 2 == 0 else -2500)] * 16)
+
+    toggler = Toggler([rng.randint(300, 2000) for _ in range(16)])
+    paced_phase(segment, cycle + 2 * PERIOD, 60, toggler, rng)
+    segment.finish(rng)
+    segment.write(directory)
+    return [segment]
+
+
+def run_tail(name, seed):
+    """Runs whose own checks are APB ones: a paced phase of section 8 for head_to_write."""
+    def run(directory, lanes, kernel):
+        rng = random.Random(seed)
+        model = new_model(lanes, kernel)
+        amplitudes = [rng.randint(300, 2000) for _ in range(16)]
+        segment = Segment(f"{name}_0", model, lanes, levels=[-(a // 2) for a in amplitudes])
+        segment.begin()
+        paced_phase(segment, segment.start, 100, Toggler(amplitudes), rng)
+        segment.finish(rng)
+        segment.write(directory)
+        return [segment]
+    return run
+
+
+def blocked_burst(segment, cycle, chan, followers, rng, toggler):
+    """An edge early for about 12 samples and edges queued behind it; none pops before they are flushed."""
+    d = d_c(chan, cycle // PERIOD, cycle % PERIOD)
+    segment.edge(cycle, lambda i: event_word(chan, 2000, (d + 13) % 64, 512), flushed=True)
+    for _ in range(followers):
+        other = rng.randrange(16)
+        segment.edge(0, lambda i, c=other: event_word(c, -2000, (d + 2) % 64, 100), asap=True, flushed=True)
+
+
+def run_reset(directory, lanes, kernel):
+    """Reset during traffic (DR-3), ENABLE 0 with edges queued, ENABLE 1 from a cleared state."""
+    rng = random.Random(8008)
+    amplitudes = [rng.randint(300, 2000) for _ in range(16)]
+    toggler = Toggler(amplitudes)
+
+    # Traffic, then rst_n while edges are queued and sums are non-zero
+    first = Segment("reset_0", new_model(lanes, kernel), lanes, flags=F_SETUP,
+                    levels=[-(a // 2) for a in amplitudes])
+    first.begin()
+    cycle = paced_phase(first, first.start, 150, toggler, rng)
+    popped = sum(1 for r in first.records if "issue" in r)
+    first.apb_expect(cycle, A_EDGE_COUNT, popped)
+    blocked_burst(first, cycle + 2 * PERIOD, 3, 20, rng, toggler)
+    reset_at = cycle + 6 * PERIOD
+    first.control(reset_at, OP_HOOK, 2)
+    first.finish(rng, frames=reset_at // PERIOD - 2)
+    first.write(directory)
+
+    # After reset: registers 0, kernel kept; new levels, ENABLE, traffic, then ENABLE 0
+    toggler = Toggler(amplitudes)
+    second = Segment("reset_1", new_model(lanes, kernel), lanes, flags=F_SETUP,
+                     levels=[a // 3 for a in amplitudes])
+    second.begin()
+    cycle = paced_phase(second, second.start, 150, toggler, rng)
+    popped = sum(1 for r in second.records if "issue" in r)
+    second.apb_expect(cycle + 2 * PERIOD, A_EDGE_COUNT, popped)
+    blocked_burst(second, cycle + 4 * PERIOD, 9, 20, rng, toggler)
+    disable_at = cycle + 8 * PERIOD
+    second.control(disable_at, OP_HOOK, 3)
+    second.finish(rng, frames=disable_at // PERIOD - 2)
+    second.write(directory)
+
+    # ENABLE 1 again: sums and pending steps 0, levels kept, queued edges gone
+    third = Segment("reset_2", copy.deepcopy(second.end_model), lanes, flags=F_COUNTS, calibrate=False)
+    third.begin()
+    paced_phase(third, third.start, 150, toggler, rng)
+    third.finish(rng)
+    third.write(directory)
+    return [first, second, third]
+
+
+def run_saturation(directory, lanes, kernel):
+    """Level saturation (sat20) and output saturation (sat16) at both ends."""
+    rng = random.Random(9009)
+    model = new_model(lanes, kernel)
+    levels = [524000, -524000, 30500, -30500, 32767, -32768, 0, 0,
+              523000, -523000, 31000, -31000, 0, 0, 20000, -20000]
+    segment = Segment("saturation_0", model, lanes, levels=levels)
+    segment.begin()
+    timing = PacedTime()
+    plan = {
+        0: [2047] * 4 + [-2047] * 4 + [2047] * 2,
+        1: [-2047] * 4 + [2047] * 4 + [-2047] * 2,
+        2: [2047, -2047] * 5,
+        3: [-2047, 2047] * 5,
+        4: [-2047, 2047] * 5,
+        5: [2047, -2047] * 5,
+        6: [2047] * 3 + [-2047] * 3,
+        7: [-2047] * 3 + [2047] * 3,
+        8: [2047] * 6 + [-2047] * 4,
+        9: [-2047] * 6 + [2047] * 4,
+        10: [2047, 2047, -2047, -2047] * 2,
+        11: [-2047, -2047, 2047, 2047] * 2,
+        12: [2047, -2048] * 4,
+        13: [-2048, 2047] * 4,
+        14: [2047] * 6 + [-2047] * 6,
+        15: [-2047] * 6 + [2047] * 6,
+    }
+    schedule = []
+    for chan, steps in plan.items():
+        for number, step in enumerate(steps):
+            schedule.append((number * 3 + rng.random(), chan, step))
+    schedule.sort()
+    issue = segment.start
+    for _, chan, step in schedule:
+        segment.edge(issue, lambda i, c=chan, s=step: timing.word(c, s, i))
+        issue += 10 + rng.randrange(3) * 16
+
+    # Three edges of step 2047 within one sample on channels 6 and 7
+    for chan, step in ((6, 2047), (7, -2047), (6, -2047), (7, 2047)):
+        issue += 4 * PERIOD
+        for number in range(3):
+            segment.edge(issue, lambda i, c=chan, s=step: timing.word(c, s, i), asap=number > 0)
+    segment.finish(rng)
+    segment.write(directory)
+    return [segment]
 
 
 RUNS = {
     "workload": run_workload,
+    "close": run_close,
+    "window": run_window,
+    "fullqueue": run_fullqueue,
+    "crossing": run_crossing,
+    "apb": run_tail("apb", 6006),
+    "corestop": run_tail("corestop", 7007),
+    "reset": run_reset,
+    "saturation": run_saturation,
 }
 
 
@@ -524,8 +907,9 @@ def main():
     flat = [kernel[bank][word] for bank in range(4) for word in range(256)]
     write_hex(args.out, "kernel.hex", flat, 8)
     for name in args.runs:
-        segment = RUNS[name](args.out, args.lanes, kernel)
-        print(f"{name}: {segment.frames} frames, {segment.edge_count} edges, {segment.late_count} late")
+        for segment in RUNS[name](args.out, args.lanes, kernel):
+            print(f"{segment.name}: {segment.frames} frames, {segment.edge_count} edges, "
+                  f"{segment.late_count} late, {segment.probes} probes, {len(segment.xout)} outbound events")
 
 
 if __name__ == "__main__":

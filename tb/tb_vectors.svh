@@ -22,6 +22,9 @@ localparam int P_THRESH = 32;
 localparam int P_XTOTAL = 48;
 localparam int P_PROBES = 49;
 localparam int P_BAND = 50;
+localparam int P_XDROP_FIRST = 51;
+localparam int P_XDROP_END = 52;
+localparam int P_IN_INDEX = 53;
 
 localparam logic [31:0] FORMAT = 32'h0ebc_0001;
 

@@ -19,7 +19,7 @@ if [ -z "$runs" ]; then
 fi
 
 period_ns=6.998
-out=build/bench
+out=build/bench/$simulator
 mkdir -p "$out"
 
 # Kit models: SRAM macros with their behavioural cores, and the standard cells
