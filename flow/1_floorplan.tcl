@@ -10,6 +10,10 @@ link_design $design
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# One tie cell per load, so that no tie net spans the die and placement repairs no tie tree
+repair_tie_fanout $tielo_cell/L_LO
+repair_tie_fanout $tiehi_cell/L_HI
+
 # Areas of the netlist
 array set twin_of $scan_twins
 set cell_area 0.0
@@ -76,7 +80,7 @@ file mkdir $report_dir
 set report [open $report_dir/1_floorplan.txt w]
 set lines {}
 lappend lines "netlist                       $netlist"
-lappend lines [format "standard cells, as synthesized %12.1f um2 (%d instances)" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]]
+lappend lines [format "standard cells, ties split     %12.1f um2 (%d instances)" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]]
 lappend lines [format "scan swap, %5d flops         %+12.1f um2" $swap_count $swap_delta]
 lappend lines [format "scan enable tree, %4d buffers %+12.1f um2" $tree_buffers [expr {$tree_buffers * $buffer_area}]]
 lappend lines [format "lockups and ties, %4d         %+12.1f um2" $lockup_count [expr {$lockup_count * ($lockup_area + $tie_area)}]]

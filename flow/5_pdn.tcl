@@ -6,12 +6,7 @@ open_stage 4_scan_swap
 set block [ord::get_db_block]
 
 # Supplies: cells on VDD and VSS, the SRAMs' periphery, array and ground pins with them
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails, Metal5 east-west, TopMetal1 north-south as the block's supply pins

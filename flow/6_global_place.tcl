@@ -14,10 +14,6 @@ if {$place_timing_driven} {
     global_placement -density $place_density -random_seed $place_seed
 }
 
-# One tie cell per load, next to it, so that no tie net spans the die
-repair_tie_fanout -separation 5 $tielo_cell/L_LO
-repair_tie_fanout -separation 5 $tiehi_cell/L_HI
-
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/6_global_place.txt
 report_tns >> $report_dir/6_global_place.txt

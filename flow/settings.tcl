@@ -106,6 +106,8 @@ set place_seed 1
 set scan_chain_count 8
 set scan_length_spread 0.10
 set scan_first_stage_pattern {*sync_stage1*}
+set asynchronous_inputs {rst_n tst_cap_core tst_cap_link}
+set scan_domain_order {clk_apb clk_link clk_core}
 
 # 8 detailed placement
 set max_displacement 50

@@ -105,8 +105,8 @@ proc scan_flop_masters {} {
 
 # Clock domain of a flop: the functional-mode clocks that reach its clock pin
 proc clock_domain {inst pin_name} {
-    set pin [get_pins -quiet [$inst getName]/$pin_name]
-    if {$pin eq ""} {
+    set pin [sta::find_pin [$inst getName]/$pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
         error "no pin [$inst getName]/$pin_name"
     }
     set names {}
@@ -140,4 +140,73 @@ proc boxes_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Supply connections, again after cells are added
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Flops of the design (scanned or not), by master name
+proc is_flop {inst} {
+    return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+
+# The cell that drives a net, through buffers; returns {kind object}: inst, port, or none
+proc driver_through_buffers {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port $bterm]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list none ""]
+        }
+        set inst [$driver getInst]
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+            return [list inst $inst]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list none ""]
+        }
+    }
+    return [list none ""]
+}
+
+# A synchronizer's first stage: named so in the RTL (ebc_sync, ebc_rstsync), or a flop whose D comes
+# straight from a flop of another clock domain or from an asynchronous input
+proc first_stage {inst domain_of} {
+    upvar $domain_of domains
+    if {[string match $::scan_first_stage_pattern [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [driver_through_buffers $net] kind object
+    if {$kind eq "port"} {
+        return [expr {[$object getName] in $::asynchronous_inputs}]
+    }
+    if {$kind eq "inst" && [is_flop $object]} {
+        set source [$object getName]
+        if {![info exists domains($source)]} {
+            set domains($source) [clock_domain $object CLK]
+        }
+        return [expr {$domains($source) ne $domains([$inst getName])}]
+    }
+    return 0
 }

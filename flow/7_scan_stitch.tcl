@@ -1,0 +1,386 @@
+# Stage 7: eight scan chains stitched by location, lockups at domain changes, scan enable tree.
+# Each chain takes one horizontal band of flops (equal counts), runs east in the band's upper half
+# and back west in its lower half, so that both ends lie near the west edge's tst_si and tst_so.
+source flow/settings.tcl
+source flow/util.tcl
+
+open_stage 6_global_place
+read_sdc $place_sdc
+source $rc_script
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Scan flops, their places and domains
+set flops {}
+array set domain_of {}
+array set place_x {}
+array set place_y {}
+set scan_masters [scan_flop_masters]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set name [$inst getName]
+    set clocks [clock_domain $inst CLK]
+    if {[llength $clocks] != 1} {
+        error "$name is clocked by '$clocks' in func mode; one clock expected"
+    }
+    if {[lsearch -exact $scan_domain_order $clocks] < 0} {
+        error "$name is on $clocks, which scan_domain_order lacks"
+    }
+    set domain_of($name) $clocks
+    set box [$inst getBBox]
+    set place_x($name) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set place_y($name) [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend flops $name
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chain_count} {
+    error "only $flop_count scan flops"
+}
+
+proc by_y {a b} {
+    set d [expr {$::place_y($a) - $::place_y($b)}]
+    if {$d == 0} {
+        return [string compare $a $b]
+    }
+    return [expr {$d < 0 ? -1 : 1}]
+}
+
+proc by_x {a b} {
+    set d [expr {$::place_x($a) - $::place_x($b)}]
+    if {$d == 0} {
+        return [string compare $a $b]
+    }
+    return [expr {$d < 0 ? -1 : 1}]
+}
+
+# Order within a band: smaller domains first, west to east; the last domain east in the upper half
+# and west in the lower half
+proc band_order {names} {
+    set order {}
+    set segments {}
+    foreach domain $::scan_domain_order {
+        set members {}
+        foreach name $names {
+            if {$::domain_of($name) eq $domain} {
+                lappend members $name
+            }
+        }
+        if {[llength $members]} {
+            lappend segments $members
+        }
+    }
+    set last [expr {[llength $segments] - 1}]
+    for {set s 0} {$s < $last} {incr s} {
+        set order [concat $order [lsort -command by_x [lindex $segments $s]]]
+    }
+    set rest [lsort -command by_y [lindex $segments $last]]
+    set half [expr {[llength $rest] / 2}]
+    set lower [lrange $rest 0 [expr {$half - 1}]]
+    set upper [lrange $rest $half end]
+    set order [concat $order [lsort -command by_x $upper] [lsort -decreasing -command by_x $lower]]
+    return $order
+}
+
+# Bands of equal counts, from south to north
+set sorted [lsort -command by_y $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+    lappend chains [band_order [lrange $sorted $first $last]]
+}
+
+# No chain ends on a synchronizer's first stage: the last flop of the chain's final domain that is
+# not one moves to the end
+set moved {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set tail [lindex $order end]
+    if {![first_stage [$block findInst $tail] domain_of]} {
+        continue
+    }
+    set found -1
+    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+        set name [lindex $order $i]
+        if {$domain_of($name) ne $domain_of($tail)} {
+            break
+        }
+        if {![first_stage [$block findInst $name] domain_of]} {
+            set found $i
+            break
+        }
+    }
+    if {$found < 0} {
+        error "chain $chain: no flop other than a synchronizer's first stage can end it"
+    }
+    set name [lindex $order $found]
+    set order [lreplace $order $found $found]
+    lappend order $name
+    lset chains $chain $order
+    lappend moved "chain $chain: $tail was last, $name now ends it"
+}
+
+# Netlist edits
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "net $name exists"
+    }
+    return $net
+}
+
+proc new_inst {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "instance $name exists"
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The net on a flop's Q, made if Q is open
+proc q_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net "scan_q_[$inst getId]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# A tie cell left without loads goes, with its net
+proc drop_idle_tie {inst} {
+    set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        $output disconnect
+        odb::dbNet_destroy $net
+    }
+    if {[$output getNet] eq "NULL"} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+proc is_tie {inst} {
+    return [expr {[[$inst getMaster] getName] in [list $::tielo_cell $::tiehi_cell]}]
+}
+
+# tst_so[i]: the RTL's tie-low gives way to the chain. Returns {net NET} for a net that a new output
+# buffer drives, or {pin ITERM} for the input of a port buffer that synthesis or placement put there
+proc free_output {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net "${name}_scan"]
+        $bterm connect $net
+        return [list net $net]
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq ""} {
+        return [list net $net]
+    }
+    set inst [$driver getInst]
+    if {[is_tie $inst]} {
+        if {$loads} {
+            $bterm disconnect
+            set net [new_net "${name}_scan"]
+            $bterm connect $net
+        } else {
+            $driver disconnect
+        }
+        drop_idle_tie $inst
+        return [list net $net]
+    }
+    if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] && $loads == 0} {
+        set input [$inst findITerm A]
+        lassign [driver_through_buffers [$input getNet]] kind source
+        if {$kind ne "inst" || ![is_tie $source]} {
+            error "$name is buffered from $kind [expr {$source eq "" ? "" : [$source getName]}], not from a tie cell"
+        }
+        $input disconnect
+        drop_idle_tie $source
+        return [list pin $input]
+    }
+    error "$name is driven by [$inst getName] ([[$inst getMaster] getName]), not a tie cell"
+}
+
+# Stitching
+set lockups {}
+set lockup_count 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set previous ""
+    foreach name $order {
+        set inst [$block findInst $name]
+        set scd [$inst findITerm SCD]
+        if {$previous eq ""} {
+            $scd connect [port_net "tst_si\[$chain\]"]
+        } elseif {$domain_of($previous) eq $domain_of($name)} {
+            $scd connect [q_net [$block findInst $previous]]
+        } else {
+            # Lockup latch, open while the launching domain's clock is low
+            set source [$block findInst $previous]
+            set latch [new_inst $lockup_cell "scan_lockup_${chain}_$lockup_count" $place_x($name) $place_y($name)]
+            set tie [new_inst $tiehi_cell "scan_lockup_tie_${chain}_$lockup_count" $place_x($name) $place_y($name)]
+            set high [new_net "scan_lockup_high_${chain}_$lockup_count"]
+            set out [new_net "scan_lockup_q_${chain}_$lockup_count"]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            [$latch findITerm D] connect [q_net $source]
+            [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+            [$latch findITerm Q] connect $out
+            $scd connect $out
+            lappend lockups [list $chain [$latch getName] $previous $domain_of($previous) $name $domain_of($name)]
+            incr lockup_count
+        }
+        set previous $name
+    }
+
+    # Scan output through a buffer: the port's own, if it has one
+    set tail [$block findInst $previous]
+    lassign [free_output "tst_so\[$chain\]"] kind object
+    if {$kind eq "pin"} {
+        $object connect [q_net $tail]
+    } else {
+        set buffer [new_inst $scan_out_buffer "scan_out_buf_$chain" $place_x($previous) $place_y($previous)]
+        [$buffer findITerm A] connect [q_net $tail]
+        [$buffer findITerm X] connect $object
+    }
+}
+
+# Scan enable tree: groups of at most scan_fanout pins, split along the longer side,
+# a buffer at each group's centre, level by level up to one root on tst_scan_en
+proc split_groups {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    # Split in proportion to whole groups, so that groups come out nearly full
+    set count [llength $sorted]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set half [expr {$count * ($groups / 2) / $groups}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set sinks {}
+foreach name $flops {
+    lappend sinks [list [[$block findInst $name] findITerm SCE] $place_x($name) $place_y($name)]
+}
+set level 0
+set buffer_count 0
+while {1} {
+    set groups [split_groups $sinks $scan_fanout]
+    set last_level [expr {[llength $groups] == 1}]
+    set next {}
+    set index 0
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach point $group {
+            set sx [expr {$sx + [lindex $point 1]}]
+            set sy [expr {$sy + [lindex $point 2]}]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        # The buffer goes to the member nearest the centre, which lies on rows, not on a macro
+        set best ""
+        foreach point $group {
+            set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $point
+            }
+        }
+        set cx [lindex $nearest 1]
+        set cy [lindex $nearest 2]
+        set buffer [new_inst $scan_enable_buffer "scan_enable_buf_${level}_$index" $cx $cy]
+        set net [new_net "scan_enable_${level}_$index"]
+        [$buffer findITerm X] connect $net
+        foreach point $group {
+            [lindex $point 0] connect $net
+        }
+        lappend next [list [$buffer findITerm A] $cx $cy]
+        incr index
+        incr buffer_count
+    }
+    set sinks $next
+    incr level
+    if {$last_level} {
+        break
+    }
+}
+[lindex $sinks 0 0] connect [port_net tst_scan_en]
+
+connect_supplies
+
+# Chain description
+set lines {}
+lappend lines "# Scan chains of $design, written by flow/7_scan_stitch.tcl from $result_dir/6_global_place.odb"
+lappend lines "# chain: scan in, scan out, length; then each flop in shift order with its func-mode clock"
+lappend lines "# lockup: chain, latch, launching flop and clock, capturing flop and clock"
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    lappend lengths [llength $order]
+    lappend lines "chain $chain tst_si\[$chain\] tst_so\[$chain\] length [llength $order]"
+    set position 0
+    foreach name $order {
+        lappend lines "  $position $name $domain_of($name)"
+        incr position
+    }
+}
+foreach lockup $lockups {
+    lappend lines "lockup [join $lockup { }]"
+}
+foreach line $moved {
+    lappend lines "# end moved: $line"
+}
+set chain_file [open $result_dir/scan_chains.txt w]
+puts $chain_file [join $lines "\n"]
+close $chain_file
+
+set summary [open $report_dir/7_scan_stitch.txt w]
+foreach line [list "scan flops $flop_count in $scan_chain_count chains, lengths $lengths" \
+    "lockup latches $lockup_count" "scan enable buffers $buffer_count in $level levels" {*}$moved] {
+    puts $line
+    puts $summary $line
+}
+close $summary
+
+save_stage 7_scan_stitch
