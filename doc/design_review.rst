@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reading: ordinary operation, limits, errors, mode changes and budgets. Each finding below was worked through a concrete case. The plan was changed for each, and the specification records the fix. No requirement was eased.
+
+Severity: *high* corrupts output data or hangs an interface; *medium* misses a stated target; *low* costs margin only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - At the throughput limit the next edge waits 7 cycles behind the running edge and up to 4 for the drain, then 8 more to its first write: 15 to 19 cycles against the cap of 11.
+     - medium
+     - Latency counted from the cycle the edge is at the head and in the window. Four edges in flight; a new edge's first group issues the next cycle; the drain takes four fixed single cycles a frame and no pop precedes one. Pop to first write is 6 cycles.
+     - ``HTW_MAX`` read and ``FIGURE head_to_write`` printed in every bench run; workload and burst phases.
+   * - DR-2
+     - An edge with ``n0 = d+1`` popped two cycles before the drain reads ``d+1``: the drain sends ``d+1`` without tap 0, and tap 0 lands in the word that now stands for ``d+65``.
+     - high
+     - The window is tested against the drain position at the first group's issue cycle, which the fixed drain cycles make exact. Late edges apply their step at the next undrained sample and drop the residual.
+     - Bench window run: ``n0 = d+1`` arriving at each of the 32 cycles of a frame; every frame compared with the model.
+   * - DR-3
+     - After power-up or a reset in traffic the ring holds old or random sums for up to 64 frames.
+     - high
+     - All 256 words of each accumulator bank are written 0 after every core reset and on ``ENABLE``; nothing pops and ``smp_o_valid`` stays low until done.
+     - Bench reset run; sign-off gate simulation from random and all-ones starts.
+   * - DR-4
+     - With ``clk_core`` stopped and ``rst_n`` released, an APB read never completes.
+     - high
+     - ``apb_pslverr`` at once while the core domain is in reset; 64-cycle time-out.
+     - Bench APB run with ``clk_core`` stopped.
+   * - DR-5
+     - 257 queued edges at 9.1 cycles each wait 73 samples; an edge 47 samples late reads as 17 ahead and is written 64 samples after its time.
+     - high
+     - ``lnk_i_ready`` falls at N entries, N derived from ``LANES`` (specification, section 6.6).
+     - Bench full-queue run.
+   * - DR-6
+     - A pending-step store covering a 32-sample window needs 7,168 flops, 23% of the planned cells.
+     - medium
+     - Window W = 2 samples; edges further ahead wait at the head; 16 x 2 slots.
+     - Bench window run with ``n0 = d+W`` and ``d+W+1``; cell count at first synthesis.
+   * - DR-7
+     - A rising crossing with ``x1`` equal to the threshold gives a quotient of 1024/1024, kept as 0 in 10 bits: the event is stamped one sample early.
+     - high
+     - The quotient is kept to 11 bits and carries into the sample index.
+     - Bench crossing run with ``x1`` exactly at each threshold, both directions.
+   * - DR-8
+     - A core trunk chained west to east spreads the taps by 1.26 ns over 2,800 um; with SRAM pins 0.3 ns early the skew is 1.56 ns against 0.6.
+     - medium
+     - Unloaded feeder to mid-strip, then a balanced tree to equal-delay taps with equal leaf levels.
+     - Own skew and insertion report after the first clock tree; sign-off ``clocks``.
+   * - DR-9
+     - The first floorplan's lower row needs 3,582 um against a 3,300 um die.
+     - medium
+     - West zone of 60 um; ``u_ker2`` and ``u_ker3`` face to face at the east end; rows checked against the 52% outline.
+     - Trial floorplan and placement picture with no macro overlap.
+   * - DR-10
+     - Port buffer, clock gate, select and root cost 0.85 to 1.1 ns, not 0.4: insertion 3.1 to 3.36 ns with derate.
+     - medium
+     - At most three cells in the controller path; budget 1.0 + 0.8 + 0.8 ns, 2.73 ns with derate.
+     - Own insertion report at the slow corner, east-end sinks, every mode.
+   * - R2-1
+     - A 16-bit coefficient times a 12-bit step rounded to 24 bits by dropping 4 bits: three close edges of step 2047 near -1 wrap the sum to +4.6 million, an error of 8,192 step units.
+     - high
+     - Q1.15 coefficients; products rounded by 7 bits to 8 fraction bits; sums hold +/-32,768 step units; the level is aligned to 8 fraction bits before rounding and saturation.
+     - Model arithmetic tests; bench close-edges and saturation runs.
+   * - R2-2
+     - After an APB time-out the next write completes without being carried out, because the old request still stands.
+     - high
+     - The request and its data stay up until the late acknowledge, which is discarded; accesses meanwhile fail at once. A timed-out write may still take effect.
+     - Bench APB core-stopped run with a second write after the time-out.
+   * - R2-3
+     - An edge stamped 10.25 taken as ``n0`` 10, phase 8 is placed at 9.75: later edges come out earlier.
+     - high
+     - ``n0`` is the first sample at or after the edge; phase and weight come from ``(1024 - frac) mod 1024``.
+     - Model tests (10.25 gives ``n0`` 11, phase 24); bench window and workload runs with the model's kernel.
+   * - R2-4
+     - The link accepts about 90 edges while the core is in reset or disabled; they pass later as new edges, 64 samples late, and none is counted.
+     - high
+     - ``lnk_i_ready`` stays low until a synchronized ``core_ready`` (out of reset, cleared, enabled); ``u_qin`` is flushed while ``ENABLE`` is 0.
+     - Bench reset run with ``clk_core`` stopped after ``rst_n`` rises; disable and enable in traffic.
+   * - R2-5
+     - A threshold lowered under the state, or the first frame after reset, makes the divider divide by zero or give a negative quotient.
+     - high
+     - A crossing is reported only when ``x0`` lies on the far side of the threshold; the first frame only sets ``x0`` and the state.
+     - Model tests; bench crossing run.

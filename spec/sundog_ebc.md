@@ -67,7 +67,7 @@ Example: an edge stamped 10.25 (`index` 10, `frac` 256) has `n0` = 11 and `phi` 
 
 ### Kernel
 
-The kernel is a minimum-phase band-limited step residual, sampled at 32 phases of 32 taps. Coefficient `coef[p][j]` is the residual at time `j + p/32` samples after the edge, in Q1.15 (signed 16 bits, -1.0 = -32768). Each kernel word also stores the slope to the next phase, `slope[p][j] = coef[p+1][j] - coef[p][j]`, with phase 32 of tap j meaning phase 0 of tap j+1 (zero after tap 31). Software computes and loads both. The block uses the stored slope as given, without checking it.
+The kernel is a minimum-phase band-limited step residual, sampled at 32 phases of 32 taps. Coefficient `coef[p][j]` is the residual at time `j + p/32` samples after the edge, in Q1.15 (signed 16 bits, -1.0 = -32768). Each kernel word also stores the slope to the next phase, `slope[p][j] = coef[p+1][j] - coef[p][j]`, with phase 32 of tap j meaning phase 0 of tap j+1. The residual after tap 31 is 0, so `slope[31][31] = -coef[31][31]`. Software computes and loads both. The block uses the stored slope as given, without checking it.
 
 Tap j of phase p lives in kernel bank `j mod 4`, word `8p + j div 4`. The word is `{coef[15:0], slope[15:0]}`.
 
@@ -128,7 +128,7 @@ The drained values pass through the same accumulator pipeline as taps (section 6
 
 `ebc_link_rx` registers each accepted event and writes it into `u_qin` on `clk_link`. `u_qin` crosses to `clk_core` with Gray pointers through two-flop synchronizers. On the core side a prefetched head register holds the oldest event, with its valid flag. The queue delivers one event a cycle to the scheduler while it holds entries.
 
-`lnk_i_ready` is low:
+An entry counts from its write on the link side until its pop from the head register on the core side, so the head register and any word read ahead count. `lnk_i_ready` is low:
 
 - while the link domain is in reset;
 - while the core domain is in reset, has not finished its accumulator clear, or has `ENABLE` at 0, as seen through a two-flop synchronizer from the core flag `core_ready`;
@@ -177,6 +177,8 @@ A drain cycle issued at T follows the same accumulator stages: read at T+3, add 
 
 Pop to first write takes 6 cycles (write in cycle P+6). With the rule that no pop happens before a drain cycle, the first group is never delayed.
 
+The free-slot test uses the slot count at the start of cycle P, so a slot freed by a last group issued in P takes a pop from P+1 on. The step of a popped edge reaches its pending slot at the end of cycle P+1, and `EDGE_COUNT` and `LATE_COUNT` count in P+1.
+
 ### 6.4 Accumulate loop and bypass distances
 
 Each bank sees at most one operation a cycle: lanes of one group hit different banks (consecutive samples of one channel lie in consecutive banks), only one group issues a cycle, and the drain issues alone.
@@ -194,6 +196,10 @@ The add stage therefore compares its address with the two previous writes on its
 ### 6.5 Held level and pending steps
 
 Each channel has a held level `level[c]`, 20 bits signed, and W = 2 pending slots `pend[c][n mod 2]`, 19 bits signed each. A pop adds the edge's step to slot `n0 mod 2` (taken) or `(d + 1) mod 2` (late). The drain of sample n reads slot `n mod 2` in its drain cycle and clears it. Only samples `d + 1` and `d + 2` are ever pending, so the two slots never alias. A slot gathers the steps of one sample over at most about 70 cycles, at most one a cycle, so 19 bits cannot overflow.
+
+A pop in a drain cycle T can be a taken edge with `n0 = d + 2`, whose slot is the one that the drain clears in T. Its step lands at the end of T+1, after the clear, so it survives. No pop happens in T-1, so an add never meets the clear of its slot in one cycle.
+
+Pending slots are 0 whenever the block is not running. Levels keep their values over `ENABLE` and are written only through `LEVEL[c]`.
 
 ### 6.6 Inbound threshold N
 
@@ -296,8 +302,9 @@ A failed write changes nothing, except a timed-out one, which can still take eff
 
 Order where requests meet:
 
-- `ENABLE` written 1 starts the accumulator clear (256 cycles) and restarts the frame counter at sample 0 once it ends. Pending slots clear. Levels keep their values.
-- `ENABLE` written 0 stops the frame counter and the drain at once, drops the edges in flight and any partly filled frame, and flushes `u_qin`. `smp_o_valid` stays low.
+- `ENABLE` rising starts the accumulator clear and restarts the frame counter at sample 0 once it ends; writing 1 while `ENABLE` is already 1 does nothing. `CLEAR_BUSY` is high for 257 cycles after the write takes effect. During the clear the frame counter stands at f = 0, s = 0, with every `d_c` at 63. Pending slots clear. Levels keep their values.
+- While `ENABLE` is 0 the frame counter holds, so `SAMPLE` keeps the last sample drained.
+- `ENABLE` written 0 stops the frame counter and the drain at once, drops the edges in flight and any partly filled frame, and flushes `u_qin`. `smp_o_valid` stays low, except for a frame whose `f` = 8 falls in the cycle in which `ENABLE` falls. Accumulator operations already inside a bank finish there; the clear at the next `ENABLE` removes them.
 - A counter written in the same cycle as it would count takes the write (it reads 0 afterwards).
 - `THRESH[c]` written between input frames applies from the next frame; a write and `smp_i_valid` in the same cycle apply the old thresholds to that frame.
 - `XDET_ENABLE` written 0 drops crossings not yet divided.
