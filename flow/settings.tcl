@@ -2,8 +2,15 @@
 
 # Design and folders
 set design sundog_ebc
-set netlist $::env(PNR_NETLIST)
-set result_dir $::env(PNR_DIR)
+# The Makefile passes the netlist and the result folder; these are their usual places
+set netlist build/synth/sundog_ebc.v
+if {[info exists ::env(PNR_NETLIST)]} {
+    set netlist $::env(PNR_NETLIST)
+}
+set result_dir build/pnr
+if {[info exists ::env(PNR_DIR)]} {
+    set result_dir $::env(PNR_DIR)
+}
 set report_dir $result_dir/reports
 set threads 4
 
@@ -28,6 +35,9 @@ set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # 1 floorplan
 set target_utilization 0.52
+# Placement repairs (timing-driven buffering, design repair) add cells after sizing: the placed
+# design may stand this much above the target
+set utilization_growth 0.06
 set die_aspect 4.0
 set site CoreSite
 set site_width 0.48

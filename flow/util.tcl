@@ -210,3 +210,21 @@ proc first_stage {inst domain_of} {
     }
     return 0
 }
+
+# Pins of the given name that a net reaches, through buffers
+proc loads_through_buffers {net pin_name} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq $pin_name} {
+            lappend found $iterm
+        } elseif {$pin eq "A" && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                set found [concat $found [loads_through_buffers $out $pin_name]]
+            }
+        }
+    }
+    return $found
+}
