@@ -4,6 +4,7 @@ LEF, coloured by kind, into a PNG. Runs in KLayout's Python ($PYTHON_EXE), which
 Usage: $PYTHON_EXE scripts/picture.py PLACED.def OUT.png
 """
 
+import hashlib
 import os
 import re
 import struct
@@ -74,7 +75,7 @@ def colour_of(name, master):
     return CELL
 
 
-def write_png(path, image):
+def write_png(path, image, notes):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -86,6 +87,8 @@ def write_png(path, image):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", header))
+        for keyword, text in notes:
+            handle.write(chunk(b"tEXt", keyword.encode("latin-1") + b"\x00" + text.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
 
@@ -174,7 +177,19 @@ def main():
         x, y = int(match.group(1)), int(match.group(2))
         paint(x - mark, y - mark, x + mark, y + mark, PORT)
 
-    write_png(png_path, image)
+    with open(def_path, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    notes = [
+        ("Software", "scripts/picture.py (make picture)"),
+        ("Source", "%s sha256 %s" % (def_path, digest)),
+        (
+            "Comment",
+            "sundog_ebc placed: grey SRAMs with their pin edge in red, blue scan flops, purple channel "
+            "slices (alternating shades by channel), green other cells, red lockup latches, orange scan "
+            "buffers, black ports, light grey rows",
+        ),
+    ]
+    write_png(png_path, image, notes)
     print("wrote %s: %d x %d px, %.2f um a pixel" % (png_path, WIDTH_PX, height_px, 1.0 / (scale * 1000)))
 
 

@@ -1,0 +1,80 @@
+# Physical flow of sundog_ebc through detailed placement. Run from the repository root.
+# A stage reruns only when the content of its inputs changes: each stage has a stamp file that holds
+# the SHA-256 of its inputs and is rewritten only when that list changes.
+
+include tools/tools.mk
+
+PNR_DIR := build/pnr
+export PNR_DIR
+export PNR_NETLIST := $(SYNTH_NETLIST)
+
+COMMON := flow/settings.tcl flow/util.tcl
+SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc $(wildcard flow/sdc/*.tcl)
+
+STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_stitch 8_detail_place
+
+.PHONY: all place picture timing checks clean-pnr FORCE $(STAGES)
+
+all: place
+
+place: $(PNR_DIR)/8_detail_place.odb
+
+$(STAGES): %: $(PNR_DIR)/%.odb
+
+# Stamps
+define stamp
+	@mkdir -p $(PNR_DIR)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -20 $(PNR_DIR)/logs/$(1).log; exit 1)
+	@grep -E '^(ERROR|Error)' $(PNR_DIR)/logs/$(1).log && exit 1 || true
+endef
+
+$(PNR_DIR)/1_floorplan.stamp: FORCE
+	$(call stamp,flow/1_floorplan.tcl $(COMMON) $(PNR_NETLIST))
+$(PNR_DIR)/2_macros.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,flow/2_macros.tcl $(COMMON) $(PNR_DIR)/1_floorplan.odb)
+$(PNR_DIR)/3_pins.stamp: $(PNR_DIR)/2_macros.odb FORCE
+	$(call stamp,flow/3_pins.tcl $(COMMON) $(PNR_DIR)/2_macros.odb)
+$(PNR_DIR)/4_scan_swap.stamp: $(PNR_DIR)/3_pins.odb FORCE
+	$(call stamp,flow/4_scan_swap.tcl $(COMMON) $(PNR_DIR)/3_pins.odb)
+$(PNR_DIR)/5_pdn.stamp: $(PNR_DIR)/4_scan_swap.odb FORCE
+	$(call stamp,flow/5_pdn.tcl $(COMMON) $(PNR_DIR)/4_scan_swap.odb)
+$(PNR_DIR)/6_global_place.stamp: $(PNR_DIR)/5_pdn.odb FORCE
+	$(call stamp,flow/6_global_place.tcl $(COMMON) $(SDCS) $(PNR_DIR)/5_pdn.odb)
+$(PNR_DIR)/7_scan_stitch.stamp: $(PNR_DIR)/6_global_place.odb FORCE
+	$(call stamp,flow/7_scan_stitch.tcl $(COMMON) $(SDCS) $(PNR_DIR)/6_global_place.odb)
+$(PNR_DIR)/8_detail_place.stamp: $(PNR_DIR)/7_scan_stitch.odb FORCE
+	$(call stamp,flow/8_detail_place.tcl $(COMMON) $(SDCS) $(PNR_DIR)/7_scan_stitch.odb)
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.stamp
+	$(call run_stage,$*)
+
+# Placed database as DEF, for 'signoff run --early'
+$(PNR_DIR)/placed.def: $(PNR_DIR)/8_detail_place.odb
+
+# Timing at placement, every mode
+timing: $(PNR_DIR)/8_detail_place.odb
+	$(PNR) -exit flow/report_place_timing.tcl > $(PNR_DIR)/logs/report_place_timing.log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/logs/report_place_timing.log; exit 1)
+	@cat $(PNR_DIR)/reports/place_timing_summary.txt
+
+# Picture of the placed layout
+picture: doc/placed.png
+
+doc/placed.png: $(PNR_DIR)/8_detail_place.odb scripts/picture.py
+	$(PYTHON_EXE) scripts/picture.py $(PNR_DIR)/placed.def $@
+
+# Own checks of the placed design
+checks: $(PNR_DIR)/8_detail_place.odb
+	$(PNR) -exit scripts/check_floorplan.tcl
+	$(PNR) -exit scripts/check_scan.tcl
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+FORCE:
