@@ -76,6 +76,7 @@ set_dont_use {sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops
+set_reset_inputs rst_n
 
 set options {}
 foreach dir $includes {
@@ -94,6 +95,10 @@ if {[llength $gates] < 2} {
 set_dont_touch $placed
 
 read_sdc -read_dir /opt/signoff flow/func.sdc
+
+# Port budgets count from the mean clock arrival at the registers (at_mean_arrival), so the clocks
+# are ideal here: gatesyn would otherwise let each input start earlier by its estimate of the tree.
+set_clock_latency 0 [all_clocks]
 
 file mkdir $out
 file delete -force $out/stages

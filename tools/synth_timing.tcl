@@ -1,4 +1,5 @@
 # Timing of the synthesized netlist in OpenSTA: slow corner, ideal clocks, pin loads without wires.
+# Reset and other wide nets are not buffered yet, so paths through them read far too slow until layout.
 # Run from the repository root; the environment variable MODE picks func (the default), shift or capture.
 
 set top sundog_ebc
@@ -22,7 +23,13 @@ read_sdc flow/$mode.sdc
 # Reports
 check_setup -verbose > $out/check_setup.txt
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
+foreach clock {clk_core clk_link clk_apb clk_scan} {
+    if {[llength [get_clocks -quiet $clock]]} {
+        report_checks -path_delay max -path_group $clock -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup_$clock.txt
+        report_checks -path_delay max -path_group $clock -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 -digits 3 > $out/setup_internal_$clock.txt
+    }
+}
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.txt
 report_wns > $out/wns.txt
 report_tns > $out/tns.txt

@@ -1,0 +1,73 @@
+# Tools of the flow, synthesis and the equivalence check; included by the Makefile at the repository root
+
+# Keep the including Makefile's first target as the default goal
+tools_goal := $(.DEFAULT_GOAL)
+
+# Tools
+GATESYN ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQ ?= eqcheck
+STA ?= sta
+
+# Slow-corner views
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# RTL: the files that design.json names, else rtl/*.v
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+else
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sundog_ebc.v
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/func.sdc $(sort $(wildcard flow/sdc/*.tcl))
+
+.PHONY: synth synth-timing eqcheck tools-always
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp holds the tool's version and the SHA-256 of every input, and is rewritten only when
+# that text changes, so synthesis reruns on a change of content, not of dates.
+$(SYNTH_DIR)/inputs.sha256: tools-always
+	@mkdir -p $(SYNTH_DIR)
+	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/gatesyn.log 2>&1 || (tail -20 $(SYNTH_DIR)/gatesyn.log; exit 1)
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/gatesyn.log || true
+
+# OpenSTA on the synthesized netlist, every mode
+synth-timing: $(SYNTH_NETLIST)
+	for mode in func shift capture; do \
+	    MODE=$$mode $(STA) -no_splash -exit tools/synth_timing.tcl > $(SYNTH_DIR)/sta_$$mode.log 2>&1 || exit 1; \
+	done
+	@grep -H . $(SYNTH_DIR)/timing_*/wns.txt
+
+# Equivalence of the synthesized netlist with the RTL. eqcheck refuses paths through the build link
+# and inputs in its working folder, so it runs in the real folder with its inputs one folder below.
+# Only exit 0 passes.
+EQ_DIR = $(realpath $(SYNTH_DIR))/eqcheck
+
+eqcheck: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top sundog_ebc $(addprefix --lib ,$(SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/sundog_ebc.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@KIT_LIBS@|$(realpath $(KIT_LIBS))|g' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict' $(EQ_DIR)/run.log; exit $$status
+
+tools-always:
+
+.DEFAULT_GOAL := $(tools_goal)
