@@ -29,12 +29,26 @@ proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+# Slice members: the slice's registers keep their RTL names, its logic does not; a cell whose every
+# load belongs to one slice joins that slice, so that the slice's logic stays beside its registers
+array set owner {}
+set work {}
+foreach inst [$block getInsts] {
+    set channel [slice_of [$inst getName]]
+    if {$channel >= 0} {
+        set owner([$inst getName]) $channel
+        lappend work $inst
+    }
+}
+
+set absorbed [llength [absorb_by_loads owner $work]]
+
 # North band: the channel slices' cells, counted as scan flops, at the band's density
 array set twin_of $scan_twins
 set slice_area 0.0
 set slice_count 0
 foreach inst [$block getInsts] {
-    if {[slice_of [$inst getName]] < 0} {
+    if {![info exists owner([$inst getName])]} {
         continue
     }
     set master [$inst getMaster]
@@ -101,8 +115,8 @@ if {[llength $misses]} {
 
 # Placement
 set report [open $report_dir/2_macros.txt w]
-puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f (%d slice cells, %.1f um2 after scan)" \
-    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $slice_area]
+puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f (%d slice cells, %d of them logic joined by their loads, %.1f um2 after scan)" \
+    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $absorbed $slice_area]
 foreach {prefix x y orient} $plan {
     set inst [macro_named $prefix]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -141,7 +155,8 @@ for {set channel 0} {$channel < 16} {incr channel} {
     set group [odb::dbGroup_create $region slice_$channel]
     set members 0
     foreach inst [$block getInsts] {
-        if {[slice_of [$inst getName]] == $channel} {
+        set name [$inst getName]
+        if {[info exists owner($name)] && $owner($name) == $channel} {
             $group addInst $inst
             incr members
         }

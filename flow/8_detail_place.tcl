@@ -1,4 +1,4 @@
-# Stage 8: design repair, detailed placement, and the placed database as DEF for the early sign-off
+# Stage 8: design and setup repair, detailed placement, and the placed database as DEF for the early sign-off
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -8,10 +8,19 @@ source $rc_script
 set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells
 
-# Slew, load and fanout limits, the scan nets' included
+# Slew, load and fanout limits, the scan nets' included; legalizing moves cells, so a second round
+# repairs what the first legalization stretched
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    repair_design
+    join_slice_groups $slice_join_margin
+    detailed_placement -max_displacement $max_displacement
+}
+# Setup in func mode with ideal clocks, the reset's recovery included; the repair may rebuild cones
+# of logic, which equivalence checks then take longer to prove
 estimate_parasitics -placement
-repair_design
-
+repair_timing -setup
+join_slice_groups $slice_join_margin
 detailed_placement -max_displacement $max_displacement
 improve_placement
 connect_supplies

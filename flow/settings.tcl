@@ -74,6 +74,8 @@ set macro_halo 4.0
 set slice_band_min 60.0
 set slice_band_density 0.55
 set macro_row_gap 30.0
+# Cells added by repairs and stitching that serve one slice alone join its region within this reach
+set slice_join_margin 20.0
 
 # 3 pins
 set pin_layers_horizontal {Metal3}

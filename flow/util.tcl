@@ -228,3 +228,107 @@ proc loads_through_buffers {net pin_name} {
     }
     return $found
 }
+
+# Cells whose every load has one owner join that owner, back through the cones from the given
+# instances; owner_name is an array of instance name to owner. Returns the cells that joined.
+proc absorb_by_loads {owner_name work} {
+    upvar $owner_name owner
+    set joined {}
+    while {[llength $work]} {
+        set next {}
+        foreach inst $work {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach other [[$iterm getNet] getITerms] {
+                    if {![$other isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$other getInst]
+                    set name [$driver getName]
+                    if {[info exists owner($name)] || [[$driver getMaster] isBlock]} {
+                        continue
+                    }
+                    set found [sole_owner $driver owner]
+                    if {$found ne ""} {
+                        set owner($name) $found
+                        lappend next $driver
+                        lappend joined $driver
+                    }
+                }
+            }
+        }
+        set work $next
+    }
+    return $joined
+}
+
+# The one owner of all loads of a cell's outputs, or "" if they have several, none, or a port
+proc sole_owner {inst owner_name} {
+    upvar $owner_name owner
+    set found ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set name [[$load getInst] getName]
+            if {![info exists owner($name)]} {
+                return ""
+            }
+            if {$found ne "" && $owner($name) ne $found} {
+                return ""
+            }
+            set found $owner($name)
+        }
+    }
+    return $found
+}
+
+# Cells that placement or stitching added and that serve one channel slice alone join its group,
+# as the detailed placer keeps every other cell out of the slices' regions. Only cells placed within
+# the margin of the region join: a repeater that placement put further away stays where it drives.
+proc join_slice_groups {margin} {
+    set block [ord::get_db_block]
+    array set owner {}
+    array set group_of {}
+    set work {}
+    foreach group [$block getGroups] {
+        if {![string match slice_* [$group getName]]} {
+            continue
+        }
+        set group_of([$group getName]) $group
+        foreach inst [$group getInsts] {
+            set owner([$inst getName]) [$group getName]
+            lappend work $inst
+        }
+    }
+    set joined [absorb_by_loads owner $work]
+    set reach [to_dbu $margin]
+    set count 0
+    foreach inst $joined {
+        set group $group_of($owner([$inst getName]))
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach box [[$group getRegion] getBoundaries] {
+            if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach \
+                && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+                set near 1
+            }
+        }
+        if {$near} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "join_slice_groups: $count of [llength $joined] cells that serve one slice alone joined its group"
+    return $count
+}

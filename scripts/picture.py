@@ -60,16 +60,38 @@ def read_components(def_path):
     return components
 
 
-def colour_of(name, master):
+def read_groups(def_path):
+    """Channel slice of each instance, from the DEF's GROUPS section (slice_0 to slice_15)."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start = text.find("\nGROUPS")
+    if start < 0:
+        return {}
+    section = text[start:text.find("END GROUPS", start)]
+    members = {}
+    for entry in section.split(";")[1:]:
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        match = re.match(r"slice_(\d+)$", words[1])
+        if not match:
+            continue
+        for word in words[2:]:
+            if word.startswith("+"):
+                break
+            members[word] = int(match.group(1))
+    return members
+
+
+def colour_of(name, master, slice_of):
     if master.startswith("RM_IHPSG13"):
         return MACRO
     if master == "sg13g2_dllrq_1":
         return LOCKUP
     if name.startswith("scan_"):
         return SCAN_BUFFER
-    slice_match = re.match(r"^gen_slice\\?\[(\d+)\\?\]", name)
-    if slice_match:
-        return SLICE[int(slice_match.group(1)) % 2]
+    if name in slice_of:
+        return SLICE[slice_of[name] % 2]
     if master.startswith("sg13g2_sdfrbp"):
         return SCAN_FLOP
     return CELL
@@ -150,12 +172,13 @@ def main():
 
     # Instances: a DEF placement is the lower left of the outline; no macro here is turned by 90
     macros = []
+    slice_of = read_groups(def_path)
     for (x0, y0, master), (name, orient) in read_components(def_path).items():
         if master not in sizes:
             sys.exit("no LEF size for " + master)
         width, height = sizes[master]
         x1, y1 = x0 + int(round(width * units)), y0 + int(round(height * units))
-        colour = colour_of(name, master)
+        colour = colour_of(name, master, slice_of)
         if colour == MACRO:
             macros.append((x0, y0, x1, y1, orient))
         paint(x0, y0, x1, y1, colour)
@@ -185,7 +208,7 @@ def main():
         (
             "Comment",
             "sundog_ebc placed: grey SRAMs with their pin edge in red, blue scan flops, purple channel "
-            "slices (alternating shades by channel), green other cells, red lockup latches, orange scan "
+            "slices' groups (alternating shades by channel), green other cells, red lockup latches, orange scan "
             "buffers, black ports, light grey rows",
         ),
     ]
