@@ -1,8 +1,9 @@
 // Outbound channel slice: hysteresis detector for one channel.
-// On each input frame while xdet_enable is 1 it compares the new sample with
-// the thresholds, updates the state and x0, and on a crossing stores the
-// divider operands until ebc_xdet takes them. The first frame after reset or
-// after xdet_enable rises only sets the state.
+// The input sample is registered at the port. In the next cycle, while
+// xdet_enable is 1, the slice compares it with the thresholds, updates the
+// state and x0, and on a crossing stores the divider operands until ebc_xdet
+// takes them. The first frame after reset or after xdet_enable rises only
+// sets the state.
 module ebc_chslice (
     input  wire        clk,
     input  wire        rst_n,
@@ -19,6 +20,8 @@ module ebc_chslice (
     output reg         falling
 );
 
+    reg         frame_valid;
+    reg  [15:0] x1_data;
     reg  [15:0] x0;
     reg  [5:0]  x0_index;
     reg         above;
@@ -39,11 +42,22 @@ module ebc_chslice (
     wire [15:0] rise_den;
     wire [15:0] fall_den;
 
-    assign x1 = smp_data;
+    // input register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_valid <= 1'b0;
+            x1_data <= 16'd0;
+        end else begin
+            frame_valid <= smp_valid;
+            x1_data <= smp_data;
+        end
+    end
+
+    assign x1 = x1_data;
     assign x0_signed = x0;
     assign high = thresh[15:0];
     assign low = thresh[31:16];
-    assign frame = smp_valid & xdet_enable;
+    assign frame = frame_valid & xdet_enable;
 
     // comparisons
     assign x1_at_high = (x1 >= high);
@@ -66,8 +80,8 @@ module ebc_chslice (
     // divider operands: 1 to 65535 when a crossing is taken, so 16 bits are exact
     assign rise_num = thresh[15:0] - x0;
     assign fall_num = x0 - thresh[31:16];
-    assign rise_den = smp_data - x0;
-    assign fall_den = x0 - smp_data;
+    assign rise_den = x1_data - x0;
+    assign fall_den = x0 - x1_data;
 
     // state
     always @(posedge clk or negedge rst_n) begin
@@ -79,7 +93,7 @@ module ebc_chslice (
         end else if (!xdet_enable) begin
             first_frame <= 1'b1;
         end else if (frame) begin
-            x0 <= smp_data;
+            x0 <= x1_data;
             x0_index <= in_index;
             above <= above_next;
             first_frame <= 1'b0;

@@ -3,8 +3,10 @@
 // two-flop synchronizer. The read side reads ahead into a four-entry buffer
 // whose first entry is the head register, so one word leaves per cycle
 // although SRAM data is registered at the macro. The pointer that crosses to
-// the write side counts pops, so the write-side count includes the words read
-// ahead, and room is reported while that count is below THRESHOLD.
+// the write side counts the words that have entered the head register, so the
+// write-side count includes the words read ahead but not the head, as the
+// specification, section 6.6, counts them; room is reported while that count
+// is below THRESHOLD.
 module ebc_queue #(
     parameter THRESHOLD = 256
 ) (
@@ -41,17 +43,18 @@ module ebc_queue #(
     reg  [8:0]  wr_binary;
     reg  [8:0]  wr_gray;
     wire [8:0]  wr_binary_next;
-    wire [8:0]  pop_gray_at_wr;
-    wire [8:0]  pop_binary_at_wr;
+    wire [8:0]  head_gray_at_wr;
+    wire [8:0]  head_binary_at_wr;
     wire [8:0]  wr_count;
     wire [31:0] wr_count_wide;
 
     reg  [8:0]  rd_binary;
     reg  [8:0]  rd_gray;
     wire [8:0]  rd_binary_next;
-    reg  [8:0]  pop_binary;
-    reg  [8:0]  pop_gray;
-    wire [8:0]  pop_binary_next;
+    reg  [8:0]  head_binary;
+    reg  [8:0]  head_gray;
+    wire [8:0]  head_binary_next;
+    wire        head_enter;
     wire [8:0]  wr_gray_at_rd;
     wire        sram_not_empty;
     wire        read_enable;
@@ -83,15 +86,15 @@ module ebc_queue #(
     // write-side count and room
     ebc_sync #(
         .WIDTH(9)
-    ) u_pop_gray_sync (
+    ) u_head_gray_sync (
         .clk(wr_clk),
         .rst_n(wr_rst_n),
-        .d(pop_gray),
-        .q(pop_gray_at_wr)
+        .d(head_gray),
+        .q(head_gray_at_wr)
     );
 
-    assign pop_binary_at_wr = gray_to_binary(pop_gray_at_wr);
-    assign wr_count = wr_binary - pop_binary_at_wr;
+    assign head_binary_at_wr = gray_to_binary(head_gray_at_wr);
+    assign wr_count = wr_binary - head_binary_at_wr;
     assign wr_count_wide = {23'd0, wr_count};
 
     // one comparison per reserved value keeps the upstream handshake off the adder
@@ -163,15 +166,18 @@ module ebc_queue #(
     // head register and read-ahead buffer
     assign pop = head_pop & buffer_valid[0];
     assign valid_after_pop = pop ? (buffer_valid >> 1) : buffer_valid;
-    assign pop_binary_next = pop_binary + 9'd1;
+
+    // a word enters the head from entry 1 on a pop, or from the capture register
+    assign head_enter = (pop & buffer_valid[1]) | (capture_valid & ~valid_after_pop[0]);
+    assign head_binary_next = head_binary + 9'd1;
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            pop_binary <= 9'd0;
-            pop_gray <= 9'd0;
-        end else if (pop) begin
-            pop_binary <= pop_binary_next;
-            pop_gray <= pop_binary_next ^ (pop_binary_next >> 1);
+            head_binary <= 9'd0;
+            head_gray <= 9'd0;
+        end else if (head_enter) begin
+            head_binary <= head_binary_next;
+            head_gray <= head_binary_next ^ (head_binary_next >> 1);
         end
     end
 

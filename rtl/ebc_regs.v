@@ -71,6 +71,9 @@ module ebc_regs #(
     reg  [31:0] xout_count;
     reg  [31:0] xdrop_count;
     reg  [7:0]  htw_max;
+    reg         thresh_write;
+    reg  [3:0]  thresh_chan;
+    reg  [31:0] thresh_data;
 
     wire        exec;
     wire        aligned;
@@ -238,14 +241,22 @@ module ebc_regs #(
         end
     end
 
-    // thresholds
+    // Thresholds take effect one cycle after the write because the slices
+    // register smp_i_data first: a frame in the cycle of the write still sees
+    // the old thresholds, as the specification, section 9, requires.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            thresh_write <= 1'b0;
+            thresh_chan <= 4'd0;
+            thresh_data <= 32'd0;
             thresh <= 512'd0;
         end else begin
+            thresh_write <= write_ok & sel_thresh;
+            thresh_chan <= chan;
+            thresh_data <= op_wdata;
             for (c = 0; c < 16; c = c + 1) begin
-                if (write_ok && sel_thresh && chan == c[3:0]) begin
-                    thresh[32*c +: 32] <= op_wdata;
+                if (thresh_write && thresh_chan == c[3:0]) begin
+                    thresh[32*c +: 32] <= thresh_data;
                 end
             end
         end

@@ -3,7 +3,8 @@
 // an eleven-stage restoring divider that produces one quotient bit per stage
 // and accepts one division a cycle. A last stage rounds the quotient up,
 // forms the event and writes it into u_qout, or drops and counts it when the
-// queue has no room. It also counts the input frames for the slices.
+// queue has no room. It also counts the input frames for the slices, on the
+// input-registered frame valid that the slices use.
 module ebc_xdet (
     input  wire         clk,
     input  wire         rst_n,
@@ -27,6 +28,7 @@ module ebc_xdet (
 
     localparam STAGES = 11;
 
+    reg         frame_valid;
     wire [15:0] pick;
     reg  [15:0] pick_num;
     reg  [15:0] pick_den;
@@ -57,11 +59,15 @@ module ebc_xdet (
     // input frame index
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            frame_valid <= 1'b0;
             in_index <= 6'd0;
-        end else if (!xdet_enable) begin
-            in_index <= 6'd0;
-        end else if (smp_valid) begin
-            in_index <= in_index + 6'd1;
+        end else begin
+            frame_valid <= smp_valid;
+            if (!xdet_enable) begin
+                in_index <= 6'd0;
+            end else if (frame_valid) begin
+                in_index <= in_index + 6'd1;
+            end
         end
     end
 

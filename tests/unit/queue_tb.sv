@@ -117,6 +117,7 @@ module queue_tb;
     integer     accepted = 0;
     integer     popped = 0;
     integer     max_occupancy = 0;
+    integer     queued = 0;
     integer     source_mode = 0;     // 0 idle, 1 random, 2 always valid
     integer     sink_mode = 0;       // 0 no pops, 1 random, 2 every cycle
     integer     source_limit = 0;
@@ -132,9 +133,11 @@ module queue_tb;
             accepted = accepted + 1;
             handshake_time = $realtime;
         end
-        if (accepted - popped > max_occupancy) max_occupancy = accepted - popped;
-        if (accepted - popped > N) begin
-            $display("ERROR threshold: %0d words held, more than N = %0d", accepted - popped, N);
+        // words queued behind the head register, as the specification, section 6.6, counts them
+        queued = accepted - popped - (in_head_valid ? 1 : 0);
+        if (queued > max_occupancy) max_occupancy = queued;
+        if (queued > N) begin
+            $display("ERROR threshold: %0d words queued behind the head, more than N = %0d", queued, N);
             errors = errors + 1;
         end
 
@@ -292,8 +295,8 @@ module queue_tb;
         source_limit = accepted + 1000;
         source_mode = 2;
         wait_wr(400);
-        if (accepted - popped != N) begin
-            $display("ERROR threshold: %0d words held with the sink stopped, expected N = %0d",
+        if (accepted - popped != N + 1) begin
+            $display("ERROR threshold: %0d words held with the sink stopped, expected the head and N = %0d",
                      accepted - popped, N);
             errors = errors + 1;
         end
@@ -332,12 +335,12 @@ module queue_tb;
         wait_wr(600);
         @(negedge wr_clk);
         full_write = 1'b0;
-        if (full_written != DEPTH) begin
-            $display("ERROR full: %0d words accepted without pops, expected %0d", full_written, DEPTH);
+        if (full_written != DEPTH + 1) begin
+            $display("ERROR full: %0d words accepted without pops, expected %0d and the head", full_written, DEPTH);
             errors = errors + 1;
         end
         if (full_room) begin
-            $display("ERROR full: room reported with 256 words in the SRAM");
+            $display("ERROR full: room reported with 256 words behind the head");
             errors = errors + 1;
         end
 
@@ -365,7 +368,7 @@ module queue_tb;
             errors = errors + 1;
         end
 
-        $display("queue_tb: %0d inbound words, largest occupancy %0d, %0d full-depth words",
+        $display("queue_tb: %0d inbound words, at most %0d queued behind the head, %0d full-depth words",
                  accepted, max_occupancy, full_written);
         if (errors == 0) begin
             $display("queue_tb: PASS");
