@@ -15,6 +15,10 @@ STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_st
 
 .PHONY: all place picture timing checks clean-pnr FORCE $(STAGES)
 
+ifeq ($(PNR),)
+$(error tools/tools.mk sets no PNR)
+endif
+
 all: place
 
 place: $(PNR_DIR)/8_detail_place.odb
@@ -34,7 +38,7 @@ define run_stage
 	@grep -E '^(ERROR|Error)' $(PNR_DIR)/logs/$(1).log && exit 1 || true
 endef
 
-$(PNR_DIR)/1_floorplan.stamp: FORCE
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) FORCE
 	$(call stamp,flow/1_floorplan.tcl $(COMMON) $(PNR_NETLIST))
 $(PNR_DIR)/2_macros.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,flow/2_macros.tcl $(COMMON) $(PNR_DIR)/1_floorplan.odb)
