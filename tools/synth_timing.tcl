@@ -1,4 +1,4 @@
-# Timing of the synthesized netlist in OpenSTA: slow corner, ideal clocks, pin loads without wires.
+# Timing of the synthesized netlist in OpenSTA: slow corner, ideal clocks, no placement.
 # Reset and other wide nets are not buffered yet, so paths through them read far too slow until layout.
 # Run from the repository root; the environment variable MODE picks func (the default), shift or capture.
 
@@ -19,6 +19,14 @@ read_verilog build/synth/$top.v
 link_design $top
 
 read_sdc flow/$mode.sdc
+
+# Wires: 2.1 fF for each sink of a net, gatesyn's figure from the kit's LEF; no resistance
+foreach net [get_nets *] {
+    set sinks [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {$sinks > 0} {
+        set_load [expr {0.0021 * $sinks}] $net
+    }
+}
 
 # Reports
 check_setup -verbose > $out/check_setup.txt
