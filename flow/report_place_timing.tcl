@@ -48,8 +48,28 @@ foreach mode $modes {
 }
 close $summary
 
-# The 10 worst func-mode paths, one per endpoint
-report_checks -scenes func -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -sort_by_slack -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_timing_func_paths.txt
-report_checks -scenes func -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -sort_by_slack -format end > $report_dir/place_timing_func_ends.txt
+# The 10 worst func-mode paths over all path groups, one per endpoint
+set candidates [find_timing_paths -scenes func -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack]
+set ranked {}
+foreach path $candidates {
+    lappend ranked [list [get_property $path slack] $path]
+}
+set ranked [lrange [lsort -real -index 0 $ranked] 0 9]
+set listing [open $report_dir/place_timing_func_worst10.txt w]
+puts $listing "10 worst setup paths of func mode, one per endpoint, $result_dir/8_detail_place.odb, slow corner"
+set rank 1
+foreach entry $ranked {
+    puts $listing [format "%2d %s" $rank [path_line [lindex $entry 1]]]
+    incr rank
+}
+close $listing
+set detail_file [open $report_dir/place_timing_func_paths.txt w]
+foreach entry $ranked {
+    set endpoint [get_property [lindex $entry 1] endpoint]
+    with_output_to_variable text {
+        report_checks -scenes func -path_delay max -to $endpoint -fields {slew cap fanout} -digits 3
+    }
+    puts $detail_file $text
+}
+close $detail_file

@@ -14,10 +14,13 @@ if {[info exists ::env(PNR_DIR)]} {
 set report_dir $result_dir/reports
 set threads 4
 
-# Kit views: slow corner for placement and timing at placement
+# Kit views: slow corner for placement and timing at placement. Technology and cell LEF are the
+# ORFS platform's, which sign-off reads the layout with: the kit's own tech LEF names its top via
+# rule viaTop1Array, which the platform's lacks, so a DEF made with it does not read there.
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_1p RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lefs [list $kit_ref/sg13g2_sram/lef/$sram_1p.lef $kit_ref/sg13g2_sram/lef/$sram_2p.lef]
@@ -31,7 +34,7 @@ set mode_sdcs [list func flow/func.sdc shift flow/shift.sdc capture flow/capture
 set place_sdc flow/func.sdc
 
 # Wire values: the kit's ORFS platform (per-layer RC correlated to extraction)
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script $platform_dir/setRC.tcl
 
 # 1 floorplan
 set target_utilization 0.52

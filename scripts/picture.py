@@ -29,10 +29,11 @@ PORT = (0, 0, 0)
 
 
 def kit_lefs():
+    # The flow's LEF: cells from the ORFS platform, SRAMs from the kit
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     return [
-        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(platform, "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
     ]
