@@ -110,26 +110,28 @@ module occ_tb;
         end
     endtask
 
-    // two whole pulses aligned to the functional edges
+    // two pulses per request, and every logged pulse and gap whole
     task automatic check_burst(input string name, input integer rises, input integer falls,
                                input real rise [0:15], input real fall [0:15], input real half);
         integer p;
+        integer pulses;
         begin
             if (rises != 2 || falls != 2) begin
                 $display("ERROR %s: %0d rising and %0d falling edges for one request, expected 2 and 2",
                          name, rises, falls);
                 errors = errors + 1;
-            end else begin
-                for (p = 0; p < 2; p = p + 1) begin
-                    if (!near(fall[p] - rise[p], half)) begin
-                        $display("ERROR %s: pulse %0d high for %0.3f ns, expected %0.3f ns",
-                                 name, p, fall[p] - rise[p], half);
-                        errors = errors + 1;
-                    end
+            end
+            pulses = (rises < falls) ? rises : falls;
+            if (pulses > 16) pulses = 16;
+            for (p = 0; p < pulses; p = p + 1) begin
+                if (!near(fall[p] - rise[p], half)) begin
+                    $display("ERROR %s: pulse %0d high for %0.3f ns, expected %0.3f ns",
+                             name, p, fall[p] - rise[p], half);
+                    errors = errors + 1;
                 end
-                if (!near(rise[1] - fall[0], half)) begin
-                    $display("ERROR %s: low phase between pulses %0.3f ns, expected %0.3f ns",
-                             name, rise[1] - fall[0], half);
+                if (p > 0 && !near(rise[p] - fall[p - 1], half)) begin
+                    $display("ERROR %s: low phase before pulse %0d %0.3f ns, expected %0.3f ns",
+                             name, p, rise[p] - fall[p - 1], half);
                     errors = errors + 1;
                 end
             end
