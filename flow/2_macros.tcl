@@ -29,34 +29,52 @@ proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# Slice members: the slice's registers keep their RTL names, its logic does not; a cell whose every
-# load belongs to one slice joins that slice, so that the slice's logic stays beside its registers
+# Group members: the slices' registers keep their RTL names, their logic does not; a cell whose every
+# load belongs to one group joins it, so that a group's logic stays beside its registers. The west
+# zone's group takes the clock controllers, the APB slave, the reset synchronizers and their logic.
 array set owner {}
 set work {}
 foreach inst [$block getInsts] {
-    set channel [slice_of [$inst getName]]
+    set name [$inst getName]
+    set channel [slice_of $name]
     if {$channel >= 0} {
-        set owner([$inst getName]) $channel
+        set owner($name) slice_$channel
         lappend work $inst
+        continue
+    }
+    foreach prefix $west_modules {
+        if {[regexp "^${prefix}\[./\]" $name]} {
+            set owner($name) west
+            lappend work $inst
+        }
     }
 }
-
-set absorbed [llength [absorb_by_loads owner $work]]
+absorb_by_loads owner $work
 
 # North band: the channel slices' cells, counted as scan flops, at the band's density
 array set twin_of $scan_twins
 set slice_area 0.0
 set slice_count 0
+set west_area 0.0
+set slice_logic 0
 foreach inst [$block getInsts] {
-    if {![info exists owner([$inst getName])]} {
+    set name [$inst getName]
+    if {![info exists owner($name)]} {
         continue
     }
     set master [$inst getMaster]
     if {[info exists twin_of([$master getName])]} {
         set master [$db findMaster $twin_of([$master getName])]
     }
+    if {$owner($name) eq "west"} {
+        set west_area [expr {$west_area + [master_area $master]}]
+        continue
+    }
     set slice_area [expr {$slice_area + [master_area $master]}]
     incr slice_count
+    if {[slice_of $name] < 0} {
+        incr slice_logic
+    }
 }
 set band_height [expr {$slice_area / (($cx1 - $cx0) * $slice_band_density)}]
 if {$band_height < $slice_band_min} {
@@ -94,6 +112,17 @@ set plan [list \
     u_acc2 $x_acc2 $y_acc R0 \
     u_acc3 $x_acc3 $y_acc R0]
 
+# Every macro of the netlist is planned
+set planned {}
+foreach {prefix x y orient} $plan {
+    lappend planned [[macro_named $prefix] getName]
+}
+foreach inst [concat [macros_of $sram_1p] [macros_of $sram_2p]] {
+    if {[$inst getName] ni $planned} {
+        error "macro [$inst getName] is not in the plan"
+    }
+}
+
 # Fit
 set misses {}
 if {$x_acc0 < $cx0 + $west_zone} {
@@ -115,8 +144,17 @@ if {[llength $misses]} {
 
 # Placement
 set report [open $report_dir/2_macros.txt w]
+# Row widths: the plan's, and the alternative with u_acc3 in the lower row and u_ker0 and u_ker1
+# stacked face to face like u_ker2 and u_ker3
+set acc_row [expr {4 * $w2 + 3 * $macro_channel}]
+set low_row [expr {2 * $w2 + 3 * $w1 + $link_gap + 3 * $macro_channel}]
+set alternative_low [expr {3 * $w2 + 2 * $w1 + $link_gap + 3 * $macro_channel}]
+puts $report [format "accumulator row %.2f um + west zone %.2f = %.2f um of a %.2f um core: %s" $acc_row $west_zone \
+    [expr {$acc_row + $west_zone}] [expr {$cx1 - $cx0}] [expr {$acc_row + $west_zone <= $cx1 - $cx0 ? "fits" : "does not fit"}]]
+puts $report [format "lower row %.2f um + west zone; with u_acc3 moved down and u_ker0, u_ker1 stacked it would be %.2f um" \
+    $low_row $alternative_low]
 puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f (%d slice cells, %d of them logic joined by their loads, %.1f um2 after scan)" \
-    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $absorbed $slice_area]
+    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $slice_logic $slice_area]
 foreach {prefix x y orient} $plan {
     set inst [macro_named $prefix]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -145,25 +183,44 @@ foreach {left right} {u_qin u_qout u_ker0 u_ker1 u_ker1 u_ker2 u_acc0 u_acc1 u_a
     channel_blockage $left $right
 }
 
-# North band: one region per channel slice, under its sixteenth of the north edge
-for {set channel 0} {$channel < 16} {incr channel} {
-    set x0 [expr {max($cx0, $die_width * $channel / 16.0)}]
-    set x1 [expr {min($cx1, $die_width * ($channel + 1) / 16.0)}]
-    set region [odb::dbRegion_create $block slice_$channel]
+# Regions with their groups: the detailed placer keeps every other cell out of them
+proc make_group {name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [to_dbu $x0] [to_dbu $band_y0] [to_dbu $x1] [to_dbu $cy1]
-    set group [odb::dbGroup_create $region slice_$channel]
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists owner($name)] && $owner($name) == $channel} {
+        set member [$inst getName]
+        if {[info exists ::owner($member)] && $::owner($member) eq $name} {
             $group addInst $inst
             incr members
         }
     }
     if {$members == 0} {
-        error "gen_slice\[$channel\].u_slice has no cells"
+        error "group $name has no cells"
     }
+    return $members
+}
+
+# North band: one region per channel slice, under its sixteenth of the north edge
+for {set channel 0} {$channel < 16} {incr channel} {
+    set x0 [expr {max($cx0, $die_width * $channel / 16.0)}]
+    set x1 [expr {min($cx1, $die_width * ($channel + 1) / 16.0)}]
+    make_group slice_$channel $x0 $band_y0 $x1 $cy1
+}
+
+# West zone, below the band
+set west_x1 [snap_down [expr {$cx0 + $west_zone}] $site_width]
+set west_members [make_group west $cx0 $cy0 $west_x1 $band_y0]
+set west_fill [expr {$west_area / (($west_x1 - $cx0) * ($band_y0 - $cy0))}]
+set report [open $report_dir/2_macros.txt a]
+puts $report [format "west zone %.2f x %.2f um: %d cells, %.1f um2 after scan, %.0f%% full" \
+    [expr {$west_x1 - $cx0}] [expr {$band_y0 - $cy0}] $west_members $west_area [expr {100 * $west_fill}]]
+close $report
+if {$west_fill > $slice_band_density} {
+    error [format "the west zone's cells fill %.0f%% of it" [expr {100 * $west_fill}]]
 }
 
 save_stage 2_macros

@@ -28,6 +28,10 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Each supply net is one connected grid from its TopMetal1 pins down to the rails
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Every SRAM supply pin must touch a via of its net from Metal5
 set report [open $report_dir/5_pdn.txt w]
 set misses 0

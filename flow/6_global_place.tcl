@@ -14,7 +14,7 @@ if {$place_timing_driven} {
     global_placement -density $place_density -random_seed $place_seed
 }
 
-join_slice_groups $slice_join_margin
+join_groups $group_join_margin
 
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/6_global_place.txt

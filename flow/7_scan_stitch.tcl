@@ -347,7 +347,7 @@ while {1} {
 }
 [lindex $sinks 0 0] connect [port_net tst_scan_en]
 
-join_slice_groups $slice_join_margin
+join_groups $group_join_margin
 connect_supplies
 
 # Chain description

@@ -13,20 +13,21 @@ set_dont_use $dont_use_cells
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
     repair_design
-    join_slice_groups $slice_join_margin
+    join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
 }
 # Setup in func mode with ideal clocks, the reset's recovery included; the repair may rebuild cones
 # of logic, which equivalence checks then take longer to prove
 estimate_parasitics -placement
 repair_timing -setup
-join_slice_groups $slice_join_margin
+join_groups $group_join_margin
 detailed_placement -max_displacement $max_displacement
 improve_placement
 connect_supplies
 
-# Legality is a stage result: a failing check stops the flow
-check_placement -verbose
+# Legality is a stage result: check_placement stops the flow on any violation
+check_placement -verbose -report_file_name $report_dir/8_check_placement.rpt
+puts "check_placement: clean"
 
 estimate_parasitics -placement
 set report [open $report_dir/8_detail_place.txt w]

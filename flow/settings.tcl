@@ -66,7 +66,13 @@ set scan_enable_buffer sg13g2_buf_2
 set scan_out_buffer sg13g2_buf_4
 
 # 2 macros
+# Master of each planned macro (the specification, section 4)
+set macro_masters [list \
+    u_acc0 $sram_2p u_acc1 $sram_2p u_acc2 $sram_2p u_acc3 $sram_2p u_qin $sram_2p u_qout $sram_2p \
+    u_ker0 $sram_1p u_ker1 $sram_1p u_ker2 $sram_1p u_ker3 $sram_1p]
 set west_zone 60.0
+# RTL instances of the west zone, beside the west edge's clock, APB, reset and test pins
+set west_modules {u_occ_core u_occ_link u_tclk_apb u_rst_core u_rst_link u_rst_apb u_core_rst_sync u_apb}
 set macro_channel 35.0
 # The link pins (68) need the qin to qout gap; 40 um gives 83 tracks on each of Metal2 and Metal4
 set link_gap 40.0
@@ -77,8 +83,8 @@ set macro_halo 4.0
 set slice_band_min 60.0
 set slice_band_density 0.55
 set macro_row_gap 30.0
-# Cells added by repairs and stitching that serve one slice alone join its region within this reach
-set slice_join_margin 20.0
+# Cells added by repairs and stitching that serve one group alone join its region within this reach
+set group_join_margin 20.0
 
 # 3 pins
 set pin_layers_horizontal {Metal3}

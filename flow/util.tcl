@@ -59,20 +59,20 @@ proc compare_inst_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
-# The macro whose instance path starts with the given RTL instance, as u_acc3 or u_ker2;
-# the flattened name joins levels with a dot or a slash
+# The macro of an RTL instance, as u_acc3 or u_ker2: among the instances of its master (the
+# settings' macro_masters), the one whose flattened name starts with it (levels joined by . or /)
 proc macro_named {prefix} {
+    if {![dict exists $::macro_masters $prefix]} {
+        error "no master planned for $prefix"
+    }
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
+    foreach inst [macros_of [dict get $::macro_masters $prefix]] {
         if {[regexp "^${prefix}\[./\]" [$inst getName]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "macro $prefix: [llength $found] instances match"
+        error "macro $prefix: [llength $found] instances of [dict get $::macro_masters $prefix] match"
     }
     return [lindex $found 0]
 }
@@ -293,18 +293,15 @@ proc sole_owner {inst owner_name} {
     return $found
 }
 
-# Cells that placement or stitching added and that serve one channel slice alone join its group,
-# as the detailed placer keeps every other cell out of the slices' regions. Only cells placed within
-# the margin of the region join: a repeater that placement put further away stays where it drives.
-proc join_slice_groups {margin} {
+# Cells that placement or stitching added and that serve one group alone (a channel slice or the west
+# zone) join it, as the detailed placer keeps every other cell out of the groups' regions. Only cells
+# placed within the margin of the region join: a repeater placed further away stays where it drives.
+proc join_groups {margin} {
     set block [ord::get_db_block]
     array set owner {}
     array set group_of {}
     set work {}
     foreach group [$block getGroups] {
-        if {![string match slice_* [$group getName]]} {
-            continue
-        }
         set group_of([$group getName]) $group
         foreach inst [$group getInsts] {
             set owner([$inst getName]) [$group getName]
@@ -329,6 +326,6 @@ proc join_slice_groups {margin} {
             incr count
         }
     }
-    puts "join_slice_groups: $count of [llength $joined] cells that serve one slice alone joined its group"
+    puts "join_groups: $count of [llength $joined] cells that serve one group alone joined it"
     return $count
 }

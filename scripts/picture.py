@@ -25,6 +25,7 @@ SCAN_FLOP = (60, 100, 200)
 LOCKUP = (230, 30, 30)
 SCAN_BUFFER = (240, 160, 20)
 SLICE = [(150, 60, 170), (200, 120, 220)]
+WEST = (20, 160, 160)
 PORT = (0, 0, 0)
 
 
@@ -62,7 +63,7 @@ def read_components(def_path):
 
 
 def read_groups(def_path):
-    """Channel slice of each instance, from the DEF's GROUPS section (slice_0 to slice_15)."""
+    """Group of each instance from the DEF's GROUPS section: the slice's channel, or -1 for the west zone."""
     with open(def_path) as handle:
         text = handle.read()
     start = text.find("\nGROUPS")
@@ -75,12 +76,16 @@ def read_groups(def_path):
         if len(words) < 2 or words[0] != "-":
             continue
         match = re.match(r"slice_(\d+)$", words[1])
-        if not match:
+        if match:
+            group = int(match.group(1))
+        elif words[1] == "west":
+            group = -1
+        else:
             continue
         for word in words[2:]:
             if word.startswith("+"):
                 break
-            members[word] = int(match.group(1))
+            members[word] = group
     return members
 
 
@@ -92,6 +97,8 @@ def colour_of(name, master, slice_of):
     if name.startswith("scan_"):
         return SCAN_BUFFER
     if name in slice_of:
+        if slice_of[name] < 0:
+            return WEST
         return SLICE[slice_of[name] % 2]
     if master.startswith("sg13g2_sdfrbp"):
         return SCAN_FLOP
@@ -209,7 +216,7 @@ def main():
         (
             "Comment",
             "sundog_ebc placed: grey SRAMs with their pin edge in red, blue scan flops, purple channel "
-            "slices' groups (alternating shades by channel), green other cells, red lockup latches, orange scan "
+            "slices' groups (alternating shades by channel), teal the west zone's group, green other cells, red lockup latches, orange scan "
             "buffers, black ports, light grey rows",
         ),
     ]
