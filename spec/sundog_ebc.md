@@ -128,11 +128,13 @@ The drained values pass through the same accumulator pipeline as taps (section 6
 
 `ebc_link_rx` registers each accepted event and writes it into `u_qin` on `clk_link`. `u_qin` crosses to `clk_core` with Gray pointers through two-flop synchronizers. On the core side a prefetched head register holds the oldest event, with its valid flag. The queue delivers one event a cycle to the scheduler while it holds entries.
 
-An entry counts from its write on the link side until its pop from the head register on the core side, so the head register and any word read ahead count. `lnk_i_ready` is low:
+The link side counts the entries queued behind the head register: words in the SRAM and words read ahead, but not the head itself. It adds the word in its register slice and the word accepted in the current cycle, so the queue holds at most N entries behind the head, N + 1 in all. `lnk_i_ready` is low:
 
 - while the link domain is in reset;
 - while the core domain is in reset, has not finished its accumulator clear, or has `ENABLE` at 0, as seen through a two-flop synchronizer from the core flag `core_ready`;
-- while the inbound queue, as counted on the link side, holds N or more entries, the threshold of section 6.6.
+- while that count reaches N, the threshold of section 6.6.
+
+From a handshake on `lnk_i` to the event standing in the head register takes 36 to 43 ns (6 to 7 core edges), depending on the phase of the two clocks: one link cycle to the SRAM write and the Gray pointer, two core edges in the synchronizer, one to issue the read, one to capture at the macro and one to load the head.
 
 While `ENABLE` is 0 the core side reads and discards every entry of `u_qin`. Events that the link accepted before `ENABLE` fell are therefore dropped and not counted.
 
@@ -298,7 +300,9 @@ An access answers with `apb_pslverr` high when:
 - the core side has not answered within 64 `clk_apb` cycles of the access phase's first cycle (time-out);
 - an earlier, timed-out access is still outstanding (section 10.2).
 
-A failed write changes nothing, except a timed-out one, which can still take effect once the core answers. A failed read returns 0.
+A failed write changes nothing, except a timed-out one, which can still take effect once the core answers. A failed read returns 0. An address whose bits `[1:0]` are not 0 fails. Unused `CTRL` bits are ignored on write and read 0. `HTW_MAX` is 8 bits wide.
+
+`apb_pready` is registered. An access that fails at once ends in its second access-phase cycle. A time-out ends the access in its 65th access-phase cycle when no acknowledge was seen by the 64th. A register access takes 7 `clk_apb` cycles from the setup phase, and a kernel access 3 core cycles more.
 
 Order where requests meet:
 
@@ -306,8 +310,10 @@ Order where requests meet:
 - While `ENABLE` is 0 the frame counter holds, so `SAMPLE` keeps the last sample drained.
 - `ENABLE` written 0 stops the frame counter and the drain at once, drops the edges in flight and any partly filled frame, and flushes `u_qin`. `smp_o_valid` stays low, except for a frame whose `f` = 8 falls in the cycle in which `ENABLE` falls. Accumulator operations already inside a bank finish there; the clear at the next `ENABLE` removes them.
 - A counter written in the same cycle as it would count takes the write (it reads 0 afterwards).
-- `THRESH[c]` written between input frames applies from the next frame; a write and `smp_i_valid` in the same cycle apply the old thresholds to that frame.
-- `XDET_ENABLE` written 0 drops crossings not yet divided.
+- `smp_i_data` is registered at each slice, and the frame is compared one cycle after `smp_i_valid`. A `THRESH[c]` write takes effect one cycle after the core performs it, so a frame whose `smp_i_valid` falls in that cycle still uses the old thresholds.
+- A crossing not yet taken by the detector is replaced by a newer one of the same channel. With input frames at least 16 cycles apart this cannot happen.
+- `XDET_ENABLE` written 0 drops crossings not yet divided and every division in flight; nothing is written to `u_qout` from the next cycle on. `IN_INDEX` restarts at 0.
+- A core reset during an APB access that waits for the core ends it at once with `apb_pslverr`. The request stays up as after a time-out; the core performs it after its reset and that answer is discarded.
 
 ## 10. Resets
 
