@@ -99,7 +99,8 @@ A_THRESH = 0x040
 A_LEVEL = 0x080
 
 # Latency shifts of the scenarios: the bench sends at I - lat_hi, so an edge
-# issues up to BAND cycles early, or one late if calibration missed a phase
+# issues up to BAND cycles early, or one late if calibration missed a phase.
+# A probe record carries in bits [55:51] the shifts that keep its class.
 SHIFTS = tuple(range(-BAND, 2))
 
 
@@ -272,6 +273,14 @@ class Segment:
 
     def check_spread(self, rng):
         nominal = {n: (i, k, a) for n, i, k, a in self._simulate(0, "next")}
+
+        # Shifts at which each edge keeps its nominal class, bit i for SHIFTS[i]
+        self.keeps = {n: 0 for n in nominal}
+        for bit, shift in enumerate(SHIFTS):
+            for number, issue, kind, after in self._simulate(shift, "next"):
+                base = nominal[number]
+                if (kind == "late") == (base[1] == "late") and after == base[2]:
+                    self.keeps[number] |= 1 << bit
         variants = {}
         scenarios = [(shift, rule, None) for shift in SHIFTS for rule in ("next", "same")]
         for _ in range(6):
@@ -406,8 +415,11 @@ class Segment:
         params[P_XDROP_FIRST], params[P_XDROP_END] = self.xdrop
         params[P_IN_INDEX] = self.model.in_index
         events = []
-        for record in self.records:
-            events.append((record["kind"] << 56) | ((record["target"] & 0xFFFFFF) << 32) | record["word"])
+        for number, record in enumerate(self.records):
+            keeps = self.keeps.get(number, 0) if record["kind"] in (EV_PROBE_TAKEN, EV_PROBE_LATE) else 0
+            if record["target"] >= 1 << 19:
+                raise RuntimeError(f"{self.name}: cycle {record['target']} beyond 19 bits")
+            events.append((record["kind"] << 56) | (keeps << 51) | (record["target"] << 32) | record["word"])
         alts = [(f << 32) | (c << 28) | (p << 16) | (v & 0xFFFF) for f, c, p, v in self.alts]
         write_hex(directory, f"{self.name}_par.hex", params, 8)
         write_hex(directory, f"{self.name}_ev.hex", events, 16)

@@ -243,11 +243,14 @@ task automatic play_segment();
     logic [31:0] word;
     logic [31:0] late_before;
     logic [31:0] late_after;
+    bit class_fixed;
+    string got_class;
+    string model_class;
     probe_total = 0;
     for (int i = 0; i < int'(par_mem[P_EVENTS]) && !link_abort; i++) begin
         record = ev_mem[i];
         kind = record[63:56];
-        target = record[55:32];
+        target = record[50:32];
         word = record[31:0];
         case (kind)
             EV_TIMED: begin
@@ -270,9 +273,25 @@ task automatic play_segment();
                 apb_read(A_LATE_COUNT, late_after);
                 probe_late[probe_total] = late_after != late_before;
                 probe_nominal_late[probe_total] = kind == EV_PROBE_LATE;
-                $display("probe %0d: event %08h for issue cycle %0d (period %0d, f %0d) was %s; the vectors hold both classes",
-                         probe_total, word, target, target / 32, target % 32,
-                         probe_late[probe_total] ? "late" : "taken");
+                class_fixed = 1'b1;
+                for (int shift = lat_lo - lat_hi; shift <= 0; shift++) begin
+                    if (!record[51 + shift + 3]) begin
+                        class_fixed = 1'b0;
+                    end
+                end
+                got_class = probe_late[probe_total] ? "late" : "not late";
+                model_class = probe_nominal_late[probe_total] ? "late" : "not late";
+                if (class_fixed) begin
+                    model_class = {model_class, ", fixed by the measured latency spread"};
+                end else begin
+                    model_class = {model_class, ", either class accepted inside the latency spread"};
+                end
+                $display("probe %0d: event %08h for issue cycle %0d (period %0d, f %0d): %s; the model's class %s",
+                         probe_total, word, target, target / 32, target % 32, got_class, model_class);
+                if (class_fixed && probe_late[probe_total] != probe_nominal_late[probe_total]) begin
+                    fail($sformatf("probe %0d: class differs from the model's although the measured latency spread %0d to %0d fixes it",
+                                   probe_total, lat_lo, lat_hi));
+                end
                 probe_total++;
             end
             EV_CONTROL: begin
