@@ -83,7 +83,7 @@ if {$band_height < $slice_band_min} {
 set band_y0 [snap_down [expr {$cy1 - $band_height}] $row_height]
 set band_height [expr {$cy1 - $band_y0}]
 
-# Plan: name, master's width, x, y, orientation
+# Plan: RTL instance, x, y, orientation
 # Lower row on the south core edge, mirrored so that the pins face north
 set y_low $cy0
 set x_qin [snap_up [expr {$cx0 + $west_zone}] $site_width]
