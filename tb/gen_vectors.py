@@ -530,7 +530,7 @@ def run_workload(directory, lanes, kernel):
     toggler = Toggler(amplitudes)
     groups = segment.groups
     queue = 840 // groups - 16
-    saturated_phase(segment, segment.start, 400, toggler, rng, mark_after=queue + 40)
+    saturated_phase(segment, segment.start, 800, toggler, rng, mark_after=queue + 40)
     drained = segment.last_issue() + 4 * PERIOD
     segment.control(drained, OP_CLEAR_HTW)
     paced_phase(segment, drained + 2 * PERIOD, 600, toggler, rng)
