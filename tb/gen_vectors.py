@@ -42,7 +42,7 @@ BAND = 3
 
 FORMAT = 0x0EBC0001
 
-# Parameter word indices, tb/tb_vectors.svh P_*
+# Parameter word indices, P_* in tb/tb_sundog_ebc.sv
 P_FORMAT = 0
 P_LANES = 1
 P_N = 2

@@ -34,7 +34,7 @@ files="tb/tb_sundog_ebc.sv $(ls rtl/*.v)
 start=$(date +%s.%N)
 if [ "$simulator" = verilator ]; then
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        +define+FUNCTIONAL +incdir+tb --top-module tb_sundog_ebc \
+        +define+FUNCTIONAL --top-module tb_sundog_ebc \
         -Mdir "$out/obj" $files > "$out/build.log" 2>&1
     status=$?
     if [ $status -ne 0 ] || [ ! -x "$out/obj/Vtb_sundog_ebc" ]; then
@@ -46,7 +46,6 @@ if [ "$simulator" = verilator ]; then
 else
     {
         echo "+define+FUNCTIONAL"
-        echo "+incdir+tb"
         for file in $files; do
             echo "$file"
         done
