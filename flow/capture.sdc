@@ -13,6 +13,11 @@ set_case_analysis 1 [get_ports tst_mode]
 # tst_scan_en 0: capture; the controllers' multiplexers select the gated functional clocks.
 set_case_analysis 0 [get_ports tst_scan_en]
 
+# Scan shift paths
+# tst_scan_en is 0 in capture, so no scan flop takes its SCD input; the kit's Liberty gives the SCD
+# checks no condition on SCE, so they are cut here. Shift mode times these paths.
+set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdfrbp*]
+
 # Drivers, loads, rules and derates
 source flow/sdc/electrical.tcl
 

@@ -11,6 +11,11 @@ set_case_analysis 0 [get_ports tst_mode]
 # tst_scan_en 0: no shift; the clock controllers pass the functional clocks and the SRAMs are enabled.
 set_case_analysis 0 [get_ports tst_scan_en]
 
+# Scan shift paths
+# tst_scan_en is 0 in functional mode, so no scan flop takes its SCD input; the kit's Liberty gives the
+# SCD checks no condition on SCE, so they are cut here. Shift mode times these paths.
+set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdfrbp*]
+
 # Drivers, loads, rules and derates
 source flow/sdc/electrical.tcl
 
@@ -19,6 +24,14 @@ source /opt/signoff/sdc.tcl
 source flow/sdc/ports_smp.tcl
 source flow/sdc/ports_lnk.tcl
 source flow/sdc/ports_apb.tcl
+
+# Scan ports, idle in functional mode, on clk_core with the core port budget of 2.8 ns:
+# tst_so carries the last flop of each stitched chain.
+set scan_idle_budget [at_mean_arrival clk_core]
+set_input_delay {*}$scan_idle_budget -max 2.8 [get_ports {tst_si[*]}]
+set_input_delay {*}$scan_idle_budget -min 0.0 [get_ports {tst_si[*]}]
+set_output_delay {*}$scan_idle_budget -max 2.8 [get_ports {tst_so[*]}]
+set_output_delay {*}$scan_idle_budget -min 0.0 [get_ports {tst_so[*]}]
 
 # Crossings between clk_core and clk_link
 # Gray pointers of u_qin and u_qout and the core_ready flag, each into a two-flop synchronizer
