@@ -166,46 +166,60 @@ module tb_sundog_ebc;
 
     bit apb_busy = 1'b0;
 
-    task automatic apb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error, output int cycles);
-        while (apb_busy) begin
-            @(posedge clk_apb);
-        end
-        apb_busy = 1'b1;
+    // One process performs every transfer. Verilator inlines tasks into their
+    // callers; a transfer inlined at each call compiles for minutes.
+    bit apb_request = 1'b0;
+    bit apb_request_write = 1'b0;
+    logic [12:0] apb_request_addr = '0;
+    logic [31:0] apb_request_wdata = '0;
+    logic [31:0] apb_answer_rdata = '0;
+    bit apb_answer_error = 1'b0;
+    int apb_answer_cycles = 0;
 
+    initial begin
+        forever begin
+            @(posedge clk_apb);
+            if (apb_request) begin
+                apb_transfer();
+                apb_request = 1'b0;
+            end
+        end
+    end
+
+    task automatic apb_transfer();
         // Setup phase; the bench drives DRIVE_DELAY after the clock edge
-        @(posedge clk_apb);
         #(DRIVE_DELAY);
         apb_psel = 1'b1;
         apb_penable = 1'b0;
-        apb_pwrite = write;
-        apb_paddr = addr;
-        apb_pwdata = wdata;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_addr;
+        apb_pwdata = apb_request_wdata;
 
         // Access phase, counted from its first cycle; outputs sampled mid-cycle
         @(posedge clk_apb);
         #(DRIVE_DELAY);
         apb_penable = 1'b1;
-        cycles = 0;
+        apb_answer_cycles = 0;
         forever begin
             @(negedge clk_apb);
-            cycles++;
-            if (apb_pready !== 1'b0 || cycles >= APB_LIMIT) begin
+            apb_answer_cycles++;
+            if (apb_pready !== 1'b0 || apb_answer_cycles >= APB_LIMIT) begin
                 break;
             end
         end
 
-        rdata = apb_prdata;
-        error = apb_pslverr;
+        apb_answer_rdata = apb_prdata;
+        apb_answer_error = apb_pslverr;
         if (apb_pready !== 1'b1) begin
             fail($sformatf("APB %s 0x%03h: apb_pready is %b after %0d cycles",
-                           write ? "write" : "read", addr, apb_pready, cycles));
-            error = 1'b1;
+                           apb_request_write ? "write" : "read", apb_request_addr, apb_pready, apb_answer_cycles));
+            apb_answer_error = 1'b1;
         end else if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
-            fail($sformatf("APB %s 0x%03h: apb_pslverr is %b", write ? "write" : "read", addr, apb_pslverr));
-            error = 1'b1;
-        end else if (!write && !error && $isunknown(rdata)) begin
-            fail($sformatf("APB read 0x%03h: apb_prdata is %h", addr, rdata));
+            fail($sformatf("APB %s 0x%03h: apb_pslverr is %b", apb_request_write ? "write" : "read",
+                           apb_request_addr, apb_pslverr));
+            apb_answer_error = 1'b1;
+        end else if (!apb_request_write && !apb_answer_error && $isunknown(apb_answer_rdata)) begin
+            fail($sformatf("APB read 0x%03h: apb_prdata is %h", apb_request_addr, apb_answer_rdata));
         end
 
         @(posedge clk_apb);
@@ -213,6 +227,22 @@ module tb_sundog_ebc;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
+    endtask
+
+    task automatic apb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int cycles);
+        while (apb_busy) begin
+            @(posedge clk_apb);
+        end
+        apb_busy = 1'b1;
+        apb_request_write = write;
+        apb_request_addr = addr;
+        apb_request_wdata = wdata;
+        apb_request = 1'b1;
+        wait (!apb_request);
+        rdata = apb_answer_rdata;
+        error = apb_answer_error;
+        cycles = apb_answer_cycles;
         apb_busy = 1'b0;
     endtask
 
@@ -948,6 +978,40 @@ module tb_sundog_ebc;
         end
     endtask
 
+    // One process starts, plays and ends every segment, for the same reason
+    // as the APB process: the runs call it instead of inlining it
+    int segment_request = 0;
+    string segment_request_name = "";
+
+    initial begin
+        forever begin
+            wait (segment_request != 0);
+            case (segment_request)
+                1: start_segment(segment_request_name);
+                2: play_segment();
+                3: finish_segment();
+                default: fail($sformatf("segment request %0d", segment_request));
+            endcase
+            segment_request = 0;
+        end
+    end
+
+    task automatic segment_start(input string name);
+        segment_request_name = name;
+        segment_request = 1;
+        wait (segment_request == 0);
+    endtask
+
+    task automatic segment_play();
+        segment_request = 2;
+        wait (segment_request == 0);
+    endtask
+
+    task automatic segment_finish();
+        segment_request = 3;
+        wait (segment_request == 0);
+    endtask
+
     // Runs of the bench, selected by +test=NAME
 
     // Reset pulse of 100 ns with all clocks running, then wait for the core
@@ -1004,9 +1068,9 @@ module tb_sundog_ebc;
     task automatic traffic_run(input string segment);
         bench_reset();
         load_kernel_apb();
-        start_segment(segment);
-        play_segment();
-        finish_segment();
+        segment_start(segment);
+        segment_play();
+        segment_finish();
         report_htw();
     endtask
 
@@ -1016,9 +1080,9 @@ module tb_sundog_ebc;
         bench_reset();
         print_lanes();
         load_kernel_apb();
-        start_segment("workload_0");
-        play_segment();
-        finish_segment();
+        segment_start("workload_0");
+        segment_play();
+        segment_finish();
         if (edge_interval == 0.0) begin
             fail("the saturated phase did not measure the edge interval");
         end
@@ -1114,9 +1178,9 @@ module tb_sundog_ebc;
         logic [31:0] status;
         bench_reset();
         load_kernel_apb();
-        start_segment("crossing_0");
-        play_segment();
-        finish_segment();
+        segment_start("crossing_0");
+        segment_play();
+        segment_finish();
         repeat (400) begin
             @(posedge clk_link);
         end
@@ -1283,7 +1347,7 @@ module tb_sundog_ebc;
         for (int c = 0; c < 16; c++) begin
             apb_write(A_THRESH + 13'(4 * c), 32'h0);
         end
-        start_segment("apb_0");
+        segment_start("apb_0");
         apb_read(A_STATUS, status);
         if (status[1:0] != 2'b10) begin
             fail($sformatf("STATUS %08h while running: RUNNING 1 and CLEAR_BUSY 0 expected", status));
@@ -1293,8 +1357,8 @@ module tb_sundog_ebc;
                    "LEVEL[3] read with ENABLE 1 after a failed write");
         apb_expect_error(1'b0, A_KERNEL + 13'd8, 32'h0, "KERNEL read with ENABLE 1", cycles);
         apb_expect_error(1'b1, A_KERNEL + 13'd8, 32'hdead_beef, "KERNEL write with ENABLE 1", cycles);
-        play_segment();
-        finish_segment();
+        segment_play();
+        segment_finish();
         report_htw();
 
         // Counters: a write clears, without an error
@@ -1415,9 +1479,9 @@ module tb_sundog_ebc;
             apb_write(A_THRESH + 13'(4 * c), 32'h0);
         end
 
-        start_segment("corestop_0");
-        play_segment();
-        finish_segment();
+        segment_start("corestop_0");
+        segment_play();
+        segment_finish();
         report_htw();
     endtask
 
@@ -1494,9 +1558,9 @@ module tb_sundog_ebc;
         int cycles;
         bench_reset();
         load_kernel_apb();
-        start_segment("reset_0");
-        play_segment();
-        finish_segment();
+        segment_start("reset_0");
+        segment_play();
+        segment_finish();
 
         // After the reset: disabled, registers 0
         wait_core_ready();
@@ -1529,17 +1593,17 @@ module tb_sundog_ebc;
         end
 
         // Traffic from a cleared state, then ENABLE 0 with edges queued
-        start_segment("reset_1");
-        play_segment();
-        finish_segment();
+        segment_start("reset_1");
+        segment_play();
+        segment_finish();
         repeat (200) begin
             @(posedge clk_core);
         end
 
         // ENABLE 1 again: levels kept, sums cleared, queued edges dropped
-        start_segment("reset_2");
-        play_segment();
-        finish_segment();
+        segment_start("reset_2");
+        segment_play();
+        segment_finish();
         report_htw();
     endtask
 
@@ -1558,25 +1622,96 @@ module tb_sundog_ebc;
         finish_run();
     end
 
-    // Run selection
+    // Run selection; each run is a process of its own, which keeps the
+    // compiled coroutines small
+    bit run_selected = 1'b0;
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
         $display("RUN %s, clk_core period %0.3f ns", test_name, period_core);
         case (test_name)
-            "workload": run_workload();
-            "close": run_close();
-            "window": run_window();
-            "fullqueue": run_fullqueue();
-            "crossing": run_crossing();
-            "apb": run_apb();
-            "corestop": run_corestop();
-            "reset": run_reset();
-            "saturation": run_saturation();
-            default: fail($sformatf("unknown run %s", test_name));
+            "workload", "close", "window", "fullqueue", "crossing", "apb", "corestop", "reset", "saturation": begin
+                run_selected = 1'b1;
+            end
+            default: begin
+                fail($sformatf("unknown run %s", test_name));
+                finish_run();
+            end
         endcase
-        finish_run();
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "workload") begin
+            run_workload();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "close") begin
+            run_close();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "window") begin
+            run_window();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "fullqueue") begin
+            run_fullqueue();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "crossing") begin
+            run_crossing();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "apb") begin
+            run_apb();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "corestop") begin
+            run_corestop();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "reset") begin
+            run_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "saturation") begin
+            run_saturation();
+            finish_run();
+        end
     end
 
 endmodule
