@@ -186,6 +186,13 @@ module tb_sundog_ebc;
         end
     end
 
+    function automatic string direction(input bit write);
+        if (write) begin
+            return "write";
+        end
+        return "read";
+    endfunction
+
     task automatic apb_transfer();
         // Setup phase; the bench drives DRIVE_DELAY after the clock edge
         #(DRIVE_DELAY);
@@ -212,10 +219,10 @@ module tb_sundog_ebc;
         apb_answer_error = apb_pslverr;
         if (apb_pready !== 1'b1) begin
             fail($sformatf("APB %s 0x%03h: apb_pready is %b after %0d cycles",
-                           apb_request_write ? "write" : "read", apb_request_addr, apb_pready, apb_answer_cycles));
+                           direction(apb_request_write), apb_request_addr, apb_pready, apb_answer_cycles));
             apb_answer_error = 1'b1;
         end else if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
-            fail($sformatf("APB %s 0x%03h: apb_pslverr is %b", apb_request_write ? "write" : "read",
+            fail($sformatf("APB %s 0x%03h: apb_pslverr is %b", direction(apb_request_write),
                            apb_request_addr, apb_pslverr));
             apb_answer_error = 1'b1;
         end else if (!apb_request_write && !apb_answer_error && $isunknown(apb_answer_rdata)) begin
@@ -280,7 +287,7 @@ module tb_sundog_ebc;
         bit error;
         apb_access(write, addr, wdata, data, error, cycles);
         if (!error) begin
-            fail($sformatf("%s: %s 0x%03h answered without apb_pslverr", what, write ? "write" : "read", addr));
+            fail($sformatf("%s: %s 0x%03h answered without apb_pslverr", what, direction(write), addr));
         end else if (!write && data !== 32'h0) begin
             fail($sformatf("%s: failed read 0x%03h returned 0x%08h, not 0", what, addr, data));
         end
@@ -468,6 +475,9 @@ module tb_sundog_ebc;
                 frame_count++;
                 last_frame_cycle = core_cycle;
             end
+        end else if (rst_n === 1'b1 && frames_expected && frame_count > 0
+                     && frame_count <= MAX_FRAMES && smp_o_data !== got_frames[frame_count - 1]) begin
+            fail($sformatf("smp_o_data changed after frame %0d without smp_o_valid (section 5)", frame_count - 1));
         end
     end
 
@@ -492,6 +502,25 @@ module tb_sundog_ebc;
     function automatic longint now_rel();
         return core_cycle - frame_origin;
     endfunction
+
+    // Outputs held low in reset, section 10.1
+    always @(negedge clk_core) begin
+        if (rst_n === 1'b0 && smp_o_valid !== 1'b0) begin
+            fail($sformatf("smp_o_valid is %b with rst_n low", smp_o_valid));
+        end
+    end
+
+    always @(negedge clk_link) begin
+        if (rst_n === 1'b0 && (lnk_i_ready !== 1'b0 || lnk_o_valid !== 1'b0)) begin
+            fail($sformatf("lnk_i_ready %b, lnk_o_valid %b with rst_n low", lnk_i_ready, lnk_o_valid));
+        end
+    end
+
+    always @(negedge clk_apb) begin
+        if (rst_n === 1'b0 && apb_pready !== 1'b0) begin
+            fail($sformatf("apb_pready is %b with rst_n low", apb_pready));
+        end
+    end
 
     // Inbound handshakes
     longint accept_count = 0;
@@ -1229,6 +1258,9 @@ module tb_sundog_ebc;
         int tries;
         int groups;
         logic [12:0] unmapped [12];
+        longint period_before;
+        longint period_after;
+        bit sample_seen;
         logic [31:0] patterns [4];
 
         // Access in the first APB cycle after rst_n rises: an answer or an error at once
@@ -1239,7 +1271,11 @@ module tb_sundog_ebc;
         #3.0;
         rst_n = 1'b1;
         apb_access(1'b0, A_INFO, 32'h0, info, first_error, cycles);
-        $display("first access after reset: INFO read %s after %0d cycles", first_error ? "failed" : "answered", cycles);
+        if (first_error) begin
+            $display("first access after reset: INFO read failed after %0d cycles", cycles);
+        end else begin
+            $display("first access after reset: INFO read answered after %0d cycles", cycles);
+        end
         if (first_error && (cycles > 3 || info !== 32'h0)) begin
             fail($sformatf("first access after reset failed after %0d cycles with data %08h, not at once with 0", cycles, info));
         end
@@ -1352,6 +1388,23 @@ module tb_sundog_ebc;
         if (status[1:0] != 2'b10) begin
             fail($sformatf("STATUS %08h while running: RUNNING 1 and CLEAR_BUSY 0 expected", status));
         end
+        for (int read = 0; read < 6; read++) begin
+            period_before = now_rel() / 32;
+            apb_read(A_STATUS, status);
+            period_after = now_rel() / 32;
+            sample_seen = 1'b0;
+            for (longint period = period_before; period <= period_after; period++) begin
+                if (status[13:8] == 6'(period % 64)) begin
+                    sample_seen = 1'b1;
+                end
+            end
+            if (!sample_seen) begin
+                fail($sformatf("STATUS.SAMPLE %0d read during periods %0d to %0d", status[13:8], period_before, period_after));
+            end
+            repeat (7) begin
+                @(posedge clk_apb);
+            end
+        end
         apb_expect_error(1'b1, A_LEVEL + 13'd12, 32'h0000_1234, "LEVEL write with ENABLE 1", cycles);
         apb_expect(A_LEVEL + 13'd12, par_mem[P_LEVEL + 3] | (par_mem[P_LEVEL + 3][19] ? 32'hfff0_0000 : 32'h0),
                    "LEVEL[3] read with ENABLE 1 after a failed write");
@@ -1448,7 +1501,11 @@ module tb_sundog_ebc;
         end
         apb_expect(A_THRESH + 13'd16, 32'h0, "THRESH[4], written while a timed-out access was outstanding");
         apb_read(A_THRESH + 13'd12, data);
-        $display("the timed-out write of THRESH[3] %s", data == 32'h1111_2222 ? "took effect once the core answered" : "had no effect");
+        if (data == 32'h1111_2222) begin
+            $display("the timed-out write of THRESH[3] took effect once the core answered");
+        end else begin
+            $display("the timed-out write of THRESH[3] had no effect");
+        end
         if (data != 32'h1111_2222 && data != 32'h0) begin
             fail($sformatf("THRESH[3] reads %08h after the timed-out write of 11112222", data));
         end
