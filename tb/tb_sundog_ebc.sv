@@ -236,6 +236,12 @@ module tb_sundog_ebc;
         apb_pwrite = 1'b0;
     endtask
 
+    // Access-phase cycles of answered accesses
+    int register_cycles_min = 1000;
+    int register_cycles_max = 0;
+    int kernel_cycles_min = 1000;
+    int kernel_cycles_max = 0;
+
     task automatic apb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output int cycles);
         while (apb_busy) begin
@@ -250,6 +256,15 @@ module tb_sundog_ebc;
         rdata = apb_answer_rdata;
         error = apb_answer_error;
         cycles = apb_answer_cycles;
+        if (!error) begin
+            if (addr >= A_KERNEL) begin
+                kernel_cycles_min = cycles < kernel_cycles_min ? cycles : kernel_cycles_min;
+                kernel_cycles_max = cycles > kernel_cycles_max ? cycles : kernel_cycles_max;
+            end else begin
+                register_cycles_min = cycles < register_cycles_min ? cycles : register_cycles_min;
+                register_cycles_max = cycles > register_cycles_max ? cycles : register_cycles_max;
+            end
+        end
         apb_busy = 1'b0;
     endtask
 
@@ -1276,8 +1291,8 @@ module tb_sundog_ebc;
         end else begin
             $display("first access after reset: INFO read answered after %0d cycles", cycles);
         end
-        if (first_error && (cycles > 3 || info !== 32'h0)) begin
-            fail($sformatf("first access after reset failed after %0d cycles with data %08h, not at once with 0", cycles, info));
+        if (first_error && (cycles != 2 || info !== 32'h0)) begin
+            fail($sformatf("first access after reset failed in access-phase cycle %0d with data %08h, not in the second with 0 (section 9)", cycles, info));
         end
         apb_access(1'b1, A_THRESH + 13'd20, 32'h1234_5678, data, write_error, cycles);
         tries = 0;
@@ -1320,9 +1335,10 @@ module tb_sundog_ebc;
         end
 
         // Read-write registers
-        apb_write(A_CTRL, 32'h2);
-        apb_expect(A_CTRL, 32'h2, "CTRL with XDET_ENABLE alone");
-        apb_write(A_CTRL, 32'h0);
+        apb_write(A_CTRL, 32'hffff_fffe);
+        apb_expect(A_CTRL, 32'h2, "CTRL: XDET_ENABLE alone, unused bits read 0");
+        apb_write(A_CTRL, 32'hffff_fffc);
+        apb_expect(A_CTRL, 32'h0, "CTRL: unused bits ignored on write");
         patterns[0] = 32'h8000_7fff;
         patterns[1] = 32'h7fff_8000;
         patterns[2] = 32'h1234_edcb;
@@ -1431,6 +1447,18 @@ module tb_sundog_ebc;
         apb_write(A_CTRL, 32'h0);
         apb_expect(A_KERNEL + 13'd8, kernel_mem[2], "KERNEL[0][2] after a failed write");
         frames_expected = 1'b0;
+
+        // Answer times, section 9: 7 cycles from the setup phase for a register,
+        // 3 core cycles more for the kernel
+        $display("answered accesses: registers in access-phase cycle %0d to %0d, kernel %0d to %0d",
+                 register_cycles_min, register_cycles_max, kernel_cycles_min, kernel_cycles_max);
+        if (register_cycles_max > 6) begin
+            fail($sformatf("a register access took %0d clk_apb cycles from its setup phase, not 7",
+                           register_cycles_max + 1));
+        end
+        if (real'(kernel_cycles_max + 1) * 20.0 > 7.0 * 20.0 + 3.0 * period_core + 20.0) begin
+            fail($sformatf("a kernel access took %0d clk_apb cycles from its setup phase", kernel_cycles_max + 1));
+        end
     endtask
 
     // 7. APB with clk_core stopped (DR-4, R2-2)
@@ -1453,12 +1481,12 @@ module tb_sundog_ebc;
             @(posedge clk_apb);
         end
         apb_expect_error(1'b0, A_INFO, 32'h0, "read with the core domain in reset", cycles);
-        if (cycles > 3) begin
-            fail($sformatf("read with the core in reset failed after %0d cycles, not at once", cycles));
+        if (cycles != 2) begin
+            fail($sformatf("read with the core in reset failed after %0d cycles, not in the second access-phase cycle (section 9)", cycles));
         end
         apb_expect_error(1'b1, A_THRESH + 13'd8, 32'h0bad_0002, "write with the core domain in reset", cycles);
-        if (cycles > 3) begin
-            fail($sformatf("write with the core in reset failed after %0d cycles, not at once", cycles));
+        if (cycles != 2) begin
+            fail($sformatf("write with the core in reset failed after %0d cycles, not in the second access-phase cycle (section 9)", cycles));
         end
         ready_high = 0;
         repeat (100) begin
@@ -1484,16 +1512,16 @@ module tb_sundog_ebc;
         #50.0;
         apb_expect_error(1'b1, A_THRESH + 13'd12, 32'h1111_2222, "write with clk_core stopped", cycles);
         $display("time-out: write with clk_core stopped ended with apb_pslverr after %0d access cycles", cycles);
-        if (cycles < 64 || cycles > 66) begin
-            fail($sformatf("time-out after %0d access cycles, not 64 (section 9)", cycles));
+        if (cycles != 65) begin
+            fail($sformatf("time-out in access-phase cycle %0d, not the 65th (section 9)", cycles));
         end
         apb_expect_error(1'b1, A_THRESH + 13'd16, 32'h3333_4444, "write while a timed-out access is outstanding", cycles);
-        if (cycles > 3) begin
-            fail($sformatf("write behind a timed-out access failed after %0d cycles, not at once", cycles));
+        if (cycles != 2) begin
+            fail($sformatf("write behind a timed-out access failed after %0d cycles, not in the second access-phase cycle (section 9)", cycles));
         end
         apb_expect_error(1'b0, A_THRESH + 13'd4, 32'h0, "read while a timed-out access is outstanding", cycles);
-        if (cycles > 3) begin
-            fail($sformatf("read behind a timed-out access failed after %0d cycles, not at once", cycles));
+        if (cycles != 2) begin
+            fail($sformatf("read behind a timed-out access failed after %0d cycles, not in the second access-phase cycle (section 9)", cycles));
         end
         core_clock_on = 1'b1;
         repeat (20) begin
@@ -1514,16 +1542,16 @@ module tb_sundog_ebc;
         core_clock_on = 1'b0;
         #50.0;
         apb_expect_error(1'b0, A_STATUS, 32'h0, "read with clk_core stopped", cycles);
-        if (cycles < 64 || cycles > 66) begin
-            fail($sformatf("time-out after %0d access cycles, not 64 (section 9)", cycles));
+        if (cycles != 65) begin
+            fail($sformatf("time-out in access-phase cycle %0d, not the 65th (section 9)", cycles));
         end
         core_clock_on = 1'b1;
         tries = 0;
         do begin
             apb_access(1'b0, A_THRESH + 13'd4, 32'h0, data, error, cycles);
             tries++;
-            if (error && cycles > 3) begin
-                fail($sformatf("access after clk_core restarted failed after %0d cycles", cycles));
+            if (error && cycles != 2) begin
+                fail($sformatf("access after clk_core restarted failed in access-phase cycle %0d, not the second", cycles));
             end
         end while (error && tries < 20);
         $display("after clk_core restarted: %0d accesses failed before one was answered", tries - 1);
@@ -1554,6 +1582,7 @@ module tb_sundog_ebc;
 
     task automatic disable_in_traffic();
         logic [31:0] status;
+        logic [31:0] later;
         int waited;
         int ready_high;
         apb_write(A_CTRL, 32'h0);
@@ -1576,6 +1605,17 @@ module tb_sundog_ebc;
         apb_read(A_STATUS, status);
         if (status[1] !== 1'b0) begin
             fail($sformatf("STATUS %08h: RUNNING after ENABLE was written 0", status));
+        end
+
+        // The frame counter holds: SAMPLE stays at the period after the last frame's
+        repeat (20) begin
+            @(posedge clk_apb);
+        end
+        apb_read(A_STATUS, later);
+        if (later[13:8] != status[13:8]
+            || (status[13:8] != 6'(frame_count % 64) && status[13:8] != 6'((frame_count + 1) % 64))) begin
+            fail($sformatf("STATUS.SAMPLE %0d then %0d with ENABLE 0; the last frame was %0d (section 9)",
+                           status[13:8], later[13:8], frame_count - 1));
         end
         $display("ENABLE written 0 with edges queued; smp_o_valid and lnk_i_ready stay low");
     endtask
