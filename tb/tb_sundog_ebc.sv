@@ -310,7 +310,7 @@ module tb_sundog_ebc;
 
     // Vector memories of tb/gen_vectors.py and their loading
 
-    // Parameter words of a segment, tb/gen_vectors.py PARAM_* names
+    // Parameter words of a segment, P_* as tb/gen_vectors.py names them
     localparam int P_FORMAT = 0;
     localparam int P_LANES = 1;
     localparam int P_N = 2;
@@ -329,7 +329,6 @@ module tb_sundog_ebc;
     localparam int P_FLAGS = 15;
     localparam int P_LEVEL = 16;
     localparam int P_THRESH = 32;
-    localparam int P_XTOTAL = 48;
     localparam int P_PROBES = 49;
     localparam int P_BAND = 50;
     localparam int P_XDROP_FIRST = 51;
@@ -459,7 +458,6 @@ module tb_sundog_ebc;
     // Input frame requested by the player
     bit xin_pending = 1'b0;
     int xin_index = 0;
-    int xin_sent = 0;
 
     // Outputs are sampled mid-cycle at the falling edge, so that the bench never
     // races the gated clocks inside the block
@@ -504,12 +502,10 @@ module tb_sundog_ebc;
             smp_i_data = loop_data;
             smp_i_valid = 1'b1;
             loop_pending = 1'b0;
-            xin_sent++;
         end else if (xin_pending) begin
             smp_i_data = xin_mem[xin_index];
             smp_i_valid = 1'b1;
             xin_pending = 1'b0;
-            xin_sent++;
         end
     end
 
@@ -711,8 +707,6 @@ module tb_sundog_ebc;
     // Edge interval measured between two marks of the saturated phase
     longint mark_accepts = 0;
     longint mark_cycle = 0;
-    logic [31:0] mark_edges = '0;
-    longint mark_read_cycle = 0;
     bit mark_read_request = 1'b0;
     logic [31:0] mark_read_value = '0;
     longint mark_read_at = 0;
@@ -901,7 +895,6 @@ module tb_sundog_ebc;
         end
         loopback_on = par_mem[P_FLAGS][F_LOOPBACK];
         loopback_limit = par_mem[P_FRAMES];
-        xin_sent = 0;
         xout_count = 0;
         frame_count = 0;
         frames_expected = 1'b1;
