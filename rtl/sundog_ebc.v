@@ -1,6 +1,6 @@
 // Sundog-EBC event-to-sample boundary converter, top level
 module sundog_ebc #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     output wire [255:0] smp_o_data,
     output wire         smp_o_valid,
