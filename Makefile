@@ -82,3 +82,27 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 FORCE:
+
+# Clock tree, routing and hand-off stages
+-include flow/cts.mk
+-include flow/route.mk
+
+# Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
+# equivalence proof and early checks, and the flow through placement with its own checks
+.PHONY: ci test-model test-unit signoff-function signoff-early
+
+test-model:
+	python3 -m pytest -q model/tests
+
+test-unit:
+	tests/unit/run_engine.sh
+	tests/unit/run_periph.sh
+
+signoff-function:
+	signoff run signoff/sundog_ebc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
+
+signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
+	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
+	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
+
+ci: test-model test-unit signoff-function synth eqcheck place checks signoff-early
