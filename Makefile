@@ -86,6 +86,7 @@ FORCE:
 # Clock tree, routing and hand-off stages
 -include flow/cts.mk
 -include flow/route.mk
+-include flow/verif.mk
 
 # Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
 # equivalence proof and early checks, and the flow through placement with its own checks
