@@ -32,6 +32,10 @@ DRAIN_CYCLES = (4, 12, 20, 28)
 SLOTS = 4
 LINK_CYCLE = 8.0 / 6.998
 
+# Traffic limit of section 8: one edge per TRAFFIC_CYCLES / LANES core cycles
+TRAFFIC_CYCLES = 40
+LANE_COUNTS = (2, 3, 4)
+
 # Calibration window in periods, and the latency spread it may leave
 CAL_START = 4
 CAL_END = 120
@@ -382,6 +386,9 @@ class Segment:
         self.model.restart()
         self.model_start = copy.deepcopy(self.model)
 
+    def file_base(self):
+        return f"lanes{self.lanes}_{self.name}"
+
     def write(self, directory):
         params = [0] * PARAMS
         params[P_FORMAT] = FORMAT
@@ -415,13 +422,13 @@ class Segment:
                 raise RuntimeError(f"{self.name}: cycle {record['target']} beyond 19 bits")
             events.append((record["kind"] << 56) | (keeps << 51) | (record["target"] << 32) | record["word"])
         alts = [(f << 32) | (c << 28) | (p << 16) | (v & 0xFFFF) for f, c, p, v in self.alts]
-        write_hex(directory, f"{self.name}_par.hex", params, 8)
-        write_hex(directory, f"{self.name}_ev.hex", events, 16)
-        write_hex(directory, f"{self.name}_fr.hex", self.frame_words, 64)
-        write_hex(directory, f"{self.name}_alt.hex", alts, 12)
-        write_hex(directory, f"{self.name}_apb.hex", self.apb, 16)
-        write_hex(directory, f"{self.name}_xin.hex", self.xin, 64)
-        write_hex(directory, f"{self.name}_xout.hex", self.xout, 8)
+        write_hex(directory, f"{self.file_base()}_par.hex", params, 8)
+        write_hex(directory, f"{self.file_base()}_ev.hex", events, 16)
+        write_hex(directory, f"{self.file_base()}_fr.hex", self.frame_words, 64)
+        write_hex(directory, f"{self.file_base()}_alt.hex", alts, 12)
+        write_hex(directory, f"{self.file_base()}_apb.hex", self.apb, 16)
+        write_hex(directory, f"{self.file_base()}_xin.hex", self.xin, 64)
+        write_hex(directory, f"{self.file_base()}_xout.hex", self.xout, 8)
 
 
 def write_hex(directory, name, values, digits):
@@ -476,20 +483,19 @@ class PacedTime:
         return event_word(chan, step, index, stamp % 1024)
 
 
-def paced_phase(segment, start, count, toggler, rng, channels=range(16), spacing=10, bursts=True):
-    """Traffic of section 8: one edge per 10 cycles, bursts of four, time order."""
+def paced_phase(segment, start, count, toggler, rng, channels=range(16), bursts=True):
+    """Traffic of section 8: one edge per 40 / LANES cycles on average, bursts of four, time order."""
     timing = PacedTime()
-    issue = start
     sent = 0
     while sent < count:
         burst = 4 if bursts and sent % 24 == 20 and count - sent >= 4 else 1
+        issue = start + sent * TRAFFIC_CYCLES // segment.lanes
         for number in range(burst):
             chan = rng.choice(list(channels))
             step = toggler.step(chan)
             segment.edge(issue, lambda i, c=chan, s=step: timing.word(c, s, i), asap=number > 0)
-        issue += spacing * burst
         sent += burst
-    return issue
+    return start + sent * TRAFFIC_CYCLES // segment.lanes
 
 
 def saturated_phase(segment, start, count, toggler, rng, mark_after=None):
@@ -876,7 +882,7 @@ def run_saturation(directory, lanes, kernel):
     issue = segment.start
     for _, chan, step in schedule:
         segment.edge(issue, lambda i, c=chan, s=step: timing.word(c, s, i))
-        issue += 10 + rng.randrange(3) * 16
+        issue += TRAFFIC_CYCLES // lanes + rng.randrange(3) * 16
 
     # Three edges of step 2047 within one sample on channels 6 and 7
     for chan, step in ((6, 2047), (7, -2047), (6, -2047), (7, 2047)):
@@ -903,7 +909,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, nargs="+", default=LANE_COUNTS)
     parser.add_argument("--out", default=os.path.join(ROOT, "tb", "vectors"))
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     args = parser.parse_args()
@@ -912,10 +918,11 @@ def main():
     kernel = make_kernel()
     flat = [kernel[bank][word] for bank in range(4) for word in range(256)]
     write_hex(args.out, "kernel.hex", flat, 8)
-    for name in args.runs:
-        for segment in RUNS[name](args.out, args.lanes, kernel):
-            print(f"{segment.name}: {segment.frames} frames, {segment.edge_count} edges, "
-                  f"{segment.late_count} late, {segment.probes} probes, {len(segment.xout)} outbound events")
+    for lanes in args.lanes:
+        for name in args.runs:
+            for segment in RUNS[name](args.out, lanes, kernel):
+                print(f"{segment.file_base()}: {segment.frames} frames, {segment.edge_count} edges, "
+                      f"{segment.late_count} late, {segment.probes} probes, {len(segment.xout)} outbound events")
 
 
 if __name__ == "__main__":

@@ -408,8 +408,27 @@ module tb_sundog_ebc;
         finish_run();
     endtask
 
+    // LANES, N and W of the block, from INFO at the first segment of a run
+    int info_lanes = 0;
+    int info_entries = 0;
+    int info_window = 0;
+
+    task automatic read_info();
+        logic [31:0] info;
+        apb_read(A_INFO, info);
+        info_lanes = info[3:0];
+        info_entries = info[15:8];
+        info_window = info[23:16];
+        $display("INFO: LANES %0d, N %0d, W %0d; vectors lanes%0d_*", info_lanes, info_entries, info_window, info_lanes);
+        if (info_lanes < 2 || info_lanes > 4) begin
+            fail($sformatf("INFO 0x%08h: LANES %0d, vectors exist for 2 to 4 lanes", info, info_lanes));
+            finish_run();
+        end
+    endtask
+
+    // Each lane count has its own vectors: pacing and issue cycles follow G
     function automatic string vector_path(input string suffix);
-        return {vector_dir, "/", segment_name, "_", suffix, ".hex"};
+        return $sformatf("%s/lanes%0d_%s_%s.hex", vector_dir, info_lanes, segment_name, suffix);
     endfunction
 
     task automatic load_kernel_vectors();
@@ -423,6 +442,9 @@ module tb_sundog_ebc;
     task automatic load_segment(input string name);
         if (vector_dir == "") begin
             find_vectors();
+        end
+        if (info_lanes == 0) begin
+            read_info();
         end
         segment_name = name;
         if (!file_exists(vector_path("par"))) begin
@@ -740,9 +762,7 @@ module tb_sundog_ebc;
         longint read_start;
         real handshake_interval;
         real design_interval;
-        int lanes;
         int groups;
-        lanes = par_mem[P_LANES];
         while (!mark_read_done) begin
             @(posedge clk_apb);
         end
@@ -765,7 +785,7 @@ module tb_sundog_ebc;
                            edge_interval, handshake_interval));
         end
         // Section 8: G * 32 / 28 cycles an edge with the queue never empty
-        groups = (32 + lanes - 1) / lanes;
+        groups = (32 + info_lanes - 1) / info_lanes;
         design_interval = real'(groups) * 32.0 / 28.0;
         if (edge_interval > design_interval * 1.01) begin
             fail($sformatf("edge interval %0.3f exceeds G * 32 / 28 = %0.3f cycles (section 8)",
@@ -1156,7 +1176,7 @@ module tb_sundog_ebc;
         int waited;
         int high_cycles;
         int entries;
-        entries = par_mem[P_N];
+        entries = info_entries;
         base = accept_count;
 
         // Until the early head edge is accepted
@@ -1441,16 +1461,17 @@ module tb_sundog_ebc;
         apb_expect(A_KERNEL + 13'd8, kernel_mem[2], "KERNEL[0][2] after a failed write");
         frames_expected = 1'b0;
 
-        // Answer times, section 9: 7 cycles from the setup phase for a register,
-        // 3 core cycles more for the kernel
+        // Answer times, section 9: a register access ends in its seventh
+        // access-phase cycle; a kernel access 3 core cycles later, in the seventh or eighth
         $display("answered accesses: registers in access-phase cycle %0d to %0d, kernel %0d to %0d",
                  register_cycles_min, register_cycles_max, kernel_cycles_min, kernel_cycles_max);
-        if (register_cycles_max > 6) begin
-            fail($sformatf("a register access took %0d clk_apb cycles from its setup phase, not 7",
-                           register_cycles_max + 1));
+        if (register_cycles_min != 7 || register_cycles_max != 7) begin
+            fail($sformatf("register accesses ended in access-phase cycles %0d to %0d, not in the seventh (section 9)",
+                           register_cycles_min, register_cycles_max));
         end
-        if (real'(kernel_cycles_max + 1) * 20.0 > 7.0 * 20.0 + 3.0 * period_core + 20.0) begin
-            fail($sformatf("a kernel access took %0d clk_apb cycles from its setup phase", kernel_cycles_max + 1));
+        if (kernel_cycles_min < 7 || kernel_cycles_max > 8) begin
+            fail($sformatf("kernel accesses ended in access-phase cycles %0d to %0d, not in the seventh or eighth (section 9)",
+                           kernel_cycles_min, kernel_cycles_max));
         end
     endtask
 

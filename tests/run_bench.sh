@@ -1,6 +1,8 @@
 #!/bin/bash
 # Builds tb_sundog_ebc with Verilator against rtl/ and runs every bench run.
-# Usage: tests/run_bench.sh [--poppy] [RUN ...]
+# Usage: [RTL_DIR=DIR] tests/run_bench.sh [--poppy] [RUN ...]
+# RTL_DIR (default rtl) names the folder of the RTL under test, e.g. a copy
+# with another default LANES; its logs go to build/bench/SIMULATOR_NAME.
 # A run passes when its last line, after the simulator's own "- " report
 # lines, is BENCH PASS, with no BENCH FAIL, %Error or failed assertion.
 
@@ -19,13 +21,17 @@ if [ -z "$runs" ]; then
 fi
 
 period_ns=6.998
+rtl_dir=${RTL_DIR:-rtl}
 out=build/bench/$simulator
+if [ "$rtl_dir" != rtl ]; then
+    out=build/bench/${simulator}_$(basename "$rtl_dir")
+fi
 mkdir -p "$out"
 
 # Kit models: SRAM macros with their behavioural cores, and the standard cells
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-files="tb/tb_sundog_ebc.sv $(ls rtl/*.v)
+files="tb/tb_sundog_ebc.sv $(ls "$rtl_dir"/*.v)
  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
  $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
@@ -52,7 +58,7 @@ else
     } > "$out/poppy.f"
 fi
 build_time=$(echo "$(date +%s.%N) - $start" | bc)
-printf "build %s: %.1f s\n" "$simulator" "$build_time"
+printf "build %s against %s: %.1f s\n" "$simulator" "$rtl_dir" "$build_time"
 
 # Runs
 passed=0
