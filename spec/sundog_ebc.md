@@ -397,6 +397,11 @@ Slow corner (1.08 V, 125 C) with 5% OCV derates, early and late; hold also at th
 | `apb_*` input and output delay | 11 ns |
 | clock skew within a domain | 0.6 ns: 0.3 ns flop spread plus 0.3 ns SRAM offset |
 | insertion delay | under 3.0 ns, controller included, every mode |
+| scan ports `tst_si`, `tst_so`, `tst_scan_en` | 10 ns input and output delay on `clk_scan` in shift and capture; 2.8 ns on `clk_core` in func, where they idle |
+| functional ports in shift | 10 ns on `clk_scan` |
+| `apb_*` in capture | 11 ns on `clk_scan` |
+| drivers and loads | every input, clocks included, driven by `sg13g2_buf_4`; every output loaded with 20 fF |
+| design rules | maximum transition 1.0 ns, maximum fanout 8 |
 
 Insertion budget for `clk_core`: port and controller 1.0 ns, feeder and trunk 0.8 ns, leaves 0.8 ns; 2.6 ns plus 5% derate is 2.73 ns.
 
