@@ -140,3 +140,22 @@ set dont_use_cells {
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
     sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 }
+
+# 9 clock tree
+# Fast-corner views, for hold repair beside the slow corner
+set fast_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib]
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+# The kit's Liberty fanout limit of 8 binds clock nets too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.25
+# Hold into the SRAMs needs a margin (their hold checks are read at the fast corner)
+set hold_margin 0.1
