@@ -1,0 +1,303 @@
+# Clock insertion, skew and port-register spread of each domain in each mode, at one corner
+#
+# Run from the repository root, one corner a session:
+#   CLOCK_CORNER=slow laypnr -exit scripts/report_clocks.tcl     (slow, typ or fast)
+# CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
+# (default build/pnr/reports/clocks_<corner>.txt). Exits 1 when a limit is broken or a domain
+# cannot be measured.
+source flow/settings.tcl
+source flow/util.tcl
+
+# Arguments
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)]} {
+    set corner $::env(CLOCK_CORNER)
+}
+set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+if {![dict exists $corner_libs $corner]} {
+    error "CLOCK_CORNER $corner: slow, typ or fast"
+}
+set database $result_dir/9_cts.odb
+if {[info exists ::env(CLOCK_DB)]} {
+    set database $::env(CLOCK_DB)
+}
+set table_file $report_dir/clocks_$corner.txt
+if {[info exists ::env(CLOCK_REPORT)]} {
+    set table_file $::env(CLOCK_REPORT)
+}
+
+# Limits (the specification, section 13; sign-off's clocks check for port registers)
+set insertion_limit 3.0
+set skew_limit 0.6
+set port_flop_limit 0.3
+set port_macro_limit 0.5
+
+# Clocks of the trees in each mode (the specification, section 11): every scanned flop is on clk_scan
+# in shift, the APB domain in shift and capture; the controllers' own flops keep clk_core and
+# clk_link in every mode
+set expected {
+    func    {clk_core clk_link clk_apb}
+    shift   {clk_scan}
+    capture {clk_core clk_link clk_scan}
+}
+set domains {clk_core clk_link clk_apb clk_scan}
+
+# Views and modes, the tree propagated
+set_thread_count $threads
+foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+}
+read_db $database
+source $rc_script
+set ::clock_tree_built 1
+foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner]
+}
+estimate_parasitics -placement
+
+# Early and late arrival of the clock's rising edge at a pin, in ns; empty if it does not arrive
+proc rise_arrival {scene clock pin} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 6 $pin
+    }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} {
+        return {}
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [list $early $late]
+}
+
+# A sink behind a clock selector, or one on a clock port's own net (the controllers' flops):
+# walk back from its clock pin through the tree's buffers
+proc behind_selector {pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm [get_name [$pin liberty_port]]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [driver_through_buffers $net] kind object
+    return [expr {$kind eq "inst"}]
+}
+
+# Registers on port paths: the timed ports (asynchronous and static inputs aside) and the
+# registers they reach or start from
+proc port_register_names {} {
+    set skip [concat $::asynchronous_inputs tst_mode]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni $skip} {
+            lappend inputs $port
+        }
+    }
+    set names {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+        if {![get_property $pin is_port]} {
+            dict set names [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        if {![get_property $pin is_port]} {
+            dict set names [get_full_name [$pin instance]] 1
+        }
+    }
+    return $names
+}
+
+proc spread_of {values} {
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc show {value} {
+    if {$value eq ""} {
+        return "-"
+    }
+    return [format %.3f $value]
+}
+
+# Measurements
+set lines {}
+set failures {}
+lappend lines "clock insertion and skew of $database at the $corner corner"
+lappend lines "estimate_parasitics -placement; late arrival of the rising edge at each clock pin, from the clock port,"
+lappend lines "derates of the SDC included. Sinks are edge-triggered flops and SRAM clock pins behind the clock selectors;"
+lappend lines "skew is the largest minus the smallest late arrival. Port spread: the largest distance of a register on a"
+lappend lines "port path from the mean of the clock's flops (midway between early and late arrival, as the SDC's budgets)."
+lappend lines "Limits: insertion under $insertion_limit ns, skew at most $skew_limit ns, port spread at most $port_flop_limit ns\
+(flops) and $port_macro_limit ns (SRAMs)."
+lappend lines ""
+lappend lines [format "%-8s %-9s %6s %5s %9s %7s %7s %7s %7s %5s %6s %6s %9s  %s" \
+    mode domain flops srams insertion "min" "skew F" "skew S" "skew FS" ports "port F" "port S" controller result]
+
+foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    set port_names [port_register_names]
+    set clock_names {}
+    foreach clock [all_clocks] {
+        lappend clock_names [get_name $clock]
+    }
+    foreach domain $domains {
+        set wanted [expr {$domain in [dict get $expected $mode]}]
+        set present [expr {$domain in $clock_names}]
+        if {!$present} {
+            if {$wanted} {
+                lappend failures "$mode $domain: the clock is missing from $sdc"
+                lappend lines [format "%-8s %-9s  missing from the mode's SDC  FAIL" $mode $domain]
+            } else {
+                lappend lines [format "%-8s %-9s  not in this mode (the specification, section 11)" $mode $domain]
+            }
+            continue
+        }
+        # Sinks and their arrivals
+        set flop_late {}
+        set sram_late {}
+        set controller_late {}
+        set flop_mid [dict create]
+        set sram_mid [dict create]
+        set unreached 0
+        foreach pin [all_registers -rise_clock [get_clocks $domain] -clock_pins -edge_triggered] {
+            set inst [$pin instance]
+            set gate 0
+            foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+                if {[sta::is_clock $out]} {
+                    set gate 1
+                }
+            }
+            if {$gate} {
+                continue
+            }
+            # Case analysis keeps a clock from the registers that the selectors give another
+            set times [rise_arrival $mode $domain $pin]
+            if {![llength $times]} {
+                incr unreached
+                continue
+            }
+            lassign $times early late
+            set name [get_full_name $inst]
+            set macro [[[[ord::get_db_block] findInst $name] getMaster] isBlock]
+            if {!$macro && ![behind_selector $pin]} {
+                lappend controller_late $late
+                dict set flop_mid $name [expr {($early + $late) / 2}]
+                continue
+            }
+            if {$macro} {
+                lappend sram_late $late
+                dict lappend sram_mid $name [expr {($early + $late) / 2}]
+            } else {
+                lappend flop_late $late
+                dict set flop_mid $name [expr {($early + $late) / 2}]
+            }
+        }
+        set all_late [concat $flop_late $sram_late]
+        if {![llength $all_late]} {
+            if {$wanted} {
+                lappend failures "$mode $domain: no sink behind a selector has an arrival"
+                lappend lines [format "%-8s %-9s  no sink behind a selector measured  FAIL" $mode $domain]
+            } else {
+                lappend lines [format "%-8s %-9s  no tree sink (the specification, section 11); controller flops %d, latest %s ns" \
+                    $mode $domain [llength $controller_late] [show [expr {[llength $controller_late] ? \
+                    [tcl::mathfunc::max {*}$controller_late] : ""}]]]
+            }
+            continue
+        }
+
+        # Insertion and skew
+        set insertion [tcl::mathfunc::max {*}$all_late]
+        set earliest [tcl::mathfunc::min {*}$all_late]
+        set skew_flops [spread_of $flop_late]
+        set skew_srams [spread_of $sram_late]
+        set skew_all [spread_of $all_late]
+
+        # Port registers around the mean of the flops
+        set mean [expr {[tcl::mathop::+ {*}[dict values $flop_mid]] / [dict size $flop_mid]}]
+        set port_flop ""
+        set port_sram ""
+        set port_count 0
+        dict for {name time} $flop_mid {
+            if {[dict exists $port_names $name]} {
+                incr port_count
+                set gap [expr {abs($time - $mean)}]
+                if {$port_flop eq "" || $gap > $port_flop} {
+                    set port_flop $gap
+                }
+            }
+        }
+        dict for {name times} $sram_mid {
+            if {[dict exists $port_names $name]} {
+                incr port_count
+                foreach time $times {
+                    set gap [expr {abs($time - $mean)}]
+                    if {$port_sram eq "" || $gap > $port_sram} {
+                        set port_sram $gap
+                    }
+                }
+            }
+        }
+
+        # Verdict
+        set broken {}
+        if {$insertion >= $insertion_limit} {
+            lappend broken "insertion [show $insertion] ns"
+        }
+        foreach {label value} [list flops $skew_flops SRAMs $skew_srams "flops and SRAMs" $skew_all] {
+            if {$value ne "" && $value > $skew_limit} {
+                lappend broken "skew of $label [show $value] ns"
+            }
+        }
+        if {$port_flop ne "" && $port_flop > $port_flop_limit} {
+            lappend broken "port flops [show $port_flop] ns from the mean"
+        }
+        if {$port_sram ne "" && $port_sram > $port_macro_limit} {
+            lappend broken "port SRAMs [show $port_sram] ns from the mean"
+        }
+        set controller "-"
+        if {[llength $controller_late]} {
+            set controller "[llength $controller_late]@[show [tcl::mathfunc::max {*}$controller_late]]"
+        }
+        set result pass
+        if {[llength $broken]} {
+            set result FAIL
+            lappend failures "$mode $domain: [join $broken {, }]"
+        }
+        lappend lines [format "%-8s %-9s %6d %5d %9s %7s %7s %7s %7s %5d %6s %6s %9s  %s" \
+            $mode $domain [llength $flop_late] [llength $sram_late] [show $insertion] [show $earliest] \
+            [show $skew_flops] [show $skew_srams] [show $skew_all] $port_count [show $port_flop] [show $port_sram] \
+            $controller $result]
+    }
+}
+
+lappend lines ""
+lappend lines "Columns: flops and srams count the sinks; insertion and min are the latest and earliest late arrival (ns);"
+lappend lines "skew F, S and FS over flops, SRAMs and both; ports counts the registers on port paths; port F and S their"
+lappend lines "largest distance from the mean; controller gives the count of flops on the clock port's own net (the"
+lappend lines "controller's synchronizer and counter, ahead of the gate) and their latest arrival, outside the skew."
+if {[llength $failures]} {
+    lappend lines ""
+    lappend lines "FAIL:"
+    foreach failure $failures {
+        lappend lines "  $failure"
+    }
+} else {
+    lappend lines ""
+    lappend lines "PASS: every domain within the limits at the $corner corner"
+}
+
+file mkdir [file dirname $table_file]
+set out [open $table_file w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+if {[llength $failures]} {
+    exit 1
+}
