@@ -70,7 +70,8 @@ module scan_flush_tb;
     // Scan clock; the functional clocks are held low
     always #(PERIOD_SCAN / 2.0) clk_scan = ~clk_scan;
 
-    // Chain lengths in shift cycles, from the run script
+    // Chain lengths in shift cycles, from the run script. A lockup latch is open while its launching
+    // clock is low, so it adds no shift cycle: the length is the chain's flop count.
     int expected_length [CHAINS];
     int longest;
     int total_cycles;
