@@ -63,6 +63,9 @@ module tb_sundog_ebc;
     wire apb_pready;
     wire apb_pslverr;
 
+    logic tst_mode = 1'b0;
+    logic tst_cap_core = 1'b0;
+    logic tst_cap_link = 1'b0;
     wire [7:0] tst_so;
 
     sundog_ebc dut (
@@ -89,12 +92,12 @@ module tb_sundog_ebc;
         .clk_apb(clk_apb),
         .clk_scan(clk_scan),
         .rst_n(rst_n),
-        .tst_mode(1'b0),
+        .tst_mode(tst_mode),
         .tst_scan_en(1'b0),
         .tst_si(8'h00),
         .tst_so(tst_so),
-        .tst_cap_core(1'b0),
-        .tst_cap_link(1'b0)
+        .tst_cap_core(tst_cap_core),
+        .tst_cap_link(tst_cap_link)
     );
 
     // Clock generation; clk_core stops low while core_clock_on is 0
@@ -486,8 +489,13 @@ module tb_sundog_ebc;
     bit loop_pending = 1'b0;
     logic [255:0] loop_data = '0;
 
+    // Set while the capture-mode phase checks the core and link domains itself
+    bit capture_phase = 1'b0;
+
     always @(negedge clk_core) begin
-        if (rst_n === 1'b1 && smp_o_valid !== 1'b0) begin
+        if (capture_phase) begin
+            // the capture-mode phase samples the ports itself
+        end else if (rst_n === 1'b1 && smp_o_valid !== 1'b0) begin
             if (smp_o_valid !== 1'b1) begin
                 fail($sformatf("smp_o_valid is %b", smp_o_valid));
             end else if (!frames_expected) begin
@@ -516,6 +524,22 @@ module tb_sundog_ebc;
         end
     end
 
+    // smp_i_data is a frame only with smp_i_valid (section 1); with input_noise
+    // set, the bench drives a new pseudo-random word in every cycle without one
+    bit input_noise = 1'b0;
+    logic [31:0] noise_state = 32'h2545_f491;
+
+    function automatic logic [255:0] noise_word();
+        logic [255:0] word;
+        for (int i = 0; i < 8; i++) begin
+            noise_state ^= noise_state << 13;
+            noise_state ^= noise_state >> 17;
+            noise_state ^= noise_state << 5;
+            word[32 * i +: 32] = noise_state;
+        end
+        return word;
+    endfunction
+
     // Input frames: one cycle of smp_i_valid, driven after the clock edge
     always @(posedge clk_core) begin
         #(DRIVE_DELAY);
@@ -528,6 +552,8 @@ module tb_sundog_ebc;
             smp_i_data = xin_mem[xin_index];
             smp_i_valid = 1'b1;
             xin_pending = 1'b0;
+        end else if (input_noise) begin
+            smp_i_data = noise_word();
         end
     end
 
@@ -540,6 +566,9 @@ module tb_sundog_ebc;
     always @(negedge clk_core) begin
         if (rst_n === 1'b0 && smp_o_valid !== 1'b0) begin
             fail($sformatf("smp_o_valid is %b with rst_n low", smp_o_valid));
+        end
+        if (tst_so !== 8'h00) begin
+            fail($sformatf("tst_so is %b, driven low in the RTL (section 1)", tst_so));
         end
     end
 
@@ -560,7 +589,7 @@ module tb_sundog_ebc;
     longint accept_last_cycle = 0;
 
     always @(negedge clk_link) begin
-        if (lnk_i_valid === 1'b1 && lnk_i_ready === 1'b1) begin
+        if (!capture_phase && lnk_i_valid === 1'b1 && lnk_i_ready === 1'b1) begin
             accept_count++;
             accept_last_cycle = core_cycle;
         end
@@ -576,7 +605,7 @@ module tb_sundog_ebc;
     logic [31:0] out_held = '0;
 
     always @(negedge clk_link) begin
-        if (rst_n !== 1'b1) begin
+        if (rst_n !== 1'b1 || capture_phase) begin
             out_stalled = 1'b0;
         end else begin
             if (lnk_o_valid !== 1'b0 && lnk_o_valid !== 1'b1) begin
@@ -602,6 +631,8 @@ module tb_sundog_ebc;
     // first group's issue cycle I of an edge that pops at once
     int lat_hi = 0;
     int lat_lo = 0;
+    localparam int LATENCY_MIN = 8;
+    localparam int LATENCY_MAX = 11;
     bit calibrated = 1'b0;
 
     // Probe edges: class learned from LATE_COUNT
@@ -719,6 +750,15 @@ module tb_sundog_ebc;
         end
         if (now_rel() > 32 * cal_end - 16) begin
             fail($sformatf("calibration overran period %0d", cal_end));
+        end
+
+        // Sections 5, 6.1 and 6.3 bound the latency from the send cycle: the
+        // handshake one link cycle later (1 or 2 core cycles, the send itself
+        // up to 1 late), the head 6 or 7 core edges after it, the issue one
+        // cycle after the pop. A frame origin off f = 8 shifts it out of 8 to 11.
+        if (lat_lo < LATENCY_MIN || lat_hi > LATENCY_MAX) begin
+            fail($sformatf("calibration: link-to-issue latency %0d to %0d core cycles, not within %0d to %0d (sections 5, 6.1, 6.3)",
+                           lat_lo, lat_hi, LATENCY_MIN, LATENCY_MAX));
         end
 
         // Counters start from 0 for the traffic
@@ -897,9 +937,62 @@ module tb_sundog_ebc;
         end
     endtask
 
+    // Accumulator clear seen through STATUS, section 9 and 10.1: the clear
+    // starts between first and last (core cycles) and lasts length cycles.
+    // Polls until CLEAR_BUSY falls; accesses that fail are retried.
+    localparam int CLEAR_MARGIN = 2;
+
+    task automatic watch_clear(input longint first, input longint last, input int length,
+                               input bit enabled, input string what);
+        logic [31:0] status;
+        bit error;
+        int cycles;
+        int polls;
+        int busy_seen;
+        longint read_start;
+        longint read_end;
+        polls = 0;
+        busy_seen = 0;
+        forever begin
+            read_start = core_cycle;
+            apb_access(1'b0, A_STATUS, 32'h0, status, error, cycles);
+            read_end = core_cycle;
+            polls++;
+            if (!error) begin
+                if (status[0]) begin
+                    busy_seen++;
+                    if (status[1] || status[13:8] != 6'd0) begin
+                        fail($sformatf("%s: STATUS %08h during the clear; RUNNING 0 and SAMPLE 0 expected (section 9)",
+                                       what, status));
+                    end
+                    if (read_start > last + length + CLEAR_MARGIN) begin
+                        fail($sformatf("%s: CLEAR_BUSY still high %0d to %0d core cycles after the clear started, not %0d (section 9)",
+                                       what, read_start - last, read_end - first, length));
+                    end
+                end else begin
+                    if (read_end + CLEAR_MARGIN < first + length) begin
+                        fail($sformatf("%s: CLEAR_BUSY low %0d to %0d core cycles after the clear started, before its %0d cycles (section 9)",
+                                       what, read_start - last, read_end - first, length));
+                    end
+                    if (status[1] != enabled) begin
+                        fail($sformatf("%s: STATUS %08h after the clear; RUNNING %0d expected", what, status, enabled));
+                    end
+                    break;
+                end
+            end
+            if (polls >= 100) begin
+                fail($sformatf("%s: CLEAR_BUSY still high or accesses failing after %0d reads", what, polls));
+                finish_run();
+            end
+        end
+        $display("%s: CLEAR_BUSY high in %0d reads, low %0d to %0d core cycles after the clear started",
+                 what, busy_seen, read_start - last, read_end - first);
+    endtask
+
     // Segment start: INFO check, levels and thresholds, ENABLE, calibration
     task automatic start_segment(input string name);
         logic [31:0] info;
+        longint enable_start;
         load_segment(name);
         apb_read(A_INFO, info);
         if (info[3:0] != par_mem[P_LANES][3:0] || info[15:8] != par_mem[P_N][7:0] || info[23:16] != par_mem[P_W][7:0]) begin
@@ -919,7 +1012,9 @@ module tb_sundog_ebc;
         frame_count = 0;
         frames_expected = 1'b1;
         link_abort = 1'b0;
+        enable_start = core_cycle;
         apb_write(A_CTRL, par_mem[P_CTRL]);
+        watch_clear(enable_start, core_cycle, 257, 1'b1, "ENABLE rising");
         while (frame_count == 0) begin
             @(posedge clk_core);
         end
@@ -1072,24 +1167,15 @@ module tb_sundog_ebc;
     // Runs of the bench, selected by +test=NAME
 
     // Reset pulse of 100 ns with all clocks running, then wait for the core
+    // The core domain leaves reset on the second clk_core edge after rst_n rises
     task automatic bench_reset();
-        logic [31:0] status;
-        bit error;
-        int cycles;
-        int polls;
+        longint released;
         #1.7;
         rst_n = 1'b0;
         #100.0;
         rst_n = 1'b1;
-        polls = 0;
-        do begin
-            apb_access(1'b0, A_STATUS, 32'h0, status, error, cycles);
-            polls++;
-        end while ((error || status[0]) && polls < 100);
-        if (error || status[0]) begin
-            fail("the core did not leave reset and its accumulator clear");
-            finish_run();
-        end
+        released = core_cycle;
+        watch_clear(released, released + 3, 256, 1'b0, "after reset");
     endtask
 
     task automatic load_kernel_apb();
@@ -1235,6 +1321,7 @@ module tb_sundog_ebc;
         logic [31:0] status;
         bench_reset();
         load_kernel_apb();
+        input_noise = 1'b1;
         segment_start("crossing_0");
         segment_play();
         segment_finish();
@@ -1581,7 +1668,122 @@ module tb_sundog_ebc;
         segment_start("corestop_0");
         segment_play();
         segment_finish();
+        capture_check();
         report_htw();
+    endtask
+
+    // Capture mode, section 11.1: tst_mode 1 with tst_scan_en 0 stops the core
+    // and link domains; each tst_cap_* request gives its domain exactly two
+    // functional clock pulses. The block runs on after the traffic, so its
+    // frames come every 32 core-domain edges and hold the last frame's value.
+    localparam int CAPTURE_REQUESTS = 17;
+    localparam int CAPTURE_FRAME_REQUEST = 16;
+
+    task automatic capture_check();
+        logic [31:0] edges_before;
+        logic [31:0] edges_after;
+        logic [31:0] status;
+        logic [255:0] frame_before;
+        int valid_high [1:CAPTURE_REQUESTS];
+        int changed_in;
+        longint exit_cycle;
+        int frames_at_exit;
+
+        apb_read(A_EDGE_COUNT, edges_before);
+        apb_read(A_STATUS, status);
+
+        // Stop both domains one core-domain edge after a frame
+        wait (frame_count > 0 && smp_o_valid === 1'b1);
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        capture_phase = 1'b1;
+        tst_mode = 1'b1;
+        frame_before = smp_o_data;
+
+        // A late edge of step 0 offered to the stopped link domain
+        repeat (2) begin
+            @(posedge clk_link);
+        end
+        #(DRIVE_DELAY);
+        lnk_i_data = {4'h0, 12'h000, 6'(status[13:8] - 6'd10), 10'h000};
+        lnk_i_valid = 1'b1;
+
+        // Core requests: 15 bring the domain to 31 edges after the frame, the
+        // 16th gives edge 32 (next frame) and 33 (smp_o_valid low again)
+        changed_in = 0;
+        for (int request = 1; request <= CAPTURE_REQUESTS; request++) begin
+            valid_high[request] = 0;
+            @(posedge clk_core);
+            #(DRIVE_DELAY);
+            tst_cap_core = 1'b1;
+            for (int cycle = 0; cycle < 12; cycle++) begin
+                @(negedge clk_core);
+                if (smp_o_valid === 1'b1) begin
+                    valid_high[request]++;
+                end
+                if (smp_o_data !== frame_before && changed_in == 0) begin
+                    changed_in = request;
+                end
+                if (cycle == 3) begin
+                    tst_cap_core = 1'b0;
+                end
+            end
+        end
+        for (int request = 1; request <= CAPTURE_REQUESTS; request++) begin
+            if (valid_high[request] != (request == CAPTURE_FRAME_REQUEST ? 1 : 0)) begin
+                fail($sformatf("capture mode: smp_o_valid high in %0d cycles during core request %0d; one cycle in request %0d expected, two clk_core pulses a request (section 11.1)",
+                               valid_high[request], request, CAPTURE_FRAME_REQUEST));
+            end
+        end
+        if (changed_in != 0 && changed_in != CAPTURE_FRAME_REQUEST) begin
+            fail($sformatf("capture mode: smp_o_data changed during core request %0d, not %0d", changed_in, CAPTURE_FRAME_REQUEST));
+        end
+        if (smp_o_data !== got_frames[frame_count - 1]) begin
+            fail("capture mode: the frame after 32 core-domain edges differs from the frames before it");
+        end
+
+        // One link request: two link edges, each a handshake of the held word
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
+        tst_cap_link = 1'b1;
+        repeat (4) begin
+            @(posedge clk_link);
+        end
+        tst_cap_link = 1'b0;
+        repeat (8) begin
+            @(posedge clk_link);
+        end
+        #(DRIVE_DELAY);
+        lnk_i_valid = 1'b0;
+        repeat (2) begin
+            @(posedge clk_link);
+        end
+
+        // Functional again: 1 + 2 * 17 = 35 edges since the frame, the next one 29 edges on
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        tst_mode = 1'b0;
+        exit_cycle = core_cycle;
+        if (frame_count < MAX_FRAMES) begin
+            got_frames[frame_count] = smp_o_data;
+        end
+        frame_count++;
+        frames_at_exit = frame_count;
+        last_frame_cycle = exit_cycle + 64 - (1 + 2 * CAPTURE_REQUESTS) - 32;
+        capture_phase = 1'b0;
+        while (frame_count == frames_at_exit && core_cycle < exit_cycle + 100) begin
+            @(posedge clk_core);
+        end
+        if (frame_count == frames_at_exit) begin
+            fail("capture mode: no frame within 100 core cycles after tst_mode fell");
+        end
+        apb_read(A_EDGE_COUNT, edges_after);
+        $display("capture mode: next frame %0d core cycles after the exit; EDGE_COUNT rose %0d (two link pulses, one request)",
+                 last_frame_cycle - exit_cycle, edges_after - edges_before);
+        if (edges_after - edges_before != 2) begin
+            fail($sformatf("capture mode: EDGE_COUNT rose %0d, not 2: the held word must be taken once per link pulse of the one request and never without one (section 11.1)",
+                           edges_after - edges_before));
+        end
     endtask
 
     // 8. Reset during traffic (DR-3), stopped-clock reset (R2-4), ENABLE 0 and 1 in traffic
