@@ -1926,7 +1926,7 @@ module tb_sundog_ebc;
     endtask
 
     // Watchdog
-    real watchdog_us = 3000.0;
+    real watchdog_us = 1200.0;
 
     initial begin
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
