@@ -159,3 +159,35 @@ set cts_cluster_diameter 60
 set cts_max_skew 0.25
 # Hold into the SRAMs needs a margin (their hold checks are read at the fast corner)
 set hold_margin 0.1
+
+# 10 global route
+# Signals and clocks on Metal1 to Metal5 (the specification, section 14)
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+# Capacity held back per layer: a crowded Metal2 slows detailed routing most
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+# Antenna ratios are repaired to this share (percent) below the rule's limit
+set antenna_ratio_margin 30
+# Setup slack aimed at by the repair on global routes
+set route_setup_margin 0.0
+
+# 11 detailed route
+set route_threads 8
+set route_seed 0
+# Rounds of diodes and routing again while antenna violations remain on the detailed routes
+set antenna_rounds 3
+
+# 12 fill
+# Filler cells only: the kit's decap cells break rule M1.b in the KLayout deck
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# 13 final
+# The kit's extraction rules for each corner: maximum RC at the slow corner, minimum at the fast
+set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set spef_corners [list \
+    slow $rcx_dir/ihp-sg13g2.max.magic.rules \
+    typ $rcx_dir/ihp-sg13g2.nom.magic.rules \
+    fast $rcx_dir/ihp-sg13g2.min.magic.rules]
+# Corner names of the hand-off views, as the kit's Liberty files end
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

@@ -1,0 +1,133 @@
+# Stage 10: global routing on Metal1 to Metal5, timing repair on the global routes, antenna repair
+source flow/settings.tcl
+source flow/util.tcl
+
+# Sum of the overflow that a congestion report lists (0 for an empty or missing report)
+proc congestion_overflow {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set total 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {congestion:(\d+)} $line -> overflow]} {
+            incr total $overflow
+        }
+    }
+    close $channel
+    return $total
+}
+
+# Worst setup and hold slack of every scene, as lines of the stage report
+proc scene_slacks {} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        lappend lines [format "%-14s setup %8.3f ns  hold %8.3f ns" $name \
+            [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+    }
+    return $lines
+}
+
+proc worst_over_scenes {side} {
+    set worst 1e9
+    foreach scene [sta::scenes] {
+        set slack [sta::worst_slack -$side -scene [$scene name]]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Stop on overflow, after the report is written
+proc require_no_overflow {file step} {
+    set overflow [congestion_overflow $file]
+    puts "$step: overflow $overflow"
+    if {$overflow > 0} {
+        error "$step: global routing overflows by $overflow tracks; see $file"
+    }
+}
+
+# Views: slow and fast corner
+set_thread_count $threads
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $result_dir/9_cts.odb
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Modes and scenes as in stage 9. The tree is built, so the port budgets count from the registers'
+# mean clock arrival and every clock is propagated.
+set ::clock_tree_built 1
+foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+set_mode func
+
+# Layers and capacity
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+file mkdir $report_dir
+set congestion_report $report_dir/10_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+require_no_overflow $congestion_report "global route"
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+set report [open $report_dir/10_global_route.txt w]
+puts $report "global route of $result_dir/9_cts.odb on $route_bottom_layer to $route_top_layer"
+puts $report "overflow: [congestion_overflow $congestion_report] tracks"
+puts $report "timing on global routes, before repair:"
+foreach line [scene_slacks] {
+    puts $report "  $line"
+}
+
+# Repair only where setup or hold misses its margin; repaired cells are placed and their nets routed again
+set worst_setup [worst_over_scenes max]
+set worst_hold [worst_over_scenes min]
+if {$worst_setup < $route_setup_margin || $worst_hold < $hold_margin} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    require_no_overflow $congestion_report "global route after timing repair"
+    estimate_parasitics -global_routing
+    puts $report "timing on global routes, after repair:"
+    foreach line [scene_slacks] {
+        puts $report "  $line"
+    }
+} else {
+    puts $report "no timing repair: setup and hold meet their margins"
+}
+
+# Antennas: diodes where the ratio comes within the margin of the limit
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_diode} {
+        incr diodes
+    }
+}
+puts $report "antenna diodes: $diodes"
+require_no_overflow $congestion_report "global route after antenna repair"
+set antenna_violations [check_antennas -report_file $report_dir/10_antennas.rpt]
+puts $report "antenna violations on global routes: $antenna_violations"
+
+connect_supplies
+check_placement -verbose -report_file_name $report_dir/10_check_placement.rpt
+close $report
+
+save_stage 10_global_route

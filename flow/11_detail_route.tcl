@@ -1,0 +1,105 @@
+# Stage 11: detailed routing with antenna repair; a layout with markers left is written under its own
+# name for examination, and the stage fails
+source flow/settings.tcl
+source flow/util.tcl
+
+# Violations that the router's report lists; a missing report is an error, not a clean route
+proc report_violations {file} {
+    if {![file exists $file]} {
+        error "detailed route wrote no violation report $file"
+    }
+    set count 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Views: slow and fast corner; the router weighs slack
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $result_dir/10_global_route.odb
+source $rc_script
+
+# Modes and scenes as in stage 9
+set ::clock_tree_built 1
+foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+set_mode func
+
+# Detailed route
+set_thread_count $route_threads
+file mkdir $report_dir
+set drc_report $report_dir/11_route_drc.rpt
+set route_options [list -output_drc $drc_report -or_seed $route_seed \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
+file delete -force $drc_report
+detailed_route {*}$route_options
+set diodes_before [diode_count]
+
+# Antennas left on the detailed routes: diodes, then the router again from the wires it left
+set antenna_violations [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    check_placement
+    connect_supplies
+    file delete -force $drc_report
+    detailed_route {*}$route_options
+    set antenna_violations [check_antennas]
+}
+
+# Rings of wire opened, markers mended where the router left any
+finish_route
+
+# Results: the router's checker afresh, antennas, opens and rings
+file delete -force $drc_report
+detailed_route -check_only -output_drc $drc_report
+set markers [report_violations $drc_report]
+set_thread_count $threads
+set antenna_violations [check_antennas -report_file $report_dir/11_antennas.rpt]
+set wiring_faults [check_wiring -verbose]
+set clean [expr {$markers == 0 && $antenna_violations == 0 && $wiring_faults == 0}]
+
+# The database and DEF come before extraction, which drops the router's patches
+set stage [expr {$clean ? "11_detail_route" : "11_detail_route_failed"}]
+save_stage $stage
+write_def $result_dir/$stage.def
+
+# Timing on extracted wires at the slow corner's rules (the router's view)
+extract_parasitics -ext_model_file [dict get $spef_corners slow] -for_timing
+set report [open $report_dir/11_detail_route.txt w]
+puts $report "detailed route of $result_dir/10_global_route.odb, $route_threads threads, seed $route_seed, written as $stage.odb"
+puts $report "router markers: $markers"
+puts $report "antenna violations: $antenna_violations; diodes: [diode_count], of which [expr {[diode_count] - $diodes_before}] added after detailed routing"
+puts $report "wiring faults: $wiring_faults"
+puts $report "timing on extracted wires (slow corner rules):"
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $report [format "  %-14s setup %8.3f ns  hold %8.3f ns" $name \
+        [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+}
+close $report
+
+if {!$clean} {
+    error "detailed route: $markers markers, $antenna_violations antenna violations, $wiring_faults wiring faults; layout in $result_dir/$stage.odb, markers in $drc_report"
+}

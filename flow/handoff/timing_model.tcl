@@ -1,0 +1,42 @@
+# Liberty timing model of the routed block at one corner (CORNER: slow, typ or fast), in a session of
+# its own: with several corners loaded, a model takes the slow corner's clock-to-output
+source flow/settings.tcl
+source flow/util.tcl
+
+set handoff_dir build/handoff
+set corner $::env(CORNER)
+set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+if {![dict exists $libs_of $corner]} {
+    error "CORNER must be one of [dict keys $libs_of], not '$corner'"
+}
+
+set_thread_count $threads
+foreach lib [dict get $libs_of $corner] {
+    read_liberty $lib
+}
+read_db $result_dir/final.odb
+
+# Functional-mode constraints without set_driving_cell: the model would count the clock port's
+# driver into every arc
+set model_sdc $handoff_dir/work/func_model_$corner.sdc
+file mkdir [file dirname $model_sdc]
+set source [open $result_dir/final_func.sdc r]
+set target [open $model_sdc w]
+set dropped 0
+while {[gets $source line] >= 0} {
+    if {[string match "set_driving_cell *" $line]} {
+        incr dropped
+        continue
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {$dropped == 0} {
+    error "$result_dir/final_func.sdc has no set_driving_cell line to drop: check the written constraints"
+}
+read_sdc $model_sdc
+read_spef $result_dir/final_$corner.spef
+
+set name [dict get $corner_names $corner]
+write_timing_model -library_name sundog_ebc_$name -cell_name sundog_ebc $handoff_dir/sundog_ebc_$corner.lib

@@ -1,0 +1,87 @@
+# Routing, fill, final views, GDS and hand-off of the physical flow (stages 10 to 13); included by the
+# Makefile at the repository root. Stages rerun on a change of their inputs' content, as the others.
+
+HANDOFF_DIR := build/handoff
+ROUTE_STAGES := 10_global_route 11_detail_route 12_fill
+ROUTE_CORNERS := slow typ fast
+ROUTE_MODES := func shift capture
+
+.PHONY: route final gds handoff routed-picture $(ROUTE_STAGES) 13_final
+
+route: $(PNR_DIR)/11_detail_route.odb
+
+final: $(PNR_DIR)/final.odb
+
+gds: $(PNR_DIR)/final.gds
+
+$(ROUTE_STAGES): %: $(PNR_DIR)/%.odb
+
+13_final: final
+
+# Stamps
+$(PNR_DIR)/10_global_route.stamp: $(PNR_DIR)/9_cts.odb FORCE
+	$(call stamp,flow/10_global_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/9_cts.odb)
+$(PNR_DIR)/11_detail_route.stamp: $(PNR_DIR)/10_global_route.odb FORCE
+	$(call stamp,flow/11_detail_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
+$(PNR_DIR)/12_fill.stamp: $(PNR_DIR)/11_detail_route.odb FORCE
+	$(call stamp,flow/12_fill.tcl $(COMMON) $(PNR_DIR)/11_detail_route.odb)
+$(PNR_DIR)/13_final.stamp: $(PNR_DIR)/12_fill.odb FORCE
+	$(call stamp,flow/13_final.tcl $(COMMON) $(SDCS) $(PNR_DIR)/12_fill.odb)
+
+# Stage 13 writes the final database, DEF, netlist, mode constraints and SPEF together
+$(PNR_DIR)/final.odb: $(PNR_DIR)/13_final.stamp
+	$(call run_stage,13_final)
+
+FINAL_VIEWS := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(corner).spef) \
+               $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/final_$(mode).sdc)
+$(FINAL_VIEWS): $(PNR_DIR)/final.odb
+
+# GDS: the final DEF streamed with the kit's cell and SRAM layouts
+$(PNR_DIR)/final_gds.stamp: $(PNR_DIR)/final.odb FORCE
+	$(call stamp,scripts/merge_gds.py $(PNR_DIR)/final.def)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/logs/merge_gds.log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/logs/merge_gds.log; exit 1)
+	@tail -1 $(PNR_DIR)/logs/merge_gds.log
+
+# Picture of the routed layout
+routed-picture: doc/routed.png
+
+doc/routed.png: $(PNR_DIR)/final.odb flow/handoff/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/handoff/routed_picture.tcl \
+	    > $(PNR_DIR)/logs/routed_picture.log 2>&1 || (tail -20 $(PNR_DIR)/logs/routed_picture.log; exit 1)
+	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
+
+# Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
+# netlist, SPEF of each corner and the mode constraints
+HANDOFF_VIEWS := $(HANDOFF_DIR)/sundog_ebc.gds $(HANDOFF_DIR)/sundog_ebc.lef $(HANDOFF_DIR)/sundog_ebc.v \
+                 $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
+                 $(foreach mode,$(ROUTE_MODES),$(HANDOFF_DIR)/sundog_ebc_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/sundog_ebc.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/sundog_ebc.v: $(PNR_DIR)/final.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/sundog_ebc_%.spef: $(PNR_DIR)/final_%.spef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/sundog_ebc_%.sdc: $(PNR_DIR)/final_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/sundog_ebc.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(PNR) -exit flow/handoff/abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
+
+$(HANDOFF_DIR)/sundog_ebc_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func.sdc flow/handoff/timing_model.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CORNER=$* $(PNR) -exit flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_model_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/timing_model_$*.log; exit 1)
