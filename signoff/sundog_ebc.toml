@@ -75,3 +75,7 @@ output_ns = [0.0, 11.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The extra rules of the kit's deck run on one core; at this size the release leaves them out too.
+[decks]
+extra_rules = false
