@@ -7,7 +7,7 @@ open_stage 11_detail_route
 filler_placement $fill_cells
 connect_supplies
 
-# Legality and a gap-free fill are stage results
+# Legality is a stage result; a fill that placed nothing stops the stage
 check_placement -verbose -report_file_name $report_dir/12_check_placement.rpt
 set fillers 0
 set area 0.0
