@@ -1,17 +1,34 @@
-// Outbound channel slice: hysteresis detector for one channel.
-// The input sample is registered at the port. In the next cycle, while
-// xdet_enable is 1, the slice compares it with the thresholds, updates the
-// state and x0, and on a crossing stores the divider operands until ebc_xdet
-// takes them. The first frame after reset or after xdet_enable rises only
-// sets the state.
-module ebc_chslice (
+// Channel slice: thresholds, hysteresis detector and output frame register of one channel.
+// The input sample is registered at the port. In the next cycle, while xdet_enable is 1,
+// the slice compares it with its thresholds, updates the state and x0, and on a crossing
+// stores the divider operands until ebc_xdet takes them. The first frame after reset or
+// after xdet_enable rises only sets the state. On the output side the slice takes its own
+// sample from the drain's group bus into a staging register, and frame_load moves it to
+// smp_o_data.
+module ebc_chslice #(
+    parameter CHANNEL = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        xdet_enable,
     input  wire        smp_valid,
     input  wire [15:0] smp_data,
     input  wire [5:0]  in_index,
-    input  wire [31:0] thresh,      // [15:0] high, [31:16] low
+
+    // THRESH broadcast: [15:0] high, [31:16] low
+    input  wire        thresh_wr_en,
+    input  wire [3:0]  thresh_chan,
+    input  wire [31:0] thresh_wr_data,
+    output reg  [31:0] thresh,
+
+    // output frame
+    input  wire        frame_bus_valid,
+    input  wire [1:0]  frame_bus_group,
+    input  wire [15:0] frame_bus_sample,    // this channel's position in the group
+    input  wire        frame_load,
+    output reg  [15:0] smp_o_data,
+
+    // pending crossing
     input  wire        take,
     output reg         pending,
     output reg  [15:0] num,
@@ -20,12 +37,16 @@ module ebc_chslice (
     output reg         falling
 );
 
+    localparam [3:0] CHANNEL_NUMBER = CHANNEL;
+    localparam [1:0] GROUP = CHANNEL_NUMBER[3:2];
+
     reg         frame_valid;
     reg  [15:0] x1_data;
     reg  [15:0] x0;
     reg  [5:0]  x0_index;
     reg         above;
     reg         first_frame;
+    reg  [15:0] staging;
 
     wire signed [15:0] x1;
     wire signed [15:0] x0_signed;
@@ -41,6 +62,15 @@ module ebc_chslice (
     wire [15:0] fall_num;
     wire [15:0] rise_den;
     wire [15:0] fall_den;
+
+    // thresholds
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            thresh <= 32'd0;
+        end else if (thresh_wr_en && thresh_chan == CHANNEL_NUMBER) begin
+            thresh <= thresh_wr_data;
+        end
+    end
 
     // input register
     always @(posedge clk or negedge rst_n) begin
@@ -118,6 +148,23 @@ module ebc_chslice (
             falling <= fall;
         end else if (take) begin
             pending <= 1'b0;
+        end
+    end
+
+    // output sample: staging from the group bus, output register on frame_load
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staging <= 16'd0;
+        end else if (frame_bus_valid && frame_bus_group == GROUP) begin
+            staging <= frame_bus_sample;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_o_data <= 16'd0;
+        end else if (frame_load) begin
+            smp_o_data <= staging;
         end
     end
 

@@ -1,8 +1,9 @@
-// Drain: held levels, pending steps and the output frame.
+// Drain: held levels, pending steps and the output samples.
 // In drain cycle T of group q the four levels of channels 4q to 4q+3 take their pending
 // steps of sample s. The accumulator sums of these channels arrive in cycle T+6 and are
-// rounded; in T+7 they are added to the levels, saturated and staged. The staged frame
-// goes to smp_o_data at f = 8 of the next period.
+// rounded; in T+7 they are added to the levels, saturated and registered on the group bus
+// to the channel slices, which stage them in T+8. Once group 3 is out, frame_load is high
+// at f = 7 of the next period, so the slices load smp_o_data for f = 8.
 module ebc_drain (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,8 +22,10 @@ module ebc_drain (
     input  wire [19:0]  lvl_wr_data,
     input  wire [3:0]   lvl_rd_chan,
     output wire [19:0]  lvl_rd_data,
-    output wire [255:0] smp_o_data,
-    output wire         smp_o_valid
+    output reg          frame_bus_valid,
+    output reg  [1:0]   frame_bus_group,
+    output reg  [63:0]  frame_bus_samples,
+    output wire         frame_load
 );
 
     reg [19:0] level [0:15];
@@ -183,45 +186,43 @@ module ebc_drain (
         end
     endgenerate
 
-    // frame staging
-    reg [15:0]  staging [0:15];
-    reg         frame_ready;
-    reg [255:0] out_data;
-    reg         out_valid;
+    // group bus to the slices (T+8)
     integer k;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (k = 0; k < 16; k = k + 1)
-                staging[k] <= 16'd0;
-        end else if (out_strobe) begin
+            frame_bus_valid <= 1'b0;
+            frame_bus_group <= 2'd0;
+            frame_bus_samples <= 64'd0;
+        end else begin
+            frame_bus_valid <= out_strobe;
+            frame_bus_group <= out_group;
             for (k = 0; k < 4; k = k + 1)
-                staging[{out_group, k[1:0]}] <= out_value[k];
+                frame_bus_samples[16 * k +: 16] <= out_value[k];
         end
     end
+
+    // Frame load is high in f = 7 and gated with running: a frame whose f = 7 finds the
+    // block stopped reaches neither the slices nor smp_o_valid (the specification, section 9).
+    reg frame_ready;
+    reg load_strobe;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_ready <= 1'b0;
-            out_valid <= 1'b0;
-            out_data <= 256'd0;
+            load_strobe <= 1'b0;
         end else if (~running) begin
             frame_ready <= 1'b0;
-            out_valid <= 1'b0;
+            load_strobe <= 1'b0;
         end else begin
-            out_valid <= 1'b0;
+            load_strobe <= frame_ready & (frame == 5'd6);
             if (out_strobe & (out_group == 2'd3))
                 frame_ready <= 1'b1;
-            else if (frame_ready & (frame == 5'd7)) begin
+            else if (load_strobe)
                 frame_ready <= 1'b0;
-                out_valid <= 1'b1;
-                for (k = 0; k < 16; k = k + 1)
-                    out_data[16 * k +: 16] <= staging[k];
-            end
         end
     end
 
-    assign smp_o_data = out_data;
-    assign smp_o_valid = out_valid;
+    assign frame_load = load_strobe & running;
 
 endmodule

@@ -2,7 +2,8 @@
 // A tap group issued in cycle I addresses the kernel banks in I, the lanes interpolate in
 // I+2 and scale in I+3, the accumulator read goes out in I+3, the rotator moves each lane
 // product to the bank of its sample in I+4, and the bank adds it in I+5. A drain issued in
-// cycle T reads and clears one word per bank in T+3; its sums reach the drain in T+6.
+// cycle T reads and clears one word per bank in T+3; its sums reach the drain in T+6, and
+// its four output samples go out on the group bus to the channel slices in T+8.
 module ebc_engine #(
     parameter LANES = 4
 ) (
@@ -35,8 +36,10 @@ module ebc_engine #(
     output wire          evt_late,
     output wire          evt_htw_valid,
     output wire [7:0]    evt_htw,
-    output wire [255:0]  smp_o_data,
-    output wire          smp_o_valid
+    output wire          frame_bus_valid,
+    output wire [1:0]    frame_bus_group,
+    output wire [63:0]   frame_bus_samples,
+    output wire          frame_load
 );
 
     // scheduler
@@ -355,8 +358,10 @@ module ebc_engine #(
         .lvl_wr_data(lvl_wr_data),
         .lvl_rd_chan(lvl_rd_chan),
         .lvl_rd_data(lvl_rd_data),
-        .smp_o_data(smp_o_data),
-        .smp_o_valid(smp_o_valid)
+        .frame_bus_valid(frame_bus_valid),
+        .frame_bus_group(frame_bus_group),
+        .frame_bus_samples(frame_bus_samples),
+        .frame_load(frame_load)
     );
 
 endmodule

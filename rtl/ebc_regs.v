@@ -3,7 +3,7 @@
 // next cycle decodes and performs the access, and the acknowledge rises with
 // the read data and error flag held until the request falls. Kernel reads
 // wait two cycles for the kernel read register. The file also keeps the
-// event counters, HTW_MAX and the thresholds.
+// event counters and HTW_MAX; the thresholds live in the channel slices.
 module ebc_regs #(
     parameter LANES = 4,
     parameter N = 89,
@@ -29,7 +29,12 @@ module ebc_regs #(
     input  wire         clear_busy,
     input  wire [5:0]   sample,
     input  wire [5:0]   in_index,
-    output reg  [511:0] thresh,          // channel c at [32c+31:32c]
+
+    // THRESH broadcast and readback
+    output reg          thresh_wr_en,
+    output wire [3:0]   thresh_chan,
+    output wire [31:0]  thresh_wr_data,
+    input  wire [31:0]  thresh_rd_data,
 
     // counted events
     input  wire         evt_edge,
@@ -71,9 +76,6 @@ module ebc_regs #(
     reg  [31:0] xout_count;
     reg  [31:0] xdrop_count;
     reg  [7:0]  htw_max;
-    reg         thresh_write;
-    reg  [3:0]  thresh_chan;
-    reg  [31:0] thresh_data;
 
     wire        exec;
     wire        aligned;
@@ -95,8 +97,6 @@ module ebc_regs #(
     wire [1:0]  bank;
     reg  [31:0] read_data;
     wire [31:0] kernel_data;
-
-    integer c;
 
     ebc_sync u_req_sync (
         .clk(clk),
@@ -219,7 +219,7 @@ module ebc_regs #(
             read_data = {24'd0, htw_max};
         end
         if (sel_thresh) begin
-            read_data = thresh[32*chan +: 32];
+            read_data = thresh_rd_data;
         end
         if (sel_level) begin
             read_data = {{12{lvl_rd_data[19]}}, lvl_rd_data};
@@ -241,26 +241,21 @@ module ebc_regs #(
         end
     end
 
-    // Thresholds take effect one cycle after the write because the slices
-    // register smp_i_data first: a frame in the cycle of the write still sees
-    // the old thresholds, as the specification, section 9, requires.
+    // THRESH broadcast. The write strobe is registered, so the slice takes the
+    // data one cycle after the write: a frame in the cycle of the write still
+    // sees the old thresholds, as the specification, section 9, requires.
+    // Channel and data come from op_addr and op_wdata, which hold until the
+    // next request; the channel also selects the readback.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            thresh_write <= 1'b0;
-            thresh_chan <= 4'd0;
-            thresh_data <= 32'd0;
-            thresh <= 512'd0;
+            thresh_wr_en <= 1'b0;
         end else begin
-            thresh_write <= write_ok & sel_thresh;
-            thresh_chan <= chan;
-            thresh_data <= op_wdata;
-            for (c = 0; c < 16; c = c + 1) begin
-                if (thresh_write && thresh_chan == c[3:0]) begin
-                    thresh[32*c +: 32] <= thresh_data;
-                end
-            end
+            thresh_wr_en <= write_ok & sel_thresh;
         end
     end
+
+    assign thresh_chan = chan;
+    assign thresh_wr_data = op_wdata;
 
     // counters: a write clears and wins over a count in the same cycle
     always @(posedge clk or negedge rst_n) begin

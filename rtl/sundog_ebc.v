@@ -3,7 +3,7 @@ module sundog_ebc #(
     parameter LANES = 2
 ) (
     output wire [255:0] smp_o_data,
-    output wire         smp_o_valid,
+    output reg          smp_o_valid,
     input  wire [255:0] smp_i_data,
     input  wire         smp_i_valid,
 
@@ -93,12 +93,19 @@ module sundog_ebc #(
     wire         evt_late;
     wire         evt_htw_valid;
     wire [7:0]   evt_htw;
+    wire         frame_bus_valid;
+    wire [1:0]   frame_bus_group;
+    wire [63:0]  frame_bus_samples;
+    wire         frame_load;
 
     // registers and APB crossing
     wire         enable;
     wire         xdet_enable;
     wire         core_ready;
-    wire [511:0] thresh;
+    wire         thresh_wr_en;
+    wire [3:0]   thresh_chan;
+    wire [31:0]  thresh_wr_data;
+    wire [31:0]  thresh_rd_data;
     wire [3:0]   cfg_en;
     wire         cfg_we;
     wire [7:0]   cfg_addr;
@@ -112,6 +119,7 @@ module sundog_ebc #(
     wire         core_ack_err;
 
     // outbound path
+    wire [511:0] slice_thresh;
     wire [5:0]   in_index;
     wire [15:0]  slice_pending;
     wire [255:0] slice_num;
@@ -248,8 +256,10 @@ module sundog_ebc #(
         .evt_late(evt_late),
         .evt_htw_valid(evt_htw_valid),
         .evt_htw(evt_htw),
-        .smp_o_data(smp_o_data),
-        .smp_o_valid(smp_o_valid)
+        .frame_bus_valid(frame_bus_valid),
+        .frame_bus_group(frame_bus_group),
+        .frame_bus_samples(frame_bus_samples),
+        .frame_load(frame_load)
     );
 
     // kernel banks
@@ -384,7 +394,10 @@ module sundog_ebc #(
         .clear_busy(clear_busy),
         .sample(sample),
         .in_index(in_index),
-        .thresh(thresh),
+        .thresh_wr_en(thresh_wr_en),
+        .thresh_chan(thresh_chan),
+        .thresh_wr_data(thresh_wr_data),
+        .thresh_rd_data(thresh_rd_data),
         .evt_edge(evt_edge),
         .evt_late(evt_late),
         .evt_htw_valid(evt_htw_valid),
@@ -424,18 +437,28 @@ module sundog_ebc #(
         .ack_err(core_ack_err)
     );
 
-    // outbound path
+    // channel slices in the north band, under their frame pins
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : gen_slice
-            ebc_chslice u_slice (
+            ebc_chslice #(
+                .CHANNEL(c)
+            ) u_slice (
                 .clk(core_clk),
                 .rst_n(core_rst_n),
                 .xdet_enable(xdet_enable),
                 .smp_valid(smp_i_valid),
                 .smp_data(smp_i_data[16*c +: 16]),
                 .in_index(in_index),
-                .thresh(thresh[32*c +: 32]),
+                .thresh_wr_en(thresh_wr_en),
+                .thresh_chan(thresh_chan),
+                .thresh_wr_data(thresh_wr_data),
+                .thresh(slice_thresh[32*c +: 32]),
+                .frame_bus_valid(frame_bus_valid),
+                .frame_bus_group(frame_bus_group),
+                .frame_bus_sample(frame_bus_samples[16*(c%4) +: 16]),
+                .frame_load(frame_load),
+                .smp_o_data(smp_o_data[16*c +: 16]),
                 .take(slice_take[c]),
                 .pending(slice_pending[c]),
                 .num(slice_num[16*c +: 16]),
@@ -445,6 +468,19 @@ module sundog_ebc #(
             );
         end
     endgenerate
+
+    // THRESH readback: one 32-bit bus back across the accumulator row
+    assign thresh_rd_data = slice_thresh[32*thresh_chan +: 32];
+
+    // Output valid, loaded at the same edge as the slices' output registers; placed
+    // near the smp_o_valid pin.
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            smp_o_valid <= 1'b0;
+        end else begin
+            smp_o_valid <= frame_load;
+        end
+    end
 
     ebc_xdet u_xdet (
         .clk(core_clk),

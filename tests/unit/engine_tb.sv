@@ -50,8 +50,10 @@ module engine_tb #(
     wire         evt_late;
     wire         evt_htw_valid;
     wire [7:0]   evt_htw;
-    wire [255:0] smp_o_data;
-    wire         smp_o_valid;
+    wire         frame_bus_valid;
+    wire [1:0]   frame_bus_group;
+    wire [63:0]  frame_bus_samples;
+    wire         frame_load;
 
     ebc_engine #(
         .LANES(LANES)
@@ -85,9 +87,25 @@ module engine_tb #(
         .evt_late(evt_late),
         .evt_htw_valid(evt_htw_valid),
         .evt_htw(evt_htw),
-        .smp_o_data(smp_o_data),
-        .smp_o_valid(smp_o_valid)
+        .frame_bus_valid(frame_bus_valid),
+        .frame_bus_group(frame_bus_group),
+        .frame_bus_samples(frame_bus_samples),
+        .frame_load(frame_load)
     );
+
+    // output side of the channel slices: each takes its sample from the group bus, and
+    // frame_load loads the frame at the edge where smp_o_valid rises
+    logic [255:0] staging = 256'd0;
+    logic [255:0] smp_o_data = 256'd0;
+    logic         smp_o_valid = 1'b0;
+
+    always @(posedge clk) begin
+        if (frame_bus_valid)
+            staging[64 * frame_bus_group +: 64] <= frame_bus_samples;
+        if (frame_load)
+            smp_o_data <= staging;
+        smp_o_valid <= frame_load;
+    end
 
     genvar gb;
     generate

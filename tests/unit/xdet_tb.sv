@@ -1,4 +1,5 @@
-// Unit bench of ebc_xdet with 16 ebc_chslice: events and quotients against a bench reference
+// Unit bench of ebc_xdet with 16 ebc_chslice: events and quotients against a bench reference,
+// THRESH writes over the broadcast bus, and the output samples from the drain's group bus
 `timescale 1ns/1ps
 
 module xdet_tb;
@@ -13,8 +14,17 @@ module xdet_tb;
     reg  [255:0] smp_data = 256'd0;
     reg  [511:0] thresh = 512'd0;
     reg          wr_room = 1'b1;
+    reg          thresh_wr_en = 1'b0;
+    reg  [3:0]   thresh_chan = 4'd0;
+    reg  [31:0]  thresh_wr_data = 32'd0;
+    reg          frame_bus_valid = 1'b0;
+    reg  [1:0]   frame_bus_group = 2'd0;
+    reg  [63:0]  frame_bus_samples = 64'd0;
+    reg          frame_load = 1'b0;
 
     wire [5:0]   in_index;
+    wire [511:0] slice_thresh;
+    wire [255:0] smp_o_data;
     wire [15:0]  slice_pending;
     wire [255:0] slice_num;
     wire [255:0] slice_den;
@@ -31,14 +41,24 @@ module xdet_tb;
     genvar g;
     generate
         for (g = 0; g < 16; g = g + 1) begin : gen_slice
-            ebc_chslice u_slice (
+            ebc_chslice #(
+                .CHANNEL(g)
+            ) u_slice (
                 .clk(clk),
                 .rst_n(rst_n),
                 .xdet_enable(xdet_enable),
                 .smp_valid(smp_valid),
                 .smp_data(smp_data[16*g +: 16]),
                 .in_index(in_index),
-                .thresh(thresh[32*g +: 32]),
+                .thresh_wr_en(thresh_wr_en),
+                .thresh_chan(thresh_chan),
+                .thresh_wr_data(thresh_wr_data),
+                .thresh(slice_thresh[32*g +: 32]),
+                .frame_bus_valid(frame_bus_valid),
+                .frame_bus_group(frame_bus_group),
+                .frame_bus_sample(frame_bus_samples[16*(g%4) +: 16]),
+                .frame_load(frame_load),
+                .smp_o_data(smp_o_data[16*g +: 16]),
                 .take(slice_take[g]),
                 .pending(slice_pending[g]),
                 .num(slice_num[16*g +: 16]),
@@ -252,6 +272,101 @@ module xdet_tb;
         end
     endfunction
 
+    // THRESH writes over the broadcast bus, one channel a cycle, then a check of every slice
+    task automatic load_thresholds;
+        integer c;
+        begin
+            for (c = 0; c < 16; c = c + 1) begin
+                @(negedge clk);
+                thresh_wr_en = 1'b1;
+                thresh_chan = c[3:0];
+                thresh_wr_data = thresh[32*c +: 32];
+            end
+            @(negedge clk);
+            thresh_wr_en = 1'b0;
+            thresh_chan = 4'($urandom);
+            thresh_wr_data = $urandom;
+            if (slice_thresh !== thresh) begin
+                $display("ERROR thresholds: slices hold %h, expected %h", slice_thresh, thresh);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // A THRESH write strobe in the cycle of smp_valid applies to that frame; one a cycle
+    // later does not (the specification, section 9, with the strobe registered in ebc_regs).
+    task automatic frame_with_write(input integer c, input integer x1, input integer high,
+                                    input integer low, input integer offset);
+        reg [255:0] frame;
+        reg [511:0] used;
+        begin
+            frame = 256'd0;
+            frame[16*c +: 16] = x1[15:0];
+            used = thresh;
+            if (offset == 0) begin
+                used[32*c +: 32] = {low[15:0], high[15:0]};
+            end
+            @(negedge clk);
+            reference_frame(frame, used, 1'b0);
+            smp_data = frame;
+            smp_valid = 1'b1;
+            thresh_wr_en = (offset == 0);
+            thresh_chan = c[3:0];
+            thresh_wr_data = {low[15:0], high[15:0]};
+            @(negedge clk);
+            smp_valid = 1'b0;
+            thresh_wr_en = (offset == 1);
+            @(negedge clk);
+            thresh_wr_en = 1'b0;
+            thresh[32*c +: 32] = {low[15:0], high[15:0]};
+            repeat (20) @(negedge clk);
+        end
+    endtask
+
+    // output side: four groups on the bus, then frame_load; the output holds until the next load
+    task automatic output_frames(input integer count);
+        integer n;
+        integer q;
+        integer c;
+        reg [255:0] staged;
+        reg [255:0] shown;
+        begin
+            staged = 256'd0;
+            shown = smp_o_data;
+            for (n = 0; n < count; n = n + 1) begin
+                for (q = 0; q < 4; q = q + 1) begin
+                    @(negedge clk);
+                    frame_bus_valid = ($urandom % 4 != 0);
+                    frame_bus_group = q[1:0];
+                    frame_bus_samples = {$urandom, $urandom};
+                    if (frame_bus_valid) begin
+                        staged[64*q +: 64] = frame_bus_samples;
+                    end
+                    @(negedge clk);
+                    frame_bus_valid = 1'b0;
+                    frame_bus_group = 2'($urandom);
+                    frame_bus_samples = {$urandom, $urandom};
+                    if (smp_o_data !== shown) begin
+                        $display("ERROR output: smp_o_data changed without frame_load");
+                        errors = errors + 1;
+                    end
+                end
+                @(negedge clk);
+                frame_load = 1'b1;
+                @(negedge clk);
+                frame_load = 1'b0;
+                shown = staged;
+                for (c = 0; c < 16; c = c + 1) begin
+                    if (smp_o_data[16*c +: 16] !== staged[16*c +: 16]) begin
+                        $display("ERROR output: channel %0d %h, expected %h", c,
+                                 smp_o_data[16*c +: 16], staged[16*c +: 16]);
+                        errors = errors + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
     task automatic random_thresholds;
         integer c;
         integer high;
@@ -264,6 +379,7 @@ module xdet_tb;
                 if (low < -32768) low = -32768;
                 thresh[32*c +: 32] = {low[15:0], high[15:0]};
             end
+            load_thresholds();
         end
     endtask
 
@@ -289,6 +405,7 @@ module xdet_tb;
         reg [255:0] frame;
         begin
             thresh[32*c +: 32] = {low[15:0], high[15:0]};
+            load_thresholds();
             frame = 256'd0;
             frame[16*c +: 16] = x0[15:0];
             send_frame(frame, 20, 1'b0);
@@ -299,6 +416,7 @@ module xdet_tb;
 
     integer f;
     integer c;
+    reg [255:0] setup_frame;
     bit [15:0] side;
     integer events_before;
 
@@ -320,6 +438,7 @@ module xdet_tb;
 
         // directed quotients; thresholds 0 on every channel keep the others quiet
         thresh = 512'd0;
+        load_thresholds();
         directed(0, 32767, 32767, -32768, 32767);      // num = den = 65535, q = 1024 at the threshold
         directed(1, -32767, -32768, -32768, 32767);    // num 1, den 65535, q = 1
         directed(2, 32767, 32767, -32767, 32767);      // num 65534, den 65534
@@ -328,6 +447,18 @@ module xdet_tb;
         directed(5, 5, -5, 10, -5);                    // falling, x1 exactly at low
         directed(6, 0, -32768, 32767, -32768);         // falling, num = den = 65535
         directed(7, 1, 0, 0, 3);                       // num 1, den 3, q = 342
+
+        // THRESH write in the cycle of a frame and one cycle later, on channel 8; each
+        // case crosses under one of the two thresholds only
+        thresh[32*8 +: 32] = {16'hfc18, 16'h03e8};      // low -1000, high 1000
+        load_thresholds();
+        setup_frame = 256'd0;
+        setup_frame[16*8 +: 16] = 16'hf830;             // -2000: below
+        send_frame(setup_frame, 20, 1'b0);
+        frame_with_write(8, -1200, -1500, -3000, 1);    // old thresholds: no crossing
+        frame_with_write(8, -1100, 1000, -1000, 0);     // new thresholds: no crossing
+        frame_with_write(8, -1000, -1050, -3000, 0);    // new thresholds: rising
+        frame_with_write(8, -1300, -1050, -1200, 1);    // old thresholds: no crossing
 
         // random frames: most channels cross each frame, some frames find u_qout full
         random_thresholds();
@@ -356,6 +487,7 @@ module xdet_tb;
             send_frame(crossing_frame(side), 16, 1'b0);
         end
         repeat (40) @(negedge clk);
+        output_frames(50);
 
         $display("xdet_tb: %0d events checked, %0d written, %0d dropped, %0d with q = 1024 (%0d at the threshold), %0d with q = 1, longest run %0d",
                  checked, written, dropped, q1024, q1024_at_threshold, q1, longest_run);
