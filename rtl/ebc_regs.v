@@ -32,8 +32,8 @@ module ebc_regs #(
 
     // THRESH broadcast and readback
     output reg          thresh_wr_en,
-    output wire [3:0]   thresh_chan,
-    output wire [31:0]  thresh_wr_data,
+    output reg  [3:0]   thresh_chan,
+    output reg  [31:0]  thresh_wr_data,
     input  wire [31:0]  thresh_rd_data,
 
     // counted events
@@ -113,6 +113,7 @@ module ebc_regs #(
             op_addr <= 13'd0;
             op_wdata <= 32'd0;
             op_write <= 1'b0;
+            thresh_chan <= 4'd0;
             ack <= 1'b0;
             ack_rdata <= 32'd0;
             ack_err <= 1'b0;
@@ -123,6 +124,7 @@ module ebc_regs #(
                         op_addr <= req_addr;
                         op_wdata <= req_wdata;
                         op_write <= req_write;
+                        thresh_chan <= req_addr[5:2];
                         state <= EXEC;
                     end
                 end
@@ -241,21 +243,21 @@ module ebc_regs #(
         end
     end
 
-    // THRESH broadcast. The write strobe is registered, so the slice takes the
+    // THRESH broadcast. Strobe and data are registered, so the slice takes the
     // data one cycle after the write: a frame in the cycle of the write still
     // sees the old thresholds, as the specification, section 9, requires.
-    // Channel and data come from op_addr and op_wdata, which hold until the
-    // next request; the channel also selects the readback.
+    // Data and channel have their own registers so that only the north band
+    // loads their nets; thresh_chan, a copy of op_addr[5:2], also selects the
+    // readback.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             thresh_wr_en <= 1'b0;
+            thresh_wr_data <= 32'd0;
         end else begin
             thresh_wr_en <= write_ok & sel_thresh;
+            thresh_wr_data <= op_wdata;
         end
     end
-
-    assign thresh_chan = chan;
-    assign thresh_wr_data = op_wdata;
 
     // counters: a write clears and wins over a count in the same cycle
     always @(posedge clk or negedge rst_n) begin

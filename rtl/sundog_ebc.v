@@ -469,8 +469,23 @@ module sundog_ebc #(
         end
     endgenerate
 
-    // THRESH readback: one 32-bit bus back across the accumulator row
-    assign thresh_rd_data = slice_thresh[32*thresh_chan +: 32];
+    // THRESH readback: one 32-bit bus back across the accumulator row. The kit
+    // buffers, kept by synthesis, end the multiplexer in the north band: without
+    // them synthesis merges it into the read multiplexer of ebc_regs, and about
+    // a hundred more nets cross the row.
+    wire [31:0] thresh_selected;
+
+    assign thresh_selected = slice_thresh[32*thresh_chan +: 32];
+
+    genvar b;
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : gen_thresh_rd
+            sg13g2_buf_1 u_cell (
+                .X(thresh_rd_data[b]),
+                .A(thresh_selected[b])
+            );
+        end
+    endgenerate
 
     // Output valid, loaded at the same edge as the slices' output registers; placed
     // near the smp_o_valid pin.
