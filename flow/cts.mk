@@ -1,6 +1,7 @@
-# Clock tree stage of the physical flow (stage 9); included by the Makefile at the repository root
+# Clock tree stage of the physical flow (stage 9) and the own clock report; included by the Makefile
+# at the repository root
 
-.PHONY: cts 9_cts
+.PHONY: cts 9_cts clock-report
 
 cts: $(PNR_DIR)/9_cts.odb
 
@@ -11,3 +12,15 @@ $(PNR_DIR)/9_cts.stamp: $(PNR_DIR)/8_detail_place.odb FORCE
 
 # The DEF is written with the database
 $(PNR_DIR)/9_cts.def: $(PNR_DIR)/9_cts.odb
+
+# Insertion, skew and port-register spread at each corner, one corner a session; every corner runs,
+# then the target fails if any of them did
+CLOCK_CORNERS := slow typ fast
+
+clock-report: $(PNR_DIR)/9_cts.odb scripts/report_clocks.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_CORNER=$$corner $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_$$corner.log 2>&1 \
+	        || { echo "clock report, $$corner corner: FAIL (build/pnr/reports/clocks_$$corner.txt)"; status=1; }; \
+	    test -s $(PNR_DIR)/reports/clocks_$$corner.txt || { echo "no table for the $$corner corner"; status=1; }; \
+	done; exit $$status

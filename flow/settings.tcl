@@ -142,7 +142,7 @@ set dont_use_cells {
 }
 
 # 9 clock tree
-# Fast-corner views, for hold repair beside the slow corner
+# Fast and typical views: hold repair beside the slow corner, and the clock report
 set fast_libs [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
@@ -151,13 +151,35 @@ set typ_libs [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib]
+# Core trunk (the specification, sections 11 and 13): the feeder from the core selector to the root,
+# the root, two branch levels to four columns under the accumulator row (the macro channels lead
+# north), and per column its taps in the north band and in the engine band
+set trunk_buffer sg13g2_buf_16
+set feeder_stage 1000.0
+# Trunk height: this far below the accumulator row
+set trunk_drop 30.0
+# Taps: per column two in the north band, evenly along it, and two in the engine band, this far
+# either side of the column and below the trunk
+set north_taps_per_column 2
+set engine_tap_dx 185.0
+set engine_tap_drop 190.0
+# Below the taps, the tree builder; the kit's Liberty fanout limit of 8 binds clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# The kit's Liberty fanout limit of 8 binds clock nets too
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_max_skew 0.25
-# Hold into the SRAMs needs a margin (their hold checks are read at the fast corner)
+set cts_max_skew 0.15
+# SRAM clock pins get own buffers fed this many levels above their leaf in the builder's tree, for
+# an earlier clock
+set sram_levels_up 2
+set sram_buffer sg13g2_buf_8
+# Registers that launch missed recovery paths get own buffers fed this many levels above their leaf
+set reset_levels_up 3
+# Delay buffers at the link and APB selectors, which bring their trees to the core tree's arrival
+# for scan shift
+set delay_buffer sg13g2_buf_4
+set max_delay_buffers 40
+# Hold into the SRAMs needs a margin; hold is read at the fast corner too
 set hold_margin 0.1
 
 # 10 global route

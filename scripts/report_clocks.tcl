@@ -74,18 +74,31 @@ proc rise_arrival {scene clock pin} {
     return [list $early $late]
 }
 
-# A sink behind a clock selector, or one on a clock port's own net (the controllers' flops):
-# walk back from its clock pin through the tree's buffers
+# A sink behind a clock selector, or one on a clock port's own net (the controllers' flops): walk
+# back from its clock pin through the tree's buffers, however many
 proc behind_selector {pin} {
     set block [ord::get_db_block]
     set inst [$block findInst [get_full_name [$pin instance]]]
-    set iterm [$inst findITerm [get_name [$pin liberty_port]]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return 0
+    set net [[$inst findITerm [get_name [$pin liberty_port]]] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    lassign [driver_through_buffers $net] kind object
-    return [expr {$kind eq "inst"}]
+    return 0
 }
 
 # Registers on port paths: the timed ports (asynchronous and static inputs aside) and the
@@ -128,6 +141,7 @@ proc show {value} {
 
 # Measurements
 set lines {}
+set extremes {}
 set failures {}
 lappend lines "clock insertion and skew of $database at the $corner corner"
 lappend lines "estimate_parasitics -placement; late arrival of the rising edge at each clock pin, from the clock port,"
@@ -166,6 +180,8 @@ foreach {mode sdc} $mode_sdcs {
         set flop_mid [dict create]
         set sram_mid [dict create]
         set unreached 0
+        set extreme_late ""
+        set extreme_early ""
         foreach pin [all_registers -rise_clock [get_clocks $domain] -clock_pins -edge_triggered] {
             set inst [$pin instance]
             set gate 0
@@ -190,6 +206,14 @@ foreach {mode sdc} $mode_sdcs {
                 lappend controller_late $late
                 dict set flop_mid $name [expr {($early + $late) / 2}]
                 continue
+            }
+            if {$extreme_late eq "" || $late > $extreme_late} {
+                set extreme_late $late
+                set latest_name $name
+            }
+            if {$extreme_early eq "" || $late < $extreme_early} {
+                set extreme_early $late
+                set earliest_name $name
             }
             if {$macro} {
                 lappend sram_late $late
@@ -270,6 +294,8 @@ foreach {mode sdc} $mode_sdcs {
             set result FAIL
             lappend failures "$mode $domain: [join $broken {, }]"
         }
+        lappend extremes [format "%-8s %-9s latest %s ns %s; earliest %s ns %s" $mode $domain \
+            [show $extreme_late] $latest_name [show $extreme_early] $earliest_name]
         lappend lines [format "%-8s %-9s %6d %5d %9s %7s %7s %7s %7s %5d %6s %6s %9s  %s" \
             $mode $domain [llength $flop_late] [llength $sram_late] [show $insertion] [show $earliest] \
             [show $skew_flops] [show $skew_srams] [show $skew_all] $port_count [show $port_flop] [show $port_sram] \
@@ -277,6 +303,11 @@ foreach {mode sdc} $mode_sdcs {
     }
 }
 
+lappend lines ""
+lappend lines "Latest and earliest sinks:"
+foreach line $extremes {
+    lappend lines "  $line"
+}
 lappend lines ""
 lappend lines "Columns: flops and srams count the sinks; insertion and min are the latest and earliest late arrival (ns);"
 lappend lines "skew F, S and FS over flops, SRAMs and both; ports counts the registers on port paths; port F and S their"
