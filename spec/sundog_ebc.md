@@ -229,7 +229,7 @@ A taken edge pops in its first cycle at the head unless the next cycle is a drai
 
 ### 7.1 Channel slices
 
-Each `ebc_chslice` holds, for its channel: the last input sample `x0`, its sample index, the hysteresis state (`above` or `below`), and a pending crossing. Thresholds `high` and `low` come from `THRESH[c]`.
+Each `ebc_chslice` holds, for its channel: the last input sample `x0`, its sample index, the hysteresis state (`above` or `below`), a pending crossing, and the channel's 16 bits of the output frame register behind `smp_o_data`. Thresholds `high` and `low` come from `THRESH[c]`, which the slice holds itself.
 
 On each `smp_i_valid` while `XDET_ENABLE` is 1, with `x1` the new sample:
 
@@ -273,7 +273,7 @@ The workload run also saturates the link to measure the edge interval. While the
 
 ## 9. Registers
 
-APB addresses are byte addresses. Every access is a 32-bit word. The registers live in the core domain (`ebc_regs`).
+APB addresses are byte addresses. Every access is a 32-bit word. The registers live in the core domain (`ebc_regs`), except `THRESH[c]`, which channel slice c holds (section 7.1).
 
 | address | name | access | fields |
 |---|---|---|---|
