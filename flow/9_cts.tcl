@@ -362,6 +362,24 @@ set tree_names {}
 foreach inst $tree_insts {
     lappend tree_names [$inst getName]
 }
+# The builder puts a root buffer behind each core tap buffer, which then drives it alone: that root
+# goes, and the tap buffer drives the builder's next level (one stage less on every core path)
+set roots {}
+foreach net $tap_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match {sg13g2_buf_*} [[[lindex $loads 0] getMaster] getName]]} {
+        lappend roots [[lindex $loads 0] getName]
+    }
+}
+if {[llength $roots]} {
+    remove_buffers {*}$roots
+}
+puts "tree builder: [llength $roots] root buffers behind the core taps removed"
 
 # Scan shift puts every domain on clk_scan, so the short link and APB trees are delayed at their
 # selectors to the core tree's mean arrival (shift mode, slow corner): buffers are added one at a
