@@ -6,6 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sundog_ebc.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[mode]]
 name = "func"
