@@ -31,7 +31,8 @@ proc snap_up {value step} {
 
 # Group members: the slices' registers keep their RTL names, their logic does not; a cell whose every
 # load belongs to one group joins it, so that a group's logic stays beside its registers. The west
-# zone's group takes the clock controllers, the APB slave, the reset synchronizers and their logic.
+# zone's group takes the clock controllers, the APB slave, the reset synchronizers and their logic;
+# the north group the logic that serves all slices (the crossing detector).
 array set owner {}
 set work {}
 foreach inst [$block getInsts] {
@@ -42,21 +43,97 @@ foreach inst [$block getInsts] {
         lappend work $inst
         continue
     }
-    foreach prefix $west_modules {
-        if {[regexp "^${prefix}\[./\]" $name]} {
-            set owner($name) west
-            lappend work $inst
+    foreach {group prefixes} [list west $west_modules north $north_modules] {
+        foreach prefix $prefixes {
+            if {[regexp "^${prefix}\[./\]" $name]} {
+                set owner($name) $group
+                lappend work $inst
+            }
         }
     }
 }
 absorb_by_loads owner $work
 
-# North band: the channel slices' cells, counted as scan flops, at the band's density
+# The north group also takes the registers of the north edge's outputs that no slice holds (the
+# frame valid) and the logic that draws on the slices (the threshold readback multiplexer)
+set port_registers {}
+foreach inst [north_port_drivers $north_ports] {
+    if {![info exists owner([$inst getName])]} {
+        set owner([$inst getName]) north
+        lappend port_registers $inst
+    }
+}
+absorb_by_loads owner $port_registers
+set band_logic [absorb_by_drivers owner]
+
+# The lower levels of the multiplexers over the slices (threshold readback, the crossing detector's
+# pick) join the slice in the middle of the channels they draw on, when those lie within
+# local_channels of each other: the tree then gathers its inputs next to their slices, and only its
+# upper levels run along the band
+array set span_of {}
+proc channel_span {inst} {
+    global owner span_of
+    set name [$inst getName]
+    if {[info exists span_of($name)]} {
+        return $span_of($name)
+    }
+    set span_of($name) {}
+    set channels {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set driver [$other getInst]
+            set driver_name [$driver getName]
+            if {![info exists owner($driver_name)]} {
+                continue
+            }
+            if {[string match slice_* $owner($driver_name)]} {
+                lappend channels [string range $owner($driver_name) 6 end]
+            } elseif {$owner($driver_name) eq "north" && ![is_flop $driver]} {
+                set channels [concat $channels [channel_span $driver]]
+            }
+        }
+    }
+    set span_of($name) [lsort -integer -unique $channels]
+    return $span_of($name)
+}
+
+set local_logic 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists owner($name)] || $owner($name) ne "north" || [is_flop $inst]} {
+        continue
+    }
+    set channels [channel_span $inst]
+    if {[llength $channels] < 2} {
+        continue
+    }
+    set low [lindex $channels 0]
+    set high [lindex $channels end]
+    if {$high - $low < $local_channels} {
+        set middle_owner slice_[expr {($low + $high) / 2}]
+        set moved($name) $middle_owner
+        incr local_logic
+    }
+}
+foreach name [array names moved] {
+    set owner($name) $moved($name)
+}
+
+# North band: the channel slices' cells in its upper part, the north group's in its lower part, each
+# counted as scan flops at the band's density
 array set twin_of $scan_twins
 set slice_area 0.0
 set slice_count 0
-set west_area 0.0
 set slice_logic 0
+set north_area 0.0
+set north_count 0
+set west_area 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists owner($name)]} {
@@ -66,21 +143,33 @@ foreach inst [$block getInsts] {
     if {[info exists twin_of([$master getName])]} {
         set master [$db findMaster $twin_of([$master getName])]
     }
-    if {$owner($name) eq "west"} {
-        set west_area [expr {$west_area + [master_area $master]}]
-        continue
-    }
-    set slice_area [expr {$slice_area + [master_area $master]}]
-    incr slice_count
-    if {[slice_of $name] < 0} {
-        incr slice_logic
+    switch -glob -- $owner($name) {
+        west {
+            set west_area [expr {$west_area + [master_area $master]}]
+        }
+        north {
+            set north_area [expr {$north_area + [master_area $master]}]
+            incr north_count
+        }
+        default {
+            set slice_area [expr {$slice_area + [master_area $master]}]
+            incr slice_count
+            if {[slice_of $name] < 0} {
+                incr slice_logic
+            }
+        }
     }
 }
-set band_height [expr {$slice_area / (($cx1 - $cx0) * $slice_band_density)}]
-if {$band_height < $slice_band_min} {
-    set band_height $slice_band_min
+if {$north_count == 0} {
+    error "no cell of $north_modules found for the north band"
 }
-set band_y0 [snap_down [expr {$cy1 - $band_height}] $row_height]
+set slice_height [expr {$slice_area / (($cx1 - $cx0) * $slice_band_density)}]
+if {$slice_height < $slice_band_min} {
+    set slice_height $slice_band_min
+}
+set slice_y0 [snap_down [expr {$cy1 - $slice_height}] $row_height]
+set north_height [expr {$north_area / (($cx1 - $cx0) * $slice_band_density) + $north_turn_height}]
+set band_y0 [snap_down [expr {$slice_y0 - $north_height}] $row_height]
 set band_height [expr {$cy1 - $band_y0}]
 
 # Plan: RTL instance, x, y, orientation
@@ -96,9 +185,10 @@ set y_ker3 [snap_up [expr {$cy0 + $h1 + $kernel_gap}] $row_height]
 # Upper row under the north band, pins facing south, u_acc3 at the east edge
 set y_acc [snap_down [expr {$band_y0 - $macro_halo - $h2}] $row_height]
 set x_acc3 [snap_down [expr {$cx1 - $w2}] $site_width]
-set x_acc2 [snap_down [expr {$x_acc3 - $macro_channel - $w2}] $site_width]
-set x_acc1 [snap_down [expr {$x_acc2 - $macro_channel - $w2}] $site_width]
-set x_acc0 [snap_down [expr {$x_acc1 - $macro_channel - $w2}] $site_width]
+lassign $accumulator_channels channel1 channel2 channel3
+set x_acc2 [snap_down [expr {$x_acc3 - $channel3 - $w2}] $site_width]
+set x_acc1 [snap_down [expr {$x_acc2 - $channel2 - $w2}] $site_width]
+set x_acc0 [snap_down [expr {$x_acc1 - $channel1 - $w2}] $site_width]
 
 set plan [list \
     u_qin  $x_qin  $y_low MX \
@@ -146,15 +236,22 @@ if {[llength $misses]} {
 set report [open $report_dir/2_macros.txt w]
 # Row widths: the plan's, and the alternative with u_acc3 in the lower row and u_ker0 and u_ker1
 # stacked face to face like u_ker2 and u_ker3
-set acc_row [expr {4 * $w2 + 3 * $macro_channel}]
+set acc_row [expr {4 * $w2 + $channel1 + $channel2 + $channel3}]
 set low_row [expr {2 * $w2 + 3 * $w1 + $link_gap + 3 * $macro_channel}]
 set alternative_low [expr {3 * $w2 + 2 * $w1 + $link_gap + 3 * $macro_channel}]
 puts $report [format "accumulator row %.2f um + west zone %.2f = %.2f um of a %.2f um core: %s" $acc_row $west_zone \
     [expr {$acc_row + $west_zone}] [expr {$cx1 - $cx0}] [expr {$acc_row + $west_zone <= $cx1 - $cx0 ? "fits" : "does not fit"}]]
 puts $report [format "lower row %.2f um + west zone; with u_acc3 moved down and u_ker0, u_ker1 stacked it would be %.2f um" \
     $low_row $alternative_low]
-puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f (%d slice cells, %d of them logic joined by their loads, %.1f um2 after scan)" \
-    $cx0 $cy0 $cx1 $cy1 $band_height $band_y0 $slice_count $slice_logic $slice_area]
+puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f" $cx0 $cy0 $cx1 $cy1 $band_height $band_y0]
+puts $report [format "  slices from y %.2f: %d cells, %d of them logic joined by their loads, %.1f um2 after scan" \
+    $slice_y0 $slice_count $slice_logic $slice_area]
+puts $report [format "  north group (%s) from y %.2f: %d cells, %.1f um2 after scan" $north_modules $band_y0 \
+    $north_count $north_area]
+puts $report [format "  of them %d north-edge output registers (%s), %d cells of logic that draws on the slices" \
+    [llength $port_registers] [join [lmap inst $port_registers {$inst getName}] " "] [llength $band_logic]]
+puts $report [format "  %d cells of multiplexers over at most %d neighbouring channels moved to their middle slice" \
+    $local_logic $local_channels]
 foreach {prefix x y orient} $plan {
     set inst [macro_named $prefix]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -204,12 +301,14 @@ proc make_group {name x0 y0 x1 y1} {
     return $members
 }
 
-# North band: one region per channel slice, under its sixteenth of the north edge
+# North band: one region per channel slice, under its sixteenth of the north edge, and below them
+# the north group across the core's width
 for {set channel 0} {$channel < 16} {incr channel} {
     set x0 [expr {max($cx0, $die_width * $channel / 16.0)}]
     set x1 [expr {min($cx1, $die_width * ($channel + 1) / 16.0)}]
-    make_group slice_$channel $x0 $band_y0 $x1 $cy1
+    make_group slice_$channel $x0 $slice_y0 $x1 $cy1
 }
+make_group north $cx0 $band_y0 $cx1 $slice_y0
 
 # West zone, below the band
 set west_x1 [snap_down [expr {$cx0 + $west_zone}] $site_width]

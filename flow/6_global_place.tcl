@@ -1,4 +1,4 @@
-# Stage 6: timing-driven global placement in func mode; slices stay in their north-band regions
+# Stage 6: timing- and routability-driven global placement in func mode; groups stay in their regions
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -8,11 +8,15 @@ source $rc_script
 set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells
 
+set place_options [list -density $place_density -random_seed $place_seed -pad_left $place_padding \
+    -pad_right $place_padding]
 if {$place_timing_driven} {
-    global_placement -timing_driven -density $place_density -random_seed $place_seed
-} else {
-    global_placement -density $place_density -random_seed $place_seed
+    lappend place_options -timing_driven
 }
+if {$place_routability_driven} {
+    lappend place_options -routability_driven -routability_target_rc_metric $place_routability_target
+}
+global_placement {*}$place_options
 
 join_groups $group_join_margin
 

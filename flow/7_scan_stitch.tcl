@@ -1,6 +1,7 @@
 # Stage 7: eight scan chains stitched by location, lockups at domain changes, scan enable tree.
 # Each chain takes one horizontal band of flops (equal counts), runs east in the band's upper half
 # and back west in its lower half, so that both ends lie near the west edge's tst_si and tst_so.
+# A band that spans the accumulator row splits at the row, so that its chain crosses the row once.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -38,6 +39,16 @@ set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
     error "only $flop_count scan flops"
 }
+
+# Middle of the accumulator row: chain halves and scan enable groups keep to one side of it
+set row_y0 1e12
+set row_y1 0
+foreach prefix {u_acc0 u_acc1 u_acc2 u_acc3} {
+    set box [[macro_named $prefix] getBBox]
+    set row_y0 [expr {min($row_y0, [$box yMin])}]
+    set row_y1 [expr {max($row_y1, [$box yMax])}]
+}
+set row_middle [expr {($row_y0 + $row_y1) / 2}]
 
 proc by_y {a b} {
     set d [expr {$::place_y($a) - $::place_y($b)}]
@@ -77,6 +88,15 @@ proc band_order {names} {
     }
     set rest [lsort -command by_y [lindex $segments $last]]
     set half [expr {[llength $rest] / 2}]
+    set below 0
+    foreach name $rest {
+        if {$::place_y($name) < $::row_middle} {
+            incr below
+        }
+    }
+    if {$below > 0 && $below < [llength $rest]} {
+        set half $below
+    }
     set lower [lrange $rest 0 [expr {$half - 1}]]
     set upper [lrange $rest $half end]
     set order [concat $order [lsort -command by_x $upper] [lsort -decreasing -command by_x $lower]]
@@ -305,7 +325,26 @@ foreach name $flops {
 set level 0
 set buffer_count 0
 while {1} {
-    set groups [split_groups $sinks $scan_fanout]
+    # Each side of the accumulator row has a tree of its own; the root joins the two
+    if {[llength $sinks] <= $scan_fanout} {
+        set groups [list $sinks]
+    } else {
+        set north {}
+        set south {}
+        foreach point $sinks {
+            if {[lindex $point 2] >= $row_middle} {
+                lappend north $point
+            } else {
+                lappend south $point
+            }
+        }
+        set groups {}
+        foreach side [list $north $south] {
+            if {[llength $side]} {
+                set groups [concat $groups [split_groups $side $scan_fanout]]
+            }
+        }
+    }
     set last_level [expr {[llength $groups] == 1}]
     set next {}
     set index 0

@@ -73,15 +73,41 @@ set macro_masters [list \
 set west_zone 60.0
 # RTL instances of the west zone, beside the west edge's clock, APB, reset and test pins
 set west_modules {u_occ_core u_occ_link u_tclk_apb u_rst_core u_rst_link u_rst_apb u_core_rst_sync u_apb}
-set macro_channel 35.0
-# The link pins (68) need the qin to qout gap; 40 um gives 83 tracks on each of Metal2 and Metal4
-set link_gap 40.0
+# Channels between macros of the lower row; snapped to sites, they stay within 30 to 40 um
+set macro_channel 39.5
+# Channels between the accumulators, west to east. A channel of w um gives w / 0.48 tracks on each
+# of Metal2 and Metal4, of which stage 10 leaves 0.35 and 0.85: 2.5 tracks per um. The SRAMs block
+# Metal1 to Metal4 and Metal5 runs east-west, so every net across the row takes a channel or the
+# west gap. Nets across the row by nearest gap, 9_cts.odb with 39.5 um channels (netlist of commit
+# b7ee85d): west gap 17, channels 85, 187 and 27; the middle channel takes the drain's frame bus and
+# the register buses, as the drain reads all four accumulators. With a quarter spare: 85 nets need
+# 106 tracks, 43 um; 187 need 234 tracks, 94 um; 27 need 34 tracks, under the plan's 30 um.
+set accumulator_channels {43.0 94.0 30.0}
+# The link pins (68) and their nets need the qin to qout gap. At 40 um the global router's grid gave
+# the gap 80 vertical tracks (11 to 17 a 7.2 um gcell) and overflowed at it by 25; 68 nets with a
+# quarter spare need 85 tracks, 43 um at 2 tracks per um: 48 um
+set link_gap 48.0
 # Gap between the facing pin edges of u_ker2 and u_ker3, for their read registers
 set kernel_gap 40.0
 set macro_halo 4.0
-# North band of the channel slices: at least this high, more if their cells need it at this density
+# North band: the channel slices under their pins, and below them the RTL instances that serve all
+# slices; the slices' part is at least this high, more if their cells need it at this density
+set north_modules {u_xdet}
+set north_ports {smp_o_*}
+# Multiplexer levels over up to this many neighbouring channels stand in their middle slice. At 8
+# the slices took 195 cells more and global routing overflowed by 41 tracks, against 13 at 4.
+set local_channels 4
 set slice_band_min 60.0
-set slice_band_density 0.55
+# Room in the north group's part of the band for the nets that leave the channels: the 187 nets of
+# the middle channel turn east or west there, about 94 a side. A um of height holds 2.38 tracks on
+# each of Metal3 and Metal5, of which stage 10 leaves 0.5 and 0.85 (Metal5 less 4% for the straps):
+# 3.1 tracks per um, so 94 nets need 30 um
+set north_turn_height 30.0
+# Band density. At 0.55 (a 170 um band, netlist of commit 16a2fd7) global routing overflowed in the
+# band by 25,000 horizontal tracks: about 690 nets crossed a north-south cut of the band, which holds
+# 3.1 horizontal tracks per um of height at stage 10's adjustments, so about 220 um are needed; 0.45
+# gives 208 um, plus the room for the channels' nets below
+set slice_band_density 0.45
 set macro_row_gap 30.0
 # Cells added by repairs and stitching that serve one group alone join its region within this reach
 set group_join_margin 20.0
@@ -119,8 +145,23 @@ set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
 # 6 global placement
-set place_density 0.62
+# Target density: no region is fuller than 44% and the free area outside them 29%, so clusters may
+# spread to half their area; at 0.62 engine clusters and the north group's strip overflowed global
+# routing by 1 to 4 tracks a gcell
+set place_density 0.50
 set place_timing_driven 1
+# Routability-driven: cells swell where the placer's global routes are congested. The residual
+# overflow at 0.50 was in clusters (1 to 3 tracks a gcell), which the placer's own routing estimate
+# also showed (top 1% of gcells at 4.1 times the target)
+set place_routability_driven 1
+# The placer's routes see every track; stage 10 leaves 0.5 of Metal3 and 0.85 of Metal5, about 0.7
+# of the horizontal tracks (1.19 and 2.02 a um), where the residual overflow lies: the cells swell
+# until the placer's demand is 0.7 of its capacity
+set place_routability_target 0.7
+# Sites of room on each side of every cell in global placement: the residual overflow lay in the
+# engine's densest cluster (19 to 32 horizontal tracks a gcell asked for), and cells average 11
+# sites, so one site a side lowers a cluster's pin density by about a sixth
+set place_padding 1
 set place_seed 1
 
 # 7 scan stitch

@@ -264,7 +264,10 @@ proc absorb_by_loads {owner_name work} {
     return $joined
 }
 
-# The one owner of all loads of a cell's outputs, or "" if they have several, none, or a port
+# The one owner of all loads of a cell's outputs, or "" if they have several, none, or a port. Loads
+# in several groups of the north band (channel slices and the north group) make the north group the
+# owner of a gate or repeater, so that logic between slices and the crossing detector stays in the
+# band; a register stays where the RTL put it, at the source of the bus it drives.
 proc sole_owner {inst owner_name} {
     upvar $owner_name owner
     set found ""
@@ -285,12 +288,101 @@ proc sole_owner {inst owner_name} {
                 return ""
             }
             if {$found ne "" && $owner($name) ne $found} {
+                if {[in_north_band $found] && [in_north_band $owner($name)] && ![is_flop $inst]} {
+                    set found north
+                    continue
+                }
                 return ""
             }
             set found $owner($name)
         }
     }
     return $found
+}
+
+# Logic that draws on the north band joins the north group: a combinational cell with at least two
+# inputs driven by cells of the band and more such inputs than inputs of its own from elsewhere (a
+# multiplexer over the slices' registers, such as the threshold readback, whose selects are shared
+# nets), then the cells that serve such cells alone. An input of its own is a net with at most two
+# loads. Only the band's own cells and cells joined by the first rule count as drivers from the band.
+# Returns the cells that joined.
+proc absorb_by_drivers {owner_name} {
+    upvar $owner_name owner
+    array set source {}
+    foreach name [array names owner] {
+        if {[in_north_band $owner($name)]} {
+            set source($name) 1
+        }
+    }
+    set joined {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set work {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[info exists owner($name)] || [[$inst getMaster] isBlock] || [is_flop $inst]} {
+                continue
+            }
+            set from_band 0
+            set own 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set band_driven 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [info exists source([[$other getInst] getName])]} {
+                        set band_driven 1
+                    }
+                }
+                if {$band_driven} {
+                    incr from_band
+                } elseif {[llength [$net getITerms]] <= 3} {
+                    incr own
+                }
+            }
+            if {$from_band >= 2 && $from_band > $own} {
+                set owner($name) north
+                set source($name) 1
+                lappend work $inst
+                lappend joined $inst
+                set changed 1
+            }
+        }
+        set joined [concat $joined [absorb_by_loads owner $work]]
+    }
+    return $joined
+}
+
+# Cells that drive the north edge's output ports (the given port patterns), with no group yet
+proc north_port_drivers {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set match 1
+            }
+        }
+        if {!$match} {
+            continue
+        }
+        lassign [driver_through_buffers [$bterm getNet]] kind inst
+        if {$kind eq "inst"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Groups of the north band
+proc in_north_band {group_name} {
+    return [expr {$group_name eq "north" || [string match slice_* $group_name]}]
 }
 
 # Cells that placement or stitching added and that serve one group alone (a channel slice or the west
@@ -311,8 +403,13 @@ proc join_groups {margin} {
     set joined [absorb_by_loads owner $work]
     set reach [to_dbu $margin]
     set count 0
+    set left {}
     foreach inst $joined {
-        set group $group_of($owner([$inst getName]))
+        set group_name $owner([$inst getName])
+        if {![info exists group_of($group_name)]} {
+            continue
+        }
+        set group $group_of($group_name)
         lassign [$inst getLocation] x y
         set near 0
         foreach box [[$group getRegion] getBoundaries] {
@@ -321,11 +418,153 @@ proc join_groups {margin} {
                 set near 1
             }
         }
-        if {$near} {
+        # A gate or repeater that fans out to several members of the north band joins it wherever
+        # it stands: a buffer tree into the band then crosses the accumulator row once, at its
+        # root, not once a branch. A register stays where the RTL put it, at the source of its bus.
+        set far [expr {!$near && [in_north_band $group_name] && ![is_flop $inst] \
+            && [load_count $inst] >= 2 && [loads_in_north_band $inst]}]
+        if {$near || $far} {
             $group addInst $inst
+            incr count
+        } else {
+            lappend left $inst
+        }
+        if {$far} {
+            move_into_region $inst $group
+        }
+    }
+    # A gate or repeater between two members of the north band joins it wherever it stands: the
+    # detailed placer has pushed it out of the band, below the accumulator row. Sources first, as a
+    # cell counts as fed from the band once its drivers have joined.
+    foreach inst [lreverse $left] {
+        set group_name $owner([$inst getName])
+        if {[in_north_band $group_name] && ![is_flop $inst] && [fed_from_north_band $inst]} {
+            set group $group_of($group_name)
+            $group addInst $inst
+            move_into_region $inst $group
             incr count
         }
     }
     puts "join_groups: $count of [llength $joined] cells that serve one group alone joined it"
+    set count [expr {$count + [join_groups_by_location]}]
+    return $count
+}
+
+# Loads on a cell's outputs
+proc load_count {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    return $loads
+}
+
+# Whether every load of a cell is a member of a north-band group
+proc loads_in_north_band {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set group [[$load getInst] getGroup]
+            if {$group eq "NULL" || ![in_north_band [$group getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# A cell joined to a group from afar goes to the nearest point of the group's region, for the
+# detailed placer to legalize within its reach
+proc move_into_region {inst group} {
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set best ""
+    foreach region_box [[$group getRegion] getBoundaries] {
+        set nx [expr {min(max($x, [$region_box xMin]), [$region_box xMax] - $width)}]
+        set ny [expr {min(max($y, [$region_box yMin]), [$region_box yMax] - $height)}]
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set target [list $nx $ny]
+        }
+    }
+    $inst setLocation {*}$target
+}
+
+# Whether every input of a cell comes from a member of a north-band group or from a north-edge port
+proc fed_from_north_band {inst} {
+    set block [ord::get_db_block]
+    set north_edge [[$block getCoreArea] yMax]
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        incr inputs
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box yMin] < $north_edge} {
+                        return 0
+                    }
+                }
+            }
+        }
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set group [[$other getInst] getGroup]
+            if {$group eq "NULL" || ![in_north_band [$group getName]]} {
+                return 0
+            }
+        }
+    }
+    return [expr {$inputs > 0}]
+}
+
+# Cells of no group that placement or repair put inside a group's region join that group. The
+# detailed placer would push them out of the region, and a repeater on a net of the north band then
+# lands below the accumulator row, which doubles the net's crossings of the row.
+proc join_groups_by_location {} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach entry $regions {
+            lassign $entry group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "join_groups_by_location: $count cells inside a region joined its group"
     return $count
 }

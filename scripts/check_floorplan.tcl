@@ -101,6 +101,66 @@ if {[array size box_of] == 10} {
     }
 }
 
+# North band: each slice's region under its sixteenth of the north edge; the north group (the crossing
+# detector, the frame valid register and the logic that draws on the slices) in the band, between the
+# slices and the accumulator row; channels between the accumulators as the settings size them, at
+# least 30 um, soft-blocked
+set die_width_um [to_um [$die dx]]
+set slice_regions 0
+foreach group [$block getGroups] {
+    set name [$group getName]
+    set boxes [[$group getRegion] getBoundaries]
+    if {[regexp {^slice_(\d+)$} $name -> channel]} {
+        set x0 [to_dbu [expr {$die_width_um * $channel / 16.0}]]
+        set x1 [to_dbu [expr {$die_width_um * ($channel + 1) / 16.0}]]
+        foreach box $boxes {
+            if {[$box xMin] < $x0 - 1 || [$box xMax] > $x1 + 1 || [$box yMax] != [$core yMax]} {
+                check 0 "region of $name not under sixteenth $channel at the north core edge"
+            }
+        }
+        incr slice_regions
+    }
+}
+check {$slice_regions == 16} "$slice_regions slice regions (16 planned)"
+set north [$block findGroup north]
+check {$north ne "NULL"} "north group present"
+if {$north ne "NULL" && [array size box_of] == 10} {
+    set row_top [$box_of(u_acc0) yMax]
+    foreach box [[$north getRegion] getBoundaries] {
+        check {[$box yMin] > $row_top} [format "north region from y %.2f above the accumulator row (top %.2f)" \
+            [to_um [$box yMin]] [to_um $row_top]]
+    }
+    set detector 0
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_xdet[./]} [$inst getName]]} {
+            incr detector
+            if {[$inst getGroup] ne $north} {
+                lappend outside [$inst getName]
+            }
+        }
+    }
+    check {$detector > 0 && ![llength $outside]} "$detector cells of u_xdet, [llength $outside] outside the north group"
+    set valid [$block findBTerm smp_o_valid]
+    lassign [driver_through_buffers [$valid getNet]] kind driver
+    check {$kind eq "inst" && [$driver getGroup] ne "NULL" && [in_north_band [[$driver getGroup] getName]]} \
+        "smp_o_valid driven from the north band"
+    foreach {left right} {u_acc0 u_acc1 u_acc1 u_acc2 u_acc2 u_acc3} planned $accumulator_channels {
+        set gap [to_um [expr {[$box_of($right) xMin] - [$box_of($left) xMax]}]]
+        set blocked 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [$box xMin] >= [$box_of($left) xMax] && [$box xMax] <= [$box_of($right) xMin] \
+                && [$box yMin] < [$box_of($left) yMax] && [$box yMax] > [$box_of($left) yMin]} {
+                set blocked 1
+            }
+        }
+        check {$gap >= 30.0 && $gap >= $planned && $gap < $planned + $site_width && $blocked} \
+            [format "channel %s to %s %.2f um (planned %.2f, at least 30), soft blockage %s" \
+            $left $right $gap $planned [expr {$blocked ? "present" : "missing"}]]
+    }
+}
+
 # Pins: edge and layer by name
 set die_width [$die dx]
 proc pin_box {bterm} {
