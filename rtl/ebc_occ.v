@@ -14,6 +14,7 @@ module ebc_occ (
     output wire clk_out
 );
 
+    wire       occ_rst_n;
     wire       cap_sync;
     reg        cap_prev;
     reg  [1:0] burst_count;
@@ -21,17 +22,26 @@ module ebc_occ (
     wire       scan_select;
     wire       clk_gated;
 
+    // Own reset synchronizer, never bypassed: these flops are not scanned and keep
+    // counting on the functional clock in test mode.
+    ebc_rstsync u_rst_sync (
+        .clk(clk_func),
+        .rst_n(rst_n),
+        .tst_mode(1'b0),
+        .rst_sync_n(occ_rst_n)
+    );
+
     // capture request
     ebc_sync u_cap_sync (
         .clk(clk_func),
-        .rst_n(rst_n),
+        .rst_n(occ_rst_n),
         .d(tst_cap),
         .q(cap_sync)
     );
 
     // burst counter
-    always @(posedge clk_func or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk_func or negedge occ_rst_n) begin
+        if (!occ_rst_n) begin
             cap_prev <= 1'b0;
             burst_count <= 2'd0;
         end else begin

@@ -81,3 +81,56 @@ load_ff = 20
 # The extra rules of the kit's deck run on one core; at this size the release leaves them out too.
 [decks]
 extra_rules = false
+
+# Lockup latches stitched at every change of clock domain along a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains (the specification, section 12)"
+
+# Clock-domain crossings (the specification, section 11.2)
+[[crossing]]
+scheme = "synchroniser"
+from = ["tst_cap_core", "tst_cap_link"]
+reason = "capture requests from the test pads, asynchronous to the functional clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "u_regs.core_ready", "u_qin.head_gray", "u_qin.wr_gray", "u_qout.head_gray", "u_qout.wr_gray"]
+reason = "APB request and acknowledge levels, the core-ready flag and the Gray-coded queue pointers, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
+reason = "APB request data held while the request level stands; the core loads it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_err", "u_regs.ack_rdata"]
+reason = "answer of the core held while the acknowledge level stands; the APB side takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "asynchronous reset into each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_core.sync_stage2"]
+reason = "the core domain's reset state, synchronized into the APB domain by u_core_rst_sync"
+
+# Test modes: rst_n bypasses the synchronizers, and the chain outputs show the last flop of each chain
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "in test mode rst_n drives every domain's reset directly; the tester holds it static during capture"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+to = ["tst_so"]
+reason = "in capture mode tst_so shows the last flop of each chain, which the tester reads only by shifting afterwards"

@@ -74,6 +74,7 @@ QUEUE_FILES=(
 OCC_FILES=(
     "$RTL_DIR/ebc_occ.v"
     "$RTL_DIR/ebc_sync.v"
+    "$RTL_DIR/ebc_rstsync.v"
     "$RTL_DIR/ebc_clkgate.v"
     "$RTL_DIR/ebc_clkmux.v"
 )

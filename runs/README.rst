@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst setup slack of func mode at the slow corner unless the row says otherwise, in ns; hold is the worst hold slack over the modes at the fast corner. Area is the standard-cell area without fill, in um2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first placement, LANES 4
+     - 91f1719
+     - detailed placement
+     - +0.303
+     - 0
+     - -
+     - -
+     - -
+     - 669,635 (after scan)
+     - ``place_timing.txt`` (that commit)
+   * - placement, LANES 2
+     - 8e6931d
+     - detailed placement
+     - -0.055 (reset recovery)
+     - -
+     - -
+     - -
+     - -
+     - 729,759
+     - README, size table
+   * - first clock tree
+     - 02cf7e4
+     - clock tree
+     - +0.445
+     - 0
+     - +0.100
+     - -
+     - -
+     - -
+     - ``cts_timing.txt``
+   * - first global route
+     - 58f8851
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 23,873
+     - -
+     - -
+     - ``route.rst``

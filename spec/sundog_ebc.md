@@ -358,7 +358,7 @@ A synchronized copy of the core reset makes accesses fail at once while the core
 
 `u_occ_core` and `u_occ_link` (`ebc_occ`) each have a clock gate (`sg13g2_lgcp_1`) on the functional clock followed by a clock multiplexer that selects `clk_scan` when `tst_mode` and `tst_scan_en` are both 1. With the input port buffer, at most three cells stand in the clock path. The gate is open while `tst_mode` is 0.
 
-In capture mode the gate opens for exactly two functional cycles per request. `tst_cap_*` passes through a two-flop synchronizer on the free-running functional clock. Its rising edge loads a counter with 2. The gate enable is high while the counter is non-zero, and the counter counts down on each functional edge. The gate latches its enable while the clock is low, so the two pulses are whole periods, and no short pulse appears on entry or exit. The controllers' own flops are not scanned. The two controllers are armed in separate windows.
+In capture mode the gate opens for exactly two functional cycles per request. `tst_cap_*` passes through a two-flop synchronizer on the free-running functional clock. Its rising edge loads a counter with 2. The gate enable is high while the counter is non-zero, and the counter counts down on each functional edge. The gate latches its enable while the clock is low, so the two pulses are whole periods, and no short pulse appears on entry or exit. The controllers' own flops are not scanned. They are reset through a reset synchronizer of their own on the functional clock, which test mode does not bypass. The two controllers are armed in separate windows.
 
 `ebc_tclkmux` selects `clk_scan` for the APB domain whenever `tst_mode` is 1.
 
