@@ -98,11 +98,12 @@ set north_ports {smp_o_*}
 # the slices took 195 cells more and global routing overflowed by 41 tracks, against 13 at 4.
 set local_channels 4
 set slice_band_min 60.0
-# Room in the north group's part of the band for the nets that leave the channels: the 187 nets of
-# the middle channel turn east or west there, about 94 a side. A um of height holds 2.38 tracks on
-# each of Metal3 and Metal5, of which stage 10 leaves 0.5 and 0.85 (Metal5 less 4% for the straps):
-# 3.1 tracks per um, so 94 nets need 30 um
-set north_turn_height 30.0
+# Room in the north group's part of the band for the nets that leave the channels and turn east or
+# west there, half of each channel's nets a side: between the first two channels 85 / 2 + 187 / 2 =
+# 136 nets run in the same stretch. A um of height holds 2.38 tracks on each of Metal3 and Metal5, of
+# which stage 10 leaves 0.5 and 0.85 (Metal5 less 4% for the straps): 3.1 tracks per um, so 136 nets
+# need 44 um. With 30 um (94 nets, the middle channel's half alone) 13 tracks stayed over.
+set north_turn_height 44.0
 # Band density. At 0.55 (a 170 um band, netlist of commit 16a2fd7) global routing overflowed in the
 # band by 25,000 horizontal tracks: about 690 nets crossed a north-south cut of the band, which holds
 # 3.1 horizontal tracks per um of height at stage 10's adjustments, so about 220 um are needed; 0.45
