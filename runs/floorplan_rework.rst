@@ -1,19 +1,19 @@
 Floorplan rework of sundog_ebc for the accumulator row
 ======================================================
 
-Runs of 2026-12-23. Final run: scripts at commit 07067fb, netlist of the RTL of commit b7ee85d
+Runs of 2026-12-23. Final run: scripts at commit 743dfb1, netlist of the RTL of commit b7ee85d
 (``tools/synth.tcl``, gatesyn 0.19.0, sha256 ``23a69392...aec6``, the same bytes as
-``build/synth/sundog_ebc.v`` of 06:07 UTC), result folder ``build/floorplan/final``::
+``build/synth/sundog_ebc.v`` of 06:07 UTC), result folder ``build/floorplan/try44``::
 
-    make PNR_DIR=build/floorplan/final PNR_NETLIST=build/floorplan/netlist_b7ee85d.v place timing checks picture
-    make PNR_DIR=build/floorplan/final PNR_NETLIST=build/floorplan/netlist_b7ee85d.v cts 10_global_route
+    make PNR_DIR=build/floorplan/try44 PNR_NETLIST=build/floorplan/netlist_b7ee85d.v place timing checks picture cts
+    make PNR_DIR=build/floorplan/try44 PNR_NETLIST=build/floorplan/netlist_b7ee85d.v 10_global_route
 
 Stage 9 is ``flow/9_cts.tcl`` of commit 02cf7e4; stage 10 is ``flow/10_global_route.tcl`` of commit
 58f8851 with its adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), 4 threads.
 The earlier runs below used the same commands in scratch result folders of ``build/floorplan/``.
 
-Result: global routing overflows by 13 tracks, from 23,873. The stage stops on any overflow, so
-the target of zero is missed by 13 tracks on 13 gcell edges (one track each).
+Result: global routing overflows by 7 tracks, from 23,873. The stage stops on any overflow, so
+the target of zero is missed by 7 tracks on 7 gcell edges (one track each).
 
 Cause
 -----
@@ -47,7 +47,7 @@ file                               change
                                    threshold readback multiplexer, the detector's pick); levels of
                                    these multiplexers over at most 4 neighbouring channels join
                                    their middle slice; band height from the cells it holds at
-                                   density 0.45, plus 30 um for the channels' nets; accumulator
+                                   density 0.45, plus 44 um for the channels' nets; accumulator
                                    channels set one by one
 ``flow/util.tcl``                  cells that serve several band groups join the north group (gates
                                    and repeaters, not registers); after placement, cells inside a
@@ -58,7 +58,7 @@ file                               change
                                    enable tree has one subtree on each side of the row
 ``flow/6_global_place.tcl``        routability-driven, routing target 0.7, one site of padding a side
 ``flow/settings.tcl``              accumulator channels 43, 94 and 30 um; lower-row channels 39.5 um;
-                                   link gap 48 um; band density 0.45; north room 30 um; placement
+                                   link gap 48 um; band density 0.45; north room 44 um; placement
                                    density 0.50; the arithmetic of each in its comment
 ``scripts/check_floorplan.tcl``    slice regions under their sixteenths, north group above the row
                                    with every ``u_xdet`` cell, ``smp_o_valid`` driven from the band,
@@ -69,7 +69,12 @@ file                               change
 Channel arithmetic: a channel of w um gives w / 0.48 tracks on each of Metal2 and Metal4, of which
 stage 10 leaves 0.35 and 0.85, 2.5 tracks per um. Nets across the row by nearest gap at 39.5 um
 channels (run 10): west gap 17, channels 85, 187 and 27. With a quarter spare they need 43, 94 and
-14 um; the last stays at the plan's 30 um. In the final run: west gap 15, channels 82, 141 and 49.
+14 um; the last stays at the plan's 30 um. In the final run: west gap 17, channels 67, 146 and 57.
+
+North room arithmetic: the nets of a channel turn east or west in the north group's strip, half a
+side; between the first two channels 85 / 2 + 187 / 2 = 136 nets share one stretch. A um of height
+holds 3.1 horizontal tracks at stage 10's adjustments (Metal3 0.5 and Metal5 0.85 of 2.38 each,
+Metal5 less 4% for the straps), so 44 um.
 
 Overflow
 --------
@@ -94,7 +99,7 @@ ref    04:52     floorplan of 58f8851 (runs/route.rst)            11,262   3,227
 15     b7ee85d   one site of padding                                  41      45       0       4      90
 16     b7ee85d   30 um north room                                      1      11       0       1      13
 17     b7ee85d   multiplexer levels over 8 channels (reverted)        16      19       4       2      41
-final  b7ee85d   commit 07067fb, as run 16                             1      11       0       1      13
+final  b7ee85d   north room 44 um (commit 743dfb1)                     4       3       0       0       7
 =====  ========  ===============================================  ======  ======  ======  ======  ======
 
 Netlist '04:52' is ``build/synth/sundog_ebc.v`` of 04:52 UTC (sha256 ``3be036a7...30d7``), the RTL
@@ -103,21 +108,25 @@ select decoder count as a band driver and pulled the register read multiplexer i
 6, 8 and 9 were stopped or not routed. Run 5 had 26 tracks over on Metal1. Runs 7 and 10 each hold
 several changes at once, so their parts were not measured apart.
 
+Run 16 is commit 07067fb, rerun from a clean result folder with the same figures.
+
 Nets across the row: 1,446 (ref), 838 (run 3), 656 (run 7, at stage 8), 287 (final, at stage 9).
 
-Report lines of the final run (``build/floorplan/final/logs/10_global_route.log``)::
+Report lines of the final run (``build/floorplan/try44/logs/10_global_route.log``)::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal2          185316         75630           40.81%             0 /  1 / 1
-    Metal3          327071        190356           58.20%             1 /  0 / 11
-    Total          1852426        599168           32.35%             2 /  1 / 13
-    [INFO GRT-9011] Tightest area (1339.2, 590.4) (1368.0, 619.2) um: 89% of what detailed routing
+    Metal2          185114         75126           40.58%             0 /  1 / 4
+    Metal3          327018        194215           59.39%             1 /  0 / 3
+    Total          1855123        608314           32.79%             1 /  1 / 7
+    [INFO GRT-9011] Tightest area (2505.6, 590.4) (2534.4, 619.2) um: 83% of what detailed routing
     can fill; 0.0% of the die is above 100%.
 
-The 13 edges, one track each: horizontal in the north group's strip and the row's halo at x 1188,
-1224, 1490, 1713 and 2512.8 um (five at 2512.8, y 612 to 662), horizontal in the slices at x 1864.8
-(y 684 to 748, beside the middle channel), one vertical at (1857.6, 590.4) at the middle channel's
-west side. The nets there are slice outputs and ``u_xdet`` pipeline nets running along the band.
+The 7 edges, one track each (``build/floorplan/try44/reports/10_congestion.rpt``): vertical at the
+channels' north mouths, y 576 to 583 um, at x 1951.2 (middle channel, east side) and x 2656.8 to
+2678.4 (the 30 um channel, three edges, 57 nets through it); horizontal in the north group's strip
+at x 1188.0 (two edges, y 619 to 634) and x 2167.2 (y 619). In run 16 the 13 edges lay in the strip
+and beside the middle channel in the slices; their nets were slice outputs and ``u_xdet`` pipeline
+nets running along the band.
 
 Die and utilization
 -------------------
@@ -127,21 +136,21 @@ figure                                 value (final run)
 =====================================  ====================================================
 die                                    3402.24 x 850.50 um (4:1), unchanged by the rework
 utilization at the floorplan           51.81% (cells after scan estimate + macros)
-utilization placed (stage 8)           54.40%
-utilization after the clock tree       56.57%, (808,263 + 775,554) / 2,799,753 um2
-north band                             238.14 um from y 601.02 um (slices from y 676.62 um)
-accumulator row                        y 457.38 to 594.35 um, ``u_acc0`` at x 412.80 um
+utilization placed (stage 8)           54.43%
+utilization after the clock tree       56.20%, (797,966 + 775,554) / 2,799,753 um2
+north band                             249.48 um from y 589.68 um (slices from y 676.62 um)
+accumulator row                        y 446.04 to 583.01 um, ``u_acc0`` at x 412.80 um
 =====================================  ====================================================
 
-The die did not grow. The band grew from 86.94 um to 238.14 um; the logic band gave the room, and
-its cells fill 38% of the free area outside the regions (stage 6, ``GPL-0019``).
+The die did not grow. The band grew from 86.94 um to 249.48 um; the logic band gave the room, and
+its cells fill 39% of the free area outside the regions (stage 6, ``GPL-0019``).
 
 Timing
 ------
 
-Placement (``runs/place_timing.txt``, slow corner, ideal clocks): func +0.421 ns, shift +5.921 ns,
-capture +0.076 ns. After stage 9 (``build/floorplan/final/reports/9_cts.txt``): setup +0.529 ns
-(func and capture, slow), +5.868 ns (shift, slow); hold +0.100 ns or better in every scene.
+Placement (``runs/place_timing.txt``, slow corner, ideal clocks): func +0.521 ns, shift +5.928 ns,
+capture +0.479 ns. After stage 9 (``build/floorplan/try44/reports/9_cts.txt``): setup +0.601 ns
+(func and capture, slow), +5.881 ns (shift, slow); hold +0.100 ns or better in every scene.
 
 Not checked
 -----------
@@ -151,6 +160,8 @@ Not checked
   north group's strip counts as logic band for its taps; the tree's skew there was not read.
 - The rules that find the readback multiplexer were judged on this netlist only (455 cells drawn in,
   3 kernel read bits of a shared gate among them); another synthesis may shape it otherwise.
-- Per-channel widths rest on one run's nets by nearest gap; the final run's counts differ (82,
-  141, 49).
-- Stage 10's layer adjustments were not varied.
+- Per-channel widths rest on one run's nets by nearest gap; the final run's counts differ (67,
+  146, 57: the 30 um channel gives 75 tracks for 57 nets and overflows at its mouth).
+- Stage 10's layer adjustments were varied once only, in a scratch copy of the stage on run 16's
+  database: Metal3 at 0.45 in place of 0.5 left 9 tracks over (Metal2 2, Metal3 7), against 13.
+- The north room of 44 um and the channels were not re-sized from the final run's counts.
