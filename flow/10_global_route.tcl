@@ -61,12 +61,15 @@ set_dont_use $dont_use_cells
 # Modes and scenes as in stage 9. The tree is built, so the port budgets count from the registers'
 # mean clock arrival and every clock is propagated.
 set ::clock_tree_built 1
+# Each mode's scenes exist before its SDC is read, and capture comes before shift: at_mean_arrival
+# takes a clock's registers at every scene of the session, and shift's clk_scan reaches every flop
+# while capture's reaches the APB domain alone (a 2.03 ns false hold miss in capture otherwise).
 foreach {mode sdc} $mode_sdcs {
     set_mode $mode
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
 set_mode func
 

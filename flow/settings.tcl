@@ -30,7 +30,8 @@ set slow_libs [list \
     $kit_ref/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib]
 
 # Modes and their constraints, read from the repository root
-set mode_sdcs [list func flow/func.sdc shift flow/shift.sdc capture flow/capture.sdc]
+# Capture before shift: see the scene order in stages 10 and 11
+set mode_sdcs [list func flow/func.sdc capture flow/capture.sdc shift flow/shift.sdc]
 set place_sdc flow/func.sdc
 
 # Wire values: the kit's ORFS platform (per-layer RC correlated to extraction)
@@ -82,7 +83,8 @@ set macro_channel 39.5
 # b7ee85d): west gap 17, channels 85, 187 and 27; the middle channel takes the drain's frame bus and
 # the register buses, as the drain reads all four accumulators. With a quarter spare: 85 nets need
 # 106 tracks, 43 um; 187 need 234 tracks, 94 um; 27 need 34 tracks, under the plan's 30 um.
-set accumulator_channels {43.0 94.0 30.0}
+# The third channel is taken to the plan's 40 um: at 30 um its north mouth kept 3 tracks of overflow.
+set accumulator_channels {43.0 94.0 40.0}
 # The link pins (68) and their nets need the qin to qout gap. At 40 um the global router's grid gave
 # the gap 80 vertical tracks (11 to 17 a 7.2 um gcell) and overflowed at it by 25; 68 nets with a
 # quarter spare need 85 tracks, 43 um at 2 tracks per um: 48 um
@@ -229,7 +231,8 @@ set hold_margin 0.1
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 # Capacity held back per layer: a crowded Metal2 slows detailed routing most
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 at 0.45, not 0.5: the last horizontal overflow sat in single gcells of Metal3
+set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 # Antenna ratios are repaired to this share (percent) below the rule's limit
 set antenna_ratio_margin 30
