@@ -409,6 +409,8 @@ Insertion budget for `clk_core`: port and controller 1.0 ns, feeder and trunk 0.
 
 The die is a 4:1 rectangle sized for 52% utilization, (standard cells + macros) / core, at the first full synthesis; the first estimate is about 3,250 x 810 um. Macros stand in two rows with their pins facing the logic between them: `u_acc0` to `u_acc3` in the upper row (R0), `u_acc3` at the east edge; `u_qin`, `u_qout`, `u_ker0`, `u_ker1` and `u_ker2` in the lower row (MX) on the south core edge; `u_ker3` (R0) face to face with `u_ker2` at the east end. A west zone of about 60 um holds the clock entry, both clock controllers, the APB slave, the reset synchronizers and the test logic. The 16 channel slices lie in a north band in channel order. Signals use Metal1 to Metal5; the power grid uses Metal5 and TopMetal1; TopMetal2 is left to the chip.
 
+The accumulator row blocks Metal1 to Metal4 and Metal5 runs east-west, so every net between the north band and the engine band takes a channel between the accumulators or the west gap. The RTL keeps those nets to narrow buses: each slice holds its thresholds and its part of the output frame register, the crossing detector sits in the north band with the slices, and the drain sends one drain group's samples at a time. About 190 nets cross the row. The channels are sized from the nets that take them, at 2.5 usable tracks per um: 43, 94 and 40 um from west to east. The middle channel is wider than the plan's 30 to 40 um because the drain reads all four accumulators from mid-row and its frame bus and the register buses run up that channel. The link pins use a 48 um gap between `u_qin` and `u_qout`.
+
 ## 15. Review findings
 
 | id | finding | fix | test or run | state |
