@@ -89,3 +89,43 @@ Severity: *high* corrupts output data or hangs an interface; *medium* misses a s
      - high
      - A crossing is reported only when ``x0`` lies on the far side of the threshold; the first frame only sets ``x0`` and the state.
      - Model tests; bench crossing run.
+
+Weaknesses found by the project
+-------------------------------
+
+These came from runs and from reasoning during the design. Each is listed with its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - The thresholds (512 bits), the 256-bit output frame register and the detector's operands ran between the north band and the engine band: 1,446 nets across the accumulator row, which blocks Metal1 to Metal4. Global routing overflowed by 23,873 tracks.
+     - high
+     - Each slice holds its thresholds and its part of the output frame register; thresholds are written over a broadcast bus and read back through one 32-bit multiplexer; the drain sends one drain group's samples at a time; the detector sits in the north band. About 190 nets cross. Channels sized from their nets.
+     - ``runs/route.rst`` and ``runs/floorplan_rework.rst``; every output port compared cycle by cycle before and after the change in all nine bench runs; ``tests/unit/crossing_nets.py``.
+   * - P-2
+     - The clock controllers' flops were reset by the raw ``rst_n``, so its release was asynchronous to the functional clock.
+     - medium
+     - An own reset synchronizer on the functional clock, never bypassed.
+     - Sign-off ``crossings`` on the placed design.
+   * - P-3
+     - While the inbound queue holds a backlog, ``head_to_write`` grows with it; the cap of 11 cycles holds only for the traffic of the specification, section 8.
+     - low
+     - None in the design: the cap is stated for that traffic. The bench clears ``HTW_MAX`` after a saturated phase has drained and says so.
+     - Bench ``workload`` and ``fullqueue`` runs.
+   * - P-4
+     - Placement and clock-tree repair grow the standard-cell area: 52% at the floorplan becomes 54.4% placed and 56.2% after the clock tree.
+     - medium
+     - The outline is fixed from the routed layout's area at RTL freeze.
+     - ``make utilization`` on the routed database; open.
+   * - P-5
+     - The ``clk_core`` feeder and trunk take 1.77 to 1.91 ns against the 0.8 ns budget; insertion is 2.78 ns at the slow corner against 3.0, on placement wire estimates.
+     - medium
+     - None yet; the controller takes 0.46 ns of its 1.0 ns and the leaves 0.41 to 0.55 ns of 0.8.
+     - ``scripts/report_clocks.tcl`` (``runs/cts_timing.txt``); to be measured on the routed layout.
