@@ -40,11 +40,11 @@ proc worst_over_scenes {side} {
     return $worst
 }
 
-# Stop on overflow, after the report is written
+# Stop on overflow beyond the settings' limit, after the report is written
 proc require_no_overflow {file step} {
     set overflow [congestion_overflow $file]
     puts "$step: overflow $overflow"
-    if {$overflow > 0} {
+    if {$overflow > $::route_overflow_limit} {
         error "$step: global routing overflows by $overflow tracks; see $file"
     }
 }

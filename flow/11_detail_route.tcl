@@ -74,6 +74,38 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr r
 # Rings of wire opened, markers mended where the router left any
 finish_route
 
+# Nets whose wires still close a ring are routed again alone: their wires go, the global router
+# gives them new guides, and the detailed router routes just them
+set wiring_file $report_dir/11_wiring_rings.rpt
+sta::redirect_file_begin $wiring_file
+check_wiring -verbose
+sta::redirect_file_end
+set ring_nets {}
+set channel [open $wiring_file]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Loop (\S+) } $line -> name]} {
+        lappend ring_nets [string map {\\ {}} $name]
+    }
+}
+close $channel
+if {[llength $ring_nets] > 0} {
+    puts "routing again the nets with rings: $ring_nets"
+    set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental -allow_congestion
+    foreach name $ring_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of a ring not found"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_options
+}
+
 # Results: the router's checker afresh, antennas, opens and rings
 file delete -force $drc_report
 detailed_route -check_only -output_drc $drc_report

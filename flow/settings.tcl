@@ -233,6 +233,11 @@ set route_top_layer Metal5
 # Capacity held back per layer: a crowded Metal2 slows detailed routing most
 # Metal3 at 0.45, not 0.5: the last horizontal overflow sat in single gcells of Metal3
 set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Global-route overflow let through to detailed routing, in tracks. After timing repair on the
+# global routes 1 to 7 tracks stay over, each in a single gcell at a channel mouth or the link gap,
+# and the count moves by as much with any small change of the floorplan; detailed routing, which
+# fails on any marker, is the gate for those few.
+set route_overflow_limit 10
 set antenna_diode sg13g2_antennanp
 # Antenna ratios are repaired to this share (percent) below the rule's limit
 set antenna_ratio_margin 30
