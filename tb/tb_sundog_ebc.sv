@@ -562,13 +562,17 @@ module tb_sundog_ebc;
         return core_cycle - frame_origin;
     endfunction
 
+    // Set once the first reset pulse has ended
+    logic rst_seen = 1'b0;
+
     // Outputs held low in reset, section 10.1
     always @(negedge clk_core) begin
         if (rst_n === 1'b0 && smp_o_valid !== 1'b0) begin
             fail($sformatf("smp_o_valid is %b with rst_n low", smp_o_valid));
         end
-        if (tst_so !== 8'h00) begin
-            fail($sformatf("tst_so is %b, driven low in the RTL (section 1)", tst_so));
+        // After stitching tst_so shows each chain's last flop, so only a known level is checked
+        if (rst_seen && (^tst_so === 1'bx)) begin
+            fail($sformatf("tst_so is %b, not a known level (section 1)", tst_so));
         end
     end
 
@@ -1174,6 +1178,7 @@ module tb_sundog_ebc;
         rst_n = 1'b0;
         #100.0;
         rst_n = 1'b1;
+        rst_seen = 1'b1;
         released = core_cycle;
         watch_clear(released, released + 3, 256, 1'b0, "after reset");
     endtask

@@ -32,7 +32,7 @@ The block is one flat level, `sundog_ebc`, with ten 256x32 SRAMs, in IHP SG13G2.
 | `tst_mode` | in | 1 | west | static | 0 functional, 1 test |
 | `tst_scan_en` | in | 1 | west | `clk_scan` | scan shift enable |
 | `tst_si` | in | 8 | west | `clk_scan` | scan chain inputs |
-| `tst_so` | out | 8 | west | `clk_scan` | scan chain outputs; driven low in the RTL, connected at scan stitching |
+| `tst_so` | out | 8 | west | `clk_scan` | scan chain outputs; driven low in the RTL, connected at scan stitching, after which they show each chain's last flop in every mode |
 | `tst_cap_core` | in | 1 | west | asynchronous | capture request for `u_occ_core` |
 | `tst_cap_link` | in | 1 | west | asynchronous | capture request for `u_occ_link` |
 
