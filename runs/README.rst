@@ -56,3 +56,23 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - -
      - -
      - ``route.rst``
+   * - floorplan rework
+     - 743dfb1
+     - global route, stopped
+     - +0.601 (after the clock tree)
+     - 0
+     - +0.100
+     - 7
+     - -
+     - -
+     - ``floorplan_rework.rst``
+   * - first full pass
+     - 3e313de
+     - GDS, whole sign-off
+     - -0.022 (sign-off, func and capture)
+     - -0.022
+     - -0.013 (shift)
+     - 7 after repair on global routes
+     - 0 router markers
+     - 815,497
+     - ``first_full_pass.rst``

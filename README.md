@@ -2,35 +2,51 @@
 
 Sundog-EBC is the event-to-sample boundary converter of the emulator interface chip. Inbound, it turns timed level-step events from the emulator link into band-limited sample frames: each edge inserts a minimum-phase step residual into per-channel accumulator rings, and a drain adds each channel's held level and sends 16 channels of 16-bit samples as a 256-bit frame every 32 core cycles. Outbound, it compares input frames with per-channel hysteresis thresholds and returns a timed event for every crossing. It is one flat block in IHP SG13G2 with ten 256x32 SRAMs, clocked at 142.9 MHz, with functional, scan shift and at-speed capture modes.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-The specification is [spec/sundog_ebc.md](spec/sundog_ebc.md). The review of the plan and its tests are in [doc/design_review.rst](doc/design_review.rst).
+The specification is [spec/sundog_ebc.md](spec/sundog_ebc.md). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. No whole sign-off run has been made yet; the layout has been built through detailed placement, with a first clock tree.
-
-Figures below come from commit `COMMIT` unless a row names another run.
+The design is **not signed off**. The first full pass reached a routed GDS, and one whole sign-off run judged it (`signoff run signoff/sundog_ebc.toml`, all three modes, slow, typical and fast corners, on the layout of commit `3e313de`). Its open items stand in [signoff/pending](signoff/pending). RTL freeze is not declared yet: the routed timing calls for one more RTL change in the crossing detector's arbiter (below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| edge interval, normalized to four lanes | at most 10 core cycles | 9.15 (18.3 at LANES 2) | bench `workload`, `signoff --only bench` |
+| edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| setup slack at placement, func, slow corner | within 5% of the period (-0.35 ns) | see below | `make timing` |
-| utilization | 52% | 52.09% at the floorplan | `build/pnr/reports/1_floorplan.txt` |
-| aspect ratio | 4:1 | 4.00 (3386.88 x 846.72 um) | same |
-| scan chains | 8, within 10% | 8 | `make checks` |
+| bench on the RTL | every run passes | 9 of 9 | sign-off `bench` |
+| coverage | 90% lines and branches | 99.86% and 99.65% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
+| setup, slow corner, func and capture | slack at least 0 | -0.022 ns, 1 endpoint | whole sign-off `slack` |
+| hold, fast corner | slack at least 0 | -0.013 ns, 1 endpoint (shift) | whole sign-off `slack` |
+| clock insertion, `clk_core`, slow | under 3.0 ns | 2.83 ns | `scripts/report_clocks.tcl` on the routed database, placement wire estimates |
+| clock skew within a domain | 0.6 ns | 0.32 ns (`clk_core`, flops and SRAMs) | same |
+| utilization | 52% | 56.83% routed | `make utilization` |
+| aspect ratio | 4:1 | 4.00 (3402.24 x 850.50 um) | same |
+| routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stage 11, sign-off `routing` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 782 to 783 flops, 10 lockups | `make checks`, `make scan-flush` |
+| static IR drop | 3% a rail | not measured: the workload failed on the final netlist in that run | sign-off `ir` |
+
+Sign-off items of that run: lock, design, size, bench, coverage, mutants, placement, structure, grid, antenna, equiv, rtl, macros, parasitics, corners, routing, sdc, constrained and exceptions passed. Open: crossings (a scan lockup after a synchronizer's first stage), electrical (89 ports without a buffer; scan-enable tree slew up to 4.48 ns), slack (above), clocks (the clock controllers' own flops hang on the clock port net), gatesim, power and ir (the bench's check that `tst_so` stays low, which stitching makes untrue; the bench is mended), and drc and lvs as [signoff/pending](signoff/pending) lists them.
+
+### Outline proposed at RTL freeze
+
+The routed layout holds 815,497 um2 of standard cells (51,363 instances without fill) and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. With the row and margin offsets of the floorplan, `(4H - 20.16)(H - 22.68) = 3,059,712` gives a die of **3554.02 x 888.51 um**. The current die, 3402.24 x 850.50 um, was sized from the synthesized area before repair.
+
+### Timing findings of the routed layout
+
+The worst setup path runs from a slice's `pending` flag through the crossing detector's 16-way priority pick to `u_xdet.div_den`. Its wires span the north band, 3.4 mm, in one cycle. The fix is a registered request vector in `ebc_xdet`, which is an RTL change whose reason is this report.
 
 ## Size and LANES
 
 `LANES` sets the number of step-insertion lanes, 2 to 4. It was set from the first synthesis to come nearest the planned 31,000 placed cells.
 
-| LANES | synthesized cells | placed components (cells, ties, scan enable tree, repair) |
+| LANES | synthesized cells | placed components |
 |---|---|---|
 | 4 | 36,297 | 45,541 |
 | 2 | 33,815 | 43,083 |
 
-Both lie above the plan. Two lanes come nearest, so `LANES` is 2. From synthesized to placed cells the flow adds about 2,000 tie cells (one per tied SRAM input), about 900 scan-enable buffers (fanout 8), 8 scan output buffers, 7 lockup latches and about 5,000 buffers from design and timing repair. The clock tree adds about 900 buffers and hold repair a few hundred more. At two lanes an edge takes 16 tap groups, so the sustained interval is `16 x 32 / 28 = 18.3` core cycles, which is 9.15 when normalized to four lanes.
+Both lie above the plan, and two lanes come nearest, so `LANES` is 2. The current RTL synthesizes to 34,030 cells. From synthesized to routed cells the flow adds about 2,000 tie cells (one per tied SRAM input), about 900 scan-enable buffers (fanout 8), port and repair buffers, about 1,300 clock-tree buffers and a few thousand hold buffers: 51,363 instances without fill. At two lanes an edge takes 16 tap groups, so the sustained interval is `16 x 32 / 28 = 18.3` core cycles, 9.15 when normalized to four lanes.
 
 ## Running
 
@@ -42,7 +58,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement with the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
 
-Other targets: `make synth`, `make place`, `make timing`, `make checks`, `make picture`.
+| target | what |
+|---|---|
+| `make synth`, `make eqcheck` | synthesis, and its proof against the RTL |
+| `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan and scan checks, picture |
+| `make cts`, `make clock-report` | clock trees, own insertion and skew report per domain, mode and corner |
+| `make gds`, `make handoff` | routing, fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
+| `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
+| `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 
 ## Repository
 
@@ -55,7 +78,7 @@ Other targets: `make synth`, `make place`, `make timing`, `make checks`, `make p
 | `tests/` | unit benches and own checks |
 | `flow/` | constraints by mode and the layout stages, one script a stage |
 | `tools/` | synthesis script and tool settings |
-| `scripts/` | own checks and the picture |
-| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | own checks and the pictures |
+| `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records |
 | `doc/` | review table and pictures |
