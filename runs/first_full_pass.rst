@@ -80,4 +80,6 @@ Diagnosis
 - ``electrical``: the flow buffers no port; the scan-enable tree's top nets cross the accumulator row unbuffered.
 - ``gatesim``, ``power``, ``ir``: the bench required ``tst_so`` to stay low, as in the RTL. After stitching it shows each chain's last flop, so every run on the final netlist failed. The bench now checks only that it is at a known level.
 
-Not checked in this run: the power figure and the IR drop (no activity, above), and the own scan flush and reset checks on ``final.v`` (run on the placed netlist only).
+Not checked in this run: the power figure and the IR drop (no activity, above).
+
+Own checks on ``build/pnr/final.v`` afterwards: ``make scan-flush`` 16 passed, 0 failed (8 chains of 782 and 783 flops, Verilator and poppy); ``make xcheck`` 8 passed, 0 failed (no control output unknown after reset).

@@ -24,7 +24,8 @@ The design is **not signed off**. The first full pass reached a routed GDS, and 
 | utilization | 52% | 56.83% routed | `make utilization` |
 | aspect ratio | 4:1 | 4.00 (3402.24 x 850.50 um) | same |
 | routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stage 11, sign-off `routing` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 782 to 783 flops, 10 lockups | `make checks`, `make scan-flush` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 782 to 783 flops, 10 lockups; flush passes on the routed netlist | `make checks`, `make scan-flush` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
 | static IR drop | 3% a rail | not measured: the workload failed on the final netlist in that run | sign-off `ir` |
 
 Sign-off items of that run: lock, design, size, bench, coverage, mutants, placement, structure, grid, antenna, equiv, rtl, macros, parasitics, corners, routing, sdc, constrained and exceptions passed. Open: crossings (a scan lockup after a synchronizer's first stage), electrical (89 ports without a buffer; scan-enable tree slew up to 4.48 ns), slack (above), clocks (the clock controllers' own flops hang on the clock port net), gatesim, power and ir (the bench's check that `tst_so` stays low, which stitching makes untrue; the bench is mended), and drc and lvs as [signoff/pending](signoff/pending) lists them.
