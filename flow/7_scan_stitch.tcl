@@ -5,6 +5,9 @@
 source flow/settings.tcl
 source flow/util.tcl
 
+# Second stages of the RTL's synchronizers, which follow their first stage in the chain
+set scan_second_stage_pattern {*sync_stage2*}
+
 open_stage 6_global_place
 read_sdc $place_sdc
 source $rc_script
@@ -112,8 +115,52 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend chains [band_order [lrange $sorted $first $last]]
 }
 
+# A synchronizer's first stage may feed only its second stage: that flop follows it directly in the
+# chain, so that no lockup or other flop hangs on the first stage's output. The second stage leaves
+# its place, in whichever chain it was, and goes right behind its first stage.
+set partner_of [dict create]
+foreach name $flops {
+    if {![string match $scan_first_stage_pattern $name]} {
+        continue
+    }
+    set second {}
+    foreach iterm [loads_through_buffers [[[$block findInst $name] findITerm Q] getNet] D] {
+        set load [[$iterm getInst] getName]
+        if {[string match $scan_second_stage_pattern $load]} {
+            lappend second $load
+        }
+    }
+    if {[llength $second] != 1} {
+        error "$name: [llength $second] second stages on its output, one expected"
+    }
+    set second [lindex $second 0]
+    if {![info exists domain_of($second)]} {
+        error "$name: its second stage $second is no scan flop"
+    }
+    if {$domain_of($second) ne $domain_of($name)} {
+        error "$name: its second stage $second is on $domain_of($second), not $domain_of($name)"
+    }
+    dict set partner_of $name $second
+}
+set seconds [dict values $partner_of]
+set paired_chains {}
+foreach order $chains {
+    set paired {}
+    foreach name $order {
+        if {$name in $seconds} {
+            continue
+        }
+        lappend paired $name
+        if {[dict exists $partner_of $name]} {
+            lappend paired [dict get $partner_of $name]
+        }
+    }
+    lappend paired_chains $paired
+}
+set chains $paired_chains
+
 # No chain ends on a synchronizer's first stage: the last flop of the chain's final domain that is
-# not one moves to the end
+# neither one nor a second stage behind its first moves to the end
 set moved {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $chains $chain]
@@ -127,7 +174,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         if {$domain_of($name) ne $domain_of($tail)} {
             break
         }
-        if {![first_stage [$block findInst $name] domain_of]} {
+        if {![first_stage [$block findInst $name] domain_of] && $name ni $seconds} {
             set found $i
             break
         }
@@ -318,6 +365,12 @@ proc split_groups {points limit} {
         [split_groups [lrange $sorted $half end] $limit]]
 }
 
+# Buffer cell by level, from the flops up. The nets above level 0 span hundreds of microns: with
+# sg13g2_buf_2 throughout, the level-2 inputs saw 4.48 ns transition at the slow corner after routing.
+set scan_enable_cells [list $scan_enable_buffer sg13g2_buf_8 sg13g2_buf_16]
+set scan_enable_fanouts [list $scan_fanout $scan_fanout 4]
+set scan_enable_slew_limit 1.0
+
 set sinks {}
 foreach name $flops {
     lappend sinks [list [[$block findInst $name] findITerm SCE] $place_x($name) $place_y($name)]
@@ -326,7 +379,8 @@ set level 0
 set buffer_count 0
 while {1} {
     # Each side of the accumulator row has a tree of its own; the root joins the two
-    if {[llength $sinks] <= $scan_fanout} {
+    set fanout [lindex $scan_enable_fanouts [expr {min($level, [llength $scan_enable_fanouts] - 1)}]]
+    if {[llength $sinks] <= $fanout} {
         set groups [list $sinks]
     } else {
         set north {}
@@ -341,7 +395,7 @@ while {1} {
         set groups {}
         foreach side [list $north $south] {
             if {[llength $side]} {
-                set groups [concat $groups [split_groups $side $scan_fanout]]
+                set groups [concat $groups [split_groups $side $fanout]]
             }
         }
     }
@@ -368,7 +422,8 @@ while {1} {
         }
         set cx [lindex $nearest 1]
         set cy [lindex $nearest 2]
-        set buffer [new_inst $scan_enable_buffer "scan_enable_buf_${level}_$index" $cx $cy]
+        set buffer [new_inst [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]] \
+            "scan_enable_buf_${level}_$index" $cx $cy]
         set net [new_net "scan_enable_${level}_$index"]
         [$buffer findITerm X] connect $net
         foreach point $group {
@@ -384,10 +439,60 @@ while {1} {
         break
     }
 }
-[lindex $sinks 0 0] connect [port_net tst_scan_en]
+
+# Port buffer: the root stands near the die's centre, far from tst_scan_en. A strong buffer halfway,
+# at the scan flop nearest the wire's middle, halves the wire on each side.
+set pin_box [[$block findBTerm tst_scan_en] getBBox]
+set middle_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 4 + [lindex $sinks 0 1] / 2}]
+set middle_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 4 + [lindex $sinks 0 2] / 2}]
+set best ""
+foreach name $flops {
+    set distance [expr {abs($place_x($name) - $middle_x) + abs($place_y($name) - $middle_y)}]
+    if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $name
+    }
+}
+set buffer [new_inst [lindex $scan_enable_cells end] scan_enable_buf_port $place_x($nearest) $place_y($nearest)]
+set net [new_net scan_enable_port]
+[$buffer findITerm X] connect $net
+[lindex $sinks 0 0] connect $net
+[$buffer findITerm A] connect [port_net tst_scan_en]
+incr buffer_count
 
 join_groups $group_join_margin
 connect_supplies
+
+# Scan enable transition at the slow corner, wires estimated from the placement. Every mode holds
+# tst_scan_en constant, which leaves the tree without transitions: the case comes off for this.
+unset_case_analysis [get_ports tst_scan_en]
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach inst [$block getInsts] {
+    if {![string match {scan_enable_buf_*} [$inst getName]]} {
+        continue
+    }
+    foreach pin_name [list A X] {
+        set pin [sta::find_pin "[$inst getName]/$pin_name"]
+        set slew [get_property $pin slew_max]
+        if {$slew > $scan_enable_slew_limit} {
+            incr slow_pins
+            puts [format "scan enable pin over the limit: %s %.3f ns" [get_full_name $pin] $slew]
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+set slew_line [format "scan enable tree: worst transition %.3f ns at %s, %d buffer pins over %.1f ns (slow corner,\
+    placement estimate)" $worst_slew $worst_pin $slow_pins $scan_enable_slew_limit]
+puts $slew_line
+if {$slow_pins} {
+    error $slew_line
+}
 
 # Chain description
 set lines {}
@@ -417,7 +522,8 @@ close $chain_file
 
 set summary [open $report_dir/7_scan_stitch.txt w]
 foreach line [list "scan flops $flop_count in $scan_chain_count chains, lengths $lengths" \
-    "lockup latches $lockup_count" "scan enable buffers $buffer_count in $level levels" {*}$moved] {
+    "lockup latches $lockup_count" "scan enable buffers $buffer_count in $level levels" $slew_line \
+    "synchronizer first stages with their second stage behind them: [dict size $partner_of]" {*}$moved] {
     puts $line
     puts $summary $line
 }

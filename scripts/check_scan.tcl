@@ -1,7 +1,8 @@
 # Scan chain check of a stitched database: traces each chain from tst_si[i] to tst_so[i] through the
 # SCD pins and lockup latches, and fails (exit 1) on a broken chain, a length spread over the limit,
 # a domain change without a lockup, a lockup on the wrong clock, a chain that ends on a
-# synchronizer's first stage, or a scan flop in no chain.
+# synchronizer's first stage, a first stage not followed directly by its own second stage, or a
+# scan flop in no chain.
 # Database: $CHECK_DB, else build/pnr/8_detail_place.odb. Run from the repository root.
 source flow/settings.tcl
 source flow/util.tcl
@@ -15,6 +16,9 @@ read_kit_libs
 read_db $database
 read_sdc $place_sdc
 set block [ord::get_db_block]
+
+# Second stages of the RTL's synchronizers
+set scan_second_stage_pattern {*sync_stage2*}
 
 set failures {}
 proc fail {message} {
@@ -93,6 +97,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             if {$driver_kind ne "inst" || [[$driver getMaster] getName] ne $tiehi_cell} {
                 fail "chain $chain: lockup [$object getName] has RESET_B not tied high"
             }
+            if {[string match $scan_first_stage_pattern [$previous getName]]} {
+                fail "chain $chain: lockup [$object getName] follows [$previous getName], a synchronizer's first stage"
+            }
             set pending_lockup [$object getName]
             incr lockups
             set next [successors [[$object findITerm Q] getNet]]
@@ -114,6 +121,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
                 }
             } elseif {$pending_lockup ne ""} {
                 fail "chain $chain: lockup $pending_lockup stands within one domain"
+            }
+        }
+        # A first stage feeds its own second stage and nothing else, in the chain as in function
+        if {$previous ne "" && $pending_lockup eq "" && [string match $scan_first_stage_pattern [$previous getName]]} {
+            lassign [driver_through_buffers [[$object findITerm D] getNet]] driver_kind driver
+            if {![string match $scan_second_stage_pattern $name] || $driver_kind ne "inst" || $driver ne $previous} {
+                fail "chain $chain: $name follows [$previous getName], a synchronizer's first stage, and is not its second stage"
             }
         }
         set pending_lockup ""
