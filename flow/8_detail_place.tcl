@@ -7,6 +7,129 @@ read_sdc $place_sdc
 source $rc_script
 set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Port buffers: every signal port meets one buffer next to its pin, not the logic. The clock ports
+# keep their nets for the clock stage; clk_scan is no clock in func mode, so it is held out here.
+set clock_ports {clk_core clk_link clk_apb clk_scan}
+set port_buffer_cell sg13g2_buf_4
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+set held {}
+foreach name $clock_ports {
+    set net [[$block findBTerm $name] getNet]
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+buffer_ports -buffer_cell $port_buffer_cell
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# Ports that buffer_ports leaves out: inputs under case analysis (tst_mode, tst_scan_en), whose loads
+# switch in the test modes. An output driven by a tie cell does not switch and keeps it.
+proc port_pin_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {![llength $cells]} {
+            return 1
+        }
+        return [expr {[llength $cells] == 1 && [string match {sg13g2_buf_*} [lindex $cells 0]]}]
+    }
+    if {[llength $cells] != 1} {
+        return 0
+    }
+    set cell [lindex $cells 0]
+    return [expr {[string match {sg13g2_buf_*} $cell] || $cell in [list $::tiehi_cell $::tielo_cell]}]
+}
+
+set inserted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || [port_buffered $bterm]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "output $name is not buffered after buffer_ports"
+    }
+    set pins {}
+    foreach load $loads {
+        lappend pins [sta::find_pin $load]
+    }
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins -location [port_pin_location $bterm] \
+        -buffer_name [string map {[ _ ] {}} $name]_port_buffer -net_name [string map {[ _ ] {}} $name]_buffered
+    incr inserted
+}
+
+# Each new port buffer moves next to its pin, inside the core; legalization below takes it to the
+# nearest free site
+proc port_of_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+    }
+    return ""
+}
+
+proc farthest_port_buffer {insts} {
+    set farthest 0.0
+    foreach inst $insts {
+        lassign [port_pin_location [port_of_buffer $inst]] pin_x pin_y
+        lassign [$inst getLocation] x y
+        set distance [expr {abs([to_um $x] - $pin_x) + abs([to_um $y] - $pin_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    return $farthest
+}
+
+set core [$block getCoreArea]
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [port_of_buffer $inst] eq ""} {
+        continue
+    }
+    set box [[port_of_buffer $inst] getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend port_buffers $inst
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports && ![port_buffered $bterm]} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    error "[llength $unbuffered] ports meet logic with no buffer: [lrange $unbuffered 0 9]"
+}
 
 # Slew, load and fanout limits, the scan nets' included; legalizing moves cells, so a second round
 # repairs what the first legalization stretched
@@ -29,10 +152,15 @@ connect_supplies
 check_placement -verbose -report_file_name $report_dir/8_check_placement.rpt
 puts "check_placement: clean"
 
+set port_line [format "port buffers: %d, %d of them by insert_buffer; farthest %.1f um from its pin, placed" \
+    [llength $port_buffers] $inserted [farthest_port_buffer $port_buffers]]
+puts $port_line
+
 estimate_parasitics -placement
 set report [open $report_dir/8_detail_place.txt w]
 puts $report "worst setup slack, func mode: [format %.3f [sta::worst_slack -max]] ns"
 puts $report "total negative slack, func mode: [format %.3f [sta::total_negative_slack -max]] ns"
+puts $report $port_line
 close $report
 report_design_area
 
