@@ -233,6 +233,37 @@ proc build_node {prefix node} {
     return [place_buffer ${prefix}_$name $pins $x $y]
 }
 
+# Clock port nets: the clock controllers' own registers (reset and capture synchronizers, burst
+# counter) move behind a buffer at their centre; the controller's gate and selector stay on the port
+set port_register_buffer sg13g2_buf_4
+set port_register_insts {}
+foreach port {clk_core clk_link clk_apb clk_scan} {
+    set net [[$block findBTerm $port] getNet]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_flop [$iterm getInst]]} {
+            continue
+        }
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [$iterm getAvgXY] ok px py
+        set sx [expr {$sx + [to_um $px]}]
+        set sy [expr {$sy + [to_um $py]}]
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $port_register_buffer -load_pins [load_pins $pins] \
+        -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name ${port}_registers \
+        -net_name ${port}_registers
+    set inst [driver_of [lindex $pins 0]]
+    set_dont_touch [sta::find_instance [$inst getName]]
+    lappend port_register_insts $inst
+    puts "$port: $count registers behind [$inst getName], [expr {[llength [$net getITerms]]}] pins left on the port net"
+}
+
 set trunk_insts {}
 set root_pin [build_node clk_core $root]
 set tap_nets {}
@@ -522,7 +553,8 @@ proc raise_clock_pin {iterm levels buffer_cell name} {
     set target $net
     for {set level 0} {$level < $levels} {incr level} {
         set driver [[output_iterm_of_net $target] getInst]
-        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]] || $driver in $::trunk_insts} {
+        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]] || $driver in $::trunk_insts \
+            || $driver in $::port_register_insts} {
             break
         }
         set above [[$driver findITerm A] getNet]
@@ -595,7 +627,7 @@ foreach name $tree_names {
 
 # Every clock cell of this stage stands where its group's region is, or joins the region it stands in
 set clock_cells {}
-foreach name [concat $tree_names [lmap inst [concat $trunk_insts $delay_insts $sram_insts $early_insts] {$inst getName}]] {
+foreach name [concat $tree_names [lmap inst [concat $trunk_insts $delay_insts $sram_insts $early_insts $port_register_insts] {$inst getName}]] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         lappend clock_cells $inst
