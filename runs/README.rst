@@ -76,3 +76,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers
      - 815,497
      - ``first_full_pass.rst``
+   * - first full pass, flow fixes
+     - 881eac1
+     - GDS, whole sign-off with ``--record``
+     - -0.082 (sign-off, func and capture)
+     - -0.167
+     - +0.043
+     - 7 after repair on global routes
+     - 0 router markers; DRC and LVS clean
+     - 812,044
+     - ``first_full_pass.rst``

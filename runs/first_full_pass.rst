@@ -83,3 +83,32 @@ Diagnosis
 Not checked in this run: the power figure and the IR drop (no activity, above).
 
 Own checks on ``build/pnr/final.v`` afterwards: ``make scan-flush`` 16 passed, 0 failed (8 chains of 782 and 783 flops, Verilator and poppy); ``make xcheck`` 8 passed, 0 failed (no control output unknown after reset).
+
+Second run, with the flow fixes
+-------------------------------
+
+The stitcher keeps each synchronizer's first stage directly before its second; the controllers' own flops hang behind one buffer on each clock port net; every signal port has a buffer; the scan-enable tree has stronger upper levels. The layout built from commit 881eac1 (the flow and RTL of merge commit 0f50c71) was judged by ``signoff run signoff/sundog_ebc.toml --record`` (``runs/signoff.csv``).
+
+::
+
+    SIGNOFF FAIL sundog_ebc (not signed off): 26 passed; failed: slack, electrical
+    fail setup/func/slow_1p08V_125C: -0.082409 ns (at least 0), u_regs.thresh_chan[1]$_DFFE_PP0P_/Q to u_regs.ack_rdata[21]$_DFFE_PP0P_/D; 5 of 6710 endpoints miss, by 0.1666 ns in all
+    fail slew/func/slow_1p08V_125C: 56 pins over; worst load_slew22389/A 1.747 ns (at most 1), scan_enable_buf_3_0/A 1.744 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_qout.u_ram.u_macro/A_DOUT[0] 71.28 fF (at most 64)
+    figures: power_mw=70.828 setup_slack_ns=-0.082409 hold_slack_ns=0.042536 wire_length_um=4.4419e+06
+
+==================  ===========  ===========
+item                first run    second run
+==================  ===========  ===========
+checks passed       22           26
+setup slack (ns)    -0.022       -0.082
+hold slack (ns)     -0.013       +0.043
+ports unbuffered    89           1 (clk_scan)
+worst slew (ns)     4.484        1.747
+crossings           1 failing    pass
+clocks              3 failing    pass
+gatesim             9 failing    pass
+power, ir           no run       70.8 mW, 0.13%
+==================  ===========  ===========
+
+The setup miss moved to the threshold readback path, whose multiplexer stands in the north band and whose select and result cross the accumulator row in one cycle. The own clock report fails at the fast corner on this layout: shift-mode port flops on clk_scan lie 0.313 ns from their mean against 0.3.

@@ -8,35 +8,43 @@ The specification is [spec/sundog_ebc.md](spec/sundog_ebc.md). The review of the
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS, and one whole sign-off run judged it (`signoff run signoff/sundog_ebc.toml`, all three modes, slow, typical and fast corners, on the layout of commit `3e313de`). Its open items stand in [signoff/pending](signoff/pending). RTL freeze is not declared yet: the routed timing calls for one more RTL change in the crossing detector's arbiter (below).
+The design is **not signed off**. The first full pass reached a routed GDS, and a whole sign-off run judged it: `signoff run signoff/sundog_ebc.toml --record`, all three modes, slow, typical and fast corners, on the layout built from commit `881eac1` (its RTL, constraints and flow equal those of the merge commit `0f50c71`). 26 checks pass, drc, lvs, routing, antenna, equiv, rtl, gatesim, crossings, clocks, power and ir among them. `slack` and `electrical` fail; they stand in [signoff/pending](signoff/pending) with the utilization miss. RTL freeze is not declared yet: the routed timing calls for RTL changes in the threshold readback and the crossing detector's pick (below).
+
+Figures come from that run unless a row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| bench on the RTL | every run passes | 9 of 9 | sign-off `bench` |
+| bench on the RTL and on both netlists | every run passes | 9 of 9; gate simulation 18 of 18 | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 99.86% and 99.65% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
-| setup, slow corner, func and capture | slack at least 0 | -0.022 ns, 1 endpoint | whole sign-off `slack` |
-| hold, fast corner | slack at least 0 | -0.013 ns, 1 endpoint (shift) | whole sign-off `slack` |
-| clock insertion, `clk_core`, slow | under 3.0 ns | 2.83 ns | `scripts/report_clocks.tcl` on the routed database, placement wire estimates |
-| clock skew within a domain | 0.6 ns | 0.32 ns (`clk_core`, flops and SRAMs) | same |
-| utilization | 52% | 56.83% routed | `make utilization` |
-| aspect ratio | 4:1 | 4.00 (3402.24 x 850.50 um) | same |
+| setup, slow corner, func and capture | slack at least 0 | -0.082 ns, 5 endpoints | sign-off `slack` |
+| hold, fast corner | slack at least 0 | +0.043 ns | sign-off `slack` |
+| clock insertion, `clk_core`, slow | under 3.0 ns | 2.53 ns (sign-off `clock_latency_ns`); 2.83 ns by the own report on placement estimates | sign-off `clocks`, `scripts/report_clocks.tcl` |
+| clock skew within a domain | 0.6 ns | 0.32 ns (`clk_core`, flops and SRAMs) | `scripts/report_clocks.tcl`, commit `3e313de` |
+| port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
+| static IR drop | 3% a rail | 0.13% (1.53 mV), fed at every TopMetal1 strap | sign-off `ir` |
+| power | none stated | 70.8 mW at the typical corner, workload run | sign-off `power` |
+| utilization | 52% | 56.70% routed | sign-off `placement` |
+| aspect ratio | 4:1 | 4.00 (3402.24 x 850.50 um) | `make utilization` |
 | routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stage 11, sign-off `routing` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 782 to 783 flops, 10 lockups; flush passes on the routed netlist | `make checks`, `make scan-flush` |
-| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
-| static IR drop | 3% a rail | not measured: the workload failed on the final netlist in that run | sign-off `ir` |
+| DRC, LVS | clean | clean (kit's main rules; extra rules left out above 10,000 cells) | sign-off `drc`, `lvs` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 774 to 790 flops, 9 lockups; flush passes on the routed netlist of `3e313de` | `make checks`, `make scan-flush` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist of `3e313de` | `make xcheck` |
 
-Sign-off items of that run: lock, design, size, bench, coverage, mutants, placement, structure, grid, antenna, equiv, rtl, macros, parasitics, corners, routing, sdc, constrained and exceptions passed. Open: crossings (a scan lockup after a synchronizer's first stage), electrical (89 ports without a buffer; scan-enable tree slew up to 4.48 ns), slack (above), clocks (the clock controllers' own flops hang on the clock port net), gatesim, power and ir (the bench's check that `tst_so` stays low, which stitching makes untrue; the bench is mended), and drc and lvs as [signoff/pending](signoff/pending) lists them.
+The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip's real feed points are not known here.
 
 ### Outline proposed at RTL freeze
 
-The routed layout holds 815,497 um2 of standard cells (51,363 instances without fill) and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. With the row and margin offsets of the floorplan, `(4H - 20.16)(H - 22.68) = 3,059,712` gives a die of **3554.02 x 888.51 um**. The current die, 3402.24 x 850.50 um, was sized from the synthesized area before repair.
+The routed layout of `3e313de` holds 815,497 um2 of standard cells (51,363 instances without fill) and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. With the row and margin offsets of the floorplan, `(4H - 20.16)(H - 22.68) = 3,059,712` gives a die of **3554.02 x 888.51 um** (`make utilization`). The current die, 3402.24 x 850.50 um, was sized from the synthesized area before repair.
 
 ### Timing findings of the routed layout
 
-The worst setup path runs from a slice's `pending` flag through the crossing detector's 16-way priority pick to `u_xdet.div_den`. Its wires span the north band, 3.4 mm, in one cycle. The fix is a registered request vector in `ebc_xdet`, which is an RTL change whose reason is this report.
+- The worst setup path runs from `u_regs.thresh_chan` through the threshold readback multiplexer in the north band and back across the accumulator row to `u_regs.ack_rdata`, in one cycle. A register at the multiplexer's output removes it.
+- The next runs from a slice's `pending` flag through the crossing detector's 16-way priority pick to `u_xdet.div_den`; its wires span the 3.4 mm north band. A registered request vector in `ebc_xdet` shortens it.
+- Both are RTL changes whose reason is the sign-off slack report.
+- The scan-enable tree and some repair buffers read about half their routed slew at placement, so the 1.0 ns limit is missed after routing.
 
 ## Size and LANES
 
