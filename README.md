@@ -8,7 +8,7 @@ The specification is [spec/sundog_ebc.md](spec/sundog_ebc.md). The review of the
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS, and a whole sign-off run judged it: `signoff run signoff/sundog_ebc.toml --record`, all three modes, slow, typical and fast corners, on the layout built from commit `881eac1` (its RTL, constraints and flow equal those of the merge commit `0f50c71`). 26 checks pass, drc, lvs, routing, antenna, equiv, rtl, gatesim, crossings, clocks, power and ir among them. `slack` and `electrical` fail; they stand in [signoff/pending](signoff/pending) with the utilization miss. RTL freeze is not declared yet: the routed timing calls for RTL changes in the threshold readback and the crossing detector's pick (below).
+The design is **not signed off**. The first full pass reached a routed GDS, and a whole sign-off run judged it: `signoff run signoff/sundog_ebc.toml --record`, all three modes, slow, typical and fast corners, on the layout built from commit `881eac1` (its RTL, constraints and flow equal those of the merge commit `0f50c71`). 26 checks pass, drc, lvs, routing, antenna, equiv, rtl, gatesim, crossings, clocks, power and ir among them. `slack` and `electrical` fail; they stand in [signoff/pending](signoff/pending) with the utilization miss and the own clock report's fast-corner port spread. RTL freeze is not declared yet: the routed timing calls for RTL changes in the threshold readback and the crossing detector's pick (below).
 
 Figures come from that run unless a row names another.
 
