@@ -46,6 +46,15 @@ The routed layout of `3e313de` holds 815,497 um2 of standard cells (51,363 insta
 - Both are RTL changes whose reason is the sign-off slack report.
 - The scan-enable tree and some repair buffers read about half their routed slew at placement, so the 1.0 ns limit is missed after routing.
 
+### Known gaps
+
+- CI's equivalence proof covers the synthesized netlist; the placed netlist, with scan and repair, is compared by the sign-off `equiv` and `rtl` checks of the whole run only.
+- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`. The same-cycle rule of a `THRESH` write is checked only in the slice's unit bench.
+- The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
+- Five mutants survive with reasons in `tb/README.rst`; the sign-off bars are met.
+- The own clock report measures on placement wire estimates, also on the routed database.
+- The `clk_core` feeder and trunk take 1.77 to 1.91 ns against the plan's 0.8 ns; the insertion as a whole meets 3.0 ns.
+
 ## Size and LANES
 
 `LANES` sets the number of step-insertion lanes, 2 to 4. It was set from the first synthesis to come nearest the planned 31,000 placed cells.
