@@ -2,7 +2,8 @@
 // A synchronized request captures the held address, data and direction, the
 // next cycle decodes and performs the access, and the acknowledge rises with
 // the read data and error flag held until the request falls. Kernel reads
-// wait two cycles for the kernel read register. The file also keeps the
+// wait two cycles for the kernel read register, THRESH reads one cycle for
+// the readback register in the north band. The file also keeps the
 // event counters and HTW_MAX; the thresholds live in the channel slices.
 module ebc_regs #(
     parameter LANES = 4,
@@ -61,12 +62,12 @@ module ebc_regs #(
 
     localparam IDLE = 2'd0;
     localparam EXEC = 2'd1;
-    localparam KERNEL_WAIT = 2'd2;
+    localparam READ_WAIT = 2'd2;
     localparam ANSWER = 2'd3;
 
     wire        req_sync;
     reg  [1:0]  state;
-    reg         kernel_wait_second;
+    reg         read_wait_last;
     reg  [12:0] op_addr;
     reg  [31:0] op_wdata;
     reg         op_write;
@@ -109,7 +110,7 @@ module ebc_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            kernel_wait_second <= 1'b0;
+            read_wait_last <= 1'b0;
             op_addr <= 13'd0;
             op_wdata <= 32'd0;
             op_write <= 1'b0;
@@ -131,8 +132,11 @@ module ebc_regs #(
 
                 EXEC: begin
                     if (sel_kernel && !error && !op_write) begin
-                        kernel_wait_second <= 1'b0;
-                        state <= KERNEL_WAIT;
+                        read_wait_last <= 1'b0;
+                        state <= READ_WAIT;
+                    end else if (sel_thresh && !op_write) begin
+                        read_wait_last <= 1'b1;
+                        state <= READ_WAIT;
                     end else begin
                         ack <= 1'b1;
                         ack_rdata <= (error || op_write) ? 32'd0 : read_data;
@@ -141,12 +145,13 @@ module ebc_regs #(
                     end
                 end
 
-                // kernel read data is in ker_rd_data two cycles after cfg_en
-                KERNEL_WAIT: begin
-                    kernel_wait_second <= 1'b1;
-                    if (kernel_wait_second) begin
+                // kernel read data is in ker_rd_data two cycles after cfg_en,
+                // the selected THRESH one cycle after thresh_chan
+                READ_WAIT: begin
+                    read_wait_last <= 1'b1;
+                    if (read_wait_last) begin
                         ack <= 1'b1;
-                        ack_rdata <= kernel_data;
+                        ack_rdata <= sel_thresh ? thresh_rd_data : kernel_data;
                         ack_err <= 1'b0;
                         state <= ANSWER;
                     end
@@ -219,9 +224,6 @@ module ebc_regs #(
         end
         if (sel_htw) begin
             read_data = {24'd0, htw_max};
-        end
-        if (sel_thresh) begin
-            read_data = thresh_rd_data;
         end
         if (sel_level) begin
             read_data = {{12{lvl_rd_data[19]}}, lvl_rd_data};

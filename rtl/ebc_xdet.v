@@ -29,7 +29,15 @@ module ebc_xdet (
     localparam STAGES = 11;
 
     reg         frame_valid;
-    wire [15:0] pick;
+    reg  [3:0]  group_any;
+    reg  [3:0]  group_pick;
+    reg  [15:0] local_pick;
+    reg  [15:0] pick;
+    reg  [15:0] group_num [0:3];
+    reg  [15:0] group_den [0:3];
+    reg  [5:0]  group_index0 [0:3];
+    reg  [3:0]  group_falling;
+    reg  [1:0]  group_chan [0:3];
     reg  [15:0] pick_num;
     reg  [15:0] pick_den;
     reg  [5:0]  pick_index0;
@@ -55,6 +63,8 @@ module ebc_xdet (
 
     integer c;
     integer s;
+    integer g4;
+    integer k;
 
     // input frame index
     always @(posedge clk or negedge rst_n) begin
@@ -71,23 +81,63 @@ module ebc_xdet (
         end
     end
 
-    // arbiter: lowest pending channel
-    assign pick = slice_pending & (~slice_pending + 16'd1);
+    // arbiter: lowest pending channel, in groups of four neighbouring slices.
+    // Each group picks and selects its operands from its own four slices, and
+    // a second level picks the lowest group; this keeps the priority chain
+    // short on a path whose wires span the north band.
+    always @(*) begin
+        for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
+            group_any[g4] = |slice_pending[4*g4 +: 4];
+        end
+        for (c = 0; c < 16; c = c + 1) begin
+            local_pick[c] = slice_pending[c];
+            for (k = 4 * (c / 4); k < c; k = k + 1) begin
+                local_pick[c] = local_pick[c] & ~slice_pending[k];
+            end
+        end
+        for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
+            group_pick[g4] = group_any[g4];
+            for (k = 0; k < g4; k = k + 1) begin
+                group_pick[g4] = group_pick[g4] & ~group_any[k];
+            end
+        end
+        for (c = 0; c < 16; c = c + 1) begin
+            pick[c] = local_pick[c] & group_pick[c / 4];
+        end
+    end
+
     assign slice_take = xdet_enable ? pick : 16'd0;
 
+    // operands: first within each group, then across the groups
     always @(*) begin
+        for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
+            group_num[g4] = 16'd0;
+            group_den[g4] = 16'd0;
+            group_index0[g4] = 6'd0;
+            group_falling[g4] = 1'b0;
+            group_chan[g4] = 2'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (local_pick[4*g4 + k]) begin
+                    group_num[g4] = group_num[g4] | slice_num[16*(4*g4 + k) +: 16];
+                    group_den[g4] = group_den[g4] | slice_den[16*(4*g4 + k) +: 16];
+                    group_index0[g4] = group_index0[g4] | slice_index0[6*(4*g4 + k) +: 6];
+                    group_falling[g4] = group_falling[g4] | slice_falling[4*g4 + k];
+                    group_chan[g4] = group_chan[g4] | k[1:0];
+                end
+            end
+        end
         pick_num = 16'd0;
         pick_den = 16'd0;
         pick_index0 = 6'd0;
         pick_falling = 1'b0;
         pick_chan = 4'd0;
-        for (c = 0; c < 16; c = c + 1) begin
-            if (pick[c]) begin
-                pick_num = pick_num | slice_num[16*c +: 16];
-                pick_den = pick_den | slice_den[16*c +: 16];
-                pick_index0 = pick_index0 | slice_index0[6*c +: 6];
-                pick_falling = pick_falling | slice_falling[c];
-                pick_chan = pick_chan | c[3:0];
+        for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
+            if (group_pick[g4]) begin
+                pick_num = pick_num | group_num[g4];
+                pick_den = pick_den | group_den[g4];
+                pick_index0 = pick_index0 | group_index0[g4];
+                pick_falling = pick_falling | group_falling[g4];
+                pick_chan = pick_chan | {g4[1:0], group_chan[g4]};
             end
         end
     end

@@ -105,7 +105,7 @@ module sundog_ebc #(
     wire         thresh_wr_en;
     wire [3:0]   thresh_chan;
     wire [31:0]  thresh_wr_data;
-    wire [31:0]  thresh_rd_data;
+    reg  [31:0]  thresh_rd_data;
     wire [3:0]   cfg_en;
     wire         cfg_we;
     wire [7:0]   cfg_addr;
@@ -469,23 +469,16 @@ module sundog_ebc #(
         end
     endgenerate
 
-    // THRESH readback: one 32-bit bus back across the accumulator row. The kit
-    // buffers, kept by synthesis, end the multiplexer in the north band: without
-    // them synthesis merges it into the read multiplexer of ebc_regs, and about
-    // a hundred more nets cross the row.
-    wire [31:0] thresh_selected;
-
-    assign thresh_selected = slice_thresh[32*thresh_chan +: 32];
-
-    genvar b;
-    generate
-        for (b = 0; b < 32; b = b + 1) begin : gen_thresh_rd
-            sg13g2_buf_1 u_cell (
-                .X(thresh_rd_data[b]),
-                .A(thresh_selected[b])
-            );
+    // THRESH readback: the selected threshold is registered after the
+    // multiplexer, so the select and the result cross the accumulator row in
+    // separate cycles. ebc_regs waits one cycle for it.
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            thresh_rd_data <= 32'd0;
+        end else begin
+            thresh_rd_data <= slice_thresh[32*thresh_chan +: 32];
         end
-    endgenerate
+    end
 
     // Output valid, loaded at the same edge as the slices' output registers; placed
     // near the smp_o_valid pin.

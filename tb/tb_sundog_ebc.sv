@@ -260,7 +260,7 @@ module tb_sundog_ebc;
         error = apb_answer_error;
         cycles = apb_answer_cycles;
         if (!error) begin
-            if (addr >= A_KERNEL) begin
+            if (addr >= A_KERNEL || (!write && addr >= A_THRESH && addr < A_THRESH + 13'h040)) begin
                 kernel_cycles_min = cycles < kernel_cycles_min ? cycles : kernel_cycles_min;
                 kernel_cycles_max = cycles > kernel_cycles_max ? cycles : kernel_cycles_max;
             end else begin
@@ -1554,15 +1554,16 @@ module tb_sundog_ebc;
         frames_expected = 1'b0;
 
         // Answer times, section 9: a register access ends in its seventh
-        // access-phase cycle; a kernel access 3 core cycles later, in the seventh or eighth
-        $display("answered accesses: registers in access-phase cycle %0d to %0d, kernel %0d to %0d",
+        // access-phase cycle; a THRESH read 1 and a kernel access 3 core cycles
+        // later, in the seventh or eighth
+        $display("answered accesses: registers in access-phase cycle %0d to %0d, kernel and THRESH reads %0d to %0d",
                  register_cycles_min, register_cycles_max, kernel_cycles_min, kernel_cycles_max);
         if (register_cycles_min != 7 || register_cycles_max != 7) begin
             fail($sformatf("register accesses ended in access-phase cycles %0d to %0d, not in the seventh (section 9)",
                            register_cycles_min, register_cycles_max));
         end
         if (kernel_cycles_min < 7 || kernel_cycles_max > 8) begin
-            fail($sformatf("kernel accesses ended in access-phase cycles %0d to %0d, not in the seventh or eighth (section 9)",
+            fail($sformatf("kernel accesses and THRESH reads ended in access-phase cycles %0d to %0d, not in the seventh or eighth (section 9)",
                            kernel_cycles_min, kernel_cycles_max));
         end
     endtask

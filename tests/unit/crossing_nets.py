@@ -7,9 +7,9 @@ import sys
 
 import networkx
 
-# Named instances and ports are fixed in their band; gen_thresh_rd holds the kit buffers that
-# end the THRESH readback multiplexer. Everything not named here lies in the logic band.
-NORTH_PREFIXES = ("gen_slice[", "gen_thresh_rd[", "u_xdet.", "smp_o_valid$")
+# Named instances and ports are fixed in their band; thresh_rd_data is the register that ends
+# the THRESH readback multiplexer. Everything not named here lies in the logic band.
+NORTH_PREFIXES = ("gen_slice[", "thresh_rd_data[", "u_xdet.", "smp_o_valid$")
 NORTH_PORTS = ("smp_o_data", "smp_o_valid", "smp_i_data", "smp_i_valid")
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 CLOCK_PINS = ("CLK", "A_CLK", "B_CLK")

@@ -302,7 +302,7 @@ An access answers with `apb_pslverr` high when:
 
 A failed write changes nothing, except a timed-out one, which can still take effect once the core answers. A failed read returns 0. An address whose bits `[1:0]` are not 0 fails. Unused `CTRL` bits are ignored on write and read 0. `HTW_MAX` is 8 bits wide.
 
-`apb_pready` is registered. An access that fails at once ends in its second access-phase cycle. A time-out ends the access in its 65th access-phase cycle when no acknowledge was seen by the 64th. A register access ends in its seventh access-phase cycle, eight `clk_apb` cycles with the setup phase. A kernel access takes 3 core cycles more, which can add one `clk_apb` cycle.
+`apb_pready` is registered. An access that fails at once ends in its second access-phase cycle. A time-out ends the access in its 65th access-phase cycle when no acknowledge was seen by the 64th. A register access ends in its seventh access-phase cycle, eight `clk_apb` cycles with the setup phase. A `THRESH` read takes 1 core cycle more and a kernel access 3, which can add one `clk_apb` cycle.
 
 Order where requests meet:
 
