@@ -76,7 +76,7 @@
       "+test=saturation"
     ]
   },
-  "spec": "spec/sundog_ebc.md",
+  "spec": "doc/specification.rst",
   "model": "model/sundog_ebc_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
