@@ -4,7 +4,7 @@ Sundog-EBC is the event-to-sample boundary converter of the emulator interface c
 
 ![Routed layout](doc/routed.png)
 
-The specification is [spec/sundog_ebc.md](spec/sundog_ebc.md). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
+The specification is [doc/specification.rst](doc/specification.rst); what is seen at the ports and registers is specified in [doc/interface.rst](doc/interface.rst), and the notes for the chip are [doc/integration.rst](doc/integration.rst). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
@@ -89,7 +89,6 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 
 | folder | content |
 |---|---|
-| `spec/` | specification |
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | bit-exact reference model in Python, with its tests |
 | `tb/` | top-level testbench, its vector generator and vectors |
@@ -99,4 +98,4 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `scripts/` | own checks and the pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records |
-| `doc/` | review table and pictures |
+| `doc/` | specification, interface specification, integration notes, review table and pictures |
