@@ -1,12 +1,13 @@
-# Routing, fill, final views, GDS and hand-off of the physical flow (stages 10 to 13); included by the
-# Makefile at the repository root. Stages rerun on a change of their inputs' content, as the others.
+# Routing, post-route ECO, fill, final views, GDS and hand-off of the physical flow (stages 10 to 14);
+# included by the Makefile at the repository root. Stages rerun on a change of their inputs' content,
+# as the others.
 
 HANDOFF_DIR := build/handoff
-ROUTE_STAGES := 10_global_route 11_detail_route 12_fill
+ROUTE_STAGES := 10_global_route 11_detail_route 12_eco 13_fill
 ROUTE_CORNERS := slow typ fast
 ROUTE_MODES := func shift capture
 
-.PHONY: route final gds handoff routed-picture $(ROUTE_STAGES) 13_final
+.PHONY: route final gds handoff routed-picture $(ROUTE_STAGES) 14_final
 
 route: $(PNR_DIR)/11_detail_route.odb
 
@@ -16,21 +17,23 @@ gds: $(PNR_DIR)/final.gds
 
 $(ROUTE_STAGES): %: $(PNR_DIR)/%.odb
 
-13_final: final
+14_final: final
 
 # Stamps
 $(PNR_DIR)/10_global_route.stamp: $(PNR_DIR)/9_cts.odb FORCE
 	$(call stamp,flow/10_global_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/9_cts.odb)
 $(PNR_DIR)/11_detail_route.stamp: $(PNR_DIR)/10_global_route.odb FORCE
 	$(call stamp,flow/11_detail_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
-$(PNR_DIR)/12_fill.stamp: $(PNR_DIR)/11_detail_route.odb FORCE
-	$(call stamp,flow/12_fill.tcl $(COMMON) $(PNR_DIR)/11_detail_route.odb)
-$(PNR_DIR)/13_final.stamp: $(PNR_DIR)/12_fill.odb FORCE
-	$(call stamp,flow/13_final.tcl $(COMMON) $(SDCS) $(PNR_DIR)/12_fill.odb)
+$(PNR_DIR)/12_eco.stamp: $(PNR_DIR)/11_detail_route.odb FORCE
+	$(call stamp,flow/12_eco.tcl tools/route_hooks.tcl $(COMMON) $(SDCS) $(PNR_DIR)/11_detail_route.odb)
+$(PNR_DIR)/13_fill.stamp: $(PNR_DIR)/12_eco.odb FORCE
+	$(call stamp,flow/13_fill.tcl $(COMMON) $(PNR_DIR)/12_eco.odb)
+$(PNR_DIR)/14_final.stamp: $(PNR_DIR)/13_fill.odb FORCE
+	$(call stamp,flow/14_final.tcl $(COMMON) $(SDCS) $(PNR_DIR)/13_fill.odb)
 
-# Stage 13 writes the final database, DEF, netlist, mode constraints and SPEF together
-$(PNR_DIR)/final.odb: $(PNR_DIR)/13_final.stamp
-	$(call run_stage,13_final)
+# Stage 14 writes the final database, DEF, netlist, mode constraints and SPEF together
+$(PNR_DIR)/final.odb: $(PNR_DIR)/14_final.stamp
+	$(call run_stage,14_final)
 
 FINAL_VIEWS := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(corner).spef) \
                $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/final_$(mode).sdc)

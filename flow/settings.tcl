@@ -250,11 +250,23 @@ set route_seed 0
 # Rounds of diodes and routing again while antenna violations remain on the detailed routes
 set antenna_rounds 3
 
-# 12 fill
+# 12 ECO
+# Capacitance of the extracted wires at the slow and fast corner, as shares of what each corner's
+# rules of spef_corners give: sign-off's parasitics scale the kit's pattern rules by 1.12 at the slow
+# corner and 0.88 at the fast (the C_UNIT of its SPEF files)
+set eco_cap_scale {slow 1.12 fast 0.88}
+# Share of the slew and capacitance limits (percent) and setup slack kept in hand on routed wires
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+# Rounds of repair and routing at most
+set eco_rounds 3
+
+# 13 fill
 # Filler cells only: the kit's decap cells break rule M1.b in the KLayout deck
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# 13 final
+# 14 final
 # The kit's extraction rules for each corner: maximum RC at the slow corner, minimum at the fast
 set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 set spef_corners [list \

@@ -9,6 +9,9 @@ result folder (``PNR_DIR=/tmp/route_real2/pnr``); its log and congestion report 
 Stages
 ------
 
+Names as numbered since the post-route ECO stage came in; this run's scripts named the fill and
+final stages ``12_fill`` and ``13_final``.
+
 =====================  =============================================================  ==============
 stage                  what it does                                                   state
 =====================  =============================================================  ==============
@@ -18,8 +21,10 @@ stage                  what it does                                             
 11_detail_route        8 threads, seed 0; diodes and routing again while antenna      not run
                        violations remain (3 rounds); fails on markers, antennas or
                        wiring faults, keeping ``11_detail_route_failed.odb``
-12_fill                ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``; no decap cells      not run
-13_final               ``final.odb``, ``final.def``, ``final.v``, mode SDCs, SPEF of   not run
+12_eco                 repair of slew, load, setup and hold on extracted wires        not in scripts
+                       (added after this run)
+13_fill                ``sg13g2_fill_8``, ``_4``, ``_2``, ``_1``; no decap cells      not run
+14_final               ``final.odb``, ``final.def``, ``final.v``, mode SDCs, SPEF of   not run
                        slow (max RC), typ (nom), fast (min) corners
 gds                    ``scripts/merge_gds.py``: final DEF with the kit's cell and     not run
                        SRAM GDS

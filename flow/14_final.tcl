@@ -1,4 +1,4 @@
-# Stage 13: final database, DEF, netlist, mode constraints and parasitics of each corner
+# Stage 14: final database, DEF, netlist, mode constraints and parasitics of each corner
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -28,7 +28,7 @@ set_thread_count $threads
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $result_dir/12_fill.odb
+read_db $result_dir/13_fill.odb
 source $rc_script
 
 # Modes, with the built tree's port budgets
@@ -63,7 +63,7 @@ foreach {mode sdc} $mode_sdcs {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef fast
 }
-set report [open $report_dir/13_final.txt w]
+set report [open $report_dir/14_final.txt w]
 puts $report "timing of $result_dir/final.odb on the SPEF of each corner"
 foreach scene [sta::scenes] {
     set name [$scene name]

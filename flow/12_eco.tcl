@@ -1,0 +1,388 @@
+# Stage 12: post-route ECO; slew, load, fanout, setup and hold repaired on the extracted wires of the
+# routed layout, the new and resized cells placed, their nets routed again
+source flow/settings.tcl
+source flow/util.tcl
+source tools/route_hooks.tcl
+
+# Violations that the router's report lists; a missing report is an error, not a clean route
+proc report_violations {file} {
+    if {![file exists $file]} {
+        error "detailed route wrote no violation report $file"
+    }
+    set count 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Parasitics of the routed wires, a file for each corner: its rules of spef_corners, its capacitance
+# scale of eco_cap_scale
+proc write_extracted_wires {name} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [dict get $::spef_corners $corner] -for_timing
+        set extracted $::result_dir/${name}_$corner.spef
+        write_spef $extracted
+        set channel [open $extracted r]
+        set text [read $channel]
+        close $channel
+        set scale [dict get $::eco_cap_scale $corner]
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+            error "$extracted has no line *C_UNIT 1 PF to scale"
+        }
+        set channel [open $extracted w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+}
+
+# Each scene of a mode times its corner's file, for setup, hold and limits alike
+proc read_extracted_wires {name mode} {
+    foreach corner {slow fast} {
+        read_spef -corner ${mode}_$corner $::result_dir/${name}_$corner.spef
+    }
+}
+
+proc scene_slacks {} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        lappend lines [format "%-14s setup %8.3f ns  hold %8.3f ns" $name \
+            [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+    }
+    return $lines
+}
+
+proc worst_over_scenes {side} {
+    set worst 1e9
+    foreach scene [sta::scenes] {
+        set slack [sta::worst_slack -$side -scene [$scene name]]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# The timer gives a net held constant by set_case_analysis no slew, so the scan enable tree, which
+# tst_scan_en holds in every mode, shows no limit. Sign-off reads its slew, so functional mode has
+# tst_scan_en free while limits are counted and repaired.
+proc free_scan_enable {} {
+    set_mode func
+    unset_case_analysis [get_ports tst_scan_en]
+}
+
+proc hold_scan_enable {} {
+    set_mode func
+    set_case_analysis 0 [get_ports tst_scan_en]
+}
+
+# Pins over a limit (max_slew, max_capacitance, max_fanout) in any slow-corner scene
+proc limit_pins {kind} {
+    free_scan_enable
+    set pins {}
+    set file $::report_dir/12_eco_limits.tmp
+    foreach {mode sdc} $::mode_sdcs {
+        report_check_types -$kind -violators -scenes ${mode}_slow > $file
+        set channel [open $file r]
+        while {[gets $channel line] >= 0} {
+            if {[string match "*(VIOLATED)*" $line]} {
+                lappend pins [lindex $line 0]
+            }
+        }
+        close $channel
+    }
+    file delete $file
+    hold_scan_enable
+    return [llength [lsort -unique $pins]]
+}
+
+# Master of each instance
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Each signal net's pins with their cell, place and orientation; a net whose entry changes is
+# routed again
+proc net_pins {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# Nets whose wires close a ring
+proc ring_nets {file} {
+    write_wiring_faults $file
+    set names {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Loop (\S+) } $line -> name]} {
+            lappend names [string map {\\ {}} $name]
+        }
+    }
+    close $channel
+    return $names
+}
+
+# Views: slow and fast corner; the router weighs slack
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $result_dir/11_detail_route.odb
+source $rc_script
+set_dont_use $dont_use_cells
+set_thread_count $threads
+file mkdir $report_dir
+
+# Modes and scenes as in stage 11, each scene with its corner's parasitics before the SDC is read:
+# the port budgets count from the registers' mean clock arrival on these wires, as in sign-off
+write_extracted_wires 12_eco_before
+set ::clock_tree_built 1
+foreach {mode sdc} $mode_sdcs {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_extracted_wires 12_eco_before $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# Figures before the repair
+set drc_report $report_dir/12_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -check_only -output_drc $drc_report
+set markers_before [report_violations $drc_report]
+set slacks_before [scene_slacks]
+set slew_before [limit_pins max_slew]
+set cap_before [limit_pins max_capacitance]
+set fanout_before [limit_pins max_fanout]
+set masters_before [instance_masters]
+
+# Routing layers and capacity as in stage 10, for the routes of the changed nets
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_options [list -output_drc $drc_report -or_seed $route_seed \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
+
+# Rounds of repair, placement and routing, each timed on its own extracted wires: a repair buffer
+# placed on estimated wires can miss the limit once routed. A round repairs limits always, setup and
+# hold where they miss their margin.
+set round_lines {}
+set rerouted 0
+set clean_timing 0
+for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
+    set masters_round [instance_masters]
+    set nets_round [net_pins]
+    global_route -start_incremental -allow_congestion
+    free_scan_enable
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    hold_scan_enable
+    if {[worst_over_scenes max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    }
+    if {[worst_over_scenes min] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # New and resized cells placed; the others locked where they stand
+    set masters_now [instance_masters]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_round $name] || [dict get $masters_round $name] ne [dict get $masters_now $name]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $max_displacement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+    check_placement -verbose -report_file_name $report_dir/12_check_placement.rpt
+
+    # Wires of the nets whose pins changed or moved go; the global router gives them new guides
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $nets_round $name] && [dict get $nets_round $name] eq $pins} {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    global_route -end_incremental -allow_congestion
+    set_thread_count $route_threads
+    file delete -force $drc_report
+    detailed_route {*}$route_options
+    set_thread_count $threads
+    incr rerouted $changed
+
+    # Timing of the round on its routed wires
+    write_extracted_wires 12_eco_round
+    foreach {mode sdc} $mode_sdcs {
+        read_extracted_wires 12_eco_round $mode
+    }
+    set slew_round [limit_pins max_slew]
+    set cap_round [limit_pins max_capacitance]
+    set fanout_round [limit_pins max_fanout]
+    set setup_round [worst_over_scenes max]
+    set hold_round [worst_over_scenes min]
+    lappend round_lines [format "round %d: %d nets routed again; setup %.3f ns, hold %.3f ns; %d slew, %d capacitance and %d fanout violations" \
+        $round $changed $setup_round $hold_round $slew_round $cap_round $fanout_round]
+    set clean_timing [expr {$slew_round == 0 && $cap_round == 0 && $fanout_round == 0 \
+        && $setup_round >= 0 && $hold_round >= 0}]
+}
+set diodes_before [diode_count]
+
+# Antennas and rings as in stage 11
+set_thread_count $route_threads
+set antenna_violations [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    check_placement
+    connect_supplies
+    file delete -force $drc_report
+    detailed_route {*}$route_options
+    set antenna_violations [check_antennas]
+}
+
+# Rings of wire opened, markers mended where the router left any
+mend_routes
+
+# Nets whose wires still close a ring are routed again alone, as in stage 11
+set ring_rounds 3
+set wiring_file $report_dir/12_eco_wiring_rings.rpt
+for {set round 1} {$round <= $ring_rounds} {incr round} {
+    set names [ring_nets $wiring_file]
+    if {![llength $names]} {
+        break
+    }
+    puts "round $round, routing again the nets with rings: $names"
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of a ring not found"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_options
+    mend_routes
+}
+
+# Results: the router's checker afresh, antennas, opens and rings
+file delete -force $drc_report
+detailed_route -check_only -output_drc $drc_report
+set markers [report_violations $drc_report]
+set_thread_count $threads
+set antenna_violations [check_antennas -report_file $report_dir/12_eco_antennas.rpt]
+set wiring_faults [wiring_fault_count]
+
+# The database comes before extraction, which drops the router's patches; it takes the stage's name
+# once the figures after the repair are clean
+set routed_clean [expr {$markers == 0 && $antenna_violations == 0 && $wiring_faults == 0}]
+save_stage 12_eco_unchecked
+
+# Figures after the repair, on the new wires
+write_extracted_wires 12_eco_after
+foreach {mode sdc} $mode_sdcs {
+    read_extracted_wires 12_eco_after $mode
+}
+set slew_after [limit_pins max_slew]
+set cap_after [limit_pins max_capacitance]
+set fanout_after [limit_pins max_fanout]
+set worst_setup [worst_over_scenes max]
+set worst_hold [worst_over_scenes min]
+set clean [expr {$routed_clean && $slew_after == 0 && $cap_after == 0 && $fanout_after == 0 \
+    && $worst_setup >= 0 && $worst_hold >= 0}]
+set stage [expr {$clean ? "12_eco" : "12_eco_failed"}]
+file rename -force $result_dir/12_eco_unchecked.odb $result_dir/$stage.odb
+
+set masters_after [instance_masters]
+set added 0
+set resized 0
+dict for {name master} $masters_after {
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne $master} {
+        incr resized
+    }
+}
+set removed 0
+foreach name [dict keys $masters_before] {
+    if {![dict exists $masters_after $name]} {
+        incr removed
+    }
+}
+
+set report [open $report_dir/12_eco.txt w]
+puts $report "post-route ECO of $result_dir/11_detail_route.odb, written as $stage.odb"
+puts $report "wires extracted with the rules of spef_corners: slow scenes [file tail [dict get $spef_corners slow]], capacitance times [dict get $eco_cap_scale slow]; fast scenes [file tail [dict get $spef_corners fast]], capacitance times [dict get $eco_cap_scale fast]"
+puts $report "margins: slew $eco_slew_margin %, capacitance $eco_cap_margin %, setup $eco_setup_margin ns, hold $hold_margin ns"
+puts $report "before:"
+foreach line $slacks_before {
+    puts $report "  $line"
+}
+puts $report "  pins over the slew limit (slow corner): $slew_before"
+puts $report "  pins over the capacitance limit (slow corner): $cap_before"
+puts $report "  pins over the fanout limit: $fanout_before"
+puts $report "  router markers: $markers_before"
+foreach line $round_lines {
+    puts $report $line
+}
+puts $report "changes: $added cells added, $resized resized, $removed removed; $rerouted nets routed again"
+puts $report "after:"
+foreach line [scene_slacks] {
+    puts $report "  $line"
+}
+puts $report "  pins over the slew limit (slow corner): $slew_after"
+puts $report "  pins over the capacitance limit (slow corner): $cap_after"
+puts $report "  pins over the fanout limit: $fanout_after"
+puts $report "  router markers: $markers"
+puts $report "  antenna violations: $antenna_violations; diodes: [diode_count], of which [expr {[diode_count] - $diodes_before}] added after detailed routing"
+puts $report "  wiring faults: $wiring_faults"
+close $report
+
+if {!$clean} {
+    error [format "post-route ECO: %d markers, %d antenna violations, %d wiring faults, %d slew, %d capacitance and %d fanout violations, setup %.3f ns, hold %.3f ns; layout in %s" \
+        $markers $antenna_violations $wiring_faults $slew_after $cap_after $fanout_after $worst_setup $worst_hold $result_dir/$stage.odb]
+}

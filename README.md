@@ -81,7 +81,7 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make synth`, `make eqcheck` | synthesis, and its proof against the RTL |
 | `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan and scan checks, picture |
 | `make cts`, `make clock-report` | clock trees, own insertion and skew report per domain, mode and corner |
-| `make gds`, `make handoff` | routing, fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
+| `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 
