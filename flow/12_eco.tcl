@@ -120,6 +120,31 @@ proc instance_masters {} {
     return $masters
 }
 
+# Placed cells set LOCKED, those with the same master as in the given dictionary alone if one is
+# given; returns them
+proc lock_placed {{masters {}}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict size $masters] > 0 && (![dict exists $masters $name] \
+            || [dict get $masters $name] ne [[$inst getMaster] getName])} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    return $locked
+}
+
+proc unlock {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Each signal net's pins with their cell, place and orientation; a net whose entry changes is
 # routed again
 proc net_pins {} {
@@ -212,27 +237,17 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     if {[worst_over_scenes max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
+    # Hold repair shifts neighbours by a site to make room for its buffers; locked, they stay
     if {[worst_over_scenes min] < $hold_margin} {
+        set locked [lock_placed]
         repair_timing -hold -hold_margin $hold_margin
+        unlock $locked
     }
 
     # New and resized cells placed; the others locked where they stand
-    set masters_now [instance_masters]
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_round $name] || [dict get $masters_round $name] ne [dict get $masters_now $name]} {
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_placed $masters_round]
     detailed_placement -max_displacement $max_displacement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock $locked
     connect_supplies
     check_placement -verbose -report_file_name $report_dir/12_check_placement.rpt
 

@@ -255,10 +255,14 @@ set antenna_rounds 3
 # rules of spef_corners give: sign-off's parasitics scale the kit's pattern rules by 1.12 at the slow
 # corner and 0.88 at the fast (the C_UNIT of its SPEF files)
 set eco_cap_scale {slow 1.12 fast 0.88}
-# Share of the slew and capacitance limits (percent) and setup slack kept in hand on routed wires
+# Share of the slew and capacitance limits (percent) kept in hand on routed wires
 set eco_slew_margin 10
 set eco_cap_margin 10
-set eco_setup_margin 0.05
+# Setup slack kept in hand on routed wires. On the routed layout of 2026-12-23 07:55 (whole sign-off
+# in build/signoff_full: -0.022 ns) this stage's timing read, at sign-off's 300 worst endpoints in
+# func mode at the slow corner, from 0.30 ns less to 0.18 ns more slack than sign-off (median 0.04 ns
+# less): the extractors differ in wire resistance, the timers in pessimism.
+set eco_setup_margin 0.2
 # Rounds of repair and routing at most
 set eco_rounds 3
 
