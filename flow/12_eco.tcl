@@ -373,6 +373,7 @@ set report [open $report_dir/12_eco.txt w]
 puts $report "post-route ECO of $result_dir/11_detail_route.odb, written as $stage.odb"
 puts $report "wires extracted with the rules of spef_corners: slow scenes [file tail [dict get $spef_corners slow]], capacitance times [dict get $eco_cap_scale slow]; fast scenes [file tail [dict get $spef_corners fast]], capacitance times [dict get $eco_cap_scale fast]"
 puts $report "margins: slew $eco_slew_margin %, capacitance $eco_cap_margin %, setup $eco_setup_margin ns, hold $hold_margin ns"
+puts $report "limits counted and repaired with tst_scan_en free of its case analysis in func mode"
 puts $report "before:"
 foreach line $slacks_before {
     puts $report "  $line"
