@@ -120,6 +120,15 @@ proc instance_masters {} {
     return $masters
 }
 
+# Master, place and orientation of each instance
+proc instance_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
 # Placed cells set LOCKED, those with the same master as in the given dictionary alone if one is
 # given; returns them
 proc lock_placed {{masters {}}} {
@@ -212,6 +221,7 @@ set slew_before [limit_pins max_slew]
 set cap_before [limit_pins max_capacitance]
 set fanout_before [limit_pins max_fanout]
 set masters_before [instance_masters]
+set places_before [instance_places]
 
 # Routing layers and capacity as in stage 10, for the routes of the changed nets
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
@@ -235,7 +245,7 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     hold_scan_enable
     if {[worst_over_scenes max] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     # Hold repair shifts neighbours by a site to make room for its buffers; locked, they stay
     if {[worst_over_scenes min] < $hold_margin} {
@@ -368,6 +378,14 @@ foreach name [dict keys $masters_before] {
         incr removed
     }
 }
+# Cells that kept their master but not their place; the repairs should leave none
+set moved 0
+dict for {name place} [instance_places] {
+    if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [lindex $place 0] \
+        && [dict get $places_before $name] ne $place} {
+        incr moved
+    }
+}
 
 set report [open $report_dir/12_eco.txt w]
 puts $report "post-route ECO of $result_dir/11_detail_route.odb, written as $stage.odb"
@@ -385,7 +403,7 @@ puts $report "  router markers: $markers_before"
 foreach line $round_lines {
     puts $report $line
 }
-puts $report "changes: $added cells added, $resized resized, $removed removed; $rerouted nets routed again"
+puts $report "changes: $added cells added, $resized resized, $removed removed, $moved others moved; $rerouted nets routed again"
 puts $report "after:"
 foreach line [scene_slacks] {
     puts $report "  $line"
