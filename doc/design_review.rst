@@ -129,3 +129,13 @@ These came from runs and from reasoning during the design. Each is listed with i
      - medium
      - None yet; the controller takes 0.46 ns of its 1.0 ns and the leaves 0.41 to 0.55 ns of 0.8.
      - ``scripts/report_clocks.tcl`` (``runs/cts_timing.txt``); to be measured on the routed layout.
+   * - P-6
+     - The specification and the RTL disagreed in four places: a kernel access was said to take 3 core cycles more (the RTL takes 2 for a read, none for a write); ``XDET_ENABLE`` written 0 was said to stop writes to ``u_qout`` from the next cycle (the RTL still writes the event whose division ends in the cycle of the write); ``STATUS`` was said to reset to 0 (it reads ``0x00000001`` during the clear after reset); ``SAMPLE`` with ``ENABLE`` at 0 was said to hold the last sample drained (it holds the sample of the period in which ``ENABLE`` fell).
+     - low
+     - The interface specification states the RTL's behaviour in each case; the RTL is unchanged.
+     - Bench ``apb`` run (answer times, ``STATUS``, ``SAMPLE``); the ``XDET_ENABLE`` case is stated only, with no bench check.
+   * - P-7
+     - The flow extracted the routed wires with the kit's ``*.magic.rules`` files, which are written for another extractor: about 0.9 fF a um of wire, a routed setup slack of -7.4 ns at the slow corner where the pattern rules give +0.8 ns. Stages 11 and 13 and the hand-off SPEF used them.
+     - high
+     - Every corner is extracted with the kit's pattern rules, as sign-off does.
+     - Stage 11 report; sign-off ``slack`` on the routed layout.

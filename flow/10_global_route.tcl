@@ -96,24 +96,25 @@ foreach line [scene_slacks] {
     puts $report "  $line"
 }
 
-# Repair only where setup or hold misses its margin; repaired cells are placed and their nets routed again
+# Slew and load limits on the global routes, always; setup and hold only where they miss their
+# margin. Repaired cells are placed and their nets routed again.
 set worst_setup [worst_over_scenes max]
 set worst_hold [worst_over_scenes min]
+global_route -start_incremental
+release_scan_enable
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+hold_scan_enable
 if {$worst_setup < $route_setup_margin || $worst_hold < $hold_margin} {
-    global_route -start_incremental
-    repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement -max_displacement $max_displacement
-    global_route -end_incremental -congestion_report_file $congestion_report
-    require_no_overflow $congestion_report "global route after timing repair"
-    estimate_parasitics -global_routing
-    puts $report "timing on global routes, after repair:"
-    foreach line [scene_slacks] {
-        puts $report "  $line"
-    }
-} else {
-    puts $report "no timing repair: setup and hold meet their margins"
+}
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $congestion_report
+require_no_overflow $congestion_report "global route after repair"
+estimate_parasitics -global_routing
+puts $report "timing on global routes, after repair:"
+foreach line [scene_slacks] {
+    puts $report "  $line"
 }
 
 # Antennas: diodes where the ratio comes within the margin of the limit

@@ -2,6 +2,7 @@
 # name for examination, and the stage fails
 source flow/settings.tcl
 source flow/util.tcl
+source tools/route_hooks.tcl
 
 # Violations that the router's report lists; a missing report is an error, not a clean route
 proc report_violations {file} {
@@ -72,38 +73,108 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_violations > 0} {incr r
 }
 
 # Rings of wire opened, markers mended where the router left any
-finish_route
+mend_routes
 
 # Nets whose wires still close a ring are routed again alone: their wires go, the global router
-# gives them new guides, and the detailed router routes just them
-set wiring_file $report_dir/11_wiring_rings.rpt
-sta::redirect_file_begin $wiring_file
-check_wiring -verbose
-sta::redirect_file_end
-set ring_nets {}
-set channel [open $wiring_file]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^Loop (\S+) } $line -> name]} {
-        lappend ring_nets [string map {\\ {}} $name]
+# gives them new guides, and the detailed router routes just them. A ring that comes back runs
+# through a pin of several shapes (a21oi_2's A2 is a U on Metal1): from the second round the cell
+# with the pin nearest the ring moves two sites, and the nets of every cell that moved are routed
+# again too.
+proc ring_list {file} {
+    write_wiring_faults $file
+    set rings {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Loop (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y]} {
+            lappend rings [list [string map {\\ {}} $name] $x $y]
+        }
     }
+    close $channel
+    return $rings
 }
-close $channel
-if {[llength $ring_nets] > 0} {
-    puts "routing again the nets with rings: $ring_nets"
-    set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+
+proc nearest_movable_inst {net x y} {
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok px py
+        set distance [expr {abs([to_um $px] - $x) + abs([to_um $py] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
     }
-    global_route -start_incremental -allow_congestion
-    foreach name $ring_nets {
-        set net [[ord::get_db_block] findNet $name]
+    return $best
+}
+
+proc inst_locations {} {
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+    }
+    return $locations
+}
+
+set ring_rounds 3
+set wiring_file $report_dir/11_wiring_rings.rpt
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= $ring_rounds} {incr round} {
+    set rings [ring_list $wiring_file]
+    if {![llength $rings]} {
+        break
+    }
+    set nets {}
+    foreach ring $rings {
+        lassign $ring name x y
+        set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "net $name of a ring not found"
         }
-        odb::dbWire_destroy [$net getWire]
+        lappend nets $net
+    }
+    puts "round $round, routing again the nets with rings: [lmap ring $rings {lindex $ring 0}]"
+    if {$round >= 2} {
+        set before [inst_locations]
+        foreach ring $rings {
+            lassign $ring name x y
+            set inst [nearest_movable_inst [$block findNet $name] $x $y]
+            if {$inst eq ""} {
+                error "ring on $name: no movable cell on the net"
+            }
+            lassign [$inst getLocation] ix iy
+            $inst setLocation [expr {$ix + 2 * int(round($site_width * [$block getDbUnitsPerMicron]))}] $iy
+            puts "ring on $name: [$inst getName] moves two sites east"
+        }
+        detailed_placement -max_displacement $max_displacement
+        foreach inst [$block getInsts] {
+            if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                        lappend nets $net
+                    }
+                }
+            }
+        }
+        connect_supplies
+    }
+    global_route -start_incremental -allow_congestion
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     global_route -end_incremental -allow_congestion
     detailed_route {*}$route_options
+    mend_routes
 }
 
 # Results: the router's checker afresh, antennas, opens and rings
@@ -112,7 +183,7 @@ detailed_route -check_only -output_drc $drc_report
 set markers [report_violations $drc_report]
 set_thread_count $threads
 set antenna_violations [check_antennas -report_file $report_dir/11_antennas.rpt]
-set wiring_faults [check_wiring -verbose]
+set wiring_faults [wiring_fault_count]
 set clean [expr {$markers == 0 && $antenna_violations == 0 && $wiring_faults == 0}]
 
 # The database and DEF come before extraction, which drops the router's patches
@@ -120,14 +191,14 @@ set stage [expr {$clean ? "11_detail_route" : "11_detail_route_failed"}]
 save_stage $stage
 write_def $result_dir/$stage.def
 
-# Timing on extracted wires at the slow corner's rules (the router's view)
-extract_parasitics -ext_model_file [dict get $spef_corners slow] -for_timing
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 set report [open $report_dir/11_detail_route.txt w]
 puts $report "detailed route of $result_dir/10_global_route.odb, $route_threads threads, seed $route_seed, written as $stage.odb"
 puts $report "router markers: $markers"
 puts $report "antenna violations: $antenna_violations; diodes: [diode_count], of which [expr {[diode_count] - $diodes_before}] added after detailed routing"
 puts $report "wiring faults: $wiring_faults"
-puts $report "timing on extracted wires (slow corner rules):"
+puts $report "timing on extracted wires (the kit's pattern rules):"
 foreach scene [sta::scenes] {
     set name [$scene name]
     puts $report [format "  %-14s setup %8.3f ns  hold %8.3f ns" $name \

@@ -1,4 +1,4 @@
-# Stage 1: die, core, rows and tracks, sized from the netlist's cell area after the scan swap
+# Stage 1: die, core, rows and tracks of the fixed outline, with the area arithmetic of the netlist
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -66,11 +66,16 @@ set qb [expr {-2.0 * ($mx + $a * $my)}]
 set qc [expr {4.0 * $mx * $my - $core_target}]
 set height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 
-# Rows and sites
-set rows [expr {int(round(($height - 2.0 * $my) / $row_height))}]
+# Rows and sites that the netlist's area gives, for the report
+set sized_rows [expr {int(round(($height - 2.0 * $my) / $row_height))}]
+set sized_die_height [expr {$sized_rows * $row_height + 2.0 * $my}]
+set sized_sites [expr {int(round(($a * $sized_die_height - 2.0 * $mx) / $site_width))}]
+
+# Rows and sites of the fixed outline
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $my}]
-set sites [expr {int(round(($a * $die_height - 2.0 * $mx) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $mx}]
 set core_area [expr {$core_width * $core_height}]
@@ -91,7 +96,8 @@ lappend lines [format "cells + macros                 %12.1f um2" $needed]
 lappend lines [format "core at %.0f%% utilization        %12.1f um2 = %.1f / %.2f" \
     [expr {100.0 * $target_utilization}] $core_target $needed $target_utilization]
 lappend lines [format "die height from (%.0f H - %.2f)(H - %.2f) = core: H = %.2f um" $a [expr {2 * $mx}] [expr {2 * $my}] $height]
-lappend lines [format "rows %d x %.2f um = core height %.2f um, die height %.2f um" $rows $row_height $core_height $die_height]
+lappend lines [format "sized from the netlist: %d rows and %d sites" $sized_rows $sized_sites]
+lappend lines [format "fixed outline: rows %d x %.2f um = core height %.2f um, die height %.2f um" $rows $row_height $core_height $die_height]
 lappend lines [format "sites %d x %.2f um = core width %.2f um, die width %.2f um" $sites $site_width $core_width $die_width]
 lappend lines [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 lappend lines [format "core %.2f x %.2f um = %.1f um2, utilization %.2f%%" $core_width $core_height $core_area \

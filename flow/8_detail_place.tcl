@@ -32,10 +32,6 @@ foreach net $held {
 
 # Ports that buffer_ports leaves out: inputs under case analysis (tst_mode, tst_scan_en), whose loads
 # switch in the test modes. An output driven by a tie cell does not switch and keeps it.
-proc port_pin_location {bterm} {
-    set box [$bterm getBBox]
-    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 proc port_buffered {bterm} {
     set net [$bterm getNet]
@@ -132,13 +128,31 @@ if {[llength $unbuffered]} {
 }
 
 # Slew, load and fanout limits, the scan nets' included; legalizing moves cells, so a second round
-# repairs what the first legalization stretched
+# repairs what the first legalization stretched. The margins allow for routed wires: on the first
+# full pass the scan-enable nets read about half their routed slew here, and one SRAM output 10%
+# under its routed load.
+# Every mode holds tst_scan_en constant, which leaves the scan-enable tree without transitions and
+# out of the repair; the case comes off for the repair and the check after it.
+unset_case_analysis [get_ports tst_scan_en]
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
-    repair_design
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
 }
+
+# No pin over its slew or capacitance limit on the placement estimate, the scan-enable tree included
+estimate_parasitics -placement
+set limit_report $report_dir/8_limits.rpt
+sta::redirect_file_begin $limit_report
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance violations after design repair: $limit_violations"
+if {$limit_violations > 0} {
+    error "$limit_violations slew or capacitance violations after design repair, placement estimate; see $limit_report"
+}
+set_case_analysis 0 [get_ports tst_scan_en]
 # Setup in func mode with ideal clocks, the reset's recovery included; the repair may rebuild cones
 # of logic, which equivalence checks then take longer to prove
 estimate_parasitics -placement

@@ -264,6 +264,19 @@ foreach port {clk_core clk_link clk_apb clk_scan} {
     puts "$port: $count registers behind [$inst getName], [expr {[llength [$net getITerms]]}] pins left on the port net"
 }
 
+# The scan clock port meets one buffer at its pin, as every other port does; the three selectors'
+# scan inputs hang behind it. The selectors were found above, so they are known by now.
+set scan_port [$block findBTerm clk_scan]
+set scan_pins {}
+foreach iterm [[$scan_port getNet] getITerms] {
+    lappend scan_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+lassign [port_pin_location $scan_port] scan_x scan_y
+insert_buffer -buffer_cell $scan_port_buffer -load_pins [load_pins $scan_pins] \
+    -location [list $scan_x $scan_y] -buffer_name clk_scan_port_buffer -net_name clk_scan_buffered
+set_dont_touch [sta::find_instance clk_scan_port_buffer]
+puts "clk_scan: [llength $scan_pins] pins behind clk_scan_port_buffer"
+
 set trunk_insts {}
 set root_pin [build_node clk_core $root]
 set tap_nets {}

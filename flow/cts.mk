@@ -1,7 +1,7 @@
 # Clock tree stage of the physical flow (stage 9) and the own clock report; included by the Makefile
 # at the repository root
 
-.PHONY: cts 9_cts clock-report
+.PHONY: cts 9_cts clock-report clock-report-routed
 
 cts: $(PNR_DIR)/9_cts.odb
 
@@ -23,4 +23,15 @@ clock-report: $(PNR_DIR)/9_cts.odb scripts/report_clocks.tcl
 	    CLOCK_CORNER=$$corner $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_$$corner.log 2>&1 \
 	        || { echo "clock report, $$corner corner: FAIL (build/pnr/reports/clocks_$$corner.txt)"; status=1; }; \
 	    test -s $(PNR_DIR)/reports/clocks_$$corner.txt || { echo "no table for the $$corner corner"; status=1; }; \
+	done; exit $$status
+
+# The same on the routed database, timed with the SPEF of each corner
+clock-report-routed: $(PNR_DIR)/final.odb scripts/report_clocks.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef \
+	    CLOCK_REPORT=$(PNR_DIR)/reports/clocks_routed_$$corner.txt \
+	        $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_$$corner.log 2>&1 \
+	        || { echo "routed clock report, $$corner corner: FAIL (build/pnr/reports/clocks_routed_$$corner.txt)"; status=1; }; \
+	    test -s $(PNR_DIR)/reports/clocks_routed_$$corner.txt || { echo "no routed table for the $$corner corner"; status=1; }; \
 	done; exit $$status

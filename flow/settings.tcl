@@ -42,6 +42,12 @@ set target_utilization 0.52
 # Placement repairs (timing-driven buffering, design repair) add cells after sizing: the placed
 # design may stand this much above the target
 set utilization_growth 0.06
+# Outline fixed at RTL freeze. The routed layout of the first full pass held 1,591,050 um2 of
+# standard cells and macros; at 52% that needs 3,059,712 um2 of core, which 229 rows of 3.78 um
+# and 7,360 sites of 0.48 um give within 0.1% (3,058,062 um2): a die of 3552.96 x 888.30 um,
+# aspect 4.00. Stage 1 still reports the outline that the netlist's own area would give.
+set core_rows 229
+set core_sites 7360
 set die_aspect 4.0
 set site CoreSite
 set site_width 0.48
@@ -176,6 +182,9 @@ set scan_domain_order {clk_apb clk_link clk_core}
 
 # 8 detailed placement
 set max_displacement 50
+# Share of the slew and capacitance limits (percent) that design repair keeps in hand at placement
+set place_slew_margin 20
+set place_cap_margin 20
 
 # Cells that placement repairs may not use: clock gates, hold delay cells, bus keeper, the flop the
 # platform bars, physical cells
@@ -222,6 +231,8 @@ set reset_levels_up 3
 # Delay buffers at the link and APB selectors, which bring their trees to the core tree's arrival
 # for scan shift
 set delay_buffer sg13g2_buf_4
+# Buffer at the clk_scan port, ahead of the three selectors
+set scan_port_buffer sg13g2_buf_8
 set max_delay_buffers 40
 # Hold into the SRAMs needs a margin; hold is read at the fast corner too
 set hold_margin 0.1
@@ -243,6 +254,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 # Setup slack aimed at by the repair on global routes
 set route_setup_margin 0.0
+# Share of the slew and capacitance limits (percent) that design repair keeps in hand on global routes
+set route_slew_margin 10
+set route_cap_margin 10
 
 # 11 detailed route
 set route_threads 8
@@ -271,11 +285,11 @@ set eco_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # 14 final
-# The kit's extraction rules for each corner: maximum RC at the slow corner, minimum at the fast
-set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set spef_corners [list \
-    slow $rcx_dir/ihp-sg13g2.max.magic.rules \
-    typ $rcx_dir/ihp-sg13g2.nom.magic.rules \
-    fast $rcx_dir/ihp-sg13g2.min.magic.rules]
+# Extraction: the kit's pattern rules, one file for every corner. The *.magic.rules files beside it
+# are written for another extractor: read by extract_parasitics they gave about 0.9 fF a um of wire,
+# against 0.2 to 0.3 from the pattern rules, and a routed setup slack of -7.4 ns where the pattern
+# rules give +0.81 ns (build/pnr/11_detail_route_failed.odb of commit a0e06fd's flow).
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_corners [list slow $rcx_rules typ $rcx_rules fast $rcx_rules]
 # Corner names of the hand-off views, as the kit's Liberty files end
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

@@ -568,3 +568,28 @@ proc join_groups_by_location {} {
     puts "join_groups_by_location: $count cells inside a region joined its group"
     return $count
 }
+
+# Centre of a port's pin, in um
+proc port_pin_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Every mode holds tst_scan_en constant, which leaves the scan-enable tree without transitions and
+# out of design repair. These take the case off in every mode for a repair, and put it back with
+# the values of the mode SDCs.
+proc release_scan_enable {} {
+    foreach {mode sdc} $::mode_sdcs {
+        set_mode $mode
+        unset_case_analysis [get_ports tst_scan_en]
+    }
+    set_mode func
+}
+
+proc hold_scan_enable {} {
+    foreach {mode value} {func 0 capture 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports tst_scan_en]
+    }
+    set_mode func
+}

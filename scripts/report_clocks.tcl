@@ -3,7 +3,8 @@
 # Run from the repository root, one corner a session:
 #   CLOCK_CORNER=slow laypnr -exit scripts/report_clocks.tcl     (slow, typ or fast)
 # CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
-# (default build/pnr/reports/clocks_<corner>.txt). Exits 1 when a limit is broken or a domain
+# (default build/pnr/reports/clocks_<corner>.txt), CLOCK_SPEF the routed parasitics to time with
+# (default: wires estimated from the placement). Exits 1 when a limit is broken or a domain
 # cannot be measured.
 source flow/settings.tcl
 source flow/util.tcl
@@ -24,6 +25,13 @@ if {[info exists ::env(CLOCK_DB)]} {
 set table_file $report_dir/clocks_$corner.txt
 if {[info exists ::env(CLOCK_REPORT)]} {
     set table_file $::env(CLOCK_REPORT)
+}
+set spef ""
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef $::env(CLOCK_SPEF)
+    if {![file exists $spef]} {
+        error "CLOCK_SPEF $spef does not exist"
+    }
 }
 
 # Limits (the specification, section 13; sign-off's clocks check for port registers)
@@ -50,13 +58,23 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $database
 source $rc_script
 set ::clock_tree_built 1
+set spef_option {}
+if {$spef ne ""} {
+    read_spef -name routed $spef
+    set spef_option {-spef routed}
+}
 foreach {mode sdc} $mode_sdcs {
     set_mode $mode
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner]
+    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner] {*}$spef_option
 }
-estimate_parasitics -placement
+if {$spef eq ""} {
+    estimate_parasitics -placement
+    set wire_line "estimate_parasitics -placement"
+} else {
+    set wire_line "parasitics of $spef"
+}
 
 # Early and late arrival of the clock's rising edge at a pin, in ns; empty if it does not arrive
 proc rise_arrival {scene clock pin} {
@@ -144,7 +162,7 @@ set lines {}
 set extremes {}
 set failures {}
 lappend lines "clock insertion and skew of $database at the $corner corner"
-lappend lines "estimate_parasitics -placement; late arrival of the rising edge at each clock pin, from the clock port,"
+lappend lines "$wire_line; late arrival of the rising edge at each clock pin, from the clock port,"
 lappend lines "derates of the SDC included. Sinks are edge-triggered flops and SRAM clock pins behind the clock selectors;"
 lappend lines "skew is the largest minus the smallest late arrival. Port spread: the largest distance of a register on a"
 lappend lines "port path from the mean of the clock's flops (midway between early and late arrival, as the SDC's budgets)."
