@@ -88,8 +88,12 @@ FORCE:
 -include flow/route.mk
 -include flow/verif.mk
 
+# Equivalence of the placed netlist with the RTL
+include tools/eqcheck_placed.mk
+
 # Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
-# equivalence proof and early checks, and the flow through placement with its own checks
+# equivalence proof and early checks, and the flow through placement with its equivalence proof and
+# own checks
 .PHONY: ci test-model test-unit signoff-function signoff-early
 
 test-model:
@@ -106,4 +110,4 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: test-model test-unit signoff-function synth eqcheck place checks signoff-early
+ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks signoff-early
