@@ -187,6 +187,180 @@ proc ring_nets {file} {
     return $names
 }
 
+# Scan shift balance on the routed wires. Stage 9 delays the link and APB trees at their selectors
+# to the core tree's mean arrival in shift, on placement estimates, which put the core tree about
+# 0.5 ns later than routed (shift skew 0.92 ns at the slow corner, layout of commit 513b691).
+# Delay buffers come off the end of each chain until the domain's mean arrival in shift lies
+# nearest the core tree's.
+
+# Late arrival of clk_scan's rising edge at a pin in the shift scene of the slow corner; empty if none
+proc shift_arrival {pin_name} {
+    with_output_to_variable text {
+        report_arrival -scene shift_slow -digits 6 $pin_name
+    }
+    if {![regexp {\(clk_scan \^\) r [0-9.eE+-]+:([0-9.eE+-]+)} $text -> late]} {
+        return {}
+    }
+    return $late
+}
+
+# The first cell that is no buffer ahead of a net: the clock selector of a tree
+proc tree_selector {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Mean shift arrival of the flops behind each selector, by selector name
+proc shift_means {} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks clk_scan] -clock_pins -edge_triggered] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set selector [tree_selector [[$inst findITerm [get_name [$pin liberty_port]]] getNet]]
+        if {$selector eq ""} {
+            continue
+        }
+        set late [shift_arrival [get_full_name $pin]]
+        if {$late eq ""} {
+            continue
+        }
+        dict incr counts [$selector getName]
+        if {![dict exists $sums [$selector getName]]} {
+            dict set sums [$selector getName] 0.0
+        }
+        dict set sums [$selector getName] [expr {[dict get $sums [$selector getName]] + $late}]
+    }
+    set means [dict create]
+    dict for {name sum} $sums {
+        dict set means $name [expr {$sum / [dict get $counts $name]}]
+    }
+    return $means
+}
+
+# Delay buffers of a domain's chain, in chain order from its selector. The names carry a number
+# that insert_buffer appended, so the order is read from the wiring.
+proc delay_chain {domain} {
+    set members [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "${domain}_delay*" [$inst getName]]} {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set chain {}
+    dict for {name inst} $members {
+        set input_net [[$inst findITerm A] getNet]
+        set fed_by_member 0
+        foreach iterm [$input_net getITerms] {
+            if {[$iterm isOutputSignal] && [dict exists $members [[$iterm getInst] getName]]} {
+                set fed_by_member 1
+            }
+        }
+        if {!$fed_by_member} {
+            lappend chain $inst
+        }
+    }
+    if {[llength $chain] > 1} {
+        error "$domain: delay buffers form more than one chain"
+    }
+    while {[llength $chain] > 0 && [llength $chain] < [dict size $members]} {
+        set output_net [[[lindex $chain end] findITerm X] getNet]
+        set next ""
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $members [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            error "$domain: the delay chain breaks after [[lindex $chain end] getName]"
+        }
+        lappend chain $next
+    }
+    return $chain
+}
+
+# Takes the delay buffers off; returns one report line a domain
+proc balance_shift {} {
+    set_mode shift
+    set means [shift_means]
+    set lines {}
+    set chained {}
+    foreach domain {clk_link clk_apb} {
+        set chain [delay_chain $domain]
+        if {![llength $chain]} {
+            error "$domain: no delay buffers of stage 9 found"
+        }
+        set selector [tree_selector [[[lindex $chain 0] findITerm A] getNet]]
+        dict set chained $domain [list $chain [$selector getName]]
+    }
+    set core ""
+    foreach name [dict keys $means] {
+        set own 0
+        dict for {domain entry} $chained {
+            if {[lindex $entry 1] eq $name} {
+                set own 1
+            }
+        }
+        if {!$own} {
+            set core $name
+        }
+    }
+    if {$core eq "" || [dict size $means] != 3} {
+        error "shift balance: [dict size $means] selectors with flops behind them, not 3"
+    }
+    set removed {}
+    dict for {domain entry} $chained {
+        lassign $entry chain selector
+        set gap [expr {[dict get $means $selector] - [dict get $means $core]}]
+        # Delay of each buffer of the chain: its output's arrival less its input's
+        set delays {}
+        foreach inst $chain {
+            set in [shift_arrival [$inst getName]/A]
+            set out [shift_arrival [$inst getName]/X]
+            if {$in eq "" || $out eq ""} {
+                error "$domain: no shift arrival at [$inst getName]"
+            }
+            lappend delays [expr {$out - $in}]
+        }
+        # The last n buffers go, n the count whose delays come nearest the gap
+        set best 0
+        set best_error [expr {abs($gap)}]
+        set sum 0.0
+        for {set n 1} {$n < [llength $chain]} {incr n} {
+            set sum [expr {$sum + [lindex $delays end-[expr {$n - 1}]]}]
+            if {abs($gap - $sum) < $best_error} {
+                set best $n
+                set best_error [expr {abs($gap - $sum)}]
+            }
+        }
+        if {$best > 0} {
+            foreach inst [lrange $chain end-[expr {$best - 1}] end] {
+                lappend removed [$inst getName]
+            }
+        }
+        lappend lines [format "%s: %.3f ns after the core tree in shift (slow corner), %d of %d delay buffers taken off, %.3f ns expected after" \
+            $domain $gap $best [llength $chain] [expr {$best_error * ($gap >= 0 ? 1 : -1)}]]
+    }
+    if {[llength $removed]} {
+        foreach name $removed {
+            unset_dont_touch [sta::find_instance $name]
+        }
+        remove_buffers {*}$removed
+    }
+    set_mode func
+    return $lines
+}
+
 # Views: slow and fast corner; the router weighs slack
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
@@ -241,6 +415,9 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     set masters_round [instance_masters]
     set nets_round [net_pins]
     global_route -start_incremental -allow_congestion
+    if {$round == 1} {
+        set balance_lines [balance_shift]
+    }
     free_scan_enable
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     hold_scan_enable
@@ -402,6 +579,9 @@ puts $report "  pins over the fanout limit: $fanout_before"
 puts $report "  router markers: $markers_before"
 foreach line $round_lines {
     puts $report $line
+}
+foreach line $balance_lines {
+    puts $report "shift balance: $line"
 }
 puts $report "changes: $added cells added, $resized resized, $removed removed, $moved others moved; $rerouted nets routed again"
 puts $report "after:"

@@ -45,11 +45,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-# The die is sized at the target; placement repairs then add cells, up to the stated growth
-check {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + $utilization_growth} \
+# The outline is fixed so that the routed design stands at the target (make utilization checks it
+# there); at placement the design lies below it by what the clock tree, hold repair and the ECO add,
+# up to the stated growth (2.5 points on the layout of commit 513b691)
+check {$utilization >= $target_utilization - $utilization_growth && $utilization <= $target_utilization + 0.01} \
     [format "utilization %.2f%% = (cells %.0f + macros %.0f) / core %.0f um2, allowed %.0f%% to %.0f%%" \
-        [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * ($target_utilization - 0.01)}] \
-        [expr {100 * ($target_utilization + $utilization_growth)}]]
+        [expr {100 * $utilization}] $cell_area $macro_area $core_area \
+        [expr {100 * ($target_utilization - $utilization_growth)}] [expr {100 * ($target_utilization + 0.01)}]]
 
 # Macros: planned orientation, inside the core, on the manufacturing grid, fixed, apart
 set planned {u_acc0 R0 u_acc1 R0 u_acc2 R0 u_acc3 R0 u_qin MX u_qout MX u_ker0 MX u_ker1 MX u_ker2 MX u_ker3 R0}
