@@ -86,3 +86,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 812,044
      - ``first_full_pass.rst``
+   * - full pass at RTL freeze
+     - 26d02c8
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.110
+     - 1 at global route
+     - 0 router markers; DRC and LVS clean
+     - 830,270
+     - ``rtl_freeze_pass.rst``

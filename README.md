@@ -8,52 +8,50 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS, and a whole sign-off run judged it: `signoff run signoff/sundog_ebc.toml --record`, all three modes, slow, typical and fast corners, on the layout built from commit `881eac1` (its RTL, constraints and flow equal those of the merge commit `0f50c71`). 26 checks pass, drc, lvs, routing, antenna, equiv, rtl, gatesim, crossings, clocks, power and ir among them. `slack` and `electrical` fail; they stand in [signoff/pending](signoff/pending) with the utilization miss and the own clock report's fast-corner port spread. RTL freeze is not declared yet: the routed timing calls for RTL changes in the threshold readback and the crossing detector's pick (below).
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, on the layout that `make gds` built from commit `26d02c8`. The summary lines are in [runs/signoff_26d02c8.txt](runs/signoff_26d02c8.txt), the figures in [runs/signoff.csv](runs/signoff.csv), and the pass in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). The own scripts pass on the same layout. [signoff/pending](signoff/pending) is empty.
 
-Figures come from that run unless a row names another.
+**RTL freeze** is at commit `a0e06fd`. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. The outline was fixed at the same time: 229 rows and 7,360 sites, a die of 3552.96 x 888.30 um (below).
+
+Figures come from that sign-off run unless a row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
 | bench on the RTL and on both netlists | every run passes | 9 of 9; gate simulation 18 of 18 | sign-off `bench`, `gatesim` |
-| coverage | 90% lines and branches | 99.86% and 99.65% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
-| setup, slow corner, func and capture | slack at least 0 | -0.082 ns, 5 endpoints | sign-off `slack` |
-| hold, fast corner | slack at least 0 | +0.043 ns | sign-off `slack` |
-| clock insertion, `clk_core`, slow | under 3.0 ns | 2.53 ns (sign-off `clock_latency_ns`); 2.83 ns by the own report on placement estimates | sign-off `clocks`, `scripts/report_clocks.tcl` |
-| clock skew within a domain | 0.6 ns | 0.32 ns (`clk_core`, flops and SRAMs) | `scripts/report_clocks.tcl`, commit `3e313de` |
+| coverage | 90% lines and branches | 99.87% and 99.65% | sign-off `coverage` |
+| mutants | 85% all, 70% control | 28 of 30 (93.3%), 18 of 20 (90%) | sign-off `mutants` |
+| setup, slow corner, every mode | slack at least 0 | +0.390 ns | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +0.110 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | 2.174 ns worst (`clk_link`, func); `clk_core` 2.019 ns | `make clock-report-routed` (SPEF of each corner) |
+| clock skew within a domain, slow | 0.6 ns | 0.310 ns `clk_core` (flops and SRAMs); 0.467 ns `clk_scan` in shift | `make clock-report-routed` |
+| port registers from their mean | 0.3 ns | 0.229 ns worst (shift); 0.029 ns `clk_core` by sign-off | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
-| static IR drop | 3% a rail | 0.13% (1.53 mV), fed at every TopMetal1 strap | sign-off `ir` |
-| power | none stated | 70.8 mW at the typical corner, workload run | sign-off `power` |
-| utilization | 52% | 56.70% routed | sign-off `placement` |
-| aspect ratio | 4:1 | 4.00 (3402.24 x 850.50 um) | `make utilization` |
-| routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stage 11, sign-off `routing` |
+| static IR drop | 3% a rail | 0.086% VDD, 0.075% VSS, fed at every TopMetal1 strap | sign-off `ir` |
+| power | none stated | 71.2 mW at the typical corner, workload run | sign-off `power` |
+| utilization | 52% | 52.51% routed | `make utilization` |
+| aspect ratio | 4:1 | 4.00 (3552.96 x 888.30 um) | `make utilization` |
+| routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stages 11 and 12, sign-off `routing` |
 | DRC, LVS | clean | clean (kit's main rules; extra rules left out above 10,000 cells) | sign-off `drc`, `lvs` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 774 to 790 flops, 9 lockups; flush passes on the routed netlist of `3e313de` | `make checks`, `make scan-flush` |
-| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist of `3e313de` | `make xcheck` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 781 to 789 flops (spread 1.02%); flush 16 of 16 on the routed netlist | `make checks`, `make scan-flush SCAN_NETLIST=build/pnr/final.v` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck XCHECK_NETLIST=build/pnr/final.v` |
 
-The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip's real feed points are not known here.
+The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip's real feed points are not known here, and the chip's drop adds to it.
 
-### Outline proposed at RTL freeze
+### Outline fixed at RTL freeze
 
-The routed layout of `3e313de` holds 815,497 um2 of standard cells (51,363 instances without fill) and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. With the row and margin offsets of the floorplan, `(4H - 20.16)(H - 22.68) = 3,059,712` gives a die of **3554.02 x 888.51 um** (`make utilization`). The current die, 3402.24 x 850.50 um, was sized from the synthesized area before repair.
-
-### Timing findings of the routed layout
-
-- The worst setup path runs from `u_regs.thresh_chan` through the threshold readback multiplexer in the north band and back across the accumulator row to `u_regs.ack_rdata`, in one cycle. A register at the multiplexer's output removes it.
-- The next runs from a slice's `pending` flag through the crossing detector's 16-way priority pick to `u_xdet.div_den`; its wires span the 3.4 mm north band. A registered request vector in `ebc_xdet` shortens it.
-- Both are RTL changes whose reason is the sign-off slack report.
-- The scan-enable tree and some repair buffers read about half their routed slew at placement, so the 1.0 ns limit is missed after routing.
+The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of standard cells and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. 229 rows of 3.78 um and 7,360 sites of 0.48 um give a core of 3532.80 x 865.62 um (3,058,062 um2, within 0.1%), and with the core margins a die of 3552.96 x 888.30 um. On this pass the routed layout holds 830,270 um2 of standard cells, 52.51% of the core (`make utilization`).
 
 ### Known gaps
 
-- CI's equivalence proof covers the synthesized netlist; the placed netlist, with scan and repair, is compared by the sign-off `equiv` and `rtl` checks of the whole run only.
-- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`. The same-cycle rule of a `THRESH` write is checked only in the slice's unit bench.
+- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`. The same-cycle rule of a `THRESH` write is checked only in the slice's unit bench. `XDET_ENABLE` written 0 with divisions in flight is specified but not tested.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
-- Five mutants survive with reasons in `tb/README.rst`; the sign-off bars are met.
-- The own clock report measures on placement wire estimates, also on the routed database.
-- The `clk_core` feeder and trunk take 1.77 to 1.91 ns against the plan's 0.8 ns; the insertion as a whole meets 3.0 ns.
+- Mutant survivors have reasons in `tb/README.rst`; the sign-off bars are met.
+- The sign-off `rtl` check reports 76 of 21,655 compare points settled by 20,000 random cycles, not a full proof (lane interpolation registers).
+- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it, as a wrong gate deep in the logic was seen to end without an answer at the time limit.
+- The kit's extra DRC rules are left out by sign-off at this size; density was not checked by sign-off.
+- The `clk_core` feeder and trunk budget of the plan (0.8 ns) was measured only on placement estimates (1.77 to 1.91 ns on the first pass); the routed insertion as a whole is 2.019 ns.
 
 ## Size and LANES
 
@@ -74,13 +72,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement with the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
+A fresh clone of commit `26d02c8` passed it in about 6 minutes. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
 
 | target | what |
 |---|---|
-| `make synth`, `make eqcheck` | synthesis, and its proof against the RTL |
+| `make synth`, `make eqcheck`, `make eqcheck-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
 | `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan and scan checks, picture |
-| `make cts`, `make clock-report` | clock trees, own insertion and skew report per domain, mode and corner |
+| `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF |
 | `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
