@@ -111,3 +111,18 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
 ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks signoff-early
+
+# Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
+# views, the own checks of the routed design and the whole sign-off run with the release bars.
+# The own checks run first, since they take minutes and the sign-off run takes about ten.
+.PHONY: signoff own-checks-routed
+
+RELEASE_OUT := build/signoff/release
+
+own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
+	$(MAKE) checks clock-report-routed utilization
+	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
+
+signoff: gds handoff own-checks-routed
+	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8

@@ -82,6 +82,7 @@ A fresh clone of commit `26d02c8` passed it in about 6 minutes. It runs the mode
 | `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
+| `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), and `signoff run --release` into `build/signoff/release` |
 
 ## Repository
 
