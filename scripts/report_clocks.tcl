@@ -321,6 +321,48 @@ foreach {mode sdc} $mode_sdcs {
     }
 }
 
+# Stages of the clk_core tree in func mode against the plan's budget (the specification, section 11):
+# the port and controller up to the first feeder buffer's input, the feeder and trunk up to the taps'
+# outputs, and the leaves below the taps. The budget is the plan's split of the insertion, not a limit.
+set stage_budget {1.0 0.8 0.8}
+set_mode func
+set feeder_in {}
+foreach pin [get_pins -quiet clk_core_feeder*/A] {
+    set times [rise_arrival func clk_core $pin]
+    if {[llength $times]} {
+        lappend feeder_in [lindex $times 1]
+    }
+}
+set tap_out {}
+foreach pin [get_pins -quiet clk_core_tap_*/X] {
+    set times [rise_arrival func clk_core $pin]
+    if {[llength $times]} {
+        lappend tap_out [lindex $times 1]
+    }
+}
+set core_insertion ""
+foreach line $lines {
+    if {[regexp {^func +clk_core +\d+ +\d+ +([0-9.]+)} $line -> value]} {
+        set core_insertion $value
+    }
+}
+lappend lines ""
+if {![llength $feeder_in] || ![llength $tap_out] || $core_insertion eq ""} {
+    lappend failures "func clk_core: feeder buffers, taps or the insertion not found, stages not measured"
+    lappend lines "clk_core stages in func: not measured (feeder [llength $feeder_in], taps [llength $tap_out])"
+} else {
+    set controller_end [tcl::mathfunc::min {*}$feeder_in]
+    set tap_early [tcl::mathfunc::min {*}$tap_out]
+    set tap_late [tcl::mathfunc::max {*}$tap_out]
+    lappend lines [format "clk_core stages in func (late arrival, ns; the plan's budget in brackets), %d taps:" [llength $tap_out]]
+    lappend lines [format "  port and controller  %6.3f  (%.1f)  clock port to the first feeder buffer's input" \
+        $controller_end [lindex $stage_budget 0]]
+    lappend lines [format "  feeder and trunk     %6.3f  (%.1f)  to the latest tap output; taps %.3f to %.3f ns" \
+        [expr {$tap_late - $controller_end}] [lindex $stage_budget 1] $tap_early $tap_late]
+    lappend lines [format "  leaves               %6.3f  (%.1f)  latest tap output to the latest sink" \
+        [expr {$core_insertion - $tap_late}] [lindex $stage_budget 2]]
+}
+
 lappend lines ""
 lappend lines "Latest and earliest sinks:"
 foreach line $extremes {
