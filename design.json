@@ -61,7 +61,7 @@
       "tb"
     ],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 40,
     "plusargs": [

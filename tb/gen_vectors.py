@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the vectors of tb/tb_sundog_ebc.sv into tb/vectors/ from the reference model.
+"""Writes the vectors of tb/tb_sundog_ebc.sv into tests/cases/vectors/ from the reference model.
 
 Each run segment gets a timeline of link events and control actions, in core
 cycles from the frame origin (period 0, f = 0 after ENABLE). A cycle-level
@@ -910,7 +910,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, nargs="+", default=LANE_COUNTS)
-    parser.add_argument("--out", default=os.path.join(ROOT, "tb", "vectors"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "vectors"))
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     args = parser.parse_args()
     print(HEADER[3:])

@@ -397,17 +397,17 @@ module tb_sundog_ebc;
             end
             return;
         end
-        candidates[0] = "tb/vectors";
-        candidates[1] = "../tb/vectors";
+        candidates[0] = "tests/cases/vectors";
+        candidates[1] = "../tests/cases/vectors";
         candidates[2] = "vectors";
-        candidates[3] = "../../tb/vectors";
+        candidates[3] = "../../tests/cases/vectors";
         foreach (candidates[i]) begin
             if (file_exists({candidates[i], "/kernel.hex"})) begin
                 vector_dir = candidates[i];
                 return;
             end
         end
-        fail("tb/vectors/kernel.hex not found; give +vectors=DIR");
+        fail("tests/cases/vectors/kernel.hex not found; give +vectors=DIR");
         finish_run();
     endtask
 

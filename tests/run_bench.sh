@@ -1,8 +1,9 @@
 #!/bin/bash
 # Builds tb_sundog_ebc with Verilator against rtl/ and runs every bench run.
-# Usage: [RTL_DIR=DIR] tests/run_bench.sh [--poppy] [RUN ...]
+# Usage: [RTL_DIR=DIR] [BENCH_OUT=DIR] tests/run_bench.sh [--poppy] [RUN ...]
 # RTL_DIR (default rtl) names the folder of the RTL under test, e.g. a copy
-# with another default LANES; its logs go to build/bench/SIMULATOR_NAME.
+# with another default LANES; its logs go to BENCH_OUT/SIMULATOR_NAME.
+# BENCH_OUT (default build/bench) is the folder of builds and logs.
 # A run passes when its last line, after the simulator's own "- " report
 # lines, is BENCH PASS, with no BENCH FAIL, %Error or failed assertion.
 
@@ -22,9 +23,10 @@ fi
 
 period_ns=6.998
 rtl_dir=${RTL_DIR:-rtl}
-out=build/bench/$simulator
+bench_out=${BENCH_OUT:-build/bench}
+out=$bench_out/$simulator
 if [ "$rtl_dir" != rtl ]; then
-    out=build/bench/${simulator}_$(basename "$rtl_dir")
+    out=$bench_out/${simulator}_$(basename "$rtl_dir")
 fi
 mkdir -p "$out"
 
