@@ -61,6 +61,9 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.stamp
 # Placed database as DEF, for 'signoff run --early'
 $(PNR_DIR)/placed.def: $(PNR_DIR)/8_detail_place.odb
 
+# Chain description, written by stage 7
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/7_scan_stitch.odb
+
 # Timing at placement, every mode
 timing: $(PNR_DIR)/8_detail_place.odb
 	$(PNR) -exit flow/report_place_timing.tcl > $(PNR_DIR)/logs/report_place_timing.log 2>&1 \

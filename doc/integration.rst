@@ -97,7 +97,7 @@ Scan
 - Eight chains, ``tst_si[i]`` to ``tst_so[i]``, shifted on ``clk_scan`` with ``tst_mode`` 1 and ``tst_scan_en`` 1 (the specification, section 12).
 - Chains are stitched by location after global placement, with lengths within 10% of each other. A lockup latch (``sg13g2_dllrq_1``) stands at every change of clock domain; along a chain the domains follow in the order ``clk_apb``, ``clk_link``, ``clk_core`` (``flow/settings.tcl``).
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
-- Stage 7 (``flow/7_scan_stitch.tcl``) writes ``build/pnr/scan_chains.txt``: per chain its ports and length, each flop in shift order with its functional clock, and each lockup latch. The file comes with each layout run and is not kept in the repository.
+- Stage 7 (``flow/7_scan_stitch.tcl``) writes ``build/pnr/scan_chains.txt``: per chain its ports and length, each flop in shift order with its functional clock, and each lockup latch. The file comes with each layout run and is not kept in the repository. ``make handoff`` copies it as ``sundog_ebc_scan_chains.txt``.
 - Capture: each ``tst_cap_core`` or ``tst_cap_link`` request gives its domain two functional clock pulses; the two controllers are armed in separate windows (the specification, section 11.1).
 
 Hand-off views
@@ -119,9 +119,11 @@ Hand-off views
    * - ``sundog_ebc.v``
      - netlist, without fill cells
    * - ``sundog_ebc_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - parasitics from the kit's maximum, nominal and minimum extraction rules
+     - parasitics from the kit's pattern extraction rules, which are nominal; the slow file scales wire capacitance by 1.12 and the fast file by 0.88 in its ``*C_UNIT`` line, as the sign-off extraction does
    * - ``sundog_ebc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - constraints per mode
+   * - ``sundog_ebc_scan_chains.txt``
+     - chain description of the netlist: each chain's ports and length, its flops in shift order with their functional clocks, and its lockup latches
 
 SRAM views
 ----------

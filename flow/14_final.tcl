@@ -50,10 +50,26 @@ foreach {mode sdc} $mode_sdcs {
     file delete $result_dir/final_$mode.sdc.raw
 }
 
-# Parasitics of each corner from the kit's extraction rules
+# Parasitics of each corner from the kit's extraction rules. The pattern rules are nominal, so the
+# slow and fast files get the capacitance scale that stage 12 and sign-off use (eco_cap_scale) in
+# their C_UNIT line; the typical file stays nominal.
 foreach {corner rules} $spef_corners {
     extract_parasitics -ext_model_file $rules
-    write_spef $result_dir/final_$corner.spef
+    set spef $result_dir/final_$corner.spef
+    write_spef $spef
+    if {![dict exists $eco_cap_scale $corner]} {
+        continue
+    }
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+    set scale [dict get $eco_cap_scale $corner]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "$spef has no line *C_UNIT 1 PF to scale"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
 # Timing on the extracted wires: setup at the slow corner, hold at the slow and the fast corner

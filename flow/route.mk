@@ -56,10 +56,11 @@ doc/routed.png: $(PNR_DIR)/final.odb flow/handoff/routed_picture.tcl
 	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
 
 # Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
-# netlist, SPEF of each corner and the mode constraints
+# netlist, SPEF of each corner, the mode constraints and the scan chains
 HANDOFF_VIEWS := $(HANDOFF_DIR)/sundog_ebc.gds $(HANDOFF_DIR)/sundog_ebc.lef $(HANDOFF_DIR)/sundog_ebc.v \
                  $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
-                 $(foreach mode,$(ROUTE_MODES),$(HANDOFF_DIR)/sundog_ebc_$(mode).sdc)
+                 $(foreach mode,$(ROUTE_MODES),$(HANDOFF_DIR)/sundog_ebc_$(mode).sdc) \
+                 $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -76,6 +77,11 @@ $(HANDOFF_DIR)/sundog_ebc_%.spef: $(PNR_DIR)/final_%.spef
 	cp $< $@
 
 $(HANDOFF_DIR)/sundog_ebc_%.sdc: $(PNR_DIR)/final_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Chain description of the scan-inserted netlist, as stage 7 stitched it
+$(HANDOFF_DIR)/sundog_ebc_scan_chains.txt: $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
