@@ -10,7 +10,7 @@ Block
 
 ``sundog_ebc`` is the event-to-sample boundary converter: one flat block in IHP SG13G2 with ten 256x32 SRAMs, built with ``LANES`` = 2.
 It converts edge events from the emulator link into 256-bit sample frames and input frames back into edge events, with an APB register port.
-It is not signed off (section "Known limits").
+It is signed off: the whole sign-off run gives ``SIGNOFF PASS`` on the layout that ``make gds`` builds (``README.md`` names the run and its commit).
 
 Outline and pins
 ----------------
@@ -47,8 +47,8 @@ Supplies and power grid
 - One supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS`` (``flow/util.tcl``, ``connect_supplies``).
 - Grid (``flow/5_pdn.tcl``): Metal1 rails of 0.44 um on the rows; Metal5 straps east-west, 2.0 um wide at a 52.92 um pitch; TopMetal1 straps north-south, 2.2 um wide at a 75.6 um pitch, 13.6 um offset. Over the SRAMs, Metal5 straps of 2.0 um at a 40 um pitch join the macros' Metal4 supply pins to TopMetal1.
 - The TopMetal1 straps are the block's supply pins. The chip feeds them from its TopMetal2 grid.
-- IR drop: the limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``). The run "first full pass, flow fixes" gave 0.13% (1.53 mV) with a feed at every TopMetal1 strap (sign-off ``ir``; ``README.md``, ``runs/first_full_pass.rst``, second run). The chip's drop to the straps adds to the block's.
-- Power: 70.8 mW at the typical corner with the bench's workload activity, same run (``runs/signoff.csv``, ``power_mw``).
+- IR drop: the limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``). The run "full pass at RTL freeze" gave 0.086% on ``VDD`` and 0.075% on ``VSS`` with a feed at every TopMetal1 strap (sign-off ``ir``; ``runs/rtl_freeze_pass.rst``). The chip's drop to the straps adds to the block's, so the chip's share of the 3% is what the block leaves.
+- Power: 71.2 mW at the typical corner with the bench's workload activity, same run (``runs/signoff.csv``, ``power_mw``).
 
 Clocks
 ------
@@ -57,7 +57,7 @@ Four clock ports on the west edge: ``clk_core`` 6.998 ns, ``clk_link`` 8.0 ns, `
 ``clk_core`` and ``clk_link`` pass the clock controllers ``u_occ_core`` and ``u_occ_link``, a clock gate and a multiplexer each; ``clk_apb`` passes the multiplexer ``u_tclk_apb`` (the specification, section 11.1).
 The clock trees lie inside the block.
 Insertion delay is under 3.0 ns, controller included, in every mode, and skew within a domain is at most 0.6 ns (the specification, section 13).
-The run "first full pass, flow fixes" measured 2.53 ns of ``clk_core`` insertion at the slow corner (sign-off ``clocks``, ``README.md``).
+On the routed layout, ``make clock-report-routed`` gives 2.077 ns of ``clk_core`` and 2.216 ns of ``clk_link`` insertion at the slow corner, and skew of 0.318 ns and 0.224 ns (``README.md``).
 Port budgets count from the mean clock arrival inside the block (the specification, section 13), and every input is taken as driven by ``sg13g2_buf_4``, every output as loaded with 20 fF.
 
 Modes and constraints
@@ -89,7 +89,7 @@ Modes and constraints
 
 The mode files source their parts from ``flow/sdc/``: clocks (``clock_*.tcl``), port budgets (``ports_*.tcl``) and drivers, loads, design rules and derates (``electrical.tcl``).
 They call ``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``.
-The hand-off SDCs, written by stage 13 with ``write_sdc``, hold the resolved values and need neither.
+The hand-off SDCs, written by stage 14 with ``write_sdc``, hold the resolved values and need neither.
 
 Scan
 ----
@@ -150,11 +150,8 @@ The flow reads the kit's SRAM LEF and Liberty (``flow/settings.tcl``):
 Known limits
 ------------
 
-- The block is not signed off. The run "first full pass, flow fixes" failed ``slack`` (setup -0.082 ns at the slow corner, ``func`` and ``capture``) and ``electrical`` (slew over 1.0 ns on 56 pins; 71.28 fF on ``u_qout.u_ram.u_macro/A_DOUT[0]`` against 64 fF); ``signoff/pending`` lists them. The RTL change for the two worst paths has no recorded routed run.
-- The recorded runs use the earlier die of 3402.24 x 850.50 um (``README.md``); no recorded run uses the outline above.
-- ``make handoff`` has no recorded run (``runs/route.rst``).
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
-- ``build/pnr/scan_chains.txt`` is not among the hand-off views.
 - ``tst_so`` shows each chain's last flop in every mode, so it toggles in ``func``.
 - The SRAMs' BIST inputs are tied inactive; no memory BIST reaches the ports.
 - The IR figure assumes a feed at every TopMetal1 strap.
+- The block holds filler cells but no Activ, poly or metal fill. The kit's density rules, run on the block alone, fail the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the 800 um window coverage of Metal2 to Metal5 (``runs/density.rst``). The chip's fill step must add Activ, poly and Metal1 to TopMetal1 fill over the block; TopMetal2 is the chip's.
