@@ -24,9 +24,10 @@ Figures come from that sign-off run unless a row names another.
 | setup, slow corner, every mode | slack at least 0 | +0.390 ns | sign-off `slack` |
 | hold, every mode and corner | slack at least 0 | +0.110 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
-| clock insertion, every domain and mode, slow | under 3.0 ns | 2.174 ns worst (`clk_link`, func); `clk_core` 2.019 ns | `make clock-report-routed` (SPEF of each corner) |
-| clock skew within a domain, slow | 0.6 ns | 0.310 ns `clk_core` (flops and SRAMs); 0.467 ns `clk_scan` in shift | `make clock-report-routed` |
-| port registers from their mean | 0.3 ns | 0.229 ns worst (shift); 0.029 ns `clk_core` by sign-off | `make clock-report-routed`, sign-off `clocks` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | 2.216 ns worst (`clk_link`, func and capture); `clk_core` 2.077 ns | `make clock-report-routed` (SPEF of each corner, scaled as sign-off scales it) |
+| clock skew within a domain, slow | 0.6 ns | 0.318 ns `clk_core` (flops and SRAMs); 0.458 ns `clk_scan` in shift | `make clock-report-routed` |
+| `clk_core` stages, slow, func (the plan's budget) | port and controller 1.0 ns, feeder and trunk 0.8 ns, leaves 0.8 ns | 0.403 ns, 1.154 ns, 0.520 ns | `make clock-report-routed` |
+| port registers from their mean | 0.3 ns | 0.217 ns worst (`clk_scan`, shift); 0.029 ns `clk_core` by sign-off | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
 | static IR drop | 3% a rail | 0.086% VDD, 0.075% VSS, fed at every TopMetal1 strap | sign-off `ir` |
 | power | none stated | 71.2 mW at the typical corner, workload run | sign-off `power` |
@@ -50,8 +51,9 @@ The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of 
 - Mutant survivors have reasons in `tb/README.rst`; the sign-off bars are met.
 - The sign-off `rtl` check reports 76 of 21,655 compare points settled by 20,000 random cycles, not a full proof (lane interpolation registers).
 - `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it, as a wrong gate deep in the logic was seen to end without an answer at the time limit.
-- The kit's extra DRC rules are left out by sign-off at this size; density was not checked by sign-off.
-- The `clk_core` feeder and trunk budget of the plan (0.8 ns) was measured only on placement estimates (1.77 to 1.91 ns on the first pass); the routed insertion as a whole is 2.019 ns.
+- The kit's extra DRC rules are left out by sign-off at this size (`--release` over 10,000 cells).
+- The block has no Activ, poly or metal fill. The kit's density rules, run once on the block alone, fail on every layer but GatPoly (Metal2 14.57%, Activ 33.69%; [runs/density.rst](runs/density.rst)). TopMetal2 is the chip's and cannot be filled here, so fill is left to the chip ([doc/integration.rst](doc/integration.rst), "Known limits").
+- The `clk_core` feeder and trunk take 1.154 ns at the slow corner, over the plan's 0.8 ns; the controller and port (0.403 ns) and the leaves (0.520 ns) are under theirs, and the insertion as a whole (2.077 ns) is under the plan's sum of 2.6 ns and the 3.0 ns limit.
 
 ## Size and LANES
 
