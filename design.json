@@ -73,7 +73,8 @@
       "+test=apb",
       "+test=corestop",
       "+test=reset",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=minreset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,18 +67,22 @@ P_BAND = 50
 P_XDROP_FIRST = 51
 P_XDROP_END = 52
 P_IN_INDEX = 53
+P_TRIALS = 54
+P_FIRST_WORD = 55
 PARAMS = 64
 
 F_SETUP = 1 << 0
 F_LOOPBACK = 1 << 1
 F_COUNTS = 1 << 2
 F_XDROP = 1 << 3
+F_XCOUNTS = 1 << 4
 
 EV_TIMED = 0
 EV_ASAP = 1
 EV_PROBE_TAKEN = 2
 EV_PROBE_LATE = 3
 EV_CONTROL = 4
+EV_FIRST = 5
 
 OP_APB = 1
 OP_CLEAR_HTW = 2
@@ -92,6 +96,7 @@ APB_OP_WRITE = 1
 APB_OP_EXPECT = 2
 
 A_CTRL = 0x000
+A_STATUS = 0x004
 A_EDGE_COUNT = 0x010
 A_LATE_COUNT = 0x014
 A_HTW_MAX = 0x020
@@ -166,7 +171,7 @@ class Segment:
     """One ENABLE period of a run: timeline, model and vector files."""
 
     def __init__(self, name, model, lanes, ctrl=1, calibrate=True, flags=F_SETUP | F_COUNTS,
-                 levels=None, thresholds=None):
+                 levels=None, thresholds=None, clear_counts=True):
         self.name = name
         self.model = model
         self.lanes = lanes
@@ -186,7 +191,10 @@ class Segment:
         self.frames = 0
         self.start = CAL_END * PERIOD if calibrate else 6 * PERIOD
         self.xdrop = (0, 0)
-        if not calibrate:
+        self.first = 0
+        # The counters count the first word unless calibration or a write clears them
+        self.clear_counts = calibrate or clear_counts
+        if not calibrate and clear_counts:
             self.apb_write(3 * PERIOD, A_EDGE_COUNT, 0)
             self.apb_write(3 * PERIOD, A_LATE_COUNT, 0)
         if flags & F_SETUP:
@@ -223,6 +231,20 @@ class Segment:
                              "flushed": False, "issue": cycle + 1, "class": kind})
         return word
 
+    def first_word(self, word, nominal=16, window=range(0, 61)):
+        """The word that the run offers on lnk_i before ENABLE rises; the link takes it in the
+        first cycle in which lnk_i_ready is high, early in period 0. Its class must be taken
+        wherever in the window it issues."""
+        for issue in window:
+            if is_drain(issue):
+                continue
+            kind = self.model.classify(word, issue // PERIOD, issue % PERIOD)
+            if kind != "taken":
+                raise RuntimeError(f"{self.name}: first word {word:08x} is {kind} at I={issue}")
+        self.first = word
+        self.records.append({"kind": EV_FIRST, "target": 0, "word": word, "avail": 0.0, "asap": False,
+                             "probe": False, "flushed": False, "issue": nominal, "class": "taken"})
+
     def control(self, target, op, arg=0):
         self.records.append({"kind": EV_CONTROL, "target": target, "word": (arg << 8) | op})
 
@@ -254,7 +276,7 @@ class Segment:
         results = []
         avail = 0.0
         for number, record in enumerate(self.records):
-            if record["kind"] == EV_CONTROL or record["flushed"]:
+            if record["kind"] in (EV_CONTROL, EV_FIRST) or record["flushed"]:
                 continue
             delta = shift if jitter is None else jitter[number]
             if record["asap"]:
@@ -339,7 +361,7 @@ class Segment:
         probe_number = 0
         used = {}
         for number, record in enumerate(self.records):
-            if record["kind"] == EV_CONTROL:
+            if record["kind"] in (EV_CONTROL, EV_FIRST):
                 continue
             if number not in variants:
                 record["probe"] = False
@@ -377,7 +399,8 @@ class Segment:
             self.xout = []
             for samples in frames_nominal:
                 self.xout.extend(loop.input_frame(samples))
-        edges = [r for r in self.records if r["kind"] != EV_CONTROL and not r["flushed"]]
+        edges = [r for r in self.records if r["kind"] != EV_CONTROL and not r["flushed"]
+                 and not (r["kind"] == EV_FIRST and self.clear_counts)]
         self.edge_count = len(edges)
         self.late_count = sum(1 for r in edges if r["class"] == "late")
 
@@ -415,6 +438,7 @@ class Segment:
         params[P_BAND] = BAND
         params[P_XDROP_FIRST], params[P_XDROP_END] = self.xdrop
         params[P_IN_INDEX] = self.model.in_index
+        params[P_FIRST_WORD] = self.first
         events = []
         for number, record in enumerate(self.records):
             keeps = self.keeps.get(number, 0) if record["kind"] in (EV_PROBE_TAKEN, EV_PROBE_LATE) else 0
@@ -778,7 +802,163 @@ def run_crossing(directory, lanes, kernel):
     paced_phase(segment, cycle + 2 * PERIOD, 60, toggler, rng)
     segment.finish(rng)
     segment.write(directory)
-    return [segment]
+    meeting = meeting_trials(lanes, kernel)
+    meeting.write(directory)
+    return [segment, meeting]
+
+
+# Trials of the crossing run's second part, records of 128 bits
+TRIAL_CAL = 1
+TRIAL_XDET = 2
+TRIAL_THRESH = 3
+
+# Offsets of the trials: core cycles from the input frame to the write (XDET_ENABLE) or
+# from the write to the frame (THRESH)
+XDET_OFFSETS = range(2, 34)
+THRESH_OFFSETS = range(-3, 4)
+CAL_WRITES = 3
+
+
+class MeetingSet:
+    """XDET_ENABLE written 0 with crossings pending or divided, and THRESH[c] written
+    against an input frame (the interface specification, section 7). Each trial names its
+    frames in the xin list and its expected events in the xout list; the bench places the
+    frame against the core cycle of the write."""
+
+    def __init__(self, name, lanes, thresholds):
+        self.name = name
+        self.lanes = lanes
+        self.groups = -(-32 // lanes)
+        self.thresholds = thresholds
+        self.xin = []
+        self.xout = []
+        self.apb = []
+        self.trials = []
+        self.frames = 0
+        self.edge_count = 0
+        self.late_count = 0
+        self.probes = 0
+
+    def file_base(self):
+        return f"lanes{self.lanes}_{self.name}"
+
+    def frame(self, samples):
+        self.xin.append(EbcModel.frame_word(samples))
+        return len(self.xin) - 1
+
+    def events(self, words):
+        start = len(self.xout)
+        self.xout.extend(words)
+        return start, len(words)
+
+    def write_entry(self, addr, data):
+        self.apb.append((APB_OP_WRITE << 60) | (addr << 32) | (data & 0xFFFFFFFF))
+        return len(self.apb) - 1
+
+    def trial(self, kind, offset, chan, apb, xin, first, second=(0, 0)):
+        record = (kind << 120) | ((offset & 0xFF) << 112) | (chan << 104) | (apb << 88) | (xin << 72)
+        record |= (first[0] << 56) | (first[1] << 48) | (second[0] << 32) | (second[1] << 24)
+        self.trials.append(record)
+
+    def write(self, directory):
+        params = [0] * PARAMS
+        params[P_FORMAT] = FORMAT
+        params[P_LANES] = self.lanes
+        params[P_N] = 840 // self.groups - 16
+        params[P_W] = 2
+        params[P_APB] = len(self.apb)
+        params[P_XIN] = len(self.xin)
+        params[P_XOUT] = len(self.xout)
+        for chan in range(16):
+            high, low = self.thresholds[chan]
+            params[P_THRESH + chan] = thresh_word(high, low)
+        params[P_TRIALS] = len(self.trials)
+        write_hex(directory, f"{self.file_base()}_par.hex", params, 8)
+        write_hex(directory, f"{self.file_base()}_ev.hex", [], 16)
+        write_hex(directory, f"{self.file_base()}_fr.hex", [], 64)
+        write_hex(directory, f"{self.file_base()}_alt.hex", [], 12)
+        write_hex(directory, f"{self.file_base()}_apb.hex", self.apb, 16)
+        write_hex(directory, f"{self.file_base()}_xin.hex", self.xin, 64)
+        write_hex(directory, f"{self.file_base()}_xout.hex", self.xout, 8)
+        write_hex(directory, f"{self.file_base()}_trial.hex", self.trials, 32)
+
+
+def meeting_trials(lanes, kernel):
+    rng = random.Random(5006)
+    thresholds = [(100 + 20 * chan, -100 - 20 * chan) for chan in range(16)]
+    meeting = MeetingSet("crossing_1", lanes, thresholds)
+    model = new_model(lanes, kernel)
+    for chan in range(16):
+        model.set_threshold(chan, *thresholds[chan])
+
+    # ENABLE rising alone: the first frame gives the core cycle of the write
+    for _ in range(CAL_WRITES):
+        meeting.trial(TRIAL_CAL, 0, 0, meeting.write_entry(A_CTRL, 1), 0, (0, 0))
+
+    # XDET_ENABLE 1 and ENABLE 0, a first frame, a frame with a rising crossing on every
+    # channel, then CTRL = 1 written while its crossings wait or are divided; the write
+    # raises ENABLE, whose first frame gives the write's cycle
+    for offset in XDET_OFFSETS:
+        model.xdet_restart()
+        below = [thresholds[c][0] - rng.randint(200, 6000) for c in range(16)]
+        above = [thresholds[c][0] + rng.randint(1, 20000) for c in range(16)]
+        after = [rng.randint(-20000, 20000) for _ in range(16)]
+        first = meeting.frame(below)
+        meeting.frame(above)
+        meeting.frame(after)
+        if model.input_frame(below):
+            raise RuntimeError("a first frame gave an event")
+        words = model.input_frame(above)
+        if len(words) != 16:
+            raise RuntimeError("the crossing frame must cross on every channel")
+        meeting.trial(TRIAL_XDET, offset, 0, meeting.write_entry(A_CTRL, 1), first, meeting.events(words))
+
+    # THRESH[c] from old to new against a frame: the frame crosses under both, with
+    # another quotient, or under one of them only
+    scenarios = (
+        ("rising", 200, 400),
+        ("rising", 200, 800),
+        ("rising", 800, 200),
+        ("falling", -200, -400),
+        ("falling", -200, -800),
+        ("falling", -800, -200),
+        ("rising", 300, 301),
+    )
+    number = 0
+    for chan in (3, 12):
+        for offset in THRESH_OFFSETS:
+            direction, old, new = scenarios[number % len(scenarios)]
+            number += 1
+            high, low = thresholds[chan]
+            if direction == "rising":
+                old_pair, new_pair = (old, low), (new, low)
+                start, end = -500 - rng.randint(0, 300), 500 + rng.randint(0, 300)
+            else:
+                old_pair, new_pair = (high, old), (high, new)
+                start, end = 500 + rng.randint(0, 300), -500 - rng.randint(0, 300)
+            quiet = [0] * 16
+            state = list(quiet)
+            state[chan] = start
+            crossing = list(quiet)
+            crossing[chan] = end
+            model.xdet_restart()
+            model.set_threshold(chan, *old_pair)
+            if model.input_frame(state):
+                raise RuntimeError("a first frame gave an event")
+            before = copy.deepcopy(model)
+            old_words = before.input_frame(crossing)
+            model.set_threshold(chan, *new_pair)
+            new_words = model.input_frame(crossing)
+            if old_words == new_words:
+                raise RuntimeError(f"THRESH trial on channel {chan}: both thresholds give the same events")
+            first = meeting.frame(state)
+            meeting.frame(crossing)
+            entry = meeting.write_entry(A_THRESH + 4 * chan, thresh_word(*old_pair))
+            meeting.write_entry(A_THRESH + 4 * chan, thresh_word(*new_pair))
+            meeting.trial(TRIAL_THRESH, offset, chan, entry, first, meeting.events(old_words),
+                          meeting.events(new_words))
+            model.set_threshold(chan, high, low)
+    return meeting
 
 
 def run_tail(name, seed):
@@ -847,6 +1027,57 @@ def run_reset(directory, lanes, kernel):
     return [first, second, third]
 
 
+# Offered by the minreset run before ENABLE rises: channel 13, n0 = 1, taken in period 0
+# and up to f = 28 of period 1
+FIRST_WORD = event_word(13, 900, 0, 512)
+
+
+def reset_frames(segment, start, count, rng):
+    """Input frames one period apart around thresholds of 0 and above: the first only sets the state."""
+    cycle = start
+    for number in range(count):
+        samples = []
+        for chan in range(16):
+            sign = 1 if (number + chan) % 2 == 0 else -1
+            samples.append(sign * rng.randint(200, 6000))
+        segment.input_frame(cycle, samples)
+        cycle += PERIOD
+    return cycle
+
+
+def run_minreset(directory, lanes, kernel):
+    """Resets of the minimum length: the segment after the first reset, calibrated, and the one
+    that the run plays after every later reset, from the reset state."""
+    rng = random.Random(10010)
+    amplitudes = [rng.randint(300, 2000) for _ in range(16)]
+    toggler = Toggler(amplitudes)
+
+    # After the first reset, from the start state: levels and thresholds set, calibration, traffic
+    thresholds = [(rng.randint(0, 1500), -rng.randint(0, 1500)) for _ in range(16)]
+    first = Segment("minreset_0", new_model(lanes, kernel), lanes, ctrl=3,
+                    flags=F_SETUP | F_COUNTS | F_XCOUNTS, levels=[-(a // 2) for a in amplitudes],
+                    thresholds=thresholds)
+    first.begin()
+    first.first_word(FIRST_WORD)
+    cycle = paced_phase(first, first.start, 40, toggler, rng)
+    reset_frames(first, cycle + PERIOD, 6, rng)
+    first.finish(rng)
+    first.write(directory)
+
+    # After every later reset: registers at their reset values, nothing set before ENABLE,
+    # counters not cleared, so that the first word is counted
+    second = Segment("minreset_1", new_model(lanes, kernel), lanes, ctrl=3, calibrate=False,
+                     flags=F_COUNTS | F_XCOUNTS, clear_counts=False)
+    second.begin()
+    second.first_word(FIRST_WORD)
+    toggler = Toggler(amplitudes)
+    cycle = paced_phase(second, second.start, 8, toggler, rng, bursts=False)
+    cycle = reset_frames(second, cycle + 8, 5, rng)
+    second.finish(rng, frames=cycle // PERIOD + 2)
+    second.write(directory)
+    return [first, second]
+
+
 def run_saturation(directory, lanes, kernel):
     """Level saturation (sat20) and output saturation (sat16) at both ends."""
     rng = random.Random(9009)
@@ -904,6 +1135,7 @@ RUNS = {
     "corestop": run_tail("corestop", 7007),
     "reset": run_reset,
     "saturation": run_saturation,
+    "minreset": run_minreset,
 }
 
 

@@ -100,16 +100,28 @@ module tb_sundog_ebc;
         .tst_cap_link(tst_cap_link)
     );
 
-    // Clock generation; clk_core stops low while core_clock_on is 0
+    // Clock generation. Each functional clock is a free-running tick behind a gate
+    // that takes its *_clock_on while the tick is low: a stopped clock stays low
+    // and starts again on its own time grid, with whole pulses only.
     bit core_clock_on = 1'b1;
+    bit link_clock_on = 1'b1;
+    bit apb_clock_on = 1'b1;
+    bit core_tick = 1'b0;
+    bit link_tick = 1'b0;
+    bit apb_tick = 1'b0;
+    bit core_gate = 1'b1;
+    bit link_gate = 1'b1;
+    bit apb_gate = 1'b1;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_core));
         forever begin
             #(period_core / 2.0);
-            if (core_clock_on || clk_core) begin
-                clk_core = ~clk_core;
+            core_tick = ~core_tick;
+            if (!core_tick) begin
+                core_gate = core_clock_on;
             end
+            clk_core = core_tick & core_gate;
         end
     end
 
@@ -117,7 +129,11 @@ module tb_sundog_ebc;
         #1.3;
         forever begin
             #(PERIOD_LINK / 2.0);
-            clk_link = ~clk_link;
+            link_tick = ~link_tick;
+            if (!link_tick) begin
+                link_gate = link_clock_on;
+            end
+            clk_link = link_tick & link_gate;
         end
     end
 
@@ -125,7 +141,11 @@ module tb_sundog_ebc;
         #2.1;
         forever begin
             #(PERIOD_APB / 2.0);
-            clk_apb = ~clk_apb;
+            apb_tick = ~apb_tick;
+            if (!apb_tick) begin
+                apb_gate = apb_clock_on;
+            end
+            clk_apb = apb_tick & apb_gate;
         end
     end
 
@@ -140,9 +160,107 @@ module tb_sundog_ebc;
     string test_name = "";
     int errors = 0;
     longint core_cycle = 0;
+    real core_edge_time = 0.0;
 
     always @(posedge clk_core) begin
         core_cycle <= core_cycle + 1;
+        core_edge_time = $realtime;
+    end
+
+    // Time of the last rising edge of clk_link and clk_apb
+    real link_edge_time = 0.0;
+    real apb_edge_time = 0.0;
+
+    always @(posedge clk_link) begin
+        link_edge_time = $realtime;
+    end
+
+    always @(posedge clk_apb) begin
+        apb_edge_time = $realtime;
+    end
+
+    // Value of core_cycle at a later time, while clk_core runs
+    function automatic longint core_cycle_at(input real later);
+        return core_cycle + longint'($floor((later - core_edge_time) / period_core));
+    endfunction
+
+    // Reset state of each domain, interface section 6: its synchronizer asserts
+    // with rst_n and releases at the second edge of the domain's clock after
+    // rst_n rises, so a domain whose clock is stopped stays in reset
+    logic [1:0] core_release = 2'b00;
+    logic [1:0] link_release = 2'b00;
+    logic [1:0] apb_release = 2'b00;
+    wire core_out = core_release[1];
+    wire link_out = link_release[1];
+    wire apb_out = apb_release[1];
+    bit reset_applied = 1'b0;
+    longint core_release_cycle = 0;
+    real core_out_time = 0.0;
+    longint apb_edges = 0;
+    longint apb_release_edge = 0;
+
+    always @(negedge rst_n) begin
+        reset_applied = 1'b1;
+    end
+
+    // From a random start state a flop whose asynchronous reset net already
+    // starts low has no reset edge in simulation and takes its reset value at
+    // its clock's first edge; the port checks of a domain in reset start there.
+    bit core_settled = 1'b0;
+    bit link_settled = 1'b0;
+    bit apb_settled = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (reset_applied) begin
+            core_settled <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_link) begin
+        if (reset_applied) begin
+            link_settled <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_apb) begin
+        if (reset_applied) begin
+            apb_settled <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_apb) begin
+        apb_edges <= apb_edges + 1;
+    end
+
+    always @(posedge clk_core or negedge rst_n) begin
+        if (!rst_n) begin
+            core_release <= 2'b00;
+        end else begin
+            if (core_release == 2'b01) begin
+                core_release_cycle <= core_cycle + 1;
+                core_out_time <= $realtime;
+            end
+            core_release <= {core_release[0], 1'b1};
+        end
+    end
+
+    always @(posedge clk_link or negedge rst_n) begin
+        if (!rst_n) begin
+            link_release <= 2'b00;
+        end else begin
+            link_release <= {link_release[0], 1'b1};
+        end
+    end
+
+    always @(posedge clk_apb or negedge rst_n) begin
+        if (!rst_n) begin
+            apb_release <= 2'b00;
+        end else begin
+            if (apb_release == 2'b01) begin
+                apb_release_edge <= apb_edges + 1;
+            end
+            apb_release <= {apb_release[0], 1'b1};
+        end
     end
 
     // Error count and the end of a run
@@ -196,6 +314,23 @@ module tb_sundog_ebc;
         return "read";
     endfunction
 
+    // Clock edges and core cycles of the last transfer: apb_edges at the edge
+    // that starts the first access-phase cycle and at the one that starts the
+    // cycle with apb_pready high; core_cycle at the edge that ends the second
+    // access-phase cycle
+    longint apb_access_edge = 0;
+    longint apb_ready_edge = 0;
+    longint apb_a2_cycle = 0;
+    real apb_access_time = 0.0;
+    real apb_ready_time = 0.0;
+    bit apb_reset_in_access = 1'b0;
+
+    always @(negedge rst_n) begin
+        if (apb_psel) begin
+            apb_reset_in_access = 1'b1;
+        end
+    end
+
     task automatic apb_transfer();
         // Setup phase; the bench drives DRIVE_DELAY after the clock edge
         #(DRIVE_DELAY);
@@ -209,13 +344,29 @@ module tb_sundog_ebc;
         @(posedge clk_apb);
         #(DRIVE_DELAY);
         apb_penable = 1'b1;
+        apb_access_edge = apb_edges;
+        apb_access_time = $realtime - DRIVE_DELAY;
+        apb_a2_cycle = core_cycle_at(apb_access_time + 2.0 * PERIOD_APB);
+        apb_reset_in_access = !core_out;
         apb_answer_cycles = 0;
         forever begin
             @(negedge clk_apb);
             apb_answer_cycles++;
+            if (!core_out) begin
+                apb_reset_in_access = 1'b1;
+            end
             if (apb_pready !== 1'b0 || apb_answer_cycles >= APB_LIMIT) begin
                 break;
             end
+        end
+        apb_ready_edge = apb_edges;
+        apb_ready_time = apb_edge_time;
+
+        // An answer needs the core: no access is answered across a core reset,
+        // interface sections 4 and 6.1
+        if (apb_pready === 1'b1 && apb_pslverr === 1'b0 && (apb_reset_in_access || core_out_time >= apb_access_time)) begin
+            fail($sformatf("APB %s 0x%03h answered without apb_pslverr although the core domain was in reset in its access phase (interface sections 4, 6.1)",
+                           direction(apb_request_write), apb_request_addr));
         end
 
         apb_answer_rdata = apb_prdata;
@@ -337,6 +488,8 @@ module tb_sundog_ebc;
     localparam int P_XDROP_FIRST = 51;
     localparam int P_XDROP_END = 52;
     localparam int P_IN_INDEX = 53;
+    localparam int P_TRIALS = 54;
+    localparam int P_FIRST_WORD = 55;
 
     localparam logic [31:0] FORMAT = 32'h0ebc_0001;
 
@@ -345,6 +498,7 @@ module tb_sundog_ebc;
     localparam int F_LOOPBACK = 1;
     localparam int F_COUNTS = 2;
     localparam int F_XDROP = 3;
+    localparam int F_XCOUNTS = 4;
 
     // Event record kinds, bits [63:56]
     localparam int EV_TIMED = 0;
@@ -352,6 +506,7 @@ module tb_sundog_ebc;
     localparam int EV_PROBE_TAKEN = 2;
     localparam int EV_PROBE_LATE = 3;
     localparam int EV_CONTROL = 4;
+    localparam int EV_FIRST = 5;
 
     // Control opcodes, bits [7:0] of a control record
     localparam int OP_APB = 1;
@@ -477,6 +632,7 @@ module tb_sundog_ebc;
     int loopback_limit = 0;
     int frame_count = 0;
     longint frame_origin = 0;
+    real frame_origin_time = 0.0;
     longint last_frame_cycle = 0;
     logic [255:0] got_frames [0:MAX_FRAMES-1];
 
@@ -504,6 +660,7 @@ module tb_sundog_ebc;
                 if (frame_count == 0) begin
                     // Frame 0 appears in period 1 at f = 8, section 5
                     frame_origin = core_cycle - 40;
+                    frame_origin_time = core_edge_time - 40.0 * period_core;
                 end else if (core_cycle - last_frame_cycle != 32) begin
                     fail($sformatf("frame %0d came %0d cycles after the previous one, not 32",
                                    frame_count, core_cycle - last_frame_cycle));
@@ -540,6 +697,26 @@ module tb_sundog_ebc;
         return word;
     endfunction
 
+    // Frames that the bench makes itself, each driven in a given core cycle
+    // (in the order scheduled), and the cycle and edge time of the last input
+    // frame from the vectors or the bench
+    localparam int MAX_SCHED = 4;
+    int sched_count = 0;
+    longint sched_cycle [0:MAX_SCHED-1];
+    logic [255:0] sched_data [0:MAX_SCHED-1];
+    longint frame_drive_cycle = 0;
+    real frame_drive_time = 0.0;
+
+    function automatic void schedule_frame(input longint cycle, input logic [255:0] data);
+        if (sched_count >= MAX_SCHED) begin
+            fail("more than four bench frames scheduled");
+            return;
+        end
+        sched_cycle[sched_count] = cycle;
+        sched_data[sched_count] = data;
+        sched_count++;
+    endfunction
+
     // Input frames: one cycle of smp_i_valid, driven after the clock edge
     always @(posedge clk_core) begin
         #(DRIVE_DELAY);
@@ -552,6 +729,21 @@ module tb_sundog_ebc;
             smp_i_data = xin_mem[xin_index];
             smp_i_valid = 1'b1;
             xin_pending = 1'b0;
+            frame_drive_cycle = core_cycle;
+            frame_drive_time = core_edge_time;
+        end else if (sched_count > 0 && core_cycle >= sched_cycle[0]) begin
+            if (core_cycle != sched_cycle[0]) begin
+                fail($sformatf("bench frame for core cycle %0d driven in cycle %0d", sched_cycle[0], core_cycle));
+            end
+            smp_i_data = sched_data[0];
+            smp_i_valid = 1'b1;
+            frame_drive_cycle = core_cycle;
+            frame_drive_time = core_edge_time;
+            for (int i = 1; i < sched_count; i++) begin
+                sched_cycle[i - 1] = sched_cycle[i];
+                sched_data[i - 1] = sched_data[i];
+            end
+            sched_count--;
         end else if (input_noise) begin
             smp_i_data = noise_word();
         end
@@ -565,10 +757,13 @@ module tb_sundog_ebc;
     // Set once the first reset pulse has ended
     logic rst_seen = 1'b0;
 
-    // Outputs held low in reset, section 10.1
+    // No port takes or gives a transfer while the logic behind it is in reset:
+    // outputs of a domain in reset, interface section 6.1, and lnk_i_ready low
+    // while the link or the core domain is in reset, section 3.1
     always @(negedge clk_core) begin
-        if (rst_n === 1'b0 && smp_o_valid !== 1'b0) begin
-            fail($sformatf("smp_o_valid is %b with rst_n low", smp_o_valid));
+        if (reset_applied && !core_out && (smp_o_valid !== 1'b0 || smp_o_data !== 256'd0)) begin
+            fail($sformatf("smp_o_valid %b, smp_o_data %0s with the core domain in reset; low and 0 expected (interface section 6.1)",
+                           smp_o_valid, smp_o_data === 256'd0 ? "0" : "not 0"));
         end
         // After stitching tst_so shows each chain's last flop, so only a known level is checked
         if (rst_seen && (^tst_so === 1'bx)) begin
@@ -577,14 +772,54 @@ module tb_sundog_ebc;
     end
 
     always @(negedge clk_link) begin
-        if (rst_n === 1'b0 && (lnk_i_ready !== 1'b0 || lnk_o_valid !== 1'b0)) begin
-            fail($sformatf("lnk_i_ready %b, lnk_o_valid %b with rst_n low", lnk_i_ready, lnk_o_valid));
+        if (reset_applied && (!link_out || !core_out) && lnk_i_ready !== 1'b0) begin
+            fail($sformatf("lnk_i_ready %b with the %s domain in reset (interface sections 3.1, 6.1)",
+                           lnk_i_ready, link_out ? "core" : "link"));
+        end
+        if (reset_applied && !link_out && (lnk_o_valid !== 1'b0 || lnk_o_data !== 32'd0)) begin
+            fail($sformatf("lnk_o_valid %b, lnk_o_data %08h with the link domain in reset; low and 0 expected (interface section 6.1)",
+                           lnk_o_valid, lnk_o_data));
         end
     end
 
     always @(negedge clk_apb) begin
-        if (rst_n === 1'b0 && apb_pready !== 1'b0) begin
-            fail($sformatf("apb_pready is %b with rst_n low", apb_pready));
+        if (reset_applied && !apb_out && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)) begin
+            fail($sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %08h with the APB domain in reset; low expected (interface section 6.1)",
+                           apb_pready, apb_pslverr, apb_prdata));
+        end
+    end
+
+    // The same port checks on a grid of the bench's own (5 ns, offset 0.37 ns),
+    // so that a domain whose clock is stopped is checked too. A domain's outputs
+    // are flop outputs, constant in reset; the grid skips the instant at which
+    // rst_n falls, when the asynchronous reset is still propagating.
+    real rst_fall_time = -1.0;
+    real rst_rise_time = -1.0;
+    longint reset_grid_checks = 0;
+
+    initial begin
+        #0.37;
+        forever begin
+            #5.0;
+            if (reset_applied && $realtime != rst_fall_time) begin
+                reset_grid_checks++;
+                if (core_settled && !core_out && (smp_o_valid !== 1'b0 || smp_o_data !== 256'd0)) begin
+                    fail($sformatf("smp_o_valid %b, smp_o_data %0s with the core domain in reset (interface section 6.1)",
+                                   smp_o_valid, smp_o_data === 256'd0 ? "0" : "not 0"));
+                end
+                if (link_settled && (!link_out || !core_out) && lnk_i_ready !== 1'b0) begin
+                    fail($sformatf("lnk_i_ready %b with the %s domain in reset (interface sections 3.1, 6.1)",
+                                   lnk_i_ready, link_out ? "core" : "link"));
+                end
+                if (link_settled && !link_out && (lnk_o_valid !== 1'b0 || lnk_o_data !== 32'd0)) begin
+                    fail($sformatf("lnk_o_valid %b, lnk_o_data %08h with the link domain in reset (interface section 6.1)",
+                                   lnk_o_valid, lnk_o_data));
+                end
+                if (apb_settled && !apb_out && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)) begin
+                    fail($sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %08h with the APB domain in reset (interface section 6.1)",
+                                   apb_pready, apb_pslverr, apb_prdata));
+                end
+            end
         end
     end
 
@@ -646,6 +881,35 @@ module tb_sundog_ebc;
 
     // Set by a hook to abandon a segment's remaining link traffic
     bit link_abort = 1'b0;
+
+    // The word that the minreset run offers on lnk_i from a reset on; it must
+    // equal FIRST_WORD of tb/gen_vectors.py, which the EV_FIRST record carries.
+    // The link takes it in the first cycle in which lnk_i_ready is high.
+    localparam logic [31:0] FIRST_WORD = 32'hd384_0200;
+    logic [31:0] first_word = FIRST_WORD;
+    bit first_word_sent = 1'b0;
+    bit first_word_pending = 1'b0;
+    bit first_word_release = 1'b0;
+    int first_word_accepts = 0;
+    real first_word_ready_time = 0.0;
+
+    always @(negedge clk_link) begin
+        if (first_word_pending && lnk_i_valid === 1'b1 && lnk_i_data === first_word && lnk_i_ready === 1'b1) begin
+            // lnk_i_ready rose at the last edge; the handshake is at the next one
+            first_word_accepts++;
+            first_word_ready_time = link_edge_time;
+            first_word_pending = 1'b0;
+            first_word_release = 1'b1;
+        end
+    end
+
+    always @(posedge clk_link) begin
+        if (first_word_release) begin
+            #(DRIVE_DELAY);
+            first_word_release = 1'b0;
+            lnk_i_valid = 1'b0;
+        end
+    end
 
     // Waits at link clock edges until the frame counter reaches a cycle; the
     // player then stands DRIVE_DELAY after a clk_link edge
@@ -874,6 +1138,33 @@ module tb_sundog_ebc;
         endcase
     endtask
 
+    // The first word, offered from the reset on, is taken once lnk_i_ready
+    // rises, and lnk_i_ready rises only once the block runs (interface
+    // section 3.1: low while the core clears or has ENABLE at 0)
+    task automatic wait_first_word();
+        int waited;
+        waited = 0;
+        while (first_word_pending && waited < 400) begin
+            @(posedge clk_link);
+            waited++;
+        end
+        if (first_word_pending) begin
+            fail($sformatf("%s: the first word offered from the reset on was not taken within 400 link cycles of the first frame",
+                           segment_name));
+            first_word_pending = 1'b0;
+            lnk_i_valid = 1'b0;
+        end else if (first_word_ready_time < frame_origin_time) begin
+            fail($sformatf("%s: lnk_i_ready high at %0.3f ns, before period 0 began at %0.3f ns (interface section 3.1)",
+                           segment_name, first_word_ready_time, frame_origin_time));
+        end
+        if (first_word_accepts != 1) begin
+            fail($sformatf("%s: the first word was taken %0d times", segment_name, first_word_accepts));
+        end
+        first_word_accepts = 0;
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
+    endtask
+
     task automatic play_segment();
         logic [63:0] record;
         int kind;
@@ -935,6 +1226,12 @@ module tb_sundog_ebc;
                 EV_CONTROL: begin
                     wait_rel(target);
                     do_control(word);
+                end
+                EV_FIRST: begin
+                    if (!first_word_sent || word !== first_word) begin
+                        fail($sformatf("record %0d: the run did not offer the first word %08h before ENABLE", i, word));
+                    end
+                    wait_first_word();
                 end
                 default: fail($sformatf("unknown event kind %0d at record %0d", kind, i));
             endcase
@@ -1098,6 +1395,7 @@ module tb_sundog_ebc;
     task automatic finish_segment();
         int late_expected;
         int frames;
+        logic [31:0] status;
         frames = par_mem[P_FRAMES];
         while (frame_count < frames) begin
             @(posedge clk_core);
@@ -1118,6 +1416,15 @@ module tb_sundog_ebc;
             end
             apb_expect(A_EDGE_COUNT, par_mem[P_EDGE_COUNT], "EDGE_COUNT at the end of the segment");
             apb_expect(A_LATE_COUNT, late_expected, "LATE_COUNT at the end of the segment");
+        end
+        if (par_mem[P_FLAGS][F_XCOUNTS]) begin
+            apb_expect(A_XOUT_COUNT, par_mem[P_XOUT], "XOUT_COUNT at the end of the segment");
+            apb_expect(A_XDROP_COUNT, 32'h0, "XDROP_COUNT at the end of the segment");
+            apb_read(A_STATUS, status);
+            if (status[21:16] != par_mem[P_IN_INDEX][5:0]) begin
+                fail($sformatf("%s: STATUS.IN_INDEX %0d at the end of the segment, model %0d", segment_name,
+                               status[21:16], par_mem[P_IN_INDEX]));
+            end
         end
     endtask
 
@@ -1931,6 +2238,438 @@ module tb_sundog_ebc;
         traffic_run("saturation_0");
     endtask
 
+    // 10. Resets of the minimum length, interface section 6.2: in mid-traffic
+    // at each cycle of each clock-crossing transfer, each domain's reset alone
+    // with the other clocks stopped, all from the start state of the simulator
+
+    // rst_n low for length ns; the first word is offered on lnk_i from the
+    // reset on. A reset never rises or falls within 0.1 ns of a clk_core edge,
+    // where the bench's mirror of the synchronizer would race the block's.
+    int reset_count = 0;
+
+    function automatic bit near_core_edge(input real t);
+        real half;
+        real phase;
+        half = period_core / 2.0;
+        phase = (t - core_edge_time) - half * $floor((t - core_edge_time) / half);
+        return phase < 0.1 || phase > half - 0.1;
+    endfunction
+
+    task automatic min_reset(input real length);
+        frames_expected = 1'b0;
+        while (near_core_edge($realtime) || near_core_edge($realtime + length)) begin
+            #0.3;
+        end
+        rst_fall_time = $realtime;
+        rst_n = 1'b0;
+        lnk_i_valid = 1'b1;
+        lnk_i_data = first_word;
+        first_word_sent = 1'b1;
+        first_word_pending = 1'b1;
+        first_word_accepts = 0;
+        #(length);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+        rst_seen = 1'b1;
+        reset_count++;
+    endtask
+
+    // An access whose access phase begins in the first clk_apb cycle after the
+    // APB domain's release: requested before the first clk_apb edge after
+    // rst_n rises (or after clk_apb restarts), its setup phase is the cycle
+    // before the release edge
+    bit first_access_go = 1'b0;
+    bit first_access_done = 1'b0;
+    logic [31:0] first_access_data = '0;
+    bit first_access_error = 1'b0;
+    int first_access_cycles = 0;
+    longint first_access_edge = 0;
+    logic [31:0] info_word = '0;
+
+    initial begin
+        forever begin
+            wait (first_access_go);
+            apb_access(1'b0, A_INFO, 32'h0, first_access_data, first_access_error, first_access_cycles);
+            first_access_edge = apb_access_edge;
+            first_access_go = 1'b0;
+            first_access_done = 1'b1;
+        end
+    end
+
+    task automatic first_access_start();
+        first_access_done = 1'b0;
+        first_access_go = 1'b1;
+    endtask
+
+    // An answer or an error at once (interface sections 4, 6.1, 7)
+    task automatic first_access_check(input string what);
+        wait (first_access_done);
+        if (first_access_edge != apb_release_edge) begin
+            fail($sformatf("%s: the access phase began at clk_apb edge %0d, the APB domain left reset at edge %0d; the bench missed the first cycle",
+                           what, first_access_edge, apb_release_edge));
+        end
+        if (first_access_error && (first_access_cycles != 2 || first_access_data !== 32'h0)) begin
+            fail($sformatf("%s: the INFO read in the first clk_apb cycle after the APB domain's release failed in access-phase cycle %0d with data %08h, not at once with 0 (interface sections 4, 6.1)",
+                           what, first_access_cycles, first_access_data));
+        end
+        if (!first_access_error && info_word != 0 && first_access_data !== info_word) begin
+            fail($sformatf("%s: the INFO read in the first clk_apb cycle after the APB domain's release returned %08h, not %08h",
+                           what, first_access_data, info_word));
+        end
+    endtask
+
+    // Accesses while the core domain is in reset fail at once
+    task automatic expect_fail_at_once(input string what);
+        int cycles;
+        apb_expect_error(1'b0, A_CTRL, 32'h0, what, cycles);
+        if (cycles != 2) begin
+            fail($sformatf("%s: failed in access-phase cycle %0d, not the second (interface section 4)", what, cycles));
+        end
+        apb_expect_error(1'b1, A_THRESH + 13'd28, 32'h0bad_0007, what, cycles);
+        if (cycles != 2) begin
+            fail($sformatf("%s: write failed in access-phase cycle %0d, not the second (interface section 4)", what, cycles));
+        end
+    endtask
+
+    // Once the core is visible: the clear after reset, reset values, then a
+    // short segment against the model, with the first word counted once
+    task automatic after_reset(input string what);
+        watch_clear(core_release_cycle - 1, core_release_cycle + 1, 256, 1'b0, what);
+        apb_expect(A_CTRL, 32'h0, {what, ": CTRL"});
+        apb_expect(A_EDGE_COUNT, 32'h0, {what, ": EDGE_COUNT"});
+        apb_expect(A_LATE_COUNT, 32'h0, {what, ": LATE_COUNT"});
+        apb_expect(A_XOUT_COUNT, 32'h0, {what, ": XOUT_COUNT"});
+        apb_expect(A_XDROP_COUNT, 32'h0, {what, ": XDROP_COUNT"});
+        apb_expect(A_HTW_MAX, 32'h0, {what, ": HTW_MAX"});
+        apb_expect(A_THRESH + 13'd52, 32'h0, {what, ": THRESH[13]"});
+        apb_expect(A_LEVEL + 13'd52, 32'h0, {what, ": LEVEL[13]"});
+        segment_start("minreset_1");
+        segment_play();
+        segment_finish();
+    endtask
+
+    // Transfers of one sweep step: a u_qin word handshaken at sw_h, an APB
+    // read whose setup phase starts at the first clk_apb edge at or after
+    // sw_h, and a frame in the first core cycle after sw_h that crosses on
+    // every channel (thresholds at their reset value 0), so that u_qout
+    // carries 16 events
+    localparam logic [31:0] SWEEP_WORD = 32'h5000_0000;
+    localparam real SWEEP_STEP = 6.0;
+    real sw_h = 0.0;
+    real sw_setup = 0.0;
+    real sw_fb = 0.0;
+    real sw_fb_link = 0.0;
+    longint sw_fb_cycle = 0;
+    bit sw_apb_go = 1'b0;
+    bit sw_apb_done = 1'b0;
+    real sw_apb_at = 0.0;
+    logic [31:0] sw_apb_data = '0;
+    bit sw_apb_error = 1'b0;
+    int sw_apb_cycles = 0;
+    longint sw_apb_ready_edge = 0;
+    real sw_apb_ready_time = 0.0;
+    bit xout_watch = 1'b0;
+    real xout_watch_from = 0.0;
+    real xout_first_time = 0.0;
+
+    initial begin
+        forever begin
+            wait (sw_apb_go);
+            #(sw_apb_at - $realtime);
+            apb_access(1'b0, A_INFO, 32'h0, sw_apb_data, sw_apb_error, sw_apb_cycles);
+            sw_apb_ready_edge = apb_ready_edge;
+            sw_apb_ready_time = apb_ready_time;
+            sw_apb_go = 1'b0;
+            sw_apb_done = 1'b1;
+        end
+    end
+
+    // The first outbound event on lnk_o after a given time: the cycle in
+    // which lnk_o_valid is first high
+    always @(negedge clk_link) begin
+        if (xout_watch && link_edge_time >= xout_watch_from && lnk_o_valid === 1'b1) begin
+            xout_first_time = link_edge_time;
+            xout_watch = 1'b0;
+        end
+    end
+
+    function automatic logic [255:0] level_frame(input int value);
+        logic [255:0] data;
+        for (int c = 0; c < 16; c++) begin
+            data[16 * c +: 16] = 16'(value);
+        end
+        return data;
+    endfunction
+
+    task automatic sweep_launch();
+        real eq;
+        real setup;
+        longint cycle;
+        // Offer the word 60 link cycles on, so that the frames before it can be placed
+        eq = link_edge_time + 8.0 * 60.0;
+        sw_h = eq + 8.0;
+        setup = apb_edge_time + 20.0 * $ceil((sw_h - apb_edge_time) / 20.0);
+        sw_setup = setup;
+        sw_apb_at = setup - 20.0 + DRIVE_DELAY;
+        cycle = core_cycle_at(sw_h) + 1;
+        sw_fb_cycle = cycle;
+        sw_fb = core_edge_time + real'(cycle - core_cycle) * period_core;
+        sw_fb_link = eq + 8.0 * $floor((sw_fb - eq) / 8.0);
+        // Two frames below the thresholds of 0 (the second gives no event), then one above
+        schedule_frame(cycle - 60, level_frame(-2000));
+        schedule_frame(cycle - 40, level_frame(-2000));
+        schedule_frame(cycle, level_frame(2000));
+        sw_apb_done = 1'b0;
+        sw_apb_go = 1'b1;
+        xout_watch_from = sw_fb;
+        xout_watch = 1'b1;
+        #(eq + DRIVE_DELAY - $realtime);
+        lnk_i_valid = 1'b1;
+        lnk_i_data = SWEEP_WORD;
+        @(negedge clk_link);
+        if (lnk_i_ready !== 1'b1) begin
+            fail("sweep: lnk_i_ready low when the u_qin word was offered");
+        end
+        @(posedge clk_link);
+        if ($realtime != sw_h) begin
+            fail($sformatf("sweep: u_qin handshake at %0.3f ns, planned at %0.3f ns", $realtime, sw_h));
+        end
+        #0.2;
+        lnk_i_valid = 1'b0;
+    endtask
+
+    // Cycles of each transfer in which a reset fell; the number of cycles of
+    // each transfer comes from the reference transfer
+    localparam int COVER = 64;
+    localparam int CV_QIN_LINK = 0;
+    localparam int CV_QOUT_LINK = 1;
+    localparam int CV_QOUT_CORE = 2;
+    localparam int CV_APB_APB = 3;
+    localparam int CV_APB_CORE = 4;
+    int cov [0:4][0:COVER-1];
+    int cov_need [0:4];
+    real ref_qout = 0.0;
+    real ref_apb = 0.0;
+
+    function automatic int cycle_index(input real t, input real from, input real period);
+        if (t < from) begin
+            return -1;
+        end
+        return int'($floor((t - from) / period));
+    endfunction
+
+    function automatic void cover_hit(input int kind, input int index);
+        if (index >= 0 && index < cov_need[kind] && index < COVER) begin
+            cov[kind][index]++;
+        end
+    endfunction
+
+    task automatic report_cover(input int kind, input string what);
+        int hit;
+        string line;
+        hit = 0;
+        line = "";
+        for (int i = 0; i < cov_need[kind] && i < COVER; i++) begin
+            if (cov[kind][i] > 0) begin
+                hit++;
+            end
+            line = {line, $sformatf(" %0d", cov[kind][i])};
+        end
+        $display("COVER %s: %0d of %0d cycles hit by a reset; resets a cycle:%s", what, hit, cov_need[kind], line);
+        if (cov_need[kind] < 2 || hit != cov_need[kind]) begin
+            fail($sformatf("%s: resets fell in %0d of its %0d cycles", what, hit, cov_need[kind]));
+        end
+    endtask
+
+    // A reset aimed at the middle of cycle index of one transfer's cycles
+    function automatic real aimed_time(input int kind, input int index);
+        case (kind)
+            CV_QIN_LINK: return sw_h + (real'(index) + 0.5) * 8.0;
+            CV_QOUT_LINK: return sw_fb_link + (real'(index) + 0.5) * 8.0;
+            CV_QOUT_CORE: return sw_fb + (real'(index) + 0.5) * period_core;
+            CV_APB_APB: return sw_setup + (real'(index) + 0.5) * 20.0;
+            default: return sw_setup + (real'(index) + 0.5) * period_core;
+        endcase
+    endfunction
+
+    task automatic sweep_step(input int step, input bit with_reset, input int aim_kind = -1, input int aim_index = 0);
+        real t_r;
+        real core_seen;
+        bit held;
+        string what;
+        what = $sformatf("sweep reset %0d", step);
+        sweep_launch();
+        if (!with_reset) begin
+            // Reference: the transfers undisturbed
+            wait (sw_apb_done);
+            while (xout_watch) begin
+                @(posedge clk_link);
+            end
+            if (sw_apb_error || sw_apb_data !== info_word) begin
+                fail("sweep reference: INFO read failed or returned the wrong value");
+            end
+            ref_qout = xout_first_time + 8.0 - sw_fb;
+            ref_apb = sw_apb_ready_time + 20.0 - sw_setup;
+            // The 7th core edge after the handshake, interface section 6.1 and specification section 6.1
+            core_seen = core_edge_time + period_core * ($floor((sw_h - core_edge_time) / period_core) + 7.0);
+            cov_need[CV_QIN_LINK] = int'($ceil((core_seen - sw_h) / 8.0));
+            cov_need[CV_QOUT_LINK] = int'($ceil((sw_fb + ref_qout - sw_fb_link) / 8.0));
+            cov_need[CV_QOUT_CORE] = int'($ceil(ref_qout / period_core));
+            cov_need[CV_APB_APB] = int'($floor(ref_apb / 20.0 + 0.5));
+            cov_need[CV_APB_CORE] = int'($ceil(ref_apb / period_core));
+            $display("sweep reference: u_qin word to the core's 7th edge %0d link cycles; frame to the first event on lnk_o %0.3f ns (%0d link, %0d core cycles); APB read setup to the end of its apb_pready cycle %0.0f ns (%0d clk_apb, %0d core cycles)",
+                     cov_need[CV_QIN_LINK], ref_qout, cov_need[CV_QOUT_LINK], cov_need[CV_QOUT_CORE], ref_apb,
+                     cov_need[CV_APB_APB], cov_need[CV_APB_CORE]);
+            for (int k = 0; k < 5; k++) begin
+                for (int i = 0; i < COVER; i++) begin
+                    cov[k][i] = 0;
+                end
+            end
+            repeat (300) begin
+                @(posedge clk_link);
+            end
+            return;
+        end
+        t_r = sw_h + 0.5 + SWEEP_STEP * real'(step);
+        if (aim_kind >= 0) begin
+            t_r = aimed_time(aim_kind, aim_index);
+            what = $sformatf("aimed reset %0d.%0d", aim_kind, aim_index);
+        end
+        #(t_r - $realtime);
+        min_reset(80.0);
+        t_r = rst_fall_time;
+        cover_hit(CV_QIN_LINK, cycle_index(t_r, sw_h, 8.0));
+        cover_hit(CV_QOUT_LINK, cycle_index(t_r, sw_fb_link, 8.0));
+        cover_hit(CV_QOUT_CORE, cycle_index(t_r, sw_fb, period_core));
+        cover_hit(CV_APB_APB, cycle_index(t_r, sw_setup, 20.0));
+        cover_hit(CV_APB_CORE, cycle_index(t_r, sw_setup, period_core));
+        held = !sw_apb_done;
+        if (!held) begin
+            if (sw_apb_error || sw_apb_data !== info_word) begin
+                fail($sformatf("%s: INFO read answered before the reset with error %0d, data %08h", what, sw_apb_error, sw_apb_data));
+            end
+            first_access_start();
+            first_access_check(what);
+        end else begin
+            // The access held through the reset is taken as a new access once the
+            // APB domain leaves reset and fails at once (interface section 7)
+            wait (sw_apb_done);
+            if (!sw_apb_error || sw_apb_ready_edge != apb_release_edge + 1) begin
+                fail($sformatf("%s: the APB read held through the reset ended at clk_apb edge %0d with apb_pslverr %0d; apb_pready at edge %0d (the second access-phase cycle after the release) with apb_pslverr expected (interface section 7)",
+                               what, sw_apb_ready_edge, sw_apb_error, apb_release_edge + 1));
+            end
+        end
+        after_reset(what);
+    endtask
+
+    // Each domain's reset alone: the other clocks stopped through the reset,
+    // restarted one after the other. Domains: 0 core, 1 link, 2 APB.
+    function automatic string domain_name(input int domain);
+        case (domain)
+            0: return "core";
+            1: return "link";
+            default: return "APB";
+        endcase
+    endfunction
+
+    task automatic set_clock(input int domain, input bit on);
+        case (domain)
+            0: core_clock_on = on;
+            1: link_clock_on = on;
+            default: apb_clock_on = on;
+        endcase
+    endtask
+
+    task automatic domain_reset(input int alone, input int second, input int third);
+        real length;
+        string what;
+        int order [2];
+        what = $sformatf("%s reset alone, then %s, then %s clock", domain_name(alone), domain_name(second), domain_name(third));
+        set_clock(second, 1'b0);
+        set_clock(third, 1'b0);
+        #60.0;
+        // 4 periods of the slowest running functional clock, interface section 6.2
+        length = alone == 0 ? 4.0 * period_core : (alone == 1 ? 4.0 * PERIOD_LINK : 4.0 * PERIOD_APB);
+        min_reset(length);
+        $display("%s: rst_n low for %0.3f ns", what, length);
+        if (alone == 2) begin
+            first_access_start();
+            first_access_check(what);
+            expect_fail_at_once({what, ": access with the core domain in reset"});
+        end
+        #400.0;
+        if (alone == 1) begin
+            check_ready_low(30, {what, ": with the core domain in reset"});
+        end
+        order[0] = second;
+        order[1] = third;
+        foreach (order[i]) begin
+            set_clock(order[i], 1'b1);
+            if (order[i] == 2) begin
+                first_access_start();
+                first_access_check({what, ": APB clock restarted"});
+                if (!core_out) begin
+                    expect_fail_at_once({what, ": access with the core domain in reset"});
+                end
+            end
+            #400.0;
+            if (order[i] == 1 || (order[i] == 0 && link_out)) begin
+                check_ready_low(30, {what, ": with ENABLE 0 after reset"});
+            end
+        end
+        after_reset(what);
+    endtask
+
+    task automatic run_minreset();
+        int steps;
+        // From the simulator's start state (random with +verilator+rand+reset+2)
+        #1.7;
+        $display("start state: apb_prdata %08h, lnk_o_data %08h, smp_o_data[63:0] %016h",
+                 apb_prdata, lnk_o_data, smp_o_data[63:0]);
+        min_reset(80.0);
+        first_access_start();
+        first_access_check("first reset");
+        watch_clear(core_release_cycle - 1, core_release_cycle + 1, 256, 1'b0, "first reset");
+        apb_read(A_INFO, info_word);
+        if (!first_access_error && first_access_data !== info_word) begin
+            fail($sformatf("first reset: the first INFO read returned %08h, INFO is %08h", first_access_data, info_word));
+        end
+        load_kernel_apb();
+        segment_start("minreset_0");
+        segment_play();
+        segment_finish();
+
+        // rst_n of 80 ns with all clocks running, stepped by 6 ns through the transfers
+        sweep_step(0, 1'b0);
+        steps = int'($ceil((cov_need[CV_APB_APB] + 1) * 20.0 / SWEEP_STEP)) + 2;
+        for (int step = 0; step < steps; step++) begin
+            sweep_step(step, 1'b1);
+        end
+        // A cycle that the grid missed (its anchors move with the clock phases) gets a reset of its own
+        for (int kind = 0; kind < 5; kind++) begin
+            for (int i = 0; i < cov_need[kind] && i < COVER; i++) begin
+                if (cov[kind][i] == 0) begin
+                    sweep_step(0, 1'b1, kind, i);
+                end
+            end
+        end
+        report_cover(CV_QIN_LINK, "u_qin word, link cycles from the lnk_i handshake to the 7th core edge");
+        report_cover(CV_QOUT_LINK, "u_qout event, link cycles from the input frame to lnk_o");
+        report_cover(CV_QOUT_CORE, "u_qout event, core cycles from the input frame to lnk_o");
+        report_cover(CV_APB_APB, "APB read, clk_apb cycles from the setup phase to apb_pready");
+        report_cover(CV_APB_CORE, "APB read, core cycles from the setup phase to apb_pready");
+
+        // Each domain alone, the others restarted in each order
+        domain_reset(0, 1, 2);
+        domain_reset(0, 2, 1);
+        domain_reset(1, 0, 2);
+        domain_reset(1, 2, 0);
+        domain_reset(2, 0, 1);
+        domain_reset(2, 1, 0);
+        $display("minreset: %0d resets, port checks in reset on the 5 ns grid %0d times", reset_count, reset_grid_checks);
+        report_htw();
+    endtask
+
     // Watchdog
     real watchdog_us = 1200.0;
 
@@ -1951,7 +2690,7 @@ module tb_sundog_ebc;
         end
         $display("RUN %s, clk_core period %0.3f ns", test_name, period_core);
         case (test_name)
-            "workload", "close", "window", "fullqueue", "crossing", "apb", "corestop", "reset", "saturation": begin
+            "workload", "close", "window", "fullqueue", "crossing", "apb", "corestop", "reset", "saturation", "minreset": begin
                 run_selected = 1'b1;
             end
             default: begin
@@ -2029,6 +2768,14 @@ module tb_sundog_ebc;
         wait (run_selected);
         if (test_name == "saturation") begin
             run_saturation();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "minreset") begin
+            run_minreset();
             finish_run();
         end
     end

@@ -1,11 +1,14 @@
 #!/bin/bash
 # Builds tb_sundog_ebc with Verilator against rtl/ and runs every bench run.
-# Usage: [RTL_DIR=DIR] [BENCH_OUT=DIR] tests/run_bench.sh [--poppy] [RUN ...]
+# Usage: [RTL_DIR=DIR] [BENCH_OUT=DIR] tests/run_bench.sh [--poppy] [RUN[:SEED] ...]
 # RTL_DIR (default rtl) names the folder of the RTL under test, e.g. a copy
 # with another default LANES; its logs go to BENCH_OUT/SIMULATOR_NAME.
 # BENCH_OUT (default build/bench) is the folder of builds and logs.
 # A run passes when its last line, after the simulator's own "- " report
 # lines, is BENCH PASS, with no BENCH FAIL, %Error or failed assertion.
+# Every variable without an initial value starts at a random value
+# (--x-initial unique, +verilator+rand+reset+2) from the run's seed, 1 unless
+# the run is named RUN:SEED; the minreset run runs with seeds 1, 2 and 3.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -18,7 +21,7 @@ fi
 
 runs="$*"
 if [ -z "$runs" ]; then
-    runs="workload close window fullqueue crossing apb corestop reset saturation"
+    runs="workload close window fullqueue crossing apb corestop reset saturation minreset:1 minreset:2 minreset:3"
 fi
 
 period_ns=6.998
@@ -42,7 +45,7 @@ files="tb/tb_sundog_ebc.sv $(ls "$rtl_dir"/*.v)
 start=$(date +%s.%N)
 if [ "$simulator" = verilator ]; then
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        +define+FUNCTIONAL --top-module tb_sundog_ebc \
+        +define+FUNCTIONAL --x-initial unique --top-module tb_sundog_ebc \
         -Mdir "$out/obj" $files > "$out/build.log" 2>&1
     status=$?
     if [ $status -ne 0 ] || [ ! -x "$out/obj/Vtb_sundog_ebc" ]; then
@@ -66,13 +69,20 @@ printf "build %s against %s: %.1f s\n" "$simulator" "$rtl_dir" "$build_time"
 passed=0
 failed=0
 total=0
-for run in $runs; do
+for entry in $runs; do
+    run=${entry%%:*}
+    seed=1
     log="$out/$run.log"
+    if [ "$entry" != "$run" ]; then
+        seed=${entry#*:}
+        log="$out/${run}_seed$seed.log"
+    fi
     start=$(date +%s.%N)
     if [ "$simulator" = verilator ]; then
-        timeout 300 "$out/obj/Vtb_sundog_ebc" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+        timeout 300 "$out/obj/Vtb_sundog_ebc" "+verilator+seed+$seed" +verilator+rand+reset+2 \
+            "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
     else
-        timeout 1800 poppy sim -f "$out/poppy.f" --top tb_sundog_ebc --seed 1 --threads 2 --build-threads 2 \
+        timeout 1800 poppy sim -f "$out/poppy.f" --top tb_sundog_ebc --seed "$seed" --threads 2 --build-threads 2 \
             "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
     fi
     status=$?
@@ -94,7 +104,7 @@ for run in $runs; do
     else
         failed=$((failed + 1))
     fi
-    printf "%-11s %s %6.2f s  %s\n" "$run" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    printf "%-11s %s %6.2f s  %s\n" "$entry" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
 done
 
 printf "runs together: %.2f s wall time\n" "$total"
