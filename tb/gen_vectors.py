@@ -816,7 +816,7 @@ TRIAL_THRESH = 3
 # from the write to the frame (THRESH)
 XDET_OFFSETS = range(2, 34)
 THRESH_OFFSETS = range(-3, 4)
-CAL_WRITES = 3
+CAL_WRITES = 14
 
 
 class MeetingSet:

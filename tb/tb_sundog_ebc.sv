@@ -1671,6 +1671,7 @@ module tb_sundog_ebc;
             fail($sformatf("STATUS.IN_INDEX %0d, model %0d", status[21:16], par_mem[P_IN_INDEX]));
         end
         report_htw();
+        play_trials();
     endtask
 
     // 6. APB registers, kernel load and readback, error responses of section 9
@@ -2372,11 +2373,17 @@ module tb_sundog_ebc;
     real xout_watch_from = 0.0;
     real xout_first_time = 0.0;
 
+    bit sw_apb_write = 1'b0;
+    logic [12:0] sw_apb_addr = A_INFO;
+    logic [31:0] sw_apb_wdata = '0;
+    real sw_apb_access_time = 0.0;
+
     initial begin
         forever begin
             wait (sw_apb_go);
             #(sw_apb_at - $realtime);
-            apb_access(1'b0, A_INFO, 32'h0, sw_apb_data, sw_apb_error, sw_apb_cycles);
+            apb_access(sw_apb_write, sw_apb_addr, sw_apb_wdata, sw_apb_data, sw_apb_error, sw_apb_cycles);
+            sw_apb_access_time = apb_access_time;
             sw_apb_ready_edge = apb_ready_edge;
             sw_apb_ready_time = apb_ready_time;
             sw_apb_go = 1'b0;
@@ -2668,6 +2675,366 @@ module tb_sundog_ebc;
         domain_reset(2, 1, 0);
         $display("minreset: %0d resets, port checks in reset on the 5 ns grid %0d times", reset_count, reset_grid_checks);
         report_htw();
+    endtask
+
+    // 5b. Requests that meet, interface section 7: XDET_ENABLE written 0 with
+    // crossings pending or divided, THRESH[c] written against an input frame.
+    // Trials of the crossing run's second segment, crossing_1.
+    //
+    // The core cycle W in which the core performs an APB write follows from
+    // the clock phases: the request crosses to clk_core through a
+    // synchronizer, so W - (the core cycle in progress at the first
+    // access-phase edge) takes one of two values, depending on the phase of
+    // that edge within the core period. The bench measures it with CTRL
+    // writes that raise ENABLE: the first frame after ENABLE rises is 298
+    // cycles after W (CLEAR_BUSY high for 257 cycles from W + 1, frame 0 at
+    // f = 8 of period 1; interface sections 3.3 and 5.2). Trials place their
+    // write at a phase within 0.05 ns of a calibrated phase whose neighbours
+    // (about 0.5 ns either side) gave the same value, so the step lies at
+    // least 0.45 ns away; each XDET_ENABLE trial measures W again in the same way.
+    localparam int MAX_TRIALS = 128;
+    localparam int MAX_CAL = 32;
+    localparam int TRIAL_CAL = 1;
+    localparam int TRIAL_XDET = 2;
+    localparam int TRIAL_THRESH = 3;
+    localparam real PHASE_TOLERANCE = 0.05;
+
+    logic [127:0] trial_mem [0:MAX_TRIALS-1];
+    int cal_count = 0;
+    real cal_phase [0:MAX_CAL-1];
+    int cal_k [0:MAX_CAL-1];
+    bit cal_usable [0:MAX_CAL-1];
+    real trial_margin_min = 100.0;
+
+    // Phase of time t within the core period, from the last clk_core edge
+    function automatic real core_phase(input real t);
+        real d;
+        d = t - core_edge_time;
+        return d - period_core * $floor(d / period_core);
+    endfunction
+
+    function automatic real circular(input real a, input real b);
+        real d;
+        d = a - b;
+        d = d - period_core * $floor(d / period_core);
+        return d < period_core - d ? d : period_core - d;
+    endfunction
+
+    // First clk_apb edge at least lead ns ahead whose core phase lies within
+    // PHASE_TOLERANCE of target; returns 0 if none within 2000 edges
+    function automatic real edge_at_phase(input real lead, input real target);
+        real t;
+        t = apb_edge_time + 20.0 * $ceil(lead / 20.0);
+        for (int m = 0; m < 2000; m++) begin
+            if (circular(core_phase(t), target) < PHASE_TOLERANCE) begin
+                return t;
+            end
+            t += 20.0;
+        end
+        return 0.0;
+    endfunction
+
+    // A write whose access phase begins at clk_apb edge t_a
+    task automatic timed_write_start(input real t_a, input logic [12:0] addr, input logic [31:0] data);
+        sw_apb_write = 1'b1;
+        sw_apb_addr = addr;
+        sw_apb_wdata = data;
+        sw_apb_at = t_a - 40.0 + DRIVE_DELAY;
+        sw_apb_done = 1'b0;
+        sw_apb_go = 1'b1;
+    endtask
+
+    task automatic timed_write_end(input real t_a, input string what);
+        wait (sw_apb_done);
+        sw_apb_write = 1'b0;
+        sw_apb_addr = A_INFO;
+        if (sw_apb_error) begin
+            fail($sformatf("%s: write answered with apb_pslverr", what));
+        end
+        if (sw_apb_access_time != t_a) begin
+            fail($sformatf("%s: access phase began at %0.3f ns, planned at %0.3f ns", what, sw_apb_access_time, t_a));
+        end
+    endtask
+
+    // ENABLE written 0 (XDET_ENABLE as given); a frame whose f = 8 falls in
+    // the cycle of the write may still come (interface section 5.2)
+    task automatic trial_stop(input logic [31:0] ctrl);
+        apb_write(A_CTRL, ctrl);
+        repeat (64) begin
+            @(posedge clk_core);
+        end
+        frames_expected = 1'b0;
+        frame_count = 0;
+    endtask
+
+    // W of a CTRL write that raised ENABLE, from its first frame
+    task automatic trial_enable_cycle(output longint w);
+        int waited;
+        waited = 0;
+        while (frame_count == 0 && waited < 1000) begin
+            @(posedge clk_core);
+            waited++;
+        end
+        if (frame_count == 0) begin
+            fail("trial: no frame within 1000 core cycles after ENABLE was written 1");
+            w = 0;
+        end else begin
+            w = frame_origin - 258;
+        end
+    endtask
+
+    // Calibrated value of W - cycle for a phase; the chosen phase must lie at
+    // a usable calibration phase
+    task automatic trial_plan(input real lead, output real t_a, output longint w);
+        real margin;
+        int pick;
+        real start;
+        t_a = 0.0;
+        pick = -1;
+        start = apb_edge_time + 20.0 * $ceil(lead / 20.0);
+        for (int m = 0; m < 2000 && pick < 0; m++) begin
+            for (int i = 0; i < cal_count; i++) begin
+                if (cal_usable[i] && circular(core_phase(start + 20.0 * m), cal_phase[i]) < PHASE_TOLERANCE) begin
+                    pick = i;
+                    t_a = start + 20.0 * m;
+                    break;
+                end
+            end
+        end
+        if (pick < 0) begin
+            fail("trial: no clk_apb edge at a calibrated phase within 2000 edges");
+            finish_run();
+        end
+        w = core_cycle_at(t_a) + cal_k[pick];
+        // The step of W - cycle lies beyond both neighbours of the calibration phase
+        margin = circular(core_phase(t_a), cal_phase[(pick + cal_count - 1) % cal_count]);
+        if (circular(core_phase(t_a), cal_phase[(pick + 1) % cal_count]) < margin) begin
+            margin = circular(core_phase(t_a), cal_phase[(pick + 1) % cal_count]);
+        end
+        if (margin < trial_margin_min) begin
+            trial_margin_min = margin;
+        end
+    endtask
+
+    task automatic play_trials();
+        logic [127:0] record;
+        int kind;
+        int offset;
+        int chan;
+        int entry;
+        int xin;
+        int first_start;
+        int first_count;
+        int second_start;
+        int second_count;
+        int expect_start;
+        int expect_count;
+        real t_a;
+        real target;
+        longint w;
+        longint w_measured;
+        longint frame_cycle;
+        longint cycle_at_edge;
+        int cal_index;
+        int xdet_trials;
+        int xdet_offset [0:MAX_TRIALS-1];
+        int xdet_count [0:MAX_TRIALS-1];
+        int latency;
+        bit latency_set;
+        bit seen_none;
+        bit seen_all;
+        int bad;
+        logic [31:0] status;
+        string what;
+
+        input_noise = 1'b0;
+        trial_stop(32'h0);
+        load_segment("crossing_1");
+        $readmemh(vector_path("trial"), trial_mem);
+        for (int c = 0; c < 16; c++) begin
+            apb_write(A_THRESH + 13'(4 * c), par_mem[P_THRESH + c]);
+        end
+        cal_count = 0;
+        for (int i = 0; i < int'(par_mem[P_TRIALS]); i++) begin
+            if (trial_mem[i][127:120] == TRIAL_CAL) begin
+                cal_count++;
+            end
+        end
+        if (cal_count < 8 || cal_count > MAX_CAL) begin
+            fail($sformatf("crossing_1: %0d calibration trials, 8 to %0d expected", cal_count, MAX_CAL));
+            finish_run();
+        end
+
+        // Calibration: ENABLE written 1 at phases spread over the core period
+        for (int i = 0; i < cal_count; i++) begin
+            target = (real'(i) + 0.5) * period_core / real'(cal_count);
+            t_a = edge_at_phase(400.0, target);
+            if (t_a == 0.0) begin
+                fail("calibration: no clk_apb edge at the phase");
+                finish_run();
+            end
+            cycle_at_edge = core_cycle_at(t_a);
+            frames_expected = 1'b1;
+            frame_count = 0;
+            timed_write_start(t_a, A_CTRL, 32'h1);
+            timed_write_end(t_a, "calibration write of CTRL");
+            trial_enable_cycle(w_measured);
+            cal_phase[i] = core_phase(t_a);
+            cal_k[i] = int'(w_measured - cycle_at_edge);
+            trial_stop(32'h0);
+        end
+        // Sort by phase; a phase is usable when both neighbours gave the same value
+        for (int i = 1; i < cal_count; i++) begin
+            for (int j = i; j > 0 && cal_phase[j - 1] > cal_phase[j]; j--) begin
+                real p;
+                int k;
+                p = cal_phase[j];
+                cal_phase[j] = cal_phase[j - 1];
+                cal_phase[j - 1] = p;
+                k = cal_k[j];
+                cal_k[j] = cal_k[j - 1];
+                cal_k[j - 1] = k;
+            end
+        end
+        what = "";
+        for (int i = 0; i < cal_count; i++) begin
+            cal_usable[i] = cal_k[(i + cal_count - 1) % cal_count] == cal_k[i] && cal_k[(i + 1) % cal_count] == cal_k[i];
+            what = {what, $sformatf(" %0.2f:%0d%s", cal_phase[i], cal_k[i], cal_usable[i] ? "" : "*")};
+            if (cal_k[i] < 2 || cal_k[i] > 20 || (cal_k[i] != cal_k[0] && cal_k[i] != cal_k[0] + 1 && cal_k[i] != cal_k[0] - 1)) begin
+                fail($sformatf("calibration: the write at phase %0.3f ns came %0d core cycles after the access phase began",
+                               cal_phase[i], cal_k[i]));
+            end
+        end
+        $display("TRIALS calibration, phase of the first access-phase clk_apb edge in the core period (ns) : core cycles to the write (* next to a step, not used):%s", what);
+
+        // Trials
+        xdet_trials = 0;
+        for (int i = 0; i < int'(par_mem[P_TRIALS]); i++) begin
+            record = trial_mem[i];
+            kind = record[127:120];
+            offset = $signed(record[119:112]);
+            chan = record[111:104];
+            entry = record[103:88];
+            xin = record[87:72];
+            first_start = record[71:56];
+            first_count = record[55:48];
+            second_start = record[47:32];
+            second_count = record[31:24];
+            if (kind == TRIAL_CAL) begin
+                continue;
+            end
+            // XDET_ENABLE 1 (a first frame only sets the state), counters and events from 0
+            if (kind == TRIAL_THRESH) begin
+                apb_list_op(entry);
+            end
+            apb_write(A_CTRL, 32'h2);
+            apb_write(A_XOUT_COUNT, 32'h0);
+            apb_write(A_XDROP_COUNT, 32'h0);
+            xout_count = 0;
+            trial_plan(800.0, t_a, w);
+            if (kind == TRIAL_XDET) begin
+                // Frames: state, crossing on every channel offset cycles before W, one after W (ignored)
+                frame_cycle = w - offset;
+                schedule_frame(frame_cycle - 20, xin_mem[xin]);
+                schedule_frame(frame_cycle, xin_mem[xin + 1]);
+                schedule_frame(w + 20, xin_mem[xin + 2]);
+                frames_expected = 1'b1;
+                frame_count = 0;
+                timed_write_start(t_a, A_CTRL, apb_mem[entry][31:0]);
+                what = $sformatf("XDET_ENABLE trial %0d", xdet_trials);
+                timed_write_end(t_a, what);
+                trial_enable_cycle(w_measured);
+                if (w_measured != w) begin
+                    fail($sformatf("%s: the core performed the write in cycle %0d, predicted %0d", what, w_measured, w));
+                end
+                repeat (200) begin
+                    @(posedge clk_link);
+                end
+                expect_start = first_start;
+                expect_count = xout_count;
+                xdet_offset[xdet_trials] = int'(w_measured - frame_cycle);
+                xdet_count[xdet_trials] = xout_count;
+                xdet_trials++;
+                if (xout_count > first_count) begin
+                    fail($sformatf("%s: %0d events, the crossing frame gives %0d", what, xout_count, first_count));
+                    expect_count = first_count;
+                end
+                apb_read(A_STATUS, status);
+                if (status[21:16] != 6'd0) begin
+                    fail($sformatf("%s: STATUS.IN_INDEX %0d with XDET_ENABLE 0 (interface section 5.2)", what, status[21:16]));
+                end
+                trial_stop(32'h0);
+            end else begin
+                // THRESH[c]: state frame, then the crossing frame offset cycles after W
+                frame_cycle = w + offset;
+                schedule_frame(frame_cycle - 20, xin_mem[xin]);
+                schedule_frame(frame_cycle, xin_mem[xin + 1]);
+                timed_write_start(t_a, apb_mem[entry + 1][44:32], apb_mem[entry + 1][31:0]);
+                what = $sformatf("THRESH[%0d] trial, frame %0d cycles after the write", chan, offset);
+                timed_write_end(t_a, what);
+                repeat (200) begin
+                    @(posedge clk_link);
+                end
+                // A frame in or before the write's cycle uses the old thresholds, a later one the new
+                expect_start = offset <= 0 ? first_start : second_start;
+                expect_count = offset <= 0 ? first_count : second_count;
+                if (xout_count != expect_count) begin
+                    fail($sformatf("%s: %0d events, %0d expected with the %s thresholds (interface section 7)",
+                                   what, xout_count, expect_count, offset <= 0 ? "old" : "new"));
+                end
+                $display("TRIALS %s: %0d events, the %s thresholds' %0d", what, xout_count, offset <= 0 ? "old" : "new", expect_count);
+                apb_write(A_THRESH + 13'(4 * chan), par_mem[P_THRESH + chan]);
+                apb_write(A_CTRL, 32'h0);
+            end
+            bad = 0;
+            for (int e = 0; e < expect_count && e < xout_count; e++) begin
+                if (xout_got[e] !== xout_mem[expect_start + e]) begin
+                    bad++;
+                    if (bad <= 4) begin
+                        fail($sformatf("%s: event %0d got %08h, model %08h", what, e, xout_got[e], xout_mem[expect_start + e]));
+                    end
+                end
+            end
+            apb_expect(A_XOUT_COUNT, xout_count, {what, ": XOUT_COUNT equal to the events on lnk_o"});
+            apb_expect(A_XDROP_COUNT, 32'h0, {what, ": XDROP_COUNT"});
+        end
+
+        // XDET_ENABLE trials: the events written are those whose division ended
+        // by W, one a cycle in channel order, so their count is offset - L
+        // between 0 and 16 for one L (the frame-to-event time, which the
+        // specification leaves open)
+        latency_set = 1'b0;
+        latency = 0;
+        seen_none = 1'b0;
+        seen_all = 1'b0;
+        what = "";
+        for (int t = 0; t < xdet_trials; t++) begin
+            what = {what, $sformatf(" %0d:%0d", xdet_offset[t], xdet_count[t])};
+            if (xdet_count[t] == 0) begin
+                seen_none = 1'b1;
+            end else if (xdet_count[t] == 16) begin
+                seen_all = 1'b1;
+            end else if (!latency_set) begin
+                latency = xdet_offset[t] - xdet_count[t];
+                latency_set = 1'b1;
+            end
+        end
+        $display("TRIALS XDET_ENABLE written 0, core cycles from the crossing frame to the write : events written:%s", what);
+        if (!latency_set || !seen_none || !seen_all) begin
+            fail("XDET_ENABLE trials: the offsets did not span no event, some events and all 16");
+        end
+        for (int t = 0; t < xdet_trials; t++) begin
+            int expected;
+            expected = xdet_offset[t] - latency;
+            expected = expected < 0 ? 0 : (expected > 16 ? 16 : expected);
+            if (xdet_count[t] != expected) begin
+                fail($sformatf("XDET_ENABLE written %0d cycles after the crossing frame: %0d events written, %0d expected with %0d cycles from the frame to the first written event (interface section 7)",
+                               xdet_offset[t], xdet_count[t], expected, latency));
+            end
+        end
+        $display("TRIALS XDET_ENABLE: the first event is written when the write comes %0d or more cycles after the crossing frame", latency + 1);
+        $display("TRIALS: each write at least %0.3f ns of core phase from the nearest calibration phase either side", trial_margin_min);
+        frames_expected = 1'b0;
     endtask
 
     // Watchdog
