@@ -2362,7 +2362,7 @@ module tb_sundog_ebc;
     real sw_fb_link = 0.0;
     longint sw_fb_cycle = 0;
     bit sw_apb_go = 1'b0;
-    bit sw_apb_done = 1'b0;
+    bit sw_apb_done = 1'b1;
     real sw_apb_at = 0.0;
     logic [31:0] sw_apb_data = '0;
     bit sw_apb_error = 1'b0;
@@ -2499,10 +2499,31 @@ module tb_sundog_ebc;
         endcase
     endfunction
 
+    // After rst_n rises: an access that the bench held through the reset is
+    // taken as a new access once the APB domain leaves reset and fails at once
+    // (interface section 7); otherwise the bench starts one in the first
+    // clk_apb cycle after the release
+    int held_accesses = 0;
+    int first_accesses = 0;
+
+    task automatic apb_release_check(input string what);
+        if (!sw_apb_done) begin
+            wait (sw_apb_done);
+            held_accesses++;
+            if (!sw_apb_error || sw_apb_ready_edge != apb_release_edge + 1) begin
+                fail($sformatf("%s: the APB access held through the reset ended at clk_apb edge %0d with apb_pslverr %0d; apb_pready at edge %0d (the second access-phase cycle after the release) with apb_pslverr expected (interface section 7)",
+                               what, sw_apb_ready_edge, sw_apb_error, apb_release_edge + 1));
+            end
+        end else begin
+            first_accesses++;
+            first_access_start();
+            first_access_check(what);
+        end
+    endtask
+
     task automatic sweep_step(input int step, input bit with_reset, input int aim_kind = -1, input int aim_index = 0);
         real t_r;
         real core_seen;
-        bit held;
         string what;
         what = $sformatf("sweep reset %0d", step);
         sweep_launch();
@@ -2545,27 +2566,15 @@ module tb_sundog_ebc;
         #(t_r - $realtime);
         min_reset(80.0);
         t_r = rst_fall_time;
+        if (sw_apb_done && (sw_apb_error || sw_apb_data !== info_word)) begin
+            fail($sformatf("%s: INFO read answered before the reset with error %0d, data %08h", what, sw_apb_error, sw_apb_data));
+        end
         cover_hit(CV_QIN_LINK, cycle_index(t_r, sw_h, 8.0));
         cover_hit(CV_QOUT_LINK, cycle_index(t_r, sw_fb_link, 8.0));
         cover_hit(CV_QOUT_CORE, cycle_index(t_r, sw_fb, period_core));
         cover_hit(CV_APB_APB, cycle_index(t_r, sw_setup, 20.0));
         cover_hit(CV_APB_CORE, cycle_index(t_r, sw_setup, period_core));
-        held = !sw_apb_done;
-        if (!held) begin
-            if (sw_apb_error || sw_apb_data !== info_word) begin
-                fail($sformatf("%s: INFO read answered before the reset with error %0d, data %08h", what, sw_apb_error, sw_apb_data));
-            end
-            first_access_start();
-            first_access_check(what);
-        end else begin
-            // The access held through the reset is taken as a new access once the
-            // APB domain leaves reset and fails at once (interface section 7)
-            wait (sw_apb_done);
-            if (!sw_apb_error || sw_apb_ready_edge != apb_release_edge + 1) begin
-                fail($sformatf("%s: the APB read held through the reset ended at clk_apb edge %0d with apb_pslverr %0d; apb_pready at edge %0d (the second access-phase cycle after the release) with apb_pslverr expected (interface section 7)",
-                               what, sw_apb_ready_edge, sw_apb_error, apb_release_edge + 1));
-            end
-        end
+        apb_release_check(what);
         after_reset(what);
     endtask
 
@@ -2592,16 +2601,18 @@ module tb_sundog_ebc;
         string what;
         int order [2];
         what = $sformatf("%s reset alone, then %s, then %s clock", domain_name(alone), domain_name(second), domain_name(third));
+        // In traffic: a u_qin word, an APB read and a frame crossing on every channel in flight
+        sweep_launch();
+        #(sw_h + 30.0 - $realtime);
         set_clock(second, 1'b0);
         set_clock(third, 1'b0);
-        #60.0;
+        #12.0;
         // 4 periods of the slowest running functional clock, interface section 6.2
         length = alone == 0 ? 4.0 * period_core : (alone == 1 ? 4.0 * PERIOD_LINK : 4.0 * PERIOD_APB);
         min_reset(length);
         $display("%s: rst_n low for %0.3f ns", what, length);
         if (alone == 2) begin
-            first_access_start();
-            first_access_check(what);
+            apb_release_check(what);
             expect_fail_at_once({what, ": access with the core domain in reset"});
         end
         #400.0;
@@ -2613,8 +2624,7 @@ module tb_sundog_ebc;
         foreach (order[i]) begin
             set_clock(order[i], 1'b1);
             if (order[i] == 2) begin
-                first_access_start();
-                first_access_check({what, ": APB clock restarted"});
+                apb_release_check({what, ": APB clock restarted"});
                 if (!core_out) begin
                     expect_fail_at_once({what, ": access with the core domain in reset"});
                 end
@@ -2627,6 +2637,26 @@ module tb_sundog_ebc;
         after_reset(what);
     endtask
 
+    // A second reset while the APB side's synchronizer carries the core
+    // domain's release: in the clk_apb cycle before the first edge after rst_n
+    // rises, and in each of the next four (the APB domain leaves reset at the
+    // second edge and sees the core at the earliest two edges later)
+    task automatic sync_step(input int bin);
+        real edge1;
+        real t_r2;
+        string what;
+        what = $sformatf("second reset in clk_apb cycle %0d after rst_n rose", bin);
+        min_reset(80.0);
+        edge1 = apb_edge_time + 20.0;
+        t_r2 = bin == 0 ? (rst_rise_time + edge1) / 2.0 : edge1 + 20.0 * real'(bin - 1) + 10.0;
+        #(t_r2 - $realtime);
+        $display("%s: %0.3f ns after rst_n rose, the core domain %s", what, t_r2 - rst_rise_time,
+                 core_out ? "out of reset" : "still in reset");
+        min_reset(80.0);
+        apb_release_check(what);
+        after_reset(what);
+    endtask
+
     task automatic run_minreset();
         int steps;
         // From the simulator's start state (random with +verilator+rand+reset+2)
@@ -2634,8 +2664,7 @@ module tb_sundog_ebc;
         $display("start state: apb_prdata %08h, lnk_o_data %08h, smp_o_data[63:0] %016h",
                  apb_prdata, lnk_o_data, smp_o_data[63:0]);
         min_reset(80.0);
-        first_access_start();
-        first_access_check("first reset");
+        apb_release_check("first reset");
         watch_clear(core_release_cycle - 1, core_release_cycle + 1, 256, 1'b0, "first reset");
         apb_read(A_INFO, info_word);
         if (!first_access_error && first_access_data !== info_word) begin
@@ -2673,7 +2702,12 @@ module tb_sundog_ebc;
         domain_reset(1, 2, 0);
         domain_reset(2, 0, 1);
         domain_reset(2, 1, 0);
-        $display("minreset: %0d resets, port checks in reset on the 5 ns grid %0d times", reset_count, reset_grid_checks);
+        // The APB side's reset-state synchronizer in each cycle of its transfer
+        for (int bin = 0; bin < 5; bin++) begin
+            sync_step(bin);
+        end
+        $display("minreset: %0d resets; after them %0d accesses held through a reset, %0d started in the first clk_apb cycle after the release; port checks in reset on the 5 ns grid %0d times",
+                 reset_count, held_accesses, first_accesses, reset_grid_checks);
         report_htw();
     endtask
 
@@ -3041,6 +3075,9 @@ module tb_sundog_ebc;
     real watchdog_us = 1200.0;
 
     initial begin
+        if ($test$plusargs("test=minreset")) begin
+            watchdog_us = 2500.0;
+        end
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: run %s still running after %0.0f us", test_name, watchdog_us));
