@@ -2875,6 +2875,11 @@ module tb_sundog_ebc;
         int xdet_count [0:MAX_TRIALS-1];
         int latency;
         bit latency_set;
+        int count_trials;
+        int count_offset [0:MAX_TRIALS-1];
+        int count_left [0:MAX_TRIALS-1];
+        int write_latency;
+        bit write_latency_set;
         bit seen_none;
         bit seen_all;
         int bad;
@@ -3033,6 +3038,78 @@ module tb_sundog_ebc;
             apb_expect(A_XDROP_COUNT, 32'h0, {what, ": XDROP_COUNT"});
         end
 
+        // Counter trials on the frames of the XDET_ENABLE trials: XOUT_COUNT
+        // written (cleared) offset cycles after the crossing frame with
+        // XDET_ENABLE 1. The write wins over an event counted in its cycle
+        // (interface section 7), so XOUT_COUNT then holds the events written
+        // after W: 16 - (offset + 1 - E), E the cycle after the frame in which
+        // the first event is written, between 0 and 16
+        count_trials = 0;
+        apb_write(A_CTRL, 32'h2);
+        for (int i = 0; i < int'(par_mem[P_TRIALS]); i++) begin
+            record = trial_mem[i];
+            if (record[127:120] != TRIAL_XDET) begin
+                continue;
+            end
+            offset = $signed(record[119:112]);
+            xin = record[87:72];
+            first_start = record[71:56];
+            apb_write(A_CTRL, 32'h0);
+            apb_write(A_CTRL, 32'h2);
+            xout_count = 0;
+            trial_plan(800.0, t_a, w);
+            frame_cycle = w - offset;
+            schedule_frame(frame_cycle - 20, xin_mem[xin]);
+            schedule_frame(frame_cycle, xin_mem[xin + 1]);
+            what = $sformatf("XOUT_COUNT written %0d cycles after the crossing frame", offset);
+            timed_write_start(t_a, A_XOUT_COUNT, 32'h0);
+            timed_write_end(t_a, what);
+            repeat (200) begin
+                @(posedge clk_link);
+            end
+            apb_read(A_XOUT_COUNT, status);
+            count_offset[count_trials] = offset;
+            count_left[count_trials] = status;
+            count_trials++;
+            if (xout_count != 16) begin
+                fail($sformatf("%s: %0d events on lnk_o, 16 expected", what, xout_count));
+            end
+            bad = 0;
+            for (int e = 0; e < 16 && e < xout_count; e++) begin
+                if (xout_got[e] !== xout_mem[first_start + e]) begin
+                    bad++;
+                    if (bad <= 4) begin
+                        fail($sformatf("%s: event %0d got %08h, model %08h", what, e, xout_got[e], xout_mem[first_start + e]));
+                    end
+                end
+            end
+        end
+        apb_write(A_CTRL, 32'h0);
+        write_latency_set = 1'b0;
+        write_latency = 0;
+        what = "";
+        for (int t = 0; t < count_trials; t++) begin
+            what = {what, $sformatf(" %0d:%0d", count_offset[t], count_left[t])};
+            if (count_left[t] > 0 && count_left[t] < 16 && !write_latency_set) begin
+                write_latency = count_offset[t] + 1 - (16 - count_left[t]);
+                write_latency_set = 1'b1;
+            end
+        end
+        $display("TRIALS XOUT_COUNT written with XDET_ENABLE 1, core cycles from the crossing frame to the write : XOUT_COUNT after:%s", what);
+        if (!write_latency_set) begin
+            fail("counter trials: no write fell among the 16 events' write cycles");
+        end
+        for (int t = 0; t < count_trials; t++) begin
+            int written;
+            written = count_offset[t] + 1 - write_latency;
+            written = written < 0 ? 0 : (written > 16 ? 16 : written);
+            if (count_left[t] != 16 - written) begin
+                fail($sformatf("XOUT_COUNT written %0d cycles after the crossing frame reads %0d, %0d expected with the first event written %0d cycles after the frame (interface section 7: the write wins)",
+                               count_offset[t], count_left[t], 16 - written, write_latency));
+            end
+        end
+        $display("TRIALS counters: the 16 events are written in cycles %0d to %0d after the crossing frame", write_latency, write_latency + 15);
+
         // XDET_ENABLE trials: the events written are those whose division ended
         // by W, one a cycle in channel order, so their count is offset - L
         // between 0 and 16 for one L (the frame-to-event time, which the
@@ -3067,6 +3144,12 @@ module tb_sundog_ebc;
             end
         end
         $display("TRIALS XDET_ENABLE: the first event is written when the write comes %0d or more cycles after the crossing frame", latency + 1);
+        // With the write in cycle W, the event written in W + 1 (its division
+        // ended in W) is the last one: count = offset + 2 - E
+        if (latency_set && write_latency_set && latency != write_latency - 2) begin
+            fail($sformatf("XDET_ENABLE written 0: with the events written %0d to %0d cycles after the frame, a write %0d cycles after it let %0d events through; the last event written must be the one of the cycle after the write (interface section 7)",
+                           write_latency, write_latency + 15, write_latency, write_latency - latency));
+        end
         $display("TRIALS: each write at least %0.3f ns of core phase from the nearest calibration phase either side", trial_margin_min);
         frames_expected = 1'b0;
     endtask
