@@ -2244,21 +2244,25 @@ module tb_sundog_ebc;
     // with the other clocks stopped, all from the start state of the simulator
 
     // rst_n low for length ns; the first word is offered on lnk_i from the
-    // reset on. A reset never rises or falls within 0.1 ns of a clk_core edge,
-    // where the bench's mirror of the synchronizer would race the block's.
+    // reset on. A reset never rises or falls within 0.1 ns of an edge of
+    // clk_core, clk_link or clk_apb, where the bench's mirrors and monitors
+    // would race the block's asynchronous reset.
     int reset_count = 0;
 
-    function automatic bit near_core_edge(input real t);
-        real half;
+    function automatic bit near_edge(input real t, input real last_edge, input real half);
         real phase;
-        half = period_core / 2.0;
-        phase = (t - core_edge_time) - half * $floor((t - core_edge_time) / half);
+        phase = (t - last_edge) - half * $floor((t - last_edge) / half);
         return phase < 0.1 || phase > half - 0.1;
+    endfunction
+
+    function automatic bit near_clock_edge(input real t);
+        return near_edge(t, core_edge_time, period_core / 2.0) || near_edge(t, link_edge_time, PERIOD_LINK / 2.0)
+               || near_edge(t, apb_edge_time, PERIOD_APB / 2.0);
     endfunction
 
     task automatic min_reset(input real length);
         frames_expected = 1'b0;
-        while (near_core_edge($realtime) || near_core_edge($realtime + length)) begin
+        while (near_clock_edge($realtime) || near_clock_edge($realtime + length)) begin
             #0.3;
         end
         rst_fall_time = $realtime;
