@@ -314,13 +314,12 @@ module tb_sundog_ebc;
         return "read";
     endfunction
 
-    // Clock edges and core cycles of the last transfer: apb_edges at the edge
-    // that starts the first access-phase cycle and at the one that starts the
-    // cycle with apb_pready high; core_cycle at the edge that ends the second
-    // access-phase cycle
+    // Clock edges of the last transfer: apb_edges and the time of the edge that
+    // starts the first access-phase cycle and of the one that starts the cycle
+    // with apb_pready high; set if the core domain was in reset in its access
+    // phase
     longint apb_access_edge = 0;
     longint apb_ready_edge = 0;
-    longint apb_a2_cycle = 0;
     real apb_access_time = 0.0;
     real apb_ready_time = 0.0;
     bit apb_reset_in_access = 1'b0;
@@ -346,7 +345,6 @@ module tb_sundog_ebc;
         apb_penable = 1'b1;
         apb_access_edge = apb_edges;
         apb_access_time = $realtime - DRIVE_DELAY;
-        apb_a2_cycle = core_cycle_at(apb_access_time + 2.0 * PERIOD_APB);
         apb_reset_in_access = !core_out;
         apb_answer_cycles = 0;
         forever begin
