@@ -2964,6 +2964,10 @@ module tb_sundog_ebc;
             if (kind == TRIAL_CAL) begin
                 continue;
             end
+            if (kind != TRIAL_XDET && kind != TRIAL_THRESH) begin
+                fail($sformatf("crossing_1: trial %0d of unknown kind %0d", i, kind));
+                continue;
+            end
             // XDET_ENABLE 1 (a first frame only sets the state), counters and events from 0
             if (kind == TRIAL_THRESH) begin
                 apb_list_op(entry);
