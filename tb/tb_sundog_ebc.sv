@@ -330,6 +330,13 @@ module tb_sundog_ebc;
         end
     end
 
+    // A transfer that changes address, direction and data after its first
+    // access-phase cycle (off the APB protocol); set by the apb run only
+    bit apb_swap = 1'b0;
+    logic [12:0] apb_swap_addr = '0;
+    logic [31:0] apb_swap_wdata = '0;
+    bit apb_swap_write = 1'b0;
+
     task automatic apb_transfer();
         // Setup phase; the bench drives DRIVE_DELAY after the clock edge
         #(DRIVE_DELAY);
@@ -352,6 +359,18 @@ module tb_sundog_ebc;
             apb_answer_cycles++;
             if (!core_out) begin
                 apb_reset_in_access = 1'b1;
+            end
+            // New values from the second access-phase cycle on, driven after its clock edge
+            if (apb_swap && apb_answer_cycles == 1 && apb_pready === 1'b0) begin
+                fork
+                    begin
+                        @(posedge clk_apb);
+                        #(DRIVE_DELAY);
+                        apb_paddr = apb_swap_addr;
+                        apb_pwdata = apb_swap_wdata;
+                        apb_pwrite = apb_swap_write;
+                    end
+                join_none
             end
             if (apb_pready !== 1'b0 || apb_answer_cycles >= APB_LIMIT) begin
                 break;
@@ -1760,6 +1779,34 @@ module tb_sundog_ebc;
         for (int c = 0; c < 16; c++) begin
             apb_expect(A_THRESH + 13'(4 * c), patterns[c % 4] ^ 32'(c), $sformatf("THRESH[%0d]", c));
         end
+
+        // The block takes address, direction and data at the end of the first access-phase
+        // cycle (interface specification, section 4): a transfer that changes them later acts
+        // on the first cycle's values. A write of THRESH[6] that turns into a read of THRESH[7],
+        // then a read of THRESH[7] that turns into a write of THRESH[6]
+        apb_swap = 1'b1;
+        apb_swap_addr = A_THRESH + 13'd28;
+        apb_swap_wdata = 32'h0bad_0bad;
+        apb_swap_write = 1'b0;
+        apb_access(1'b1, A_THRESH + 13'd24, 32'h5a5a_a5a5, data, error, cycles);
+        apb_swap = 1'b0;
+        if (error) begin
+            fail("THRESH[6] write whose address, direction and data change after the first access-phase cycle: apb_pslverr");
+        end
+        apb_expect(A_THRESH + 13'd24, 32'h5a5a_a5a5, "THRESH[6] after a write whose values change after the first access-phase cycle");
+        apb_expect(A_THRESH + 13'd28, patterns[3] ^ 32'd7, "THRESH[7] after a write to THRESH[6] whose address moves to it after the first access-phase cycle");
+        apb_swap = 1'b1;
+        apb_swap_addr = A_THRESH + 13'd24;
+        apb_swap_wdata = 32'h0bad_0bad;
+        apb_swap_write = 1'b1;
+        apb_access(1'b0, A_THRESH + 13'd28, 32'h0, data, error, cycles);
+        apb_swap = 1'b0;
+        if (error || data !== (patterns[3] ^ 32'd7)) begin
+            fail($sformatf("THRESH[7] read whose values change after the first access-phase cycle: %08h, apb_pslverr %0b; %08h expected",
+                           data, error, patterns[3] ^ 32'd7));
+        end
+        apb_expect(A_THRESH + 13'd24, 32'h5a5a_a5a5, "THRESH[6] after a read of THRESH[7] that turns into a write of it after the first access-phase cycle");
+        apb_write(A_THRESH + 13'd24, patterns[2] ^ 32'd6);
         apb_write(A_LEVEL, 32'h0008_0000);
         apb_expect(A_LEVEL, 32'hfff8_0000, "LEVEL[0] = -524288 reads sign-extended");
         apb_write(A_LEVEL + 13'd4, 32'habc7_ffff);
