@@ -123,17 +123,17 @@ These came from runs and from reasoning during the design. Each is listed with i
      - Placement and clock-tree repair grow the standard-cell area: 52% at the floorplan becomes 54.4% placed and 56.2% after the clock tree.
      - medium
      - The outline is fixed from the routed layout's area at RTL freeze.
-     - ``make utilization`` on the routed database; open.
+     - ``make utilization`` on the routed database: 52.51% of the core that was fixed at RTL freeze for 52%.
    * - P-5
      - The ``clk_core`` feeder and trunk take 1.77 to 1.91 ns against the 0.8 ns budget; insertion is 2.78 ns at the slow corner against 3.0, on placement wire estimates.
      - medium
-     - None yet; the controller takes 0.46 ns of its 1.0 ns and the leaves 0.41 to 0.55 ns of 0.8.
-     - ``scripts/report_clocks.tcl`` (``runs/cts_timing.txt``); to be measured on the routed layout.
+     - None in the tree. On the routed layout the feeder and trunk take 1.154 ns at the slow corner, still over 0.8 ns; the port and controller take 0.403 ns of 1.0 ns and the leaves 0.520 ns of 0.8 ns, so the insertion of 2.077 ns stays under the plan's 2.6 ns and the 3.0 ns limit.
+     - ``make clock-report-routed`` on the routed SPEF of each corner; first measured on placement estimates (``runs/cts_timing.txt``).
    * - P-6
      - The specification and the RTL disagreed in four places: a kernel access was said to take 3 core cycles more (the RTL takes 2 for a read, none for a write); ``XDET_ENABLE`` written 0 was said to stop writes to ``u_qout`` from the next cycle (the RTL still writes the event whose division ends in the cycle of the write); ``STATUS`` was said to reset to 0 (it reads ``0x00000001`` during the clear after reset); ``SAMPLE`` with ``ENABLE`` at 0 was said to hold the last sample drained (it holds the sample of the period in which ``ENABLE`` fell).
      - low
      - The interface specification states the RTL's behaviour in each case; the RTL is unchanged.
-     - Bench ``apb`` run (answer times, ``STATUS``, ``SAMPLE``); the ``XDET_ENABLE`` case is stated only, with no bench check.
+     - Bench ``apb`` run (answer times, ``STATUS``, ``SAMPLE``); bench ``crossing`` run, segment ``crossing_1`` (``XDET_ENABLE`` written 0 at 2 to 33 cycles after a crossing frame).
    * - P-7
      - The flow extracted the routed wires with the kit's ``*.magic.rules`` files, which are written for another extractor: about 0.9 fF a um of wire, a routed setup slack of -7.4 ns at the slow corner where the pattern rules give +0.8 ns. Stages 11 and 13 and the hand-off SPEF used them.
      - high

@@ -96,3 +96,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``rtl_freeze_pass.rst``
+   * - bench with minimum resets and request-meeting trials
+     - fd73bf2
+     - whole sign-off with ``--record`` on the layout of ``13d6378`` (as ``26d02c8``): SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.110
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 830,270
+     - ``signoff_fd73bf2.txt``

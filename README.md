@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, on the layout that `make gds` built from commit `26d02c8`. The summary lines are in [runs/signoff_26d02c8.txt](runs/signoff_26d02c8.txt), the figures in [runs/signoff.csv](runs/signoff.csv), and the pass in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst). The own scripts pass on the same layout. [signoff/pending](signoff/pending) is empty.
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `fd73bf2`, on the layout that `make gds` built at commit `13d6378` (RTL, flow and constraints as at `fd73bf2`; the layout of `26d02c8`, whose pass is in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst)). The summary lines are in [runs/signoff_fd73bf2.txt](runs/signoff_fd73bf2.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own scripts pass on the same layout (`make own-checks-routed`). [signoff/pending](signoff/pending) is empty.
 
 **RTL freeze** is at commit `a0e06fd`. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. The outline was fixed at the same time: 229 rows and 7,360 sites, a die of 3552.96 x 888.30 um (below).
 
@@ -18,9 +18,11 @@ Figures come from that sign-off run unless a row names another.
 |---|---|---|---|
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| bench on the RTL and on both netlists | every run passes | 9 of 9; gate simulation 18 of 18 | sign-off `bench`, `gatesim` |
+| bench on the RTL and on both netlists | every run passes | 10 of 10; gate simulation 20 of 20, each from three random starts and all ones | sign-off `bench`, `gatesim` |
+| resets at the minimum length (80 ns), alone and together, in each cycle of each transfer between clocks, from a random start | every check passes | 57 resets a run, seeds 1 to 3 pass | `tests/run_bench.sh`, run `minreset` |
+| capture controllers | exactly two functional-period pulses a request, no short pulse | 40 requests, each two whole pulses; 17 `tst_cap_core` requests in the bench | `tests/unit/run_periph.sh` (`occ_tb`), bench run `corestop` |
 | coverage | 90% lines and branches | 99.87% and 99.65% | sign-off `coverage` |
-| mutants | 85% all, 70% control | 28 of 30 (93.3%), 18 of 20 (90%) | sign-off `mutants` |
+| mutants | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivors and their reasons in [tb/README.rst](tb/README.rst) | sign-off `mutants` |
 | setup, slow corner, every mode | slack at least 0 | +0.390 ns | sign-off `slack` |
 | hold, every mode and corner | slack at least 0 | +0.110 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
@@ -46,9 +48,11 @@ The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of 
 
 ### Known gaps
 
-- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`. The same-cycle rule of a `THRESH` write is checked only in the slice's unit bench. `XDET_ENABLE` written 0 with divisions in flight is specified but not tested.
+- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`.
+- Of the counters written in the cycle in which they count, only `XOUT_COUNT` is tried; `EDGE_COUNT`, `LATE_COUNT`, `XDROP_COUNT` and `HTW_MAX` are not. The `THRESH` and `XOUT_COUNT` trials place their write by the calibrated clock phase; the write's core cycle is measured again only in the `XDET_ENABLE` trials ([tb/README.rst](tb/README.rst)).
+- Resets are tried at the minimum length of the interface specification, section 6.2, only. From the random start state, a flop whose reset net starts low takes its reset value at its clock's first edge in simulation, so the port checks of the first reset start there.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
-- Mutant survivors have reasons in `tb/README.rst`; the sign-off bars are met.
+- Three mutants survive the sign-off draw (a read enable not gated in scan shift, a bank's clear flag not reset, a register loaded in idle cycles); none changes a port under the specification, and each is listed with its reason in [tb/README.rst](tb/README.rst).
 - The sign-off `rtl` check reports 76 of 21,655 compare points settled by 20,000 random cycles, not a full proof (lane interpolation registers).
 - `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it, as a wrong gate deep in the logic was seen to end without an answer at the time limit.
 - The kit's extra DRC rules are left out by sign-off at this size (`--release` over 10,000 cells).
