@@ -106,3 +106,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``signoff_fd73bf2.txt``
+   * - release from a clean clone
+     - edf14c5
+     - ``make signoff``: every stage to GDS, hand-off views, own checks (scan, clocks, utilization, flush 16 of 16, four-state 8 of 8), ``signoff run --release``: SIGNOFF PASS, record 19 of 19, 962 s
+     - +0.390 (sign-off)
+     - 0
+     - +0.110
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 830,270
+     - ``release_edf14c5.txt``

@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A fresh clone of commit `26d02c8` passed it in about 6 minutes. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
+A fresh clone of commit `edf14c5` passed it in 397 s with an empty HOME. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
 
 | target | what |
 |---|---|
@@ -90,14 +90,16 @@ A fresh clone of commit `26d02c8` passed it in about 6 minutes. It runs the mode
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), and `signoff run --release` into `build/signoff/release` |
 
+A fresh clone of commit `edf14c5` ran `make signoff` in 962 s with an empty HOME: the own checks pass and the release gives `SIGNOFF PASS` (29 checks pass, `record` among them with its 19 figures; [runs/release_edf14c5.txt](runs/release_edf14c5.txt)).
+
 ## Repository
 
 | folder | content |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
 | `model/` | bit-exact reference model in Python, with its tests |
-| `tb/` | top-level testbench, its vector generator and vectors |
-| `tests/` | unit benches and own checks |
+| `tb/` | top-level testbench and its vector generator |
+| `tests/` | unit benches, own checks, and the bench's generated vectors in `tests/cases/vectors` |
 | `flow/` | constraints by mode and the layout stages, one script a stage |
 | `tools/` | synthesis script and tool settings |
 | `scripts/` | own checks and the pictures |
