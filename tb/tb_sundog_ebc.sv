@@ -1689,6 +1689,7 @@ module tb_sundog_ebc;
         end
         report_htw();
         play_trials();
+        play_counter_trials();
     endtask
 
     // 6. APB registers, kernel load and readback, error responses of section 9
@@ -2869,17 +2870,26 @@ module tb_sundog_ebc;
     // Calibrated value of W - cycle for a phase; the chosen phase must lie at
     // a usable calibration phase
     task automatic trial_plan(input real lead, output real t_a, output longint w);
+        trial_plan_at(lead, 1, 0, t_a, w);
+    endtask
+
+    // The same, for a write whose W lies in a given residue class of the
+    // frame counter: (W - frame_origin) mod modulus = residue
+    task automatic trial_plan_at(input real lead, input int modulus, input int residue, output real t_a, output longint w);
         real margin;
         int pick;
         real start;
+        real t;
         t_a = 0.0;
         pick = -1;
         start = apb_edge_time + 20.0 * $ceil(lead / 20.0);
         for (int m = 0; m < 2000 && pick < 0; m++) begin
+            t = start + 20.0 * m;
             for (int i = 0; i < cal_count; i++) begin
-                if (cal_usable[i] && circular(core_phase(start + 20.0 * m), cal_phase[i]) < PHASE_TOLERANCE) begin
+                if (cal_usable[i] && circular(core_phase(t), cal_phase[i]) < PHASE_TOLERANCE
+                    && (core_cycle_at(t) + cal_k[i] - frame_origin - residue) % modulus == 0) begin
                     pick = i;
-                    t_a = start + 20.0 * m;
+                    t_a = t;
                     break;
                 end
             end
@@ -2898,6 +2908,11 @@ module tb_sundog_ebc;
             trial_margin_min = margin;
         end
     endtask
+
+    // Cycles from a crossing frame to the write of its first event, from the
+    // XOUT_COUNT trials; the XDROP_COUNT trials use it
+    int xout_write_latency = 0;
+    bit xout_write_latency_set = 1'b0;
 
     task automatic play_trials();
         logic [127:0] record;
@@ -3162,6 +3177,8 @@ module tb_sundog_ebc;
             end
         end
         $display("TRIALS counters: the 16 events are written in cycles %0d to %0d after the crossing frame", write_latency, write_latency + 15);
+        xout_write_latency = write_latency;
+        xout_write_latency_set = write_latency_set;
 
         // XDET_ENABLE trials: the events written are those whose division ended
         // by W, one a cycle in channel order, so their count is offset - L
@@ -3207,12 +3224,252 @@ module tb_sundog_ebc;
         frames_expected = 1'b0;
     endtask
 
+    // 5c. Counters written in the cycle in which they count, interface
+    // section 7, first row: the write wins, the register reads 0 afterwards
+    // and the event of that cycle is not counted. Trials of crossing_2.
+    //
+    // Edge trials. A pop in cycle P counts in EDGE_COUNT and, for a late
+    // edge, in LATE_COUNT in cycle P + 1 (section 6.3). No pop happens in the
+    // cycle before a drain cycle D (section 6.3), so an edge whose first issue
+    // cycle would be D or D + 1 pops in D and counts in D + 1. The bench sends
+    // one step-0 edge so that its first issue cycle at the calibrated
+    // link-to-issue latency (lat_lo to lat_hi) is D or D + 1; the edge is on
+    // channel 4q of the drain group q of D, with n0 = K, K the period of D, so
+    // it is late exactly when it issues after D (section 6.2), which the
+    // EDGE_COUNT trials check in LATE_COUNT. The counted edge's cycle is then
+    // D + 1. For HTW_MAX the edge has n0 = K + 1 (taken); it pops in D and
+    // writes its first accumulator word in D + 6 (section 6.3), the cycle up
+    // to which head_to_write counts (section 6.7). The specification names no
+    // cycle in which HTW_MAX takes the new value; the bench takes that write
+    // cycle. Each counter is written at D + 1 + j (D + 6 + j for HTW_MAX),
+    // j = -3 to 3: it must read 1 (the head_to_write value, 6 or 7) for j < 0
+    // and 0 for j >= 0.
+    //
+    // XDROP_COUNT trials. With lnk_o_ready held low and u_qout full, the 16
+    // events of a frame that crosses on every channel are dropped in the
+    // cycles in which the XOUT_COUNT trials found them written (interface
+    // section 7: written, or dropped if u_qout is full, in the cycle after the
+    // division ends). XDROP_COUNT written at the offsets of the XOUT_COUNT
+    // trials must read the drops after W: 16 - (offset + 1 - E), E the cycle
+    // after the frame of the first write, between 0 and 16.
+    localparam int COUNTER_J_MIN = -3;
+    localparam int COUNTER_J_MAX = 3;
+    localparam int COUNTER_FILL = 20;
+
+    // One edge trial: counter at address addr written in D + base + j
+    task automatic counter_edge_trial(input logic [12:0] addr, input string name, input int base, input int j,
+                                      input bit taken, output logic [31:0] value);
+        real t_a;
+        longint w;
+        longint d_rel;
+        longint period;
+        int chan;
+        int n0;
+        logic [31:0] edges;
+        logic [31:0] lates;
+        string what;
+        apb_write(A_EDGE_COUNT, 32'h0);
+        apb_write(A_LATE_COUNT, 32'h0);
+        apb_write(A_HTW_MAX, 32'h0);
+        // W - base - j is a drain cycle: f = 4, 12, 20 or 28
+        trial_plan_at(800.0, 8, (base + j + 4) % 8, t_a, w);
+        d_rel = w - frame_origin - base - j;
+        period = d_rel / 32;
+        chan = 4 * int'(((d_rel % 32) - 4) / 8);
+        n0 = int'((period + (taken ? 1 : 0)) % 64);
+        what = $sformatf("%s written %0d cycles after the edge's count cycle (drain cycle f = %0d, channel %0d)",
+                         name, j, d_rel % 32, chan);
+        if (d_rel % 8 != 4) begin
+            fail($sformatf("%s: planned drain cycle at f = %0d", what, d_rel % 32));
+        end
+        if (d_rel + 1 - lat_hi <= now_rel() + 8) begin
+            fail($sformatf("%s: the edge's send cycle has passed", what));
+        end
+        timed_write_start(t_a, addr, 32'hffff_ffff);
+        wait_rel(d_rel + 1 - lat_hi);
+        send_word({4'(chan), 12'h000, 6'(n0), 10'h000});
+        timed_write_end(t_a, what);
+        repeat (40) begin
+            @(posedge clk_core);
+        end
+        apb_read(addr, value);
+        apb_read(A_EDGE_COUNT, edges);
+        apb_read(A_LATE_COUNT, lates);
+        // The edge popped once, late (after D) or taken as planned
+        if (edges != (addr == A_EDGE_COUNT ? (j < 0 ? 32'd1 : 32'd0) : 32'd1)) begin
+            fail($sformatf("%s: EDGE_COUNT %0d", what, edges));
+        end
+        if (addr != A_LATE_COUNT && lates != (taken ? 32'd0 : 32'd1)) begin
+            fail($sformatf("%s: LATE_COUNT %0d, the edge must be %s (section 6.2)", what, lates, taken ? "taken" : "late, issued after the drain cycle"));
+        end
+        if (j >= 0 && value != 32'd0) begin
+            fail($sformatf("%s: reads %0d, 0 expected (interface section 7: the write wins)", what, value));
+        end
+        if (j < 0 && !taken && value != 32'd1) begin
+            fail($sformatf("%s: reads %0d, 1 expected (the edge counted after the write)", what, value));
+        end
+        if (j < 0 && taken && value != 32'd6 && value != 32'd7) begin
+            fail($sformatf("%s: reads %0d, head_to_write 6 or 7 expected (section 6.7)", what, value));
+        end
+    endtask
+
+    // One sweep of j for one counter; the value must fall to 0 exactly once,
+    // between j = -1 and j = 0
+    task automatic counter_edge_sweep(input logic [12:0] addr, input string name, input int base, input bit taken);
+        logic [31:0] value;
+        string line;
+        int switches;
+        int switch_j;
+        bit last_counted;
+        line = "";
+        switches = 0;
+        switch_j = 0;
+        last_counted = 1'b1;
+        for (int j = COUNTER_J_MIN; j <= COUNTER_J_MAX; j++) begin
+            counter_edge_trial(addr, name, base, j, taken, value);
+            line = {line, $sformatf(" %0d:%0d", j, value)};
+            if ((value != 0) != last_counted) begin
+                switches++;
+                switch_j = j;
+            end
+            last_counted = value != 0;
+        end
+        $display("TRIALS %s written in its count cycle + j : value after:%s", name, line);
+        if (switches != 1 || switch_j != 0) begin
+            fail($sformatf("%s: %0d switches from counted to 0, the first at j = %0d; one at j = 0 expected", name, switches, switch_j));
+        end
+    endtask
+
+    task automatic play_counter_trials();
+        logic [127:0] record;
+        int offset;
+        int xin;
+        int first_xin;
+        int trials;
+        int written;
+        int bad;
+        int sw_offset;
+        int switches;
+        bit last_full;
+        real t_a;
+        longint w;
+        longint frame_cycle;
+        logic [31:0] value;
+        string line;
+        string what;
+
+        $display("SEGMENT crossing_2: counters written in the cycle in which they count");
+        if (lat_hi - lat_lo > 1) begin
+            fail($sformatf("crossing_2: link-to-issue latency %0d to %0d cycles; the edge trials need a spread of at most 1",
+                           lat_lo, lat_hi));
+        end
+        // Block running, frame origin from the first frame
+        trial_stop(32'h0);
+        frames_expected = 1'b1;
+        frame_count = 0;
+        apb_write(A_CTRL, 32'h1);
+        while (frame_count == 0) begin
+            @(posedge clk_core);
+        end
+        counter_edge_sweep(A_EDGE_COUNT, "EDGE_COUNT", 1, 1'b0);
+        counter_edge_sweep(A_LATE_COUNT, "LATE_COUNT", 1, 1'b0);
+        counter_edge_sweep(A_HTW_MAX, "HTW_MAX", 6, 1'b1);
+        trial_stop(32'h0);
+
+        // XDROP_COUNT: u_qout filled with lnk_o_ready low
+        if (!xout_write_latency_set) begin
+            fail("crossing_2: no event write cycles from the XOUT_COUNT trials");
+            return;
+        end
+        first_xin = -1;
+        for (int i = 0; i < int'(par_mem[P_TRIALS]); i++) begin
+            if (trial_mem[i][127:120] == TRIAL_XDET && first_xin < 0) begin
+                first_xin = trial_mem[i][87:72];
+            end
+        end
+        lnk_o_ready = 1'b0;
+        xout_count = 0;
+        apb_write(A_XDROP_COUNT, 32'h0);
+        for (int n = 0; n < COUNTER_FILL; n++) begin
+            apb_write(A_CTRL, 32'h0);
+            apb_write(A_CTRL, 32'h2);
+            schedule_frame(core_cycle + 8, xin_mem[first_xin]);
+            schedule_frame(core_cycle + 28, xin_mem[first_xin + 1]);
+            repeat (80) begin
+                @(posedge clk_core);
+            end
+        end
+        apb_read(A_XDROP_COUNT, value);
+        $display("TRIALS XDROP_COUNT: %0d events with lnk_o_ready low, %0d dropped", 16 * COUNTER_FILL, value);
+        if (value < 16) begin
+            fail($sformatf("crossing_2: %0d of %0d events dropped with lnk_o_ready low; u_qout not full", value, 16 * COUNTER_FILL));
+        end
+        line = "";
+        trials = 0;
+        bad = 0;
+        switches = 0;
+        sw_offset = 0;
+        last_full = 1'b1;
+        for (int i = 0; i < int'(par_mem[P_TRIALS]); i++) begin
+            record = trial_mem[i];
+            if (record[127:120] != TRIAL_XDET) begin
+                continue;
+            end
+            offset = $signed(record[119:112]);
+            xin = record[87:72];
+            apb_write(A_CTRL, 32'h0);
+            apb_write(A_CTRL, 32'h2);
+            trial_plan(800.0, t_a, w);
+            frame_cycle = w - offset;
+            schedule_frame(frame_cycle - 20, xin_mem[xin]);
+            schedule_frame(frame_cycle, xin_mem[xin + 1]);
+            what = $sformatf("XDROP_COUNT written %0d cycles after the crossing frame, u_qout full", offset);
+            timed_write_start(t_a, A_XDROP_COUNT, 32'hffff_ffff);
+            timed_write_end(t_a, what);
+            repeat (80) begin
+                @(posedge clk_core);
+            end
+            apb_read(A_XDROP_COUNT, value);
+            line = {line, $sformatf(" %0d:%0d", offset, value)};
+            trials++;
+            written = offset + 1 - xout_write_latency;
+            written = written < 0 ? 0 : (written > 16 ? 16 : written);
+            if (value != 16 - written) begin
+                fail($sformatf("%s: reads %0d, %0d expected with the 16 events dropped %0d to %0d cycles after the frame (interface section 7: the write wins)",
+                               what, value, 16 - written, xout_write_latency, xout_write_latency + 15));
+            end
+            if ((value == 16) != last_full) begin
+                switches++;
+                sw_offset = offset;
+            end
+            last_full = value == 16;
+        end
+        $display("TRIALS XDROP_COUNT written with u_qout full, core cycles from the crossing frame to the write : XDROP_COUNT after:%s", line);
+        // XDROP_COUNT falls below 16 at offset E, a write in the cycle of the first drop
+        if (switches != 1 || sw_offset != xout_write_latency) begin
+            fail($sformatf("XDROP_COUNT trials: %0d switches from 16, the first at offset %0d; one at %0d expected", switches, sw_offset, xout_write_latency));
+        end
+        if (xout_count != 0) begin
+            fail($sformatf("crossing_2: %0d events on lnk_o with lnk_o_ready low", xout_count));
+        end
+        apb_write(A_CTRL, 32'h0);
+        lnk_o_ready = 1'b1;
+        repeat (400) begin
+            @(posedge clk_link);
+        end
+        $display("TRIALS crossing_2: %0d XDROP_COUNT trials, %0d events delivered after lnk_o_ready rose", trials, xout_count);
+        frames_expected = 1'b0;
+    endtask
+
     // Watchdog
     real watchdog_us = 1200.0;
 
     initial begin
         if ($test$plusargs("test=minreset")) begin
             watchdog_us = 2500.0;
+        end
+        if ($test$plusargs("test=crossing")) begin
+            watchdog_us = 1600.0;
         end
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         #(watchdog_us * 1000.0);
