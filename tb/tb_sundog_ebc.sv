@@ -3387,6 +3387,9 @@ module tb_sundog_ebc;
                 first_xin = trial_mem[i][87:72];
             end
         end
+        // lnk_o_ready driven DRIVE_DELAY after a clk_link edge, as every input
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
         lnk_o_ready = 1'b0;
         xout_count = 0;
         apb_write(A_XDROP_COUNT, 32'h0);
@@ -3453,6 +3456,8 @@ module tb_sundog_ebc;
             fail($sformatf("crossing_2: %0d events on lnk_o with lnk_o_ready low", xout_count));
         end
         apb_write(A_CTRL, 32'h0);
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
         lnk_o_ready = 1'b1;
         repeat (400) begin
             @(posedge clk_link);
