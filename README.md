@@ -49,7 +49,7 @@ The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of 
 ### Known gaps
 
 - The bench has no scan-shift phase; the chains are flushed by `make scan-flush`.
-- Of the counters written in the cycle in which they count, only `XOUT_COUNT` is tried; `EDGE_COUNT`, `LATE_COUNT`, `XDROP_COUNT` and `HTW_MAX` are not. The `THRESH` and `XOUT_COUNT` trials place their write by the calibrated clock phase; the write's core cycle is measured again only in the `XDET_ENABLE` trials ([tb/README.rst](tb/README.rst)).
+- Every counter and `HTW_MAX` is written 3 cycles before to 3 after the cycle in which it counts (`XOUT_COUNT` and `XDROP_COUNT` at 2 to 33 cycles after a crossing frame). The specification names no cycle for `HTW_MAX`; the bench takes the edge's first accumulator write. `XDROP_COUNT` is checked against the write cycles that the `XOUT_COUNT` trials find, not against an absolute cycle. The `THRESH` and counter trials place their write by the calibrated clock phase; the write's core cycle is measured again only in the `XDET_ENABLE` trials ([tb/README.rst](tb/README.rst)).
 - Resets are tried at the minimum length of the interface specification, section 6.2, only. From the random start state, a flop whose reset net starts low takes its reset value at its clock's first edge in simulation, so the port checks of the first reset start there.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
 - Three mutants survive the sign-off draw (a read enable not gated in scan shift, a bank's clear flag not reset, a register loaded in idle cycles); none changes a port under the specification, and each is listed with its reason in [tb/README.rst](tb/README.rst).
