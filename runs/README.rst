@@ -116,3 +116,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``release_edf14c5.txt``
+   * - bench with the counter-write trials
+     - 5b9acf5
+     - whole sign-off with ``--record`` on the layout of ``13d6378``: SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.110
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 830,270
+     - ``signoff_5b9acf5.txt``

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `fd73bf2`, on the layout that `make gds` built at commit `13d6378` (RTL, flow and constraints as at `fd73bf2`; the layout of `26d02c8`, whose pass is in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst)). The summary lines are in [runs/signoff_fd73bf2.txt](runs/signoff_fd73bf2.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own scripts pass on the same layout (`make own-checks-routed`). [signoff/pending](signoff/pending) is empty.
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `5b9acf5`, on the layout that `make gds` built at commit `13d6378` (RTL, flow and constraints as at `5b9acf5`; the layout of `26d02c8`, whose pass is in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst)). The summary lines are in [runs/signoff_5b9acf5.txt](runs/signoff_5b9acf5.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own scripts pass on the same layout (`make own-checks-routed`). [signoff/pending](signoff/pending) is empty.
 
 **RTL freeze** is at commit `a0e06fd`. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. The outline was fixed at the same time: 229 rows and 7,360 sites, a die of 3552.96 x 888.30 um (below).
 
