@@ -126,3 +126,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``signoff_5b9acf5.txt``
+   * - release from a clean clone
+     - e9014bf
+     - ``make signoff`` as above: SIGNOFF PASS, record 19 of 19, 1,012 s
+     - +0.390 (sign-off)
+     - 0
+     - +0.110
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 830,270
+     - ``release_e9014bf.txt``

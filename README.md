@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A fresh clone of commit `edf14c5` passed it in 397 s with an empty HOME. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
+A fresh clone of commit `e9014bf` passed it in 378 s with an empty HOME. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
 
 | target | what |
 |---|---|
@@ -90,7 +90,7 @@ A fresh clone of commit `edf14c5` passed it in 397 s with an empty HOME. It runs
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), and `signoff run --release` into `build/signoff/release` |
 
-A fresh clone of commit `edf14c5` ran `make signoff` in 962 s with an empty HOME: the own checks pass and the release gives `SIGNOFF PASS` (29 checks pass, `record` among them with its 19 figures; [runs/release_edf14c5.txt](runs/release_edf14c5.txt)).
+A fresh clone of commit `e9014bf` ran `make signoff` in 1,012 s with an empty HOME: the own checks pass and the release gives `SIGNOFF PASS` (29 checks pass, `record` among them with its 19 figures; [runs/release_e9014bf.txt](runs/release_e9014bf.txt)).
 
 ## Repository
 
