@@ -72,3 +72,12 @@ max = 10.0
 [[goal]]
 figure = "bench_max_head_to_write"
 max = 11
+
+# Outline: rectangular, 4:1, 52% utilization, fixed at RTL freeze. The first full
+# pass held 1,591,050 um2 of cells and macros; at 52% the core is 3,059,712 um2,
+# and with the core margins the die is 3552.96 x 888.30 um = 3,156,096 um2.
+# The die keeps that outline from RTL freeze on.
+[[goal]]
+figure = "die_area_um2"
+min = 3150000
+max = 3160000
