@@ -90,6 +90,9 @@ FORCE:
 -include flow/cts.mk
 -include flow/route.mk
 -include flow/verif.mk
+-include flow/timed.mk
+-include flow/capture_test.mk
+-include flow/handoff_checks.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
