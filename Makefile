@@ -70,6 +70,23 @@ timing: $(PNR_DIR)/8_detail_place.odb
 	    || (tail -20 $(PNR_DIR)/logs/report_place_timing.log; exit 1)
 	@cat $(PNR_DIR)/reports/place_timing_summary.txt
 
+# Crossing exceptions by endpoint, every mode: on the placed database for CI, on the routed one for the
+# release
+.PHONY: exceptions exceptions-placed
+
+exceptions-placed: $(PNR_DIR)/8_detail_place.odb scripts/report_exceptions.tcl
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports/placed
+	EXC_DB=$(PNR_DIR)/8_detail_place.odb EXC_REPORT=$(PNR_DIR)/reports/placed/exceptions.txt \
+	    $(PNR) -exit scripts/report_exceptions.tcl > $(PNR_DIR)/logs/exceptions_placed.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/exceptions_placed.log; exit 1)
+	@tail -1 $(PNR_DIR)/reports/placed/exceptions.txt
+
+exceptions: $(PNR_DIR)/final.odb scripts/report_exceptions.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR) -exit scripts/report_exceptions.tcl > $(PNR_DIR)/logs/exceptions.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/exceptions.log; exit 1)
+	@tail -1 $(PNR_DIR)/reports/exceptions.txt
+
 # Picture of the placed layout
 picture: doc/placed.png
 
@@ -116,7 +133,7 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks signoff-early
+ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks exceptions-placed signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
 # views, the own checks of the routed design and the whole sign-off run with the release bars.
