@@ -420,47 +420,119 @@ In capture mode the gate opens for exactly two functional cycles per request. ``
 11.2 Crossings
 ~~~~~~~~~~~~~~
 
+Every crossing ends on named endpoints. Each has a bound, written as ``set_max_delay -ignore_clock_latency`` to those endpoints only, with ``set_false_path -hold`` on the same endpoints. A path between two domains that this table does not list is timed as a synchronous path.
+
+A Gray pointer is bounded by the launching period or less, so that every bit of one value arrives before the next value can start and two successive values never mix in the synchronizer. The other crossings take the same 6.998 ns, the shorter period of every pair, unless a row gives another figure.
+
 .. list-table::
    :header-rows: 1
 
    * - from
      - to
      - scheme
+     - endpoints
+     - bound
+     - reason for the bound
    * - ``u_qin`` write pointer (link)
      - core
      - Gray code, two-flop synchronizer
+     - ``u_qin.u_wr_gray_sync.sync_stage1``
+     - 6.998 ns
+     - under the launching period of 8.0 ns
    * - ``u_qin`` read pointer (core)
      - link
      - Gray code, two-flop synchronizer
+     - ``u_qin.u_head_gray_sync.sync_stage1``
+     - 6.998 ns
+     - the launching period
    * - ``u_qout`` write pointer (core)
      - link
      - Gray code, two-flop synchronizer
+     - ``u_qout.u_wr_gray_sync.sync_stage1``
+     - 6.998 ns
+     - the launching period
    * - ``u_qout`` read pointer (link)
      - core
      - Gray code, two-flop synchronizer
+     - ``u_qout.u_head_gray_sync.sync_stage1``
+     - 6.998 ns
+     - under the launching period of 8.0 ns
    * - queue data (SRAM)
      - other domain
      - qualified by the synchronized pointers
+     - none: the two SRAM ports are not timed against each other
+     - none
+     - a word is written at the write-clock edge that advances the Gray pointer, and the read side reads it no earlier than two read-clock edges after the pointer reaches the synchronizer
    * - ``core_ready`` (core)
      - link
      - two-flop synchronizer
+     - ``u_link_rx.u_core_ready_sync.sync_stage1``
+     - 6.998 ns
+     - the launching period
    * - APB request (APB)
      - core
-     - two-flop synchronizer; address and data held
+     - two-flop synchronizer
+     - ``u_regs.u_req_sync.sync_stage1``
+     - 6.998 ns
+     - the capturing period
+   * - APB address, data and direction (APB)
+     - core
+     - qualified by the synchronized request
+     - ``u_regs.op_addr``, ``op_wdata``, ``op_write``, ``thresh_chan``
+     - 6.998 ns
+     - held from a ``clk_apb`` cycle before the request rises; loaded two ``clk_core`` edges after the request reaches its synchronizer at the earliest
    * - core acknowledge (core)
      - APB
-     - two-flop synchronizer; read data held
+     - two-flop synchronizer
+     - ``u_apb.u_ack_sync.sync_stage1``
+     - 6.998 ns
+     - the launching period
+   * - read data and error flag (core)
+     - APB
+     - qualified by the synchronized acknowledge
+     - ``u_apb.apb_prdata``, ``apb_pslverr``
+     - 6.998 ns
+     - launched with the acknowledge and held until the request falls; loaded two APB-side edges after the acknowledge reaches its synchronizer at the earliest
    * - core reset state (core)
      - APB
      - two-flop synchronizer
+     - ``u_core_rst_sync.sync_stage1``
+     - 6.998 ns; 40 ns from ``rst_n`` in capture mode
+     - the launching period; in test mode the core reset is ``rst_n`` itself, bounded by the ``clk_scan`` period (shift mode times no D input)
    * - ``rst_n``
      - each domain
      - reset synchronizer
+     - both stages of ``u_rst_core``, ``u_rst_link``, ``u_rst_apb``, ``u_occ_core.u_rst_sync``, ``u_occ_link.u_rst_sync``
+     - 6.998 ns, 8.0 ns, 20 ns by the capturing clock
+     - the release reaches both stages within one cycle
+   * - ``rst_n``, test mode
+     - every flop
+     - reset bypass; held high by the tester through shift and capture
+     - every flop's clear
+     - 6.998 ns
+     - the shortest capturing period
    * - ``tst_cap_*``
      - controller
      - two-flop synchronizer
+     - ``u_occ_core.u_cap_sync.sync_stage1``, ``u_occ_link.u_cap_sync.sync_stage1``
+     - 6.998 ns, 8.0 ns
+     - the capturing period
+   * - ``tst_scan_en``, capture mode
+     - every scanned flop and SRAM
+     - static through the capture window
+     - every ``SCE`` pin, every SRAM ``A_MEN`` and ``B_MEN``
+     - 40 ns
+     - the test program lowers ``tst_scan_en`` at least 40 ns before it raises a capture request (section 11.1)
+   * - last flop of each chain, capture mode
+     - ``tst_so``
+     - read only by shifting after the window
+     - ``tst_so[7:0]``
+     - 40 ns
+     - one ``clk_scan`` period
 
-Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one destination period, with ``set_false_path -hold``.
+In shift mode ``tst_scan_en`` is timed against ``clk_scan`` with its 10 ns budget, to every ``SCE`` pin and SRAM enable. The clock selection is held where it is made, at the select pins of both controllers' multiplexers, so the port itself is free in shift and capture. It is held at 0 in functional mode, where it never switches.
+
+``scripts/report_exceptions.tcl`` lists in each mode every endpoint that each exception covers, with its row of this table. It fails on an excepted endpoint of no row, on a bound other than the row's, on a row that matches nothing, on a crossing endpoint with a timed hold check, and on a path between two clocks with no exception.
 
 12. Scan
 --------

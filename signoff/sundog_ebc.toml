@@ -124,9 +124,9 @@ reason = "the core domain's reset state, synchronized into the APB domain by u_c
 # Test modes: rst_n bypasses the synchronizers, and the chain outputs show the last flop of each chain
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["rst_n"]
-reason = "in test mode rst_n drives every domain's reset directly; the tester holds it static during capture"
+reason = "in test mode rst_n drives every scanned flop's clear directly, and the clock controllers' own reset synchronizers, which run on the functional clocks; the tester holds it static during shift and capture"
 
 [[crossing]]
 scheme = "other"
