@@ -141,6 +141,38 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement -max_displacement $max_displacement
 }
 
+# Drivers of nets still over their slew limit. repair_design can leave a long net on a small buffer
+# that its own estimate passes: with the netlist of the crossing-scoped constraints, one threshold write
+# net of 1,600 um kept a sg13g2_buf_2 and four pins over the limit through three rounds. Such buffers
+# are sized up to sg13g2_buf_16, which the kit's fanout and load limits allow on one net.
+estimate_parasitics -placement
+set violator_report $report_dir/8_limits_before_sizing.rpt
+sta::redirect_file_begin $violator_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set violator_file [open $violator_report r]
+set sized {}
+foreach line [split [read $violator_file] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line all pin_name]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16" \
+                && [lsearch -exact $sized [get_full_name $inst]] < 0} {
+            replace_cell $inst sg13g2_buf_16
+            lappend sized [get_full_name $inst]
+        }
+    }
+}
+close $violator_file
+puts "buffers sized up on nets over their slew limit: [llength $sized] ($sized)"
+if {[llength $sized]} {
+    detailed_placement -max_displacement $max_displacement
+}
+
 # No pin over its slew or capacitance limit on the placement estimate, the scan-enable tree included
 estimate_parasitics -placement
 set limit_report $report_dir/8_limits.rpt
