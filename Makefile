@@ -87,6 +87,16 @@ exceptions: $(PNR_DIR)/final.odb scripts/report_exceptions.tcl
 	    || (tail -30 $(PNR_DIR)/logs/exceptions.log; exit 1)
 	@tail -1 $(PNR_DIR)/reports/exceptions.txt
 
+# Worst setup paths (slow corner) and hold paths (fast corner) of each mode on the routed layout, by class
+.PHONY: closure-report
+
+closure-report: $(PNR_DIR)/final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef scripts/report_closure.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@for corner in slow fast; do \
+	    CLOSURE_CORNER=$$corner $(PNR) -exit scripts/report_closure.tcl > $(PNR_DIR)/logs/closure_$$corner.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/logs/closure_$$corner.log; exit 1; }; \
+	done
+
 # Picture of the placed layout
 picture: doc/placed.png
 
