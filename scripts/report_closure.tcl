@@ -32,11 +32,13 @@ foreach lib [dict get $corner_libs $corner] {
 read_db $database
 set ::clock_tree_built 1
 read_spef -name routed $spef
+# The scene comes before the constraints, so that at_mean_arrival picks each port budget's reference
+# register on the routed clock arrivals, as sign-off does
 foreach {mode sdc} $mode_sdcs {
     set_mode $mode
+    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner] -spef routed
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner] -spef routed
 }
 
 # Class of a path, from its mode, its ends and whether a crossing bound times it
