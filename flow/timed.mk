@@ -1,9 +1,10 @@
-# SDF of the routed block at the slow and the fast corner; included by the Makefile at the
-# repository root
+# SDF of the routed block and the timed simulation of the clock controllers; included by the
+# Makefile at the repository root
 
 SDF_CORNERS := slow fast
+TIMED_DIR := build/timed
 
-.PHONY: sdf
+.PHONY: sdf timed-occ timed-occ-failing
 
 # SDF of each corner, one session a corner
 sdf: $(foreach corner,$(SDF_CORNERS),$(PNR_DIR)/final_$(corner).sdf)
@@ -15,3 +16,13 @@ $(PNR_DIR)/final_%.sdf: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final
 	    || (tail -20 $(PNR_DIR)/logs/write_sdf_$*.log; exit 1)
 	@grep -E '^(ERROR|Error)' $(PNR_DIR)/logs/write_sdf_$*.log && exit 1 || true
 	@tail -1 $(PNR_DIR)/logs/write_sdf_$*.log
+
+# Controllers on the routed netlist with the slow and the fast SDF
+timed-occ: sdf $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	NETLIST=$(PNR_DIR)/final.v DEF=$(PNR_DIR)/final.def SDF_DIR=$(PNR_DIR) BUILD_DIR=$(TIMED_DIR) PNR=$(PNR) SIM=$(SIM) \
+	    tests/timed/run_timed_occ.sh $(SDF_CORNERS)
+
+# The bench's failing inputs, slow corner: each must fail it with its own error
+timed-occ-failing: $(PNR_DIR)/final_slow.sdf $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	NETLIST=$(PNR_DIR)/final.v DEF=$(PNR_DIR)/final.def SDF_DIR=$(PNR_DIR) BUILD_DIR=$(TIMED_DIR)/failing PNR=$(PNR) SIM=$(SIM) \
+	    tests/timed/run_failing_inputs.sh
