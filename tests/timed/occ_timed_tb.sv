@@ -482,6 +482,11 @@ module occ_timed_tb;
 
         // Summary
         for (p = 0; p < POINTS; p = p + 1) begin
+            // Burst figures only where bursts were seen (the APB selector has none)
+            if (burst_pulses[p] == 0) begin
+                burst_min_high[p] = 0.0;
+                burst_min_low[p] = 0.0;
+            end
             $display("POINT %s %s rises %0d min_high %0.3f min_low %0.3f burst_pulses %0d burst_min_high %0.3f burst_min_low %0.3f limit %0.3f cell_high %0.3f cell_low %0.3f",
                      point_name(p), domain_name(point_domain(p)), rises[p], min_high[p], min_low[p],
                      burst_pulses[p], burst_min_high[p], burst_min_low[p], half_limit[point_domain(p)],
