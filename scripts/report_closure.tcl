@@ -108,6 +108,51 @@ foreach {mode sdc} $mode_sdcs {
     }
 }
 
+# Worst slack of the paths that the crossing table and the scan enable bound, by row and mode
+proc worst_slack {mode from to} {
+    if {![llength $to]} {
+        return "no endpoint"
+    }
+    set paths [find_timing_paths -scenes $mode -path_delay $::path_delay -from $from -to $to \
+        -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return [dict get {max "not timed" min "no hold check"} $::path_delay]
+    }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+set bounded {
+    {func capture} "Gray pointers, core to link" {clock clk_core}
+        {u_qin.u_head_gray_sync.sync_stage1*/D u_qout.u_wr_gray_sync.sync_stage1*/D}
+    {func capture} "Gray pointers, link to core" {clock clk_link}
+        {u_qin.u_wr_gray_sync.sync_stage1*/D u_qout.u_head_gray_sync.sync_stage1*/D}
+    {func} "APB request and held data" {clock clk_apb}
+        {u_regs.u_req_sync.sync_stage1*/D u_regs.op_*/D u_regs.thresh_chan*/D}
+    {capture} "APB request and held data, APB domain on clk_scan" {clock clk_scan}
+        {u_regs.u_req_sync.sync_stage1*/D u_regs.op_*/D u_regs.thresh_chan*/D}
+    {func capture} "acknowledge and held answer" {clock clk_core}
+        {u_apb.u_ack_sync.sync_stage1*/D u_apb.apb_prdata*/D u_apb.apb_pslverr*/D}
+    {func shift capture} "rst_n into the clock controllers' reset synchronizers" {port rst_n}
+        {u_occ_core.u_rst_sync.sync_stage*/RESET_B u_occ_link.u_rst_sync.sync_stage*/RESET_B}
+    {shift capture} "rst_n into every clear" {port rst_n} {*/RESET_B}
+    {shift capture} "tst_scan_en into every SCE pin" {port tst_scan_en} {*/SCE}
+    {shift capture} "tst_scan_en into the SRAM enables" {port tst_scan_en}
+        {*.u_ram.u_macro/A_MEN *.u_ram.u_macro/B_MEN}
+}
+lappend lines ""
+lappend lines "worst [dict get {max setup min hold} $path_delay] slack of the bounded paths, ns"
+foreach {modes label source pins} $bounded {
+    lassign $source kind name
+    foreach mode $modes {
+        set_mode $mode
+        if {$kind eq "clock"} {
+            set from [get_clocks $name]
+        } else {
+            set from [get_ports $name]
+        }
+        lappend lines [format "  %-8s %-56s %s" $mode $label [worst_slack $mode $from [get_pins $pins]]]
+    }
+}
+
 set table [open $table_file w]
 puts $table [join $lines "\n"]
 close $table
