@@ -3,9 +3,13 @@
 //
 // Sequence: reset and functional mode; shift; a tst_cap_core and a tst_cap_link request; shift;
 // functional; shift; capture with a request at each of 16 phases of each functional clock; shift;
-// functional; 16 round trips to shift with tst_mode changing at each of 16 phases of clk_core;
-// functional. Modes change only while clk_scan is low and no request window is open; tst_mode
-// changes while clk_apb is low too, as it also switches u_tclk_apb.
+// functional; 16 round trips to shift; functional.
+// Rules of the test program that the bench keeps and checks:
+//   - tst_mode changes only while clk_core, clk_link and clk_apb are stopped low: they stop, stay
+//     low for at least one clk_apb period (20 ns), tst_mode changes, and they start again at least
+//     one clk_apb period later; tst_mode reaches the gate latches of u_occ_core and u_occ_link
+//     untimed, and switches u_tclk_apb alone;
+//   - mode changes only while clk_scan is low and no request window is open.
 //
 // Checks at every point from 400 ns on: no X or Z; every high and low phase at least half the
 // domain's functional period less the setup uncertainty (3% of the period) and at least the minimum
@@ -17,8 +21,11 @@
 // The runner (tests/timed/run_timed_occ.sh) writes points.svh: the monitor points (each selector's
 // X pin, the westmost and eastmost flop clock pin of each tree) and their minimum pulse widths from
 // the SDF. The simulator annotates the SDF (poppy's -sdf option, or +sdf=FILE here).
-// Plusargs: +bad_scan_en (tst_scan_en rises while clk_scan is high) and +apb_mode_late (tst_mode falls
-// while clk_apb is high) are the failing inputs of tests/timed/run_failing_inputs.sh.
+// Plusargs, the failing inputs of tests/timed/run_failing_inputs.sh, each breaking one rule:
+//   +bad_scan_en      tst_scan_en rises while clk_scan is high
+//   +apb_mode_late    tst_mode falls while clk_apb runs and is high (clk_core and clk_link stopped)
+//   +mode_running=N   the 16 round trips become N round trips with tst_mode rising and falling at
+//                     N phases of clk_core while the functional clocks run
 `timescale 1ns / 1ps
 
 module occ_timed_tb;
@@ -107,10 +114,30 @@ module occ_timed_tb;
         .tst_cap_link(tst_cap_link)
     );
 
-    // Free-running clocks
-    always #(PERIOD_CORE / 2.0) clk_core = ~clk_core;
-    always #(PERIOD_LINK / 2.0) clk_link = ~clk_link;
-    always #(PERIOD_APB / 2.0) clk_apb = ~clk_apb;
+    // Clocks on fixed grids from time 0. A stopped functional clock ends its high phase at the
+    // grid's falling edge and stays low; started again, it rises at the grid's next rising edge, so
+    // the port sees whole phases only.
+    bit run_core = 1'b1;
+    bit run_link = 1'b1;
+    bit run_apb = 1'b1;
+    always begin
+        #(PERIOD_CORE / 2.0);
+        if (run_core) clk_core = 1'b1;
+        #(PERIOD_CORE / 2.0);
+        clk_core = 1'b0;
+    end
+    always begin
+        #(PERIOD_LINK / 2.0);
+        if (run_link) clk_link = 1'b1;
+        #(PERIOD_LINK / 2.0);
+        clk_link = 1'b0;
+    end
+    always begin
+        #(PERIOD_APB / 2.0);
+        if (run_apb) clk_apb = 1'b1;
+        #(PERIOD_APB / 2.0);
+        clk_apb = 1'b0;
+    end
     always #(PERIOD_SCAN / 2.0) clk_scan = ~clk_scan;
 
     // Points: POINTS, point_signal and the functions point_name, point_domain, point_min_high, point_min_low
@@ -121,6 +148,7 @@ module occ_timed_tb;
     int mode = SETTLE;
     bit bad_scan_en = 1'b0;
     bit apb_mode_late = 1'b0;
+    int running_phases = 0;
     string sdf_file;
     real period_of [3];
     real half_limit [3];
@@ -271,20 +299,64 @@ module occ_timed_tb;
 
     // Mode changes: only while clk_scan is low and no request window is open. Into shift, tst_mode
     // first closes the gates, then tst_scan_en selects clk_scan; out of shift the reverse.
-    // tst_mode also switches u_tclk_apb between clk_apb and clk_scan, so it changes while clk_apb is
-    // low too: clk_apb falls with clk_scan here and stays low for 10 ns.
     task automatic require_quiet(input string what, input bit apb_too);
         if (clk_scan !== 1'b0) error($sformatf("%s while clk_scan is high", what));
         if (apb_too && clk_apb !== 1'b0) error($sformatf("%s while clk_apb is high", what));
         if (window_open[CORE] || window_open[LINK]) error($sformatf("%s with a burst open", what));
     endtask
 
+    // tst_mode changes only while clk_core, clk_link and clk_apb are stopped low: the gate latches
+    // take tst_mode without timing, and u_tclk_apb switches on tst_mode alone
+    real clocks_low_at = 0.0;
+    real mode_changed_at = -1.0e9;
+    int clock_stops = 0;
+
+    // Stop the functional clocks low, then wait one clk_apb period; clk_apb runs on if apb_too is 0
+    task automatic stop_clocks(input bit apb_too);
+        run_core = 1'b0;
+        run_link = 1'b0;
+        if (apb_too) run_apb = 1'b0;
+        wait (clk_core === 1'b0 && clk_link === 1'b0);
+        if (apb_too) wait (clk_apb === 1'b0);
+        clocks_low_at = $realtime;
+        clock_stops = clock_stops + 1;
+        #(PERIOD_APB);
+    endtask
+
+    // Start them again one clk_apb period after the last tst_mode change
+    task automatic start_clocks();
+        if ($realtime < mode_changed_at + PERIOD_APB) #(mode_changed_at + PERIOD_APB - $realtime);
+        $display("STOP functional clocks low from %0.3f ns; tst_mode %b from %0.3f ns; clocks start at %0.3f ns",
+                 clocks_low_at, tst_mode, mode_changed_at, $realtime);
+        run_core = 1'b1;
+        run_link = 1'b1;
+        run_apb = 1'b1;
+    endtask
+
+    task automatic require_stopped(input string what);
+        if (run_core || run_link || run_apb || clk_core !== 1'b0 || clk_link !== 1'b0 || clk_apb !== 1'b0) begin
+            error($sformatf("%s while a functional clock runs", what));
+        end else if ($realtime - clocks_low_at < PERIOD_APB) begin
+            error($sformatf("%s %0.3f ns after the functional clocks stopped, under %0.1f ns",
+                            what, $realtime - clocks_low_at, PERIOD_APB));
+        end
+    endtask
+
+    task automatic change_tst_mode(input logic value);
+        tst_mode = value;
+        mode_changed_at = $realtime;
+    endtask
+
+    // Into shift from functional mode: clocks stopped, tst_mode rises; tst_scan_en rises 12 ns
+    // later in the same low phase of clk_scan; clocks started again
     task automatic enter_shift();
+        stop_clocks(1'b1);
         @(negedge clk_scan);
         #1.0;
         require_quiet("tst_mode rises", 1'b1);
+        require_stopped("tst_mode rises");
         mode = CHANGE;
-        tst_mode = 1'b1;
+        change_tst_mode(1'b1);
         if (bad_scan_en) begin
             // Failing input: tst_scan_en rises 2 ns before clk_scan falls, while it is high
             @(posedge clk_scan);
@@ -295,6 +367,7 @@ module occ_timed_tb;
             require_quiet("tst_scan_en rises", 1'b0);
         end
         tst_scan_en = 1'b1;
+        start_clocks();
         @(posedge clk_scan);
         begin_segment(SHIFT);
     endtask
@@ -319,47 +392,65 @@ module occ_timed_tb;
         begin_segment(SHIFT);
     endtask
 
+    // Out of shift to functional mode: tst_scan_en falls with the clocks running and the gates
+    // closed; clocks stopped, tst_mode falls in a low phase of clk_scan; clocks started again
     task automatic leave_shift_to_func();
         @(negedge clk_scan);
         end_segment("shift");
         #1.0;
         require_quiet("tst_scan_en falls", 1'b0);
         tst_scan_en = 1'b0;
+        stop_clocks(!apb_mode_late);
+        @(negedge clk_scan);
         if (apb_mode_late) begin
-            // Known weakness shown on request: tst_mode falls while clk_apb is high
-            #12.0;
+            // Failing input: clk_apb runs on, and tst_mode falls 13 ns after clk_scan falls, while
+            // clk_apb is high
+            #13.0;
             $display("%0.3f ns: tst_mode falls while clk_apb is high (+apb_mode_late)", $realtime);
         end else begin
-            #4.0;
+            #1.0;
             require_quiet("tst_mode falls", 1'b1);
+            require_stopped("tst_mode falls");
         end
-        tst_mode = 1'b0;
+        change_tst_mode(1'b0);
+        start_clocks();
         #(3.0 * PERIOD_LINK);
         begin_segment(FUNC);
     endtask
 
-    // Mode changes at a phase of clk_core: tst_mode rises and falls phase/PHASES of a period after a
-    // clk_core port edge, within the 10 ns after clk_scan falls in which clk_scan and clk_apb are low
+    // A round trip from functional mode to shift and back, by the rules
+    task automatic mode_round_trip();
+        @(negedge clk_scan);
+        end_segment("func");
+        enter_shift();
+        #(2 * PERIOD_SCAN);
+        leave_shift_to_func();
+        #(4 * PERIOD_SCAN);
+    endtask
+
+    // Failing input +mode_running=N: the round trip with the functional clocks running, tst_mode
+    // rising and falling phase/N of a period after a clk_core port edge, within the 10 ns after
+    // clk_scan falls in which clk_scan and clk_apb are low
     real last_core_rise = 0.0;
     always @(posedge clk_core) last_core_rise = $realtime;
 
-    task automatic wait_core_phase(input int phase, input real earliest);
+    task automatic wait_core_phase(input int phase, input int phases, input real earliest);
         real target;
-        target = last_core_rise + PERIOD_CORE * phase / PHASES;
+        target = last_core_rise + PERIOD_CORE * phase / phases;
         while (target < earliest) target = target + PERIOD_CORE;
         #(target - $realtime);
     endtask
 
-    task automatic mode_round_trip(input int phase);
+    task automatic mode_round_trip_running(input int phase, input int phases);
         real fall;
         real rise_time;
         @(negedge clk_scan);
         end_segment("func");
         fall = $realtime;
-        wait_core_phase(phase, fall + 0.5);
+        wait_core_phase(phase, phases, fall + 0.5);
         require_quiet("tst_mode rises", 1'b1);
         mode = CHANGE;
-        tst_mode = 1'b1;
+        change_tst_mode(1'b1);
         rise_time = $realtime;
         #(fall + 12.0 - $realtime);
         require_quiet("tst_scan_en rises", 1'b0);
@@ -373,11 +464,11 @@ module occ_timed_tb;
         #1.0;
         require_quiet("tst_scan_en falls", 1'b0);
         tst_scan_en = 1'b0;
-        wait_core_phase(phase, fall + 1.5);
+        wait_core_phase(phase, phases, fall + 1.5);
         require_quiet("tst_mode falls", 1'b1);
-        tst_mode = 1'b0;
-        $display("MODE phase %0d/%0d of clk_core: tst_mode rises at %0.3f ns, falls at %0.3f ns",
-                 phase, PHASES, rise_time, $realtime);
+        change_tst_mode(1'b0);
+        $display("MODE phase %0d/%0d of clk_core, clocks running: tst_mode rises at %0.3f ns, falls at %0.3f ns",
+                 phase, phases, rise_time, $realtime);
         #(3.0 * PERIOD_LINK);
         begin_segment(FUNC);
         #(4 * PERIOD_SCAN);
@@ -440,6 +531,7 @@ module occ_timed_tb;
         if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
         bad_scan_en = $test$plusargs("bad_scan_en");
         apb_mode_late = $test$plusargs("apb_mode_late");
+        if (!$value$plusargs("mode_running=%d", running_phases)) running_phases = 0;
 
         // Reset with the clocks running; functional mode
         #200.0;
@@ -474,8 +566,14 @@ module occ_timed_tb;
         leave_shift_to_func();
         #(FUNC_CORE_PERIODS * PERIOD_CORE);
 
-        // Mode changes at each phase of clk_core
-        for (k = 0; k < PHASES; k = k + 1) mode_round_trip(k);
+        // Round trips to shift, or the failing input's changes with the clocks running
+        if (running_phases > 0) begin
+            $display("%0.3f ns: tst_mode changes at %0d phases of clk_core with the functional clocks running (+mode_running)",
+                     $realtime, running_phases);
+            for (k = 0; k < running_phases; k = k + 1) mode_round_trip_running(k, running_phases);
+        end else begin
+            for (k = 0; k < PHASES; k = k + 1) mode_round_trip();
+        end
         #(FUNC_CORE_PERIODS * PERIOD_CORE);
         @(negedge clk_scan);
         end_segment("func");
@@ -493,6 +591,7 @@ module occ_timed_tb;
                      point_min_high(p), point_min_low(p));
         end
         $display("REQUESTS clk_core %0d clk_link %0d", requests[CORE], requests[LINK]);
+        $display("CLOCK_STOPS %0d", clock_stops);
         if (errors == 0) begin
             $display("TIMED PASS");
         end else begin

@@ -137,7 +137,7 @@ for corner in "${CORNERS[@]}"; do
     [ $tchk_status -eq 0 ] || verdict=fail
 
     # The bench's own verdict
-    grep -E '^(ERROR|POINT|REQUESTS)' "$out/sim.log" | head -60
+    grep -E '^(ERROR|POINT|REQUESTS|CLOCK_STOPS)' "$out/sim.log" | head -60
     last=$(grep -E '^TIMED (PASS|FAIL)' "$out/sim.log" | tail -1)
     if [ "$status" -ne 0 ] || [ "$last" != "TIMED PASS" ]; then
         echo "ERROR: $corner: bench ${last:-ended without a verdict} (exit $status, see $out/sim.log)"
