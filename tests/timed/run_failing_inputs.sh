@@ -4,10 +4,16 @@
 #                (tests/timed/bypass_latch.py): short pulses and three pulses a core request
 #   scan_en      the routed netlist with tst_scan_en rising 2 ns before clk_scan falls (+bad_scan_en):
 #                a short pulse at every core and link point
-#   apb_late     the routed netlist with tst_mode falling while clk_apb is high (+apb_mode_late): a
-#                short pulse from u_tclk_apb, a known weakness outside the rule on mode changes
+#   apb_late     the routed netlist with tst_mode falling while clk_apb runs and is high
+#                (+apb_mode_late): a short pulse from u_tclk_apb
+#   mode_running the routed netlist with tst_mode rising and falling at 80 phases of clk_core while
+#                the functional clocks run (+mode_running=80), the case that the rule on tst_mode
+#                forbids: a setup violation of a gate latch. The 80 phases hold the 16 phases of the
+#                earlier sweep (every fifth); their step of 87.5 ps is under the latch's setup check
+#                at the slow corner (94 and 127 ps), so a change falls in its window.
 # Slow corner. Exit 0 only when every input fails the bench with its expected error.
-# Environment: NETLIST, DEF, SDF_DIR as for run_timed_occ.sh; BUILD_DIR (build/timed/failing).
+# Environment: NETLIST, DEF, SDF_DIR as for run_timed_occ.sh; BUILD_DIR (build/timed/failing);
+# RUNNING_PHASES (80), the phases of the last input.
 set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,12 +23,14 @@ NETLIST=${NETLIST:-build/pnr/final.v}
 DEF=${DEF:-build/pnr/final.def}
 SDF_DIR=${SDF_DIR:-build/pnr}
 BUILD_DIR=${BUILD_DIR:-build/timed/failing}
+RUNNING_PHASES=${RUNNING_PHASES:-80}
 CORNER=slow
+INPUTS=4
 mkdir -p "$BUILD_DIR"
 for file in "$NETLIST" "$DEF" "$SDF_DIR/final_$CORNER.sdf"; do
     if [ ! -f "$file" ]; then
         echo "ERROR: missing file $file"
-        echo "0 passed, 3 failed"
+        echo "0 passed, $INPUTS failed"
         exit 1
     fi
 done
@@ -70,5 +78,9 @@ expect_failure scan_en 'clk_(core|link)_(mux|west|east): high for .* under' \
 expect_failure apb_late 'clk_apb_(mux|west|east): (high|low) for .* under' \
     NETLIST="$NETLIST" SDF_DIR="$SDF_DIR" PLUSARGS=+apb_mode_late
 
+# tst_mode changing with the functional clocks running
+expect_failure mode_running 'clock path violation .*u_occ_(core|link)\.u_gate\.u_cell.*\$setup' \
+    NETLIST="$NETLIST" SDF_DIR="$SDF_DIR" PLUSARGS=+mode_running=$RUNNING_PHASES
+
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -eq $INPUTS ]
