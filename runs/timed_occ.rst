@@ -25,7 +25,7 @@ Run
    * - mode changes
      - 18 round trips from functional mode to test mode and back at each corner; 36 ``tst_mode`` changes, each with the three functional clocks stopped low from 36.7 to 41.0 ns before it and started 20.0 ns after it
    * - wall time
-     - ``make sdf``: 3.6 s for both corners; ``make timed-occ``: 17.2 s, of which simulation 6.8 s (slow) and 5.2 s (fast); ``make timed-occ-failing``: 49.9 s
+     - ``make sdf``: 3.6 s for both corners; ``make timed-occ``: 17.2 s and 22.1 s over two runs with the same figures, of which simulation 6.8 s and 9.3 s (slow), 5.2 s and 6.9 s (fast), with the shared machine's load; ``make timed-occ-failing``: 49.9 s and 51.0 s
    * - verdict
      - ``2 passed, 0 failed``: ``TIMED PASS`` and no clock-path violation at both corners
 
