@@ -2,66 +2,300 @@ Sundog-EBC integration notes
 ============================
 
 Notes for placing ``sundog_ebc`` in the chip.
-Behaviour is given in the specification (``doc/specification.rst``) and at the ports in the interface specification (``doc/interface.rst``).
-Figures from runs name the run; ``runs/README.rst`` lists the runs.
+Behaviour is given in the specification, and what is seen at the ports in the interface specification.
 
-Block
------
+Figures and their runs
+----------------------
 
-``sundog_ebc`` is the event-to-sample boundary converter: one flat block in IHP SG13G2 with ten 256x32 SRAMs, built with ``LANES`` = 2.
-It converts edge events from the emulator link into 256-bit sample frames and input frames back into edge events, with an APB register port.
-It is signed off: the whole sign-off run gives ``SIGNOFF PASS`` on the layout that ``make gds`` builds (``README.md`` names the run and its commit).
+Every measured figure below stands once, in a table or list that names its run.
+The runs are these, on "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``.
+To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
+The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures are those of an earlier layout: its verdict is ``SIGNOFF FAIL``.
 
-Outline and pins
-----------------
+.. list-table::
+   :header-rows: 1
 
-The outline fixed for RTL freeze (``flow/settings.tcl``) is a die of 3552.96 x 888.30 um, aspect 4.00: 7,360 sites of 0.48 um and 229 rows of 3.78 um, within core margins of 10.08 um at the sides and 11.34 um at the top and bottom.
+   * - run
+     - command
+     - file read
+   * - pin count
+     - the ``awk`` command of section 2
+     - ``build/handoff/sundog_ebc.lef``
+   * - clock report
+     - ``make clock-report-routed``
+     - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt``
+   * - crossing report
+     - ``make exceptions``
+     - ``build/pnr/reports/exceptions.txt``, ``build/pnr/reports/capture_crossing_endpoints.txt``
+   * - hand-off views
+     - ``make handoff``
+     - ``build/handoff/``: the Liberty models, SDCs and chain description
+   * - sign-off
+     - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
+     - ``report.json`` in the run's folder, ``build/signoff/r1`` for layout 4023281
+   * - density
+     - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
+     - the run record "Density rules on the block alone"
+
+1. Block
+--------
+
+``sundog_ebc`` is the event-to-sample boundary converter of the emulator interface chip: one flat block in IHP SG13G2 with ten 256x32 SRAMs, built with ``LANES`` = 2.
+It converts edge events from the emulator link (``lnk_*``, ``clk_link``) into 256-bit sample frames (``smp_o_*``, ``clk_core``), and input frames (``smp_i_*``) back into edge events.
+Software reaches its registers over an APB port (``apb_*``, ``clk_apb``).
+It has three modes, functional (``func``), scan shift (``shift``) and at-speed capture (``capture``), and eight scan chains.
+
+2. Outline and pins
+-------------------
+
+The outline was fixed at RTL freeze (``flow/settings.tcl``): a die of 3552.96 x 888.30 um, aspect 4.00, with 229 rows of 3.78 um and 7,360 sites of 0.48 um, within core margins of 10.08 um at the sides and 11.34 um at the top and bottom.
+``flow/3_pins.tcl`` places the pins by port name on their edges, at least 20 um from the corners; the interface specification, section 1, gives each port's edge.
+Pins on the north and south edges are on Metal2 and Metal4, pins on the west edge on Metal3.
+
+This command counts the pin shapes of the hand-off LEF by edge, layer and port prefix:
+
+.. code-block:: sh
+
+   awk '
+   /^  SIZE/ { width = $2; height = $4 }
+   /^  PIN / { pin = $2; group = pin; sub(/_.*/, "", group) }
+   /^      LAYER / { layer = $2 }
+   /^        RECT / {
+       edge = $2 == 0 ? "west" : $4 == width ? "east" : $3 == 0 ? "south" : $5 == height ? "north" : "inside"
+       print edge, layer, group
+   }' build/handoff/sundog_ebc.lef | sort | uniq -c
+
+Result on layout 4023281 (run "pin count"); each signal pin has one shape, so the counts are pins:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
-     - pin layers
+     - pins
+     - placement
    * - north
-     - ``smp_*``; channel c's frame pins within the c-th sixteenth of the width
-     - Metal2, Metal4
+     - Metal2
+     - ``smp_*``
+     - 491
+     - channel c's 32 frame pins within the c-th sixteenth of the width
+   * - north
+     - Metal4
+     - ``smp_*``
+     - 23
+     - as above
    * - south
-     - ``lnk_*``, in the 48 um gap between ``u_qin`` and ``u_qout``
-     - Metal2, Metal4
+     - Metal2
+     - ``lnk_*``
+     - 41
+     - in the gap between ``u_qin`` and ``u_qout``, x from 775.10 to 818.78 um
+   * - south
+     - Metal4
+     - ``lnk_*``
+     - 27
+     - as above
    * - west
-     - ``apb_*``, ``clk_*``, ``rst_n``, ``tst_*``
      - Metal3
+     - ``apb_*``, ``clk_*``, ``rst_n``, ``tst_*``
+     - 82, 4, 1, 20
+     - along the west edge
    * - east
      - none
      - none
+     - 0
+     -
+   * - inside
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - 50 shapes each
+     - supply straps (section 8)
 
-``flow/3_pins.tcl`` places the pins, at least 20 um from the corners.
-The interface specification, section 1, gives each port's edge.
 Signals use Metal1 to Metal5, and the power grid Metal1, Metal5 and TopMetal1; TopMetal2 is left to the chip (the specification, section 14).
-The abstract LEF (``flow/handoff/abstract.tcl``, ``write_abstract_lef -bloat_occupied_layers``) blocks every layer the block uses over its whole area, so the chip routes across it on TopMetal2 only.
+The abstract LEF (``flow/handoff/abstract.tcl``, ``write_abstract_lef -bloat_occupied_layers``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
 
-Supplies and power grid
------------------------
+3. Clocks
+---------
 
-- One supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS`` (``flow/util.tcl``, ``connect_supplies``).
-- Grid (``flow/5_pdn.tcl``): Metal1 rails of 0.44 um on the rows; Metal5 straps east-west, 2.0 um wide at a 52.92 um pitch; TopMetal1 straps north-south, 2.2 um wide at a 75.6 um pitch, 13.6 um offset. Over the SRAMs, Metal5 straps of 2.0 um at a 40 um pitch join the macros' Metal4 supply pins to TopMetal1.
-- The TopMetal1 straps are the block's supply pins. The chip feeds them from its TopMetal2 grid.
-- IR drop: the limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``). The run "full pass at RTL freeze" gave 0.086% on ``VDD`` and 0.075% on ``VSS`` with a feed at every TopMetal1 strap (sign-off ``ir``; ``runs/rtl_freeze_pass.rst``). The chip's drop to the straps adds to the block's, so the chip's share of the 3% is what the block leaves.
-- Power: 71.2 mW at the typical corner with the bench's workload activity, same run (``runs/signoff.csv``, ``power_mw``).
+Four clock ports lie on the west edge, asynchronous to each other (the specification, section 11).
+The clock trees lie inside the block; the chip delivers each clock to its port.
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
 
-Four clock ports on the west edge: ``clk_core`` 6.998 ns, ``clk_link`` 8.0 ns, ``clk_apb`` 20 ns and ``clk_scan`` 40 ns, asynchronous to each other (the specification, section 11).
-``clk_core`` and ``clk_link`` pass the clock controllers ``u_occ_core`` and ``u_occ_link``, a clock gate and a multiplexer each; ``clk_apb`` passes the multiplexer ``u_tclk_apb`` (the specification, section 11.1).
-The clock trees lie inside the block.
-Insertion delay is under 3.0 ns, controller included, in every mode, and skew within a domain is at most 0.6 ns (the specification, section 13).
-On the routed layout, ``make clock-report-routed`` gives 2.077 ns of ``clk_core`` and 2.216 ns of ``clk_link`` insertion at the slow corner, and skew of 0.318 ns and 0.224 ns (``README.md``).
-Port budgets count from the mean clock arrival inside the block (the specification, section 13), and every input is taken as driven by ``sg13g2_buf_4``, every output as loaded with 20 fF.
+   * - port
+     - period
+     - path inside the block
+     - sinks
+   * - ``clk_core``
+     - 6.998 ns
+     - clock gate (``sg13g2_lgcp_1``) and multiplexer (``sg13g2_mux2_2``) of ``u_occ_core``; feeder, root, branches, columns and 16 taps of ``sg13g2_buf_16``; leaf tree
+     - 5,866 flops and 14 SRAM clock pins
+   * - ``clk_link``
+     - 8.0 ns
+     - clock gate and multiplexer of ``u_occ_link``; 9 delay buffers (``sg13g2_buf_4``); tree
+     - 327 flops and 2 SRAM clock pins
+   * - ``clk_apb``
+     - 20 ns
+     - multiplexer ``u_tclk_apb``; 11 delay buffers (``sg13g2_buf_4``); tree
+     - 96 flops
+   * - ``clk_scan``
+     - 40 ns
+     - port buffer (``sg13g2_buf_8``) to the three multiplexers above
+     - in ``shift`` every scanned flop (6,289) and 16 SRAM clock pins; in ``capture`` the APB domain's 96 flops
 
-Modes and constraints
----------------------
+The sink counts are the clock report's; the buffers are those of the hand-off netlist (run "hand-off views").
+The controllers ``u_occ_core`` and ``u_occ_link`` each have 7 flops of their own, clocked ahead of the gate through one ``sg13g2_buf_4``; they are not tree sinks (the specification, section 11.1).
+The delay buffers bring the link and APB trees to the core tree's arrival for scan shift.
+The limits are an insertion delay under 3.0 ns, controller included, in every mode, and a skew within a domain of at most 0.6 ns (the specification, section 13).
+
+Insertion delay: the latest and the earliest late arrival of a rising edge at a tree sink, from the clock port, derates of the SDC included; run "clock report" on layout 4023281.
+A clock with no tree sink in a mode is left out (the specification, section 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - slow, latest / earliest
+     - typical
+     - fast
+   * - ``func``
+     - ``clk_core``
+     - 2.155 / 1.822 ns
+     - 1.361 / 1.149 ns
+     - 0.915 / 0.771 ns
+   * - ``func``
+     - ``clk_link``
+     - 2.303 / 2.076 ns
+     - 1.425 / 1.284 ns
+     - 0.953 / 0.856 ns
+   * - ``func``
+     - ``clk_apb``
+     - 2.041 / 2.030 ns
+     - 1.266 / 1.260 ns
+     - 0.854 / 0.851 ns
+   * - ``capture``
+     - ``clk_core``
+     - 2.155 / 1.822 ns
+     - 1.361 / 1.149 ns
+     - 0.915 / 0.771 ns
+   * - ``capture``
+     - ``clk_link``
+     - 2.303 / 2.076 ns
+     - 1.425 / 1.284 ns
+     - 0.953 / 0.856 ns
+   * - ``capture``
+     - ``clk_scan``
+     - 2.152 / 2.141 ns
+     - 1.332 / 1.326 ns
+     - 0.903 / 0.899 ns
+   * - ``shift``
+     - ``clk_scan``
+     - 2.232 / 1.765 ns
+     - 1.377 / 1.110 ns
+     - 0.926 / 0.748 ns
+
+Skew over flops and SRAMs, and the largest distance of a port register from the mean arrival (flops; SRAMs where a port path has one); same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - skew, slow
+     - skew, typical
+     - skew, fast
+     - port registers from the mean, slow
+   * - ``func``
+     - ``clk_core``
+     - 0.333 ns
+     - 0.212 ns
+     - 0.145 ns
+     - 0.034 ns
+   * - ``func``
+     - ``clk_link``
+     - 0.227 ns
+     - 0.141 ns
+     - 0.097 ns
+     - 0.083 ns
+   * - ``func``
+     - ``clk_apb``
+     - 0.011 ns
+     - 0.006 ns
+     - 0.003 ns
+     - 0.006 ns
+   * - ``capture``
+     - ``clk_core``
+     - 0.333 ns
+     - 0.212 ns
+     - 0.145 ns
+     - 0.107 ns; SRAMs 0.205 ns
+   * - ``capture``
+     - ``clk_link``
+     - 0.227 ns
+     - 0.141 ns
+     - 0.097 ns
+     - 0.083 ns; SRAMs 0.132 ns
+   * - ``capture``
+     - ``clk_scan``
+     - 0.011 ns
+     - 0.006 ns
+     - 0.003 ns
+     - 0.006 ns
+   * - ``shift``
+     - ``clk_scan``
+     - 0.468 ns
+     - 0.266 ns
+     - 0.178 ns
+     - 0.228 ns; SRAMs 0.220 ns
+
+The controllers' own flops take the clock at 0.193 ns (``clk_core``) and 0.194 ns (``clk_link``) at the slow corner, 0.121 ns at the typical and 0.081 ns at the fast corner; same run.
+
+Port budgets count from the mean clock arrival inside the block, midway between early and late arrival (the specification, section 13).
+For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 4023281.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - slow
+     - typical
+     - fast
+   * - ``func``, ``capture``
+     - ``clk_core``
+     - 1.930 ns
+     - 1.247 ns
+     - 0.855 ns
+   * - ``func``, ``capture``
+     - ``clk_link``
+     - 2.100 ns
+     - 1.309 ns
+     - 0.879 ns
+   * - ``func``
+     - ``clk_apb``
+     - 1.919 ns
+     - 1.197 ns
+     - 0.810 ns
+   * - ``capture``
+     - ``clk_scan``
+     - 2.024 ns
+     - 1.258 ns
+     - 0.856 ns
+   * - ``shift``
+     - ``clk_scan``
+     - 1.895 ns
+     - 1.217 ns
+     - 0.839 ns
+
+The chip's part of each port path has the budget of section 4, counted from the clock's arrival at the block's port plus this mean; the chip balances its own registers on these ports to that point.
+
+4. Port timing views and constraints
+------------------------------------
+
+Modes
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -85,25 +319,385 @@ Modes and constraints
      - 1
      - 0
      - ``flow/capture.sdc``
-     - ``clk_core``, ``clk_link``, ``clk_apb``, ``clk_scan`` (APB domain)
+     - ``clk_core``, ``clk_link``, ``clk_scan`` (APB domain); ``clk_apb`` has no sink
 
-The mode files source their parts from ``flow/sdc/``: clocks (``clock_*.tcl``), port budgets (``ports_*.tcl``) and drivers, loads, design rules and derates (``electrical.tcl``).
+The mode files source their parts from ``flow/sdc/``: clocks (``clock_*.tcl``), port budgets (``ports_*.tcl``), crossings (``crossings.tcl``) and drivers, loads, design rules and derates (``electrical.tcl``).
 They call ``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``.
-The hand-off SDCs, written by stage 14 with ``write_sdc``, hold the resolved values and need neither.
 
-Scan
-----
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them with ``write_sdc``: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
+They time the block from the hand-off netlist and SPEF.
+Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 4023281 (run "hand-off views"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - modes
+     - reference pin
+   * - ``clk_core``
+     - ``func``, ``capture``
+     - ``u_acc2.add_valid$_DFF_PP0_/CLK``
+   * - ``clk_link``
+     - ``func``, ``capture``
+     - ``u_qout.capture_data[22]$_DFF_PP0_/CLK``
+   * - ``clk_apb``, ``clk_scan``
+     - ``func``; ``capture``
+     - ``u_apb.apb_prdata[11]$_DFFE_PP0P_/CLK``
+   * - ``clk_scan``
+     - ``shift``
+     - ``u_engine.addend[2][5]$_DFF_PP0_/CLK``
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the maximum input and output delay from the mean clock arrival; the minimum is 0 ns from the same point (the specification, section 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``smp_*``
+     - 2.8 ns on ``clk_core``
+     - 10 ns on ``clk_scan``
+     - 2.8 ns on ``clk_core``
+   * - ``lnk_*``
+     - 4.0 ns on ``clk_link``
+     - 10 ns on ``clk_scan``
+     - 4.0 ns on ``clk_link``
+   * - ``apb_*``
+     - 11 ns on ``clk_apb``
+     - 10 ns on ``clk_scan``
+     - 11 ns on ``clk_scan``
+   * - ``tst_si``, ``tst_so``
+     - 2.8 ns on ``clk_core``, idle
+     - 10 ns on ``clk_scan``
+     - 10 ns on ``clk_scan``
+   * - ``tst_scan_en``
+     - held at 0
+     - 10 ns on ``clk_scan``
+     - 10 ns on ``clk_scan``; bounded at 40 ns to every ``SCE`` pin and SRAM enable (section 6)
+   * - ``tst_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``rst_n``, ``tst_cap_core``, ``tst_cap_link``
+     - asynchronous (section 5 and the specification, section 11.2)
+     - asynchronous
+     - asynchronous
+
+Every input, clocks included, is taken as driven by ``sg13g2_buf_4``, and every output as loaded with 20 fF.
+Design rules are a maximum transition of 1.0 ns and a maximum fanout of 8, with derates of 5% early and late on cells and nets.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``flow/handoff/timing_model.tcl`` writes one model a corner, each in a session of its own, from the routed database, that corner's SPEF and ``final_func.sdc`` without its ``set_driving_cell`` lines (a driver would count into every arc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - library
+     - standard-cell and SRAM corner
+   * - ``sundog_ebc_slow.lib``
+     - ``sundog_ebc_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+   * - ``sundog_ebc_typ.lib``
+     - ``sundog_ebc_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+   * - ``sundog_ebc_fast.lib``
+     - ``sundog_ebc_fast_1p32V_m40C``
+     - cells ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+
+Each model holds setup and hold checks on the functional inputs, clock-to-output arcs on the functional outputs and ``tst_so`` (from ``clk_core``), and for ``clk_core``, ``clk_link`` and ``clk_apb`` the minimum and maximum clock tree path, minimum pulse width and minimum period.
+``clk_scan``, ``tst_mode``, ``tst_scan_en`` and ``tst_si`` carry no arc: the models are of ``func`` mode only.
+The limits of the models are listed in section 11.
+
+5. Resets
+---------
+
+``rst_n`` is asynchronous and active low (the interface specification, section 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - synchronizer
+     - clock
+     - in test mode
+   * - core
+     - ``u_rst_core``
+     - ``clk_core`` after ``u_occ_core``
+     - bypassed: ``rst_n`` drives the domain's clears
+   * - link
+     - ``u_rst_link``
+     - ``clk_link`` after ``u_occ_link``
+     - bypassed
+   * - APB
+     - ``u_rst_apb``
+     - ``clk_apb``, or ``clk_scan`` in test mode
+     - bypassed
+   * - clock controllers
+     - ``u_occ_core.u_rst_sync``, ``u_occ_link.u_rst_sync``
+     - free-running ``clk_core``, ``clk_link``
+     - not bypassed
+   * - core reset state seen by the APB domain
+     - ``u_core_rst_sync``
+     - the APB domain's clock
+     - kept
+
+Each synchronizer asserts at once and releases after two edges of its clock.
+A domain whose clock is stopped stays in reset after ``rst_n`` rises.
+The constraints bound the release from the ``rst_n`` port to both stages of each synchronizer by one period of its clock; the chip has no timing to meet on ``rst_n``.
+
+What the chip must do:
+
+- Hold ``rst_n`` low, every time, for at least 4 periods of the slowest running functional clock: 80 ns with ``clk_apb`` running (the interface specification, section 6.2). The block asserts reset at any low level, so a shorter low pulse is a reset out of specification.
+- Run ``clk_core``, ``clk_link`` and ``clk_apb`` for each domain to leave reset.
+- In test mode, hold ``rst_n`` high through shift and capture (the specification, section 11.2).
+- Apply ``rst_n`` after leaving test mode: the registers then hold the last scan load.
+
+6. Test program rules
+---------------------
+
+The block does not enforce these rules; the ``capture`` constraints rely on them, and check no hold relation between ``clk_core`` and ``clk_link``.
+The window rules and their derivation are in the specification, section 11.1.
+T1 is the period of the controller whose request comes first, T2 that of the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - figure
+     - reason
+   * - ``tst_mode`` and ``tst_scan_en`` change only while ``clk_scan`` is low and no capture burst is open
+     - none
+     - the clock multiplexers (``sg13g2_mux2_2``) are plain: a select change while a selected clock is high cuts a pulse
+   * - ``tst_mode`` is static in each mode: 0 in ``func``, 1 in ``shift`` and ``capture``
+     - none
+     - each mode's constraints hold it as a case value
+   * - ``tst_scan_en`` falls before a capture request rises
+     - at least 40 ns (one ``clk_scan`` period)
+     - ``flow/capture.sdc`` bounds every ``SCE`` pin and every SRAM ``A_MEN`` and ``B_MEN`` at 40 ns from the port on this rule
+   * - ``tst_mode`` and ``tst_scan_en`` stay constant after a request rises
+     - 80 ns (two ``clk_scan`` periods)
+     - a burst ends at most 6.5 functional periods after the request: 52 ns at ``clk_link``
+   * - a request stays low before it rises
+     - at least 40 ns
+     - the edge detector needs one sample of the request low, plus one period for a metastable first stage: 16 ns at ``clk_link``
+   * - ``tst_cap_core`` and ``tst_cap_link`` are armed in separate windows: the second request rises after the first, in either order
+     - at least 40 ns, rising edge to rising edge
+     - the first gate closes before the second can open when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first, 38.004 ns with ``tst_cap_link`` first (1.996 ns margin)
+   * - ``clk_core`` and ``clk_link`` run at their functional periods through capture
+     - 6.998 ns, 8.0 ns
+     - each controller synchronizes its request and gives its two pulses on the free-running functional clock
+   * - ``rst_n`` is high through shift and capture
+     - none
+     - the reset synchronizers are bypassed in test mode (section 5)
+
+A change of ``tst_mode`` also switches the APB domain between ``clk_apb`` and ``clk_scan``.
+A pulse cut there does no harm when a shift load follows the entry into test mode and a reset follows its exit (section 5).
+
+Masks for capture
+~~~~~~~~~~~~~~~~~
+
+In ``capture``, every endpoint of a path between ``clk_core`` and ``clk_link``, and between either and ``clk_scan``, is a synchronizer's first stage or a register that takes qualified data across clocks.
+The test program masks these endpoints.
+``scripts/report_exceptions.tcl`` (``make exceptions``) lists them, one a line with instance, pin, row of the crossing table (the specification, section 11.2), class and clocks, in ``build/pnr/reports/capture_crossing_endpoints.txt``; the list of record is its copy ``runs/capture_crossing_endpoints.txt``.
+The list of layout 4023281 (run "crossing report") holds 122 endpoints, all ``D`` pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - class
+     - from
+     - to
+     - endpoints
+   * - ``gray_pointer``
+     - synchronizer
+     - ``clk_core``
+     - ``clk_link``
+     - 18
+   * - ``gray_pointer``
+     - synchronizer
+     - ``clk_link``
+     - ``clk_core``
+     - 18
+   * - ``core_ready``
+     - synchronizer
+     - ``clk_core``
+     - ``clk_link``
+     - 1
+   * - ``apb_request``
+     - synchronizer
+     - ``clk_scan``
+     - ``clk_core``
+     - 1
+   * - ``apb_request_data``
+     - qualified
+     - ``clk_scan``
+     - ``clk_core``
+     - 50
+   * - ``core_acknowledge``
+     - synchronizer
+     - ``clk_core``
+     - ``clk_scan``
+     - 1
+   * - ``core_answer_data``
+     - qualified
+     - ``clk_core``
+     - ``clk_scan``
+     - 33
+
+The same run finds no path between two clocks without an exception.
+Endpoints reached from ``rst_n`` and ``tst_scan_en``, which are static through the window, and the controllers' request synchronizers, which are not scanned, are left out of the list, as are the ``tst_so`` ports.
+The registers that capture an SRAM's read data are masked too: the chains do not load the SRAMs' contents.
+They are not in the generated list.
+
+7. Scan
+-------
 
 - Eight chains, ``tst_si[i]`` to ``tst_so[i]``, shifted on ``clk_scan`` with ``tst_mode`` 1 and ``tst_scan_en`` 1 (the specification, section 12).
 - Chains are stitched by location after global placement, with lengths within 10% of each other. A lockup latch (``sg13g2_dllrq_1``) stands at every change of clock domain; along a chain the domains follow in the order ``clk_apb``, ``clk_link``, ``clk_core`` (``flow/settings.tcl``).
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
-- Stage 7 (``flow/7_scan_stitch.tcl``) writes ``build/pnr/scan_chains.txt``: per chain its ports and length, each flop in shift order with its functional clock, and each lockup latch. The file comes with each layout run and is not kept in the repository. ``make handoff`` copies it as ``sundog_ebc_scan_chains.txt``.
-- Capture: each ``tst_cap_core`` or ``tst_cap_link`` request gives its domain two functional clock pulses; the two controllers are armed in separate windows (the specification, section 11.1).
 
-Hand-off views
---------------
+Chains of layout 4023281 (``build/pnr/reports/7_scan_stitch.txt`` and ``4_scan_swap.txt``, run "hand-off views"):
 
-``make handoff`` (``flow/route.mk``) writes into ``build/handoff/``:
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - scanned flops
+     - 6,289 in 8 chains
+   * - chain lengths, chains 0 to 7
+     - 786, 788, 784, 775, 797, 786, 786, 787
+   * - lockup latches
+     - 10
+   * - unscanned flops
+     - 14, the clock controllers' own
+   * - scan-enable tree
+     - 922 buffers in 6 levels
+
+Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``, and ``make handoff`` copies it as ``sundog_ebc_scan_chains.txt``.
+It gives per chain its ports and length, each flop in shift order (position 0 next to ``tst_si``) with its functional clock, and each lockup latch with the flops and clocks on either side.
+Instance names are those of the hand-off netlist, with brackets escaped by a backslash.
+
+8. Supplies and power grid
+--------------------------
+
+- One supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS`` (``flow/util.tcl``, ``connect_supplies``).
+- Grid (``flow/5_pdn.tcl``): Metal1 rails of 0.44 um on the rows; Metal5 straps east-west, 2.0 um wide at a 52.92 um pitch; TopMetal1 straps north-south, 2.2 um wide at a 75.6 um pitch, 13.6 um offset. Over the SRAMs, Metal5 straps of 2.0 um at a 40 um pitch join the macros' Metal4 supply pins to TopMetal1.
+- The supply pins are every TopMetal1 strap of the block. TopMetal2 is reserved for the chip.
+
+Supply pins of the hand-off LEF (run "pin count", with the lengths from the same shapes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal1 shapes
+     - across the core height
+     - short
+   * - ``VDD``
+     - 50, each 2.2 um wide
+     - 47
+     - 3: y 11.12 to 140.08 um at x 2647.62 and 3103.62 um; y 483.21 to 635.67 um at x 2809.50 um
+   * - ``VSS``
+     - 50, each 2.2 um wide
+     - 47
+     - 3: y 10.71 to 140.49 um at x 2652.18 and 3108.18 um; y 479.43 to 639.45 um at x 1277.34 um
+
+The IR limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``).
+The sign-off ``ir`` check feeds each net at all its pin shapes on their highest layer, so the figure below assumes a feed at every TopMetal1 strap, the short ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, ``VDD``
+     - 0.097% (1.16 mV)
+     - sign-off ``ir``, layout 4023281
+   * - static IR drop, ``VSS``
+     - 0.082% (0.981 mV)
+     - sign-off ``ir``, layout 4023281
+   * - power, ``func`` mode, typical corner, the bench's ``workload`` run as activity
+     - 71.04 mW, of which 19.60 mW in the clock network and 13.12 mW in the SRAMs
+     - sign-off ``power``, layout 4023281
+
+For the figure to hold, the chip's TopMetal2 straps and TopVia2 must feed every one of the 100 TopMetal1 shapes: east-west TopMetal2 straps that cross all the north-south straps, with straps over the y ranges of the short shapes above.
+A strap left unfed raises the block's drop above the figure; that drop is not measured here.
+The block's drop is part of the 3%, and the chip's own drop from its supply pads to the TopMetal1 straps adds to it.
+
+9. Fill and density
+-------------------
+
+The block holds filler cells but no Activ, poly or metal fill, and fill is left to the chip.
+The kit's density rules, run once on the block alone (run "density", on the layout of ``26d02c8``, not on layout 4023281), fail the global minimum density of every layer but GatPoly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+     - 800 um window rule
+   * - Activ
+     - 33.69%
+     - 35% to 55%
+     -
+   * - GatPoly
+     - 24.25%
+     - at least 15%
+     -
+   * - Metal1
+     - 26.34%
+     - 35% to 60%
+     -
+   * - Metal2
+     - 14.57%
+     - 35% to 60%
+     - fails in 16 windows
+   * - Metal3
+     - 20.66%
+     - 35% to 60%
+     - fails in 15 windows
+   * - Metal4
+     - 14.21%
+     - 35% to 60%
+     - fails in 16 windows
+   * - Metal5
+     - 16.73%
+     - 35% to 60%
+     - fails in 16 windows
+   * - TopMetal1
+     - 5.73%
+     - 25% to 70%
+     -
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%
+     - reserved for the chip
+
+The chip's fill step must add Activ, poly and Metal1 to TopMetal1 fill over the block.
+Fill in Metal1 to Metal5 adds coupling that the hand-off SPEF does not hold; the chip's timing after fill needs parasitics extracted with it.
+The density run has not been repeated on layout 4023281.
+
+10. Hand-off views
+------------------
+
+``make handoff`` (``flow/route.mk``) writes 13 views into ``build/handoff/``.
+The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
+``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +707,23 @@ Hand-off views
    * - ``sundog_ebc.gds``
      - layout, merged with the kit's cell and SRAM layouts (``scripts/merge_gds.py``)
    * - ``sundog_ebc.lef``
-     - abstract
+     - abstract (section 2)
    * - ``sundog_ebc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Liberty timing model per corner, from the ``func`` constraints without driving cells, one session a corner
+     - Liberty timing model per corner, ``func`` mode (section 4)
    * - ``sundog_ebc.v``
      - netlist, without fill cells
    * - ``sundog_ebc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics from the kit's pattern extraction rules, which are nominal; the slow file scales wire capacitance by 1.12 and the fast file by 0.88 in its ``*C_UNIT`` line, as the sign-off extraction does
    * - ``sundog_ebc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - constraints per mode
+     - constraints per mode (section 4)
    * - ``sundog_ebc_scan_chains.txt``
-     - chain description of the netlist: each chain's ports and length, its flops in shift order with their functional clocks, and its lockup latches
+     - chain description (section 7)
+
+11. SRAM views and known limits
+-------------------------------
 
 SRAM views
-----------
+~~~~~~~~~~
 
 The four kernel banks are ``RM_IHPSG13_1P_256x32_c2_bm_bist``; the four accumulator banks and both queues are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (the specification, section 4).
 The flow reads the kit's SRAM LEF and Liberty (``flow/settings.tcl``):
@@ -148,10 +745,13 @@ The flow reads the kit's SRAM LEF and Liberty (``flow/settings.tcl``):
      - ``fast_1p32V_m40C``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
-- The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - ``tst_so`` shows each chain's last flop in every mode, so it toggles in ``func``.
 - The SRAMs' BIST inputs are tied inactive; no memory BIST reaches the ports.
-- The IR figure assumes a feed at every TopMetal1 strap.
-- The block holds filler cells but no Activ, poly or metal fill. The kit's density rules, run on the block alone, fail the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the 800 um window coverage of Metal2 to Metal5 (``runs/density.rst``). The chip's fill step must add Activ, poly and Metal1 to TopMetal1 fill over the block; TopMetal2 is the chip's.
+- The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
+- The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in its log), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
+- The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
+- The IR figure assumes a feed at every TopMetal1 strap (section 8).
+- The block has no Activ, poly or metal fill (section 9).
+- The registers that capture SRAM read data are masked in capture but not listed in the generated mask list (section 6).
