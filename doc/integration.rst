@@ -18,8 +18,11 @@ The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, 
    * - run
      - command
      - file read
+   * - layout
+     - ``make gds``
+     - ``build/pnr/reports/4_scan_swap.txt``, ``7_scan_stitch.txt``
    * - pin count
-     - the ``awk`` command of section 2
+     - the ``awk`` commands of sections 2 and 8
      - ``build/handoff/sundog_ebc.lef``
    * - clock report
      - ``make clock-report-routed``
@@ -29,7 +32,7 @@ The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, 
      - ``build/pnr/reports/exceptions.txt``, ``build/pnr/reports/capture_crossing_endpoints.txt``
    * - hand-off views
      - ``make handoff``
-     - ``build/handoff/``: the Liberty models, SDCs and chain description
+     - ``build/handoff/``: the Liberty models, SDCs and netlist
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
      - ``report.json`` in the run's folder, ``build/signoff/r1`` for layout 4023281
@@ -112,7 +115,7 @@ Result on layout 4023281 (run "pin count"); each signal pin has one shape, so th
      - supply straps (section 8)
 
 Signals use Metal1 to Metal5, and the power grid Metal1, Metal5 and TopMetal1; TopMetal2 is left to the chip (the specification, section 14).
-The abstract LEF (``flow/handoff/abstract.tcl``, ``write_abstract_lef -bloat_occupied_layers``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
+The abstract LEF (``flow/handoff/abstract.tcl``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
 
 3. Clocks
 ---------
@@ -327,7 +330,7 @@ They call ``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``.
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them with ``write_sdc``: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
+``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them out: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
 They time the block from the hand-off netlist and SPEF.
 Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 4023281 (run "hand-off views"):
 
@@ -397,7 +400,7 @@ Design rules are a maximum transition of 1.0 ns and a maximum fanout of 8, with 
 Liberty models
 ~~~~~~~~~~~~~~
 
-``flow/handoff/timing_model.tcl`` writes one model a corner, each in a session of its own, from the routed database, that corner's SPEF and ``final_func.sdc`` without its ``set_driving_cell`` lines (a driver would count into every arc).
+``flow/handoff/timing_model.tcl`` writes one model a corner, each in a separate run of the tool, from the routed database, that corner's SPEF and ``final_func.sdc`` without its ``set_driving_cell`` lines (a driver would count into every arc).
 
 .. list-table::
    :header-rows: 1
@@ -447,14 +450,11 @@ The limits of the models are listed in section 11.
      - ``u_occ_core.u_rst_sync``, ``u_occ_link.u_rst_sync``
      - free-running ``clk_core``, ``clk_link``
      - not bypassed
-   * - core reset state seen by the APB domain
-     - ``u_core_rst_sync``
-     - the APB domain's clock
-     - kept
 
 Each synchronizer asserts at once and releases after two edges of its clock.
 A domain whose clock is stopped stays in reset after ``rst_n`` rises.
-The constraints bound the release from the ``rst_n`` port to both stages of each synchronizer by one period of its clock; the chip has no timing to meet on ``rst_n``.
+The APB domain sees the core domain's reset state through a two-flop synchronizer of its own, ``u_core_rst_sync`` (the interface specification, section 6.1).
+The constraints bound the path from the ``rst_n`` port to both stages of each synchronizer by one period of its clock, so the chip times ``rst_n`` as an asynchronous input, with no setup or hold relation to a clock.
 
 What the chip must do:
 
@@ -493,7 +493,7 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the edge detector needs one sample of the request low, plus one period for a metastable first stage: 16 ns at ``clk_link``
    * - ``tst_cap_core`` and ``tst_cap_link`` are armed in separate windows: the second request rises after the first, in either order
      - at least 40 ns, rising edge to rising edge
-     - the first gate closes before the second can open when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first, 38.004 ns with ``tst_cap_link`` first (1.996 ns margin)
+     - the first gate closes before the second can open when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first, 38.004 ns with ``tst_cap_link`` first ; at 40 ns the margin is 1.996 ns with ``tst_cap_link`` first
    * - ``clk_core`` and ``clk_link`` run at their functional periods through capture
      - 6.998 ns, 8.0 ns
      - each controller synchronizes its request and gives its two pulses on the free-running functional clock
@@ -568,7 +568,7 @@ They are not in the generated list.
 - Chains are stitched by location after global placement, with lengths within 10% of each other. A lockup latch (``sg13g2_dllrq_1``) stands at every change of clock domain; along a chain the domains follow in the order ``clk_apb``, ``clk_link``, ``clk_core`` (``flow/settings.tcl``).
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
 
-Chains of layout 4023281 (``build/pnr/reports/7_scan_stitch.txt`` and ``4_scan_swap.txt``, run "hand-off views"):
+Chains of layout 4023281 (run "layout"):
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +597,18 @@ Instance names are those of the hand-off netlist, with brackets escaped by a bac
 - Grid (``flow/5_pdn.tcl``): Metal1 rails of 0.44 um on the rows; Metal5 straps east-west, 2.0 um wide at a 52.92 um pitch; TopMetal1 straps north-south, 2.2 um wide at a 75.6 um pitch, 13.6 um offset. Over the SRAMs, Metal5 straps of 2.0 um at a 40 um pitch join the macros' Metal4 supply pins to TopMetal1.
 - The supply pins are every TopMetal1 strap of the block. TopMetal2 is reserved for the chip.
 
-Supply pins of the hand-off LEF (run "pin count", with the lengths from the same shapes):
+This command sorts the supply pin shapes of the hand-off LEF by net, width and length:
+
+.. code-block:: sh
+
+   awk '
+   /^  PIN / { pin = $2 }
+   /^        RECT / && pin ~ /^V(DD|SS)$/ {
+       if ($5 - $3 > 800) print pin, "width", $4 - $2, "core height"
+       else print pin, "width", $4 - $2, "short, x", $2, "y", $3, "to", $5
+   }' build/handoff/sundog_ebc.lef | sort | uniq -c
+
+Result on layout 4023281 (run "pin count"):
 
 .. list-table::
    :header-rows: 1
