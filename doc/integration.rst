@@ -462,6 +462,7 @@ What the chip must do:
 - Run ``clk_core``, ``clk_link`` and ``clk_apb`` for each domain to leave reset.
 - In test mode, hold ``rst_n`` high through shift and capture (the specification, section 11.2).
 - Apply ``rst_n`` after leaving test mode: the registers then hold the last scan load.
+- Load the kernel banks again after test mode: capture pulses may write the SRAMs, and the kernel banks keep their contents over a reset (the interface specification, section 6.1).
 
 6. Test program rules
 ---------------------
@@ -501,8 +502,8 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - none
      - the reset synchronizers are bypassed in test mode (section 5)
 
-A change of ``tst_mode`` also switches the APB domain between ``clk_apb`` and ``clk_scan``.
-A pulse cut there does no harm when a shift load follows the entry into test mode and a reset follows its exit (section 5).
+A change of ``tst_mode`` has two hazards that these rules do not exclude (section 11, "Known limits"): the controllers' gate latches take ``tst_mode`` untimed, and ``u_tclk_apb`` switches the APB domain between ``clk_apb`` and ``clk_scan`` on ``tst_mode`` alone.
+The test program follows each entry into test mode with a shift load, and each exit with ``rst_n`` (section 5), so that no register state that a cut pulse may leave is used; the SRAMs are loaded again (section 5).
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -763,6 +764,9 @@ Known limits
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in its log), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
 - The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
+- ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, as every mode holds it constant. A ``tst_mode`` change within a latch's setup window of a rising ``clk_core`` or ``clk_link`` edge violates the latch's check and may give a short pulse. The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ``, on the layout of commit ``dffec02``) met one such violation at each corner, short by 12 ps (slow) and 1 ps (fast).
+- A ``tst_mode`` change while ``clk_apb`` is high gives a short pulse from ``u_tclk_apb``: 6.749 ns high in the same record's failing inputs (``make timed-occ-failing``, slow corner).
+- The specification names no rule that keeps ``tst_mode`` changes out of these windows; section 6 gives the procedure that keeps their effect out of use.
 - The IR figure assumes a feed at every TopMetal1 strap (section 8).
 - The block has no Activ, poly or metal fill (section 9).
 - The registers that capture SRAM read data are masked in capture but not listed in the generated mask list (section 6).
