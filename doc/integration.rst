@@ -503,7 +503,7 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the reset synchronizers are bypassed in test mode (section 5)
 
 A change of ``tst_mode`` has two hazards that these rules do not exclude (section 11, "Known limits"): the controllers' gate latches take ``tst_mode`` untimed, and ``u_tclk_apb`` switches the APB domain between ``clk_apb`` and ``clk_scan`` on ``tst_mode`` alone.
-The test program follows each entry into test mode with a shift load, and each exit with ``rst_n`` (section 5), so that no register state that a cut pulse may leave is used; the SRAMs are loaded again (section 5).
+The test program follows each entry into test mode with a shift load, and each exit with ``rst_n`` (section 5), so that no register state that a cut pulse may leave is used; the kernel banks are loaded again (section 5).
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
