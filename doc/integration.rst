@@ -503,7 +503,7 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the reset synchronizers are bypassed in test mode (section 5)
 
 A change of ``tst_mode`` has two hazards that these rules do not exclude (section 11, "Known limits"): the controllers' gate latches take ``tst_mode`` untimed, and ``u_tclk_apb`` switches the APB domain between ``clk_apb`` and ``clk_scan`` on ``tst_mode`` alone.
-The test program follows each entry into test mode with a shift load, and each exit with ``rst_n`` (section 5), so that no register state that a cut pulse may leave is used; the kernel banks are loaded again (section 5).
+The test program follows each entry into test mode with a shift load, and each exit with ``rst_n``, so that no register state that a cut pulse may leave is used; the kernel banks are loaded again (section 5).
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -762,7 +762,7 @@ Known limits
 - ``tst_so`` shows each chain's last flop in every mode, so it toggles in ``func``.
 - The SRAMs' BIST inputs are tied inactive; no memory BIST reaches the ports.
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
-- The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in its log), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
+- The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in ``build/handoff/logs/timing_model_*.log``), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
 - The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
 - ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, as every mode holds it constant. A ``tst_mode`` change within a latch's setup window of a rising ``clk_core`` or ``clk_link`` edge violates the latch's check and may give a short pulse. The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ``, on the layout of commit ``dffec02``) met one such violation at each corner, short by 12 ps (slow) and 1 ps (fast).
 - A ``tst_mode`` change while ``clk_apb`` is high gives a short pulse from ``u_tclk_apb``: 6.749 ns high in the same record's failing inputs (``make timed-occ-failing``, slow corner).
