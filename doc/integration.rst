@@ -468,7 +468,7 @@ What the chip must do:
 ---------------------
 
 The block does not enforce these rules; the ``capture`` constraints rely on them, and check no hold relation between ``clk_core`` and ``clk_link``.
-The window rules and their derivation are in the specification, section 11.1.
+The window rules and their derivation are in the specification, section 11.1; the rules on mode changes are in "Timed simulation of the clock controllers", section "Rules of the test program".
 T1 is the period of the controller whose request comes first, T2 that of the other.
 
 .. list-table::
@@ -477,9 +477,15 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
    * - rule
      - figure
      - reason
+   * - ``tst_mode`` changes only while ``clk_core``, ``clk_link`` and ``clk_apb`` are stopped low
+     - stopped at least 20 ns (one ``clk_apb`` period) before the change, started again at least 20 ns after it
+     - ``tst_mode`` reaches the controllers' gate latches (``sg13g2_lgcp_1``) untimed, as every mode holds it constant, and ``u_tclk_apb`` switches on it alone
    * - ``tst_mode`` and ``tst_scan_en`` change only while ``clk_scan`` is low and no capture burst is open
      - none
      - the clock multiplexers (``sg13g2_mux2_2``) are plain: a select change while a selected clock is high cuts a pulse
+   * - ``tst_scan_en`` rises into shift after ``tst_mode`` rises, and falls out of shift before ``tst_mode`` falls
+     - at least 4.5 ns after ``tst_mode`` rises
+     - ``tst_mode`` closes the gates before ``clk_scan`` is selected
    * - ``tst_mode`` is static in each mode: 0 in ``func``, 1 in ``shift`` and ``capture``
      - none
      - each mode's constraints hold it as a case value
@@ -502,8 +508,7 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - none
      - the reset synchronizers are bypassed in test mode (section 5)
 
-A change of ``tst_mode`` has two hazards that these rules do not exclude (section 11, "Known limits"): the controllers' gate latches take ``tst_mode`` untimed, and ``u_tclk_apb`` switches the APB domain between ``clk_apb`` and ``clk_scan`` on ``tst_mode`` alone.
-The test program follows each entry into test mode with a shift load, and each exit with ``rst_n``, so that no register state that a cut pulse may leave is used; the kernel banks are loaded again (section 5).
+The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ`` and ``make timed-occ-failing`` on layout 4023281) gives what the first rule guards against: with the rule kept, 36 ``tst_mode`` changes a corner and no clock-path violation at either corner; with ``tst_mode`` changing at 80 phases of ``clk_core`` and the clocks running, 6 gate-latch setup violations at the slow corner.
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -764,9 +769,7 @@ Known limits
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in ``build/handoff/logs/timing_model_*.log``), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
 - The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
-- ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, as every mode holds it constant. A ``tst_mode`` change within a latch's setup window of a rising ``clk_core`` or ``clk_link`` edge violates the latch's check and may give a short pulse. The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ``, on the layout of commit ``dffec02``) met one such violation at each corner, short by 12 ps (slow) and 1 ps (fast).
-- A ``tst_mode`` change while ``clk_apb`` is high gives a short pulse from ``u_tclk_apb``: 6.749 ns high in the same record's failing inputs (``make timed-occ-failing``, slow corner).
-- The specification names no rule that keeps ``tst_mode`` changes out of these windows; section 6 gives the procedure that keeps their effect out of use.
+- ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, and ``u_tclk_apb`` switches on it alone. Only the test program's rule of section 6, with the three functional clocks stopped low, keeps a ``tst_mode`` change from cutting a pulse; the block does not enforce it, and the specification, section 11.1, does not state it. Its other form, the block held in reset with the clocks stopped, is not simulated.
 - The IR figure assumes a feed at every TopMetal1 strap (section 8).
 - The block has no Activ, poly or metal fill (section 9).
 - The registers that capture SRAM read data are masked in capture but not listed in the generated mask list (section 6).
