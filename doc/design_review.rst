@@ -90,6 +90,76 @@ Severity: *high* corrupts output data or hangs an interface; *medium* misses a s
      - A crossing is reported only when ``x0`` lies on the far side of the threshold; the first frame only sets ``x0`` and the state.
      - Model tests; bench crossing run.
 
+Review of the signed-off layout
+-------------------------------
+
+The layout signed off at ``5b9acf5`` was read again as a hand-off: constraints, flow stages, own checks and run records. Each finding below was changed, and the run named closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - LR-1
+     - Gray pointers launched on ``clk_core`` every 6.998 ns were bounded at 8.0 ns, so two successive pointer values could mix in the synchronizer.
+     - high
+     - Every crossing bounded at 6.998 ns, the shorter period of its pair; the crossing table gives each row's endpoints, bound and reason (the specification, section 11.2).
+     - Sign-off ``slack`` on the new bounds; ``runs/exceptions.rst``.
+   * - LR-2
+     - Crossing exceptions were written clock to clock, so any path between two domains was bounded and passed.
+     - medium
+     - Exceptions end on the crossing table's endpoints (``flow/sdc/crossings.tcl``).
+     - ``make exceptions`` (``scripts/report_exceptions.tcl``), seen to fail on the old constraints and on a clock-to-clock copy; ``runs/exceptions.rst``.
+   * - LR-3
+     - The capture windows were separate by the plan's word only: a test program pulsing both controllers in one pattern captures core-to-link paths untimed.
+     - high
+     - The rule is the test program's, with its spacing (the specification, section 11.1); the capture-mode crossing endpoints are listed for the masks.
+     - Bench and ``occ_tb`` assertions, seen to fire on requests raised together; ``runs/capture_crossing_endpoints.txt``.
+   * - LR-4
+     - ``tst_scan_en`` was held by case analysis in every mode, so its tree to every ``SCE`` pin and SRAM enable was never timed.
+     - medium
+     - The clock selection is held at the controllers' select pins; the port is timed in shift and bounded at 40 ns in capture.
+     - Sign-off ``slack`` in shift and capture; ``make closure-report``; ``runs/exceptions.rst``.
+   * - LR-5
+     - ``rst_n`` had no bound into the controllers' reset synchronizers in shift.
+     - medium
+     - ``rst_n`` bounded at 6.998 ns into every clear in shift and capture; the crossing listed for shift.
+     - Sign-off ``slack`` and ``crossings`` in shift.
+   * - LR-6
+     - The hand-off SDC and Liberty models were written before parasitics and scenes, so ``at_mean_arrival`` chose reference registers that sign-off did not.
+     - medium
+     - Stage 14 defines each mode's scenes with the final SPEF before it writes the constraints and models.
+     - ``runs/handoff_constraints.rst``.
+   * - LR-7
+     - The routed own checks read the placed database, where the lockup clock test is true by construction.
+     - medium
+     - Floorplan and scan checks on ``final.odb``; lockup clocks traced to their selector; chain description from ``final.odb``.
+     - ``make own-checks-routed``; the scan check seen to fail on a lockup moved to its capturing clock.
+   * - LR-8
+     - Stage 12 balanced the shift trees at the slow corner only, while the fast corner binds.
+     - medium
+     - Balance on the worse of the slow and fast gaps.
+     - ``make clock-report-routed`` at slow, typical and fast, tables in ``runs/``.
+   * - LR-9
+     - The controllers' pulses were shown on the RTL with zero-delay models only.
+     - high
+     - Timed simulation of the routed netlist with SDF at the slow and fast corners. It found that ``tst_mode`` changing while the functional clocks run can shorten a pulse; the test program changes it only with them stopped (the specification, section 11.1).
+     - ``make timed-occ``, ``make timed-occ-failing``; ``runs/timed_occ.rst``.
+   * - LR-10
+     - No test shifted a pattern in, captured at speed and shifted it out, and the bench had no shift phase.
+     - high
+     - Capture test on the routed netlist; bench run ``shift``.
+     - ``make capture-test`` (``runs/capture_test.rst``); sign-off ``mutants``.
+   * - LR-11
+     - The kit's extra DRC rules were never run, supply current density was not checked, and the IR figure's feed was not a stated chip requirement.
+     - medium
+     - One DRC run with the extra rules; an own current-density check; the feed written in the integration notes.
+     - ``runs/drc_extra.rst``, ``runs/current_density.rst``, ``doc/integration.rst``.
+
 Weaknesses found by the project
 -------------------------------
 
