@@ -103,10 +103,15 @@ picture: doc/placed.png
 doc/placed.png: $(PNR_DIR)/8_detail_place.odb scripts/picture.py
 	$(PYTHON_EXE) scripts/picture.py $(PNR_DIR)/placed.def $@
 
-# Own checks of the placed design
-checks: $(PNR_DIR)/8_detail_place.odb
-	$(PNR) -exit scripts/check_floorplan.tcl
-	$(PNR) -exit scripts/check_scan.tcl
+# Own checks of the placed design; CHECK_DB names another database, CHECK_CHAINS_OUT a file for the
+# chain description of the traced chains
+CHECK_DB ?= $(PNR_DIR)/8_detail_place.odb
+CHECK_CHAINS_OUT ?=
+
+checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt
+	CHECK_DB=$(CHECK_DB) $(PNR) -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_CHAINS_OUT=$(CHECK_CHAINS_OUT) \
+	    $(PNR) -exit scripts/check_scan.tcl
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -152,9 +157,12 @@ ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed che
 
 RELEASE_OUT := build/signoff/release
 
+# The floorplan and scan checks read the routed database, after the clock trees and the ECO stage;
+# the scan check writes the routed chain description, which the flush reads
 own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
-	$(MAKE) checks clock-report-routed utilization
-	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS_OUT=$(PNR_DIR)/final_scan_chains.txt
+	$(MAKE) clock-report-routed utilization
+	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
 
 signoff: gds handoff own-checks-routed

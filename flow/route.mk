@@ -80,8 +80,15 @@ $(HANDOFF_DIR)/sundog_ebc_%.sdc: $(PNR_DIR)/final_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# Chain description of the scan-inserted netlist, as stage 7 stitched it
-$(HANDOFF_DIR)/sundog_ebc_scan_chains.txt: $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.v
+# Chain description of the routed netlist: the chains traced in the final database by the scan check,
+# which writes it only when the check passes and the chains equal stage 7's description
+$(PNR_DIR)/final_scan_chains.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt scripts/check_scan.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_CHAINS_OUT=$@ \
+	    $(PNR) -exit scripts/check_scan.tcl > $(PNR_DIR)/logs/check_scan_final.log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/logs/check_scan_final.log; exit 1)
+
+$(HANDOFF_DIR)/sundog_ebc_scan_chains.txt: $(PNR_DIR)/final_scan_chains.txt $(PNR_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -8,6 +8,7 @@ set database $result_dir/8_detail_place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
+puts "check_floorplan: database $database"
 set_thread_count $threads
 read_kit_libs
 read_db $database

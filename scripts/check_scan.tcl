@@ -1,9 +1,16 @@
 # Scan chain check of a stitched database: traces each chain from tst_si[i] to tst_so[i] through the
 # SCD pins and lockup latches, and fails (exit 1) on a broken chain, a length spread over the limit,
 # a domain change without a lockup, a lockup on the wrong clock, a chain that ends on a
-# synchronizer's first stage, a first stage not followed directly by its own second stage, or a
-# scan flop in no chain.
-# Database: $CHECK_DB, else build/pnr/8_detail_place.odb. Run from the repository root.
+# synchronizer's first stage, a first stage not followed directly by its own second stage, a scan
+# flop in no chain, or chains that differ from the chain description of stage 7.
+# A lockup's clock is compared by the clock selector behind its tree: the first cell that is neither
+# a buffer nor an inverter, or the clock port, back from the clock pin, with the count of inverters
+# on the way. After the clock trees a lockup and its launching flop hang on different leaf nets.
+# Inputs, from the environment:
+#   CHECK_DB          database (default build/pnr/8_detail_place.odb)
+#   CHECK_CHAINS      chain description to compare with (default build/pnr/scan_chains.txt)
+#   CHECK_CHAINS_OUT  chain description of the traced chains, written only when the check passes
+# Run from the repository root.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -11,6 +18,20 @@ set database $result_dir/8_detail_place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
+set described_file $result_dir/scan_chains.txt
+if {[info exists ::env(CHECK_CHAINS)]} {
+    set described_file $::env(CHECK_CHAINS)
+}
+set out_file ""
+if {[info exists ::env(CHECK_CHAINS_OUT)]} {
+    set out_file $::env(CHECK_CHAINS_OUT)
+}
+foreach file [list $database $described_file] {
+    if {![file exists $file]} {
+        error "check_scan: $file does not exist"
+    }
+}
+puts "check_scan: database $database, chain description $described_file"
 set_thread_count $threads
 read_kit_libs
 read_db $database
@@ -28,6 +49,49 @@ proc fail {message} {
 
 proc is_scan_flop {inst} {
     return [expr {[[$inst getMaster] getName] in [scan_flop_masters]}]
+}
+
+# Clock source of a clock pin's net: {kind name inversions}, kind inst (the selector, clock gate or
+# other cell ahead of the tree) or port, back through buffers and inverters
+proc clock_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return [list none "" $inversions]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inversions]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list none "" $inversions]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match {sg13g2_inv_*} $master]} {
+            incr inversions
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [list inst [$driver getName] $inversions]
+        }
+    }
+    return [list none "" $inversions]
+}
+
+proc source_text {source} {
+    lassign $source kind name inversions
+    if {$kind eq "none"} {
+        return "no driver"
+    }
+    return "$kind $name[expr {$inversions % 2 ? ", inverted" : ""}]"
 }
 
 # The scan successors on a net, through buffers that repair may have put in: SCD pins of scan
@@ -60,6 +124,9 @@ array set domain_of {}
 array set chained {}
 set lengths {}
 set report {}
+# Traced chains: flop names in shift order a chain; lockups as {chain latch launching clock capturing clock}
+set traced {}
+set traced_lockups {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set bterm [$block findBTerm "tst_si\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -88,9 +155,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
                 fail "chain $chain: lockup [$object getName] ahead of the first flop"
                 break
             }
-            # Open while the launching flop's clock is low, reset held inactive
-            if {[[$object findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
-                fail "chain $chain: lockup [$object getName] is not clocked by [$previous getName]'s clock"
+            # Open while the launching flop's clock is low: the same selector and polarity, reset held
+            # inactive
+            set latch_source [clock_source [[$object findITerm GATE_N] getNet]]
+            set flop_source [clock_source [[$previous findITerm CLK] getNet]]
+            if {[lindex $latch_source 0] eq "none" || [lindex $latch_source 1] ne [lindex $flop_source 1] \
+                || [lindex $latch_source 2] % 2 != [lindex $flop_source 2] % 2} {
+                fail "chain $chain: lockup [$object getName] is clocked from [source_text $latch_source], [$previous getName] from [source_text $flop_source]"
             }
             set reset [[$object findITerm RESET_B] getNet]
             lassign [driver_through_buffers $reset] driver_kind driver
@@ -112,6 +183,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         set chained($name) $chain
         set domain_of($name) [clock_domain $object CLK]
+        if {$pending_lockup ne ""} {
+            lappend traced_lockups [list $chain $pending_lockup [$previous getName] $domain_of([$previous getName]) \
+                $name $domain_of($name)]
+        }
         if {$previous ne ""} {
             set changed [expr {$domain_of([$previous getName]) ne $domain_of($name)}]
             if {$changed} {
@@ -150,6 +225,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
     lappend lengths [llength $flops]
+    lappend traced [lmap flop $flops {$flop getName}]
     lappend report [format "chain %d: %5d flops, %d domain changes, %d lockups, ends %s on %s" $chain \
         [llength $flops] $changes $lockups $ended [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]]
 }
@@ -178,6 +254,62 @@ if {$spread > $scan_length_spread} {
         [expr {100 * $scan_length_spread}]]
 }
 
+# The chain description: each chain's flops in the same order, and the same lockups
+proc read_description {file} {
+    set chains [dict create]
+    set lockups {}
+    set channel [open $file r]
+    set chain ""
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^chain (\d+) \S+ \S+ length (\d+)$} $line -> chain length]} {
+            dict set chains $chain length $length
+            dict set chains $chain flops {}
+        } elseif {[regexp {^  (\d+) (\S+) (\S+)$} $line -> position name clock] && $chain ne ""} {
+            dict with chains $chain {
+                lappend flops $name
+            }
+        } elseif {[regexp {^lockup (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> lockup_chain latch from from_clock to to_clock]} {
+            lappend lockups [list $lockup_chain $latch $from $from_clock $to $to_clock]
+        } else {
+            close $channel
+            error "check_scan: unparsed line in $file: $line"
+        }
+    }
+    close $channel
+    return [list $chains $lockups]
+}
+
+lassign [read_description $described_file] described described_lockups
+if {[dict size $described] != $scan_chain_count} {
+    fail "$described_file describes [dict size $described] chains, not $scan_chain_count"
+}
+for {set chain 0} {$chain < [llength $traced]} {incr chain} {
+    if {![dict exists $described $chain]} {
+        continue
+    }
+    set flops [dict get $described $chain flops]
+    if {[llength $flops] != [dict get $described $chain length]} {
+        fail "$described_file: chain $chain lists [llength $flops] flops under length [dict get $described $chain length]"
+    }
+    set order [lindex $traced $chain]
+    if {$order ne $flops} {
+        set at 0
+        while {$at < [llength $order] && [lindex $order $at] eq [lindex $flops $at]} {
+            incr at
+        }
+        fail "chain $chain: [llength $order] flops traced, [llength $flops] described; they part at position $at ([lindex $order $at] traced, [lindex $flops $at] described)"
+    }
+}
+set traced_count [llength $traced_lockups]
+set described_count [llength $described_lockups]
+if {[lsort $traced_lockups] ne [lsort $described_lockups]} {
+    fail "$traced_count lockups traced, $described_count described; they differ"
+}
+lappend report "lockups: $traced_count traced, $described_count in $described_file"
+
 foreach line $report {
     puts $line
 }
@@ -186,5 +318,31 @@ puts [format "database %s: %d scan flops, %d chained, lengths %d to %d (spread %
 if {[llength $failures]} {
     puts "check_scan: [llength $failures] failures"
     exit 1
+}
+
+# Chain description of the traced chains, in the format of stage 7
+if {$out_file ne ""} {
+    set lines {}
+    lappend lines "# Scan chains of $design, written by scripts/check_scan.tcl from the chains traced in $database"
+    lappend lines "# chain: scan in, scan out, length; then each flop in shift order with its func-mode clock"
+    lappend lines "# lockup: chain, latch, launching flop and clock, capturing flop and clock"
+    for {set chain 0} {$chain < [llength $traced]} {incr chain} {
+        set order [lindex $traced $chain]
+        lappend lines "chain $chain tst_si\[$chain\] tst_so\[$chain\] length [llength $order]"
+        set position 0
+        foreach name $order {
+            lappend lines "  $position $name $domain_of($name)"
+            incr position
+        }
+    }
+    foreach lockup $traced_lockups {
+        lappend lines "lockup [join $lockup { }]"
+    }
+    file mkdir [file dirname $out_file]
+    set channel [open $out_file.tmp w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    file rename -force $out_file.tmp $out_file
+    puts "check_scan: chain description written to $out_file"
 }
 puts "check_scan: pass"
