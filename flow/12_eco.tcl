@@ -191,12 +191,17 @@ proc ring_nets {file} {
 # to the core tree's mean arrival in shift, on placement estimates, which put the core tree about
 # 0.5 ns later than routed (shift skew 0.92 ns at the slow corner, layout of commit 513b691).
 # Delay buffers come off the end of each chain until the domain's mean arrival in shift lies
-# nearest the core tree's.
+# nearest the core tree's at both the slow and the fast corner: the delay buffers and the core trunk
+# scale apart between corners, and the fast corner has bound the shift port flops (0.313 ns against
+# 0.3 ns on the first full pass). The two corners' scenes are timed in this one session: the shift
+# clocks are no generated clocks, so each scene's arrivals equal those of a session with its corner
+# alone (seen on the layout built from commit 0fa85a8).
+set balance_corners {slow fast}
 
-# Late arrival of clk_scan's rising edge at a pin in the shift scene of the slow corner; empty if none
-proc shift_arrival {pin_name} {
+# Late arrival of clk_scan's rising edge at a pin in the shift scene of a corner; empty if none
+proc shift_arrival {corner pin_name} {
     with_output_to_variable text {
-        report_arrival -scene shift_slow -digits 6 $pin_name
+        report_arrival -scene shift_$corner -digits 6 $pin_name
     }
     if {![regexp {\(clk_scan \^\) r [0-9.eE+-]+:([0-9.eE+-]+)} $text -> late]} {
         return {}
@@ -220,8 +225,8 @@ proc tree_selector {net} {
     }
 }
 
-# Mean shift arrival of the flops behind each selector, by selector name
-proc shift_means {} {
+# Mean shift arrival of the flops behind each selector at a corner, by selector name
+proc shift_means {corner} {
     set block [ord::get_db_block]
     set sums [dict create]
     set counts [dict create]
@@ -231,7 +236,7 @@ proc shift_means {} {
         if {$selector eq ""} {
             continue
         }
-        set late [shift_arrival [get_full_name $pin]]
+        set late [shift_arrival $corner [get_full_name $pin]]
         if {$late eq ""} {
             continue
         }
@@ -292,7 +297,9 @@ proc delay_chain {domain} {
 # Takes the delay buffers off; returns one report line a domain
 proc balance_shift {} {
     set_mode shift
-    set means [shift_means]
+    foreach corner $::balance_corners {
+        dict set means $corner [shift_means $corner]
+    }
     set lines {}
     set chained {}
     foreach domain {clk_link clk_apb} {
@@ -303,44 +310,61 @@ proc balance_shift {} {
         set selector [tree_selector [[[lindex $chain 0] findITerm A] getNet]]
         dict set chained $domain [list $chain [$selector getName]]
     }
+    # The core tree's selector: the third selector with flops behind it, at every corner
     set core ""
-    foreach name [dict keys $means] {
-        set own 0
-        dict for {domain entry} $chained {
-            if {[lindex $entry 1] eq $name} {
-                set own 1
+    foreach corner $::balance_corners {
+        set found [dict get $means $corner]
+        set others {}
+        foreach name [dict keys $found] {
+            set own 0
+            dict for {domain entry} $chained {
+                if {[lindex $entry 1] eq $name} {
+                    set own 1
+                }
+            }
+            if {!$own} {
+                lappend others $name
             }
         }
-        if {!$own} {
-            set core $name
+        if {[dict size $found] != 3 || [llength $others] != 1 || ($core ne "" && $core ne [lindex $others 0])} {
+            error "shift balance, $corner corner: [dict size $found] selectors with flops behind them, not 3"
         }
-    }
-    if {$core eq "" || [dict size $means] != 3} {
-        error "shift balance: [dict size $means] selectors with flops behind them, not 3"
+        set core [lindex $others 0]
     }
     set removed {}
     dict for {domain entry} $chained {
         lassign $entry chain selector
-        set gap [expr {[dict get $means $selector] - [dict get $means $core]}]
-        # Delay of each buffer of the chain: its output's arrival less its input's
+        # Gap to the core tree and delay of each buffer of the chain (its output's arrival less its
+        # input's), at each corner
+        set gaps {}
         set delays {}
-        foreach inst $chain {
-            set in [shift_arrival [$inst getName]/A]
-            set out [shift_arrival [$inst getName]/X]
-            if {$in eq "" || $out eq ""} {
-                error "$domain: no shift arrival at [$inst getName]"
+        foreach corner $::balance_corners {
+            set found [dict get $means $corner]
+            lappend gaps [expr {[dict get $found $selector] - [dict get $found $core]}]
+            set corner_delays {}
+            foreach inst $chain {
+                set in [shift_arrival $corner [$inst getName]/A]
+                set out [shift_arrival $corner [$inst getName]/X]
+                if {$in eq "" || $out eq ""} {
+                    error "$domain: no shift arrival at [$inst getName] at the $corner corner"
+                }
+                lappend corner_delays [expr {$out - $in}]
             }
-            lappend delays [expr {$out - $in}]
+            lappend delays $corner_delays
         }
-        # The last n buffers go, n the count whose delays come nearest the gap
+        # The last n buffers go, n the count whose delays leave the smaller worst gap over the corners
         set best 0
-        set best_error [expr {abs($gap)}]
-        set sum 0.0
+        set best_error [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+        set sums [lmap gap $gaps {expr {0.0}}]
         for {set n 1} {$n < [llength $chain]} {incr n} {
-            set sum [expr {$sum + [lindex $delays end-[expr {$n - 1}]]}]
-            if {abs($gap - $sum) < $best_error} {
+            set errors {}
+            for {set c 0} {$c < [llength $gaps]} {incr c} {
+                lset sums $c [expr {[lindex $sums $c] + [lindex $delays $c end-[expr {$n - 1}]]}]
+                lappend errors [expr {abs([lindex $gaps $c] - [lindex $sums $c])}]
+            }
+            if {[tcl::mathfunc::max {*}$errors] < $best_error} {
                 set best $n
-                set best_error [expr {abs($gap - $sum)}]
+                set best_error [tcl::mathfunc::max {*}$errors]
             }
         }
         if {$best > 0} {
@@ -348,8 +372,17 @@ proc balance_shift {} {
                 lappend removed [$inst getName]
             }
         }
-        lappend lines [format "%s: %.3f ns after the core tree in shift (slow corner), %d of %d delay buffers taken off, %.3f ns expected after" \
-            $domain $gap $best [llength $chain] [expr {$best_error * ($gap >= 0 ? 1 : -1)}]]
+        set parts {}
+        for {set c 0} {$c < [llength $gaps]} {incr c} {
+            set taken 0.0
+            for {set n 1} {$n <= $best} {incr n} {
+                set taken [expr {$taken + [lindex $delays $c end-[expr {$n - 1}]]}]
+            }
+            lappend parts [format "%s %.3f ns after the core tree, %.3f ns expected after" \
+                [lindex $::balance_corners $c] [lindex $gaps $c] [expr {[lindex $gaps $c] - $taken}]]
+        }
+        lappend lines [format "%s in shift: %s; %d of %d delay buffers taken off" \
+            $domain [join $parts {; }] $best [llength $chain]]
     }
     if {[llength $removed]} {
         foreach name $removed {
