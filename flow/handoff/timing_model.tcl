@@ -1,5 +1,6 @@
 # Liberty timing model of the routed block at one corner (CORNER: slow, typ or fast), in a session of
-# its own: with several corners loaded, a model takes the slow corner's clock-to-output
+# its own: with several corners loaded, a model takes the slow corner's clock-to-output. The func
+# constraints are stage 14's, whose port budgets were resolved on the routed wires of every corner.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -34,6 +35,14 @@ close $source
 close $target
 if {$dropped == 0} {
     error "$result_dir/final_func.sdc has no set_driving_cell line to drop: check the written constraints"
+}
+# Port budgets count from reference registers that stage 14 resolved on the routed wires; constraints
+# without them were resolved before the tree
+set channel [open $model_sdc r]
+set referenced [regexp -- {-reference_pin } [read $channel]]
+close $channel
+if {!$referenced} {
+    error "$result_dir/final_func.sdc has no -reference_pin: its port budgets were not resolved on the built tree"
 }
 read_sdc $model_sdc
 read_spef $result_dir/final_$corner.spef
