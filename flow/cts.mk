@@ -25,11 +25,12 @@ clock-report: $(PNR_DIR)/9_cts.odb scripts/report_clocks.tcl
 	    test -s $(PNR_DIR)/reports/clocks_$$corner.txt || { echo "no table for the $$corner corner"; status=1; }; \
 	done; exit $$status
 
-# The same on the routed database, timed with the SPEF of each corner
+# The same on the routed database, timed with the SPEF of each corner, with the reference registers of
+# the written mode constraints against those that the mode SDCs resolve to at each corner
 clock-report-routed: $(PNR_DIR)/final.odb scripts/report_clocks.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef CLOCK_HANDOFF_DIR=$(PNR_DIR) \
 	    CLOCK_REPORT=$(PNR_DIR)/reports/clocks_routed_$$corner.txt \
 	        $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_$$corner.log 2>&1 \
 	        || { echo "routed clock report, $$corner corner: FAIL (build/pnr/reports/clocks_routed_$$corner.txt)"; status=1; }; \

@@ -4,8 +4,9 @@
 #   CLOCK_CORNER=slow laypnr -exit scripts/report_clocks.tcl     (slow, typ or fast)
 # CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
 # (default build/pnr/reports/clocks_<corner>.txt), CLOCK_SPEF the routed parasitics to time with
-# (default: wires estimated from the placement). Exits 1 when a limit is broken or a domain
-# cannot be measured.
+# (default: wires estimated from the placement), CLOCK_HANDOFF_DIR a folder of written mode
+# constraints (final_<mode>.sdc) whose port budgets' reference registers are compared with this
+# session's. Exits 1 when a limit is broken or a domain cannot be measured.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -17,6 +18,10 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 if {![dict exists $corner_libs $corner]} {
     error "CLOCK_CORNER $corner: slow, typ or fast"
+}
+set handoff_dir ""
+if {[info exists ::env(CLOCK_HANDOFF_DIR)]} {
+    set handoff_dir $::env(CLOCK_HANDOFF_DIR)
 }
 set database $result_dir/9_cts.odb
 if {[info exists ::env(CLOCK_DB)]} {
@@ -63,11 +68,13 @@ if {$spef ne ""} {
     read_spef -name routed $spef
     set spef_option {-spef routed}
 }
+# Each mode's scene comes before its SDC, so that at_mean_arrival resolves the port budgets at this
+# corner on these wires, as sign-off does one corner a session
 foreach {mode sdc} $mode_sdcs {
     set_mode $mode
+    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner] {*}$spef_option
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    define_scene $mode -mode $mode -liberty [dict get $corner_libs $corner] {*}$spef_option
 }
 if {$spef eq ""} {
     estimate_parasitics -placement
@@ -362,6 +369,112 @@ if {![llength $feeder_in] || ![llength $tap_out] || $core_insertion eq ""} {
         [expr {$tap_late - $controller_end}] [lindex $stage_budget 1] $tap_early $tap_late]
     lappend lines [format "  leaves               %6.3f  (%.1f)  latest tap output to the latest sink" \
         [expr {$core_insertion - $tap_late}] [lindex $stage_budget 2]]
+}
+
+# Reference registers of the port budgets: the written constraints' against those that this
+# session resolves from the mode SDCs at this corner, each by its distance from its clock's mean
+# (midway between early and late arrival, the registers that at_mean_arrival measures). The
+# written register may differ, as stage 14 picks it over three corners, but not by more than
+# reference_limit in distance.
+set reference_limit 0.005
+proc reference_pins {file} {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set pins [dict create]
+    foreach {all clock pin} [regexp -all -inline \
+        {\-clock \[get_clocks \{(\S+)\}\] -max -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict lappend pins $clock $pin
+    }
+    dict for {clock list} $pins {
+        dict set pins $clock [lsort -unique $list]
+    }
+    return $pins
+}
+proc mean_of_registers {mode clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set inst [$pin instance]
+        if {[[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} {
+            continue
+        }
+        set gate 0
+        foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {$gate} {
+            continue
+        }
+        set times [rise_arrival $mode $clock $pin]
+        if {[llength $times]} {
+            set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return ""
+    }
+    return [expr {$sum / $count}]
+}
+proc pin_offset {mode clock name mean} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+        return ""
+    }
+    set times [rise_arrival $mode $clock $pin]
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $mean}]
+}
+if {$handoff_dir ne ""} {
+    lappend lines ""
+    lappend lines "Reference registers of the port budgets: $handoff_dir/final_<mode>.sdc against flow/<mode>.sdc resolved in"
+    lappend lines "this session; distance from the clock's mean in ns, limit: the written one at most $reference_limit ns farther."
+    lappend lines [format "%-8s %-9s %8s  %-8s %s" mode clock mean distance "register (session / written)"]
+    file mkdir $report_dir
+    foreach {mode sdc} $mode_sdcs {
+        set_mode $mode
+        set written_file $handoff_dir/final_$mode.sdc
+        if {![file exists $written_file]} {
+            lappend failures "$mode: no written constraints $written_file"
+            continue
+        }
+        set resolved_file $report_dir/clocks_resolved_${mode}_$corner.sdc
+        write_sdc -mode $mode $resolved_file
+        set resolved [reference_pins $resolved_file]
+        set written [reference_pins $written_file]
+        if {[lsort [dict keys $resolved]] ne [lsort [dict keys $written]]} {
+            lappend failures "$mode: budgets on clocks [dict keys $written] written, [dict keys $resolved] resolved"
+            continue
+        }
+        dict for {clock pins} $resolved {
+            set written_pins [dict get $written $clock]
+            if {[llength $pins] != 1 || [llength $written_pins] != 1} {
+                lappend failures "$mode $clock: [llength $written_pins] written and [llength $pins] resolved reference registers, not one each"
+                continue
+            }
+            set mean [mean_of_registers $mode $clock]
+            set own [pin_offset $mode $clock [lindex $pins 0] $mean]
+            set other [pin_offset $mode $clock [lindex $written_pins 0] $mean]
+            if {$mean eq "" || $own eq "" || $other eq ""} {
+                lappend failures "$mode $clock: reference registers not measured"
+                continue
+            }
+            set result pass
+            if {abs($other) > abs($own) + $reference_limit} {
+                set result FAIL
+                lappend failures [format "%s %s: written reference register %.4f ns from the mean, resolved %.4f ns" \
+                    $mode $clock $other $own]
+            }
+            set same [expr {[lindex $pins 0] eq [lindex $written_pins 0] ? "same register" : "differ"}]
+            lappend lines [format "%-8s %-9s %8.4f  %+.4f / %+.4f  %s / %s  %s, %s" $mode $clock $mean $own $other \
+                [lindex $pins 0] [lindex $written_pins 0] $same $result]
+        }
+    }
 }
 
 lappend lines ""
