@@ -1,4 +1,6 @@
-# Stage 14: final database, DEF, netlist, mode constraints and parasitics of each corner
+# Stage 14: final database, DEF, netlist, mode constraints and parasitics of each corner.
+# laypnr runs the stage; it starts openroad on this file once for each mode (FINAL_SDC_MODE set),
+# which writes that mode's constraints only.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -21,6 +23,37 @@ proc write_corner_free_sdc {source_file target_file} {
     }
     close $source
     close $target
+}
+
+# One mode's constraints, in openroad. Its SDC is read with the final DEF, the Liberty of each corner
+# and the final SPEF of each corner loaded, so at_mean_arrival picks each port budget's reference
+# register on the routed wires of the three corners that sign-off times and the hand-off models
+# serve: the register whose largest distance from the mean over the three is least. The SDC helper
+# measures in openroad as in sign-off's sessions, lockup latches among the registers; in laypnr it
+# takes edge-triggered flops only: the link domain's nearest flop lay 0.020 ns from the mean at the
+# slow corner, where sign-off counted from a lockup latch (runs/handoff_constraints.rst).
+if {[info exists ::env(FINAL_SDC_MODE)]} {
+    set mode $::env(FINAL_SDC_MODE)
+    if {![dict exists $mode_sdcs $mode]} {
+        error "FINAL_SDC_MODE $mode: one of [dict keys $mode_sdcs]"
+    }
+    read_kit_lefs
+    read_def $result_dir/final.def
+    set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+    define_corners {*}[dict keys $libs_of]
+    dict for {corner libs} $libs_of {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+        read_spef -corner $corner $result_dir/final_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc [dict get $mode_sdcs $mode]
+    set_propagated_clock [all_clocks]
+    write_sdc $result_dir/final_$mode.sdc.raw
+    write_corner_free_sdc $result_dir/final_$mode.sdc.raw $result_dir/final_$mode.sdc
+    file delete $result_dir/final_$mode.sdc.raw
+    exit
 }
 
 # Views: slow, typical and fast corner
@@ -58,33 +91,38 @@ foreach {corner rules} $spef_corners {
     close $channel
 }
 
-# Modes with the built tree's port budgets. Each mode's scenes carry the final SPEF of their corner
-# before its SDC is read, as in stage 12: at_mean_arrival then picks each budget's reference register
-# on the routed wires, not on wire-free delays. The scenes cover the three corners that sign-off times
-# and the hand-off models serve: the register picked is the one whose largest distance from the mean
-# over the three is least. Sign-off resolves the same SDC one corner a session, so its register may
-# differ at a corner by a few picoseconds of clock arrival (runs/handoff_constraints.rst).
+# Mode constraints, one openroad session a mode, the three at once
+set sessions {}
+foreach {mode sdc} $mode_sdcs {
+    file delete -force $result_dir/final_$mode.sdc
+    set ::env(FINAL_SDC_MODE) $mode
+    set log $result_dir/logs/14_final_sdc_$mode.log
+    # Opened for writing, as its output goes to the log; close waits for it to end
+    lappend sessions $mode $log [open "|openroad -no_splash -threads 1 -exit flow/14_final.tcl >& $log" w]
+}
+unset ::env(FINAL_SDC_MODE)
+foreach {mode log session} $sessions {
+    if {[catch {close $session} message]} {
+        error "constraints of mode $mode: openroad failed ($log): $message"
+    }
+    if {![file exists $result_dir/final_$mode.sdc]} {
+        error "constraints of mode $mode: openroad wrote no $result_dir/final_$mode.sdc ($log)"
+    }
+}
+
+# Timing of each mode and corner with the written constraints, each scene with its corner's SPEF
 set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 foreach corner {slow typ fast} {
     read_spef -name $corner $result_dir/final_$corner.spef
 }
-set ::clock_tree_built 1
 foreach {mode sdc} $mode_sdcs {
     set_mode $mode
     foreach corner {slow typ fast} {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $libs_of $corner] -spef $corner
     }
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
+    read_sdc $result_dir/final_$mode.sdc
 }
 set_mode func
-
-# Mode constraints as resolved
-foreach {mode sdc} $mode_sdcs {
-    write_sdc -mode $mode $result_dir/final_$mode.sdc.raw
-    write_corner_free_sdc $result_dir/final_$mode.sdc.raw $result_dir/final_$mode.sdc
-    file delete $result_dir/final_$mode.sdc.raw
-}
 
 # Reference registers of the port budgets, a line for each mode, clock and register
 set references [dict create]
