@@ -5,8 +5,8 @@
 # CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
 # (default build/pnr/reports/clocks_<corner>.txt), CLOCK_SPEF the routed parasitics to time with
 # (default: wires estimated from the placement), CLOCK_HANDOFF_DIR a folder of written mode
-# constraints (final_<mode>.sdc) whose port budgets' reference registers are compared with this
-# session's. Exits 1 when a limit is broken or a domain cannot be measured.
+# constraints (final_<mode>.sdc) whose port budgets' reference registers are measured against the
+# register nearest the mean. Exits 1 when a limit is broken or a domain cannot be measured.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -371,11 +371,13 @@ if {![llength $feeder_in] || ![llength $tap_out] || $core_insertion eq ""} {
         [expr {$core_insertion - $tap_late}] [lindex $stage_budget 2]]
 }
 
-# Reference registers of the port budgets: the written constraints' against those that this
-# session resolves from the mode SDCs at this corner, each by its distance from its clock's mean
-# (midway between early and late arrival, the registers that at_mean_arrival measures). The
-# written register may differ, as stage 14 picks it over three corners, but not by more than
-# reference_limit in distance.
+# Reference registers of the port budgets in the written constraints, against the register nearest
+# the clock's mean at this corner. The mean is taken as the SDC helper states it: the latency of each
+# register's active edge, midway between early and late arrival; flops on the rising edge, and the
+# lockup latches, whose enable GATE_N is active low, on the falling edge; SRAMs and clock gates left
+# out. The register nearest is ranked on its rising edge, flops and latches alike. Stage 14 picks one
+# register for the three corners, so the written one may lie farther from the mean at one corner, by
+# at most reference_limit.
 set reference_limit 0.005
 proc reference_pins {file} {
     set channel [open $file r]
@@ -391,12 +393,32 @@ proc reference_pins {file} {
     }
     return $pins
 }
-proc mean_of_registers {mode clock} {
+# Early and late arrival of the clock's falling edge at a pin, as a falling transition, less the
+# edge's time; empty if it does not arrive
+proc fall_latency {scene clock pin} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 6 $pin
+    }
+    set head "($clock v) r "
+    set at [string first $head $text]
+    if {$at < 0} {
+        return {}
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] {%*[-0-9.:] f %f:%f} early late] != 2} {
+        return {}
+    }
+    set edge [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    return [list [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+# {mean {pin rising-edge midpoint ...}} of a clock's registers in a mode
+proc register_latencies {mode clock} {
+    set block [ord::get_db_block]
     set sum 0.0
     set count 0
+    set rising [dict create]
     foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
         set inst [$pin instance]
-        if {[[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} {
+        if {[[[$block findInst [get_full_name $inst]] getMaster] isBlock]} {
             continue
         }
         set gate 0
@@ -410,32 +432,35 @@ proc mean_of_registers {mode clock} {
         }
         set times [rise_arrival $mode $clock $pin]
         if {[llength $times]} {
-            set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+            set mid [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+            set sum [expr {$sum + $mid}]
             incr count
+            dict set rising [get_full_name $pin] $mid
+        }
+    }
+    foreach pin [all_registers -clock_pins -level_sensitive] {
+        set times [fall_latency $mode $clock $pin]
+        if {![llength $times]} {
+            continue
+        }
+        set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+        incr count
+        set rise [rise_arrival $mode $clock $pin]
+        if {[llength $rise]} {
+            dict set rising [get_full_name $pin] [expr {([lindex $rise 0] + [lindex $rise 1]) / 2}]
         }
     }
     if {!$count} {
-        return ""
+        return {}
     }
-    return [expr {$sum / $count}]
-}
-proc pin_offset {mode clock name mean} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
-        return ""
-    }
-    set times [rise_arrival $mode $clock $pin]
-    if {![llength $times]} {
-        return ""
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $mean}]
+    return [list [expr {$sum / $count}] $rising]
 }
 if {$handoff_dir ne ""} {
     lappend lines ""
-    lappend lines "Reference registers of the port budgets: $handoff_dir/final_<mode>.sdc against flow/<mode>.sdc resolved in"
-    lappend lines "this session; distance from the clock's mean in ns, limit: the written one at most $reference_limit ns farther."
-    lappend lines [format "%-8s %-9s %8s  %-8s %s" mode clock mean distance "register (session / written)"]
-    file mkdir $report_dir
+    lappend lines "Reference registers of the port budgets in $handoff_dir/final_<mode>.sdc: distance of the written register"
+    lappend lines "and of the nearest register from the mean of the clock's registers (flops on the rising edge, lockup"
+    lappend lines "latches on the falling edge), in ns; limit: the written one at most $reference_limit ns farther."
+    lappend lines [format "%-8s %-9s %8s  %-17s %s" mode clock mean "nearest / written" "register (nearest / written)"]
     foreach {mode sdc} $mode_sdcs {
         set_mode $mode
         set written_file $handoff_dir/final_$mode.sdc
@@ -443,36 +468,43 @@ if {$handoff_dir ne ""} {
             lappend failures "$mode: no written constraints $written_file"
             continue
         }
-        set resolved_file $report_dir/clocks_resolved_${mode}_$corner.sdc
-        write_sdc -mode $mode $resolved_file
-        set resolved [reference_pins $resolved_file]
         set written [reference_pins $written_file]
-        if {[lsort [dict keys $resolved]] ne [lsort [dict keys $written]]} {
-            lappend failures "$mode: budgets on clocks [dict keys $written] written, [dict keys $resolved] resolved"
+        if {![dict size $written]} {
+            lappend failures "$mode: $written_file has no reference register"
             continue
         }
-        dict for {clock pins} $resolved {
-            set written_pins [dict get $written $clock]
-            if {[llength $pins] != 1 || [llength $written_pins] != 1} {
-                lappend failures "$mode $clock: [llength $written_pins] written and [llength $pins] resolved reference registers, not one each"
+        dict for {clock pins} $written {
+            if {[llength $pins] != 1} {
+                lappend failures "$mode $clock: [llength $pins] written reference registers, not one"
                 continue
             }
-            set mean [mean_of_registers $mode $clock]
-            set own [pin_offset $mode $clock [lindex $pins 0] $mean]
-            set other [pin_offset $mode $clock [lindex $written_pins 0] $mean]
-            if {$mean eq "" || $own eq "" || $other eq ""} {
-                lappend failures "$mode $clock: reference registers not measured"
+            set measured [register_latencies $mode $clock]
+            if {![llength $measured]} {
+                lappend failures "$mode $clock: no register measured"
                 continue
             }
+            lassign $measured mean rising
+            set nearest ""
+            dict for {name time} $rising {
+                if {$nearest eq "" || abs($time - $mean) < abs($best)} {
+                    set nearest $name
+                    set best [expr {$time - $mean}]
+                }
+            }
+            set name [string map {\\ {}} [lindex $pins 0]]
+            if {![dict exists $rising $name]} {
+                lappend failures "$mode $clock: written reference register $name is no measured register of the clock"
+                continue
+            }
+            set other [expr {[dict get $rising $name] - $mean}]
             set result pass
-            if {abs($other) > abs($own) + $reference_limit} {
+            if {abs($other) > abs($best) + $reference_limit} {
                 set result FAIL
-                lappend failures [format "%s %s: written reference register %.4f ns from the mean, resolved %.4f ns" \
-                    $mode $clock $other $own]
+                lappend failures [format "%s %s: written reference register %.4f ns from the mean, nearest %.4f ns" \
+                    $mode $clock $other $best]
             }
-            set same [expr {[lindex $pins 0] eq [lindex $written_pins 0] ? "same register" : "differ"}]
-            lappend lines [format "%-8s %-9s %8.4f  %+.4f / %+.4f  %s / %s  %s, %s" $mode $clock $mean $own $other \
-                [lindex $pins 0] [lindex $written_pins 0] $same $result]
+            lappend lines [format "%-8s %-9s %8.4f  %+.4f / %+.4f  %s / %s  %s" $mode $clock $mean $best $other \
+                $nearest $name $result]
         }
     }
 }
