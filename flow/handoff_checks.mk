@@ -4,7 +4,26 @@
 
 HANDOFF_CHECK_DIR := build/handoff_checks
 
-.PHONY: census handoff-list check-lef-pins handoff-checks
+# Supply current density: the segment currents that sign-off's ir check writes, against the kit's
+# limits. IR_OUT is the sign-off output folder that holds ir/NET.current.csv; CURRENT_LIMIT_SCALE
+# multiplies every limit.
+IR_OUT ?= build/signoff/ir
+IR_NETS := VDD VSS
+CURRENT_LIMIT_SCALE ?= 1.0
+
+.PHONY: current-density census handoff-list check-lef-pins handoff-checks
+
+current-density: $(PNR_DIR)/final.def scripts/check_current_density.py
+	@for net in $(IR_NETS); do \
+	    if [ ! -s $(IR_OUT)/ir/$$net.current.csv ]; then \
+	        echo "$(IR_OUT)/ir/$$net.current.csv is missing: run 'signoff run signoff/sundog_ebc.toml --only ir --out $(IR_OUT) -j 4'"; \
+	        exit 1; \
+	    fi; \
+	done
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_current_density.py --def $(PNR_DIR)/final.def --scale $(CURRENT_LIMIT_SCALE) \
+	    --report $(HANDOFF_CHECK_DIR)/current_density.txt $(foreach net,$(IR_NETS),$(IR_OUT)/ir/$(net).current.csv)
+
 
 # Cell census of the routed database by class
 CENSUS_DB ?= $(PNR_DIR)/final.odb
@@ -22,4 +41,4 @@ check-lef-pins: $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def scripts/check
 	python3 scripts/check_lef_pins.py $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def \
 	    $(HANDOFF_CHECK_DIR)/lef_pins.txt
 
-handoff-checks: census check-lef-pins handoff-list
+handoff-checks: current-density census check-lef-pins handoff-list
