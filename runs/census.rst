@@ -1,0 +1,166 @@
+Cell census of the routed layout
+================================
+
+``make census`` runs ``scripts/census.tcl`` in laypnr on ``build/pnr/final.odb``.
+It counts every instance by class, from the names and masters that synthesis and the flow's stages give.
+An instance of no class, or of more than one, fails the script.
+The report is ``build/pnr/reports/census.txt``.
+
+The run below is on the reference layout of 2026-12-23: the stage stamps of ``build/pnr`` hold the same inputs (RTL, flow scripts, constraints) as commit ``dffec02``.
+``final.def`` has SHA-256 ``477ab4e5...``, ``final.gds`` ``1dfc2e2b...``.
+
+Classes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instance names
+     - masters
+     - added by
+   * - synthesized logic
+     - gatesyn's ``_N_`` and ``...$_DFF...`` names; RTL cell instances ``u_*.u_cell``
+     - any cell but ties and physical cells
+     - synthesis; stage 4 swaps flops for their scan twins under the same name
+   * - tie cells
+     - any
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - stage 1 (one a load), stage 7 (lockup resets)
+   * - scan-enable buffers
+     - ``scan_enable_buf_*``
+     - ``sg13g2_buf_*``
+     - stage 7
+   * - lockup latches
+     - ``scan_lockup_C_N``
+     - ``sg13g2_dllrq_1``
+     - stage 7
+   * - clock-tree cells
+     - ``clkbuf_*``; ``clk_core_root``, ``_feeder``, ``_branch``, ``_column``, ``_tap_*``; ``clk_*_registers``; ``clk_scan_port_buffer``; ``clk_*_delayN``; ``sram_clockN``; ``early_clockN``
+     - ``sg13g2_buf_*``
+     - stage 9
+   * - hold buffers
+     - ``holdN``
+     - ``sg13g2_buf_*``, ``sg13g2_dlygate*``
+     - stages 9, 10 and 12
+   * - repair and port buffers
+     - ``rebufferN``, ``splitN``, ``wireN``, ``fanoutN``, ``load_slewN``, ``max_capN``, ``inputN``, ``outputN``, ``tst_*_port_buffer*``, ``scan_out_buf_N``
+     - ``sg13g2_buf_*``, ``sg13g2_inv_*``
+     - stages 7 to 12
+   * - SRAMs
+     - ``u_*.u_ram.u_macro``
+     - ``RM_IHPSG13_*``
+     - synthesis
+   * - filler cells
+     - ``FILLER_*``
+     - ``sg13g2_fill_*``
+     - stage 13
+   * - other physical cells
+     - ``ANTENNA_*``
+     - ``sg13g2_antennanp``, ``sg13g2_decap_*``
+     - stages 10 to 12; the kit needs no tap cells
+
+Result
+------
+
+``make census``: ``census: pass (174550 instances in 10 classes)``, in under 1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area (um2)
+     - masters
+   * - synthesized logic
+     - 32,191
+     - 641,927.5
+     - 6,289 ``sg13g2_sdfrbpq_*``, 14 ``sg13g2_dfrbpq_1`` (clock controllers), 25,888 gates
+   * - tie cells
+     - 2,022
+     - 14,674.9
+     - 551 ``tiehi``, 1,471 ``tielo``
+   * - scan-enable buffers
+     - 924
+     - 8,847.0
+     - ``buf_1`` to ``buf_16``
+   * - lockup latches
+     - 10
+     - 290.3
+     - ``dllrq_1``
+   * - clock-tree cells
+     - 1,664
+     - 27,571.6
+     - 1,603 of the tree builder (``clkbuf_*``), 25 of the ``clk_core`` trunk, 17 delay buffers, 16 SRAM clock buffers, 2 port-register buffers, the ``clk_scan`` port buffer
+   * - hold buffers
+     - 5,687
+     - 45,639.4
+     - 3,716 ``buf_1``, 1,826 ``buf_2``, 145 ``buf_4``
+   * - repair and port buffers
+     - 9,838
+     - 91,291.5
+     - 6,197 ``rebuffer``, 1,986 ``fanout``, 918 ``load_slew``, 52 ``max_cap``, 350 ``input``, 333 ``output``, 2 ``tst_*_port_buffer``
+   * - SRAMs
+     - 10
+     - 775,553.7
+     - 4 single-port, 6 two-port
+   * - filler cells
+     - 122,199
+     - 1,379,481.1
+     - ``fill_1`` to ``fill_8``
+   * - other physical cells
+     - 5
+     - 27.2
+     - antenna diodes
+   * - **all**
+     - 174,550
+     - 2,985,304.2
+     -
+   * - without fill and antenna diodes
+     - 52,346
+     - 1,605,796.0
+     - of them 52,336 standard cells, 830,242.2 um2
+
+Against the README
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - README
+     - census
+   * - standard-cell area without fill
+     - 830,270 um2 (``make utilization``)
+     - 830,242.2 um2, and 27.2 um2 of antenna diodes: 830,269.4 um2, as ``make utilization`` on this layout
+   * - instances without fill
+     - 51,363
+     - 52,346 with the SRAMs, 52,336 without; 1.9% above the README, whose figure names no run
+   * - tie cells
+     - about 2,000
+     - 2,022
+   * - scan-enable buffers
+     - about 900
+     - 924
+   * - clock-tree buffers
+     - about 1,300
+     - 1,664 clock-tree cells, 1,603 of them from the tree builder: 28% above
+   * - hold buffers
+     - a few thousand
+     - 5,687
+   * - synthesized cells
+     - 34,030 (the current RTL)
+     - the synthesized netlist of this layout holds 34,169 cells, of which 10 SRAMs, 2 ties and 1,452 buffers; 32,191 synthesized cells stand in the routed database, with 10 of the 1,452 buffers
+
+The README's instance count and clock-tree figure are older than this layout; its area figure agrees.
+
+Seen to fail
+------------
+
+A copy of the database with an added ``sg13g2_buf_1`` named ``mystery_cell`` and the hold buffer ``hold15611`` renamed ``clkbuf_0$_DFF_P_`` (``CENSUS_DB=/tmp/hx/bad.odb make census``): ``no class: mystery_cell``, ``two classes: clkbuf_0$_DFF_P_ (sg13g2_buf_1): synthesized, clock``, ``census: fail``, exit 2 from make.
+
+Limits
+------
+
+- Classes rest on names. A cell that a stage adds under a new name fails the census until its pattern is added; a cell renamed into another class's pattern is counted there.
+- Ties are one class whatever their load: the two lockup resets and the ties on flop pins count with the SRAM ties.
