@@ -1,6 +1,8 @@
 # Cell census of the routed database: count and area of every instance by class. Classes follow the
 # names and masters that synthesis and the flow's stages give; each instance must fall in exactly one
-# class, and an instance of no class or of two fails the script.
+# class, and an instance of no class or of two fails the script. Seen to fail on a copy of the
+# reference database with an added buffer named mystery_cell (no class) and a hold buffer renamed
+# clkbuf_0$_DFF_P_ (two classes); runs/census.rst has the run.
 source flow/settings.tcl
 source flow/util.tcl
 

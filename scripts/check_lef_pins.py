@@ -7,6 +7,11 @@ die. A line that is not understood, a missing file or a missing section fails th
 
 Usage: python3 scripts/check_lef_pins.py HANDOFF.lef FINAL.def [REPORT]
 Exit 0 on a pass, 1 on a fail.
+
+Seen to fail on copies of the hand-off LEF of the reference layout of 2026-12-23: apb_paddr[0]
+moved up 1 um (its LEF shape in no DEF shape, its DEF shape holding no LEF shape), tst_so[7]
+deleted (in the DEF, missing from the LEF), apb_prdata[0] turned into an input, and an unknown
+statement in a pin; and on a LEF path that does not exist.
 """
 
 import sys

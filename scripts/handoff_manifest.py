@@ -5,6 +5,9 @@ empty, or the script fails and writes no list. The commit is `git describe --alw
 checkout that runs it; 'make handoff-list' first brings every view up to date in that checkout.
 
 Usage: python3 scripts/handoff_manifest.py [HANDOFF_DIR]
+
+Seen to fail on a copy of the hand-off folder without sundog_ebc_typ.spef: the view is named, and
+no MANIFEST.txt is written.
 """
 
 import datetime
