@@ -1,0 +1,44 @@
+# Own checks of the routed layout and its hand-off views: supply current density, cell census,
+# view list and LEF pins; included by the Makefile at the repository root. Each target fails on a
+# miss and on a missing input or tool.
+
+HANDOFF_CHECK_DIR := build/handoff_checks
+
+# Supply current density: the segment currents that sign-off's ir check writes, against the kit's
+# limits. IR_OUT is the sign-off output folder that holds ir/NET.current.csv; CURRENT_LIMIT_SCALE
+# multiplies every limit.
+IR_OUT ?= build/signoff/ir
+IR_NETS := VDD VSS
+CURRENT_LIMIT_SCALE ?= 1.0
+
+.PHONY: current-density census handoff-list check-lef-pins handoff-checks
+
+current-density: $(PNR_DIR)/final.def scripts/check_current_density.py
+	@for net in $(IR_NETS); do \
+	    if [ ! -s $(IR_OUT)/ir/$$net.current.csv ]; then \
+	        echo "$(IR_OUT)/ir/$$net.current.csv is missing: run 'signoff run signoff/sundog_ebc.toml --only ir --out $(IR_OUT) -j 4'"; \
+	        exit 1; \
+	    fi; \
+	done
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_current_density.py --def $(PNR_DIR)/final.def --scale $(CURRENT_LIMIT_SCALE) \
+	    --report $(HANDOFF_CHECK_DIR)/current_density.txt $(foreach net,$(IR_NETS),$(IR_OUT)/ir/$(net).current.csv)
+
+
+# Cell census of the routed database by class
+CENSUS_DB ?= $(PNR_DIR)/final.odb
+
+census: $(CENSUS_DB) scripts/census.tcl
+	CENSUS_DB=$(CENSUS_DB) $(PNR) -exit scripts/census.tcl
+
+# List of the hand-off views with size, SHA-256 and commit
+handoff-list: handoff scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)
+
+# Pins of the hand-off LEF against the routed DEF
+check-lef-pins: $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def scripts/check_lef_pins.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_lef_pins.py $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def \
+	    $(HANDOFF_CHECK_DIR)/lef_pins.txt
+
+handoff-checks: current-density census check-lef-pins handoff-list
