@@ -413,7 +413,35 @@ A synchronized copy of the core reset makes accesses fail at once while the core
 
 ``u_occ_core`` and ``u_occ_link`` (``ebc_occ``) each have a clock gate (``sg13g2_lgcp_1``) on the functional clock followed by a clock multiplexer that selects ``clk_scan`` when ``tst_mode`` and ``tst_scan_en`` are both 1. With the input port buffer, at most three cells stand in the clock path. The gate is open while ``tst_mode`` is 0.
 
-In capture mode the gate opens for exactly two functional cycles per request. ``tst_cap_*`` passes through a two-flop synchronizer on the free-running functional clock. Its rising edge loads a counter with 2. The gate enable is high while the counter is non-zero, and the counter counts down on each functional edge. The gate latches its enable while the clock is low, so the two pulses are whole periods, and no short pulse appears on entry or exit. The controllers' own flops are not scanned. They are reset through a reset synchronizer of their own on the functional clock, which test mode does not bypass. The two controllers are armed in separate windows.
+In capture mode the gate opens for exactly two functional cycles per request. ``tst_cap_*`` passes through a two-flop synchronizer on the free-running functional clock. Its rising edge loads a counter with 2. The gate enable is high while the counter is non-zero, and the counter counts down on each functional edge. The gate latches its enable while the clock is low, so the two pulses are whole periods, and no short pulse appears on entry or exit. The controllers' own flops are not scanned. They are reset through a reset synchronizer of their own on the functional clock, which test mode does not bypass.
+
+The two controllers are armed in separate windows. The block does not enforce this. The test program keeps the following rule, and the capture-mode constraints rely on it: they check no hold relation between ``clk_core`` and ``clk_link``.
+
+- The second request rises at least 40 ns (one ``clk_scan`` period) after the first, in either order. The tester drives both on ``clk_scan`` at the same point of its cycle, so the two never rise at the same ``clk_scan`` edge.
+- A request stays low for at least 40 ns before it rises.
+- ``tst_mode`` and ``tst_scan_en`` stay constant from a request's rising edge until 80 ns (two ``clk_scan`` periods) after it.
+
+T is the controller's functional period, t the request's rising edge and E1 the first functional edge after t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time
+   * - E1, with one more period for a metastable first stage
+     - t to t + 2 T
+   * - synchronizer output high, counter loaded with 2, gate enable high
+     - E1 + T, E1 + 2 T
+   * - the two pulses
+     - E1 + 3 T, E1 + 4 T
+   * - gate closed, at the falling edge of the second pulse
+     - E1 + 4.5 T, at most t + 6.5 T
+   * - earliest gate enable (no metastable stage)
+     - after t + 2 T
+
+The first gate is closed before the second enable can rise when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first (6.5 x 6.998 - 2 x 8.0), 38.004 ns with ``tst_cap_link`` first (6.5 x 8.0 - 2 x 6.998). Both round up to one ``clk_scan`` period, 40 ns; the margin is 1.996 ns with ``tst_cap_link`` first.
+A burst is open until at most t + 6.5 T, 52 ns at ``clk_link``, which rounds up to the 80 ns without a mode change.
+The edge detector sees a new rising edge only after one sample of the request low, with one more period for a metastable first stage: 2 T, 16 ns at ``clk_link``, which rounds up to 40 ns.
 
 ``ebc_tclkmux`` selects ``clk_scan`` for the APB domain whenever ``tst_mode`` is 1.
 
