@@ -1,5 +1,6 @@
 #!/bin/bash
-# Lint of the top and unit benches of the periphery (ebc_queue, ebc_link_rx, ebc_occ, ebc_xdet, ebc_chslice)
+# Lint of the top and unit benches of the periphery (ebc_queue, ebc_link_rx, ebc_occ, ebc_xdet, ebc_chslice),
+# and one run of occ_tb that must fail
 #   RTL_DIR   RTL to test (default: rtl/ of this repository)
 #   BUILD_DIR scratch output (default: build/periph_unit of this repository)
 set -u
@@ -147,6 +148,33 @@ bench queue_core_to_link queue_tb "+wr_period_ps=6998 +rd_period_ps=8000" \
     "$UNIT_DIR/queue_tb.sv" "${QUEUE_FILES[@]}" "${KIT_FILES[@]}"
 bench occ occ_tb "" "$UNIT_DIR/occ_tb.sv" "${OCC_FILES[@]}" "${KIT_FILES[@]}"
 bench xdet xdet_tb "" "$UNIT_DIR/xdet_tb.sv" "${XDET_FILES[@]}"
+
+# expected failure: rerun a built bench with plusargs that break a rule; it passes
+# only when the log holds the check's message and the bench's FAIL line
+expect_failure() {
+    local name=$1
+    local built=$2
+    local plusargs=$3
+    local message=$4
+    local sim=$BUILD_DIR/obj_$built/sim
+    local log=$BUILD_DIR/$name.log
+    if [ ! -x "$sim" ]; then
+        echo "no bench $sim to rerun"
+        record "$name" 1
+        return
+    fi
+    # shellcheck disable=SC2086
+    "$sim" +verilator+seed+1 $plusargs > "$log" 2>&1
+    grep "$message" "$log" | head -n 2
+    if grep -q "$message" "$log" && grep -q "FAIL$" "$log" && ! grep -q ": PASS$" "$log"; then
+        record "$name" 0
+    else
+        record "$name" 1
+    fi
+}
+
+# both capture requests together must fail the capture-window check (section 11.1)
+expect_failure occ_both_requests occ "+both_requests" "ERROR capture windows"
 
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
