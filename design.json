@@ -74,7 +74,8 @@
       "+test=corestop",
       "+test=reset",
       "+test=saturation",
-      "+test=minreset"
+      "+test=minreset",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -962,7 +962,8 @@ def meeting_trials(lanes, kernel):
 
 
 def run_tail(name, seed):
-    """Runs whose own checks are APB ones: a paced phase of section 8 for head_to_write."""
+    """Runs whose own checks follow one traffic segment (APB, capture mode, scan shift):
+    a paced phase of section 8 for head_to_write."""
     def run(directory, lanes, kernel):
         rng = random.Random(seed)
         model = new_model(lanes, kernel)
@@ -1136,6 +1137,7 @@ RUNS = {
     "reset": run_reset,
     "saturation": run_saturation,
     "minreset": run_minreset,
+    "shift": run_tail("shift", 11011),
 }
 
 

@@ -64,6 +64,8 @@ module tb_sundog_ebc;
     wire apb_pslverr;
 
     logic tst_mode = 1'b0;
+    logic tst_scan_en = 1'b0;
+    logic [7:0] tst_si = 8'h00;
     logic tst_cap_core = 1'b0;
     logic tst_cap_link = 1'b0;
     wire [7:0] tst_so;
@@ -93,8 +95,8 @@ module tb_sundog_ebc;
         .clk_scan(clk_scan),
         .rst_n(rst_n),
         .tst_mode(tst_mode),
-        .tst_scan_en(1'b0),
-        .tst_si(8'h00),
+        .tst_scan_en(tst_scan_en),
+        .tst_si(tst_si),
         .tst_so(tst_so),
         .tst_cap_core(tst_cap_core),
         .tst_cap_link(tst_cap_link)
@@ -662,8 +664,83 @@ module tb_sundog_ebc;
     bit loop_pending = 1'b0;
     logic [255:0] loop_data = '0;
 
-    // Set while the capture-mode phase checks the core and link domains itself
+    // Set while the capture-mode or scan-shift phase checks the core and link domains itself
     bit capture_phase = 1'b0;
+
+    // Capture windows, section 11.1, seen from the ports. E1 is the first edge of the
+    // controller's functional clock after its request rises. Its gate can be open from
+    // E3 (counter loaded, no metastable stage) to the falling edge after E6 (one more
+    // period for a metastable first stage). In capture mode the two windows must never
+    // overlap; tst_mode and tst_scan_en stay constant from a request's rising edge until
+    // its window closes; a request stays low for two functional periods before it rises.
+    // Index 0 is tst_cap_core on clk_core, 1 is tst_cap_link on clk_link.
+    int cap_edges [0:1] = '{-1, -1};
+    bit cap_window [0:1] = '{1'b0, 1'b0};
+    real cap_window_start [0:1] = '{0.0, 0.0};
+    real cap_fall_time [0:1] = '{-1000.0, -1000.0};
+    int cap_overlaps = 0;
+    wire capture_mode = tst_mode === 1'b1 && tst_scan_en === 1'b0;
+
+    function automatic string cap_name(input int i);
+        return i == 0 ? "tst_cap_core" : "tst_cap_link";
+    endfunction
+
+    function automatic real cap_period(input int i);
+        return i == 0 ? period_core : PERIOD_LINK;
+    endfunction
+
+    // request rises: count functional edges from here
+    function automatic void cap_request(input int i);
+        if ($realtime - cap_fall_time[i] < 2.0 * cap_period(i)) begin
+            fail($sformatf("%s rose %0.3f ns after it fell, under two functional periods (%0.3f ns); the edge detector may not see it low (section 11.1)",
+                           cap_name(i), $realtime - cap_fall_time[i], 2.0 * cap_period(i)));
+        end
+        cap_edges[i] = 0;
+    endfunction
+
+    // edge E3 opens the window
+    function automatic void cap_edge(input int i);
+        if (cap_edges[i] < 0) begin
+            return;
+        end
+        cap_edges[i]++;
+        if (cap_edges[i] == 3 && !cap_window[i]) begin
+            cap_window[i] = 1'b1;
+            cap_window_start[i] = $realtime;
+            if (capture_mode && cap_window[1 - i]) begin
+                cap_overlaps++;
+                fail($sformatf("capture windows overlap: the %s window opens at %0.3f ns while the %s window is open since %0.3f ns; the two controllers are armed in separate windows (section 11.1)",
+                               cap_name(i), $realtime, cap_name(1 - i), cap_window_start[1 - i]));
+            end
+        end
+    endfunction
+
+    // falling edge after E6 closes the window
+    function automatic void cap_close(input int i);
+        if (cap_edges[i] >= 6) begin
+            cap_window[i] = 1'b0;
+            cap_edges[i] = -1;
+        end
+    endfunction
+
+    always @(posedge tst_cap_core) cap_request(0);
+    always @(posedge tst_cap_link) cap_request(1);
+    always @(negedge tst_cap_core) cap_fall_time[0] = $realtime;
+    always @(negedge tst_cap_link) cap_fall_time[1] = $realtime;
+    always @(posedge clk_core) cap_edge(0);
+    always @(posedge clk_link) cap_edge(1);
+    always @(negedge clk_core) cap_close(0);
+    always @(negedge clk_link) cap_close(1);
+
+    // no mode change from a request's rising edge until its window closes
+    always @(tst_mode or tst_scan_en) begin
+        for (int i = 0; i < 2; i++) begin
+            if (cap_edges[i] >= 0) begin
+                fail($sformatf("tst_mode %b, tst_scan_en %b changed %0d edges after %s rose, before its burst closed (section 11.1)",
+                               tst_mode, tst_scan_en, cap_edges[i], cap_name(i)));
+            end
+        end
+    end
 
     always @(negedge clk_core) begin
         if (capture_phase) begin
@@ -2102,14 +2179,19 @@ module tb_sundog_ebc;
             fail("capture mode: the frame after 32 core-domain edges differs from the frames before it");
         end
 
-        // One link request: two link edges, each a handshake of the held word
+        // One link request: two link edges, each a handshake of the held word.
+        // The capoverlap run raises tst_cap_core with it, off the rule of section 11.1.
         @(posedge clk_link);
         #(DRIVE_DELAY);
         tst_cap_link = 1'b1;
+        if (test_name == "capoverlap") begin
+            tst_cap_core = 1'b1;
+        end
         repeat (4) begin
             @(posedge clk_link);
         end
         tst_cap_link = 1'b0;
+        tst_cap_core = 1'b0;
         repeat (8) begin
             @(posedge clk_link);
         end
@@ -2758,6 +2840,282 @@ module tb_sundog_ebc;
         end
         $display("minreset: %0d resets; after them %0d accesses held through a reset, %0d started in the first clk_apb cycle after the release; port checks in reset on the 5 ns grid %0d times",
                  reset_count, held_accesses, first_accesses, reset_grid_checks);
+        report_htw();
+    endtask
+
+    // 11. Scan shift, sections 4, 11 and 12: functional traffic, then tst_mode 1
+    // and tst_scan_en 1 for SHIFT_CYCLES clk_scan cycles with tst_si all ones, then
+    // a reset in test mode, tst_mode 0 and the same traffic again.
+    //
+    // Before the shift the block holds, with every accumulator word 0 but those
+    // of edge A, a u_qin read-ahead buffer of four words behind an early head and
+    // four more words in the SRAM:
+    //   A      channel SH_CHAN_A, step SH_STEP_A, taken before the shift; its taps are
+    //          written, its sample n0 is drained in the shift
+    //   B1     channel SH_CHAN_B, step SH_STEP_B, early until the shift; the head
+    //   B2-B4  channel SH_CHAN_B, step 0; B4 is the last word that u_qin read
+    //   B5-B8  channels 9 to 12, steps SH_STEPS_LATE; never read while MEN is low
+    // The RTL and the synthesized netlist have no chains (tst_so low, section 12):
+    // in shift their flops run their own logic on clk_scan, and with every SRAM's
+    // MEN low (section 4) no word is read or written. A drain then adds no sum, and
+    // a word popped from u_qin repeats the last word read. Each frame in shift
+    // therefore shows the held levels alone: the last frame before the shift, with
+    // A's step from sample n0 on and B1's step once B1 pops. A sum of A's residual
+    // shows an accumulator read; a step of B5 to B8 shows a u_qin read.
+    // After stitching, tst_so shows each chain's last flop: the ones on tst_si
+    // must reach every tst_so bit and stay, and the frame checks do not apply.
+    // In both, every output changes only at a rising edge of clk_scan, and after
+    // the shift every kernel word reads as loaded (the kernel is the only SRAM
+    // that a reset does not clear or abandon).
+    localparam int SHIFT_CYCLES = 1000;
+    localparam int SHIFT_FLUSH_MAX = 900;
+    localparam int SH_CHAN_A = 2;
+    localparam int SH_CHAN_B = 5;
+    localparam int SH_STEP_A = 1024;
+    localparam int SH_STEP_B = -777;
+    localparam int SH_STEPS_LATE [0:3] = '{1500, -1200, 900, -600};
+
+    bit shift_phase = 1'b0;
+    int shift_cycle = 0;
+    int shift_out_changes = 0;
+    bit shift_stitched = 1'b0;
+    int shift_so_first [0:7];
+    bit shift_so_dropped [0:7];
+    int shift_frames = 0;
+    int shift_frame_errors = 0;
+    bit shift_a_stepped = 1'b0;
+    bit shift_b_stepped = 1'b0;
+    logic [255:0] shift_base = '0;
+
+    function automatic logic [15:0] sat16_add(input logic [15:0] base, input int step);
+        int value;
+        value = int'($signed(base)) + step;
+        if (value > 32767) begin
+            value = 32767;
+        end
+        if (value < -32768) begin
+            value = -32768;
+        end
+        return 16'(value);
+    endfunction
+
+    // Outputs change only at a rising edge of clk_scan in shift (sections 11, 12;
+    // every output is driven by a flop). clk_scan rises at 20 ns + 40 ns k.
+    always @(smp_o_data or smp_o_valid or lnk_i_ready or lnk_o_valid or lnk_o_data or apb_prdata
+             or apb_pready or apb_pslverr or tst_so) begin
+        if (shift_phase) begin
+            longint t;
+            t = longint'($realtime * 1000.0);
+            if ((t - 20000) % 40000 != 0) begin
+                shift_out_changes++;
+                if (shift_out_changes <= 4) begin
+                    fail($sformatf("an output changed in scan shift %0.3f ns after a rising edge of clk_scan (sections 11, 12)",
+                                   0.001 * real'((t - 20000) % 40000)));
+                end
+            end
+        end
+    end
+
+    // tst_so and the frames, sampled at the falling edge of clk_scan
+    always @(negedge clk_scan) begin
+        if (shift_phase) begin
+            shift_cycle++;
+            for (int i = 0; i < 8; i++) begin
+                if (tst_so[i] === 1'b1) begin
+                    shift_stitched = 1'b1;
+                    if (shift_so_first[i] < 0) begin
+                        shift_so_first[i] = shift_cycle;
+                    end
+                end else if (shift_so_first[i] >= 0) begin
+                    shift_so_dropped[i] = 1'b1;
+                end
+            end
+            if (smp_o_valid === 1'b1) begin
+                shift_frames++;
+                shift_frame_check();
+            end
+        end
+    end
+
+    // Held levels alone: channel A steps once by SH_STEP_A, channel B once by SH_STEP_B
+    function automatic void shift_frame_check();
+        logic [15:0] got;
+        logic [15:0] base;
+        bit good;
+        for (int c = 0; c < 16; c++) begin
+            got = smp_o_data[16 * c +: 16];
+            base = shift_base[16 * c +: 16];
+            if (c == SH_CHAN_A) begin
+                if (got === sat16_add(base, SH_STEP_A)) begin
+                    shift_a_stepped = 1'b1;
+                end
+                good = got === sat16_add(base, SH_STEP_A) || (!shift_a_stepped && got === base);
+            end else if (c == SH_CHAN_B) begin
+                if (got === sat16_add(base, SH_STEP_B)) begin
+                    shift_b_stepped = 1'b1;
+                end
+                good = got === sat16_add(base, SH_STEP_B) || (!shift_b_stepped && got === base);
+            end else begin
+                good = got === base;
+            end
+            if (!good) begin
+                shift_frame_errors++;
+                if (shift_frame_errors <= 6) begin
+                    $display("shift frame %0d channel %0d: %0d, held level %0d (section 4: no SRAM word is read in shift)",
+                             shift_frames, c, $signed(got), $signed(base));
+                end
+            end
+        end
+    endfunction
+
+    // Edges A and B1 to B8 of the comment above; returns when A has popped and
+    // its taps are written, while B1 still waits early at the head
+    task automatic shift_queue_words();
+        longint period;
+        longint pop_rel;
+        logic [5:0] n0_a;
+        logic [5:0] n0_b;
+        period = now_rel() / 32;
+        n0_a = 6'(period + 4);
+        n0_b = 6'(period + 16);
+        // A is early until d = n0 - 2, then taken: it pops at f = 8q + 4 of period n0 - 2
+        pop_rel = 32 * (period + 2) + 8 * (SH_CHAN_A / 4) + 4;
+        send_word({4'(SH_CHAN_A), 12'(SH_STEP_A), n0_a, 10'h000});
+        send_word({4'(SH_CHAN_B), 12'(SH_STEP_B), n0_b, 10'h000});
+        for (int i = 0; i < 3; i++) begin
+            send_word({4'(SH_CHAN_B), 12'h000, n0_b, 10'h000});
+        end
+        for (int i = 0; i < 4; i++) begin
+            send_word({4'(9 + i), 12'(SH_STEPS_LATE[i]), n0_b, 10'h000});
+        end
+        if (now_rel() > pop_rel - 4) begin
+            fail("shift: the words reached the link after edge A was due to pop");
+        end
+        // Taps written by P + 26; sample n0 drained at P + 64
+        while (now_rel() < pop_rel + 40) begin
+            @(posedge clk_core);
+        end
+        $display("shift: edge A (channel %0d, n0 %0d) popped in period %0d, B1 (n0 %0d) early at the head; u_qin read B4 last",
+                 SH_CHAN_A, n0_a, period + 2, n0_b);
+    endtask
+
+    task automatic run_shift();
+        logic [31:0] data;
+        int bad;
+        int flush_last;
+        longint released;
+        bench_reset();
+        load_kernel_apb();
+        segment_start("shift_0");
+        segment_play();
+        segment_finish();
+
+        // 70 frames without edges: every accumulator word drained to 0, frames show the levels
+        repeat (70 * 32) begin
+            @(posedge clk_core);
+        end
+        shift_base = smp_o_data;
+        shift_queue_words();
+
+        // Capture mode stops the core and link domains after the current pulse
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        capture_phase = 1'b1;
+        frames_expected = 1'b0;
+        tst_mode = 1'b1;
+
+        // Shift, entered and left while clk_scan is low
+        for (int i = 0; i < 8; i++) begin
+            shift_so_first[i] = -1;
+            shift_so_dropped[i] = 1'b0;
+        end
+        @(negedge clk_scan);
+        #(DRIVE_DELAY);
+        tst_scan_en = 1'b1;
+        tst_si = 8'hff;
+        shift_phase = 1'b1;
+        repeat (SHIFT_CYCLES) begin
+            @(negedge clk_scan);
+        end
+        shift_phase = 1'b0;
+        #(DRIVE_DELAY);
+        tst_scan_en = 1'b0;
+        tst_si = 8'h00;
+
+        // Reset while tst_mode is 1 (synchronizers bypassed), tst_mode 0 within it
+        while (near_clock_edge($realtime)) begin
+            #0.3;
+        end
+        rst_n = 1'b0;
+        #40.0;
+        tst_mode = 1'b0;
+        #60.0;
+        while (near_clock_edge($realtime)) begin
+            #0.3;
+        end
+        rst_n = 1'b1;
+        rst_seen = 1'b1;
+        released = core_cycle;
+        capture_phase = 1'b0;
+
+        // Verdict of the shift
+        if (shift_stitched) begin
+            flush_last = 0;
+            for (int i = 0; i < 8; i++) begin
+                if (shift_so_first[i] < 0) begin
+                    fail($sformatf("shift: tst_so[%0d] never 1; the ones on tst_si must reach it within %0d cycles (section 12)",
+                                   i, SHIFT_FLUSH_MAX));
+                end else if (shift_so_first[i] > SHIFT_FLUSH_MAX) begin
+                    fail($sformatf("shift: tst_so[%0d] first 1 in cycle %0d; the ones on tst_si must reach it within %0d cycles (section 12)",
+                                   i, shift_so_first[i], SHIFT_FLUSH_MAX));
+                end else if (shift_so_dropped[i]) begin
+                    fail($sformatf("shift: tst_so[%0d] 1 from cycle %0d, later 0 again; the ones on tst_si must stay (section 12)",
+                                   i, shift_so_first[i]));
+                end
+                flush_last = shift_so_first[i] > flush_last ? shift_so_first[i] : flush_last;
+            end
+            $display("shift: chains stitched; tst_si ones reached every tst_so bit by cycle %0d of %0d; frame checks not applied",
+                     flush_last, SHIFT_CYCLES);
+        end else begin
+            if (shift_frame_errors != 0) begin
+                fail($sformatf("shift: %0d channel samples of %0d frames differ from the held levels; an SRAM word was read in shift (section 4)",
+                               shift_frame_errors, shift_frames));
+            end
+            if (shift_frames < SHIFT_CYCLES / 32 - 1) begin
+                fail($sformatf("shift: %0d frames in %0d clk_scan cycles; the core domain runs on clk_scan in shift (section 11)",
+                               shift_frames, SHIFT_CYCLES));
+            end
+            if (!shift_a_stepped || !shift_b_stepped) begin
+                fail($sformatf("shift: the step of edge %s never reached a frame in shift; the run did not try the reads it means to",
+                               shift_a_stepped ? "B1" : "A"));
+            end
+            $display("shift: no chains (tst_so low); %0d frames in %0d clk_scan cycles, %0d channel samples off the held levels; A's step %0s, B1's step %0s",
+                     shift_frames, SHIFT_CYCLES, shift_frame_errors, shift_a_stepped ? "seen" : "not seen",
+                     shift_b_stepped ? "seen" : "not seen");
+        end
+        $display("shift: %0d output changes off the rising edges of clk_scan", shift_out_changes);
+
+        // Kernel contents kept over the shift and the reset, sections 4 and 10.1
+        watch_clear(released, released + 3, 256, 1'b0, "after the shift");
+        bad = 0;
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int word = 0; word < 256; word++) begin
+                apb_read(A_KERNEL + 13'(1024 * bank + 4 * word), data);
+                if (data !== kernel_mem[256 * bank + word]) begin
+                    bad++;
+                    if (bad <= 4) begin
+                        fail($sformatf("KERNEL[%0d][%0d] reads %08h after the shift, loaded %08h (section 4)", bank, word, data,
+                                       kernel_mem[256 * bank + word]));
+                    end
+                end
+            end
+        end
+        $display("shift: 1024 kernel words read after the shift, %0d differ", bad);
+
+        // The block works again: the same traffic against the model
+        segment_start("shift_0");
+        segment_play();
+        segment_finish();
         report_htw();
     endtask
 
@@ -3492,7 +3850,8 @@ module tb_sundog_ebc;
         end
         $display("RUN %s, clk_core period %0.3f ns", test_name, period_core);
         case (test_name)
-            "workload", "close", "window", "fullqueue", "crossing", "apb", "corestop", "reset", "saturation", "minreset": begin
+            "workload", "close", "window", "fullqueue", "crossing", "apb", "corestop", "reset", "saturation", "minreset",
+            "shift", "capoverlap": begin
                 run_selected = 1'b1;
             end
             default: begin
@@ -3552,7 +3911,7 @@ module tb_sundog_ebc;
 
     initial begin
         wait (run_selected);
-        if (test_name == "corestop") begin
+        if (test_name == "corestop" || test_name == "capoverlap") begin
             run_corestop();
             finish_run();
         end
@@ -3578,6 +3937,14 @@ module tb_sundog_ebc;
         wait (run_selected);
         if (test_name == "minreset") begin
             run_minreset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_selected);
+        if (test_name == "shift") begin
+            run_shift();
             finish_run();
         end
     end

@@ -21,7 +21,7 @@ fi
 
 runs="$*"
 if [ -z "$runs" ]; then
-    runs="workload close window fullqueue crossing apb corestop reset saturation minreset:1 minreset:2 minreset:3"
+    runs="workload close window fullqueue crossing apb corestop reset saturation minreset:1 minreset:2 minreset:3 shift"
 fi
 
 period_ns=6.998
