@@ -419,6 +419,7 @@ The two controllers are armed in separate windows. The block does not enforce th
 
 - The second request rises at least 40 ns (one ``clk_scan`` period) after the first, in either order. The tester drives both on ``clk_scan`` at the same point of its cycle, so the two never rise at the same ``clk_scan`` edge.
 - A request stays low for at least 40 ns before it rises.
+- ``tst_scan_en`` falls at least 40 ns before a request rises (section 11.2).
 - ``tst_mode`` and ``tst_scan_en`` stay constant from a request's rising edge until 80 ns (two ``clk_scan`` periods) after it.
 
 T is the controller's functional period, t the request's rising edge and E1 the first functional edge after t.

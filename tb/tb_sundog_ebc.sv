@@ -672,12 +672,14 @@ module tb_sundog_ebc;
     // E3 (counter loaded, no metastable stage) to the falling edge after E6 (one more
     // period for a metastable first stage). In capture mode the two windows must never
     // overlap; tst_mode and tst_scan_en stay constant from a request's rising edge until
-    // its window closes; a request stays low for two functional periods before it rises.
+    // its window closes; a request stays low for two functional periods before it rises,
+    // and tst_scan_en falls at least one clk_scan period (40 ns) before it.
     // Index 0 is tst_cap_core on clk_core, 1 is tst_cap_link on clk_link.
     int cap_edges [0:1] = '{-1, -1};
     bit cap_window [0:1] = '{1'b0, 1'b0};
     real cap_window_start [0:1] = '{0.0, 0.0};
     real cap_fall_time [0:1] = '{-1000.0, -1000.0};
+    real scan_en_fall_time = -1000.0;
     int cap_overlaps = 0;
     wire capture_mode = tst_mode === 1'b1 && tst_scan_en === 1'b0;
 
@@ -694,6 +696,10 @@ module tb_sundog_ebc;
         if ($realtime - cap_fall_time[i] < 2.0 * cap_period(i)) begin
             fail($sformatf("%s rose %0.3f ns after it fell, under two functional periods (%0.3f ns); the edge detector may not see it low (section 11.1)",
                            cap_name(i), $realtime - cap_fall_time[i], 2.0 * cap_period(i)));
+        end
+        if ($realtime - scan_en_fall_time < PERIOD_SCAN) begin
+            fail($sformatf("%s rose %0.3f ns after tst_scan_en fell, under one clk_scan period (sections 11.1, 11.2)",
+                           cap_name(i), $realtime - scan_en_fall_time));
         end
         cap_edges[i] = 0;
     endfunction
@@ -727,6 +733,7 @@ module tb_sundog_ebc;
     always @(posedge tst_cap_link) cap_request(1);
     always @(negedge tst_cap_core) cap_fall_time[0] = $realtime;
     always @(negedge tst_cap_link) cap_fall_time[1] = $realtime;
+    always @(negedge tst_scan_en) scan_en_fall_time = $realtime;
     always @(posedge clk_core) cap_edge(0);
     always @(posedge clk_link) cap_edge(1);
     always @(negedge clk_core) cap_close(0);
