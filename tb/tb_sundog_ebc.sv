@@ -2851,8 +2851,9 @@ module tb_sundog_ebc;
     endtask
 
     // 11. Scan shift, sections 4, 11 and 12: functional traffic, then tst_mode 1
-    // and tst_scan_en 1 for SHIFT_CYCLES clk_scan cycles with tst_si all ones, then
-    // a reset in test mode, tst_mode 0 and the same traffic again.
+    // and tst_scan_en 1 for SHIFT_ZEROS clk_scan cycles with tst_si all zeros and
+    // SHIFT_ONES with all ones, then a reset in test mode, tst_mode 0 and the same
+    // traffic again.
     //
     // Before the shift the block holds, with every accumulator word 0 but those
     // of edge A, a u_qin read-ahead buffer of four words behind an early head and
@@ -2869,13 +2870,16 @@ module tb_sundog_ebc;
     // therefore shows the held levels alone: the last frame before the shift, with
     // A's step from sample n0 on and B1's step once B1 pops. A sum of A's residual
     // shows an accumulator read; a step of B5 to B8 shows a u_qin read.
-    // After stitching, tst_so shows each chain's last flop: the ones on tst_si
-    // must reach every tst_so bit and stay, and the frame checks do not apply.
+    // After stitching, tst_so shows each chain's last flop: the zeros fill every
+    // chain, the first one reaches tst_so[i] after as many cycles as chain i has
+    // flops and stays, the lengths lie within 10% of each other, and the frame
+    // checks do not apply.
     // In both, every output changes only at a rising edge of clk_scan, and after
     // the shift every kernel word reads as loaded (the kernel is the only SRAM
     // that a reset does not clear or abandon).
-    localparam int SHIFT_CYCLES = 1000;
-    localparam int SHIFT_FLUSH_MAX = 900;
+    localparam int SHIFT_ZEROS = 900;
+    localparam int SHIFT_ONES = 900;
+    localparam int SHIFT_CYCLES = SHIFT_ZEROS + SHIFT_ONES;
     localparam int SH_CHAN_A = 2;
     localparam int SH_CHAN_B = 5;
     localparam int SH_STEP_A = 1024;
@@ -2888,6 +2892,8 @@ module tb_sundog_ebc;
     bit shift_stitched = 1'b0;
     int shift_so_first [0:7];
     bit shift_so_dropped [0:7];
+    bit shift_ones = 1'b0;
+    int shift_ones_start = 0;
     int shift_frames = 0;
     int shift_frame_errors = 0;
     bit shift_a_stepped = 1'b0;
@@ -2927,11 +2933,12 @@ module tb_sundog_ebc;
     always @(negedge clk_scan) begin
         if (shift_phase) begin
             shift_cycle++;
+            // chain length: cycles from the first one on tst_si to the first one on tst_so
             for (int i = 0; i < 8; i++) begin
                 if (tst_so[i] === 1'b1) begin
                     shift_stitched = 1'b1;
-                    if (shift_so_first[i] < 0) begin
-                        shift_so_first[i] = shift_cycle;
+                    if (shift_ones && shift_so_first[i] < 0) begin
+                        shift_so_first[i] = shift_cycle - shift_ones_start;
                     end
                 end else if (shift_so_first[i] >= 0) begin
                     shift_so_dropped[i] = 1'b1;
@@ -3009,7 +3016,8 @@ module tb_sundog_ebc;
     task automatic run_shift();
         logic [31:0] data;
         int bad;
-        int flush_last;
+        int length_min;
+        int length_max;
         longint released;
         bench_reset();
         load_kernel_apb();
@@ -3039,12 +3047,20 @@ module tb_sundog_ebc;
         @(negedge clk_scan);
         #(DRIVE_DELAY);
         tst_scan_en = 1'b1;
-        tst_si = 8'hff;
+        tst_si = 8'h00;
         shift_phase = 1'b1;
-        repeat (SHIFT_CYCLES) begin
+        repeat (SHIFT_ZEROS) begin
+            @(negedge clk_scan);
+        end
+        #(DRIVE_DELAY);
+        tst_si = 8'hff;
+        shift_ones = 1'b1;
+        shift_ones_start = shift_cycle;
+        repeat (SHIFT_ONES) begin
             @(negedge clk_scan);
         end
         shift_phase = 1'b0;
+        shift_ones = 1'b0;
         #(DRIVE_DELAY);
         tst_scan_en = 1'b0;
         tst_si = 8'h00;
@@ -3067,22 +3083,29 @@ module tb_sundog_ebc;
 
         // Verdict of the shift
         if (shift_stitched) begin
-            flush_last = 0;
+            length_min = SHIFT_ONES;
+            length_max = 0;
             for (int i = 0; i < 8; i++) begin
                 if (shift_so_first[i] < 0) begin
-                    fail($sformatf("shift: tst_so[%0d] never 1; the ones on tst_si must reach it within %0d cycles (section 12)",
-                                   i, SHIFT_FLUSH_MAX));
-                end else if (shift_so_first[i] > SHIFT_FLUSH_MAX) begin
-                    fail($sformatf("shift: tst_so[%0d] first 1 in cycle %0d; the ones on tst_si must reach it within %0d cycles (section 12)",
-                                   i, shift_so_first[i], SHIFT_FLUSH_MAX));
+                    fail($sformatf("shift: the ones on tst_si[%0d] never reached tst_so[%0d] in %0d cycles (section 12)",
+                                   i, i, SHIFT_ONES));
                 end else if (shift_so_dropped[i]) begin
-                    fail($sformatf("shift: tst_so[%0d] 1 from cycle %0d, later 0 again; the ones on tst_si must stay (section 12)",
+                    fail($sformatf("shift: tst_so[%0d] 1 after %0d cycles of ones, later 0 again; the ones must stay (section 12)",
                                    i, shift_so_first[i]));
                 end
-                flush_last = shift_so_first[i] > flush_last ? shift_so_first[i] : flush_last;
+                length_min = shift_so_first[i] < length_min ? shift_so_first[i] : length_min;
+                length_max = shift_so_first[i] > length_max ? shift_so_first[i] : length_max;
             end
-            $display("shift: chains stitched; tst_si ones reached every tst_so bit by cycle %0d of %0d; frame checks not applied",
-                     flush_last, SHIFT_CYCLES);
+            if (length_max > SHIFT_ZEROS) begin
+                fail($sformatf("shift: a chain of %0d flops is longer than the %0d cycles of zeros", length_max, SHIFT_ZEROS));
+            end
+            if (length_max * 10 > length_min * 11) begin
+                fail($sformatf("shift: chains of %0d to %0d flops, not within 10%% of each other (section 12)",
+                               length_min, length_max));
+            end
+            $display("shift: chains stitched, %0d to %0d flops (%0d %0d %0d %0d %0d %0d %0d %0d); frame checks not applied",
+                     length_min, length_max, shift_so_first[0], shift_so_first[1], shift_so_first[2], shift_so_first[3],
+                     shift_so_first[4], shift_so_first[5], shift_so_first[6], shift_so_first[7]);
         end else begin
             if (shift_frame_errors != 0) begin
                 fail($sformatf("shift: %0d channel samples of %0d frames differ from the held levels; an SRAM word was read in shift (section 4)",
