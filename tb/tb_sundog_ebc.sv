@@ -2989,6 +2989,10 @@ module tb_sundog_ebc;
         longint pop_rel;
         logic [5:0] n0_a;
         logic [5:0] n0_b;
+        // send_word starts DRIVE_DELAY after a clk_link edge; from another phase a
+        // word set just before a clk_link edge is taken twice
+        @(posedge clk_link);
+        #(DRIVE_DELAY);
         period = now_rel() / 32;
         n0_a = 6'(period + 4);
         n0_b = 6'(period + 16);
