@@ -739,6 +739,67 @@ module tb_sundog_ebc;
     always @(negedge clk_core) cap_close(0);
     always @(negedge clk_link) cap_close(1);
 
+    // Test program rules at the ports (integration notes, section 6): tst_mode changes
+    // with clk_core, clk_link and clk_apb low and without an edge for 20 ns before and
+    // after it, and while clk_scan is low; tst_scan_en rises into shift at least 4.5 ns
+    // after tst_mode rises and falls before tst_mode falls; rst_n stays high while
+    // tst_mode is 1.
+    localparam real MODE_CLOCK_GAP = 20.0;
+    localparam real SCAN_EN_LAG = 4.5;
+    real func_edge_time = -1000.0;
+    real tst_mode_time = -1000.0;
+    logic tst_mode_last = 1'b0;
+    bit mode_gap_reported = 1'b0;
+
+    always @(clk_core or clk_link or clk_apb) begin
+        if ($realtime - tst_mode_time < MODE_CLOCK_GAP && !mode_gap_reported) begin
+            mode_gap_reported = 1'b1;
+            fail($sformatf("a functional clock toggled %0.3f ns after tst_mode changed, under %0.1f ns (integration notes, section 6)",
+                           $realtime - tst_mode_time, MODE_CLOCK_GAP));
+        end
+        func_edge_time = $realtime;
+    end
+
+    always @(tst_mode) begin
+        if (tst_mode === tst_mode_last) begin
+            // no change (start of simulation)
+        end else if ($realtime - func_edge_time < MODE_CLOCK_GAP || clk_core !== 1'b0 || clk_link !== 1'b0 || clk_apb !== 1'b0
+            || clk_scan !== 1'b0) begin
+            fail($sformatf("tst_mode changed to %b %0.3f ns after an edge of clk_core, clk_link or clk_apb (clk_scan %b); the clocks stop low 20 ns before (integration notes, section 6)",
+                           tst_mode, $realtime - func_edge_time, clk_scan));
+        end
+        if (tst_mode === 1'b0 && tst_scan_en !== 1'b0) begin
+            fail("tst_mode fell before tst_scan_en (integration notes, section 6)");
+        end
+        if (tst_mode === 1'b1 && rst_n !== 1'b1) begin
+            fail("tst_mode rose with rst_n low; rst_n stays high through shift and capture (integration notes, section 6)");
+        end
+        if (tst_mode !== tst_mode_last) begin
+            tst_mode_time = $realtime;
+            tst_mode_last = tst_mode;
+            mode_gap_reported = 1'b0;
+        end
+    end
+
+    always @(posedge tst_scan_en) begin
+        if (tst_mode !== 1'b1 || $realtime - tst_mode_time < SCAN_EN_LAG || clk_scan !== 1'b0) begin
+            fail($sformatf("tst_scan_en rose %0.3f ns after tst_mode rose (clk_scan %b); at least %0.1f ns, with clk_scan low (integration notes, section 6)",
+                           $realtime - tst_mode_time, clk_scan, SCAN_EN_LAG));
+        end
+    end
+
+    always @(negedge tst_scan_en) begin
+        if (clk_scan !== 1'b0) begin
+            fail("tst_scan_en fell with clk_scan high (integration notes, section 6)");
+        end
+    end
+
+    always @(negedge rst_n) begin
+        if (tst_mode === 1'b1) begin
+            fail("rst_n fell with tst_mode 1; rst_n stays high through shift and capture (integration notes, section 6)");
+        end
+    end
+
     // no mode change from a request's rising edge until its window closes
     always @(tst_mode or tst_scan_en) begin
         for (int i = 0; i < 2; i++) begin
@@ -2136,13 +2197,14 @@ module tb_sundog_ebc;
         apb_read(A_EDGE_COUNT, edges_before);
         apb_read(A_STATUS, status);
 
-        // Stop both domains one core-domain edge after a frame
+        // Stop both domains one core-domain edge after a frame: clk_core stops
+        // after this pulse, and tst_mode rises while the clocks are stopped
         wait (frame_count > 0 && smp_o_valid === 1'b1);
         @(posedge clk_core);
         #(DRIVE_DELAY);
         capture_phase = 1'b1;
-        tst_mode = 1'b1;
         frame_before = smp_o_data;
+        set_tst_mode(1'b1, 1'b0);
 
         // A late edge of step 0 offered to the stopped link domain
         repeat (2) begin
@@ -2208,11 +2270,12 @@ module tb_sundog_ebc;
             @(posedge clk_link);
         end
 
-        // Functional again: 1 + 2 * 17 = 35 edges since the frame, the next one 29 edges on
+        // Functional again: 1 + 2 * 17 = 35 edges since the frame, the next one 29 edges on.
+        // clk_core stops after this pulse; the core domain's next edge is its next edge.
         @(posedge clk_core);
         #(DRIVE_DELAY);
-        tst_mode = 1'b0;
         exit_cycle = core_cycle;
+        set_tst_mode(1'b0, 1'b0);
         if (frame_count < MAX_FRAMES) begin
             got_frames[frame_count] = smp_o_data;
         end
@@ -2982,6 +3045,41 @@ module tb_sundog_ebc;
         end
     endfunction
 
+    // tst_mode changed as the integration notes, section 6, require: clk_core,
+    // clk_link and clk_apb stopped low 20 ns before and restarted 20 ns after,
+    // clk_scan low; reset_after pulls rst_n low 1 ns after the change, before the
+    // clocks restart, so that no flop acts on shifted data in functional mode
+    task automatic set_tst_mode(input logic value, input bit reset_after);
+        bit core_on;
+        bit link_on;
+        bit apb_on;
+        core_on = core_clock_on;
+        link_on = link_clock_on;
+        apb_on = apb_clock_on;
+        // stop the functional clocks low, then 20 ns
+        core_clock_on = 1'b0;
+        link_clock_on = 1'b0;
+        apb_clock_on = 1'b0;
+        wait (!core_gate && !link_gate && !apb_gate && !clk_core && !clk_link && !clk_apb);
+        #(MODE_CLOCK_GAP + 0.5);
+        // change while clk_scan is low
+        if (clk_scan) begin
+            @(negedge clk_scan);
+            #(DRIVE_DELAY);
+        end
+        tst_mode = value;
+        // a reset out of test mode falls while the clocks are stopped
+        if (reset_after) begin
+            #(DRIVE_DELAY);
+            rst_fall_time = $realtime;
+            rst_n = 1'b0;
+        end
+        #(MODE_CLOCK_GAP + 0.5);
+        core_clock_on = core_on;
+        link_clock_on = link_on;
+        apb_clock_on = apb_on;
+    endtask
+
     // Edges A and B1 to B8 of the comment above; returns when A has popped and
     // its taps are written, while B1 still waits early at the head
     task automatic shift_queue_words();
@@ -3041,7 +3139,7 @@ module tb_sundog_ebc;
         #(DRIVE_DELAY);
         capture_phase = 1'b1;
         frames_expected = 1'b0;
-        tst_mode = 1'b1;
+        set_tst_mode(1'b1, 1'b0);
 
         // Shift, entered and left while clk_scan is low
         for (int i = 0; i < 8; i++) begin
@@ -3069,14 +3167,9 @@ module tb_sundog_ebc;
         tst_scan_en = 1'b0;
         tst_si = 8'h00;
 
-        // Reset while tst_mode is 1 (synchronizers bypassed), tst_mode 0 within it
-        while (near_clock_edge($realtime)) begin
-            #0.3;
-        end
-        rst_n = 1'b0;
-        #40.0;
-        tst_mode = 1'b0;
-        #60.0;
+        // tst_mode 0 with the clocks stopped, rst_n low at once, then 100 ns with the clocks running
+        set_tst_mode(1'b0, 1'b1);
+        #100.0;
         while (near_clock_edge($realtime)) begin
             #0.3;
         end
