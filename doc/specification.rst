@@ -440,8 +440,8 @@ T is the controller's functional period, t the request's rising edge and E1 the 
    * - earliest gate enable (no metastable stage)
      - after t + 2 T
 
-The first gate is closed before the second enable can rise when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first (6.5 x 6.998 - 2 x 8.0), 38.004 ns with ``tst_cap_link`` first (6.5 x 8.0 - 2 x 6.998). Both round up to one ``clk_scan`` period, 40 ns; the margin is 1.996 ns with ``tst_cap_link`` first.
-A burst is open until at most t + 6.5 T, 52 ns at ``clk_link``, which rounds up to the 80 ns without a mode change.
+With T1 the period of the controller whose request comes first and T2 that of the other, the first gate is closed before the second enable can rise when the spacing is at least 6.5 T1 - 2 T2: 29.487 ns with ``tst_cap_core`` first (6.5 x 6.998 - 2 x 8.0), 38.004 ns with ``tst_cap_link`` first (6.5 x 8.0 - 2 x 6.998). Both round up to one ``clk_scan`` period, 40 ns; the margin is 1.996 ns with ``tst_cap_link`` first.
+A burst is open until at most t + 6.5 T, 52 ns at ``clk_link``, which rounds up to the 80 ns in which neither mode input changes.
 The edge detector sees a new rising edge only after one sample of the request low, with one more period for a metastable first stage: 2 T, 16 ns at ``clk_link``, which rounds up to 40 ns.
 
 ``ebc_tclkmux`` selects ``clk_scan`` for the APB domain whenever ``tst_mode`` is 1.
