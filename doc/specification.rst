@@ -446,6 +446,8 @@ The edge detector sees a new rising edge only after one sample of the request lo
 
 ``ebc_tclkmux`` selects ``clk_scan`` for the APB domain whenever ``tst_mode`` is 1.
 
+``tst_mode`` reaches the enables of both controllers' clock gates and the select of ``ebc_tclkmux`` untimed. It is static through a test session. The test program changes it only while ``clk_core``, ``clk_link`` and ``clk_apb`` are stopped low, by the chip's test controller or with the block held in reset. The clocks stay stopped for at least 20 ns (one ``clk_apb`` period) before the change and start again at least 20 ns after it, and the change falls in a low phase of ``clk_scan``. A change with the functional clocks running was seen to break the gate latches' setup and to shorten a clock phase to 2.26 ns in the timed simulation of the routed netlist (``runs/timed_occ.rst``). The block does not enforce this rule.
+
 11.2 Crossings
 ~~~~~~~~~~~~~~
 
