@@ -151,8 +151,9 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks exceptions-placed signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
-# views, the own checks of the routed design and the whole sign-off run with the release bars.
-# The own checks run first, since they take minutes and the sign-off run takes about ten.
+# views, the own checks of the routed design, the whole sign-off run with the release bars, and the
+# supply current density on that run's segment currents. The own checks run first, since they take
+# minutes and the sign-off run takes about half an hour.
 .PHONY: signoff own-checks-routed
 
 RELEASE_OUT := build/signoff/release
@@ -164,6 +165,8 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) clock-report-routed utilization
 	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) exceptions closure-report census check-lef-pins handoff-list timed-occ
 
 signoff: gds handoff own-checks-routed
 	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8
+	$(MAKE) current-density IR_OUT=$(RELEASE_OUT)

@@ -136,3 +136,37 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``release_e9014bf.txt``
+
+Closure by class
+----------------
+
+``make closure-report`` lists the 10 worst setup paths of each mode at the slow corner and the 10 worst hold paths at the fast corner, each with its class, and the worst slack of each bounded path group (``closure_slow.txt``, ``closure_fast.txt``). It times on the flow's timer with the routed SPEF, which reads func setup 0.08 to 0.17 ns worse than sign-off on these layouts. The rows below are the classes that the constraint changes of ``debc910`` moved, between the layout of ``dffec02`` (constraints clock to clock) and the layout of ``b3ce13f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before (``dffec02``)
+     - after (``b3ce13f``)
+     - cause
+     - fix
+   * - crossing bound
+     - Gray pointers +5.35 ns at 8.0 ns; acknowledge and answer +16.64 ns at 20 ns
+     - Gray pointers +6.07 ns, acknowledge and answer +4.29 ns, all at 6.998 ns
+     - every crossing bounded by the shorter period of its pair (LR-1)
+     - none needed: the bounds hold with over 4 ns to spare
+   * - reset
+     - shift: ``rst_n`` into every clear +33.93 ns at 40 ns; controllers' reset synchronizers not timed
+     - shift: ``rst_n`` into every clear +1.05 ns at 6.998 ns, the worst shift setup path; controllers +6.48 ns
+     - ``rst_n`` bounded at the shortest capturing period in shift and capture (LR-5)
+     - none needed
+   * - scan shift
+     - ``tst_scan_en`` not timed in any mode
+     - shift: setup +23.25 ns, hold +0.885 ns to the ``SCE`` pins and +0.180 ns to the SRAM enables; capture +22.52 ns at 40 ns
+     - the port timed in shift and bounded in capture (LR-4)
+     - stage 12 repairs the shift hold of the new paths with the other hold misses
+   * - logic, func and capture setup
+     - worst +0.314 ns, ``u_xdet`` divider (sign-off +0.390 ns)
+     - worst +0.222 ns, ``u_engine.u_sched.frame_pos`` into ``u_drain.level`` (sign-off +0.392 ns)
+     - synthesis reads ``func.sdc``; the new crossing bounds gave another netlist, with one threshold write net left on a small buffer at placement
+     - stage 8 sizes such buffers up (``4023281``); the sign-off margin of +0.390 ns is kept

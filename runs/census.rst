@@ -164,3 +164,51 @@ Limits
 
 - Classes rest on names. A cell that a stage adds under a new name fails the census until its pattern is added; a cell renamed into another class's pattern is counted there.
 - Ties are one class whatever their load: the two lockup resets and the ties on flop pins count with the SRAM ties.
+
+Release layout
+--------------
+
+``make census`` on the layout built at ``b3ce13f`` (the constraints scoped to the crossings and stage 8's buffer sizing; the flow unchanged since): pass, 175,302 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area (um2)
+   * - synthesized logic
+     - 31,925
+     - 640,352.6
+   * - tie cells
+     - 2,021
+     - 14,667.6
+   * - scan-enable buffers
+     - 922
+     - 6,825.8
+   * - lockup latches
+     - 10
+     - 290.3
+   * - clock-tree cells
+     - 1,666
+     - 27,014.6
+   * - hold buffers
+     - 3,320
+     - 25,078.6
+   * - repair and port buffers
+     - 10,468
+     - 96,241.2
+   * - SRAMs
+     - 10
+     - 775,553.7
+   * - filler cells
+     - 124,957
+     - 1,399,263.5
+   * - antenna diodes
+     - 3
+     - 16.3
+   * - without fill and physical cells
+     - 50,342
+     - 1,586,024.5
+   * - standard cells without fill and physical cells
+     - 50,332
+     - 810,470.7
