@@ -117,3 +117,8 @@ Limits of the check
 - The currents are those of the ``ir`` check: static, at the typical corner and the workload's average power. Peak and RMS currents of signal and clock wires are not checked.
 - The chip's real feed points are not known. The one-end bound holds while the chip feeds every strap; a chip that feeds only some straps sends more current through those. TopVia2 and TopMetal2 are the chip's and are not checked.
 - A via array's cuts are taken to share its current evenly.
+
+Release layout
+--------------
+
+``make current-density IR_OUT=build/signoff/final`` on the currents of the whole sign-off at ``c3c6981`` (layout built at ``b3ce13f``, 71.04 mW at the typical corner): pass, 0 faults. Worst ratios to the limits: Metal1 rail 0.116 (``VDD``) and 0.105 (``VSS``); Metal5 0.017; SRAM Metal4 pins 0.006; Via1 to Via4 0.025 a cut; TopVia1 0.021 a cut; TopMetal1 fed at one end 0.047. ``make signoff`` runs the check on the release run's currents.
