@@ -9,8 +9,9 @@ Figures and their runs
 
 Every measured figure below stands once, in a table or list that names its run.
 The runs are these, on "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``.
+The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists; its hand-off constraints are listed under "Hand-off constraints".
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
-The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures are those of an earlier layout: its verdict is ``SIGNOFF FAIL``.
+The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -342,16 +343,18 @@ Every port budget is written with ``-reference_pin``, the clock pin of the regis
      - reference pin
    * - ``clk_core``
      - ``func``, ``capture``
-     - ``u_acc2.add_valid$_DFF_PP0_/CLK``
+     - ``gen_slice[8].u_slice.x1_data[4]$_DFF_PP0_/CLK``
    * - ``clk_link``
      - ``func``, ``capture``
-     - ``u_qout.capture_data[22]$_DFF_PP0_/CLK``
+     - ``scan_lockup_2_5/GATE_N``
    * - ``clk_apb``, ``clk_scan``
      - ``func``; ``capture``
-     - ``u_apb.apb_prdata[11]$_DFFE_PP0P_/CLK``
+     - ``scan_lockup_2_4/GATE_N``
    * - ``clk_scan``
      - ``shift``
-     - ``u_engine.addend[2][5]$_DFF_PP0_/CLK``
+     - ``gen_slice[7].u_slice.thresh[16]$_DFFE_PP0P_/CLK``
+
+Stage 14 writes these constraints in one session a mode, with the final SPEF of all three corners read and the scenes defined first, so that the reference register is the one nearest the mean on the routed arrivals; a lockup latch counts at its falling edge, as in sign-off. Sign-off resolves each corner on its own: on the layout of ``ba8dd85`` 8 of its 21 reference registers were the same, and its 150 port paths agreed with the hand-off constraints within 7.8 ps (``runs/handoff_constraints.rst``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -592,7 +595,7 @@ Chains of layout 4023281 (run "layout"):
    * - scan-enable tree
      - 922 buffers in 6 levels
 
-Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``, and ``make handoff`` copies it as ``sundog_ebc_scan_chains.txt``.
+Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``. The scan check of ``make own-checks-routed`` traces the chains again on the routed database, compares them with it, and writes the routed description ``build/pnr/final_scan_chains.txt``, which ``make handoff`` copies as ``sundog_ebc_scan_chains.txt``.
 It gives per chain its ports and length, each flop in shift order (position 0 next to ``tst_si``) with its functional clock, and each lockup latch with the flops and clocks on either side.
 Instance names are those of the hand-off netlist, with brackets escaped by a backslash.
 
