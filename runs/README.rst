@@ -136,6 +136,26 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 830,270
      - ``release_e9014bf.txt``
+   * - crossing exceptions scoped to their endpoints
+     - 4023281
+     - whole sign-off (``build/signoff/r1``): 29 checks pass, ``record`` fails on the figures that the new constraints and netlist change (exceptions 66, excepted endpoints 38,322, timed endpoints 52,727, cell area, wire length)
+     - +0.392 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 810,487
+     - ``exceptions.rst``
+   * - hand-off review: stage 12 balance on both corners, stage 14 constraints on routed arrivals, own checks on ``final.odb``
+     - b3ce13f, signed off at c3c6981
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks; own checks, exceptions, closure report pass
+     - +0.392 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 810,487
+     - ``signoff_c3c6981.txt``, ``closure_slow.txt``, ``closure_fast.txt``, ``clocks_routed_*.txt``, ``handoff_constraints.rst``
 
 Closure by class
 ----------------

@@ -8,9 +8,11 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `5b9acf5`, on the layout that `make gds` built at commit `13d6378` (RTL, flow and constraints as at `5b9acf5`; the layout of `26d02c8`, whose pass is in [runs/rtl_freeze_pass.rst](runs/rtl_freeze_pass.rst)). The summary lines are in [runs/signoff_5b9acf5.txt](runs/signoff_5b9acf5.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own scripts pass on the same layout (`make own-checks-routed`). [signoff/pending](signoff/pending) is empty.
+**Release 1.0** is the commit tagged `v1.0`. Its layout is the one that `make gds` builds from it; the flow, constraints and RTL are those of commit `b3ce13f`, on whose layout the figures below were taken.
 
-**RTL freeze** is at commit `a0e06fd`. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. The outline was fixed at the same time: 229 rows and 7,360 sites, a die of 3552.96 x 888.30 um (below).
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `c3c6981`, on the layout built at `b3ce13f`. The summary lines are in [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own checks pass on the same layout (`make own-checks-routed`, which reads `final.odb`). [signoff/pending](signoff/pending) is empty.
+
+**RTL freeze** is at commit `a0e06fd`, and the RTL has not changed since. The outline was fixed at the same time: 229 rows and 7,360 sites, a die of 3552.96 x 888.30 um (below); the locked limits hold it as a goal (`die_area_um2`).
 
 Figures come from that sign-off run unless a row names another.
 
@@ -18,46 +20,68 @@ Figures come from that sign-off run unless a row names another.
 |---|---|---|---|
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| bench on the RTL and on both netlists | every run passes | 10 of 10; gate simulation 20 of 20, each from three random starts and all ones | sign-off `bench`, `gatesim` |
+| bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22, each from three random starts and all ones | sign-off `bench`, `gatesim` |
 | resets at the minimum length (80 ns), alone and together, in each cycle of each transfer between clocks, from a random start | every check passes | 57 resets a run, seeds 1 to 3 pass | `tests/run_bench.sh`, run `minreset` |
-| capture controllers | exactly two functional-period pulses a request, no short pulse | 40 requests, each two whole pulses; 17 `tst_cap_core` requests in the bench | `tests/unit/run_periph.sh` (`occ_tb`), bench run `corestop` |
+| capture controllers, RTL | exactly two functional-period pulses a request, no short pulse | 40 requests, each two whole pulses; the two controllers' windows never overlap (seen to fire on requests raised together) | `tests/unit/run_periph.sh` (`occ_tb`), bench runs `corestop`, `capoverlap` |
+| capture controllers, routed netlist with SDF | as above | 17 requests a controller and corner, 2 pulses each at the controller output and at the west and east leaves; smallest phase 3.481 ns against 3.289 ns (`clk_core`), 3.776 ns against 3.760 ns (`clk_link`) | `make timed-occ`, slow and fast ([runs/timed_occ.rst](runs/timed_occ.rst)) |
+| scan shift in the bench | no SRAM enabled, contents kept | 1,800 `clk_scan` cycles; every SRAM kept; chains measured 775 to 797 on the routed netlist | bench run `shift` |
 | coverage | 90% lines and branches | 99.87% and 99.65% | sign-off `coverage` |
-| mutants | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivors and their reasons in [tb/README.rst](tb/README.rst) | sign-off `mutants` |
-| setup, slow corner, every mode | slack at least 0 | +0.390 ns | sign-off `slack` |
-| hold, every mode and corner | slack at least 0 | +0.110 ns | sign-off `slack` |
+| mutants | 85% all, 70% control | 29 of 30 (96.7%), 19 of 20 (95%); survivors and their reasons in [tb/README.rst](tb/README.rst) | sign-off `mutants` |
+| setup, slow corner, every mode | slack at least 0 | +0.392 ns | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +0.111 ns | sign-off `slack` |
+| crossings | each bounded to its own endpoints, Gray pointers within the launching period | 6.998 ns on every crossing; 0 paths between clocks without an exception; Gray pointers +6.07 ns | `make exceptions` ([runs/exceptions.rst](runs/exceptions.rst)), `make closure-report` |
+| `tst_scan_en` timed | slack at least 0 | shift: setup +23.25 ns, hold +0.180 ns (SRAM enables); capture: +22.52 ns at the 40 ns bound | `make closure-report` ([runs/closure_slow.txt](runs/closure_slow.txt), [runs/closure_fast.txt](runs/closure_fast.txt)) |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
-| clock insertion, every domain and mode, slow | under 3.0 ns | 2.216 ns worst (`clk_link`, func and capture); `clk_core` 2.077 ns | `make clock-report-routed` (SPEF of each corner, scaled as sign-off scales it) |
-| clock skew within a domain, slow | 0.6 ns | 0.318 ns `clk_core` (flops and SRAMs); 0.458 ns `clk_scan` in shift | `make clock-report-routed` |
-| `clk_core` stages, slow, func (the plan's budget) | port and controller 1.0 ns, feeder and trunk 0.8 ns, leaves 0.8 ns | 0.403 ns, 1.154 ns, 0.520 ns | `make clock-report-routed` |
-| port registers from their mean | 0.3 ns | 0.217 ns worst (`clk_scan`, shift); 0.029 ns `clk_core` by sign-off | `make clock-report-routed`, sign-off `clocks` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | 2.303 ns worst (`clk_link`, func and capture); `clk_core` 2.155 ns | `make clock-report-routed` ([runs/clocks_routed_slow.txt](runs/clocks_routed_slow.txt)) |
+| clock skew within a domain, every corner | 0.6 ns | 0.333 ns `clk_core` (flops and SRAMs), 0.468 ns `clk_scan` in shift, slow; 0.266 ns typical, 0.178 ns fast | `make clock-report-routed`, three corners in `runs/` |
+| `clk_core` stages, slow, func (the plan's budget) | port and controller 1.0 ns, feeder and trunk 0.8 ns, leaves 0.8 ns | 0.395 ns, 1.204 ns, 0.556 ns | `make clock-report-routed` |
+| port registers from their mean, every corner | 0.3 ns | 0.228 ns worst (`clk_scan`, shift, slow); 0.034 ns `clk_core` in func | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
-| static IR drop | 3% a rail | 0.086% VDD, 0.075% VSS, fed at every TopMetal1 strap | sign-off `ir` |
-| power | none stated | 71.2 mW at the typical corner, workload run | sign-off `power` |
-| utilization | 52% | 52.51% routed | `make utilization` |
+| static IR drop | 3% a rail | 0.097% (1.16 mV), fed at every TopMetal1 strap | sign-off `ir` |
+| supply current density | the kit's limits | worst 0.116 of the limit (`VDD` Metal1 rail) | `make current-density` ([runs/current_density.rst](runs/current_density.rst)) |
+| power | none stated | 71.0 mW at the typical corner, workload run | sign-off `power` |
+| utilization | 52% | 51.86% routed | `make utilization` |
 | aspect ratio | 4:1 | 4.00 (3552.96 x 888.30 um) | `make utilization` |
 | routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stages 11 and 12, sign-off `routing` |
-| DRC, LVS | clean | clean (kit's main rules; extra rules left out above 10,000 cells) | sign-off `drc`, `lvs` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 781 to 789 flops (spread 1.02%); flush 16 of 16 on the routed netlist | `make checks`, `make scan-flush SCAN_NETLIST=build/pnr/final.v` |
+| DRC, LVS | clean | clean with the kit's main rules; 0 markers with its extra rules on the reference layout of `dffec02` | sign-off `drc`, `lvs`; [runs/drc_extra.rst](runs/drc_extra.rst) |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 775 to 797 flops (spread 2.8%), 10 lockups traced to their clock selectors on `final.odb`; flush 16 of 16 on the routed netlist | `make own-checks-routed` |
 | no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck XCHECK_NETLIST=build/pnr/final.v` |
 
-The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip's real feed points are not known here, and the chip's drop adds to it.
+The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold, and the chip's drop adds to it ([doc/integration.rst](doc/integration.rst)).
 
-### Outline fixed at RTL freeze
+### Closed and open in release 1.0
 
-The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of standard cells and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. 229 rows of 3.78 um and 7,360 sites of 0.48 um give a core of 3532.80 x 865.62 um (3,058,062 um2, within 0.1%), and with the core margins a die of 3552.96 x 888.30 um. On this pass the routed layout holds 830,270 um2 of standard cells, 52.51% of the core (`make utilization`).
+Closed in this release, each with its run (the review of the signed-off layout, LR-1 to LR-11 in [doc/design_review.rst](doc/design_review.rst)):
+
+- Crossing exceptions end on the crossing table's endpoints, every crossing is bounded at 6.998 ns, and the table gives each row's bound and reason (the specification, section 11.2); `make exceptions` lists every excepted endpoint per mode and fails on any of another kind.
+- The capture-window rule belongs to the test program, with its spacing of 40 ns (the specification, section 11.1); the bench and `occ_tb` check it, and `runs/capture_crossing_endpoints.txt` lists the 122 capture-mode crossing endpoints for the masks.
+- `tst_scan_en` is timed in shift and bounded in capture; the clock selection is held at the controllers' select pins. `rst_n` is bounded into every clear in shift and capture.
+- Stage 14 writes the hand-off constraints and models on the routed arrivals; the own checks read `final.odb`; stage 12 balances the shift trees on the worse of the slow and fast corners.
+- The controllers are simulated on the routed netlist with SDF at both corners; `tst_mode` changes only with the functional clocks stopped (the specification, section 11.1).
+- The bench has a scan-shift run; hand-off checks: DRC with the extra rules, supply current density, cell census ([runs/census.rst](runs/census.rst)), LEF pins against the DEF, the view list with checksums (`make handoff-list`).
+
+Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
 ### Known gaps
 
-- The bench has no scan-shift phase; the chains are flushed by `make scan-flush`.
-- Every counter and `HTW_MAX` is written 3 cycles before to 3 after the cycle in which it counts (`XOUT_COUNT` and `XDROP_COUNT` at 2 to 33 cycles after a crossing frame). The specification names no cycle for `HTW_MAX`; the bench takes the edge's first accumulator write. `XDROP_COUNT` is checked against the write cycles that the `XOUT_COUNT` trials find, not against an absolute cycle. The `THRESH` and counter trials place their write by the calibrated clock phase; the write's core cycle is measured again only in the `XDET_ENABLE` trials ([tb/README.rst](tb/README.rst)).
-- Resets are tried at the minimum length of the interface specification, section 6.2, only. From the random start state, a flop whose reset net starts low takes its reset value at its clock's first edge in simulation, so the port checks of the first reset start there.
+- Two mutants survive the sign-off draw: a bank's clear flag not reset (24) and a register loaded in idle cycles (100). Neither changes a port under the specification ([tb/README.rst](tb/README.rst)). Survivor 24 shows in four-state simulation only.
+- The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own, so 8 of its 21 reference registers are the hand-off's, and port slacks differ by up to 7.8 ps ([runs/handoff_constraints.rst](runs/handoff_constraints.rst)).
+- The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
+- The block enforces neither the capture-window rule nor the `tst_mode` rule; both are test-program rules. A `tst_mode` change with the functional clocks running breaks the gate latches' setup (`make timed-occ-failing`).
+- In the timed simulation the `clk_link` high phase at the east leaf is only 16 ps above its limit at the slow corner; the SDF carries no derates.
+- Every counter and `HTW_MAX` is written 3 cycles before to 3 after the cycle in which it counts (`XOUT_COUNT` and `XDROP_COUNT` at 2 to 33 cycles after a crossing frame). The specification names no cycle for `HTW_MAX`; the bench takes the edge's first accumulator write. `XDROP_COUNT` is checked against the write cycles that the `XOUT_COUNT` trials find. The `THRESH` and counter trials place their write by the calibrated clock phase ([tb/README.rst](tb/README.rst)).
+- Resets are tried at the minimum length of the interface specification, section 6.2, only.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
-- Three mutants survive the sign-off draw (a read enable not gated in scan shift, a bank's clear flag not reset, a register loaded in idle cycles); none changes a port under the specification, and each is listed with its reason in [tb/README.rst](tb/README.rst).
-- The sign-off `rtl` check reports 76 of 21,655 compare points settled by 20,000 random cycles, not a full proof (lane interpolation registers).
-- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it, as a wrong gate deep in the logic was seen to end without an answer at the time limit.
-- The kit's extra DRC rules are left out by sign-off at this size (`--release` over 10,000 cells).
-- The block has no Activ, poly or metal fill. The kit's density rules, run once on the block alone, fail on every layer but GatPoly (Metal2 14.57%, Activ 33.69%; [runs/density.rst](runs/density.rst)). TopMetal2 is the chip's and cannot be filled here, so fill is left to the chip ([doc/integration.rst](doc/integration.rst), "Known limits").
-- The `clk_core` feeder and trunk take 1.154 ns at the slow corner, over the plan's 0.8 ns; the controller and port (0.403 ns) and the leaves (0.520 ns) are under theirs, and the insertion as a whole (2.077 ns) is under the plan's sum of 2.6 ns and the 3.0 ns limit.
+- The sign-off `rtl` check settles 76 of 21,655 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
+- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it.
+- Sign-off leaves the kit's extra DRC rules out at this size; they were run once on their own (1 h 44 min), on the reference layout of `dffec02` ([runs/drc_extra.rst](runs/drc_extra.rst)).
+- The current-density limits are the process specification's for 105 C; it gives none at 125 C.
+- The block has no Activ, poly or metal fill. The kit's density rules, run once on the block alone (layout of `26d02c8`), fail on every layer but GatPoly ([runs/density.rst](runs/density.rst)). TopMetal2 is the chip's, so fill is left to the chip.
+- The `clk_core` feeder and trunk take 1.204 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.155 ns) is under the plan's 2.6 ns and the 3.0 ns limit.
+
+### Outline fixed at RTL freeze
+
+The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of standard cells and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. 229 rows of 3.78 um and 7,360 sites of 0.48 um give a core of 3532.80 x 865.62 um (3,058,062 um2, within 0.1%), and with the core margins a die of 3552.96 x 888.30 um. The release layout holds 810,471 um2 of standard cells, 51.86% of the core (`make utilization`).
 
 ## Size and LANES
 
@@ -68,7 +92,7 @@ The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of 
 | 4 | 36,297 | 45,541 |
 | 2 | 33,815 | 43,083 |
 
-Both lie above the plan, and two lanes come nearest, so `LANES` is 2. The current RTL synthesizes to 34,030 cells. From synthesized to routed cells the flow adds about 2,000 tie cells (one per tied SRAM input), about 900 scan-enable buffers (fanout 8), port and repair buffers, about 1,300 clock-tree buffers and a few thousand hold buffers: 51,363 instances without fill. At two lanes an edge takes 16 tap groups, so the sustained interval is `16 x 32 / 28 = 18.3` core cycles, 9.15 when normalized to four lanes.
+Both lie above the plan, and two lanes come nearest, so `LANES` is 2. The current RTL synthesizes to 34,018 cells (sign-off `size`). The release layout holds 50,342 instances without fill (`make census`, [runs/census.rst](runs/census.rst)): 31,925 synthesized cells, 2,021 tie cells (one per tied SRAM input), 922 scan-enable buffers, 10 lockup latches, 1,666 clock-tree cells, 3,320 hold buffers, 10,468 repair and port buffers and 10 SRAMs. At two lanes an edge takes 16 tap groups, so the sustained interval is `16 x 32 / 28 = 18.3` core cycles, 9.15 when normalized to four lanes.
 
 ## Running
 
@@ -78,7 +102,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A fresh clone of commit `e9014bf` passed it in 378 s with an empty HOME. It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, and `signoff run --early` on the synthesized netlist and on the placed DEF.
+It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
 
 | target | what |
 |---|---|
@@ -87,10 +111,17 @@ A fresh clone of commit `e9014bf` passed it in 378 s with an empty HOME. It runs
 | `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF |
 | `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
+| `make exceptions`, `make closure-report` | every crossing exception's endpoints by row of the crossing table; the worst paths of each mode by class |
+| `make sdf`, `make timed-occ`, `make timed-occ-failing` | SDF of the routed block; the clock controllers on the routed netlist with delays, and the inputs that must fail it |
+| `make capture-test` | patterns shifted in, captured at speed in each domain and shifted out, on the routed netlist |
+| `make census`, `make check-lef-pins`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF, view list with SHA-256, supply current density |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
-| `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), and `signoff run --release` into `build/signoff/release` |
+| `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
+| `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
 
-A fresh clone of commit `e9014bf` ran `make signoff` in 1,012 s with an empty HOME: the own checks pass and the release gives `SIGNOFF PASS` (29 checks pass, `record` among them with its 19 figures; [runs/release_e9014bf.txt](runs/release_e9014bf.txt)).
+### Release record
+
+Release 1.0 is checked by `make signoff` and by `.ci/run`, each on a fresh clone of the tagged commit with an empty HOME. [runs/README.rst](runs/README.rst) records their results, and the next commit after the tag names them here.
 
 ## Repository
 
