@@ -78,18 +78,24 @@ set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_core] -to $answe
 set_false_path -hold -from [get_clocks clk_core] -to $answer_data
 
 # Scan outputs
-# In capture tst_so shows the last flop of each chain, which the tester reads only by shifting on clk_scan
-# after the window: bounded by one clk_scan period from either functional clock.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks {clk_core clk_link}] -to [get_ports {tst_so[*]}]
-# Scan outputs: read after the window; no hold relation to the functional clocks.
-set_false_path -hold -from [get_clocks {clk_core clk_link}] -to [get_ports {tst_so[*]}]
+# The synthesized netlist has no scan flops and ties tst_so low, so these bounds stand only once scan
+# flops are in the netlist.
+if {[llength [get_pins -quiet */SCE]]} {
+    # In capture tst_so shows the last flop of each chain, which the tester reads only by shifting on
+    # clk_scan after the window: bounded by one clk_scan period from either functional clock.
+    set_max_delay -ignore_clock_latency 40.0 -from [get_clocks {clk_core clk_link}] -to [get_ports {tst_so[*]}]
+    # Scan outputs: read after the window; no hold relation to the functional clocks.
+    set_false_path -hold -from [get_clocks {clk_core clk_link}] -to [get_ports {tst_so[*]}]
+}
 
 # Scan enable
 # The test program lowers tst_scan_en at least one clk_scan period (40 ns) before it raises a capture
 # request, and the first pulse follows the request by three functional cycles or more (the specification,
 # section 11.1). Every SCE pin and SRAM enable is therefore bounded at 40 ns from the port. The APB
 # domain's SCE pins are on clk_scan in shift as in capture, and shift mode times them with setup and hold.
-set scan_enable_pins [get_pins {*/SCE *.u_ram.u_macro/A_MEN *.u_ram.u_macro/B_MEN}]
+# The synthesized netlist has no scan flops yet (they are swapped in after the floorplan), so the SCE
+# pins are looked up quietly; the SRAM enables are there from synthesis on.
+set scan_enable_pins [concat [get_pins -quiet */SCE] [get_pins {*.u_ram.u_macro/A_MEN *.u_ram.u_macro/B_MEN}]]
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports tst_scan_en] -to $scan_enable_pins
 # tst_scan_en is static through the window; no hold relation to the functional clocks.
 set_false_path -hold -from [get_ports tst_scan_en] -to $scan_enable_pins
