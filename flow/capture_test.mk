@@ -1,0 +1,80 @@
+# Capture test of the routed netlist (tests/capture/README.rst); included by the Makefile at the
+# repository root. Each target fails on a mismatch and on a missing input, tool or figure.
+#   make capture-test           zero-delay run, and timed runs at the corners of CAPTURE_CORNERS
+#   make capture-test-swapped   the test on a chain description with two flops swapped: passes only
+#                               when the test fails there with mismatches
+
+CAPTURE_DIR := build/capture_test
+CAPTURE_NETLIST ?= $(PNR_DIR)/final.v
+CAPTURE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CAPTURE_SDC ?= $(PNR_DIR)/final_capture.sdc
+CAPTURE_PATTERNS ?= 16
+CAPTURE_SEED ?= 1
+CAPTURE_CORNERS ?= slow fast
+
+# SDF field of each corner: the late delays at the slow corner, the early ones at the fast
+CAPTURE_FIELD_slow := max
+CAPTURE_FIELD_fast := min
+
+# Masks: the crossing-endpoint list of scripts/report_exceptions.tcl and the SRAM output capture
+# registers where that list exists, else the pattern rule of tests/capture/make_masks.tcl alone
+CAPTURE_CROSSINGS ?= $(PNR_DIR)/reports/capture_crossing_endpoints.txt
+CAPTURE_RULE_MASKS := $(CAPTURE_DIR)/masks.txt
+CAPTURE_SRAM_MASKS := $(CAPTURE_DIR)/masks_sram.txt
+CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_SRAM_MASKS),$(CAPTURE_RULE_MASKS))
+
+# Bad input: chain 4, positions 300 and 500 (two clk_core flops of the divider, not masked)
+CAPTURE_SWAP ?= 4 300 500
+
+# The layout's files are inputs, not targets: the test never starts the layout flow. The masks and
+# the SDF are written anew at each run (seconds against the minutes of the test).
+capture_inputs = $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_SDC) $(foreach corner,$(CAPTURE_CORNERS),$(PNR_DIR)/final_$(corner).spef)
+
+.PHONY: capture-test capture-test-swapped capture-inputs capture-masks capture-sdf
+
+capture-inputs:
+	@for file in $(capture_inputs); do \
+	    [ -f $$file ] || { echo "ERROR: capture test: missing input $$file"; exit 1; }; \
+	done
+
+capture-masks: capture-inputs
+	@mkdir -p $(CAPTURE_DIR)
+	MASK_NETLIST=$(CAPTURE_NETLIST) MASK_SDC=$(CAPTURE_SDC) MASK_OUT=$(CAPTURE_RULE_MASKS) \
+	    MASK_SRAM_OUT=$(CAPTURE_SRAM_MASKS) sta -no_splash -exit tests/capture/make_masks.tcl \
+	    > $(CAPTURE_DIR)/make_masks.log 2>&1 || (tail -20 $(CAPTURE_DIR)/make_masks.log; exit 1)
+	@grep -E '^scan flops' $(CAPTURE_DIR)/make_masks.log
+
+# SDF of each corner: the timed-simulation hand-off's (make sdf) where it exists, else written here
+capture_sdf = $(if $(wildcard $(PNR_DIR)/final_$(1).sdf),$(PNR_DIR)/final_$(1).sdf,$(CAPTURE_DIR)/sdf/final_$(1).sdf)
+
+capture-sdf: capture-inputs
+	@mkdir -p $(CAPTURE_DIR)/sdf
+	@for corner in $(CAPTURE_CORNERS); do \
+	    [ -f $(PNR_DIR)/final_$$corner.sdf ] && { echo "SDF $$corner: $(PNR_DIR)/final_$$corner.sdf"; continue; }; \
+	    echo "SDF $$corner: $(CAPTURE_DIR)/sdf/final_$$corner.sdf"; \
+	    SDF_CORNER=$$corner SDF_NETLIST=$(CAPTURE_NETLIST) SDF_SPEF=$(PNR_DIR)/final_$$corner.spef SDF_SDC=$(CAPTURE_SDC) \
+	        SDF_OUT=$(CAPTURE_DIR)/sdf/final_$$corner.sdf sta -no_splash -exit tests/capture/write_sdf.tcl \
+	        > $(CAPTURE_DIR)/sdf/write_sdf_$$corner.log 2>&1 \
+	        || { tail -20 $(CAPTURE_DIR)/sdf/write_sdf_$$corner.log; exit 1; }; \
+	done
+
+capture-test: capture-masks capture-sdf
+	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_CHAINS) MASKS="$(CAPTURE_MASKS)" \
+	    PATTERNS=$(CAPTURE_PATTERNS) SEED=$(CAPTURE_SEED) BUILD_DIR=$(CAPTURE_DIR)/run \
+	    TIMED_RUNS="$(foreach corner,$(CAPTURE_CORNERS),$(corner):$(CAPTURE_FIELD_$(corner)):$(call capture_sdf,$(corner)))" \
+	    tests/capture/run_capture.sh
+
+# The zero-delay run and the slow corner's timed run on the bad input
+capture-test-swapped: capture-masks capture-sdf
+	@mkdir -p $(CAPTURE_DIR)/swapped
+	python3 tests/capture/swap_flops.py $(CAPTURE_CHAINS) $(CAPTURE_DIR)/swapped/scan_chains.txt $(CAPTURE_SWAP)
+	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_DIR)/swapped/scan_chains.txt MASKS="$(CAPTURE_MASKS)" \
+	    PATTERNS=$(CAPTURE_PATTERNS) SEED=$(CAPTURE_SEED) BUILD_DIR=$(CAPTURE_DIR)/swapped \
+	    TIMED_RUNS="slow:$(CAPTURE_FIELD_slow):$(call capture_sdf,slow)" \
+	    tests/capture/run_capture.sh > $(CAPTURE_DIR)/swapped/run.log 2>&1; \
+	    status=$$?; grep -E '^(window|core |link |MISMATCH|ERROR|[0-9]+ passed)' $(CAPTURE_DIR)/swapped/run.log | head -40; \
+	    if [ $$status -ne 0 ] && grep -q '^MISMATCH' $(CAPTURE_DIR)/swapped/run.log; then \
+	        echo "capture-test-swapped: the test fails on the swapped chain description, as it must"; \
+	    else \
+	        echo "ERROR: capture-test-swapped: the test did not fail with mismatches (exit $$status)"; exit 1; \
+	    fi
