@@ -16,12 +16,13 @@ CAPTURE_CORNERS ?= slow fast
 CAPTURE_FIELD_slow := max
 CAPTURE_FIELD_fast := min
 
-# Masks: the crossing-endpoint list of scripts/report_exceptions.tcl and the SRAM output capture
-# registers where that list exists, else the pattern rule of tests/capture/make_masks.tcl alone
+# Masks: where the crossing-endpoint list of scripts/report_exceptions.tcl exists, that list with the
+# synchronizer first stages and SRAM output capture registers; else the pattern rule of
+# tests/capture/make_masks.tcl alone
 CAPTURE_CROSSINGS ?= $(PNR_DIR)/reports/capture_crossing_endpoints.txt
 CAPTURE_RULE_MASKS := $(CAPTURE_DIR)/masks.txt
-CAPTURE_SRAM_MASKS := $(CAPTURE_DIR)/masks_sram.txt
-CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_SRAM_MASKS),$(CAPTURE_RULE_MASKS))
+CAPTURE_LOCAL_MASKS := $(CAPTURE_DIR)/masks_local.txt
+CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_LOCAL_MASKS),$(CAPTURE_RULE_MASKS))
 
 # Bad input: chain 4, positions 300 and 500 (two clk_core flops of the divider, not masked)
 CAPTURE_SWAP ?= 4 300 500
@@ -40,7 +41,7 @@ capture-inputs:
 capture-masks: capture-inputs
 	@mkdir -p $(CAPTURE_DIR)
 	MASK_NETLIST=$(CAPTURE_NETLIST) MASK_SDC=$(CAPTURE_SDC) MASK_OUT=$(CAPTURE_RULE_MASKS) \
-	    MASK_SRAM_OUT=$(CAPTURE_SRAM_MASKS) sta -no_splash -exit tests/capture/make_masks.tcl \
+	    MASK_LOCAL_OUT=$(CAPTURE_LOCAL_MASKS) sta -no_splash -exit tests/capture/make_masks.tcl \
 	    > $(CAPTURE_DIR)/make_masks.log 2>&1 || (tail -20 $(CAPTURE_DIR)/make_masks.log; exit 1)
 	@grep -E '^scan flops' $(CAPTURE_DIR)/make_masks.log
 

@@ -149,10 +149,12 @@ for run in $TIMED_RUNS; do
     sdf=${rest#*:}
     name=timed_$corner
     [ -f "$sdf" ] || fail "missing SDF $sdf for the $corner run"
+    # Run-time copy: SRAM setup and hold entries fitted to the kit's models
+    python3 $HERE/sdf_check_conds.py "$sdf" "$BUILD_DIR/$name.sdf" || fail "no SDF copy for the $corner run"
     start=$(date +%s)
     python3 $HERE/timestamp_lines.py "$BUILD_DIR/$name.log" poppy sim -f "$BUILD_DIR/poppy_files.f" --top capture_tb \
         --seed "$SEED" --threads $THREADS --build-threads $THREADS --timescale 1ns/1ps \
-        -sdf "$field:capture_tb.dut=$sdf" -tchk_report "$BUILD_DIR/${name}_violations.txt" \
+        -sdf "$field:capture_tb.dut=$BUILD_DIR/$name.sdf" -tchk_report "$BUILD_DIR/${name}_violations.txt" \
         +mode=shift "${COMMON_ARGS[@]}" +load="$BUILD_DIR/load.hex" +unload="$BUILD_DIR/unload_$name.txt" $SHIFT_ARGS \
         > /dev/null
     status=$?
