@@ -15,7 +15,8 @@ Usage: sdf_check_conds.py SDF_IN SDF_OUT
 import re
 import sys
 
-BOTH_COND = re.compile(r'^(\s*\((?:SETUP|HOLD) )\(COND (\w+) (\((?:posedge|negedge) [^()]+\))\) (\(COND \2 \((?:posedge|negedge) [^()]+\)\))')
+# The data port with or without an edge (OpenSTA leaves the edge out where both edges have one limit)
+BOTH_COND = re.compile(r'^(\s*\((?:SETUP|HOLD) )\(COND (\w+) (\((?:posedge|negedge) [^()]+\)|[\w\[\]]+)\) (\(COND \2 \((?:posedge|negedge) [^()]+\)\))')
 
 
 def main():
