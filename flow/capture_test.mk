@@ -1,6 +1,7 @@
 # Capture test of the routed netlist (tests/capture/README.rst); included by the Makefile at the
 # repository root. Each target fails on a mismatch and on a missing input, tool or figure.
-#   make capture-test           zero-delay run, and timed runs at the corners of CAPTURE_CORNERS
+#   make capture-test           zero-delay run, and timed runs at the corners of CAPTURE_CORNERS on the
+#                               SDF of 'make sdf' (build/pnr/final_CORNER.sdf)
 #   make capture-test-swapped   the test on a chain description with two flops swapped: passes only
 #                               when the test fails there with mismatches
 
@@ -27,15 +28,16 @@ CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CA
 # Bad input: chain 4, positions 300 and 500 (two clk_core flops of the divider, not masked)
 CAPTURE_SWAP ?= 4 300 500
 
-# The layout's files are inputs, not targets: the test never starts the layout flow. The masks and
-# the SDF are written anew at each run (seconds against the minutes of the test).
-capture_inputs = $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_SDC) $(foreach corner,$(CAPTURE_CORNERS),$(PNR_DIR)/final_$(corner).spef)
+# The layout's files and the SDF of 'make sdf' are inputs, not targets: the test never starts the
+# layout flow. The masks are written anew at each run (seconds against the minutes of the test).
+capture_sdf = $(PNR_DIR)/final_$(1).sdf
+capture_inputs = $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_SDC) $(foreach corner,$(CAPTURE_CORNERS),$(call capture_sdf,$(corner)))
 
-.PHONY: capture-test capture-test-swapped capture-inputs capture-masks capture-sdf
+.PHONY: capture-test capture-test-swapped capture-inputs capture-masks
 
 capture-inputs:
 	@for file in $(capture_inputs); do \
-	    [ -f $$file ] || { echo "ERROR: capture test: missing input $$file"; exit 1; }; \
+	    [ -f $$file ] || { echo "ERROR: capture test: missing input $$file (SDF: make sdf)"; exit 1; }; \
 	done
 
 capture-masks: capture-inputs
@@ -45,28 +47,14 @@ capture-masks: capture-inputs
 	    > $(CAPTURE_DIR)/make_masks.log 2>&1 || (tail -20 $(CAPTURE_DIR)/make_masks.log; exit 1)
 	@grep -E '^scan flops' $(CAPTURE_DIR)/make_masks.log
 
-# SDF of each corner: the timed-simulation hand-off's (make sdf) where it exists, else written here
-capture_sdf = $(if $(wildcard $(PNR_DIR)/final_$(1).sdf),$(PNR_DIR)/final_$(1).sdf,$(CAPTURE_DIR)/sdf/final_$(1).sdf)
-
-capture-sdf: capture-inputs
-	@mkdir -p $(CAPTURE_DIR)/sdf
-	@for corner in $(CAPTURE_CORNERS); do \
-	    [ -f $(PNR_DIR)/final_$$corner.sdf ] && { echo "SDF $$corner: $(PNR_DIR)/final_$$corner.sdf"; continue; }; \
-	    echo "SDF $$corner: $(CAPTURE_DIR)/sdf/final_$$corner.sdf"; \
-	    SDF_CORNER=$$corner SDF_NETLIST=$(CAPTURE_NETLIST) SDF_SPEF=$(PNR_DIR)/final_$$corner.spef SDF_SDC=$(CAPTURE_SDC) \
-	        SDF_OUT=$(CAPTURE_DIR)/sdf/final_$$corner.sdf sta -no_splash -exit tests/capture/write_sdf.tcl \
-	        > $(CAPTURE_DIR)/sdf/write_sdf_$$corner.log 2>&1 \
-	        || { tail -20 $(CAPTURE_DIR)/sdf/write_sdf_$$corner.log; exit 1; }; \
-	done
-
-capture-test: capture-masks capture-sdf
+capture-test: capture-masks
 	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_CHAINS) MASKS="$(CAPTURE_MASKS)" \
 	    PATTERNS=$(CAPTURE_PATTERNS) SEED=$(CAPTURE_SEED) BUILD_DIR=$(CAPTURE_DIR)/run \
 	    TIMED_RUNS="$(foreach corner,$(CAPTURE_CORNERS),$(corner):$(CAPTURE_FIELD_$(corner)):$(call capture_sdf,$(corner)))" \
 	    tests/capture/run_capture.sh
 
 # The zero-delay run and the slow corner's timed run on the bad input
-capture-test-swapped: capture-masks capture-sdf
+capture-test-swapped: capture-masks
 	@mkdir -p $(CAPTURE_DIR)/swapped
 	python3 tests/capture/swap_flops.py $(CAPTURE_CHAINS) $(CAPTURE_DIR)/swapped/scan_chains.txt $(CAPTURE_SWAP)
 	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_DIR)/swapped/scan_chains.txt MASKS="$(CAPTURE_MASKS)" \

@@ -18,7 +18,6 @@ module capture_tb;
     // Capture window, in periods of the window's clock
     localparam int REQUEST_CYCLES = 16;
     localparam int AFTER_REQUEST_CYCLES = 8;
-    localparam int WINDOW_PULSES = 2;
 
     // Settling time around scan enable changes; clk_scan is low throughout
     localparam real SCAN_ENABLE_SETTLE = 100.0;
@@ -129,6 +128,9 @@ module capture_tb;
     logic [7:0] load_mem [0:MAX_LOAD_ENTRIES-1];
     int flop_count;
     int failures = 0;
+    // Pulses a window must give (the specification, section 11.1); +window_pulses=N changes the
+    // expectation, to see the pulse check fail
+    int window_pulses = 2;
 
     task automatic fail(input string message);
         $display("BENCH FAIL: %s", message);
@@ -237,8 +239,8 @@ module capture_tb;
             repeat (AFTER_REQUEST_CYCLES) @(negedge clk_link);
         end
         #(SCAN_ENABLE_SETTLE);
-        expected_core = core_window ? WINDOW_PULSES : 0;
-        expected_link = core_window ? 0 : WINDOW_PULSES;
+        expected_core = core_window ? window_pulses : 0;
+        expected_link = core_window ? 0 : window_pulses;
         $display("CAPTURE %0d window %s: %0d clk_core, %0d clk_link, %0d APB domain pulses", index,
             core_window ? "core" : "link", core_pulses, link_pulses, apb_pulses);
         if (core_pulses != expected_core || link_pulses != expected_link || apb_pulses != 0) begin
@@ -283,6 +285,9 @@ module capture_tb;
         if (!$value$plusargs("shift_cycles=%d", shift_cycles) || shift_cycles < 1) begin
             $display("BENCH FAIL: +shift_cycles=N");
             $fatal(1);
+        end
+        if ($value$plusargs("window_pulses=%d", window_pulses)) begin
+            $display("expecting %0d pulses a window", window_pulses);
         end
         if (!$value$plusargs("sram_seed=%d", sram_seed)) begin
             sram_seed = 1;
