@@ -29,7 +29,7 @@ module capture_tb;
     logic clk_scan = 1'b0;
     logic rst_n = 1'b0;
     logic tst_mode = 1'b1;
-    logic tst_scan_en = 1'b1;
+    logic tst_scan_en = 1'b0;
     logic tst_cap_core = 1'b0;
     logic tst_cap_link = 1'b0;
     logic [CHAINS-1:0] tst_si = '0;
@@ -331,9 +331,11 @@ module capture_tb;
         $display("mode %s, %0d patterns, %0d shift cycles a load", mode, patterns, shift_cycles);
 
         // Reset with test mode on: the controllers' own reset synchronizers release on the
-        // free-running clocks
+        // free-running clocks. tst_scan_en rises into shift 100 ns after tst_mode, with clk_scan low
+        // (the integration notes, "Test program rules").
         init_srams();
-        #200 rst_n = 1'b1;
+        #100 tst_scan_en = 1'b1;
+        #100 rst_n = 1'b1;
         #200;
 
         for (int index = 0; index <= patterns; index++) begin
