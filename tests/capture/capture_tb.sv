@@ -27,7 +27,7 @@ module capture_tb;
     logic clk_link = 1'b0;
     logic clk_apb = 1'b0;
     logic clk_scan = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     logic tst_mode = 1'b1;
     logic tst_scan_en = 1'b0;
     logic tst_cap_core = 1'b0;
@@ -330,13 +330,17 @@ module capture_tb;
         end
         $display("mode %s, %0d patterns, %0d shift cycles a load", mode, patterns, shift_cycles);
 
-        // Reset with test mode on: the controllers' own reset synchronizers release on the
-        // free-running clocks. tst_scan_en rises into shift 100 ns after tst_mode, with clk_scan low
-        // (the integration notes, "Test program rules").
-        init_srams();
-        #100 tst_scan_en = 1'b1;
+        // Reset with test mode on, before the first functional clock edge: rst_n falls at 1 ns, so that
+        // every simulator sees the edge (a two-state start at 0 gives none, and a random controller
+        // state then let a clk_core pulse reach the core domain and the SRAMs). The controllers' own
+        // reset synchronizers release on the free-running clocks. tst_scan_en rises into shift 100 ns
+        // after tst_mode, with clk_scan low (the integration notes, "Test program rules").
+        #1 rst_n = 1'b0;
+        #99 tst_scan_en = 1'b1;
         #100 rst_n = 1'b1;
-        #200;
+        // SRAMs set once no clock edge can reach them: tst_scan_en holds MEN low
+        #100 init_srams();
+        #100;
 
         for (int index = 0; index <= patterns; index++) begin
             if (index < patterns) begin
