@@ -80,7 +80,10 @@ module capture_tb;
     // Free-running functional clocks: the controllers' own flops run on them in every mode.
     // clk_apb stays low: in test mode the APB domain is on clk_scan. +core_period_ns and
     // +link_period_ns change the periods (6.998 ns and 8.0 ns), to show that the timed run fails
-    // when the capture clock is too fast.
+    // when the capture clock is too fast. The clocks start at CLOCK_START, once rst_n (low from
+    // 1 ns) has reached every flop: in a four-state run the first edges would otherwise meet the
+    // reset tree settling from X, which gave timing-check violations at a 5.0 ns clk_core period.
+    localparam real CLOCK_START = 20.0;
     real period_core = 6.998;
     real period_link = 8.0;
     initial begin
@@ -90,11 +93,11 @@ module capture_tb;
         if ($value$plusargs("link_period_ns=%f", period_link)) begin
             $display("clk_link period %.3f ns", period_link);
         end
+        #(CLOCK_START);
         forever #(period_core / 2.0) clk_core = ~clk_core;
     end
     initial begin
-        // Starts after the block above has read the plusargs
-        #0.001;
+        #(CLOCK_START);
         forever #(period_link / 2.0) clk_link = ~clk_link;
     end
 
@@ -330,9 +333,8 @@ module capture_tb;
         end
         $display("mode %s, %0d patterns, %0d shift cycles a load", mode, patterns, shift_cycles);
 
-        // Reset with test mode on, before the first functional clock edge: rst_n falls at 1 ns, so that
-        // every simulator sees the edge (a two-state start at 0 gives none, and a random controller
-        // state then let a clk_core pulse reach the core domain and the SRAMs). The controllers' own
+        // Reset with test mode on, before the functional clocks start: rst_n falls at 1 ns, so that
+        // every simulator sees the edge (a two-state start at 0 gives none). The controllers' own
         // reset synchronizers release on the free-running clocks. tst_scan_en rises into shift 100 ns
         // after tst_mode, with clk_scan low (the integration notes, "Test program rules").
         #1 rst_n = 1'b0;
