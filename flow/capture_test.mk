@@ -1,5 +1,6 @@
-# Capture test of the routed netlist (tests/capture/README.rst); included by the Makefile at the
-# repository root. Each target fails on a mismatch and on a missing input, tool or figure.
+# Capture test of the routed netlist, described in the notes "Capture test of the routed netlist";
+# included by the Makefile at the repository root. Each target fails on a mismatch and on a missing
+# input, tool or figure.
 #   make capture-test           zero-delay run, and timed runs at the corners of CAPTURE_CORNERS on the
 #                               SDF of 'make sdf' (build/pnr/final_CORNER.sdf)
 #   make capture-test-swapped   the test on a chain description with two flops swapped: passes only

@@ -1,0 +1,168 @@
+Capture test on the routed netlist
+==================================
+
+The capture test (notes "Capture test of the routed netlist") loads random patterns through the eight chains, gives one domain two functional clock pulses, unloads and compares every captured flop with a zero-delay prediction.
+These runs took the routed layout that ``make gds`` built from commit ``dffec02`` (RTL, flow and constraints as at ``0fa85a8``): ``build/pnr/final.v``, ``scan_chains.txt`` and ``final_capture.sdc``, with the SDF that ``make sdf`` (``flow/handoff/write_sdf.tcl``) wrote from its ``final_slow.spef`` and ``final_fast.spef``.
+The test scripts are those of this record's commit. Later layouts (constraints and stage 8 changed since) have not been tested.
+
+Setup
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - command
+     - ``make capture-test`` (16 patterns, seed 1)
+   * - patterns
+     - 8 in the ``clk_core`` window and 8 in the ``clk_link`` window, in turn; 789 shift cycles a load at 40 ns
+   * - scan flops
+     - 6,289 in 8 chains of 781 to 789
+   * - masks
+     - 414 flops by rule (``tests/capture/make_masks.tcl``): 43 synchronizer first stages, 288 SRAM capture registers, 83 other crossing endpoints
+   * - prediction and zero-delay run
+     - Verilator 5.046, zero delay, two-state; cells from the kit's Liberty; build 700 s with 4 threads
+   * - timed runs
+     - poppy 2026-12-14, four-state from X, the kit's cell and SRAM Verilog; slow corner with the SDF's late (max) delays, fast corner with its early (min) delays; 4 threads
+   * - SDF annotation, each corner
+     - 50,325 of 50,325 cells; 180,435 of 180,435 IOPATH entries; 119,413 of 119,746 INTERCONNECT entries; every timing check applied (116,751 slow, 116,763 fast); 10 instances in part, 16 module paths at the model's default
+
+Results
+-------
+
+"Changed" counts the bits whose predicted value differs from the loaded one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - patterns
+     - bits compared
+     - bits masked
+     - changed
+     - mismatches
+     - wall time
+   * - zero delay, Verilator
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,609
+     - 0
+     - 12.2 s
+   * - zero delay, Verilator
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 885
+     - 0
+     - 14.1 s
+   * - timed, poppy, slow
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,609
+     - 0
+     - 174.1 s
+   * - timed, poppy, slow
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 885
+     - 0
+     - 168.0 s
+   * - timed, poppy, fast
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,609
+     - 0
+     - 145.9 s
+   * - timed, poppy, fast
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 885
+     - 0
+     - 161.4 s
+
+- Timing checks: 0 violations at each corner.
+- Every window gave exactly two pulses at its controller's multiplexer and none at the other two.
+- ``run_capture.sh`` closed with ``3 passed, 0 failed``. ``make capture-test`` took 1,400 s: the Verilator build 700 s, the slow run 344 s, the fast run 308 s.
+- With the masks left out, the 3,312 masked bits of each window matched too, in all three runs (50,312 bits a window), in a run of an earlier bench state with the same figures as above.
+- The crossing-endpoint list of ``scripts/report_exceptions.tcl``, run on the same layout (122 entries), joined with ``masks_local.txt`` (331), masks the same 414 flops.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - command
+     - result
+   * - chain description with flops 300 (``u_xdet.div_quotient[82]``) and 500 (``u_xdet.div_rem[25]``) of chain 4 swapped
+     - ``make capture-test-swapped`` (zero-delay and slow timed run)
+     - both runs fail with 20 mismatches in the ``clk_core`` window (6 of its 8 patterns) and 0 in the ``clk_link`` window; the two swapped flops and five others of the divider (``u_xdet.div_rem[59]`` to ``[62]``, ``u_xdet.div_quotient[106]``), each named with chain and position; ``0 passed, 2 failed``; the target reports the failure it expects, in 380 s
+   * - bench expecting 3 pulses a window
+     - ``SHIFT_ARGS=+window_pulses=3 PATTERNS=2 tests/capture/run_capture.sh``
+     - ``BENCH FAIL`` in both windows (``pulses 2 core, 0 link, 0 APB; expected 3, 0, 0``); ``0 passed, 1 failed``
+   * - ``clk_core`` at 5.0, 4.0 and 3.0 ns instead of 6.998 ns, slow timed run, 4 patterns
+     - ``SHIFT_ARGS=+core_period_ns=P ZERO_DELAY=0 PATTERNS=4 TIMED_RUNS=slow:max:build/pnr/final_slow.sdf tests/capture/run_capture.sh``
+     - every run fails, all timing-check violations inside the ``clk_core`` windows:
+
+       .. list-table::
+          :header-rows: 1
+
+          * - ``clk_core`` period
+            - mismatches (2 core patterns)
+            - setup violations
+          * - 5.0 ns
+            - 4 (``u_xdet.div_tag[3]``, ``u_xdet.div_rem[8]``, ``[10]``, ``[2]``)
+            - 1 (``u_xdet.div_rem[14]``, short by 28 ps)
+          * - 4.0 ns
+            - 23 (divider and lane results)
+            - 7
+          * - 3.0 ns
+            - 138
+            - 49
+
+Earlier runs
+------------
+
+Runs of earlier states of the test, each on the same layout, which led to a change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - result
+     - change
+   * - SDF written by OpenSTA ``write_sdf``, SRAM checks as written, fast corner
+     - 0 mismatches; 404 hold violations on seven SRAMs against the models' own 1.0 ns limits (the shortest interval 0.524 ns, the SDF's fast-corner hold limits of those pins at most 0.402 ns): poppy had applied none of the SDF's conditional SRAM checks
+     - ``sdf_check_conds.py`` fits them; the SDF of ``make sdf`` needs no fitting
+   * - ``tst_scan_en`` low from the start, ``rst_n`` low from time 0
+     - slow timed run: 12 mismatches in ``u_acc1.write1_data``, pattern 0; zero-delay run clean
+     - ``rst_n`` falls at 1 ns; the SRAMs are set at 300 ns with ``MEN`` low
+   * - functional clocks from time 0, ``clk_core`` at 5.0 ns
+     - 369 timing-check violations within the first 5 ns, before the first load (1 more in a window)
+     - the functional clocks start at 20 ns
+
+Not covered
+-----------
+
+- The prediction is the same netlist at zero delay; a logic fault of the netlist against the RTL is not in scope.
+- Functional inputs are 0 and functional outputs are not observed.
+- The APB domain captures nothing in these windows (``clk_scan`` low).
+- 16 random patterns; no pattern aims at a path, and the paths they sensitize are not counted.
+- The SRAM capture registers are masked; SRAM contents come from the bench.
+- poppy reports 10 infeasible negative-limit pairs at the slow corner (0 at the fast), 10 instances annotated in part and 16 module paths at the model's default; not traced.
+- Icarus Verilog 13 did not run the timed test (notes "Capture test of the routed netlist", "Known limits").
+- The cause of the 12 mismatches of the second earlier run was not traced; the change removed them.
