@@ -83,3 +83,20 @@ Limits
 - The SRAMs are the kit's black boxes: the deck does not look inside them.
 - Density rules were not run here; ``runs/density.rst`` has them.
 - The extra-rule parts run on one core each; the longest took 99 minutes. A rerun on the release layout takes about as long.
+
+Release layout
+--------------
+
+The layout that ``make gds`` built at ``b3ce13f`` (``final.gds`` SHA-256 ``aee64d13...``; the release commit builds the same file):
+
+::
+
+    signoff run signoff/drc_extra.toml --only drc --out build/signoff/drc_extra_r2 -j 4
+
+Verdict lines::
+
+    PASS  drc          3 of 3 items passed, 5616 s
+            note: density was not checked
+    SIGNOFF PARTIAL sundog_ebc_drc_extra (not signed off): 1 passed; ...
+
+Wall time 1 h 34 min, with the whole sign-off and the flow running beside it. No marker in the main deck or the extra rules.

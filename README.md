@@ -44,7 +44,7 @@ Figures come from that sign-off run unless a row names another.
 | utilization | 52% | 51.86% routed | `make utilization` |
 | aspect ratio | 4:1 | 4.00 (3552.96 x 888.30 um) | `make utilization` |
 | routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stages 11 and 12, sign-off `routing` |
-| DRC, LVS | clean | clean with the kit's main rules; 0 markers with its extra rules on the reference layout of `dffec02` | sign-off `drc`, `lvs`; [runs/drc_extra.rst](runs/drc_extra.rst) |
+| DRC, LVS | clean | clean with the kit's main rules; 0 markers with its extra rules, on the reference layout of `dffec02` and on the release layout | sign-off `drc`, `lvs`; [runs/drc_extra.rst](runs/drc_extra.rst) |
 | scan chains | 8 within 10%, lockups at domain changes | 8 of 775 to 797 flops (spread 2.8%), 10 lockups traced to their clock selectors on `final.odb`; flush 16 of 16 on the routed netlist | `make own-checks-routed` |
 | no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck XCHECK_NETLIST=build/pnr/final.v` |
 
@@ -76,7 +76,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
 - The sign-off `rtl` check settles 76 of 21,655 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
 - `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared; a faulty netlist can take up to 30 minutes to fail it.
-- Sign-off leaves the kit's extra DRC rules out at this size; they were run once on their own (1 h 44 min), on the reference layout of `dffec02` ([runs/drc_extra.rst](runs/drc_extra.rst)).
+- Sign-off leaves the kit's extra DRC rules out at this size; they were run on their own on the reference layout of `dffec02` (1 h 44 min) and on the release layout (1 h 34 min), with 0 markers ([runs/drc_extra.rst](runs/drc_extra.rst)).
 - The current-density limits are the process specification's for 105 C; it gives none at 125 C.
 - The block has no Activ, poly or metal fill. The kit's density rules, run once on the block alone (layout of `26d02c8`), fail on every layer but GatPoly ([runs/density.rst](runs/density.rst)). TopMetal2 is the chip's, so fill is left to the chip.
 - The `clk_core` feeder and trunk take 1.204 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.155 ns) is under the plan's 2.6 ns and the 3.0 ns limit.
