@@ -156,6 +156,26 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 810,487
      - ``signoff_c3c6981.txt``, ``closure_slow.txt``, ``closure_fast.txt``, ``clocks_routed_*.txt``, ``handoff_constraints.rst``
+   * - release 1.0 from a clean clone
+     - fb13d8a (v1.0)
+     - ``make signoff``: every stage to GDS, hand-off views, own checks (scan, clocks, utilization, flush 16 of 16, four-state 8 of 8, exceptions, closure report, census, LEF pins, view list, timed controllers 2 of 2), ``signoff run --release``: SIGNOFF PASS, 30 checks, record 19 of 19; current density pass; 2,132 s. ``.ci/run`` on another clean clone: EXIT 0, 750 s
+     - +0.392 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 810,487
+     - ``release_v1.0.txt``
+   * - capture test and extra DRC rules on the release layout
+     - fb13d8a layout (as b3ce13f)
+     - ``make capture-test``: 3 passed, 0 mismatches, 1,422 s; ``signoff run signoff/drc_extra.toml --only drc``: PASS, 0 markers, 5,616 s
+     - -
+     - -
+     - -
+     - -
+     - 0 markers with the extra rules
+     - -
+     - ``capture_test.rst``, ``drc_extra.rst``
 
 Closure by class
 ----------------

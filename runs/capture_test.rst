@@ -166,3 +166,70 @@ Not covered
 - poppy reports 10 infeasible negative-limit pairs at the slow corner (0 at the fast), 10 instances annotated in part and 16 module paths at the model's default; not traced.
 - Icarus Verilog 13 did not run the timed test (notes "Capture test of the routed netlist", "Known limits").
 - The cause of the 12 mismatches of the second earlier run was not traced; the change removed them.
+
+Release layout
+--------------
+
+``make capture-test`` on the layout built at ``b3ce13f`` (the release layout; SDF from ``make sdf``; masks from ``build/pnr/reports/capture_crossing_endpoints.txt`` and ``masks_local.txt``, 414 flops): ``3 passed, 0 failed`` in 1,422 s, the Verilator build included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - patterns
+     - bits compared
+     - bits masked
+     - changed by capture
+     - mismatches
+     - wall time
+   * - zero delay
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,623
+     - 0
+     - 12.1 s
+   * - zero delay
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 894
+     - 0
+     - 14.5 s
+   * - slow SDF
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,623
+     - 0
+     - 163.9 s
+   * - slow SDF
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 894
+     - 0
+     - 186.3 s
+   * - fast SDF
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,312
+     - 12,623
+     - 0
+     - 177.0 s
+   * - fast SDF
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,312
+     - 894
+     - 0
+     - 190.9 s
+
+Annotation at each corner: 48,322 of 48,322 cells matched, every IOPATH and timing check applied, 117,262 of 117,595 wire entries; 0 timing-check violations at either corner.

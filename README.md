@@ -25,7 +25,7 @@ Figures come from that sign-off run unless a row names another.
 | capture controllers, RTL | exactly two functional-period pulses a request, no short pulse | 40 requests, each two whole pulses; the two controllers' windows never overlap (seen to fire on requests raised together) | `tests/unit/run_periph.sh` (`occ_tb`), bench runs `corestop`, `capoverlap` |
 | capture controllers, routed netlist with SDF | as above | 17 requests a controller and corner, 2 pulses each at the controller output and at the west and east leaves; smallest phase 3.481 ns against 3.289 ns (`clk_core`), 3.776 ns against 3.760 ns (`clk_link`) | `make timed-occ`, slow and fast ([runs/timed_occ.rst](runs/timed_occ.rst)) |
 | scan shift in the bench | no SRAM enabled, contents kept | 1,800 `clk_scan` cycles; every SRAM kept; chains measured 775 to 797 on the routed netlist | bench run `shift` |
-| capture at speed, routed netlist | every captured flop as predicted | 8 patterns a window, `clk_core` and `clk_link`: 47,000 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF (reference layout of `dffec02`) | `make capture-test` ([runs/capture_test.rst](runs/capture_test.rst)) |
+| capture at speed, routed netlist | every captured flop as predicted | 8 patterns a window, `clk_core` and `clk_link`: 47,000 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF (reference layout of `dffec02` and release layout) | `make capture-test` ([runs/capture_test.rst](runs/capture_test.rst)) |
 | coverage | 90% lines and branches | 99.87% and 99.65% | sign-off `coverage` |
 | mutants | 85% all, 70% control | 29 of 30 (96.7%), 19 of 20 (95%); survivors and their reasons in [tb/README.rst](tb/README.rst) | sign-off `mutants` |
 | setup, slow corner, every mode | slack at least 0 | +0.392 ns | sign-off `slack` |
@@ -66,7 +66,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 ### Known gaps
 
 - Two mutants survive the sign-off draw: a bank's clear flag not reset (24) and a register loaded in idle cycles (100). Neither changes a port under the specification ([tb/README.rst](tb/README.rst)). Survivor 24 shows in four-state simulation only.
-- The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing. Its record is on the reference layout of `dffec02`; the run on the release layout is in [runs/README.rst](runs/README.rst). One earlier bench state gave 12 untraced mismatches at the slow corner that the present start-up sequence does not show.
+- The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing. It ran on the reference layout of `dffec02` and on the release layout. One earlier bench state gave 12 untraced mismatches at the slow corner that the present start-up sequence does not show.
 - The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own, so 8 of its 21 reference registers are the hand-off's, and port slacks differ by up to 7.8 ps ([runs/handoff_constraints.rst](runs/handoff_constraints.rst)).
 - The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
 - The block enforces neither the capture-window rule nor the `tst_mode` rule; both are test-program rules. A `tst_mode` change with the functional clocks running breaks the gate latches' setup (`make timed-occ-failing`).
@@ -123,7 +123,14 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 
 ### Release record
 
-Release 1.0 is checked by `make signoff` and by `.ci/run`, each on a fresh clone of the tagged commit with an empty HOME. [runs/README.rst](runs/README.rst) records their results, and the next commit after the tag names them here.
+Release 1.0 is commit `fb13d8a`, tagged `v1.0`. On a fresh clone of it with an empty HOME:
+
+| run | result | record |
+|---|---|---|
+| `make signoff` | EXIT 0 in 2,132 s: own checks of the routed design pass, `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them), supply current density pass | [runs/release_v1.0.txt](runs/release_v1.0.txt) |
+| `.ci/run` (`make ci`) | EXIT 0 in 750 s | [runs/README.rst](runs/README.rst) |
+
+The clean clone built the same `final.def` and `final.v` as the layout of `b3ce13f` (SHA-256 equal); its GDS has the same size and differs in 2,776 bytes, all in the date fields of its library and structure records. `make capture-test` on that layout passes with 0 mismatches ([runs/capture_test.rst](runs/capture_test.rst)), and the extra DRC rules find no marker in it ([runs/drc_extra.rst](runs/drc_extra.rst)).
 
 ## Repository
 
