@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`. Its layout is the one that `make gds` builds from it; the flow, constraints and RTL are those of commit `b3ce13f`, on whose layout the figures below were taken.
+**Release 1.0** is commit `fb13d8a`, tagged `v1.0`. The figures below were taken on the layout that `make gds` built at commit `b3ce13f`; the release commit builds the same DEF and netlist (its only later flow change, to `flow/capture.sdc`, makes the early sign-off run read the synthesized netlist, and leaves the layout as it was).
 
 The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `c3c6981`, on the layout built at `b3ce13f`. The summary lines are in [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own checks pass on the same layout (`make own-checks-routed`, which reads `final.odb`). [signoff/pending](signoff/pending) is empty.
 
