@@ -5,6 +5,7 @@
     "rtl/ebc_apb.v",
     "rtl/ebc_chslice.v",
     "rtl/ebc_clkgate.v",
+    "rtl/ebc_clkgate_scan.v",
     "rtl/ebc_clkmux.v",
     "rtl/ebc_drain.v",
     "rtl/ebc_engine.v",

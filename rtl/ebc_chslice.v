@@ -63,22 +63,85 @@ module ebc_chslice #(
     wire [15:0] rise_den;
     wire [15:0] fall_den;
 
+    // Register groups on gated clocks. A group's clock runs only in the cycles in which
+    // it loads; the register then takes its next value without a hold multiplexer.
+    wire thresh_load;
+    wire input_load;
+    wire state_load;
+    wire crossing_load;
+    wire staging_load;
+    wire thresh_clk;
+    wire input_clk;
+    wire state_clk;
+    wire crossing_clk;
+    wire staging_clk;
+    wire output_clk;
+
+    assign thresh_load = thresh_wr_en & (thresh_chan == CHANNEL_NUMBER);
+    assign input_load = smp_valid;
+    assign state_load = frame;
+    assign crossing_load = frame & (rise | fall);
+    assign staging_load = frame_bus_valid & (frame_bus_group == GROUP);
+
+    ebc_clkgate_scan u_thresh_gate (
+        .clk(clk),
+        .enable(thresh_load),
+        .clk_gated(thresh_clk)
+    );
+
+    ebc_clkgate_scan u_input_gate (
+        .clk(clk),
+        .enable(input_load),
+        .clk_gated(input_clk)
+    );
+
+    ebc_clkgate_scan u_state_gate (
+        .clk(clk),
+        .enable(state_load),
+        .clk_gated(state_clk)
+    );
+
+    ebc_clkgate_scan u_crossing_gate (
+        .clk(clk),
+        .enable(crossing_load),
+        .clk_gated(crossing_clk)
+    );
+
+    ebc_clkgate_scan u_staging_gate (
+        .clk(clk),
+        .enable(staging_load),
+        .clk_gated(staging_clk)
+    );
+
+    ebc_clkgate_scan u_output_gate (
+        .clk(clk),
+        .enable(frame_load),
+        .clk_gated(output_clk)
+    );
+
     // thresholds
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge thresh_clk or negedge rst_n) begin
         if (!rst_n) begin
             thresh <= 32'd0;
-        end else if (thresh_wr_en && thresh_chan == CHANNEL_NUMBER) begin
+        end else begin
             thresh <= thresh_wr_data;
         end
     end
 
-    // input register
+    // input register: the sample is read only in the cycle after smp_valid, so it
+    // loads only with smp_valid
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
-            x1_data <= 16'd0;
         end else begin
             frame_valid <= smp_valid;
+        end
+    end
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x1_data <= 16'd0;
+        end else begin
             x1_data <= smp_data;
         end
     end
@@ -116,17 +179,23 @@ module ebc_chslice #(
     // state
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            x0 <= 16'd0;
-            x0_index <= 6'd0;
             above <= 1'b0;
             first_frame <= 1'b1;
         end else if (!xdet_enable) begin
             first_frame <= 1'b1;
         end else if (frame) begin
-            x0 <= x1_data;
-            x0_index <= in_index;
             above <= above_next;
             first_frame <= 1'b0;
+        end
+    end
+
+    always @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x0 <= 16'd0;
+            x0_index <= 6'd0;
+        end else begin
+            x0 <= x1_data;
+            x0_index <= in_index;
         end
     end
 
@@ -134,36 +203,42 @@ module ebc_chslice #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
-            num <= 16'd0;
-            den <= 16'd0;
-            index0 <= 6'd0;
-            falling <= 1'b0;
         end else if (!xdet_enable) begin
             pending <= 1'b0;
         end else if (frame && (rise || fall)) begin
             pending <= 1'b1;
-            num <= fall ? fall_num : rise_num;
-            den <= fall ? fall_den : rise_den;
-            index0 <= x0_index;
-            falling <= fall;
         end else if (take) begin
             pending <= 1'b0;
         end
     end
 
+    always @(posedge crossing_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            num <= 16'd0;
+            den <= 16'd0;
+            index0 <= 6'd0;
+            falling <= 1'b0;
+        end else begin
+            num <= fall ? fall_num : rise_num;
+            den <= fall ? fall_den : rise_den;
+            index0 <= x0_index;
+            falling <= fall;
+        end
+    end
+
     // output sample: staging from the group bus, output register on frame_load
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge staging_clk or negedge rst_n) begin
         if (!rst_n) begin
             staging <= 16'd0;
-        end else if (frame_bus_valid && frame_bus_group == GROUP) begin
+        end else begin
             staging <= frame_bus_sample;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             smp_o_data <= 16'd0;
-        end else if (frame_load) begin
+        end else begin
             smp_o_data <= staging;
         end
     end
