@@ -59,7 +59,10 @@ read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 # Delay cells: hold buffers, which layout inserts where hold needs them.
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-# Clock gates: none is inferred; the two in ebc_occ are instantiated in the RTL and kept below.
+# Clock gates: none is inferred. The clock controllers' sg13g2_lgcp_1 and the register groups'
+# sg13g2_slgcp_1 are instantiated in the RTL and kept below. gatesyn infers no gate for a register
+# whose clock passes the selector multiplexer of a clock controller (SEQ-011, "no enable can be
+# taken"), and every register here does.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1}
 # Latches: the design has none; sg13g2_dllrq_1 comes in as lockup latch at scan stitching.
 set_dont_use {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
@@ -86,7 +89,7 @@ read_rtl -top $top {*}$options {*}$sources
 link_design $top
 
 # Kit cells instantiated in the RTL stay as written: the clock gates and clock multiplexers of the
-# clock controllers, whose enables synthesis could otherwise fold.
+# clock controllers, whose enables synthesis could otherwise fold, and the register groups' gates.
 set placed [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1"]
 if {[llength $gates] < 2} {
