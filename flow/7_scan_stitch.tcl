@@ -375,6 +375,29 @@ set sinks {}
 foreach name $flops {
     lappend sinks [list [[$block findInst $name] findITerm SCE] $place_x($name) $place_y($name)]
 }
+
+# Register groups' clock gates: the RTL ties SCE low, as it has no chains. Their SCE joins the tree,
+# so that in shift every gate is open and every flop behind it shifts.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $group_clock_gate} {
+        continue
+    }
+    set iterm [$inst findITerm SCE]
+    set tie_net [$iterm getNet]
+    $iterm disconnect
+    if {$tie_net ne "NULL"} {
+        foreach tie_iterm [$tie_net getITerms] {
+            if {[$tie_iterm isOutputSignal] && [is_tie [$tie_iterm getInst]]} {
+                drop_idle_tie [$tie_iterm getInst]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr gate_count
+}
+puts "scan enable sinks: [llength $flops] flops, $gate_count clock gates"
 set level 0
 set buffer_count 0
 while {1} {

@@ -41,18 +41,18 @@ set tie_masters [list $tielo_cell $tiehi_cell]
 set physical_masters {sg13g2_fill_* sg13g2_decap_* sg13g2_antenna*}
 set classes [list \
     synthesized "synthesized logic (gatesyn names; RTL cell instances)" \
-        [list {_[0-9]*_} {*$_*} {u_*.u_cell}] [list {sg13g2_*}] [concat $tie_masters $physical_masters] \
+        [list {_[0-9]*_} {*$_*} {u_*.u_cell}] [list {sg13g2_*}] [concat $tie_masters $physical_masters $group_clock_gate] \
     tie "tie cells (stage 1, one a load; stage 7, lockups)" \
         [list *] $tie_masters {} \
     scan_enable "scan-enable buffers (stage 7)" \
         [list {scan_enable_buf_*}] [list {sg13g2_buf_*}] {} \
     lockup "lockup latches (stage 7)" \
         [list {scan_lockup_[0-9]*_[0-9]*}] [list $lockup_cell] {} \
-    clock "clock-tree cells (stage 9)" \
+    clock "clock-tree cells (stage 9) and register groups' clock gates (RTL, copied in stage 9)" \
         [list {clkbuf_*} {clk_core_root*} {clk_core_feeder*} {clk_core_branch*} {clk_core_column*} \
             {clk_core_tap_*} {clk_*_registers*} {clk_scan_port_buffer*} {clk_*_delay[0-9]*} \
-            {sram_clock[0-9]*} {early_clock[0-9]*}] \
-        [list {sg13g2_buf_*}] {} \
+            {sram_clock[0-9]*} {early_clock[0-9]*} {*_gate.u_cell} {*_gate.u_cell_copy[0-9]*}] \
+        [list {sg13g2_buf_*} $group_clock_gate] {} \
     hold "hold buffers (stages 9, 10, 12)" \
         [list {hold[0-9]*}] [list {sg13g2_buf_*} {sg13g2_dlygate*}] {} \
     repair "repair and port buffers (stages 7 to 12)" \

@@ -4,7 +4,7 @@
 # synchronizer's first stage, a first stage not followed directly by its own second stage, a scan
 # flop in no chain, or chains that differ from the chain description of stage 7.
 # A lockup's clock is compared by the clock selector behind its tree: the first cell that is neither
-# a buffer nor an inverter, or the clock port, back from the clock pin, with the count of inverters
+# a buffer, an inverter nor a register group's clock gate, or the clock port, back from the clock pin, with the count of inverters
 # on the way. After the clock trees a lockup and its launching flop hang on different leaf nets.
 # Inputs, from the environment:
 #   CHECK_DB          database (default build/pnr/8_detail_place.odb)
@@ -79,6 +79,9 @@ proc clock_source {net} {
         } elseif {[string match {sg13g2_inv_*} $master]} {
             incr inversions
             set net [[$driver findITerm A] getNet]
+        } elseif {$master eq $::group_clock_gate} {
+            # A register group's clock gate is open in shift: the selector lies behind it
+            set net [[$driver findITerm CLK] getNet]
         } else {
             return [list inst [$driver getName] $inversions]
         }
