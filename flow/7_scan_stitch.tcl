@@ -378,11 +378,14 @@ foreach name $flops {
 
 # Register groups' clock gates: the RTL ties SCE low, as it has no chains. Their SCE joins the tree,
 # so that in shift every gate is open and every flop behind it shifts.
-set gate_count 0
+set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $group_clock_gate} {
-        continue
+    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+        lappend gates $inst
     }
+}
+set gate_count 0
+foreach inst $gates {
     set iterm [$inst findITerm SCE]
     set tie_net [$iterm getNet]
     $iterm disconnect
