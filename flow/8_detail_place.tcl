@@ -134,11 +134,19 @@ if {[llength $unbuffered]} {
 # Every mode holds tst_scan_en constant, which leaves the scan-enable tree without transitions and
 # out of the repair; the case comes off for the repair and the check after it.
 unset_case_analysis [get_ports tst_scan_en]
-for {set round 1} {$round <= 2} {incr round} {
+# Up to four rounds: with the register groups on gated clocks, the frame bus runs straight to the
+# slices' staging registers, and legalizing after the second round left nine pins over the limit.
+for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
+    estimate_parasitics -placement
+    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "design repair round $round: $left slew or capacitance violations after legalizing"
+    if {$round >= 2 && $left == 0} {
+        break
+    }
 }
 
 # Drivers of nets still over their slew limit. repair_design can leave a long net on a small buffer
