@@ -168,15 +168,23 @@ foreach line [split [read $violator_file] "\n"] {
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
         set master [get_property $inst ref_name]
-        if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16" \
-                && [lsearch -exact $sized [get_full_name $inst]] < 0} {
+        if {[lsearch -exact $sized [get_full_name $inst]] >= 0} {
+            continue
+        }
+        if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16"} {
             replace_cell $inst sg13g2_buf_16
+            lappend sized [get_full_name $inst]
+        } elseif {![string match {sg13g2_buf_*} $master]} {
+            # A logic cell or flop on a long net: a strong buffer goes right behind it
+            lassign [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
+                -location [list [to_um $x] [to_um $y]] -buffer_name slew_driver -net_name slew_driver
             lappend sized [get_full_name $inst]
         }
     }
 }
 close $violator_file
-puts "buffers sized up on nets over their slew limit: [llength $sized] ($sized)"
+puts "drivers of nets over their slew limit sized up or buffered: [llength $sized] ($sized)"
 if {[llength $sized]} {
     detailed_placement -max_displacement $max_displacement
 }
