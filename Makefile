@@ -125,6 +125,7 @@ FORCE:
 -include flow/timed.mk
 -include flow/capture_test.mk
 -include flow/handoff_checks.mk
+-include flow/power.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
