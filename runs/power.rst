@@ -10,7 +10,7 @@ Inputs and runs
 - ``instances.tsv`` (per-instance power of the ``power`` check), ``activity.tcl`` (sign-off activity per pin, workload run, ``clk_core`` 2.858e8 toggles/s) and ``final.v`` (routed netlist), SHA-256 ``85fb9872``, ``a7071d1e`` and ``cec15653``.
 - Enable duty: ``make power-duty`` (``tests/power/run_duty.sh``): the RTL with the bench ``tb/tb_sundog_ebc.sv`` in Verilator 5.046, run ``workload`` only, seed 1, BENCH PASS; counters of ``tests/power/duty.sv`` bound into ``sundog_ebc``. 59,793 core cycles counted (``core_rst_n`` high, ``tst_mode`` 0).
 - Budget: ``make power-budget POWER_INSTANCES=... POWER_ACTIVITY=... POWER_NETLIST=...`` (``scripts/power_budget.py``, groups in ``tests/power/groups.txt``), with the kit's typical Liberty (1.20 V, 25 C) for the gate.
-- The Makefile takes the targets with ``-include flow/power.mk``; the Makefile includes it.
+- The Makefile includes the targets from ``flow/power.mk``.
 
 Method
 ------
