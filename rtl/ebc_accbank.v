@@ -46,11 +46,9 @@ module ebc_accbank (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            read_addr <= 8'd0;
             read_drain <= 1'b0;
         end else begin
             read_valid <= op_valid;
-            read_addr <= op_addr;
             read_drain <= op_drain;
         end
     end
@@ -80,21 +78,87 @@ module ebc_accbank (
     // bits [31:24] are always written 0
     assign {ram_rd_high_unused, ram_rd_sum} = ram_rd_data;
 
+    // Register groups on gated clocks, each loaded only with the valid of its stage.
+    // The add stage uses base only with add_valid: its read register, its bypass words
+    // and the addresses they are compared with were then loaded by the same operation.
+    wire op_load;
+    wire read_load;
+    wire add_load;
+    wire write1_load;
+    wire drain_load;
+    wire op_clk;
+    wire read_clk;
+    wire add_clk;
+    wire write1_clk;
+    wire drain_clk;
+
+    assign op_load = op_valid;
+    assign read_load = read_valid;
+    assign add_load = add_valid;
+    assign write1_load = write1_valid;
+    assign drain_load = add_valid & add_drain;
+
+    ebc_clkgate_scan u_op_gate (
+        .clk(clk),
+        .enable(op_load),
+        .clk_gated(op_clk)
+    );
+
+    ebc_clkgate_scan u_read_gate (
+        .clk(clk),
+        .enable(read_load),
+        .clk_gated(read_clk)
+    );
+
+    ebc_clkgate_scan u_add_gate (
+        .clk(clk),
+        .enable(add_load),
+        .clk_gated(add_clk)
+    );
+
+    ebc_clkgate_scan u_write1_gate (
+        .clk(clk),
+        .enable(write1_load),
+        .clk_gated(write1_clk)
+    );
+
+    ebc_clkgate_scan u_drain_gate (
+        .clk(clk),
+        .enable(drain_load),
+        .clk_gated(drain_clk)
+    );
+
+    // operation address, loaded with op_valid
+    always @(posedge op_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr <= 8'd0;
+        end else begin
+            read_addr <= op_addr;
+        end
+    end
+
+    // read stage word and address, loaded with read_valid
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_addr <= 8'd0;
+            read_data <= 24'd0;
+        end else begin
+            add_addr <= read_addr;
+            read_data <= ram_rd_sum;
+        end
+    end
+
     // Bypass selects are compared one cycle early against the op now in the add
     // stage (written at the end of this cycle) and the write of the last cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             add_valid <= 1'b0;
-            add_addr <= 8'd0;
             add_drain <= 1'b0;
-            read_data <= 24'd0;
             bypass1 <= 1'b0;
             bypass2 <= 1'b0;
         end else begin
             add_valid <= read_valid;
-            add_addr <= read_addr;
             add_drain <= read_drain;
-            read_data <= ram_rd_sum;
             bypass1 <= add_valid & (add_addr == read_addr);
             bypass2 <= write1_valid & (write1_addr == read_addr);
         end
@@ -111,13 +175,27 @@ module ebc_accbank (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write1_valid <= 1'b0;
-            write1_addr <= 8'd0;
-            write1_data <= 24'd0;
-            write2_data <= 24'd0;
         end else begin
             write1_valid <= add_valid & ~clear_active;
+        end
+    end
+
+    // last write, loaded with add_valid
+    always @(posedge add_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write1_addr <= 8'd0;
+            write1_data <= 24'd0;
+        end else begin
             write1_addr <= add_addr;
             write1_data <= write_data;
+        end
+    end
+
+    // write before the last, loaded with write1_valid
+    always @(posedge write1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write2_data <= 24'd0;
+        end else begin
             write2_data <= write1_data;
         end
     end
@@ -128,12 +206,17 @@ module ebc_accbank (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain_sum <= 24'd0;
             drain_valid <= 1'b0;
         end else begin
             drain_valid <= add_valid & add_drain;
-            if (add_valid & add_drain)
-                drain_sum <= base;
+        end
+    end
+
+    always @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_sum <= 24'd0;
+        end else begin
+            drain_sum <= base;
         end
     end
 

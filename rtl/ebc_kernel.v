@@ -32,10 +32,26 @@ module ebc_kernel (
         .rdata(ram_rdata)
     );
 
-    // read register at the macro pins
+    // Read register at the macro pins, on a gated clock. The macro's output changes only
+    // after a cycle with the macro enabled, so the register loads in the cycle after ram_en.
     reg [31:0] read_data;
+    reg        read_load;
+    wire       read_clk;
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_load <= 1'b0;
+        else
+            read_load <= ram_en;
+    end
+
+    ebc_clkgate_scan u_read_gate (
+        .clk(clk),
+        .enable(read_load),
+        .clk_gated(read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n)
             read_data <= 32'd0;
         else

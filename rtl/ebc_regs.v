@@ -111,21 +111,11 @@ module ebc_regs #(
         if (!rst_n) begin
             state <= IDLE;
             read_wait_last <= 1'b0;
-            op_addr <= 13'd0;
-            op_wdata <= 32'd0;
-            op_write <= 1'b0;
-            thresh_chan <= 4'd0;
             ack <= 1'b0;
-            ack_rdata <= 32'd0;
-            ack_err <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (req_sync) begin
-                        op_addr <= req_addr;
-                        op_wdata <= req_wdata;
-                        op_write <= req_write;
-                        thresh_chan <= req_addr[5:2];
                         state <= EXEC;
                     end
                 end
@@ -139,8 +129,6 @@ module ebc_regs #(
                         state <= READ_WAIT;
                     end else begin
                         ack <= 1'b1;
-                        ack_rdata <= (error || op_write) ? 32'd0 : read_data;
-                        ack_err <= error;
                         state <= ANSWER;
                     end
                 end
@@ -151,8 +139,6 @@ module ebc_regs #(
                     read_wait_last <= 1'b1;
                     if (read_wait_last) begin
                         ack <= 1'b1;
-                        ack_rdata <= sel_thresh ? thresh_rd_data : kernel_data;
-                        ack_err <= 1'b0;
                         state <= ANSWER;
                     end
                 end
@@ -160,12 +146,122 @@ module ebc_regs #(
                 default: begin
                     if (!req_sync) begin
                         ack <= 1'b0;
-                        ack_rdata <= 32'd0;
-                        ack_err <= 1'b0;
                         state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // Register groups on gated clocks. A group's clock runs only in the cycles in which
+    // it loads; the register then takes its next value without a hold multiplexer.
+    wire op_load;
+    wire answer_load;
+    wire thresh_load;
+    wire edge_load;
+    wire late_load;
+    wire xout_load;
+    wire xdrop_load;
+    wire htw_load;
+    wire op_clk;
+    wire answer_clk;
+    wire thresh_clk;
+    wire edge_clk;
+    wire late_clk;
+    wire xout_clk;
+    wire xdrop_clk;
+    wire htw_clk;
+
+    assign op_load = (state == IDLE) & req_sync;
+    assign answer_load = ((state == EXEC) & ~(sel_kernel & ~error & ~op_write) & ~(sel_thresh & ~op_write))
+                       | ((state == READ_WAIT) & read_wait_last)
+                       | ((state == ANSWER) & ~req_sync);
+    assign thresh_load = write_ok & sel_thresh;
+    // The counters are read before they first load, so their clocks also run in reset:
+    // a reset that is low from the start has no falling edge in a two-state simulation.
+    assign edge_load = ~rst_n | (write_ok & sel_edge) | evt_edge;
+    assign late_load = ~rst_n | (write_ok & sel_late) | evt_late;
+    assign xout_load = ~rst_n | (write_ok & sel_xout) | evt_xout;
+    assign xdrop_load = ~rst_n | (write_ok & sel_xdrop) | evt_xdrop;
+    assign htw_load = ~rst_n | (write_ok & sel_htw) | (evt_htw_valid & (evt_htw > htw_max));
+
+    ebc_clkgate_scan u_op_gate (
+        .clk(clk),
+        .enable(op_load),
+        .clk_gated(op_clk)
+    );
+
+    ebc_clkgate_scan u_answer_gate (
+        .clk(clk),
+        .enable(answer_load),
+        .clk_gated(answer_clk)
+    );
+
+    ebc_clkgate_scan u_thresh_gate (
+        .clk(clk),
+        .enable(thresh_load),
+        .clk_gated(thresh_clk)
+    );
+
+    ebc_clkgate_scan u_edge_gate (
+        .clk(clk),
+        .enable(edge_load),
+        .clk_gated(edge_clk)
+    );
+
+    ebc_clkgate_scan u_late_gate (
+        .clk(clk),
+        .enable(late_load),
+        .clk_gated(late_clk)
+    );
+
+    ebc_clkgate_scan u_xout_gate (
+        .clk(clk),
+        .enable(xout_load),
+        .clk_gated(xout_clk)
+    );
+
+    ebc_clkgate_scan u_xdrop_gate (
+        .clk(clk),
+        .enable(xdrop_load),
+        .clk_gated(xdrop_clk)
+    );
+
+    ebc_clkgate_scan u_htw_gate (
+        .clk(clk),
+        .enable(htw_load),
+        .clk_gated(htw_clk)
+    );
+
+    // request operands, captured in IDLE on the synchronized request
+    always @(posedge op_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op_addr <= 13'd0;
+            op_wdata <= 32'd0;
+            op_write <= 1'b0;
+            thresh_chan <= 4'd0;
+        end else begin
+            op_addr <= req_addr;
+            op_wdata <= req_wdata;
+            op_write <= req_write;
+            thresh_chan <= req_addr[5:2];
+        end
+    end
+
+    // answer: read data and error flag, loaded as ack rises and cleared as it falls
+    always @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_rdata <= 32'd0;
+            ack_err <= 1'b0;
+        end else if (state == EXEC) begin
+            ack_rdata <= (error || op_write) ? 32'd0 : read_data;
+            ack_err <= error;
+        end else if (state == READ_WAIT) begin
+            ack_rdata <= sel_thresh ? thresh_rd_data : kernel_data;
+            ack_err <= 1'b0;
+        end else begin
+            ack_rdata <= 32'd0;
+            ack_err <= 1'b0;
         end
     end
 
@@ -254,51 +350,68 @@ module ebc_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             thresh_wr_en <= 1'b0;
-            thresh_wr_data <= 32'd0;
         end else begin
             thresh_wr_en <= write_ok & sel_thresh;
+        end
+    end
+
+    // thresh_wr_data loads with thresh_wr_en; the slices read it only while thresh_wr_en is 1
+    always @(posedge thresh_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            thresh_wr_data <= 32'd0;
+        end else begin
             thresh_wr_data <= op_wdata;
         end
     end
 
     // counters: a write clears and wins over a count in the same cycle
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge edge_clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_count <= 32'd0;
+        end else if (write_ok && sel_edge) begin
+            edge_count <= 32'd0;
+        end else begin
+            edge_count <= edge_count + 32'd1;
+        end
+    end
+
+    always @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
             late_count <= 32'd0;
+        end else if (write_ok && sel_late) begin
+            late_count <= 32'd0;
+        end else begin
+            late_count <= late_count + 32'd1;
+        end
+    end
+
+    always @(posedge xout_clk or negedge rst_n) begin
+        if (!rst_n) begin
             xout_count <= 32'd0;
+        end else if (write_ok && sel_xout) begin
+            xout_count <= 32'd0;
+        end else begin
+            xout_count <= xout_count + 32'd1;
+        end
+    end
+
+    always @(posedge xdrop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             xdrop_count <= 32'd0;
+        end else if (write_ok && sel_xdrop) begin
+            xdrop_count <= 32'd0;
+        end else begin
+            xdrop_count <= xdrop_count + 32'd1;
+        end
+    end
+
+    always @(posedge htw_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            htw_max <= 8'd0;
+        end else if (write_ok && sel_htw) begin
             htw_max <= 8'd0;
         end else begin
-            if (write_ok && sel_edge) begin
-                edge_count <= 32'd0;
-            end else if (evt_edge) begin
-                edge_count <= edge_count + 32'd1;
-            end
-
-            if (write_ok && sel_late) begin
-                late_count <= 32'd0;
-            end else if (evt_late) begin
-                late_count <= late_count + 32'd1;
-            end
-
-            if (write_ok && sel_xout) begin
-                xout_count <= 32'd0;
-            end else if (evt_xout) begin
-                xout_count <= xout_count + 32'd1;
-            end
-
-            if (write_ok && sel_xdrop) begin
-                xdrop_count <= 32'd0;
-            end else if (evt_xdrop) begin
-                xdrop_count <= xdrop_count + 32'd1;
-            end
-
-            if (write_ok && sel_htw) begin
-                htw_max <= 8'd0;
-            end else if (evt_htw_valid && evt_htw > htw_max) begin
-                htw_max <= evt_htw;
-            end
+            htw_max <= evt_htw;
         end
     end
 

@@ -167,28 +167,66 @@ module ebc_xdet (
         end
     endgenerate
 
+    // valid of each slot, on the core clock
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             div_valid <= {(STAGES+1){1'b0}};
-            div_rem <= {(16*(STAGES+1)){1'b0}};
-            div_den <= {(16*(STAGES+1)){1'b0}};
-            div_quotient <= {(11*(STAGES+1)){1'b0}};
-            div_tag <= {(11*(STAGES+1)){1'b0}};
         end else begin
             div_valid[0] <= xdet_enable & (slice_pending != 16'd0);
-            div_rem[15:0] <= pick_num;
-            div_den[15:0] <= pick_den;
-            div_quotient[10:0] <= 11'd0;
-            div_tag[10:0] <= {pick_chan, pick_index0, pick_falling};
             for (s = 0; s < STAGES; s = s + 1) begin
                 div_valid[s+1] <= xdet_enable & div_valid[s];
-                div_rem[16*(s+1) +: 16] <= stage_rem[16*s +: 16];
-                div_den[16*(s+1) +: 16] <= div_den[16*s +: 16];
-                div_quotient[11*(s+1) +: 11] <= {div_quotient[11*s +: 10], stage_bit[s]};
-                div_tag[11*(s+1) +: 11] <= div_tag[11*s +: 11];
             end
         end
     end
+
+    // Slots on gated clocks: slot 0 loads on a taken crossing, slot s + 1 on div_valid[s].
+    // A slot is read only by the next slot or event_data, which load only on its valid.
+    generate
+        for (g = 0; g <= STAGES; g = g + 1) begin : gen_slot
+            wire slot_load;
+            wire slot_clk;
+
+            if (g == 0) begin : gen_operands
+                assign slot_load = xdet_enable & (slice_pending != 16'd0);
+
+                always @(posedge slot_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        div_rem[15:0] <= 16'd0;
+                        div_den[15:0] <= 16'd0;
+                        div_quotient[10:0] <= 11'd0;
+                        div_tag[10:0] <= 11'd0;
+                    end else begin
+                        div_rem[15:0] <= pick_num;
+                        div_den[15:0] <= pick_den;
+                        div_quotient[10:0] <= 11'd0;
+                        div_tag[10:0] <= {pick_chan, pick_index0, pick_falling};
+                    end
+                end
+            end else begin : gen_result
+                assign slot_load = div_valid[g-1];
+
+                always @(posedge slot_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        div_rem[16*g +: 16] <= 16'd0;
+                        div_den[16*g +: 16] <= 16'd0;
+                        div_quotient[11*g +: 11] <= 11'd0;
+                        div_tag[11*g +: 11] <= 11'd0;
+                    end else begin
+                        div_rem[16*g +: 16] <= stage_rem[16*(g-1) +: 16];
+                        div_den[16*g +: 16] <= div_den[16*(g-1) +: 16];
+                        div_quotient[11*g +: 11] <= {div_quotient[11*(g-1) +: 10], stage_bit[g-1]};
+                        div_tag[11*g +: 11] <= div_tag[11*(g-1) +: 11];
+                    end
+                end
+            end
+
+            ebc_clkgate_scan u_slot_gate (
+                .clk(clk),
+                .enable(slot_load),
+                .clk_gated(slot_clk)
+            );
+        end
+    endgenerate
 
     // round up and form the event
     assign last_rem = div_rem[16*STAGES +: 16];
@@ -200,9 +238,27 @@ module ebc_xdet (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid <= 1'b0;
-            event_data <= 32'd0;
         end else begin
             event_valid <= xdet_enable & div_valid[STAGES];
+        end
+    end
+
+    // event_data loads with event_valid; u_qout reads it only on wr_en, which needs event_valid
+    wire event_load;
+    wire event_clk;
+
+    assign event_load = xdet_enable & div_valid[STAGES];
+
+    ebc_clkgate_scan u_event_gate (
+        .clk(clk),
+        .enable(event_load),
+        .clk_gated(event_clk)
+    );
+
+    always @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_data <= 32'd0;
+        end else begin
             event_data <= {last_tag[10:7], (last_tag[0] ? 12'hfff : 12'h001), event_index, quotient[9:0]};
         end
     end
