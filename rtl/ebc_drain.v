@@ -65,39 +65,66 @@ module ebc_drain (
         end
     endgenerate
 
+    // Pending entries and levels on gated clocks, one gate an entry and one a channel. An
+    // entry loads on the clear while stopped, its own add, or the drain clear of its slot;
+    // the drain clear takes priority over an add.
     // A pending add never meets the clear of its slot: an add lands one cycle after
     // its pop, and no pop happens in the cycle before a drain cycle.
-    integer c;
-    integer p;
+    wire [31:0] pend_add;
+    wire [31:0] pend_clear;
+    wire [31:0] pend_load;
+    wire [31:0] pend_clk;
+    wire [15:0] level_load;
+    wire [15:0] level_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (p = 0; p < 32; p = p + 1)
-                pend[p] <= 19'd0;
-        end else if (~running) begin
-            for (p = 0; p < 32; p = p + 1)
-                pend[p] <= 19'd0;
-        end else begin
-            if (pend_valid)
-                pend[pend_index] <= pend_added;
-            if (drain) begin
-                for (p = 0; p < 4; p = p + 1)
-                    pend[{drain_group, p[1:0], sample_low[0]}] <= 19'd0;
+    genvar e;
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : gen_pend
+            localparam [4:0] ENTRY = e;
+
+            assign pend_add[e] = pend_valid & (pend_index == ENTRY);
+            assign pend_clear[e] = drain & (drain_group == ENTRY[4:3]) & (sample_low[0] == ENTRY[0]);
+            assign pend_load[e] = ~running | pend_add[e] | pend_clear[e];
+
+            ebc_clkgate_scan u_pend_gate (
+                .clk(clk),
+                .enable(pend_load[e]),
+                .clk_gated(pend_clk[e])
+            );
+
+            always @(posedge pend_clk[e] or negedge rst_n) begin
+                if (!rst_n) begin
+                    pend[e] <= 19'd0;
+                end else if (~running | pend_clear[e]) begin
+                    pend[e] <= 19'd0;
+                end else begin
+                    pend[e] <= pend_added;
+                end
             end
         end
-    end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (c = 0; c < 16; c = c + 1)
-                level[c] <= 20'd0;
-        end else if (drain) begin
-            for (c = 0; c < 4; c = c + 1)
-                level[{drain_group, c[1:0]}] <= level_new[c];
-        end else if (lvl_wr_en) begin
-            level[lvl_wr_chan] <= lvl_wr_data;
+        for (e = 0; e < 16; e = e + 1) begin : gen_level_reg
+            localparam [3:0] CHANNEL = e;
+
+            assign level_load[e] = drain ? (drain_group == CHANNEL[3:2]) : (lvl_wr_en & (lvl_wr_chan == CHANNEL));
+
+            ebc_clkgate_scan u_level_gate (
+                .clk(clk),
+                .enable(level_load[e]),
+                .clk_gated(level_clk[e])
+            );
+
+            always @(posedge level_clk[e] or negedge rst_n) begin
+                if (!rst_n) begin
+                    level[e] <= 20'd0;
+                end else if (drain) begin
+                    level[e] <= level_new[CHANNEL[1:0]];
+                end else begin
+                    level[e] <= lvl_wr_data;
+                end
+            end
         end
-    end
+    endgenerate
 
     assign lvl_rd_data = level[lvl_rd_chan];
 
@@ -157,11 +184,29 @@ module ebc_drain (
         if (!rst_n) begin
             out_strobe <= 1'b0;
             out_group <= 2'd0;
-            for (r = 0; r < 4; r = r + 1)
-                out_rounded[r] <= 17'd0;
         end else begin
             out_strobe <= sum_strobe;
             out_group <= sum_group;
+        end
+    end
+
+    // Rounded sums load only with sum_strobe: only the bus load of the out_strobe cycle reads them.
+    wire out_rounded_load;
+    wire out_rounded_clk;
+
+    assign out_rounded_load = sum_strobe;
+
+    ebc_clkgate_scan u_out_rounded_gate (
+        .clk(clk),
+        .enable(out_rounded_load),
+        .clk_gated(out_rounded_clk)
+    );
+
+    always @(posedge out_rounded_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (r = 0; r < 4; r = r + 1)
+                out_rounded[r] <= 17'd0;
+        end else begin
             for (r = 0; r < 4; r = r + 1)
                 out_rounded[r] <= sum_rounded[r];
         end
@@ -193,10 +238,28 @@ module ebc_drain (
         if (!rst_n) begin
             frame_bus_valid <= 1'b0;
             frame_bus_group <= 2'd0;
-            frame_bus_samples <= 64'd0;
         end else begin
             frame_bus_valid <= out_strobe;
             frame_bus_group <= out_group;
+        end
+    end
+
+    // Bus samples load only with out_strobe: the slices stage them only with frame_bus_valid.
+    wire frame_bus_samples_load;
+    wire frame_bus_samples_clk;
+
+    assign frame_bus_samples_load = out_strobe;
+
+    ebc_clkgate_scan u_frame_bus_samples_gate (
+        .clk(clk),
+        .enable(frame_bus_samples_load),
+        .clk_gated(frame_bus_samples_clk)
+    );
+
+    always @(posedge frame_bus_samples_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_bus_samples <= 64'd0;
+        end else begin
             for (k = 0; k < 4; k = k + 1)
                 frame_bus_samples[16 * k +: 16] <= out_value[k];
         end

@@ -155,7 +155,6 @@ module ebc_engine #(
             stage1_drain <= 1'b0;
             stage1_group <= 4'd0;
             stage1_chan <= 4'd0;
-            stage1_step <= 12'd0;
             stage1_n0 <= 6'd0;
             stage1_weight <= 5'd0;
             stage1_stamp <= 8'd0;
@@ -165,7 +164,6 @@ module ebc_engine #(
             stage2_drain <= 1'b0;
             stage2_group <= 4'd0;
             stage2_chan <= 4'd0;
-            stage2_step <= 12'd0;
             stage2_n0 <= 6'd0;
             stage2_weight <= 5'd0;
             stage2_stamp <= 8'd0;
@@ -176,7 +174,6 @@ module ebc_engine #(
             stage1_drain <= drain;
             stage1_group <= issue_group;
             stage1_chan <= issue_chan;
-            stage1_step <= issue_step;
             stage1_n0 <= issue_n0;
             stage1_weight <= issue_weight;
             stage1_stamp <= issue_stamp;
@@ -186,12 +183,48 @@ module ebc_engine #(
             stage2_drain <= stage1_drain & running;
             stage2_group <= stage1_group;
             stage2_chan <= stage1_chan;
-            stage2_step <= stage1_step;
             stage2_n0 <= stage1_n0;
             stage2_weight <= stage1_weight;
             stage2_stamp <= stage1_stamp;
             stage2_drain_group <= stage1_drain_group;
             stage2_sample <= stage1_sample;
+        end
+    end
+
+    // Steps load only with their group's valid: the lanes read them only through interp_step.
+    wire stage1_step_load;
+    wire stage2_step_load;
+    wire stage1_step_clk;
+    wire stage2_step_clk;
+
+    assign stage1_step_load = issue_valid;
+    assign stage2_step_load = stage1_valid & running;
+
+    ebc_clkgate_scan u_stage1_step_gate (
+        .clk(clk),
+        .enable(stage1_step_load),
+        .clk_gated(stage1_step_clk)
+    );
+
+    ebc_clkgate_scan u_stage2_step_gate (
+        .clk(clk),
+        .enable(stage2_step_load),
+        .clk_gated(stage2_step_clk)
+    );
+
+    always @(posedge stage1_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_step <= 12'd0;
+        end else begin
+            stage1_step <= issue_step;
+        end
+    end
+
+    always @(posedge stage2_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2_step <= 12'd0;
+        end else begin
+            stage2_step <= stage1_step;
         end
     end
 
@@ -209,8 +242,9 @@ module ebc_engine #(
         end
     endgenerate
 
-    // lanes (I+2, I+3), each fed by the kernel bank of its tap
+    // lanes (I+2, I+3), each fed by the kernel bank of its tap; they load only for a tap group
     wire [21:0] lane_product [0:3];
+    wire        lane_result_load;
 
     genvar gl;
     generate
@@ -222,6 +256,8 @@ module ebc_engine #(
             ebc_lane u_lane (
                 .clk(clk),
                 .rst_n(rst_n),
+                .interp_load(stage2_valid),
+                .result_load(lane_result_load),
                 .kernel_word(ker_rd_data[32 * bank +: 32]),
                 .weight(stage2_weight),
                 .step(stage2_step),
@@ -276,7 +312,6 @@ module ebc_engine #(
             stage4_first <= 1'b0;
             stage4_stamp <= 8'd0;
             for (b = 0; b < 4; b = b + 1) begin
-                op_addr[b] <= 8'd0;
                 op_lane[b] <= 2'd0;
                 rotate_lane[b] <= 2'd0;
             end
@@ -288,12 +323,39 @@ module ebc_engine #(
             stage4_first <= stage3_first & running;
             stage4_stamp <= stage3_stamp;
             for (b = 0; b < 4; b = b + 1) begin
-                op_addr[b] <= op_addr_next[b];
                 op_lane[b] <= op_lane_next[b];
                 rotate_lane[b] <= op_lane[b];
             end
         end
     end
+
+    // Addresses load only with their bank's op_valid: a bank reads its address only for a valid operation.
+    wire [3:0] op_addr_load;
+    wire [3:0] op_addr_clk;
+
+    genvar ga;
+    generate
+        for (ga = 0; ga < 4; ga = ga + 1) begin : gen_op_addr
+            assign op_addr_load[ga] = op_valid_next[ga] & running;
+
+            ebc_clkgate_scan u_op_addr_gate (
+                .clk(clk),
+                .enable(op_addr_load[ga]),
+                .clk_gated(op_addr_clk[ga])
+            );
+
+            always @(posedge op_addr_clk[ga] or negedge rst_n) begin
+                if (!rst_n) begin
+                    op_addr[ga] <= 8'd0;
+                end else begin
+                    op_addr[ga] <= op_addr_next[ga];
+                end
+            end
+        end
+    endgenerate
+
+    // a tap operation in I+3: any bank's operation but a drain
+    assign lane_result_load = |(op_valid & ~op_drain);
 
     assign acc_op_valid = op_valid;
     assign acc_op_drain = op_drain;

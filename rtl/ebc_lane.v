@@ -2,6 +2,8 @@
 module ebc_lane (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        interp_load,
+    input  wire        result_load,
     input  wire [31:0] kernel_word,
     input  wire [4:0]  weight,
     input  wire [11:0] step,
@@ -25,7 +27,23 @@ module ebc_lane (
     reg signed [16:0] interp;
     reg signed [11:0] interp_step;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Loads only for a tap group (I+2, I+3): only the addend of a valid bank operation reads the product.
+    wire interp_clk;
+    wire result_clk;
+
+    ebc_clkgate_scan u_interp_gate (
+        .clk(clk),
+        .enable(interp_load),
+        .clk_gated(interp_clk)
+    );
+
+    ebc_clkgate_scan u_result_gate (
+        .clk(clk),
+        .enable(result_load),
+        .clk_gated(result_clk)
+    );
+
+    always @(posedge interp_clk or negedge rst_n) begin
         if (!rst_n) begin
             interp <= 17'sd0;
             interp_step <= 12'sd0;
@@ -47,7 +65,7 @@ module ebc_lane (
 
     reg [21:0] result;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n)
             result <= 22'd0;
         else

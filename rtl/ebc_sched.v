@@ -83,20 +83,35 @@ module ebc_sched #(
 
     // Last drained sample per drain group, as it will be in the next cycle: group q
     // takes the current sample at the end of the cycle before its drain cycle.
+    // One gate a drain group.
     reg [5:0] drained_next [0:3];
-    integer q;
+    wire [3:0] drained_next_load;
+    wire [3:0] drained_next_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (q = 0; q < 4; q = q + 1)
-                drained_next[q] <= 6'd63;
-        end else if (clear_busy) begin
-            for (q = 0; q < 4; q = q + 1)
-                drained_next[q] <= 6'd63;
-        end else if (running & drain_next) begin
-            drained_next[frame_pos[4:3]] <= sample_num;
+    genvar d;
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : gen_drained_next
+            localparam [1:0] DRAIN_GROUP = d;
+
+            assign drained_next_load[d] = clear_busy | (running & drain_next & (frame_pos[4:3] == DRAIN_GROUP));
+
+            ebc_clkgate_scan u_drained_next_gate (
+                .clk(clk),
+                .enable(drained_next_load[d]),
+                .clk_gated(drained_next_clk[d])
+            );
+
+            always @(posedge drained_next_clk[d] or negedge rst_n) begin
+                if (!rst_n) begin
+                    drained_next[d] <= 6'd63;
+                end else if (clear_busy) begin
+                    drained_next[d] <= 6'd63;
+                end else begin
+                    drained_next[d] <= sample_num;
+                end
+            end
         end
-    end
+    endgenerate
 
     // head decode
     wire [3:0]  head_chan;
@@ -218,34 +233,63 @@ module ebc_sched #(
         end
     end
 
-    // slot contents
-    integer i;
+    // Slot contents on gated clocks, one gate a slot for the edge fields and one for its
+    // group count. A slot loads its edge on a taken pop into it; its group count loads on
+    // that pop (to 0, ahead of an issue) or on an issue from it.
+    wire [3:0] slot_load;
+    wire [3:0] slot_group_load;
+    wire [3:0] slot_clk;
+    wire [3:0] slot_group_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                slot_chan[i] <= 4'd0;
-                slot_step[i] <= 12'd0;
-                slot_n0[i] <= 6'd0;
-                slot_phase[i] <= 5'd0;
-                slot_weight[i] <= 5'd0;
-                slot_stamp[i] <= 8'd0;
-                slot_group[i] <= 4'd0;
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : gen_slot
+            localparam [1:0] SLOT = i;
+
+            assign slot_load[i] = pop_taken & (slot_next == SLOT);
+            assign slot_group_load[i] = slot_load[i] | (issue_valid & (issue_slot == SLOT));
+
+            ebc_clkgate_scan u_slot_gate (
+                .clk(clk),
+                .enable(slot_load[i]),
+                .clk_gated(slot_clk[i])
+            );
+
+            ebc_clkgate_scan u_slot_group_gate (
+                .clk(clk),
+                .enable(slot_group_load[i]),
+                .clk_gated(slot_group_clk[i])
+            );
+
+            always @(posedge slot_clk[i] or negedge rst_n) begin
+                if (!rst_n) begin
+                    slot_chan[i] <= 4'd0;
+                    slot_step[i] <= 12'd0;
+                    slot_n0[i] <= 6'd0;
+                    slot_phase[i] <= 5'd0;
+                    slot_weight[i] <= 5'd0;
+                    slot_stamp[i] <= 8'd0;
+                end else begin
+                    slot_chan[i] <= head_chan;
+                    slot_step[i] <= head_step;
+                    slot_n0[i] <= head_n0;
+                    slot_phase[i] <= head_phi[9:5];
+                    slot_weight[i] <= head_phi[4:0];
+                    slot_stamp[i] <= head_first_stamp;
+                end
             end
-        end else begin
-            if (issue_valid)
-                slot_group[issue_slot] <= issue_group + 4'd1;
-            if (pop_taken) begin
-                slot_chan[slot_next] <= head_chan;
-                slot_step[slot_next] <= head_step;
-                slot_n0[slot_next] <= head_n0;
-                slot_phase[slot_next] <= head_phi[9:5];
-                slot_weight[slot_next] <= head_phi[4:0];
-                slot_stamp[slot_next] <= head_first_stamp;
-                slot_group[slot_next] <= 4'd0;
+
+            always @(posedge slot_group_clk[i] or negedge rst_n) begin
+                if (!rst_n) begin
+                    slot_group[i] <= 4'd0;
+                end else if (slot_load[i]) begin
+                    slot_group[i] <= 4'd0;
+                end else begin
+                    slot_group[i] <= issue_group + 4'd1;
+                end
             end
         end
-    end
+    endgenerate
 
     // level steps and events, one cycle after the pop
     reg        pend_valid_q;
@@ -260,16 +304,34 @@ module ebc_sched #(
             pend_valid_q <= 1'b0;
             pend_chan_q <= 4'd0;
             pend_slot_q <= 1'b0;
-            pend_step_q <= 12'd0;
             evt_edge_q <= 1'b0;
             evt_late_q <= 1'b0;
         end else begin
             pend_valid_q <= pop;
             pend_chan_q <= head_chan;
             pend_slot_q <= pop_taken ? head_n0[0] : ~head_drained[0];
-            pend_step_q <= head_step;
             evt_edge_q <= pop;
             evt_late_q <= pop_late;
+        end
+    end
+
+    // The step loads only on a pop: the drain reads it only for an add with pend_valid.
+    wire pend_step_load;
+    wire pend_step_clk;
+
+    assign pend_step_load = pop;
+
+    ebc_clkgate_scan u_pend_step_gate (
+        .clk(clk),
+        .enable(pend_step_load),
+        .clk_gated(pend_step_clk)
+    );
+
+    always @(posedge pend_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pend_step_q <= 12'd0;
+        end else begin
+            pend_step_q <= head_step;
         end
     end
 
