@@ -28,8 +28,11 @@ module ebc_drain (
     output wire         frame_load
 );
 
+    // One always block an element, each on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [19:0] level [0:15];
     reg [18:0] pend [0:31];
+    /* verilator lint_on MULTIDRIVEN */
 
     wire [1:0] drain_group;
     assign drain_group = frame[4:3];

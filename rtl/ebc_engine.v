@@ -295,7 +295,10 @@ module ebc_engine #(
     // read stage (I+3) and rotate stage (I+4)
     reg [3:0]  op_valid;
     reg [3:0]  op_drain;
+    // One always block a bank, each on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [7:0]  op_addr [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]  op_lane [0:3];
     reg        stage3_first;
     reg [7:0]  stage3_stamp;

@@ -84,7 +84,9 @@ module ebc_sched #(
     // Last drained sample per drain group, as it will be in the next cycle: group q
     // takes the current sample at the end of the cycle before its drain cycle.
     // One gate a drain group.
+    /* verilator lint_off MULTIDRIVEN */
     reg [5:0] drained_next [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     wire [3:0] drained_next_load;
     wire [3:0] drained_next_clk;
 
@@ -144,6 +146,8 @@ module ebc_sched #(
     reg [1:0]  slot_first;
     reg [1:0]  slot_next;
     reg        new_pending;
+    // One always block a slot, each on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [3:0]  slot_chan [0:3];
     reg [11:0] slot_step [0:3];
     reg [5:0]  slot_n0 [0:3];
@@ -151,6 +155,7 @@ module ebc_sched #(
     reg [4:0]  slot_weight [0:3];
     reg [7:0]  slot_stamp [0:3];
     reg [3:0]  slot_group [0:3];
+    /* verilator lint_on MULTIDRIVEN */
 
     // pop
     wire pop_taken;
