@@ -565,6 +565,23 @@ In shift mode ``tst_scan_en`` is timed against ``clk_scan`` with its 10 ns budge
 
 ``scripts/report_exceptions.tcl`` lists in each mode every endpoint that each exception covers, with its row of this table. It fails on an excepted endpoint of no row, on a bound other than the row's, on a row that matches nothing, on a crossing endpoint with a timed hold check, and on a path between two clocks with no exception.
 
+11.3 Register clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register groups of the core domain that load in few cycles run on gated clocks. Each group has one ``ebc_clkgate_scan`` in the RTL, a ``sg13g2_slgcp_1`` whose ``GATE`` is the group's load condition. The group's registers take their next value at every edge of the gated clock and have no hold multiplexer. The groups, their load conditions and their duty on the workload run are listed in the power record (runs/power.rst). Synthesis infers no gate here, because every register's clock passes a controller's selector multiplexer, so the gates are written in the RTL.
+
+Some registers that loaded every cycle now load only when their value is used (valid-qualified loads): the input sample of each slice (``smp_valid``), the divider slots of ``u_xdet`` (the valid of the slot before), ``event_data``, ``thresh_wr_data`` and the accumulator banks' pipeline registers. They hold other values than before between those cycles, and nothing reads them then. Each RTL block states the reason in one line.
+
+``SCE`` is tied low in the RTL, which has no chains. Scan stitching (stage 7) connects every gate's ``SCE`` to the scan-enable tree with the flops' own ``SCE`` pins, so in shift every gate is open and every flop shifts. In functional and capture modes ``tst_scan_en`` is 0 and the gate follows ``GATE``.
+
+Not gated:
+
+- the ``clk_link`` and ``clk_apb`` domains (the ``clk_link`` high phase at the east leaf is 16 ps above the controller's pulse limit at the slow corner, and a gate's slower rise would take it under);
+- synchronizer stages, Gray pointers, the clock controllers' and reset synchronizers' flops, and the lockup latches;
+- registers that load in most workload cycles, and groups under 4 bits.
+
+The layout copies each gate so that one copy drives at most 8 flops, and places the copies among their flops (stage 9). The clock tree is then built with the gates' clock pins as sinks. Each gate's clock pin moves one level above its leaf, so the gate takes the place of a leaf buffer and its flops see the delay of their ungated neighbours. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
+
 12. Scan
 --------
 

@@ -69,8 +69,8 @@ module ebc_drain (
     endgenerate
 
     // Pending entries and levels on gated clocks, one gate an entry and one a channel. An
-    // entry loads on the clear while stopped, its own add, or the drain clear of its slot;
-    // the drain clear takes priority over an add.
+    // entry loads on the clear while stopped (only if it is not already 0), its own add, or
+    // the drain clear of its slot; the drain clear takes priority over an add.
     // A pending add never meets the clear of its slot: an add lands one cycle after
     // its pop, and no pop happens in the cycle before a drain cycle.
     wire [31:0] pend_add;
@@ -87,7 +87,7 @@ module ebc_drain (
 
             assign pend_add[e] = pend_valid & (pend_index == ENTRY);
             assign pend_clear[e] = drain & (drain_group == ENTRY[4:3]) & (sample_low[0] == ENTRY[0]);
-            assign pend_load[e] = ~running | pend_add[e] | pend_clear[e];
+            assign pend_load[e] = (~running & (|pend[e])) | pend_add[e] | pend_clear[e];
 
             ebc_clkgate_scan u_pend_gate (
                 .clk(clk),

@@ -45,11 +45,17 @@ module ebc_xdet (
     reg  [3:0]  pick_chan;
 
     // divider pipeline, slot 0 holds the operands, slot s + 1 the result of stage s
+    // Each slot loads on a gated clock of its own, so the vectors have one driving block a slot.
+    // The last slot's divisor and the quotient bits shifted out of it are not read.
     reg  [STAGES:0]          div_valid;
     reg  [16*(STAGES+1)-1:0] div_rem;
+    /* verilator lint_off MULTIDRIVEN */
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [16*(STAGES+1)-1:0] div_den;
     reg  [11*(STAGES+1)-1:0] div_quotient;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [11*(STAGES+1)-1:0] div_tag;        // {chan, index0, falling}
+    /* verilator lint_on MULTIDRIVEN */
     wire [16*STAGES-1:0]     stage_rem;
     wire [STAGES-1:0]        stage_bit;
 

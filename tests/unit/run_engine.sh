@@ -9,6 +9,7 @@ RTL_DIR=${RTL_DIR:-$REPO/rtl}
 BUILD_DIR=${BUILD_DIR:-$REPO/build/engine_unit}
 UNIT_DIR=$REPO/tests/unit
 SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 THREADS=2
 
 passed=0
@@ -16,12 +17,13 @@ failed=0
 
 mkdir -p "$BUILD_DIR"
 
-# Warnings are waived for the kit's SRAM models only, and for the empty B_DOUT
-# pin of the ebc_sram2p wrapper.
+# Warnings are waived for the kit's SRAM and cell models only, and for the
+# empty B_DOUT pin of the ebc_sram2p wrapper.
 WAIVER=$BUILD_DIR/sram_waiver.vlt
 cat > "$WAIVER" <<EOF
 \`verilator_config
 lint_off -file "$SRAM_DIR/*"
+lint_off -file "$CELL_DIR/*"
 lint_off -rule PINCONNECTEMPTY -file "*/ebc_sram2p.v"
 EOF
 
@@ -32,6 +34,9 @@ SRAM_FILES=(
     "$SRAM_DIR/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     "$RTL_DIR/ebc_sram1p.v"
     "$RTL_DIR/ebc_sram2p.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
+    "$CELL_DIR/sg13g2_stdcell.v"
+    "$CELL_DIR/sg13g2_udp.v"
 )
 
 ENGINE_FILES=(
@@ -60,7 +65,7 @@ lint() {
     local name=$1
     shift
     local log=$BUILD_DIR/lint_$name.log
-    verilator --lint-only -Wall -DFUNCTIONAL "$WAIVER" "$@" "${SRAM_FILES[@]}" > "$log" 2>&1
+    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL "$WAIVER" "$@" "${SRAM_FILES[@]}" > "$log" 2>&1
     local status=$?
     if [ $status -ne 0 ]; then
         cat "$log"
@@ -82,7 +87,7 @@ bench() {
     local obj=$BUILD_DIR/obj_$name
     local log=$BUILD_DIR/$name.log
     rm -rf "$obj"
-    if ! verilator --binary --timing -j $THREADS -DFUNCTIONAL -Wno-fatal \
+    if ! verilator --binary --timing -j $THREADS -DFUNCTIONAL -Wno-fatal -Wno-SPECIFYIGN \
             --top-module "$top" --Mdir "$obj" -o sim "$WAIVER" "$@" "${SRAM_FILES[@]}" \
             > "$BUILD_DIR/build_$name.log" 2>&1; then
         cat "$BUILD_DIR/build_$name.log"

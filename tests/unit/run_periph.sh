@@ -44,6 +44,7 @@ TOP_FILES=(
     "$RTL_DIR/ebc_sync.v"
     "$RTL_DIR/ebc_rstsync.v"
     "$RTL_DIR/ebc_clkgate.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
     "$RTL_DIR/ebc_clkmux.v"
     "$RTL_DIR/ebc_occ.v"
     "$RTL_DIR/ebc_tclkmux.v"
@@ -83,6 +84,7 @@ OCC_FILES=(
 XDET_FILES=(
     "$RTL_DIR/ebc_xdet.v"
     "$RTL_DIR/ebc_chslice.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
 )
 
 record() {
@@ -147,7 +149,7 @@ bench queue_link_to_core queue_tb "+wr_period_ps=8000 +rd_period_ps=6998" \
 bench queue_core_to_link queue_tb "+wr_period_ps=6998 +rd_period_ps=8000" \
     "$UNIT_DIR/queue_tb.sv" "${QUEUE_FILES[@]}" "${KIT_FILES[@]}"
 bench occ occ_tb "" "$UNIT_DIR/occ_tb.sv" "${OCC_FILES[@]}" "${KIT_FILES[@]}"
-bench xdet xdet_tb "" "$UNIT_DIR/xdet_tb.sv" "${XDET_FILES[@]}"
+bench xdet xdet_tb "" "$UNIT_DIR/xdet_tb.sv" "${XDET_FILES[@]}" "${KIT_FILES[@]}"
 
 # expected failure: rerun a built bench with plusargs that break a rule; it passes
 # only when the log holds the check's message and the bench's FAIL line
