@@ -251,6 +251,12 @@ proc absorb_by_loads {owner_name work} {
                         continue
                     }
                     set found [sole_owner $driver owner]
+                    # The west zone keeps to its own units' registers: a register of the core whose
+                    # loads all lie there (the APB answer on a gated clock) stays with its unit, and
+                    # so does the logic before it
+                    if {$found eq "west" && [is_flop $driver]} {
+                        continue
+                    }
                     if {$found ne ""} {
                         set owner($name) $found
                         lappend next $driver
