@@ -24,8 +24,15 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_1p RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lefs [list $kit_ref/sg13g2_sram/lef/$sram_1p.lef $kit_ref/sg13g2_sram/lef/$sram_2p.lef]
+# Standard-cell Liberty of every corner: the platform's too, which sign-off times with (revision
+# 0.1.3). The kit's own files (libs.ref, revision 0.1.4) have other delay and check tables for 10
+# cells, among them sg13g2_a21oi, sg13g2_a22oi_1, sg13g2_nand4_1, sg13g2_o21ai_1 and the scan flops.
+# On the release layout the 10 worst func setup paths at the slow corner read 0.146 to 0.347 ns
+# below sign-off with the kit's files, 0.036 ns below at most with these (the correlation record).
+# SRAM views are the kit's in both.
+set stdcell_lib_dir $platform_dir/lib
 set slow_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib]
 
@@ -197,11 +204,11 @@ set dont_use_cells {
 # 9 clock tree
 # Fast and typical views: hold repair beside the slow corner, and the clock report
 set fast_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
 set typ_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $stdcell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_1p}_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_2p}_typ_1p20V_25C.lib]
 # Core trunk (the specification, sections 11 and 13): the feeder from the core selector to the root,
