@@ -9,7 +9,7 @@
 CORRELATE_SIGNOFF ?= build/signoff/final
 CORRELATE_CORNER := slow_1p08V_125C
 CORRELATE_TOLERANCE ?= 0.020
-CORRELATE_REPORTS := $(PNR_DIR)/reports
+CORRELATE_REPORTS ?= $(PNR_DIR)/reports
 # The routed database and its SPEF are read as they stand, never rebuilt from here: the scripts
 # fail on a missing file
 CORRELATE_INPUTS := scripts/correlate_setup.tcl scripts/correlate_setup.py $(COMMON) $(SDCS)
@@ -36,7 +36,7 @@ correlate: $(CORRELATE_INPUTS)
 	@for file in $(CORRELATE_FIGURES); do \
 	    if [ ! -s $$file ]; then echo "missing sign-off figures $$file"; exit 1; fi; \
 	done
-	CORRELATE_TAG=flow $(PNR) -exit scripts/correlate_setup.tcl > $(PNR_DIR)/logs/correlate_flow.log 2>&1 \
+	CORRELATE_TAG=flow CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $(PNR) -exit scripts/correlate_setup.tcl > $(PNR_DIR)/logs/correlate_flow.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/correlate_flow.log; exit 1; }
 	python3 scripts/correlate_setup.py --flow $(CORRELATE_REPORTS)/correlate_flow.txt \
 	    --signoff $(CORRELATE_SIGNOFF) --corner $(CORRELATE_CORNER) --tolerance $(CORRELATE_TOLERANCE) \
@@ -57,7 +57,7 @@ correlate-experiments: $(CORRELATE_INPUTS) $(PNR_DIR)/correlate_cut_lef_slow.spe
 	@for experiment in $(CORRELATE_EXPERIMENTS); do \
 	    tag=$${experiment%%:*}; settings=$$(echo $${experiment#*:} | tr '+' ' '); \
 	    echo "experiment $$tag: $$settings"; \
-	    env CORRELATE_TAG=$$tag $$settings $(PNR) -exit scripts/correlate_setup.tcl \
+	    env CORRELATE_TAG=$$tag CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $$settings $(PNR) -exit scripts/correlate_setup.tcl \
 	        > $(PNR_DIR)/logs/correlate_$$tag.log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/logs/correlate_$$tag.log; exit 1; }; \
 	    python3 scripts/correlate_setup.py --flow $(CORRELATE_REPORTS)/correlate_$$tag.txt \

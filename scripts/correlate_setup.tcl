@@ -13,7 +13,8 @@
 #                       reference registers on the routed arrivals; sdc: the SDC before the parasitics
 #   CORRELATE_ANALYSIS  default, or ocv: analysis type set to on-chip variation after the SDC
 #   CORRELATE_TAG       name of the table; default base
-# Writes build/pnr/reports/correlate_<tag>.txt.
+#   CORRELATE_REPORT_DIR  folder of the table; default the flow's report folder
+# Writes <folder>/correlate_<tag>.txt.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -30,6 +31,7 @@ set clock_derate [setting CORRELATE_CLOCK_DERATE sdc]
 set order [setting CORRELATE_ORDER scene]
 set analysis [setting CORRELATE_ANALYSIS default]
 set tag [setting CORRELATE_TAG base]
+set table_dir [setting CORRELATE_REPORT_DIR $report_dir]
 set database $result_dir/final.odb
 set endpoint_count 10
 
@@ -125,8 +127,8 @@ foreach {mode sdc} $mode_sdcs {
     }
 }
 
-file mkdir $report_dir
-set table [open $report_dir/correlate_$tag.txt w]
+file mkdir $table_dir
+set table [open $table_dir/correlate_$tag.txt w]
 puts $table [join $lines "\n"]
 close $table
 puts [join $lines "\n"]
