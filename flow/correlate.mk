@@ -2,13 +2,16 @@
 # slow corner on the routed layout, flow against sign-off's figures for the same endpoints.
 # Included by the Makefile at the repository root (-include flow/correlate.mk).
 #   make correlate              the flow's timer as set up; fails on a difference over 20 ps
-#   make correlate-experiments  one setting changed at a time; lists the differences of each
+#   make correlate-experiments  one setting changed at a time on the endpoints of the run base;
+#                               lists the differences of each. CORRELATE_BASE_SETTINGS (for example
+#                               CORRELATE_LIBERTY=kit) applies to every run, base included.
 # CORRELATE_SIGNOFF is the sign-off output folder of the same layout (timing/MODE/CORNER/sta.tsv,
 # parasitics/CORNER.spef).
 
 CORRELATE_SIGNOFF ?= build/signoff/final
 CORRELATE_CORNER := slow_1p08V_125C
 CORRELATE_TOLERANCE ?= 0.020
+CORRELATE_BASE_SETTINGS ?=
 CORRELATE_REPORTS ?= $(PNR_DIR)/reports
 # The routed database and its SPEF are read as they stand, never rebuilt from here: the scripts
 # fail on a missing file
@@ -56,8 +59,11 @@ correlate-experiments: $(CORRELATE_INPUTS) $(PNR_DIR)/correlate_cut_lef_slow.spe
 	done
 	@for experiment in $(CORRELATE_EXPERIMENTS); do \
 	    tag=$${experiment%%:*}; settings=$$(echo $${experiment#*:} | tr '+' ' '); \
-	    echo "experiment $$tag: $$settings"; \
-	    env CORRELATE_TAG=$$tag CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $$settings $(PNR) -exit scripts/correlate_setup.tcl \
+	    endpoints=CORRELATE_ENDPOINTS=$(CORRELATE_REPORTS)/correlate_base.txt; \
+	    if [ $$tag = base ]; then endpoints=CORRELATE_ENDPOINTS=; fi; \
+	    echo "experiment $$tag: $(CORRELATE_BASE_SETTINGS) $$settings"; \
+	    env CORRELATE_TAG=$$tag CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $$endpoints \
+	        $(CORRELATE_BASE_SETTINGS) $$settings $(PNR) -exit scripts/correlate_setup.tcl \
 	        > $(PNR_DIR)/logs/correlate_$$tag.log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/logs/correlate_$$tag.log; exit 1; }; \
 	    python3 scripts/correlate_setup.py --flow $(CORRELATE_REPORTS)/correlate_$$tag.txt \
