@@ -26,10 +26,10 @@ set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lefs [list $kit_ref/sg13g2_sram/lef/$sram_1p.lef $kit_ref/sg13g2_sram/lef/$sram_2p.lef]
 # Standard-cell Liberty of every corner: the platform's too, which sign-off times with (revision
 # 0.1.3). The kit's own files (libs.ref, revision 0.1.4) have other delay and check tables for 10
-# cells, among them sg13g2_a21oi, sg13g2_a22oi_1, sg13g2_nand4_1, sg13g2_o21ai_1 and the scan flops.
-# On the release layout the 10 worst func setup paths at the slow corner read 0.146 to 0.347 ns
-# below sign-off with the kit's files, 0.036 ns below at most with these (the correlation record).
-# SRAM views are the kit's in both.
+# cells: sg13g2_a21oi_1, _a21oi_2, _a22oi_1, _nand4_1, _nor4_2, _o21ai_1, _dfrbpq_1, _dfrbpq_2,
+# _sdfrbp_1 and _sdfrbp_2. On the release layout the 10 worst func setup paths at the slow corner
+# read 0.146 to 0.347 ns below sign-off with the kit's files and 0.020 to 0.095 ns below with these;
+# the rest is the parasitics (the correlation record). SRAM views are the kit's in both.
 set stdcell_lib_dir $platform_dir/lib
 set slow_libs [list \
     $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
