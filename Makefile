@@ -126,6 +126,7 @@ FORCE:
 -include flow/capture_test.mk
 -include flow/handoff_checks.mk
 -include flow/power.mk
+-include flow/correlate.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk

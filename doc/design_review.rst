@@ -160,6 +160,61 @@ The layout signed off at ``5b9acf5`` was read again as a hand-off: constraints, 
      - One DRC run with the extra rules; an own current-density check; the feed written in the integration notes.
      - ``runs/drc_extra.rst``, ``runs/current_density.rst``, ``doc/integration.rst``.
 
+Review of release 1.0 and of the power-recovery plan
+----------------------------------------------------
+
+Release 1.0 was read again with one ``make signoff`` from a clean clone. The plan for the power-recovery release (register clock gates, at most 50 mW) was then reviewed before any layout. Each finding below was changed or answered, and the run named closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RR-1
+     - The flow's timer read func setup 0.08 to 0.17 ns worse than sign-off on the release layout (+0.222 ns against +0.392 ns), with no stated cause. Clock-gate enable slack rests on that timer.
+     - medium
+     - RR1_FIX
+     - ``runs/correlation.rst`` (``make correlate``).
+   * - RR-2
+     - No spare cells: a functional fix after tape-out needs new base layers.
+     - low
+     - Not done in this release. Spare-cell islands and a rehearsed metal-only ECO are left to a later release; README lists it.
+     - None yet.
+   * - RR-3
+     - README named release 1.0 by a tag that a copy of the repository may not carry.
+     - low
+     - README names each release by its commit; the tag is kept as well.
+     - README.
+   * - RR-4
+     - The ``clk_link`` high phase at the east leaf was 3.776 ns against the 3.760 ns pulse limit at the slow corner; a change to the link tree can take it under.
+     - medium
+     - The ``clk_link`` domain gets no gate and its tree is built as before; every layout is measured again.
+     - ``make timed-occ`` on the new layout (``runs/timed_occ.rst``).
+   * - PR-1
+     - A gate below the taps adds a stage to gated flops only: about 0.3 ns at the slow corner, which breaks the 0.6 ns skew in shift and makes hold paths from gated to ungated flops fail.
+     - high
+     - Each gate drives at most 8 flops and its clock pin moves one level above its leaf, in place of a leaf buffer (stage 9); the clock report decides at the tree and on the routed layout.
+     - ``make clock-report`` and ``make clock-report-routed``, three modes, three corners; sign-off ``slack``.
+   * - PR-2
+     - A gate on ``clk_link`` would shorten its high phase below the controller's pulse limit (3.776 ns today, 16 ps of margin).
+     - medium
+     - The ``clk_link`` domain is not gated.
+     - ``make timed-occ`` at both corners.
+   * - PR-3
+     - The SRAM enables already rise only for used accesses, so the SRAMs' 13.1 mW cannot fall; the whole 21 mW must come from flops and the clock tree, and the divider of ``u_xdet`` (660 flops) has no enable.
+     - medium
+     - SRAM enables unchanged. A budget by register group before any layout; valid-qualified loads for pipelines that idle, the divider first.
+     - ``runs/power.rst`` (``make power-budget``); sign-off ``power``.
+   * - PR-4
+     - Each gated flop loses its hold multiplexer, so utilization falls inside the fixed outline, below the own check's band.
+     - medium
+     - Outline, pins and straps as release 1.0. Utilization is reported against the freeze's 51.86% and not padded.
+     - ``make utilization``; ``make check-lef-release``.
+
 Weaknesses found by the project
 -------------------------------
 
