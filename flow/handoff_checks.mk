@@ -1,6 +1,6 @@
 # Own checks of the routed layout and its hand-off views: supply current density, cell census,
-# view list and LEF pins; included by the Makefile at the repository root. Each target fails on a
-# miss and on a missing input or tool.
+# view list, LEF pins against the DEF and against release 1.0; included by the Makefile at the
+# repository root. Each target fails on a miss and on a missing input or tool.
 
 HANDOFF_CHECK_DIR := build/handoff_checks
 
@@ -11,7 +11,7 @@ IR_OUT ?= build/signoff/ir
 IR_NETS := VDD VSS
 CURRENT_LIMIT_SCALE ?= 1.0
 
-.PHONY: current-density census handoff-list check-lef-pins handoff-checks
+.PHONY: current-density census handoff-list check-lef-pins check-lef-release handoff-checks
 
 current-density: $(PNR_DIR)/final.def scripts/check_current_density.py
 	@for net in $(IR_NETS); do \
@@ -41,4 +41,13 @@ check-lef-pins: $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def scripts/check
 	python3 scripts/check_lef_pins.py $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def \
 	    $(HANDOFF_CHECK_DIR)/lef_pins.txt
 
-handoff-checks: current-density census check-lef-pins handoff-list
+# Pins of the hand-off LEF against release 1.0's pin table: the same SIZE, pins and rectangles,
+# supply pins included, so that the block stays a drop-in replacement
+LEF_RELEASE_TABLE := runs/release_1.0_pins.txt
+
+check-lef-release: $(HANDOFF_DIR)/sundog_ebc.lef $(LEF_RELEASE_TABLE) scripts/lef_pin_table.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/lef_pin_table.py --against $(LEF_RELEASE_TABLE) $(HANDOFF_DIR)/sundog_ebc.lef \
+	    $(HANDOFF_CHECK_DIR)/lef_release.txt
+
+handoff-checks: current-density census check-lef-pins check-lef-release handoff-list
