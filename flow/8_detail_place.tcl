@@ -9,6 +9,88 @@ set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Register groups' clock gates: each gate whose flops are more than gate_fanout or span more than
+# gate_span is copied, and the flops are shared out among the copies by location, so that each copy
+# drives at most gate_fanout flops within gate_span and stands among them. The copies take the
+# gate's clock, enable and scan enable nets; design repair below then buffers the enable nets.
+proc split_by_location {points limit span} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $limit && $dx + $dy <= $span || [llength $points] == 1} {
+        return [list $points]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set count [llength $sorted]
+    set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set half [expr {$count * ($groups / 2) / $groups}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+
+set group_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+        lappend group_gates $inst
+    }
+}
+set gate_master [[ord::get_db] findMaster $group_clock_gate]
+set gate_copies 0
+foreach gate $group_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok px py
+        lappend points [list $iterm $px $py]
+    }
+    set clusters [split_by_location $points $gate_fanout [to_dbu $gate_span]]
+    set index 0
+    foreach cluster $clusters {
+        set sx 0.0
+        set sy 0.0
+        foreach point $cluster {
+            set sx [expr {$sx + [lindex $point 1]}]
+            set sy [expr {$sy + [lindex $point 2]}]
+        }
+        set cx [expr {int($sx / [llength $cluster])}]
+        set cy [expr {int($sy / [llength $cluster])}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_copy$index"
+            set copy [odb::dbInst_create $block $gate_master $name]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set group [$gate getGroup]
+            if {$group ne "NULL"} {
+                $group addInst $copy
+            }
+            incr gate_copies
+        }
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $group_gates] in the netlist, $gate_copies copies added, at most $gate_fanout flops a gate within $gate_span um"
+
 # Port buffers: every signal port meets one buffer next to its pin, not the logic. The clock ports
 # keep their nets for the clock stage; clk_scan is no clock in func mode, so it is held out here.
 set clock_ports {clk_core clk_link clk_apb clk_scan}

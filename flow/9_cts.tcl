@@ -75,87 +75,6 @@ proc clock_selectors {} {
     return $found
 }
 
-# Register groups' clock gates: each gate with more than gate_fanout flops is copied, and the flops
-# are shared out among the copies by location, so that each copy drives at most gate_fanout flops
-# and stands among them. The copies take the gate's clock, enable and scan enable nets.
-proc split_by_location {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
-    set xs {}
-    set ys {}
-    foreach point $points {
-        lappend xs [lindex $point 1]
-        lappend ys [lindex $point 2]
-    }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
-    set count [llength $sorted]
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set half [expr {$count * ($groups / 2) / $groups}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-set group_gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $group_clock_gate} {
-        lappend group_gates $inst
-    }
-}
-set gate_master [[ord::get_db] findMaster $group_clock_gate]
-set gate_copies 0
-foreach gate $group_gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set points {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] ok px py
-        lappend points [list $iterm $px $py]
-    }
-    set clusters [split_by_location $points $gate_fanout]
-    set index 0
-    foreach cluster $clusters {
-        set sx 0.0
-        set sy 0.0
-        foreach point $cluster {
-            set sx [expr {$sx + [lindex $point 1]}]
-            set sy [expr {$sy + [lindex $point 2]}]
-        }
-        set cx [expr {int($sx / [llength $cluster])}]
-        set cy [expr {int($sy / [llength $cluster])}]
-        if {$index == 0} {
-            set copy $gate
-        } else {
-            set name "[$gate getName]_copy$index"
-            set copy [odb::dbInst_create $block $gate_master $name]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-            [$copy findITerm GCLK] connect $net
-            foreach point $cluster {
-                set iterm [lindex $point 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            set group [$gate getGroup]
-            if {$group ne "NULL"} {
-                $group addInst $copy
-            }
-            incr gate_copies
-        }
-        $copy setLocation $cx $cy
-        $copy setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "clock gates: [llength $group_gates] in the netlist, $gate_copies copies added, at most $gate_fanout flops a gate"
-
 set selector_nets [clock_selectors]
 foreach port {clk_core clk_link clk_apb} {
     if {![dict exists $selector_nets $port]} {
@@ -506,66 +425,6 @@ if {[llength $roots]} {
 }
 puts "tree builder: [llength $roots] root buffers behind the core taps removed"
 
-# Each clock gate's clock pin moves one level above its leaf in the builder's tree, so that the gate
-# takes the place of a leaf buffer and its flops see the delay of their ungated neighbours. A leaf
-# buffer left without loads goes. The upper net keeps to the Liberty fanout limit (cts_cluster_size):
-# a gate that finds no room stays on its leaf and is counted.
-proc net_loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
-proc is_tree_buffer {inst} {
-    return [expr {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] && $inst ni $::trunk_insts \
-        && $inst ni $::port_register_insts}]
-}
-
-set leaf_gates [dict create]
-set gate_total 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $group_clock_gate} {
-        continue
-    }
-    incr gate_total
-    dict lappend leaf_gates [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
-}
-set raised 0
-set left_on_leaf 0
-dict for {leaf clock_pins} $leaf_gates {
-    set driver [[output_iterm_of_net $leaf] getInst]
-    if {![is_tree_buffer $driver]} {
-        incr left_on_leaf [llength $clock_pins]
-        continue
-    }
-    set upper [[$driver findITerm A] getNet]
-    set others [expr {[net_loads $leaf] - [llength $clock_pins]}]
-    # Room on the upper net: the leaf buffer's own input frees a place once the leaf is empty
-    set room [expr {$cts_cluster_size - [net_loads $upper] + ($others == 0 ? 1 : 0)}]
-    if {$room < [llength $clock_pins] && $others == 0} {
-        set room [expr {$room - 1}]
-    }
-    set count 0
-    foreach iterm $clock_pins {
-        if {$count >= $room} {
-            incr left_on_leaf
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $upper
-        incr count
-    }
-    incr raised $count
-    if {[net_loads $leaf] == 0} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
-    }
-}
-puts "clock gates: $raised of $gate_total fed one level above their leaf, $left_on_leaf left on their leaf (no room)"
 
 # Scan shift puts every domain on clk_scan, so the short link and APB trees are delayed at their
 # selectors to the core tree's mean arrival (shift mode, slow corner): buffers are added one at a
@@ -682,6 +541,16 @@ set_mode func
 # SRAM clock pins early (the specification, section 13): each gets a buffer of its own, fed from the
 # net sram_levels_up levels above its leaf in the builder's tree where that net has room under the
 # fanout limit. The pins' load stays off the upper net, whose other sinks keep their time.
+proc net_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
