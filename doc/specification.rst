@@ -580,7 +580,7 @@ Not gated:
 - synchronizer stages, Gray pointers, the clock controllers' and reset synchronizers' flops, and the lockup latches;
 - registers that load in most workload cycles, and groups under 4 bits.
 
-The layout copies each gate so that one copy drives at most 8 flops, and places the copies among their flops (stage 9). The clock tree is then built with the gates' clock pins as sinks. Each gate's clock pin moves one level above its leaf, so the gate takes the place of a leaf buffer and its flops see the delay of their ungated neighbours. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
+After global placement the layout copies each gate so that one copy drives at most 8 flops lying within 150 um (x plus y) of each other, and places each copy among its flops (stage 8). Design repair then buffers the enable nets to the copies. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
 
 12. Scan
 --------
