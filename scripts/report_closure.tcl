@@ -54,6 +54,9 @@ proc path_class {mode path} {
     if {[regexp {^u_occ_} $start] && [regexp {^u_occ_} $end]} {
         return "clock controller"
     }
+    if {[regexp {_gate\.u_cell(_copy[0-9]+)?/GATE$} $end]} {
+        return "clock-gate enable"
+    }
     if {$mode eq "shift" || [regexp {/(SCD|SCE)$} $end]} {
         return "scan shift"
     }
@@ -105,6 +108,31 @@ foreach {mode sdc} $mode_sdcs {
         lappend lines [format "  %2d %8.3f  %-16s %s -> %s" $rank [lindex $entry 0] \
             [path_class $mode $path] $start $end]
         incr rank
+    }
+}
+
+# Enables of the register groups' clock gates, timed against each gate's own clock pin: the 5 worst
+# endpoints of each mode
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+        lappend gate_pins [sta::find_pin "[$inst getName]/GATE"]
+    }
+}
+if {![llength $gate_pins]} {
+    error "no $group_clock_gate in $database"
+}
+lappend lines ""
+lappend lines "clock-gate enables ([llength $gate_pins] gates), 5 worst of each mode"
+foreach {mode sdc} $mode_sdcs {
+    set paths [find_timing_paths -scenes $mode -path_delay $path_delay -to $gate_pins \
+        -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "mode $mode: no clock-gate enable is timed"
+    }
+    foreach path $paths {
+        lappend lines [format "  %-8s %8.3f  %s -> %s" $mode [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
 
