@@ -176,6 +176,14 @@ lappend lines "skew is the largest minus the smallest late arrival. Port spread:
 lappend lines "port path from the mean of the clock's flops (midway between early and late arrival, as the SDC's budgets)."
 lappend lines "Limits: insertion under $insertion_limit ns, skew at most $skew_limit ns, port spread at most $port_flop_limit ns\
 (flops) and $port_macro_limit ns (SRAMs)."
+# Register groups' clock gates are tree cells: their clock pins are no sinks, their flops are
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+        incr gate_count
+    }
+}
+lappend lines "Clock gates of register groups ($group_clock_gate): $gate_count, counted with the tree cells; the flops behind them are sinks."
 lappend lines ""
 lappend lines [format "%-8s %-9s %6s %5s %9s %7s %7s %7s %7s %5s %6s %6s %9s  %s" \
     mode domain flops srams insertion "min" "skew F" "skew S" "skew FS" ports "port F" "port S" controller result]
