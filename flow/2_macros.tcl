@@ -170,6 +170,19 @@ if {$slice_height < $slice_band_min} {
 set slice_y0 [snap_down [expr {$cy1 - $slice_height}] $row_height]
 set north_height [expr {$north_area / (($cx1 - $cx0) * $slice_band_density) + $north_turn_height}]
 set band_y0 [snap_down [expr {$slice_y0 - $north_height}] $row_height]
+
+# The floorplan stays that of release 1.0, so that macros, supply straps and pins do not move: the
+# bands start at its heights, which must hold at least what the cells need at the band's density
+if {[info exists frozen_slice_y0]} {
+    if {$slice_y0 < $frozen_slice_y0 - 1e-6 || $band_y0 < $frozen_band_y0 - 1e-6} {
+        error [format "the cells need the slices from y %.2f and the north band from y %.2f, below the\
+            frozen %.2f and %.2f" $slice_y0 $band_y0 $frozen_slice_y0 $frozen_band_y0]
+    }
+    set band_note [format "bands at the frozen floorplan: slices from y %.2f (the cells need %.2f), north band\
+        from y %.2f (the cells need %.2f)" $frozen_slice_y0 $slice_y0 $frozen_band_y0 $band_y0]
+    set slice_y0 $frozen_slice_y0
+    set band_y0 $frozen_band_y0
+}
 set band_height [expr {$cy1 - $band_y0}]
 
 # Plan: RTL instance, x, y, orientation
@@ -244,6 +257,9 @@ puts $report [format "accumulator row %.2f um + west zone %.2f = %.2f um of a %.
 puts $report [format "lower row %.2f um + west zone; with u_acc3 moved down and u_ker0, u_ker1 stacked it would be %.2f um" \
     $low_row $alternative_low]
 puts $report [format "core %.2f %.2f %.2f %.2f um; north band %.2f um high from y %.2f" $cx0 $cy0 $cx1 $cy1 $band_height $band_y0]
+if {[info exists band_note]} {
+    puts $report $band_note
+}
 puts $report [format "  slices from y %.2f: %d cells, %d of them logic joined by their loads, %.1f um2 after scan" \
     $slice_y0 $slice_count $slice_logic $slice_area]
 puts $report [format "  north group (%s) from y %.2f: %d cells, %.1f um2 after scan" $north_modules $band_y0 \

@@ -124,6 +124,10 @@ set north_turn_height 44.0
 # 3.1 horizontal tracks per um of height at stage 10's adjustments, so about 220 um are needed; 0.45
 # gives 208 um, plus the room for the channels' nets below
 set slice_band_density 0.45
+# Band heights of release 1.0's floorplan (stage 2 report of its layout): the later releases keep them,
+# as their cells need less, so that the accumulator row, the supply straps and the pins stay put
+set frozen_slice_y0 718.20
+set frozen_band_y0 635.04
 set macro_row_gap 30.0
 # Cells added by repairs and stitching that serve one group alone join its region within this reach
 set group_join_margin 20.0
