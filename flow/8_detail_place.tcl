@@ -235,41 +235,49 @@ for {set round 1} {$round <= 4} {incr round} {
 # that its own estimate passes: with the netlist of the crossing-scoped constraints, one threshold write
 # net of 1,600 um kept a sg13g2_buf_2 and four pins over the limit through three rounds. Such buffers
 # are sized up to sg13g2_buf_16, which the kit's fanout and load limits allow on one net.
-estimate_parasitics -placement
-set violator_report $report_dir/8_limits_before_sizing.rpt
-sta::redirect_file_begin $violator_report
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set violator_file [open $violator_report r]
+# Up to three passes of sizing, each followed by a round of design repair on what is left
 set sized {}
-foreach line [split [read $violator_file] "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line all pin_name]} {
-        continue
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    if {[sta::max_slew_violation_count] == 0} {
+        break
     }
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst [get_cells -of_objects $driver]
-        set master [get_property $inst ref_name]
-        if {[lsearch -exact $sized [get_full_name $inst]] >= 0} {
+    set violator_report $report_dir/8_limits_before_sizing.rpt
+    sta::redirect_file_begin $violator_report
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set violator_file [open $violator_report r]
+    foreach line [split [read $violator_file] "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line all pin_name]} {
             continue
         }
-        if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16"} {
-            replace_cell $inst sg13g2_buf_16
-            lappend sized [get_full_name $inst]
-        } elseif {![string match {sg13g2_buf_*} $master]} {
-            # A logic cell or flop on a long net: a strong buffer goes right behind it
-            lassign [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation] x y
-            insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
-                -location [list [to_um $x] [to_um $y]] -buffer_name slew_driver -net_name slew_driver
-            lappend sized [get_full_name $inst]
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            if {[lsearch -exact $sized [get_full_name $inst]] >= 0} {
+                continue
+            }
+            if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16"} {
+                replace_cell $inst sg13g2_buf_16
+                lappend sized [get_full_name $inst]
+            } elseif {![string match {sg13g2_buf_*} $master]} {
+                # A logic cell or flop on a long net: a strong buffer goes right behind it
+                lassign [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation] x y
+                insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
+                    -location [list [to_um $x] [to_um $y]] -buffer_name slew_driver -net_name slew_driver
+                lappend sized [get_full_name $inst]
+            }
         }
     }
-}
-close $violator_file
-puts "drivers of nets over their slew limit sized up or buffered: [llength $sized] ($sized)"
-if {[llength $sized]} {
+    close $violator_file
+    detailed_placement -max_displacement $max_displacement
+    estimate_parasitics -placement
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+    join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
 }
+puts "drivers of nets over their slew limit sized up or buffered: [llength $sized] ($sized)"
 
 # No pin over its slew or capacitance limit on the placement estimate, the scan-enable tree included
 estimate_parasitics -placement
