@@ -220,7 +220,8 @@ unset_case_analysis [get_ports tst_scan_en]
 # slices' staging registers, and legalizing after the second round left nine pins over the limit.
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin \
+        -max_wire_length $place_max_wire_length
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
@@ -273,7 +274,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     close $violator_file
     detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin \
+        -max_wire_length $place_max_wire_length
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
 }
@@ -288,7 +290,9 @@ sta::redirect_file_end
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "slew and capacitance violations after design repair: $limit_violations"
 if {$limit_violations > 0} {
-    error "$limit_violations slew or capacitance violations after design repair, placement estimate; see $limit_report"
+    save_stage 8_detail_place_failed
+    error "$limit_violations slew or capacitance violations after design repair, placement estimate; see $limit_report,\
+        layout in $result_dir/8_detail_place_failed.odb"
 }
 set_case_analysis 0 [get_ports tst_scan_en]
 # Setup in func mode with ideal clocks, the reset's recovery included; the repair may rebuild cones
