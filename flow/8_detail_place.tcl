@@ -220,8 +220,7 @@ unset_case_analysis [get_ports tst_scan_en]
 # slices' staging registers, and legalizing after the second round left nine pins over the limit.
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin \
-        -max_wire_length $place_max_wire_length
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
@@ -238,6 +237,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # are sized up to sg13g2_buf_16, which the kit's fanout and load limits allow on one net.
 # Up to three passes of sizing, each followed by a round of design repair on what is left
 set sized {}
+set held {}
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     if {[sta::max_slew_violation_count] == 0} {
@@ -259,14 +259,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             if {[lsearch -exact $sized [get_full_name $inst]] >= 0} {
                 continue
             }
+            # The strong driver is held against the next round's resizing, which took such
+            # buffers back down to sg13g2_buf_1 on its own estimate
             if {[string match {sg13g2_buf_*} $master] && $master ne "sg13g2_buf_16"} {
                 replace_cell $inst sg13g2_buf_16
+                set_dont_touch $inst
                 lappend sized [get_full_name $inst]
             } elseif {![string match {sg13g2_buf_*} $master]} {
                 # A logic cell or flop on a long net: a strong buffer goes right behind it
                 lassign [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation] x y
-                insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
-                    -location [list [to_um $x] [to_um $y]] -buffer_name slew_driver -net_name slew_driver
+                set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
+                    -location [list [to_um $x] [to_um $y]] -buffer_name slew_driver -net_name slew_driver]
+                set_dont_touch [sta::find_instance [$buffer getName]]
+                lappend held [$buffer getName]
                 lappend sized [get_full_name $inst]
             }
         }
@@ -274,12 +279,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     close $violator_file
     detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
-    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin \
-        -max_wire_length $place_max_wire_length
+    repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
     join_groups $group_join_margin
     detailed_placement -max_displacement $max_displacement
 }
 puts "drivers of nets over their slew limit sized up or buffered: [llength $sized] ($sized)"
+foreach name [concat $sized $held] {
+    set inst [sta::find_instance $name]
+    if {$inst ne "NULL" && $inst ne ""} {
+        unset_dont_touch $inst
+    }
+}
 
 # No pin over its slew or capacitance limit on the placement estimate, the scan-enable tree included
 estimate_parasitics -placement

@@ -195,10 +195,6 @@ set scan_domain_order {clk_apb clk_link clk_core}
 set max_displacement 50
 # Share of the slew and capacitance limits (percent) that design repair keeps in hand at placement
 set place_slew_margin 20
-# Longest unbuffered wire in stage 8's design repair. The frame bus runs straight to four slices'
-# staging registers across 2.2 mm; without a limit one such net kept a 1.6 mm wire and 1.42 ns of
-# transition at the slow corner through three rounds.
-set place_max_wire_length 1000.0
 set place_cap_margin 20
 
 # Cells that placement repairs may not use: clock gates, hold delay cells, bus keeper, the flop the
