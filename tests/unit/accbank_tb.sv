@@ -211,6 +211,24 @@ module accbank_tb;
         drain_all("after clear_start");
         check_high_bytes("after clear_start");
 
+        // reset after a finished clear: the clear runs again from its start, whatever the
+        // state before the reset
+        plan_clear();
+        for (int a = 0; a < 256; a++)
+            plan_op(a, a[7:0], 1'b0, 24'($urandom) | 24'h1);
+        run_plan("fill before reset");
+        repeat (5) @(negedge clk);
+        check(clear_busy == 1'b0, "clear_busy low before the second reset");
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        check(clear_busy == 1'b1, "clear_busy high in the second reset");
+        for (int a = 0; a < 256; a++)
+            model[a] = 24'd0;
+        rst_n = 1'b1;
+        wait_clear("second reset clear");
+        drain_all("after second reset clear");
+        check_high_bytes("after second reset clear");
+
         $display("accbank_tb: %0d checks, %0d errors", checks, errors);
         if (errors == 0)
             $display("accbank_tb: PASS");

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Lint of the top and unit benches of the periphery (ebc_queue, ebc_link_rx, ebc_occ, ebc_xdet, ebc_chslice),
+# Lint of the top and unit benches of the periphery (ebc_queue, ebc_link_rx, ebc_occ, ebc_xdet, ebc_chslice,
+# ebc_regs),
 # and one run of occ_tb that must fail
 #   RTL_DIR   RTL to test (default: rtl/ of this repository)
 #   BUILD_DIR scratch output (default: build/periph_unit of this repository)
@@ -87,6 +88,17 @@ XDET_FILES=(
     "$RTL_DIR/ebc_clkgate_scan.v"
 )
 
+CHSLICE_FILES=(
+    "$RTL_DIR/ebc_chslice.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
+)
+
+REGS_FILES=(
+    "$RTL_DIR/ebc_regs.v"
+    "$RTL_DIR/ebc_sync.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
+)
+
 record() {
     local name=$1
     local status=$2
@@ -150,6 +162,8 @@ bench queue_core_to_link queue_tb "+wr_period_ps=6998 +rd_period_ps=8000" \
     "$UNIT_DIR/queue_tb.sv" "${QUEUE_FILES[@]}" "${KIT_FILES[@]}"
 bench occ occ_tb "" "$UNIT_DIR/occ_tb.sv" "${OCC_FILES[@]}" "${KIT_FILES[@]}"
 bench xdet xdet_tb "" "$UNIT_DIR/xdet_tb.sv" "${XDET_FILES[@]}" "${KIT_FILES[@]}"
+bench chslice chslice_tb "" "$UNIT_DIR/chslice_tb.sv" "${CHSLICE_FILES[@]}" "${KIT_FILES[@]}"
+bench regs regs_tb "" "$UNIT_DIR/regs_tb.sv" "${REGS_FILES[@]}" "${KIT_FILES[@]}"
 
 # expected failure: rerun a built bench with plusargs that break a rule; it passes
 # only when the log holds the check's message and the bench's FAIL line
