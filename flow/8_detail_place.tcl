@@ -256,7 +256,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
             set inst [get_cells -of_objects $driver]
             set master [get_property $inst ref_name]
-            if {[lsearch -exact $sized [get_full_name $inst]] >= 0} {
+            if {[lsearch -exact $sized [get_full_name $inst]] >= 0 || $master eq "sg13g2_buf_16"} {
+                # The driver is as strong as it gets: a repeater halfway to the far load
+                set pin [get_pins $pin_name]
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set load_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                set driver_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+                lassign [$load_inst getLocation] lx ly
+                lassign [$driver_inst getLocation] dx dy
+                set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+                    -location [list [to_um [expr {($lx + $dx) / 2}]] [to_um [expr {($ly + $dy) / 2}]]] \
+                    -buffer_name slew_repeater -net_name slew_repeater]
+                set_dont_touch $repeater
+                lappend held [get_full_name $repeater]
                 continue
             }
             # The strong driver is held against the next round's resizing, which took such

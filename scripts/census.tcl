@@ -56,7 +56,7 @@ set classes [list \
     hold "hold buffers (stages 9, 10, 12)" \
         [list {hold[0-9]*}] [list {sg13g2_buf_*} {sg13g2_dlygate*}] {} \
     repair "repair and port buffers (stages 7 to 12)" \
-        [list {rebuffer[0-9]*} {split[0-9]*} {wire[0-9]*} {fanout[0-9]*} {load_slew[0-9]*} {slew_driver*} \
+        [list {rebuffer[0-9]*} {split[0-9]*} {wire[0-9]*} {fanout[0-9]*} {load_slew[0-9]*} {slew_driver*} {slew_repeater*} \
             {max_cap[0-9]*} {input[0-9]*} {output[0-9]*} {tst_*_port_buffer*} {scan_out_buf_[0-9]*}] \
         [list {sg13g2_buf_*} {sg13g2_inv_*}] {} \
     sram "SRAMs" \
