@@ -269,8 +269,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
                     -location [list [to_um [expr {($lx + $dx) / 2}]] [to_um [expr {($ly + $dy) / 2}]]] \
                     -buffer_name slew_repeater -net_name slew_repeater]
-                set_dont_touch $repeater
-                lappend held [get_full_name $repeater]
                 continue
             }
             # The strong driver is held against the next round's resizing, which took such
