@@ -415,6 +415,11 @@ proc join_groups {margin} {
         if {![info exists group_of($group_name)]} {
             continue
         }
+        # Stage 8's strong drivers and repeaters on long nets stay where they were put: moved into
+        # their loads' region they leave the wire unbroken
+        if {[string match {slew_driver*} [$inst getName]] || [string match {slew_repeater*} [$inst getName]]} {
+            continue
+        }
         set group $group_of($group_name)
         lassign [$inst getLocation] x y
         set near 0
