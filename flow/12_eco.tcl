@@ -209,7 +209,8 @@ proc shift_arrival {corner pin_name} {
     return $late
 }
 
-# The first cell that is no buffer ahead of a net: the clock selector of a tree
+# The first cell that is neither a buffer nor a register group's clock gate ahead of a net: the clock
+# selector of a tree
 proc tree_selector {net} {
     while {1} {
         set driver ""
@@ -217,6 +218,10 @@ proc tree_selector {net} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
+        }
+        if {$driver ne "" && [[$driver getMaster] getName] eq $::group_clock_gate} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
             return $driver
