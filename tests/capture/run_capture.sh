@@ -40,8 +40,9 @@ SRAM_FILES=(
 )
 HERE=tests/capture
 BENCH=$HERE/capture_tb.sv
-# The clock gate's model, which read_liberty leaves out
+# The clock gates' models, which read_liberty leaves out
 LGCP=tests/scan/cells/sg13g2_lgcp_1.v
+SLGCP=tests/scan/cells/sg13g2_slgcp_1.v
 
 passed=0
 failed=0
@@ -56,7 +57,7 @@ fail() {
 read -r -a MASK_FILES <<< "$MASKS"
 [ ${#MASK_FILES[@]} -gt 0 ] || fail "no mask list given"
 for file in "$NETLIST" "$CHAINS_FILE" "${MASK_FILES[@]}" "$CELL_LIB" "$CELL_VERILOG" "$CELL_UDP" "${SRAM_FILES[@]}" \
-        "$BENCH" "$LGCP" $HERE/cells/sg13g2_sdfrbpq.v $HERE/capture_dpi.cpp; do
+        "$BENCH" "$LGCP" "$SLGCP" $HERE/cells/sg13g2_sdfrbpq.v $HERE/capture_dpi.cpp; do
     [ -f "$file" ] || fail "missing file $file"
 done
 for tool in yosys verilator poppy python3; do
@@ -74,7 +75,7 @@ COMMON_ARGS=(+patterns="$PATTERNS" +shift_cycles="$shift_cycles")
 
 # Verilator build: cell models from the kit's Liberty, the scan flops with their prediction hooks.
 # It is kept while the hashes of its inputs stay the same.
-VERILATOR_SOURCES=("$BENCH" "$NETLIST" "$VERILATOR_DIR/cells_liberty.v" $HERE/cells/sg13g2_sdfrbpq.v "$LGCP"
+VERILATOR_SOURCES=("$BENCH" "$NETLIST" "$VERILATOR_DIR/cells_liberty.v" $HERE/cells/sg13g2_sdfrbpq.v "$LGCP" "$SLGCP"
     "${SRAM_FILES[@]}" $HERE/capture_dpi.cpp)
 yosys -q -l "$VERILATOR_DIR/cells_liberty.log" \
     -p "read_liberty -ignore_miss_func $CELL_LIB; delete sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2; write_verilog -noattr $VERILATOR_DIR/cells_liberty.v" \
