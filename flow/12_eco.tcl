@@ -549,6 +549,58 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
     mend_routes
 }
 
+# Nets that the open extractor of sign-off reads with a part cut off (listed in eco_reroute_nets with
+# the run that found them): the driver moves two sites east and the nets of every moved cell are
+# routed again, so that the wire takes another shape
+if {[llength $eco_reroute_nets]} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    foreach name $eco_reroute_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of eco_reroute_nets not found"
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] ix iy
+        $driver setLocation [expr {$ix + 2 * int(round($site_width * [$block getDbUnitsPerMicron]))}] $iy
+        puts "rerouted net $name: [$driver getName] moves two sites east"
+    }
+    set locked [lock_placed [instance_masters]]
+    foreach name $eco_reroute_nets {
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        $driver setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $max_displacement
+    unlock $locked
+    connect_supplies
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    set_thread_count $route_threads
+    detailed_route {*}$route_options
+    mend_routes
+    puts "rerouted nets: [llength $nets] around [llength $eco_reroute_nets] listed"
+}
+
 # Results: the router's checker afresh, antennas, opens and rings
 file delete -force $drc_report
 detailed_route -check_only -output_drc $drc_report
