@@ -549,9 +549,14 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
     mend_routes
 }
 
-# Nets that the open extractor of sign-off reads with a part cut off (listed in eco_reroute_nets with
-# the run that found them): the driver moves two sites east and the nets of every moved cell are
-# routed again, so that the wire takes another shape
+# Nets that the open extractor of sign-off reads with a part of the wire cut off: the whole sign-off
+# run on the layout of commit 02b890d failed parasitics on _06528_ (1 of 42,215 nets; the flow's own
+# extraction and the router see it whole). In sign-off's SPEF its branch to _26714_/B1 has no
+# resistor to the rest of the net; the DEF's first path of the net starts at the driver's via point,
+# where a second path ends.
+set eco_reroute_nets {_06528_}
+# The driver of each moves two sites east and the nets of every moved cell are routed again, so
+# that the wire takes another shape.
 if {[llength $eco_reroute_nets]} {
     set block [ord::get_db_block]
     set before [dict create]

@@ -297,11 +297,6 @@ set eco_cap_margin 10
 set eco_setup_margin 0.2
 # Rounds of repair and routing at most
 set eco_rounds 3
-# Nets that the open extractor of sign-off reads with a part of the wire cut off: the whole sign-off
-# run on the layout of commit 02b890d failed parasitics on _06528_ (1 of 42,215 nets; the flow's own
-# extraction and the router see it whole). Its first DEF path starts where another path ends, with
-# no via there, and the reader joins the later paths to the other end. Stage 12 routes it again.
-set eco_reroute_nets {_06528_}
 
 # 13 fill
 # Filler cells only: the kit's decap cells break rule M1.b in the KLayout deck
