@@ -228,12 +228,14 @@ set north_taps_per_column 2
 set engine_tap_dx 185.0
 set engine_tap_drop 190.0
 # Register groups' clock gates (the RTL's ebc_clkgate_scan): copied in stage 8 so that one drives at
-# most gate_fanout flops within gate_span um (x plus y: 948 gates in all, against 1,930 at 60 um
-# and 690 without a span); the tree builder balances the branches
-# behind them against the rest of the tree
+# most gate_fanout flops within gate_span um (x plus y); the tree builder balances the branches
+# behind them against the rest of the tree. sg13g2_slgcp_1 is the kit's only such gate, of drive 1:
+# at 8 flops within 150 um (948 gates) sign-off read 229 ps at the flops' clock pins at the typical
+# corner against its 150 ps (2,157 pins over). Its output reaches 150 ps at about 35 fF there; 4
+# flops (12 fF) within 60 um (about 13 fF of wire) keep under it, with 2,036 gates.
 set group_clock_gate sg13g2_slgcp_1
-set gate_fanout 8
-set gate_span 150.0
+set gate_fanout 4
+set gate_span 60.0
 # Below the taps, the tree builder; the kit's Liberty fanout limit of 8 binds clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
