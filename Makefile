@@ -43,7 +43,7 @@ $(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) FORCE
 $(PNR_DIR)/2_macros.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,flow/2_macros.tcl $(COMMON) $(PNR_DIR)/1_floorplan.odb)
 $(PNR_DIR)/3_pins.stamp: $(PNR_DIR)/2_macros.odb FORCE
-	$(call stamp,flow/3_pins.tcl $(COMMON) $(PNR_DIR)/2_macros.odb)
+	$(call stamp,flow/3_pins.tcl $(COMMON) runs/release_1.0_pins.txt $(PNR_DIR)/2_macros.odb)
 $(PNR_DIR)/4_scan_swap.stamp: $(PNR_DIR)/3_pins.odb FORCE
 	$(call stamp,flow/4_scan_swap.tcl $(COMMON) $(PNR_DIR)/3_pins.odb)
 $(PNR_DIR)/5_pdn.stamp: $(PNR_DIR)/4_scan_swap.odb FORCE

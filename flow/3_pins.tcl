@@ -51,7 +51,55 @@ if {$constrained != [llength [$block getBTerms]]} {
     error "$constrained of [llength [$block getBTerms]] ports have an edge"
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance $pin_corner_avoidance -min_distance 1 -min_distance_in_tracks
+# The pins stand where release 1.0 put them, so that the block drops into the chip's floorplan
+# unchanged: each signal pin takes its layer and rectangle from release 1.0's pin table. Without a
+# table the pin placer chooses the places within the edges above, as it did for release 1.0.
+if {[info exists frozen_pin_table]} {
+    set channel [open $frozen_pin_table r]
+    set placed 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach line [split [read $channel] "\n"] {
+        if {![string match "PIN *" $line]} {
+            continue
+        }
+        if {[llength $line] != 9} {
+            error "$frozen_pin_table: unparsed line: $line"
+        }
+        lassign $line keyword name direction use layer_name x1 y1 x2 y2
+        if {$use ne "SIGNAL"} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$frozen_pin_table: no port $name"
+        }
+        if {[llength [$bterm getBPins]]} {
+            error "$frozen_pin_table: port $name has two rectangles"
+        }
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "$frozen_pin_table: no layer $layer_name"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $channel
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+            if {![llength [$bterm getBPins]]} {
+                error "port [$bterm getName] has no pin in $frozen_pin_table"
+            }
+        }
+    }
+    puts "pins: $placed of $signal_ports signal ports placed from $frozen_pin_table"
+} else {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -corner_avoidance $pin_corner_avoidance -min_distance 1 -min_distance_in_tracks
+}
 
 save_stage 3_pins

@@ -136,6 +136,9 @@ set group_join_margin 20.0
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_corner_avoidance 20.0
+# Release 1.0's signal pins (runs/release_1.0_pins.txt, from its hand-off LEF): later releases keep
+# them; the pin placer alone chose new places for 676 of 689 pins from the changed netlist
+set frozen_pin_table runs/release_1.0_pins.txt
 
 # 4 scan swap: plain flop and its scan twin
 set scan_twins {
