@@ -59,6 +59,8 @@ set classes [list \
         [list {rebuffer[0-9]*} {split[0-9]*} {wire[0-9]*} {fanout[0-9]*} {load_slew[0-9]*} {slew_driver*} {slew_repeater*} \
             {max_cap[0-9]*} {input[0-9]*} {output[0-9]*} {tst_*_port_buffer*} {scan_out_buf_[0-9]*}] \
         [list {sg13g2_buf_*} {sg13g2_inv_*}] {} \
+    remap "logic that timing repair built anew (stages 8 to 12)" \
+        [list {remap[0-9]*}] [list {sg13g2_*}] [concat $tie_masters $physical_masters $group_clock_gate] \
     sram "SRAMs" \
         [list {u_*.u_ram.u_macro}] [list {RM_IHPSG13_*}] {} \
     fill "filler cells (stage 13)" \
