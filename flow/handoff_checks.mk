@@ -42,3 +42,18 @@ check-lef-pins: $(HANDOFF_DIR)/sundog_ebc.lef $(PNR_DIR)/final.def scripts/check
 	    $(HANDOFF_CHECK_DIR)/lef_pins.txt
 
 handoff-checks: current-density census check-lef-pins handoff-list
+
+# Differences between two sets of hand-off views: HANDOFF_OLD is the earlier folder (no default),
+# HANDOFF_DIR the later one. The report lists what differs; it fails on a missing view or a file it
+# cannot parse, not on a difference.
+HANDOFF_OLD ?=
+
+.PHONY: handoff-diff
+
+handoff-diff: scripts/compare_handoff.py
+	@if [ -z "$(HANDOFF_OLD)" ]; then \
+	    echo "HANDOFF_OLD is not given: make handoff-diff HANDOFF_OLD=<folder of the earlier hand-off views>"; \
+	    exit 1; \
+	fi
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/compare_handoff.py $(HANDOFF_OLD) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/handoff_diff.txt
