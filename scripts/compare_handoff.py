@@ -521,6 +521,10 @@ def liberty_model(path):
         if group.kind == "pin":
             read_pin(group, group.args[0])
         elif group.kind == "bus":
+            # This reader takes arcs from the member pins only; a model with arcs on the bus itself
+            # would lose them, so it fails instead
+            if group.sub("timing"):
+                raise ViewError(f"{name}: line {group.line}: timing groups on bus {group.args[0]} are not read")
             buses[group.args[0]] = group.simple.get("direction")
             for member in group.sub("pin"):
                 read_pin(member, member.args[0], group)
