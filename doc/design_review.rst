@@ -197,7 +197,7 @@ Release 1.0 was read again with one ``make signoff`` from a clean clone. The pla
    * - PR-1
      - A gate below the taps adds a stage to gated flops only: about 0.3 ns at the slow corner, which breaks the 0.6 ns skew in shift and makes hold paths from gated to ungated flops fail.
      - high
-     - Each gate copy drives at most 8 flops within 150 um (stage 8). The tree builder takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so the gate stands in place of a leaf stage. Moving each gate's clock pin one level above its leaf after the tree was tried first and left 244 of 690 gates without room under the fanout limit of 8. The clock report decides at the tree and on the routed layout.
+     - Each gate copy drives at most 4 flops within 60 um (stage 8). The tree builder takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so the gate stands in place of a leaf stage. Moving each gate's clock pin one level above its leaf after the tree was tried first and left 244 of 690 gates without room under the fanout limit of 8. The clock report decides at the tree and on the routed layout.
      - ``make clock-report`` and ``make clock-report-routed``, three modes, three corners; sign-off ``slack``.
    * - PR-2
      - A gate on ``clk_link`` would shorten its high phase below the controller's pulse limit (3.776 ns today, 16 ps of margin).
@@ -212,7 +212,7 @@ Release 1.0 was read again with one ``make signoff`` from a clean clone. The pla
    * - PR-4
      - Each gated flop loses its hold multiplexer, so utilization falls inside the fixed outline, below the own check's band.
      - medium
-     - Outline, pins and straps as release 1.0. Utilization is reported against the freeze's 51.86% and not padded.
+     - Outline, band heights, signal pins and straps as release 1.0 (the pin placer alone had moved 676 of 689 pins for the new netlist, and the smaller bands had moved the supply straps). Utilization is reported against the freeze's 51.86% and not padded.
      - ``make utilization``; ``make check-lef-release``.
 
 Weaknesses found by the project

@@ -580,7 +580,7 @@ Not gated:
 - synchronizer stages, Gray pointers, the clock controllers' and reset synchronizers' flops, and the lockup latches;
 - registers that load in most workload cycles, and groups under 4 bits.
 
-After global placement the layout copies each gate so that one copy drives at most 8 flops lying within 150 um (x plus y) of each other, and places each copy among its flops (stage 8). Design repair then buffers the enable nets to the copies. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
+After global placement the layout copies each gate so that one copy drives at most 4 flops lying within 60 um (x plus y) of each other, and places each copy among its flops (stage 8). Design repair then buffers the enable nets to the copies. The gate has drive strength 1, and 4 flops keep the clock slew at the flops under the 150 ps that sign-off allows at the typical corner. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
 
 12. Scan
 --------
@@ -628,6 +628,8 @@ Insertion budget for ``clk_core``: port and controller 1.0 ns, feeder and trunk 
 -------------
 
 The die is a 4:1 rectangle sized for 52% utilization, (standard cells + macros) / core, at the first full synthesis; the first estimate is about 3,250 x 810 um. Macros stand in two rows with their pins facing the logic between them: ``u_acc0`` to ``u_acc3`` in the upper row (R0), ``u_acc3`` at the east edge; ``u_qin``, ``u_qout``, ``u_ker0``, ``u_ker1`` and ``u_ker2`` in the lower row (MX) on the south core edge; ``u_ker3`` (R0) face to face with ``u_ker2`` at the east end. A west zone of about 60 um holds the clock entry, both clock controllers, the APB slave, the reset synchronizers and the test logic. The 16 channel slices lie in a north band in channel order. Signals use Metal1 to Metal5; the power grid uses Metal5 and TopMetal1; TopMetal2 is left to the chip.
+
+From release 1.1 on, the floorplan is release 1.0's: the band heights and every signal pin's layer and rectangle are fixed to release 1.0's (``flow/settings.tcl``, ``runs/release_1.0_pins.txt``), so the block drops into the chip's floorplan unchanged.
 
 The accumulator row blocks Metal1 to Metal4 and Metal5 runs east-west, so every net between the north band and the engine band takes a channel between the accumulators or the west gap. The RTL keeps those nets to narrow buses: each slice holds its thresholds and its part of the output frame register, the crossing detector sits in the north band with the slices, and the drain sends one drain group's samples at a time. About 190 nets cross the row. The channels are sized from the nets that take them, at 2.5 usable tracks per um: 43, 94 and 40 um from west to east. The middle channel is wider than the plan's 30 to 40 um because the drain reads all four accumulators from mid-row and its frame bus and the register buses run up that channel. The link pins use a 48 um gap between ``u_qin`` and ``u_qout``.
 
