@@ -39,14 +39,20 @@ run  change                                                       result (``make
      the tree builder balances the branches behind the gates         spread 0.144 ns; typical and fast pass
 3    as 2, copies within 150 um                                      948 gates; insertion 2.914 ns, skew 0.494 ns; fast corner,
                                                                      shift: port spread 0.308 ns against 0.3: FAIL
+4    as 2, 4 flops a copy within 60 um                               2,036 gates; insertion 2.832 ns, skew 0.533 ns; port spread
+                                                                     0.277 ns (fast, shift); every corner passes
 ==== ============================================================ =========================================================
+
+Run 3 went on to a routed layout (layout stages of ``02b890d``) and a whole sign-off run: 27 checks passed, setup +0.463 ns, hold +0.110 ns, power 42.97 mW, and two failed. ``clocks``: 229 ps of slew at the flops' clock pins at the typical corner against 150 ps, on 2,157 of 6,317 pins. ``sg13g2_slgcp_1`` has drive strength 1, and its output reaches 150 ps at about 35 fF at the typical corner; 8 flops within 150 um load it with about 50 fF. Run 4 takes 4 flops within 60 um, about 25 fF. ``parasitics``: net ``_06528_`` came out of sign-off's extraction with its branch to ``_26714_/B1`` not joined to the rest (the flow's own extraction and the router see it whole); stage 12 now moves its driver two sites east and routes it again (``eco_reroute_nets``), and ``signoff run --only parasitics`` passed on that layout.
 
 The builder traces through the gates and balances the gated branches against the ungated flops (its ``-balance_levels`` is always on), so the gate takes the place of a leaf stage. Run 1's raise after the tree fought that balance. At 60 um the gates' own power would take back about 3 mW against 150 um (``runs/power.rst``: 2.09 uW a closed gate), so 150 um was kept and the fast-corner port spread is judged on the routed layout, where stage 12 rebalances the shift trees on the worse of the slow and fast corners.
 
 Floorplan held at release 1.0
 -----------------------------
 
-Stage 2 sizes the north band from the cells it holds. With the hold multiplexers gone the band came out 22.68 um lower, and the accumulator row and its Metal5 supply straps moved up with it. Two TopVia1 arrays of ``VSS`` then overlapped at (1277.8, 502.5) um and the router left 2 markers (Cut Short on TopVia1). The band heights are now release 1.0's (``frozen_slice_y0`` 718.20 um, ``frozen_band_y0`` 635.04 um); stage 2 still checks that the cells fit. Macros, straps and pins stand where release 1.0 has them (``make check-lef-release``).
+Stage 2 sizes the north band from the cells it holds. With the hold multiplexers gone the band came out 22.68 um lower, and the accumulator row and its Metal5 supply straps moved up with it. Two TopVia1 arrays of ``VSS`` then overlapped at (1277.8, 502.5) um and the router left 2 markers (Cut Short on TopVia1). The band heights are now release 1.0's (``frozen_slice_y0`` 718.20 um, ``frozen_band_y0`` 635.04 um); stage 2 still checks that the cells fit.
+
+The pin placer of stage 3 chose new places for 676 of the 689 signal pins from the new netlist, within the same edges; ``make check-lef-release`` on that layout found 782 differences. Stage 3 now takes each signal pin's layer and rectangle from release 1.0's pin table (``runs/release_1.0_pins.txt``).
 
 Stage 8 transition limits
 -------------------------
