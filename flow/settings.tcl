@@ -249,8 +249,11 @@ set cts_max_skew 0.15
 # an earlier clock
 set sram_levels_up 2
 set sram_buffer sg13g2_buf_8
-# Registers that launch missed recovery paths get own buffers fed this many levels above their leaf
-set reset_levels_up 3
+# Registers that launch missed recovery paths get own buffers fed this many levels above their leaf.
+# At 3 levels u_rst_core.sync_stage2, a port-path register, came 0.379 ns before the mean of the
+# core flops on the routed layout (slow corner), against the 0.3 ns port spread, and took the skew
+# to 0.604 ns; a level is about 0.13 ns there.
+set reset_levels_up 2
 # Delay buffers at the link and APB selectors, which bring their trees to the core tree's arrival
 # for scan shift
 set delay_buffer sg13g2_buf_4
