@@ -176,6 +176,46 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 markers with the extra rules
      - -
      - ``capture_test.rst``, ``drc_extra.rst``
+   * - clock gates, first tree: copies in stage 9, clock pins raised one level after the tree
+     - 80a9864
+     - clock tree
+     - -4.604
+     - -
+     - +0.034
+     - -
+     - -
+     - -
+     - ``clock_gating.rst`` (run 1)
+   * - gate copies in stage 8 within 60 um, the builder balancing the gated branches
+     - 20095b7
+     - clock tree; ``make clock-report`` passes at every corner
+     - +0.762
+     - 0
+     - +0.100
+     - -
+     - -
+     - -
+     - ``clock_gating.rst`` (run 2)
+   * - gate copies of 8 flops within 150 um
+     - eec70c9 to 02b890d
+     - whole sign-off: 27 checks pass; ``parasitics`` (one net) and ``clocks`` (229 ps of clock slew at the typical corner) fail; 42.97 mW
+     - +0.463 (sign-off)
+     - 0
+     - +0.110
+     - 1
+     - 0 router markers; DRC and LVS clean
+     - 761,260
+     - ``clock_gating.rst`` (run 3)
+   * - gate copies of 4 flops within 60 um, pins at release 1.0's
+     - ce5dc3e
+     - routed; ``make clock-report-routed`` fails at the slow corner (skew 0.604 ns, port register 0.379 ns from the mean, the early-clocked ``u_rst_core.sync_stage2``); 49.73 mW (sign-off ``power``)
+     - +0.307 (stage 12)
+     - 0
+     - +0.104
+     - -
+     - 0 router markers
+     - -
+     - ``clock_gating.rst``
 
 Closure by class
 ----------------

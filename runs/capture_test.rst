@@ -233,3 +233,63 @@ Release layout
      - 190.9 s
 
 Annotation at each corner: 48,322 of 48,322 cells matched, every IOPATH and timing check applied, 117,262 of 117,595 wire entries; 0 timing-check violations at either corner.
+
+Release 1.1 layout
+------------------
+
+``make capture-test`` on the layout built at ``f0df0c5`` (register groups on gated clocks, 2,020 ``sg13g2_slgcp_1``; their ``SCE`` on the scan-enable tree). The prediction is the same netlist at zero delay, gates included; the Verilator build takes the gate's model from ``tests/scan/cells/sg13g2_slgcp_1.v``, the timed runs the kit's cell models. 3 passed, 0 failed, 1,253 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - patterns
+     - bits compared
+     - bits masked
+     - changed by capture
+     - mismatches
+   * - zero delay
+     - ``clk_core``
+     - 8
+     - 47,032
+     - 3,312
+     - 9,138
+     - 0
+   * - zero delay
+     - ``clk_link``
+     - 8
+     - 47,032
+     - 3,312
+     - 700
+     - 0
+   * - slow SDF
+     - ``clk_core``
+     - 8
+     - 47,032
+     - 3,312
+     - 9,138
+     - 0
+   * - slow SDF
+     - ``clk_link``
+     - 8
+     - 47,032
+     - 3,312
+     - 700
+     - 0
+   * - fast SDF
+     - ``clk_core``
+     - 8
+     - 47,032
+     - 3,312
+     - 9,138
+     - 0
+   * - fast SDF
+     - ``clk_link``
+     - 8
+     - 47,032
+     - 3,312
+     - 700
+     - 0
+
+Annotation at each corner: 41,537 of 41,537 cells matched, every IOPATH and timing check applied, 104,936 of 105,269 wire entries. The failing inputs (swapped chain description and others) were not run again on this layout.

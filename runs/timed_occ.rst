@@ -519,3 +519,42 @@ Failing inputs, earlier sequence
      - ``clk_link_mux`` high for 1.410 ns and ``clk_core_mux`` for 1.414 ns at 1320.3 ns; ``clk_core_east`` 1.398 ns
    * - ``tst_mode`` falling while ``clk_apb`` is high
      - ``clk_apb_mux`` high for 6.749 ns at 2580.207 ns; APB leaves 6.543 and 6.544 ns
+
+Release 1.1 layout
+------------------
+
+``make timed-occ`` on the layout built at ``f0df0c5`` (the ``clk_link`` domain not gated, its tree built as in release 1.0): 2 passed, 0 failed; 17 requests a controller and corner, 2 pulses each. Smallest high phase at each monitored point, ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow
+     - fast
+     - limit
+   * - ``clk_core_mux``
+     - 3.503
+     - 3.503
+     - 3.289
+   * - ``clk_core_west``
+     - 3.506
+     - 3.515
+     - 3.289
+   * - ``clk_core_east``
+     - 3.487
+     - 3.504
+     - 3.289
+   * - ``clk_link_mux``
+     - 4.004
+     - 4.003
+     - 3.760
+   * - ``clk_link_west``
+     - 3.800
+     - 3.929
+     - 3.760
+   * - ``clk_link_east``
+     - 3.804
+     - 3.930
+     - 3.760
+
+The ``clk_link`` east leaf keeps 44 ps above its limit at the slow corner, against 16 ps on the release 1.0 layout. ``make timed-occ-failing`` was not run on this layout.
