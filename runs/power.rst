@@ -243,3 +243,40 @@ Not done
 - The clock tree above the leaves is taken as unchanged. The gates replace leaf cells at 8 flops a gate; the tree today has 1,324 leaf cells, so the leaf count and the tree above it change.
 - ``sg13g2_slgcp_1`` is marked ``dont_use`` in the kit's Liberty; synthesis and layout must allow it.
 - The valid-qualified enables change what the registers hold in idle cycles; each needs the bench and an equivalence argument on its outputs.
+
+After gating: the release 1.1 layout
+------------------------------------
+
+The same script on the sign-off data of the release 1.1 layout (built at ``f0df0c5``; whole sign-off run with ``--record``): ``make power-budget POWER_OUT=build/power_r11n POWER_INSTANCES=build/signoff/final/power/instances.tsv POWER_ACTIVITY=build/signoff/final/activity/activity.tcl POWER_NETLIST=build/pnr/final.v``. Typical corner, workload run, mW. The clock tree group holds the 2,020 clock gates (sg13g2_slgcp_1, 214 in the RTL and their copies of at most 4 flops within 60 um), 5.4 mW of it.
+
+=============== =========== ===========
+group           release 1.0 release 1.1
+=============== =========== ===========
+sequential           35.499       9.296
+clock tree           19.604      24.876
+SRAM macros          13.117      13.067
+combinational         2.810       2.429
+leakage               0.012       0.012
+total                71.043      49.680
+=============== =========== ===========
+
+====================== =========== ===========
+unit                   release 1.0 release 1.1
+====================== =========== ===========
+clock tree                  19.605      24.877
+u_acc*                      13.038      11.053
+gen_slice[*].u_slice        12.093       0.587
+u_engine.u_drain             6.224       0.571
+u_ker*                       3.881       3.378
+u_xdet                       3.874       0.245
+top level                    3.026       2.643
+u_engine                     1.841       1.606
+u_qin                        1.661       1.667
+u_qout                       1.583       1.585
+u_regs                       1.510       0.106
+u_engine.u_sched             1.371       0.365
+u_engine.gen_lane[*]         0.692       0.353
+others                       0.635       0.645
+====================== =========== ===========
+
+The budget above expected 21.95 mW from the existing enables and 4.31 mW more from the divider, with one gate a group instance at 8 flops a gate. The layout saves 21.36 mW: the flops' own power fell by 26.2 mW, more than the budget's clock-following share, and the clock tree rose by 5.3 mW. The gate copies are the reason: at 8 flops within 150 um (948 gates) the tree drew 18.2 mW and the whole block 42.97 mW, but the gate, of drive strength 1, then broke sign-off's 150 ps clock slew at the typical corner; 4 flops within 60 um need 2,020 gates, whose clock pins the tree also drives. The result stands 0.32 mW under the 50 mW target.
