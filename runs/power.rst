@@ -276,7 +276,7 @@ u_qout                       1.583       1.585
 u_regs                       1.510       0.106
 u_engine.u_sched             1.371       0.365
 u_engine.gen_lane[*]         0.692       0.353
-others                       0.635       0.645
+others                       0.641       0.645
 ====================== =========== ===========
 
 The budget above expected 21.95 mW from the existing enables and 4.31 mW more from the divider, with one gate a group instance at 8 flops a gate. The layout saves 21.36 mW: the flops' own power fell by 26.2 mW, more than the budget's clock-following share, and the clock tree rose by 5.3 mW. The gate copies are the reason: at 8 flops within 150 um (948 gates) the tree drew 18.2 mW and the whole block 42.97 mW, but the gate, of drive strength 1, then broke sign-off's 150 ps clock slew at the typical corner; 4 flops within 60 um need 2,020 gates, whose clock pins the tree also drives. The result stands 0.32 mW under the 50 mW target.
