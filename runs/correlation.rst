@@ -25,8 +25,8 @@ Database and runs
   1.12 PF); the three modes as scenes of one session, the SPEF read before each SDC; clocks
   propagated; the same SDC derates; CRPR on.
 
-Commands, from the work tree's root (``flow/correlate.mk`` included by the ``-f`` option; the
-Makefile needs the line ``-include flow/correlate.mk`` beside the other ``-include`` lines):
+Commands, from the work tree's root (``flow/correlate.mk``; at the time of these runs the Makefile did not include it yet,
+hence the ``-f`` options; it does now):
 
 .. code-block:: sh
 
@@ -299,3 +299,54 @@ Open
   +0.247 ns (``u_engine.u_drain.level[0][7]$_DFFE_PP0P_/D``, runs ``spef_signoff`` of
   ``build/pnr/reports/before`` and ``kit_spef_signoff`` of ``build/pnr/reports/after``), against
   sign-off's +0.392 ns. Which revision holds for silicon is not settled here.
+
+
+Release 1.1 layout
+------------------
+
+``make correlate`` on the layout built at ``f0df0c5`` (register groups on gated clocks), against its whole sign-off run with ``--record``; both timers read the platform's standard-cell Liberty. The check fails: 18 of 30 endpoints differ by more than 20 ps. The flow now reads func setup 5 to 30 ps better than sign-off on nine of the ten worst func paths and 70 ps worse on the tenth; shift is within 7 ps. The gate enables (``u_input_gate``) and the frame valid inputs of the east slices differ by 26 to 30 ps, as the other logic does. The cause found on the release 1.0 layout, the flow's own extraction against sign-off's, was not measured again on this layout (``correlate-experiments`` was not run).
+
+.. code-block:: text
+
+   flow's timer (build/pnr/reports/correlate_flow.txt) against sign-off (build/signoff/final), slow_1p08V_125C, setup slack in ns; difference is flow less sign-off; tolerance 0.020 ns
+
+   mode func
+      #     flow  sign-off     diff  check     endpoint
+      1    0.218     0.203   +0.015  setup     u_xdet.div_rem[4]$_DFF_PP0_/D
+      2    0.261     0.240   +0.021  setup     u_xdet.div_rem[5]$_DFF_PP0_/D  over
+      3    0.264     0.238   +0.026  setup     u_xdet.div_rem[2]$_DFF_PP0_/D  over
+      4    0.276     0.249   +0.027  setup     gen_slice[15].u_slice.frame_valid$_DFF_PP0_/D  over
+      5    0.288     0.261   +0.027  setup     gen_slice[14].u_slice.frame_valid$_DFF_PP0_/D  over
+      6    0.349     0.322   +0.027  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy2/GATE  over
+      7    0.349     0.322   +0.027  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy3/GATE  over
+      8    0.350     0.324   +0.026  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy1/GATE  over
+      9    0.352     0.322   +0.030  setup     gen_slice[15].u_slice.u_input_gate.u_cell/GATE  over
+     10    0.357     0.428   -0.070  setup     u_xdet.div_rem[64]$_DFF_PP0_/D  over
+
+   mode capture
+      #     flow  sign-off     diff  check     endpoint
+      1    0.218     0.203   +0.015  setup     u_xdet.div_rem[4]$_DFF_PP0_/D
+      2    0.261     0.240   +0.021  setup     u_xdet.div_rem[5]$_DFF_PP0_/D  over
+      3    0.264     0.238   +0.026  setup     u_xdet.div_rem[2]$_DFF_PP0_/D  over
+      4    0.276     0.249   +0.027  setup     gen_slice[15].u_slice.frame_valid$_DFF_PP0_/D  over
+      5    0.288     0.261   +0.027  setup     gen_slice[14].u_slice.frame_valid$_DFF_PP0_/D  over
+      6    0.349     0.322   +0.027  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy2/GATE  over
+      7    0.349     0.322   +0.027  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy3/GATE  over
+      8    0.350     0.324   +0.026  setup     gen_slice[15].u_slice.u_input_gate.u_cell_copy1/GATE  over
+      9    0.352     0.322   +0.030  setup     gen_slice[15].u_slice.u_input_gate.u_cell/GATE  over
+     10    0.357     0.428   -0.070  setup     u_xdet.div_rem[64]$_DFF_PP0_/D  over
+
+   mode shift
+      #     flow  sign-off     diff  check     endpoint
+      1    0.785     0.779   +0.007  recovery  gen_slice[11].u_slice.staging[13]$_DFF_PP0_/RESET_B
+      2    0.788     0.782   +0.007  recovery  gen_slice[11].u_slice.smp_o_data[13]$_DFF_PP0_/RESET_B
+      3    0.789     0.782   +0.006  recovery  gen_slice[11].u_slice.smp_o_data[3]$_DFF_PP0_/RESET_B
+      4    0.789     0.783   +0.006  recovery  gen_slice[11].u_slice.smp_o_data[1]$_DFF_PP0_/RESET_B
+      5    0.789     0.783   +0.006  recovery  gen_slice[11].u_slice.smp_o_data[15]$_DFF_PP0_/RESET_B
+      6    0.790     0.785   +0.005  recovery  gen_slice[11].u_slice.staging[1]$_DFF_PP0_/RESET_B
+      7    1.079     1.083   -0.004  recovery  gen_slice[5].u_slice.frame_valid$_DFF_PP0_/RESET_B
+      8    1.079     1.083   -0.004  recovery  gen_slice[5].u_slice.pending$_DFFE_PP0P_/RESET_B
+      9    1.132     1.135   -0.002  recovery  gen_slice[7].u_slice.staging[13]$_DFF_PP0_/RESET_B
+     10    1.133     1.135   -0.002  recovery  gen_slice[7].u_slice.staging[10]$_DFF_PP0_/RESET_B
+
+   12 of 30 endpoints within 0.020 ns of sign-off
