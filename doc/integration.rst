@@ -8,10 +8,17 @@ Figures and their runs
 ----------------------
 
 Every measured figure below stands once, in a table or list that names its run.
-The runs are these, on "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``.
-The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists; its hand-off constraints are listed under "Hand-off constraints".
+Figures are of "layout 1.1" unless a table or list names another layout: the routed layout and hand-off views that ``make gds`` and ``make handoff`` built on branch ``power`` at commit ``4551533``.
+The layout stages of ``4551533`` are those of commit ``02b890d``; the later commit changes a test only.
+A figure that layout 1.1 left unchanged, or whose run has not been repeated on layout 1.1, is of "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``. Each such figure says so.
+"Release 1.0's hand-off views" are those of the release layout, listed by ``make handoff-list`` at commit ``edf06fb`` (LEF SHA-256 ``6526032035a7...``).
+The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists as layout 4023281; its hand-off constraints are listed under "Hand-off constraints".
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
 The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
+The whole sign-off run with ``--record`` on layout 1.1, at commit ``4551533``, ends in ``FAIL``: 27 checks pass, 5 are not applicable, and ``parasitics`` and ``clocks`` fail.
+``parasitics`` finds one loaded net, ``_06528_``, with no or partial parasitics at each corner.
+``clocks`` finds a clock pin slew of 229.37 ps against its limit of 150 ps at the typical corner in each mode (``u_acc0.drain_sum[22]$_DFF_PP0_/CLK``), with 2,157 of 6,317 clock pins over the limit.
+The sign-off figures of layout 1.1 below are of this run.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +32,180 @@ The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, 
    * - pin count
      - the ``awk`` commands of sections 2 and 8
      - ``build/handoff/sundog_ebc.lef``
+   * - LEF against release 1.0
+     - ``python3 scripts/lef_pin_table.py --against runs/release_1.0_pins.txt build/handoff/sundog_ebc.lef REPORT``, the command of ``make check-lef-release``, with its report written outside the build folder
+     - its report and its output
+   * - LEF against DEF
+     - ``python3 scripts/check_lef_pins.py build/handoff/sundog_ebc.lef build/pnr/final.def REPORT``, the command of ``make check-lef-pins``, with its report written outside the build folder
+     - its report
    * - clock report
      - ``make clock-report-routed``
      - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt``
    * - crossing report
      - ``make exceptions``
      - ``build/pnr/reports/exceptions.txt``, ``build/pnr/reports/capture_crossing_endpoints.txt``
+   * - scan check
+     - the scan check of ``make own-checks-routed``
+     - ``build/pnr/final_scan_chains.txt``
    * - hand-off views
      - ``make handoff``
      - ``build/handoff/``: the Liberty models, SDCs and netlist
+   * - view comparison
+     - a reading of release 1.0's hand-off views and those of layout 1.1 with text tools, not a flow target: Liberty pins, arcs and first table values; SDC commands and pins; netlist ports and cells by master; chain flops and lockup latches
+     - both ``build/handoff/`` folders
+   * - netlist count
+     - ``grep -c 'sg13g2_slgcp_1 ' build/handoff/sundog_ebc.v``, and the gates whose names end in ``_copy`` and a number counted apart; each ``SCE`` net of the netlist followed through its buffer drivers to its source
+     - ``build/handoff/sundog_ebc.v``
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
-     - ``report.json`` in the run's folder, ``build/signoff/r1`` for layout 4023281
+     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281, ``build/signoff/final`` for layout 1.1
    * - density
      - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
      - the run record "Density rules on the block alone"
+
+Not run on layout 1.1: ``make check-lef-pins``, ``make check-lef-release``, ``make handoff-list`` and ``make timed-occ`` as targets, and the density run.
+``make own-checks-routed`` on layout 1.1 wrote its clock, crossing, closure and census reports and the routed chain description; it wrote no LEF check report and no view list.
+
+Release 1.1
+-----------
+
+Release 1.1 runs register groups of the core domain on gated clocks (the specification, section 11.3).
+The outline, macro places and supply straps are release 1.0's: ``build/pnr/reports/2_macros.txt`` gives the same macro places as on layout 4023281 (run "layout").
+What changed for the chip, layout 1.1 against release 1.0's hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout 1.1 against release 1.0
+     - run
+   * - outline
+     - unchanged: ``SIZE 3552.960 BY 888.300``
+     - LEF against release 1.0
+   * - supply pins and straps
+     - unchanged: the same 100 TopMetal1 shapes of ``VDD`` and ``VSS`` (section 8)
+     - LEF against release 1.0; pin count
+   * - obstructions of the abstract
+     - unchanged
+     - view comparison
+   * - signal pins
+     - the same 689 pins, each on its release 1.0 edge and within its release 1.0 region, with the same direction; most stand at another place, some on the other of Metal2 and Metal4 (section 2). The comparison fails with 782 differences.
+     - LEF against release 1.0
+   * - LEF against the routed DEF
+     - 691 pins and 789 shapes, 0 faults
+     - LEF against DEF
+   * - modes and port budgets
+     - unchanged: the hand-off constraints hold the same commands, case values and budgets; the reference pins (section 4) and the pin lists of the exceptions differ
+     - view comparison
+   * - test-program rules
+     - unchanged (section 6): the constraints that rely on them hold the same commands and bounds
+     - view comparison
+   * - capture masks
+     - the same endpoints in the same rows; some have new instance names (section 6)
+     - crossing report
+   * - netlist ports
+     - unchanged
+     - view comparison
+   * - register groups' clock gates
+     - 965 ``sg13g2_slgcp_1``: 214 from the RTL (``ebc_clkgate_scan``) and 751 copies that the layout makes after global placement; release 1.0 has none
+     - netlist count
+   * - netlist instances, without fill cells
+     - 41,583 against 50,345
+     - view comparison
+   * - scanned flops
+     - 4 more: ``u_ker0.read_load`` to ``u_ker3.read_load`` (section 7)
+     - view comparison
+
+Each gate's ``SCE`` pin is on the scan-enable tree with the flops' ``SCE`` pins: the ``SCE`` pin of every gate and of every scan flop reaches ``tst_scan_en`` through buffers only (run "netlist count"; section 7).
+With ``tst_scan_en`` at 1 every gate is open and every flop shifts; with ``tst_scan_en`` at 0 each gate follows its ``GATE`` pin.
+Shift and capture are used as in release 1.0 (sections 6 and 7).
+In ``capture`` the constraints bound the gates' ``SCE`` pins at 40 ns with the flops' ``SCE`` pins: the ``scan_enable`` row holds 6,849 ``clk_core`` endpoints against release 1.0's 5,880 (run "crossing report").
+
+Differences by hand-off view (run "view comparison"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - difference
+   * - ``sundog_ebc.lef``
+     - signal pin places as above; SIZE, supply pins and obstructions unchanged
+   * - ``sundog_ebc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same 689 pins and 1,366 arcs of the same kinds in each corner; the table values differ (the table below)
+   * - ``sundog_ebc_func.sdc``
+     - the same 2,393 lines; new reference pins; the 50 ``apb_request_data`` endpoints renamed
+   * - ``sundog_ebc_shift.sdc``
+     - new reference pin; the 4 new flops' ``RESET_B`` pins added to the reset bypass bound (8 lines more)
+   * - ``sundog_ebc_capture.sdc``
+     - new reference pins; the 965 gates' ``SCE`` pins added to the ``tst_scan_en`` bound of 40 ns and to its hold exception, and the 4 new flops' ``RESET_B`` and ``SCE`` pins (1,946 lines more)
+   * - ``sundog_ebc.v``
+     - the 965 clock gates; 3,415 scan flops renamed: the registers of the gated groups lost their enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_`` and ``$_DFFE_PP1P_`` became ``$_DFF_PP1_``; other counts of logic cells and buffers
+   * - ``sundog_ebc_scan_chains.txt``
+     - lengths, order and names of the flops (section 7); the same 10 lockup latches with the same names, chains and clocks
+   * - ``sundog_ebc.gds``, the three SPEF files
+     - another layout
+
+Liberty figures of the clock pins, slow corner, at the first index of each table (0 ns input transition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock
+     - release 1.0
+     - layout 1.1
+   * - maximum clock tree path, rising
+     - ``clk_core``
+     - 2.01043 ns
+     - 2.15451 ns
+   * - maximum clock tree path, rising
+     - ``clk_link``
+     - 2.1495 ns
+     - 2.17668 ns
+   * - minimum clock tree path, rising
+     - ``clk_core``
+     - 0.13158 ns
+     - 0.13283 ns
+   * - minimum clock tree path, rising
+     - ``clk_link``
+     - 0.13004 ns
+     - 0.13074 ns
+   * - minimum period
+     - ``clk_core``
+     - 6.77565 ns
+     - 6.49341 ns
+   * - minimum period
+     - ``clk_link``
+     - 6.89720 ns
+     - 6.90794 ns
+   * - minimum period
+     - ``clk_apb``
+     - 3.81906 ns
+     - 4.57193 ns
+   * - minimum pulse width, high / low
+     - ``clk_core``
+     - 0.59496 / 0.56119 ns
+     - 0.7898 / 0.82978 ns
+
+Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (sign-off ``power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - total
+     - clock network
+     - SRAMs
+   * - layout 4023281
+     - 71.04 mW
+     - 19.60 mW
+     - 13.12 mW
+   * - layout 1.1
+     - 42.97 mW
+     - 18.16 mW
+     - 13.07 mW
+
+The layout 1.1 run ends in ``FAIL`` on ``parasitics`` and ``clocks`` (section "Figures and their runs"); its ``power`` check passes with 100% of 142,946 pins annotated.
 
 1. Block
 --------
@@ -69,7 +235,7 @@ This command counts the pin shapes of the hand-off LEF by edge, layer and port p
        print edge, layer, group
    }' build/handoff/sundog_ebc.lef | sort | uniq -c
 
-Result on layout 4023281 (run "pin count"); each signal pin has one shape, so the counts are pins:
+Result on layout 1.1 (run "pin count"); each signal pin has one shape, so the counts are pins:
 
 .. list-table::
    :header-rows: 1
@@ -82,22 +248,22 @@ Result on layout 4023281 (run "pin count"); each signal pin has one shape, so th
    * - north
      - Metal2
      - ``smp_*``
-     - 491
+     - 461
      - channel c's 32 frame pins within the c-th sixteenth of the width
    * - north
      - Metal4
      - ``smp_*``
-     - 23
+     - 53
      - as above
    * - south
      - Metal2
      - ``lnk_*``
-     - 41
+     - 39
      - in the gap between ``u_qin`` and ``u_qout``, x from 775.10 to 818.78 um
    * - south
      - Metal4
      - ``lnk_*``
-     - 27
+     - 29
      - as above
    * - west
      - Metal3
@@ -114,6 +280,28 @@ Result on layout 4023281 (run "pin count"); each signal pin has one shape, so th
      - ``VDD``, ``VSS``
      - 50 shapes each
      - supply straps (section 8)
+
+The west and inside rows are the same as on layout 4023281; the north and south rows differ in the split between Metal2 and Metal4.
+The pins of layout 1.1 keep their edges and regions, and most stand at another place than release 1.0's (run "LEF against release 1.0"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal pins
+     - count
+   * - at release 1.0's place and layer
+     - 13
+   * - moved along their edge, same layer
+     - 570
+   * - moved along their edge, Metal2 to Metal4
+     - 69
+   * - moved along their edge, Metal4 to Metal2
+     - 37
+   * - total
+     - 689
+
+``flow/3_pins.tcl`` holds each pin to its edge and region and leaves its place within the region to ``place_pins``, which placed the pins of the layout 1.1 netlist elsewhere.
+The chip's routes to the block's pins must follow the layout 1.1 LEF, not release 1.0's.
 
 Signals use Metal1 to Metal5, and the power grid Metal1, Metal5 and TopMetal1; TopMetal2 is left to the chip (the specification, section 14).
 The abstract LEF (``flow/handoff/abstract.tcl``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
@@ -133,27 +321,29 @@ The clock trees lie inside the block; the chip delivers each clock to its port.
      - sinks
    * - ``clk_core``
      - 6.998 ns
-     - clock gate (``sg13g2_lgcp_1``) and multiplexer (``sg13g2_mux2_2``) of ``u_occ_core``; feeder, root, branches, columns and 16 taps of ``sg13g2_buf_16``; leaf tree
-     - 5,866 flops and 14 SRAM clock pins
+     - clock gate (``sg13g2_lgcp_1``) and multiplexer (``sg13g2_mux2_2``) of ``u_occ_core``; feeder, root, branches, columns and 16 taps of ``sg13g2_buf_16``; leaf tree, in which the register groups' clock gates (``sg13g2_slgcp_1``, section "Release 1.1") drive the gated flops
+     - 5,870 flops and 14 SRAM clock pins
    * - ``clk_link``
      - 8.0 ns
      - clock gate and multiplexer of ``u_occ_link``; 9 delay buffers (``sg13g2_buf_4``); tree
      - 327 flops and 2 SRAM clock pins
    * - ``clk_apb``
      - 20 ns
-     - multiplexer ``u_tclk_apb``; 11 delay buffers (``sg13g2_buf_4``); tree
+     - multiplexer ``u_tclk_apb``; 10 delay buffers (``sg13g2_buf_4``); tree
      - 96 flops
    * - ``clk_scan``
      - 40 ns
      - port buffer (``sg13g2_buf_8``) to the three multiplexers above
-     - in ``shift`` every scanned flop (6,289) and 16 SRAM clock pins; in ``capture`` the APB domain's 96 flops
+     - in ``shift`` every scanned flop (6,293) and 16 SRAM clock pins; in ``capture`` the APB domain's 96 flops
 
-The sink counts are the clock report's; the buffers are those of the hand-off netlist (run "hand-off views").
+The sink counts are the clock report's; the buffers and gates are those of the hand-off netlist (runs "hand-off views" and "netlist count"), on layout 1.1.
+The ``clk_link`` row is the same as on layout 4023281.
+The clock report counts the clock gates with the tree cells, not as sinks; the flops behind them are sinks.
 The controllers ``u_occ_core`` and ``u_occ_link`` each have 7 flops of their own, clocked ahead of the gate through one ``sg13g2_buf_4``; they are not tree sinks (the specification, section 11.1).
 The delay buffers bring the link and APB trees to the core tree's arrival for scan shift.
 The limits are an insertion delay under 3.0 ns, controller included, in every mode, and a skew within a domain of at most 0.6 ns (the specification, section 13).
 
-Insertion delay: the latest and the earliest late arrival of a rising edge at a tree sink, from the clock port, derates of the SDC included; run "clock report" on layout 4023281.
+Insertion delay: the latest and the earliest late arrival of a rising edge at a tree sink, from the clock port, derates of the SDC included; run "clock report" on layout 1.1.
 A clock with no tree sink in a mode is left out (the specification, section 11).
 
 .. list-table::
@@ -166,39 +356,39 @@ A clock with no tree sink in a mode is left out (the specification, section 11).
      - fast
    * - ``func``
      - ``clk_core``
-     - 2.155 / 1.822 ns
-     - 1.361 / 1.149 ns
-     - 0.915 / 0.771 ns
+     - 2.320 / 1.796 ns
+     - 1.451 / 1.128 ns
+     - 0.962 / 0.752 ns
    * - ``func``
      - ``clk_link``
-     - 2.303 / 2.076 ns
-     - 1.425 / 1.284 ns
-     - 0.953 / 0.856 ns
+     - 2.338 / 2.011 ns
+     - 1.453 / 1.246 ns
+     - 0.974 / 0.835 ns
    * - ``func``
      - ``clk_apb``
-     - 2.041 / 2.030 ns
-     - 1.266 / 1.260 ns
-     - 0.854 / 0.851 ns
+     - 2.065 / 2.053 ns
+     - 1.280 / 1.272 ns
+     - 0.862 / 0.857 ns
    * - ``capture``
      - ``clk_core``
-     - 2.155 / 1.822 ns
-     - 1.361 / 1.149 ns
-     - 0.915 / 0.771 ns
+     - 2.320 / 1.796 ns
+     - 1.451 / 1.128 ns
+     - 0.962 / 0.752 ns
    * - ``capture``
      - ``clk_link``
-     - 2.303 / 2.076 ns
-     - 1.425 / 1.284 ns
-     - 0.953 / 0.856 ns
+     - 2.338 / 2.011 ns
+     - 1.453 / 1.246 ns
+     - 0.974 / 0.835 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.152 / 2.141 ns
-     - 1.332 / 1.326 ns
-     - 0.903 / 0.899 ns
+     - 2.180 / 2.168 ns
+     - 1.348 / 1.340 ns
+     - 0.912 / 0.906 ns
    * - ``shift``
      - ``clk_scan``
-     - 2.232 / 1.765 ns
-     - 1.377 / 1.110 ns
-     - 0.926 / 0.748 ns
+     - 2.271 / 1.718 ns
+     - 1.407 / 1.078 ns
+     - 0.948 / 0.724 ns
 
 Skew over flops and SRAMs, and the largest distance of a port register from the mean arrival (flops; SRAMs where a port path has one); same run:
 
@@ -213,51 +403,69 @@ Skew over flops and SRAMs, and the largest distance of a port register from the 
      - port registers from the mean, slow
    * - ``func``
      - ``clk_core``
-     - 0.333 ns
-     - 0.212 ns
-     - 0.145 ns
-     - 0.034 ns
+     - 0.524 ns
+     - 0.323 ns
+     - 0.210 ns
+     - 0.118 ns
    * - ``func``
      - ``clk_link``
-     - 0.227 ns
-     - 0.141 ns
-     - 0.097 ns
-     - 0.083 ns
+     - 0.327 ns
+     - 0.206 ns
+     - 0.139 ns
+     - 0.067 ns
    * - ``func``
      - ``clk_apb``
-     - 0.011 ns
+     - 0.012 ns
+     - 0.008 ns
      - 0.006 ns
-     - 0.003 ns
      - 0.006 ns
    * - ``capture``
      - ``clk_core``
-     - 0.333 ns
-     - 0.212 ns
-     - 0.145 ns
-     - 0.107 ns; SRAMs 0.205 ns
+     - 0.524 ns
+     - 0.323 ns
+     - 0.210 ns
+     - 0.170 ns; SRAMs 0.329 ns
    * - ``capture``
      - ``clk_link``
-     - 0.227 ns
-     - 0.141 ns
-     - 0.097 ns
-     - 0.083 ns; SRAMs 0.132 ns
+     - 0.327 ns
+     - 0.206 ns
+     - 0.139 ns
+     - 0.068 ns; SRAMs 0.244 ns
    * - ``capture``
      - ``clk_scan``
-     - 0.011 ns
+     - 0.012 ns
+     - 0.008 ns
      - 0.006 ns
-     - 0.003 ns
      - 0.006 ns
    * - ``shift``
      - ``clk_scan``
-     - 0.468 ns
-     - 0.266 ns
-     - 0.178 ns
-     - 0.228 ns; SRAMs 0.220 ns
+     - 0.553 ns
+     - 0.329 ns
+     - 0.225 ns
+     - 0.185 ns; SRAMs 0.341 ns
 
-The controllers' own flops take the clock at 0.193 ns (``clk_core``) and 0.194 ns (``clk_link``) at the slow corner, 0.121 ns at the typical and 0.081 ns at the fast corner; same run.
+Skew over flops alone, slow corner, same run: 0.319 ns ``clk_core`` and 0.056 ns ``clk_link`` in ``func`` and ``capture``, 0.348 ns ``clk_scan`` in ``shift``.
+
+The controllers' own flops take the clock at the latest times below; same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 0.206 ns
+     - 0.128 ns
+     - 0.084 ns
+   * - ``clk_link``
+     - 0.198 ns
+     - 0.123 ns
+     - 0.082 ns
 
 Port budgets count from the mean clock arrival inside the block, midway between early and late arrival (the specification, section 13).
-For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 4023281.
+For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -269,29 +477,29 @@ For the chip's balancing, the mean arrival at each clock's registers, from the c
      - fast
    * - ``func``, ``capture``
      - ``clk_core``
-     - 1.930 ns
-     - 1.247 ns
-     - 0.855 ns
+     - 2.065 ns
+     - 1.327 ns
+     - 0.904 ns
    * - ``func``, ``capture``
      - ``clk_link``
-     - 2.100 ns
-     - 1.309 ns
-     - 0.879 ns
+     - 2.171 ns
+     - 1.360 ns
+     - 0.920 ns
    * - ``func``
      - ``clk_apb``
-     - 1.919 ns
-     - 1.197 ns
-     - 0.810 ns
+     - 1.952 ns
+     - 1.218 ns
+     - 0.825 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.024 ns
-     - 1.258 ns
-     - 0.856 ns
+     - 2.063 ns
+     - 1.283 ns
+     - 0.873 ns
    * - ``shift``
      - ``clk_scan``
-     - 1.895 ns
-     - 1.217 ns
-     - 0.839 ns
+     - 2.003 ns
+     - 1.284 ns
+     - 0.881 ns
 
 The chip's part of each port path has the budget of section 4, counted from the clock's arrival at the block's port plus this mean; the chip balances its own registers on these ports to that point.
 
@@ -333,7 +541,7 @@ Hand-off constraints
 
 ``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them out: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
 They time the block from the hand-off netlist and SPEF.
-Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 4023281 (run "hand-off views"):
+Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 1.1 (run "hand-off views"):
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +551,16 @@ Every port budget is written with ``-reference_pin``, the clock pin of the regis
      - reference pin
    * - ``clk_core``
      - ``func``, ``capture``
-     - ``gen_slice[8].u_slice.x1_data[4]$_DFF_PP0_/CLK``
+     - ``gen_slice[3].u_slice.staging[1]$_DFF_PP0_/CLK``
    * - ``clk_link``
      - ``func``, ``capture``
-     - ``scan_lockup_2_5/GATE_N``
+     - ``u_rst_link.sync_stage1$_DFF_PN0_/CLK``
    * - ``clk_apb``, ``clk_scan``
      - ``func``; ``capture``
-     - ``scan_lockup_2_4/GATE_N``
+     - ``u_apb.apb_prdata[23]$_DFFE_PP0P_/CLK``
    * - ``clk_scan``
      - ``shift``
-     - ``gen_slice[7].u_slice.thresh[16]$_DFFE_PP0P_/CLK``
+     - ``u_ker2.read_data[20]$_DFF_PP0_/CLK``
 
 Stage 14 writes these constraints in one session a mode, with the final SPEF of all three corners read and the scenes defined first, so that the reference register is the one nearest the mean on the routed arrivals; a lockup latch counts at its falling edge, as in sign-off. Sign-off resolves each corner on its own: on the layout of ``ba8dd85`` 8 of its 21 reference registers were the same, and its 150 port paths agreed with the hand-off constraints within 7.8 ps (``runs/handoff_constraints.rst``).
 
@@ -360,6 +568,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each budget is the maximum input and output delay from the mean clock arrival; the minimum is 0 ns from the same point (the specification, section 13).
+The budgets are release 1.0's: the hand-off constraints of layout 1.1 give every port the same values (run "view comparison").
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +721,7 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the reset synchronizers are bypassed in test mode (section 5)
 
 The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ`` and ``make timed-occ-failing`` on layout 4023281) gives what the first rule guards against: with the rule kept, 36 ``tst_mode`` changes a corner and no clock-path violation at either corner; with ``tst_mode`` changing at 80 phases of ``clk_core`` and the clocks running, 6 gate-latch setup violations at the slow corner.
+The run has not been repeated on layout 1.1.
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -519,7 +729,7 @@ Masks for capture
 In ``capture``, every endpoint of a path between ``clk_core`` and ``clk_link``, and between either and ``clk_scan``, is a synchronizer's first stage or a register that takes qualified data across clocks.
 The test program masks these endpoints.
 ``scripts/report_exceptions.tcl`` (``make exceptions``) lists them, one a line with instance, pin, row of the crossing table (the specification, section 11.2), class and clocks, in ``build/pnr/reports/capture_crossing_endpoints.txt``; the list of record is its copy ``runs/capture_crossing_endpoints.txt``.
-The list of layout 4023281 (run "crossing report") holds 122 endpoints, all ``D`` pins:
+The list of layout 1.1 (run "crossing report") holds 122 endpoints, all ``D`` pins, in the same rows and numbers as the list of layout 4023281:
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +776,8 @@ The list of layout 4023281 (run "crossing report") holds 122 endpoints, all ``D`
      - 33
 
 The same run finds no path between two clocks without an exception.
+The 50 ``apb_request_data`` endpoints (``u_regs.op_addr``, ``op_wdata``, ``op_write`` and ``thresh_chan``) have new instance names in layout 1.1: their registers run on a gated clock and have no enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_``. The other 72 names are the same.
+The list of record, ``runs/capture_crossing_endpoints.txt``, is that of layout 4023281; the masks for layout 1.1 take the names from the generated list.
 Endpoints reached from ``rst_n`` and ``tst_scan_en``, which are static through the window, and the controllers' request synchronizers, which are not scanned, are left out of the list, as are the ``tst_so`` ports.
 The registers that capture an SRAM's read data are masked too: the chains do not load the SRAMs' contents.
 They are not in the generated list.
@@ -576,8 +788,9 @@ They are not in the generated list.
 - Eight chains, ``tst_si[i]`` to ``tst_so[i]``, shifted on ``clk_scan`` with ``tst_mode`` 1 and ``tst_scan_en`` 1 (the specification, section 12).
 - Chains are stitched by location after global placement, with lengths within 10% of each other. A lockup latch (``sg13g2_dllrq_1``) stands at every change of clock domain; along a chain the domains follow in the order ``clk_apb``, ``clk_link``, ``clk_core`` (``flow/settings.tcl``).
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
+- Every register group's clock gate (``sg13g2_slgcp_1``) has its ``SCE`` pin on the scan-enable tree with the flops' ``SCE`` pins, so every gate is open while ``tst_scan_en`` is 1 (the specification, section 11.3).
 
-Chains of layout 4023281 (run "layout"):
+Chains of layout 1.1 (run "layout"; the gates' ``SCE`` pins from run "netlist count"):
 
 .. list-table::
    :header-rows: 1
@@ -585,19 +798,23 @@ Chains of layout 4023281 (run "layout"):
    * - item
      - figure
    * - scanned flops
-     - 6,289 in 8 chains
+     - 6,293 in 8 chains
    * - chain lengths, chains 0 to 7
-     - 786, 788, 784, 775, 797, 786, 786, 787
+     - 786, 787, 784, 787, 789, 786, 787, 787
    * - lockup latches
-     - 10
+     - 10, at the same domain changes and with the same names as on layout 4023281
    * - unscanned flops
-     - 14, the clock controllers' own
+     - 14, the clock controllers' own, the same as on layout 4023281
    * - scan-enable tree
-     - 922 buffers in 6 levels
+     - 953 buffers in 6 levels
+   * - ``SCE`` pins on the scan-enable tree
+     - 6,293 flops and 965 clock gates
 
 Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``. The scan check of ``make own-checks-routed`` traces the chains again on the routed database, compares them with it, and writes the routed description ``build/pnr/final_scan_chains.txt``, which ``make handoff`` copies as ``sundog_ebc_scan_chains.txt``.
 It gives per chain its ports and length, each flop in shift order (position 0 next to ``tst_si``) with its functional clock, and each lockup latch with the flops and clocks on either side.
 Instance names are those of the hand-off netlist, with brackets escaped by a backslash.
+The routed description of layout 1.1 (run "scan check") gives the same lengths as stage 7.
+Against release 1.0's description it holds 4 new flops (``u_ker0.read_load`` to ``u_ker3.read_load``), 3,415 flops under new names (the suffix ``$_DFFE_PP0P_`` or ``$_DFFE_PP1P_`` became ``$_DFF_PP0_`` or ``$_DFF_PP1_``) and another order along each chain (run "view comparison"); the test program takes the chains from the layout 1.1 description.
 
 8. Supplies and power grid
 --------------------------
@@ -617,7 +834,7 @@ This command sorts the supply pin shapes of the hand-off LEF by net, width and l
        else print pin, "width", $4 - $2, "short, x", $2, "y", $3, "to", $5
    }' build/handoff/sundog_ebc.lef | sort | uniq -c
 
-Result on layout 4023281 (run "pin count"):
+Result on layout 1.1 (run "pin count"), the same as on layout 4023281:
 
 .. list-table::
    :header-rows: 1
@@ -645,14 +862,13 @@ The sign-off ``ir`` check feeds each net at all its pin shapes on their highest 
      - value
      - run
    * - static IR drop, ``VDD``
-     - 0.097% (1.16 mV)
-     - sign-off ``ir``, layout 4023281
+     - 0.107% (1.28 mV)
+     - sign-off ``ir``, layout 1.1
    * - static IR drop, ``VSS``
-     - 0.082% (0.981 mV)
-     - sign-off ``ir``, layout 4023281
-   * - power, ``func`` mode, typical corner, the bench's ``workload`` run as activity
-     - 71.04 mW, of which 19.60 mW in the clock network and 13.12 mW in the SRAMs
-     - sign-off ``power``, layout 4023281
+     - 0.066% (0.787 mV)
+     - sign-off ``ir``, layout 1.1
+
+The block's power is given under "Release 1.1".
 
 For the figure to hold, the chip's TopMetal2 straps and TopVia2 must feed every one of the 100 TopMetal1 shapes: east-west TopMetal2 straps that cross all the north-south straps, with straps over the y ranges of the short shapes above.
 A strap left unfed raises the block's drop above the figure; that drop is not measured here.
@@ -662,7 +878,7 @@ The block's drop is part of the 3%, and the chip's own drop from its supply pads
 -------------------
 
 The block holds filler cells but no Activ, poly or metal fill, and fill is left to the chip.
-The kit's density rules, run once on the block alone (run "density", on the layout of ``26d02c8``, not on layout 4023281), fail the global minimum density of every layer but GatPoly:
+The kit's density rules, run once on the block alone (run "density", on the layout of ``26d02c8``, not on layout 4023281 or layout 1.1), fail the global minimum density of every layer but GatPoly:
 
 .. list-table::
    :header-rows: 1
@@ -710,13 +926,14 @@ The kit's density rules, run once on the block alone (run "density", on the layo
 
 The chip's fill step must add Activ, poly and Metal1 to TopMetal1 fill over the block.
 Fill in Metal1 to Metal5 adds coupling that the hand-off SPEF does not hold; the chip's timing after fill needs parasitics extracted with it.
-The density run has not been repeated on layout 4023281.
+The density run has not been repeated on layout 4023281 or on layout 1.1.
 
 10. Hand-off views
 ------------------
 
 ``make handoff`` (``flow/route.mk``) writes 13 views into ``build/handoff/``.
 The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
+The views of layout 1.1 have no such list: ``make handoff-list`` has not run on them.
 ``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF.
 
 .. list-table::
@@ -771,7 +988,10 @@ Known limits
 - The SRAMs' BIST inputs are tied inactive; no memory BIST reaches the ports.
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in ``build/handoff/logs/timing_model_*.log``), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
-- The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
+- The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink; the Liberty table under "Release 1.1" gives it against the maximum. Balance on the mean arrival of section 3, not on the models' minimum.
+- The signal pins of layout 1.1 stand at other places than release 1.0's, within the same edges and regions (section 2); the comparison of ``make check-lef-release`` fails on them (run "LEF against release 1.0").
+- The capture masks of record (``runs/capture_crossing_endpoints.txt``) carry release 1.0's instance names; 50 of them differ in layout 1.1 (section 6).
+- The sign-off run on layout 1.1 fails ``parasitics`` and ``clocks`` (section "Figures and their runs").
 - ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, and ``u_tclk_apb`` switches on it alone. Only the test program's rule of section 6, with the three functional clocks stopped low, keeps a ``tst_mode`` change from cutting a pulse; the block does not enforce it, and the specification, section 11.1, does not state it. Its other form, the block held in reset with the clocks stopped, is not simulated.
 - The IR figure assumes a feed at every TopMetal1 strap (section 8).
 - The block has no Activ, poly or metal fill (section 9).
