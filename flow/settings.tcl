@@ -136,6 +136,9 @@ set group_join_margin 20.0
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_corner_avoidance 20.0
+# Release 1.0's signal pins (runs/release_1.0_pins.txt, from its hand-off LEF): later releases keep
+# them; the pin placer alone chose new places for 676 of 689 pins from the changed netlist
+set frozen_pin_table runs/release_1.0_pins.txt
 
 # 4 scan swap: plain flop and its scan twin
 set scan_twins {
@@ -228,12 +231,14 @@ set north_taps_per_column 2
 set engine_tap_dx 185.0
 set engine_tap_drop 190.0
 # Register groups' clock gates (the RTL's ebc_clkgate_scan): copied in stage 8 so that one drives at
-# most gate_fanout flops within gate_span um (x plus y: 948 gates in all, against 1,930 at 60 um
-# and 690 without a span); the tree builder balances the branches
-# behind them against the rest of the tree
+# most gate_fanout flops within gate_span um (x plus y); the tree builder balances the branches
+# behind them against the rest of the tree. sg13g2_slgcp_1 is the kit's only such gate, of drive 1:
+# at 8 flops within 150 um (948 gates) sign-off read 229 ps at the flops' clock pins at the typical
+# corner against its 150 ps (2,157 pins over). Its output reaches 150 ps at about 35 fF there; 4
+# flops (12 fF) within 60 um (about 13 fF of wire) keep under it, with 2,036 gates.
 set group_clock_gate sg13g2_slgcp_1
-set gate_fanout 8
-set gate_span 150.0
+set gate_fanout 4
+set gate_span 60.0
 # Below the taps, the tree builder; the kit's Liberty fanout limit of 8 binds clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -244,8 +249,11 @@ set cts_max_skew 0.15
 # an earlier clock
 set sram_levels_up 2
 set sram_buffer sg13g2_buf_8
-# Registers that launch missed recovery paths get own buffers fed this many levels above their leaf
-set reset_levels_up 3
+# Registers that launch missed recovery paths get own buffers fed this many levels above their leaf.
+# At 3 levels u_rst_core.sync_stage2, a port-path register, came 0.379 ns before the mean of the
+# core flops on the routed layout (slow corner), against the 0.3 ns port spread, and took the skew
+# to 0.604 ns; a level is about 0.13 ns there.
+set reset_levels_up 2
 # Delay buffers at the link and APB selectors, which bring their trees to the core tree's arrival
 # for scan shift
 set delay_buffer sg13g2_buf_4
