@@ -8,17 +8,15 @@ Figures and their runs
 ----------------------
 
 Every measured figure below stands once, in a table or list that names its run.
-Figures are of "layout 1.1" unless a table or list names another layout: the routed layout and hand-off views that ``make gds`` and ``make handoff`` built on branch ``power`` at commit ``4551533``.
-The layout stages of ``4551533`` are those of commit ``02b890d``; the later commit changes a test only.
+Figures are of "layout 1.1" unless a table or list names another layout. Layout 1.1 is what ``make gds`` and ``make handoff`` built at commit ``f0df0c5``: the routed layout and its hand-off views.
+The checks on layout 1.1 are those of ``make own-checks-routed`` at the same commit, ``make capture-test``, and the view comparison of the table below.
 A figure that layout 1.1 left unchanged, or whose run has not been repeated on layout 1.1, is of "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``. Each such figure says so.
 "Release 1.0's hand-off views" are those of the release layout, listed by ``make handoff-list`` at commit ``edf06fb`` (LEF SHA-256 ``6526032035a7...``).
 The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists as layout 4023281; its hand-off constraints are listed under "Hand-off constraints".
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
 The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
-The whole sign-off run with ``--record`` on layout 1.1, at commit ``4551533``, ends in ``FAIL``: 27 checks pass, 5 are not applicable, and ``parasitics`` and ``clocks`` fail.
-``parasitics`` finds one loaded net, ``_06528_``, with no or partial parasitics at each corner.
-``clocks`` finds a clock pin slew of 229.37 ps against its limit of 150 ps at the typical corner in each mode (``u_acc0.drain_sum[22]$_DFF_PP0_/CLK``), with 2,157 of 6,317 clock pins over the limit.
-The sign-off figures of layout 1.1 below are of this run.
+The whole sign-off run with ``--record`` on layout 1.1, at commit ``f0df0c5``, had not ended when these figures were taken: its folder held no ``report.json``.
+Its figures are left out: the static IR drop, the power and the mean clock arrivals of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -28,16 +26,16 @@ The sign-off figures of layout 1.1 below are of this run.
      - file read
    * - layout
      - ``make gds``
-     - ``build/pnr/reports/4_scan_swap.txt``, ``7_scan_stitch.txt``
+     - ``build/pnr/reports/2_macros.txt``, ``4_scan_swap.txt``, ``7_scan_stitch.txt``
    * - pin count
      - the ``awk`` commands of sections 2 and 8
      - ``build/handoff/sundog_ebc.lef``
    * - LEF against release 1.0
-     - ``python3 scripts/lef_pin_table.py --against runs/release_1.0_pins.txt build/handoff/sundog_ebc.lef REPORT``, the command of ``make check-lef-release``, with its report written outside the build folder
-     - its report and its output
+     - ``make check-lef-release``
+     - ``build/handoff_checks/lef_release.txt``
    * - LEF against DEF
-     - ``python3 scripts/check_lef_pins.py build/handoff/sundog_ebc.lef build/pnr/final.def REPORT``, the command of ``make check-lef-pins``, with its report written outside the build folder
-     - its report
+     - ``make check-lef-pins``
+     - ``build/handoff_checks/lef_pins.txt``
    * - clock report
      - ``make clock-report-routed``
      - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt``
@@ -47,24 +45,37 @@ The sign-off figures of layout 1.1 below are of this run.
    * - scan check
      - the scan check of ``make own-checks-routed``
      - ``build/pnr/final_scan_chains.txt``
+   * - census
+     - the census of ``make own-checks-routed``
+     - ``build/pnr/reports/census.txt``
+   * - utilization
+     - ``make utilization``, in ``make own-checks-routed``
+     - its output; it writes no report file
+   * - timed controllers
+     - ``make timed-occ``, in ``make own-checks-routed``
+     - ``build/timed/slow/sim.log``, ``build/timed/fast/sim.log``; their ``POINT`` lines and timing check summaries
+   * - capture test
+     - ``make capture-test``
+     - ``build/capture_test/run/compare_zero_delay.txt``, ``compare_timed_slow.txt``, ``compare_timed_fast.txt``
    * - hand-off views
-     - ``make handoff``
-     - ``build/handoff/``: the Liberty models, SDCs and netlist
+     - ``make handoff``; ``make handoff-list``, in ``make own-checks-routed``
+     - ``build/handoff/``: the Liberty models, SDCs, netlist and ``MANIFEST.txt``
    * - view comparison
-     - a reading of release 1.0's hand-off views and those of layout 1.1 with text tools, not a flow target: Liberty pins, arcs and first table values; SDC commands and pins; netlist ports and cells by master; chain flops and lockup latches
-     - both ``build/handoff/`` folders
+     - ``python3 scripts/compare_handoff.py`` with release 1.0's hand-off views as the old folder and those of layout 1.1 as the new, the command of ``make handoff-diff``
+     - ``runs/handoff_diff_1.0_1.1.txt``
    * - netlist count
-     - ``grep -c 'sg13g2_slgcp_1 ' build/handoff/sundog_ebc.v``, and the gates whose names end in ``_copy`` and a number counted apart; each ``SCE`` net of the netlist followed through its buffer drivers to its source
+     - ``grep -c 'sg13g2_slgcp_1 ' build/handoff/sundog_ebc.v``, and the gates whose names end in ``_copy`` and a number counted apart; the loads of each gate's ``GCLK`` net; each ``SCE`` net of the netlist followed through its buffer drivers to its source; the instances named ``clk_link_delay*`` and ``clk_apb_delay*``
      - ``build/handoff/sundog_ebc.v``
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
-     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281, ``build/signoff/final`` for layout 1.1
+     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281; for layout 1.1, ``build/signoff/final`` holds none yet
    * - density
      - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
      - the run record "Density rules on the block alone"
 
-Not run on layout 1.1: ``make check-lef-pins``, ``make check-lef-release``, ``make handoff-list`` and ``make timed-occ`` as targets, and the density run.
-``make own-checks-routed`` on layout 1.1 wrote its clock, crossing, closure and census reports and the routed chain description; it wrote no LEF check report and no view list.
+``make own-checks-routed`` on layout 1.1 passes every check: the clock report at three corners, utilization, scan flush 16 of 16, four-state 8 of 8, exceptions, closure report, census, both LEF checks, view list, and timed controllers 2 of 2.
+``make capture-test`` on layout 1.1 passes: 16 patterns passed and 0 failed at zero delay and with the slow and the fast SDF.
+Not run on layout 1.1: ``make timed-occ-failing`` and the density run. The sign-off run had not ended.
 
 Release 1.1
 -----------
@@ -85,43 +96,46 @@ What changed for the chip, layout 1.1 against release 1.0's hand-off views:
    * - supply pins and straps
      - unchanged: the same 100 TopMetal1 shapes of ``VDD`` and ``VSS`` (section 8)
      - LEF against release 1.0; pin count
-   * - obstructions of the abstract
-     - unchanged
-     - view comparison
    * - signal pins
-     - the same 689 pins, each on its release 1.0 edge and within its release 1.0 region, with the same direction; most stand at another place, some on the other of Metal2 and Metal4 (section 2). The comparison fails with 782 differences.
+     - unchanged: the same 689 pins at release 1.0's places, on release 1.0's layers, with the same directions (section 2); 0 differences in 789 port rectangles
      - LEF against release 1.0
    * - LEF against the routed DEF
      - 691 pins and 789 shapes, 0 faults
      - LEF against DEF
+   * - obstructions of the abstract
+     - unchanged: one shape on each of Metal1 to TopMetal1
+     - view comparison
+   * - antenna attributes of the abstract
+     - differ on 657 of the 691 pins
+     - view comparison
    * - modes and port budgets
-     - unchanged: the hand-off constraints hold the same commands, case values and budgets; the reference pins (section 4) and the pin lists of the exceptions differ
+     - unchanged: each hand-off constraint file holds the same commands in the same order, with the same case values and budgets; the reference pins (section 4) and the pin lists of some exceptions differ
      - view comparison
    * - test-program rules
      - unchanged (section 6): the constraints that rely on them hold the same commands and bounds
      - view comparison
    * - capture masks
-     - the same endpoints in the same rows; some have new instance names (section 6)
+     - the same 122 endpoints in the same rows; 50 have new instance names (section 6)
      - crossing report
    * - netlist ports
-     - unchanged
+     - unchanged: 29 ports, 689 bits
      - view comparison
    * - register groups' clock gates
-     - 965 ``sg13g2_slgcp_1``: 214 from the RTL (``ebc_clkgate_scan``) and 751 copies that the layout makes after global placement; release 1.0 has none
+     - 2,020 ``sg13g2_slgcp_1``: 214 from the RTL (``ebc_clkgate_scan``) and 1,806 copies that the layout makes after global placement, so that one gate drives at most 4 flops lying within 60 um of each other (the specification, section 11.3); each gate's clock output drives 1 to 4 flops and no other cell; release 1.0 has none
      - netlist count
    * - netlist instances, without fill cells
-     - 41,583 against 50,345
+     - 43,562 against 50,345
      - view comparison
    * - scanned flops
-     - 4 more: ``u_ker0.read_load`` to ``u_ker3.read_load`` (section 7)
+     - 6,293 against 6,289: ``u_ker0.read_load`` to ``u_ker3.read_load`` added (section 7)
      - view comparison
 
-Each gate's ``SCE`` pin is on the scan-enable tree with the flops' ``SCE`` pins: the ``SCE`` pin of every gate and of every scan flop reaches ``tst_scan_en`` through buffers only (run "netlist count"; section 7).
+Each gate's ``SCE`` pin is on the scan-enable tree with the flops' ``SCE`` pins: the ``SCE`` pins of the 2,020 gates and of the 6,293 scan flops reach ``tst_scan_en`` through buffers only, with no inverter (run "netlist count"; section 7).
 With ``tst_scan_en`` at 1 every gate is open and every flop shifts; with ``tst_scan_en`` at 0 each gate follows its ``GATE`` pin.
 Shift and capture are used as in release 1.0 (sections 6 and 7).
-In ``capture`` the constraints bound the gates' ``SCE`` pins at 40 ns with the flops' ``SCE`` pins: the ``scan_enable`` row holds 6,849 ``clk_core`` endpoints against release 1.0's 5,880 (run "crossing report").
+In ``capture`` the constraints bound the gates' ``SCE`` pins at 40 ns with the flops' ``SCE`` pins: the ``scan_enable`` row holds 7,904 ``clk_core`` endpoints against release 1.0's 5,880 (run "crossing report").
 
-Differences by hand-off view (run "view comparison"):
+Differences by hand-off view, in the report ``runs/handoff_diff_1.0_1.1.txt`` (run "view comparison"):
 
 .. list-table::
    :header-rows: 1
@@ -129,23 +143,23 @@ Differences by hand-off view (run "view comparison"):
    * - view
      - difference
    * - ``sundog_ebc.lef``
-     - signal pin places as above; SIZE, supply pins and obstructions unchanged
+     - antenna attributes on 657 pins; SIZE, pin names, directions, uses and 789 pin shapes, supply pins and obstructions equal
    * - ``sundog_ebc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the same 689 pins and 1,366 arcs of the same kinds in each corner; the table values differ (the table below)
+     - library and cell names, the 689 pins and their directions, and the 1,033 timing arcs equal in each corner; pin capacitances, ``max_transition`` on 346 to 348 pins, the first delay and constraint values of every arc table, and the area differ (the table below)
    * - ``sundog_ebc_func.sdc``
-     - the same 2,393 lines; new reference pins; the 50 ``apb_request_data`` endpoints renamed
+     - the same 2,091 commands in the same order; 1,360 lines change their reference pin only; 2 lines, the bound and hold exception of the 50 ``apb_request_data`` endpoints, name them with their new names
    * - ``sundog_ebc_shift.sdc``
-     - new reference pin; the 4 new flops' ``RESET_B`` pins added to the reset bypass bound (8 lines more)
+     - the same 2,081 commands in the same order; 1,362 lines change their reference pin only; 2 lines, the reset bypass bound and its hold exception, name the renamed and the 4 new flops' ``RESET_B`` pins
    * - ``sundog_ebc_capture.sdc``
-     - new reference pins; the 965 gates' ``SCE`` pins added to the ``tst_scan_en`` bound of 40 ns and to its hold exception, and the 4 new flops' ``RESET_B`` and ``SCE`` pins (1,946 lines more)
+     - the same 2,100 commands in the same order; 1,362 lines change their reference pin only; 6 lines, the bounds and hold exceptions of the ``apb_request_data`` endpoints, of the reset bypass and of ``tst_scan_en``, name the renamed flops and the 4 new flops; the 2,020 gates' ``SCE`` pins are added to the ``tst_scan_en`` bound of 40 ns and to its hold exception
    * - ``sundog_ebc.v``
-     - the 965 clock gates; 3,415 scan flops renamed: the registers of the gated groups lost their enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_`` and ``$_DFFE_PP1P_`` became ``$_DFF_PP1_``; other counts of logic cells and buffers
+     - the 2,020 clock gates; 4 more flops (6,307 against 6,303); 3,415 scan flops renamed: the registers of the gated groups lost their enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_`` and ``$_DFFE_PP1P_`` became ``$_DFF_PP1_``; other counts of logic cells and buffers
    * - ``sundog_ebc_scan_chains.txt``
-     - lengths, order and names of the flops (section 7); the same 10 lockup latches with the same names, chains and clocks
+     - lengths, order and names of the flops (section 7); the same 10 lockup latches with the same names, chains and clocks, between other flops
    * - ``sundog_ebc.gds``, the three SPEF files
      - another layout
 
-Liberty figures of the clock pins, slow corner, at the first index of each table (0 ns input transition):
+Liberty figures of the clock pins, slow corner, at the first index of each table (0 ns input transition); run "hand-off views" on both sets of views:
 
 .. list-table::
    :header-rows: 1
@@ -157,55 +171,68 @@ Liberty figures of the clock pins, slow corner, at the first index of each table
    * - maximum clock tree path, rising
      - ``clk_core``
      - 2.01043 ns
-     - 2.15451 ns
+     - 2.18269 ns
    * - maximum clock tree path, rising
      - ``clk_link``
      - 2.1495 ns
-     - 2.17668 ns
+     - 2.12834 ns
    * - minimum clock tree path, rising
      - ``clk_core``
      - 0.13158 ns
-     - 0.13283 ns
+     - 0.13299 ns
    * - minimum clock tree path, rising
      - ``clk_link``
      - 0.13004 ns
-     - 0.13074 ns
+     - 0.13824 ns
    * - minimum period
      - ``clk_core``
      - 6.77565 ns
-     - 6.49341 ns
+     - 6.77996 ns
    * - minimum period
      - ``clk_link``
      - 6.89720 ns
-     - 6.90794 ns
+     - 6.63030 ns
    * - minimum period
      - ``clk_apb``
      - 3.81906 ns
-     - 4.57193 ns
+     - 4.29855 ns
    * - minimum pulse width, high / low
      - ``clk_core``
      - 0.59496 / 0.56119 ns
-     - 0.7898 / 0.82978 ns
+     - 0.63908 / 0.59666 ns
 
-Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (sign-off ``power``):
+Cells and area of layout 1.1 (runs "census" and "utilization"):
 
 .. list-table::
    :header-rows: 1
 
-   * - layout
-     - total
-     - clock network
-     - SRAMs
-   * - layout 4023281
-     - 71.04 mW
-     - 19.60 mW
-     - 13.12 mW
-   * - layout 1.1
-     - 42.97 mW
-     - 18.16 mW
-     - 13.07 mW
+   * - class
+     - instances
+     - area
+   * - standard cells, without fill and physical cells
+     - 43,551
+     - 803,470.8 um2
+   * - of them clock-tree cells and register groups' clock gates
+     - 2,966, of them 2,020 ``sg13g2_slgcp_1``
+     - 89,624.1 um2
+   * - of them hold buffers
+     - 3,457
+     - 26,368.7 um2
+   * - of them repair and port buffers
+     - 8,752
+     - 79,871.7 um2
+   * - of them scan-enable buffers
+     - 953
+     - 7,010.8 um2
+   * - SRAMs
+     - 10
+     - 775,553.7 um2
+   * - utilization, (standard cells + macros) / core
+     -
+     - 51.63%
 
-The layout 1.1 run ends in ``FAIL`` on ``parasitics`` and ``clocks`` (section "Figures and their runs"); its ``power`` check passes with 100% of 142,946 pins annotated.
+Power and static IR drop of layout 1.1 are not given: the sign-off run on layout 1.1 had not ended (section "Figures and their runs").
+Power of layout 4023281, ``func`` mode, typical corner, the bench's ``workload`` run as activity (sign-off ``power``): 71.04 mW in total, 19.60 mW in the clock network, 13.12 mW in the SRAMs.
 
 1. Block
 --------
@@ -220,6 +247,7 @@ It has three modes, functional (``func``), scan shift (``shift``) and at-speed c
 
 The outline was fixed at RTL freeze (``flow/settings.tcl``): a die of 3552.96 x 888.30 um, aspect 4.00, with 229 rows of 3.78 um and 7,360 sites of 0.48 um, within core margins of 10.08 um at the sides and 11.34 um at the top and bottom.
 ``flow/3_pins.tcl`` places the pins by port name on their edges, at least 20 um from the corners; the interface specification, section 1, gives each port's edge.
+Each signal pin stands at its release 1.0 place and layer, taken from release 1.0's pin table ``runs/release_1.0_pins.txt``.
 Pins on the north and south edges are on Metal2 and Metal4, pins on the west edge on Metal3.
 
 This command counts the pin shapes of the hand-off LEF by edge, layer and port prefix:
@@ -248,22 +276,22 @@ Result on layout 1.1 (run "pin count"); each signal pin has one shape, so the co
    * - north
      - Metal2
      - ``smp_*``
-     - 461
+     - 491
      - channel c's 32 frame pins within the c-th sixteenth of the width
    * - north
      - Metal4
      - ``smp_*``
-     - 53
+     - 23
      - as above
    * - south
      - Metal2
      - ``lnk_*``
-     - 39
+     - 41
      - in the gap between ``u_qin`` and ``u_qout``, x from 775.10 to 818.78 um
    * - south
      - Metal4
      - ``lnk_*``
-     - 29
+     - 27
      - as above
    * - west
      - Metal3
@@ -281,27 +309,9 @@ Result on layout 1.1 (run "pin count"); each signal pin has one shape, so the co
      - 50 shapes each
      - supply straps (section 8)
 
-The west and inside rows are the same as on layout 4023281; the north and south rows differ in the split between Metal2 and Metal4.
-The pins of layout 1.1 keep their edges and regions, and most stand at another place than release 1.0's (run "LEF against release 1.0"):
-
-.. list-table::
-   :header-rows: 1
-
-   * - signal pins
-     - count
-   * - at release 1.0's place and layer
-     - 13
-   * - moved along their edge, same layer
-     - 570
-   * - moved along their edge, Metal2 to Metal4
-     - 69
-   * - moved along their edge, Metal4 to Metal2
-     - 37
-   * - total
-     - 689
-
-``flow/3_pins.tcl`` holds each pin to its edge and region and leaves its place within the region to ``place_pins``, which placed the pins of the layout 1.1 netlist elsewhere.
-The chip's routes to the block's pins must follow the layout 1.1 LEF, not release 1.0's.
+The same command on release 1.0's LEF gives the same counts.
+The comparison with release 1.0's pin table finds 0 differences in 789 port rectangles, and passes (run "LEF against release 1.0").
+The chip's routes to the block's signal pins are those of release 1.0.
 
 Signals use Metal1 to Metal5, and the power grid Metal1, Metal5 and TopMetal1; TopMetal2 is left to the chip (the specification, section 14).
 The abstract LEF (``flow/handoff/abstract.tcl``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
@@ -329,7 +339,7 @@ The clock trees lie inside the block; the chip delivers each clock to its port.
      - 327 flops and 2 SRAM clock pins
    * - ``clk_apb``
      - 20 ns
-     - multiplexer ``u_tclk_apb``; 10 delay buffers (``sg13g2_buf_4``); tree
+     - multiplexer ``u_tclk_apb``; 11 delay buffers (``sg13g2_buf_4``); tree
      - 96 flops
    * - ``clk_scan``
      - 40 ns
@@ -356,39 +366,39 @@ A clock with no tree sink in a mode is left out (the specification, section 11).
      - fast
    * - ``func``
      - ``clk_core``
-     - 2.320 / 1.796 ns
-     - 1.451 / 1.128 ns
-     - 0.962 / 0.752 ns
+     - 2.336 / 1.766 ns
+     - 1.471 / 1.115 ns
+     - 0.986 / 0.743 ns
    * - ``func``
      - ``clk_link``
-     - 2.338 / 2.011 ns
-     - 1.453 / 1.246 ns
-     - 0.974 / 0.835 ns
+     - 2.281 / 1.974 ns
+     - 1.418 / 1.217 ns
+     - 0.948 / 0.807 ns
    * - ``func``
      - ``clk_apb``
-     - 2.065 / 2.053 ns
-     - 1.280 / 1.272 ns
-     - 0.862 / 0.857 ns
+     - 2.069 / 2.063 ns
+     - 1.282 / 1.278 ns
+     - 0.863 / 0.860 ns
    * - ``capture``
      - ``clk_core``
-     - 2.320 / 1.796 ns
-     - 1.451 / 1.128 ns
-     - 0.962 / 0.752 ns
+     - 2.336 / 1.766 ns
+     - 1.471 / 1.115 ns
+     - 0.986 / 0.743 ns
    * - ``capture``
      - ``clk_link``
-     - 2.338 / 2.011 ns
-     - 1.453 / 1.246 ns
-     - 0.974 / 0.835 ns
+     - 2.281 / 1.974 ns
+     - 1.418 / 1.217 ns
+     - 0.948 / 0.807 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.180 / 2.168 ns
-     - 1.348 / 1.340 ns
-     - 0.912 / 0.906 ns
+     - 2.183 / 2.176 ns
+     - 1.350 / 1.345 ns
+     - 0.912 / 0.909 ns
    * - ``shift``
      - ``clk_scan``
-     - 2.271 / 1.718 ns
-     - 1.407 / 1.078 ns
-     - 0.948 / 0.724 ns
+     - 2.266 / 1.696 ns
+     - 1.425 / 1.069 ns
+     - 0.960 / 0.717 ns
 
 Skew over flops and SRAMs, and the largest distance of a port register from the mean arrival (flops; SRAMs where a port path has one); same run:
 
@@ -403,48 +413,48 @@ Skew over flops and SRAMs, and the largest distance of a port register from the 
      - port registers from the mean, slow
    * - ``func``
      - ``clk_core``
-     - 0.524 ns
-     - 0.323 ns
-     - 0.210 ns
-     - 0.118 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.231 ns
    * - ``func``
      - ``clk_link``
-     - 0.327 ns
-     - 0.206 ns
-     - 0.139 ns
-     - 0.067 ns
+     - 0.307 ns
+     - 0.201 ns
+     - 0.141 ns
+     - 0.053 ns
    * - ``func``
      - ``clk_apb``
-     - 0.012 ns
-     - 0.008 ns
      - 0.006 ns
-     - 0.006 ns
+     - 0.004 ns
+     - 0.004 ns
+     - 0.004 ns
    * - ``capture``
      - ``clk_core``
-     - 0.524 ns
-     - 0.323 ns
-     - 0.210 ns
-     - 0.170 ns; SRAMs 0.329 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.231 ns; SRAMs 0.339 ns
    * - ``capture``
      - ``clk_link``
-     - 0.327 ns
-     - 0.206 ns
-     - 0.139 ns
-     - 0.068 ns; SRAMs 0.244 ns
+     - 0.307 ns
+     - 0.201 ns
+     - 0.141 ns
+     - 0.060 ns; SRAMs 0.233 ns
    * - ``capture``
      - ``clk_scan``
-     - 0.012 ns
-     - 0.008 ns
      - 0.006 ns
-     - 0.006 ns
+     - 0.004 ns
+     - 0.004 ns
+     - 0.004 ns
    * - ``shift``
      - ``clk_scan``
-     - 0.553 ns
-     - 0.329 ns
-     - 0.225 ns
-     - 0.185 ns; SRAMs 0.341 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.243 ns; SRAMs 0.351 ns
 
-Skew over flops alone, slow corner, same run: 0.319 ns ``clk_core`` and 0.056 ns ``clk_link`` in ``func`` and ``capture``, 0.348 ns ``clk_scan`` in ``shift``.
+Skew over flops alone, slow corner, same run: 0.456 ns ``clk_core`` and 0.043 ns ``clk_link`` in ``func`` and ``capture``, 0.456 ns ``clk_scan`` in ``shift``.
 
 The controllers' own flops take the clock at the latest times below; same run.
 
@@ -456,16 +466,17 @@ The controllers' own flops take the clock at the latest times below; same run.
      - typical
      - fast
    * - ``clk_core``
-     - 0.206 ns
-     - 0.128 ns
-     - 0.084 ns
+     - 0.191 ns
+     - 0.119 ns
+     - 0.080 ns
    * - ``clk_link``
-     - 0.198 ns
-     - 0.123 ns
+     - 0.200 ns
+     - 0.124 ns
      - 0.082 ns
 
 Port budgets count from the mean clock arrival inside the block, midway between early and late arrival (the specification, section 13).
-For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 1.1.
+For the chip's balancing, the mean arrival at each clock's registers, from the clock port, flops on the rising edge and lockup latches on the falling edge: the column ``mean`` of the reference register table of run "clock report" on layout 1.1.
+The figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" are not given: the sign-off run on layout 1.1 had not ended.
 
 .. list-table::
    :header-rows: 1
@@ -477,29 +488,29 @@ For the chip's balancing, the mean arrival at each clock's registers, from the c
      - fast
    * - ``func``, ``capture``
      - ``clk_core``
-     - 2.065 ns
-     - 1.327 ns
-     - 0.904 ns
+     - 2.022 ns
+     - 1.276 ns
+     - 0.853 ns
    * - ``func``, ``capture``
      - ``clk_link``
-     - 2.171 ns
-     - 1.360 ns
-     - 0.920 ns
+     - 2.110 ns
+     - 1.306 ns
+     - 0.869 ns
    * - ``func``
      - ``clk_apb``
-     - 1.952 ns
-     - 1.218 ns
-     - 0.825 ns
+     - 1.958 ns
+     - 1.214 ns
+     - 0.817 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.063 ns
-     - 1.283 ns
-     - 0.873 ns
+     - 2.067 ns
+     - 1.279 ns
+     - 0.864 ns
    * - ``shift``
      - ``clk_scan``
-     - 2.003 ns
-     - 1.284 ns
-     - 0.881 ns
+     - 1.966 ns
+     - 1.238 ns
+     - 0.832 ns
 
 The chip's part of each port path has the budget of section 4, counted from the clock's arrival at the block's port plus this mean; the chip balances its own registers on these ports to that point.
 
@@ -551,16 +562,18 @@ Every port budget is written with ``-reference_pin``, the clock pin of the regis
      - reference pin
    * - ``clk_core``
      - ``func``, ``capture``
-     - ``gen_slice[3].u_slice.staging[1]$_DFF_PP0_/CLK``
+     - ``u_engine.u_drain.pend[9][5]$_DFF_PP0_/CLK``
    * - ``clk_link``
      - ``func``, ``capture``
-     - ``u_rst_link.sync_stage1$_DFF_PN0_/CLK``
+     - ``scan_lockup_3_7/GATE_N``
    * - ``clk_apb``, ``clk_scan``
      - ``func``; ``capture``
-     - ``u_apb.apb_prdata[23]$_DFFE_PP0P_/CLK``
+     - ``scan_lockup_4_8/GATE_N``
    * - ``clk_scan``
      - ``shift``
-     - ``u_ker2.read_data[20]$_DFF_PP0_/CLK``
+     - ``u_engine.u_sched.slot_weight[3][4]$_DFF_PP0_/CLK``
+
+At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it (run "clock report").
 
 Stage 14 writes these constraints in one session a mode, with the final SPEF of all three corners read and the scenes defined first, so that the reference register is the one nearest the mean on the routed arrivals; a lockup latch counts at its falling edge, as in sign-off. Sign-off resolves each corner on its own: on the layout of ``ba8dd85`` 8 of its 21 reference registers were the same, and its 150 port paths agreed with the hand-off constraints within 7.8 ps (``runs/handoff_constraints.rst``).
 
@@ -721,7 +734,67 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the reset synchronizers are bypassed in test mode (section 5)
 
 The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ`` and ``make timed-occ-failing`` on layout 4023281) gives what the first rule guards against: with the rule kept, 36 ``tst_mode`` changes a corner and no clock-path violation at either corner; with ``tst_mode`` changing at 80 phases of ``clk_core`` and the clocks running, 6 gate-latch setup violations at the slow corner.
-The run has not been repeated on layout 1.1.
+``make timed-occ-failing`` has not been repeated on layout 1.1.
+``make timed-occ`` on layout 1.1 (run "timed controllers") passes at the slow and the fast corner: 36 ``tst_mode`` changes and 17 capture requests to each controller a corner, and no clock-path timing check violation.
+Its other timing check violations are report-only: at the slow corner 178 before the first segment, 5 at synchronizer first stages and 1 on another data path, a setup check of ``u_qin.capture_data[0]$_DFF_PP0_`` at 13,490.280 ns; at the fast corner 4 at synchronizer first stages.
+The shortest high and low phases at each monitor point, over all pulses, against the limit of each clock; same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - instance and pin
+     - slow, high / low
+     - fast, high / low
+     - limit
+   * - ``clk_core_mux``
+     - ``u_occ_core.u_mux.u_cell/X``
+     - 3.503 / 3.495 ns
+     - 3.503 / 3.495 ns
+     - 3.289 ns
+   * - ``clk_core_west``
+     - ``gen_slice[0].u_slice.above$_DFFE_PP0P_/CLK``
+     - 3.506 / 3.492 ns
+     - 3.515 / 3.483 ns
+     - 3.289 ns
+   * - ``clk_core_east``
+     - ``gen_slice[15].u_slice.above$_DFFE_PP0P_/CLK``
+     - 3.487 / 3.511 ns
+     - 3.504 / 3.494 ns
+     - 3.289 ns
+   * - ``clk_link_mux``
+     - ``u_occ_link.u_mux.u_cell/X``
+     - 4.004 / 3.996 ns
+     - 4.003 / 3.997 ns
+     - 3.760 ns
+   * - ``clk_link_west``
+     - ``u_rst_link.sync_stage1$_DFF_PN0_/CLK``
+     - 3.800 / 4.200 ns
+     - 3.929 / 4.071 ns
+     - 3.760 ns
+   * - ``clk_link_east``
+     - ``u_qout.capture_data[23]$_DFF_PP0_/CLK``
+     - 3.804 / 4.196 ns
+     - 3.930 / 4.070 ns
+     - 3.760 ns
+   * - ``clk_apb_mux``
+     - ``u_tclk_apb.u_mux.u_cell/X``
+     - 10.035 / 9.965 ns
+     - 10.017 / 9.983 ns
+     - 9.400 ns
+   * - ``clk_apb_west``
+     - ``u_apb.state[1]$_DFFE_PP0P_/CLK``
+     - 9.804 / 10.196 ns
+     - 9.928 / 10.072 ns
+     - 9.400 ns
+   * - ``clk_apb_east``
+     - ``u_apb.apb_prdata[20]$_DFFE_PP0P_/CLK``
+     - 9.804 / 10.196 ns
+     - 9.929 / 10.071 ns
+     - 9.400 ns
+
+At the ``clk_link`` east leaf the high phase at the slow corner is 3.804 ns against 3.760 ns: a margin of 0.044 ns.
+The smallest margin is at ``clk_link_west``, high phase, slow corner: 3.800 ns against 3.760 ns, 0.040 ns.
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -782,6 +855,10 @@ Endpoints reached from ``rst_n`` and ``tst_scan_en``, which are static through t
 The registers that capture an SRAM's read data are masked too: the chains do not load the SRAMs' contents.
 They are not in the generated list.
 
+``make capture-test`` on layout 1.1 (run "capture test") masks 414 of the 6,293 scan flops: the 122 endpoints of the generated list, 43 synchronizer first stages and 288 SRAM capture registers, with overlaps counted once.
+It gives 8 patterns in the ``clk_core`` window and 8 in the ``clk_link`` window, each window with 47,032 bits compared and 3,312 masked.
+Results: 16 passed and 0 failed at zero delay, with the slow SDF and with the fast SDF.
+
 7. Scan
 -------
 
@@ -790,7 +867,7 @@ They are not in the generated list.
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
 - Every register group's clock gate (``sg13g2_slgcp_1``) has its ``SCE`` pin on the scan-enable tree with the flops' ``SCE`` pins, so every gate is open while ``tst_scan_en`` is 1 (the specification, section 11.3).
 
-Chains of layout 1.1 (run "layout"; the gates' ``SCE`` pins from run "netlist count"):
+Chains of layout 1.1 (run "layout"; the ``SCE`` pins from run "netlist count"; the lockup latches against release 1.0's from run "view comparison"):
 
 .. list-table::
    :header-rows: 1
@@ -800,21 +877,22 @@ Chains of layout 1.1 (run "layout"; the gates' ``SCE`` pins from run "netlist co
    * - scanned flops
      - 6,293 in 8 chains
    * - chain lengths, chains 0 to 7
-     - 786, 787, 784, 787, 789, 786, 787, 787
+     - 785, 786, 787, 786, 789, 786, 787, 787
    * - lockup latches
-     - 10, at the same domain changes and with the same names as on layout 4023281
+     - 10, with release 1.0's names, chains and clocks, between other flops
    * - unscanned flops
      - 14, the clock controllers' own, the same as on layout 4023281
    * - scan-enable tree
      - 953 buffers in 6 levels
    * - ``SCE`` pins on the scan-enable tree
-     - 6,293 flops and 965 clock gates
+     - 6,293 flops and 2,020 clock gates, each reached from ``tst_scan_en`` through buffers only
 
 Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``. The scan check of ``make own-checks-routed`` traces the chains again on the routed database, compares them with it, and writes the routed description ``build/pnr/final_scan_chains.txt``, which ``make handoff`` copies as ``sundog_ebc_scan_chains.txt``.
 It gives per chain its ports and length, each flop in shift order (position 0 next to ``tst_si``) with its functional clock, and each lockup latch with the flops and clocks on either side.
 Instance names are those of the hand-off netlist, with brackets escaped by a backslash.
 The routed description of layout 1.1 (run "scan check") gives the same lengths as stage 7.
-Against release 1.0's description it holds 4 new flops (``u_ker0.read_load`` to ``u_ker3.read_load``), 3,415 flops under new names (the suffix ``$_DFFE_PP0P_`` or ``$_DFFE_PP1P_`` became ``$_DFF_PP0_`` or ``$_DFF_PP1_``) and another order along each chain (run "view comparison"); the test program takes the chains from the layout 1.1 description.
+Against release 1.0's description it holds 4 new flops (``u_ker0.read_load`` to ``u_ker3.read_load``), 3,415 flops under new names (the suffix ``$_DFFE_PP0P_`` or ``$_DFFE_PP1P_`` became ``$_DFF_PP0_`` or ``$_DFF_PP1_``), no flop on another clock, and other lengths and another order along each chain (run "view comparison").
+The test program takes the chains from the layout 1.1 description.
 
 8. Supplies and power grid
 --------------------------
@@ -853,25 +931,11 @@ Result on layout 1.1 (run "pin count"), the same as on layout 4023281:
      - 3: y 10.71 to 140.49 um at x 2652.18 and 3108.18 um; y 479.43 to 639.45 um at x 1277.34 um
 
 The IR limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``).
-The sign-off ``ir`` check feeds each net at all its pin shapes on their highest layer, so the figure below assumes a feed at every TopMetal1 strap, the short ones included.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-     - run
-   * - static IR drop, ``VDD``
-     - 0.107% (1.28 mV)
-     - sign-off ``ir``, layout 1.1
-   * - static IR drop, ``VSS``
-     - 0.066% (0.787 mV)
-     - sign-off ``ir``, layout 1.1
-
-The block's power is given under "Release 1.1".
+The sign-off ``ir`` check feeds each net at all its pin shapes on their highest layer, so its figure assumes a feed at every TopMetal1 strap, the short ones included.
+The static IR drop of layout 1.1 is not given: the sign-off run on layout 1.1 had not ended (section "Figures and their runs").
 
 For the figure to hold, the chip's TopMetal2 straps and TopVia2 must feed every one of the 100 TopMetal1 shapes: east-west TopMetal2 straps that cross all the north-south straps, with straps over the y ranges of the short shapes above.
-A strap left unfed raises the block's drop above the figure; that drop is not measured here.
+A strap left unfed raises the block's drop above the sign-off figure; that drop is not measured here.
 The block's drop is part of the 3%, and the chip's own drop from its supply pads to the TopMetal1 straps adds to it.
 
 9. Fill and density
@@ -933,8 +997,8 @@ The density run has not been repeated on layout 4023281 or on layout 1.1.
 
 ``make handoff`` (``flow/route.mk``) writes 13 views into ``build/handoff/``.
 The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
-The views of layout 1.1 have no such list: ``make handoff-list`` has not run on them.
-``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF.
+The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: the checkout held a change to ``runs/signoff.csv`` only, the figures that a sign-off run with ``--record`` writes, which no stage of the flow reads (run "hand-off views").
+``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF; on layout 1.1 it passes with 691 pins, 789 shapes and 0 faults (run "LEF against DEF").
 
 .. list-table::
    :header-rows: 1
@@ -989,9 +1053,7 @@ Known limits
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in ``build/handoff/logs/timing_model_*.log``), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
 - The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink; the Liberty table under "Release 1.1" gives it against the maximum. Balance on the mean arrival of section 3, not on the models' minimum.
-- The signal pins of layout 1.1 stand at other places than release 1.0's, within the same edges and regions (section 2); the comparison of ``make check-lef-release`` fails on them (run "LEF against release 1.0").
 - The capture masks of record (``runs/capture_crossing_endpoints.txt``) carry release 1.0's instance names; 50 of them differ in layout 1.1 (section 6).
-- The sign-off run on layout 1.1 fails ``parasitics`` and ``clocks`` (section "Figures and their runs").
 - ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, and ``u_tclk_apb`` switches on it alone. Only the test program's rule of section 6, with the three functional clocks stopped low, keeps a ``tst_mode`` change from cutting a pulse; the block does not enforce it, and the specification, section 11.1, does not state it. Its other form, the block held in reset with the clocks stopped, is not simulated.
 - The IR figure assumes a feed at every TopMetal1 strap (section 8).
 - The block has no Activ, poly or metal fill (section 9).
