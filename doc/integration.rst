@@ -16,7 +16,7 @@ The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes 
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
 The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
 The whole sign-off run with ``--record`` on layout 1.1, at commit ``f0df0c5``, had not ended when these figures were taken: its folder held no ``report.json``.
-Its figures are left out: the static IR drop, the power and the mean clock arrivals of sign-off.
+Its figures are left out but for the power, which its power check wrote before the run ended (section "Release 1.1"): the static IR drop, the check results and the mean clock arrivals of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,10 @@ Its figures are left out: the static IR drop, the power and the mean clock arriv
      - ``build/handoff/sundog_ebc.v``
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
-     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281; for layout 1.1, ``build/signoff/final`` holds none yet
+     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281; for layout 1.1, ``build/signoff/final`` held none yet
+   * - sign-off power check
+     - the power check of the whole sign-off run with ``--record`` on layout 1.1, commit ``f0df0c5``
+     - ``build/signoff/final/power/instances.tsv``, ``power.log``, ``unannotated.txt``
    * - density
      - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
      - the run record "Density rules on the block alone"
@@ -231,8 +234,31 @@ Cells and area of layout 1.1 (runs "census" and "utilization"):
      -
      - 51.63%
 
-Power and static IR drop of layout 1.1 are not given: the sign-off run on layout 1.1 had not ended (section "Figures and their runs").
-Power of layout 4023281, ``func`` mode, typical corner, the bench's ``workload`` run as activity (sign-off ``power``): 71.04 mW in total, 19.60 mW in the clock network, 13.12 mW in the SRAMs.
+Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - total
+     - clock network
+     - SRAMs
+     - run
+   * - layout 4023281
+     - 71.04 mW
+     - 19.60 mW
+     - 13.12 mW
+     - sign-off ``power``
+   * - layout 1.1
+     - 49.68 mW
+     - not given
+     - 13.07 mW
+     - sign-off power check
+
+The layout 1.1 row is the sum of ``total_w`` over the 165,589 instances in ``build/signoff/final/power/instances.tsv``, which the power check of the sign-off run on layout 1.1 wrote before the run ended; the SRAMs are its 10 ``RM_IHPSG13_*`` instances.
+That check annotated 148,999 pins and left none unannotated (``unannotated.txt`` is empty).
+The clock network figure comes from ``report.json``, which the run had not written; the check's result is not given for the same reason.
+The static IR drop of layout 1.1 is not given (section 8).
 
 1. Block
 --------
