@@ -9,14 +9,14 @@ Figures and their runs
 
 Every measured figure below stands once, in a table or list that names its run.
 Figures are of "layout 1.1" unless a table or list names another layout. Layout 1.1 is what ``make gds`` and ``make handoff`` built at commit ``f0df0c5``: the routed layout and its hand-off views.
-The checks on layout 1.1 are those of ``make own-checks-routed`` at the same commit, ``make capture-test``, and the view comparison of the table below.
+The checks on layout 1.1 are ``make own-checks-routed`` at the same commit, ``make capture-test``, the whole sign-off run and the view comparison of the table below.
 A figure that layout 1.1 left unchanged, or whose run has not been repeated on layout 1.1, is of "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``. Each such figure says so.
 "Release 1.0's hand-off views" are those of the release layout, listed by ``make handoff-list`` at commit ``edf06fb`` (LEF SHA-256 ``6526032035a7...``).
 The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists as layout 4023281; its hand-off constraints are listed under "Hand-off constraints".
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
 The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
-The whole sign-off run with ``--record`` on layout 1.1, at commit ``f0df0c5``, had not ended when these figures were taken: its folder held no ``report.json``.
-Its figures are left out but for the power, which its power check wrote before the run ended (section "Release 1.1"): the static IR drop, the check results and the mean clock arrivals of sign-off.
+The whole sign-off run with ``--record`` on layout 1.1, at commit ``f0df0c5``, gives the verdict ``PASS``: 29 checks pass, and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` are not applicable. ``record`` wrote 17 figures to ``runs/signoff.csv`` and compared none.
+The sign-off figures of layout 1.1 below are of this run.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +68,14 @@ Its figures are left out but for the power, which its power check wrote before t
      - ``build/handoff/sundog_ebc.v``
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
-     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281; for layout 1.1, ``build/signoff/final`` held none yet
-   * - sign-off power check
-     - the power check of the whole sign-off run with ``--record`` on layout 1.1, commit ``f0df0c5``
-     - ``build/signoff/final/power/instances.tsv``, ``power.log``, ``unannotated.txt``
+     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281, ``build/signoff/final`` for layout 1.1
    * - density
      - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
      - the run record "Density rules on the block alone"
 
 ``make own-checks-routed`` on layout 1.1 passes every check: the clock report at three corners, utilization, scan flush 16 of 16, four-state 8 of 8, exceptions, closure report, census, both LEF checks, view list, and timed controllers 2 of 2.
 ``make capture-test`` on layout 1.1 passes: 16 patterns passed and 0 failed at zero delay and with the slow and the fast SDF.
-Not run on layout 1.1: ``make timed-occ-failing`` and the density run. The sign-off run had not ended.
+Not run on layout 1.1: ``make timed-occ-failing`` and the density run.
 
 Release 1.1
 -----------
@@ -234,7 +231,7 @@ Cells and area of layout 1.1 (runs "census" and "utilization"):
      -
      - 51.63%
 
-Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity:
+Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (run "sign-off"):
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +248,11 @@ Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity:
      - sign-off ``power``
    * - layout 1.1
      - 49.68 mW
-     - not given
+     - 24.87 mW
      - 13.07 mW
-     - sign-off power check
+     - sign-off ``power``
 
-The layout 1.1 row is the sum of ``total_w`` over the 165,589 instances in ``build/signoff/final/power/instances.tsv``, which the power check of the sign-off run on layout 1.1 wrote before the run ended; the SRAMs are its 10 ``RM_IHPSG13_*`` instances.
-That check annotated 148,999 pins and left none unannotated (``unannotated.txt`` is empty).
-The clock network figure comes from ``report.json``, which the run had not written; the check's result is not given for the same reason.
-The static IR drop of layout 1.1 is not given (section 8).
+The ``power`` check of layout 1.1 passes with 100% of 148,999 pins annotated.
 
 1. Block
 --------
@@ -501,8 +495,7 @@ The controllers' own flops take the clock at the latest times below; same run.
      - 0.082 ns
 
 Port budgets count from the mean clock arrival inside the block, midway between early and late arrival (the specification, section 13).
-For the chip's balancing, the mean arrival at each clock's registers, from the clock port, flops on the rising edge and lockup latches on the falling edge: the column ``mean`` of the reference register table of run "clock report" on layout 1.1.
-The figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" are not given: the sign-off run on layout 1.1 had not ended.
+For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -514,29 +507,29 @@ The figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" are not giv
      - fast
    * - ``func``, ``capture``
      - ``clk_core``
-     - 2.022 ns
-     - 1.276 ns
-     - 0.853 ns
+     - 2.066 ns
+     - 1.337 ns
+     - 0.916 ns
    * - ``func``, ``capture``
      - ``clk_link``
-     - 2.110 ns
-     - 1.306 ns
-     - 0.869 ns
+     - 2.099 ns
+     - 1.312 ns
+     - 0.884 ns
    * - ``func``
      - ``clk_apb``
-     - 1.958 ns
-     - 1.214 ns
-     - 0.817 ns
+     - 1.961 ns
+     - 1.224 ns
+     - 0.829 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.067 ns
-     - 1.279 ns
-     - 0.864 ns
+     - 2.070 ns
+     - 1.288 ns
+     - 0.876 ns
    * - ``shift``
      - ``clk_scan``
-     - 1.966 ns
-     - 1.238 ns
-     - 0.832 ns
+     - 2.011 ns
+     - 1.296 ns
+     - 0.893 ns
 
 The chip's part of each port path has the budget of section 4, counted from the clock's arrival at the block's port plus this mean; the chip balances its own registers on these ports to that point.
 
@@ -957,11 +950,25 @@ Result on layout 1.1 (run "pin count"), the same as on layout 4023281:
      - 3: y 10.71 to 140.49 um at x 2652.18 and 3108.18 um; y 479.43 to 639.45 um at x 1277.34 um
 
 The IR limit is 3% static drop on each rail (``signoff/sundog_ebc.limits.toml``).
-The sign-off ``ir`` check feeds each net at all its pin shapes on their highest layer, so its figure assumes a feed at every TopMetal1 strap, the short ones included.
-The static IR drop of layout 1.1 is not given: the sign-off run on layout 1.1 had not ended (section "Figures and their runs").
+The sign-off ``ir`` check feeds each net at all its pin shapes on their highest layer, so the figure below assumes a feed at every TopMetal1 strap, the short ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, ``VDD``
+     - 0.098% (1.18 mV)
+     - sign-off ``ir``, layout 1.1
+   * - static IR drop, ``VSS``
+     - 0.077% (0.928 mV)
+     - sign-off ``ir``, layout 1.1
+
+The block's power is given under "Release 1.1".
 
 For the figure to hold, the chip's TopMetal2 straps and TopVia2 must feed every one of the 100 TopMetal1 shapes: east-west TopMetal2 straps that cross all the north-south straps, with straps over the y ranges of the short shapes above.
-A strap left unfed raises the block's drop above the sign-off figure; that drop is not measured here.
+A strap left unfed raises the block's drop above the figure; that drop is not measured here.
 The block's drop is part of the 3%, and the chip's own drop from its supply pads to the TopMetal1 straps adds to it.
 
 9. Fill and density
