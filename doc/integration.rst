@@ -8,10 +8,15 @@ Figures and their runs
 ----------------------
 
 Every measured figure below stands once, in a table or list that names its run.
-The runs are these, on "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``.
-The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists; its hand-off constraints are listed under "Hand-off constraints".
+Figures are of "layout 1.1" unless a table or list names another layout. Layout 1.1 is what ``make gds`` and ``make handoff`` built at commit ``f0df0c5``: the routed layout and its hand-off views.
+The checks on layout 1.1 are ``make own-checks-routed`` at the same commit, ``make capture-test``, the whole sign-off run and the view comparison of the table below.
+A figure that layout 1.1 left unchanged, or whose run has not been repeated on layout 1.1, is of "layout 4023281": the routed layout and hand-off views that ``make gds`` and ``make handoff`` built from commit ``4023281``. Each such figure says so.
+"Release 1.0's hand-off views" are those of the release layout, listed by ``make handoff-list`` at commit ``edf06fb`` (LEF SHA-256 ``6526032035a7...``).
+The release layout, built at ``b3ce13f`` with the stage 12 and stage 14 changes of the hand-off review, gives the same sign-off figures, clock tables, pin counts and crossing lists as layout 4023281; its hand-off constraints are listed under "Hand-off constraints".
 To refresh the figures for another layout, repeat each run on it and replace the figures that name the run.
 The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, whose recorded figures were those of an earlier layout. The whole run with ``--record`` on the release layout, at commit ``c3c6981``, gives ``SIGNOFF PASS`` with the same figures (``runs/signoff_c3c6981.txt``).
+The whole sign-off run with ``--record`` on layout 1.1, at commit ``f0df0c5``, gives the verdict ``PASS``: 29 checks pass, and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` are not applicable. ``record`` wrote 17 figures to ``runs/signoff.csv`` and compared none.
+The sign-off figures of layout 1.1 below are of this run.
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +26,233 @@ The sign-off run on layout 4023281 passed 29 checks and failed ``record`` only, 
      - file read
    * - layout
      - ``make gds``
-     - ``build/pnr/reports/4_scan_swap.txt``, ``7_scan_stitch.txt``
+     - ``build/pnr/reports/2_macros.txt``, ``4_scan_swap.txt``, ``7_scan_stitch.txt``
    * - pin count
      - the ``awk`` commands of sections 2 and 8
      - ``build/handoff/sundog_ebc.lef``
+   * - LEF against release 1.0
+     - ``make check-lef-release``
+     - ``build/handoff_checks/lef_release.txt``
+   * - LEF against DEF
+     - ``make check-lef-pins``
+     - ``build/handoff_checks/lef_pins.txt``
    * - clock report
      - ``make clock-report-routed``
      - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt``
    * - crossing report
      - ``make exceptions``
      - ``build/pnr/reports/exceptions.txt``, ``build/pnr/reports/capture_crossing_endpoints.txt``
+   * - scan check
+     - the scan check of ``make own-checks-routed``
+     - ``build/pnr/final_scan_chains.txt``
+   * - census
+     - the census of ``make own-checks-routed``
+     - ``build/pnr/reports/census.txt``
+   * - utilization
+     - ``make utilization``, in ``make own-checks-routed``
+     - its output; it writes no report file
+   * - timed controllers
+     - ``make timed-occ``, in ``make own-checks-routed``
+     - ``build/timed/slow/sim.log``, ``build/timed/fast/sim.log``; their ``POINT`` lines and timing check summaries
+   * - capture test
+     - ``make capture-test``
+     - ``build/capture_test/run/compare_zero_delay.txt``, ``compare_timed_slow.txt``, ``compare_timed_fast.txt``
    * - hand-off views
-     - ``make handoff``
-     - ``build/handoff/``: the Liberty models, SDCs and netlist
+     - ``make handoff``; ``make handoff-list``, in ``make own-checks-routed``
+     - ``build/handoff/``: the Liberty models, SDCs, netlist and ``MANIFEST.txt``
+   * - view comparison
+     - ``python3 scripts/compare_handoff.py`` with release 1.0's hand-off views as the old folder and those of layout 1.1 as the new, the command of ``make handoff-diff``
+     - ``runs/handoff_diff_1.0_1.1.txt``
+   * - netlist count
+     - ``grep -c 'sg13g2_slgcp_1 ' build/handoff/sundog_ebc.v``, and the gates whose names end in ``_copy`` and a number counted apart; the loads of each gate's ``GCLK`` net; each ``SCE`` net of the netlist followed through its buffer drivers to its source; the instances named ``clk_link_delay*`` and ``clk_apb_delay*``
+     - ``build/handoff/sundog_ebc.v``
    * - sign-off
      - ``signoff run signoff/sundog_ebc.toml`` (the whole run)
-     - ``report.json`` in the run's folder, ``build/signoff/r1`` for layout 4023281
+     - ``report.json`` in the run's folder: ``build/signoff/r1`` for layout 4023281, ``build/signoff/final`` for layout 1.1
    * - density
      - ``signoff run runs/density.toml --only drc``, on the layout that ``make gds`` built from commit ``ba16f19`` (the layout of ``26d02c8``)
      - the run record "Density rules on the block alone"
+
+``make own-checks-routed`` on layout 1.1 passes every check: the clock report at three corners, utilization, scan flush 16 of 16, four-state 8 of 8, exceptions, closure report, census, both LEF checks, view list, and timed controllers 2 of 2.
+``make capture-test`` on layout 1.1 passes: 16 patterns passed and 0 failed at zero delay and with the slow and the fast SDF.
+Not run on layout 1.1: ``make timed-occ-failing`` and the density run.
+
+Release 1.1
+-----------
+
+Release 1.1 runs register groups of the core domain on gated clocks (the specification, section 11.3).
+The outline, macro places and supply straps are release 1.0's: ``build/pnr/reports/2_macros.txt`` gives the same macro places as on layout 4023281 (run "layout").
+What changed for the chip, layout 1.1 against release 1.0's hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout 1.1 against release 1.0
+     - run
+   * - outline
+     - unchanged: ``SIZE 3552.960 BY 888.300``
+     - LEF against release 1.0
+   * - supply pins and straps
+     - unchanged: the same 100 TopMetal1 shapes of ``VDD`` and ``VSS`` (section 8)
+     - LEF against release 1.0; pin count
+   * - signal pins
+     - unchanged: the same 689 pins at release 1.0's places, on release 1.0's layers, with the same directions (section 2); 0 differences in 789 port rectangles
+     - LEF against release 1.0
+   * - LEF against the routed DEF
+     - 691 pins and 789 shapes, 0 faults
+     - LEF against DEF
+   * - obstructions of the abstract
+     - unchanged: one shape on each of Metal1 to TopMetal1
+     - view comparison
+   * - antenna attributes of the abstract
+     - differ on 657 of the 691 pins
+     - view comparison
+   * - modes and port budgets
+     - unchanged: each hand-off constraint file holds the same commands in the same order, with the same case values and budgets; the reference pins (section 4) and the pin lists of some exceptions differ
+     - view comparison
+   * - test-program rules
+     - unchanged (section 6): the constraints that rely on them hold the same commands and bounds
+     - view comparison
+   * - capture masks
+     - the same 122 endpoints in the same rows; 50 have new instance names (section 6)
+     - crossing report
+   * - netlist ports
+     - unchanged: 29 ports, 689 bits
+     - view comparison
+   * - register groups' clock gates
+     - 2,020 ``sg13g2_slgcp_1``: 214 from the RTL (``ebc_clkgate_scan``) and 1,806 copies that the layout makes after global placement, so that one gate drives at most 4 flops lying within 60 um of each other (the specification, section 11.3); each gate's clock output drives 1 to 4 flops and no other cell; release 1.0 has none
+     - netlist count
+   * - netlist instances, without fill cells
+     - 43,562 against 50,345
+     - view comparison
+   * - scanned flops
+     - 6,293 against 6,289: ``u_ker0.read_load`` to ``u_ker3.read_load`` added (section 7)
+     - view comparison
+
+Each gate's ``SCE`` pin is on the scan-enable tree with the flops' ``SCE`` pins: the ``SCE`` pins of the 2,020 gates and of the 6,293 scan flops reach ``tst_scan_en`` through buffers only, with no inverter (run "netlist count"; section 7).
+With ``tst_scan_en`` at 1 every gate is open and every flop shifts; with ``tst_scan_en`` at 0 each gate follows its ``GATE`` pin.
+Shift and capture are used as in release 1.0 (sections 6 and 7).
+In ``capture`` the constraints bound the gates' ``SCE`` pins at 40 ns with the flops' ``SCE`` pins: the ``scan_enable`` row holds 7,904 ``clk_core`` endpoints against release 1.0's 5,880 (run "crossing report").
+
+Differences by hand-off view, in the report ``runs/handoff_diff_1.0_1.1.txt`` (run "view comparison"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - difference
+   * - ``sundog_ebc.lef``
+     - antenna attributes on 657 pins; SIZE, pin names, directions, uses and 789 pin shapes, supply pins and obstructions equal
+   * - ``sundog_ebc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - library and cell names, the 689 pins and their directions, and the 1,033 timing arcs equal in each corner; pin capacitances, ``max_transition`` on 346 to 348 pins, the first delay and constraint values of every arc table, and the area differ (the table below)
+   * - ``sundog_ebc_func.sdc``
+     - the same 2,091 commands in the same order; 1,360 lines change their reference pin only; 2 lines, the bound and hold exception of the 50 ``apb_request_data`` endpoints, name them with their new names
+   * - ``sundog_ebc_shift.sdc``
+     - the same 2,081 commands in the same order; 1,362 lines change their reference pin only; 2 lines, the reset bypass bound and its hold exception, name the renamed and the 4 new flops' ``RESET_B`` pins
+   * - ``sundog_ebc_capture.sdc``
+     - the same 2,100 commands in the same order; 1,362 lines change their reference pin only; 6 lines, the bounds and hold exceptions of the ``apb_request_data`` endpoints, of the reset bypass and of ``tst_scan_en``, name the renamed flops and the 4 new flops; the 2,020 gates' ``SCE`` pins are added to the ``tst_scan_en`` bound of 40 ns and to its hold exception
+   * - ``sundog_ebc.v``
+     - the 2,020 clock gates; 4 more flops (6,307 against 6,303); 3,415 scan flops renamed: the registers of the gated groups lost their enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_`` and ``$_DFFE_PP1P_`` became ``$_DFF_PP1_``; other counts of logic cells and buffers
+   * - ``sundog_ebc_scan_chains.txt``
+     - lengths, order and names of the flops (section 7); the same 10 lockup latches with the same names, chains and clocks, between other flops
+   * - ``sundog_ebc.gds``, the three SPEF files
+     - another layout
+
+Liberty figures of the clock pins, slow corner, at the first index of each table (0 ns input transition); run "hand-off views" on both sets of views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock
+     - release 1.0
+     - layout 1.1
+   * - maximum clock tree path, rising
+     - ``clk_core``
+     - 2.01043 ns
+     - 2.18269 ns
+   * - maximum clock tree path, rising
+     - ``clk_link``
+     - 2.1495 ns
+     - 2.12834 ns
+   * - minimum clock tree path, rising
+     - ``clk_core``
+     - 0.13158 ns
+     - 0.13299 ns
+   * - minimum clock tree path, rising
+     - ``clk_link``
+     - 0.13004 ns
+     - 0.13824 ns
+   * - minimum period
+     - ``clk_core``
+     - 6.77565 ns
+     - 6.77996 ns
+   * - minimum period
+     - ``clk_link``
+     - 6.89720 ns
+     - 6.63030 ns
+   * - minimum period
+     - ``clk_apb``
+     - 3.81906 ns
+     - 4.29855 ns
+   * - minimum pulse width, high / low
+     - ``clk_core``
+     - 0.59496 / 0.56119 ns
+     - 0.63908 / 0.59666 ns
+
+Cells and area of layout 1.1 (runs "census" and "utilization"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area
+   * - standard cells, without fill and physical cells
+     - 43,551
+     - 803,470.8 um2
+   * - of them clock-tree cells and register groups' clock gates
+     - 2,966, of them 2,020 ``sg13g2_slgcp_1``
+     - 89,624.1 um2
+   * - of them hold buffers
+     - 3,457
+     - 26,368.7 um2
+   * - of them repair and port buffers
+     - 8,752
+     - 79,871.7 um2
+   * - of them scan-enable buffers
+     - 953
+     - 7,010.8 um2
+   * - SRAMs
+     - 10
+     - 775,553.7 um2
+   * - utilization, (standard cells + macros) / core
+     -
+     - 51.63%
+
+Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (run "sign-off"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - total
+     - clock network
+     - SRAMs
+     - run
+   * - layout 4023281
+     - 71.04 mW
+     - 19.60 mW
+     - 13.12 mW
+     - sign-off ``power``
+   * - layout 1.1
+     - 49.68 mW
+     - 24.87 mW
+     - 13.07 mW
+     - sign-off ``power``
+
+The ``power`` check of layout 1.1 passes with 100% of 148,999 pins annotated.
 
 1. Block
 --------
@@ -54,6 +267,7 @@ It has three modes, functional (``func``), scan shift (``shift``) and at-speed c
 
 The outline was fixed at RTL freeze (``flow/settings.tcl``): a die of 3552.96 x 888.30 um, aspect 4.00, with 229 rows of 3.78 um and 7,360 sites of 0.48 um, within core margins of 10.08 um at the sides and 11.34 um at the top and bottom.
 ``flow/3_pins.tcl`` places the pins by port name on their edges, at least 20 um from the corners; the interface specification, section 1, gives each port's edge.
+Each signal pin stands at its release 1.0 place and layer, taken from release 1.0's pin table ``runs/release_1.0_pins.txt``.
 Pins on the north and south edges are on Metal2 and Metal4, pins on the west edge on Metal3.
 
 This command counts the pin shapes of the hand-off LEF by edge, layer and port prefix:
@@ -69,7 +283,7 @@ This command counts the pin shapes of the hand-off LEF by edge, layer and port p
        print edge, layer, group
    }' build/handoff/sundog_ebc.lef | sort | uniq -c
 
-Result on layout 4023281 (run "pin count"); each signal pin has one shape, so the counts are pins:
+Result on layout 1.1 (run "pin count"); each signal pin has one shape, so the counts are pins:
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +329,10 @@ Result on layout 4023281 (run "pin count"); each signal pin has one shape, so th
      - 50 shapes each
      - supply straps (section 8)
 
+The same command on release 1.0's LEF gives the same counts.
+The comparison with release 1.0's pin table finds 0 differences in 789 port rectangles, and passes (run "LEF against release 1.0").
+The chip's routes to the block's signal pins are those of release 1.0.
+
 Signals use Metal1 to Metal5, and the power grid Metal1, Metal5 and TopMetal1; TopMetal2 is left to the chip (the specification, section 14).
 The abstract LEF (``flow/handoff/abstract.tcl``) obstructs Metal1 to TopMetal1 over the whole block, so the chip routes across it on TopMetal2 only.
 
@@ -133,8 +351,8 @@ The clock trees lie inside the block; the chip delivers each clock to its port.
      - sinks
    * - ``clk_core``
      - 6.998 ns
-     - clock gate (``sg13g2_lgcp_1``) and multiplexer (``sg13g2_mux2_2``) of ``u_occ_core``; feeder, root, branches, columns and 16 taps of ``sg13g2_buf_16``; leaf tree
-     - 5,866 flops and 14 SRAM clock pins
+     - clock gate (``sg13g2_lgcp_1``) and multiplexer (``sg13g2_mux2_2``) of ``u_occ_core``; feeder, root, branches, columns and 16 taps of ``sg13g2_buf_16``; leaf tree, in which the register groups' clock gates (``sg13g2_slgcp_1``, section "Release 1.1") drive the gated flops
+     - 5,870 flops and 14 SRAM clock pins
    * - ``clk_link``
      - 8.0 ns
      - clock gate and multiplexer of ``u_occ_link``; 9 delay buffers (``sg13g2_buf_4``); tree
@@ -146,14 +364,16 @@ The clock trees lie inside the block; the chip delivers each clock to its port.
    * - ``clk_scan``
      - 40 ns
      - port buffer (``sg13g2_buf_8``) to the three multiplexers above
-     - in ``shift`` every scanned flop (6,289) and 16 SRAM clock pins; in ``capture`` the APB domain's 96 flops
+     - in ``shift`` every scanned flop (6,293) and 16 SRAM clock pins; in ``capture`` the APB domain's 96 flops
 
-The sink counts are the clock report's; the buffers are those of the hand-off netlist (run "hand-off views").
+The sink counts are the clock report's; the buffers and gates are those of the hand-off netlist (runs "hand-off views" and "netlist count"), on layout 1.1.
+The ``clk_link`` row is the same as on layout 4023281.
+The clock report counts the clock gates with the tree cells, not as sinks; the flops behind them are sinks.
 The controllers ``u_occ_core`` and ``u_occ_link`` each have 7 flops of their own, clocked ahead of the gate through one ``sg13g2_buf_4``; they are not tree sinks (the specification, section 11.1).
 The delay buffers bring the link and APB trees to the core tree's arrival for scan shift.
 The limits are an insertion delay under 3.0 ns, controller included, in every mode, and a skew within a domain of at most 0.6 ns (the specification, section 13).
 
-Insertion delay: the latest and the earliest late arrival of a rising edge at a tree sink, from the clock port, derates of the SDC included; run "clock report" on layout 4023281.
+Insertion delay: the latest and the earliest late arrival of a rising edge at a tree sink, from the clock port, derates of the SDC included; run "clock report" on layout 1.1.
 A clock with no tree sink in a mode is left out (the specification, section 11).
 
 .. list-table::
@@ -166,39 +386,39 @@ A clock with no tree sink in a mode is left out (the specification, section 11).
      - fast
    * - ``func``
      - ``clk_core``
-     - 2.155 / 1.822 ns
-     - 1.361 / 1.149 ns
-     - 0.915 / 0.771 ns
+     - 2.336 / 1.766 ns
+     - 1.471 / 1.115 ns
+     - 0.986 / 0.743 ns
    * - ``func``
      - ``clk_link``
-     - 2.303 / 2.076 ns
-     - 1.425 / 1.284 ns
-     - 0.953 / 0.856 ns
+     - 2.281 / 1.974 ns
+     - 1.418 / 1.217 ns
+     - 0.948 / 0.807 ns
    * - ``func``
      - ``clk_apb``
-     - 2.041 / 2.030 ns
-     - 1.266 / 1.260 ns
-     - 0.854 / 0.851 ns
+     - 2.069 / 2.063 ns
+     - 1.282 / 1.278 ns
+     - 0.863 / 0.860 ns
    * - ``capture``
      - ``clk_core``
-     - 2.155 / 1.822 ns
-     - 1.361 / 1.149 ns
-     - 0.915 / 0.771 ns
+     - 2.336 / 1.766 ns
+     - 1.471 / 1.115 ns
+     - 0.986 / 0.743 ns
    * - ``capture``
      - ``clk_link``
-     - 2.303 / 2.076 ns
-     - 1.425 / 1.284 ns
-     - 0.953 / 0.856 ns
+     - 2.281 / 1.974 ns
+     - 1.418 / 1.217 ns
+     - 0.948 / 0.807 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.152 / 2.141 ns
-     - 1.332 / 1.326 ns
-     - 0.903 / 0.899 ns
+     - 2.183 / 2.176 ns
+     - 1.350 / 1.345 ns
+     - 0.912 / 0.909 ns
    * - ``shift``
      - ``clk_scan``
-     - 2.232 / 1.765 ns
-     - 1.377 / 1.110 ns
-     - 0.926 / 0.748 ns
+     - 2.266 / 1.696 ns
+     - 1.425 / 1.069 ns
+     - 0.960 / 0.717 ns
 
 Skew over flops and SRAMs, and the largest distance of a port register from the mean arrival (flops; SRAMs where a port path has one); same run:
 
@@ -213,51 +433,69 @@ Skew over flops and SRAMs, and the largest distance of a port register from the 
      - port registers from the mean, slow
    * - ``func``
      - ``clk_core``
-     - 0.333 ns
-     - 0.212 ns
-     - 0.145 ns
-     - 0.034 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.231 ns
    * - ``func``
      - ``clk_link``
-     - 0.227 ns
+     - 0.307 ns
+     - 0.201 ns
      - 0.141 ns
-     - 0.097 ns
-     - 0.083 ns
+     - 0.053 ns
    * - ``func``
      - ``clk_apb``
-     - 0.011 ns
      - 0.006 ns
-     - 0.003 ns
-     - 0.006 ns
+     - 0.004 ns
+     - 0.004 ns
+     - 0.004 ns
    * - ``capture``
      - ``clk_core``
-     - 0.333 ns
-     - 0.212 ns
-     - 0.145 ns
-     - 0.107 ns; SRAMs 0.205 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.231 ns; SRAMs 0.339 ns
    * - ``capture``
      - ``clk_link``
-     - 0.227 ns
+     - 0.307 ns
+     - 0.201 ns
      - 0.141 ns
-     - 0.097 ns
-     - 0.083 ns; SRAMs 0.132 ns
+     - 0.060 ns; SRAMs 0.233 ns
    * - ``capture``
      - ``clk_scan``
-     - 0.011 ns
      - 0.006 ns
-     - 0.003 ns
-     - 0.006 ns
+     - 0.004 ns
+     - 0.004 ns
+     - 0.004 ns
    * - ``shift``
      - ``clk_scan``
-     - 0.468 ns
-     - 0.266 ns
-     - 0.178 ns
-     - 0.228 ns; SRAMs 0.220 ns
+     - 0.569 ns
+     - 0.356 ns
+     - 0.243 ns
+     - 0.243 ns; SRAMs 0.351 ns
 
-The controllers' own flops take the clock at 0.193 ns (``clk_core``) and 0.194 ns (``clk_link``) at the slow corner, 0.121 ns at the typical and 0.081 ns at the fast corner; same run.
+Skew over flops alone, slow corner, same run: 0.456 ns ``clk_core`` and 0.043 ns ``clk_link`` in ``func`` and ``capture``, 0.456 ns ``clk_scan`` in ``shift``.
+
+The controllers' own flops take the clock at the latest times below; same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 0.191 ns
+     - 0.119 ns
+     - 0.080 ns
+   * - ``clk_link``
+     - 0.200 ns
+     - 0.124 ns
+     - 0.082 ns
 
 Port budgets count from the mean clock arrival inside the block, midway between early and late arrival (the specification, section 13).
-For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 4023281.
+For the chip's balancing, the mean arrival at each clock's registers, from the clock port: the figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` of run "sign-off" on layout 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -269,29 +507,29 @@ For the chip's balancing, the mean arrival at each clock's registers, from the c
      - fast
    * - ``func``, ``capture``
      - ``clk_core``
-     - 1.930 ns
-     - 1.247 ns
-     - 0.855 ns
+     - 2.066 ns
+     - 1.337 ns
+     - 0.916 ns
    * - ``func``, ``capture``
      - ``clk_link``
-     - 2.100 ns
-     - 1.309 ns
-     - 0.879 ns
+     - 2.099 ns
+     - 1.312 ns
+     - 0.884 ns
    * - ``func``
      - ``clk_apb``
-     - 1.919 ns
-     - 1.197 ns
-     - 0.810 ns
+     - 1.961 ns
+     - 1.224 ns
+     - 0.829 ns
    * - ``capture``
      - ``clk_scan``
-     - 2.024 ns
-     - 1.258 ns
-     - 0.856 ns
+     - 2.070 ns
+     - 1.288 ns
+     - 0.876 ns
    * - ``shift``
      - ``clk_scan``
-     - 1.895 ns
-     - 1.217 ns
-     - 0.839 ns
+     - 2.011 ns
+     - 1.296 ns
+     - 0.893 ns
 
 The chip's part of each port path has the budget of section 4, counted from the clock's arrival at the block's port plus this mean; the chip balances its own registers on these ports to that point.
 
@@ -333,7 +571,7 @@ Hand-off constraints
 
 ``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them out: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
 They time the block from the hand-off netlist and SPEF.
-Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 4023281 (run "hand-off views"):
+Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 1.1 (run "hand-off views"):
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +581,18 @@ Every port budget is written with ``-reference_pin``, the clock pin of the regis
      - reference pin
    * - ``clk_core``
      - ``func``, ``capture``
-     - ``gen_slice[8].u_slice.x1_data[4]$_DFF_PP0_/CLK``
+     - ``u_engine.u_drain.pend[9][5]$_DFF_PP0_/CLK``
    * - ``clk_link``
      - ``func``, ``capture``
-     - ``scan_lockup_2_5/GATE_N``
+     - ``scan_lockup_3_7/GATE_N``
    * - ``clk_apb``, ``clk_scan``
      - ``func``; ``capture``
-     - ``scan_lockup_2_4/GATE_N``
+     - ``scan_lockup_4_8/GATE_N``
    * - ``clk_scan``
      - ``shift``
-     - ``gen_slice[7].u_slice.thresh[16]$_DFFE_PP0P_/CLK``
+     - ``u_engine.u_sched.slot_weight[3][4]$_DFF_PP0_/CLK``
+
+At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it (run "clock report").
 
 Stage 14 writes these constraints in one session a mode, with the final SPEF of all three corners read and the scenes defined first, so that the reference register is the one nearest the mean on the routed arrivals; a lockup latch counts at its falling edge, as in sign-off. Sign-off resolves each corner on its own: on the layout of ``ba8dd85`` 8 of its 21 reference registers were the same, and its 150 port paths agreed with the hand-off constraints within 7.8 ps (``runs/handoff_constraints.rst``).
 
@@ -360,6 +600,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each budget is the maximum input and output delay from the mean clock arrival; the minimum is 0 ns from the same point (the specification, section 13).
+The budgets are release 1.0's: the hand-off constraints of layout 1.1 give every port the same values (run "view comparison").
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +753,67 @@ T1 is the period of the controller whose request comes first, T2 that of the oth
      - the reset synchronizers are bypassed in test mode (section 5)
 
 The run record "Clock controllers on the routed netlist, with delays" (``make timed-occ`` and ``make timed-occ-failing`` on layout 4023281) gives what the first rule guards against: with the rule kept, 36 ``tst_mode`` changes a corner and no clock-path violation at either corner; with ``tst_mode`` changing at 80 phases of ``clk_core`` and the clocks running, 6 gate-latch setup violations at the slow corner.
+``make timed-occ-failing`` has not been repeated on layout 1.1.
+``make timed-occ`` on layout 1.1 (run "timed controllers") passes at the slow and the fast corner: 36 ``tst_mode`` changes and 17 capture requests to each controller a corner, and no clock-path timing check violation.
+Its other timing check violations are report-only: at the slow corner 178 before the first segment, 5 at synchronizer first stages and 1 on another data path, a setup check of ``u_qin.capture_data[0]$_DFF_PP0_`` at 13,490.280 ns; at the fast corner 4 at synchronizer first stages.
+The shortest high and low phases at each monitor point, over all pulses, against the limit of each clock; same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - instance and pin
+     - slow, high / low
+     - fast, high / low
+     - limit
+   * - ``clk_core_mux``
+     - ``u_occ_core.u_mux.u_cell/X``
+     - 3.503 / 3.495 ns
+     - 3.503 / 3.495 ns
+     - 3.289 ns
+   * - ``clk_core_west``
+     - ``gen_slice[0].u_slice.above$_DFFE_PP0P_/CLK``
+     - 3.506 / 3.492 ns
+     - 3.515 / 3.483 ns
+     - 3.289 ns
+   * - ``clk_core_east``
+     - ``gen_slice[15].u_slice.above$_DFFE_PP0P_/CLK``
+     - 3.487 / 3.511 ns
+     - 3.504 / 3.494 ns
+     - 3.289 ns
+   * - ``clk_link_mux``
+     - ``u_occ_link.u_mux.u_cell/X``
+     - 4.004 / 3.996 ns
+     - 4.003 / 3.997 ns
+     - 3.760 ns
+   * - ``clk_link_west``
+     - ``u_rst_link.sync_stage1$_DFF_PN0_/CLK``
+     - 3.800 / 4.200 ns
+     - 3.929 / 4.071 ns
+     - 3.760 ns
+   * - ``clk_link_east``
+     - ``u_qout.capture_data[23]$_DFF_PP0_/CLK``
+     - 3.804 / 4.196 ns
+     - 3.930 / 4.070 ns
+     - 3.760 ns
+   * - ``clk_apb_mux``
+     - ``u_tclk_apb.u_mux.u_cell/X``
+     - 10.035 / 9.965 ns
+     - 10.017 / 9.983 ns
+     - 9.400 ns
+   * - ``clk_apb_west``
+     - ``u_apb.state[1]$_DFFE_PP0P_/CLK``
+     - 9.804 / 10.196 ns
+     - 9.928 / 10.072 ns
+     - 9.400 ns
+   * - ``clk_apb_east``
+     - ``u_apb.apb_prdata[20]$_DFFE_PP0P_/CLK``
+     - 9.804 / 10.196 ns
+     - 9.929 / 10.071 ns
+     - 9.400 ns
+
+At the ``clk_link`` east leaf the high phase at the slow corner is 3.804 ns against 3.760 ns: a margin of 0.044 ns.
+The smallest margin is at ``clk_link_west``, high phase, slow corner: 3.800 ns against 3.760 ns, 0.040 ns.
 
 Masks for capture
 ~~~~~~~~~~~~~~~~~
@@ -519,7 +821,7 @@ Masks for capture
 In ``capture``, every endpoint of a path between ``clk_core`` and ``clk_link``, and between either and ``clk_scan``, is a synchronizer's first stage or a register that takes qualified data across clocks.
 The test program masks these endpoints.
 ``scripts/report_exceptions.tcl`` (``make exceptions``) lists them, one a line with instance, pin, row of the crossing table (the specification, section 11.2), class and clocks, in ``build/pnr/reports/capture_crossing_endpoints.txt``; the list of record is its copy ``runs/capture_crossing_endpoints.txt``.
-The list of layout 4023281 (run "crossing report") holds 122 endpoints, all ``D`` pins:
+The list of layout 1.1 (run "crossing report") holds 122 endpoints, all ``D`` pins, in the same rows and numbers as the list of layout 4023281:
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +868,15 @@ The list of layout 4023281 (run "crossing report") holds 122 endpoints, all ``D`
      - 33
 
 The same run finds no path between two clocks without an exception.
+The 50 ``apb_request_data`` endpoints (``u_regs.op_addr``, ``op_wdata``, ``op_write`` and ``thresh_chan``) have new instance names in layout 1.1: their registers run on a gated clock and have no enable, so ``$_DFFE_PP0P_`` became ``$_DFF_PP0_``. The other 72 names are the same.
+The list of record, ``runs/capture_crossing_endpoints.txt``, is that of layout 4023281; the masks for layout 1.1 take the names from the generated list.
 Endpoints reached from ``rst_n`` and ``tst_scan_en``, which are static through the window, and the controllers' request synchronizers, which are not scanned, are left out of the list, as are the ``tst_so`` ports.
 The registers that capture an SRAM's read data are masked too: the chains do not load the SRAMs' contents.
 They are not in the generated list.
+
+``make capture-test`` on layout 1.1 (run "capture test") masks 414 of the 6,293 scan flops: the 122 endpoints of the generated list, 43 synchronizer first stages and 288 SRAM capture registers, with overlaps counted once.
+It gives 8 patterns in the ``clk_core`` window and 8 in the ``clk_link`` window, each window with 47,032 bits compared and 3,312 masked.
+Results: 16 passed and 0 failed at zero delay, with the slow SDF and with the fast SDF.
 
 7. Scan
 -------
@@ -576,8 +884,9 @@ They are not in the generated list.
 - Eight chains, ``tst_si[i]`` to ``tst_so[i]``, shifted on ``clk_scan`` with ``tst_mode`` 1 and ``tst_scan_en`` 1 (the specification, section 12).
 - Chains are stitched by location after global placement, with lengths within 10% of each other. A lockup latch (``sg13g2_dllrq_1``) stands at every change of clock domain; along a chain the domains follow in the order ``clk_apb``, ``clk_link``, ``clk_core`` (``flow/settings.tcl``).
 - The clock controllers' flops are not scanned. Every SRAM holds ``MEN`` low while ``tst_scan_en`` is 1 and keeps its contents.
+- Every register group's clock gate (``sg13g2_slgcp_1``) has its ``SCE`` pin on the scan-enable tree with the flops' ``SCE`` pins, so every gate is open while ``tst_scan_en`` is 1 (the specification, section 11.3).
 
-Chains of layout 4023281 (run "layout"):
+Chains of layout 1.1 (run "layout"; the ``SCE`` pins from run "netlist count"; the lockup latches against release 1.0's from run "view comparison"):
 
 .. list-table::
    :header-rows: 1
@@ -585,19 +894,24 @@ Chains of layout 4023281 (run "layout"):
    * - item
      - figure
    * - scanned flops
-     - 6,289 in 8 chains
+     - 6,293 in 8 chains
    * - chain lengths, chains 0 to 7
-     - 786, 788, 784, 775, 797, 786, 786, 787
+     - 785, 786, 787, 786, 789, 786, 787, 787
    * - lockup latches
-     - 10
+     - 10, with release 1.0's names, chains and clocks, between other flops
    * - unscanned flops
-     - 14, the clock controllers' own
+     - 14, the clock controllers' own, the same as on layout 4023281
    * - scan-enable tree
-     - 922 buffers in 6 levels
+     - 953 buffers in 6 levels
+   * - ``SCE`` pins on the scan-enable tree
+     - 6,293 flops and 2,020 clock gates, each reached from ``tst_scan_en`` through buffers only
 
 Stage 7 (``flow/7_scan_stitch.tcl``) writes the chain description ``build/pnr/scan_chains.txt``. The scan check of ``make own-checks-routed`` traces the chains again on the routed database, compares them with it, and writes the routed description ``build/pnr/final_scan_chains.txt``, which ``make handoff`` copies as ``sundog_ebc_scan_chains.txt``.
 It gives per chain its ports and length, each flop in shift order (position 0 next to ``tst_si``) with its functional clock, and each lockup latch with the flops and clocks on either side.
 Instance names are those of the hand-off netlist, with brackets escaped by a backslash.
+The routed description of layout 1.1 (run "scan check") gives the same lengths as stage 7.
+Against release 1.0's description it holds 4 new flops (``u_ker0.read_load`` to ``u_ker3.read_load``), 3,415 flops under new names (the suffix ``$_DFFE_PP0P_`` or ``$_DFFE_PP1P_`` became ``$_DFF_PP0_`` or ``$_DFF_PP1_``), no flop on another clock, and other lengths and another order along each chain (run "view comparison").
+The test program takes the chains from the layout 1.1 description.
 
 8. Supplies and power grid
 --------------------------
@@ -617,7 +931,7 @@ This command sorts the supply pin shapes of the hand-off LEF by net, width and l
        else print pin, "width", $4 - $2, "short, x", $2, "y", $3, "to", $5
    }' build/handoff/sundog_ebc.lef | sort | uniq -c
 
-Result on layout 4023281 (run "pin count"):
+Result on layout 1.1 (run "pin count"), the same as on layout 4023281:
 
 .. list-table::
    :header-rows: 1
@@ -645,14 +959,13 @@ The sign-off ``ir`` check feeds each net at all its pin shapes on their highest 
      - value
      - run
    * - static IR drop, ``VDD``
-     - 0.097% (1.16 mV)
-     - sign-off ``ir``, layout 4023281
+     - 0.098% (1.18 mV)
+     - sign-off ``ir``, layout 1.1
    * - static IR drop, ``VSS``
-     - 0.082% (0.981 mV)
-     - sign-off ``ir``, layout 4023281
-   * - power, ``func`` mode, typical corner, the bench's ``workload`` run as activity
-     - 71.04 mW, of which 19.60 mW in the clock network and 13.12 mW in the SRAMs
-     - sign-off ``power``, layout 4023281
+     - 0.077% (0.928 mV)
+     - sign-off ``ir``, layout 1.1
+
+The block's power is given under "Release 1.1".
 
 For the figure to hold, the chip's TopMetal2 straps and TopVia2 must feed every one of the 100 TopMetal1 shapes: east-west TopMetal2 straps that cross all the north-south straps, with straps over the y ranges of the short shapes above.
 A strap left unfed raises the block's drop above the figure; that drop is not measured here.
@@ -662,7 +975,7 @@ The block's drop is part of the 3%, and the chip's own drop from its supply pads
 -------------------
 
 The block holds filler cells but no Activ, poly or metal fill, and fill is left to the chip.
-The kit's density rules, run once on the block alone (run "density", on the layout of ``26d02c8``, not on layout 4023281), fail the global minimum density of every layer but GatPoly:
+The kit's density rules, run once on the block alone (run "density", on the layout of ``26d02c8``, not on layout 4023281 or layout 1.1), fail the global minimum density of every layer but GatPoly:
 
 .. list-table::
    :header-rows: 1
@@ -710,14 +1023,15 @@ The kit's density rules, run once on the block alone (run "density", on the layo
 
 The chip's fill step must add Activ, poly and Metal1 to TopMetal1 fill over the block.
 Fill in Metal1 to Metal5 adds coupling that the hand-off SPEF does not hold; the chip's timing after fill needs parasitics extracted with it.
-The density run has not been repeated on layout 4023281.
+The density run has not been repeated on layout 4023281 or on layout 1.1.
 
 10. Hand-off views
 ------------------
 
 ``make handoff`` (``flow/route.mk``) writes 13 views into ``build/handoff/``.
 The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
-``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF.
+The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: the checkout held a change to ``runs/signoff.csv`` only, the figures that a sign-off run with ``--record`` writes, which no stage of the flow reads (run "hand-off views").
+``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF; on layout 1.1 it passes with 691 pins, 789 shapes and 0 faults (run "LEF against DEF").
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +1085,8 @@ Known limits
 - The SRAMs' BIST inputs are tied inactive; no memory BIST reaches the ports.
 - The Liberty models cover ``func`` mode only; ``shift`` and ``capture`` are timed from the netlist, SPEF and mode SDCs.
 - The Liberty models leave out the path exceptions with ``-to`` (the model writer says so in ``build/handoff/logs/timing_model_*.log``), so ``rst_n``, ``tst_cap_core`` and ``tst_cap_link`` carry setup and hold checks against the functional clocks, where the block bounds them by a maximum delay with no hold check. The chip cuts those checks, as the ports are asynchronous.
-- The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink: at the slow corner and 0 ns input transition it is 0.13158 ns and 0.13004 ns, against a maximum of 2.01043 ns and 2.1495 ns (run "hand-off views"). Balance on the mean arrival of section 3, not on the models' minimum.
+- The models' minimum clock tree path of ``clk_core`` and ``clk_link`` ends at the controllers' own flops (section 3), not at a tree sink; the Liberty table under "Release 1.1" gives it against the maximum. Balance on the mean arrival of section 3, not on the models' minimum.
+- The capture masks of record (``runs/capture_crossing_endpoints.txt``) carry release 1.0's instance names; 50 of them differ in layout 1.1 (section 6).
 - ``tst_mode`` reaches the gate latches of ``u_occ_core`` and ``u_occ_link`` with no timing check in any mode, and ``u_tclk_apb`` switches on it alone. Only the test program's rule of section 6, with the three functional clocks stopped low, keeps a ``tst_mode`` change from cutting a pulse; the block does not enforce it, and the specification, section 11.1, does not state it. Its other form, the block held in reset with the clocks stopped, is not simulated.
 - The IR figure assumes a feed at every TopMetal1 strap (section 8).
 - The block has no Activ, poly or metal fill (section 9).
