@@ -216,6 +216,16 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers
      - -
      - ``clock_gating.rst``
+   * - release 1.1 layout: gate copies of 4 flops within 60 um, early reset clock 2 levels up
+     - f0df0c5
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks, 49.68 mW; own checks pass (clock reports at three corners, utilization 51.63%, flush 16 of 16, four-state 8 of 8, exceptions, closure report, census, LEF against the DEF and against release 1.0's pins, view list, timed controllers 2 of 2); capture test 0 mismatches
+     - +0.203 (sign-off)
+     - 0
+     - +0.095
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 803,476
+     - ``signoff_f0df0c5.txt``, ``power.rst``, ``clock_gating.rst``, ``clocks_routed_*.txt``, ``clocks_cts_*.txt``, ``closure_*.txt``, ``capture_test.rst``, ``timed_occ.rst``, ``correlation.rst``
 
 Closure by class
 ----------------

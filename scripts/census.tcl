@@ -48,7 +48,7 @@ set classes [list \
         [list {scan_enable_buf_*}] [list {sg13g2_buf_*}] {} \
     lockup "lockup latches (stage 7)" \
         [list {scan_lockup_[0-9]*_[0-9]*}] [list $lockup_cell] {} \
-    clock "clock-tree cells (stage 9) and register groups' clock gates (RTL, copied in stage 9)" \
+    clock "clock-tree cells (stage 9) and register groups' clock gates (RTL, copied in stage 8)" \
         [list {clkbuf_*} {clk_core_root*} {clk_core_feeder*} {clk_core_branch*} {clk_core_column*} \
             {clk_core_tap_*} {clk_*_registers*} {clk_scan_port_buffer*} {clk_*_delay[0-9]*} \
             {sram_clock[0-9]*} {early_clock[0-9]*} {*_gate.u_cell} {*_gate.u_cell_copy[0-9]*}] \
