@@ -177,7 +177,7 @@ Release 1.0 was read again with one ``make signoff`` from a clean clone. The pla
    * - RR-1
      - The flow's timer read func setup 0.08 to 0.17 ns worse than sign-off on the release layout (+0.222 ns against +0.392 ns), with no stated cause. Clock-gate enable slack rests on that timer.
      - medium
-     - RR1_FIX
+     - Cause found by changing one setting at a time on the release layout: the flow read the kit's standard-cell Liberty (revision 0.1.4) and sign-off the platform's (0.1.3), 0.120 to 0.252 ns on the 10 worst func paths; the rest is the flow's own extraction (within 2 ps with sign-off's SPEF). The flow now reads the platform's Liberty. On the release 1.1 layout 12 of 30 endpoints lie within 20 ps and the rest within 30 ps but one (70 ps); this stays open.
      - ``runs/correlation.rst`` (``make correlate``).
    * - RR-2
      - No spare cells: a functional fix after tape-out needs new base layers.
