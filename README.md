@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.1** is commit `836c2df`. It recovers power by clock gating and is a drop-in replacement for release 1.0: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The figures below were taken on the layout that `make gds` built at commit `f0df0c5`; the later commits up to `836c2df` change documents, run records and own-check scripts only, not the flow, constraints or RTL.
+**Release 1.1** is the commit that the release record below names. It recovers power by clock gating and is a drop-in replacement for release 1.0: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The figures below were taken on the layout that `make gds` built at commit `f0df0c5`; the later commits up to the release change documents, run records, own-check scripts and the equivalence job's netlist copy only, not the flow, constraints or RTL.
 
 **Release 1.0** is commit `fb13d8a` (also tagged `v1.0`) and stays buildable from that commit. Its figures are in [runs/release_v1.0.txt](runs/release_v1.0.txt) and [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt).
 
@@ -135,7 +135,7 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 
 ### Release record
 
-Release 1.1 is commit `836c2df`. On a fresh clone of it with an empty HOME:
+Release 1.1: the runs on a fresh clone of its commit with an empty HOME are being made; this table names the commit once they pass.
 
 | run | result | record |
 |---|---|---|
