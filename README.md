@@ -85,7 +85,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Resets are tried at the minimum length of the interface specification, section 6.2, only.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
 - The sign-off `rtl` check settles 76 of 21,667 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
-- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0 and `tst_so` not compared.
+- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates after a check that each copy takes its gate's inputs; on the netlist as it stands eqcheck pairs none of the 1,910 registers behind copies and gives no answer in 1,800 s. Sign-off `equiv` and `rtl` read the routed netlist with the copies.
 - The current-density limits are the process specification's for 105 C; `make current-density` runs on the release sign-off's currents.
 - The block has no Activ, poly or metal fill; fill is left to the chip ([runs/density.rst](runs/density.rst)).
 - The `clk_core` feeder and trunk take 1.197 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.336 ns) is under the 3.0 ns limit.
