@@ -79,8 +79,9 @@ set_false_path -hold -from [get_clocks clk_core] -to $answer_data
 
 # Scan outputs
 # The synthesized netlist has no scan flops and ties tst_so low, so these bounds stand only once scan
-# flops are in the netlist.
-if {[llength [get_pins -quiet */SCE]]} {
+# flops are in the netlist. Their SCD pins tell them apart: the register groups' clock gates have an
+# SCE pin in the synthesized netlist too.
+if {[llength [get_pins -quiet */SCD]]} {
     # In capture tst_so shows the last flop of each chain, which the tester reads only by shifting on
     # clk_scan after the window: bounded by one clk_scan period from either functional clock.
     set_max_delay -ignore_clock_latency 40.0 -from [get_clocks {clk_core clk_link}] -to [get_ports {tst_so[*]}]
