@@ -226,6 +226,16 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 803,476
      - ``signoff_f0df0c5.txt``, ``power.rst``, ``clock_gating.rst``, ``clocks_routed_*.txt``, ``clocks_cts_*.txt``, ``closure_*.txt``, ``capture_test.rst``, ``timed_occ.rst``, ``correlation.rst``
+   * - release 1.1 from a clean clone
+     - 474908f (836c2df before it)
+     - ``make signoff``: EXIT 0 in 3,555 s, SIGNOFF PASS, 30 checks, record 19 of 19, own checks and current density pass; on ``836c2df`` EXIT 0 in 2,964 s, SIGNOFF PASS, 30 checks, record 19 of 19. ``.ci/run``: EXIT 0 in 1,188 s on ``474908f``; on ``836c2df`` ``eqcheck-placed`` gave no answer (1,910 registers behind gate copies unpaired), on ``4255ffa`` the early sign-off of the synthesized netlist failed on two ``tst_so`` bounds
+     - +0.203 (sign-off)
+     - 0
+     - +0.095
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 803,476
+     - ``release_1.1.txt``, ``release_1.1_836c2df.txt``
 
 Closure by class
 ----------------

@@ -135,12 +135,14 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 
 ### Release record
 
-Release 1.1: the runs on a fresh clone of its commit with an empty HOME are being made; this table names the commit once they pass.
+Release 1.1 is commit `474908f`. On a fresh clone of it with an empty HOME:
 
 | run | result | record |
 |---|---|---|
-| `make signoff` | RELEASE_SIGNOFF | [runs/release_1.1.txt](runs/release_1.1.txt) |
-| `.ci/run` (`make ci`) | RELEASE_CI | [runs/README.rst](runs/README.rst) |
+| `make signoff` | EXIT 0 in 3,555 s: own checks of the routed design pass, `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them), supply current density pass | [runs/release_1.1.txt](runs/release_1.1.txt) |
+| `.ci/run` (`make ci`) | EXIT 0 in 1,188 s | [runs/README.rst](runs/README.rst) |
+
+The clean clone built the same `final.def` and `final.v` as the layout of `f0df0c5` (SHA-256 equal). An earlier candidate, `836c2df`, passed `make signoff` on a clean clone (EXIT 0 in 2,964 s, `SIGNOFF PASS` with 30 checks, record 19 of 19; [runs/release_1.1_836c2df.txt](runs/release_1.1_836c2df.txt)) but failed CI twice: `make eqcheck-placed` gave no answer with the gate copies in the netlist, and the early sign-off on the synthesized netlist found two capture bounds on `tst_so` that matched no path. `tools/merge_gate_copies.py` and the guard in `flow/capture.sdc` (commits `ebf67d1`, `474908f`) fixed them; neither changes the layout.
 
 Release 1.0 is commit `fb13d8a`, tagged `v1.0`. On a fresh clone of it with an empty HOME:
 
