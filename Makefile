@@ -11,7 +11,7 @@ export PNR_NETLIST := $(SYNTH_NETLIST)
 COMMON := flow/settings.tcl flow/util.tcl
 SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc $(wildcard flow/sdc/*.tcl)
 
-STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 6_global_place 7_scan_stitch 8_detail_place
+STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 5_1_spares 6_global_place 7_scan_stitch 8_detail_place
 
 .PHONY: all place picture timing checks clean-pnr FORCE $(STAGES)
 
@@ -48,8 +48,10 @@ $(PNR_DIR)/4_scan_swap.stamp: $(PNR_DIR)/3_pins.odb FORCE
 	$(call stamp,flow/4_scan_swap.tcl $(COMMON) $(PNR_DIR)/3_pins.odb)
 $(PNR_DIR)/5_pdn.stamp: $(PNR_DIR)/4_scan_swap.odb FORCE
 	$(call stamp,flow/5_pdn.tcl $(COMMON) $(PNR_DIR)/4_scan_swap.odb)
-$(PNR_DIR)/6_global_place.stamp: $(PNR_DIR)/5_pdn.odb FORCE
-	$(call stamp,flow/6_global_place.tcl $(COMMON) $(SDCS) $(PNR_DIR)/5_pdn.odb)
+$(PNR_DIR)/5_1_spares.stamp: $(PNR_DIR)/5_pdn.odb FORCE
+	$(call stamp,flow/5_1_spares.tcl $(COMMON) flow/spare_mix.txt flow/spare_islands.txt $(PNR_DIR)/5_pdn.odb)
+$(PNR_DIR)/6_global_place.stamp: $(PNR_DIR)/5_1_spares.odb FORCE
+	$(call stamp,flow/6_global_place.tcl $(COMMON) $(SDCS) $(PNR_DIR)/5_1_spares.odb)
 $(PNR_DIR)/7_scan_stitch.stamp: $(PNR_DIR)/6_global_place.odb FORCE
 	$(call stamp,flow/7_scan_stitch.tcl $(COMMON) $(SDCS) $(PNR_DIR)/6_global_place.odb)
 $(PNR_DIR)/8_detail_place.stamp: $(PNR_DIR)/7_scan_stitch.odb FORCE

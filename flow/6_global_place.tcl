@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/util.tcl
 
-open_stage 5_pdn
+open_stage 5_1_spares
 read_sdc $place_sdc
 source $rc_script
 set_routing_layers -signal $route_layers

@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    # Spare flops stay off the chains
+    if {[string match "${spare_prefix}*" $name]} {
+        continue
+    }
     set clocks [clock_domain $inst CLK]
     if {[llength $clocks] != 1} {
         error "$name is clocked by '$clocks' in func mode; one clock expected"

@@ -36,7 +36,8 @@ proc split_by_location {points limit span} {
 
 set group_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+    # The islands' gates are fixed spares, not register groups' gates
+    if {[[$inst getMaster] getName] eq $group_clock_gate && ![string match "${spare_prefix}*" [$inst getName]]} {
         lappend group_gates $inst
     }
 }

@@ -167,6 +167,20 @@ set sram_strap_width 2.0
 set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
+# 5_1 spare-cell islands (generated tables: tools/spare_mix.py and tools/spare_islands.py on release
+# 1.1's routed layout). Cells of the islands are named spare_*: stage 7 leaves their flops off the
+# chains, and the census, scan check and clock report list them as spares.
+set spare_mix_file flow/spare_mix.txt
+set spare_islands_file flow/spare_islands.txt
+set spare_prefix spare_
+# The Liberty's default_max_fanout
+set spare_tie_fanout 8
+set spare_tielo_cell sg13g2_tielo
+set spare_tielo_pin L_LO
+set spare_tiehi_cell sg13g2_tiehi
+set spare_tiehi_pin L_HI
+set spare_flop_cell sg13g2_sdfrbpq_1
+
 # 6 global placement
 # Target density: no region is fuller than 44% and the free area outside them 29%, so clusters may
 # spread to half their area; at 0.62 engine clusters and the north group's strip overflowed global
