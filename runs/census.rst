@@ -6,7 +6,7 @@ It counts every instance by class, from the names and masters that synthesis and
 An instance of no class, or of more than one, fails the script.
 The report is ``build/pnr/reports/census.txt``.
 
-The run below is on the reference layout of 2026-12-23: the stage stamps of ``build/pnr`` hold the same inputs (RTL, flow scripts, constraints) as commit ``dffec02``.
+The first run below is on the reference layout of 2026-12-23 (release 1.0 work): the stage stamps of ``build/pnr`` hold the same inputs (RTL, flow scripts, constraints) as commit ``dffec02``.
 ``final.def`` has SHA-256 ``477ab4e5...``, ``final.gds`` ``1dfc2e2b...``.
 
 Classes
@@ -212,3 +212,48 @@ Release layout
    * - standard cells without fill and physical cells
      - 50,332
      - 810,470.7
+
+Release 1.1 layout
+------------------
+
+``make census`` on the layout that ``make gds`` built at ``f0df0c5`` (release 1.1, commit ``474908f``): pass, 165,589 instances; README's release 1.1 census figures come from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area (um2)
+   * - synthesized logic
+     - 25,388
+     - 585,608.5
+   * - tie cells
+     - 2,025
+     - 14,696.6
+   * - scan-enable buffers
+     - 953
+     - 7,010.8
+   * - lockup latches
+     - 10
+     - 290.3
+   * - clock-tree cells, register groups' clock gates included (2,020 ``sg13g2_slgcp_1``)
+     - 2,966
+     - 89,624.1
+   * - hold buffers
+     - 3,457
+     - 26,368.7
+   * - repair and port buffers
+     - 8,752
+     - 79,871.7
+   * - SRAMs
+     - 10
+     - 775,553.7
+   * - filler cells
+     - 122,027
+     - 1,406,274.3
+   * - antenna diodes
+     - 1
+     - 5.4
+   * - without fill and physical cells
+     - 43,561
+     - 1,579,024.5 (803,470.8 of standard cells)

@@ -45,7 +45,7 @@ run  change                                                       result (``make
 
 Run 3 went on to a routed layout (layout stages of ``02b890d``) and a whole sign-off run: 27 checks passed, setup +0.463 ns, hold +0.110 ns, power 42.97 mW, and two failed. ``clocks``: 229 ps of slew at the flops' clock pins at the typical corner against 150 ps, on 2,157 of 6,317 pins. ``sg13g2_slgcp_1`` has drive strength 1, and its output reaches 150 ps at about 35 fF at the typical corner; 8 flops within 150 um load it with about 50 fF. Run 4 takes 4 flops within 60 um, about 25 fF. ``parasitics``: net ``_06528_`` came out of sign-off's extraction with its branch to ``_26714_/B1`` not joined to the rest (the flow's own extraction and the router see it whole); stage 12 now moves its driver two sites east and routes it again (``eco_reroute_nets``), and ``signoff run --only parasitics`` passed on that layout.
 
-The builder traces through the gates and balances the gated branches against the ungated flops (its ``-balance_levels`` is always on), so the gate takes the place of a leaf stage. Run 1's raise after the tree fought that balance. At 60 um the gates' own power would take back about 3 mW against 150 um (``runs/power.rst``: 2.09 uW a closed gate), so 150 um was kept and the fast-corner port spread is judged on the routed layout, where stage 12 rebalances the shift trees on the worse of the slow and fast corners.
+The builder traces through the gates and balances the gated branches against the ungated flops (its ``-balance_levels`` is always on), so the gate takes the place of a leaf stage. Run 1's raise after the tree fought that balance. At 60 um the gates' own power takes back about 3 mW against 150 um (``runs/power.rst``: 2.09 uW a closed gate). Run 3 kept 150 um and failed sign-off's clock slew (above); the release 1.1 layout (``f0df0c5``) takes run 4's 4 flops within 60 um (``gate_fanout`` 4, ``gate_span`` 60.0 in ``flow/settings.tcl``; 2,020 gates). The fast-corner port spread is judged on the routed layout, where stage 12 rebalances the shift trees on the worse of the slow and fast corners.
 
 Floorplan held at release 1.0
 -----------------------------
