@@ -381,10 +381,11 @@ foreach name $flops {
 }
 
 # Register groups' clock gates: the RTL ties SCE low, as it has no chains. Their SCE joins the tree,
-# so that in shift every gate is open and every flop behind it shifts.
+# so that in shift every gate is open and every flop behind it shifts. The islands' gates are spares:
+# their SCE stays on the island's tie, as their flops are on no chain.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $group_clock_gate} {
+    if {[[$inst getMaster] getName] eq $group_clock_gate && ![string match "${spare_prefix}*" [$inst getName]]} {
         lappend gates $inst
     }
 }

@@ -177,13 +177,21 @@ lappend lines "port path from the mean of the clock's flops (midway between earl
 lappend lines "Limits: insertion under $insertion_limit ns, skew at most $skew_limit ns, port spread at most $port_flop_limit ns\
 (flops) and $port_macro_limit ns (SRAMs)."
 # Register groups' clock gates are tree cells: their clock pins are no sinks, their flops are
+# The spare islands' gates (names spare_*) are counted apart: closed (GATE tied low), their spare flops
+# are sinks all the same, as the timer propagates the clock through the gate
 set gate_count 0
+set spare_gate_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $group_clock_gate} {
-        incr gate_count
+        if {[string match "${spare_prefix}*" [$inst getName]]} {
+            incr spare_gate_count
+        } else {
+            incr gate_count
+        }
     }
 }
 lappend lines "Clock gates of register groups ($group_clock_gate): $gate_count, counted with the tree cells; the flops behind them are sinks."
+lappend lines "Spare islands' clock gates ($group_clock_gate, GATE tied low): $spare_gate_count; the spare flops behind them are sinks."
 lappend lines ""
 lappend lines [format "%-8s %-9s %6s %5s %9s %7s %7s %7s %7s %5s %6s %6s %9s  %s" \
     mode domain flops srams insertion "min" "skew F" "skew S" "skew FS" ports "port F" "port S" controller result]
