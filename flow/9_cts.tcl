@@ -13,6 +13,18 @@ set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# The islands' clock gates are sinks of the clk_core tree: the trunk and the tree builder connect their
+# CLK pins to the tree's buffers, which the database refuses on a dont_touch cell. They leave
+# dont_touch while the trees are built (nothing but their CLK connection changes: they are fixed in
+# place) and take it again before any repair.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] getName] eq $group_clock_gate} {
+        $inst setDoNotTouch 0
+        lappend spare_gates $inst
+    }
+}
+
 # Func mode for the tree, at the slow corner (setup) and the fast corner (hold); the test modes
 # follow once the tree stands
 set_mode func
@@ -635,6 +647,14 @@ foreach inst $launches {
         set_dont_touch [sta::find_instance [$buffer getName]]
         puts "early clock for [$inst getName], $reset_levels_up levels above its leaf"
     }
+}
+
+# The islands' gates are dont_touch again
+foreach inst $spare_gates {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        error "spare gate [$inst getName] is no longer fixed"
+    }
+    $inst setDoNotTouch 1
 }
 
 # The builder's tree stays as built too: repairs may not size or remove its buffers
