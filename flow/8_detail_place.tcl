@@ -324,7 +324,21 @@ estimate_parasitics -placement
 repair_timing -setup
 join_groups $group_join_margin
 detailed_placement -max_displacement $max_displacement
+# improve_placement swaps cells to shorten wires and took a register group's gate 380 um from its one
+# flop towards the gate's enable logic (u_regs.u_answer_gate to u_regs.ack_err, sign-off clock slew
+# 202 ps at the typical corner): the clock gates stand where their flops are, so they are fixed while
+# it runs
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_clock_gate && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_gates $inst
+    }
+}
 improve_placement
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
 connect_supplies
 
 # Legality is a stage result: check_placement stops the flow on any violation
