@@ -105,15 +105,29 @@ picture: doc/placed.png
 doc/placed.png: $(PNR_DIR)/8_detail_place.odb scripts/picture.py
 	$(PYTHON_EXE) scripts/picture.py $(PNR_DIR)/placed.def $@
 
-# Own checks of the placed design; CHECK_DB names another database, CHECK_CHAINS_OUT a file for the
-# chain description of the traced chains
+# Own checks of the placed design: floorplan, scan chains and spare-cell islands. CHECK_DB names
+# another database, CHECK_CHAINS_OUT a file for the chain description of the traced chains,
+# SPARE_FLOP_MASKS the spare flops' mask file (default in scripts/check_scan.tcl)
 CHECK_DB ?= $(PNR_DIR)/8_detail_place.odb
 CHECK_CHAINS_OUT ?=
+SPARE_FLOP_MASKS ?=
+SPARE_INPUTS := scripts/check_spares.tcl scripts/spare_util.tcl flow/spare_mix.txt flow/spare_islands.txt
 
-checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt
+checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt $(SPARE_INPUTS)
 	CHECK_DB=$(CHECK_DB) $(PNR) -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_CHAINS_OUT=$(CHECK_CHAINS_OUT) \
-	    $(PNR) -exit scripts/check_scan.tcl
+	    SPARE_FLOP_MASKS=$(SPARE_FLOP_MASKS) $(PNR) -exit scripts/check_scan.tcl
+	CHECK_DB=$(CHECK_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(CHECK_DB))).txt \
+	    $(PNR) -exit scripts/check_spares.tcl
+
+# Spare-cell islands alone: the routed database unless CHECK_DB is given
+SPARES_DB := $(if $(filter file,$(origin CHECK_DB)),$(PNR_DIR)/final.odb,$(CHECK_DB))
+
+.PHONY: check-spares
+
+check-spares: $(SPARES_DB) $(SPARE_INPUTS)
+	CHECK_DB=$(SPARES_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(SPARES_DB))).txt \
+	    $(PNR) -exit scripts/check_spares.tcl
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -162,8 +176,8 @@ ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed che
 
 RELEASE_OUT := build/signoff/release
 
-# The floorplan and scan checks read the routed database, after the clock trees and the ECO stage;
-# the scan check writes the routed chain description, which the flush reads
+# The floorplan, scan and spare-cell checks read the routed database, after the clock trees and the
+# ECO stage; the scan check writes the routed chain description, which the flush reads
 own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS_OUT=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) clock-report-routed utilization

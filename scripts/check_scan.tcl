@@ -3,6 +3,12 @@
 # a domain change without a lockup, a lockup on the wrong clock, a chain that ends on a
 # synchronizer's first stage, a first stage not followed directly by its own second stage, a scan
 # flop in no chain, or chains that differ from the chain description of stage 7.
+# Spare flops (instances spare_*, stage 5_1) are listed by name and kept apart: an unused spare flop on
+# a chain fails; a used one (its Q drives a load, or an input pin is on a net not named spare_*) must
+# be on a traced chain or be listed in the spare flop mask file with its capture-test mask, which must
+# name every scan flop with a pin in the fan-out of its Q. The mask file (spare_flop_masks, absent is
+# an empty list) holds a line a listed spare flop: its name, then the scan flops that the capture test
+# masks for it, or '-' for none; names as the chain description writes them.
 # A lockup's clock is compared by the clock selector behind its tree: the first cell that is neither
 # a buffer, an inverter nor a register group's clock gate, or the clock port, back from the clock pin, with the count of inverters
 # on the way. After the clock trees a lockup and its launching flop hang on different leaf nets.
@@ -10,9 +16,19 @@
 #   CHECK_DB          database (default build/pnr/8_detail_place.odb)
 #   CHECK_CHAINS      chain description to compare with (default build/pnr/scan_chains.txt)
 #   CHECK_CHAINS_OUT  chain description of the traced chains, written only when the check passes
+#   SPARE_FLOP_MASKS  spare flop mask file (default: the settings' spare_flop_masks, else
+#                     flow/revision/spare_flop_masks.txt)
 # Run from the repository root.
 source flow/settings.tcl
 source flow/util.tcl
+source scripts/spare_util.tcl
+
+if {![info exists spare_flop_masks]} {
+    set spare_flop_masks flow/revision/spare_flop_masks.txt
+}
+if {[info exists ::env(SPARE_FLOP_MASKS)] && $::env(SPARE_FLOP_MASKS) ne ""} {
+    set spare_flop_masks $::env(SPARE_FLOP_MASKS)
+}
 
 set database $result_dir/8_detail_place.odb
 if {[info exists ::env(CHECK_DB)]} {
@@ -233,10 +249,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         [llength $flops] $changes $lockups $ended [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]]
 }
 
-# Every scan flop in a chain
+# Every scan flop in a chain, but the spare flops
 set scan_total 0
 set unchained {}
+set spare_flops {}
 foreach inst [$block getInsts] {
+    if {[is_spare_name [$inst getName]] && [is_flop $inst]} {
+        lappend spare_flops $inst
+        continue
+    }
     if {[is_scan_flop $inst]} {
         incr scan_total
         if {![info exists chained([$inst getName])]} {
@@ -246,6 +267,120 @@ foreach inst [$block getInsts] {
 }
 if {[llength $unchained]} {
     fail "[llength $unchained] scan flops are in no chain, such as [lrange $unchained 0 2]"
+}
+
+# Spare flops. The mask file: spare flop -> list of masked scan flops, names without backslashes
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+set masks [dict create]
+if {[file exists $spare_flop_masks]} {
+    set channel [open $spare_flop_masks r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split [regsub -all {\s+} [string trim $line] " "] " "]
+        set spare [plain_name [lindex $fields 0]]
+        set masked [lrange $fields 1 end]
+        if {[llength $masked] == 0 || ([llength $masked] > 1 && "-" in $masked)} {
+            fail "$spare_flop_masks: unparsed line: $line"
+            continue
+        }
+        if {[dict exists $masks $spare]} {
+            fail "$spare_flop_masks: $spare is listed twice"
+        }
+        set names {}
+        foreach name $masked {
+            if {$name ne "-"} {
+                lappend names [plain_name $name]
+            }
+        }
+        dict set masks $spare $names
+    }
+    close $channel
+}
+# Scan flops by plain name, for the mask entries
+array set scan_flop_by_plain {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![is_spare_name [$inst getName]]} {
+        set scan_flop_by_plain([plain_name [$inst getName]]) $inst
+    }
+}
+dict for {spare masked} $masks {
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+        # The database name may keep escapes that the file leaves out
+        foreach candidate $spare_flops {
+            if {[plain_name [$candidate getName]] eq $spare} {
+                set inst $candidate
+            }
+        }
+    }
+    if {$inst eq "NULL" || [lsearch -exact $spare_flops $inst] < 0} {
+        fail "$spare_flop_masks: $spare is no spare flop of the database"
+    }
+    foreach name $masked {
+        if {![info exists scan_flop_by_plain($name)]} {
+            fail "$spare_flop_masks: mask entry $name of $spare is no scan flop of the database"
+        }
+    }
+}
+# Scan flops with a pin in the fan-out of a flop's Q
+proc fanout_scan_flops {inst} {
+    set found {}
+    set q [sta::find_pin "[$inst getName]/Q"]
+    if {$q eq "NULL" || $q eq ""} {
+        error "no pin [$inst getName]/Q"
+    }
+    foreach pin [get_fanout -from $q -endpoints_only -flat] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[is_scan_flop $load] && ![is_spare_name [$load getName]]} {
+            lappend found [plain_name [$load getName]]
+        }
+    }
+    return [lsort -unique $found]
+}
+set spare_lines {}
+set spare_used 0
+foreach inst [lsort -command compare_inst_names $spare_flops] {
+    set name [$inst getName]
+    set used [spare_is_used $inst]
+    if {$used} {
+        incr spare_used
+    }
+    if {[info exists chained($name)]} {
+        if {!$used} {
+            fail "spare flop $name is unused and on chain $chained($name)"
+        }
+        lappend spare_lines "  $name: [expr {$used ? "used" : "unused"}], on chain $chained($name)"
+        continue
+    }
+    if {!$used} {
+        lappend spare_lines "  $name: unused, on no chain"
+        continue
+    }
+    if {![dict exists $masks [plain_name $name]]} {
+        fail "spare flop $name is used, on no chain and not in $spare_flop_masks"
+        lappend spare_lines "  $name: used, on no chain, not masked"
+        continue
+    }
+    set listed [dict get $masks [plain_name $name]]
+    set needed [fanout_scan_flops $inst]
+    set lacking {}
+    foreach flop $needed {
+        if {$flop ni $listed} {
+            lappend lacking $flop
+        }
+    }
+    if {[llength $lacking]} {
+        fail "spare flop $name: its mask in $spare_flop_masks lacks [llength $lacking] of the [llength $needed] scan flops in its fan-out, such as [join [lrange $lacking 0 2] {, }]"
+    }
+    lappend spare_lines "  $name: used, on no chain, masked ([llength $listed] flops masked, [llength $needed] in its fan-out)"
 }
 
 # Length spread
@@ -312,12 +447,15 @@ if {[lsort $traced_lockups] ne [lsort $described_lockups]} {
     fail "$traced_count lockups traced, $described_count described; they differ"
 }
 lappend report "lockups: $traced_count traced, $described_count in $described_file"
+lappend report "spare flops: [llength $spare_flops], $spare_used used; mask file $spare_flop_masks\
+[expr {[file exists $spare_flop_masks] ? "with [dict size $masks] entries" : "absent (no entry)"}]"
+set report [concat $report $spare_lines]
 
 foreach line $report {
     puts $line
 }
-puts [format "database %s: %d scan flops, %d chained, lengths %d to %d (spread %.2f%%)" $database $scan_total \
-    [array size chained] $shortest $longest [expr {100 * $spread}]]
+puts [format "database %s: %d scan flops and %d spare flops, %d chained, lengths %d to %d (spread %.2f%%)" $database \
+    $scan_total [llength $spare_flops] [array size chained] $shortest $longest [expr {100 * $spread}]]
 if {[llength $failures]} {
     puts "check_scan: [llength $failures] failures"
     exit 1
