@@ -4,7 +4,10 @@
 #   BAD_DIR/masks_good.txt    mask file that lists that flop with every scan flop in its Q's fan-out
 #   BAD_DIR/masks_short.txt   the same less the last of those scan flops
 #   BAD_DIR/spares_bad.odb    spare_i10_nand2_1_0 moved 4.80 um east, spare_i20_inv_1_1 removed
-# The copies are for make check-spares and make checks (CHECK_DB, SPARE_FLOP_MASKS): each must fail.
+#   BAD_DIR/census_bad.odb    spares_bad.odb with the island gate spare_i07_slgcp_1_0 renamed
+#                             spare_i07_gate.u_cell
+# The copies are for make check-spares, make checks (CHECK_DB, SPARE_FLOP_MASKS) and make census
+# (CENSUS_DB): each must fail.
 # Inputs, from the environment: BAD_DB (the database), BAD_DIR (the output folder).
 # Run from the repository root.
 source flow/settings.tcl
@@ -30,17 +33,16 @@ proc find {name} {
     return $inst
 }
 
-# Copy 1: a used spare flop. The design cell is the nearest one with an A input that is neither a
-# spare, a flop, a tie nor a physical cell.
+# Copy 1: a used spare flop. The design cell is the nearest synthesized gate (gatesyn's name _N_)
+# with an A input, not dont_touch.
 set flop [find spare_i07_sdfrbpq_1_0]
 lassign [$flop getLocation] fx fy
 set best ""
 set best_distance 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[is_spare_name [$inst getName]] || [is_flop $inst] || [$inst findITerm A] eq "NULL"
-            || [string match {*tie*} $master_name] || [string match {*antenna*} $master_name]
-            || [[$inst findITerm A] getNet] eq "NULL"} {
+    if {![regexp {^_\d+_$} [$inst getName]] || [is_flop $inst] || [$inst isDoNotTouch]
+            || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -116,3 +118,9 @@ foreach iterm [$removed getITerms] {
 odb::dbInst_destroy $removed
 puts "spares_bad: spare_i10_nand2_1_0 moved 4.80 um east, spare_i20_inv_1_1 removed"
 write_db $bad_dir/spares_bad.odb
+
+# Copy 3, from copy 2: the island gate spare_i07_slgcp_1_0 renamed spare_i07_gate.u_cell, a name of
+# both the spare class and the clock class (register groups' gates) of the census
+[find spare_i07_slgcp_1_0] rename spare_i07_gate.u_cell
+puts "census_bad: spare_i07_slgcp_1_0 renamed spare_i07_gate.u_cell"
+write_db $bad_dir/census_bad.odb
