@@ -120,14 +120,14 @@ checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt $(SPARE_INPUTS)
 	CHECK_DB=$(CHECK_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(CHECK_DB))).txt \
 	    $(PNR) -exit scripts/check_spares.tcl
 
-# Spare-cell islands alone: the routed database unless CHECK_DB is given
+# Spare-cell islands alone: the routed database unless CHECK_DB is given; SPARES_REPORT names the report
 SPARES_DB := $(if $(filter file,$(origin CHECK_DB)),$(PNR_DIR)/final.odb,$(CHECK_DB))
+SPARES_REPORT ?= $(PNR_DIR)/reports/check_spares_$(notdir $(basename $(SPARES_DB))).txt
 
 .PHONY: check-spares
 
 check-spares: $(SPARES_DB) $(SPARE_INPUTS)
-	CHECK_DB=$(SPARES_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(SPARES_DB))).txt \
-	    $(PNR) -exit scripts/check_spares.tcl
+	CHECK_DB=$(SPARES_DB) SPARES_REPORT=$(SPARES_REPORT) $(PNR) -exit scripts/check_spares.tcl
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -7,7 +7,7 @@ ROUTE_STAGES := 10_global_route 11_detail_route 12_eco 13_fill
 ROUTE_CORNERS := slow typ fast
 ROUTE_MODES := func shift capture
 
-.PHONY: route final gds handoff routed-picture $(ROUTE_STAGES) 14_final
+.PHONY: route final gds handoff handoff-spares routed-picture spares-picture $(ROUTE_STAGES) 14_final
 
 route: $(PNR_DIR)/11_detail_route.odb
 
@@ -55,12 +55,24 @@ doc/routed.png: $(PNR_DIR)/final.odb flow/handoff/routed_picture.tcl
 	    > $(PNR_DIR)/logs/routed_picture.log 2>&1 || (tail -20 $(PNR_DIR)/logs/routed_picture.log; exit 1)
 	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
 
+# Picture of the routed layout with the spare-cell islands marked. OpenROAD selects cells only in
+# its GUI mode, here on Qt's offscreen platform; a run over 10 minutes fails.
+spares-picture: doc/spares.png
+
+doc/spares.png: $(PNR_DIR)/final.odb flow/handoff/spares_picture.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash \
+	    flow/handoff/spares_picture.tcl > $(PNR_DIR)/logs/spares_picture.log 2>&1 < /dev/null \
+	    || (tail -20 $(PNR_DIR)/logs/spares_picture.log; exit 1)
+	@grep -q '^spares_picture: .* bytes' $(PNR_DIR)/logs/spares_picture.log || (tail -20 $(PNR_DIR)/logs/spares_picture.log; exit 1)
+	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
+
 # Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
-# netlist, SPEF of each corner, the mode constraints and the scan chains
+# netlist, SPEF of each corner, the mode constraints, the scan chains and the spare cells
 HANDOFF_VIEWS := $(HANDOFF_DIR)/sundog_ebc.gds $(HANDOFF_DIR)/sundog_ebc.lef $(HANDOFF_DIR)/sundog_ebc.v \
                  $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
                  $(foreach mode,$(ROUTE_MODES),$(HANDOFF_DIR)/sundog_ebc_$(mode).sdc) \
-                 $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt
+                 $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt $(HANDOFF_DIR)/sundog_ebc_spares.txt
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -91,6 +103,15 @@ $(PNR_DIR)/final_scan_chains.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.tx
 $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt: $(PNR_DIR)/final_scan_chains.txt $(PNR_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# Spare cells of the routed database: place, orientation, and the nets of used spares
+handoff-spares: $(HANDOFF_DIR)/sundog_ebc_spares.txt
+
+$(HANDOFF_DIR)/sundog_ebc_spares.txt: $(PNR_DIR)/final.odb scripts/spare_list.tcl scripts/spare_util.tcl flow/spare_islands.txt
+	@mkdir -p $(HANDOFF_DIR)/logs
+	SPARE_LIST_DB=$(PNR_DIR)/final.odb SPARE_LIST_OUT=$@ $(PNR) -exit scripts/spare_list.tcl \
+	    > $(HANDOFF_DIR)/logs/spare_list.log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/spare_list.log; exit 1)
+	@tail -1 $(HANDOFF_DIR)/logs/spare_list.log
 
 $(HANDOFF_DIR)/sundog_ebc.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs

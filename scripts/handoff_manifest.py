@@ -33,6 +33,7 @@ def views():
     for mode in MODES:
         listed.append((f"{DESIGN}_{mode}.sdc", f"constraints, {mode} mode"))
     listed.append((f"{DESIGN}_scan_chains.txt", "scan chain description"))
+    listed.append((f"{DESIGN}_spares.txt", "spare cells: place, orientation, nets of used spares"))
     return listed
 
 
