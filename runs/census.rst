@@ -24,7 +24,7 @@ Classes
      - any cell but ties and physical cells
      - synthesis; stage 4 swaps flops for their scan twins under the same name
    * - tie cells
-     - any
+     - any but ``spare_*``
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - stage 1 (one a load), stage 7 (lockup resets)
    * - scan-enable buffers
@@ -36,9 +36,9 @@ Classes
      - ``sg13g2_dllrq_1``
      - stage 7
    * - clock-tree cells
-     - ``clkbuf_*``; ``clk_core_root``, ``_feeder``, ``_branch``, ``_column``, ``_tap_*``; ``clk_*_registers``; ``clk_scan_port_buffer``; ``clk_*_delayN``; ``sram_clockN``; ``early_clockN``
-     - ``sg13g2_buf_*``
-     - stage 9
+     - ``clkbuf_*``; ``clk_core_root``, ``_feeder``, ``_branch``, ``_column``, ``_tap_*``; ``clk_*_registers``; ``clk_scan_port_buffer``; ``clk_*_delayN``; ``sram_clockN``; ``early_clockN``; the register groups' clock gates ``*_gate.u_cell`` and their copies ``*_gate.u_cell_copyN``
+     - ``sg13g2_buf_*``; ``sg13g2_slgcp_1`` (the gates)
+     - stage 9; the gates from the RTL, copied in stage 8
    * - hold buffers
      - ``holdN``
      - ``sg13g2_buf_*``, ``sg13g2_dlygate*``
@@ -47,6 +47,10 @@ Classes
      - ``rebufferN``, ``splitN``, ``wireN``, ``fanoutN``, ``load_slewN``, ``max_capN``, ``inputN``, ``outputN``, ``tst_*_port_buffer*``, ``scan_out_buf_N``
      - ``sg13g2_buf_*``, ``sg13g2_inv_*``
      - stages 7 to 12
+   * - spare cells
+     - ``spare_*`` (``spare_iNN_<cell>_<k>``)
+     - any kit cell but fill, decap and antenna diodes: the islands' gates, flops, ties and logic cells
+     - stage 5_1
    * - SRAMs
      - ``u_*.u_ram.u_macro``
      - ``RM_IHPSG13_*``
@@ -59,6 +63,10 @@ Classes
      - ``ANTENNA_*``
      - ``sg13g2_antennanp``, ``sg13g2_decap_*``
      - stages 10 to 12; the kit needs no tap cells
+
+The clock gates (``sg13g2_slgcp_1``) are counted by class on a line of their own.
+A register group's gate is a clock-tree cell; an island's gate is a spare cell, not a tree cell, and so are the spare flops and ties behind it.
+The line ``std_cells`` counts the spare cells with the standard cells; ``design_cells`` counts the standard cells without them.
 
 Result
 ------
