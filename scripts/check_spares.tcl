@@ -164,7 +164,6 @@ foreach inst $spares {
     }
     set island [lindex [dict get $expected $name] 0]
     set master_name [[$inst getMaster] getName]
-    set design_pins {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -190,7 +189,7 @@ foreach inst $spares {
                 continue
             }
             if {![is_spare_name $net_name]} {
-                lappend design_pins "$pin=$net_name"
+                # A design net: the spare is used, and listed below with its nets
                 continue
             }
             if {![string match "${island}_lo_*" $net_name]} {
@@ -219,7 +218,7 @@ foreach inst $spares {
         incr flop_count
     }
     if {[spare_is_used $inst]} {
-        lappend used [list $name $design_pins [spare_pin_nets $inst]]
+        lappend used [list $name [spare_pin_nets $inst]]
     }
 }
 # Every tie net of an island hangs on a tie cell of that island; the islands' nets are dont_touch
@@ -352,7 +351,7 @@ lappend lines [format "area: spares %.1f um2 of %.1f um2 of standard cells with 
     $standard_area [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]]
 lappend lines "used spares: [llength $used]"
 foreach entry $used {
-    lassign $entry name design_pins pins
+    lassign $entry name pins
     lappend lines "  $name: $pins"
 }
 foreach failure $failures {
