@@ -113,14 +113,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan and scan checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
+It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
 
 | target | what |
 |---|---|
 | `make synth`, `make eqcheck`, `make eqcheck-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
-| `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan and scan checks, picture |
+| `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan, scan and spare-cell checks, picture |
+| `make check-spares`, `make handoff-spares`, `make spares-picture` | the spare-cell islands on the routed database: own check, hand-off list of the spare cells, picture `doc/spares.png` |
 | `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF |
-| `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views |
+| `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views, scan chains and spare cells |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
 | `make exceptions`, `make closure-report` | every crossing exception's endpoints by row of the crossing table; the worst paths of each mode by class |
 | `make sdf`, `make timed-occ`, `make timed-occ-failing` | SDF of the routed block; the clock controllers on the routed netlist with delays, and the inputs that must fail it |
