@@ -167,7 +167,7 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) clock-report-routed utilization
 	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
-	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release handoff-list timed-occ
+	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
 
 signoff: gds handoff own-checks-routed
 	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8

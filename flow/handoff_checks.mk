@@ -11,7 +11,7 @@ IR_OUT ?= build/signoff/ir
 IR_NETS := VDD VSS
 CURRENT_LIMIT_SCALE ?= 1.0
 
-.PHONY: current-density census handoff-list check-lef-pins check-lef-release handoff-checks
+.PHONY: current-density census handoff-list check-lef-pins check-lef-release check-route-junctions handoff-checks
 
 current-density: $(PNR_DIR)/final.def scripts/check_current_density.py
 	@for net in $(IR_NETS); do \
@@ -49,6 +49,15 @@ check-lef-release: $(HANDOFF_DIR)/sundog_ebc.lef $(LEF_RELEASE_TABLE) scripts/le
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 scripts/lef_pin_table.py --against $(LEF_RELEASE_TABLE) $(HANDOFF_DIR)/sundog_ebc.lef \
 	    $(HANDOFF_CHECK_DIR)/lef_release.txt
+
+# Wire junctions of the routed DEF that sign-off's extraction reads as cut: four or more segment
+# ends of one layer at a via point (stage 12 routes such nets again; this checks what it left)
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+check-route-junctions: $(PNR_DIR)/final.def scripts/check_route_junctions.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_route_junctions.py --tech-lef $(TECH_LEF) \
+	    --report $(HANDOFF_CHECK_DIR)/route_junctions.txt $(PNR_DIR)/final.def
 
 handoff-checks: current-density census check-lef-pins check-lef-release handoff-list
 
