@@ -549,33 +549,76 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
     mend_routes
 }
 
-# Nets that the open extractor of sign-off reads with a part of the wire cut off: the whole sign-off
-# run on the layout of commit 02b890d failed parasitics on _06528_ (1 of 42,215 nets; the flow's own
-# extraction and the router see it whole). In sign-off's SPEF its branch to _26714_/B1 has no
-# resistor to the rest of the net; the DEF's first path of the net starts at the driver's via point,
-# where a second path ends.
-set eco_reroute_nets {_06528_}
-# The driver of each moves two sites east and the nets of every moved cell are routed again, so
-# that the wire takes another shape.
-if {[llength $eco_reroute_nets]} {
-    set block [ord::get_db_block]
+# Junctions that sign-off's extraction reads as cut: four or more segment ends of one layer at a via
+# point of the net (scripts/check_route_junctions.py). At such a point, the driver's Via1 of
+# _06528_ on the layout of commit 02b890d, sign-off's SPEF had no resistor from the first path of
+# the net's DEF to the rest of the net, and the parasitics check failed; the router, the wiring
+# check and the flow's extraction see the net whole. The check reads a DEF of the routed design.
+# The driver of each net that it finds moves two sites east and the nets of every moved cell are
+# routed again, so that the wire takes another shape; the check then runs again.
+set junction_rounds 3
+
+# Nets with such a junction; the check's report and net list go to the stage's reports
+proc junction_nets {round} {
+    set def_file $::result_dir/12_eco_junctions.def
+    set nets_file $::report_dir/12_eco_junction_nets_$round.txt
+    write_def $def_file
+    file delete -force $nets_file
+    set status [catch {exec python3 scripts/check_route_junctions.py --tech-lef $::tech_lef \
+        --report $::report_dir/12_eco_junctions_$round.rpt --nets-out $nets_file $def_file} output options]
+    file delete $def_file
+    # Exit 1 means junctions found; any other failure means the check did not run
+    if {$status && ([lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" \
+        || [lindex [dict get $options -errorcode] 2] != 1)} {
+        error "the junction check did not run: $output"
+    }
+    if {![file exists $nets_file]} {
+        error "the junction check wrote no net list $nets_file"
+    }
+    set channel [open $nets_file]
+    # The DEF escapes brackets in names; the database holds them plain
+    set names {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lappend names [string map {\\ {}} $line]
+    }
+    close $channel
+    if {$status != ([llength $names] > 0)} {
+        error "the junction check's exit status and its net list $nets_file disagree"
+    }
+    return $names
+}
+
+set block [ord::get_db_block]
+set junction_lines {}
+# The check runs once more than the rounds of routing, so that the last routing is checked too
+for {set round 1} {1} {incr round} {
+    set names [junction_nets $round]
+    lappend junction_lines "junction check $round: [llength $names] nets [join $names { }]"
+    if {![llength $names] || $round > $junction_rounds} {
+        break
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getLocation]
     }
-    foreach name $eco_reroute_nets {
+    set drivers {}
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "net $name of eco_reroute_nets not found"
+            error "net $name of the junction check not found"
         }
-        set driver [[$net getFirstOutput] getInst]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [[$output getInst] isFixed]} {
+            error "net $name of the junction check has no movable driver"
+        }
+        set driver [$output getInst]
         lassign [$driver getLocation] ix iy
         $driver setLocation [expr {$ix + 2 * int(round($site_width * [$block getDbUnitsPerMicron]))}] $iy
-        puts "rerouted net $name: [$driver getName] moves two sites east"
+        lappend drivers $driver
+        puts "junction on net $name: [$driver getName] moves two sites east"
     }
     set locked [lock_placed [instance_masters]]
-    foreach name $eco_reroute_nets {
-        set driver [[[$block findNet $name] getFirstOutput] getInst]
+    foreach driver $drivers {
         $driver setPlacementStatus PLACED
     }
     detailed_placement -max_displacement $max_displacement
@@ -603,8 +646,11 @@ if {[llength $eco_reroute_nets]} {
     set_thread_count $route_threads
     detailed_route {*}$route_options
     mend_routes
-    puts "rerouted nets: [llength $nets] around [llength $eco_reroute_nets] listed"
+    set_thread_count $threads
+    incr rerouted [llength $nets]
+    puts "junction round $round: [llength $nets] nets routed again around [llength $names] found"
 }
+set junctions_left [llength $names]
 
 # Results: the router's checker afresh, antennas, opens and rings
 file delete -force $drc_report
@@ -616,7 +662,7 @@ set wiring_faults [wiring_fault_count]
 
 # The database comes before extraction, which drops the router's patches; it takes the stage's name
 # once the figures after the repair are clean
-set routed_clean [expr {$markers == 0 && $antenna_violations == 0 && $wiring_faults == 0}]
+set routed_clean [expr {$markers == 0 && $antenna_violations == 0 && $wiring_faults == 0 && $junctions_left == 0}]
 save_stage 12_eco_unchecked
 
 # Figures after the repair, on the new wires
@@ -689,9 +735,12 @@ puts $report "  pins over the fanout limit: $fanout_after"
 puts $report "  router markers: $markers"
 puts $report "  antenna violations: $antenna_violations; diodes: [diode_count], of which [expr {[diode_count] - $diodes_before}] added after detailed routing"
 puts $report "  wiring faults: $wiring_faults"
+foreach line $junction_lines {
+    puts $report "  $line"
+}
 close $report
 
 if {!$clean} {
-    error [format "post-route ECO: %d markers, %d antenna violations, %d wiring faults, %d slew, %d capacitance and %d fanout violations, setup %.3f ns, hold %.3f ns; layout in %s" \
-        $markers $antenna_violations $wiring_faults $slew_after $cap_after $fanout_after $worst_setup $worst_hold $result_dir/$stage.odb]
+    error [format "post-route ECO: %d markers, %d antenna violations, %d wiring faults, %d nets with junctions, %d slew, %d capacitance and %d fanout violations, setup %.3f ns, hold %.3f ns; layout in %s" \
+        $markers $antenna_violations $wiring_faults $junctions_left $slew_after $cap_after $fanout_after $worst_setup $worst_hold $result_dir/$stage.odb]
 }

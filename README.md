@@ -73,7 +73,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - The flow's timer and sign-off differ by more than 20 ps on 18 of the 30 worst setup endpoints of the release 1.1 layout: func reads 5 to 30 ps better than sign-off on nine of ten and 70 ps worse on one; shift is within 7 ps. On release 1.0's layout the remainder after the Liberty change was traced to the flow's own extraction; it was not measured again here (`make correlate` fails, [runs/correlation.rst](runs/correlation.rst)).
 - At the clock-tree stage, on placement wire estimates, `make clock-report` fails in shift at the fast corner by a hair (port registers 0.300 ns from their mean against 0.3 ns) and passes elsewhere (insertion 2.991 ns at the slow corner). The routed report passes at every corner ([runs/clocks_cts_fast.txt](runs/clocks_cts_fast.txt)).
 - Flop spread alone reaches 0.456 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew; the skew over flops and SRAMs (0.569 ns) meets the limit.
-- Stage 12 routes one named net again (`eco_reroute_nets`): on an earlier layout sign-off's extraction read `_06528_` with one branch cut off. The flow has no general check for such nets.
+- Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths: `_06528_` on the layout of `02b890d`, which the router, sign-off's `routing` and `lvs` checks and the flow's extraction see whole. Stage 12 finds such nets with `scripts/check_route_junctions.py` and routes them again, and `make check-route-junctions` holds the final DEF to the same check ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)). The check flags every such junction, also those that sign-off would read whole.
 - Four mutants survive the sign-off draw (4, 24, 25, 99). Unit tests in `tests/unit` kill each; 4, 24 and 25 cannot change a port of the block ([tb/README.rst](tb/README.rst)). The locked bench does not reach 99.
 - No spare cells: a functional fix after tape-out needs new base layers (RR-2).
 - The kit's extra DRC rules, the density rules and `make timed-occ-failing` were not run on the release 1.1 layout; release 1.0's runs stand ([runs/drc_extra.rst](runs/drc_extra.rst), [runs/density.rst](runs/density.rst)).
@@ -125,7 +125,7 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make exceptions`, `make closure-report` | every crossing exception's endpoints by row of the crossing table; the worst paths of each mode by class |
 | `make sdf`, `make timed-occ`, `make timed-occ-failing` | SDF of the routed block; the clock controllers on the routed netlist with delays, and the inputs that must fail it |
 | `make capture-test` | patterns shifted in, captured at speed in each domain and shifted out, on the routed netlist |
-| `make census`, `make check-lef-pins`, `make check-lef-release`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF and against release 1.0's pin table, view list with SHA-256, supply current density |
+| `make census`, `make check-lef-pins`, `make check-lef-release`, `make check-route-junctions`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF and against release 1.0's pin table, wire junctions that sign-off's extraction can read as cut, view list with SHA-256, supply current density |
 | `make handoff-diff HANDOFF_OLD=DIR` | what differs between two folders of hand-off views |
 | `make power-duty`, `make power-budget` | enable duty of the register groups on the workload run; power by group and unit from a sign-off run's data |
 | `make correlate` | the flow's timer against sign-off on the 10 worst setup endpoints of each mode |
