@@ -5,6 +5,15 @@
 #   make correlate-experiments  one setting changed at a time on the endpoints of the run base;
 #                               lists the differences of each. CORRELATE_BASE_SETTINGS (for example
 #                               CORRELATE_LIBERTY=kit) applies to every run, base included.
+#   make correlate-trace        the worst path to each endpoint of CORRELATE_TRACE_ENDPOINTS (default
+#                               the table of the run base), as sign-off's parasitics give it, timed
+#                               through the same pins with the flow's parasitics, the flow's with the
+#                               LEF's via resistance, and these with sign-off's net capacitance;
+#                               stage by stage, net by net (after correlate-experiments)
+#   make correlate-wide         every endpoint under CORRELATE_WIDE_BOUND ns at sign-off, flow against
+#                               sign-off, with the flow's parasitics, the flow's with the LEF's via
+#                               resistance, and sign-off's; writes the table of the largest
+#                               differences for correlate-trace
 # CORRELATE_SIGNOFF is the sign-off output folder of the same layout (timing/MODE/CORNER/sta.tsv,
 # parasitics/CORNER.spef).
 
@@ -18,6 +27,12 @@ CORRELATE_REPORTS ?= $(PNR_DIR)/reports
 CORRELATE_INPUTS := scripts/correlate_setup.tcl scripts/correlate_setup.py $(COMMON) $(SDCS)
 CORRELATE_FIGURES := $(foreach mode,func capture shift,$(CORRELATE_SIGNOFF)/timing/$(mode)/$(CORRELATE_CORNER)/sta.tsv)
 
+CORRELATE_SIGNOFF_SPEF = $(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef
+CORRELATE_TRACE_ENDPOINTS ?= $(CORRELATE_REPORTS)/correlate_base.txt
+CORRELATE_TRACE_TAG ?= trace
+CORRELATE_WIDE_BOUND ?= 1.1
+CORRELATE_WIDE_TABLE_BOUND ?= 1.3
+
 # One experiment a line: tag, then the settings it changes
 CORRELATE_EXPERIMENTS := \
     base: \
@@ -29,10 +44,11 @@ CORRELATE_EXPERIMENTS := \
     order_sdc:CORRELATE_ORDER=sdc \
     analysis_ocv:CORRELATE_ANALYSIS=ocv \
     spef_cut_lef:CORRELATE_SPEF=$(PNR_DIR)/correlate_cut_lef_slow.spef \
+    spef_cut_lef_cscaled:CORRELATE_SPEF=$(PNR_DIR)/correlate_cut_lef_cscaled_slow.spef \
     platform_spef_signoff:CORRELATE_LIBERTY=platform+CORRELATE_SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef \
     kit_spef_signoff:CORRELATE_LIBERTY=kit+CORRELATE_SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef
 
-.PHONY: correlate correlate-experiments
+.PHONY: correlate correlate-experiments correlate-trace correlate-wide
 
 correlate: $(CORRELATE_INPUTS)
 	@mkdir -p $(PNR_DIR)/logs
@@ -52,7 +68,12 @@ $(PNR_DIR)/correlate_cut_lef_slow.spef: scripts/correlate_extract.tcl $(COMMON)
 	    > $(PNR_DIR)/logs/correlate_extract_cut_lef.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/correlate_extract_cut_lef.log; exit 1; }
 
-correlate-experiments: $(CORRELATE_INPUTS) $(PNR_DIR)/correlate_cut_lef_slow.spef
+# The same with each net's capacitance taken from sign-off's SPEF, for the experiment
+# spef_cut_lef_cscaled: what remains against sign-off is the resistance and its distribution
+$(PNR_DIR)/correlate_cut_lef_cscaled_slow.spef: $(PNR_DIR)/correlate_cut_lef_slow.spef $(CORRELATE_SIGNOFF_SPEF) scripts/correlate_spef_scale.py
+	python3 scripts/correlate_spef_scale.py $(PNR_DIR)/correlate_cut_lef_slow.spef $(CORRELATE_SIGNOFF_SPEF) $@
+
+correlate-experiments: $(CORRELATE_INPUTS) $(PNR_DIR)/correlate_cut_lef_slow.spef $(PNR_DIR)/correlate_cut_lef_cscaled_slow.spef
 	@mkdir -p $(PNR_DIR)/logs
 	@for file in $(CORRELATE_FIGURES) $(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef; do \
 	    if [ ! -s $$file ]; then echo "missing sign-off file $$file"; exit 1; fi; \
@@ -69,4 +90,59 @@ correlate-experiments: $(CORRELATE_INPUTS) $(PNR_DIR)/correlate_cut_lef_slow.spe
 	    python3 scripts/correlate_setup.py --flow $(CORRELATE_REPORTS)/correlate_$$tag.txt \
 	        --signoff $(CORRELATE_SIGNOFF) --corner $(CORRELATE_CORNER) --tolerance $(CORRELATE_TOLERANCE) \
 	        --report $(CORRELATE_REPORTS)/correlation_$$tag.txt --list-only || exit 1; \
+	done
+
+# Runs of the trace: tag, then the file of parasitics. Sign-off's comes first: the others are timed
+# through the pins of its paths.
+CORRELATE_TRACE_RUNS := \
+    flow:$(PNR_DIR)/final_slow.spef \
+    cut_lef:$(PNR_DIR)/correlate_cut_lef_slow.spef \
+    cut_lef_cscaled:$(PNR_DIR)/correlate_cut_lef_cscaled_slow.spef
+
+correlate-trace: scripts/correlate_paths.tcl scripts/correlate_nets.py $(COMMON) $(SDCS) \
+        $(PNR_DIR)/correlate_cut_lef_slow.spef $(PNR_DIR)/correlate_cut_lef_cscaled_slow.spef
+	@mkdir -p $(PNR_DIR)/logs
+	@if [ ! -s $(CORRELATE_TRACE_ENDPOINTS) ]; then echo "missing table $(CORRELATE_TRACE_ENDPOINTS)"; exit 1; fi
+	CORRELATE_ENDPOINTS=$(CORRELATE_TRACE_ENDPOINTS) CORRELATE_TAG=$(CORRELATE_TRACE_TAG)_signoff \
+	    CORRELATE_SPEF=$(CORRELATE_SIGNOFF_SPEF) CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) \
+	    $(PNR) -exit scripts/correlate_paths.tcl > $(PNR_DIR)/logs/correlate_paths_$(CORRELATE_TRACE_TAG)_signoff.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/correlate_paths_$(CORRELATE_TRACE_TAG)_signoff.log; exit 1; }
+	@for run in $(CORRELATE_TRACE_RUNS); do \
+	    tag=$(CORRELATE_TRACE_TAG)_$${run%%:*}; \
+	    echo "trace $$tag: $${run#*:}"; \
+	    env CORRELATE_ENDPOINTS=$(CORRELATE_TRACE_ENDPOINTS) CORRELATE_TAG=$$tag CORRELATE_SPEF=$${run#*:} \
+	        CORRELATE_THROUGH=$(CORRELATE_REPORTS)/correlate_paths_$(CORRELATE_TRACE_TAG)_signoff.txt \
+	        CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $(PNR) -exit scripts/correlate_paths.tcl \
+	        > $(PNR_DIR)/logs/correlate_paths_$$tag.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/logs/correlate_paths_$$tag.log; exit 1; }; \
+	done
+	python3 scripts/correlate_nets.py --stages --against signoff \
+	    $(foreach run,$(CORRELATE_TRACE_RUNS),--run $(firstword $(subst :, ,$(run))) \
+	        $(CORRELATE_REPORTS)/correlate_paths_$(CORRELATE_TRACE_TAG)_$(firstword $(subst :, ,$(run))).txt \
+	        $(lastword $(subst :, ,$(run)))) \
+	    --run signoff $(CORRELATE_REPORTS)/correlate_paths_$(CORRELATE_TRACE_TAG)_signoff.txt $(CORRELATE_SIGNOFF_SPEF) \
+	    --report $(CORRELATE_REPORTS)/correlate_nets_$(CORRELATE_TRACE_TAG).txt
+
+# Runs of the wide comparison: tag, then the file of parasitics
+CORRELATE_WIDE_RUNS := \
+    flow:$(PNR_DIR)/final_slow.spef \
+    cut_lef:$(PNR_DIR)/correlate_cut_lef_slow.spef \
+    signoff:$(CORRELATE_SIGNOFF_SPEF)
+
+correlate-wide: scripts/correlate_wide.tcl scripts/correlate_wide.py $(COMMON) $(SDCS) $(PNR_DIR)/correlate_cut_lef_slow.spef
+	@mkdir -p $(PNR_DIR)/logs
+	@for file in $(CORRELATE_FIGURES) $(CORRELATE_SIGNOFF_SPEF); do \
+	    if [ ! -s $$file ]; then echo "missing sign-off file $$file"; exit 1; fi; \
+	done
+	@for run in $(CORRELATE_WIDE_RUNS); do \
+	    tag=$${run%%:*}; \
+	    echo "wide $$tag: $${run#*:}"; \
+	    env CORRELATE_TAG=$$tag CORRELATE_SPEF=$${run#*:} CORRELATE_SLACK_MAX=$(CORRELATE_WIDE_TABLE_BOUND) \
+	        CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $(PNR) -exit scripts/correlate_wide.tcl \
+	        > $(PNR_DIR)/logs/correlate_wide_$$tag.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/logs/correlate_wide_$$tag.log; exit 1; }; \
+	    python3 scripts/correlate_wide.py --flow $(CORRELATE_REPORTS)/correlate_wide_$$tag.txt \
+	        --signoff $(CORRELATE_SIGNOFF) --corner $(CORRELATE_CORNER) --bound $(CORRELATE_WIDE_BOUND) \
+	        --tolerance $(CORRELATE_TOLERANCE) --list 3 --report $(CORRELATE_REPORTS)/correlation_wide_$$tag.txt \
+	        --trace-table $(CORRELATE_REPORTS)/correlate_wide_trace_$$tag.txt || exit 1; \
 	done

@@ -6,6 +6,9 @@
 #                        technology LEF's. The platform's wire values (rc_script) set the cut layers
 #                        to their estimate values, 2 ohm a via against the LEF's 20, and every
 #                        database saved after them keeps those.
+#   CORRELATE_EXTRACT_ARGS  further options of extract_parasitics, for example
+#                        "-coupling_threshold 0.1"; default none
+#   CORRELATE_EXTRACTION_VERSION  set_extraction_version before the extraction; default none (main)
 #   CORRELATE_TAG        name of the file; default extract
 # Writes build/pnr/correlate_<tag>_slow.spef, capacitance scaled as stage 14 scales it.
 source flow/settings.tcl
@@ -45,6 +48,8 @@ proc setting {name default} {
 }
 set rc [setting CORRELATE_RC_SCRIPT 1]
 set cut_res [setting CORRELATE_CUT_RES db]
+set extract_args [setting CORRELATE_EXTRACT_ARGS ""]
+set version [setting CORRELATE_EXTRACTION_VERSION ""]
 set tag [setting CORRELATE_TAG extract]
 if {$rc ni {0 1} || $cut_res ni {db lef}} {
     error "CORRELATE_RC_SCRIPT 0|1, CORRELATE_CUT_RES db|lef"
@@ -78,7 +83,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-extract_parasitics -ext_model_file [dict get $spef_corners slow]
+if {$version ne ""} {
+    set_extraction_version $version
+}
+puts "extract_parasitics -ext_model_file [dict get $spef_corners slow] $extract_args"
+extract_parasitics -ext_model_file [dict get $spef_corners slow] {*}$extract_args
 set spef $result_dir/correlate_${tag}_slow.spef
 write_spef $spef
 
