@@ -631,6 +631,14 @@ The die is a 4:1 rectangle sized for 52% utilization, (standard cells + macros) 
 
 From release 1.1 on, the floorplan is release 1.0's: the band heights and every signal pin's layer and rectangle are fixed to release 1.0's (``flow/settings.tcl``, ``runs/release_1.0_pins.txt``), so the block drops into the chip's floorplan unchanged.
 
+From release 1.2 on, the block carries spare-cell islands for metal-only revisions, placed before any other cell and fixed from then on:
+
+- 81 islands of 48.96 x 7.56 um (two rows), at the places of ``flow/spare_islands.txt``, chosen so that every standard cell lies within about 150 um of an island centre; islands stand in the engine band, the north band and the west zone.
+- Each island holds the logic part of ``flow/spare_mix.txt``: ``sg13g2_nand2_1`` (2), ``sg13g2_nand3_1``, ``sg13g2_nor2_1``, ``sg13g2_nor3_1``, ``sg13g2_a22oi_1`` (2), ``sg13g2_o21ai_1``, ``sg13g2_inv_1`` (2), ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``, 5 ``sg13g2_tielo`` and 1 ``sg13g2_tiehi``. The mix follows the routed netlist of release 1.1: the most used drive-1 cell of each family.
+- 21 register islands add an ``sg13g2_slgcp_1`` and two ``sg13g2_sdfrbpq_1`` with 2 more ``sg13g2_tielo``. The gate's ``CLK`` is a sink of the ``clk_core`` tree, balanced as the register groups' gates are; its ``GATE`` and ``SCE`` are tied low, so the flops behind it hold still. A revision drives ``GATE``.
+- Every input is tied to the island's own tie cells, at most 8 pins a tie; outputs are open. The spare flops' ``RESET_B`` is tied low, so they hold 0.
+- Spare cells are named ``spare_iNN_<cell>_<k>``; they are on no scan chain and no repair, sizing or placement step touches them (``dont_touch``, fixed).
+
 The accumulator row blocks Metal1 to Metal4 and Metal5 runs east-west, so every net between the north band and the engine band takes a channel between the accumulators or the west gap. The RTL keeps those nets to narrow buses: each slice holds its thresholds and its part of the output frame register, the crossing detector sits in the north band with the slices, and the drain sends one drain group's samples at a time. About 190 nets cross the row. The channels are sized from the nets that take them, at 2.5 usable tracks per um: 43, 94 and 40 um from west to east. The middle channel is wider than the plan's 30 to 40 um because the drain reads all four accumulators from mid-row and its frame bus and the register buses run up that channel. The link pins use a 48 um gap between ``u_qin`` and ``u_qout``.
 
 15. Review findings

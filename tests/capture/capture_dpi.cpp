@@ -66,9 +66,22 @@ extern "C" void capture_set_pattern(int index) {
     readouts = 0;
 }
 
+// Spare flops of the spare-cell islands (names spare_*) are on no chain, so the patterns give them no
+// state. While unused they are held in reset (RESET_B tied low) and their gate is closed, so their state
+// is 0; the prediction takes 0 and reads them out to no one. A used spare flop that no chain loads is
+// known to the scan check's mask file, not to this bench: its endpoints are masked there.
+static bool is_spare(const char* name) {
+    return std::strncmp(name, "spare_", 6) == 0;
+}
+static int spare_deposits = 0;
+
 extern "C" svBit capture_deposit(const char* path) {
     const char* name = instance_name(path);
     auto found = states.find(name);
+    if (found == states.end() && is_spare(name)) {
+        spare_deposits++;
+        return 0;
+    }
     if (found == states.end() || pattern < 0 || pattern >= static_cast<int>(found->second.size())) {
         std::printf("ERROR: no state for flop %s in pattern %d\n", name, pattern);
         unknown_names++;
@@ -79,6 +92,9 @@ extern "C" svBit capture_deposit(const char* path) {
 }
 
 extern "C" void capture_readout(const char* path, svBit value) {
+    if (is_spare(instance_name(path)) && states.find(instance_name(path)) == states.end()) {
+        return;
+    }
     std::fprintf(predict_file, "%d %s %d\n", pattern, instance_name(path), value ? 1 : 0);
     readouts++;
 }
@@ -88,6 +104,9 @@ extern "C" int capture_readouts() { return readouts; }
 extern "C" int capture_unknown_names() { return unknown_names; }
 
 extern "C" void capture_close() {
+    if (spare_deposits > 0) {
+        std::printf("spare flops on no chain, taken at 0 (held in reset): %d deposits\n", spare_deposits);
+    }
     if (predict_file != nullptr) {
         std::fclose(predict_file);
         predict_file = nullptr;
