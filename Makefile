@@ -180,11 +180,16 @@ RELEASE_OUT := build/signoff/release
 # ECO stage; the scan check writes the routed chain description, which the flush reads
 own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS_OUT=$(PNR_DIR)/final_scan_chains.txt
-	$(MAKE) clock-report-routed utilization
+	$(MAKE) utilization
 	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
+	$(MAKE) clock-report-routed
 
-signoff: gds handoff own-checks-routed
+# A failing own check does not stop the sign-off run, so that every result of the release is on
+# record; the target fails at the end all the same
+signoff: gds handoff
+	$(MAKE) own-checks-routed; echo $$? > build/own_checks.status
 	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8
 	$(MAKE) current-density IR_OUT=$(RELEASE_OUT)
+	@if [ "$$(cat build/own_checks.status)" != 0 ]; then echo "own checks of the routed design: FAIL (make own-checks-routed)"; exit 1; fi

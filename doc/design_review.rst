@@ -215,6 +215,76 @@ Release 1.0 was read again with one ``make signoff`` from a clean clone. The pla
      - Outline, band heights, signal pins and straps as release 1.0 (the pin placer alone had moved 676 of 689 pins for the new netlist, and the smaller bands had moved the supply straps). Utilization is reported against the freeze's 51.86% and not padded.
      - ``make utilization``; ``make check-lef-release``.
 
+Review of release 1.1 and of the spare-cell plan
+------------------------------------------------
+
+Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows), and the plan for releases 1.2 (spare-cell islands) and 1.3 (a metal-only revision with change C-1) was reviewed before any layout (SR rows). Release 1.3 is not built yet; its rows say what stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RV-1
+     - Power stood 0.32 mW under its 50 mW target; any change to placement or the tree could take it over.
+     - medium
+     - The first layout with islands drew 52.80 mW: ``improve_placement`` had carried register groups' gates away from their flops, which grew the tree. Stage 8 holds the gates fixed while it runs. Release 1.2 draws 49.30 mW.
+     - Sign-off ``power`` (``runs/signoff_c0a9ab9.txt``, ``runs/power.rst``).
+   * - RV-2
+     - Skew 31 ps under its limit; flop spread 0.456 ns against the plan's 0.3 ns share.
+     - medium
+     - Reported at every layout. Release 1.2: skew 0.539 ns worst (``clk_scan``, shift, slow), flop spread 0.324 ns; the spread stays over the plan's share and is listed.
+     - ``make clock-report-routed``, three corners (``runs/clocks_routed_*.txt``).
+   * - RV-3
+     - Stage 12 routed one named net again (``_06528_``), cause unknown.
+     - medium
+     - Cause found: where four segment ends of one layer meet at a via of the net, sign-off's extraction leaves a branch without a resistor in some orders of the net's DEF paths; the router, sign-off's ``routing`` and ``lvs`` checks and the flow's extraction read such nets whole. Stage 12 finds such nets with ``scripts/check_route_junctions.py`` and routes them again; the named list is gone. On the release 1.2 layout the check found none.
+     - Sign-off ``parasitics`` with no named net; ``make check-route-junctions``; ``runs/rv3_extraction.rst``.
+   * - RV-4
+     - ``runs/clock_gating.rst`` and ``runs/census.rst`` disagreed with the layouts they name.
+     - low
+     - Both corrected; each names its run.
+     - The records.
+   * - RV-5
+     - The extra DRC rules, density rules and ``make timed-occ-failing`` ran on release 1.0's layout only.
+     - medium
+     - Run on the release 1.2 layout; release 1.3 is not built yet.
+     - ``runs/drc_extra.rst``, ``runs/density.rst``, ``runs/timed_occ.rst``.
+   * - RV-6
+     - The flow's timer read func setup 5 to 30 ps better than sign-off, not traced on the new layout.
+     - low
+     - Traced net by net on the first layout with islands: the flow's via resistance (2 ohm against 20 ohm) reads 48 to 141 ps too much slack, its extracted capacitance 22 to 51 ps too little; with both of sign-off's values all 30 endpoints lie within 7 ps. A flow change (LEF via resistance before extraction in stages 12 and 14) is measured but not made; listed open.
+     - ``make correlate``, ``make correlate-trace``; ``runs/correlation.rst``.
+   * - SR-1
+     - Spare flops would have no clock in a metal-only revision.
+     - high
+     - Each register island's two flops hang on the island's own ``sg13g2_slgcp_1``, a balanced sink of the ``clk_core`` tree with ``GATE`` and ``SCE`` tied low; 21 closed gates draw 45 uW.
+     - ``make clock-report-routed`` on release 1.2; sign-off ``clocks``, ``power``.
+   * - SR-2
+     - One sticky bit cannot follow four counters.
+     - medium
+     - Change C-1 specifies ``STATUS[5:2]``, one bit a counter, each cleared by its own counter's write. Release 1.3 is not built yet.
+     - The C-1 test (release 1.3).
+   * - SR-3
+     - The flow's late repairs change base layers.
+     - high
+     - Release 1.3's revision stage runs no placement, sizing or repair and fails on any changed instance. Not built yet.
+     - Revision stage report; base-layer XOR (release 1.3).
+   * - SR-4
+     - The plan spoke of metal fill that the block does not have.
+     - medium
+     - The block carries no fill; the XOR of release 1.3 is to cover every layer below Metal1, filler and decap cells included. Not built yet.
+     - Base-layer XOR; integration notes (release 1.3).
+   * - SR-5
+     - Used spare flops and the counters' top value escape test.
+     - medium
+     - The scan check fails on a used spare flop that is neither chained nor listed with its capture mask (seen to fail on a copy with one spare flop wired to a design cell). The C-1 test and the revised netlist are release 1.3's.
+     - ``make checks``; the C-1 test (release 1.3).
+
 Weaknesses found by the project
 -------------------------------
 

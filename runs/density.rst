@@ -58,3 +58,42 @@ The other rules of the main deck pass, as in the whole run.
 No fill was added to the block.
 TopMetal2 cannot be filled inside the block, and the global rules are judged over the whole chip, so fill is left to the chip (``doc/integration.rst``, "Known limits").
 Fill in Metal1 to Metal5 adds coupling that the block's extracted timing does not include; the chip's timing after fill must be run on parasitics extracted with it.
+
+Release 1.2 layout
+------------------
+
+``signoff run runs/density.toml --only drc --out build/signoff/density -j 4`` on the GDS that ``make gds`` built at ``c0a9ab9`` (release 1.2 layout), 1,672 s beside other runs: ``SIGNOFF FAIL`` on ``drc``, 3 of 16 items passed. The rules that failed on release 1.0's layout fail again, and M1Fil.h (Metal1 in any 800 x 800 um window) fails in 2 windows as well; the block still carries no fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density, release 1.2
+     - rule
+   * - Activ
+     - 33.58%
+     - AFil.g fails
+   * - GatPoly
+     - 24.40%
+     - passes
+   * - Metal1
+     - 26.15%
+     - M1.j fails; M1Fil.h fails in 2 windows
+   * - Metal2
+     - 14.38%
+     - M2.j fails; M2Fil.h fails in 16 windows
+   * - Metal3
+     - 20.13%
+     - M3.j fails; M3Fil.h fails in 15 windows
+   * - Metal4
+     - 13.80%
+     - M4.j fails; M4Fil.h fails in 16 windows
+   * - Metal5
+     - 16.05%
+     - M5.j fails; M5Fil.h fails in 16 windows
+   * - TopMetal1
+     - 5.73%
+     - TM1.c fails
+   * - TopMetal2
+     - 0.00%
+     - TM2.c fails; TopMetal2 is reserved for the chip

@@ -280,3 +280,38 @@ others                       0.641       0.645
 ====================== =========== ===========
 
 The budget above expected 21.95 mW from the existing enables and 4.31 mW more from the divider, with one gate a group instance at 8 flops a gate. The layout saves 21.36 mW: the flops' own power fell by 26.2 mW, more than the budget's clock-following share, and the clock tree rose by 5.3 mW. The gate copies are the reason: at 8 flops within 150 um (948 gates) the tree drew 18.2 mW and the whole block 42.97 mW, but the gate, of drive strength 1, then broke sign-off's 150 ps clock slew at the typical corner; 4 flops within 60 um need 2,020 gates, whose clock pins the tree also drives. The result stands 0.32 mW under the 50 mW target.
+
+Release 1.2 layout
+------------------
+
+Sign-off ``power`` on the release 1.2 layout (``make gds`` at ``c0a9ab9``; whole sign-off run with ``--record``, ``runs/signoff_c0a9ab9.txt``): 49.30 mW, typical corner, workload run, against release 1.1's 49.68 mW. By instance class, from each run's ``power/instances.tsv`` (mW; clock buffers are the cells named ``clkbuf*`` and ``clk_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (``f0df0c5``)
+     - release 1.2 (``c0a9ab9``)
+   * - SRAMs
+     - 13.07
+     - 13.07
+   * - clock buffers
+     - 19.21
+     - 18.69
+   * - register groups' clock gates
+     - 5.46 (2,020 gates)
+     - 5.62 (2,081 gates)
+   * - flops and latches
+     - 9.30
+     - 9.30
+   * - other cells
+     - 2.64
+     - 2.57
+   * - spare islands
+     - none
+     - 0.05: 21 closed island gates 45.2 uW (2.15 uW each; the budget's estimate was 2.09 uW), 1,785 other spare cells 0.2 uW of leakage
+   * - **total**
+     - 49.68
+     - 49.30
+
+The first layout with islands (``7d0a1ee``) drew 52.80 mW: ``improve_placement`` in stage 8 had carried register groups' gates away from their flops toward their enable logic, and the tree builder then took 425 ``sg13g2_buf_16`` and 413 ``sg13g2_buf_8`` against 345 and 318 in release 1.1, and 5 flop clock pins broke the 150 ps slew limit. Stage 8 now holds the gates fixed while ``improve_placement`` runs (``700169a``); the tree builder of the release 1.2 layout took 271 ``sg13g2_buf_16`` and 359 ``sg13g2_buf_8`` (stage 9 database), and the clock buffers draw 0.52 mW less than in release 1.1.
