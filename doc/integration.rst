@@ -254,6 +254,34 @@ Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (
 
 The ``power`` check of layout 1.1 passes with 100% of 148,999 pins annotated.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare-cell islands for metal-only revisions (the specification, section 14); its function is release 1.1's.
+What changed for the chip, layout 1.2 against release 1.1's hand-off views (``runs/handoff_diff_1.1_1.2.txt``, ``make handoff-diff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout 1.2 against release 1.1
+   * - outline, supply pins and straps, signal pins
+     - unchanged: ``SIZE 3552.960 BY 888.300``, 691 pins and 789 shapes equal (``make check-lef-release``: 0 differences from release 1.0's pin table)
+   * - modes, port budgets, test-program rules
+     - unchanged; the constraint files differ in reference pins only (section 4)
+   * - netlist
+     - 1,041 more instances without fill: the 1,806 spare cells of 81 islands, and fewer hold and repair buffers; 42 more flops (the spare flops), 2,102 ``sg13g2_slgcp_1`` (2,081 register groups' gates and 21 island gates)
+   * - spare cells
+     - listed in ``sundog_ebc_spares.txt`` of the hand-off (instance, cell, island, place, orientation); none is used
+   * - scan chains
+     - 8 chains of 778 to 795 flops, 10 lockups; the spare flops are on no chain and are held in reset (``RESET_B`` tied low), their gates closed
+   * - power
+     - 49.30 mW at the typical corner, workload run (release 1.1: 49.68 mW)
+
+The spare flops add no capture mask: they hold 0 in every mode.
+A later metal-only revision may use spare cells; its integration notes then list the used spares, their nets, and any used spare flop that is on no chain with its capture-test mask.
+For such a revision the chip keeps its base-layer fill over the block from the earlier tape-out and redoes only its metal fill: the block carries no Activ, GatPoly or metal fill of its own (``runs/density.rst``).
+
 1. Block
 --------
 

@@ -265,3 +265,51 @@ Release 1.1 layout
    * - without fill and physical cells
      - 43,561
      - 1,579,024.5 (803,470.8 of standard cells)
+
+Release 1.2 layout
+------------------
+
+``make census`` on the layout that ``make gds`` built at ``c0a9ab9`` (release 1.2): pass, 165,748 instances in 12 classes; README's release 1.2 census figures come from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+     - area (um2)
+   * - synthesized logic
+     - 25,396
+     - 586,196.4
+   * - tie cells
+     - 2,023
+     - 14,682.1
+   * - scan-enable buffers
+     - 953
+     - 7,094.3
+   * - lockup latches
+     - 10
+     - 290.3
+   * - clock-tree cells, register groups' clock gates included (2,081 ``sg13g2_slgcp_1``)
+     - 3,131
+     - 90,656.5
+   * - hold buffers
+     - 2,794
+     - 21,070.6
+   * - repair and port buffers
+     - 8,479
+     - 80,581.1
+   * - spare cells of the islands (21 island gates, 42 spare flops)
+     - 1,806
+     - 19,051.2
+   * - SRAMs
+     - 10
+     - 775,553.7
+   * - filler cells
+     - 121,145
+     - 1,390,122.5
+   * - antenna diodes
+     - 1
+     - 5.4
+   * - without fill and physical cells
+     - 44,602
+     - 1,595,176.3 (819,622.5 of standard cells, 800,571.3 without the spares)

@@ -1,7 +1,7 @@
 Spare-cell islands: own checks and records
 ==========================================
 
-Release 1.2 adds 81 spare-cell islands in stage 5_1, 18 of them with an island gate (``sg13g2_slgcp_1``) and two spare flops (``sg13g2_sdfrbpq_1``).
+Release 1.2 adds 81 spare-cell islands in stage 5_1, 21 of them with an island gate (18 in the first table, whose layout the runs below up to "Release 1.2 layout" read) (``sg13g2_slgcp_1``) and two spare flops (``sg13g2_sdfrbpq_1``).
 The islands come from the island table and the mix table; ``tools/spare_islands.py`` and ``tools/spare_mix.py`` generate them.
 Names: cells ``spare_iNN_<cell>_<k>``, tie nets ``spare_iNN_lo_<k>`` and ``spare_iNN_hi``, the island gate's output ``spare_iNN_gclk``.
 This record covers the checks and views that read the islands in a placed or routed database.
@@ -235,3 +235,17 @@ Open and limits
 - The registers of ``clk_core`` are those that ``all_registers`` gives; the combinational cells of that domain count only among all standard cells.
 - The island gate's clock is checked by the clocks that reach its CLK pin in func mode, on the placement estimate; the islands' own flops get no clock through the gate, whose GATE and SCE are tied low, so their CLK is checked by net name and driver.
 - The picture is drawn at 900 pixels across, where the viewer shows the regions, the SRAMs and the highlighted islands but not the other standard cells; at 1,000 pixels and more it draws all cells and the file passes 300 KB.
+
+Release 1.2 layout
+------------------
+
+The first table (``7a0e294``) left 5 cells over 150 um on the layout built with it (163.3 um at the west edge, run "Routed checks" above). The island table was generated again to cover the cells of release 1.1's layout and of that layout together (``142dead``): 81 islands, 21 with flops. On the layout that ``make gds`` built at ``c0a9ab9`` (release 1.2), ``make check-spares``:
+
+- spare cells: 1,806 expected, 1,806 present, 0 missing, 0 off their table place; 21 island gates, 42 spare flops; used spares: 0;
+- reach, all standard cells (42,786): 148.2 um, ``output9461`` to ``spare_i20``; 0 over 150 um;
+- reach, registers of ``clk_core`` (5,877): 145.9 um, ``gen_slice[5].u_slice.smp_o_data[3]`` to ``spare_i33``;
+- reach, registers of ``clk_core`` to a register island: 378.1 um (no limit);
+- area: 19,051.2 um2 of 819,622.5 um2 of standard cells, 2.32%;
+- ``check_spares: pass``.
+
+The routed scan check on the same layout: 6,293 scan flops chained in 8 chains of 778 to 795, 42 spare flops on no chain, none used. ``make handoff-spares`` lists 1,806 cells; ``doc/spares.png`` is the picture of this layout.

@@ -8,75 +8,71 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.1** is the commit that the release record below names. It recovers power by clock gating and is a drop-in replacement for release 1.0: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The figures below were taken on the layout that `make gds` built at commit `f0df0c5`; the later commits up to the release change documents, run records, own-check scripts and the equivalence job's netlist copy only, not the flow, constraints or RTL.
+**Release 1.2** is the commit that the release record below names. It adds spare-cell islands for metal-only revisions and is a drop-in replacement for release 1.1: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The function is release 1.1's: the RTL is unchanged, and the synthesized netlist is byte for byte release 1.1's. The figures below were taken on the layout that `make gds` built at commit `c0a9ab9`; the later commits up to the release change documents, run records, own-check scripts, the capture test's prediction of the spare flops and the release target's order of runs, not the flow's stages, constraints or RTL.
 
-**Release 1.0** is commit `fb13d8a` (also tagged `v1.0`) and stays buildable from that commit. Its figures are in [runs/release_v1.0.txt](runs/release_v1.0.txt) and [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt).
+**Release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_f0df0c5.txt](runs/signoff_f0df0c5.txt), [runs/release_1.1.txt](runs/release_1.1.txt), [runs/release_v1.0.txt](runs/release_v1.0.txt) and [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt).
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `f0df0c5`, on the layout built there. The summary lines are in [runs/signoff_f0df0c5.txt](runs/signoff_f0df0c5.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). The own checks pass on the same layout (`make own-checks-routed`). [signoff/pending](signoff/pending) is empty.
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `c0a9ab9`, on the layout built there. The summary lines are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
 
-**RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason: register groups of the core domain load on gated clocks, one `ebc_clkgate_scan` (`sg13g2_slgcp_1`) a group, and some pipeline registers load only when their value is used (the specification, section 11.3). Synthesis infers no gate in this design, because every register's clock passes a controller's selector multiplexer ([runs/clock_gating.rst](runs/clock_gating.rst)).
+**Release 1.3** (change C-1, made in metal only from the spares on release 1.2's base layers) is not built yet.
+
+**RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason: register groups of the core domain load on gated clocks, one `ebc_clkgate_scan` (`sg13g2_slgcp_1`) a group (the specification, section 11.3). Synthesis infers no gate in this design, because every register's clock passes a controller's selector multiplexer ([runs/clock_gating.rst](runs/clock_gating.rst)).
 
 Figures come from that sign-off run unless a row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power, workload run, typical corner | at most 50 mW | 49.68 mW (release 1.0: 71.04 mW) | sign-off `power`; by group and unit in [runs/power.rst](runs/power.rst) |
+| power, workload run, typical corner | at most 50 mW | 49.30 mW (release 1.1: 49.68 mW); the 21 closed island gates 45 uW | sign-off `power`; by class in [runs/power.rst](runs/power.rst) |
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22, each from three random starts and all ones | sign-off `bench`, `gatesim` |
-| resets at the minimum length (80 ns), alone and together, in each cycle of each transfer between clocks, from a random start | every check passes | 57 resets a run, seeds 1 to 3 pass | `tests/run_bench.sh`, run `minreset` |
-| capture controllers, RTL | exactly two functional-period pulses a request, no short pulse | 40 requests, each two whole pulses; the two controllers' windows never overlap (seen to fire on requests raised together) | `tests/unit/run_periph.sh` (`occ_tb`), bench runs `corestop`, `capoverlap` |
-| capture controllers, routed netlist with SDF | as above | 17 requests a controller and corner, 2 pulses each at the controller output and at the west and east leaves; smallest phase 3.487 ns against 3.289 ns (`clk_core`), 3.800 ns against 3.760 ns (`clk_link`, east leaf 3.804 ns; release 1.0: 3.776 ns) | `make timed-occ`, slow and fast ([runs/timed_occ.rst](runs/timed_occ.rst)) |
-| scan shift in the bench | no SRAM enabled, contents kept | 1,800 `clk_scan` cycles; every SRAM kept | bench run `shift` |
-| capture at speed, routed netlist | every captured flop as predicted | 8 patterns a window, `clk_core` and `clk_link`: 47,032 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF, clock gates in the netlist | `make capture-test` ([runs/capture_test.rst](runs/capture_test.rst)) |
+| bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22 on the routed netlist with the spares | sign-off `bench`, `gatesim` |
+| capture controllers, routed netlist with SDF | two whole pulses a request | 2 of 2 corners; `clk_link` east leaf high phase 3.809 ns against 3.760 ns at the slow corner (release 1.1: 3.804 ns); `make timed-occ-failing` 4 of 4 bad inputs caught | `make timed-occ`, `make timed-occ-failing` ([runs/timed_occ.rst](runs/timed_occ.rst)) |
+| capture at speed, routed netlist | every captured flop as predicted | 47,032 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF; the 42 spare flops held at 0 | `make capture-test` |
 | coverage | 90% lines and branches | 99.88% and 99.69% | sign-off `coverage` |
-| mutants | 85% all, 70% control | 27 of 30 (90%), 19 of 20 (95%); each survivor killed by a unit test or shown equivalent ([tb/README.rst](tb/README.rst)) | sign-off `mutants`; `make test-unit` |
-| setup, slow corner, every mode | slack at least 0 | +0.203 ns (release 1.0: +0.392 ns; the crossing detector's slot 0 loads from the slices' pending flags without a hold multiplexer, and the gate enables from `smp_i_valid` see the clock at the gate) | sign-off `slack`; [runs/closure_slow.txt](runs/closure_slow.txt) |
-| hold, every mode and corner | slack at least 0 | +0.095 ns | sign-off `slack` |
-| clock-gate enables, every mode and corner | timed against the gate's own clock pin, no exception | 2,020 gates; worst +0.349 ns (flow's timer) and +0.322 ns (sign-off), `smp_i_valid` into `gen_slice[15]`'s input gates | `make closure-report`, `make correlate` |
-| crossings | each bounded to its own endpoints, Gray pointers within the launching period | 6.998 ns on every crossing; 0 paths between clocks without an exception; no new row for the gates | `make exceptions` ([runs/exceptions.txt](runs/exceptions.txt)) |
+| mutants | 85% all, 70% control | 27 of 30 (90%), 19 of 20 (95%); survivors 4, 24 and 25, one more proved equivalent; each killed by a unit test or shown equivalent ([tb/README.rst](tb/README.rst)) | sign-off `mutants` |
+| setup, slow corner, every mode | slack at least 0 | +0.526 ns (release 1.1: +0.203 ns) | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +0.111 ns | sign-off `slack` |
+| crossings | each bounded to its own endpoints | pass; no new exception row | `make exceptions`, sign-off `exceptions` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
-| clock-pin slew, typical | at most 150 ps | 116 ps | sign-off `clocks` |
-| clock insertion, every domain and mode, slow | under 3.0 ns | 2.336 ns worst (`clk_core`) | `make clock-report-routed` ([runs/clocks_routed_slow.txt](runs/clocks_routed_slow.txt)) |
-| clock skew within a domain, every corner | 0.6 ns | 0.569 ns `clk_core` and `clk_scan` (flops and SRAMs), slow; 0.356 ns typical, 0.243 ns fast | `make clock-report-routed`, three corners in `runs/` |
-| `clk_core` stages, slow, func (the plan's budget) | port and controller 1.0 ns, feeder and trunk 0.8 ns, leaves 0.8 ns | 0.406 ns, 1.197 ns, 0.733 ns | `make clock-report-routed` |
-| port registers from their mean, every corner | 0.3 ns | 0.243 ns worst (`clk_scan`, shift, slow) | `make clock-report-routed`, sign-off `clocks` |
+| clock-pin slew, typical | at most 150 ps | 131 ps | sign-off `clocks` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | 2.278 ns worst (`clk_link`, func) | `make clock-report-routed` |
+| clock skew within a domain | 0.6 ns | 0.539 ns slow, 0.310 ns typical, 0.213 ns fast (`clk_scan`, shift, flops and SRAMs); flop spread 0.324 ns slow (release 1.1: 0.456 ns) | `make clock-report-routed` |
+| port registers from their mean | 0.3 ns | 0.172 ns worst (`clk_scan`, shift, slow) | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
-| static IR drop | 3% a rail | 0.098% (1.18 mV), fed at every TopMetal1 strap | sign-off `ir` |
-| utilization | 52% | 51.63% routed (release 1.0: 51.86%) | `make utilization` |
-| aspect ratio | 4:1 | 4.00 (3552.96 x 888.30 um) | `make utilization` |
-| routing layers | Metal1 to Metal5 | Metal1 to Metal5; 0 router markers | stages 11 and 12, sign-off `routing` |
+| static IR drop | 3% a rail | 0.086% (1.03 mV), fed at every TopMetal1 strap | sign-off `ir` |
+| utilization | 52% | 52.16% routed, spares included (release 1.1: 51.63%) | `make utilization` |
+| spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 19,051 um2: 2.32% of 819,623 um2; farthest standard cell 148.2 um, farthest `clk_core` register 145.9 um | `make check-spares` ([runs/spares.rst](runs/spares.rst)) |
+| routing layers | Metal1 to Metal5 | 0 router markers; no wire junction of the kind sign-off's extraction can cut | stages 11 and 12, `make check-route-junctions`, sign-off `routing`, `parasitics` |
 | DRC, LVS | clean | clean with the kit's main rules | sign-off `drc`, `lvs` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 785 to 789 flops (spread 0.5%), 10 lockups traced to their clock selectors on `final.odb`, through the clock gates; flush 16 of 16 on the routed netlist | `make own-checks-routed` |
-| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck XCHECK_NETLIST=build/pnr/final.v` |
-| pins, outline and supply straps | as release 1.0 | 0 differences in 691 pins and 789 rectangles | `make check-lef-release` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the 42 spare flops on no chain; flush 16 of 16 | `make own-checks-routed` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
+| pins, outline and supply straps | as release 1.1 | 0 differences in 691 pins and 789 rectangles; other view differences in [runs/handoff_diff_1.1_1.2.txt](runs/handoff_diff_1.1_1.2.txt) | `make check-lef-release`, `make handoff-diff` |
 
-The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold, and the chip's drop adds to it ([doc/integration.rst](doc/integration.rst)).
+The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
 
-### Closed and open in release 1.1
+### Closed and open in release 1.2
 
-Closed in this release, each with its run (the review of release 1.0 and of the power-recovery plan, RR-1 to RR-4 and PR-1 to PR-4 in [doc/design_review.rst](doc/design_review.rst)):
+Closed in this release, each with its run (RV-1 to RV-6 and SR-1 in [doc/design_review.rst](doc/design_review.rst)):
 
-- Power 49.68 mW against 71.04 mW, on the same run, corner and check. The budget of release 1.0 chose the groups before any layout ([runs/power.rst](runs/power.rst)); the `clk_link` and `clk_apb` domains, synchronizers, Gray pointers, the controllers and the lockups are not gated.
-- Each gate copy drives at most 4 flops within 60 um, and the tree builder balances the gated branches against the ungated flops; the routed clock report passes at every corner. Gates are counted as tree cells in the clock report and the census.
-- The gates' `SCE` pins hang on the scan-enable tree with the flops' own, so every flop shifts; chains, flush, capture test and timed controllers pass on the new layout.
-- Floorplan bands and signal pins are release 1.0's; `make check-lef-release` holds the hand-off LEF to release 1.0's pin table. What else differs in the hand-off views is listed in [runs/handoff_diff_1.0_1.1.txt](runs/handoff_diff_1.0_1.1.txt) and the integration notes.
-- The flow's timer reads the platform's standard-cell Liberty, as sign-off does; that was most of release 1.0's gap between the two ([runs/correlation.rst](runs/correlation.rst)).
-- README names each release by its commit.
+- Spare-cell islands (the specification, section 14): the mix from release 1.1's routed netlist (`tools/spare_mix.py`, `flow/spare_mix.txt`), the places from release 1.1's layout and the first layout with islands (`tools/spare_islands.py`, `flow/spare_islands.txt`), stage 5_1 places them fixed and `dont_touch` before global placement. Each register island's two flops hang on the island's own `sg13g2_slgcp_1`, a balanced sink of the `clk_core` tree with `GATE` and `SCE` tied low. The census, the scan check, the spare check, the hand-off list (`build/handoff/sundog_ebc_spares.txt`) and a picture ([doc/spares.png](doc/spares.png)) show them.
+- Power stays under 50 mW (RV-1): stage 8 holds the clock gates fixed while `improve_placement` runs, which had carried them away from their flops ([runs/power.rst](runs/power.rst)).
+- The named-net reroute is gone (RV-3): stage 12 finds the wire junctions that sign-off's extraction can read as cut and routes those nets again ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
+- The clock-gating and census records name their layouts (RV-4); flop spread reported (RV-2); the density rules and `make timed-occ-failing` ran on the release 1.2 layout (RV-5); the flow timer's difference from sign-off traced net by net (RV-6, [runs/correlation.rst](runs/correlation.rst)).
 
 Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
 ### Known gaps
 
-- Power stands 0.32 mW under the 50 mW target. The clock tree rose from 19.6 to 24.9 mW: the only gate with a scan enable has drive strength 1, and holding the clock slew under 150 ps takes 2,020 gates of at most 4 flops. At 8 flops within 150 um the block drew 42.97 mW but broke the clock-slew limit ([runs/clock_gating.rst](runs/clock_gating.rst)).
-- Setup margin fell from +0.392 ns to +0.203 ns (row above).
-- The flow's timer and sign-off differ by more than 20 ps on 18 of the 30 worst setup endpoints of the release 1.1 layout: func reads 5 to 30 ps better than sign-off on nine of ten and 70 ps worse on one; shift is within 7 ps. On release 1.0's layout the remainder after the Liberty change was traced to the flow's own extraction; it was not measured again here (`make correlate` fails, [runs/correlation.rst](runs/correlation.rst)).
-- At the clock-tree stage, on placement wire estimates, `make clock-report` fails in shift at the fast corner by a hair (port registers 0.300 ns from their mean against 0.3 ns) and passes elsewhere (insertion 2.991 ns at the slow corner). The routed report passes at every corner ([runs/clocks_cts_fast.txt](runs/clocks_cts_fast.txt)).
-- Flop spread alone reaches 0.456 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew; the skew over flops and SRAMs (0.569 ns) meets the limit.
-- Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths: `_06528_` on the layout of `02b890d`, which the router, sign-off's `routing` and `lvs` checks and the flow's extraction see whole. Stage 12 finds such nets with `scripts/check_route_junctions.py` and routes them again, and `make check-route-junctions` holds the final DEF to the same check ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)). The check flags every such junction, also those that sign-off would read whole.
-- Four mutants survive the sign-off draw (4, 24, 25, 99). Unit tests in `tests/unit` kill each; 4, 24 and 25 cannot change a port of the block ([tb/README.rst](tb/README.rst)). The locked bench does not reach 99.
-- No spare cells: a functional fix after tape-out needs new base layers (RR-2).
-- The kit's extra DRC rules, the density rules and `make timed-occ-failing` were not run on the release 1.1 layout; release 1.0's runs stand ([runs/drc_extra.rst](runs/drc_extra.rst), [runs/density.rst](runs/density.rst)).
+- **Own check failing**: `make clock-report-routed` fails at the fast corner on one line. The hand-off constraint file of func and capture names `u_qout.head_binary[4]` as `clk_link`'s reference register, 0.0149 ns from the mean, where a lockup latch lies 0.0070 ns from it; the check allows 0.005 ns. On this layout no `clk_link` register lies within 0.005 ns of the nearest at all three corners (best 0.0079 ns, the one written), so no one-file-a-mode constraint can pass; constraints resolved one corner a session pass at every corner ([runs/reference_registers_1.2.rst](runs/reference_registers_1.2.rst)). The hand-off keeps one file a mode; `make signoff` therefore ends with EXIT 1 after the sign-off run.
+- Spare area is 2.32% of the standard-cell area, against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
+- Power stands 0.70 mW under the 50 mW target; the only gate with a scan enable has drive strength 1, so the register groups need 2,081 gates of at most 4 flops ([runs/clock_gating.rst](runs/clock_gating.rst)).
+- The flow's timer and sign-off differ by more than 20 ps on 19 of the 30 worst setup endpoints of the first layout with islands: the flow's via resistance (2 ohm) reads 48 to 141 ps too much slack in func, its extracted capacitance 22 to 51 ps too little. A flow change (the technology LEF's via resistance before extraction in stages 12 and 14) is measured on the correlation runs but not made; `make correlate` fails ([runs/correlation.rst](runs/correlation.rst)).
+- At the clock-tree stage, on placement wire estimates, `make clock-report` passes at every corner; insertion reaches 2.924 ns at the slow corner, 76 ps under the 3.0 ns limit, against 2.148 ns routed.
+- Flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew; the skew over flops and SRAMs (0.539 ns) meets the limit.
+- Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths (`_06528_` on the layout of `02b890d`). Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check; the check flags every such junction, also those that sign-off would read whole ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
+- Three mutants survive the sign-off draw (4, 24, 25). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
+- Release 1.3 (change C-1 in metal only) is not built: the change list, the revision stage, the base-layer XOR and the C-1 test on the revised netlist are open.
+- The kit's extra DRC rules on the release 1.2 layout: see [runs/drc_extra.rst](runs/drc_extra.rst).
 - The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing.
 - The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own ([runs/handoff_constraints.rst](runs/handoff_constraints.rst), release 1.0).
 - The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
@@ -85,10 +81,10 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Resets are tried at the minimum length of the interface specification, section 6.2, only.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
 - The sign-off `rtl` check settles 76 of 21,667 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
-- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates after a check that each copy takes its gate's inputs; on the netlist as it stands eqcheck pairs none of the 1,910 registers behind copies and gives no answer in 1,800 s. Sign-off `equiv` and `rtl` read the routed netlist with the copies.
+- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates after a check that each copy takes its gate's inputs; on the netlist as it stands eqcheck paired none of the registers behind copies and gave no answer in 1,800 s (release 1.1). Sign-off `equiv` and `rtl` read the routed netlist with the copies.
 - The current-density limits are the process specification's for 105 C; `make current-density` runs on the release sign-off's currents.
 - The block has no Activ, poly or metal fill; fill is left to the chip ([runs/density.rst](runs/density.rst)).
-- The `clk_core` feeder and trunk take 1.197 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.336 ns) is under the 3.0 ns limit.
+- The `clk_core` feeder and trunk take 1.192 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.148 ns) is under the 3.0 ns limit.
 
 ### Outline fixed at RTL freeze
 
