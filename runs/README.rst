@@ -236,6 +236,36 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 803,476
      - ``release_1.1.txt``, ``release_1.1_836c2df.txt``
+   * - first layout with spare islands (first table)
+     - 7d0a1ee
+     - whole sign-off: 28 checks pass; ``clocks`` fails (202 ps of clock slew at ``u_regs.ack_err``, its gate 378 um away after ``improve_placement``); ``record`` fails on the new figures; 52.80 mW
+     - +0.253 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 825,700
+     - ``power.rst``, ``spares.rst``
+   * - gates held during ``improve_placement``
+     - 700169a
+     - sign-off ``power``, ``clocks``, ``slack``: 48.57 mW, clocks pass; 5 cells over 150 um from an island (``make check-spares``)
+     - +0.240 (sign-off)
+     - 0
+     - +0.094
+     - -
+     - 0 router markers
+     - -
+     - ``correlation.rst`` (its layout), ``spares.rst``
+   * - release 1.2 layout: islands over two layouts, junction check in stage 12
+     - c0a9ab9
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks, 49.30 mW; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; capture test 0 mismatches; timed controllers 2 of 2, failing inputs 4 of 4; density rules fail as on release 1.0 (no fill)
+     - +0.526 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean
+     - 819,628
+     - ``signoff_c0a9ab9.txt``, ``power.rst``, ``census.rst``, ``spares.rst``, ``clocks_routed_*.txt``, ``clocks_cts_*.txt``, ``timed_occ.rst``, ``density.rst``, ``reference_registers_1.2.rst``, ``handoff_diff_1.1_1.2.txt``, ``rv3_extraction.rst``
 
 Closure by class
 ----------------

@@ -558,3 +558,30 @@ Release 1.1 layout
      - 3.760
 
 The ``clk_link`` east leaf keeps 44 ps above its limit at the slow corner, against 16 ps on the release 1.0 layout. ``make timed-occ-failing`` was not run on this layout.
+
+Release 1.2 layout
+------------------
+
+``make timed-occ`` and ``make timed-occ-failing`` on the layout that ``make gds`` built at ``c0a9ab9`` (release 1.2): ``2 passed, 0 failed`` and ``4 passed, 0 failed`` (each bad input fails as expected). Smallest high phase at the slow corner, against the controller's pulse limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - smallest high phase
+     - limit
+   * - ``clk_core`` selector output, west leaf, east leaf
+     - 3.505, 3.487, 3.488 ns
+     - 3.289 ns
+   * - ``clk_link`` selector output
+     - 3.997 ns
+     - 3.760 ns
+   * - ``clk_link`` west leaf (``u_rst_link.sync_stage1``)
+     - 3.766 ns (6 ps of margin)
+     - 3.760 ns
+   * - ``clk_link`` east leaf (``u_qout.capture_data[22]``)
+     - 3.809 ns (release 1.1: 3.804 ns)
+     - 3.760 ns
+   * - ``clk_apb`` selector output, west and east leaves
+     - 10.034, 9.795, 9.792 ns
+     - 9.400 ns
