@@ -100,3 +100,16 @@ Verdict lines::
     SIGNOFF PARTIAL sundog_ebc_drc_extra (not signed off): 1 passed; ...
 
 Wall time 1 h 34 min, with the whole sign-off and the flow running beside it. No marker in the main deck or the extra rules.
+
+Release 1.2 layout
+------------------
+
+``signoff run signoff/drc_extra.toml --only drc --out build/signoff/drc_extra -j 4`` on the GDS that ``make gds`` built at ``c0a9ab9`` (release 1.2 layout, spare-cell islands included), started at 17:01 UTC beside other runs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 8731 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main and extra rules find no marker. Wall time 2 h 26 min, longer than on release 1.0's layout because other runs shared the machine.

@@ -43,7 +43,7 @@ Figures come from that sign-off run unless a row names another.
 | utilization | 52% | 52.16% routed, spares included (release 1.1: 51.63%) | `make utilization` |
 | spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 19,051 um2: 2.32% of 819,623 um2; farthest standard cell 148.2 um, farthest `clk_core` register 145.9 um | `make check-spares` ([runs/spares.rst](runs/spares.rst)) |
 | routing layers | Metal1 to Metal5 | 0 router markers; no wire junction of the kind sign-off's extraction can cut | stages 11 and 12, `make check-route-junctions`, sign-off `routing`, `parasitics` |
-| DRC, LVS | clean | clean with the kit's main rules | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean with the kit's main rules; clean with the extra rules too (8,731 s) | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` ([runs/drc_extra.rst](runs/drc_extra.rst)) |
 | scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the 42 spare flops on no chain; flush 16 of 16 | `make own-checks-routed` |
 | no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
 | pins, outline and supply straps | as release 1.1 | 0 differences in 691 pins and 789 rectangles; other view differences in [runs/handoff_diff_1.1_1.2.txt](runs/handoff_diff_1.1_1.2.txt) | `make check-lef-release`, `make handoff-diff` |
@@ -57,7 +57,7 @@ Closed in this release, each with its run (RV-1 to RV-6 and SR-1 in [doc/design_
 - Spare-cell islands (the specification, section 14): the mix from release 1.1's routed netlist (`tools/spare_mix.py`, `flow/spare_mix.txt`), the places from release 1.1's layout and the first layout with islands (`tools/spare_islands.py`, `flow/spare_islands.txt`), stage 5_1 places them fixed and `dont_touch` before global placement. Each register island's two flops hang on the island's own `sg13g2_slgcp_1`, a balanced sink of the `clk_core` tree with `GATE` and `SCE` tied low. The census, the scan check, the spare check, the hand-off list (`build/handoff/sundog_ebc_spares.txt`) and a picture ([doc/spares.png](doc/spares.png)) show them.
 - Power stays under 50 mW (RV-1): stage 8 holds the clock gates fixed while `improve_placement` runs, which had carried them away from their flops ([runs/power.rst](runs/power.rst)).
 - The named-net reroute is gone (RV-3): stage 12 finds the wire junctions that sign-off's extraction can read as cut and routes those nets again ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
-- The clock-gating and census records name their layouts (RV-4); flop spread reported (RV-2); the density rules and `make timed-occ-failing` ran on the release 1.2 layout (RV-5); the flow timer's difference from sign-off traced net by net (RV-6, [runs/correlation.rst](runs/correlation.rst)).
+- The clock-gating and census records name their layouts (RV-4); flop spread reported (RV-2); the extra DRC rules, the density rules and `make timed-occ-failing` ran on the release 1.2 layout (RV-5); the flow timer's difference from sign-off traced net by net (RV-6, [runs/correlation.rst](runs/correlation.rst)).
 
 Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
@@ -72,7 +72,6 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths (`_06528_` on the layout of `02b890d`). Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check; the check flags every such junction, also those that sign-off would read whole ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
 - Three mutants survive the sign-off draw (4, 24, 25). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
 - Release 1.3 (change C-1 in metal only) is not built: the change list, the revision stage, the base-layer XOR and the C-1 test on the revised netlist are open.
-- The kit's extra DRC rules on the release 1.2 layout: see [runs/drc_extra.rst](runs/drc_extra.rst).
 - The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing.
 - The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own ([runs/handoff_constraints.rst](runs/handoff_constraints.rst), release 1.0).
 - The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
