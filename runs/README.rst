@@ -266,6 +266,16 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean
      - 819,628
      - ``signoff_c0a9ab9.txt``, ``power.rst``, ``census.rst``, ``spares.rst``, ``clocks_routed_*.txt``, ``clocks_cts_*.txt``, ``timed_occ.rst``, ``density.rst``, ``reference_registers_1.2.rst``, ``handoff_diff_1.1_1.2.txt``, ``rv3_extraction.rst``
+   * - release 1.2 from a clean clone
+     - b924dcb
+     - ``make signoff``: EXIT 2 in 3,619 s; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; SIGNOFF PASS, 30 checks, record 19 of 19; current density pass; same ``final.def`` and ``final.v`` as ``c0a9ab9``. ``.ci/run`` on ``124a798``: EXIT 0 in 1,254 s
+     - +0.526 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean; extra DRC rules clean (``drc_extra.rst``)
+     - 819,628
+     - ``release_1.2.txt``
 
 Closure by class
 ----------------

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.2** is the commit that the release record below names. It adds spare-cell islands for metal-only revisions and is a drop-in replacement for release 1.1: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The function is release 1.1's: the RTL is unchanged, and the synthesized netlist is byte for byte release 1.1's. The figures below were taken on the layout that `make gds` built at commit `c0a9ab9`; the later commits up to the release change documents, run records, own-check scripts, the capture test's prediction of the spare flops and the release target's order of runs, not the flow's stages, constraints or RTL.
+**Release 1.2** is commit `b924dcb`, which the release record below names. It adds spare-cell islands for metal-only revisions and is a drop-in replacement for release 1.1: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The function is release 1.1's: the RTL is unchanged, and the synthesized netlist is byte for byte release 1.1's. The figures below were taken on the layout that `make gds` built at commit `c0a9ab9`; the later commits up to the release change documents, run records, own-check scripts, the capture test's prediction of the spare flops and the release target's order of runs, not the flow's stages, constraints or RTL.
 
 **Release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_f0df0c5.txt](runs/signoff_f0df0c5.txt), [runs/release_1.1.txt](runs/release_1.1.txt), [runs/release_v1.0.txt](runs/release_v1.0.txt) and [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt).
 
@@ -130,6 +130,15 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
 
 ### Release record
+
+Release 1.2 is commit `b924dcb`. On a fresh clone of it with an empty HOME:
+
+| run | result | record |
+|---|---|---|
+| `make signoff` | EXIT 2 in 3,619 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them); supply current density pass | [runs/release_1.2.txt](runs/release_1.2.txt) |
+| `.ci/run` (`make ci`) on `124a798` (same flow, stages and checks as `b924dcb`) | EXIT 0 in 1,254 s | [runs/README.rst](runs/README.rst) |
+
+The clean clone built the same `final.def` and `final.v` as the layout of `c0a9ab9` (compared byte for byte). The commits after `b924dcb` change documents and run records only.
 
 Release 1.1 is commit `474908f`. On a fresh clone of it with an empty HOME:
 
