@@ -55,12 +55,12 @@ Registers at the three corners
 - Slow and fast: 0.
 - All three corners: 0.
 
-The helper's rule takes the least largest distance over the three corners. It gives ``u_qout.head_binary[4]``, as stage 14 wrote.
+The SDC helper's rule takes the least largest distance over the three corners. It gives ``u_qout.head_binary[4]``, as stage 14 wrote.
 The least largest regret gives the same register: 0.0079 ns, at fast.
 ``u_qout.head_binary[3]`` ties with it to 0.0001 ns.
-No register can serve all three corners within 0.005 ns, so question 3 (why the helper passed one over) does not arise.
+No register can serve all three corners within 0.005 ns, so the SDC helper passed no better register over.
 
-.. list-table:: Best 10 by the largest distance from the mean (the helper's rule); distance and regret in ns
+.. list-table:: Best 10 by the largest distance from the mean (the SDC helper's rule); distance and regret in ns
    :header-rows: 1
 
    * - register (clock pin)
@@ -325,7 +325,7 @@ This is a what-if: ``latencies.tcl`` with ``LATENCY_SIZES``, on this layout.
 - Wires and parasitics stay those of the SPEF.
 - The cells are not legalized, routed or extracted again.
 
-.. list-table:: What-if sizes: registers with regret at most 0.005 ns at all three corners, and the helper's pick
+.. list-table:: What-if sizes: registers with regret at most 0.005 ns at all three corners, and the SDC helper's pick
    :header-rows: 1
 
    * - case
@@ -363,7 +363,7 @@ v1 gives the one ``sg13g2_buf_2`` branch buffer the size of its siblings.
 
 - The west branch's earliest register moves from +0.0440, +0.0197 and +0.0070 ns to +0.0145, +0.0018 and -0.0034 ns.
 - It now leads the east branches by about 0.02 ns at every corner.
-- The helper's pick then has a largest regret of 0.0033 ns, 0.0017 ns inside the limit.
+- The SDC helper's pick then has a largest regret of 0.0033 ns, 0.0017 ns inside the limit.
 
 As a rule for stage 9, v1 would read: no ``sg13g2_buf_2`` above the leaves of the ``clk_link`` and ``clk_apb`` trees.
 Its cost is a rebuild from stage 9, then all checks and sign-off again on the new layout. Stages 9 to 14 took about 9 min in the record "Hand-off constraints against sign-off's port budgets".
