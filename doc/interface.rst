@@ -330,7 +330,7 @@ So every access gets its own answer or an error, and a timed-out write may take 
      - ``STATUS``
      - RO
      - ``0x00000001`` during the clear after reset, then ``0x00000000``
-     - ``[0]`` ``CLEAR_BUSY``, ``[1]`` ``RUNNING``, ``[13:8]`` ``SAMPLE`` (drain sample s), ``[21:16]`` ``IN_INDEX`` (next input frame index)
+     - ``[0]`` ``CLEAR_BUSY``, ``[1]`` ``RUNNING``, ``[5:2]`` ``STOPPED`` (sticky, one bit a counter: ``[2]`` ``EDGE_COUNT``, ``[3]`` ``LATE_COUNT``, ``[4]`` ``XOUT_COUNT``, ``[5]`` ``XDROP_COUNT``), ``[13:8]`` ``SAMPLE`` (drain sample s), ``[21:16]`` ``IN_INDEX`` (next input frame index)
    * - ``0x008``
      - ``INFO``
      - RO
@@ -340,22 +340,22 @@ So every access gets its own answer or an error, and a timed-out write may take 
      - ``EDGE_COUNT``
      - RO, a write clears
      - ``0x00000000``
-     - events popped, taken or late, 32 bits
+     - events popped, taken or late, 32 bits; stops at ``0xFFFFFFFF``
    * - ``0x014``
      - ``LATE_COUNT``
      - RO, a write clears
      - ``0x00000000``
-     - late events, 32 bits
+     - late events, 32 bits; stops at ``0xFFFFFFFF``
    * - ``0x018``
      - ``XOUT_COUNT``
      - RO, a write clears
      - ``0x00000000``
-     - outbound events written to ``u_qout``, 32 bits
+     - outbound events written to ``u_qout``, 32 bits; stops at ``0xFFFFFFFF``
    * - ``0x01c``
      - ``XDROP_COUNT``
      - RO, a write clears
      - ``0x00000000``
-     - outbound events dropped, 32 bits
+     - outbound events dropped, 32 bits; stops at ``0xFFFFFFFF``
    * - ``0x020``
      - ``HTW_MAX``
      - RO, a write clears
@@ -379,7 +379,11 @@ So every access gets its own answer or an error, and a timed-out write may take 
 
 The map holds no other address; ``0x00c``, ``0x024`` to ``0x03c`` and ``0x0c0`` to ``0xffc`` fail.
 ``RUNNING`` is ``ENABLE`` and not ``CLEAR_BUSY``.
-The counters count modulo 2^32. The data of a write to a counter or ``HTW_MAX`` is ignored.
+The counters ``EDGE_COUNT``, ``LATE_COUNT``, ``XOUT_COUNT`` and ``XDROP_COUNT`` stop at ``0xFFFFFFFF`` (change C-1, the specification, section 9.1).
+An event that arrives while its counter stands at ``0xFFFFFFFF`` is not counted and sets the counter's ``STOPPED`` bit.
+A write to a counter clears the counter and its ``STOPPED`` bit, and no other bit.
+The data of a write to a counter or ``HTW_MAX`` is ignored.
+``STOPPED`` is 0 after reset.
 A ``LEVEL`` write takes bits ``[19:0]`` of its data.
 
 5.2 Side effects
@@ -439,6 +443,10 @@ Every register, pointer synchronizer and handshake flag is cleared within that t
      - outcome
    * - A counter or ``HTW_MAX`` written in the cycle in which it would count or take a new value
      - The write wins: the register reads 0 afterwards, and the event of that cycle is not counted.
+   * - An event while its counter stands at ``0xFFFFFFFF``
+     - The counter stays at ``0xFFFFFFFF`` and its ``STOPPED`` bit in ``STATUS`` is set (change C-1).
+   * - A counter written in the cycle in which an event arrives while it stands at ``0xFFFFFFFF``
+     - The write wins: the counter reads 0 afterwards and its ``STOPPED`` bit is 0.
    * - A ``THRESH[c]`` write and an input frame
      - ``smp_i_data`` is registered at each slice, and the frame is compared one cycle after ``smp_i_valid``. The write reaches the slice one cycle after the core performs it. So a frame whose ``smp_i_valid`` falls in the cycle in which the core performs the write, or earlier, uses the old thresholds; a later frame uses the new ones.
    * - A ``LEVEL`` write, or a ``KERNEL`` read or write, while ``ENABLE`` is 1

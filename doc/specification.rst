@@ -343,6 +343,39 @@ The workload run also saturates the link to measure the edge interval. While the
 
 The register map, APB access, side effects and the order where requests meet are specified in the interface specification, sections 4, 5 and 7. The registers live in the core domain (``ebc_regs``), except ``THRESH[c]``, which channel slice c holds (section 7.1).
 
+9.1 Event counters (change C-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change C-1 makes the four event counters stop at their top value. Release 1.3, a metal-only revision of release 1.2, makes it from the spare cells.
+
+- ``EDGE_COUNT``, ``LATE_COUNT``, ``XOUT_COUNT`` and ``XDROP_COUNT`` stop at ``0xFFFFFFFF`` instead of wrapping. An event that arrives while its counter stands at ``0xFFFFFFFF`` leaves the counter there.
+- ``STATUS[5:2]`` ``STOPPED`` holds one sticky bit a counter: bit 2 ``EDGE_COUNT``, bit 3 ``LATE_COUNT``, bit 4 ``XOUT_COUNT``, bit 5 ``XDROP_COUNT``. A bit is set when an event arrives while its counter stands at ``0xFFFFFFFF``. The write that clears the counter clears the bit. Reset value 0.
+- A write to a counter clears it and wins over a count in the same cycle, as before the change. The same write clears the counter's ``STOPPED`` bit and wins over a set in the same cycle. A write to another counter leaves the bit.
+
+Where the text above says that a counter is incremented (sections 6.2 and 7.3), it is incremented unless it stands at ``0xFFFFFFFF``.
+
+The change is built from the logic that each counter already has and from the cells of two register islands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - logic in ``ebc_regs``
+   * - all-ones detect, one a counter
+     - ``edge_top = &edge_count``; likewise ``late_top``, ``xout_top``, ``xdrop_top``
+   * - counter gate enable
+     - the event term masked by the detect: ``edge_load = ~rst_n | (write_ok & sel_edge) | (evt_edge & ~edge_top)``; likewise for the other three
+   * - set and clear of a sticky bit
+     - ``stop_set[i]`` = event and detect of counter i; ``stop_clr[i]`` = ``write_ok`` and the select of counter i
+   * - sticky flops
+     - ``stopped[3:0]``; D = ``(stopped | stop_set) & ~stop_clr``
+   * - sticky gates
+     - ``u_stop_gate_lo`` loads ``stopped[1:0]`` (``EDGE``, ``LATE``) on ``stop_load_lo = ~rst_n | stop_set[0] | stop_set[1] | stop_clr[0] | stop_clr[1]``; ``u_stop_gate_hi`` loads ``stopped[3:2]`` (``XOUT``, ``XDROP``) on ``stop_load_hi``, likewise
+   * - read multiplexer
+     - ``STATUS[5:2]`` = ``stopped``
+
+Each sticky group is one ``ebc_clkgate_scan`` and two flops, the register part of one spare-cell island. These two groups of 2 bits are gated although section 11.3 leaves groups under 4 bits ungated: a flop without a hold multiplexer is what an island holds.
+
 10. Resets
 ----------
 
@@ -578,7 +611,7 @@ Not gated:
 
 - the ``clk_link`` and ``clk_apb`` domains (the ``clk_link`` high phase at the east leaf is 16 ps above the controller's pulse limit at the slow corner, and a gate's slower rise would take it under);
 - synchronizer stages, Gray pointers, the clock controllers' and reset synchronizers' flops, and the lockup latches;
-- registers that load in most workload cycles, and groups under 4 bits.
+- registers that load in most workload cycles, and groups under 4 bits, except the two ``STOPPED`` groups of change C-1 (section 9.1).
 
 After global placement the layout copies each gate so that one copy drives at most 4 flops lying within 60 um (x plus y) of each other, and places each copy among its flops (stage 8). Design repair then buffers the enable nets to the copies. The gate has drive strength 1, and 4 flops keep the clock slew at the flops under the 150 ps that sign-off allows at the typical corner. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
 
