@@ -13,6 +13,8 @@ from model.kernel import make_kernel
 
 __all__ = [
     "CHANNELS",
+    "COUNTERS",
+    "COUNTER_TOP",
     "SAMPLES",
     "WINDOW",
     "DRAIN_CYCLES",
@@ -39,6 +41,10 @@ LEVEL_BITS = 20
 PEND_BITS = 19
 OUTPUT_BITS = 16
 COUNTER_BITS = 32
+COUNTER_TOP = (1 << COUNTER_BITS) - 1
+# Event counters in the order of their STATUS.STOPPED bits 2 to 5 (change C-1)
+COUNTERS = ("edge", "late", "xout", "xdrop")
+STOPPED_SHIFT = 2
 
 
 def _wrap(value, bits):
@@ -129,6 +135,9 @@ class EbcModel:
         self.edge_count = 0
         self.late_count = 0
         self.xout_count = 0
+        self.xdrop_count = 0
+        # STATUS.STOPPED, bit i for COUNTERS[i]
+        self.stopped_bits = 0
         self.restart()
         self.xdet_restart()
 
@@ -152,6 +161,53 @@ class EbcModel:
         return self.k % SAMPLES
 
     # Registers
+
+    @property
+    def stopped(self):
+        """STATUS[5:2] STOPPED as a 4-bit value: bit 0 EDGE, 1 LATE, 2 XOUT, 3 XDROP."""
+        return self.stopped_bits
+
+    def status_stopped(self):
+        """STOPPED in its place in STATUS, bits [5:2]."""
+        return self.stopped_bits << STOPPED_SHIFT
+
+    def counter(self, name):
+        return getattr(self, _counter_attr(name))
+
+    def count_cycle(self, events=(), clears=()):
+        """One core cycle of the event counters (change C-1).
+
+        events: the counters that get an event in this cycle; clears: the counters
+        written in this cycle. A write clears its counter and its STOPPED bit and wins
+        over an event in the same cycle. An event at COUNTER_TOP leaves the counter
+        there and sets its STOPPED bit.
+        """
+        for name in tuple(events) + tuple(clears):
+            _counter_attr(name)
+        for index, name in enumerate(COUNTERS):
+            attr = _counter_attr(name)
+            bit = 1 << index
+            if name in clears:
+                setattr(self, attr, 0)
+                self.stopped_bits &= ~bit
+            elif name in events:
+                value = getattr(self, attr)
+                if value == COUNTER_TOP:
+                    self.stopped_bits |= bit
+                else:
+                    setattr(self, attr, value + 1)
+
+    def count_event(self, name):
+        """One event of a counter, in a cycle without a write to it."""
+        self.count_cycle(events=(name,))
+
+    def clear_counter(self, name):
+        """A write to a counter, in a cycle without an event of it."""
+        self.count_cycle(clears=(name,))
+
+    def drop_event(self):
+        """An outbound event dropped at a full u_qout (section 7.3)."""
+        self.count_event("xdrop")
 
     def write_kernel(self, bank, word, value):
         _check_range("bank", bank, 0, 3)
@@ -216,8 +272,8 @@ class EbcModel:
             self._add_residual(chan, step, n0, phase, weight)
         else:
             self._add_pending(chan, d_c(chan, k, f) + 1, step)
-            self.late_count = _count(self.late_count)
-        self.edge_count = _count(self.edge_count)
+            self.count_event("late")
+        self.count_event("edge")
         return kind
 
     def lane_products(self, step, phase, weight):
@@ -301,9 +357,11 @@ class EbcModel:
     def _crossing(self, chan, step, numerator, denominator):
         quotient = -((-numerator * 1024) // denominator)
         index = (self.x0_index + (quotient >> 10)) % SAMPLES
-        self.xout_count = _count(self.xout_count)
+        self.count_event("xout")
         return event_word(chan, step, index, quotient & 0x3FF)
 
 
-def _count(value):
-    return (value + 1) & ((1 << COUNTER_BITS) - 1)
+def _counter_attr(name):
+    if name not in COUNTERS:
+        raise ValueError(f"no counter {name!r}; counters are {', '.join(COUNTERS)}")
+    return f"{name}_count"
