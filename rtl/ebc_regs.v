@@ -77,6 +77,11 @@ module ebc_regs #(
     reg  [31:0] xout_count;
     reg  [31:0] xdrop_count;
     reg  [7:0]  htw_max;
+    // change C-1 (the specification, section 9.1): STATUS.STOPPED, bit 0 EDGE, 1 LATE, 2 XOUT, 3 XDROP.
+    // Two driving blocks, each pair on a gated clock of its own.
+    /* verilator lint_off MULTIDRIVEN */
+    reg  [3:0]  stopped;
+    /* verilator lint_on MULTIDRIVEN */
 
     wire        exec;
     wire        aligned;
@@ -163,6 +168,8 @@ module ebc_regs #(
     wire xout_load;
     wire xdrop_load;
     wire htw_load;
+    wire stop_load_lo;
+    wire stop_load_hi;
     wire op_clk;
     wire answer_clk;
     wire thresh_clk;
@@ -171,6 +178,24 @@ module ebc_regs #(
     wire xout_clk;
     wire xdrop_clk;
     wire htw_clk;
+    wire stop_clk_lo;
+    wire stop_clk_hi;
+
+    // Change C-1: a counter at all ones masks its event term, so it stops there; an event
+    // at all ones sets the counter's STOPPED bit, and the counter's clearing write clears it.
+    wire edge_top;
+    wire late_top;
+    wire xout_top;
+    wire xdrop_top;
+    wire [3:0] stop_set;
+    wire [3:0] stop_clr;
+
+    assign edge_top = &edge_count;
+    assign late_top = &late_count;
+    assign xout_top = &xout_count;
+    assign xdrop_top = &xdrop_count;
+    assign stop_set = {evt_xdrop & xdrop_top, evt_xout & xout_top, evt_late & late_top, evt_edge & edge_top};
+    assign stop_clr = {write_ok & sel_xdrop, write_ok & sel_xout, write_ok & sel_late, write_ok & sel_edge};
 
     assign op_load = (state == IDLE) & req_sync;
     assign answer_load = ((state == EXEC) & ~(sel_kernel & ~error & ~op_write) & ~(sel_thresh & ~op_write))
@@ -179,11 +204,13 @@ module ebc_regs #(
     assign thresh_load = write_ok & sel_thresh;
     // The counters are read before they first load, so their clocks also run in reset:
     // a reset that is low from the start has no falling edge in a two-state simulation.
-    assign edge_load = ~rst_n | (write_ok & sel_edge) | evt_edge;
-    assign late_load = ~rst_n | (write_ok & sel_late) | evt_late;
-    assign xout_load = ~rst_n | (write_ok & sel_xout) | evt_xout;
-    assign xdrop_load = ~rst_n | (write_ok & sel_xdrop) | evt_xdrop;
+    assign edge_load = ~rst_n | (write_ok & sel_edge) | (evt_edge & ~edge_top);
+    assign late_load = ~rst_n | (write_ok & sel_late) | (evt_late & ~late_top);
+    assign xout_load = ~rst_n | (write_ok & sel_xout) | (evt_xout & ~xout_top);
+    assign xdrop_load = ~rst_n | (write_ok & sel_xdrop) | (evt_xdrop & ~xdrop_top);
     assign htw_load = ~rst_n | (write_ok & sel_htw) | (evt_htw_valid & (evt_htw > htw_max));
+    assign stop_load_lo = ~rst_n | stop_set[0] | stop_set[1] | stop_clr[0] | stop_clr[1];
+    assign stop_load_hi = ~rst_n | stop_set[2] | stop_set[3] | stop_clr[2] | stop_clr[3];
 
     ebc_clkgate_scan u_op_gate (
         .clk(clk),
@@ -231,6 +258,18 @@ module ebc_regs #(
         .clk(clk),
         .enable(htw_load),
         .clk_gated(htw_clk)
+    );
+
+    ebc_clkgate_scan u_stop_gate_lo (
+        .clk(clk),
+        .enable(stop_load_lo),
+        .clk_gated(stop_clk_lo)
+    );
+
+    ebc_clkgate_scan u_stop_gate_hi (
+        .clk(clk),
+        .enable(stop_load_hi),
+        .clk_gated(stop_clk_hi)
     );
 
     // request operands, captured in IDLE on the synchronized request
@@ -301,7 +340,7 @@ module ebc_regs #(
             read_data = {30'd0, xdet_enable, enable};
         end
         if (sel_status) begin
-            read_data = {10'd0, in_index, 2'd0, sample, 6'd0, running, clear_busy};
+            read_data = {10'd0, in_index, 2'd0, sample, 2'd0, stopped, running, clear_busy};
         end
         if (sel_info) begin
             read_data = {8'd0, W[7:0], N[7:0], 4'd0, LANES[3:0]};
@@ -402,6 +441,23 @@ module ebc_regs #(
             xdrop_count <= 32'd0;
         end else begin
             xdrop_count <= xdrop_count + 32'd1;
+        end
+    end
+
+    // STOPPED bits of change C-1: a set holds, the counter's clearing write wins over a set
+    always @(posedge stop_clk_lo or negedge rst_n) begin
+        if (!rst_n) begin
+            stopped[1:0] <= 2'd0;
+        end else begin
+            stopped[1:0] <= (stopped[1:0] | stop_set[1:0]) & ~stop_clr[1:0];
+        end
+    end
+
+    always @(posedge stop_clk_hi or negedge rst_n) begin
+        if (!rst_n) begin
+            stopped[3:2] <= 2'd0;
+        end else begin
+            stopped[3:2] <= (stopped[3:2] | stop_set[3:2]) & ~stop_clr[3:2];
         end
     end
 

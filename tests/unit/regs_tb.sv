@@ -2,6 +2,11 @@
 // bench reference, and the load rule of the operand registers (the specification, section 11.2:
 // qualified by the synchronized request, loaded two clk_core edges after the request reaches
 // its synchronizer at the earliest).
+// Change C-1 (the specification, section 9.1), after the random accesses: each event counter
+// deposited near its top value by force and release, events on the evt_* strobes, the counters
+// and STATUS.STOPPED read back over the crossing against a bench reference; each counter alone,
+// every pair, all four, and the clearing write in the cycle of an event, of its own counter and
+// of another.
 // The APB side is modelled as ebc_apb drives it: address, data and direction change in the
 // first access-phase cycle with the request low, the request rises one or more clk_apb cycles
 // later and falls on the synchronized acknowledge. The next access may change them while the
@@ -54,6 +59,12 @@ module regs_tb;
     wire [31:0]  cfg_wdata;
     reg  [127:0] ker_rd_data = 128'd0;
 
+    // event strobes of change C-1, bit 0 EDGE, 1 LATE, 2 XOUT, 3 XDROP: evt_run drives events
+    // for whole cycles, evt_arm drives them in the cycle in which the core performs a write
+    reg  [3:0]   evt_run = 4'd0;
+    reg  [3:0]   evt_arm = 4'd0;
+    wire [3:0]   evt = evt_run | evt_arm;
+
     always #3.5 clk = ~clk;
     always #10.0 apb_clk = ~apb_clk;
 
@@ -82,12 +93,12 @@ module regs_tb;
         .thresh_chan(thresh_chan),
         .thresh_wr_data(thresh_wr_data),
         .thresh_rd_data(thresh_rd_data),
-        .evt_edge(1'b0),
-        .evt_late(1'b0),
+        .evt_edge(evt[0]),
+        .evt_late(evt[1]),
         .evt_htw_valid(1'b0),
         .evt_htw(8'd0),
-        .evt_xout(1'b0),
-        .evt_xdrop(1'b0),
+        .evt_xout(evt[2]),
+        .evt_xdrop(evt[3]),
         .lvl_wr_en(lvl_wr_en),
         .lvl_wr_chan(lvl_wr_chan),
         .lvl_wr_data(lvl_wr_data),
@@ -325,6 +336,210 @@ module regs_tb;
         end
     endfunction
 
+    // Change C-1 reference: counters and STOPPED bits, index 0 EDGE, 1 LATE, 2 XOUT, 3 XDROP
+    localparam [31:0] TOP = 32'hffff_ffff;
+    reg [31:0] ref_count [0:3];
+    reg [3:0]  ref_stopped = 4'd0;
+    integer    c1_checks = 0;
+    integer    c1_armed_writes = 0;
+
+    function automatic [12:0] counter_addr(input integer i);
+        counter_addr = 13'h0010 + 13'(4 * i);
+    endfunction
+
+    function automatic string counter_name(input integer i);
+        case (i)
+            0: counter_name = "EDGE_COUNT";
+            1: counter_name = "LATE_COUNT";
+            2: counter_name = "XOUT_COUNT";
+            default: counter_name = "XDROP_COUNT";
+        endcase
+    endfunction
+
+    // one core cycle of the reference: a write clears its counter and STOPPED bit and wins over an
+    // event; an event at the top leaves the counter there and sets the bit
+    task automatic ref_cycle(input [3:0] events, input [3:0] clears);
+        integer i;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (clears[i]) begin
+                ref_count[i] = 32'd0;
+                ref_stopped[i] = 1'b0;
+            end else if (events[i]) begin
+                if (ref_count[i] == TOP) ref_stopped[i] = 1'b1;
+                else ref_count[i] = ref_count[i] + 32'd1;
+            end
+        end
+    endtask
+
+    // deposit: force and release between clock edges; the register keeps the value until it loads
+    task automatic deposit(input integer i, input [31:0] value);
+        @(negedge clk);
+        case (i)
+            0: begin force u_dut.edge_count = value; #0.5; release u_dut.edge_count; end
+            1: begin force u_dut.late_count = value; #0.5; release u_dut.late_count; end
+            2: begin force u_dut.xout_count = value; #0.5; release u_dut.xout_count; end
+            default: begin force u_dut.xdrop_count = value; #0.5; release u_dut.xdrop_count; end
+        endcase
+        ref_count[i] = value;
+    endtask
+
+    // events in `cycles` consecutive core cycles
+    task automatic events(input [3:0] which, input integer cycles);
+        integer k;
+        @(negedge clk);
+        evt_run = which;
+        for (k = 0; k < cycles; k = k + 1) begin
+            @(negedge clk);
+            ref_cycle(which, 4'd0);
+        end
+        evt_run = 4'd0;
+    endtask
+
+    // the write that clears a counter; with `with_events` set, events fire in the cycle of the write
+    reg  [3:0] arm_events = 4'd0;
+    reg  [3:0] arm_write = 4'd0;
+    integer    arm_fired = 0;
+    wire [3:0] dut_clears = {u_dut.write_ok & u_dut.sel_xdrop, u_dut.write_ok & u_dut.sel_xout,
+                             u_dut.write_ok & u_dut.sel_late, u_dut.write_ok & u_dut.sel_edge};
+
+    always @(negedge clk) begin
+        if (arm_events != 4'd0 && (dut_clears & arm_write) != 4'd0) begin
+            evt_arm <= arm_events;
+            arm_fired = arm_fired + 1;
+        end else begin
+            evt_arm <= 4'd0;
+        end
+    end
+
+    task automatic clear_counter(input integer i, input [3:0] with_events, input string what);
+        reg [31:0] rdata;
+        bit        err;
+        arm_write = 4'b0001 << i;
+        arm_events = with_events;
+        arm_fired = 0;
+        access(counter_addr(i), $urandom, 1'b1, 1, rdata, err);
+        arm_events = 4'd0;
+        if (err) begin
+            if (report()) $display("ERROR C-1 %s: write of %s answered with an error", what, counter_name(i));
+        end
+        if (with_events != 4'd0) begin
+            c1_armed_writes = c1_armed_writes + 1;
+            if (arm_fired != 1) begin
+                if (report()) $display("ERROR C-1 %s: events fired in %0d cycles of the %s write, not 1",
+                                       what, arm_fired, counter_name(i));
+            end
+        end
+        ref_cycle(with_events, 4'b0001 << i);
+    endtask
+
+    // read the four counters and STATUS over the crossing against the reference
+    task automatic c1_check(input string what);
+        reg [31:0] rdata;
+        bit        err;
+        integer    i;
+        for (i = 0; i < 4; i = i + 1) begin
+            access(counter_addr(i), 32'd0, 1'b0, 1, rdata, err);
+            c1_checks = c1_checks + 1;
+            if (err || rdata !== ref_count[i]) begin
+                if (report()) $display("ERROR C-1 %s: %s reads %h err %0d, expected %h", what, counter_name(i),
+                                       rdata, err, ref_count[i]);
+            end
+        end
+        access(13'h0004, 32'd0, 1'b0, 1, rdata, err);
+        c1_checks = c1_checks + 1;
+        if (err || rdata !== {26'd0, ref_stopped, 2'b00}) begin
+            if (report()) $display("ERROR C-1 %s: STATUS reads %h err %0d, expected STOPPED %b (%h)", what, rdata, err,
+                                   ref_stopped, {26'd0, ref_stopped, 2'b00});
+        end
+    endtask
+
+    task automatic clear_all();
+        integer i;
+        for (i = 0; i < 4; i = i + 1) clear_counter(i, 4'd0, "start");
+    endtask
+
+    task automatic c1_phase();
+        integer i;
+        integer j;
+        integer p;
+        string  what;
+        // each counter alone: one event reaches the top, more stop there and set the bit; the
+        // other counters' writes leave the bit, its own write clears it
+        for (i = 0; i < 4; i = i + 1) begin
+            what = $sformatf("%s alone", counter_name(i));
+            clear_all();
+            deposit(i, TOP - 32'd1);
+            events(4'b0001 << i, 1);
+            c1_check({what, ", one event"});
+            events(4'b0001 << i, 3);
+            c1_check({what, ", three events at the top"});
+            for (j = 0; j < 4; j = j + 1) begin
+                if (j != i) begin
+                    clear_counter(j, 4'd0, what);
+                    c1_check($sformatf("%s, %s written", what, counter_name(j)));
+                end
+            end
+            clear_counter(i, 4'd0, what);
+            c1_check({what, ", own write"});
+        end
+        // every pair, events together
+        for (i = 0; i < 4; i = i + 1) begin
+            for (j = i + 1; j < 4; j = j + 1) begin
+                what = $sformatf("%s and %s", counter_name(i), counter_name(j));
+                clear_all();
+                deposit(i, TOP - 32'd1);
+                deposit(j, TOP - 32'd1);
+                events((4'b0001 << i) | (4'b0001 << j), 1);
+                c1_check({what, ", one event"});
+                events((4'b0001 << i) | (4'b0001 << j), 2);
+                c1_check({what, ", two events at the top"});
+                clear_counter(i, 4'd0, what);
+                c1_check($sformatf("%s, %s written", what, counter_name(i)));
+                clear_counter(j, 4'd0, what);
+                c1_check($sformatf("%s, %s written", what, counter_name(j)));
+            end
+        end
+        // all four
+        clear_all();
+        for (i = 0; i < 4; i = i + 1) deposit(i, TOP - 32'd1);
+        events(4'b1111, 4);
+        c1_check("all four, four events");
+        for (i = 0; i < 4; i = i + 1) begin
+            clear_counter(i, 4'd0, "all four");
+            c1_check($sformatf("all four, %s written", counter_name(i)));
+        end
+        // the write in the cycle of an event: of its own counter below the top, at the top with the
+        // bit 0 and with the bit 1; of another counter of the same gate and of the other gate
+        for (i = 0; i < 4; i = i + 1) begin
+            what = $sformatf("%s written in the cycle of its event", counter_name(i));
+            clear_all();
+            deposit(i, 32'd5);
+            clear_counter(i, 4'b0001 << i, what);
+            c1_check({what, ", below the top"});
+            deposit(i, TOP);
+            clear_counter(i, 4'b0001 << i, what);
+            c1_check({what, ", at the top, bit 0"});
+            deposit(i, TOP);
+            events(4'b0001 << i, 1);
+            clear_counter(i, 4'b0001 << i, what);
+            c1_check({what, ", at the top, bit 1"});
+            for (p = 0; p < 4; p = p + 1) begin
+                if (p == (i ^ 1) || p == (i ^ 2)) begin
+                    what = $sformatf("%s written in the cycle of an event of %s at the top", counter_name(p),
+                                     counter_name(i));
+                    clear_all();
+                    deposit(i, TOP);
+                    deposit(p, TOP);
+                    events(4'b0001 << p, 1);
+                    clear_counter(p, 4'b0001 << i, what);
+                    c1_check(what);
+                end
+            end
+        end
+        clear_all();
+        c1_check("end");
+    endtask
+
     integer n;
     integer c;
 
@@ -340,6 +555,7 @@ module regs_tb;
             ref_kernel[c] = 32'd0;
         end
         for (c = 0; c < 4; c = c + 1) ram_out[c] = 32'd0;
+        for (c = 0; c < 4; c = c + 1) ref_count[c] = 32'd0;
         for (c = 0; c < 8; c = c + 1) kinds[c] = 0;
         #(50);
         rst_n = 1'b1;
@@ -369,6 +585,12 @@ module regs_tb;
         end
         repeat (10) @(posedge apb_clk);
 
+        // change C-1
+        c1_phase();
+        if (c1_armed_writes == 0 || c1_checks == 0) begin
+            if (report()) $display("ERROR C-1: no checks");
+        end
+
         for (c = 0; c < 16; c = c + 1) begin
             if (slice_thresh[c] !== ref_thresh[c]) begin
                 if (report()) $display("ERROR THRESH[%0d] broadcast: slice holds %h, expected %h", c, slice_thresh[c], ref_thresh[c]);
@@ -384,6 +606,8 @@ module regs_tb;
         end
         $display("regs_tb: %0d accesses (%0d failed), %0d operand loads, %0d THRESH, %0d LEVEL, %0d KERNEL writes",
                  accesses, failed_accesses, op_loads, thresh_writes, level_writes, kernel_writes);
+        $display("regs_tb: change C-1: %0d counter and STATUS reads checked, %0d writes with events in their cycle",
+                 c1_checks, c1_armed_writes);
         if (errors == 0) begin
             $display("regs_tb: PASS");
         end else begin
