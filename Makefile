@@ -127,6 +127,7 @@ FORCE:
 -include flow/handoff_checks.mk
 -include flow/power.mk
 -include flow/correlate.mk
+-include tests/c1/c1_test.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
