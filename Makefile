@@ -6,7 +6,8 @@ include tools/tools.mk
 
 PNR_DIR := build/pnr
 export PNR_DIR
-export PNR_NETLIST := $(SYNTH_NETLIST)
+# The layout is built from the base netlist (tools/tools.mk)
+export PNR_NETLIST := $(BASE_NETLIST)
 
 COMMON := flow/settings.tcl flow/util.tcl
 SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc $(wildcard flow/sdc/*.tcl)

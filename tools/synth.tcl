@@ -2,6 +2,12 @@
 
 set top sundog_ebc
 set out build/synth
+# SYNTH_OUT names another result folder; SYNTH_BASE_DIR a folder whose files take the place of the
+# RTL files of the same name (the base layout of a metal-only revision is built from the RTL of the
+# release it revises)
+if {[info exists env(SYNTH_OUT)]} {
+    set out $env(SYNTH_OUT)
+}
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Sources: the files that design.json names, else rtl/*.v
@@ -41,6 +47,22 @@ if {[file exists design.json]} {
 } else {
     set sources [lsort [glob rtl/*.v]]
     set includes {}
+}
+
+if {[info exists env(SYNTH_BASE_DIR)]} {
+    set based {}
+    foreach source $sources {
+        set base $env(SYNTH_BASE_DIR)/[file tail $source]
+        if {[file exists $base]} {
+            lappend based $base
+        } else {
+            lappend based $source
+        }
+    }
+    if {$based eq $sources} {
+        error "SYNTH_BASE_DIR $env(SYNTH_BASE_DIR) replaces no source"
+    }
+    set sources $based
 }
 
 set_thread_count 8

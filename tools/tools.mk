@@ -45,6 +45,30 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/gatesyn.log 2>&1 || (tail -20 $(SYNTH_DIR)/gatesyn.log; exit 1)
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/gatesyn.log || true
 
+# Base netlist of the layout. Release 1.3 is a metal-only revision of release 1.2: its layout stages
+# are release 1.2's, built from release 1.2's RTL, whose files that the revision changed lie in
+# BASE_RTL_DIR (byte for byte those of release 1.2). The revision stage then makes the change from
+# spare cells; the RTL of rtl/ is synthesized for the equivalence proofs and sign-off.
+BASE_RTL_DIR := rtl/release_1.2
+BASE_SYNTH_DIR := build/synth_base
+BASE_NETLIST := $(BASE_SYNTH_DIR)/sundog_ebc.v
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
+BASE_SYNTH_INPUTS := $(BASE_RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/func.sdc $(sort $(wildcard flow/sdc/*.tcl))
+
+.PHONY: synth-base
+
+synth-base: $(BASE_NETLIST)
+
+$(BASE_SYNTH_DIR)/inputs.sha256: tools-always
+	@mkdir -p $(BASE_SYNTH_DIR)
+	@{ $(GATESYN) --version; sha256sum $(BASE_SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "base synthesis inputs changed"; fi
+
+$(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha256
+	SYNTH_OUT=$(BASE_SYNTH_DIR) SYNTH_BASE_DIR=$(BASE_RTL_DIR) $(GATESYN) tools/synth.tcl > $(BASE_SYNTH_DIR)/gatesyn.log 2>&1 \
+	    || (tail -20 $(BASE_SYNTH_DIR)/gatesyn.log; exit 1)
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(BASE_SYNTH_DIR)/gatesyn.log || true
+
 # OpenSTA on the synthesized netlist, every mode
 synth-timing: $(SYNTH_NETLIST)
 	for mode in func shift capture; do \
