@@ -6,7 +6,8 @@ include tools/tools.mk
 
 PNR_DIR := build/pnr
 export PNR_DIR
-export PNR_NETLIST := $(SYNTH_NETLIST)
+# The layout is built from the base netlist (tools/tools.mk)
+export PNR_NETLIST := $(BASE_NETLIST)
 
 COMMON := flow/settings.tcl flow/util.tcl
 SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc $(wildcard flow/sdc/*.tcl)
@@ -143,6 +144,7 @@ FORCE:
 -include flow/handoff_checks.mk
 -include flow/power.mk
 -include flow/correlate.mk
+-include tests/c1/c1_test.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
