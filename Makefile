@@ -132,6 +132,7 @@ FORCE:
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
+include flow/revision/revision.mk
 
 # Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
 # equivalence proof and early checks, and the flow through placement with its equivalence proof and
