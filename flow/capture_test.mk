@@ -24,7 +24,12 @@ CAPTURE_FIELD_fast := min
 CAPTURE_CROSSINGS ?= $(PNR_DIR)/reports/capture_crossing_endpoints.txt
 CAPTURE_RULE_MASKS := $(CAPTURE_DIR)/masks.txt
 CAPTURE_LOCAL_MASKS := $(CAPTURE_DIR)/masks_local.txt
-CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_LOCAL_MASKS),$(CAPTURE_RULE_MASKS))
+# The scan flops that a used spare flop on no chain reaches (flow/revision/spare_flop_masks.txt, held
+# complete by the scan check) are masked too: the patterns give such a spare flop no state
+CAPTURE_SPARE_FLOP_MASKS ?= flow/revision/spare_flop_masks.txt
+CAPTURE_SPARE_MASKS := $(CAPTURE_DIR)/masks_spares.txt
+CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_LOCAL_MASKS),$(CAPTURE_RULE_MASKS)) \
+    $(CAPTURE_SPARE_MASKS)
 
 # Bad input: chain 4, positions 300 and 500 (two clk_core flops of the divider, not masked)
 CAPTURE_SWAP ?= 4 300 500
@@ -47,6 +52,11 @@ capture-masks: capture-inputs
 	    MASK_LOCAL_OUT=$(CAPTURE_LOCAL_MASKS) sta -no_splash -exit tests/capture/make_masks.tcl \
 	    > $(CAPTURE_DIR)/make_masks.log 2>&1 || (tail -20 $(CAPTURE_DIR)/make_masks.log; exit 1)
 	@grep -E '^scan flops' $(CAPTURE_DIR)/make_masks.log
+	echo "# Scan flops in the fan-out of used spare flops, from $(CAPTURE_SPARE_FLOP_MASKS)" > $(CAPTURE_SPARE_MASKS)
+	if [ -f $(CAPTURE_SPARE_FLOP_MASKS) ]; then \
+	    awk '!/^#/ && NF >= 2 { for (i = 2; i <= NF; i++) if ($$i != "-") print $$i, "spare_flop:" $$1 }' \
+	        $(CAPTURE_SPARE_FLOP_MASKS) >> $(CAPTURE_SPARE_MASKS); \
+	fi
 
 capture-test: capture-masks
 	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_CHAINS) MASKS="$(CAPTURE_MASKS)" \

@@ -5,9 +5,19 @@ include = "signoff/sundog_ebc.limits.toml"
 design = "design.json"
 
 [files]
+# Release 1.3: the synthesized netlist of the RTL with change C-1; the layout is release 1.2's base
+# (synthesized from rtl/release_1.2) with the metal-only revision of stage 13_1_revision
 synth = "build/synth/sundog_ebc.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
+
+# Release 1.3 is a metal-only revision of release 1.2: the base layers, the cells and their places,
+# the pins and the outline are those of release 1.2's final DEF (make base-views writes it from
+# stage 13_fill, byte for byte release 1.2's)
+[frozen]
+start = "build/base/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "change C-1 is made from spare cells and existing nets in metal only (the specification, section 9.1); every cell keeps its master and place"
 
 [[mode]]
 name = "func"

@@ -1,140 +1,60 @@
-# Setup slack at the ends of change C-1's paths on the placed database: slow corner, func mode,
-# wires estimated from the placement, ideal clocks. The edits are applied to the database in memory
-# only. Environment: REV_CHANGES, the change list (empty: no edit); REV_LAYOUT_PINS, the pins that the
-# layout swapped (INSTANCE SYNTHESIZED_PIN LAYOUT_PIN); REV_REPORT, the report. Run from the root.
+# Slack at the ends of change C-1's paths on the revised, routed database (final.odb) with the
+# extracted parasitics of stage 14: setup at the slow corner and hold at the fast corner, func mode,
+# propagated clocks. Ends: the counters' clock gate enables (with the layout's gate copies), the
+# STOPPED flops' D and their island gates' GATE, and the read data of STATUS[5:2].
+# Environment: REV_REPORT, the report. Run from the repository root.
 source flow/settings.tcl
 source flow/util.tcl
 
-open_stage 8_detail_place
-set block [ord::get_db_block]
-
-# The database keeps the escapes of names with brackets and dollar signs
-proc db_name {name} {
-    return [string map {[ \\[ ] \\] $ \\$} $name]
+if {![info exists ::env(REV_REPORT)] || $::env(REV_REPORT) eq ""} {
+    puts "ERROR: REV_REPORT is not set"
+    exit 1
 }
-proc find_inst {name} {
-    set inst [$::block findInst [db_name $name]]
-    if {$inst eq "NULL"} {
-        error "no instance $name"
-    }
-    return $inst
+set_thread_count $threads
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
 }
-proc find_net {name} {
-    set net [$::block findNet [db_name $name]]
-    if {$net eq "NULL"} {
-        error "no net $name"
-    }
-    return $net
-}
-proc find_iterm {inst_name pin} {
-    set key "$inst_name $pin"
-    if {[info exists ::layout_pin($key)]} {
-        set pin $::layout_pin($key)
-    }
-    set iterm [[find_inst $inst_name] findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "no pin $pin on $inst_name"
-    }
-    return $iterm
-}
-
-array set layout_pin {}
-if {[info exists ::env(REV_LAYOUT_PINS)] && $::env(REV_LAYOUT_PINS) ne ""} {
-    set handle [open $::env(REV_LAYOUT_PINS)]
-    while {[gets $handle line] >= 0} {
-        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-        if {[llength $fields] == 0} {
-            continue
-        }
-        if {[llength $fields] != 3} {
-            error "$::env(REV_LAYOUT_PINS): unreadable line '$line'"
-        }
-        set key "[lindex $fields 0] [lindex $fields 1]"
-        set layout_pin($key) [lindex $fields 2]
-    }
-    close $handle
-}
-
-# Edits; the islands' cells and nets are dont_touch in the database, which refuses them otherwise
-set edits 0
-if {[info exists ::env(REV_CHANGES)] && $::env(REV_CHANGES) ne ""} {
-    set handle [open $::env(REV_CHANGES)]
-    while {[gets $handle line] >= 0} {
-        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
-        if {[llength $fields] == 0} {
-            continue
-        }
-        lassign $fields kind inst_name pin net_name
-        switch $kind {
-            net {
-                odb::dbNet_create $block $inst_name
-            }
-            disconnect {
-                set iterm [find_iterm $inst_name $pin]
-                [$iterm getInst] setDoNotTouch 0
-                set old [$iterm getNet]
-                if {$old eq "NULL"} {
-                    error "$inst_name/$pin is not connected"
-                }
-                $old setDoNotTouch 0
-                $iterm disconnect
-            }
-            connect {
-                set iterm [find_iterm $inst_name $pin]
-                [$iterm getInst] setDoNotTouch 0
-                set net [find_net $net_name]
-                $net setDoNotTouch 0
-                $iterm connect $net
-            }
-            default {
-                error "unreadable edit '$line'"
-            }
-        }
-        incr edits
-    }
-    close $handle
-}
-puts "edits applied: $edits"
-
+read_db $result_dir/final.odb
 source $rc_script
+foreach corner {slow fast} {
+    read_spef -name $corner $result_dir/final_$corner.spef
+}
 set_mode func
-read_sdc flow/func.sdc
-define_scene func -mode func -liberty $slow_libs
-estimate_parasitics -placement
+define_scene func_slow -mode func -liberty $slow_libs -spef slow
+define_scene func_fast -mode func -liberty $fast_libs -spef fast
+read_sdc $result_dir/final_func.sdc
 
-proc worst {pins} {
-    set paths [find_timing_paths -scenes func -path_delay max -to $pins -sort_by_slack]
+proc worst {scene delay pins} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -to $pins -sort_by_slack]
     if {![llength $paths]} {
-        return [format "%-9s %s" none -]
+        error "no timed path to [llength $pins] pins at $scene ($delay)"
     }
     set path [lindex $paths 0]
-    return [format "%9.3f %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    return [format "%8.3f  %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
 
-# Ends: the counters' gates (with the layout's copies), the counters' bit 31, the STATUS bits, and
-# the STOPPED flops and their island gates once the edits have connected them
 set ends {}
 foreach counter {edge late xout xdrop} {
     lappend ends "u_regs.u_${counter}_gate GATE" \
         [get_pins -of_objects [get_cells u_regs.u_${counter}_gate.u_cell*] -filter "lib_pin_name == GATE"]
 }
-foreach counter {edge late xout xdrop} {
-    lappend ends "${counter}_count\[31\] D" [get_pins "u_regs.${counter}_count\\\[31\\\]\$_DFF_PP0_/D"]
+foreach pin {spare_i39_sdfrbpq_1_0/D spare_i39_sdfrbpq_1_1/D spare_i48_sdfrbpq_1_0/D spare_i48_sdfrbpq_1_1/D
+             spare_i39_slgcp_1_0/GATE spare_i48_slgcp_1_0/GATE} {
+    lappend ends $pin [get_pins $pin]
 }
 foreach bit {2 3 4 5} {
-    lappend ends "ack_rdata\[$bit\] D" [get_pins "u_regs.ack_rdata\\\[$bit\\\]\$_DFF_PP0_/D"]
-}
-foreach pin {spare_i53_sdfrbpq_1_0/D spare_i53_sdfrbpq_1_1/D spare_i38_sdfrbpq_1_0/D spare_i38_sdfrbpq_1_1/D
-             spare_i53_slgcp_1_0/GATE spare_i38_slgcp_1_0/GATE} {
-    lappend ends $pin [get_pins $pin]
+    lappend ends "u_regs.ack_rdata\[$bit\] D" [get_pins "u_regs.ack_rdata\\\[$bit\\\]\$_DFF_PP0_/D"]
 }
 
 set report [open $::env(REV_REPORT) w]
-puts $report "edits $edits"
+puts $report "change C-1: slack (ns) at the ends of its paths in $result_dir/final.odb, func mode"
+puts $report [format "%-30s %8s  %-40s %8s  %s" end "setup" "from (slow corner)" "hold" "from (fast corner)"]
 foreach {label pins} $ends {
     if {![llength $pins]} {
         error "no pin for $label"
     }
-    puts $report [format "%-28s %s" $label [worst $pins]]
+    set setup [worst func_slow max $pins]
+    set hold [worst func_fast min $pins]
+    puts $report [format "%-30s %-50s %s" $label $setup $hold]
 }
 close $report

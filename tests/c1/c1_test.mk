@@ -3,15 +3,15 @@
 #   make c1-test            the RTL run, and the netlist runs at the slow and fast corners
 #   make c1-test-rtl        the RTL run on rtl/
 #   make c1-test-netlist    the netlist runs on C1_NETLIST with C1_SDF_SLOW and C1_SDF_FAST
-#   make c1-test-wrapping   the RTL run on the RTL of C1_WRAP_COMMIT, whose counters wrap: passes only
-#                           when the check fails there on the counters and STOPPED
+#   make c1-test-wrapping   the RTL run on release 1.2's RTL (rtl/ with rtl/release_1.2 in place), whose
+#                           counters wrap: passes only when the check fails there on the counters and STOPPED
 
 C1_DIR := build/c1_test
 C1_NETLIST ?= $(PNR_DIR)/final.v
 C1_SDF_SLOW ?= $(PNR_DIR)/final_slow.sdf
 C1_SDF_FAST ?= $(PNR_DIR)/final_fast.sdf
-# Release 1.2's base commit, before change C-1
-C1_WRAP_COMMIT ?= 4ffeb02
+# Release 1.2's RTL: rtl/ with the files of rtl/release_1.2 in their place
+C1_WRAP_RTL ?= rtl/release_1.2
 
 .PHONY: c1-test c1-test-rtl c1-test-netlist c1-test-wrapping
 
@@ -32,13 +32,15 @@ c1-test-netlist:
 c1-test-wrapping:
 	rm -rf $(C1_DIR)/wrapping
 	mkdir -p $(C1_DIR)/wrapping/src
-	git archive $(C1_WRAP_COMMIT) rtl | tar -x -C $(C1_DIR)/wrapping/src
+	cp -r rtl $(C1_DIR)/wrapping/src/rtl
+	rm -rf $(C1_DIR)/wrapping/src/rtl/release_1.2
+	cp $(C1_WRAP_RTL)/*.v $(C1_DIR)/wrapping/src/rtl/
 	RTL_DIR=$(C1_DIR)/wrapping/src/rtl BUILD_DIR=$(C1_DIR)/wrapping tests/c1/run_c1.sh rtl \
 	    > $(C1_DIR)/wrapping/run.log 2>&1; \
 	    status=$$?; grep -E '^(ERROR|FAIL|PASS|[0-9]+ passed)' $(C1_DIR)/wrapping/run.log | head -12; \
 	    if [ $$status -ne 0 ] && grep -q 'reads 0x00000001, expected 0xffffffff' $(C1_DIR)/wrapping/run.log \
 	            && grep -q 'STOPPED 0000, expected 0001' $(C1_DIR)/wrapping/run.log; then \
-	        echo "c1-test-wrapping: the check fails on the wrapping counters of $(C1_WRAP_COMMIT), as it must"; \
+	        echo "c1-test-wrapping: the check fails on the wrapping counters of $(C1_WRAP_RTL), as it must"; \
 	    else \
-	        echo "ERROR: c1-test-wrapping: the check did not fail on the counters of $(C1_WRAP_COMMIT) (exit $$status)"; exit 1; \
+	        echo "ERROR: c1-test-wrapping: the check did not fail on the counters of $(C1_WRAP_RTL) (exit $$status)"; exit 1; \
 	    fi

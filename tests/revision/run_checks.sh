@@ -1,83 +1,70 @@
 #!/bin/sh
-# The revision scripts refuse bad inputs: each case below must fail with its message.
-# Usage: run_checks.sh NETLIST_WITH_SPARES WORK_FOLDER   (from the repository root)
-# NETLIST_WITH_SPARES is the output of tools/add_spares_netlist.py (make revision-netlists).
+# Stage 13_1_revision refuses bad change lists and faults of the layout: each case below must fail
+# with its message, before any routing.
+# Usage: run_checks.sh WORK_FOLDER   (from the repository root, with build/pnr/13_fill.odb built)
+# Each case runs the stage with REVISION_CHANGES (its change list), REVISION_OUT (its own folder, so
+# that the build's database and reports stay as they are) and, for faults of the layout,
+# REVISION_FAULT. A case that passes, or fails with another message, is a miss.
 set -u
-netlist=$1
-work=$2
+work=$1
+PNR=${PNR:-laypnr}
 rm -rf "$work"
 mkdir -p "$work"
+[ -f build/pnr/13_fill.odb ] || { echo "ERROR: no build/pnr/13_fill.odb"; exit 1; }
 failures=0
 cases=0
 
-# expect_failure NAME MESSAGE COMMAND...: the command must exit non-zero and print MESSAGE
+# expect_failure NAME MESSAGE FAULT LINE...: the stage on a change list of the given lines
 expect_failure() {
     name=$1
     message=$2
-    shift 2
+    fault=$3
+    shift 3
     cases=$((cases + 1))
-    if "$@" > "$work/$name.log" 2>&1; then
-        echo "MISS $name: the command passed"
+    printf '%s\n' "$@" > "$work/$name.txt"
+    if [ -n "$fault" ]; then
+        REVISION_CHANGES="$work/$name.txt" REVISION_OUT="$work/$name" REVISION_FAULT="$fault" \
+            $PNR -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
+    else
+        REVISION_CHANGES="$work/$name.txt" REVISION_OUT="$work/$name" \
+            $PNR -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
+    fi
+    status=$?
+    if [ $status -eq 0 ] && ! grep -q '^\[ERROR\|^Error' "$work/$name.log"; then
+        echo "MISS $name: the stage passed"
         failures=$((failures + 1))
     elif ! grep -q -- "$message" "$work/$name.log"; then
         echo "MISS $name: failed without '$message':"
-        cat "$work/$name.log"
+        grep -E 'ERROR|Error|revision:' "$work/$name.log" | head -5
+        failures=$((failures + 1))
+    elif [ -f "$work/$name/13_1_revision.odb" ]; then
+        echo "MISS $name: the stage wrote a database"
         failures=$((failures + 1))
     else
-        echo "ok   $name: $(tail -1 "$work/$name.log")"
+        echo "ok   $name: $(grep -o -- "$message.*" "$work/$name.log" | head -1)"
     fi
 }
 
-# change_list NAME LINE...: a change list of the given lines
-change_list() {
-    name=$1
-    shift
-    printf '%s\n' "$@" > "$work/$name.txt"
-}
+# The first edits of the C-1 change list, on which a fault of the layout is made
+first_edits="net c1_edge_nset
+disconnect spare_i45_nand3_1_0 A spare_i45_lo_2
+connect spare_i45_nand3_1_0 A u_engine.u_sched.evt_edge_q"
 
-apply() {
-    python3 tools/apply_changes.py "$netlist" "$work/$1.txt" "$work/$1.v"
-}
-
-change_list no_instance "disconnect _99999_ A _04188_"
-expect_failure no_instance "no instance _99999_" apply no_instance
-
-change_list no_pin "disconnect _24208_ Z u_engine.u_sched.evt_edge_q"
-expect_failure no_pin "has no pin Z" apply no_pin
-
-change_list no_net "disconnect _24208_ A_N u_engine.u_sched.evt_edge_q" "connect _24208_ A_N no_such_net"
-expect_failure no_net "no net no_such_net" apply no_net
-
-change_list connected_twice "connect _24208_ A_N _04189_"
-expect_failure connected_twice "is still on" apply connected_twice
-
-change_list other_net "disconnect _24208_ A_N _04189_"
-expect_failure other_net "is on u_engine.u_sched.evt_edge_q, not on _04189_" apply other_net
-
-change_list existing_output "disconnect _24208_ Y _04192_"
-expect_failure existing_output "only input pins of existing cells may move" apply existing_output
-
-change_list left_free "disconnect _24208_ A_N u_engine.u_sched.evt_edge_q"
-expect_failure left_free "input _24208_/A_N is left free" apply left_free
-
-change_list no_load "net c1_unused" "connect spare_i49_inv_1_0 Y c1_unused"
-expect_failure no_load "created net c1_unused has no load" apply no_load
-
-change_list two_drivers "connect spare_i49_inv_1_0 Y _04188_"
-expect_failure two_drivers "more than one driver" apply two_drivers
-
-change_list unreadable "connect _24208_ A_N"
-expect_failure unreadable "unreadable edit" apply unreadable
-
-# Islands: a line of four fields
-sed -e 's/^spare_i49 logic 2059.68 117.18 -$/spare_i49 logic 2059.68 117.18/' flow/spare_islands.txt > "$work/islands.txt"
-expect_failure island_line "unreadable line 'spare_i49 logic 2059.68 117.18'" \
-    python3 tools/add_spares_netlist.py "$netlist" "$work/islands.v" --islands "$work/islands.txt"
-
-# Register map: an instance that is not in the netlist
-printf 'spare_i99_sdfrbpq_1_0 u_regs.stopped[0]$_DFF_PP0_ u_regs.stopped[0]\n' > "$work/registers.txt"
-expect_failure register_map "no instance spare_i99_sdfrbpq_1_0" \
-    python3 tools/pair_registers.py "$netlist" "$work/registers.txt" "$work/registers.v"
+expect_failure no_instance "revision: no instance _99999_" "" "disconnect _99999_ A net5868"
+expect_failure no_pin "revision: no pin Z on _24208_" "" "disconnect _24208_ Z u_engine.u_sched.evt_edge_q"
+expect_failure wrong_net "is on u_engine.u_sched.evt_edge_q, not on net5868" "" "disconnect _24208_ A_N net5868"
+expect_failure busy_pin "is still on u_engine.u_sched.evt_edge_q" "" "connect _24208_ A_N net5868"
+expect_failure no_net "revision: no net no_such_net" "" \
+    "disconnect spare_i45_inv_1_0 A spare_i45_lo_1" "connect spare_i45_inv_1_0 A no_such_net"
+expect_failure net_exists "net net5868 exists" "" "net net5868"
+expect_failure unreadable "unreadable" "" "connect _24208_ A_N"
+expect_failure existing_output "is an output of a cell that is no spare cell" "" "disconnect _24208_ Y _04192_"
+expect_failure freed_input "input pin _24208_/A_N is left free" "" "disconnect _24208_ A_N u_engine.u_sched.evt_edge_q"
+expect_failure two_drivers "net net5868 has 2 drivers" "" "connect spare_i45_inv_1_0 Y net5868"
+expect_failure no_load "net c1_unused has 1 drivers and 0 loads" "" "net c1_unused" "connect spare_i45_inv_1_0 Y c1_unused"
+expect_failure moved_cell "instances differ from the base layout after the edits" "move _24208_" "$first_edits"
+expect_failure resized_cell "instances differ from the base layout after the edits" "resize _24201_ sg13g2_nor2_1" \
+    "$first_edits"
 
 echo "$cases cases, $failures missed"
-test "$failures" -eq 0
+[ $failures -eq 0 ]
