@@ -169,7 +169,8 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: test-model test-unit signoff-function synth eqcheck place eqcheck-placed checks exceptions-placed signoff-early
+ci: test-model test-unit signoff-function synth eqcheck c1-test-rtl c1-test-wrapping place eqcheck-placed checks exceptions-placed \
+    signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
 # views, the own checks of the routed design, the whole sign-off run with the release bars, and the
@@ -187,7 +188,20 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
+	$(MAKE) own-checks-revision
 	$(MAKE) clock-report-routed
+
+# Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
+# 1.2's, the revision stage refuses bad change lists and moved cells, the revised netlist is the C-1
+# RTL, change C-1's check passes on the RTL and on the routed netlist with the slow and fast SDF, and
+# the revision's paths are reported
+.PHONY: own-checks-revision
+
+own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
+	$(MAKE) check-base-views check-base-layers revision-stage-checks revision-timing
+	$(MAKE) sdf
+	$(MAKE) c1-test
+	$(MAKE) eqcheck-revision
 
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same

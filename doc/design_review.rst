@@ -218,7 +218,7 @@ Release 1.0 was read again with one ``make signoff`` from a clean clone. The pla
 Review of release 1.1 and of the spare-cell plan
 ------------------------------------------------
 
-Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows), and the plan for releases 1.2 (spare-cell islands) and 1.3 (a metal-only revision with change C-1) was reviewed before any layout (SR rows). Release 1.3 is not built yet; its rows say what stands.
+Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows), and the plan for releases 1.2 (spare-cell islands) and 1.3 (a metal-only revision with change C-1) was reviewed before any layout (SR rows). The rows give the release and the run that closes each.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows
    * - RV-5
      - The extra DRC rules, density rules and ``make timed-occ-failing`` ran on release 1.0's layout only.
      - medium
-     - Run on the release 1.2 layout: extra DRC rules clean, density rules fail as on release 1.0 (no fill), failing inputs 4 of 4; release 1.3 is not built yet.
+     - Run on the release 1.2 and release 1.3 layouts: extra DRC rules clean, density rules fail as on release 1.0 (no fill), failing inputs 4 of 4.
      - ``runs/drc_extra.rst``, ``runs/density.rst``, ``runs/timed_occ.rst``.
    * - RV-6
      - The flow's timer read func setup 5 to 30 ps better than sign-off, not traced on the new layout.
@@ -267,23 +267,23 @@ Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows
    * - SR-2
      - One sticky bit cannot follow four counters.
      - medium
-     - Change C-1 specifies ``STATUS[5:2]``, one bit a counter, each cleared by its own counter's write. Release 1.3 is not built yet.
-     - The C-1 test (release 1.3).
+     - Change C-1 specifies ``STATUS[5:2]``, one bit a counter, each cleared by its own counter's write, which wins over a set. Release 1.3 makes it from four spare flops on two island gates.
+     - ``make c1-test``: 44 checks, 0 errors on the C-1 RTL and on release 1.3's routed netlist with the slow and fast SDF; 47 errors on release 1.2's RTL and on its routed netlist (``tests/c1/README.rst``).
    * - SR-3
      - The flow's late repairs change base layers.
      - high
-     - Release 1.3's revision stage runs no placement, sizing or repair and fails on any changed instance. Not built yet.
-     - Revision stage report; base-layer XOR (release 1.3).
+     - Stage ``13_1_revision`` applies the change list to stage ``13_fill`` and routes the touched nets only; it runs no placement, sizing, repair or diode insertion, and fails on any added, removed, resized, moved or turned instance (seen to fail on a cell moved by one site and on a resized cell). The base layout is rebuilt from release 1.2's netlist (``rtl/release_1.2``) and is byte for byte release 1.2's (``make check-base-views``).
+     - ``make revision-stage-checks`` (13 bad inputs refused); sign-off ``frozen`` (placement, base layers, clock tree, pins, outline); ``flow/revision/README.rst``.
    * - SR-4
      - The plan spoke of metal fill that the block does not have.
      - medium
-     - The block carries no fill; the XOR of release 1.3 is to cover every layer below Metal1, filler and decap cells included. Not built yet.
-     - Base-layer XOR; integration notes (release 1.3).
+     - The block carries no fill. ``make check-base-layers`` XORs every layer below Metal1 of release 1.3's GDS against release 1.2's, filler and decap cells included, and lists the changed layers; it fails on a moved, removed or swapped cell. The integration notes say that the chip keeps its base-layer fill over the block and redoes only its metal fill.
+     - ``make check-base-layers`` (``runs/base_layers.txt``); ``doc/integration.rst``, Release 1.3.
    * - SR-5
      - Used spare flops and the counters' top value escape test.
      - medium
-     - The scan check fails on a used spare flop that is neither chained nor listed with its capture mask (seen to fail on a copy with one spare flop wired to a design cell). The C-1 test and the revised netlist are release 1.3's.
-     - ``make checks``; the C-1 test (release 1.3).
+     - The scan check fails on a used spare flop that is neither chained nor listed with its capture mask (seen to fail on a copy with one spare flop wired to a design cell, and on release 1.3's layout before its four ``STOPPED`` flops were listed). ``flow/revision/spare_flop_masks.txt`` lists them with ``u_regs.ack_rdata[2]`` to ``[5]``; the capture test masks those. The C-1 test deposits ``0xFFFFFFFE`` in each counter, alone and two together, on the RTL and on the revised routed netlist with the slow and fast SDF.
+     - ``make checks``, ``make c1-test``, ``make c1-test-wrapping``.
 
 Weaknesses found by the project
 -------------------------------

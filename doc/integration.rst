@@ -254,6 +254,39 @@ Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (
 
 The ``power`` check of layout 1.1 passes with 100% of 148,999 pins annotated.
 
+Release 1.3
+-----------
+
+Release 1.3 makes change C-1 (the specification, section 9.1): ``EDGE_COUNT``, ``LATE_COUNT``, ``XOUT_COUNT`` and ``XDROP_COUNT`` stop at ``0xFFFFFFFF``, and ``STATUS[5:2]`` holds ``STOPPED``, one sticky bit a counter.
+It is a metal-only revision of release 1.2: every layer below Metal1 is release 1.2's, filler and decap cells included, and every cell keeps its master and place (``flow/revision/README.rst``).
+What changed for the chip, layout 1.3 against release 1.2's hand-off views (``runs/handoff_diff_1.2_1.3.txt``, ``make handoff-diff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout 1.3 against release 1.2
+   * - outline, supply pins and straps, signal pins
+     - unchanged: the abstract LEF is byte for byte release 1.2's
+   * - base layers (every layer below Metal1)
+     - unchanged: ``make check-base-layers`` finds no difference against release 1.2's GDS
+   * - changed layers
+     - Metal1 to Metal5 and their vias, on the 109 nets that the revision routes again
+   * - netlist
+     - the same 44,603 instances without fill and the same cell counts; 54 spare cells connected (48 logic cells, the 4 flops and 2 island gates of ``spare_i39`` and ``spare_i48``); 8 input pins of 8 existing cells moved
+   * - modes, port budgets, test-program rules, constraint files
+     - unchanged
+   * - timing models
+     - delays within 0.2 ps; the ``clk_core`` minimum period of the slow model 6.483 to 6.905 ns, under the 6.998 ns period
+   * - scan chains
+     - unchanged: 8 chains of 778 to 795 flops, 10 lockups
+   * - used spare flops on no chain
+     - the four ``STOPPED`` flops; the capture test masks ``u_regs.ack_rdata[2]`` to ``[5]`` for them (``flow/revision/spare_flop_masks.txt``)
+
+The used spares, their islands and nets are listed in ``sundog_ebc_spares.txt`` of the hand-off.
+The chip keeps its base-layer fill over the block from release 1.2's tape-out and redoes only its metal fill: the block carries no Activ, GatPoly or metal fill of its own, and its base layers are release 1.2's.
+The ``STOPPED`` flops are on no chain, so a capture pattern gives them no state; after reset they hold 0.
+
 Release 1.2
 -----------
 
