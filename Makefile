@@ -143,6 +143,7 @@ FORCE:
 -include flow/handoff_checks.mk
 -include flow/power.mk
 -include flow/correlate.mk
+-include flow/base_layers.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
