@@ -123,11 +123,18 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make capture-test` | patterns shifted in, captured at speed in each domain and shifted out, on the routed netlist |
 | `make census`, `make check-lef-pins`, `make check-lef-release`, `make check-route-junctions`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF and against release 1.0's pin table, wire junctions that sign-off's extraction can read as cut, view list with SHA-256, supply current density |
 | `make handoff-diff HANDOFF_OLD=DIR` | what differs between two folders of hand-off views |
+| `make check-base-layers [BASE_GDS=GDS]` | base-layer XOR of `build/pnr/final.gds` against a reference GDS (default `build/base/final.gds`): fails when a layer below Metal1 differs, lists the changed layers of Metal1 and above; report `build/reports/base_layers.txt` (see "Base-layer check" below) |
 | `make power-duty`, `make power-budget` | enable duty of the register groups on the workload run; power by group and unit from a sign-off run's data |
 | `make correlate` | the flow's timer against sign-off on the 10 worst setup endpoints of each mode |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
 | `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
+
+### Base-layer check
+
+Release 1.3 is to be a metal-only revision of release 1.2: every layer below Metal1 must stay as it is. `scripts/check_base_layers.py REFERENCE.gds CANDIDATE.gds --top sundog_ebc --report OUT.txt` (KLayout's Python, `$PYTHON_EXE`) flattens both files below the top cell and XORs each layer/datatype pair, tile by tile on 4 threads. The layers of Metal1 and above are Metal1 to Metal5, TopMetal1, TopMetal2 and their vias (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134, every datatype); they are only listed when they differ (layer, XOR area, text changes). Every other pair in either file is compared; in release 1.2 these are Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0, DigiBnd 16/0, SRAM 25/0, NWell 31/0, TEXT 63/0 (labels, compared by string and place), Recog.diode 99/31 and prBoundary 189/4. Exit 1 on a differing base layer, on a base layer in one file only, or on changed labels on one; exit 2 on an unreadable file, a missing top cell, different database units or no base-layer shape at all. `make check-base-layers` runs it on `build/pnr/final.gds`, with `BASE_GDS` for the reference; no other target runs it.
+
+`tests/base_layers/run_checks.sh REFERENCE.gds [SCRATCH]` makes bad candidates from the reference with KLayout (a standard cell moved by one 0.48 um site, a filler cell removed, a NAND2 swapped for a NOR2 of the same width, a base layer that the reference lacks, a renamed top cell, unreadable and empty files) and one good one (a Metal2 shape added), and reports a MISS where the check answers wrongly. On release 1.2's GDS it gives 13 of 13 in 1,444 s; one XOR of that GDS against itself takes about 215 s on 4 threads ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 
 ### Release record
 
