@@ -145,6 +145,7 @@ FORCE:
 -include flow/power.mk
 -include flow/correlate.mk
 -include tests/c1/c1_test.mk
+-include flow/base_layers.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk
