@@ -206,7 +206,7 @@ own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same
-signoff: gds handoff base-views
+signoff: synth gds handoff base-views
 	$(MAKE) own-checks-routed; echo $$? > build/own_checks.status
 	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8
 	$(MAKE) current-density IR_OUT=$(RELEASE_OUT)

@@ -672,6 +672,8 @@ From release 1.2 on, the block carries spare-cell islands for metal-only revisio
 - Every input is tied to the island's own tie cells, at most 8 pins a tie; outputs are open. The spare flops' ``RESET_B`` is tied low, so they hold 0.
 - Spare cells are named ``spare_iNN_<cell>_<k>``; they are on no scan chain and no repair, sizing or placement step touches them (``dont_touch``, fixed).
 
+Release 1.3 uses 54 of the spare cells for change C-1 (section 9.1), in six islands, and keeps every other cell, place and layer below Metal1 of release 1.2: ``spare_i45``, ``spare_i47``, ``spare_i50`` and ``spare_i42`` hold the logic of ``EDGE``, ``LATE``, ``XOUT`` and ``XDROP`` and the four ``STATUS`` read multiplexers; the register islands ``spare_i39`` (``EDGE``, ``LATE``) and ``spare_i48`` (``XOUT``, ``XDROP``) hold the ``STOPPED`` flops, their ``D`` logic and their gates' enables. The used spare flops stay off the scan chains; their ``RESET_B`` takes the core reset. ``flow/revision/README.rst`` gives the change list.
+
 The accumulator row blocks Metal1 to Metal4 and Metal5 runs east-west, so every net between the north band and the engine band takes a channel between the accumulators or the west gap. The RTL keeps those nets to narrow buses: each slice holds its thresholds and its part of the output frame register, the crossing detector sits in the north band with the slices, and the drain sends one drain group's samples at a time. About 190 nets cross the row. The channels are sized from the nets that take them, at 2.5 usable tracks per um: 43, 94 and 40 um from west to east. The middle channel is wider than the plan's 30 to 40 um because the drain reads all four accumulators from mid-row and its frame bus and the register buses run up that channel. The link pins use a 48 um gap between ``u_qin`` and ``u_qout``.
 
 15. Review findings

@@ -97,3 +97,8 @@ Release 1.2 layout
    * - TopMetal2
      - 0.00%
      - TM2.c fails; TopMetal2 is reserved for the chip
+
+Release 1.3 layout
+------------------
+
+``signoff run runs/density.toml --only drc --out build/signoff/density -j 4`` on the GDS of the release 1.3 layout (stage ``13_1_revision`` on release 1.2's base, ``make gds`` at ``0f47f62``), 1,449 s beside other runs: ``SIGNOFF FAIL`` on ``drc``, 3 of 16 items passed, the same rules and windows as on release 1.2. Activ and GatPoly are release 1.2's (33.58% and 24.40%, equal as the base layers are); the revision's wires raise Metal1 to 26.16%, Metal2 to 14.39%, Metal3 to 20.16%, Metal4 to 13.82% and Metal5 to 16.06%; TopMetal1 stays 5.73%. The chip keeps its base-layer fill from release 1.2 and redoes only its metal fill (``doc/integration.rst``, Release 1.3).

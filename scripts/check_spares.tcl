@@ -192,6 +192,10 @@ foreach inst $spares {
                 # A design net: the spare is used, and listed below with its nets
                 continue
             }
+            # A revision may tie an input of a used spare high, on the island's tie-high net
+            if {$net_name eq "${island}_hi" && [spare_is_used $inst]} {
+                continue
+            }
             if {![string match "${island}_lo_*" $net_name]} {
                 fail "$name/$pin is on $net_name, not on a tie net of $island"
                 continue

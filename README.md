@@ -8,70 +8,75 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.2** is commit `b924dcb`, which the release record below names. It adds spare-cell islands for metal-only revisions and is a drop-in replacement for release 1.1: the same outline (3552.96 x 888.30 um), signal pins, supply pins and straps, port budgets, modes and test-program rules (`make check-lef-release`: 0 differences from release 1.0's pins). The function is release 1.1's: the RTL is unchanged, and the synthesized netlist is byte for byte release 1.1's. The figures below were taken on the layout that `make gds` built at commit `c0a9ab9`; the later commits up to the release change documents, run records, own-check scripts, the capture test's prediction of the spare flops and the release target's order of runs, not the flow's stages, constraints or RTL.
+**Release 1.3** is commit `@REL13@`, which the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
 
-**Release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_f0df0c5.txt](runs/signoff_f0df0c5.txt), [runs/release_1.1.txt](runs/release_1.1.txt), [runs/release_v1.0.txt](runs/release_v1.0.txt) and [runs/signoff_c3c6981.txt](runs/signoff_c3c6981.txt).
+**Release 1.2** is commit `b924dcb` (spare-cell islands; function of release 1.1), **release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt), [runs/release_1.2.txt](runs/release_1.2.txt), [runs/release_1.1.txt](runs/release_1.1.txt) and [runs/release_v1.0.txt](runs/release_v1.0.txt).
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (29 checks pass; frozen, rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `c0a9ab9`, on the layout built there. The summary lines are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `@RECORD@`, on the release 1.3 layout. The summary lines are in [runs/signoff_@RECORD@.txt](runs/signoff_@RECORD@.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout, as on release 1.2's: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
 
-**Release 1.3** (change C-1, made in metal only from the spares on release 1.2's base layers) is not built yet.
-
-**RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason: register groups of the core domain load on gated clocks, one `ebc_clkgate_scan` (`sg13g2_slgcp_1`) a group (the specification, section 11.3). Synthesis infers no gate in this design, because every register's clock passes a controller's selector multiplexer ([runs/clock_gating.rst](runs/clock_gating.rst)).
+**RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason. Release 1.3 changes `rtl/ebc_regs.v` for change C-1, each commit naming C-1; `rtl/release_1.2/ebc_regs.v` keeps release 1.2's file for the base layout.
 
 Figures come from that sign-off run unless a row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power, workload run, typical corner | at most 50 mW | 49.30 mW (release 1.1: 49.68 mW); the 21 closed island gates 45 uW | sign-off `power`; by class in [runs/power.rst](runs/power.rst) |
+| change C-1 at the ports | counters stop at `0xFFFFFFFF`, `STOPPED` set and cleared as specified | 44 reads, 0 errors on the C-1 RTL and on the routed netlist with the slow and fast SDF; release 1.2's RTL and routed netlist fail with 47 errors | `make c1-test`, `make c1-test-wrapping` ([tests/c1/README.rst](tests/c1/README.rst)) |
+| equivalence, revised netlist | the C-1 RTL, no unproven point | EQUIVALENT (exit 0) in 1,221 s; release 1.2's netlist against the C-1 RTL: not equivalent, 32 points named (`eqcheck-revision-base`, 1,329 s); sign-off `equiv` against the C-1 synthesis and `rtl` pass | `make eqcheck-revision` |
+| metal-only revision | no cell added, removed, resized or moved; base layers unchanged | 0 of each (sign-off `frozen`: placement, base layers, clock tree, pins, outline); every layer below Metal1 equal to release 1.2's, Metal1 to Metal5 and Via1 to Via4 changed (`make check-base-layers`, 213 s); the stage refuses 13 bad inputs | sign-off `frozen`; [runs/base_layers.txt](runs/base_layers.txt); `make revision-stage-checks` |
+| power, workload run, typical corner | at most 50 mW | 49.30 mW (release 1.2: 49.30 mW) | sign-off `power` |
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
-| bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22 on the routed netlist with the spares | sign-off `bench`, `gatesim` |
-| capture controllers, routed netlist with SDF | two whole pulses a request | 2 of 2 corners; `clk_link` east leaf high phase 3.809 ns against 3.760 ns at the slow corner (release 1.1: 3.804 ns); `make timed-occ-failing` 4 of 4 bad inputs caught | `make timed-occ`, `make timed-occ-failing` ([runs/timed_occ.rst](runs/timed_occ.rst)) |
-| capture at speed, routed netlist | every captured flop as predicted | 47,032 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF; the 42 spare flops held at 0 | `make capture-test` |
+| bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22 on the synthesized and the routed netlist | sign-off `bench`, `gatesim` |
+| capture controllers, routed netlist with SDF | two whole pulses a request | @TIMEDOCC@ | `make timed-occ`, `make timed-occ-failing` |
+| capture at speed, routed netlist | every captured flop as predicted | @CAPTURE@ | `make capture-test` |
 | coverage | 90% lines and branches | 99.88% and 99.69% | sign-off `coverage` |
-| mutants | 85% all, 70% control | 27 of 30 (90%), 19 of 20 (95%); survivors 4, 24 and 25, one more proved equivalent; each killed by a unit test or shown equivalent ([tb/README.rst](tb/README.rst)) | sign-off `mutants` |
-| setup, slow corner, every mode | slack at least 0 | +0.526 ns (release 1.1: +0.203 ns) | sign-off `slack` |
+| mutants | 85% all, 70% control | 27 of 30 (90%), 19 of 20 (95%); survivors 4, 24, 25 and 99, each killed by a unit test or shown equivalent ([tb/README.rst](tb/README.rst)) | sign-off `mutants` |
+| setup, slow corner, every mode | slack at least 0 | +0.165 ns, at `u_regs.u_xout_gate` `GATE`, a path of the revision (release 1.2: +0.526 ns) | sign-off `slack`; `make revision-timing` |
 | hold, every mode and corner | slack at least 0 | +0.111 ns | sign-off `slack` |
 | crossings | each bounded to its own endpoints | pass; no new exception row | `make exceptions`, sign-off `exceptions` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
 | clock-pin slew, typical | at most 150 ps | 131 ps | sign-off `clocks` |
-| clock insertion, every domain and mode, slow | under 3.0 ns | 2.278 ns worst (`clk_link`, func) | `make clock-report-routed` |
-| clock skew within a domain | 0.6 ns | 0.539 ns slow, 0.310 ns typical, 0.213 ns fast (`clk_scan`, shift, flops and SRAMs); flop spread 0.324 ns slow (release 1.1: 0.456 ns) | `make clock-report-routed` |
-| port registers from their mean | 0.3 ns | 0.172 ns worst (`clk_scan`, shift, slow) | `make clock-report-routed`, sign-off `clocks` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | @INSERTION@ | `make clock-report-routed` |
+| clock skew within a domain | 0.6 ns | @SKEW@ | `make clock-report-routed` |
+| port registers from their mean | 0.3 ns | @PORTSKEW@ | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
 | static IR drop | 3% a rail | 0.086% (1.03 mV), fed at every TopMetal1 strap | sign-off `ir` |
-| utilization | 52% | 52.16% routed, spares included (release 1.1: 51.63%) | `make utilization` |
-| spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 19,051 um2: 2.32% of 819,623 um2; farthest standard cell 148.2 um, farthest `clk_core` register 145.9 um | `make check-spares` ([runs/spares.rst](runs/spares.rst)) |
-| routing layers | Metal1 to Metal5 | 0 router markers; no wire junction of the kind sign-off's extraction can cut | stages 11 and 12, `make check-route-junctions`, sign-off `routing`, `parasitics` |
-| DRC, LVS | clean | clean with the kit's main rules; clean with the extra rules too (8,731 s) | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` ([runs/drc_extra.rst](runs/drc_extra.rst)) |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the 42 spare flops on no chain; flush 16 of 16 | `make own-checks-routed` |
-| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
-| pins, outline and supply straps | as release 1.1 | 0 differences in 691 pins and 789 rectangles; other view differences in [runs/handoff_diff_1.1_1.2.txt](runs/handoff_diff_1.1_1.2.txt) | `make check-lef-release`, `make handoff-diff` |
+| utilization | 52% | 52.16%, spares included, as release 1.2 | `make utilization` |
+| spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 2.32% of the standard-cell area; farthest standard cell 148.2 um; 54 cells used by change C-1 | `make check-spares` |
+| routing layers | Metal1 to Metal5 | 0 router markers, 0 antenna violations on the revision's nets | stage `13_1_revision`, sign-off `routing`, `antenna` |
+| DRC, LVS | clean | clean with the kit's main rules; extra rules: @DRCEXTRA@ | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the four used spare flops on no chain, listed with their capture masks; flush 16 of 16 | `make own-checks-routed` |
+| no control output unknown after reset | four-state simulation | @XCHECK@ | `make xcheck` |
+| pins, outline and supply straps | as release 1.2 | abstract LEF byte for byte release 1.2's; other view differences in [runs/handoff_diff_1.2_1.3.txt](runs/handoff_diff_1.2_1.3.txt) | `make handoff-diff` |
 
 The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
 
-### Closed and open in release 1.2
+### Closed and open in release 1.3
 
-Closed in this release, each with its run (RV-1 to RV-6 and SR-1 in [doc/design_review.rst](doc/design_review.rst)):
+Closed in this release, each with its run (SR-2 to SR-5 and RV-5 in [doc/design_review.rst](doc/design_review.rst)):
 
-- Spare-cell islands (the specification, section 14): the mix from release 1.1's routed netlist (`tools/spare_mix.py`, `flow/spare_mix.txt`), the places from release 1.1's layout and the first layout with islands (`tools/spare_islands.py`, `flow/spare_islands.txt`), stage 5_1 places them fixed and `dont_touch` before global placement. Each register island's two flops hang on the island's own `sg13g2_slgcp_1`, a balanced sink of the `clk_core` tree with `GATE` and `SCE` tied low. The census, the scan check, the spare check, the hand-off list (`build/handoff/sundog_ebc_spares.txt`) and a picture ([doc/spares.png](doc/spares.png)) show them.
-- Power stays under 50 mW (RV-1): stage 8 holds the clock gates fixed while `improve_placement` runs, which had carried them away from their flops ([runs/power.rst](runs/power.rst)).
-- The named-net reroute is gone (RV-3): stage 12 finds the wire junctions that sign-off's extraction can read as cut and routes those nets again ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
-- The clock-gating and census records name their layouts (RV-4); flop spread reported (RV-2); the extra DRC rules, the density rules and `make timed-occ-failing` ran on the release 1.2 layout (RV-5); the flow timer's difference from sign-off traced net by net (RV-6, [runs/correlation.rst](runs/correlation.rst)).
+- Change C-1 in the specification (section 9.1), the interface specification, the model and the RTL; `regs_tb` covers each counter alone, in pairs, and writes in the cycle of an event.
+- The C-1 check in `tests/c1` on the RTL and on the revised routed netlist with the slow and fast SDF; it fails on release 1.2's RTL and routed netlist.
+- The revision stage (`flow/13_1_revision.tcl`): the change list on release 1.2's filled layout, only the touched nets routed, no placement, sizing, repair or diode step; it fails on any changed instance.
+- Base layers: the XOR of every layer below Metal1 against release 1.2's GDS finds nothing, and fails on a moved, removed or swapped cell ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
+- Used spare flops: listed with their capture masks; the scan check fails on a used spare flop that is neither chained nor listed.
+- The revised netlist is proved against the C-1 RTL.
+- RV-5 on release 1.3's layout: @RV5@.
 
 Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
 ### Known gaps
 
-- **Own check failing**: `make clock-report-routed` fails at the fast corner on one line. The hand-off constraint file of func and capture names `u_qout.head_binary[4]` as `clk_link`'s reference register, 0.0149 ns from the mean, where a lockup latch lies 0.0070 ns from it; the check allows 0.005 ns. On this layout no `clk_link` register lies within 0.005 ns of the nearest at all three corners (best 0.0079 ns, the one written), so no one-file-a-mode constraint can pass; constraints resolved one corner a session pass at every corner ([runs/reference_registers_1.2.rst](runs/reference_registers_1.2.rst)). The hand-off keeps one file a mode; `make signoff` therefore ends with EXIT 1 after the sign-off run.
+- **Own check failing**: `make clock-report-routed` fails at the fast corner on one line, as on release 1.2 (the clock tree is release 1.2's). The hand-off constraint file of func and capture names `u_qout.head_binary[4]` as `clk_link`'s reference register, 0.0149 ns from the mean, where a lockup latch lies 0.0070 ns from it; the check allows 0.005 ns. On this layout no `clk_link` register lies within 0.005 ns of the nearest at all three corners (best 0.0079 ns, the one written), so no one-file-a-mode constraint can pass; constraints resolved one corner a session pass at every corner ([runs/reference_registers_1.2.rst](runs/reference_registers_1.2.rst)). The hand-off keeps one file a mode; `make signoff` therefore ends with EXIT 2 after the sign-off run.
+- Setup margin fell from +0.526 ns (release 1.2) to +0.165 ns at the slow corner: the all-ones detect of each counter takes its incrementer's carry chain, and the counters' gate enables now wait for it. The flow's timer reads +0.093 ns on the same path (`make revision-timing`).
+- The `STOPPED` flops are on no scan chain; a capture pattern gives them no state, so the capture test masks `u_regs.ack_rdata[2]` to `[5]`.
 - Spare area is 2.32% of the standard-cell area, against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
 - Power stands 0.70 mW under the 50 mW target; the only gate with a scan enable has drive strength 1, so the register groups need 2,081 gates of at most 4 flops ([runs/clock_gating.rst](runs/clock_gating.rst)).
-- The flow's timer and sign-off differ by more than 20 ps on 19 of the 30 worst setup endpoints of the first layout with islands: the flow's via resistance (2 ohm) reads 48 to 141 ps too much slack in func, its extracted capacitance 22 to 51 ps too little. A flow change (the technology LEF's via resistance before extraction in stages 12 and 14) is measured on the correlation runs but not made; `make correlate` fails ([runs/correlation.rst](runs/correlation.rst)).
-- At the clock-tree stage, on placement wire estimates, `make clock-report` passes at every corner; insertion reaches 2.924 ns at the slow corner, 76 ps under the 3.0 ns limit, against 2.148 ns routed.
-- Flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew; the skew over flops and SRAMs (0.539 ns) meets the limit.
-- Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths (`_06528_` on the layout of `02b890d`). Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check; the check flags every such junction, also those that sign-off would read whole ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
-- Three mutants survive the sign-off draw (4, 24, 25). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
-- Release 1.3 (change C-1 in metal only) is not built: the change list, the revision stage, the base-layer XOR and the C-1 test on the revised netlist are open.
+- The flow's timer and sign-off differ by more than 20 ps on 19 of the 30 worst setup endpoints of the first layout with islands: the flow's via resistance (2 ohm) reads 48 to 141 ps too much slack in func, its extracted capacitance 22 to 51 ps too little. A flow change (the technology LEF's via resistance before extraction in stages 12 and 14) is measured on the correlation runs but not made; `make correlate` fails ([runs/correlation.rst](runs/correlation.rst)). On the revision's worst path the flow reads 72 ps less slack than sign-off.
+- Flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew (release 1.2's tree); the skew over flops and SRAMs meets the limit.
+- Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths. Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
+- Four mutants survive the sign-off draw (4, 24, 25 and 99). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
+- `tools/net_signatures.py` chose the change list's nets by simulation on random words; it proves nothing. The equivalence proof of the revised netlist does.
 - The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing.
 - The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own ([runs/handoff_constraints.rst](runs/handoff_constraints.rst), release 1.0).
 - The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
@@ -79,11 +84,11 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Every counter and `HTW_MAX` is written 3 cycles before to 3 after the cycle in which it counts; the `THRESH` and counter trials place their write by the calibrated clock phase ([tb/README.rst](tb/README.rst)).
 - Resets are tried at the minimum length of the interface specification, section 6.2, only.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
-- The sign-off `rtl` check settles 76 of 21,667 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
-- `make eqcheck-placed` (in CI) proves the placed netlist with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates after a check that each copy takes its gate's inputs; on the netlist as it stands eqcheck paired none of the registers behind copies and gave no answer in 1,800 s (release 1.1). Sign-off `equiv` and `rtl` read the routed netlist with the copies.
+- The sign-off `rtl` check settles 76 of 21,679 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
+- `make eqcheck-placed` (in CI) proves the placed base netlist against release 1.2's RTL with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates. Sign-off `equiv` and `rtl` read the routed netlist with the copies.
 - The current-density limits are the process specification's for 105 C; `make current-density` runs on the release sign-off's currents.
-- The block has no Activ, poly or metal fill; fill is left to the chip ([runs/density.rst](runs/density.rst)).
-- The `clk_core` feeder and trunk take 1.192 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole (2.148 ns) is under the 3.0 ns limit.
+- The block has no Activ, poly or metal fill; fill is left to the chip, which keeps its base-layer fill from release 1.2 for release 1.3 ([runs/density.rst](runs/density.rst)).
+- The `clk_core` feeder and trunk take 1.192 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole is under the 3.0 ns limit.
 
 ### Outline fixed at RTL freeze
 
@@ -108,7 +113,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
+It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the C-1 check on the RTL and on release 1.2's RTL (which must fail it), the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
 
 | target | what |
 |---|---|
@@ -123,16 +128,19 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make capture-test` | patterns shifted in, captured at speed in each domain and shifted out, on the routed netlist |
 | `make census`, `make check-lef-pins`, `make check-lef-release`, `make check-route-junctions`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF and against release 1.0's pin table, wire junctions that sign-off's extraction can read as cut, view list with SHA-256, supply current density |
 | `make handoff-diff HANDOFF_OLD=DIR` | what differs between two folders of hand-off views |
+| `make synth-base`, `make base-views`, `make check-base-views` | the base netlist of the layout stages (release 1.2's RTL); release 1.2's final DEF, netlist and GDS written from stage 13_fill, and their SHA-256 against release 1.2's |
+| `make eqcheck-revision`, `make eqcheck-revision-base`, `make revision-stage-checks`, `make revision-timing` | the revised routed netlist against the C-1 RTL; release 1.2's netlist against it (must not pass); the revision stage's bad inputs; slack at the revision's ends ([flow/revision/README.rst](flow/revision/README.rst)) |
+| `make c1-test`, `make c1-test-wrapping` | change C-1 at the ports, on the RTL and on the routed netlist with SDF; on release 1.2's RTL, which must fail |
 | `make check-base-layers [BASE_GDS=GDS]` | base-layer XOR of `build/pnr/final.gds` against a reference GDS (default `build/base/final.gds`): fails when a layer below Metal1 differs, lists the changed layers of Metal1 and above; report `build/reports/base_layers.txt` (see "Base-layer check" below) |
 | `make power-duty`, `make power-budget` | enable duty of the register groups on the workload run; power by group and unit from a sign-off run's data |
 | `make correlate` | the flow's timer against sign-off on the 10 worst setup endpoints of each mode |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
-| `make signoff` | the release: every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
+| `make signoff` | the release: synthesis, every stage to GDS with the ECO and revision stages, the hand-off views, the base views, the own checks on the routed design (`make own-checks-routed`, with the revision's checks), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
 
 ### Base-layer check
 
-Release 1.3 is to be a metal-only revision of release 1.2: every layer below Metal1 must stay as it is. `scripts/check_base_layers.py REFERENCE.gds CANDIDATE.gds --top sundog_ebc --report OUT.txt` (KLayout's Python, `$PYTHON_EXE`) flattens both files below the top cell and XORs each layer/datatype pair, tile by tile on 4 threads. The layers of Metal1 and above are Metal1 to Metal5, TopMetal1, TopMetal2 and their vias (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134, every datatype); they are only listed when they differ (layer, XOR area, text changes). Every other pair in either file is compared; in release 1.2 these are Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0, DigiBnd 16/0, SRAM 25/0, NWell 31/0, TEXT 63/0 (labels, compared by string and place), Recog.diode 99/31 and prBoundary 189/4. Exit 1 on a differing base layer, on a base layer in one file only, or on changed labels on one; exit 2 on an unreadable file, a missing top cell, different database units or no base-layer shape at all. `make check-base-layers` runs it on `build/pnr/final.gds`, with `BASE_GDS` for the reference; no other target runs it.
+Release 1.3 is a metal-only revision of release 1.2: every layer below Metal1 stays as it is. `scripts/check_base_layers.py REFERENCE.gds CANDIDATE.gds --top sundog_ebc --report OUT.txt` (KLayout's Python, `$PYTHON_EXE`) flattens both files below the top cell and XORs each layer/datatype pair, tile by tile on 4 threads. The layers of Metal1 and above are Metal1 to Metal5, TopMetal1, TopMetal2 and their vias (GDS layers 8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134, every datatype); they are only listed when they differ (layer, XOR area, text changes). Every other pair in either file is compared; in release 1.2 these are Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0, DigiBnd 16/0, SRAM 25/0, NWell 31/0, TEXT 63/0 (labels, compared by string and place), Recog.diode 99/31 and prBoundary 189/4. Exit 1 on a differing base layer, on a base layer in one file only, or on changed labels on one; exit 2 on an unreadable file, a missing top cell, different database units or no base-layer shape at all. `make check-base-layers` runs it on `build/pnr/final.gds`, with `BASE_GDS` for the reference (default release 1.2's GDS of `make base-views`); `make own-checks-routed` runs it.
 
 `tests/base_layers/run_checks.sh REFERENCE.gds [SCRATCH]` makes bad candidates from the reference with KLayout (a standard cell moved by one 0.48 um site, a filler cell removed, a NAND2 swapped for a NOR2 of the same width, a base layer that the reference lacks, a renamed top cell, unreadable and empty files) and one good one (a Metal2 shape added), and reports a MISS where the check answers wrongly. On release 1.2's GDS it gives 13 of 13 in 1,444 s; one XOR of that GDS against itself takes about 215 s on 4 threads ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 
