@@ -276,6 +276,16 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers; DRC and LVS clean; extra DRC rules clean (``drc_extra.rst``)
      - 819,628
      - ``release_1.2.txt``
+   * - release 1.3 layout: change C-1 by stage ``13_1_revision`` on release 1.2's base (54 spare cells, 109 nets routed again)
+     - 0f47f62
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks (``frozen`` among them: 0 cells added, removed, resized or moved, base layers unchanged), 49.30 mW; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; base-layer XOR pass; ``eqcheck-revision`` EQUIVALENT; C-1 test 0 errors on RTL and routed netlist, slow and fast; capture test 0 mismatches; timed controllers 2 of 2, failing inputs 4 of 4; density rules fail as on release 1.2
+     - +0.165 (sign-off; flow +0.093 on the same path)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers, 0 antenna violations; DRC and LVS clean
+     - 819,628
+     - ``signoff_0f47f62.txt``, ``base_layers.txt``, ``handoff_diff_1.2_1.3.txt``, ``clocks_routed_*.txt``, ``capture_test.rst``, ``timed_occ.rst``, ``density.rst``
 
 Closure by class
 ----------------

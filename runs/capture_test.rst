@@ -293,3 +293,36 @@ Release 1.1 layout
      - 0
 
 Annotation at each corner: 41,537 of 41,537 cells matched, every IOPATH and timing check applied, 104,936 of 105,269 wire entries. The failing inputs (swapped chain description and others) were not run again on this layout.
+
+Release 1.3 layout
+------------------
+
+``make exceptions`` then ``make capture-test`` on the release 1.3 layout (stage ``13_1_revision``, ``make gds`` at ``0f47f62``), 16 patterns, seed 1: 3 passed, 0 failed, 1,459 s beside other runs.
+The masks are the capture-mode crossing endpoints of ``make exceptions``, the local rule's masks and, new in this release, the scan flops that the used spare flops reach (``build/capture_test/masks_spares.txt`` from ``flow/revision/spare_flop_masks.txt``): 418 entries, 418 scan flops masked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - patterns
+     - bits compared
+     - bits masked
+     - changed by capture
+     - mismatches
+   * - zero delay, slow SDF, fast SDF
+     - ``clk_core``
+     - 8
+     - 47,000
+     - 3,344
+     - 9,105
+     - 0
+   * - zero delay, slow SDF, fast SDF
+     - ``clk_link``
+     - 8
+     - 47,000
+     - 3,344
+     - 642
+     - 0
+
+Against release 1.2, 32 more bits are masked a window: ``u_regs.ack_rdata[2]`` to ``[5]`` in 8 patterns, which the four ``STOPPED`` flops reach. Annotation at each corner: 42,052 of 42,052 cells matched, every IOPATH and timing check applied; 0 timing-check violations at either corner.

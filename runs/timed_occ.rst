@@ -585,3 +585,8 @@ Release 1.2 layout
    * - ``clk_apb`` selector output, west and east leaves
      - 10.034, 9.795, 9.792 ns
      - 9.400 ns
+
+Release 1.3 layout
+------------------
+
+``make timed-occ`` (in ``make own-checks-routed``) and ``make timed-occ-failing`` on the release 1.3 layout (``make gds`` at ``0f47f62``): ``2 passed, 0 failed`` and ``4 passed, 0 failed``. The clock trees and controllers are release 1.2's, cell for cell and wire for wire; every smallest high phase equals release 1.2's at both corners: ``clk_link`` east leaf 3.809 ns and west leaf 3.766 ns against 3.760 ns at the slow corner, ``clk_core`` 3.487 ns against 3.289 ns.

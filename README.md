@@ -8,11 +8,11 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.3** is commit `@REL13@`, which the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
+**Release 1.3** is the commit that the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
 
 **Release 1.2** is commit `b924dcb` (spare-cell islands; function of release 1.1), **release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt), [runs/release_1.2.txt](runs/release_1.2.txt), [runs/release_1.1.txt](runs/release_1.1.txt) and [runs/release_v1.0.txt](runs/release_v1.0.txt).
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `@RECORD@`, on the release 1.3 layout. The summary lines are in [runs/signoff_@RECORD@.txt](runs/signoff_@RECORD@.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout, as on release 1.2's: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
+The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout, as on release 1.2's: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
 
 **RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason. Release 1.3 changes `rtl/ebc_regs.v` for change C-1, each commit naming C-1; `rtl/release_1.2/ebc_regs.v` keeps release 1.2's file for the base layout.
 
@@ -27,8 +27,8 @@ Figures come from that sign-off run unless a row names another.
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
 | head to first accumulator write | at most 11 core cycles | 7 | every bench run (`HTW_MAX`) |
 | bench on the RTL and on both netlists | every run passes | 11 of 11 runs; gate simulation 22 of 22 on the synthesized and the routed netlist | sign-off `bench`, `gatesim` |
-| capture controllers, routed netlist with SDF | two whole pulses a request | @TIMEDOCC@ | `make timed-occ`, `make timed-occ-failing` |
-| capture at speed, routed netlist | every captured flop as predicted | @CAPTURE@ | `make capture-test` |
+| capture controllers, routed netlist with SDF | two whole pulses a request | 2 of 2 corners; `clk_link` east leaf high phase 3.809 ns against 3.760 ns at the slow corner, as release 1.2; `make timed-occ-failing` 4 of 4 bad inputs caught ([runs/timed_occ.rst](runs/timed_occ.rst)) | `make timed-occ`, `make timed-occ-failing` |
+| capture at speed, routed netlist | every captured flop as predicted | 47,000 bits compared a window, 3,344 masked (32 more than release 1.2: the four `STOPPED` flops' read registers), 0 mismatches at zero delay and with the slow and fast SDF ([runs/capture_test.rst](runs/capture_test.rst)) | `make capture-test` |
 | coverage | 90% lines and branches | 99.88% and 99.69% | sign-off `coverage` |
 | mutants | 85% all, 70% control | 27 of 30 (90%), 19 of 20 (95%); survivors 4, 24, 25 and 99, each killed by a unit test or shown equivalent ([tb/README.rst](tb/README.rst)) | sign-off `mutants` |
 | setup, slow corner, every mode | slack at least 0 | +0.165 ns, at `u_regs.u_xout_gate` `GATE`, a path of the revision (release 1.2: +0.526 ns) | sign-off `slack`; `make revision-timing` |
@@ -36,17 +36,17 @@ Figures come from that sign-off run unless a row names another.
 | crossings | each bounded to its own endpoints | pass; no new exception row | `make exceptions`, sign-off `exceptions` |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
 | clock-pin slew, typical | at most 150 ps | 131 ps | sign-off `clocks` |
-| clock insertion, every domain and mode, slow | under 3.0 ns | @INSERTION@ | `make clock-report-routed` |
-| clock skew within a domain | 0.6 ns | @SKEW@ | `make clock-report-routed` |
-| port registers from their mean | 0.3 ns | @PORTSKEW@ | `make clock-report-routed`, sign-off `clocks` |
+| clock insertion, every domain and mode, slow | under 3.0 ns | 2.278 ns worst (`clk_link`, func), as release 1.2 | `make clock-report-routed` |
+| clock skew within a domain | 0.6 ns | 0.539 ns slow, 0.310 ns typical, 0.213 ns fast (`clk_scan`, shift, flops and SRAMs); flop spread 0.324 ns slow | `make clock-report-routed` |
+| port registers from their mean | 0.3 ns | 0.172 ns worst (`clk_scan`, shift, slow) | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
 | static IR drop | 3% a rail | 0.086% (1.03 mV), fed at every TopMetal1 strap | sign-off `ir` |
 | utilization | 52% | 52.16%, spares included, as release 1.2 | `make utilization` |
 | spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 2.32% of the standard-cell area; farthest standard cell 148.2 um; 54 cells used by change C-1 | `make check-spares` |
 | routing layers | Metal1 to Metal5 | 0 router markers, 0 antenna violations on the revision's nets | stage `13_1_revision`, sign-off `routing`, `antenna` |
-| DRC, LVS | clean | clean with the kit's main rules; extra rules: @DRCEXTRA@ | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` |
+| DRC, LVS | clean | clean with the kit's main rules; extra rules run on release 1.2's layout (clean); on release 1.3's see the release record | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` |
 | scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the four used spare flops on no chain, listed with their capture masks; flush 16 of 16 | `make own-checks-routed` |
-| no control output unknown after reset | four-state simulation | @XCHECK@ | `make xcheck` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
 | pins, outline and supply straps | as release 1.2 | abstract LEF byte for byte release 1.2's; other view differences in [runs/handoff_diff_1.2_1.3.txt](runs/handoff_diff_1.2_1.3.txt) | `make handoff-diff` |
 
 The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
@@ -61,7 +61,7 @@ Closed in this release, each with its run (SR-2 to SR-5 and RV-5 in [doc/design_
 - Base layers: the XOR of every layer below Metal1 against release 1.2's GDS finds nothing, and fails on a moved, removed or swapped cell ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 - Used spare flops: listed with their capture masks; the scan check fails on a used spare flop that is neither chained nor listed.
 - The revised netlist is proved against the C-1 RTL.
-- RV-5 on release 1.3's layout: @RV5@.
+- RV-5 on release 1.3's layout: the density rules fail as on release 1.2 (no fill; [runs/density.rst](runs/density.rst)), `make timed-occ-failing` 4 of 4; the extra DRC rules, see the release record.
 
 Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
