@@ -7,7 +7,7 @@ ROUTE_STAGES := 10_global_route 11_detail_route 12_eco 13_fill 13_1_revision
 ROUTE_CORNERS := slow typ fast
 ROUTE_MODES := func shift capture
 
-.PHONY: route final gds handoff handoff-spares routed-picture spares-picture $(ROUTE_STAGES) 14_final
+.PHONY: route final gds handoff handoff-spares routed-picture spares-picture revision-picture $(ROUTE_STAGES) 14_final
 
 route: $(PNR_DIR)/11_detail_route.odb
 
@@ -68,6 +68,17 @@ doc/spares.png: $(PNR_DIR)/final.odb flow/handoff/spares_picture.tcl
 	    flow/handoff/spares_picture.tcl > $(PNR_DIR)/logs/spares_picture.log 2>&1 < /dev/null \
 	    || (tail -20 $(PNR_DIR)/logs/spares_picture.log; exit 1)
 	@grep -q '^spares_picture: .* bytes' $(PNR_DIR)/logs/spares_picture.log || (tail -20 $(PNR_DIR)/logs/spares_picture.log; exit 1)
+	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
+
+# Picture of change C-1's revision: the area of u_regs with the revision's nets and islands marked
+revision-picture: doc/revision.png
+
+doc/revision.png: $(PNR_DIR)/final.odb flow/handoff/revision_picture.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash \
+	    flow/handoff/revision_picture.tcl > $(PNR_DIR)/logs/revision_picture.log 2>&1 < /dev/null \
+	    || (tail -20 $(PNR_DIR)/logs/revision_picture.log; exit 1)
+	@grep -q '^revision_picture: .* bytes' $(PNR_DIR)/logs/revision_picture.log || (tail -20 $(PNR_DIR)/logs/revision_picture.log; exit 1)
 	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
 
 # Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
