@@ -252,7 +252,7 @@ Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows
    * - RV-5
      - The extra DRC rules, density rules and ``make timed-occ-failing`` ran on release 1.0's layout only.
      - medium
-     - Run on the release 1.2 layout: extra DRC rules clean, density rules fail as on release 1.0 (no fill), failing inputs 4 of 4. On release 1.3: density rules fail as on release 1.2, failing inputs 4 of 4; the extra DRC rules run with the release.
+     - Run on the release 1.2 layout: extra DRC rules clean, density rules fail as on release 1.0 (no fill), failing inputs 4 of 4. On release 1.3: extra DRC rules clean, density rules fail as on release 1.2, failing inputs 4 of 4.
      - ``runs/drc_extra.rst``, ``runs/density.rst``, ``runs/timed_occ.rst``.
    * - RV-6
      - The flow's timer read func setup 5 to 30 ps better than sign-off, not traced on the new layout.

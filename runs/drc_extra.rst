@@ -113,3 +113,16 @@ Release 1.2 layout
             note: density was not checked
 
 The main and extra rules find no marker. Wall time 2 h 26 min, longer than on release 1.0's layout because other runs shared the machine.
+
+Release 1.3 layout
+------------------
+
+``signoff run signoff/drc_extra.toml --only drc --out build/signoff/drc_extra -j 4`` on the GDS of the release 1.3 layout (stage ``13_1_revision`` on release 1.2's base, ``make gds`` at ``0f47f62``), started at 22:19 UTC beside other runs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7138 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main and extra rules find no marker on the revised layout. Wall time 1 h 59 min.

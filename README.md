@@ -46,7 +46,7 @@ Figures come from that sign-off run unless a row names another.
 | utilization | 52% | 52.16%, spares included, as release 1.2 | `make utilization` |
 | spare-cell islands | about 1% of the standard-cell area; every standard cell within about 150 um of one | 81 islands, 1,806 cells, 2.32% of the standard-cell area; farthest standard cell 148.2 um; 54 cells used by change C-1 | `make check-spares` |
 | routing layers | Metal1 to Metal5 | 0 router markers, 0 antenna violations on the revision's nets | stage `13_1_revision`, sign-off `routing`, `antenna` |
-| DRC, LVS | clean | clean with the kit's main rules; extra rules run on release 1.2's layout (clean); on release 1.3's see the release record | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` |
+| DRC, LVS | clean | clean with the kit's main rules; clean with the extra rules too (7,138 s; [runs/drc_extra.rst](runs/drc_extra.rst)) | sign-off `drc`, `lvs`; `signoff run signoff/drc_extra.toml --only drc` |
 | scan chains | 8 within 10%, lockups at domain changes | 8 of 778 to 795 flops (spread 2.19%), 10 lockups; the four used spare flops on no chain, listed with their capture masks; flush 16 of 16 | `make own-checks-routed` |
 | no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
 | pins, outline and supply straps | as release 1.2 | abstract LEF byte for byte release 1.2's; other view differences in [runs/handoff_diff_1.2_1.3.txt](runs/handoff_diff_1.2_1.3.txt) | `make handoff-diff` |
@@ -63,7 +63,7 @@ Closed in this release, each with its run (SR-2 to SR-5 and RV-5 in [doc/design_
 - Base layers: the XOR of every layer below Metal1 against release 1.2's GDS finds nothing, and fails on a moved, removed or swapped cell ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 - Used spare flops: listed with their capture masks; the scan check fails on a used spare flop that is neither chained nor listed.
 - The revised netlist is proved against the C-1 RTL.
-- RV-5 on release 1.3's layout: the density rules fail as on release 1.2 (no fill; [runs/density.rst](runs/density.rst)), `make timed-occ-failing` 4 of 4; the extra DRC rules, see the release record.
+- RV-5 on release 1.3's layout: the extra DRC rules find no marker ([runs/drc_extra.rst](runs/drc_extra.rst)), the density rules fail as on release 1.2 (no fill; [runs/density.rst](runs/density.rst)), `make timed-occ-failing` 4 of 4.
 
 Open, each with its reason, in the list below and in [tb/README.rst](tb/README.rst).
 
