@@ -286,6 +286,16 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0 router markers, 0 antenna violations; DRC and LVS clean
      - 819,628
      - ``signoff_0f47f62.txt``, ``base_layers.txt``, ``handoff_diff_1.2_1.3.txt``, ``clocks_routed_*.txt``, ``capture_test.rst``, ``timed_occ.rst``, ``density.rst``
+   * - release 1.3 from a clean clone
+     - 5b10c08
+     - ``make signoff``: EXIT 2 in 5,217 s; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; revision checks pass; SIGNOFF PASS, 31 checks, frozen and record 19 of 19; current density pass; same ``final.def`` and ``final.v`` as ``0f47f62``. ``.ci/run`` on ``5b10c08``: EXIT 0 in 1,192 s
+     - +0.165 (sign-off)
+     - 0
+     - +0.111
+     - -
+     - 0 router markers; DRC and LVS clean; extra DRC rules clean (``drc_extra.rst``)
+     - 819,628
+     - ``release_1.3.txt``
 
 Closure by class
 ----------------

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.3** is the commit that the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
+**Release 1.3** is commit `5b10c08`, which the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
 
 ![Change C-1 in metal: the area of u_regs, the revision's 52 new nets (green) and its six islands (yellow)](doc/revision.png)
 
@@ -147,6 +147,15 @@ Release 1.3 is a metal-only revision of release 1.2: every layer below Metal1 st
 `tests/base_layers/run_checks.sh REFERENCE.gds [SCRATCH]` makes bad candidates from the reference with KLayout (a standard cell moved by one 0.48 um site, a filler cell removed, a NAND2 swapped for a NOR2 of the same width, a base layer that the reference lacks, a renamed top cell, unreadable and empty files) and one good one (a Metal2 shape added), and reports a MISS where the check answers wrongly. On release 1.2's GDS it gives 13 of 13 in 1,444 s; one XOR of that GDS against itself takes about 215 s on 4 threads ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 
 ### Release record
+
+Release 1.3 is commit `5b10c08`. On a fresh clone of it with an empty HOME:
+
+| run | result | record |
+|---|---|---|
+| `make signoff` | EXIT 2 in 5,217 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); the revision's checks pass (base views equal to release 1.2's, base-layer XOR, 13 bad inputs refused, C-1 test on RTL and netlist at both corners, `eqcheck-revision` EQUIVALENT); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.txt](runs/release_1.3.txt) |
+| `.ci/run` (`make ci`) | EXIT 0 in 1,192 s | [runs/README.rst](runs/README.rst) |
+
+The clean clone built the same `final.def` and `final.v` as the layout of `0f47f62` (compared byte for byte), and a base `final.def` equal to release 1.2's. The commits after `5b10c08` add the picture rule `make revision-picture`, the pictures and run records; no stage, constraint, script of a check or RTL changes.
 
 Release 1.2 is commit `b924dcb`. On a fresh clone of it with an empty HOME:
 
