@@ -14,7 +14,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 **Release 1.2** is commit `b924dcb` (spare-cell islands; function of release 1.1), **release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt), [runs/release_1.2.txt](runs/release_1.2.txt), [runs/release_1.1.txt](runs/release_1.1.txt) and [runs/release_v1.0.txt](runs/release_v1.0.txt).
 
-The design is **signed off**: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. One own check fails on the same layout, as on release 1.2's: the routed clock report's reference-register line for `clk_link` at the fast corner (Known gaps).
+The design is **not signed off**: `make signoff` ends with EXIT 2, as one own check fails (the routed clock report's reference-register line for `clk_link` at the fast corner, 7.9 ps over its 5 ps limit; Known gaps). That miss stands as a project row in [signoff/pending](signoff/pending). The sign-off command alone passes: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason. Release 1.3 changes `rtl/ebc_regs.v` for change C-1, each commit naming C-1; `rtl/release_1.2/ebc_regs.v` keeps release 1.2's file for the base layout.
 
