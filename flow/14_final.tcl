@@ -1,11 +1,11 @@
-# Stage 14: final database, DEF, netlist, mode constraints and parasitics of each corner.
-# laypnr runs the stage; it starts openroad on this file once for each mode (FINAL_SDC_MODE set),
-# which writes that mode's constraints only.
+# Stage 14: final database, DEF, netlist, parasitics of each corner and constraints of each mode and corner.
+# The router tool runs the stage; it starts openroad on this file once for each mode and corner
+# (FINAL_SDC_MODE and FINAL_SDC_CORNER set), which writes that mode's constraints at that corner only.
 source flow/settings.tcl
 source flow/util.tcl
 
-# write_sdc names the library of each lib cell, once for every corner loaded; without the names,
-# the constraints hold at any one corner. Lines that become equal are written once.
+# write_sdc names the library of each lib cell; without the name, a timer reads the file with the
+# corner's Liberty whatever that library is called. Lines that become equal are written once.
 proc write_corner_free_sdc {source_file target_file} {
     set source [open $source_file r]
     set target [open $target_file w]
@@ -25,34 +25,38 @@ proc write_corner_free_sdc {source_file target_file} {
     close $target
 }
 
-# One mode's constraints, in openroad. Its SDC is read with the final DEF, the Liberty of each corner
-# and the final SPEF of each corner loaded, so at_mean_arrival picks each port budget's reference
-# register on the routed wires of the three corners that sign-off times and the hand-off models
-# serve: the register whose largest distance from the mean over the three is least. The SDC helper
-# measures in openroad as in sign-off's sessions, lockup latches among the registers; in laypnr it
-# takes edge-triggered flops only: the link domain's nearest flop lay 0.020 ns from the mean at the
-# slow corner, where sign-off counted from a lockup latch (runs/handoff_constraints.rst).
+# One mode's constraints at one corner, in openroad. The SDC is read with the final DEF, that
+# corner's Liberty and its final SPEF only, so at_mean_arrival picks each port budget's reference
+# register on the routed wires of that corner, as sign-off resolves it one corner a session. A file
+# written with the three corners loaded took the register whose largest distance from the mean over
+# the three was least; on clk_link no register lay within 0.005 ns of the nearest at all three
+# (runs/reference_registers_1.2.rst). The SDC helper measures in openroad as in sign-off's sessions,
+# lockup latches among the registers; in the router tool it takes edge-triggered flops only: the
+# link domain's nearest flop lay 0.020 ns from the mean at the slow corner, where sign-off counted
+# from a lockup latch (runs/handoff_constraints.rst).
 if {[info exists ::env(FINAL_SDC_MODE)]} {
     set mode $::env(FINAL_SDC_MODE)
+    set corner $::env(FINAL_SDC_CORNER)
     if {![dict exists $mode_sdcs $mode]} {
         error "FINAL_SDC_MODE $mode: one of [dict keys $mode_sdcs]"
     }
+    set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+    if {![dict exists $libs_of $corner]} {
+        error "FINAL_SDC_CORNER $corner: one of [dict keys $libs_of]"
+    }
     read_kit_lefs
     read_def $result_dir/final.def
-    set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
-    define_corners {*}[dict keys $libs_of]
-    dict for {corner libs} $libs_of {
-        foreach lib $libs {
-            read_liberty -corner $corner $lib
-        }
-        read_spef -corner $corner $result_dir/final_$corner.spef
+    foreach lib [dict get $libs_of $corner] {
+        read_liberty $lib
     }
+    read_spef $result_dir/final_$corner.spef
     set ::clock_tree_built 1
     read_sdc [dict get $mode_sdcs $mode]
     set_propagated_clock [all_clocks]
-    write_sdc $result_dir/final_$mode.sdc.raw
-    write_corner_free_sdc $result_dir/final_$mode.sdc.raw $result_dir/final_$mode.sdc
-    file delete $result_dir/final_$mode.sdc.raw
+    set written $result_dir/final_${mode}_$corner.sdc
+    write_sdc $written.raw
+    write_corner_free_sdc $written.raw $written
+    file delete $written.raw
     exit
 }
 
@@ -91,49 +95,57 @@ foreach {corner rules} $spef_corners {
     close $channel
 }
 
-# Mode constraints, one openroad session a mode, the three at once
+# Mode constraints, one openroad session a mode and corner, the nine at once
 set sessions {}
 foreach {mode sdc} $mode_sdcs {
-    file delete -force $result_dir/final_$mode.sdc
-    set ::env(FINAL_SDC_MODE) $mode
-    set log $result_dir/logs/14_final_sdc_$mode.log
-    # Opened for writing, as its output goes to the log; close waits for it to end
-    lappend sessions $mode $log [open "|openroad -no_splash -threads 1 -exit flow/14_final.tcl >& $log" w]
+    foreach corner {slow typ fast} {
+        set written $result_dir/final_${mode}_$corner.sdc
+        file delete -force $written
+        set ::env(FINAL_SDC_MODE) $mode
+        set ::env(FINAL_SDC_CORNER) $corner
+        set log $result_dir/logs/14_final_sdc_${mode}_$corner.log
+        # Opened for writing, as its output goes to the log; close waits for it to end
+        lappend sessions $written $log [open "|openroad -no_splash -threads 1 -exit flow/14_final.tcl >& $log" w]
+    }
 }
 unset ::env(FINAL_SDC_MODE)
-foreach {mode log session} $sessions {
+unset ::env(FINAL_SDC_CORNER)
+foreach {written log session} $sessions {
     if {[catch {close $session} message]} {
-        error "constraints of mode $mode: openroad failed ($log): $message"
+        error "constraints $written: openroad failed ($log): $message"
     }
-    if {![file exists $result_dir/final_$mode.sdc]} {
-        error "constraints of mode $mode: openroad wrote no $result_dir/final_$mode.sdc ($log)"
+    if {![file exists $written]} {
+        error "constraints $written: openroad wrote no file ($log)"
     }
 }
 
-# Timing of each mode and corner with the written constraints, each scene with its corner's SPEF
+# Timing of each mode and corner with the constraints written for it, each scene with its corner's
+# SPEF: a mode of the timer for each file
 set libs_of [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 foreach corner {slow typ fast} {
     read_spef -name $corner $result_dir/final_$corner.spef
 }
 foreach {mode sdc} $mode_sdcs {
-    set_mode $mode
     foreach corner {slow typ fast} {
-        define_scene ${mode}_$corner -mode $mode -liberty [dict get $libs_of $corner] -spef $corner
+        set_mode ${mode}_$corner
+        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [dict get $libs_of $corner] -spef $corner
+        read_sdc $result_dir/final_${mode}_$corner.sdc
     }
-    read_sdc $result_dir/final_$mode.sdc
 }
-set_mode func
+set_mode func_slow
 
 # Reference registers of the port budgets, a line for each mode, clock and register
 set references [dict create]
 foreach {mode sdc} $mode_sdcs {
-    set channel [open $result_dir/final_$mode.sdc r]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-            dict incr references "$mode $clock $pin"
+    foreach corner {slow typ fast} {
+        set channel [open $result_dir/final_${mode}_$corner.sdc r]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {\-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+                dict incr references "$mode $corner $clock $pin"
+            }
         }
+        close $channel
     }
-    close $channel
 }
 
 # Timing on the extracted wires of each corner
@@ -144,7 +156,7 @@ foreach scene [sta::scenes] {
     puts $report [format "  %-14s setup %8.3f ns  hold %8.3f ns" $name \
         [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
 }
-puts $report "reference registers of the port budgets in the written constraints (mode, clock, pin: delays):"
+puts $report "reference registers of the port budgets in the written constraints (mode, corner, clock, pin: delays):"
 dict for {key count} $references {
     puts $report "  $key: $count"
 }

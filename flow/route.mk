@@ -38,8 +38,11 @@ $(PNR_DIR)/14_final.stamp: $(PNR_DIR)/13_1_revision.odb FORCE
 $(PNR_DIR)/final.odb: $(PNR_DIR)/14_final.stamp
 	$(call run_stage,14_final)
 
+# Constraints: one file for each mode and corner, each port budget's reference register resolved at
+# that corner
+FINAL_SDCS := $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(mode)_$(corner).sdc))
 FINAL_VIEWS := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(corner).spef) \
-               $(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/final_$(mode).sdc)
+               $(FINAL_SDCS)
 $(FINAL_VIEWS): $(PNR_DIR)/final.odb
 
 # GDS: the final DEF streamed with the kit's cell and SRAM layouts
@@ -82,10 +85,11 @@ doc/revision.png: $(PNR_DIR)/final.odb flow/handoff/revision_picture.tcl
 	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
 
 # Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
-# netlist, SPEF of each corner, the mode constraints, the scan chains and the spare cells
+# netlist, SPEF of each corner, the constraints of each mode and corner, the scan chains and the spare
+# cells
 HANDOFF_VIEWS := $(HANDOFF_DIR)/sundog_ebc.gds $(HANDOFF_DIR)/sundog_ebc.lef $(HANDOFF_DIR)/sundog_ebc.v \
                  $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
-                 $(foreach mode,$(ROUTE_MODES),$(HANDOFF_DIR)/sundog_ebc_$(mode).sdc) \
+                 $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(mode)_$(corner).sdc)) \
                  $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt $(HANDOFF_DIR)/sundog_ebc_spares.txt
 
 handoff: $(HANDOFF_VIEWS)
@@ -132,7 +136,7 @@ $(HANDOFF_DIR)/sundog_ebc.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
 	$(PNR) -exit flow/handoff/abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
 
-$(HANDOFF_DIR)/sundog_ebc_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func.sdc flow/handoff/timing_model.tcl
+$(HANDOFF_DIR)/sundog_ebc_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func_%.sdc flow/handoff/timing_model.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	CORNER=$* $(PNR) -exit flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_model_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/timing_model_$*.log; exit 1)

@@ -2,7 +2,7 @@
 Runs in KLayout's Python ($PYTHON_EXE).
 
 Usage: $PYTHON_EXE scripts/check_base_layers.py REFERENCE.gds CANDIDATE.gds --top sundog_ebc --report OUT.txt
-           [--threads N] [--tile UM]
+           [--threads N] [--tile UM] [--all-layers]
 
 A layer is a GDS layer/datatype pair. The layers of Metal1 and above are the routing metals and
 their vias of the kit's layer map, with every datatype (drawing, pin, text, res, filler, ...):
@@ -19,6 +19,9 @@ tiling processor (merged polygons, so a shape cut in two or drawn twice is not a
 XOR area is summed over the tiles, each clipped to its tile. Texts have no area: they are compared
 as flat lists of (string, x, y). The report gives, for each layer, the flat shape and text counts
 of both files, the XOR area and the text differences.
+
+With --all-layers, Metal1 and above are held to the same rule as the base layers: every layer of
+both files must be equal (a layout rebuilt unchanged, whose GDS differs only in the date records).
 
 Exit status: 0 when every base layer is equal; 1 when a base layer differs, holds shapes in one
 file only, or its texts differ; 2 when a file cannot be read, the top cell is missing in either,
@@ -205,6 +208,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=4, help="at most 4 (default 4)")
     parser.add_argument("--tile", type=float, default=200.0, help="tile size in um (default 200)")
+    parser.add_argument("--all-layers", action="store_true",
+                        help="fail on a difference on Metal1 and above too")
     args = parser.parse_args()
     threads = max(1, min(args.threads, 4))
     start = time.time()
@@ -221,7 +226,8 @@ def main():
         lines.append(f"ERROR check failed: {error}")
         status = 2
     lines.append(f"time: {time.time() - start:.1f} s ({threads} threads, tiles of {args.tile:g} um)")
-    lines.append(f"BASE LAYERS {'PASS' if status == 0 else 'FAIL'}" + (f": {'; '.join(failures)}" if failures else ""))
+    scope = "ALL LAYERS" if args.all_layers else "BASE LAYERS"
+    lines.append(f"{scope} {'PASS' if status == 0 else 'FAIL'}" + (f": {'; '.join(failures)}" if failures else ""))
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -267,8 +273,12 @@ def check(args, threads, start, lines, failures):
     upper = sorted(pair for pair in present if pair[0] in UPPER)
 
     out("")
-    out("Layers of Metal1 and above (listed, never failing): "
-        "Metal1..Metal5, TopMetal1, TopMetal2, Via1..Via4, TopVia1, TopVia2, every datatype")
+    if args.all_layers:
+        out("Layers of Metal1 and above (compared, failing as the base layers, --all-layers): "
+            "Metal1..Metal5, TopMetal1, TopMetal2, Via1..Via4, TopVia1, TopVia2, every datatype")
+    else:
+        out("Layers of Metal1 and above (listed, never failing): "
+            "Metal1..Metal5, TopMetal1, TopMetal2, Via1..Via4, TopVia1, TopVia2, every datatype")
     out("Base layers compared (every other pair in either file): "
         + (", ".join(layer_name(pair) for pair in base) or "none"))
     out("")
@@ -280,7 +290,8 @@ def check(args, threads, start, lines, failures):
         finish(2)
 
     xor_start = time.time()
-    results = xor_layers(ref, cand, base + upper, set(base), threads, args.tile)
+    located = set(base + upper) if args.all_layers else set(base)
+    results = xor_layers(ref, cand, base + upper, located, threads, args.tile)
     xor_time = time.time() - xor_start
 
     text_start = time.time()
@@ -333,8 +344,14 @@ def check(args, threads, start, lines, failures):
         out(line)
         if problems:
             changed.append(f"{layer_name(pair)} ({', '.join(problems)}): XOR {area:.4f} um2")
+            if args.all_layers:
+                failures.append(f"{layer_name(pair)}: {', '.join(problems)}")
+                details.append((pair, results[pair][1], *text_results.get(pair, (collections.Counter(), collections.Counter()))))
     out("")
-    out("Changed layers (Metal1 and above, not failing): " + (str(len(changed)) if changed else "none"))
+    if args.all_layers:
+        out("Changed layers (Metal1 and above, failing with --all-layers): " + (str(len(changed)) if changed else "none"))
+    else:
+        out("Changed layers (Metal1 and above, not failing): " + (str(len(changed)) if changed else "none"))
     for entry in changed:
         out(f"  {entry}")
 

@@ -2,8 +2,10 @@
 
 Usage: python3 scripts/compare_handoff.py OLD_DIR NEW_DIR REPORT
 
-OLD_DIR and NEW_DIR each hold the 13 views that 'make handoff' writes (the list of
-scripts/handoff_manifest.py). REPORT gets a summary table, one line a view, then one section a view:
+OLD_DIR and NEW_DIR each hold the 19 views that 'make handoff' writes (the list of
+scripts/handoff_manifest.py). A folder of release 1.3 or earlier holds one constraint file a mode
+(sundog_ebc_MODE.sdc) in place of one a mode and corner; its file then stands for each corner of
+that mode, and the summary says so. REPORT gets a summary table, one line a view, then one section a view:
 
 - LEF: macro SIZE; pin names, directions and uses; pin shapes (pins whose shapes differ, count of
   differing shapes); antenna attributes; OBS shapes per layer.
@@ -11,7 +13,7 @@ scripts/handoff_manifest.py). REPORT gets a summary table, one line a view, then
   relative change); other pin attributes; timing arcs as related_pin/pin/timing_type triples (added,
   removed); for arcs in both, the largest change of the first table value of cell_rise/cell_fall and
   of rise_constraint/fall_constraint, with its pin; area; leakage.
-- SDC, each mode: lines added and removed, after joining continued lines and dropping blank lines,
+- SDC, each mode and corner: lines added and removed, after joining continued lines and dropping blank lines,
   comments and lines that carry a date or a commit. Lines that differ only in their -reference_pin
   are counted by reference pin pair; the other lines are listed.
 - Netlist: module ports; instance count by cell type where it changed; flop count; count of
@@ -74,9 +76,22 @@ def views():
     for corner in CORNERS:
         listed.append((f"{DESIGN}_{corner}.spef", "spef"))
     for mode in MODES:
-        listed.append((f"{DESIGN}_{mode}.sdc", "sdc"))
+        for corner in CORNERS:
+            listed.append((f"{DESIGN}_{mode}_{corner}.sdc", "sdc"))
     listed.append((f"{DESIGN}_scan_chains.txt", "scan"))
     return listed
+
+
+def view_path(folder, name):
+    """Path of a view in a folder. A constraint file of a mode and corner that the folder lacks is
+    read from the folder's one file of that mode (releases 1.3 and earlier), if it has one."""
+    path = os.path.join(folder, name)
+    match = re.fullmatch(rf"{DESIGN}_({'|'.join(MODES)})_({'|'.join(CORNERS)})\.sdc", name)
+    if match and not os.path.isfile(path):
+        mode_file = os.path.join(folder, f"{DESIGN}_{match.group(1)}.sdc")
+        if os.path.isfile(mode_file):
+            return mode_file
+    return path
 
 
 def sha256(path):
@@ -1166,18 +1181,18 @@ def main(argv):
             if not os.path.isdir(folder):
                 raise ViewError(f"no folder {folder}")
             missing = [name for name, _ in views()
-                       if not os.path.isfile(os.path.join(folder, name)) or os.path.getsize(os.path.join(folder, name)) == 0]
+                       if not os.path.isfile(view_path(folder, name)) or os.path.getsize(view_path(folder, name)) == 0]
             if missing:
                 raise ViewError(f"views missing or empty in {folder}: {', '.join(missing)}")
         digests = {}
         for folder in (old_dir, new_dir):
-            digests[folder] = {name: sha256(os.path.join(folder, name)) for name, _ in views()}
+            digests[folder] = {name: sha256(view_path(folder, name)) for name, _ in views()}
 
         summary = []
         sections = []
         for name, kind in views():
-            old_path = os.path.join(old_dir, name)
-            new_path = os.path.join(new_dir, name)
+            old_path = view_path(old_dir, name)
+            new_path = view_path(new_dir, name)
             old_digest = digests[old_dir][name]
             new_digest = digests[new_dir][name]
             if kind in ("gds", "spef"):
@@ -1191,6 +1206,9 @@ def main(argv):
                              f" ({fmt_int(os.path.getsize(old_path))} / {fmt_int(os.path.getsize(new_path))} bytes)")
                 if not differs and not same_bytes:
                     note += " (bytes differ)"
+            for folder, path in (("old", old_path), ("new", new_path)):
+                if os.path.basename(path) != name:
+                    note += f" ({folder}: {os.path.basename(path)}, one file a mode)"
             summary.append((name, "differs" if differs else "equal", note))
             sections.append((name, lines))
     except ViewError as error:

@@ -31,7 +31,8 @@ def views():
     for corner in CORNERS:
         listed.append((f"{DESIGN}_{corner}.spef", f"parasitics, {corner} corner"))
     for mode in MODES:
-        listed.append((f"{DESIGN}_{mode}.sdc", f"constraints, {mode} mode"))
+        for corner in CORNERS:
+            listed.append((f"{DESIGN}_{mode}_{corner}.sdc", f"constraints, {mode} mode, {corner} corner"))
     listed.append((f"{DESIGN}_scan_chains.txt", "scan chain description"))
     listed.append((f"{DESIGN}_spares.txt", "spare cells: place, orientation, nets of used spares"))
     return listed

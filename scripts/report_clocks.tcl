@@ -4,9 +4,11 @@
 #   CLOCK_CORNER=slow laypnr -exit scripts/report_clocks.tcl     (slow, typ or fast)
 # CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
 # (default build/pnr/reports/clocks_<corner>.txt), CLOCK_SPEF the routed parasitics to time with
-# (default: wires estimated from the placement), CLOCK_HANDOFF_DIR a folder of written mode
-# constraints (final_<mode>.sdc) whose port budgets' reference registers are measured against the
-# register nearest the mean. Exits 1 when a limit is broken or a domain cannot be measured.
+# (default: wires estimated from the placement), CLOCK_HANDOFF_DIR a folder of written constraints,
+# one file a mode and corner (final_<mode>_<corner>.sdc), whose port budgets' reference registers
+# are measured at this corner against the register nearest the mean. CLOCK_HANDOFF_CORNER reads the
+# files written for another corner (default: this corner); the check is meant to fail then where
+# the corners resolve differently. Exits 1 when a limit is broken or a domain cannot be measured.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -22,6 +24,13 @@ if {![dict exists $corner_libs $corner]} {
 set handoff_dir ""
 if {[info exists ::env(CLOCK_HANDOFF_DIR)]} {
     set handoff_dir $::env(CLOCK_HANDOFF_DIR)
+}
+set handoff_corner $corner
+if {[info exists ::env(CLOCK_HANDOFF_CORNER)]} {
+    set handoff_corner $::env(CLOCK_HANDOFF_CORNER)
+    if {![dict exists $corner_libs $handoff_corner]} {
+        error "CLOCK_HANDOFF_CORNER $handoff_corner: slow, typ or fast"
+    }
 }
 set database $result_dir/9_cts.odb
 if {[info exists ::env(CLOCK_DB)]} {
@@ -473,13 +482,14 @@ proc register_latencies {mode clock} {
 }
 if {$handoff_dir ne ""} {
     lappend lines ""
-    lappend lines "Reference registers of the port budgets in $handoff_dir/final_<mode>.sdc: distance of the written register"
+    lappend lines "Reference registers of the port budgets in $handoff_dir/final_<mode>_$handoff_corner.sdc, measured at the"
+    lappend lines "$corner corner: distance of the written register"
     lappend lines "and of the nearest register from the mean of the clock's registers (flops on the rising edge, lockup"
     lappend lines "latches on the falling edge), in ns; limit: the written one at most $reference_limit ns farther."
     lappend lines [format "%-8s %-9s %8s  %-17s %s" mode clock mean "nearest / written" "register (nearest / written)"]
     foreach {mode sdc} $mode_sdcs {
         set_mode $mode
-        set written_file $handoff_dir/final_$mode.sdc
+        set written_file $handoff_dir/final_${mode}_$handoff_corner.sdc
         if {![file exists $written_file]} {
             lappend failures "$mode: no written constraints $written_file"
             continue

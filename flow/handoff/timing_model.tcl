@@ -1,6 +1,7 @@
 # Liberty timing model of the routed block at one corner (CORNER: slow, typ or fast), in a session of
 # its own: with several corners loaded, a model takes the slow corner's clock-to-output. The func
-# constraints are stage 14's, whose port budgets were resolved on the routed wires of every corner.
+# constraints are stage 14's file of the same corner, whose port budgets were resolved on that
+# corner's routed wires.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -21,7 +22,8 @@ read_db $result_dir/final.odb
 # driver into every arc
 set model_sdc $handoff_dir/work/func_model_$corner.sdc
 file mkdir [file dirname $model_sdc]
-set source [open $result_dir/final_func.sdc r]
+set func_sdc $result_dir/final_func_$corner.sdc
+set source [open $func_sdc r]
 set target [open $model_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
@@ -34,7 +36,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 if {$dropped == 0} {
-    error "$result_dir/final_func.sdc has no set_driving_cell line to drop: check the written constraints"
+    error "$func_sdc has no set_driving_cell line to drop: check the written constraints"
 }
 # Port budgets count from reference registers that stage 14 resolved on the routed wires; constraints
 # without them were resolved before the tree
@@ -42,7 +44,7 @@ set channel [open $model_sdc r]
 set referenced [regexp -- {-reference_pin } [read $channel]]
 close $channel
 if {!$referenced} {
-    error "$result_dir/final_func.sdc has no -reference_pin: its port budgets were not resolved on the built tree"
+    error "$func_sdc has no -reference_pin: its port budgets were not resolved on the built tree"
 }
 read_sdc $model_sdc
 read_spef $result_dir/final_$corner.spef

@@ -20,7 +20,7 @@ if {[info exists ::env(SDF_OUT)]} {
     set sdf_file $::env(SDF_OUT)
 }
 set spef $result_dir/final_$corner.spef
-set sdc $result_dir/final_func.sdc
+set sdc $result_dir/final_func_$corner.sdc
 foreach file [list $result_dir/final.odb $spef $sdc] {
     if {![file exists $file]} {
         error "missing $file"

@@ -19,10 +19,13 @@ source $rc_script
 foreach corner {slow fast} {
     read_spef -name $corner $result_dir/final_$corner.spef
 }
-set_mode func
-define_scene func_slow -mode func -liberty $slow_libs -spef slow
-define_scene func_fast -mode func -liberty $fast_libs -spef fast
-read_sdc $result_dir/final_func.sdc
+# One mode of the timer a corner, each with stage 14's func constraints of that corner
+set_mode func_slow
+define_scene func_slow -mode func_slow -liberty $slow_libs -spef slow
+read_sdc $result_dir/final_func_slow.sdc
+set_mode func_fast
+define_scene func_fast -mode func_fast -liberty $fast_libs -spef fast
+read_sdc $result_dir/final_func_fast.sdc
 
 proc worst {scene delay pins} {
     set paths [find_timing_paths -scenes $scene -path_delay $delay -to $pins -sort_by_slack]
