@@ -190,7 +190,7 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
 	$(MAKE) own-checks-revision
-	$(MAKE) clock-report-routed
+	$(MAKE) clock-report-routed clock-report-wrong-corner
 
 # Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
 # 1.2's, the revision stage refuses bad change lists and moved cells, the revised netlist is the C-1
