@@ -47,33 +47,33 @@ set_output_delay {*}$apb_budget -min 0.0 $apb_outputs
 source flow/sdc/crossings.tcl
 
 # Gray pointers, link to core: within one clk_core period, shorter than the launching 8.0 ns.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_link] -to $gray_sync_at_core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_link] -to $gray_sync_at_core
 # Gray pointers, link to core: separate windows; no hold relation.
 set_false_path -hold -from [get_clocks clk_link] -to $gray_sync_at_core
 # Gray pointers, core to link: within one launching clk_core period.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_core] -to $gray_sync_at_link
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $gray_sync_at_link
 # Gray pointers, core to link: separate windows; no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to $gray_sync_at_link
 # core_ready level into the link domain's synchronizer: within one launching clk_core period.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_core] -to $core_ready_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $core_ready_sync
 # core_ready: separate windows; no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to $core_ready_sync
 
 # APB request level from clk_scan into the core's synchronizer: within one capturing clk_core period.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_scan] -to $request_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_scan] -to $request_sync
 # APB request level: clk_scan and the gated clk_core are asynchronous; no hold relation.
 set_false_path -hold -from [get_clocks clk_scan] -to $request_sync
 # Held address, data and direction into the core's operation registers: one clk_core period, as in
 # functional mode.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_scan] -to $request_data
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_scan] -to $request_data
 # Held request data: asynchronous clocks; no hold relation.
 set_false_path -hold -from [get_clocks clk_scan] -to $request_data
 # Acknowledge level into the APB side's synchronizer on clk_scan: within one launching clk_core period.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_core] -to $acknowledge_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $acknowledge_sync
 # Acknowledge level: asynchronous clocks; no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 # Held read data and error flag into the APB side's registers: one clk_core period, as in functional mode.
-set_max_delay -ignore_clock_latency 6.998 -from [get_clocks clk_core] -to $answer_data
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $answer_data
 # Held answer: asynchronous clocks; no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to $answer_data
 
@@ -104,15 +104,15 @@ set_false_path -hold -from [get_ports tst_scan_en] -to $scan_enable_pins
 # Asynchronous inputs
 # rst_n reaches every flop's clear directly, as tst_mode bypasses the reset synchronizers (the
 # specification, section 10), and the tester holds it high through capture: every clear is bounded by the
-# shortest capturing period, clk_core's 6.998 ns.
-set_max_delay -ignore_clock_latency 6.998 -from [get_ports rst_n] -to [all_registers -async_pins]
+# shortest capturing period, clk_core's (core_period).
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [all_registers -async_pins]
 # rst_n also reaches the D input of the APB domain's copy of the core reset state, as the core domain's
 # reset is rst_n itself in test mode: bounded by one clk_scan period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n] -to $core_reset_sync
 # rst_n is asynchronous to every clock; no hold relation.
 set_false_path -hold -from [get_ports rst_n] -to [concat [all_registers -async_pins] $core_reset_sync]
 # tst_cap_core into the two-flop synchronizer of u_occ_core on the free-running clk_core.
-set_max_delay -ignore_clock_latency 6.998 -from [get_ports tst_cap_core] -to $capture_core_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_ports tst_cap_core] -to $capture_core_sync
 # tst_cap_link into the two-flop synchronizer of u_occ_link on the free-running clk_link.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports tst_cap_link] -to $capture_link_sync
 # Capture requests are asynchronous; no hold relation.

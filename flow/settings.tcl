@@ -38,8 +38,15 @@ set slow_libs [list \
 
 # Modes and their constraints, read from the repository root
 # Capture before shift: see the scene order in stages 10 and 11
-set mode_sdcs [list func flow/func.sdc capture flow/capture.sdc shift flow/shift.sdc]
-set place_sdc flow/func.sdc
+# Grades: 142.9 MHz (flow/<mode>.sdc, clk_core 6.998 ns) and 160 MHz (flow/<mode>_160.sdc, 6.25 ns).
+# FLOW_GRADE selects the files for a session; default 142.9.
+set grade 142.9
+if {[info exists ::env(FLOW_GRADE)]} {
+    set grade $::env(FLOW_GRADE)
+}
+set grade_suffix [dict get {142.9 "" 160 _160} $grade]
+set mode_sdcs [list func flow/func$grade_suffix.sdc capture flow/capture$grade_suffix.sdc shift flow/shift$grade_suffix.sdc]
+set place_sdc flow/func$grade_suffix.sdc
 
 # Wire values: the kit's ORFS platform (per-layer RC correlated to extraction)
 set rc_script $platform_dir/setRC.tcl

@@ -45,12 +45,12 @@ source flow/sdc/crossings.tcl
 # rst_n reaches every flop's clear: directly for the scanned flops, as tst_mode bypasses the reset
 # synchronizers (the specification, section 10), and through their own reset synchronizers for the clock
 # controllers, which run on the free-running functional clocks in shift. Every clear is bounded by the
-# shortest of those periods, clk_core's 6.998 ns.
-set_max_delay -ignore_clock_latency 6.998 -from [get_ports rst_n] -to [all_registers -async_pins]
+# shortest of those periods, clk_core's (core_period).
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [all_registers -async_pins]
 # rst_n is asynchronous to every clock; no hold relation.
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
 # tst_cap_core into the two-flop synchronizer of u_occ_core on the free-running clk_core.
-set_max_delay -ignore_clock_latency 6.998 -from [get_ports tst_cap_core] -to $capture_core_sync
+set_max_delay -ignore_clock_latency $core_period -from [get_ports tst_cap_core] -to $capture_core_sync
 # tst_cap_link into the two-flop synchronizer of u_occ_link on the free-running clk_link.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports tst_cap_link] -to $capture_link_sync
 # Capture requests are asynchronous; no hold relation.

@@ -1,0 +1,4 @@
+# capture mode of the 160 MHz grade: clk_core at 6.25 ns; every other constraint is flow/capture.sdc's.
+set core_period 6.25
+source flow/capture.sdc
+unset core_period
