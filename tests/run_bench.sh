@@ -1,8 +1,10 @@
 #!/bin/bash
 # Builds tb_sundog_ebc with Verilator against rtl/ and runs every bench run.
-# Usage: [RTL_DIR=DIR] [BENCH_OUT=DIR] tests/run_bench.sh [--poppy] [RUN[:SEED] ...]
+# Usage: [RTL_DIR=DIR] [BENCH_OUT=DIR] tests/run_bench.sh [--four-state] [RUN[:SEED] ...]
+# --four-state runs the list in the four-state simulator (tools/simulate.sh) instead of Verilator.
 # RTL_DIR (default rtl) names the folder of the RTL under test, e.g. a copy
-# with another default LANES; its logs go to BENCH_OUT/SIMULATOR_NAME.
+# with another default LANES; its logs go to BENCH_OUT/verilator_NAME or
+# BENCH_OUT/four_state_NAME, NAME the folder's name.
 # BENCH_OUT (default build/bench) is the folder of builds and logs.
 # A run passes when its last line, after the simulator's own "- " report
 # lines, is BENCH PASS, with no BENCH FAIL, %Error or failed assertion.
@@ -14,8 +16,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-    simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+    simulator=four_state
     shift
 fi
 
@@ -55,12 +57,17 @@ if [ "$simulator" = verilator ]; then
         exit 1
     fi
 else
+    . tools/tools.sh
+    if ! require_tool SIM "the simulator"; then
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
     {
         echo "+define+FUNCTIONAL"
         for file in $files; do
             echo "$file"
         done
-    } > "$out/poppy.f"
+    } > "$out/files.f"
 fi
 build_time=$(echo "$(date +%s.%N) - $start" | bc)
 printf "build %s against %s: %.1f s\n" "$simulator" "$rtl_dir" "$build_time"
@@ -82,7 +89,7 @@ for entry in $runs; do
         timeout 300 "$out/obj/Vtb_sundog_ebc" "+verilator+seed+$seed" +verilator+rand+reset+2 \
             "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
     else
-        timeout 1800 poppy sim -f "$out/poppy.f" --top tb_sundog_ebc --seed "$seed" --threads 2 --build-threads 2 \
+        timeout 1800 tools/simulate.sh sim -f "$out/files.f" --top tb_sundog_ebc --seed "$seed" --threads 2 --build-threads 2 \
             "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
     fi
     status=$?

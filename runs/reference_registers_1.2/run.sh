@@ -15,7 +15,7 @@ latencies() {
         CLOCK_CORNER=$corner CLOCK_DB=build/pnr/final.odb CLOCK_SPEF=build/pnr/final_$corner.spef \
         LATENCY_CLOCK=clk_link LATENCY_MODES="func capture" LATENCY_SIZES="$2" \
         LATENCY_OUT=$out/$1/clk_link_$corner.tsv \
-            laypnr -exit $dir/latencies.tcl > $out/$1/latencies_$corner.log 2>&1
+            tools/pnr.sh -exit $dir/latencies.tcl > $out/$1/latencies_$corner.log 2>&1
     done
     python3 $dir/regret.py func $out/$1/clk_link_slow.tsv $out/$1/clk_link_typ.tsv $out/$1/clk_link_fast.tsv \
         > $out/$1/regret_func.txt
@@ -53,7 +53,7 @@ status=0
 for corner in slow typ fast; do
     CLOCK_CORNER=$corner CLOCK_DB=build/pnr/final.odb CLOCK_SPEF=build/pnr/final_$corner.spef \
     CLOCK_HANDOFF_DIR=$out/corner/$corner CLOCK_REPORT=$out/corner/clocks_routed_$corner.txt \
-        laypnr -exit scripts/report_clocks.tcl > $out/corner/clocks_routed_$corner.log 2>&1 \
+        tools/pnr.sh -exit scripts/report_clocks.tcl > $out/corner/clocks_routed_$corner.log 2>&1 \
         || { echo "clock report on the constraints of the $corner corner: FAIL"; status=1; }
 done
 exit $status

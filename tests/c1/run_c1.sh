@@ -9,6 +9,8 @@ set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$REPO" || exit 1
+# The simulator's command (SIM); runs go through tools/simulate.sh
+. tools/tools.sh
 
 MODE=${1:-}
 RTL_DIR=${RTL_DIR:-rtl}
@@ -66,17 +68,17 @@ rtl)
         [ -f "$file" ] || fail "missing file $file"
     done
     [ -d "$RTL_DIR" ] || fail "missing RTL folder $RTL_DIR"
-    command -v poppy > /dev/null || fail "missing tool poppy"
+    require_tool SIM "the simulator" || fail "missing tool: the simulator"
     mkdir -p "$BUILD_DIR"
     {
         echo "+define+FUNCTIONAL"
         printf '%s\n' "$BENCH" "$RTL_DIR"/*.v "$CELL_VERILOG" "$CELL_UDP" "${SRAM_FILES[@]}"
     } > "$BUILD_DIR/files.f"
     start=$(date +%s)
-    poppy sim -f "$BUILD_DIR/files.f" --top c1_tb --seed $SEED --threads $THREADS --build-threads $THREADS \
+    tools/simulate.sh sim -f "$BUILD_DIR/files.f" --top c1_tb --seed $SEED --threads $THREADS --build-threads $THREADS \
         --timescale 1ns/1ps > "$BUILD_DIR/rtl.log" 2>&1
     status=$?
-    echo "RTL $RTL_DIR, poppy: ran in $(( $(date +%s) - start )) s"
+    echo "RTL $RTL_DIR, four-state simulator: ran in $(( $(date +%s) - start )) s"
     if judge "rtl ($RTL_DIR)" "$BUILD_DIR/rtl.log" $status; then
         passed=$((passed + 1))
     else
@@ -90,9 +92,8 @@ netlist)
             $HERE/deposit_forces.py tests/capture/sdf_check_conds.py tests/timed/tchk_summary.py; do
         [ -f "$file" ] || fail "missing file $file"
     done
-    for tool in poppy python3; do
-        command -v "$tool" > /dev/null || fail "missing tool $tool"
-    done
+    require_tool SIM "the simulator" || fail "missing tool: the simulator"
+    command -v python3 > /dev/null || fail "missing tool python3"
     mkdir -p "$BUILD_DIR"
     # Deposit tasks by flop name, from this netlist
     python3 $HERE/deposit_forces.py "$NETLIST" "$BUILD_DIR/c1_deposit.svh" || fail "no deposit tasks for $NETLIST"
@@ -113,12 +114,12 @@ netlist)
         start=$(date +%s)
         # +no_notifier: a violated check is reported, not turned into X, as in the timed controller
         # test: the crossings' synchronizer first stages take asynchronous data by design
-        poppy sim -f "$BUILD_DIR/files.f" --top c1_tb --seed $SEED --threads $THREADS --build-threads $THREADS \
+        tools/simulate.sh sim -f "$BUILD_DIR/files.f" --top c1_tb --seed $SEED --threads $THREADS --build-threads $THREADS \
             --timescale 1ns/1ps -sdf "$field:c1_tb.dut=$BUILD_DIR/$name.sdf" +no_notifier \
             -tchk_report "$BUILD_DIR/${name}_violations.txt" > "$BUILD_DIR/$name.log" 2>&1
         status=$?
-        echo "netlist $NETLIST, poppy $corner corner ($field delays of $sdf): ran in $(( $(date +%s) - start )) s"
-        # Annotation and timing checks: poppy's own summary lines
+        echo "netlist $NETLIST, four-state simulator, $corner corner ($field delays of $sdf): ran in $(( $(date +%s) - start )) s"
+        # Annotation and timing checks: the simulator's own summary lines
         sdf_line=$(grep -E '\[sdf\] ' "$BUILD_DIR/$name.log" | head -1)
         tchk_line=$(grep -E '\[tchk\] timing checks' "$BUILD_DIR/$name.log" | head -1)
         echo "  $sdf_line"

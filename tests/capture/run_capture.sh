@@ -3,13 +3,15 @@
 # two capture pulses each, unloaded bits compared flop by flop with a zero-delay prediction.
 #   prediction        Verilator, zero delay: each pattern's state deposited by flop name, the window
 #   zero-delay run    Verilator, zero delay: load, capture and unload through tst_si and tst_so
-#   timed runs        poppy, four-state, the routed netlist's SDF on the kit's cell models, with
+#   timed runs        the simulator (tools/simulate.sh), four-state, the routed netlist's SDF on the kit's cell models, with
 #                     the kit's timing checks reported
 # Exit 0 only when every run passes; a missing tool, file or figure fails.
 set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$REPO" || exit 1
+# The simulator's command (SIM); timed runs go through tools/simulate.sh
+. tools/tools.sh
 
 # Inputs, overridden from the environment
 NETLIST=${NETLIST:-build/pnr/final.v}
@@ -60,9 +62,10 @@ for file in "$NETLIST" "$CHAINS_FILE" "${MASK_FILES[@]}" "$CELL_LIB" "$CELL_VERI
         "$BENCH" "$LGCP" "$SLGCP" $HERE/cells/sg13g2_sdfrbpq.v $HERE/capture_dpi.cpp; do
     [ -f "$file" ] || fail "missing file $file"
 done
-for tool in yosys verilator poppy python3; do
+for tool in yosys verilator python3; do
     command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
+require_tool SIM "the simulator" || fail "missing tool: the simulator"
 [ "$ZERO_DELAY" = 1 ] || [ -n "$TIMED_RUNS" ] || fail "neither a zero-delay nor a timed run asked for"
 mkdir -p "$BUILD_DIR" "$VERILATOR_DIR"
 
@@ -96,11 +99,11 @@ else
     echo "Verilator: built in $(( $(date +%s) - start )) s"
 fi
 rm -f "$VERILATOR_DIR/inputs.sha256.new"
-SIM=$VERILATOR_DIR/obj/sim
+VERILATOR_SIM=$VERILATOR_DIR/obj/sim
 VERILATOR_ARGS=(+verilator+rand+reset+2 +verilator+seed+"$SEED")
 
 # Prediction
-python3 $HERE/timestamp_lines.py "$BUILD_DIR/predict.log" "$SIM" "${VERILATOR_ARGS[@]}" +mode=predict \
+python3 $HERE/timestamp_lines.py "$BUILD_DIR/predict.log" "$VERILATOR_SIM" "${VERILATOR_ARGS[@]}" +mode=predict \
     "${COMMON_ARGS[@]}" +states="$BUILD_DIR/states.txt" +predict="$BUILD_DIR/predict.txt" > /dev/null
 status=$?
 grep -q ' BENCH DONE$' "$BUILD_DIR/predict.log" && [ $status -eq 0 ] \
@@ -127,7 +130,7 @@ compare() {
 
 # Zero-delay shift run
 if [ "$ZERO_DELAY" = 1 ]; then
-    python3 $HERE/timestamp_lines.py "$BUILD_DIR/zero_delay.log" "$SIM" "${VERILATOR_ARGS[@]}" +mode=shift \
+    python3 $HERE/timestamp_lines.py "$BUILD_DIR/zero_delay.log" "$VERILATOR_SIM" "${VERILATOR_ARGS[@]}" +mode=shift \
         "${COMMON_ARGS[@]}" +load="$BUILD_DIR/load.hex" +unload="$BUILD_DIR/unload_zero_delay.txt" $SHIFT_ARGS > /dev/null
     status=$?
     if [ $status -ne 0 ] || ! grep -q ' BENCH DONE$' "$BUILD_DIR/zero_delay.log"; then
@@ -141,8 +144,8 @@ if [ "$ZERO_DELAY" = 1 ]; then
     fi
 fi
 
-# Timed shift runs: poppy from X, the SDF on the kit's cell and SRAM models
-printf '%s\n' "$BENCH" "$NETLIST" "$CELL_VERILOG" "$CELL_UDP" "${SRAM_FILES[@]}" > "$BUILD_DIR/poppy_files.f"
+# Timed shift runs: the simulator from X, the SDF on the kit's cell and SRAM models
+printf '%s\n' "$BENCH" "$NETLIST" "$CELL_VERILOG" "$CELL_UDP" "${SRAM_FILES[@]}" > "$BUILD_DIR/four_state_files.f"
 for run in $TIMED_RUNS; do
     corner=${run%%:*}
     rest=${run#*:}
@@ -153,14 +156,14 @@ for run in $TIMED_RUNS; do
     # Run-time copy: SRAM setup and hold entries fitted to the kit's models
     python3 $HERE/sdf_check_conds.py "$sdf" "$BUILD_DIR/$name.sdf" || fail "no SDF copy for the $corner run"
     start=$(date +%s)
-    python3 $HERE/timestamp_lines.py "$BUILD_DIR/$name.log" poppy sim -f "$BUILD_DIR/poppy_files.f" --top capture_tb \
+    python3 $HERE/timestamp_lines.py "$BUILD_DIR/$name.log" tools/simulate.sh sim -f "$BUILD_DIR/four_state_files.f" --top capture_tb \
         --seed "$SEED" --threads $THREADS --build-threads $THREADS --timescale 1ns/1ps \
         -sdf "$field:capture_tb.dut=$BUILD_DIR/$name.sdf" -tchk_report "$BUILD_DIR/${name}_violations.txt" \
         +mode=shift "${COMMON_ARGS[@]}" +load="$BUILD_DIR/load.hex" +unload="$BUILD_DIR/unload_$name.txt" $SHIFT_ARGS \
         > /dev/null
     status=$?
-    echo "poppy $corner: ran in $(( $(date +%s) - start )) s"
-    # Annotation and timing checks: poppy's own summary lines
+    echo "four-state $corner: ran in $(( $(date +%s) - start )) s"
+    # Annotation and timing checks: the simulator's own summary lines
     sdf_line=$(grep -E '\[sdf\] ' "$BUILD_DIR/$name.log" | sed -E 's/^[0-9.]+ //')
     tchk_line=$(grep -E '\[tchk\] timing checks' "$BUILD_DIR/$name.log" | sed -E 's/^[0-9.]+ //')
     echo "  $sdf_line"
@@ -182,7 +185,7 @@ for run in $TIMED_RUNS; do
         failed=$((failed + 1))
         continue
     fi
-    if compare "timed, poppy, $corner corner SDF ($field)" "$name" && [ "$violations" -eq 0 ]; then
+    if compare "timed, four-state, $corner corner SDF ($field)" "$name" && [ "$violations" -eq 0 ]; then
         passed=$((passed + 1))
     else
         [ "$violations" -eq 0 ] || echo "ERROR: timed run $corner: $violations timing-check violations ($BUILD_DIR/${name}_violations.txt)"

@@ -7,7 +7,9 @@
 # REVISION_FAULT. A case that passes, or fails with another message, is a miss.
 set -u
 work=$1
-PNR=${PNR:-laypnr}
+# The router's command (PNR), kept from the environment when set there; the stage runs through tools/pnr.sh
+. tools/tools.sh
+require_tool PNR "the router" || exit 1
 rm -rf "$work"
 mkdir -p "$work"
 [ -f build/pnr/13_fill.odb ] || { echo "ERROR: no build/pnr/13_fill.odb"; exit 1; }
@@ -24,10 +26,10 @@ expect_failure() {
     printf '%s\n' "$@" > "$work/$name.txt"
     if [ -n "$fault" ]; then
         REVISION_CHANGES="$work/$name.txt" REVISION_OUT="$work/$name" REVISION_FAULT="$fault" \
-            $PNR -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
+            tools/pnr.sh -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
     else
         REVISION_CHANGES="$work/$name.txt" REVISION_OUT="$work/$name" \
-            $PNR -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
+            tools/pnr.sh -exit flow/13_1_revision.tcl > "$work/$name.log" 2>&1
     fi
     status=$?
     if [ $status -eq 0 ] && ! grep -q '^\[ERROR\|^Error' "$work/$name.log"; then

@@ -1,15 +1,17 @@
 #!/bin/bash
-# Scan flush of a stitched gate-level netlist in Verilator and in poppy; exit 0 only when all pass
+# Scan flush of a stitched gate-level netlist in Verilator and in the four-state simulator
+# (tools/simulate.sh); exit 0 only when all pass
 set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$REPO" || exit 1
+# The simulator's command (SIM), kept from the environment when set there
+. tools/tools.sh
 
 # Inputs, overridden from the environment
 NETLIST=${NETLIST:-build/verif/placed.v}
 CHAINS_FILE=${CHAINS_FILE:-build/pnr/scan_chains.txt}
 BUILD_DIR=${BUILD_DIR:-build/verif/scan_flush}
-SIM=${SIM:-poppy}
 THREADS=2
 SEED=1
 CHAINS=8
@@ -34,9 +36,10 @@ fail() {
 for file in "$NETLIST" "$CHAINS_FILE" "$CELL_LIB" "${SRAM_FILES[@]}" "${HAND_CELLS[@]}" tests/scan/scan_flush_tb.sv; do
     [ -f "$file" ] || fail "missing file $file"
 done
-for tool in yosys verilator "$SIM"; do
+for tool in yosys verilator; do
     command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
+require_tool SIM "the simulator" || fail "missing tool: the simulator"
 mkdir -p "$BUILD_DIR"
 
 # Cell models from the kit's Liberty; the cells without a function (clock gates, physical cells)
@@ -107,15 +110,15 @@ else
     total_failed=$((total_failed + 1))
 fi
 
-# poppy: four-state from X; every chain output must be X before the first shift
+# The simulator: four-state from X; every chain output must be X before the first shift
 start=$(date +%s)
 printf '%s\n' "${SOURCES[@]}" > "$BUILD_DIR/files.f"
-"$SIM" sim -f "$BUILD_DIR/files.f" --top scan_flush_tb --seed $SEED --threads $THREADS \
+tools/simulate.sh sim -f "$BUILD_DIR/files.f" --top scan_flush_tb --seed $SEED --threads $THREADS \
     --build-threads $THREADS --timescale 1ns/1ps +unknown_start "${LENGTH_ARGS[@]}" \
-    > "$BUILD_DIR/poppy.log" 2>&1
+    > "$BUILD_DIR/four_state.log" 2>&1
 status=$?
-echo "poppy: ran in $(( $(date +%s) - start )) s"
-count_run poppy "$BUILD_DIR/poppy.log" $status
+echo "four-state: ran in $(( $(date +%s) - start )) s"
+count_run four-state "$BUILD_DIR/four_state.log" $status
 
 echo "$total_passed passed, $total_failed failed"
 if [ $total_failed -ne 0 ] || [ $total_passed -eq 0 ]; then

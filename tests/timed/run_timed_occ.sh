@@ -13,8 +13,8 @@ DEF=${DEF:-build/pnr/final.def}
 SDF_DIR=${SDF_DIR:-build/pnr}
 BUILD_DIR=${BUILD_DIR:-build/timed}
 PLUSARGS=${PLUSARGS:-}
-PNR=${PNR:-laypnr}
-SIM=${SIM:-poppy}
+# The router's and the simulator's commands (PNR, SIM), kept from the environment when set there
+. tools/tools.sh
 THREADS=4
 # The bench checks from 400 ns on (reset released at 200 ns)
 SETTLE_PS=400000
@@ -46,9 +46,9 @@ for file in "$NETLIST" "$DEF" "$BENCH" "${CELL_FILES[@]}" "${SRAM_FILES[@]}" \
             tests/timed/pick_points.tcl tests/timed/sdf_points.py tests/timed/tchk_summary.py; do
     [ -f "$file" ] || fail "missing file $file"
 done
-for tool in "$PNR" "$SIM" python3; do
-    command -v "$tool" > /dev/null || fail "missing tool $tool"
-done
+require_tool PNR "the router" || fail "missing tool: the router"
+require_tool SIM "the simulator" || fail "missing tool: the simulator"
+command -v python3 > /dev/null || fail "missing tool python3"
 for corner in "${CORNERS[@]}"; do
     case $corner in
         slow|fast) ;;
@@ -60,7 +60,7 @@ mkdir -p "$BUILD_DIR"
 
 # Monitor points from the layout
 POINTS=$BUILD_DIR/points.txt
-TIMED_DEF=$DEF TIMED_POINTS=$POINTS $PNR -exit tests/timed/pick_points.tcl > "$BUILD_DIR/pick_points.log" 2>&1 \
+TIMED_DEF=$DEF TIMED_POINTS=$POINTS tools/pnr.sh -exit tests/timed/pick_points.tcl > "$BUILD_DIR/pick_points.log" 2>&1 \
     || { tail -20 "$BUILD_DIR/pick_points.log"; fail "no monitor points (see $BUILD_DIR/pick_points.log)"; }
 grep -E '^(point|tree) ' "$POINTS"
 
@@ -94,7 +94,7 @@ for corner in "${CORNERS[@]}"; do
     printf '%s\n' "$BENCH" "$NETLIST" "${CELL_FILES[@]}" "${SRAM_FILES[@]}" > "$out/files.f"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    "$SIM" sim -f "$out/files.f" -I "$out" --top occ_timed_tb --threads $THREADS --build-threads $THREADS \
+    tools/simulate.sh sim -f "$out/files.f" -I "$out" --top occ_timed_tb --threads $THREADS --build-threads $THREADS \
         --timescale 1ns/1ps -sdf "$sdf_field:occ_timed_tb.dut=$sdf" -sdf_port_wires +no_notifier -tchk_report "$out/tchk.txt" \
         $PLUSARGS > "$out/sim.log" 2>&1
     status=$?

@@ -1,14 +1,16 @@
 #!/bin/bash
-# Four-state reset check of a gate-level netlist in poppy; exit 0 only when every check passes
+# Four-state reset check of a gate-level netlist in the simulator (tools/simulate.sh); exit 0 only when
+# every check passes
 set -u
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$REPO" || exit 1
+# The simulator's command (SIM), kept from the environment when set there
+. tools/tools.sh
 
 # Inputs, overridden from the environment
 NETLIST=${NETLIST:-build/synth/sundog_ebc.v}
 BUILD_DIR=${BUILD_DIR:-build/verif/xcheck}
-SIM=${SIM:-poppy}
 THREADS=2
 SEED=1
 
@@ -35,7 +37,7 @@ fail() {
 for file in "${SOURCES[@]}"; do
     [ -f "$file" ] || fail "missing file $file"
 done
-command -v "$SIM" > /dev/null || fail "missing tool $SIM"
+require_tool SIM "the simulator" || fail "missing tool: the simulator"
 mkdir -p "$BUILD_DIR"
 
 FILE_LIST=$BUILD_DIR/files.f
@@ -43,7 +45,7 @@ printf '%s\n' "${SOURCES[@]}" > "$FILE_LIST"
 
 # Functional models of the kit's cells, without their specify blocks; the netlist has no timescale
 start=$(date +%s)
-"$SIM" sim -f "$FILE_LIST" --top xcheck_tb --seed $SEED --threads $THREADS --build-threads $THREADS -nospecify \
+tools/simulate.sh sim -f "$FILE_LIST" --top xcheck_tb --seed $SEED --threads $THREADS --build-threads $THREADS -nospecify \
     --timescale 1ns/1ps > "$BUILD_DIR/run.log" 2>&1
 status=$?
 echo "netlist $NETLIST, ran in $(( $(date +%s) - start )) s"
