@@ -148,7 +148,7 @@ FORCE:
 -include flow/base_layers.mk
 
 # Equivalence of the placed netlist with the RTL
-include tools/eqcheck_placed.mk
+include tools/equiv_placed.mk
 include flow/revision/revision.mk
 
 # Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
@@ -170,7 +170,7 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: test-model test-unit signoff-function synth eqcheck c1-test-rtl c1-test-wrapping place eqcheck-placed checks exceptions-placed \
+ci: test-model test-unit signoff-function synth equiv c1-test-rtl c1-test-wrapping place equiv-placed checks exceptions-placed \
     signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
@@ -202,7 +202,7 @@ own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) check-base-views check-base-layers revision-stage-checks revision-timing
 	$(MAKE) sdf
 	$(MAKE) c1-test
-	$(MAKE) eqcheck-revision
+	$(MAKE) equiv-revision
 
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same

@@ -23,7 +23,7 @@ $(VERIF_NETLIST): $(VERIF_DB) tests/scan/write_netlist.tcl
 	VERIF_DB=$(VERIF_DB) VERIF_NETLIST=$@ $(PNR) -exit tests/scan/write_netlist.tcl > $(VERIF_DIR)/write_netlist.log 2>&1 \
 	    || (tail -20 $(VERIF_DIR)/write_netlist.log; exit 1)
 
-# Scan flush in shift mode: Verilator from a random start, poppy from X
+# Scan flush in shift mode: Verilator from a random start, the four-state simulator from X
 scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	NETLIST=$(SCAN_NETLIST) CHAINS_FILE=$(SCAN_CHAINS) \
 	    BUILD_DIR=$(VERIF_DIR)/scan_flush_$(notdir $(basename $(SCAN_NETLIST))) tests/scan/run_scan_flush.sh

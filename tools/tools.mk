@@ -4,7 +4,7 @@
 tools_goal := $(.DEFAULT_GOAL)
 
 # Tools
-GATESYN ?= gatesyn
+SYNTH_TOOL ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
 EQ ?= eqcheck
@@ -30,7 +30,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sundog_ebc.v
 SYNTH_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/func.sdc $(sort $(wildcard flow/sdc/*.tcl))
 
-.PHONY: synth synth-timing eqcheck tools-always
+.PHONY: synth synth-timing equiv tools-always
 
 synth: $(SYNTH_NETLIST)
 
@@ -38,12 +38,12 @@ synth: $(SYNTH_NETLIST)
 # that text changes, so synthesis reruns on a change of content, not of dates.
 $(SYNTH_DIR)/inputs.sha256: tools-always
 	@mkdir -p $(SYNTH_DIR)
-	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH_TOOL) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/gatesyn.log 2>&1 || (tail -20 $(SYNTH_DIR)/gatesyn.log; exit 1)
-	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/gatesyn.log || true
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
 
 # Base netlist of the layout. Release 1.3 is a metal-only revision of release 1.2: its layout stages
 # are release 1.2's, built from release 1.2's RTL, whose files that the revision changed lie in
@@ -61,13 +61,13 @@ synth-base: $(BASE_NETLIST)
 
 $(BASE_SYNTH_DIR)/inputs.sha256: tools-always
 	@mkdir -p $(BASE_SYNTH_DIR)
-	@{ $(GATESYN) --version; sha256sum $(BASE_SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH_TOOL) --version; sha256sum $(BASE_SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "base synthesis inputs changed"; fi
 
 $(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha256
-	SYNTH_OUT=$(BASE_SYNTH_DIR) SYNTH_BASE_DIR=$(BASE_RTL_DIR) $(GATESYN) tools/synth.tcl > $(BASE_SYNTH_DIR)/gatesyn.log 2>&1 \
-	    || (tail -20 $(BASE_SYNTH_DIR)/gatesyn.log; exit 1)
-	@grep -E '^Note: \[FLOW-04[0-6]\]' $(BASE_SYNTH_DIR)/gatesyn.log || true
+	SYNTH_OUT=$(BASE_SYNTH_DIR) SYNTH_BASE_DIR=$(BASE_RTL_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(BASE_SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(BASE_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E '^Note: \[FLOW-04[0-6]\]' $(BASE_SYNTH_DIR)/synth.log || true
 
 # OpenSTA on the synthesized netlist, every mode
 synth-timing: $(SYNTH_NETLIST)
@@ -79,17 +79,17 @@ synth-timing: $(SYNTH_NETLIST)
 # Equivalence of the synthesized netlist with the RTL. eqcheck refuses paths through the build link
 # and inputs in its working folder, so it runs in the real folder with its inputs one folder below.
 # Only exit 0 passes.
-EQ_DIR = $(realpath $(SYNTH_DIR))/eqcheck
+EQ_DIR = $(realpath $(SYNTH_DIR))/equiv
 
-eqcheck: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
+equiv: $(SYNTH_NETLIST) tools/equiv.yaml.in
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top sundog_ebc $(addprefix --lib ,$(SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+	$(SYNTH_TOOL) ref --top sundog_ebc $(addprefix --lib ,$(SLOW_LIB) $(SRAM_SLOW_LIBS)) \
 	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/sundog_ebc.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@KIT_LIBS@|$(realpath $(KIT_LIBS))|g' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	sed -e 's|@KIT_LIBS@|$(realpath $(KIT_LIBS))|g' tools/equiv.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict' $(EQ_DIR)/run.log; exit $$status
 
 tools-always:

@@ -23,7 +23,7 @@ Figures come from that sign-off run unless a row names another.
 | target | limit | measured | run |
 |---|---|---|---|
 | change C-1 at the ports | counters stop at `0xFFFFFFFF`, `STOPPED` set and cleared as specified | 44 reads, 0 errors on the C-1 RTL and on the routed netlist with the slow and fast SDF; release 1.2's RTL and routed netlist fail with 47 errors | `make c1-test`, `make c1-test-wrapping` ([tests/c1/README.rst](tests/c1/README.rst)) |
-| equivalence, revised netlist | the C-1 RTL, no unproven point | EQUIVALENT (exit 0) in 1,221 s; release 1.2's netlist against the C-1 RTL: not equivalent, 32 points named (`eqcheck-revision-base`, 1,329 s); sign-off `equiv` against the C-1 synthesis and `rtl` pass | `make eqcheck-revision` |
+| equivalence, revised netlist | the C-1 RTL, no unproven point | EQUIVALENT (exit 0) in 1,221 s; release 1.2's netlist against the C-1 RTL: not equivalent, 32 points named (`equiv-revision-base`, 1,329 s); sign-off `equiv` against the C-1 synthesis and `rtl` pass | `make equiv-revision` |
 | metal-only revision | no cell added, removed, resized or moved; base layers unchanged | 0 of each (sign-off `frozen`: placement, base layers, clock tree, pins, outline); every layer below Metal1 equal to release 1.2's, Metal1 to Metal5 and Via1 to Via4 changed (`make check-base-layers`, 213 s); the stage refuses 13 bad inputs | sign-off `frozen`; [runs/base_layers.txt](runs/base_layers.txt); `make revision-stage-checks` |
 | power, workload run, typical corner | at most 50 mW | 49.30 mW (release 1.2: 49.30 mW) | sign-off `power` |
 | edge interval, normalized to four lanes | at most 10 core cycles | 9.13 (18.26 at LANES 2) | sign-off `bench`, run `workload` |
@@ -87,7 +87,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Resets are tried at the minimum length of the interface specification, section 6.2, only.
 - The bench takes its frame origin from the first frame, so a frame one cycle early fails but one up to three cycles late passes.
 - The sign-off `rtl` check settles 76 of 21,679 compare points by 20,000 random cycles, not a full proof (lane interpolation registers).
-- `make eqcheck-placed` (in CI) proves the placed base netlist against release 1.2's RTL with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates. Sign-off `equiv` and `rtl` read the routed netlist with the copies.
+- `make equiv-placed` (in CI) proves the placed base netlist against release 1.2's RTL with `tst_scan_en` held at 0, `tst_so` not compared, and stage 8's clock gate copies merged into their gates. Sign-off `equiv` and `rtl` read the routed netlist with the copies.
 - The current-density limits are the process specification's for 105 C; `make current-density` runs on the release sign-off's currents.
 - The block has no Activ, poly or metal fill; fill is left to the chip, which keeps its base-layer fill from release 1.2 for release 1.3 ([runs/density.rst](runs/density.rst)).
 - The `clk_core` feeder and trunk take 1.192 ns at the slow corner, over the plan's 0.8 ns; the insertion as a whole is under the 3.0 ns limit.
@@ -115,11 +115,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the C-1 check on the RTL and on release 1.2's RTL (which must fail it), the flow through detailed placement, the equivalence proof of the placed netlist (`make eqcheck-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
+It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the C-1 check on the RTL and on release 1.2's RTL (which must fail it), the flow through detailed placement, the equivalence proof of the placed netlist (`make equiv-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
 
 | target | what |
 |---|---|
-| `make synth`, `make eqcheck`, `make eqcheck-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
+| `make synth`, `make equiv`, `make equiv-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
 | `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan, scan and spare-cell checks, picture |
 | `make check-spares`, `make handoff-spares`, `make spares-picture`, `make revision-picture` | the spare-cell islands on the routed database: own check, hand-off list of the spare cells, pictures `doc/spares.png` and `doc/revision.png` (the revision's nets and islands) |
 | `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF |
@@ -131,7 +131,7 @@ It runs the model's tests, the unit benches, `signoff run --only lock,design,ben
 | `make census`, `make check-lef-pins`, `make check-lef-release`, `make check-route-junctions`, `make handoff-list`, `make current-density` | hand-off checks: cell census, LEF pins against the DEF and against release 1.0's pin table, wire junctions that sign-off's extraction can read as cut, view list with SHA-256, supply current density |
 | `make handoff-diff HANDOFF_OLD=DIR` | what differs between two folders of hand-off views |
 | `make synth-base`, `make base-views`, `make check-base-views` | the base netlist of the layout stages (release 1.2's RTL); release 1.2's final DEF, netlist and GDS written from stage 13_fill, and their SHA-256 against release 1.2's |
-| `make eqcheck-revision`, `make eqcheck-revision-base`, `make revision-stage-checks`, `make revision-timing` | the revised routed netlist against the C-1 RTL; release 1.2's netlist against it (must not pass); the revision stage's bad inputs; slack at the revision's ends ([flow/revision/README.rst](flow/revision/README.rst)) |
+| `make equiv-revision`, `make equiv-revision-base`, `make revision-stage-checks`, `make revision-timing` | the revised routed netlist against the C-1 RTL; release 1.2's netlist against it (must not pass); the revision stage's bad inputs; slack at the revision's ends ([flow/revision/README.rst](flow/revision/README.rst)) |
 | `make c1-test`, `make c1-test-wrapping` | change C-1 at the ports, on the RTL and on the routed netlist with SDF; on release 1.2's RTL, which must fail |
 | `make check-base-layers [BASE_GDS=GDS]` | base-layer XOR of `build/pnr/final.gds` against a reference GDS (default `build/base/final.gds`): fails when a layer below Metal1 differs, lists the changed layers of Metal1 and above; report `build/reports/base_layers.txt` (see "Base-layer check" below) |
 | `make power-duty`, `make power-budget` | enable duty of the register groups on the workload run; power by group and unit from a sign-off run's data |
@@ -152,7 +152,7 @@ Release 1.3 is commit `5b10c08`. On a fresh clone of it with an empty HOME:
 
 | run | result | record |
 |---|---|---|
-| `make signoff` | EXIT 2 in 5,217 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); the revision's checks pass (base views equal to release 1.2's, base-layer XOR, 13 bad inputs refused, C-1 test on RTL and netlist at both corners, `eqcheck-revision` EQUIVALENT); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.txt](runs/release_1.3.txt) |
+| `make signoff` | EXIT 2 in 5,217 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); the revision's checks pass (base views equal to release 1.2's, base-layer XOR, 13 bad inputs refused, C-1 test on RTL and netlist at both corners, `equiv-revision` EQUIVALENT); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.txt](runs/release_1.3.txt) |
 | `.ci/run` (`make ci`) | EXIT 0 in 1,192 s | [runs/README.rst](runs/README.rst) |
 
 The clean clone built the same `final.def` and `final.v` as the layout of `0f47f62` (compared byte for byte), and a base `final.def` equal to release 1.2's. The commits after `5b10c08` add the picture rule `make revision-picture`, the pictures and run records; no stage, constraint, script of a check or RTL changes.
@@ -173,7 +173,7 @@ Release 1.1 is commit `474908f`. On a fresh clone of it with an empty HOME:
 | `make signoff` | EXIT 0 in 3,555 s: own checks of the routed design pass, `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them), supply current density pass | [runs/release_1.1.txt](runs/release_1.1.txt) |
 | `.ci/run` (`make ci`) | EXIT 0 in 1,188 s | [runs/README.rst](runs/README.rst) |
 
-The clean clone built the same `final.def` and `final.v` as the layout of `f0df0c5` (SHA-256 equal). An earlier candidate, `836c2df`, passed `make signoff` on a clean clone (EXIT 0 in 2,964 s, `SIGNOFF PASS` with 30 checks, record 19 of 19; [runs/release_1.1_836c2df.txt](runs/release_1.1_836c2df.txt)) but failed CI twice: `make eqcheck-placed` gave no answer with the gate copies in the netlist, and the early sign-off on the synthesized netlist found two capture bounds on `tst_so` that matched no path. `tools/merge_gate_copies.py` and the guard in `flow/capture.sdc` (commits `ebf67d1`, `474908f`) fixed them; neither changes the layout.
+The clean clone built the same `final.def` and `final.v` as the layout of `f0df0c5` (SHA-256 equal). An earlier candidate, `836c2df`, passed `make signoff` on a clean clone (EXIT 0 in 2,964 s, `SIGNOFF PASS` with 30 checks, record 19 of 19; [runs/release_1.1_836c2df.txt](runs/release_1.1_836c2df.txt)) but failed CI twice: `make equiv-placed` gave no answer with the gate copies in the netlist, and the early sign-off on the synthesized netlist found two capture bounds on `tst_so` that matched no path. `tools/merge_gate_copies.py` and the guard in `flow/capture.sdc` (commits `ebf67d1`, `474908f`) fixed them; neither changes the layout.
 
 Release 1.0 is commit `fb13d8a`, tagged `v1.0`. On a fresh clone of it with an empty HOME:
 
