@@ -1,5 +1,5 @@
 # Stage 14: final database, DEF, netlist, mode constraints and parasitics of each corner.
-# laypnr runs the stage; it starts openroad on this file once for each mode (FINAL_SDC_MODE set),
+# The router runs the stage; it starts openroad on this file once for each mode (FINAL_SDC_MODE set),
 # which writes that mode's constraints only.
 source flow/settings.tcl
 source flow/util.tcl
@@ -29,7 +29,7 @@ proc write_corner_free_sdc {source_file target_file} {
 # and the final SPEF of each corner loaded, so at_mean_arrival picks each port budget's reference
 # register on the routed wires of the three corners that sign-off times and the hand-off models
 # serve: the register whose largest distance from the mean over the three is least. The SDC helper
-# measures in openroad as in sign-off's sessions, lockup latches among the registers; in laypnr it
+# measures in openroad as in sign-off's sessions, lockup latches among the registers; in the router it
 # takes edge-triggered flops only: the link domain's nearest flop lay 0.020 ns from the mean at the
 # slow corner, where sign-off counted from a lockup latch (runs/handoff_constraints.rst).
 if {[info exists ::env(FINAL_SDC_MODE)]} {

@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst setup slack of func mode at the slow corner unless the row says otherwise, in ns; hold is the worst hold slack over the modes at the fast corner. Area is the standard-cell area without fill, in um2. A dash means the stage did not produce the figure.
 
+In these records ``$PNR`` is the router's command as ``tools/tools.sh`` sets it. Make targets carry their current names.
+
 .. list-table::
    :header-rows: 1
 
@@ -228,7 +230,7 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - ``signoff_f0df0c5.txt``, ``power.rst``, ``clock_gating.rst``, ``clocks_routed_*.txt``, ``clocks_cts_*.txt``, ``closure_*.txt``, ``capture_test.rst``, ``timed_occ.rst``, ``correlation.rst``
    * - release 1.1 from a clean clone
      - 474908f (836c2df before it)
-     - ``make signoff``: EXIT 0 in 3,555 s, SIGNOFF PASS, 30 checks, record 19 of 19, own checks and current density pass; on ``836c2df`` EXIT 0 in 2,964 s, SIGNOFF PASS, 30 checks, record 19 of 19. ``.ci/run``: EXIT 0 in 1,188 s on ``474908f``; on ``836c2df`` ``eqcheck-placed`` gave no answer (1,910 registers behind gate copies unpaired), on ``4255ffa`` the early sign-off of the synthesized netlist failed on two ``tst_so`` bounds
+     - ``make signoff``: EXIT 0 in 3,555 s, SIGNOFF PASS, 30 checks, record 19 of 19, own checks and current density pass; on ``836c2df`` EXIT 0 in 2,964 s, SIGNOFF PASS, 30 checks, record 19 of 19. ``.ci/run``: EXIT 0 in 1,188 s on ``474908f``; on ``836c2df`` ``equiv-placed`` gave no answer (1,910 registers behind gate copies unpaired), on ``4255ffa`` the early sign-off of the synthesized netlist failed on two ``tst_so`` bounds
      - +0.203 (sign-off)
      - 0
      - +0.095
@@ -278,7 +280,7 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - ``release_1.2.txt``
    * - release 1.3 layout: change C-1 by stage ``13_1_revision`` on release 1.2's base (54 spare cells, 109 nets routed again)
      - 0f47f62
-     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks (``frozen`` among them: 0 cells added, removed, resized or moved, base layers unchanged), 49.30 mW; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; base-layer XOR pass; ``eqcheck-revision`` EQUIVALENT; C-1 test 0 errors on RTL and routed netlist, slow and fast; capture test 0 mismatches; timed controllers 2 of 2, failing inputs 4 of 4; density rules fail as on release 1.2
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks (``frozen`` among them: 0 cells added, removed, resized or moved, base layers unchanged), 49.30 mW; own checks pass but the routed clock report's ``clk_link`` reference line at the fast corner; base-layer XOR pass; ``equiv-revision`` EQUIVALENT; C-1 test 0 errors on RTL and routed netlist, slow and fast; capture test 0 mismatches; timed controllers 2 of 2, failing inputs 4 of 4; density rules fail as on release 1.2
      - +0.165 (sign-off; flow +0.093 on the same path)
      - 0
      - +0.111

@@ -24,7 +24,7 @@ Setup
    * - prediction and zero-delay run
      - Verilator 5.046, zero delay, two-state; cells from the kit's Liberty; build 700 s with 4 threads
    * - timed runs
-     - poppy 2026-12-14, four-state from X, the kit's cell and SRAM Verilog; slow corner with the SDF's late (max) delays, fast corner with its early (min) delays; 4 threads
+     - the simulator 2026-12-14, four-state from X, the kit's cell and SRAM Verilog; slow corner with the SDF's late (max) delays, fast corner with its early (min) delays; 4 threads
    * - SDF annotation, each corner
      - 50,325 of 50,325 cells; 180,435 of 180,435 IOPATH entries; 119,413 of 119,746 INTERCONNECT entries; every timing check applied (116,751 slow, 116,763 fast); 10 instances in part, 16 module paths at the model's default
 
@@ -60,7 +60,7 @@ Results
      - 885
      - 0
      - 14.1 s
-   * - timed, poppy, slow
+   * - timed, four-state, slow
      - ``clk_core``
      - 8
      - 47,000
@@ -68,7 +68,7 @@ Results
      - 12,609
      - 0
      - 174.1 s
-   * - timed, poppy, slow
+   * - timed, four-state, slow
      - ``clk_link``
      - 8
      - 47,000
@@ -76,7 +76,7 @@ Results
      - 885
      - 0
      - 168.0 s
-   * - timed, poppy, fast
+   * - timed, four-state, fast
      - ``clk_core``
      - 8
      - 47,000
@@ -84,7 +84,7 @@ Results
      - 12,609
      - 0
      - 145.9 s
-   * - timed, poppy, fast
+   * - timed, four-state, fast
      - ``clk_link``
      - 8
      - 47,000
@@ -146,7 +146,7 @@ Runs of earlier states of the test, each on the same layout, which led to a chan
      - result
      - change
    * - SDF written by OpenSTA ``write_sdf``, SRAM checks as written, fast corner
-     - 0 mismatches; 404 hold violations on seven SRAMs against the models' own 1.0 ns limits (the shortest interval 0.524 ns, the SDF's fast-corner hold limits of those pins at most 0.402 ns): poppy had applied none of the SDF's conditional SRAM checks
+     - 0 mismatches; 404 hold violations on seven SRAMs against the models' own 1.0 ns limits (the shortest interval 0.524 ns, the SDF's fast-corner hold limits of those pins at most 0.402 ns): the simulator had applied none of the SDF's conditional SRAM checks
      - ``sdf_check_conds.py`` fits them; the SDF of ``make sdf`` needs no fitting
    * - ``tst_scan_en`` low from the start, ``rst_n`` low from time 0
      - slow timed run: 12 mismatches in ``u_acc1.write1_data``, pattern 0; zero-delay run clean
@@ -163,7 +163,7 @@ Not covered
 - The APB domain captures nothing in these windows (``clk_scan`` low).
 - 16 random patterns; no pattern aims at a path, and the paths they sensitize are not counted.
 - The SRAM capture registers are masked; SRAM contents come from the bench.
-- poppy reports 10 infeasible negative-limit pairs at the slow corner (0 at the fast), 10 instances annotated in part and 16 module paths at the model's default; not traced.
+- The simulator reports 10 infeasible negative-limit pairs at the slow corner (0 at the fast), 10 instances annotated in part and 16 module paths at the model's default; not traced.
 - Icarus Verilog 13 did not run the timed test (notes "Capture test of the routed netlist", "Known limits").
 - The cause of the 12 mismatches of the second earlier run was not traced; the change removed them.
 

@@ -1,7 +1,7 @@
 Cell census of the routed layout
 ================================
 
-``make census`` runs ``scripts/census.tcl`` in laypnr on ``build/pnr/final.odb``.
+``make census`` runs ``scripts/census.tcl`` in the router on ``build/pnr/final.odb``.
 It counts every instance by class, from the names and masters that synthesis and the flow's stages give.
 An instance of no class, or of more than one, fails the script.
 The report is ``build/pnr/reports/census.txt``.
@@ -20,7 +20,7 @@ Classes
      - masters
      - added by
    * - synthesized logic
-     - gatesyn's ``_N_`` and ``...$_DFF...`` names; RTL cell instances ``u_*.u_cell``
+     - the synthesis tool's ``_N_`` and ``...$_DFF...`` names; RTL cell instances ``u_*.u_cell``
      - any cell but ties and physical cells
      - synthesis; stage 4 swaps flops for their scan twins under the same name
    * - tie cells

@@ -6,7 +6,7 @@ These runs took the power-recovery release from release 1.0's layout to register
 Synthesis does not infer the gates
 ----------------------------------
 
-``set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8`` in ``tools/synth.tcl`` gated nothing: gatesyn 0.19.0 printed ``SEQ-011 module sundog_ebc: no clock gates: no enable can be taken``, with and without the register policy ``keep`` and ``set_keep_registers``, and with ``-shut_in_reset``. Small test modules of 16 flops with an enable showed the cause, one change at a time:
+``set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8`` in ``tools/synth.tcl`` gated nothing: the synthesis tool 0.19.0 printed ``SEQ-011 module sundog_ebc: no clock gates: no enable can be taken``, with and without the register policy ``keep`` and ``set_keep_registers``, and with ``-shut_in_reset``. Small test modules of 16 flops with an enable showed the cause, one change at a time:
 
 =========================================================== ============
 clock path of the registers                                 gates
@@ -23,7 +23,7 @@ instantiated ``sg13g2_and2_1``                              none
 
 Every register of the design is clocked through a controller's selector multiplexer, so the RTL instantiates the gates, one ``ebc_clkgate_scan`` a register group. ``SCE`` is tied low in the RTL (the locked bench runs the RTL in shift with its flops on their own logic, and an open gate there loads every register in every ``clk_scan`` cycle: the ``shift`` run failed with 672 channel samples off before the change); stage 7 connects it to the scan-enable tree.
 
-The RTL went from 34,028 to 26,560 synthesized cells and from 1,338,467 to 1,281,682 um2 with macros (``make synth``, commit ``4de64ef``, 214 gates). ``make eqcheck``: EQUIVALENT. The bench: 13 of 13 runs (``tests/run_bench.sh``).
+The RTL went from 34,028 to 26,560 synthesized cells and from 1,338,467 to 1,281,682 um2 with macros (``make synth``, commit ``4de64ef``, 214 gates). ``make equiv``: EQUIVALENT. The bench: 13 of 13 runs (``tests/run_bench.sh``).
 
 Clock tree
 ----------

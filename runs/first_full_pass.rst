@@ -82,7 +82,7 @@ Diagnosis
 
 Not checked in this run: the power figure and the IR drop (no activity, above).
 
-Own checks on ``build/pnr/final.v`` afterwards: ``make scan-flush`` 16 passed, 0 failed (8 chains of 782 and 783 flops, Verilator and poppy); ``make xcheck`` 8 passed, 0 failed (no control output unknown after reset).
+Own checks on ``build/pnr/final.v`` afterwards: ``make scan-flush`` 16 passed, 0 failed (8 chains of 782 and 783 flops, Verilator and the four-state simulator); ``make xcheck`` 8 passed, 0 failed (no control output unknown after reset).
 
 Second run, with the flow fixes
 -------------------------------

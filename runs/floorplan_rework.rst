@@ -2,7 +2,7 @@ Floorplan rework of sundog_ebc for the accumulator row
 ======================================================
 
 Runs of 2026-12-23. Final run: scripts at commit 743dfb1, netlist of the RTL of commit b7ee85d
-(``tools/synth.tcl``, gatesyn 0.19.0, sha256 ``23a69392...aec6``, the same bytes as
+(``tools/synth.tcl``, the synthesis tool 0.19.0, sha256 ``23a69392...aec6``, the same bytes as
 ``build/synth/sundog_ebc.v`` of 06:07 UTC), result folder ``build/floorplan/try44``::
 
     make PNR_DIR=build/floorplan/try44 PNR_NETLIST=build/floorplan/netlist_b7ee85d.v place timing checks picture cts

@@ -33,10 +33,10 @@ Run
 How stage 14 writes them
 ------------------------
 
-- laypnr writes the database, DEF, netlist and the SPEF of each corner first.
+- The router writes the database, DEF, netlist and the SPEF of each corner first.
 - One openroad session a mode then reads the final DEF, the Liberty and final SPEF of the slow, typical and fast corners, and the mode's SDC, and writes the mode's constraints.
 - The register picked is the one whose largest distance from the mean over the three corners is least.
-- In openroad the SDC helper counts the lockup latches among the registers, as in sign-off's sessions. In laypnr it takes edge-triggered flops only.
+- In openroad the SDC helper counts the lockup latches among the registers, as in sign-off's sessions. In the router it takes edge-triggered flops only.
 
 Reference registers
 -------------------
@@ -130,7 +130,7 @@ It was seen to fail on two bad inputs, on the layout of ``0fa85a8`` at the slow 
      - result
    * - stage 14 with the SDCs read before any parasitics (wire-free delays)
      - 6 budgets fail, up to 0.0139 ns from the mean against 0.0036 ns (``clk_link``)
-   * - read in laypnr with the final SPEF, latches left out
+   * - read in the router with the final SPEF, latches left out
      - ``clk_apb`` and capture ``clk_scan`` fail, 0.0088 ns against 0.0002 ns
 
 Earlier ways of writing
@@ -145,7 +145,7 @@ Earlier ways of writing
    * - read before any parasitics (stage 14 as at ``0fa85a8``)
      - ``0fa85a8``
      - 14.9 ps, ``lnk_i_valid``, capture, typical
-   * - read in laypnr with the final SPEF of three corners
+   * - read in the router with the final SPEF of three corners
      - this run's
      - 20.5 ps, ``lnk_o_ready``, func and capture, slow: the link budgets counted from a flop 0.020 ns from the mean, sign-off from ``scan_lockup_2_5``
    * - read in openroad with the final SPEF of three corners

@@ -13,7 +13,7 @@ Runs
 - Check: ``make -o build/pnr/final.odb clock-report-routed``, 2 min 16 s. It passes at slow and typical, and fails at fast on two lines, ``func`` and ``capture`` ``clk_link``: nearest ``scan_lockup_0_1/GATE_N`` +0.0070 ns, written ``u_qout.head_binary[4]$_DFFE_PP0P_/CLK`` +0.0149 ns.
 - Measurements: ``sh runs/reference_registers_1.2/run.sh``, 10 min 55 s. Its scripts are in ``runs/reference_registers_1.2/``:
 
-  - ``latencies.tcl`` runs in laypnr, one corner a session, on the routed database and that corner's SPEF, as the check does. For each ``clk_link`` register it writes the rising-edge latency, the falling-edge latency for latches, the place, and the clock path.
+  - ``latencies.tcl`` runs in the router, one corner a session, on the routed database and that corner's SPEF, as the check does. For each ``clk_link`` register it writes the rising-edge latency, the falling-edge latency for latches, the place, and the clock path.
   - ``regret.py`` gives the distance and regret tables.
   - ``tree.py`` gives the branch and path tables.
   - ``corner_sdc.tcl`` is stage 14's constraint session with one corner's Liberty and SPEF.

@@ -12,8 +12,8 @@ Runs
 Each sign-off run reads a copy of ``signoff/sundog_ebc.toml`` in the build folder with
 ``name = "sundog_ebc"`` and ``[files] def`` (and ``gds``) set to the layout named, and writes into
 a folder of its own: ``signoff run build/rv3/sp11.toml --only parasitics --out build/sp11 -j 4``
-and so on. DEFs of a database are written by ``laypnr`` with ``read_db`` and ``write_def``. Stage 12
-of this branch ran as ``PNR_DIR=build/pnr laypnr -exit flow/12_eco.tcl`` on a copy of the stage-11
+and so on. DEFs of a database are written by the router with ``read_db`` and ``write_def``. Stage 12
+of this branch ran as ``PNR_DIR=build/pnr $PNR -exit flow/12_eco.tcl`` on a copy of the stage-11
 database.
 
 .. list-table::

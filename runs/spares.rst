@@ -196,7 +196,7 @@ Spare masters on that layout: 162 each of ``a22oi_1``, ``inv_1`` and ``nand2_1``
 Seen to fail
 ------------
 
-``tests/spares/bad_copies.tcl`` writes the bad inputs from a database of the flow (``BAD_DB=build/pnr/final.odb BAD_DIR=build/bad_final laypnr -exit tests/spares/bad_copies.tcl``); the runs below are on the copies of layout 7d0a1ee's ``final.odb``.
+``tests/spares/bad_copies.tcl`` writes the bad inputs from a database of the flow (``BAD_DB=build/pnr/final.odb BAD_DIR=build/bad_final $PNR -exit tests/spares/bad_copies.tcl``); the runs below are on the copies of layout 7d0a1ee's ``final.odb``.
 The same copies of ``8_detail_place.odb`` gave the same verdicts in the scan and spare checks.
 
 .. list-table::
@@ -221,7 +221,7 @@ The same copies of ``8_detail_place.odb`` gave the same verdicts in the scan and
      - ``make census CENSUS_DB=build/bad_final/census_bad.odb``
      - fails: ``two classes: spare_i07_gate.u_cell (sg13g2_slgcp_1): clock, spare``; exit 2 from make
    * - layout 1.1 (no islands)
-     - ``make check-spares`` as above; ``SPARE_LIST_DB=<layout 1.1>/final.odb laypnr -exit scripts/spare_list.tcl``; ``make spares-picture PNR_DIR=build/r11 -o build/r11/final.odb -W flow/handoff/spares_picture.tcl`` with layout 1.1's ``final.def`` in ``build/r11``
+     - ``make check-spares`` as above; ``SPARE_LIST_DB=<layout 1.1>/final.odb $PNR -exit scripts/spare_list.tcl``; ``make spares-picture PNR_DIR=build/r11 -o build/r11/final.odb -W flow/handoff/spares_picture.tcl`` with layout 1.1's ``final.def`` in ``build/r11``
      - spare check fails (all 1,791 missing); the list fails, ``no spare cell (spare_*)``, exit 1; the picture fails, ``no spare cell (spare_*) in build/r11/final.def``, exit 2 from make, and ``doc/spares.png`` stays as it was
 
 Open and limits

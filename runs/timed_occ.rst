@@ -15,9 +15,9 @@ Run
    * - item
      - value
    * - simulator
-     - poppy 2026-12-14 3b6340a265dc, 4 threads
+     - the simulator 2026-12-14 3b6340a265dc, 4 threads
    * - SDF
-     - ``flow/handoff/write_sdf.tcl`` (laypnr 0.25.0): slow corner with the ``slow_1p08V_125C`` views and ``*C_UNIT 1.12 PF``, late values; fast corner with the ``fast_1p32V_m40C`` cell and ``fast_1p32V_m55C`` SRAM views and ``*C_UNIT 0.88 PF``, early values
+     - ``flow/handoff/write_sdf.tcl`` (the router 0.25.0): slow corner with the ``slow_1p08V_125C`` views and ``*C_UNIT 1.12 PF``, late values; fast corner with the ``fast_1p32V_m40C`` cell and ``fast_1p32V_m55C`` SRAM views and ``*C_UNIT 0.88 PF``, early values
    * - annotation, each corner
      - 48,322 of 48,322 cells, 178,351 of 178,351 ``IOPATH`` rows, 117,591 of 117,595 ``INTERCONNECT`` rows, every timing check (116,751 slow, 116,763 fast)
    * - requests
@@ -309,9 +309,9 @@ Run of the earlier sequence
    * - item
      - value
    * - simulator
-     - poppy 2026-12-14 3b6340a265dc, 4 threads
+     - the simulator 2026-12-14 3b6340a265dc, 4 threads
    * - SDF
-     - ``flow/handoff/write_sdf.tcl`` (laypnr 0.25.0): slow corner with the ``slow_1p08V_125C`` views and ``*C_UNIT 1.12 PF``, late values; fast corner with the ``fast_1p32V_m40C`` cell and ``fast_1p32V_m55C`` SRAM views and ``*C_UNIT 0.88 PF``, early values
+     - ``flow/handoff/write_sdf.tcl`` (the router 0.25.0): slow corner with the ``slow_1p08V_125C`` views and ``*C_UNIT 1.12 PF``, late values; fast corner with the ``fast_1p32V_m40C`` cell and ``fast_1p32V_m55C`` SRAM views and ``*C_UNIT 0.88 PF``, early values
    * - requests
      - 17 ``tst_cap_core`` (one, then 16 phases of 0.437 ns) and 17 ``tst_cap_link`` (one, then 16 phases of 0.5 ns) at each corner
    * - mode changes

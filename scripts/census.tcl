@@ -42,7 +42,7 @@ set tie_masters [list $tielo_cell $tiehi_cell]
 set physical_masters {sg13g2_fill_* sg13g2_decap_* sg13g2_antenna*}
 set spare_names [list "${spare_prefix}*"]
 set classes [list \
-    synthesized "synthesized logic (gatesyn names; RTL cell instances)" \
+    synthesized "synthesized logic (the synthesis tool's names; RTL cell instances)" \
         [list {_[0-9]*_} {*$_*} {u_*.u_cell}] {} [list {sg13g2_*}] [concat $tie_masters $physical_masters $group_clock_gate] \
     tie "tie cells (stage 1, one a load; stage 7, lockups)" \
         [list *] $spare_names $tie_masters {} \

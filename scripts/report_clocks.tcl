@@ -1,7 +1,7 @@
 # Clock insertion, skew and port-register spread of each domain in each mode, at one corner
 #
 # Run from the repository root, one corner a session:
-#   CLOCK_CORNER=slow laypnr -exit scripts/report_clocks.tcl     (slow, typ or fast)
+#   CLOCK_CORNER=slow tools/pnr.sh -exit scripts/report_clocks.tcl     (slow, typ or fast)
 # CLOCK_DB names another database (default build/pnr/9_cts.odb), CLOCK_REPORT another table
 # (default build/pnr/reports/clocks_<corner>.txt), CLOCK_SPEF the routed parasitics to time with
 # (default: wires estimated from the placement), CLOCK_HANDOFF_DIR a folder of written mode

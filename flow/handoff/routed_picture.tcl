@@ -1,5 +1,5 @@
-# Picture of the routed layout (doc/routed.png), drawn by OpenROAD from the final DEF: laypnr draws
-# none, and OpenROAD does not read laypnr's database
+# Picture of the routed layout (doc/routed.png), drawn by OpenROAD from the final DEF: the router draws
+# none, and OpenROAD does not read the router's database
 source flow/settings.tcl
 
 read_lef $tech_lef

@@ -1,6 +1,6 @@
 # SDF of the routed block at one corner (SDF_CORNER: slow or fast), in a session of its own, for
 # timed simulation of build/pnr/final.v. Run from the repository root:
-#   SDF_CORNER=slow laypnr -exit flow/handoff/write_sdf.tcl
+#   SDF_CORNER=slow tools/pnr.sh -exit flow/handoff/write_sdf.tcl
 # Writes build/pnr/final_<corner>.sdf (SDF_OUT names another file). Exits 1 if an input is missing or
 # the SPEF's C_UNIT line does not hold the corner's scale.
 #

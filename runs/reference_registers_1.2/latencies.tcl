@@ -4,7 +4,7 @@
 # Run from the repository root, one corner a session, as make clock-report-routed times the layout:
 #   CLOCK_CORNER=fast CLOCK_DB=build/pnr/final.odb CLOCK_SPEF=build/pnr/final_fast.spef \
 #   LATENCY_CLOCK=clk_link LATENCY_MODES="func capture" LATENCY_OUT=build/refcheck/fast.tsv \
-#   laypnr -exit runs/reference_registers_1.2/latencies.tcl
+#   tools/pnr.sh -exit runs/reference_registers_1.2/latencies.tcl
 # The registers and latencies are those of scripts/report_clocks.tcl (reference registers): flops
 # of the clock's rising edge and lockup latches, SRAMs and clock gates left out; each midway between
 # early and late arrival. Lines of the TSV:

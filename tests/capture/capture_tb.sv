@@ -2,8 +2,8 @@
 // give one domain two functional clock pulses through its clock controller, unload while the next
 // pattern loads. Pattern k uses the clk_core window when k is even and the clk_link window when k is odd.
 //
-// +mode=shift    loads and unloads through tst_si and tst_so (Verilator zero-delay, or poppy with the
-//                routed netlist's SDF); writes every tst_so sample to +unload=FILE
+// +mode=shift    loads and unloads through tst_si and tst_so (Verilator zero-delay, or the four-state
+//                simulator with the routed netlist's SDF); writes every tst_so sample to +unload=FILE
 // +mode=predict  deposits each pattern's register state by flop name instead of shifting, gives the same
 //                capture window and reads every flop's state by name (Verilator only, CAPTURE_DPI defined)
 `timescale 1ns / 1ps

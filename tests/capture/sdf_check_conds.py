@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Run-time copy of an SDF for poppy, with the SRAM setup and hold entries made to fit the kit's models.
+"""Run-time copy of an SDF for the simulator: SRAM setup and hold entries made to fit the kit's models.
 
 OpenSTA writes each SRAM setup and hold entry with one COND on both ports, e.g.
   (HOLD (COND A_RW_ACCESS (posedge A_ADDR[0])) (COND A_RW_ACCESS (posedge A_CLK)) (...))
 The kit's SRAM model puts the condition on the clock side alone:
   $setuphold(posedge A_CLK &&& A_RW_ACCESS, posedge A_ADDR, ...)
-so poppy applies none of these entries, and the model's own 1.0 ns limits stay. The copy drops the
+so the simulator applies none of these entries, and the model's own 1.0 ns limits stay. The copy drops the
 COND of the data port where both ports carry the same one; the limits are the SDF's. Nothing else
 changes. An SDF whose SRAM entries carry no COND (flow/handoff/write_sdf.tcl writes them so) is
 copied unchanged. Fails when the SDF holds no setup or hold entry on an SRAM clock (A_CLK, B_CLK).

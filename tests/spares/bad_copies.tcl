@@ -33,7 +33,7 @@ proc find {name} {
     return $inst
 }
 
-# Copy 1: a used spare flop. The design cell is the nearest synthesized gate (gatesyn's name _N_)
+# Copy 1: a used spare flop. The design cell is the nearest synthesized gate (the synthesis tool's name _N_)
 # with an A input, not dont_touch.
 set flop [find spare_i07_sdfrbpq_1_0]
 lassign [$flop getLocation] fx fy

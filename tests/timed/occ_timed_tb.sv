@@ -20,7 +20,7 @@
 //
 // The runner (tests/timed/run_timed_occ.sh) writes points.svh: the monitor points (each selector's
 // X pin, the westmost and eastmost flop clock pin of each tree) and their minimum pulse widths from
-// the SDF. The simulator annotates the SDF (poppy's -sdf option, or +sdf=FILE here).
+// the SDF. The simulator annotates the SDF (its -sdf option, or +sdf=FILE here).
 // Plusargs, the failing inputs of tests/timed/run_failing_inputs.sh, each breaking one rule:
 //   +bad_scan_en      tst_scan_en rises while clk_scan is high
 //   +apb_mode_late    tst_mode falls while clk_apb runs and is high (clk_core and clk_link stopped)

@@ -1,5 +1,5 @@
 # Monitor points of the timed controller bench, from the routed layout. Run from the repository root:
-#   TIMED_DEF=build/pnr/final.def TIMED_POINTS=build/timed/points.txt laypnr -exit tests/timed/pick_points.tcl
+#   TIMED_DEF=build/pnr/final.def TIMED_POINTS=build/timed/points.txt tools/pnr.sh -exit tests/timed/pick_points.tcl
 # For each clock selector (u_occ_core, u_occ_link, u_tclk_apb) it follows the tree from the mux
 # cell's X pin through buffers to the sinks, and picks the westmost and the eastmost flop by the
 # x of its cell's centre. Writes one line a point:
