@@ -154,7 +154,11 @@ include flow/revision/revision.mk
 # Continuous integration: model, unit benches, the sign-off function checks, synthesis with its
 # equivalence proof and early checks, and the flow through placement with its equivalence proof and
 # own checks
-.PHONY: ci test-model test-unit signoff-function signoff-early
+.PHONY: ci tool-names test-model test-unit signoff-function signoff-early
+
+# Tool-name rule: no file outside tools/ names one of the tools of tools/tool_names.txt
+tool-names:
+	tests/check_tool_names.sh
 
 test-model:
 	python3 -m pytest -q model/tests
@@ -170,7 +174,7 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: test-model test-unit signoff-function synth equiv c1-test-rtl c1-test-wrapping place equiv-placed checks exceptions-placed \
+ci: tool-names test-model test-unit signoff-function synth equiv c1-test-rtl c1-test-wrapping place equiv-placed checks exceptions-placed \
     signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off

@@ -115,7 +115,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the C-1 check on the RTL and on release 1.2's RTL (which must fail it), the flow through detailed placement, the equivalence proof of the placed netlist (`make equiv-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
+It runs the tool-name check (`make tool-names`: no file outside `tools/` names a tool), the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, synthesis with its equivalence proof, the C-1 check on the RTL and on release 1.2's RTL (which must fail it), the flow through detailed placement, the equivalence proof of the placed netlist (`make equiv-placed`), the own floorplan, scan and spare-cell checks, the crossing-exception report on the placed database (`make exceptions-placed`), and `signoff run --early` on the synthesized netlist and on the placed DEF. The last CI run is named under "Release record" below.
 
 | target | what |
 |---|---|
