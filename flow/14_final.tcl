@@ -1,5 +1,5 @@
 # Stage 14: final database, DEF, netlist, parasitics of each corner and constraints of each mode and corner.
-# The router tool runs the stage; it starts openroad on this file once for each mode and corner
+# The router runs the stage; it starts openroad on this file once for each mode and corner
 # (FINAL_SDC_MODE and FINAL_SDC_CORNER set), which writes that mode's constraints at that corner only.
 source flow/settings.tcl
 source flow/util.tcl
@@ -31,7 +31,7 @@ proc write_corner_free_sdc {source_file target_file} {
 # written with the three corners loaded took the register whose largest distance from the mean over
 # the three was least; on clk_link no register lay within 0.005 ns of the nearest at all three
 # (runs/reference_registers_1.2.rst). The SDC helper measures in openroad as in sign-off's sessions,
-# lockup latches among the registers; in the router tool it takes edge-triggered flops only: the
+# lockup latches among the registers; in the router it takes edge-triggered flops only: the
 # link domain's nearest flop lay 0.020 ns from the mean at the slow corner, where sign-off counted
 # from a lockup latch (runs/handoff_constraints.rst).
 if {[info exists ::env(FINAL_SDC_MODE)]} {
