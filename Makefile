@@ -6,11 +6,16 @@ include tools/tools.mk
 
 PNR_DIR := build/pnr
 export PNR_DIR
-# The layout is built from the base netlist (tools/tools.mk)
-export PNR_NETLIST := $(BASE_NETLIST)
+# The layout is built from the synthesized netlist of the RTL (release 2.0; releases 1.3 and 1.3.1 built
+# release 1.2's base netlist and revised it in metal)
+export PNR_NETLIST := $(SYNTH_NETLIST)
+# Grade that the flow closes: 160 MHz (flow/<mode>_160.sdc), which holds the 142.9 MHz grade's paths
+# with 0.748 ns more period (flow/settings.tcl)
+export FLOW_GRADE ?= 160
 
 COMMON := flow/settings.tcl flow/util.tcl
-SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc $(wildcard flow/sdc/*.tcl)
+SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc flow/func_160.sdc flow/shift_160.sdc flow/capture_160.sdc \
+        $(wildcard flow/sdc/*.tcl)
 
 STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_pdn 5_1_spares 6_global_place 7_scan_stitch 8_detail_place
 
@@ -193,7 +198,8 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
-	$(MAKE) own-checks-revision
+	$(MAKE) sdf
+	$(MAKE) c1-test
 	$(MAKE) clock-report-routed clock-report-wrong-corner
 
 # Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
@@ -210,7 +216,7 @@ own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same
-signoff: synth gds handoff base-views
+signoff: synth gds handoff
 	$(MAKE) own-checks-routed; echo $$? > build/own_checks.status
 	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8
 	$(MAKE) current-density IR_OUT=$(RELEASE_OUT)

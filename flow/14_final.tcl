@@ -65,7 +65,7 @@ set_thread_count $threads
 foreach lib [concat $slow_libs $typ_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $result_dir/13_1_revision.odb
+read_db $result_dir/13_fill.odb
 source $rc_script
 
 # Database, DEF and netlist come before extraction, which drops the router's patches

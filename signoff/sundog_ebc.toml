@@ -1,24 +1,17 @@
-# Sign-off configuration of sundog_ebc. The locked limits come first; this file adds what
-# follows the implementation: files, modes, macros, the port budgets that the limits leave
-# out, and the scan ports added at layout.
-include = "signoff/sundog_ebc.limits.toml"
+# Sign-off configuration of sundog_ebc, 142.9 MHz grade. The locked limits come first; this file adds
+# what follows the implementation: files, modes and the clocks of shift mode; the rest is shared with
+# the 160 MHz grade (signoff/sundog_ebc_common.toml).
+include = ["signoff/sundog_ebc.limits.toml", "signoff/sundog_ebc_common.toml"]
 design = "design.json"
 
 [files]
-# Release 1.3: the synthesized netlist of the RTL with change C-1; the layout is release 1.2's base
-# (synthesized from rtl/release_1.2) with the metal-only revision of stage 13_1_revision
+# Release 2.0: the layout is built from the synthesized netlist of the RTL (change C-1 included);
+# signoff/sundog_ebc_160.toml reads the same files
 synth = "build/synth/sundog_ebc.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# Release 1.3 is a metal-only revision of release 1.2: the base layers, the cells and their places,
-# the pins and the outline are those of release 1.2's final DEF (make base-views writes it from
-# stage 13_fill, byte for byte release 1.2's)
-[frozen]
-start = "build/base/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "change C-1 is made from spare cells and existing nets in metal only (the specification, section 9.1); every cell keeps its master and place"
-
+# clk_core at 6.998 ns: flow/sdc/clock_core.tcl's default core_period
 [[mode]]
 name = "func"
 sdc = ["flow/func.sdc"]
@@ -30,20 +23,6 @@ sdc = ["flow/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/capture.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Scan chains are stitched after global placement; in functional comparison the
-# enable is held low and the chain ports are not compared.
-[[inserted]]
-hold = { tst_scan_en = 0, tst_mode = 0 }
-ports = ["tst_si*", "tst_so*"]
-stage = "layout"
-reason = "scan chains and lockup latches are added after global placement"
 
 # The clock controllers' own flops run on the functional clocks in shift mode too.
 [[timing.clock]]
@@ -58,89 +37,7 @@ modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.24]
 
-# Port budgets that the limits leave out (the specification, section 13)
-[[timing.port]]
-name = ["tst_si*", "tst_so*", "tst_scan_en"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["tst_si*", "tst_so*"]
-modes = ["func"]
-input_ns = [0.0, 2.8]
-output_ns = [0.0, 2.8]
-
-[[timing.port]]
-name = ["smp_*", "lnk_*", "apb_*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["apb_*"]
-modes = ["capture"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# The extra rules of the kit's deck run on one core; at this size the release leaves them out too.
-[decks]
-extra_rules = false
-
-# Lockup latches stitched at every change of clock domain along a scan chain
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between scan chain segments of different clock domains (the specification, section 12)"
-
-# Clock-domain crossings (the specification, section 11.2)
-[[crossing]]
-scheme = "synchroniser"
-from = ["tst_cap_core", "tst_cap_link"]
-reason = "capture requests from the test pads, asynchronous to the functional clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req", "u_regs.ack", "u_regs.core_ready", "u_qin.head_gray", "u_qin.wr_gray", "u_qout.head_gray", "u_qout.wr_gray"]
-reason = "APB request and acknowledge levels, the core-ready flag and the Gray-coded queue pointers, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
-reason = "APB request data held while the request level stands; the core loads it after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.ack_err", "u_regs.ack_rdata"]
-reason = "answer of the core held while the acknowledge level stands; the APB side takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-reason = "asynchronous reset into each domain's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_rst_core.sync_stage2"]
-reason = "the core domain's reset state, synchronized into the APB domain by u_core_rst_sync"
-
-# Test modes: rst_n bypasses the synchronizers, and the chain outputs show the last flop of each chain
-[[crossing]]
-scheme = "other"
-modes = ["shift", "capture"]
-from = ["rst_n"]
-reason = "in test mode rst_n drives every scanned flop's clear directly, and the clock controllers' own reset synchronizers, which run on the functional clocks; the tester holds it static during shift and capture"
-
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["*"]
-to = ["tst_so"]
-reason = "in capture mode tst_so shows the last flop of each chain, which the tester reads only by shifting afterwards"
+# The project's power goal at 142.9 MHz since release 1.1 (the locked limits of this grade hold none)
+[[goal]]
+figure = "power_mw"
+max = 50.0
