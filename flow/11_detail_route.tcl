@@ -191,14 +191,14 @@ set stage [expr {$clean ? "11_detail_route" : "11_detail_route_failed"}]
 save_stage $stage
 write_def $result_dir/$stage.def
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# Timing on extracted wires, the cut layers at extract_cut_resistance
+extract_routed_wires -ext_model_file $rcx_rules -for_timing
 set report [open $report_dir/11_detail_route.txt w]
 puts $report "detailed route of $result_dir/10_global_route.odb, $route_threads threads, seed $route_seed, written as $stage.odb"
 puts $report "router markers: $markers"
 puts $report "antenna violations: $antenna_violations; diodes: [diode_count], of which [expr {[diode_count] - $diodes_before}] added after detailed routing"
 puts $report "wiring faults: $wiring_faults"
-puts $report "timing on extracted wires (the kit's pattern rules):"
+puts $report "timing on extracted wires (the kit's pattern rules, cut layers at extract_cut_resistance $extract_cut_resistance):"
 foreach scene [sta::scenes] {
     set name [$scene name]
     puts $report [format "  %-14s setup %8.3f ns  hold %8.3f ns" $name \

@@ -31,10 +31,10 @@ proc diode_count {} {
 }
 
 # Parasitics of the routed wires, a file for each corner: its rules of spef_corners, its capacitance
-# scale of eco_cap_scale
+# scale of eco_cap_scale, the cut layers at extract_cut_resistance
 proc write_extracted_wires {name} {
     foreach corner {slow fast} {
-        extract_parasitics -ext_model_file [dict get $::spef_corners $corner] -for_timing
+        extract_routed_wires -ext_model_file [dict get $::spef_corners $corner] -for_timing
         set extracted $::result_dir/${name}_$corner.spef
         write_spef $extracted
         set channel [open $extracted r]
@@ -707,7 +707,7 @@ dict for {name place} [instance_places] {
 
 set report [open $report_dir/12_eco.txt w]
 puts $report "post-route ECO of $result_dir/11_detail_route.odb, written as $stage.odb"
-puts $report "wires extracted with the rules of spef_corners: slow scenes [file tail [dict get $spef_corners slow]], capacitance times [dict get $eco_cap_scale slow]; fast scenes [file tail [dict get $spef_corners fast]], capacitance times [dict get $eco_cap_scale fast]"
+puts $report "wires extracted with the rules of spef_corners: slow scenes [file tail [dict get $spef_corners slow]], capacitance times [dict get $eco_cap_scale slow]; fast scenes [file tail [dict get $spef_corners fast]], capacitance times [dict get $eco_cap_scale fast]; cut layers at extract_cut_resistance $extract_cut_resistance"
 puts $report "margins: slew $eco_slew_margin %, capacitance $eco_cap_margin %, setup $eco_setup_margin ns, hold $hold_margin ns"
 puts $report "limits counted and repaired with tst_scan_en free of its case analysis in func mode"
 puts $report "before:"

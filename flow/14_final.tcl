@@ -73,11 +73,12 @@ write_db $result_dir/final.odb
 write_def $result_dir/final.def
 write_verilog -remove_cells $fill_cells $result_dir/final.v
 
-# Parasitics of each corner from the kit's extraction rules. The pattern rules are nominal, so the
-# slow and fast files get the capacitance scale that stage 12 and sign-off use (eco_cap_scale) in
-# their C_UNIT line; the typical file stays nominal.
+# Parasitics of each corner from the kit's extraction rules, the cut layers at
+# extract_cut_resistance. The pattern rules are nominal, so the slow and fast files get the
+# capacitance scale that stage 12 and sign-off use (eco_cap_scale) in their C_UNIT line; the typical
+# file stays nominal.
 foreach {corner rules} $spef_corners {
-    extract_parasitics -ext_model_file $rules
+    extract_routed_wires -ext_model_file $rules
     set spef $result_dir/final_$corner.spef
     write_spef $spef
     if {![dict exists $eco_cap_scale $corner]} {
@@ -150,7 +151,7 @@ foreach {mode sdc} $mode_sdcs {
 
 # Timing on the extracted wires of each corner
 set report [open $report_dir/14_final.txt w]
-puts $report "timing of $result_dir/final.odb on the SPEF of each corner"
+puts $report "timing of $result_dir/final.odb on the SPEF of each corner (cut layers at extract_cut_resistance $extract_cut_resistance)"
 foreach scene [sta::scenes] {
     set name [$scene name]
     puts $report [format "  %-14s setup %8.3f ns  hold %8.3f ns" $name \

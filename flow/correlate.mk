@@ -1,7 +1,12 @@
 # Correlation of the flow's timer with sign-off: the 10 worst setup endpoints of each mode at the
 # slow corner on the routed layout, flow against sign-off's figures for the same endpoints.
 # Included by the Makefile at the repository root (-include flow/correlate.mk).
-#   make correlate              the flow's timer as set up; fails on a difference over 20 ps
+#   make correlate              the flow's timer as set up, on CORRELATE_SPEF (default stage 14's
+#                               slow-corner SPEF); fails on a difference over 20 ps
+#   make correlate-stage14-spef stage 14's slow-corner extraction as the flow now runs it, on the
+#                               existing final.odb, into correlate_stage14_slow.spef (no routing);
+#                               make correlate CORRELATE_SPEF=$(PNR_DIR)/correlate_stage14_slow.spef
+#                               times with it
 #   make correlate-experiments  one setting changed at a time on the endpoints of the run base;
 #                               lists the differences of each. CORRELATE_BASE_SETTINGS (for example
 #                               CORRELATE_LIBERTY=kit) applies to every run, base included.
@@ -22,6 +27,8 @@ CORRELATE_CORNER := slow_1p08V_125C
 CORRELATE_TOLERANCE ?= 0.020
 CORRELATE_BASE_SETTINGS ?=
 CORRELATE_REPORTS ?= $(PNR_DIR)/reports
+CORRELATE_SPEF ?= $(PNR_DIR)/final_slow.spef
+CORRELATE_STAGE14_SPEF := $(PNR_DIR)/correlate_stage14_slow.spef
 # The routed database and its SPEF are read as they stand, never rebuilt from here: the scripts
 # fail on a missing file
 CORRELATE_INPUTS := scripts/correlate_setup.tcl scripts/correlate_setup.py $(COMMON) $(SDCS)
@@ -48,18 +55,31 @@ CORRELATE_EXPERIMENTS := \
     platform_spef_signoff:CORRELATE_LIBERTY=platform+CORRELATE_SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef \
     kit_spef_signoff:CORRELATE_LIBERTY=kit+CORRELATE_SPEF=$(CORRELATE_SIGNOFF)/parasitics/$(CORRELATE_CORNER).spef
 
-.PHONY: correlate correlate-experiments correlate-trace correlate-wide
+.PHONY: correlate correlate-experiments correlate-trace correlate-wide correlate-stage14-spef
 
+# The SPEF is not a prerequisite: stage 14's file has no rule here, and a missing file fails in the
+# script
 correlate: $(CORRELATE_INPUTS)
 	@mkdir -p $(PNR_DIR)/logs
 	@for file in $(CORRELATE_FIGURES); do \
 	    if [ ! -s $$file ]; then echo "missing sign-off figures $$file"; exit 1; fi; \
 	done
-	CORRELATE_TAG=flow CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) $(PNR) -exit scripts/correlate_setup.tcl > $(PNR_DIR)/logs/correlate_flow.log 2>&1 \
+	CORRELATE_TAG=flow CORRELATE_SPEF=$(CORRELATE_SPEF) CORRELATE_REPORT_DIR=$(CORRELATE_REPORTS) \
+	    $(PNR) -exit scripts/correlate_setup.tcl > $(PNR_DIR)/logs/correlate_flow.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/correlate_flow.log; exit 1; }
 	python3 scripts/correlate_setup.py --flow $(CORRELATE_REPORTS)/correlate_flow.txt \
 	    --signoff $(CORRELATE_SIGNOFF) --corner $(CORRELATE_CORNER) --tolerance $(CORRELATE_TOLERANCE) \
 	    --report $(CORRELATE_REPORTS)/correlation.txt
+
+# Stage 14's slow-corner extraction as the flow runs it (extract_routed_wires, cut layers at
+# extract_cut_resistance of the settings), on the existing final.odb
+correlate-stage14-spef: $(CORRELATE_STAGE14_SPEF)
+
+$(CORRELATE_STAGE14_SPEF): scripts/correlate_extract.tcl $(COMMON)
+	@mkdir -p $(PNR_DIR)/logs
+	CORRELATE_TAG=stage14 CORRELATE_CUT_RES=flow $(PNR) -exit scripts/correlate_extract.tcl \
+	    > $(PNR_DIR)/logs/correlate_extract_stage14.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/correlate_extract_stage14.log; exit 1; }
 
 # The flow's extraction with the technology LEF's via resistance, for the experiment spef_cut_lef
 $(PNR_DIR)/correlate_cut_lef_slow.spef: scripts/correlate_extract.tcl $(COMMON)

@@ -48,7 +48,10 @@ set grade_suffix [dict get {142.9 "" 160 _160} $grade]
 set mode_sdcs [list func flow/func$grade_suffix.sdc capture flow/capture$grade_suffix.sdc shift flow/shift$grade_suffix.sdc]
 set place_sdc flow/func$grade_suffix.sdc
 
-# Wire values: the kit's ORFS platform (per-layer RC correlated to extraction)
+# Wire values: the kit's ORFS platform (per-layer RC correlated to extraction). These are estimate
+# values for placement, the clock tree and global routing. They also set the database's cut layers
+# to 2 ohm a via (Via1 to Via4; TopVia1 0.4, TopVia2 0.22), against the technology LEF's 20 ohm
+# (4.0, 2.2), and every database saved after them keeps those; see extract_cut_resistance.
 set rc_script $platform_dir/setRC.tcl
 
 # 1 floorplan
@@ -338,5 +341,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # rules give +0.81 ns (build/pnr/11_detail_route_failed.odb of commit a0e06fd's flow).
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef_corners [list slow $rcx_rules typ $rcx_rules fast $rcx_rules]
+# Cut-layer resistance of every extraction of the routed wires (extract_routed_wires of util.tcl:
+# stages 11, 12 and 14 and the correlation scripts). lef: the technology LEF's, Cont 22 ohm, Via1 to
+# Via4 20 ohm, TopVia1 4.0 ohm, TopVia2 2.2 ohm, as sign-off extracts; db: what the database holds,
+# rc_script's estimate values. With db the flow's timer read the 10 worst func setup paths 48 to
+# 141 ps better than sign-off on the release 1.2 layout, slow corner (the correlation record, section
+# Release 1.2 layout). The estimate values stay in the database for the estimates of later repairs.
+set extract_cut_resistance lef
 # Corner names of the hand-off views, as the kit's Liberty files end
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

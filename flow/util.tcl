@@ -27,6 +27,100 @@ proc save_stage {name} {
     write_db $::result_dir/$name.odb
 }
 
+# Parasitics of the routed wires
+
+# Resistance of each cut layer in the technology LEF, in ohms, by layer name. Read from the file:
+# the databases hold rc_script's estimate values instead.
+proc tech_lef_cut_resistance {} {
+    set channel [open $::tech_lef r]
+    set layer ""
+    set cut 0
+    set found [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $channel
+    if {![dict size $found]} {
+        error "no cut layer resistance in $::tech_lef"
+    }
+    return $found
+}
+
+# Cut-layer resistance that extract_routed_wires sets, by layer name: extract_cut_resistance of the
+# settings, or the value given. Every cut layer of the database needs one.
+proc extraction_cut_resistance {{source ""}} {
+    if {$source eq ""} {
+        set source $::extract_cut_resistance
+    }
+    set held [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            dict set held [$layer getName] [$layer getResistance]
+        }
+    }
+    switch $source {
+        db {
+            return $held
+        }
+        lef {
+            set values [tech_lef_cut_resistance]
+            foreach name [dict keys $held] {
+                if {![dict exists $values $name]} {
+                    error "cut layer $name of the database has no resistance in $::tech_lef"
+                }
+            }
+            foreach name [dict keys $values] {
+                if {![dict exists $held $name]} {
+                    error "cut layer $name of $::tech_lef not in the database"
+                }
+            }
+            return $values
+        }
+        default {
+            error "extract_cut_resistance $source: lef or db"
+        }
+    }
+}
+
+# extract_parasitics with the given options, the cut layers at the resistance of
+# extraction_cut_resistance. The database's own values come back afterwards, so that later repairs
+# estimate their wires as before and a database saved later holds what it held.
+proc extract_routed_wires {args} {
+    set source ""
+    if {[lindex $args 0] eq "-cut_resistance"} {
+        set source [lindex $args 1]
+        set args [lrange $args 2 end]
+    }
+    set tech [ord::get_db_tech]
+    set values [extraction_cut_resistance $source]
+    set held [dict create]
+    set line {}
+    dict for {name ohms} $values {
+        set layer [$tech findLayer $name]
+        dict set held $name [$layer getResistance]
+        $layer setResistance $ohms
+        lappend line "$name [$layer getResistance]"
+    }
+    puts "extract_routed_wires: cut layers in ohm: [join $line {, }]"
+    try {
+        extract_parasitics {*}$args
+    } finally {
+        dict for {name ohms} $held {
+            [$tech findLayer $name] setResistance $ohms
+        }
+    }
+}
+
 # Units
 proc dbu {} {
     return [[ord::get_db_tech] getDbUnitsPerMicron]
