@@ -191,8 +191,13 @@ set stage [expr {$clean ? "11_detail_route" : "11_detail_route_failed"}]
 save_stage $stage
 write_def $result_dir/$stage.def
 
-# Timing on extracted wires, the cut layers at extract_cut_resistance
-extract_routed_wires -ext_model_file $rcx_rules -for_timing
+# Timing on extracted wires (write_extracted_spef, the cut layers at extract_cut_resistance), the
+# rules' nominal capacitance in every scene
+set extracted $result_dir/11_detail_route_extracted.spef
+write_extracted_spef $rcx_rules $extracted
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $extracted
+}
 set report [open $report_dir/11_detail_route.txt w]
 puts $report "detailed route of $result_dir/10_global_route.odb, $route_threads threads, seed $route_seed, written as $stage.odb"
 puts $report "router markers: $markers"

@@ -30,13 +30,12 @@ proc diode_count {} {
     return $count
 }
 
-# Parasitics of the routed wires, a file for each corner: its rules of spef_corners, its capacitance
-# scale of eco_cap_scale, the cut layers at extract_cut_resistance
+# Parasitics of the routed wires, a file for each corner (write_extracted_spef, the cut layers at
+# extract_cut_resistance): its rules of spef_corners, its capacitance scale of eco_cap_scale
 proc write_extracted_wires {name} {
     foreach corner {slow fast} {
-        extract_routed_wires -ext_model_file [dict get $::spef_corners $corner] -for_timing
         set extracted $::result_dir/${name}_$corner.spef
-        write_spef $extracted
+        write_extracted_spef [dict get $::spef_corners $corner] $extracted
         set channel [open $extracted r]
         set text [read $channel]
         close $channel

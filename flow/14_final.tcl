@@ -73,14 +73,13 @@ write_db $result_dir/final.odb
 write_def $result_dir/final.def
 write_verilog -remove_cells $fill_cells $result_dir/final.v
 
-# Parasitics of each corner from the kit's extraction rules, the cut layers at
-# extract_cut_resistance. The pattern rules are nominal, so the slow and fast files get the
+# Parasitics of each corner from the kit's extraction rules (write_extracted_spef, the cut layers at
+# extract_cut_resistance). The pattern rules are nominal, so the slow and fast files get the
 # capacitance scale that stage 12 and sign-off use (eco_cap_scale) in their C_UNIT line; the typical
 # file stays nominal.
 foreach {corner rules} $spef_corners {
-    extract_routed_wires -ext_model_file $rules
     set spef $result_dir/final_$corner.spef
-    write_spef $spef
+    write_extracted_spef $rules $spef
     if {![dict exists $eco_cap_scale $corner]} {
         continue
     }

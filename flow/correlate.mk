@@ -71,20 +71,20 @@ correlate: $(CORRELATE_INPUTS)
 	    --signoff $(CORRELATE_SIGNOFF) --corner $(CORRELATE_CORNER) --tolerance $(CORRELATE_TOLERANCE) \
 	    --report $(CORRELATE_REPORTS)/correlation.txt
 
-# Stage 14's slow-corner extraction as the flow runs it (extract_routed_wires, cut layers at
+# Stage 14's slow-corner extraction as the flow runs it (write_extracted_spef, cut layers at
 # extract_cut_resistance of the settings), on the existing final.odb
 correlate-stage14-spef: $(CORRELATE_STAGE14_SPEF)
 
-$(CORRELATE_STAGE14_SPEF): scripts/correlate_extract.tcl $(COMMON)
+$(CORRELATE_STAGE14_SPEF): scripts/correlate_extract.tcl flow/extract.tcl $(COMMON)
 	@mkdir -p $(PNR_DIR)/logs
-	CORRELATE_TAG=stage14 CORRELATE_CUT_RES=flow $(PNR) -exit scripts/correlate_extract.tcl \
+	CORRELATE_TAG=stage14 CORRELATE_ENGINE=flow CORRELATE_CUT_RES=flow $(PNR) -exit scripts/correlate_extract.tcl \
 	    > $(PNR_DIR)/logs/correlate_extract_stage14.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/correlate_extract_stage14.log; exit 1; }
 
-# The flow's extraction with the technology LEF's via resistance, for the experiment spef_cut_lef
+# The router's extraction with the technology LEF's via resistance, for the experiment spef_cut_lef
 $(PNR_DIR)/correlate_cut_lef_slow.spef: scripts/correlate_extract.tcl $(COMMON)
 	@mkdir -p $(PNR_DIR)/logs
-	CORRELATE_TAG=cut_lef CORRELATE_CUT_RES=lef $(PNR) -exit scripts/correlate_extract.tcl \
+	CORRELATE_TAG=cut_lef CORRELATE_ENGINE=router CORRELATE_CUT_RES=lef $(PNR) -exit scripts/correlate_extract.tcl \
 	    > $(PNR_DIR)/logs/correlate_extract_cut_lef.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/correlate_extract_cut_lef.log; exit 1; }
 

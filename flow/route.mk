@@ -23,16 +23,16 @@ $(ROUTE_STAGES): %: $(PNR_DIR)/%.odb
 $(PNR_DIR)/10_global_route.stamp: $(PNR_DIR)/9_cts.odb FORCE
 	$(call stamp,flow/10_global_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/9_cts.odb)
 $(PNR_DIR)/11_detail_route.stamp: $(PNR_DIR)/10_global_route.odb FORCE
-	$(call stamp,flow/11_detail_route.tcl tools/route_hooks.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
+	$(call stamp,flow/11_detail_route.tcl tools/route_hooks.tcl flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
 $(PNR_DIR)/12_eco.stamp: $(PNR_DIR)/11_detail_route.odb FORCE
-	$(call stamp,flow/12_eco.tcl tools/route_hooks.tcl scripts/check_route_junctions.py $(COMMON) $(SDCS) $(PNR_DIR)/11_detail_route.odb)
+	$(call stamp,flow/12_eco.tcl tools/route_hooks.tcl scripts/check_route_junctions.py flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/11_detail_route.odb)
 $(PNR_DIR)/13_fill.stamp: $(PNR_DIR)/12_eco.odb FORCE
 	$(call stamp,flow/13_fill.tcl $(COMMON) $(PNR_DIR)/12_eco.odb)
 # Stage 13_1: the metal-only revision of release 1.3 on release 1.2's filled layout
 $(PNR_DIR)/13_1_revision.stamp: $(PNR_DIR)/13_fill.odb FORCE
 	$(call stamp,flow/13_1_revision.tcl tools/route_hooks.tcl flow/revision/c1_changes.txt $(COMMON) $(PNR_DIR)/13_fill.odb)
 $(PNR_DIR)/14_final.stamp: $(PNR_DIR)/13_1_revision.odb FORCE
-	$(call stamp,flow/14_final.tcl $(COMMON) $(SDCS) $(PNR_DIR)/13_1_revision.odb)
+	$(call stamp,flow/14_final.tcl flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/13_1_revision.odb)
 
 # Stage 14 writes the final database, DEF, netlist, mode constraints and SPEF together
 $(PNR_DIR)/final.odb: $(PNR_DIR)/14_final.stamp

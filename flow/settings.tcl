@@ -341,9 +341,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # rules give +0.81 ns (build/pnr/11_detail_route_failed.odb of commit a0e06fd's flow).
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef_corners [list slow $rcx_rules typ $rcx_rules fast $rcx_rules]
-# Cut-layer resistance of every extraction of the routed wires (extract_routed_wires of util.tcl:
-# stages 11, 12 and 14 and the correlation scripts). lef: the technology LEF's, Cont 22 ohm, Via1 to
-# Via4 20 ohm, TopVia1 4.0 ohm, TopVia2 2.2 ohm, as sign-off extracts; db: what the database holds,
+# Every extraction of the routed wires (stages 11, 12 and 14 and the correlation scripts) runs
+# write_extracted_spef of util.tcl: OpenRCX in an openroad session, on the layout written as DEF.
+# Cut-layer resistance of those extractions: lef, the technology LEF's (Cont 22 ohm, Via1 to Via4
+# 20 ohm, TopVia1 4.0 ohm, TopVia2 2.2 ohm), as sign-off extracts; db, what the database holds,
 # rc_script's estimate values. With db the flow's timer read the 10 worst func setup paths 48 to
 # 141 ps better than sign-off on the release 1.2 layout, slow corner (the correlation record, section
 # Release 1.2 layout). The estimate values stay in the database for the estimates of later repairs.

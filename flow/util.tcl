@@ -92,9 +92,40 @@ proc extraction_cut_resistance {{source ""}} {
     }
 }
 
-# extract_parasitics with the given options, the cut layers at the resistance of
-# extraction_cut_resistance. The database's own values come back afterwards, so that later repairs
-# estimate their wires as before and a database saved later holds what it held.
+# The flow's extraction: parasitics of the routed design of the session, written to the given SPEF
+# file at the rules' nominal capacitance (C_UNIT 1 PF). The design goes out as DEF beside the file,
+# and flow/extract.tcl extracts it in an openroad session with OpenRCX, the cut layers at
+# extraction_cut_resistance; the DEF is deleted afterwards. With the same rules the router's own
+# extract_parasitics (extract_routed_wires) gave nets of 1 to 5 fF a median of 8 % more
+# capacitance, about 0.05 fF a via (the correlation record, section Release 1.3 layout).
+proc write_extracted_spef {rules spef} {
+    set base [file rootname $spef]
+    set def $base.extract.def
+    set log $::result_dir/logs/extract_[file tail $base].log
+    file mkdir [file dirname $log]
+    file delete -force $spef
+    write_def $def
+    set cuts [extraction_cut_resistance]
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) $rules
+    set ::env(EXTRACT_CUTS) $cuts
+    set ::env(EXTRACT_SPEF) $spef
+    set status [catch {exec openroad -no_splash -threads 1 -exit flow/extract.tcl >& $log} message]
+    foreach name {EXTRACT_DEF EXTRACT_RULES EXTRACT_CUTS EXTRACT_SPEF} {
+        unset ::env($name)
+    }
+    file delete $def
+    if {$status} {
+        error "extraction of $spef: openroad failed ($log): $message"
+    }
+    if {![file exists $spef]} {
+        error "extraction of $spef: openroad wrote no file ($log)"
+    }
+}
+
+# The router's extract_parasitics with the given options, the cut layers at the resistance of
+# extraction_cut_resistance; for the correlation scripts, which compare it with the flow's. The
+# database's own values come back afterwards.
 proc extract_routed_wires {args} {
     set source ""
     if {[lindex $args 0] eq "-cut_resistance"} {
