@@ -74,7 +74,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - The `STOPPED` flops are on no scan chain; a capture pattern gives them no state, so the capture test masks `u_regs.ack_rdata[2]` to `[5]`.
 - Spare area is 2.32% of the standard-cell area, against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
 - Power stands 0.70 mW under the 50 mW target; the only gate with a scan enable has drive strength 1, so the register groups need 2,081 gates of at most 4 flops ([runs/clock_gating.rst](runs/clock_gating.rst)).
-- The flow's timer and sign-off differ by more than 20 ps on 19 of the 30 worst setup endpoints of the first layout with islands: the flow's via resistance (2 ohm) reads 48 to 141 ps too much slack in func, its extracted capacitance 22 to 51 ps too little. A flow change (the technology LEF's via resistance before extraction in stages 12 and 14) is measured on the correlation runs but not made; `make correlate` fails ([runs/correlation.rst](runs/correlation.rst)). On the revision's worst path the flow reads 72 ps less slack than sign-off.
+- Release 1.3's own SPEF files come from the router's extraction with 2 ohm vias: on them the flow's timer differs from sign-off by more than 20 ps on 20 of the 30 worst setup endpoints (56 to 75 ps less slack on the revision's gate enables, slow corner). The flow now extracts with OpenRCX at the technology LEF's via resistance in stages 11, 12 and 14. Stage 14's extraction of the release 1.3 layout, run again alone, gives sign-off's SPEF but for its date, and `make correlate` on it passes (30 of 30 within 0.001 ns). No layout has been built with the change yet ([runs/correlation.rst](runs/correlation.rst)).
 - Flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew (release 1.2's tree); the skew over flops and SRAMs meets the limit.
 - Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths. Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
 - Four mutants survive the sign-off draw (4, 24, 25 and 99). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
@@ -135,7 +135,8 @@ It runs the tool-name check (`make tool-names`: no file outside `tools/` names a
 | `make c1-test`, `make c1-test-wrapping` | change C-1 at the ports, on the RTL and on the routed netlist with SDF; on release 1.2's RTL, which must fail |
 | `make check-base-layers [BASE_GDS=GDS]` | base-layer XOR of `build/pnr/final.gds` against a reference GDS (default `build/base/final.gds`): fails when a layer below Metal1 differs, lists the changed layers of Metal1 and above; report `build/reports/base_layers.txt` (see "Base-layer check" below) |
 | `make power-duty`, `make power-budget` | enable duty of the register groups on the workload run; power by group and unit from a sign-off run's data |
-| `make correlate` | the flow's timer against sign-off on the 10 worst setup endpoints of each mode |
+| `make correlate [CORRELATE_SPEF=FILE]` | the flow's timer against sign-off on the 10 worst setup endpoints of each mode, on stage 14's slow SPEF or the given file |
+| `make correlate-stage14-spef` | stage 14's slow extraction as the flow runs it, on the existing `final.odb`, into `build/pnr/correlate_stage14_slow.spef` (no routing) |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
 | `make signoff` | the release: synthesis, every stage to GDS with the ECO and revision stages, the hand-off views, the base views, the own checks on the routed design (`make own-checks-routed`, with the revision's checks), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
