@@ -96,6 +96,27 @@ foreach line [scene_slacks] {
     puts $report "  $line"
 }
 
+# Tap balance of the clk_core tree (flow/clock_balance.tcl): a buffer stage a round below each tap
+# whose flops arrive early, each round placed and routed again and timed on the new routes; the
+# last round only reports
+source flow/clock_balance.tcl
+puts $report "clk_core tap balance, func mode, slow corner, global routes (tolerance $balance_tolerance ns):"
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    global_route -start_incremental
+    set added [balance_round $round func_slow $balance_tolerance $report]
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    require_no_overflow $congestion_report "global route after tap balance round $round"
+    estimate_parasitics -global_routing
+    if {$added == 0} {
+        break
+    }
+}
+balance_round final func_slow 1e9 $report
+foreach line [scene_slacks] {
+    puts $report "  $line"
+}
+
 # Slew and load limits on the global routes, always; setup and hold only where they miss their
 # margin. Repaired cells are placed and their nets routed again.
 set worst_setup [worst_over_scenes max]

@@ -21,7 +21,7 @@ $(ROUTE_STAGES): %: $(PNR_DIR)/%.odb
 
 # Stamps
 $(PNR_DIR)/10_global_route.stamp: $(PNR_DIR)/9_cts.odb FORCE
-	$(call stamp,flow/10_global_route.tcl $(COMMON) $(SDCS) $(PNR_DIR)/9_cts.odb)
+	$(call stamp,flow/10_global_route.tcl flow/clock_balance.tcl $(COMMON) $(SDCS) $(PNR_DIR)/9_cts.odb)
 $(PNR_DIR)/11_detail_route.stamp: $(PNR_DIR)/10_global_route.odb FORCE
 	$(call stamp,flow/11_detail_route.tcl tools/route_hooks.tcl flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
 $(PNR_DIR)/12_eco.stamp: $(PNR_DIR)/11_detail_route.odb FORCE

@@ -304,6 +304,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 # Setup slack aimed at by the repair on global routes
 set route_setup_margin 0.0
+# Tap balance of the clk_core tree on the global routes (flow/clock_balance.tcl): rounds at most, and
+# the mid-range distance from the latest tap that stays without a stage, ns
+set balance_rounds 5
+set balance_tolerance 0.02
 # Share of the slew and capacitance limits (percent) that design repair keeps in hand on global routes
 set route_slew_margin 10
 set route_cap_margin 10
