@@ -28,7 +28,7 @@ proc balance_tap_of {inst} {
         if {$driver eq ""} {
             return ""
         }
-        if {[string match clk_core_tap_* [$driver getName]]} {
+        if {[string match clk_core_tap_* [$driver getName]] && ![string match *_balance* [$driver getName]]} {
             return [$driver getName]
         }
         set input [$driver findITerm A]
@@ -86,6 +86,30 @@ proc balance_tap_ranges {scene} {
     return $ranges
 }
 
+# The cell that drives a tap's subtree: the tap, or the last balance stage below it
+proc balance_bottom {tap_inst} {
+    set inst $tap_inst
+    while {1} {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match *_balance* [[lindex $loads 0] getName]]} {
+            set inst [lindex $loads 0]
+        } else {
+            return [list $inst $output]
+        }
+    }
+}
+
 # One round: a stage below every tap whose mid-range lies more than the tolerance before the latest
 # tap's. Returns the number of stages added; writes the taps' figures to the report channel.
 proc balance_round {round scene tolerance report} {
@@ -110,24 +134,36 @@ proc balance_round {round scene tolerance report} {
         lassign [dict get $ranges $tap] low high count
         set middle [expr {($low + $high) / 2.0}]
         set short [expr {$target - $middle}]
-        set line [format "  %-26s %4d flops %.3f to %.3f ns, mid-range %.3f, short %.3f" $tap $count $low $high $middle $short]
+        set line [format "  %-22s %4d flops %.3f to %.3f ns, mid-range %.3f, short %.3f" $tap $count $low $high $middle $short]
         if {$short > $tolerance} {
             set tap_inst [$block findInst $tap]
-            set output ""
-            foreach iterm [$tap_inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set output $iterm
-                }
-            }
+            lassign [balance_bottom $tap_inst] bottom output
             set loads {}
+            set held {}
             foreach iterm [[$output getNet] getITerms] {
                 if {![$iterm isOutputSignal]} {
-                    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    set load [$iterm getInst]
+                    lappend loads [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+                    # The builder's buffers are dont_touch, which bars a buffer ahead of them; they
+                    # leave it for the insertion and take it again
+                    if {[$load isDoNotTouch]} {
+                        unset_dont_touch [sta::find_instance [$load getName]]
+                        lappend held [$load getName]
+                    }
                 }
             }
             set name ${tap}_balance$round
             insert_buffer -buffer_cell [[$tap_inst getMaster] getName] -load_pins $loads -buffer_name $name -net_name $name
-            set_dont_touch [sta::find_instance $name]
+            foreach load $held {
+                set_dont_touch [sta::find_instance $load]
+            }
+            # insert_buffer numbers the name; the new stage is the bottom's only load now. It stands at
+            # the tap, whose loads it drives, and the legalizer moves it to the nearest free site.
+            lassign [balance_bottom $tap_inst] stage
+            lassign [$tap_inst getLocation] x y
+            $stage setLocation $x $y
+            $stage setPlacementStatus PLACED
+            set_dont_touch [sta::find_instance [$stage getName]]
             incr added
             append line ", stage $name added"
         }

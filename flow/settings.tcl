@@ -307,7 +307,8 @@ set route_setup_margin 0.0
 # Tap balance of the clk_core tree on the global routes (flow/clock_balance.tcl): rounds at most, and
 # the mid-range distance from the latest tap that stays without a stage, ns
 set balance_rounds 5
-set balance_tolerance 0.02
+# about half of one stage of sg13g2_buf_16 below a tap (0.11 to 0.13 ns on the global routes)
+set balance_tolerance 0.06
 # Share of the slew and capacitance limits (percent) that design repair keeps in hand on global routes
 set route_slew_margin 10
 set route_cap_margin 10
