@@ -9,6 +9,15 @@ if {[info exists env(SYNTH_OUT)]} {
     set out $env(SYNTH_OUT)
 }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# SYNTH_SDC names the constraints: flow/func.sdc (142.9 MHz grade) unless set, flow/func_160.sdc for
+# the 160 MHz grade
+set sdc flow/func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc $env(SYNTH_SDC)
+}
+if {![file exists $sdc]} {
+    error "constraints $sdc not found"
+}
 
 # Sources: the files that design.json names, else rtl/*.v
 proc json_top_list {text key} {
@@ -119,7 +128,7 @@ if {[llength $gates] < 2} {
 }
 set_dont_touch $placed
 
-read_sdc -read_dir /opt/signoff flow/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock arrival at the registers (at_mean_arrival), so the clocks
 # are ideal here: gatesyn would otherwise let each input start earlier by its estimate of the tree.

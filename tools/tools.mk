@@ -26,9 +26,24 @@ else
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 
-SYNTH_DIR := build/synth
+# Grade of synthesis and of its timing report: 142.9 (clk_core at 6.998 ns, flow/<mode>.sdc, results
+# in build/synth) or 160 (clk_core at 6.25 ns, flow/<mode>_160.sdc, results in build/synth_160).
+# SYNTH_SDC, the constraints that synthesis reads, is the grade's func file.
+SYNTH_GRADE ?= 142.9
+ifeq ($(SYNTH_GRADE),142.9)
+SYNTH_GRADE_SUFFIX :=
+else ifeq ($(SYNTH_GRADE),160)
+SYNTH_GRADE_SUFFIX := _160
+else
+$(error SYNTH_GRADE is 142.9 or 160, not '$(SYNTH_GRADE)')
+endif
+SYNTH_SDC := flow/func$(SYNTH_GRADE_SUFFIX).sdc
+
+SYNTH_DIR := build/synth$(SYNTH_GRADE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/sundog_ebc.v
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl flow/func.sdc $(sort $(wildcard flow/sdc/*.tcl))
+# A grade's mode file sources flow/func.sdc, so both are inputs
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl $(sort flow/func.sdc $(SYNTH_SDC)) \
+    $(sort $(wildcard flow/sdc/*.tcl))
 
 .PHONY: synth synth-timing equiv tools-always
 
@@ -42,7 +57,8 @@ $(SYNTH_DIR)/inputs.sha256: tools-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
 
 # Base netlist of the layout. Release 1.3 is a metal-only revision of release 1.2: its layout stages
@@ -65,14 +81,15 @@ $(BASE_SYNTH_DIR)/inputs.sha256: tools-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "base synthesis inputs changed"; fi
 
 $(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha256
-	SYNTH_OUT=$(BASE_SYNTH_DIR) SYNTH_BASE_DIR=$(BASE_RTL_DIR) $(SYNTH_TOOL) tools/synth.tcl > $(BASE_SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_OUT=$(BASE_SYNTH_DIR) SYNTH_BASE_DIR=$(BASE_RTL_DIR) SYNTH_SDC=flow/func.sdc $(SYNTH_TOOL) tools/synth.tcl > $(BASE_SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(BASE_SYNTH_DIR)/synth.log; exit 1)
 	@grep -E '^Note: \[FLOW-04[0-6]\]' $(BASE_SYNTH_DIR)/synth.log || true
 
-# OpenSTA on the synthesized netlist, every mode
+# OpenSTA on the synthesized netlist, every mode, with the constraints of SYNTH_GRADE
 synth-timing: $(SYNTH_NETLIST)
 	for mode in func shift capture; do \
-	    MODE=$$mode $(STA) -no_splash -exit tools/synth_timing.tcl > $(SYNTH_DIR)/sta_$$mode.log 2>&1 || exit 1; \
+	    MODE=$$mode SYNTH_OUT=$(SYNTH_DIR) SYNTH_GRADE=$(SYNTH_GRADE) $(STA) -no_splash -exit tools/synth_timing.tcl \
+	        > $(SYNTH_DIR)/sta_$$mode.log 2>&1 || exit 1; \
 	done
 	@grep -H . $(SYNTH_DIR)/timing_*/wns.txt
 
