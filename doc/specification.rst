@@ -376,6 +376,8 @@ The change is built from the logic that each counter already has and from the ce
 
 Each sticky group is one ``ebc_clkgate_scan`` and two flops, the register part of one spare-cell island. These two groups of 2 bits are gated although section 11.3 leaves groups under 4 bits ungated: a flop without a hold multiplexer is what an island holds.
 
+Release 2.0 takes each all-ones detect from a flop of the counter's group instead of the 32-input AND. ``edge_top`` loads with ``edge_count``: 1 when the counter goes from ``0xFFFFFFFE`` to ``0xFFFFFFFF``, 0 on the clearing write and on every other load. It therefore equals ``&edge_count`` after every clock edge; likewise ``late_top``, ``xout_top`` and ``xdrop_top``. The counter gate enables and ``stop_set`` read the flop, not the 32 counter bits.
+
 10. Resets
 ----------
 

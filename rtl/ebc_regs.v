@@ -183,17 +183,17 @@ module ebc_regs #(
 
     // Change C-1: a counter at all ones masks its event term, so it stops there; an event
     // at all ones sets the counter's STOPPED bit, and the counter's clearing write clears it.
-    wire edge_top;
-    wire late_top;
-    wire xout_top;
-    wire xdrop_top;
+    // The all-ones detect of each counter is a flop of the counter's own group: it loads with
+    // the counter, 1 when the counter goes from 0xFFFFFFFE to 0xFFFFFFFF, 0 on the clearing
+    // write and on every other load, so it equals &count after every edge. The gate enables and
+    // the STOPPED bits take the flop, not the counter's 32-bit detect.
+    reg  edge_top;
+    reg  late_top;
+    reg  xout_top;
+    reg  xdrop_top;
     wire [3:0] stop_set;
     wire [3:0] stop_clr;
 
-    assign edge_top = &edge_count;
-    assign late_top = &late_count;
-    assign xout_top = &xout_count;
-    assign xdrop_top = &xdrop_count;
     assign stop_set = {evt_xdrop & xdrop_top, evt_xout & xout_top, evt_late & late_top, evt_edge & edge_top};
     assign stop_clr = {write_ok & sel_xdrop, write_ok & sel_xout, write_ok & sel_late, write_ok & sel_edge};
 
@@ -403,44 +403,58 @@ module ebc_regs #(
         end
     end
 
-    // counters: a write clears and wins over a count in the same cycle
+    // counters: a write clears and wins over a count in the same cycle. The clock of a counter
+    // at all ones runs only on its clearing write or in reset, so its detect flop holds 1 until
+    // then.
     always @(posedge edge_clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_count <= 32'd0;
+            edge_top <= 1'b0;
         end else if (write_ok && sel_edge) begin
             edge_count <= 32'd0;
+            edge_top <= 1'b0;
         end else begin
             edge_count <= edge_count + 32'd1;
+            edge_top <= (edge_count == 32'hffff_fffe);
         end
     end
 
     always @(posedge late_clk or negedge rst_n) begin
         if (!rst_n) begin
             late_count <= 32'd0;
+            late_top <= 1'b0;
         end else if (write_ok && sel_late) begin
             late_count <= 32'd0;
+            late_top <= 1'b0;
         end else begin
             late_count <= late_count + 32'd1;
+            late_top <= (late_count == 32'hffff_fffe);
         end
     end
 
     always @(posedge xout_clk or negedge rst_n) begin
         if (!rst_n) begin
             xout_count <= 32'd0;
+            xout_top <= 1'b0;
         end else if (write_ok && sel_xout) begin
             xout_count <= 32'd0;
+            xout_top <= 1'b0;
         end else begin
             xout_count <= xout_count + 32'd1;
+            xout_top <= (xout_count == 32'hffff_fffe);
         end
     end
 
     always @(posedge xdrop_clk or negedge rst_n) begin
         if (!rst_n) begin
             xdrop_count <= 32'd0;
+            xdrop_top <= 1'b0;
         end else if (write_ok && sel_xdrop) begin
             xdrop_count <= 32'd0;
+            xdrop_top <= 1'b0;
         end else begin
             xdrop_count <= xdrop_count + 32'd1;
+            xdrop_top <= (xdrop_count == 32'hffff_fffe);
         end
     end
 

@@ -6,7 +6,9 @@
 // deposited near its top value by force and release, events on the evt_* strobes, the counters
 // and STATUS.STOPPED read back over the crossing against a bench reference; each counter alone,
 // every pair, all four, and the clearing write in the cycle of an event, of its own counter and
-// of another.
+// of another; the clearing write in the cycle of the event that takes the counter from
+// 0xFFFFFFFE to the top, and in the cycle of an event at a top reached by an event, each
+// followed by events that must count from 0.
 // The APB side is modelled as ebc_apb drives it: address, data and direction change in the
 // first access-phase cycle with the request low, the request rises one or more clk_apb cycles
 // later and falls on the synchronized acknowledge. The next access may change them while the
@@ -371,14 +373,40 @@ module regs_tb;
         end
     endtask
 
-    // deposit: force and release between clock edges; the register keeps the value until it loads
+    // deposit: force and release between clock edges; the register keeps the value until it loads.
+    // The counter's all-ones detect (*_top) is deposited with it, as the counter's group holds it,
+    // so the group's state is one the counter can reach by counting.
     task automatic deposit(input integer i, input [31:0] value);
         @(negedge clk);
         case (i)
-            0: begin force u_dut.edge_count = value; #0.5; release u_dut.edge_count; end
-            1: begin force u_dut.late_count = value; #0.5; release u_dut.late_count; end
-            2: begin force u_dut.xout_count = value; #0.5; release u_dut.xout_count; end
-            default: begin force u_dut.xdrop_count = value; #0.5; release u_dut.xdrop_count; end
+            0: begin
+                force u_dut.edge_count = value;
+                force u_dut.edge_top = (value == TOP);
+                #0.5;
+                release u_dut.edge_count;
+                release u_dut.edge_top;
+            end
+            1: begin
+                force u_dut.late_count = value;
+                force u_dut.late_top = (value == TOP);
+                #0.5;
+                release u_dut.late_count;
+                release u_dut.late_top;
+            end
+            2: begin
+                force u_dut.xout_count = value;
+                force u_dut.xout_top = (value == TOP);
+                #0.5;
+                release u_dut.xout_count;
+                release u_dut.xout_top;
+            end
+            default: begin
+                force u_dut.xdrop_count = value;
+                force u_dut.xdrop_top = (value == TOP);
+                #0.5;
+                release u_dut.xdrop_count;
+                release u_dut.xdrop_top;
+            end
         endcase
         ref_count[i] = value;
     endtask
@@ -535,6 +563,26 @@ module regs_tb;
                     c1_check(what);
                 end
             end
+        end
+        // the top reached by an event, not a deposit: the clearing write in the cycle of the event
+        // that would take the counter from 0xFFFFFFFE to the top, and in the cycle of an event at
+        // the top; after each, two events must count from 0
+        for (i = 0; i < 4; i = i + 1) begin
+            what = $sformatf("%s at 0xFFFFFFFE, written in the cycle of its event", counter_name(i));
+            clear_all();
+            deposit(i, TOP - 32'd1);
+            clear_counter(i, 4'b0001 << i, what);
+            c1_check(what);
+            events(4'b0001 << i, 2);
+            c1_check({what, ", two events after"});
+            what = $sformatf("%s at the top by an event, written in the cycle of its event", counter_name(i));
+            deposit(i, TOP - 32'd1);
+            events(4'b0001 << i, 1);
+            c1_check({what, ", at the top"});
+            clear_counter(i, 4'b0001 << i, what);
+            c1_check(what);
+            events(4'b0001 << i, 2);
+            c1_check({what, ", two events after"});
         end
         clear_all();
         c1_check("end");
