@@ -38,23 +38,34 @@ module ebc_xdet (
     reg  [5:0]  group_index0 [0:3];
     reg  [3:0]  group_falling;
     reg  [1:0]  group_chan [0:3];
+
+    // Selection register, the divider's slot 0: one operand register a group of four slices,
+    // loaded with its lowest pending crossing, and the group picked, one-hot
+    reg  [3:0]  sel_group;
+    wire [63:0] sel_num;                 // group g at [16g+15:16g]
+    wire [63:0] sel_den;
+    wire [23:0] sel_index0;              // group g at [6g+5:6g]
+    wire [3:0]  sel_falling;
+    wire [7:0]  sel_chan;                // group g at [2g+1:2g]
     reg  [15:0] pick_num;
     reg  [15:0] pick_den;
     reg  [5:0]  pick_index0;
     reg         pick_falling;
     reg  [3:0]  pick_chan;
 
-    // divider pipeline, slot 0 holds the operands, slot s + 1 the result of stage s
+    // divider pipeline: the selection register is slot 0, slot s + 1 holds the result of stage s.
+    // Slots 1 to STAGES keep their places in the vectors, slot s at [16s+15:16s] (quotient and
+    // tag at [11s+10:11s]); slot 0 is the selection register below.
     // Each slot loads on a gated clock of its own, so the vectors have one driving block a slot.
     // The last slot's divisor and the quotient bits shifted out of it are not read.
-    reg  [STAGES:0]          div_valid;
-    reg  [16*(STAGES+1)-1:0] div_rem;
+    reg  [STAGES:0]              div_valid;  // div_valid[0]: the selection register holds a crossing
     /* verilator lint_off MULTIDRIVEN */
+    reg  [16*(STAGES+1)-1:16]    div_rem;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [16*(STAGES+1)-1:0] div_den;
-    reg  [11*(STAGES+1)-1:0] div_quotient;
+    reg  [16*(STAGES+1)-1:16]    div_den;
+    reg  [11*(STAGES+1)-1:11]    div_quotient;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [11*(STAGES+1)-1:0] div_tag;        // {chan, index0, falling}
+    reg  [11*(STAGES+1)-1:11]    div_tag;    // {chan, index0, falling}
     /* verilator lint_on MULTIDRIVEN */
     wire [16*STAGES-1:0]     stage_rem;
     wire [STAGES-1:0]        stage_bit;
@@ -114,7 +125,7 @@ module ebc_xdet (
 
     assign slice_take = xdet_enable ? pick : 16'd0;
 
-    // operands: first within each group, then across the groups
+    // operands of each group's lowest pending slice
     always @(*) begin
         for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
             group_num[g4] = 16'd0;
@@ -132,48 +143,114 @@ module ebc_xdet (
                 end
             end
         end
+    end
+
+    // Selection register. In the cycle in which the arbiter takes a crossing, each group with a
+    // pending slice loads that group's operands, and sel_group the group picked; in the next
+    // cycle stage 0 reads the picked group's register. The slices' operands are taken in the
+    // cycle of the take, as slot 0 took them before, so a newer crossing of the taken slice in
+    // that cycle does not reach this division. The path from the slices' pending flags across
+    // the north band ends at sel_group and the takes; the operand multiplexers stay within a
+    // group of four neighbouring slices.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sel_group <= 4'd0;
+        end else begin
+            sel_group <= xdet_enable ? group_pick : 4'd0;
+        end
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_group
+            wire        group_load;
+            wire        group_clk;
+            reg  [15:0] group_sel_num;
+            reg  [15:0] group_sel_den;
+            reg  [5:0]  group_sel_index0;
+            reg         group_sel_falling;
+            reg  [1:0]  group_sel_chan;
+
+            // a group's register is read only in the cycle after sel_group picks it, which
+            // needs a pending slice of the group in the cycle of the load
+            assign group_load = xdet_enable & group_any[g];
+
+            ebc_clkgate_scan u_sel_gate (
+                .clk(clk),
+                .enable(group_load),
+                .clk_gated(group_clk)
+            );
+
+            always @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    group_sel_num <= 16'd0;
+                    group_sel_den <= 16'd0;
+                    group_sel_index0 <= 6'd0;
+                    group_sel_falling <= 1'b0;
+                    group_sel_chan <= 2'd0;
+                end else begin
+                    group_sel_num <= group_num[g];
+                    group_sel_den <= group_den[g];
+                    group_sel_index0 <= group_index0[g];
+                    group_sel_falling <= group_falling[g];
+                    group_sel_chan <= group_chan[g];
+                end
+            end
+
+            assign sel_num[16*g +: 16] = group_sel_num;
+            assign sel_den[16*g +: 16] = group_sel_den;
+            assign sel_index0[6*g +: 6] = group_sel_index0;
+            assign sel_falling[g] = group_sel_falling;
+            assign sel_chan[2*g +: 2] = group_sel_chan;
+        end
+    endgenerate
+
+    // operands of the picked group
+    always @(*) begin
         pick_num = 16'd0;
         pick_den = 16'd0;
         pick_index0 = 6'd0;
         pick_falling = 1'b0;
         pick_chan = 4'd0;
         for (g4 = 0; g4 < 4; g4 = g4 + 1) begin
-            if (group_pick[g4]) begin
-                pick_num = pick_num | group_num[g4];
-                pick_den = pick_den | group_den[g4];
-                pick_index0 = pick_index0 | group_index0[g4];
-                pick_falling = pick_falling | group_falling[g4];
-                pick_chan = pick_chan | {g4[1:0], group_chan[g4]};
+            if (sel_group[g4]) begin
+                pick_num = pick_num | sel_num[16*g4 +: 16];
+                pick_den = pick_den | sel_den[16*g4 +: 16];
+                pick_index0 = pick_index0 | sel_index0[6*g4 +: 6];
+                pick_falling = pick_falling | sel_falling[g4];
+                pick_chan = pick_chan | {g4[1:0], sel_chan[2*g4 +: 2]};
             end
         end
     end
 
-    // divider stages: trial = remainder (stage 0) or twice the remainder
-    genvar g;
+    // Divider stages: trial = remainder (stage 0) or twice the remainder.
+    // Stage 0 divides the operands of the selection register, for which 1 <= num <= den (the
+    // specification, section 7.2): its bit is num = den, and its remainder num, or 0 when the
+    // bit is 1, as the restoring step gives for those operands.
     generate
         for (g = 0; g < STAGES; g = g + 1) begin : gen_stage
-            wire [15:0] rem_in;
-            wire [15:0] den_in;
-            wire [16:0] trial;
-            wire [15:0] difference;
-
-            assign rem_in = div_rem[16*g +: 16];
-            assign den_in = div_den[16*g +: 16];
-
             if (g == 0) begin : gen_integer
-                assign trial = {1'b0, rem_in};
+                assign stage_bit[0] = (pick_num == pick_den);
+                assign stage_rem[15:0] = stage_bit[0] ? 16'd0 : pick_num;
             end else begin : gen_fraction
-                assign trial = {rem_in, 1'b0};
-            end
+                wire [15:0] rem_in;
+                wire [15:0] den_in;
+                wire [16:0] trial;
+                wire [15:0] difference;
 
-            // the new remainder is below den_in, so 16 bits of the difference are exact
-            assign stage_bit[g] = (trial >= {1'b0, den_in});
-            assign difference = trial[15:0] - den_in;
-            assign stage_rem[16*g +: 16] = stage_bit[g] ? difference : trial[15:0];
+                assign rem_in = div_rem[16*g +: 16];
+                assign den_in = div_den[16*g +: 16];
+                assign trial = {rem_in, 1'b0};
+
+                // the new remainder is below den_in, so 16 bits of the difference are exact
+                assign stage_bit[g] = (trial >= {1'b0, den_in});
+                assign difference = trial[15:0] - den_in;
+                assign stage_rem[16*g +: 16] = stage_bit[g] ? difference : trial[15:0];
+            end
         end
     endgenerate
 
-    // valid of each slot, on the core clock
+    // valid of the selection register and of each slot, on the core clock
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             div_valid <= {(STAGES+1){1'b0}};
@@ -185,32 +262,30 @@ module ebc_xdet (
         end
     end
 
-    // Slots on gated clocks: slot 0 loads on a taken crossing, slot s + 1 on div_valid[s].
-    // A slot is read only by the next slot or event_data, which load only on its valid.
+    // Slots on gated clocks: slot s loads on div_valid[s - 1]. A slot is read only by the next
+    // slot or event_data, which load only on its valid.
     generate
-        for (g = 0; g <= STAGES; g = g + 1) begin : gen_slot
+        for (g = 1; g <= STAGES; g = g + 1) begin : gen_slot
             wire slot_load;
             wire slot_clk;
 
-            if (g == 0) begin : gen_operands
-                assign slot_load = xdet_enable & (slice_pending != 16'd0);
+            assign slot_load = div_valid[g-1];
 
+            if (g == 1) begin : gen_first
                 always @(posedge slot_clk or negedge rst_n) begin
                     if (!rst_n) begin
-                        div_rem[15:0] <= 16'd0;
-                        div_den[15:0] <= 16'd0;
-                        div_quotient[10:0] <= 11'd0;
-                        div_tag[10:0] <= 11'd0;
+                        div_rem[31:16] <= 16'd0;
+                        div_den[31:16] <= 16'd0;
+                        div_quotient[21:11] <= 11'd0;
+                        div_tag[21:11] <= 11'd0;
                     end else begin
-                        div_rem[15:0] <= pick_num;
-                        div_den[15:0] <= pick_den;
-                        div_quotient[10:0] <= 11'd0;
-                        div_tag[10:0] <= {pick_chan, pick_index0, pick_falling};
+                        div_rem[31:16] <= stage_rem[15:0];
+                        div_den[31:16] <= pick_den;
+                        div_quotient[21:11] <= {10'd0, stage_bit[0]};
+                        div_tag[21:11] <= {pick_chan, pick_index0, pick_falling};
                     end
                 end
-            end else begin : gen_result
-                assign slot_load = div_valid[g-1];
-
+            end else begin : gen_next
                 always @(posedge slot_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         div_rem[16*g +: 16] <= 16'd0;

@@ -6,7 +6,8 @@
 # Run from the repository root:
 #   SYNTH_OUT=build/synth_160 SYNTH_GRADE=160 GROUPS_OUT=FILE sta -no_splash -exit runs/timing_160/synth_groups.tcl
 # A group whose start or end pattern matches nothing stops the run with an error. GROUPS_SKIP names
-# groups to leave out (release 1.2's netlist has no STOPPED bits); the report's header lists them.
+# groups to leave out (release 1.2's netlist has no STOPPED bits, release 1.3's no selection
+# register); the report's header lists them.
 
 set top sundog_ebc
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,6 +47,7 @@ foreach net [get_nets *] {
 
 # Groups: name, start register patterns, end pin patterns. regs_detect: from the C-1 counters and
 # their all-ones detect flops to the counters' gate enables and the STOPPED bits and gates.
+# xdet_select: from the selection register of release 2.0's ebc_xdet through stage 0 to slot 1.
 set groups {
     regs_detect
         {u_regs.edge_count* u_regs.late_count* u_regs.xout_count* u_regs.xdrop_count* u_regs.*_top*}
@@ -71,6 +73,9 @@ set groups {
     slices_to_xdet
         {*u_slice.pending*}
         {u_xdet.*/D}
+    xdet_select
+        {u_xdet.gen_group* u_xdet.sel_group*}
+        {u_xdet.div_*/D}
     slices_take
         {*u_slice.pending* u_xdet.*}
         {*u_slice.pending*/D}

@@ -103,16 +103,17 @@ module ebc_power_duty (
     ebc_power_count #("drain.frame_bus_samples", 0) u_frame_bus_samples (clk, count,
         u_engine.u_drain.out_strobe);
 
-    // ebc_xdet: divider slot 0 takes the operands, slot s + 1 the result of stage s
+    // ebc_xdet: the selection register (slot 0) takes each group's operands, slot s + 1 the
+    // result of stage s
     genvar s;
     generate
-        for (s = 0; s < 12; s = s + 1) begin : gen_div_duty
+        for (s = 0; s < 4; s = s + 1) begin : gen_sel_duty
+            ebc_power_count #("xdet.sel", s) u_sel (clk, count,
+                u_xdet.xdet_enable & u_xdet.group_any[s]);
+        end
+        for (s = 1; s < 12; s = s + 1) begin : gen_div_duty
             wire slot_en;
-            if (s == 0) begin : gen_first
-                assign slot_en = u_xdet.xdet_enable & (u_xdet.slice_pending != 16'd0);
-            end else begin : gen_next
-                assign slot_en = u_xdet.div_valid[s - 1];
-            end
+            assign slot_en = u_xdet.div_valid[s - 1];
             ebc_power_count #("xdet.div_rem", s) u_rem (clk, count, slot_en);
             ebc_power_count #("xdet.div_den", s) u_den (clk, count, slot_en);
             ebc_power_count #("xdet.div_quotient", s) u_quotient (clk, count, slot_en);

@@ -1,5 +1,8 @@
 // Unit bench of ebc_xdet with 16 ebc_chslice: events and quotients against a bench reference,
-// THRESH writes over the broadcast bus, and the output samples from the drain's group bus
+// THRESH writes over the broadcast bus, and the output samples from the drain's group bus.
+// Frames 16 cycles apart with every channel crossing make the detector take channel 15's
+// crossing in the cycle in which its next crossing arrives (the interface specification,
+// section 7): both must be divided, each with its own operands.
 `timescale 1ns/1ps
 
 module xdet_tb;
@@ -66,6 +69,14 @@ module xdet_tb;
                 .index0(slice_index0[6*g +: 6]),
                 .falling(slice_falling[g])
             );
+        end
+    endgenerate
+
+    // slices that load a new crossing in this cycle
+    wire [15:0] frame_crossings;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : gen_crossing
+            assign frame_crossings[g] = gen_slice[g].u_slice.crossing_load;
         end
     endgenerate
 
@@ -184,12 +195,19 @@ module xdet_tb;
 
     // compare every written or dropped event with the reference, in order
     integer run_start = -1;
+    // takes in the cycle of a newer crossing of the same slice
+    integer take_meets_crossing = 0;
     integer run_length = 0;
     integer longest_run = 0;
     integer cycle = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        for (int t = 0; t < 16; t = t + 1) begin
+            if (slice_take[t] && slice_pending[t] && frame_crossings[t]) begin
+                take_meets_crossing = take_meets_crossing + 1;
+            end
+        end
         if (evt_written || evt_dropped) begin
             if (checked >= expected) begin
                 $display("ERROR event: unexpected %h", wr_data);
@@ -470,6 +488,14 @@ module xdet_tb;
             send_frame(crossing_frame(side), 16 + ($urandom % 8), (f % 23 == 11));
         end
 
+        // frames 16 cycles apart (the least spacing, interface section 3.4), every channel
+        // crossing on each: channel 15 is taken in the cycle of its next crossing
+        for (f = 0; f < 40; f = f + 1) begin
+            side = ~side;
+            send_frame(crossing_frame(side), 14, 1'b0);
+        end
+        repeat (40) @(negedge clk);
+
         // XDET_ENABLE low three cycles after a frame drops its crossings
         side = ~side;
         events_before = expected;
@@ -491,12 +517,17 @@ module xdet_tb;
 
         $display("xdet_tb: %0d events checked, %0d written, %0d dropped, %0d with q = 1024 (%0d at the threshold), %0d with q = 1, longest run %0d",
                  checked, written, dropped, q1024, q1024_at_threshold, q1, longest_run);
+        $display("xdet_tb: %0d takes in the cycle of a newer crossing of the same slice", take_meets_crossing);
         if (checked != expected) begin
             $display("ERROR events: %0d seen, %0d expected", checked, expected);
             errors = errors + 1;
         end
         if (longest_run < 16) begin
             $display("ERROR throughput: longest run of consecutive events %0d, expected 16", longest_run);
+            errors = errors + 1;
+        end
+        if (take_meets_crossing == 0) begin
+            $display("ERROR coverage: no take in the cycle of a newer crossing of the same slice");
             errors = errors + 1;
         end
         if (q1024_at_threshold == 0 || q1 == 0) begin
