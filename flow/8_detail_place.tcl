@@ -42,8 +42,12 @@ foreach inst [$block getInsts] {
     }
 }
 set gate_master [[ord::get_db] findMaster $group_clock_gate]
-set gate_copies 0
-foreach gate $group_gates {
+
+# Shares a gate's flops out among the gate and new copies by location, each copy among its flops;
+# new copies are named after the gate with the tag and a number. Returns the number of copies added.
+proc split_gate {gate tag} {
+    global gate_fanout gate_span gate_master
+    set block [ord::get_db_block]
     set gated_net [[$gate findITerm GCLK] getNet]
     set points {}
     foreach iterm [$gated_net getITerms] {
@@ -53,8 +57,12 @@ foreach gate $group_gates {
         lassign [$iterm getAvgXY] ok px py
         lappend points [list $iterm $px $py]
     }
+    if {![llength $points]} {
+        return 0
+    }
     set clusters [split_by_location $points $gate_fanout [to_dbu $gate_span]]
     set index 0
+    set added 0
     foreach cluster $clusters {
         set sx 0.0
         set sy 0.0
@@ -67,12 +75,12 @@ foreach gate $group_gates {
         if {$index == 0} {
             set copy $gate
         } else {
-            set name "[$gate getName]_copy$index"
+            set name "[$gate getName]_$tag$index"
             set copy [odb::dbInst_create $block $gate_master $name]
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_$tag$index"]
             [$copy findITerm GCLK] connect $net
             foreach point $cluster {
                 set iterm [lindex $point 0]
@@ -83,12 +91,18 @@ foreach gate $group_gates {
             if {$group ne "NULL"} {
                 $group addInst $copy
             }
-            incr gate_copies
+            incr added
         }
         $copy setLocation $cx $cy
         $copy setPlacementStatus PLACED
         incr index
     }
+    return $added
+}
+
+set gate_copies 0
+foreach gate $group_gates {
+    incr gate_copies [split_gate $gate copy]
 }
 puts "clock gates: [llength $group_gates] in the netlist, $gate_copies copies added, at most $gate_fanout flops a gate within $gate_span um"
 
@@ -339,6 +353,18 @@ improve_placement
 foreach inst $held_gates {
     $inst setPlacementStatus PLACED
 }
+# improve_placement moves flops away from their fixed gates: on the first layout of release 2.0 a
+# u_xdet gate copy stood 418 um from one of its flops (sign-off clock slew 222 ps at the typical
+# corner). Each gate goes back among its flops, and one whose flops now span more than gate_span is
+# split again; the legalizer then takes the gates to free sites.
+set regathered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_clock_gate && ![string match "${spare_prefix}*" [$inst getName]]} {
+        incr regathered [split_gate $inst split]
+    }
+}
+puts "clock gates after improve_placement: each among its flops again, $regathered more copies"
+detailed_placement -max_displacement $max_displacement
 connect_supplies
 
 # Legality is a stage result: check_placement stops the flow on any violation

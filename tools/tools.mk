@@ -26,20 +26,22 @@ else
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 
-# Grade of synthesis and of its timing report: 142.9 (clk_core at 6.998 ns, flow/<mode>.sdc, results
-# in build/synth) or 160 (clk_core at 6.25 ns, flow/<mode>_160.sdc, results in build/synth_160).
+# Grade of synthesis and of its timing report: 160 (clk_core at 6.25 ns, flow/<mode>_160.sdc, results
+# in build/synth), the grade that the layout closes and the netlist that it is built from; or 142.9
+# (clk_core at 6.998 ns, flow/<mode>.sdc, results in build/synth_142.9), for comparison.
 # SYNTH_SDC, the constraints that synthesis reads, is the grade's func file.
-SYNTH_GRADE ?= 142.9
-ifeq ($(SYNTH_GRADE),142.9)
-SYNTH_GRADE_SUFFIX :=
-else ifeq ($(SYNTH_GRADE),160)
+SYNTH_GRADE ?= 160
+ifeq ($(SYNTH_GRADE),160)
 SYNTH_GRADE_SUFFIX := _160
+SYNTH_DIR := build/synth
+else ifeq ($(SYNTH_GRADE),142.9)
+SYNTH_GRADE_SUFFIX :=
+SYNTH_DIR := build/synth_142.9
 else
-$(error SYNTH_GRADE is 142.9 or 160, not '$(SYNTH_GRADE)')
+$(error SYNTH_GRADE is 160 or 142.9, not '$(SYNTH_GRADE)')
 endif
 SYNTH_SDC := flow/func$(SYNTH_GRADE_SUFFIX).sdc
 
-SYNTH_DIR := build/synth$(SYNTH_GRADE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/sundog_ebc.v
 # A grade's mode file sources flow/func.sdc, so both are inputs
 SYNTH_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl $(sort flow/func.sdc $(SYNTH_SDC)) \
