@@ -111,6 +111,28 @@ proc nearest_movable_inst {net x y} {
     return $best
 }
 
+# The movable standard cell nearest a point, of any net: for a ring on a net whose cells are all
+# fixed (a spare island's tie net), the neighbour moves instead and the net is routed again
+proc nearest_movable_neighbour {x y} {
+    set best ""
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs([to_um $ix] - $x) + abs([to_um $iy] - $y)}]
+        if {$distance > 20.0} {
+            continue
+        }
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc inst_locations {} {
     set locations [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -147,7 +169,10 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
             lassign $ring name x y
             set inst [nearest_movable_inst [$block findNet $name] $x $y]
             if {$inst eq ""} {
-                error "ring on $name: no movable cell on the net"
+                set inst [nearest_movable_neighbour $x $y]
+            }
+            if {$inst eq ""} {
+                error "ring on $name: no movable cell on the net or within 20 um"
             }
             lassign [$inst getLocation] ix iy
             $inst setLocation [expr {$ix + 2 * int(round($site_width * [$block getDbUnitsPerMicron]))}] $iy
