@@ -146,6 +146,7 @@ FORCE:
 -include flow/correlate.mk
 -include tests/c1/c1_test.mk
 -include flow/base_layers.mk
+-include tests/traces/traces.mk
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck_placed.mk

@@ -4,7 +4,7 @@
 Usage: compare_traces.py RUN REF_PREFIX TEST_PREFIX [--label=NAME] [--no-frames] [--no-words]
 
 REF_PREFIX and TEST_PREFIX name the trace files that tests/traces/trace_probe.sv wrote
-(PREFIX.core, .lnk_o, .apb, .lnk_i, .scan). The pass rule (tests/traces/README.rst):
+(PREFIX.core, .lnk_o, .apb, .lnk_i, .scan). The pass rule ("Port-trace comparison", section "Pass rule"):
 the clk_core trace equal edge for edge, and the lnk_o words equal in order. The APB,
 lnk_i_ready and tst_so traces are compared and reported, outside the pass rule.
 --no-frames and --no-words name a run that is known to have no smp_o frame or no lnk_o
@@ -169,6 +169,31 @@ def describe_fields(names, ref_value, test_value):
                      for name, ref, test in zip(names, ref_value, test_value) if ref != test)
 
 
+def removed_words(longer, shorter):
+    """Number of words of longer that shorter lacks when shorter is longer with words removed and the
+    rest in order; None otherwise."""
+    position = 0
+    for word in longer:
+        if position < len(shorter) and shorter[position] == word:
+            position += 1
+    if position == len(shorter):
+        return len(longer) - len(shorter)
+    return None
+
+
+def word_difference(ref_words, test_words):
+    """What kind of difference two unequal word lists show, for the report only."""
+    if sorted(ref_words) == sorted(test_words):
+        return "the same words in another order"
+    missing = removed_words(ref_words, test_words)
+    if missing is not None:
+        return f"the test's words are the reference's with {missing} removed, the rest in order"
+    extra = removed_words(test_words, ref_words)
+    if extra is not None:
+        return f"the test's words are the reference's with {extra} added, the rest in order"
+    return "words changed or reordered"
+
+
 def decode(word):
     step = (word >> 16) & 0xFFF
     if step >= 0x800:
@@ -242,14 +267,16 @@ def main():
     if first is not None:
         failed = True
         print(f"{run}: lnk_o DIFFERS at word {first + 1}: ref {decode(ref_words[first])} "
-              f"test {decode(test_words[first])}; words ref {len(ref_words)} test {len(test_words)}")
+              f"test {decode(test_words[first])}; words ref {len(ref_words)} test {len(test_words)}; "
+              f"{word_difference(ref_words, test_words)}")
     elif len(ref_words) != len(test_words):
         failed = True
         shorter = min(len(ref_words), len(test_words))
         longer = ref_words if len(ref_words) > len(test_words) else test_words
         side = "ref" if len(ref_words) > len(test_words) else "test"
         print(f"{run}: lnk_o DIFFERS at word {shorter + 1}: words ref {len(ref_words)} test {len(test_words)}; "
-              f"the first {shorter} equal, {side} word {shorter + 1} is {decode(longer[shorter])}")
+              f"the first {shorter} equal, {side} word {shorter + 1} is {decode(longer[shorter])}; "
+              f"{word_difference(ref_words, test_words)}")
     else:
         print(f"{run}: lnk_o equal in order, {len(ref_words)} words")
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Writes the RTL copies on which the port-trace comparison must fail, or for lnk_o_late pass the
-# lnk_o rule (tests/traces/README.rst, section "Bad inputs").
+# lnk_o rule ("Port-trace comparison", section "Bad inputs").
 # Usage: tests/traces/make_bad_copies.sh [OUT_DIR]   (default build/traces/bad)
 # Each copy is OUT_DIR/NAME: every file of rtl/, with one edit by sed. The script fails when an
 # edit does not change its file exactly where it should.
@@ -12,6 +12,7 @@
 #                   lowest, so events of one frame leave in another order
 #   xout_drop       ebc_xdet.v: the first event after each core-domain reset is not written to
 #                   u_qout (XOUT_COUNT still counts it)
+#   syntax_error    ebc_link_tx.v: a line that is not Verilog after endmodule, so the build fails
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -66,6 +67,10 @@ new_copy xout_drop
 edit xout_drop ebc_xdet.v "reg         first_written;" \
     's/^\(    \)assign wr_en = event_valid & wr_room;$/\1reg         first_written;\n\n\1always @(posedge clk or negedge rst_n) begin\n\1\1if (!rst_n) first_written <= 1'"'"'b0;\n\1\1else if (event_valid \& wr_room) first_written <= 1'"'"'b1;\n\1end\n\n\1assign wr_en = event_valid \& wr_room \& first_written;/'
 
-for name in smp_valid_late frame_late lnk_o_late xout_swap xout_drop; do
+new_copy syntax_error
+edit syntax_error ebc_link_tx.v "this line is not Verilog" \
+    's/^endmodule$/endmodule\nthis line is not Verilog/'
+
+for name in smp_valid_late frame_late lnk_o_late xout_swap xout_drop syntax_error; do
     echo "$name: $(diff rtl "$out/$name" | grep -c '^[<>]') lines differ from rtl/"
 done

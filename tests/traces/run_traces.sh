@@ -1,6 +1,6 @@
 #!/bin/bash
 # Port-trace comparison of two RTL versions over every run of the locked bench
-# (tests/traces/README.rst).
+# ("Port-trace comparison", section "Use").
 # Usage: [REF_RTL_DIR=DIR] [RTL_DIR=DIR] [TRACES_OUT=DIR] [TRACE_DEFINES=...] tests/traces/run_traces.sh [RUN[:SEED] ...]
 #   REF_RTL_DIR  reference RTL: its files replace the same-named files of rtl/ (default rtl/release_1.3)
 #   RTL_DIR      RTL under test, a folder of every RTL file (default rtl)
@@ -16,7 +16,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # Runs known to have no lnk_o word, and no smp_o frame, on release 1.3's RTL
-# (tests/traces/README.rst, table of trace sizes); every other run must have some.
+# ("Port-trace comparison", section "Figures"); every other run must have some.
 NO_WORDS_RUNS="close window fullqueue apb corestop reset saturation shift"
 NO_FRAMES_RUNS=""
 
@@ -82,12 +82,14 @@ start=$(date +%s)
 for side in ref test; do
     tests/traces/build_probe_bench.sh "$out/$side.files" "$obj_root" $defines > "$out/$side.build" 2>&1
     status=$?
-    cat "$out/$side.build" | head -n -1
     if [ $status -ne 0 ]; then
+        cat "$out/$side.build"
         echo "ERROR: build of the $side RTL failed"
         echo "PORT TRACES FAIL"
         exit 1
     fi
+    # The last line is the binary's path
+    head -n -1 "$out/$side.build"
     tail -n 1 "$out/$side.build" > "$out/$side.binary"
 done
 

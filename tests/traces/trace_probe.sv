@@ -1,4 +1,4 @@
-// Port-trace probe of sundog_ebc (tests/traces/README.rst).
+// Port-trace probe of sundog_ebc ("Port-trace comparison", section "What is recorded").
 // Bound into the block, so the locked bench runs unchanged. Writes five trace files,
 // named by +trace_prefix=PATH: PATH.core, PATH.lnk_o, PATH.apb, PATH.lnk_i and PATH.scan.
 //
