@@ -82,6 +82,8 @@ if [ $status -ne 0 ] || [ ! -x "$binary" ]; then
     exit 1
 fi
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
+# Keep the binary and the logs: the generated C++ and its objects take about 160 MB a build
+rm -f "$obj"/*.o "$obj"/*.a "$obj"/*.d "$obj"/*.cpp "$obj"/*.h
 touch "$obj/build.done"
 printf "build %s: %.1f s (%s RTL files of %s)\n" "$key" "$seconds" "$(wc -l < "$list")" "$list"
 echo "$binary"

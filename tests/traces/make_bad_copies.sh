@@ -13,6 +13,9 @@
 #   xout_drop       ebc_xdet.v: the first event after each core-domain reset is not written to
 #                   u_qout (XOUT_COUNT still counts it)
 #   syntax_error    ebc_link_tx.v: a line that is not Verilog after endmodule, so the build fails
+#   xdet_late       ebc_xdet.v: the arbiter's pick and operands are registered before the divider,
+#                   so each division starts and ends one clk_core cycle later; a trial of a timing
+#                   change of the kind planned for u_xdet, not a bad input (run by hand)
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -71,6 +74,41 @@ new_copy syntax_error
 edit syntax_error ebc_link_tx.v "this line is not Verilog" \
     's/^endmodule$/endmodule\nthis line is not Verilog/'
 
-for name in smp_valid_late frame_late lnk_o_late xout_swap xout_drop syntax_error; do
+new_copy xdet_late
+# The registered pick, inserted after the arbiter's slice_take
+cat > "$out/xdet_late_pick.v" <<'VERILOG'
+
+    // registered pick: the divider takes the operands one cycle after the arbiter picks them
+    reg         pre_valid;
+    reg  [15:0] pre_num;
+    reg  [15:0] pre_den;
+    reg  [10:0] pre_tag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pre_valid <= 1'b0;
+            pre_num <= 16'd0;
+            pre_den <= 16'd0;
+            pre_tag <= 11'd0;
+        end else begin
+            pre_valid <= xdet_enable & (slice_pending != 16'd0);
+            pre_num <= pick_num;
+            pre_den <= pick_den;
+            pre_tag <= {pick_chan, pick_index0, pick_falling};
+        end
+    end
+VERILOG
+edit xdet_late ebc_xdet.v "reg  [10:0] pre_tag;" \
+    "/^    assign slice_take = xdet_enable ? pick : 16'd0;\$/r $out/xdet_late_pick.v"
+edit xdet_late ebc_xdet.v "div_valid[0] <= xdet_enable & pre_valid;" \
+    "s/div_valid\[0\] <= xdet_enable & (slice_pending != 16'd0);/div_valid[0] <= xdet_enable \& pre_valid;/"
+edit xdet_late ebc_xdet.v "assign slot_load = xdet_enable & pre_valid;" \
+    "s/assign slot_load = xdet_enable & (slice_pending != 16'd0);/assign slot_load = xdet_enable \& pre_valid;/"
+edit xdet_late ebc_xdet.v "div_rem[15:0] <= pre_num;" 's/div_rem\[15:0\] <= pick_num;/div_rem[15:0] <= pre_num;/'
+edit xdet_late ebc_xdet.v "div_den[15:0] <= pre_den;" 's/div_den\[15:0\] <= pick_den;/div_den[15:0] <= pre_den;/'
+edit xdet_late ebc_xdet.v "div_tag[10:0] <= pre_tag;" \
+    's/div_tag\[10:0\] <= {pick_chan, pick_index0, pick_falling};/div_tag[10:0] <= pre_tag;/'
+
+for name in smp_valid_late frame_late lnk_o_late xout_swap xout_drop syntax_error xdet_late; do
     echo "$name: $(diff rtl "$out/$name" | grep -c '^[<>]') lines differ from rtl/"
 done
