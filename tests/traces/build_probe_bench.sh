@@ -82,8 +82,9 @@ if [ $status -ne 0 ] || [ ! -x "$binary" ]; then
     exit 1
 fi
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
-# Keep the binary and the logs: the generated C++ and its objects take about 160 MB a build
-rm -f "$obj"/*.o "$obj"/*.a "$obj"/*.d "$obj"/*.cpp "$obj"/*.h
+# Keep the binary (about 2 MB) and the logs: the generated C++, its objects and precompiled
+# headers take about 160 MB a build
+rm -f "$obj"/*.o "$obj"/*.a "$obj"/*.d "$obj"/*.cpp "$obj"/*.h "$obj"/*.gch
 touch "$obj/build.done"
 printf "build %s: %.1f s (%s RTL files of %s)\n" "$key" "$seconds" "$(wc -l < "$list")" "$list"
 echo "$binary"

@@ -21,6 +21,16 @@ set -u
 cd "$(dirname "$0")/../.."
 
 out=${1:-build/traces/bad}
+# The folder is emptied, so it must lie under build/
+case "$out" in
+    *..*) out_ok=0 ;;
+    build/?*) out_ok=1 ;;
+    *) out_ok=0 ;;
+esac
+if [ $out_ok = 0 ]; then
+    echo "ERROR: $out is not a folder under build/"
+    exit 1
+fi
 rm -rf "$out"
 
 # new_copy NAME: OUT_DIR/NAME with the files of rtl/

@@ -10,7 +10,7 @@
 # Runs: the run list of tests/run_bench.sh unless RUN[:SEED] are given.
 # Exit 0 only when every run passes its bench on both RTLs and every trace compares equal under the
 # pass rule; exit 1 on a difference, a missing, incomplete or empty trace, a failed build or a failed
-# bench run; exit 2 when the reference or the RTL under test is missing.
+# bench run; exit 2 when the reference or the RTL under test is missing, or TRACES_OUT is not under build/.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -31,7 +31,16 @@ out=${TRACES_OUT:-build/traces/cmp_$(basename "$rtl_dir")}
 defines=${TRACE_DEFINES:-}
 obj_root=build/traces/obj
 
-# Inputs
+# Inputs. The output folder is emptied, so it must lie under build/
+case "$out" in
+    *..*) out_ok=0 ;;
+    build/?*) out_ok=1 ;;
+    *) out_ok=0 ;;
+esac
+if [ $out_ok = 0 ]; then
+    echo "ERROR: TRACES_OUT=$out is not a folder under build/"
+    exit 2
+fi
 if [ ! -d "$ref_dir" ]; then
     if [ -z "${REF_RTL_DIR:-}" ]; then
         echo "ERROR: no reference RTL: rtl/release_1.3 does not exist. Give REF_RTL_DIR, a folder whose files"
