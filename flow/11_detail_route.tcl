@@ -111,20 +111,17 @@ proc nearest_movable_inst {net x y} {
     return $best
 }
 
-# The movable standard cell nearest a point, of any net: for a ring on a net whose cells are all
-# fixed (a spare island's tie net), the neighbour moves instead and the net is routed again
-proc nearest_movable_neighbour {x y} {
+# The fixed standard cell of a net nearest a point, the net's driver last
+proc nearest_fixed_cell {net x y} {
     set best ""
     set best_distance 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} {
             continue
         }
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs([to_um $ix] - $x) + abs([to_um $iy] - $y)}]
-        if {$distance > 20.0} {
-            continue
-        }
+        lassign [$iterm getAvgXY] ok px py
+        set distance [expr {abs([to_um $px] - $x) + abs([to_um $py] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -169,10 +166,23 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
             lassign $ring name x y
             set inst [nearest_movable_inst [$block findNet $name] $x $y]
             if {$inst eq ""} {
-                set inst [nearest_movable_neighbour $x $y]
-            }
-            if {$inst eq ""} {
-                error "ring on $name: no movable cell on the net or within 20 um"
+                # A net of fixed cells alone (a spare island's tie net, whose cell takes the tie on
+                # every input): the cell of the net nearest the ring is mirrored in its row, which
+                # keeps its site and gives the router other pin positions
+                set mirrored [nearest_fixed_cell [$block findNet $name] $x $y]
+                if {$mirrored eq ""} {
+                    error "ring on $name: no cell on the net to move or mirror"
+                }
+                set flip [dict get {R0 MY MY R0 MX R180 R180 MX} [$mirrored getOrient]]
+                $mirrored setOrient $flip
+                puts "ring on $name: [$mirrored getName] mirrored in its row ($flip)"
+                foreach iterm [$mirrored getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                        lappend nets $net
+                    }
+                }
+                continue
             }
             lassign [$inst getLocation] ix iy
             $inst setLocation [expr {$ix + 2 * int(round($site_width * [$block getDbUnitsPerMicron]))}] $iy
