@@ -28,17 +28,17 @@ $(PLACED_NETLIST): $(PLACED_DB) scripts/write_placed_netlist.tcl
 # tst_scan_en at 0. Only exit 0 passes.
 EQ_PLACED_RUN = $(realpath $(EQ_PLACED_DIR))/equiv
 
-equiv-placed: $(PLACED_NETLIST) $(BASE_NETLIST) tools/equiv_placed.yaml.in tools/drop_output_ports.py \
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv_placed.yaml.in tools/drop_output_ports.py \
         tools/merge_gate_copies.py
 	@test -n "$(realpath $(EQ_PLACED_DIR))" || (echo "no folder $(EQ_PLACED_DIR)"; exit 1)
 	rm -rf $(EQ_PLACED_RUN)
 	mkdir -p $(EQ_PLACED_RUN)/in
 	$(SYNTH_TOOL) ref --top sundog_ebc $(addprefix --lib ,$(SLOW_LIB) $(SRAM_SLOW_LIBS)) \
 	    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	    -o $(EQ_PLACED_RUN)/in/ref.v --findings $(EQ_PLACED_RUN)/in/ref.found $(BASE_RTL_FILES) \
+	    -o $(EQ_PLACED_RUN)/in/ref.v --findings $(EQ_PLACED_RUN)/in/ref.found $(RTL_FILES) \
 	    > $(EQ_PLACED_RUN)/ref.log 2>&1 || (tail -20 $(EQ_PLACED_RUN)/ref.log; exit 1)
 	python3 tools/drop_output_ports.py $(PLACED_NETLIST) $(EQ_PLACED_RUN)/scan_outputs_dropped.v $(SCAN_OUTPUTS)
 	python3 tools/merge_gate_copies.py $(EQ_PLACED_RUN)/scan_outputs_dropped.v $(EQ_PLACED_RUN)/in/sundog_ebc.v
-	cp -r $(BASE_SYNTH_DIR)/stages $(EQ_PLACED_RUN)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQ_PLACED_RUN)/in/stages
 	sed -e 's|@KIT_LIBS@|$(realpath $(KIT_LIBS))|g' tools/equiv_placed.yaml.in > $(EQ_PLACED_RUN)/job.yaml
 	cd $(EQ_PLACED_RUN) && $(EQ) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict' $(EQ_PLACED_RUN)/run.log; exit $$status
