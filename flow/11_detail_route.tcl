@@ -174,7 +174,10 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
                     error "ring on $name: no cell on the net to move or mirror"
                 }
                 set flip [dict get {R0 MY MY R0 MX R180 R180 MX} [$mirrored getOrient]]
+                set status [$mirrored getPlacementStatus]
+                $mirrored setPlacementStatus PLACED
                 $mirrored setOrient $flip
+                $mirrored setPlacementStatus $status
                 puts "ring on $name: [$mirrored getName] mirrored in its row ($flip)"
                 foreach iterm [$mirrored getITerms] {
                     set net [$iterm getNet]
