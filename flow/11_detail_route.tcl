@@ -111,25 +111,6 @@ proc nearest_movable_inst {net x y} {
     return $best
 }
 
-# The fixed standard cell of a net nearest a point, the net's driver last
-proc nearest_fixed_cell {net x y} {
-    set best ""
-    set best_distance 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] ok px py
-        set distance [expr {abs([to_um $px] - $x) + abs([to_um $py] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 proc inst_locations {} {
     set locations [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -139,6 +120,8 @@ proc inst_locations {} {
 }
 
 set ring_rounds 3
+# Reach around a ring on a net of fixed cells whose other nets are routed again with it, um
+set ring_reach 6.0
 set wiring_file $report_dir/11_wiring_rings.rpt
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
 foreach {layer adjustment} $route_layer_adjustments {
@@ -167,24 +150,24 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
             set inst [nearest_movable_inst [$block findNet $name] $x $y]
             if {$inst eq ""} {
                 # A net of fixed cells alone (a spare island's tie net, whose cell takes the tie on
-                # every input): the cell of the net nearest the ring is mirrored in its row, which
-                # keeps its site and gives the router other pin positions
-                set mirrored [nearest_fixed_cell [$block findNet $name] $x $y]
-                if {$mirrored eq ""} {
-                    error "ring on $name: no cell on the net to move or mirror"
-                }
-                set flip [dict get {R0 MY MY R0 MX R180 R180 MX} [$mirrored getOrient]]
-                set status [$mirrored getPlacementStatus]
-                $mirrored setPlacementStatus PLACED
-                $mirrored setOrient $flip
-                $mirrored setPlacementStatus $status
-                puts "ring on $name: [$mirrored getName] mirrored in its row ($flip)"
-                foreach iterm [$mirrored getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
-                        lappend nets $net
+                # every input): nothing on it may move, so every net of the cells within ring_reach
+                # um of the ring is routed again with it, which gives the router other room
+                set added 0
+                foreach other [$block getInsts] {
+                    set box [$other getBBox]
+                    if {[to_um [$box xMax]] < $x - $ring_reach || [to_um [$box xMin]] > $x + $ring_reach || \
+                        [to_um [$box yMax]] < $y - $ring_reach || [to_um [$box yMin]] > $y + $ring_reach} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                            lappend nets $net
+                            incr added
+                        }
                     }
                 }
+                puts "ring on $name: no movable cell on the net; $added more nets within $ring_reach um routed again"
                 continue
             }
             lassign [$inst getLocation] ix iy
