@@ -194,7 +194,12 @@ for {set round 1} {$round <= $ring_rounds} {incr round} {
         }
     }
     global_route -end_incremental -allow_congestion
-    detailed_route {*}$route_options
+    # Each round routes with another seed, so that the router does not take the same ring again
+    # (spare_i49_lo_0 on the first layout with the release 2.0 RTL kept its ring through three
+    # rounds at the stage's seed)
+    set options $route_options
+    lset options [expr {[lsearch -exact $options -or_seed] + 1}] [expr {$route_seed + $round}]
+    detailed_route {*}$options
     mend_routes
 }
 
