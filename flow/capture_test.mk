@@ -15,6 +15,8 @@ CAPTURE_SDC ?= $(PNR_DIR)/final_capture_slow.sdc
 CAPTURE_PATTERNS ?= 16
 CAPTURE_SEED ?= 1
 CAPTURE_CORNERS ?= slow fast
+# clk_core period of the capture runs: the 160 MHz grade's 6.25 ns, the faster of the two grades
+CAPTURE_CORE_PERIOD ?= 6.25
 
 # SDF field of each corner: the late delays at the slow corner, the early ones at the fast
 CAPTURE_FIELD_slow := max
@@ -61,7 +63,7 @@ capture-masks: capture-inputs
 	fi
 
 capture-test: capture-masks
-	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_CHAINS) MASKS="$(CAPTURE_MASKS)" \
+	NETLIST=$(CAPTURE_NETLIST) CHAINS_FILE=$(CAPTURE_CHAINS) MASKS="$(CAPTURE_MASKS)" SHIFT_ARGS="+core_period_ns=$(CAPTURE_CORE_PERIOD)" \
 	    PATTERNS=$(CAPTURE_PATTERNS) SEED=$(CAPTURE_SEED) BUILD_DIR=$(CAPTURE_DIR)/run \
 	    TIMED_RUNS="$(foreach corner,$(CAPTURE_CORNERS),$(corner):$(CAPTURE_FIELD_$(corner)):$(call capture_sdf,$(corner)))" \
 	    tests/capture/run_capture.sh

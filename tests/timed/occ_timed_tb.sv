@@ -30,8 +30,9 @@
 
 module occ_timed_tb;
 
-    // Clock periods in ns, the specification, section 11
-    localparam real PERIOD_CORE = 6.998;
+    // Clock periods in ns, the specification, section 11; clk_core at the 160 MHz grade's 6.25 ns,
+    // the faster of the two grades (release 2.0)
+    localparam real PERIOD_CORE = 6.25;
     localparam real PERIOD_LINK = 8.0;
     localparam real PERIOD_APB = 20.0;
     localparam real PERIOD_SCAN = 40.0;
