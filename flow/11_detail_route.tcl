@@ -119,9 +119,9 @@ proc inst_locations {} {
     return $locations
 }
 
-set ring_rounds 3
+set ring_rounds 5
 # Reach around a ring on a net of fixed cells whose other nets are routed again with it, um
-set ring_reach 6.0
+set ring_reach 15.0
 set wiring_file $report_dir/11_wiring_rings.rpt
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
 foreach {layer adjustment} $route_layer_adjustments {
