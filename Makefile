@@ -180,7 +180,8 @@ signoff-early: $(SYNTH_NETLIST) $(PNR_DIR)/8_detail_place.odb
 	signoff run signoff/sundog_ebc.toml --early $(SYNTH_NETLIST) --out build/ci/early_synth
 	signoff run signoff/sundog_ebc.toml --early $(PNR_DIR)/placed.def --out build/ci/early_placed
 
-ci: tool-names test-model test-unit signoff-function synth equiv c1-test-rtl c1-test-wrapping place equiv-placed checks exceptions-placed \
+ci: tool-names test-model test-unit signoff-function synth equiv c1-test-rtl c1-test-wrapping port-traces place equiv-placed checks \
+    exceptions-placed \
     signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
