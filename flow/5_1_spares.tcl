@@ -3,7 +3,7 @@
 # Each island of flow/spare_islands.txt gets the mix of flow/spare_mix.txt: the logic part, and in a
 # register island the register part too. The cells stand in two rows from the island's lower-left
 # corner, fixed (FIRM) and dont_touch, so that placement, repair and the tree builder leave them.
-# Inputs are tied to the island's own tie-low cells, at most spare_tie_fanout pins a tie; outputs
+# Inputs are tied to the island's own tie-low cells in turn, at most spare_tie_fanout pins a tie; outputs
 # stay open. A register island's flops take their clock from the island's own sg13g2_slgcp_1, whose
 # CLK is a load of the clk_core selector's net (as the register groups' gates are) and whose GATE and
 # SCE are tied low: the tree builder balances it as a gate, and a revision that drives GATE needs no
@@ -214,15 +214,24 @@ foreach island $islands {
     if {[llength $pins] > $spare_tie_fanout * [llength $ties]} {
         error "island $name: [llength $pins] inputs for [llength $ties] ties of $spare_tie_fanout"
     }
+    # Pins go to the ties in turn, so that a cell's inputs share a tie net as little as the ties
+    # allow: an a22oi with all four inputs on one tie net took a ring in its own pins that the
+    # router kept through five rounds (spare_i49_lo_0, first layout with the release 2.0 RTL)
+    set tie_nets {}
     set k 0
     foreach tie $ties {
         set net [odb::dbNet_create $block "${name}_lo_$k"]
         [$tie findITerm $spare_tielo_pin] connect $net
-        foreach iterm [lrange $pins [expr {$k * $spare_tie_fanout}] [expr {($k + 1) * $spare_tie_fanout - 1}]] {
-            $iterm connect $net
-        }
-        $net setDoNotTouch 1
+        lappend tie_nets $net
         incr k
+    }
+    set k 0
+    foreach iterm $pins {
+        $iterm connect [lindex $tie_nets [expr {$k % [llength $tie_nets]}]]
+        incr k
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
     }
     # Island clock
     if {$kind eq "register"} {
