@@ -42,25 +42,6 @@ foreach inst [$block getInsts] {
 if {![llength $moved_reset]} {
     error "no cell of u_rst_core to place"
 }
-# The reset tree's root is the test-mode selector behind the synchronizer (rst_n itself in test mode,
-# the specification, section 10): the cells that the synchronizer's output drives come along
-set stage2 [$block findInst {u_rst_core.sync_stage2$_DFF_PN0_}]
-if {$stage2 eq "NULL"} {
-    error "no u_rst_core.sync_stage2 flop"
-}
-foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [is_flop $inst] || [$inst getName] in $moved_reset} {
-        continue
-    }
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        $group removeInst $inst
-    }
-    $inst setLocation [to_dbu $reset_x] [to_dbu $reset_y]
-    $inst setPlacementStatus PLACED
-    lappend moved_reset [$inst getName]
-}
 puts "core reset synchronizer at $reset_x $reset_y um: $moved_reset"
 
 estimate_parasitics -placement
