@@ -95,9 +95,6 @@ set macro_masters [list \
     u_acc0 $sram_2p u_acc1 $sram_2p u_acc2 $sram_2p u_acc3 $sram_2p u_qin $sram_2p u_qout $sram_2p \
     u_ker0 $sram_1p u_ker1 $sram_1p u_ker2 $sram_1p u_ker3 $sram_1p]
 set west_zone 60.0
-# Place of the core domain's reset synchronizer (stage 6), um: the middle of the die between the
-# lower macro row (top at 292.66 um) and the accumulator row (from 491.40 um)
-set core_reset_place {1776.0 380.0}
 # RTL instances of the west zone, beside the west edge's clock, APB, reset and test pins
 set west_modules {u_occ_core u_occ_link u_tclk_apb u_rst_core u_rst_link u_rst_apb u_core_rst_sync u_apb}
 # Channels between macros of the lower row; snapped to sites, they stay within 30 to 40 um
