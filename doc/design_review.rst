@@ -285,6 +285,71 @@ Release 1.1 was read again with one ``make signoff`` from a clean clone (RV rows
      - The scan check fails on a used spare flop that is neither chained nor listed with its capture mask (seen to fail on a copy with one spare flop wired to a design cell, and on release 1.3's layout before its four ``STOPPED`` flops were listed). ``flow/revision/spare_flop_masks.txt`` lists them with ``u_regs.ack_rdata[2]`` to ``[5]``; the capture test masks those. The C-1 test deposits ``0xFFFFFFFE`` in each counter, alone and two together, on the RTL and on the revised routed netlist with the slow and fast SDF.
      - ``make checks``, ``make c1-test``, ``make c1-test-wrapping``.
 
+Review of releases 1.2 and 1.3, and of the release 1.3.1 and 2.0 plan
+------------------------------------------------------------------------
+
+Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clone of release 1.3's records (RT rows). The plan for releases 1.3.1 (hand-off constraints per corner) and 2.0 (a 160 MHz grade on one layout) was reviewed against the requirements and the kit's Liberty files (GR rows). The rows give the release and the run that closes each; a row of release 2.0 stays open until its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RT-1
+     - README called the block signed off while ``make signoff`` ended with EXIT 2 on an own check (the routed clock report's ``clk_link`` reference line at the fast corner, 0.0079 ns over the nearest register against 0.005 ns), and ``signoff/pending`` was empty.
+     - high
+     - The miss stood as project row ``clock_report_routed`` in ``signoff/pending`` and README said "not signed off" until the fix of RT-2 passed; the row was removed once the check passed.
+     - Release 1.3.1: ``make signoff`` from a clean clone (``runs/release_1.3.1.txt``).
+   * - RT-2
+     - One hand-off constraint file served three corners that resolve differently: on ``clk_link`` no register lies within 5 ps of the nearest at all three corners (``runs/reference_registers_1.2.rst``).
+     - high
+     - Stage 14 writes one file a mode and corner, each in a session with that corner's Liberty and SPEF alone; the reference check reads each corner's files. In release 2.0 the ``clk_link`` branches are to be built of like cells, so that one file a mode and grade passes.
+     - ``make clock-report-routed`` passes at all three corners; ``make clock-report-wrong-corner`` fails the check on the slow corner's files at the fast corner (7.9 ps on ``clk_link``, 7.4 ps on ``clk_scan`` in shift); ``make reference-deviation`` (``runs/reference_deviation_1.3.1.txt``). Release 2.0's single file: open.
+   * - RT-3
+     - Tool names and commands stood outside ``tools/``, and make targets were named after the equivalence tool.
+     - medium
+     - Tool commands only in ``tools/`` (``tools.mk``, ``tools.sh``, ``simulate.sh``, ``pnr.sh``, ``equiv_revision.mk``); every other file speaks of the synthesis tool, the router, the simulator and the equivalence check; targets ``equiv``, ``equiv-placed``, ``equiv-revision``, ``equiv-revision-base``.
+     - ``make tool-names`` in ``make ci`` (seen to fail on a file naming a tool).
+   * - RT-4
+     - The flow's timer disagreed with sign-off by more than 20 ps (via resistance; RV-6), and ``make correlate`` failed.
+     - medium
+     - The flow's extraction is to take the technology LEF's via resistance before any closure at 6.25 ns.
+     - Open: ``make correlate`` on the release 2.0 layout.
+   * - RT-5
+     - Four used spare flops (``STOPPED``) are on no chain; the capture test masks ``u_regs.ack_rdata[2]`` to ``[5]``.
+     - low
+     - Accepted for release 1.3 and 1.3.1 and listed. In release 2.0, C-1 is synthesized RTL and these flops are ordinary chain flops.
+     - Open: scan check and capture test on release 2.0.
+   * - GR-1
+     - The SRAM read budget at 6.25 ns left out the read register's own setup (0.32 to 0.33 ns at the slow corner); the kernel read (``u_ker*`` ``A_DOUT`` to its read register) was not among the paths to fix, and a stage between pop and first write would move ``d_c`` a cycle and change ``smp_o_data``.
+     - high
+     - The kernel read is closed by clock lead and read registers at the macro pins, never by a stage between pop and first write.
+     - Open: sign-off ``slack`` at 6.25 ns; the port-trace comparison of every bench run.
+   * - GR-2
+     - The 0.3 + 0.3 ns split of the skew limit was already broken (flop spread 0.324 ns in release 1.3).
+     - high
+     - Each SRAM's clock leads its own read registers by what its read path needs (about 0.25 ns); flop spread at most 0.25 ns; the cost to paths into the SRAMs and from the read registers budgeted in the same table.
+     - Open: ``make clock-report-routed``, three modes, three corners, both grades.
+   * - GR-3
+     - GDS equal by SHA-256 fails on a correct rebuild: the GDS writer stamps the date.
+     - medium
+     - The final DEF, the netlist and the abstract LEF are compared by SHA-256 with release 1.3's, the GDS by an XOR of every layer.
+     - ``make check-release-layout`` on release 1.3.1's clean-clone build (``runs/release_1.3.1_layout.txt``); the XOR fails on release 1.2's GDS.
+   * - GR-4
+     - The plan called the 50 mW goal locked; it is the project's goal at 142.9 MHz since release 1.1. The 160 MHz grade's 56 mW is locked. The link domain and leakage do not scale with ``clk_core``, so 142.9 MHz binds slightly harder.
+     - medium
+     - Wording fixed: 50 mW is the project's goal at 142.9 MHz, 56 mW the 160 MHz grade's locked limit.
+     - Open: sign-off ``power`` under both configurations.
+   * - GR-5
+     - A timer that binds one SDC to a mode and Liberty and SPEF to a corner would use one corner's file at another corner.
+     - medium
+     - The integration notes give one analysis view a mode and corner, each with its own file, and the deviation when a file is used at another corner (largest 10.9 ps, ``clk_link`` at the slow corner with the typical or fast file).
+     - Integration notes, "Release 1.3.1"; ``make reference-deviation``.
+
 Weaknesses found by the project
 -------------------------------
 

@@ -254,6 +254,25 @@ Power, ``func`` mode, typical corner, the bench's ``workload`` run as activity (
 
 The ``power`` check of layout 1.1 passes with 100% of 148,999 pins annotated.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the hand-off constraints only: one file a mode and corner in place of one a mode (section 4, "Hand-off constraints" and "Analysis views").
+The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals release 1.3's on every layer by XOR (``make check-release-layout``, ``runs/release_1.3.1_layout.txt``).
+What changed for the chip, against release 1.3's hand-off views (``runs/handoff_diff_1.3_1.3.1.txt``, ``make handoff-diff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``sundog_ebc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - replaced by ``sundog_ebc_MODE_CORNER.sdc``, nine files; each equals release 1.3's file of its mode but for the reference pins of the port budgets
+   * - Liberty models, SPEF, netlist, LEF, scan chains, spares
+     - equal to release 1.3's (the Liberty models read the ``func`` file of their corner and come out byte for byte the same)
+   * - GDS
+     - equal on every layer; the file differs in its date records
+
 Release 1.3
 -----------
 
@@ -630,32 +649,109 @@ They call ``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``.
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``sundog_ebc_func.sdc``, ``sundog_ebc_shift.sdc`` and ``sundog_ebc_capture.sdc`` are the mode files as stage 14 wrote them out: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
-They time the block from the hand-off netlist and SPEF.
-Every port budget is written with ``-reference_pin``, the clock pin of the register whose arrival lies nearest the mean over the corners; the reference pins of layout 1.1 (run "hand-off views"):
+From release 1.3.1 the hand-off holds one constraint file for each mode and corner, nine in all: ``sundog_ebc_MODE_CORNER.sdc``, with MODE ``func``, ``shift`` or ``capture`` and CORNER ``slow``, ``typ`` or ``fast``.
+Each is the mode file as stage 14 wrote it out in a session with that corner's Liberty and final SPEF alone: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
+Every port budget is written with ``-reference_pin``: the clock pin of the register whose arrival at that corner lies nearest the mean of the clock's registers, as sign-off resolves it one corner a session; a lockup latch counts at its falling edge.
+The three files of a mode differ only in these reference pins and in their date line (``diff`` of the release 1.3.1 files with both taken out: no line).
+Releases 1.0 to 1.3 held one file a mode, resolved over the three corners at once (``runs/handoff_constraints.rst``).
+
+Reference pins of release 1.3.1 (``build/pnr/reports/14_final.txt`` of the release run):
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - modes
-     - reference pin
-   * - ``clk_core``
-     - ``func``, ``capture``
-     - ``u_engine.u_drain.pend[9][5]$_DFF_PP0_/CLK``
-   * - ``clk_link``
-     - ``func``, ``capture``
-     - ``scan_lockup_3_7/GATE_N``
-   * - ``clk_apb``, ``clk_scan``
-     - ``func``; ``capture``
-     - ``scan_lockup_4_8/GATE_N``
-   * - ``clk_scan``
-     - ``shift``
-     - ``u_engine.u_sched.slot_weight[3][4]$_DFF_PP0_/CLK``
+   * - mode
+     - clock
+     - slow
+     - typical
+     - fast
+   * - ``func``
+     - ``clk_core``
+     - ``gen_slice[8].u_slice.x0[3]$_DFF_PP0_/CLK``
+     - ``u_xdet.div_quotient[81]$_DFF_PP0_/CLK``
+     - ``u_ker0.read_data[14]$_DFF_PP0_/CLK``
+   * - ``func``
+     - ``clk_link``
+     - ``u_qout.head_binary[4]$_DFFE_PP0P_/CLK``
+     - ``scan_lockup_0_1/GATE_N``
+     - ``scan_lockup_0_1/GATE_N``
+   * - ``func``
+     - ``clk_apb``
+     - ``u_apb.timer[5]$_DFFE_PP0P_/CLK``
+     - ``u_apb.apb_pready$_DFFE_PP0P_/CLK``
+     - ``u_apb.req_addr[5]$_DFFE_PP0P_/CLK``
+   * - ``capture``
+     - ``clk_core``
+     - as ``func``
+     - as ``func``
+     - as ``func``
+   * - ``capture``
+     - ``clk_link``
+     - as ``func``
+     - as ``func``
+     - as ``func``
+   * - ``capture``
+     - ``clk_scan``
+     - ``u_apb.timer[5]$_DFFE_PP0P_/CLK``
+     - ``u_apb.apb_pslverr$_DFFE_PP0P_/CLK``
+     - ``u_apb.timer[5]$_DFFE_PP0P_/CLK``
+   * - ``shift``
+     - ``clk_scan``
+     - ``gen_slice[14].u_slice.staging[12]$_DFF_PP0_/CLK``
+     - ``u_acc1.write2_data[12]$_DFF_PP0_/CLK``
+     - ``gen_slice[5].u_slice.num[8]$_DFF_PP0_/CLK``
 
-At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it (run "clock report").
+At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it; the check reads each corner's files at that corner (run "clock report"; ``make clock-report-routed``).
 
-Stage 14 writes these constraints in one session a mode, with the final SPEF of all three corners read and the scenes defined first, so that the reference register is the one nearest the mean on the routed arrivals; a lockup latch counts at its falling edge, as in sign-off. Sign-off resolves each corner on its own: on the layout of ``ba8dd85`` 8 of its 21 reference registers were the same, and its 150 port paths agreed with the hand-off constraints within 7.8 ps (``runs/handoff_constraints.rst``).
+Analysis views
+~~~~~~~~~~~~~~
+
+A timer that binds constraints to a mode and Liberty and parasitics to a corner needs one analysis view a mode and corner, each with its own constraint file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - constraints
+     - block model or netlist parasitics
+     - kit Liberty
+   * - ``func_slow``, ``capture_slow``, ``shift_slow``
+     - ``sundog_ebc_func_slow.sdc``, ``_capture_slow.sdc``, ``_shift_slow.sdc``
+     - ``sundog_ebc_slow.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_slow.spef``
+     - ``slow_1p08V_125C``
+   * - ``func_typ``, ``capture_typ``, ``shift_typ``
+     - ``sundog_ebc_func_typ.sdc``, ``_capture_typ.sdc``, ``_shift_typ.sdc``
+     - ``sundog_ebc_typ.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_typ.spef``
+     - ``typ_1p20V_25C``
+   * - ``func_fast``, ``capture_fast``, ``shift_fast``
+     - ``sundog_ebc_func_fast.sdc``, ``_capture_fast.sdc``, ``_shift_fast.sdc``
+     - ``sundog_ebc_fast.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_fast.spef``
+     - ``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``)
+
+A file used at another corner moves each port budget's origin by the distance between its written register and the register nearest the mean at that corner.
+``make reference-deviation`` measures this for every pair of corners on the release 1.3.1 layout (``runs/reference_deviation_1.3.1.txt``):
+
+.. list-table:: Largest deviation of a written reference register from the nearest, ps, file of one corner timed at another
+   :header-rows: 1
+
+   * - timed at
+     - slow file
+     - typical file
+     - fast file
+   * - slow
+     - 0.1
+     - 10.9 (``clk_link``)
+     - 10.9 (``clk_link``)
+   * - typical
+     - 6.9 (``clk_scan``, shift)
+     - 0.0
+     - 2.0
+   * - fast
+     - 7.9 (``clk_link``)
+     - 3.5 (``clk_scan``, shift)
+     - 0.0
+
+The deviation shifts a port's input or output budget by that many picoseconds; on ``clk_link`` at the slow corner a typical or fast file counts the link ports' budget from a register 10.9 ps later than the nearest.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1089,7 +1185,7 @@ The density run has not been repeated on layout 4023281 or on layout 1.1.
 10. Hand-off views
 ------------------
 
-``make handoff`` (``flow/route.mk``) writes 13 views into ``build/handoff/``.
+``make handoff`` (``flow/route.mk``) writes 20 views into ``build/handoff/`` from release 1.3.1 (13 before release 1.2, 14 in releases 1.2 and 1.3).
 The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
 The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: the checkout held a change to ``runs/signoff.csv`` only, the figures that a sign-off run with ``--record`` writes, which no stage of the flow reads (run "hand-off views").
 ``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF; on layout 1.1 it passes with 691 pins, 789 shapes and 0 faults (run "LEF against DEF").
@@ -1109,10 +1205,12 @@ The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: th
      - netlist, without fill cells
    * - ``sundog_ebc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics from the kit's pattern extraction rules, which are nominal; the slow file scales wire capacitance by 1.12 and the fast file by 0.88 in its ``*C_UNIT`` line, as the sign-off extraction does
-   * - ``sundog_ebc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - constraints per mode (section 4)
+   * - ``sundog_ebc_MODE_CORNER.sdc``, nine files
+     - constraints for each mode (``func``, ``shift``, ``capture``) and corner (``slow``, ``typ``, ``fast``); section 4, "Hand-off constraints" and "Analysis views"
    * - ``sundog_ebc_scan_chains.txt``
      - chain description (section 7)
+   * - ``sundog_ebc_spares.txt``
+     - spare cells: instance, cell, island, place, orientation, and the nets of used spares (from release 1.2)
 
 11. SRAM views and known limits
 -------------------------------

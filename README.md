@@ -8,13 +8,15 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.3** is commit `5b10c08`, which the release record below names. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
+**Release 1.3.1**, which the release record below names, changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
+
+**Release 1.3** is commit `5b10c08`. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
 
 ![Change C-1 in metal: the area of u_regs, the revision's 52 new nets (green) and its six islands (yellow)](doc/revision.png)
 
 **Release 1.2** is commit `b924dcb` (spare-cell islands; function of release 1.1), **release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt), [runs/release_1.2.txt](runs/release_1.2.txt), [runs/release_1.1.txt](runs/release_1.1.txt) and [runs/release_v1.0.txt](runs/release_v1.0.txt).
 
-The design is **not signed off**: `make signoff` ends with EXIT 2, as one own check fails (the routed clock report's reference-register line for `clk_link` at the fast corner, 7.9 ps over its 5 ps limit; Known gaps). That miss stands as a project row in [signoff/pending](signoff/pending). The sign-off command alone passes: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv).
+The design is signed off only when `make signoff` exits 0 from a clean clone: the sign-off run passes and every own check passes. Release 1.3 was not (EXIT 2: the routed clock report's `clk_link` reference line at the fast corner, 7.9 ps over its 5 ps limit). Release 1.3.1 fixes that check with per-corner constraints; its clean-clone run is in the release record below. [signoff/pending](signoff/pending) is empty. The sign-off command alone passes on the release 1.3 layout: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason. Release 1.3 changes `rtl/ebc_regs.v` for change C-1, each commit naming C-1; `rtl/release_1.2/ebc_regs.v` keeps release 1.2's file for the base layout.
 
@@ -40,6 +42,7 @@ Figures come from that sign-off run unless a row names another.
 | clock-pin slew, typical | at most 150 ps | 131 ps | sign-off `clocks` |
 | clock insertion, every domain and mode, slow | under 3.0 ns | 2.278 ns worst (`clk_link`, func), as release 1.2 | `make clock-report-routed` |
 | clock skew within a domain | 0.6 ns | 0.539 ns slow, 0.310 ns typical, 0.213 ns fast (`clk_scan`, shift, flops and SRAMs); flop spread 0.324 ns slow | `make clock-report-routed` |
+| hand-off reference registers | each written register at most 5 ps farther from the mean than the nearest, at its corner | pass in every mode at the slow, typical and fast corners, one file a mode and corner; release 1.3's one file a mode failed at fast (7.9 ps over); the slow files at the fast corner fail (7.9 ps, `clk_link`) | `make clock-report-routed`, `make clock-report-wrong-corner` (release 1.3.1) |
 | port registers from their mean | 0.3 ns | 0.172 ns worst (`clk_scan`, shift, slow) | `make clock-report-routed`, sign-off `clocks` |
 | port budgets | smp 2.8 ns, lnk 4.0 ns, apb 11 ns | met in every mode and corner | sign-off `slack`, `sdc` |
 | static IR drop | 3% a rail | 0.086% (1.03 mV), fed at every TopMetal1 strap | sign-off `ir` |
@@ -52,6 +55,18 @@ Figures come from that sign-off run unless a row names another.
 | pins, outline and supply straps | as release 1.2 | abstract LEF byte for byte release 1.2's; other view differences in [runs/handoff_diff_1.2_1.3.txt](runs/handoff_diff_1.2_1.3.txt) | `make handoff-diff` |
 
 The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
+
+### Closed and open in release 1.3.1
+
+Closed in this release (RT-1 to RT-3, GR-3 and GR-5 in [doc/design_review.rst](doc/design_review.rst)):
+
+- Hand-off constraints one file a mode and corner; the reference check reads each corner's files and fails on the wrong corner's.
+- The integration notes give one analysis view a mode and corner with its file, and the deviation when a file is used at another corner: at most 10.9 ps (`clk_link` at the slow corner with the typical or fast file; [runs/reference_deviation_1.3.1.txt](runs/reference_deviation_1.3.1.txt)).
+- Layout unchanged: DEF, netlist and LEF by SHA-256 against release 1.3's clean-clone files ([runs/release_1.3_layout.sha256](runs/release_1.3_layout.sha256)), GDS by an XOR of every layer; the XOR fails on release 1.2's GDS.
+- Tool names stand only in `tools/`; `make tool-names` in `make ci` fails on any other file that names one.
+- A failing own check stands as a project row in `signoff/pending` and README says the block is not signed off.
+
+Open: the release 2.0 rows (RT-4, RT-5, GR-1, GR-2, GR-4) and the gaps below.
 
 ### Closed and open in release 1.3
 
@@ -69,7 +84,6 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 
 ### Known gaps
 
-- **Own check failing**: `make clock-report-routed` fails at the fast corner on one line, as on release 1.2 (the clock tree is release 1.2's). The hand-off constraint file of func and capture names `u_qout.head_binary[4]` as `clk_link`'s reference register, 0.0149 ns from the mean, where a lockup latch lies 0.0070 ns from it; the check allows 0.005 ns. On this layout no `clk_link` register lies within 0.005 ns of the nearest at all three corners (best 0.0079 ns, the one written), so no one-file-a-mode constraint can pass; constraints resolved one corner a session pass at every corner ([runs/reference_registers_1.2.rst](runs/reference_registers_1.2.rst)). The hand-off keeps one file a mode; `make signoff` therefore ends with EXIT 2 after the sign-off run.
 - Setup margin fell from +0.526 ns (release 1.2) to +0.165 ns at the slow corner: the all-ones detect of each counter takes its incrementer's carry chain, and the counters' gate enables now wait for it. The flow's timer reads +0.093 ns on the same path (`make revision-timing`).
 - The `STOPPED` flops are on no scan chain; a capture pattern gives them no state, so the capture test masks `u_regs.ack_rdata[2]` to `[5]`.
 - Spare area is 2.32% of the standard-cell area, against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
@@ -80,7 +94,7 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 - Four mutants survive the sign-off draw (4, 24, 25 and 99). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
 - `tools/net_signatures.py` chose the change list's nets by simulation on random words; it proves nothing. The equivalence proof of the revised netlist does.
 - The capture test predicts with the same netlist at zero delay, so it finds timing, shift and chain faults, not logic faults against the RTL; functional inputs are held at 0 and outputs are not observed, and the APB domain captures nothing.
-- The hand-off constraints are one file a mode for three corners; sign-off resolves each corner on its own ([runs/handoff_constraints.rst](runs/handoff_constraints.rst), release 1.0).
+- The `clk_link` tree's west branches (lockup latches on `buf_2` leaf buffers, `u_qin`) and east branches (`u_qout`) scale differently with the corner, so each corner names its own reference register; one file a mode would need branches of like cells ([runs/reference_registers_1.2.rst](runs/reference_registers_1.2.rst)).
 - The timing models drop the exceptions that end on named pins, so the chip must bound `rst_n` and `tst_cap_*` itself ([doc/integration.rst](doc/integration.rst)).
 - The block enforces neither the capture-window rule nor the `tst_mode` rule; both are test-program rules.
 - Every counter and `HTW_MAX` is written 3 cycles before to 3 after the cycle in which it counts; the `THRESH` and counter trials place their write by the calibrated clock phase ([tb/README.rst](tb/README.rst)).
@@ -122,7 +136,10 @@ It runs the tool-name check (`make tool-names`: no file outside `tools/` names a
 | `make synth`, `make equiv`, `make equiv-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
 | `make place`, `make timing`, `make checks`, `make picture` | floorplan to detailed placement, timing per mode, own floorplan, scan and spare-cell checks, picture |
 | `make check-spares`, `make handoff-spares`, `make spares-picture`, `make revision-picture` | the spare-cell islands on the routed database: own check, hand-off list of the spare cells, pictures `doc/spares.png` and `doc/revision.png` (the revision's nets and islands) |
-| `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF |
+| `make cts`, `make clock-report`, `make clock-report-routed` | clock trees, own insertion and skew report per domain, mode and corner, on placement estimates or on the routed SPEF, with the reference registers of each corner's hand-off constraints |
+| `make clock-report-wrong-corner`, `make reference-deviation` | the reference check on the slow corner's files at the fast corner, which must fail; the deviation of every written reference register when a file is used at another corner |
+| `make check-release-layout RELEASE_GDS=GDS` | release 1.3.1's layout against release 1.3's: DEF, netlist and LEF by SHA-256, GDS by an XOR of every layer |
+| `make tool-names` | no file outside `tools/` names a tool |
 | `make gds`, `make handoff` | routing, post-route ECO (slew, load, setup and hold on extracted wires), fill, final database, SPEF, GDS; GDS, LEF, Liberty, netlist, SPEF and SDC views, scan chains and spare cells |
 | `make scan-flush`, `make xcheck`, `make utilization` | own checks: chain flush, four-state reset check, utilization |
 | `make exceptions`, `make closure-report` | every crossing exception's endpoints by row of the crossing table; the worst paths of each mode by class |
@@ -152,7 +169,7 @@ Release 1.3 is commit `5b10c08`. On a fresh clone of it with an empty HOME:
 
 | run | result | record |
 |---|---|---|
-| `make signoff` | EXIT 2 in 5,217 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); the revision's checks pass (base views equal to release 1.2's, base-layer XOR, 13 bad inputs refused, C-1 test on RTL and netlist at both corners, `equiv-revision` EQUIVALENT); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.txt](runs/release_1.3.txt) |
+| `make signoff` | EXIT 2 in 5,217 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (fixed in release 1.3.1); the revision's checks pass (base views equal to release 1.2's, base-layer XOR, 13 bad inputs refused, C-1 test on RTL and netlist at both corners, `equiv-revision` EQUIVALENT); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.txt](runs/release_1.3.txt) |
 | `.ci/run` (`make ci`) | EXIT 0 in 1,192 s | [runs/README.rst](runs/README.rst) |
 
 The clean clone built the same `final.def` and `final.v` as the layout of `0f47f62` (compared byte for byte), and a base `final.def` equal to release 1.2's. The commits after `5b10c08` add the picture rule `make revision-picture`, the pictures and run records; no stage, constraint, script of a check or RTL changes.
@@ -161,7 +178,7 @@ Release 1.2 is commit `b924dcb`. On a fresh clone of it with an empty HOME:
 
 | run | result | record |
 |---|---|---|
-| `make signoff` | EXIT 2 in 3,619 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (Known gaps); `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them); supply current density pass | [runs/release_1.2.txt](runs/release_1.2.txt) |
+| `make signoff` | EXIT 2 in 3,619 s: every own check of the routed design passes but the routed clock report's `clk_link` reference line at the fast corner (fixed in release 1.3.1); `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them); supply current density pass | [runs/release_1.2.txt](runs/release_1.2.txt) |
 | `.ci/run` (`make ci`) on `124a798` (same flow, stages and checks as `b924dcb`) | EXIT 0 in 1,254 s | [runs/README.rst](runs/README.rst) |
 
 The clean clone built the same `final.def` and `final.v` as the layout of `c0a9ab9` (compared byte for byte). The commits after `b924dcb` change documents and run records only.
