@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Release 1.3.1**, which the release record below names, changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
+**Release 1.3.1** is commit `72d10be`, which the release record below names. It changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
 
 **Release 1.3** is commit `5b10c08`. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
 
@@ -16,7 +16,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 **Release 1.2** is commit `b924dcb` (spare-cell islands; function of release 1.1), **release 1.1** is commit `474908f` and **release 1.0** is commit `fb13d8a` (tagged `v1.0`); each stays buildable from its commit. Their figures are in [runs/signoff_c0a9ab9.txt](runs/signoff_c0a9ab9.txt), [runs/release_1.2.txt](runs/release_1.2.txt), [runs/release_1.1.txt](runs/release_1.1.txt) and [runs/release_v1.0.txt](runs/release_v1.0.txt).
 
-The design is signed off only when `make signoff` exits 0 from a clean clone: the sign-off run passes and every own check passes. Release 1.3 was not (EXIT 2: the routed clock report's `clk_link` reference line at the fast corner, 7.9 ps over its 5 ps limit). Release 1.3.1 fixes that check with per-corner constraints; its clean-clone run is in the release record below. [signoff/pending](signoff/pending) is empty. The sign-off command alone passes on the release 1.3 layout: `signoff run signoff/sundog_ebc.toml --record` gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv).
+The design is **signed off** at release 1.3.1: `make signoff` on a clean clone of `72d10be` with an empty HOME exits 0 in 4,681 s: every own check of the routed design passes and `signoff run signoff/sundog_ebc.toml --release` gives `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them) in all three modes at the slow, typical and fast corners ([runs/release_1.3.1.txt](runs/release_1.3.1.txt)). [signoff/pending](signoff/pending) is empty. Release 1.3 was not signed off (EXIT 2: the routed clock report's `clk_link` reference line at the fast corner, 7.9 ps over its 5 ps limit). The figures below are of the run `signoff run signoff/sundog_ebc.toml --record` on the same layout, which gives `SIGNOFF PASS` (30 checks pass, `frozen` among them; rebuilt, levels, faults and record are not applicable) in all three modes at the slow, typical and fast corners, at commit `0f47f62`, on the release 1.3 layout. The summary lines are in [runs/signoff_0f47f62.txt](runs/signoff_0f47f62.txt) and the figures in [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze** was at commit `a0e06fd`. Release 1.1 changed the RTL after it, each commit naming the power budget ([runs/power.rst](runs/power.rst)) as its reason. Release 1.3 changes `rtl/ebc_regs.v` for change C-1, each commit naming C-1; `rtl/release_1.2/ebc_regs.v` keeps release 1.2's file for the base layout.
 
@@ -164,6 +164,17 @@ Release 1.3 is a metal-only revision of release 1.2: every layer below Metal1 st
 `tests/base_layers/run_checks.sh REFERENCE.gds [SCRATCH]` makes bad candidates from the reference with KLayout (a standard cell moved by one 0.48 um site, a filler cell removed, a NAND2 swapped for a NOR2 of the same width, a base layer that the reference lacks, a renamed top cell, unreadable and empty files) and one good one (a Metal2 shape added), and reports a MISS where the check answers wrongly. On release 1.2's GDS it gives 13 of 13 in 1,444 s; one XOR of that GDS against itself takes about 215 s on 4 threads ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 
 ### Release record
+
+Release 1.3.1 is commit `72d10be`. On a fresh clone of it with an empty HOME:
+
+| run | result | record |
+|---|---|---|
+| `make signoff` | EXIT 0 in 4,681 s: every own check of the routed design passes (the routed clock report at slow, typical and fast with each corner's constraints; the check fails on the slow files at the fast corner, as it must); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.1.txt](runs/release_1.3.1.txt) |
+| `make check-release-layout` against release 1.3's clean-clone GDS | final DEF, netlist and LEF equal to release 1.3's by SHA-256; GDS equal on every layer by XOR (188 s) | [runs/release_1.3.1_layout.txt](runs/release_1.3.1_layout.txt) |
+| `make reference-deviation`, `make handoff-diff` against release 1.3's views | largest deviation 10.9 ps; the nine constraint files differ from release 1.3's three in reference pins only; every other view equal but the GDS's date records | [runs/reference_deviation_1.3.1.txt](runs/reference_deviation_1.3.1.txt), [runs/handoff_diff_1.3_1.3.1.txt](runs/handoff_diff_1.3_1.3.1.txt) |
+| `.ci/run` (`make ci`) | (in progress at the time of this record) | [runs/README.rst](runs/README.rst) |
+
+The commits after `72d10be` add run records and README lines only until the release 2.0 work begins.
 
 Release 1.3 is commit `5b10c08`. On a fresh clone of it with an empty HOME:
 
