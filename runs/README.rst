@@ -300,7 +300,7 @@ In these records ``$PNR`` is the router's command as ``tools/tools.sh`` sets it.
      - ``release_1.3.txt``
    * - release 1.3.1 from a clean clone: hand-off constraints one file a mode and corner, the layout of release 1.3
      - 72d10be
-     - ``make signoff``: EXIT 0 in 4,681 s; every own check passes (routed clock report at three corners, each corner's files; the wrong corner's files fail); SIGNOFF PASS, 31 checks, frozen and record 19 of 19; current density pass; ``make check-release-layout``: DEF, netlist and LEF equal to release 1.3's by SHA-256, GDS equal on every layer by XOR; reference deviation at most 10.9 ps
+     - ``make signoff``: EXIT 0 in 4,681 s; every own check passes (routed clock report at three corners, each corner's files; the wrong corner's files fail); SIGNOFF PASS, 31 checks, frozen and record 19 of 19; current density pass; ``make check-release-layout``: DEF, netlist and LEF equal to release 1.3's by SHA-256, GDS equal on every layer by XOR; reference deviation at most 10.9 ps. ``.ci/run`` on ``72d10be``: EXIT 0 in 1,055 s
      - +0.165 (sign-off)
      - 0
      - +0.111

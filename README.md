@@ -172,7 +172,7 @@ Release 1.3.1 is commit `72d10be`. On a fresh clone of it with an empty HOME:
 | `make signoff` | EXIT 0 in 4,681 s: every own check of the routed design passes (the routed clock report at slow, typical and fast with each corner's constraints; the check fails on the slow files at the fast corner, as it must); `SIGNOFF PASS` with 31 checks (`frozen` and `record` 19 of 19 among them); supply current density pass | [runs/release_1.3.1.txt](runs/release_1.3.1.txt) |
 | `make check-release-layout` against release 1.3's clean-clone GDS | final DEF, netlist and LEF equal to release 1.3's by SHA-256; GDS equal on every layer by XOR (188 s) | [runs/release_1.3.1_layout.txt](runs/release_1.3.1_layout.txt) |
 | `make reference-deviation`, `make handoff-diff` against release 1.3's views | largest deviation 10.9 ps; the nine constraint files differ from release 1.3's three in reference pins only; every other view equal but the GDS's date records | [runs/reference_deviation_1.3.1.txt](runs/reference_deviation_1.3.1.txt), [runs/handoff_diff_1.3_1.3.1.txt](runs/handoff_diff_1.3_1.3.1.txt) |
-| `.ci/run` (`make ci`) | (in progress at the time of this record) | [runs/README.rst](runs/README.rst) |
+| `.ci/run` (`make ci`) | EXIT 0 in 1,055 s | [runs/README.rst](runs/README.rst) |
 
 The commits after `72d10be` add run records and README lines only until the release 2.0 work begins.
 
