@@ -8,6 +8,16 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
+**Main holds the work toward release 2.0**, the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout; it is not a release, and `make signoff` on main does not pass yet. Main builds the layout from the synthesized RTL (no base netlist, no revision stage), synthesizes and closes at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signs off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits). What stands on main (section "Closed and open toward release 2.0"):
+
+- The mode constraints take clk_core's period from one variable, `core_period` (flow/sdc/clock_core.tcl); the 160 MHz files `flow/MODE_160.sdc` set 6.25 ns, and sign-off sets it by the mode's `vars`.
+- RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
+- The flow's extraction is sign-off's extractor with the technology LEF's via resistance: `make correlate` passes, 30 of 30 endpoints within 0.001 ns, on release 1.3's layout (`runs/correlation.rst`).
+- Stage 10 balances the clk_core taps; stage 8 gathers clock gates back among their flops; stage 5_1 ties an island's inputs to its tie cells in turn.
+- Open: the layout does not close at 6.25 ns: stage 12 ends at -0.026 ns in func mode, on the core reset's recovery through a 3.5 mm reset tree (`runs/timing_160/layout_runs.rst`, run D). The first layout of the flow, with the C-1 RTL, met setup at 6.25 ns at sign-off (+0.186 ns, run A) but failed clock slew on gate copies that stage 8 now gathers. Flop spread 0.318 ns against 0.25 ns; SRAM lead, the clk_link branches of like cells, power at both grades, the capture test and timed controllers at 6.25 ns, and the sign-off of the 160 MHz configuration are not run on a 2.0 layout.
+
+The last release is 1.3.1. The figures below are release 1.3.1's.
+
 **Release 1.3.1** is commit `72d10be`, which the release record below names. It changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
 
 **Release 1.3** is commit `5b10c08`. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
@@ -55,6 +65,22 @@ Figures come from that sign-off run unless a row names another.
 | pins, outline and supply straps | as release 1.2 | abstract LEF byte for byte release 1.2's; other view differences in [runs/handoff_diff_1.2_1.3.txt](runs/handoff_diff_1.2_1.3.txt) | `make handoff-diff` |
 
 The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
+
+### Closed and open toward release 2.0
+
+Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)):
+
+- Lock: `signoff/sundog_ebc_160.limits.toml` beside the unchanged `signoff/sundog_ebc.limits.toml`; sign-off `lock` 3 of 3.
+- Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; both validate; the 160 MHz `sdc` check passes 32 of 32 on release 1.3's layout, and `slack` and `electrical` pass on layout A of `runs/timing_160/layout_runs.rst` (setup +0.186 ns, hold +0.111 ns at 6.25 ns).
+- Correlation (RT-4): `make correlate` 30 of 30 within 0.001 ns on release 1.3's layout.
+- RTL changes with the 160 MHz report that calls for each, and the port-trace comparison of every bench run against release 1.3's RTL (13 of 13 equal; `runs/timing_160/port_compare.txt`, `make port-traces`).
+- C-1 is synthesized RTL: the `STOPPED` flops are ordinary flops of the netlist (RT-5; the scan check on a 2.0 layout is not run yet).
+
+Open, each with its reason:
+
+- Setup at 6.25 ns after stage 12's hold repair: -0.026 ns, the core reset's recovery (run D); the synchronizer at the die middle gave -0.071 ns in capture (run E, reverted).
+- Flop spread 0.318 ns against 0.25 ns (run B); SRAM clock lead against their read registers not measured; `clk_link` branches of like cells not built (per-corner constraint files stay).
+- Not run on a 2.0 layout: whole sign-off at both grades, power at both grades, own checks, capture test and timed controllers at 6.25 ns (set in `flow/capture_test.mk` and `tests/timed/occ_timed_tb.sv`), hand-off views per grade, DRC with the extra rules.
 
 ### Closed and open in release 1.3.1
 
@@ -156,7 +182,9 @@ It runs the tool-name check (`make tool-names`: no file outside `tools/` names a
 | `make correlate-stage14-spef` | stage 14's slow extraction as the flow runs it, on the existing `final.odb`, into `build/pnr/correlate_stage14_slow.spef` (no routing) |
 | `signoff run signoff/sundog_ebc.toml` | the whole sign-off, after `make gds` |
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
-| `make signoff` | the release: synthesis, every stage to GDS with the ECO and revision stages, the hand-off views, the base views, the own checks on the routed design (`make own-checks-routed`, with the revision's checks), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
+| `make port-traces`, `make port-traces-failing` | every locked-bench run on release 1.3's RTL (`rtl/release_1.3` over `rtl/`) and on `rtl/`: clk_core ports cycle for cycle, `lnk_o` words in order ([tests/traces/README.rst](tests/traces/README.rst)); the bad copies that must fail it |
+| `signoff run signoff/sundog_ebc_160.toml` | the whole sign-off at 160 MHz on the same layout (release 2.0) |
+| `make signoff` | the release (main: the 2.0 candidate; release 1.3.1 from `72d10be`): synthesis, every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`, with the revision's checks), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
 
 ### Base-layer check
 
