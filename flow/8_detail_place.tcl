@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 set gate_master [[ord::get_db] findMaster $group_clock_gate]
 
 # Shares a gate's flops out among the gate and new copies by location, each copy among its flops;
-# new copies are named after the gate with the tag and a number. Returns the number of copies added.
-proc split_gate {gate tag} {
+# new copies are named NAME_copyK after the netlist's gate NAME. Returns the number of copies added.
+proc split_gate {gate} {
     global gate_fanout gate_span gate_master
     set block [ord::get_db_block]
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -75,12 +75,26 @@ proc split_gate {gate tag} {
         if {$index == 0} {
             set copy $gate
         } else {
-            set name "[$gate getName]_$tag$index"
+            # Copies are NAME_copyK of the netlist's gate NAME (tools/merge_gate_copies.py merges
+            # them back for the equivalence check); a copy of a copy takes the next free K
+            set base [$gate getName]
+            regexp {^(.*)_copy[0-9]+$} $base -> base
+            set number $index
+            while {[$block findInst "${base}_copy$number"] ne "NULL"} {
+                incr number
+            }
+            set name "${base}_copy$number"
             set copy [odb::dbInst_create $block $gate_master $name]
             foreach pin {CLK GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block "[$gated_net getName]_$tag$index"]
+            set net_base [$gated_net getName]
+            regexp {^(.*)_copy[0-9]+$} $net_base -> net_base
+            set net_number $number
+            while {[$block findNet "${net_base}_copy$net_number"] ne "NULL"} {
+                incr net_number
+            }
+            set net [odb::dbNet_create $block "${net_base}_copy$net_number"]
             [$copy findITerm GCLK] connect $net
             foreach point $cluster {
                 set iterm [lindex $point 0]
@@ -102,7 +116,7 @@ proc split_gate {gate tag} {
 
 set gate_copies 0
 foreach gate $group_gates {
-    incr gate_copies [split_gate $gate copy]
+    incr gate_copies [split_gate $gate]
 }
 puts "clock gates: [llength $group_gates] in the netlist, $gate_copies copies added, at most $gate_fanout flops a gate within $gate_span um"
 
@@ -360,7 +374,7 @@ foreach inst $held_gates {
 set regathered 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $group_clock_gate && ![string match "${spare_prefix}*" [$inst getName]]} {
-        incr regathered [split_gate $inst split]
+        incr regathered [split_gate $inst]
     }
 }
 puts "clock gates after improve_placement: each among its flops again, $regathered more copies"
