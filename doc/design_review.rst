@@ -317,8 +317,8 @@ Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clon
    * - RT-4
      - The flow's timer disagreed with sign-off by more than 20 ps (via resistance; RV-6), and ``make correlate`` failed.
      - medium
-     - The flow's extraction is to take the technology LEF's via resistance before any closure at 6.25 ns.
-     - Open: ``make correlate`` on the release 2.0 layout.
+     - Every extraction of the flow (stages 11, 12 and 14) runs sign-off's extractor with the technology LEF's via resistance (``flow/extract.tcl``, ``extract_cut_resistance``). The LEF's via resistance alone in the router's own extraction left 0 of 30 endpoints within 20 ps: that extraction adds about 0.048 fF a via.
+     - ``make correlate`` on release 1.3's layout with stage 14's new extraction: 30 of 30 endpoints within 0.001 ns (``runs/correlation.rst``). On a release 2.0 layout: open, as no 2.0 layout has reached sign-off with the change.
    * - RT-5
      - Four used spare flops (``STOPPED``) are on no chain; the capture test masks ``u_regs.ack_rdata[2]`` to ``[5]``.
      - low

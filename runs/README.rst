@@ -308,6 +308,16 @@ In these records ``$PNR`` is the router's command as ``tools/tools.sh`` sets it.
      - 0 router markers; DRC and LVS clean
      - 819,628
      - ``release_1.3.1.txt``, ``release_1.3.1_layout.txt``, ``reference_deviation_1.3.1.txt``, ``handoff_diff_1.3_1.3.1.txt``
+   * - layouts toward the 160 MHz grade, runs A to E (``timing_160/layout_runs.rst``)
+     - 03118a4 to 5bf952a
+     - A: routed, sign-off at 6.25 ns setup +0.186, hold +0.111, clocks fail (clock slew 222 ps on a gate copy); B: tap balance, flop spread 0.318 ns; C: ring on a spare tie net; D: stage 12 ends at -0.026 ns (core reset recovery); E: synchronizer at the die middle, capture -0.071 ns, reverted
+     - A: +0.186 (sign-off, 6.25 ns); D: -0.026 (flow, 6.25 ns)
+     - -
+     - A: +0.111
+     - 0
+     - A: 0 router markers
+     - -
+     - ``timing_160/layout_runs.rst``, ``timing_160/causes.rst``, ``correlation.rst``
 
 Closure by class
 ----------------
