@@ -640,6 +640,16 @@ foreach path [find_timing_paths -scenes func_slow -path_delay max -path_group as
         lappend launches $inst
     }
 }
+# The core domain's reset synchronizer launches the widest recovery paths of the block (5,878 clears
+# across 3.5 mm); at 6.25 ns they missed after stage 12's hold repair where the estimate here met
+# (runs/timing_160/layout_runs.rst, run D), so it always takes the early clock
+set core_reset_launch [$block findInst {u_rst_core.sync_stage2$_DFF_PN0_}]
+if {$core_reset_launch eq "NULL"} {
+    error "no u_rst_core.sync_stage2 flop"
+}
+if {$core_reset_launch ni $launches} {
+    lappend launches $core_reset_launch
+}
 foreach inst $launches {
     set buffer [raise_clock_pin [$inst findITerm CLK] $reset_levels_up $sram_buffer early_clock[llength $early_insts]]
     if {$buffer ne ""} {
