@@ -306,7 +306,11 @@ set antenna_ratio_margin 30
 set route_setup_margin 0.0
 # Tap balance of the clk_core tree on the global routes (flow/clock_balance.tcl): rounds at most, and
 # the mid-range distance from the latest tap that stays without a stage, ns
-set balance_rounds 5
+# Off (0 rounds; the taps are still reported): on the global routes the taps' arrivals differ from the
+# routed ones by up to 0.28 ns, and the balanced layout of the release 2.0 RTL came out with a flop
+# spread of 0.528 ns and an insertion of 3.020 ns at the slow corner (runs/timing_160/layout_runs.rst,
+# run F), against 0.318 ns with the C-1 RTL (run B)
+set balance_rounds 0
 # about half of one stage of sg13g2_buf_16 below a tap (0.11 to 0.13 ns on the global routes)
 set balance_tolerance 0.06
 # Share of the slew and capacitance limits (percent) that design repair keeps in hand on global routes
