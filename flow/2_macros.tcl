@@ -106,7 +106,11 @@ proc channel_span {inst} {
 set local_logic 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists owner($name)] || $owner($name) ne "north" || [is_flop $inst]} {
+    # Registers and their clock gates stay in the north group: a gate whose enable draws on four
+    # slices (u_xdet's group selection, release 2.0) would otherwise stand in a slice's region,
+    # away from its registers
+    if {![info exists owner($name)] || $owner($name) ne "north" || [is_flop $inst] || \
+        [[$inst getMaster] getName] eq $group_clock_gate} {
         continue
     }
     set channels [channel_span $inst]
