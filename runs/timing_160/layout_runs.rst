@@ -35,6 +35,10 @@ Runs
      - 5bf952a
      - D, with the core reset synchronizer and its test-mode selector at the die middle (1776, 380 um)
      - Stage 12 stops: func -0.001, capture -0.071 (``rst_n`` from the west pin through the middle to the far clears). Reverted (``71758f1``).
+   * - F
+     - cacb46c
+     - D, with the core reset synchronizer's last stage on the early clock (stage 9, two levels above its leaf)
+     - Routed, GDS. Flow: setup +0.043 (func and capture), hold +0.101 (fast). Own clock report, slow corner, fails: clk_core insertion 3.020 ns (limit under 3.0), flop spread 0.528 ns, flops and SRAMs 0.730 ns (limit 0.6), port flops 0.357 ns from the mean (limit 0.3); typical and fast pass. The tap balance had added stages on global-route arrivals of 1.821 to 2.745 ns. The balance is now off (``balance_rounds 0``).
 
 Open
 ----
