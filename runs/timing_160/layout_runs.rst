@@ -39,6 +39,37 @@ Runs
      - cacb46c
      - D, with the core reset synchronizer's last stage on the early clock (stage 9, two levels above its leaf)
      - Routed, GDS. Flow: setup +0.043 (func and capture), hold +0.101 (fast). Own clock report, slow corner, fails: clk_core insertion 3.020 ns (limit under 3.0), flop spread 0.528 ns, flops and SRAMs 0.730 ns (limit 0.6), port flops 0.357 ns from the mean (limit 0.3); typical and fast pass. The tap balance had added stages on global-route arrivals of 1.821 to 2.745 ns. The balance is now off (``balance_rounds 0``).
+   * - G
+     - 09590f8
+     - F, with the tap balance off and the north group's clock gates kept in the north group (stage 2)
+     - Routed, GDS in 13 min 3 s. Flow: setup +0.115 (func and capture, slow), hold +0.101 (fast). Own clock report passes at slow, typical and fast: clk_core insertion 2.277 ns, flop spread 0.321 ns, flops and SRAMs 0.532 ns, port flops 0.163 ns from the mean (slow).
+
+Spare-island reach on the release 2.0 layouts
+---------------------------------------------
+
+``make checks`` (``scripts/check_spares.tcl``) fails on the placed and on the routed database of run G: 6 standard cells lie over 150 um from the nearest island, 159.5 um at most (``rebuffer4236`` at 158.88, 612.36 um; repair buffers in the channel between ``u_acc1`` and ``u_acc2``; a gate copy at the north edge). The island table is release 1.2's, chosen on release 1.1's cells. ``tools/spare_islands.py`` was run again, placement and the check each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts given to the generator
+     - generator reach
+     - islands
+     - placed layout, largest reach
+   * - release 1.2's and run G's routed DEFs
+     - 145 um
+     - 84
+     - 152.3 um, 1 cell over; the full flow stopped at global route with 13 tracks of overflow by the ``lnk_o`` pins
+   * - the same and that placed layout
+     - 145 um
+     - 84
+     - 161.1 um, 12 cells over
+   * - release 1.2's and run G's routed DEFs
+     - 135 um
+     - 98 (spare area 2.71%)
+     - 155.1 um, 4 cells over
+
+The islands move the cells they displace, so the table does not converge in one step; the checks stay failing and this work is not yet on main.
 
 Open
 ----
