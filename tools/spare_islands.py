@@ -26,7 +26,9 @@ import numpy as np
 import re
 import sys
 
-REACH = 145.0           # um, island centre to cell origin; the check on the layout allows 150 um
+REACH = 135.0           # um, island centre to cell origin; the check on the layout allows 150 um: the
+                        # 15 um margin allows for the cells that the islands move (5 um left 6 to 12
+                        # cells of the release 2.0 layouts over 150 um)
 REGISTER_REACH = 400.0  # um, to the nearest island with spare flops
 GRID_X = 4.8            # um
 # Names of the layouts in the table's header, by the path given
