@@ -8,6 +8,8 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
+**Release 2.0** (the same block closed at 160 MHz as well as 142.9 MHz on one layout) is in progress and not on main. Its work stands on branch `r20` of this repository (commit `99095ce`): the clk_core period from one variable and the 160 MHz mode files, a sign-off configuration for each grade on one layout (`signoff/sundog_ebc_160.toml`), the flow's extraction by sign-off's extractor with the LEF's via resistance (`make correlate` 30 of 30 endpoints within 0.001 ns on release 1.3's layout), two RTL changes named by the 160 MHz timing report of release 1.3's layout (the C-1 all-ones detect a cycle ahead, a registered selection in `u_xdet`) with a port-trace comparison of every locked-bench run against release 1.3's RTL (13 of 13 equal), and the layout flow from the synthesized RTL at 6.25 ns. Its latest layout meets setup at 6.25 ns on the flow's correlated timer (+0.115 ns) and passes the own clock report at three corners, but the spare-island reach check fails on it (159.5 um against 150 um, 6 cells), so the branch does not pass `make ci` and is not merged. The runs are recorded on that branch in `runs/timing_160/layout_runs.rst`.
+
 **Release 1.3.1** is commit `72d10be`, which the release record below names. It changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
 
 **Release 1.3** is commit `5b10c08`. It makes change C-1 (the specification, section 9.1) as a metal-only revision of release 1.2: `EDGE_COUNT`, `LATE_COUNT`, `XOUT_COUNT` and `XDROP_COUNT` stop at `0xFFFFFFFF`, and `STATUS[5:2]` holds `STOPPED`, one sticky bit a counter. The layout stages rebuild release 1.2's layout from release 1.2's netlist (`make synth-base`, `rtl/release_1.2`), byte for byte (`make check-base-views`); stage `13_1_revision` then connects 54 spare cells of six islands and 8 input pins of 8 existing cells by the change list `flow/revision/c1_changes.txt`, and routes the 109 touched nets only. No cell is added, removed, resized or moved, and every layer below Metal1 is release 1.2's ([flow/revision/README.rst](flow/revision/README.rst)). The figures below were taken on the layout that `make gds` built at commit `0f47f62`.
