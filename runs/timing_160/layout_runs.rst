@@ -43,6 +43,10 @@ Runs
      - 09590f8
      - F, with the tap balance off and the north group's clock gates kept in the north group (stage 2)
      - Routed, GDS in 13 min 3 s. Flow: setup +0.115 (func and capture, slow), hold +0.101 (fast). Own clock report passes at slow, typical and fast: clk_core insertion 2.277 ns, flop spread 0.321 ns, flops and SRAMs 0.532 ns, port flops 0.163 ns from the mean (slow).
+   * - H
+     - 0fd3197
+     - G, with the spare islands chosen again on the 2.0 layouts (103 islands, generator reach 135 um)
+     - Routed, GDS in 13 min 34 s. Flow: setup +0.111 (func and capture, slow), hold +0.114 (fast). ``make checks`` on the placement passes (farthest standard cell 147.7 um from an island). Own clock report: typical and fast pass; slow fails in shift mode only (clk_scan skew of flops and SRAMs 0.616 ns against 0.6); func clk_core insertion 2.264 ns, flop spread 0.322 ns, flops and SRAMs 0.523 ns.
 
 Spare-island reach on the release 2.0 layouts
 ---------------------------------------------
@@ -69,7 +73,7 @@ Spare-island reach on the release 2.0 layouts
      - 98 (spare area 2.71%)
      - 155.1 um, 4 cells over
 
-The islands move the cells they displace, so the table does not converge in one step; the checks stay failing and this work is not yet on main.
+The islands move the cells they displace, so the table does not converge in one step. A fourth table, chosen with generator reach 135 um on release 1.2's and run G's routed DEFs and the placement of the third, gives 103 islands and passes on its own placement: 147.7 um at most (run H).
 
 Open
 ----
