@@ -38,3 +38,8 @@ modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.24]
 
+
+# The workload run at the grade's period: sign-off's power check wants clk_core at the SDC's 6.25 ns
+# (a run at the bench's default of 6.998 ns failed it on the layout of run A)
+[power]
+workload = "test=workload +period_ns=6.25"
