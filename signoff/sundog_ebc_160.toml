@@ -40,6 +40,6 @@ uncertainty_ns = [0.05, 0.24]
 
 
 # The workload run at the grade's period: sign-off's power check wants clk_core at the SDC's 6.25 ns
-# (a run at the bench's default of 6.998 ns failed it on the layout of run A)
+# (a run at the bench's default of 6.998 ns failed it on the layout of run G, runs/timing_160/layout_runs.rst)
 [power]
 workload = "test=workload +period_ns=6.25"
