@@ -48,6 +48,29 @@ Runs
      - G, with the spare islands chosen again on the 2.0 layouts (103 islands, generator reach 135 um)
      - Routed, GDS in 13 min 34 s. Flow: setup +0.111 (func and capture, slow), hold +0.114 (fast). ``make checks`` on the placement passes (farthest standard cell 147.7 um from an island). Own clock report: typical and fast pass; slow fails in shift mode only (clk_scan skew of flops and SRAMs 0.616 ns against 0.6); func clk_core insertion 2.264 ns, flop spread 0.322 ns, flops and SRAMs 0.523 ns.
 
+Sign-off of run G
+-----------------
+
+Whole runs on the layout of run G (release 1.2's island table), ``-j 4`` each, at commit ``09590f8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - figures
+     - failed
+   * - ``signoff/sundog_ebc.toml`` (142.9 MHz)
+     - FAIL, 28 passed
+     - setup +0.843 ns, hold +0.088 ns, power 53.103 mW, 27,404 synthesized cells
+     - ``goals``: power 53.103 mW against the project's 50 mW; ``record``: figures differ from release 1.3's ``runs/signoff.csv`` (a new layout)
+   * - ``signoff/sundog_ebc_160.toml`` (160 MHz)
+     - FAIL, 26 passed
+     - setup +0.115 ns, hold +0.088 ns
+     - ``power``: the workload ran at 6.998 ns, not 6.25 ns (the configuration now passes the period; not run again), hence ``ir`` and ``goals``; ``record``
+
+``slack``, ``clocks``, ``electrical``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``crossings``, ``exceptions``, ``sdc`` and ``bench`` pass in both. The power goal at 142.9 MHz is missed by 3.1 mW: no recovery has been made (GR-4 open).
+
 Spare-island reach on the release 2.0 layouts
 ---------------------------------------------
 

@@ -14,7 +14,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 - RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
 - The flow's extraction is sign-off's extractor with the technology LEF's via resistance: `make correlate` passes, 30 of 30 endpoints within 0.001 ns, on release 1.3's layout (`runs/correlation.rst`).
 - Stage 8 gathers clock gates back among their flops; stage 5_1 ties an island's inputs to its tie cells in turn; stage 9 gives the core reset synchronizer's last stage the early clock; stage 2 keeps the north group's clock gates in it. Stage 10's balance of the clk_core taps is written but off: on global-route estimates it gave a flop spread of 0.318 ns on one layout and 0.528 ns on another (runs B and F).
-- Latest layout (run H of `runs/timing_160/layout_runs.rst`, 103 spare islands chosen on the 2.0 layouts): the flow's correlated timer reads setup +0.111 ns at 6.25 ns (func and capture, slow) and hold +0.114 ns (fast); `make checks` passes on its placement (farthest standard cell 147.7 um from an island). Open: the own clock report fails at the slow corner in shift mode (clk_scan skew of flops and SRAMs 0.616 ns against 0.6 ns; project row in `signoff/pending`); no whole sign-off run of either configuration on this layout; flop spread 0.322 ns against 0.25 ns; SRAM lead, the clk_link branches of like cells, power at both grades, the capture test and timed controllers at 6.25 ns, hand-off views per grade; spare area 2.91% of the standard-cell area against about 1%.
+- Latest layout (run H of `runs/timing_160/layout_runs.rst`, 103 spare islands chosen on the 2.0 layouts): the flow's correlated timer reads setup +0.111 ns at 6.25 ns (func and capture, slow) and hold +0.114 ns (fast); `make checks` passes on its placement (farthest standard cell 147.7 um from an island). Whole sign-off of the previous layout (run G): 142.9 MHz 28 checks pass, power 53.103 mW against the 50 mW goal; 160 MHz setup +0.115 ns, hold +0.088 ns, its power check not yet at 6.25 ns. Open: the own clock report fails at the slow corner in shift mode (clk_scan skew of flops and SRAMs 0.616 ns against 0.6 ns; project row in `signoff/pending`); no whole sign-off run of either configuration on this layout; flop spread 0.322 ns against 0.25 ns; SRAM lead, the clk_link branches of like cells, power at both grades, the capture test and timed controllers at 6.25 ns, hand-off views per grade; spare area 2.91% of the standard-cell area against about 1%.
 
 The last release is 1.3.1. The figures below are release 1.3.1's.
 
