@@ -356,14 +356,17 @@ proc balance_shift {} {
             }
             lappend delays $corner_delays
         }
-        # The last n buffers go, n the count whose delays leave the smaller worst gap over the corners
+        # The first n buffers from the selector go, n the count whose delays leave the smaller worst
+        # gap over the corners. The last buffer of the chain stays: it drives the builder's tree, and
+        # remove_buffers refuses it (RSZ-0097), which left the link and APB trees one buffer late,
+        # 0.616 ns of shift skew at the slow corner (runs/timing_160/layout_runs.rst, run H).
         set best 0
         set best_error [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
         set sums [lmap gap $gaps {expr {0.0}}]
         for {set n 1} {$n < [llength $chain]} {incr n} {
             set errors {}
             for {set c 0} {$c < [llength $gaps]} {incr c} {
-                lset sums $c [expr {[lindex $sums $c] + [lindex $delays $c end-[expr {$n - 1}]]}]
+                lset sums $c [expr {[lindex $sums $c] + [lindex $delays $c [expr {$n - 1}]]}]
                 lappend errors [expr {abs([lindex $gaps $c] - [lindex $sums $c])}]
             }
             if {[tcl::mathfunc::max {*}$errors] < $best_error} {
@@ -372,7 +375,7 @@ proc balance_shift {} {
             }
         }
         if {$best > 0} {
-            foreach inst [lrange $chain end-[expr {$best - 1}] end] {
+            foreach inst [lrange $chain 0 [expr {$best - 1}]] {
                 lappend removed [$inst getName]
             }
         }
@@ -380,7 +383,7 @@ proc balance_shift {} {
         for {set c 0} {$c < [llength $gaps]} {incr c} {
             set taken 0.0
             for {set n 1} {$n <= $best} {incr n} {
-                set taken [expr {$taken + [lindex $delays $c end-[expr {$n - 1}]]}]
+                set taken [expr {$taken + [lindex $delays $c [expr {$n - 1}]]}]
             }
             lappend parts [format "%s %.3f ns after the core tree, %.3f ns expected after" \
                 [lindex $::balance_corners $c] [lindex $gaps $c] [expr {[lindex $gaps $c] - $taken}]]
@@ -393,6 +396,12 @@ proc balance_shift {} {
             unset_dont_touch [sta::find_instance $name]
         }
         remove_buffers {*}$removed
+        # Every buffer named goes, or the balance is not what the report says
+        foreach name $removed {
+            if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                error "shift balance: remove_buffers left $name in place"
+            }
+        }
     }
     set_mode func
     return $lines

@@ -379,7 +379,7 @@ foreach group [$block getGroups] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -no_inverters -no_tree_balance -apply_ndr none
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters -no_tree_balance -apply_ndr none
 foreach {region group} $detached {
     $region addGroup $group
 }

@@ -269,6 +269,13 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
+# Slew the builder's leaves aim at, slow corner, ns. Left to the libraries it aimed at 83.6 ps and
+# built 372 sg13g2_buf_16 of 1,019 tree buffers (layout run H): the tree drew 20.65 mW of the 53.103 mW
+# at 142.9 MHz (run G's sign-off, typical corner). At 0.15 ns the builder used 145 sg13g2_buf_16 and the
+# tree 5.9 mW less on placement estimates, flop spread 0.246 ns against 0.374 ns (probes on run H's
+# placement, runs/timing_160/layout_runs.rst, run I). Sign-off limits clock pin slew to 150 ps at the
+# typical corner, about 0.75 of the slow corner's.
+set cts_max_slew 0.15
 # SRAM clock pins get own buffers fed this many levels above their leaf in the builder's tree, for
 # an earlier clock
 set sram_levels_up 2
