@@ -356,17 +356,18 @@ proc balance_shift {} {
             }
             lappend delays $corner_delays
         }
-        # The first n buffers from the selector go, n the count whose delays leave the smaller worst
-        # gap over the corners. The last buffer of the chain stays: it drives the builder's tree, and
-        # remove_buffers refuses it (RSZ-0097), which left the link and APB trees one buffer late,
-        # 0.616 ns of shift skew at the slow corner (runs/timing_160/layout_runs.rst, run H).
+        # Buffers go from the second of the chain on, n of them, n the count whose delays leave the
+        # smaller worst gap over the corners. The first and the last stay: remove_buffers refuses the
+        # one the selector drives and the one that drives the builder's tree (RSZ-0097). Taken from the
+        # tree's end, the last was refused and the link and APB trees stayed one buffer late, 0.616 ns
+        # of shift skew at the slow corner (runs/timing_160/layout_runs.rst, run H).
         set best 0
         set best_error [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
         set sums [lmap gap $gaps {expr {0.0}}]
-        for {set n 1} {$n < [llength $chain]} {incr n} {
+        for {set n 1} {$n < [llength $chain] - 1} {incr n} {
             set errors {}
             for {set c 0} {$c < [llength $gaps]} {incr c} {
-                lset sums $c [expr {[lindex $sums $c] + [lindex $delays $c [expr {$n - 1}]]}]
+                lset sums $c [expr {[lindex $sums $c] + [lindex $delays $c $n]}]
                 lappend errors [expr {abs([lindex $gaps $c] - [lindex $sums $c])}]
             }
             if {[tcl::mathfunc::max {*}$errors] < $best_error} {
@@ -375,7 +376,7 @@ proc balance_shift {} {
             }
         }
         if {$best > 0} {
-            foreach inst [lrange $chain 0 [expr {$best - 1}]] {
+            foreach inst [lrange $chain 1 $best] {
                 lappend removed [$inst getName]
             }
         }
@@ -383,7 +384,7 @@ proc balance_shift {} {
         for {set c 0} {$c < [llength $gaps]} {incr c} {
             set taken 0.0
             for {set n 1} {$n <= $best} {incr n} {
-                set taken [expr {$taken + [lindex $delays $c [expr {$n - 1}]]}]
+                set taken [expr {$taken + [lindex $delays $c $n]}]
             }
             lappend parts [format "%s %.3f ns after the core tree, %.3f ns expected after" \
                 [lindex $::balance_corners $c] [lindex $gaps $c] [expr {[lindex $gaps $c] - $taken}]]
