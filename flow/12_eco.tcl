@@ -357,10 +357,10 @@ proc balance_shift {} {
             lappend delays $corner_delays
         }
         # Buffers go from the second of the chain on, n of them, n the count whose delays leave the
-        # smaller worst gap over the corners. The first and the last stay: remove_buffers refuses the
-        # one the selector drives and the one that drives the builder's tree (RSZ-0097). Taken from the
-        # tree's end, the last was refused and the link and APB trees stayed one buffer late, 0.616 ns
-        # of shift skew at the slow corner (runs/timing_160/layout_runs.rst, run H).
+        # smaller worst gap over the corners; the first and the last stay, so that the selector and
+        # the builder's tree keep their loads. Taken from the tree's end as before, the last was
+        # refused by remove_buffers (RSZ-0097) and the link and APB trees stayed one buffer late,
+        # 0.616 ns of shift skew at the slow corner (runs/timing_160/layout_runs.rst, run H).
         set best 0
         set best_error [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
         set sums [lmap gap $gaps {expr {0.0}}]
@@ -393,10 +393,22 @@ proc balance_shift {} {
             $domain [join $parts {; }] $best [llength $chain]]
     }
     if {[llength $removed]} {
-        foreach name $removed {
-            unset_dont_touch [sta::find_instance $name]
+        # The whole chain leaves dont_touch while buffers go: with a dont_touch neighbour,
+        # remove_buffers refused one buffer a chain (RSZ-0097, run I's first passes). Those that stay
+        # take it again.
+        set kept {}
+        dict for {domain entry} $chained {
+            foreach inst [lindex $entry 0] {
+                unset_dont_touch [sta::find_instance [$inst getName]]
+                if {[$inst getName] ni $removed} {
+                    lappend kept [$inst getName]
+                }
+            }
         }
         remove_buffers {*}$removed
+        foreach name $kept {
+            set_dont_touch [sta::find_instance $name]
+        }
         # Every buffer named goes, or the balance is not what the report says
         foreach name $removed {
             if {[[ord::get_db_block] findInst $name] ne "NULL"} {

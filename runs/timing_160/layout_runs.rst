@@ -48,6 +48,50 @@ Runs
      - G, with the spare islands chosen again on the 2.0 layouts (103 islands, generator reach 135 um)
      - Routed, GDS in 13 min 34 s. Flow: setup +0.111 (func and capture, slow), hold +0.114 (fast). ``make checks`` on the placement passes (farthest standard cell 147.7 um from an island). Own clock report: typical and fast pass; slow fails in shift mode only (clk_scan skew of flops and SRAMs 0.616 ns against 0.6); func clk_core insertion 2.264 ns, flop spread 0.322 ns, flops and SRAMs 0.523 ns.
 
+Clock tree slew aim (probes for run I)
+--------------------------------------
+
+Stage 9 alone on run H's placement (``8_detail_place.odb``), clk_core tree in func mode, wires estimated from the placement.
+Power is the router's timer at the typical corner with the workload activity of run G's sign-off (clock tree cells that the workload did not name toggle as clk_core); it ranks the variants, it is not sign-off's figure.
+Flop spread is over the clk_core flops at the slow corner, the core reset synchronizer (early clock on purpose) and the SRAMs left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - tree buffers (``buf_16``)
+     - clock tree power
+     - total power
+     - flop spread
+     - func setup, slow, after repair
+   * - run H's stage 9 (slew aim from the libraries, 83.6 ps)
+     - 1,019 (372)
+     - 21.09 mW
+     - 48.57 mW
+     - 0.374 ns
+     - (run H)
+   * - ``-max_slew 0.12``
+     - 910 (181)
+     - 16.24 mW
+     - 43.72 mW
+     - 0.250 ns
+     - +0.227 ns
+   * - ``-max_slew 0.15``
+     - 884 (145)
+     - 15.15 mW
+     - 42.61 mW
+     - 0.246 ns
+     - +0.258 ns
+   * - ``-max_slew 0.12`` and ``repair_clock_tree -no_timing -max_skew 0.12``
+     - 910 (181)
+     - 16.24 mW
+     - 43.72 mW
+     - 0.250 ns
+     - +0.227 ns
+
+``repair_clock_tree`` changed no cell: it takes the skew of the whole clock, 2.54 ns with the controllers' flops on the port net, and found no round that improved it.
+Run I takes ``-max_slew 0.15`` (``cts_max_slew``): sign-off limits the slew at clock pins to 150 ps at the typical corner, about 0.75 of the slow corner's.
+
 Sign-off of run G
 -----------------
 
