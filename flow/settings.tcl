@@ -283,8 +283,11 @@ set sram_buffer sg13g2_buf_8
 # Registers that launch missed recovery paths get own buffers fed this many levels above their leaf.
 # At 3 levels u_rst_core.sync_stage2, a port-path register, came 0.379 ns before the mean of the
 # core flops on the routed layout (slow corner), against the 0.3 ns port spread, and took the skew
-# to 0.604 ns; a level is about 0.13 ns there.
-set reset_levels_up 2
+# to 0.604 ns; a level is about 0.13 ns there. At 2 levels (layout run I) it came 0.127 ns before the
+# earliest other core flop and took the flop spread to 0.353 ns (0.226 ns without it), while its
+# recovery paths kept 0.97 ns of slack at 6.25 ns (func, slow corner); at 1 level it stays among the
+# other flops.
+set reset_levels_up 1
 # Delay buffers at the link and APB selectors, which bring their trees to the core tree's arrival
 # for scan shift
 set delay_buffer sg13g2_buf_4
