@@ -11,6 +11,7 @@
 # the corners resolve differently. Exits 1 when a limit is broken or a domain cannot be measured.
 source flow/settings.tcl
 source flow/util.tcl
+source scripts/clock_sinks.tcl
 
 # Arguments
 set corner slow
@@ -90,49 +91,6 @@ if {$spef eq ""} {
     set wire_line "estimate_parasitics -placement"
 } else {
     set wire_line "parasitics of $spef"
-}
-
-# Early and late arrival of the clock's rising edge at a pin, in ns; empty if it does not arrive
-proc rise_arrival {scene clock pin} {
-    with_output_to_variable text {
-        report_arrival -scene $scene -digits 6 $pin
-    }
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0} {
-        return {}
-    }
-    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        return {}
-    }
-    return [list $early $late]
-}
-
-# A sink behind a clock selector, or one on a clock port's own net (the controllers' flops): walk
-# back from its clock pin through the tree's buffers, however many
-proc behind_selector {pin} {
-    set block [ord::get_db_block]
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    set net [[$inst findITerm [get_name [$pin liberty_port]]] getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return 0
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
-            return 1
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
 }
 
 # Registers on port paths: the timed ports (asynchronous and static inputs aside) and the
@@ -235,13 +193,7 @@ foreach {mode sdc} $mode_sdcs {
         set extreme_early ""
         foreach pin [all_registers -rise_clock [get_clocks $domain] -clock_pins -edge_triggered] {
             set inst [$pin instance]
-            set gate 0
-            foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-                if {[sta::is_clock $out]} {
-                    set gate 1
-                }
-            }
-            if {$gate} {
+            if {[drives_clock $inst]} {
                 continue
             }
             # Case analysis keeps a clock from the registers that the selectors give another
@@ -446,13 +398,7 @@ proc register_latencies {mode clock} {
         if {[[[$block findInst [get_full_name $inst]] getMaster] isBlock]} {
             continue
         }
-        set gate 0
-        foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-            if {[sta::is_clock $out]} {
-                set gate 1
-            }
-        }
-        if {$gate} {
+        if {[drives_clock $inst]} {
             continue
         }
         set times [rise_arrival $mode $clock $pin]
