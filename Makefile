@@ -185,12 +185,13 @@ ci: tool-names test-model test-unit signoff-function synth equiv c1-test-rtl c1-
     signoff-early
 
 # Release: from a clean checkout, the layout to GDS with its post-route ECO stage, the hand-off
-# views, the own checks of the routed design, the whole sign-off run with the release bars, and the
-# supply current density on that run's segment currents. The own checks run first, since they take
-# minutes and the sign-off run takes about half an hour.
+# views, the own checks of the routed design, the whole sign-off runs of both grades with the release
+# bars, and the supply current density on the 160 MHz run's segment currents (the larger currents). The
+# own checks run first, since they take minutes and each sign-off run takes about an hour.
 .PHONY: signoff own-checks-routed
 
 RELEASE_OUT := build/signoff/release
+RELEASE_OUT_160 := build/signoff/release_160
 
 # The floorplan, scan and spare-cell checks read the routed database, after the clock trees and the
 # ECO stage; the scan check writes the routed chain description, which the flush reads
@@ -202,7 +203,7 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
 	$(MAKE) sdf
 	$(MAKE) c1-test
-	$(MAKE) clock-report-routed clock-report-wrong-corner
+	$(MAKE) clock-report-routed clock-report-wrong-corner sram-lead
 
 # Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
 # 1.2's, the revision stage refuses bad change lists and moved cells, the revised netlist is the C-1
@@ -218,8 +219,13 @@ own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same
+# Release 2.0 signs off one layout at both grades: signoff/sundog_ebc.toml (142.9 MHz) and
+# signoff/sundog_ebc_160.toml (160 MHz), each with its own output folder; both run before the verdict.
 signoff: synth gds handoff
 	$(MAKE) own-checks-routed; echo $$? > build/own_checks.status
-	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8
-	$(MAKE) current-density IR_OUT=$(RELEASE_OUT)
+	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8; echo $$? > build/signoff_142.9.status
+	signoff run signoff/sundog_ebc_160.toml --release --out $(RELEASE_OUT_160) -j 8; echo $$? > build/signoff_160.status
+	$(MAKE) current-density IR_OUT=$(RELEASE_OUT_160)
 	@if [ "$$(cat build/own_checks.status)" != 0 ]; then echo "own checks of the routed design: FAIL (make own-checks-routed)"; exit 1; fi
+	@if [ "$$(cat build/signoff_142.9.status)" != 0 ]; then echo "sign-off at 142.9 MHz: FAIL ($(RELEASE_OUT))"; exit 1; fi
+	@if [ "$$(cat build/signoff_160.status)" != 0 ]; then echo "sign-off at 160 MHz: FAIL ($(RELEASE_OUT_160))"; exit 1; fi

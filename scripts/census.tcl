@@ -1,7 +1,9 @@
 # Cell census of the routed database: count and area of every instance by class. Classes follow the
 # names and masters that synthesis and the flow's stages give; each instance must fall in exactly one
 # class, and an instance of no class or of two fails the script. Clock gates are counted apart: a
-# register group's gate is a tree cell (class clock), an island gate a spare (class spare). Seen to fail on a copy of the
+# register group's gate is a tree cell (class clock), an island gate a spare (class spare); the C-1
+# counters' two gates of release 2.0 (u_regs.u_stop_gate_hi, u_stop_gate_lo) are register groups' gates
+# too. Seen to fail on a copy of the
 # reference database with an added buffer named mystery_cell (no class) and a hold buffer renamed
 # clkbuf_0$_DFF_P_ (two classes); runs/census.rst has the run.
 source flow/settings.tcl
@@ -53,7 +55,8 @@ set classes [list \
     clock "clock-tree cells (stage 9) and register groups' clock gates (RTL, copied in stage 8)" \
         [list {clkbuf_*} {clk_core_root*} {clk_core_feeder*} {clk_core_branch*} {clk_core_column*} \
             {clk_core_tap_*} {clk_*_registers*} {clk_scan_port_buffer*} {clk_*_delay[0-9]*} \
-            {sram_clock[0-9]*} {early_clock[0-9]*} {*_gate.u_cell} {*_gate.u_cell_copy[0-9]*}] {} \
+            {sram_clock[0-9]*} {early_clock[0-9]*} {*_gate.u_cell} {*_gate.u_cell_copy[0-9]*} \
+            {*_gate_hi.u_cell} {*_gate_lo.u_cell} {*_gate_hi.u_cell_copy[0-9]*} {*_gate_lo.u_cell_copy[0-9]*}] {} \
         [list {sg13g2_buf_*} $group_clock_gate] {} \
     hold "hold buffers (stages 9, 10, 12)" \
         [list {hold[0-9]*}] {} [list {sg13g2_buf_*} {sg13g2_dlygate*}] {} \

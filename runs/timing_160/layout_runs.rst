@@ -47,6 +47,10 @@ Runs
      - 0fd3197
      - G, with the spare islands chosen again on the 2.0 layouts (103 islands, generator reach 135 um)
      - Routed, GDS in 13 min 34 s. Flow: setup +0.111 (func and capture, slow), hold +0.114 (fast). ``make checks`` on the placement passes (farthest standard cell 147.7 um from an island). Own clock report: typical and fast pass; slow fails in shift mode only (clk_scan skew of flops and SRAMs 0.616 ns against 0.6); func clk_core insertion 2.264 ns, flop spread 0.322 ns, flops and SRAMs 0.523 ns.
+   * - I
+     - 133a710
+     - H, with the tree builder's leaves aiming at 0.15 ns slew at the slow corner (``cts_max_slew``, probes below), and stage 12's shift balance taking delay buffers off the middle of each chain (run H's took them off the tree's end, where ``remove_buffers`` refused the last: RSZ-0097)
+     - Routed, GDS in 9 min 16 s from stage 12. Flow: setup +0.200 ns (func and capture, slow), hold +0.099 ns (shift, fast). Shift balance: 5 of 12 ``clk_link`` and 5 of 15 ``clk_apb`` delay buffers taken off. Own clock report passes at slow, typical and fast: slow clk_core insertion 2.227 ns, skew of flops and SRAMs 0.375 ns (shift 0.375 ns, from 0.616 ns), port flops 0.235 ns from the mean; flop spread 0.353 ns, of which the core reset synchronizer's last stage (early clock, two levels up) is 0.127 ns before every other core flop: 0.226 ns without it. ``make sram-lead``: every SRAM clock pin 0.18 to 0.26 ns ahead of its read registers' mean, read paths +0.285 ns or more at 6.25 ns (slow).
 
 Clock tree slew aim (probes for run I)
 --------------------------------------
