@@ -12,6 +12,16 @@ export PNR_NETLIST := $(SYNTH_NETLIST)
 # Grade that the flow closes: 160 MHz (flow/<mode>_160.sdc), which holds the 142.9 MHz grade's paths
 # with 0.748 ns more period (flow/settings.tcl)
 export FLOW_GRADE ?= 160
+# Suffix of the flow grade's mode SDCs, which the files that stage 14 writes from them keep: none at
+# 142.9 MHz (flow/func.sdc, build/pnr/final_func_slow.sdc), _160 at 160 MHz (flow/func_160.sdc,
+# build/pnr/final_func_160_slow.sdc)
+ifeq ($(FLOW_GRADE),160)
+FLOW_GRADE_SUFFIX := _160
+else ifeq ($(FLOW_GRADE),142.9)
+FLOW_GRADE_SUFFIX :=
+else
+$(error FLOW_GRADE is 160 or 142.9, not '$(FLOW_GRADE)')
+endif
 
 COMMON := flow/settings.tcl flow/util.tcl
 SDCS := flow/func.sdc flow/shift.sdc flow/capture.sdc flow/func_160.sdc flow/shift_160.sdc flow/capture_160.sdc \

@@ -38,7 +38,7 @@ The sign-off figures of layout 1.1 below are of this run.
      - ``build/handoff_checks/lef_pins.txt``
    * - clock report
      - ``make clock-report-routed``
-     - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt``
+     - ``build/pnr/reports/clocks_routed_slow.txt``, ``_typ.txt``, ``_fast.txt`` (now one a grade and corner: ``clocks_routed_160_slow.txt``, ``clocks_routed_142.9_slow.txt`` and so on)
    * - crossing report
      - ``make exceptions``
      - ``build/pnr/reports/exceptions.txt``, ``build/pnr/reports/capture_crossing_endpoints.txt``
@@ -625,32 +625,65 @@ Modes
    * - mode
      - ``tst_mode``
      - ``tst_scan_en``
-     - constraints
+     - constraints, 142.9 MHz
+     - constraints, 160 MHz
      - clocks defined
    * - ``func``
      - 0
      - 0
      - ``flow/func.sdc``
+     - ``flow/func_160.sdc``
      - ``clk_core``, ``clk_link``, ``clk_apb``
    * - ``shift``
      - 1
      - 1
      - ``flow/shift.sdc``
+     - ``flow/shift_160.sdc``
      - ``clk_scan``; ``clk_core`` and ``clk_link`` for the controllers' own flops
    * - ``capture``
      - 1
      - 0
      - ``flow/capture.sdc``
+     - ``flow/capture_160.sdc``
      - ``clk_core``, ``clk_link``, ``clk_scan`` (APB domain); ``clk_apb`` has no sink
 
+One layout is signed off at two grades: 142.9 MHz (``clk_core`` at 6.998 ns) and 160 MHz (``clk_core`` at 6.25 ns).
+The period comes from one variable, ``core_period`` (``flow/sdc/clock_core.tcl``).
+A 160 MHz file sets ``core_period`` to 6.25 ns and sources the 142.9 MHz file of its mode; every other constraint is the same.
+The flow closes the 160 MHz grade (``FLOW_GRADE``, default 160).
 The mode files source their parts from ``flow/sdc/``: clocks (``clock_*.tcl``), port budgets (``ports_*.tcl``), crossings (``crossings.tcl``) and drivers, loads, design rules and derates (``electrical.tcl``).
 They call ``at_mean_arrival`` from the sign-off tool's ``/opt/signoff/sdc.tcl``.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3.1 the hand-off holds one constraint file for each mode and corner, nine in all: ``sundog_ebc_MODE_CORNER.sdc``, with MODE ``func``, ``shift`` or ``capture`` and CORNER ``slow``, ``typ`` or ``fast``.
-Each is the mode file as stage 14 wrote it out in a session with that corner's Liberty and final SPEF alone: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
+The hand-off holds one constraint file for each grade, mode and corner, 18 in all.
+The files are named as the mode files they come from: the grade's suffix follows the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - mode files
+     - hand-off constraints
+     - written by stage 14
+   * - 142.9 MHz
+     - 6.998 ns
+     - ``flow/MODE.sdc``
+     - ``sundog_ebc_MODE_CORNER.sdc``, nine files
+     - ``build/pnr/final_MODE_CORNER.sdc``
+   * - 160 MHz
+     - 6.25 ns
+     - ``flow/MODE_160.sdc``
+     - ``sundog_ebc_MODE_160_CORNER.sdc``, nine files
+     - ``build/pnr/final_MODE_160_CORNER.sdc``
+
+MODE is ``func``, ``shift`` or ``capture``; CORNER is ``slow``, ``typ`` or ``fast``.
+Example: ``sundog_ebc_func_slow.sdc`` is ``flow/func.sdc`` at the slow corner; ``sundog_ebc_func_160_slow.sdc`` is ``flow/func_160.sdc`` at the slow corner.
+Release 1.3.1 held the nine files of the 142.9 MHz grade alone, under the same names.
+Each is the mode file of its grade as stage 14 wrote it out in a session with that corner's Liberty and final SPEF alone: every value resolved, crossing exceptions to named pins, no ``source`` and no call of ``at_mean_arrival``.
+Stage 14 fails when a session fails or writes no file or an empty one.
 Every port budget is written with ``-reference_pin``: the clock pin of the register whose arrival at that corner lies nearest the mean of the clock's registers, as sign-off resolves it one corner a session; a lockup latch counts at its falling edge.
 The three files of a mode differ only in these reference pins and in their date line (``diff`` of the release 1.3.1 files with both taken out: no line).
 Releases 1.0 to 1.3 held one file a mode, resolved over the three corners at once (``runs/handoff_constraints.rst``).
@@ -702,30 +735,53 @@ Reference pins of release 1.3.1 (``build/pnr/reports/14_final.txt`` of the relea
      - ``gen_slice[5].u_slice.num[8]$_DFF_PP0_/CLK``
 
 At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it; the check reads each corner's files at that corner (run "clock report"; ``make clock-report-routed``).
+``make clock-report-routed`` checks the files of both grades: one session a grade and corner, each with that grade's mode files, each reading that grade's files of its corner.
+``make clock-report-wrong-corner`` and ``make reference-deviation`` read the files of the flow grade, 160 MHz.
 
 Analysis views
 ~~~~~~~~~~~~~~
 
-A timer that binds constraints to a mode and Liberty and parasitics to a corner needs one analysis view a mode and corner, each with its own constraint file:
+A timer that binds constraints to a mode and Liberty and parasitics to a corner needs one analysis view a mode, corner and grade, each with its own constraint file: 18 views.
+A view is named as its constraint file: ``func_160_slow`` reads ``sundog_ebc_func_160_slow.sdc``.
+The block model depends on the grade and the corner ("Liberty models" below); the netlist parasitics and the kit Liberty depend on the corner alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - grade
+     - views
      - constraints
      - block model or netlist parasitics
      - kit Liberty
-   * - ``func_slow``, ``capture_slow``, ``shift_slow``
+   * - 142.9 MHz
+     - ``func_slow``, ``capture_slow``, ``shift_slow``
      - ``sundog_ebc_func_slow.sdc``, ``_capture_slow.sdc``, ``_shift_slow.sdc``
      - ``sundog_ebc_slow.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_slow.spef``
      - ``slow_1p08V_125C``
-   * - ``func_typ``, ``capture_typ``, ``shift_typ``
+   * - 142.9 MHz
+     - ``func_typ``, ``capture_typ``, ``shift_typ``
      - ``sundog_ebc_func_typ.sdc``, ``_capture_typ.sdc``, ``_shift_typ.sdc``
      - ``sundog_ebc_typ.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_typ.spef``
      - ``typ_1p20V_25C``
-   * - ``func_fast``, ``capture_fast``, ``shift_fast``
+   * - 142.9 MHz
+     - ``func_fast``, ``capture_fast``, ``shift_fast``
      - ``sundog_ebc_func_fast.sdc``, ``_capture_fast.sdc``, ``_shift_fast.sdc``
      - ``sundog_ebc_fast.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_fast.spef``
+     - ``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``)
+   * - 160 MHz
+     - ``func_160_slow``, ``capture_160_slow``, ``shift_160_slow``
+     - ``sundog_ebc_func_160_slow.sdc``, ``_capture_160_slow.sdc``, ``_shift_160_slow.sdc``
+     - ``sundog_ebc_160_slow.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_slow.spef``
+     - ``slow_1p08V_125C``
+   * - 160 MHz
+     - ``func_160_typ``, ``capture_160_typ``, ``shift_160_typ``
+     - ``sundog_ebc_func_160_typ.sdc``, ``_capture_160_typ.sdc``, ``_shift_160_typ.sdc``
+     - ``sundog_ebc_160_typ.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_typ.spef``
+     - ``typ_1p20V_25C``
+   * - 160 MHz
+     - ``func_160_fast``, ``capture_160_fast``, ``shift_160_fast``
+     - ``sundog_ebc_func_160_fast.sdc``, ``_capture_160_fast.sdc``, ``_shift_160_fast.sdc``
+     - ``sundog_ebc_160_fast.lib`` (``func`` only) or ``sundog_ebc.v`` with ``sundog_ebc_fast.spef``
      - ``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``)
 
 A file used at another corner moves each port budget's origin by the distance between its written register and the register nearest the mean at that corner.
@@ -801,22 +857,56 @@ Design rules are a maximum transition of 1.0 ns and a maximum fanout of 8, with 
 Liberty models
 ~~~~~~~~~~~~~~
 
-``flow/handoff/timing_model.tcl`` writes one model a corner, each in a separate run of the tool, from the routed database, that corner's SPEF and ``final_func.sdc`` without its ``set_driving_cell`` lines (a driver would count into every arc).
+``flow/handoff/timing_model.tcl`` writes one model a grade and corner, each in a separate run of the tool, from the routed database, that corner's SPEF and the grade's ``func`` constraints of that corner (``final_func_CORNER.sdc`` or ``final_func_160_CORNER.sdc``) without their ``set_driving_cell`` lines (a driver would count into every arc).
+The model depends on the grade: its ``clk_core`` ``minimum_period`` is the period less the worst setup slack, and the setup uncertainty that the grade's period sets enters it.
+``make timing-model-grades`` writes both grades' models of each corner and lists the lines that differ; on layout run I they differ in the library name and in the ``clk_core`` ``minimum_period`` alone:
+
+.. list-table:: ``clk_core`` ``minimum_period``, ns (``make timing-model-grades``, layout run I)
+   :header-rows: 1
+
+   * - corner
+     - 142.9 MHz model
+     - 160 MHz model
+   * - slow
+     - 6.07004
+     - 6.05004
+   * - typical
+     - 3.77841
+     - 3.75841
+   * - fast
+     - 2.50159
+     - 2.48159
 
 .. list-table::
    :header-rows: 1
 
    * - file
+     - grade
      - library
      - standard-cell and SRAM corner
    * - ``sundog_ebc_slow.lib``
+     - 142.9 MHz
      - ``sundog_ebc_slow_1p08V_125C``
      - ``slow_1p08V_125C``
    * - ``sundog_ebc_typ.lib``
+     - 142.9 MHz
      - ``sundog_ebc_typ_1p20V_25C``
      - ``typ_1p20V_25C``
    * - ``sundog_ebc_fast.lib``
+     - 142.9 MHz
      - ``sundog_ebc_fast_1p32V_m40C``
+     - cells ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+   * - ``sundog_ebc_160_slow.lib``
+     - 160 MHz
+     - ``sundog_ebc_160_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+   * - ``sundog_ebc_160_typ.lib``
+     - 160 MHz
+     - ``sundog_ebc_160_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+   * - ``sundog_ebc_160_fast.lib``
+     - 160 MHz
+     - ``sundog_ebc_160_fast_1p32V_m40C``
      - cells ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
 
 Each model holds setup and hold checks on the functional inputs, clock-to-output arcs on the functional outputs and ``tst_so`` (from ``clk_core``), and for ``clk_core``, ``clk_link`` and ``clk_apb`` the minimum and maximum clock tree path, minimum pulse width and minimum period.
@@ -1185,7 +1275,7 @@ The density run has not been repeated on layout 4023281 or on layout 1.1.
 10. Hand-off views
 ------------------
 
-``make handoff`` (``flow/route.mk``) writes 20 views into ``build/handoff/`` from release 1.3.1 (13 before release 1.2, 14 in releases 1.2 and 1.3).
+``make handoff`` (``flow/route.mk``) writes 32 views into ``build/handoff/``: the Liberty models and constraints of both grades (20 views in release 1.3.1, at 142.9 MHz alone; 13 before release 1.2, 14 in releases 1.2 and 1.3).
 The list of record is ``build/handoff/MANIFEST.txt``, which ``make handoff-list`` writes with each view's size, SHA-256 and the commit it was built from; it writes no list when a view is missing or empty.
 The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: the checkout held a change to ``runs/signoff.csv`` only, the figures that a sign-off run with ``--record`` writes, which no stage of the flow reads (run "hand-off views").
 ``make check-lef-pins`` checks every pin and shape of the hand-off LEF against the routed DEF; on layout 1.1 it passes with 691 pins, 789 shapes and 0 faults (run "LEF against DEF").
@@ -1200,13 +1290,17 @@ The list of layout 1.1 holds the 13 views and names commit ``f0df0c5-dirty``: th
    * - ``sundog_ebc.lef``
      - abstract (section 2)
    * - ``sundog_ebc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Liberty timing model per corner, ``func`` mode (section 4)
+     - Liberty timing model per corner, ``func`` mode, 142.9 MHz grade (section 4)
+   * - ``sundog_ebc_160_slow.lib``, ``_160_typ.lib``, ``_160_fast.lib``
+     - Liberty timing model per corner, ``func`` mode, 160 MHz grade (section 4)
    * - ``sundog_ebc.v``
      - netlist, without fill cells
    * - ``sundog_ebc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics from the kit's pattern extraction rules, which are nominal; the slow file scales wire capacitance by 1.12 and the fast file by 0.88 in its ``*C_UNIT`` line, as the sign-off extraction does
    * - ``sundog_ebc_MODE_CORNER.sdc``, nine files
-     - constraints for each mode (``func``, ``shift``, ``capture``) and corner (``slow``, ``typ``, ``fast``); section 4, "Hand-off constraints" and "Analysis views"
+     - constraints of the 142.9 MHz grade (``flow/MODE.sdc``) for each mode (``func``, ``shift``, ``capture``) and corner (``slow``, ``typ``, ``fast``); section 4, "Hand-off constraints" and "Analysis views"
+   * - ``sundog_ebc_MODE_160_CORNER.sdc``, nine files
+     - constraints of the 160 MHz grade (``flow/MODE_160.sdc``) for each mode and corner; section 4, "Hand-off constraints" and "Analysis views"
    * - ``sundog_ebc_scan_chains.txt``
      - chain description (section 7)
    * - ``sundog_ebc_spares.txt``

@@ -9,9 +9,9 @@
 CAPTURE_DIR := build/capture_test
 CAPTURE_NETLIST ?= $(PNR_DIR)/final.v
 CAPTURE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-# The capture constraints of the slow corner; the masks read its exceptions and case analysis, which
-# are the same in the files of every corner
-CAPTURE_SDC ?= $(PNR_DIR)/final_capture_slow.sdc
+# The capture constraints of the flow grade at the slow corner; the masks read its exceptions and case
+# analysis, which are the same in the files of every corner
+CAPTURE_SDC ?= $(PNR_DIR)/final_capture$(FLOW_GRADE_SUFFIX)_slow.sdc
 CAPTURE_PATTERNS ?= 16
 CAPTURE_SEED ?= 1
 CAPTURE_CORNERS ?= slow fast

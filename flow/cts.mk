@@ -25,21 +25,33 @@ clock-report: $(PNR_DIR)/9_cts.odb scripts/report_clocks.tcl scripts/clock_sinks
 	    test -s $(PNR_DIR)/reports/clocks_$$corner.txt || { echo "no table for the $$corner corner"; status=1; }; \
 	done; exit $$status
 
-# The same on the routed database, timed with the SPEF of each corner, with the reference registers of
-# the written constraints of each mode at that corner against those that the mode SDCs resolve to there
+# The same on the routed database, timed with the SPEF of each corner, at each grade: the reference
+# registers of the written constraints of each mode at that grade and corner against those that the
+# grade's mode SDCs resolve to there. One session a grade and corner (six), each with its own table
+# clocks_routed_<grade>_<corner>.txt; every run goes, then the target fails if any failed or wrote no
+# table. A table left from an earlier run is removed first, so that it cannot stand for a failed run.
+CLOCK_GRADES := 160 142.9
+
 clock-report-routed: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/clock_sinks.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef CLOCK_HANDOFF_DIR=$(PNR_DIR) \
-	    CLOCK_REPORT=$(PNR_DIR)/reports/clocks_routed_$$corner.txt \
-	        $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_$$corner.log 2>&1 \
-	        || { echo "routed clock report, $$corner corner: FAIL (build/pnr/reports/clocks_routed_$$corner.txt)"; status=1; }; \
-	    test -s $(PNR_DIR)/reports/clocks_routed_$$corner.txt || { echo "no routed table for the $$corner corner"; status=1; }; \
-	done; exit $$status
+	@status=0; for grade in $(CLOCK_GRADES); do for corner in $(CLOCK_CORNERS); do \
+	    table=$(PNR_DIR)/reports/clocks_routed_$${grade}_$$corner.txt; rm -f $$table; \
+	    FLOW_GRADE=$$grade CLOCK_CORNER=$$corner CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef \
+	    CLOCK_HANDOFF_DIR=$(PNR_DIR) CLOCK_REPORT=$$table \
+	        $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_$${grade}_$$corner.log 2>&1 \
+	        || { echo "routed clock report, $$grade MHz grade, $$corner corner: FAIL ($$table)"; status=1; }; \
+	    if test -s $$table; then \
+	        sed -n -e '/^PASS/p' -e '/^FAIL:/,$$p' $$table | sed "s|^|$$grade MHz $$corner: |"; \
+	    else \
+	        echo "no routed table for the $$grade MHz grade, $$corner corner"; status=1; \
+	    fi; \
+	done; done; exit $$status
 
 # The reference check given files of the wrong corner: the fast corner reads the files written for
-# the slow corner. On a tree whose clk_link branches scale differently with the corner the check
-# fails there on a reference-register line; the target passes only then.
+# the slow corner, at the flow grade (FLOW_GRADE, 160 MHz: final_<mode>_160_slow.sdc); the corners
+# resolve the reference registers alike at both grades, so one grade shows the check. On a tree whose
+# clk_link branches scale differently with the corner the check fails there on a reference-register
+# line; the target passes only then.
 WRONG_CORNER_REPORT := $(PNR_DIR)/reports/clocks_routed_fast_with_slow_files.txt
 
 clock-report-wrong-corner: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/clock_sinks.tcl
@@ -57,7 +69,8 @@ clock-report-wrong-corner: $(PNR_DIR)/final.odb scripts/report_clocks.tcl script
 	@echo "clock-report-wrong-corner: the check fails on the slow corner's files at the fast corner, as it must"
 
 # Deviation of each written reference register when its file is used at another corner: the check at
-# each corner on the files of each other corner. Each run's table is kept; the summary lists, for each
+# each corner on the files of each other corner, at the flow grade (FLOW_GRADE). Each run's table is
+# kept; the summary lists, for each
 # mode and clock, the written register's distance from the mean less the nearest register's, in ps.
 # The target fails only when a run cannot measure (no table or no reference line), not on a deviation.
 DEVIATION_REPORT := $(PNR_DIR)/reports/reference_deviation.txt

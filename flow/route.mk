@@ -6,6 +6,10 @@ HANDOFF_DIR := build/handoff
 ROUTE_STAGES := 10_global_route 11_detail_route 12_eco 13_fill
 ROUTE_CORNERS := slow typ fast
 ROUTE_MODES := func shift capture
+# Mode SDCs of both grades, by the name of their file in flow/: func, shift and capture at 142.9 MHz,
+# func_160, shift_160 and capture_160 at 160 MHz. Stage 14's constraints and the hand-off's are named
+# after them (final_func_160_slow.sdc, sundog_ebc_func_160_slow.sdc).
+ROUTE_MODE_SDCS := $(foreach mode,$(ROUTE_MODES),$(mode) $(mode)_160)
 
 .PHONY: route final gds handoff handoff-spares routed-picture spares-picture revision-picture $(ROUTE_STAGES) 14_final
 
@@ -35,9 +39,9 @@ $(PNR_DIR)/14_final.stamp: $(PNR_DIR)/13_fill.odb FORCE
 $(PNR_DIR)/final.odb: $(PNR_DIR)/14_final.stamp
 	$(call run_stage,14_final)
 
-# Constraints: one file for each mode and corner, each port budget's reference register resolved at
-# that corner
-FINAL_SDCS := $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(mode)_$(corner).sdc))
+# Constraints: one file for each grade, mode and corner (18), each from its grade's mode SDC, each port
+# budget's reference register resolved at that corner
+FINAL_SDCS := $(foreach mode,$(ROUTE_MODE_SDCS),$(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(mode)_$(corner).sdc))
 FINAL_VIEWS := $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(foreach corner,$(ROUTE_CORNERS),$(PNR_DIR)/final_$(corner).spef) \
                $(FINAL_SDCS)
 $(FINAL_VIEWS): $(PNR_DIR)/final.odb
@@ -81,12 +85,13 @@ doc/revision.png: $(PNR_DIR)/final.odb flow/handoff/revision_picture.tcl
 	@grep -q '^revision_picture: .* bytes' $(PNR_DIR)/logs/revision_picture.log || (tail -20 $(PNR_DIR)/logs/revision_picture.log; exit 1)
 	@size=$$(stat -c %s $@); if [ $$size -ge 307200 ]; then echo "$@ is $$size bytes, over 300 KB"; exit 1; fi
 
-# Hand-off views: GDS, abstract LEF, a Liberty timing model of each corner (one session each),
-# netlist, SPEF of each corner, the constraints of each mode and corner, the scan chains and the spare
-# cells
+# Hand-off views: GDS, abstract LEF, a Liberty timing model of each grade and corner (one session each),
+# netlist, SPEF of each corner, the constraints of each grade, mode and corner (18), the scan chains
+# and the spare cells
 HANDOFF_VIEWS := $(HANDOFF_DIR)/sundog_ebc.gds $(HANDOFF_DIR)/sundog_ebc.lef $(HANDOFF_DIR)/sundog_ebc.v \
-                 $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
-                 $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(mode)_$(corner).sdc)) \
+                 $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).lib $(HANDOFF_DIR)/sundog_ebc_160_$(corner).lib) \
+                 $(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(corner).spef) \
+                 $(foreach mode,$(ROUTE_MODE_SDCS),$(foreach corner,$(ROUTE_CORNERS),$(HANDOFF_DIR)/sundog_ebc_$(mode)_$(corner).sdc)) \
                  $(HANDOFF_DIR)/sundog_ebc_scan_chains.txt $(HANDOFF_DIR)/sundog_ebc_spares.txt
 
 handoff: $(HANDOFF_VIEWS)
@@ -133,7 +138,42 @@ $(HANDOFF_DIR)/sundog_ebc.lef: $(PNR_DIR)/final.odb flow/handoff/abstract.tcl
 	$(PNR) -exit flow/handoff/abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1)
 
+# Liberty models of each grade: the model's clk_core minimum_period follows the grade's period. The
+# 160 MHz rule's stem (the corner) is the shorter, so make takes it for sundog_ebc_160_<corner>.lib.
+$(HANDOFF_DIR)/sundog_ebc_160_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func_160_%.sdc flow/handoff/timing_model.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	FLOW_GRADE=160 CORNER=$* $(PNR) -exit flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_model_160_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/logs/timing_model_160_$*.log; exit 1)
+	@test -s $@ || { echo "no timing model $@"; exit 1; }
+
 $(HANDOFF_DIR)/sundog_ebc_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func_%.sdc flow/handoff/timing_model.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	CORNER=$* $(PNR) -exit flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_model_$*.log 2>&1 \
+	FLOW_GRADE=142.9 CORNER=$* $(PNR) -exit flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/logs/timing_model_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_DIR)/logs/timing_model_$*.log; exit 1)
+	@test -s $@ || { echo "no timing model $@"; exit 1; }
+
+# The Liberty model of each corner written from the func constraints of each grade (final_func_<corner>.sdc
+# at 142.9 MHz, final_func_160_<corner>.sdc at 160 MHz), one session each, and
+# the two of a corner compared: the lines that differ are listed. The target fails when a model is not
+# written, not when the grades' models differ.
+TIMING_MODEL_GRADES := 142.9 160
+TIMING_MODEL_GRADES_DIR := $(HANDOFF_DIR)/work/model_grades
+
+.PHONY: timing-model-grades
+
+timing-model-grades: $(PNR_DIR)/final.odb flow/handoff/timing_model.tcl
+	@mkdir -p $(TIMING_MODEL_GRADES_DIR)
+	@status=0; for corner in $(ROUTE_CORNERS); do \
+	    for grade in $(TIMING_MODEL_GRADES); do \
+	        model=$(TIMING_MODEL_GRADES_DIR)/sundog_ebc_$${grade}_$$corner.lib; rm -f $$model; \
+	        FLOW_GRADE=$$grade CORNER=$$corner TIMING_MODEL_OUT=$$model $(PNR) -exit flow/handoff/timing_model.tcl \
+	            > $(TIMING_MODEL_GRADES_DIR)/timing_model_$${grade}_$$corner.log 2>&1 \
+	            || { echo "timing model, $$grade MHz grade, $$corner corner: FAIL ($(TIMING_MODEL_GRADES_DIR)/timing_model_$${grade}_$$corner.log)"; status=1; }; \
+	        test -s $$model || { echo "no timing model $$model"; status=1; }; \
+	    done; \
+	    first=$(TIMING_MODEL_GRADES_DIR)/sundog_ebc_142.9_$$corner.lib; second=$(TIMING_MODEL_GRADES_DIR)/sundog_ebc_160_$$corner.lib; \
+	    if test -s $$first && test -s $$second; then \
+	        echo "$$corner: 142.9 MHz model < > 160 MHz model, $$(stat -c %s $$first) and $$(stat -c %s $$second) bytes"; \
+	        diff $$first $$second; \
+	    fi; \
+	done; exit $$status

@@ -9,7 +9,7 @@ TIMED_DIR := build/timed
 # SDF of each corner, one session a corner
 sdf: $(foreach corner,$(SDF_CORNERS),$(PNR_DIR)/final_$(corner).sdf)
 
-$(PNR_DIR)/final_%.sdf: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func_%.sdc \
+$(PNR_DIR)/final_%.sdf: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final_%.spef $(PNR_DIR)/final_func$(FLOW_GRADE_SUFFIX)_%.sdc \
                         flow/handoff/write_sdf.tcl flow/settings.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	SDF_CORNER=$* $(PNR) -exit flow/handoff/write_sdf.tcl > $(PNR_DIR)/logs/write_sdf_$*.log 2>&1 \

@@ -2,10 +2,15 @@
 
 Usage: python3 scripts/compare_handoff.py OLD_DIR NEW_DIR REPORT
 
-OLD_DIR and NEW_DIR each hold the 19 views that 'make handoff' writes (the list of
-scripts/handoff_manifest.py). A folder of release 1.3 or earlier holds one constraint file a mode
-(sundog_ebc_MODE.sdc) in place of one a mode and corner; its file then stands for each corner of
-that mode, and the summary says so. REPORT gets a summary table, one line a view, then one section a view:
+OLD_DIR and NEW_DIR each hold the 31 views that 'make handoff' writes and this script compares (the
+list of scripts/handoff_manifest.py less the spare cells). The Liberty models are one a grade and
+corner: sundog_ebc_CORNER.lib at 142.9 MHz and sundog_ebc_160_CORNER.lib at 160 MHz. The constraints
+are one file a grade, mode and corner: sundog_ebc_MODE_CORNER.sdc at 142.9 MHz and
+sundog_ebc_MODE_160_CORNER.sdc at 160 MHz, named as the mode SDCs flow/MODE.sdc and
+flow/MODE_160.sdc. OLD_DIR may lack the 160 MHz files (a folder from before the hand-off held both
+grades); the summary then lists them as new. A folder of
+release 1.3 or earlier holds one constraint file a mode (sundog_ebc_MODE.sdc) in place of one a mode
+and corner; its file then stands for each corner of that mode, and the summary says so. REPORT gets a summary table, one line a view, then one section a view:
 
 - LEF: macro SIZE; pin names, directions and uses; pin shapes (pins whose shapes differ, count of
   differing shapes); antenna attributes; OBS shapes per layer.
@@ -52,6 +57,9 @@ import sys
 DESIGN = "sundog_ebc"
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "capture"]
+# Grades of the constraints, by the suffix of their mode SDCs: none at 142.9 MHz (flow/func.sdc), _160
+# at 160 MHz (flow/func_160.sdc)
+GRADE_SUFFIXES = ["", "_160"]
 
 # Items listed in full up to this many; beyond it the report gives the count and the first ones.
 LIST_MAX = 40
@@ -70,16 +78,32 @@ class ViewError(Exception):
 def views():
     """Each view as (file name, kind), in the order of the hand-off list."""
     listed = [(f"{DESIGN}.gds", "gds"), (f"{DESIGN}.lef", "lef")]
-    for corner in CORNERS:
-        listed.append((f"{DESIGN}_{corner}.lib", "lib"))
+    for suffix in GRADE_SUFFIXES:
+        for corner in CORNERS:
+            listed.append((f"{DESIGN}{suffix}_{corner}.lib", "lib"))
     listed.append((f"{DESIGN}.v", "netlist"))
     for corner in CORNERS:
         listed.append((f"{DESIGN}_{corner}.spef", "spef"))
-    for mode in MODES:
-        for corner in CORNERS:
-            listed.append((f"{DESIGN}_{mode}_{corner}.sdc", "sdc"))
+    for suffix in GRADE_SUFFIXES:
+        for mode in MODES:
+            for corner in CORNERS:
+                listed.append((f"{DESIGN}_{mode}{suffix}_{corner}.sdc", "sdc"))
     listed.append((f"{DESIGN}_scan_chains.txt", "scan"))
     return listed
+
+
+def new_grade_view(name):
+    """True for a 160 MHz model or constraint file, which a folder from before the hand-off held both
+    grades lacks."""
+    corners = "|".join(CORNERS)
+    if re.fullmatch(rf"{DESIGN}_160_({corners})\.lib", name):
+        return True
+    return re.fullmatch(rf"{DESIGN}_({'|'.join(MODES)})_160_({corners})\.sdc", name) is not None
+
+
+def present(folder, name):
+    path = view_path(folder, name)
+    return os.path.isfile(path) and os.path.getsize(path) > 0
 
 
 def view_path(folder, name):
@@ -1180,17 +1204,28 @@ def main(argv):
         for folder in (old_dir, new_dir):
             if not os.path.isdir(folder):
                 raise ViewError(f"no folder {folder}")
-            missing = [name for name, _ in views()
-                       if not os.path.isfile(view_path(folder, name)) or os.path.getsize(view_path(folder, name)) == 0]
+            missing = []
+            for name, _ in views():
+                if present(folder, name):
+                    continue
+                # A folder from before both grades lacks the 160 MHz files; an empty one is still missing
+                if folder == old_dir and new_grade_view(name) and not os.path.exists(view_path(folder, name)):
+                    continue
+                missing.append(name)
             if missing:
                 raise ViewError(f"views missing or empty in {folder}: {', '.join(missing)}")
         digests = {}
         for folder in (old_dir, new_dir):
-            digests[folder] = {name: sha256(view_path(folder, name)) for name, _ in views()}
+            digests[folder] = {name: sha256(view_path(folder, name)) for name, _ in views()
+                               if present(folder, name)}
 
         summary = []
         sections = []
         for name, kind in views():
+            if name not in digests[old_dir]:
+                summary.append((name, "new", "no old file: the old folder holds no 160 MHz views"))
+                sections.append((name, ["absent in the old folder"]))
+                continue
             old_path = view_path(old_dir, name)
             new_path = view_path(new_dir, name)
             old_digest = digests[old_dir][name]

@@ -19,20 +19,26 @@ import sys
 DESIGN = "sundog_ebc"
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "capture"]
+# Grades of the models and constraints: the suffix of their mode SDCs' names (flow/func.sdc,
+# flow/func_160.sdc)
+GRADES = [("", "142.9 MHz"), ("_160", "160 MHz")]
 
 
 def views():
     """Each view as (file name, description), in the order of the integration notes."""
     listed = [(f"{DESIGN}.gds", "layout, merged with the kit's cell and SRAM layouts")]
     listed.append((f"{DESIGN}.lef", "abstract"))
-    for corner in CORNERS:
-        listed.append((f"{DESIGN}_{corner}.lib", f"Liberty timing model, {corner} corner, func mode"))
+    for suffix, grade in GRADES:
+        for corner in CORNERS:
+            listed.append((f"{DESIGN}{suffix}_{corner}.lib", f"Liberty timing model, {grade} grade, {corner} corner, func mode"))
     listed.append((f"{DESIGN}.v", "netlist, without fill cells"))
     for corner in CORNERS:
         listed.append((f"{DESIGN}_{corner}.spef", f"parasitics, {corner} corner"))
-    for mode in MODES:
-        for corner in CORNERS:
-            listed.append((f"{DESIGN}_{mode}_{corner}.sdc", f"constraints, {mode} mode, {corner} corner"))
+    for suffix, grade in GRADES:
+        for mode in MODES:
+            for corner in CORNERS:
+                listed.append((f"{DESIGN}_{mode}{suffix}_{corner}.sdc",
+                               f"constraints, {grade} grade, {mode} mode, {corner} corner"))
     listed.append((f"{DESIGN}_scan_chains.txt", "scan chain description"))
     listed.append((f"{DESIGN}_spares.txt", "spare cells: place, orientation, nets of used spares"))
     return listed

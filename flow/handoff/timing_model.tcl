@@ -1,7 +1,11 @@
 # Liberty timing model of the routed block at one corner (CORNER: slow, typ or fast), in a session of
 # its own: with several corners loaded, a model takes the slow corner's clock-to-output. The func
-# constraints are stage 14's file of the same corner, whose port budgets were resolved on that
-# corner's routed wires.
+# constraints are stage 14's file of the grade (FLOW_GRADE) at the same corner, whose port budgets
+# were resolved on that corner's routed wires: final_func_<corner>.sdc at 142.9 MHz,
+# final_func_160_<corner>.sdc at 160 MHz. The model depends on the grade: its clk_core minimum_period
+# is the period less the worst setup slack (make timing-model-grades). The model is
+# build/handoff/sundog_ebc_<corner>.lib at 142.9 MHz and sundog_ebc_160_<corner>.lib at 160 MHz, its
+# library named with the same suffix; TIMING_MODEL_OUT names another file.
 source flow/settings.tcl
 source flow/util.tcl
 
@@ -20,9 +24,12 @@ read_db $result_dir/final.odb
 
 # Functional-mode constraints without set_driving_cell: the model would count the clock port's
 # driver into every arc
-set model_sdc $handoff_dir/work/func_model_$corner.sdc
+set model_sdc $handoff_dir/work/func${grade_suffix}_model_$corner.sdc
 file mkdir [file dirname $model_sdc]
-set func_sdc $result_dir/final_func_$corner.sdc
+set func_sdc $result_dir/final_func${grade_suffix}_$corner.sdc
+if {![file exists $func_sdc]} {
+    error "no constraints $func_sdc: run stage 14 (make final)"
+}
 set source [open $func_sdc r]
 set target [open $model_sdc w]
 set dropped 0
@@ -49,5 +56,9 @@ if {!$referenced} {
 read_sdc $model_sdc
 read_spef $result_dir/final_$corner.spef
 
+set model_file $handoff_dir/sundog_ebc${grade_suffix}_$corner.lib
+if {[info exists ::env(TIMING_MODEL_OUT)]} {
+    set model_file $::env(TIMING_MODEL_OUT)
+}
 set name [dict get $corner_names $corner]
-write_timing_model -library_name sundog_ebc_$name -cell_name sundog_ebc $handoff_dir/sundog_ebc_$corner.lib
+write_timing_model -library_name sundog_ebc${grade_suffix}_$name -cell_name sundog_ebc $model_file

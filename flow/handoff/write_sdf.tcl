@@ -20,7 +20,8 @@ if {[info exists ::env(SDF_OUT)]} {
     set sdf_file $::env(SDF_OUT)
 }
 set spef $result_dir/final_$corner.spef
-set sdc $result_dir/final_func_$corner.sdc
+# Stage 14's func constraints of the flow grade (FLOW_GRADE) at this corner
+set sdc $result_dir/final_func${grade_suffix}_$corner.sdc
 foreach file [list $result_dir/final.odb $spef $sdc] {
     if {![file exists $file]} {
         error "missing $file"

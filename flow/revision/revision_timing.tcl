@@ -19,13 +19,14 @@ source $rc_script
 foreach corner {slow fast} {
     read_spef -name $corner $result_dir/final_$corner.spef
 }
-# One mode of the timer a corner, each with stage 14's func constraints of that corner
+# One mode of the timer a corner, each with stage 14's func constraints of that corner at the flow
+# grade (FLOW_GRADE: final_func_160_slow.sdc at 160 MHz)
 set_mode func_slow
 define_scene func_slow -mode func_slow -liberty $slow_libs -spef slow
-read_sdc $result_dir/final_func_slow.sdc
+read_sdc $result_dir/final_func${grade_suffix}_slow.sdc
 set_mode func_fast
 define_scene func_fast -mode func_fast -liberty $fast_libs -spef fast
-read_sdc $result_dir/final_func_fast.sdc
+read_sdc $result_dir/final_func${grade_suffix}_fast.sdc
 
 proc worst {scene delay pins} {
     set paths [find_timing_paths -scenes $scene -path_delay $delay -to $pins -sort_by_slack]

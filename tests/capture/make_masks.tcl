@@ -9,7 +9,8 @@
 #   MASK_OUT=FILE MASK_LOCAL_OUT=FILE sta -no_splash -exit tests/capture/make_masks.tcl
 # MASK_OUT gets all three kinds; MASK_LOCAL_OUT the first two alone, which join a crossing-endpoint
 # list from elsewhere.
-# MASK_NETLIST (default build/pnr/final.v) and MASK_SDC (default build/pnr/final_capture_slow.sdc) name
+# MASK_NETLIST (default build/pnr/final.v) and MASK_SDC (default: stage 14's capture constraints of the
+# flow grade at the slow corner, build/pnr/final_capture_160_slow.sdc at 160 MHz) name
 # other inputs. Timing is read with wire loads of zero: only the paths' ends matter here.
 source flow/settings.tcl
 
@@ -23,7 +24,7 @@ set netlist $result_dir/final.v
 if {[info exists ::env(MASK_NETLIST)]} {
     set netlist $::env(MASK_NETLIST)
 }
-set sdc $result_dir/final_capture_slow.sdc
+set sdc $result_dir/final_capture${grade_suffix}_slow.sdc
 if {[info exists ::env(MASK_SDC)]} {
     set sdc $::env(MASK_SDC)
 }
