@@ -736,7 +736,23 @@ Reference pins of release 1.3.1 (``build/pnr/reports/14_final.txt`` of the relea
 
 At each corner and in each mode, each written register lies at most 0.005 ns farther from the mean than the register nearest it; the check reads each corner's files at that corner (run "clock report"; ``make clock-report-routed``).
 ``make clock-report-routed`` checks the files of both grades: one session a grade and corner, each with that grade's mode files, each reading that grade's files of its corner.
+Its tables are ``build/pnr/reports/clocks_routed_GRADE_CORNER.txt``, GRADE ``160`` or ``142.9``.
 ``make clock-report-wrong-corner`` and ``make reference-deviation`` read the files of the flow grade, 160 MHz.
+Stage 14 and the clock report on layout run I:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make final``
+     - 18 constraint files; at each corner and in each mode the two grades' files name the same reference pins and differ only in the ``clk_core`` period (6.998 or 6.25 ns), its setup uncertainty (0.21 or 0.19 ns) and the crossing bounds of one ``clk_core`` period
+   * - ``make clock-report-routed``
+     - PASS in all six sessions: both grades, three corners
+   * - ``make clock-report-routed CLOCK_CORNERS=slow CLOCK_GRADES=142.9`` without ``build/pnr/final_shift_slow.sdc``
+     - exit 2; ``shift: no written constraints build/pnr/final_shift_slow.sdc``
+   * - the same with ``PNR=false`` (the check cannot run)
+     - exit 2; ``no routed table for the 142.9 MHz grade, slow corner``
 
 Analysis views
 ~~~~~~~~~~~~~~
