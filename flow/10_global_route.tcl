@@ -126,7 +126,8 @@ release_scan_enable
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 hold_scan_enable
 if {$worst_setup < $route_setup_margin || $worst_hold < $hold_margin} {
-    repair_timing -setup -setup_margin $route_setup_margin
+    # -skip_pin_swap: see stage 8 (rebuilt cones broke a scan chain on layout run J)
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement -max_displacement $max_displacement

@@ -481,7 +481,8 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     hold_scan_enable
     if {[worst_over_scenes max] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin
+        # -skip_pin_swap: see stage 8 (rebuilt cones broke a scan chain on layout run J)
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     }
     # Hold repair shifts neighbours by a site to make room for its buffers; locked, they stay
     if {[worst_over_scenes min] < $hold_margin} {

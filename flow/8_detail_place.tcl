@@ -346,10 +346,13 @@ if {$limit_violations > 0} {
         layout in $result_dir/8_detail_place_failed.odb"
 }
 set_case_analysis 0 [get_ports tst_scan_en]
-# Setup in func mode with ideal clocks, the reset's recovery included; the repair may rebuild cones
-# of logic, which equivalence checks then take longer to prove
+# Setup in func mode with ideal clocks, the reset's recovery included
+# -skip_pin_swap: the repair keeps logic and pin order. Its rebuilt cones are proved with tst_scan_en
+# held at 0, where a scan input is unobservable: on layout run J stage 10 rebuilt 12 cones (RSZ-9903)
+# and left u_engine.u_drain.pend[24][2]'s SCD on an inverter's output, which broke chain 1 (the scan
+# check of make checks; runs/timing_160/layout_runs.rst).
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 join_groups $group_join_margin
 detailed_placement -max_displacement $max_displacement
 # improve_placement swaps cells to shorten wires and took a register group's gate 380 um from its one

@@ -692,8 +692,12 @@ detailed_placement -max_displacement $max_displacement
 # Setup at the slow corner, hold at both, every mode. No repair_design here: on the reset nets it
 # strings chains of buffers against crosstalk (RSZ-9970), which took recovery at the slices from
 # meeting to -2.3 ns at the slow corner; stage 8 has repaired slew, load and fanout.
+# -skip_pin_swap: the repair keeps logic and pin order. Its rebuilt cones are proved with tst_scan_en
+# held at 0, where a scan input is unobservable: on layout run J stage 10 rebuilt 12 cones (RSZ-9903)
+# and left u_engine.u_drain.pend[24][2]'s SCD on an inverter's output, which broke chain 1 (the scan
+# check of make checks; runs/timing_160/layout_runs.rst).
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 join_groups $group_join_margin
 detailed_placement -max_displacement $max_displacement
