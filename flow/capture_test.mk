@@ -32,8 +32,10 @@ CAPTURE_LOCAL_MASKS := $(CAPTURE_DIR)/masks_local.txt
 # complete by the scan check) are masked too: the patterns give such a spare flop no state
 CAPTURE_SPARE_FLOP_MASKS ?= flow/revision/spare_flop_masks.txt
 CAPTURE_SPARE_MASKS := $(CAPTURE_DIR)/masks_spares.txt
+# Release 2.0 uses no spare flop and has no such list: the spare masks then stay out, as the test
+# refuses a mask file without entries.
 CAPTURE_MASKS ?= $(if $(wildcard $(CAPTURE_CROSSINGS)),$(CAPTURE_CROSSINGS) $(CAPTURE_LOCAL_MASKS),$(CAPTURE_RULE_MASKS)) \
-    $(CAPTURE_SPARE_MASKS)
+    $(if $(wildcard $(CAPTURE_SPARE_FLOP_MASKS)),$(CAPTURE_SPARE_MASKS))
 
 # Bad input: chain 4, positions 300 and 500 (two clk_core flops of the divider, not masked)
 CAPTURE_SWAP ?= 4 300 500

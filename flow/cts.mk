@@ -47,26 +47,35 @@ clock-report-routed: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/cloc
 	    fi; \
 	done; done; exit $$status
 
-# The reference check given files of the wrong corner: the fast corner reads the files written for
-# the slow corner, at the flow grade (FLOW_GRADE, 160 MHz: final_<mode>_160_slow.sdc); the corners
-# resolve the reference registers alike at both grades, so one grade shows the check. On a tree whose
-# clk_link branches scale differently with the corner the check fails there on a reference-register
-# line; the target passes only then.
-WRONG_CORNER_REPORT := $(PNR_DIR)/reports/clocks_routed_fast_with_slow_files.txt
+# The reference check given files of the wrong corner, at the flow grade (FLOW_GRADE): each corner
+# reads the files written for each other corner (six runs, each with its table
+# clocks_routed_<corner>_with_<files>_files.txt). The corners resolve the reference registers alike at
+# both grades, so one grade shows the check. The target passes when at least one pairing fails on a
+# reference-register line: the check can tell a wrong corner's file. It fails when none does, or when a
+# run fails for another reason or writes no table. Release 1.3's tree failed with the slow files at the
+# fast corner; layout run I of release 2.0 passes there and fails the other way round (fast files at
+# the slow corner, 14.1 ps on clk_core; make reference-deviation), so every pairing is tried.
 
 clock-report-wrong-corner: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/clock_sinks.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@rm -f $(WRONG_CORNER_REPORT)
-	@if CLOCK_CORNER=fast CLOCK_HANDOFF_CORNER=slow CLOCK_DB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final_fast.spef \
-	    CLOCK_HANDOFF_DIR=$(PNR_DIR) CLOCK_REPORT=$(WRONG_CORNER_REPORT) \
-	    $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_fast_with_slow_files.log 2>&1; then \
-	    echo "ERROR: the reference check passed on the slow corner's files at the fast corner ($(WRONG_CORNER_REPORT))"; \
-	    exit 1; \
-	fi
-	@grep -q ': written reference register .* from the mean, nearest' $(WRONG_CORNER_REPORT) \
-	    || { echo "ERROR: the check failed without a reference-register line ($(WRONG_CORNER_REPORT))"; exit 1; }
-	@grep ': written reference register' $(WRONG_CORNER_REPORT)
-	@echo "clock-report-wrong-corner: the check fails on the slow corner's files at the fast corner, as it must"
+	@failed=0; status=0; for corner in $(CLOCK_CORNERS); do for files in $(CLOCK_CORNERS); do \
+	    if [ $$corner = $$files ]; then continue; fi; \
+	    table=$(PNR_DIR)/reports/clocks_routed_$${corner}_with_$${files}_files.txt; rm -f $$table; \
+	    if CLOCK_CORNER=$$corner CLOCK_HANDOFF_CORNER=$$files CLOCK_DB=$(PNR_DIR)/final.odb \
+	        CLOCK_SPEF=$(PNR_DIR)/final_$$corner.spef CLOCK_HANDOFF_DIR=$(PNR_DIR) CLOCK_REPORT=$$table \
+	        $(PNR) -exit scripts/report_clocks.tcl > $(PNR_DIR)/logs/clocks_routed_$${corner}_with_$${files}_files.log 2>&1; then \
+	        echo "$$corner corner, $$files corner's files: the reference check passes"; \
+	    elif grep -q ': written reference register .* from the mean, nearest' $$table 2>/dev/null; then \
+	        echo "$$corner corner, $$files corner's files: the reference check fails:"; \
+	        grep ': written reference register' $$table; failed=1; \
+	    else \
+	        echo "ERROR: $$corner corner, $$files corner's files: the run failed without a reference-register line ($$table)"; \
+	        status=1; \
+	    fi; \
+	done; done; \
+	if [ $$status != 0 ]; then exit 1; fi; \
+	if [ $$failed = 0 ]; then echo "ERROR: the reference check passed with every wrong corner's files"; exit 1; fi; \
+	echo "clock-report-wrong-corner: the check fails on a wrong corner's files, as it must"
 
 # Deviation of each written reference register when its file is used at another corner: the check at
 # each corner on the files of each other corner, at the flow grade (FLOW_GRADE). Each run's table is

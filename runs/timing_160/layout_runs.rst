@@ -52,6 +52,15 @@ Runs
      - H, with the tree builder's leaves aiming at 0.15 ns slew at the slow corner (``cts_max_slew``, probes below), and stage 12's shift balance taking delay buffers off the middle of each chain (run H's took them off the tree's end, where ``remove_buffers`` refused the last: RSZ-0097)
      - Routed, GDS in 9 min 16 s from stage 12. Flow: setup +0.200 ns (func and capture, slow), hold +0.099 ns (shift, fast). Shift balance: 5 of 12 ``clk_link`` and 5 of 15 ``clk_apb`` delay buffers taken off. Own clock report passes at slow, typical and fast: slow clk_core insertion 2.227 ns, skew of flops and SRAMs 0.375 ns (shift 0.375 ns, from 0.616 ns), port flops 0.235 ns from the mean; flop spread 0.353 ns, of which the core reset synchronizer's last stage (early clock, two levels up) is 0.127 ns before every other core flop: 0.226 ns without it. ``make sram-lead``: every SRAM clock pin 0.18 to 0.26 ns ahead of its read registers' mean, read paths +0.285 ns or more at 6.25 ns (slow).
 
+   * - J
+     - d40a251
+     - I, with the core reset synchronizer's early clock one level above its leaf (``reset_levels_up 1``; two in run I)
+     - Routed, GDS. Flow: setup +0.200 ns (func and capture, slow), hold +0.096 ns (shift, fast). Own clock report passes at slow, typical and fast: slow flop spread 0.240 ns, skew of flops and SRAMs 0.372 ns, insertion 2.232 ns. ``make checks`` fails: scan chain 1 breaks after ``u_engine.u_sched.sample_num[0]``; stage 10's setup repair rebuilt 12 cones of logic (RSZ-9903) with ``tst_scan_en`` held at 0 and left ``u_engine.u_drain.pend[24][2]``'s ``SCD`` on the output of an inverter of ``sample_num[0]`` (105 flops on no chain, lengths 699 to 807). Sign-off ``equiv`` compares with ``tst_scan_en`` at 0 and passes on it.
+   * - K
+     - f00b4aa
+     - J, with every setup repair keeping logic and pin order (``repair_timing -skip_pin_swap``, stages 8, 9, 10 and 12), and the hand-off views of both grades (stage 14)
+     - See below.
+
 Clock tree slew aim (probes for run I)
 --------------------------------------
 
