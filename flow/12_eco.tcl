@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/util.tcl
 source tools/route_hooks.tcl
+source scripts/spare_util.tcl
 
 # Violations that the router's report lists; a missing report is an error, not a clean route
 proc report_violations {file} {
@@ -420,6 +421,244 @@ proc balance_shift {} {
     return $lines
 }
 
+
+# Flop spread trim of the clk_core tree (the design review, row GR-2: flop spread at most 0.25 ns at
+# the slow corner). On the routed wires of stage 11, in func mode at the slow corner: where the latest
+# flop lies more than trim_spread after the earliest, a leaf buffer whose every load is such an early
+# flop's clock pin goes one size down, and a builder's buffer above only late flops (all in the later
+# half of trim_spread), through their clock gates or not, goes one size up. One step each, in round 1;
+# the round's routing and extraction then time the result. Layout run K came out at 0.260 ns with the
+# core reset synchronizer's early-clock buffer and one sg13g2_buf_2 leaf earliest and a few gated
+# flops of u_acc1 and u_regs latest (runs/timing_160/layout_runs.rst).
+set trim_spread 0.235
+set trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Late arrival of clk_core's rising edge at a pin in func mode at the slow corner; empty if none
+proc core_arrival {pin_name} {
+    with_output_to_variable text {
+        report_arrival -scene func_slow -digits 6 $pin_name
+    }
+    if {![regexp {\(clk_core \^\) r [0-9.eE+-]+:([0-9.eE+-]+)} $text -> late]} {
+        return {}
+    }
+    return $late
+}
+
+# Net on a cell's output
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# clk_core flops behind the selector: {db_instance arrival} for each, SRAMs and the controllers' own
+# flops (behind the clk_core_registers buffer) left out, as the clock report counts them
+proc core_flop_arrivals {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set net [[$inst findITerm [get_name [$pin liberty_port]]] getNet]
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || [string match "*_registers*" [$driver getName]]} {
+            continue
+        }
+        set late [core_arrival [get_full_name $pin]]
+        if {$late eq ""} {
+            continue
+        }
+        lappend found [list $inst $late $driver]
+    }
+    if {[llength $found] < 1000} {
+        error "clock trim: [llength $found] clk_core flops timed in func mode at the slow corner"
+    }
+    return $found
+}
+
+proc next_size {master step} {
+    set index [lsearch -exact $::trim_sizes $master]
+    if {$index < 0} {
+        return ""
+    }
+    set index [expr {$index + $step}]
+    if {$index < 0 || $index >= [llength $::trim_sizes]} {
+        return ""
+    }
+    return [lindex $::trim_sizes $index]
+}
+
+proc flop_spread {arrivals} {
+    set values [lmap entry $arrivals {lindex $entry 1}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Resizes the drivers; returns the report lines
+proc trim_flop_spread {} {
+    set_mode func
+    set arrivals [core_flop_arrivals]
+    lassign [flop_spread $arrivals] earliest latest
+    set lines [list [format "clk_core flops %d, slow corner, func: %.3f to %.3f ns, spread %.3f ns (trim above %.3f ns)" \
+        [llength $arrivals] $earliest $latest [expr {$latest - $earliest}] $::trim_spread]]
+    if {$latest - $earliest <= $::trim_spread} {
+        return $lines
+    }
+    set early_limit [expr {$latest - $::trim_spread}]
+    set late_limit [expr {$earliest + $::trim_spread}]
+    set half_limit [expr {$latest - $::trim_spread / 2.0}]
+    array set arrival_of {}
+    array set below {}
+    foreach entry $arrivals {
+        lassign $entry inst late driver
+        set arrival_of([$inst getName]) $late
+        # The builder's buffer above the flop: its own driver, or the gate's driver for a gated flop
+        set above $driver
+        if {[[$driver getMaster] getName] eq $::group_clock_gate} {
+            set above [clock_net_driver [[$driver findITerm CLK] getNet]]
+        }
+        if {$above ne ""} {
+            lappend below([$above getName]) $late
+        }
+    }
+    # Early side: leaf buffers that drive early flops alone
+    set done {}
+    foreach entry $arrivals {
+        lassign $entry inst late driver
+        if {$late >= $early_limit || [$driver getName] in $done} {
+            continue
+        }
+        lappend done [$driver getName]
+        set master [[$driver getMaster] getName]
+        set smaller [next_size $master -1]
+        set all_early 1
+        foreach iterm [[driven_net $driver] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [[$iterm getInst] getName]
+            if {![info exists arrival_of($load)] || $arrival_of($load) >= $early_limit} {
+                set all_early 0
+            }
+        }
+        if {$smaller eq "" || !$all_early} {
+            lappend lines [format "  early %.3f ns %s: driver %s (%s) left: %s" $late [$inst getName] [$driver getName] \
+                $master [expr {$smaller eq "" ? "no smaller size" : "it drives other sinks"}]]
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $smaller]
+        lappend lines [format "  early %.3f ns %s: driver %s %s to %s" $late [$inst getName] [$driver getName] $master $smaller]
+    }
+    # Late side: builder's buffers above late flops alone
+    foreach entry $arrivals {
+        lassign $entry inst late driver
+        if {$late <= $late_limit} {
+            continue
+        }
+        set above $driver
+        if {[[$driver getMaster] getName] eq $::group_clock_gate} {
+            set above [clock_net_driver [[$driver findITerm CLK] getNet]]
+        }
+        if {$above eq "" || [$above getName] in $done} {
+            continue
+        }
+        lappend done [$above getName]
+        set master [[$above getMaster] getName]
+        set larger [next_size $master 1]
+        set lowest [tcl::mathfunc::min {*}$below([$above getName])]
+        if {$larger eq "" || ![string match clkbuf_* [$above getName]] || $lowest < $half_limit} {
+            lappend lines [format "  late %.3f ns %s: buffer %s (%s) left: %s" $late [$inst getName] [$above getName] $master \
+                [expr {$larger eq "" ? "no larger size" : ([string match clkbuf_* [$above getName]] ? \
+                [format "a flop below it at %.3f ns" $lowest] : "not a tree builder's buffer")}]]
+            continue
+        }
+        $above swapMaster [[ord::get_db] findMaster $larger]
+        lappend lines [format "  late %.3f ns %s: buffer %s %s to %s" $late [$inst getName] [$above getName] $master $larger]
+    }
+    return $lines
+}
+
+# Spare reach (scripts/check_spares.tcl: every standard cell within spare_reach_limit um of an island
+# centre, 150 um). A standard cell farther than pull_reach from the nearest centre moves toward it by
+# the difference; the round places it legally and routes its nets again. Layout run K had one, a clock
+# buffer of the tree builder 159.5 um from its island.
+set pull_reach 140.0
+
+proc far_cells {} {
+    set mix [read_spare_mix $::spare_mix_file]
+    lassign [spare_island_size $mix] width height
+    set centres {}
+    foreach island [read_spare_islands $::spare_islands_file] {
+        lassign $island name kind x_um y_um region
+        lappend centres [list $name [expr {$x_um + $width / 2.0}] [expr {$y_um + $height / 2.0}]]
+    }
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+            continue
+        }
+        set skip 0
+        foreach pattern {*fill* *decap* *antenna* *tap*} {
+            if {[string match $pattern [$master getName]]} {
+                set skip 1
+            }
+        }
+        if {$skip || [is_spare_name [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [to_um [$box xMin]]
+        set y [to_um [$box yMin]]
+        set best -1
+        foreach centre $centres {
+            lassign $centre name cx cy
+            set d [expr {hypot($cx - $x, $cy - $y)}]
+            if {$best < 0 || $d < $best} {
+                set best $d
+                set nearest $centre
+            }
+        }
+        if {$best > $::pull_reach} {
+            lappend far [list $inst $best $nearest]
+        }
+    }
+    return $far
+}
+
+# Moves the far cells; returns {moved_instances report_lines}
+proc pull_far_cells {} {
+    set moved {}
+    set lines {}
+    foreach entry [far_cells] {
+        lassign $entry inst d centre
+        lassign $centre name cx cy
+        lassign [$inst getLocation] x y
+        set share [expr {($d - $::pull_reach) / $d}]
+        set nx [expr {round($x + $share * ([to_dbu $cx] - $x))}]
+        set ny [expr {round($y + $share * ([to_dbu $cy] - $y))}]
+        $inst setLocation $nx $ny
+        $inst setPlacementStatus PLACED
+        lappend moved $inst
+        lappend lines [format "  %s (%s) %.1f um from %s: moved %.1f um toward it" [$inst getName] \
+            [[$inst getMaster] getName] $d $name [expr {$d - $::pull_reach}]]
+    }
+    return [list $moved $lines]
+}
+
 # Views: slow and fast corner; the router weighs slack
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
@@ -474,8 +713,11 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     set masters_round [instance_masters]
     set nets_round [net_pins]
     global_route -start_incremental -allow_congestion
+    set pulled {}
     if {$round == 1} {
         set balance_lines [balance_shift]
+        set trim_lines [trim_flop_spread]
+        lassign [pull_far_cells] pulled pull_lines
     }
     free_scan_enable
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -491,8 +733,13 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
         unlock $locked
     }
 
-    # New and resized cells placed; the others locked where they stand
+    # New, resized and pulled cells placed; the others locked where they stand
     set locked [lock_placed $masters_round]
+    foreach inst $pulled {
+        if {$inst in $locked} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_placement -max_displacement $max_displacement
     unlock $locked
     connect_supplies
@@ -743,6 +990,19 @@ puts $report "  router markers: $markers_before"
 foreach line $round_lines {
     puts $report $line
 }
+foreach line $trim_lines {
+    puts $report "clock trim: $line"
+}
+foreach line $pull_lines {
+    puts $report "spare reach: $line"
+}
+if {![llength $pull_lines]} {
+    puts $report "spare reach: no standard cell farther than $pull_reach um from an island centre"
+}
+set_mode func
+lassign [flop_spread [core_flop_arrivals]] earliest latest
+puts $report [format "clock trim after the rounds: clk_core flops %.3f to %.3f ns, spread %.3f ns (slow corner, func)" \
+    $earliest $latest [expr {$latest - $earliest}]]
 foreach line $balance_lines {
     puts $report "shift balance: $line"
 }

@@ -29,7 +29,8 @@ $(PNR_DIR)/10_global_route.stamp: $(PNR_DIR)/9_cts.odb FORCE
 $(PNR_DIR)/11_detail_route.stamp: $(PNR_DIR)/10_global_route.odb FORCE
 	$(call stamp,flow/11_detail_route.tcl tools/route_hooks.tcl flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/10_global_route.odb)
 $(PNR_DIR)/12_eco.stamp: $(PNR_DIR)/11_detail_route.odb FORCE
-	$(call stamp,flow/12_eco.tcl tools/route_hooks.tcl scripts/check_route_junctions.py flow/extract.tcl $(COMMON) $(SDCS) $(PNR_DIR)/11_detail_route.odb)
+	$(call stamp,flow/12_eco.tcl tools/route_hooks.tcl scripts/check_route_junctions.py scripts/spare_util.tcl flow/extract.tcl \
+	    flow/spare_mix.txt flow/spare_islands.txt $(COMMON) $(SDCS) $(PNR_DIR)/11_detail_route.odb)
 $(PNR_DIR)/13_fill.stamp: $(PNR_DIR)/12_eco.odb FORCE
 	$(call stamp,flow/13_fill.tcl $(COMMON) $(PNR_DIR)/12_eco.odb)
 $(PNR_DIR)/14_final.stamp: $(PNR_DIR)/13_fill.odb FORCE
