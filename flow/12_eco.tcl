@@ -490,6 +490,14 @@ proc core_flop_arrivals {} {
     return $found
 }
 
+# A tree cell is dont_touch; it leaves that for the change of size and takes it again
+proc resize_tree_cell {inst master_name} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    $inst setDoNotTouch $held
+}
+
 proc next_size {master step} {
     set index [lsearch -exact $::trim_sizes $master]
     if {$index < 0} {
@@ -559,7 +567,7 @@ proc trim_flop_spread {} {
                 $master [expr {$smaller eq "" ? "no smaller size" : "it drives other sinks"}]]
             continue
         }
-        $driver swapMaster [[ord::get_db] findMaster $smaller]
+        resize_tree_cell $driver $smaller
         lappend lines [format "  early %.3f ns %s: driver %s %s to %s" $late [$inst getName] [$driver getName] $master $smaller]
     }
     # Late side: builder's buffers above late flops alone
@@ -585,7 +593,7 @@ proc trim_flop_spread {} {
                 [format "a flop below it at %.3f ns" $lowest] : "not a tree builder's buffer")}]]
             continue
         }
-        $above swapMaster [[ord::get_db] findMaster $larger]
+        resize_tree_cell $above $larger
         lappend lines [format "  late %.3f ns %s: buffer %s %s to %s" $late [$inst getName] [$above getName] $master $larger]
     }
     return $lines
