@@ -658,8 +658,11 @@ proc pull_far_cells {} {
         set share [expr {($d - $::pull_reach) / $d}]
         set nx [expr {round($x + $share * ([to_dbu $cx] - $x))}]
         set ny [expr {round($y + $share * ([to_dbu $cy] - $y))}]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst setLocation $nx $ny
         $inst setPlacementStatus PLACED
+        $inst setDoNotTouch $held
         lappend moved $inst
         lappend lines [format "  %s (%s) %.1f um from %s: moved %.1f um toward it" [$inst getName] \
             [[$inst getMaster] getName] $d $name [expr {$d - $::pull_reach}]]
