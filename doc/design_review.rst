@@ -308,7 +308,7 @@ Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clon
      - One hand-off constraint file served three corners that resolve differently: on ``clk_link`` no register lies within 5 ps of the nearest at all three corners (``runs/reference_registers_1.2.rst``).
      - high
      - Stage 14 writes one file a mode and corner, each in a session with that corner's Liberty and SPEF alone; the reference check reads each corner's files. In release 2.0 the ``clk_link`` branches are to be built of like cells, so that one file a mode and grade passes.
-     - ``make clock-report-routed`` passes at all three corners; ``make clock-report-wrong-corner`` fails the check on the slow corner's files at the fast corner (7.9 ps on ``clk_link``, 7.4 ps on ``clk_scan`` in shift); ``make reference-deviation`` (``runs/reference_deviation_1.3.1.txt``). Release 2.0's single file: open.
+     - ``make clock-report-routed`` passes at all three corners; ``make clock-report-wrong-corner`` fails the check on the slow corner's files at the fast corner (7.9 ps on ``clk_link``, 7.4 ps on ``clk_scan`` in shift); ``make reference-deviation`` (``runs/reference_deviation_1.3.1.txt``). Release 2.0: the ``clk_link`` branches are not rebuilt of like cells. On layout run I the slow corner's files pass at all three corners (4.2 ps at most, ``clk_link`` at the fast corner) and the fast corner's fail at the slow corner (14.1 ps on ``clk_core``), so the per-corner files stay; ``make clock-report-wrong-corner`` now tries every pairing and passes when one fails. Open: a single file a mode and grade.
    * - RT-3
      - Tool names and commands stood outside ``tools/``, and make targets were named after the equivalence tool.
      - medium
@@ -318,22 +318,22 @@ Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clon
      - The flow's timer disagreed with sign-off by more than 20 ps (via resistance; RV-6), and ``make correlate`` failed.
      - medium
      - Every extraction of the flow (stages 11, 12 and 14) runs sign-off's extractor with the technology LEF's via resistance (``flow/extract.tcl``, ``extract_cut_resistance``). The LEF's via resistance alone in the router's own extraction left 0 of 30 endpoints within 20 ps: that extraction adds about 0.048 fF a via.
-     - ``make correlate`` on release 1.3's layout with stage 14's new extraction: 30 of 30 endpoints within 0.001 ns (``runs/correlation.rst``). On a release 2.0 layout: open, as no 2.0 layout has reached sign-off with the change.
+     - ``make correlate`` on release 1.3's layout with stage 14's new extraction: 30 of 30 endpoints within 0.001 ns (``runs/correlation.rst``). On a release 2.0 layout: open, not run.
    * - RT-5
      - Four used spare flops (``STOPPED``) are on no chain; the capture test masks ``u_regs.ack_rdata[2]`` to ``[5]``.
      - low
      - Accepted for release 1.3 and 1.3.1 and listed. In release 2.0, C-1 is synthesized RTL and these flops are ordinary chain flops.
-     - Open: scan check and capture test on release 2.0.
+     - Release 2.0 layout runs I and K: the scan check of ``make checks`` passes with every ``u_regs`` flop on a chain (6,426 chained flops, no spare flop used, no spare flop mask). The capture test at 6.25 ns: open (run I's stopped on an empty spare-mask file, since fixed in ``flow/capture_test.mk``).
    * - GR-1
      - The SRAM read budget at 6.25 ns left out the read register's own setup (0.32 to 0.33 ns at the slow corner); the kernel read (``u_ker*`` ``A_DOUT`` to its read register) was not among the paths to fix, and a stage between pop and first write would move ``d_c`` a cycle and change ``smp_o_data``.
      - high
      - The kernel read is closed by clock lead and read registers at the macro pins, never by a stage between pop and first write.
-     - Open: sign-off ``slack`` at 6.25 ns; the port-trace comparison of every bench run.
+     - Sign-off ``slack`` at 6.25 ns passes on layout run J (63 of 63 items); ``make sram-lead`` on run I: the kernel read paths +0.344 to +0.487 ns at the slow corner, each SRAM 0.18 to 0.26 ns ahead of its read registers. ``make port-traces``: 13 of 13 bench runs equal to release 1.3's RTL. No stage was added between pop and first write.
    * - GR-2
      - The 0.3 + 0.3 ns split of the skew limit was already broken (flop spread 0.324 ns in release 1.3).
      - high
      - Each SRAM's clock leads its own read registers by what its read path needs (about 0.25 ns); flop spread at most 0.25 ns; the cost to paths into the SRAMs and from the read registers budgeted in the same table.
-     - Open: ``make clock-report-routed``, three modes, three corners, both grades.
+     - ``make sram-lead`` (new; six tables, func mode, both grades, three corners) gives each SRAM clock pin's lead on its read registers, the lead its read path needs, and the slack into the SRAM and from the read registers; on run I every setup slack is positive and the read paths need no lead (need -0.251 to -0.060 ns at the slow corner). ``make clock-report-routed`` on run J, slow corner: flop spread 0.240 ns, skew of flops and SRAMs 0.372 ns, insertion 2.232 ns, in every mode. On run I the core reset synchronizer's early clock (two levels) took the flop spread to 0.353 ns; one level keeps it among the other flops (``reset_levels_up``). Both grades share the tree, so the figures hold at both.
    * - GR-3
      - GDS equal by SHA-256 fails on a correct rebuild: the GDS writer stamps the date.
      - medium

@@ -59,6 +59,10 @@ Runs
    * - K
      - f00b4aa
      - J, with every setup repair keeping logic and pin order (``repair_timing -skip_pin_swap``, stages 8, 9, 10 and 12), and the hand-off views of both grades (stage 14)
+     - Routed, GDS in 20 min 43 s from stage 8. Flow: setup +0.132 ns (func and capture, slow), hold +0.100 ns (shift, fast). Scan check passes: 6,426 flops on 8 chains of 800 to 807. Own clock report passes at both grades and three corners: slow clk_core insertion 2.259 ns, skew of flops and SRAMs 0.400 ns; flop spread 0.260 ns (the core reset synchronizer 1.999 ns and one ``sg13g2_buf_2`` leaf of ``thresh_rd_data`` 2.019 ns earliest; gated flops of ``u_acc1`` and ``u_regs`` latest, 2.259 ns). ``make checks`` fails on spare reach: the tree builder's ``clkbuf_1_1_0_clk_core_tap_e3_1`` (``sg13g2_buf_16``) stands 159.5 um from the nearest island centre.
+   * - L
+     - 47d5523
+     - K, with stage 12 trimming the flop spread (leaf buffers of early flops one size down, builder's buffers above late flops one size up, above 0.235 ns) and pulling standard cells over 140 um from an island centre toward it
      - See below.
 
 Clock tree slew aim (probes for run I)

@@ -8,13 +8,18 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 ## Status
 
-**Main holds the work toward release 2.0**, the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout; it is not a release, and `make signoff` on main does not pass yet. Main builds the layout from the synthesized RTL (no base netlist, no revision stage), synthesizes and closes at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signs off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits). What stands on main (section "Closed and open toward release 2.0"):
+**Main holds the work toward release 2.0**, the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout; it is not a release, and `make signoff` on main has not been run (it now signs off both grades). Main builds the layout from the synthesized RTL (no base netlist, no revision stage), synthesizes and closes at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signs off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits). What stands on main (section "Closed and open toward release 2.0"; layout runs in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
 
 - The mode constraints take clk_core's period from one variable, `core_period` (flow/sdc/clock_core.tcl); the 160 MHz files `flow/MODE_160.sdc` set 6.25 ns, and sign-off sets it by the mode's `vars`.
 - RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
 - The flow's extraction is sign-off's extractor with the technology LEF's via resistance: `make correlate` passes, 30 of 30 endpoints within 0.001 ns, on release 1.3's layout (`runs/correlation.rst`).
-- Stage 8 gathers clock gates back among their flops; stage 5_1 ties an island's inputs to its tie cells in turn; stage 9 gives the core reset synchronizer's last stage the early clock; stage 2 keeps the north group's clock gates in it. Stage 10's balance of the clk_core taps is written but off: on global-route estimates it gave a flop spread of 0.318 ns on one layout and 0.528 ns on another (runs B and F).
-- Latest layout (run H of `runs/timing_160/layout_runs.rst`, 103 spare islands chosen on the 2.0 layouts): the flow's correlated timer reads setup +0.111 ns at 6.25 ns (func and capture, slow) and hold +0.114 ns (fast); `make checks` passes on its placement (farthest standard cell 147.7 um from an island). Whole sign-off of the previous layout (run G): 142.9 MHz 28 checks pass, power 53.103 mW against the 50 mW goal; 160 MHz setup +0.115 ns, hold +0.088 ns, its power check not yet at 6.25 ns. Open: the own clock report fails at the slow corner in shift mode (clk_scan skew of flops and SRAMs 0.616 ns against 0.6 ns; project row in `signoff/pending`); no whole sign-off run of either configuration on this layout; flop spread 0.322 ns against 0.25 ns; SRAM lead, the clk_link branches of like cells, power at both grades, the capture test and timed controllers at 6.25 ns, hand-off views per grade; spare area 2.91% of the standard-cell area against about 1%.
+- Clock power: the tree builder's leaves aim at 0.15 ns slew at the slow corner (`cts_max_slew`). Left to the libraries (83.6 ps) it built 372 `sg13g2_buf_16` of 1,019 tree buffers; now 145 of 874. Sign-off power at 160 MHz on layout run J: {J160_POWER} mW against the locked 56 mW, the clock tree {J160_TREE} mW; at 142.9 MHz: {J142_POWER} mW against the 50 mW goal (run G, before: 53.103 mW). Power by class: `scripts/power_classes.py` on sign-off's `power/instances.tsv`.
+- Clock tree: the core reset synchronizer's early clock one level above its leaf (`reset_levels_up`), and stage 12's shift balance taking delay buffers off the middle of each chain. Layout run J, slow corner, every mode: flop spread 0.240 ns, skew of flops and SRAMs 0.372 ns, insertion 2.232 ns (`make clock-report-routed`).
+- SRAM clock lead (`make sram-lead`, six tables): on layout run I each SRAM clock pin is 0.18 to 0.26 ns ahead of its read registers' mean at the slow corner; read paths +0.285 ns or more at 6.25 ns, paths into the SRAMs and from the read registers all positive.
+- Repairs keep logic and pin order (`repair_timing -skip_pin_swap`): on layout run J stage 10 rebuilt cones of logic with `tst_scan_en` held at 0 and put a flop's `SCD` on an inverter's output, which broke scan chain 1; `make checks` found it and sign-off `equiv` (which compares with `tst_scan_en` at 0) did not.
+- Hand-off views of both grades: stage 14 writes 18 constraint files (`final_MODE_CORNER.sdc` at 142.9 MHz, `final_MODE_160_CORNER.sdc` at 160 MHz), and the hand-off holds a Liberty model a grade and corner ([doc/integration.rst](doc/integration.rst)).
+- Latest layout, run K: {K_SUMMARY}
+- Whole sign-off of layout run J: {J_SIGNOFF}
 
 The last release is 1.3.1. The figures below are release 1.3.1's.
 
@@ -71,16 +76,23 @@ The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply 
 Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)):
 
 - Lock: `signoff/sundog_ebc_160.limits.toml` beside the unchanged `signoff/sundog_ebc.limits.toml`; sign-off `lock` 3 of 3.
-- Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; both validate; the 160 MHz `sdc` check passes 32 of 32 on release 1.3's layout, and `slack` and `electrical` pass on layout A of `runs/timing_160/layout_runs.rst` (setup +0.186 ns, hold +0.111 ns at 6.25 ns).
+- Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; `make signoff` runs both.
 - Correlation (RT-4): `make correlate` 30 of 30 within 0.001 ns on release 1.3's layout.
 - RTL changes with the 160 MHz report that calls for each, and the port-trace comparison of every bench run against release 1.3's RTL (13 of 13 equal; `runs/timing_160/port_compare.txt`, `make port-traces`).
-- C-1 is synthesized RTL: the `STOPPED` flops are ordinary flops of the netlist (RT-5; the scan check on a 2.0 layout is not run yet).
+- Kernel read (GR-1): closed by the SRAM clock lead and read registers at the macro pins; no stage between pop and first write (`make sram-lead`; sign-off `slack` at 6.25 ns on run J).
+- Flop spread (GR-2): 0.240 ns at the slow corner on run J, against 0.25 ns; SRAM lead table `make sram-lead`.
+- Power (GR-4): {J160_POWER} mW at 160 MHz on run J's sign-off (locked limit 56 mW); {J142_POWER} mW at 142.9 MHz (goal 50 mW).
+- C-1 is synthesized RTL: the `STOPPED` flops are ordinary chain flops; the scan check passes on runs I and K (RT-5).
+- Hand-off views of both grades (constraints and Liberty models).
 
 Open, each with its reason:
 
-- Setup at 6.25 ns after stage 12's hold repair: -0.026 ns, the core reset's recovery (run D); the synchronizer at the die middle gave -0.071 ns in capture (run E, reverted).
-- Flop spread 0.318 ns against 0.25 ns (run B); SRAM clock lead against their read registers not measured; `clk_link` branches of like cells not built (per-corner constraint files stay).
-- Not run on a 2.0 layout: whole sign-off at both grades, power at both grades, own checks, capture test and timed controllers at 6.25 ns (set in `flow/capture_test.mk` and `tests/timed/occ_timed_tb.sv`), hand-off views per grade, DRC with the extra rules.
+- No whole sign-off run on layout run K, the layout of main's flow; run J's sign-off stands for the timing and power of this tree (J and K differ in the setup repair's freedom to rebuild logic).
+- `make signoff` from a clean clone for both configurations: not run.
+- `clk_link` branches of like cells: not built. On run I the slow corner's files pass at all three corners (4.2 ps at most) but the fast corner's fail at the slow corner (14.1 ps on clk_core), so the per-corner constraint files stay (RT-2, GR-5).
+- Capture test at 6.25 ns: not passed on a 2.0 layout (run I's stopped on an empty spare-mask file; fixed, not run again). Timed controllers at 6.25 ns: {TIMED}.
+- `make correlate` on a 2.0 layout; DRC with the extra rules on a 2.0 layout: not run.
+- Spare area 2.91% of the standard-cell area against about 1% (103 islands, reach 147.7 um on run H's placement).
 
 ### Closed and open in release 1.3.1
 
