@@ -230,11 +230,16 @@ own-checks-revision: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 # A failing own check does not stop the sign-off run, so that every result of the release is on
 # record; the target fails at the end all the same
 # Release 2.0 signs off one layout at both grades: signoff/sundog_ebc.toml (142.9 MHz) and
-# signoff/sundog_ebc_160.toml (160 MHz), each with its own output folder; both run before the verdict.
+# signoff/sundog_ebc_160.toml (160 MHz), side by side on 7 cores each, each with its own output folder
+# and log; both run before the verdict.
 signoff: synth gds handoff
 	$(MAKE) own-checks-routed; echo $$? > build/own_checks.status
-	signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 8; echo $$? > build/signoff_142.9.status
-	signoff run signoff/sundog_ebc_160.toml --release --out $(RELEASE_OUT_160) -j 8; echo $$? > build/signoff_160.status
+	( signoff run signoff/sundog_ebc.toml --release --out $(RELEASE_OUT) -j 7 > build/signoff_142.9.log 2>&1; \
+	    echo $$? > build/signoff_142.9.status ) & \
+	( signoff run signoff/sundog_ebc_160.toml --release --out $(RELEASE_OUT_160) -j 7 > build/signoff_160.log 2>&1; \
+	    echo $$? > build/signoff_160.status ) & \
+	wait
+	cat build/signoff_142.9.log build/signoff_160.log
 	$(MAKE) current-density IR_OUT=$(RELEASE_OUT_160)
 	@if [ "$$(cat build/own_checks.status)" != 0 ]; then echo "own checks of the routed design: FAIL (make own-checks-routed)"; exit 1; fi
 	@if [ "$$(cat build/signoff_142.9.status)" != 0 ]; then echo "sign-off at 142.9 MHz: FAIL ($(RELEASE_OUT))"; exit 1; fi

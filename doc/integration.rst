@@ -825,6 +825,31 @@ A file used at another corner moves each port budget's origin by the distance be
 
 The deviation shifts a port's input or output budget by that many picoseconds; on ``clk_link`` at the slow corner a typical or fast file counts the link ports' budget from a register 10.9 ps later than the nearest.
 
+On layout run L of release 2.0 (``runs/timing_160/reference_deviation_run_L.txt``, 160 MHz files; the 142.9 MHz files name the same registers):
+
+.. list-table:: Largest deviation, ps, layout run L
+   :header-rows: 1
+
+   * - timed at
+     - slow file
+     - typical file
+     - fast file
+   * - slow
+     - 0.1
+     - 2.6 (``clk_scan``, shift)
+     - 9.0 (``clk_scan``, shift)
+   * - typical
+     - 1.9 (``clk_scan``, shift)
+     - 0.2
+     - 3.5 (``clk_scan``, shift)
+   * - fast
+     - 4.7 (``clk_scan``, shift)
+     - 2.4 (``clk_scan``, capture)
+     - 0.0
+
+On run L the slow corner's file of each mode stays within the 5 ps of the reference check at all three corners (4.7 ps at most); the fast corner's does not at the slow corner.
+The ``clk_link`` branches were not rebuilt of like cells, and on layout run I the fast corner's file missed at the slow corner by 14.1 ps on ``clk_core``: the per-corner files stay, and a view reads its own corner's file.
+
 Port budgets
 ~~~~~~~~~~~~
 

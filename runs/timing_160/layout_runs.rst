@@ -61,9 +61,9 @@ Runs
      - J, with every setup repair keeping logic and pin order (``repair_timing -skip_pin_swap``, stages 8, 9, 10 and 12), and the hand-off views of both grades (stage 14)
      - Routed, GDS in 20 min 43 s from stage 8. Flow: setup +0.132 ns (func and capture, slow), hold +0.100 ns (shift, fast). Scan check passes: 6,426 flops on 8 chains of 800 to 807. Own clock report passes at both grades and three corners: slow clk_core insertion 2.259 ns, skew of flops and SRAMs 0.400 ns; flop spread 0.260 ns (the core reset synchronizer 1.999 ns and one ``sg13g2_buf_2`` leaf of ``thresh_rd_data`` 2.019 ns earliest; gated flops of ``u_acc1`` and ``u_regs`` latest, 2.259 ns). ``make checks`` fails on spare reach: the tree builder's ``clkbuf_1_1_0_clk_core_tap_e3_1`` (``sg13g2_buf_16``) stands 159.5 um from the nearest island centre.
    * - L
-     - 47d5523
+     - 014c6d6
      - K, with stage 12 trimming the flop spread (leaf buffers of early flops one size down, builder's buffers above late flops one size up, above 0.235 ns) and pulling standard cells over 140 um from an island centre toward it
-     - See below.
+     - Routed, GDS from stage 12. Stage 12: 1 leaf buffer down (the core reset synchronizer's early-clock buffer, ``sg13g2_buf_8`` to ``sg13g2_buf_4``), 24 builder's buffers up, 37 cells pulled toward their islands; flow setup +0.131 ns (func and capture, slow), hold +0.100 ns (shift, fast). ``make own-checks-routed`` passes (859 s): spare reach 148.5 um, scan 8 chains of 800 to 807, flop spread 0.232 ns, skew 0.393 ns, insertion 2.252 ns (slow, every mode, both grades). ``make correlate`` against sign-off at 160 MHz: 30 of 30 endpoints within 0.001 ns. Sign-off: section "Sign-off of run L".
 
 Clock tree slew aim (probes for run I)
 --------------------------------------
@@ -108,6 +108,26 @@ Flop spread is over the clk_core flops at the slow corner, the core reset synchr
 
 ``repair_clock_tree`` changed no cell: it takes the skew of the whole clock, 2.54 ns with the controllers' flops on the port net, and found no round that improved it.
 Run I takes ``-max_slew 0.15`` (``cts_max_slew``): sign-off limits the slew at clock pins to 150 ps at the typical corner, about 0.75 of the slow corner's.
+
+Sign-off of run L
+-----------------
+
+Whole runs on the layout of run L, ``-j 4`` each, side by side, with ``--record`` (``runs/signoff.csv``); summary lines in ``runs/timing_160/signoff_run_L.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - figures
+   * - ``signoff/sundog_ebc_160.toml`` (160 MHz)
+     - SIGNOFF PASS, 29 checks (``frozen``, ``rebuilt``, ``levels``, ``faults`` not applicable; ``record`` wrote 17 figures)
+     - setup +0.132 ns, hold +0.080 ns, power 50.461 mW (limit 56 mW), 27,404 synthesized cells, 4,615 s
+   * - ``signoff/sundog_ebc.toml`` (142.9 MHz)
+     - SIGNOFF PASS, 29 checks (the same)
+     - setup +0.860 ns, hold +0.080 ns, power 46.111 mW (goal 50 mW), 4,786 s
+
+Power by class (``scripts/power_classes.py``, ``runs/timing_160/power_classes.txt``): the clock tree draws 15.279 mW at 142.9 MHz against run G's 22.325 mW; SRAMs, flops, clock gates and logic are within 0.07 mW of run G's.
 
 Sign-off of run G
 -----------------

@@ -2,7 +2,7 @@
 
 Sundog-EBC is the event-to-sample boundary converter of the emulator interface chip. Inbound, it turns timed level-step events from the emulator link into band-limited sample frames: each edge inserts a minimum-phase step residual into per-channel accumulator rings, and a drain adds each channel's held level and sends 16 channels of 16-bit samples as a 256-bit frame every 32 core cycles. Outbound, it compares input frames with per-channel hysteresis thresholds and returns a timed event for every crossing. It is one flat block in IHP SG13G2 with ten 256x32 SRAMs, clocked at 142.9 MHz, with functional, scan shift and at-speed capture modes.
 
-![Routed layout](doc/routed.png)
+![Routed layout of layout run L, the release 2.0 candidate](doc/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); what is seen at the ports and registers is specified in [doc/interface.rst](doc/interface.rst), and the notes for the chip are [doc/integration.rst](doc/integration.rst). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
 
@@ -13,13 +13,34 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 - The mode constraints take clk_core's period from one variable, `core_period` (flow/sdc/clock_core.tcl); the 160 MHz files `flow/MODE_160.sdc` set 6.25 ns, and sign-off sets it by the mode's `vars`.
 - RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
 - The flow's extraction is sign-off's extractor with the technology LEF's via resistance: `make correlate` passes, 30 of 30 endpoints within 0.001 ns, on release 1.3's layout (`runs/correlation.rst`).
-- Clock power: the tree builder's leaves aim at 0.15 ns slew at the slow corner (`cts_max_slew`). Left to the libraries (83.6 ps) it built 372 `sg13g2_buf_16` of 1,019 tree buffers; now 145 of 874. Sign-off power at 160 MHz on layout run J: {J160_POWER} mW against the locked 56 mW, the clock tree {J160_TREE} mW; at 142.9 MHz: {J142_POWER} mW against the 50 mW goal (run G, before: 53.103 mW). Power by class: `scripts/power_classes.py` on sign-off's `power/instances.tsv`.
-- Clock tree: the core reset synchronizer's early clock one level above its leaf (`reset_levels_up`), and stage 12's shift balance taking delay buffers off the middle of each chain. Layout run J, slow corner, every mode: flop spread 0.240 ns, skew of flops and SRAMs 0.372 ns, insertion 2.232 ns (`make clock-report-routed`).
-- SRAM clock lead (`make sram-lead`, six tables): on layout run I each SRAM clock pin is 0.18 to 0.26 ns ahead of its read registers' mean at the slow corner; read paths +0.285 ns or more at 6.25 ns, paths into the SRAMs and from the read registers all positive.
-- Repairs keep logic and pin order (`repair_timing -skip_pin_swap`): on layout run J stage 10 rebuilt cones of logic with `tst_scan_en` held at 0 and put a flop's `SCD` on an inverter's output, which broke scan chain 1; `make checks` found it and sign-off `equiv` (which compares with `tst_scan_en` at 0) did not.
+- Clock power: the tree builder's leaves aim at 0.15 ns slew at the slow corner (`cts_max_slew`). Left to the libraries (83.6 ps) the builder put 372 `sg13g2_buf_16` among 1,019 tree buffers (run H); run L has 170 among 896 clock-tree buffers (census class clock). Power by class: `scripts/power_classes.py` on sign-off's `power/instances.tsv` ([runs/timing_160/power_classes.txt](runs/timing_160/power_classes.txt)).
+- Clock tree: the core reset synchronizer's early clock one level above its leaf (`reset_levels_up`); stage 12's shift balance takes delay buffers off the middle of each chain; stage 12 trims the flop spread (leaf buffers of early flops one size down, builder's buffers above late flops one size up) and pulls standard cells over 140 um from an island centre toward it.
+- SRAM clock lead (`make sram-lead`, six tables, func mode, both grades, three corners): each SRAM clock pin's lead on its read registers, the lead its read path needs, and the slack into the SRAM and from the read registers.
+- Repairs keep logic and pin order (`repair_timing -skip_pin_swap`): on layout run J stage 10 rebuilt cones of logic with `tst_scan_en` held at 0 and put a flop's `SCD` on an inverter's output, which broke scan chain 1; the scan check of `make checks` found it, sign-off `equiv` (which compares with `tst_scan_en` at 0) does not look there.
 - Hand-off views of both grades: stage 14 writes 18 constraint files (`final_MODE_CORNER.sdc` at 142.9 MHz, `final_MODE_160_CORNER.sdc` at 160 MHz), and the hand-off holds a Liberty model a grade and corner ([doc/integration.rst](doc/integration.rst)).
-- Latest layout, run K: {K_SUMMARY}
-- Whole sign-off of layout run J: {J_SIGNOFF}
+- `make signoff` runs the own checks, then both sign-off configurations side by side, then the current density on the 160 MHz currents.
+
+Latest layout: run L (commit `014c6d6`, `make gds` with `FLOW_GRADE=160`), the release 2.0 candidate. Figures of run L:
+
+| target | limit | run L | run |
+|---|---|---|---|
+| setup, every mode, slow corner | at least 0 | +0.132 ns at 160 MHz, +0.860 ns at 142.9 MHz (`u_acc0.read_data[3]`, func) | sign-off `slack` |
+| hold, every mode and corner | at least 0 | +0.080 ns | sign-off `slack` |
+| power, workload run, typical corner | 56 mW at 160 MHz (locked); 50 mW at 142.9 MHz (goal) | 50.461 mW at 160 MHz; 46.111 mW at 142.9 MHz (run G: 53.103 mW) | sign-off `power`, `goals` |
+| clock insertion, slow | under 3.0 ns | 2.252 ns (clk_core, func) | `make clock-report-routed` |
+| skew of flops and SRAMs | 0.6 ns | 0.393 ns slow (clk_core, every mode) | `make clock-report-routed` |
+| flop spread | 0.25 ns (the plan, GR-2) | 0.232 ns slow (clk_core; stage 12 trimmed it from 0.260 ns) | `make clock-report-routed`, stage 12 report |
+| port registers from their mean | 0.3 ns flops, 0.5 ns SRAMs | 0.117 ns flops, 0.261 ns SRAMs (slow corner, capture and shift) | `make clock-report-routed` |
+| SRAM clock lead | about 0.25 ns, what each read path needs | 0.066 ns (`u_acc0` `A_CLK`, on a leaf net) to 0.272 ns ahead of the read registers' mean; every read path +0.131 ns or more at 6.25 ns (slow) | `make sram-lead` |
+| hand-off reference registers | each written register at most 5 ps farther from the mean than the nearest | pass at both grades, three corners, one file a mode and corner; the fast corner's files fail at the slow corner (9.0 ps, clk_scan in shift), as the check must show | `make clock-report-routed`, `make clock-report-wrong-corner` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 800 to 807 flops (spread 0.88%), 10 lockups; flush 16 of 16 | `make checks`, `make scan-flush` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
+| change C-1 | counters stop, `STOPPED` as specified | 44 checks, 0 errors on the RTL and on the routed netlist with slow and fast SDF | `make c1-test` |
+| capture controllers at 6.25 ns | two whole pulses a request | 2 of 2 corners; clk_link east leaf high 3.835 ns against 3.760 ns, clk_core 3.116 ns against 2.938 ns | `make timed-occ` |
+| capture at speed, clk_core 6.25 ns | every captured flop as predicted | 16 patterns, 48,096 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF | `make capture-test` |
+| spare-cell islands | every standard cell within about 150 um | 103 islands, 2.73% of the standard-cell area; farthest standard cell 148.5 um | `make checks` |
+| utilization | 52% | 52.74% (spares included) | `make utilization` |
+| cell census | every instance in one class | 166,472 instances in 12 classes | `make census` |
 
 The last release is 1.3.1. The figures below are release 1.3.1's.
 
@@ -73,26 +94,25 @@ The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply 
 
 ### Closed and open toward release 2.0
 
-Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)):
+Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)); figures of layout run L unless a line names another:
 
 - Lock: `signoff/sundog_ebc_160.limits.toml` beside the unchanged `signoff/sundog_ebc.limits.toml`; sign-off `lock` 3 of 3.
-- Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; `make signoff` runs both.
-- Correlation (RT-4): `make correlate` 30 of 30 within 0.001 ns on release 1.3's layout.
+- Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; `make signoff` runs both. On layout run L both give SIGNOFF PASS, 29 checks each (`frozen`, `rebuilt`, `levels`, `faults` not applicable; `record` wrote the figures to `runs/signoff.csv`).
 - RTL changes with the 160 MHz report that calls for each, and the port-trace comparison of every bench run against release 1.3's RTL (13 of 13 equal; `runs/timing_160/port_compare.txt`, `make port-traces`).
-- Kernel read (GR-1): closed by the SRAM clock lead and read registers at the macro pins; no stage between pop and first write (`make sram-lead`; sign-off `slack` at 6.25 ns on run J).
-- Flop spread (GR-2): 0.240 ns at the slow corner on run J, against 0.25 ns; SRAM lead table `make sram-lead`.
-- Power (GR-4): {J160_POWER} mW at 160 MHz on run J's sign-off (locked limit 56 mW); {J142_POWER} mW at 142.9 MHz (goal 50 mW).
-- C-1 is synthesized RTL: the `STOPPED` flops are ordinary chain flops; the scan check passes on runs I and K (RT-5).
-- Hand-off views of both grades (constraints and Liberty models).
+- Kernel read (GR-1): no stage between pop and first write; each SRAM clock pin leads its read registers (`make sram-lead`), and every read path meets at 6.25 ns.
+- Clock (GR-2): flop spread 0.232 ns, skew 0.393 ns, insertion 2.252 ns at the slow corner in every mode at both grades; the SRAM lead table with the cost to paths into the SRAMs and from the read registers (`make sram-lead`).
+- Power (GR-4): 50.461 mW at 160 MHz against the locked 56 mW, 46.111 mW at 142.9 MHz against the 50 mW goal (run G: 53.103 mW). The clock tree draws 15.279 mW at 142.9 MHz (run G: 22.325 mW): the builder's slew aim. Power by class before and after: [runs/timing_160/power_classes.txt](runs/timing_160/power_classes.txt).
+- C-1 is synthesized RTL (RT-5): the `STOPPED` flops are ordinary chain flops; the scan check passes with no spare flop used; the capture test masks 3,312 bits a window (release 1.3: 3,344 with the `STOPPED` flops' read registers).
+- Hand-off views of both grades: constraints one file a mode, corner and grade, Liberty models a grade and corner.
+- Own checks of the routed design: `make own-checks-routed` passes (859 s).
 
 Open, each with its reason:
 
-- No whole sign-off run on layout run K, the layout of main's flow; run J's sign-off stands for the timing and power of this tree (J and K differ in the setup repair's freedom to rebuild logic).
-- `make signoff` from a clean clone for both configurations: not run.
-- `clk_link` branches of like cells: not built. On run I the slow corner's files pass at all three corners (4.2 ps at most) but the fast corner's fail at the slow corner (14.1 ps on clk_core), so the per-corner constraint files stay (RT-2, GR-5).
-- Capture test at 6.25 ns: not passed on a 2.0 layout (run I's stopped on an empty spare-mask file; fixed, not run again). Timed controllers at 6.25 ns: {TIMED}.
-- `make correlate` on a 2.0 layout; DRC with the extra rules on a 2.0 layout: not run.
-- Spare area 2.91% of the standard-cell area against about 1% (103 islands, reach 147.7 um on run H's placement).
+- `make signoff` from a clean clone for both configurations: not run; release 2.0 is not made.
+- `clk_link` branches of like cells: not built. On run L the slow corner's files pass the reference check at all three corners, the fast corner's fail at the slow corner (9.0 ps on clk_scan in shift); on run I the fast corner's failed there too (14.1 ps on clk_core). The per-corner files stay (RT-2, GR-5).
+- `make correlate` on a 2.0 layout: 30 of 30 endpoints within 0.001 ns of sign-off at 160 MHz (`make correlate`).
+- DRC with the extra rules on a 2.0 layout: not finished (the run on layout L takes about two hours on one core).
+- Spare area 2.73% of the standard-cell area against about 1% (103 islands).
 
 ### Closed and open in release 1.3.1
 
