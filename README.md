@@ -105,12 +105,12 @@ Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc
 - C-1 is synthesized RTL (RT-5): the `STOPPED` flops are ordinary chain flops; the scan check passes with no spare flop used; the capture test masks 3,312 bits a window (release 1.3: 3,344 with the `STOPPED` flops' read registers).
 - Hand-off views of both grades: constraints one file a mode, corner and grade, Liberty models a grade and corner.
 - Own checks of the routed design: `make own-checks-routed` passes (859 s).
+- Correlation (RT-4): `make correlate` against run L's sign-off at 160 MHz, 30 of 30 endpoints within 0.001 ns (20 ps allowed).
 
 Open, each with its reason:
 
 - `make signoff` from a clean clone for both configurations: not run; release 2.0 is not made.
 - `clk_link` branches of like cells: not built. On run L the slow corner's files pass the reference check at all three corners, the fast corner's fail at the slow corner (9.0 ps on clk_scan in shift); on run I the fast corner's failed there too (14.1 ps on clk_core). The per-corner files stay (RT-2, GR-5).
-- `make correlate` on a 2.0 layout: 30 of 30 endpoints within 0.001 ns of sign-off at 160 MHz (`make correlate`).
 - DRC with the extra rules on a 2.0 layout: not finished (the run on layout L takes about two hours on one core).
 - Spare area 2.73% of the standard-cell area against about 1% (103 islands).
 
