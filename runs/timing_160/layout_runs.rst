@@ -182,6 +182,6 @@ The islands move the cells they displace, so the table does not converge in one 
 Open
 ----
 
-- The reset tree of the core domain (5,878 clears across 3.5 mm) does not meet recovery at 6.25 ns in func mode after hold repair (run D), nor the capture-mode bound of ``rst_n`` with the synchronizer at the die middle (run E). Candidate fixes not yet run: a designed reset tree (a buffered spine with equal taps, as planned for ``smp_i_valid``), hold repair that leaves the reset's recovery paths their margin, or the synchronizer's last stage replicated per region (an RTL change that keeps the release cycle).
-- Clock slew on the gate copies of ``u_xdet`` (run A) is fixed in stage 8 (gates gathered again); no sign-off ``clocks`` run has been made on a layout with the fix, as no later run reached GDS.
-- The flop spread of 0.318 ns (run B) is over the 0.25 ns of the plan; the tap balance works on global-route estimates, which differ from the routed arrivals by up to 0.28 ns a tap.
+- Earlier open items closed on run L: the core reset's recovery at 6.25 ns (run D) meets with the synchronizer's last stage on an early clock one level above its leaf (sign-off ``slack`` passes, 63 of 63); clock slew on ``u_xdet``'s gate copies (run A) passes sign-off ``clocks`` (27 of 27); the flop spread is 0.232 ns (stage 12's trim).
+- The stage 12 trim works on stage 11's extracted wires and changes each driver one size at most; the spread after it is measured, not aimed at: 0.232 ns on run L against the trim's 0.235 ns.
+- The spare-reach pull moves cells over 140 um from an island centre; on run L 37 cells moved, the farthest standard cell after it lies 148.5 um from an island centre.
