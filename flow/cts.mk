@@ -55,6 +55,7 @@ clock-report-routed: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/cloc
 # run fails for another reason or writes no table. Release 1.3's tree failed with the slow files at the
 # fast corner; layout run I of release 2.0 passes there and fails the other way round (fast files at
 # the slow corner, 14.1 ps on clk_core; make reference-deviation), so every pairing is tried.
+# Seen to fail with no failing pairing: runs/timing_160/wrong_corner_seen_to_fail.txt.
 
 clock-report-wrong-corner: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/clock_sinks.tcl
 	@mkdir -p $(PNR_DIR)/logs
@@ -108,6 +109,7 @@ reference-deviation: $(PNR_DIR)/final.odb scripts/report_clocks.tcl scripts/cloc
 # paths' slack and the lead they need, the slack into the SRAMs and from the read registers, flop spread
 # and skew. Func mode, every corner at both grades (six tables); every run goes, then the target fails if
 # any did. The script checks the database and the parasitics itself: the target rebuilds nothing.
+# Seen to fail on bad inputs: runs/timing_160/sram_lead_seen_to_fail.txt.
 SRAM_LEAD_GRADES := 160 142.9
 
 sram-lead: scripts/report_sram_lead.tcl scripts/clock_sinks.tcl
