@@ -318,22 +318,22 @@ Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clon
      - The flow's timer disagreed with sign-off by more than 20 ps (via resistance; RV-6), and ``make correlate`` failed.
      - medium
      - Every extraction of the flow (stages 11, 12 and 14) runs sign-off's extractor with the technology LEF's via resistance (``flow/extract.tcl``, ``extract_cut_resistance``). The LEF's via resistance alone in the router's own extraction left 0 of 30 endpoints within 20 ps: that extraction adds about 0.048 fF a via.
-     - ``make correlate`` on release 1.3's layout with stage 14's new extraction: 30 of 30 endpoints within 0.001 ns (``runs/correlation.rst``). On layout run L: 30 of 30 endpoints within 0.001 ns of sign-off at 160 MHz (``make correlate``).
+     - ``make correlate`` on release 1.3's layout with stage 14's new extraction: 30 of 30 endpoints within 0.001 ns (``runs/correlation.rst``). Release 2.0, layout run L: 30 of 30 endpoints within 0.001 ns of sign-off at 160 MHz (``make correlate``).
    * - RT-5
      - Four used spare flops (``STOPPED``) are on no chain; the capture test masks ``u_regs.ack_rdata[2]`` to ``[5]``.
      - low
      - Accepted for release 1.3 and 1.3.1 and listed. In release 2.0, C-1 is synthesized RTL and these flops are ordinary chain flops.
-     - Layout run L: the scan check of ``make checks`` passes, 6,426 scan flops on 8 chains, none left out, no spare flop used. ``make capture-test`` at 6.25 ns: 16 patterns, 48,096 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF; 3,312 bits masked a window against release 1.3's 3,344 (the ``STOPPED`` flops' read registers no longer masked). Run I's capture test stopped on an empty spare-mask file; ``flow/capture_test.mk`` leaves that file out where no spare flop is used.
+     - Release 2.0 (``175ebcc``, layout run L; ``runs/release_2.0.txt``): the scan check of ``make checks`` passes, 6,426 scan flops on 8 chains, none left out, no spare flop used. ``make capture-test`` at 6.25 ns: 16 patterns, 48,096 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF; 3,312 bits masked a window against release 1.3's 3,344 (the ``STOPPED`` flops' read registers no longer masked). Run I's capture test stopped on an empty spare-mask file; ``flow/capture_test.mk`` leaves that file out where no spare flop is used.
    * - GR-1
      - The SRAM read budget at 6.25 ns left out the read register's own setup (0.32 to 0.33 ns at the slow corner); the kernel read (``u_ker*`` ``A_DOUT`` to its read register) was not among the paths to fix, and a stage between pop and first write would move ``d_c`` a cycle and change ``smp_o_data``.
      - high
      - The kernel read is closed by clock lead and read registers at the macro pins, never by a stage between pop and first write.
-     - Sign-off ``slack`` at 6.25 ns on layout run L: +0.132 ns at 160 MHz, +0.860 ns at 142.9 MHz (``u_acc0.read_data[3]``, func). ``make sram-lead`` on run L, 160 MHz, slow corner: read paths +0.131 ns or more, leads 0.066 to 0.272 ns. ``make port-traces``: 13 of 13 bench runs equal to release 1.3's RTL. No stage was added between pop and first write.
+     - Release 2.0: sign-off ``slack`` at 6.25 ns on layout run L: +0.132 ns at 160 MHz, +0.860 ns at 142.9 MHz (``u_acc0.read_data[3]``, func). ``make sram-lead`` on run L, 160 MHz, slow corner: read paths +0.131 ns or more, leads 0.066 to 0.272 ns. ``make port-traces``: 13 of 13 bench runs equal to release 1.3's RTL. No stage was added between pop and first write.
    * - GR-2
      - The 0.3 + 0.3 ns split of the skew limit was already broken (flop spread 0.324 ns in release 1.3).
      - high
      - Each SRAM's clock leads its own read registers by what its read path needs (about 0.25 ns); flop spread at most 0.25 ns; the cost to paths into the SRAMs and from the read registers budgeted in the same table.
-     - ``make sram-lead`` (six tables, func mode, both grades, three corners) gives each SRAM clock pin's lead on its read registers, the lead its read path needs, and the slack into the SRAM and from the read registers; on run L every setup slack is positive and no read path needs a lead (the lead it needs is below 0 for every pin; ``u_acc0`` ``A_CLK`` sits on a leaf net, 0.066 ns ahead). ``make clock-report-routed`` on run L, slow corner, every mode, both grades: flop spread 0.232 ns, skew of flops and SRAMs 0.393 ns, insertion 2.252 ns. Attempts: the tap balance (runs B and F, 0.318 and 0.528 ns), the builder's slew aim (run I, 0.226 ns but 0.353 ns with the reset synchronizer's early clock two levels up), that early clock one level up (runs J and K, 0.240 and 0.260 ns), stage 12's trim of leaf sizes (run L, 0.232 ns from 0.260 ns).
+     - Release 2.0: ``make sram-lead`` (six tables, func mode, both grades, three corners) gives each SRAM clock pin's lead on its read registers, the lead its read path needs, and the slack into the SRAM and from the read registers; on run L every setup slack is positive and no read path needs a lead (the lead it needs is below 0 for every pin; ``u_acc0`` ``A_CLK`` sits on a leaf net, 0.066 ns ahead). ``make clock-report-routed`` on run L, slow corner, every mode, both grades: flop spread 0.232 ns, skew of flops and SRAMs 0.393 ns, insertion 2.252 ns. Attempts: the tap balance (runs B and F, 0.318 and 0.528 ns), the builder's slew aim (run I, 0.226 ns but 0.353 ns with the reset synchronizer's early clock two levels up), that early clock one level up (runs J and K, 0.240 and 0.260 ns), stage 12's trim of leaf sizes (run L, 0.232 ns from 0.260 ns).
    * - GR-3
      - GDS equal by SHA-256 fails on a correct rebuild: the GDS writer stamps the date.
      - medium
@@ -343,7 +343,7 @@ Releases 1.2 and 1.3 were read again with one ``make signoff`` from a clean clon
      - The plan called the 50 mW goal locked; it is the project's goal at 142.9 MHz since release 1.1. The 160 MHz grade's 56 mW is locked. The link domain and leakage do not scale with ``clk_core``, so 142.9 MHz binds slightly harder.
      - medium
      - Wording fixed: 50 mW is the project's goal at 142.9 MHz, 56 mW the 160 MHz grade's locked limit.
-     - Sign-off ``power`` on layout run L: 50.461 mW at 160 MHz; 46.111 mW at 142.9 MHz (run G: 53.103 mW). The clock tree's slew aim (``cts_max_slew``) took the tree from 22.3 mW (run G, 142.9 MHz) to 15.279 mW at 142.9 MHz and 16.972 mW at 160 MHz (run L); 46.111 mW in all at 142.9 MHz against the 50 mW goal, 50.461 mW at 160 MHz against the locked 56 mW (``runs/timing_160/power_classes.txt``).
+     - Release 2.0: sign-off ``power`` on layout run L: 50.461 mW at 160 MHz; 46.111 mW at 142.9 MHz (run G: 53.103 mW). The clock tree's slew aim (``cts_max_slew``) took the tree from 22.3 mW (run G, 142.9 MHz) to 15.279 mW at 142.9 MHz and 16.972 mW at 160 MHz (run L); 46.111 mW in all at 142.9 MHz against the 50 mW goal, 50.461 mW at 160 MHz against the locked 56 mW (``runs/timing_160/power_classes.txt``).
    * - GR-5
      - A timer that binds one SDC to a mode and Liberty and SPEF to a corner would use one corner's file at another corner.
      - medium

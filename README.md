@@ -2,13 +2,15 @@
 
 Sundog-EBC is the event-to-sample boundary converter of the emulator interface chip. Inbound, it turns timed level-step events from the emulator link into band-limited sample frames: each edge inserts a minimum-phase step residual into per-channel accumulator rings, and a drain adds each channel's held level and sends 16 channels of 16-bit samples as a 256-bit frame every 32 core cycles. Outbound, it compares input frames with per-channel hysteresis thresholds and returns a timed event for every crossing. It is one flat block in IHP SG13G2 with ten 256x32 SRAMs, clocked at 142.9 MHz, with functional, scan shift and at-speed capture modes.
 
-![Routed layout of layout run L, the release 2.0 candidate](doc/routed.png)
+![Routed layout of release 2.0 (layout run L)](doc/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); what is seen at the ports and registers is specified in [doc/interface.rst](doc/interface.rst), and the notes for the chip are [doc/integration.rst](doc/integration.rst). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-**Main holds the work toward release 2.0**, the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout; it is not a release, and `make signoff` on main has not been run (it now signs off both grades). Main builds the layout from the synthesized RTL (no base netlist, no revision stage), synthesizes and closes at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signs off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits). What stands on main (section "Closed and open toward release 2.0"; layout runs in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
+**Release 2.0** is commit `175ebcc`: the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout, the drop-in outline, pins, supply straps and port budgets of release 1.3. The layout is built from the synthesized RTL (no base netlist, no revision stage), synthesized and closed at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signed off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits).
+
+The design is **signed off** at release 2.0: `make signoff` on a clean clone of `175ebcc` with an empty HOME exits 0 in 4,521 s: every own check of the routed design passes, `signoff run signoff/sundog_ebc.toml --release` and `signoff run signoff/sundog_ebc_160.toml --release` each give `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them; `frozen`, `rebuilt`, `levels` and `faults` not applicable) in all three modes at the slow, typical and fast corners, and the supply current density passes ([runs/release_2.0.txt](runs/release_2.0.txt)). [signoff/pending](signoff/pending) is empty. The release run rebuilt layout run L's final DEF and netlist byte for byte; the figures below are run L's. What release 2.0 changes (section "Closed and open in release 2.0"; layout runs in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
 
 - The mode constraints take clk_core's period from one variable, `core_period` (flow/sdc/clock_core.tcl); the 160 MHz files `flow/MODE_160.sdc` set 6.25 ns, and sign-off sets it by the mode's `vars`.
 - RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
@@ -20,7 +22,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 - Hand-off views of both grades: stage 14 writes 18 constraint files (`final_MODE_CORNER.sdc` at 142.9 MHz, `final_MODE_160_CORNER.sdc` at 160 MHz), and the hand-off holds a Liberty model a grade and corner ([doc/integration.rst](doc/integration.rst)).
 - `make signoff` runs the own checks, then both sign-off configurations side by side, then the current density on the 160 MHz currents.
 
-Latest layout: run L (commit `014c6d6`, `make gds` with `FLOW_GRADE=160`), the release 2.0 candidate. Figures of run L:
+Layout run L (flow of commit `014c6d6`, `make gds` with `FLOW_GRADE=160`) is release 2.0's layout. Figures of run L:
 
 | target | limit | run L | run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ Latest layout: run L (commit `014c6d6`, `make gds` with `FLOW_GRADE=160`), the r
 | utilization | 52% | 52.74% (spares included) | `make utilization` |
 | cell census | every instance in one class | 166,472 instances in 12 classes | `make census` |
 
-The last release is 1.3.1. The figures below are release 1.3.1's.
+The figures below are release 1.3.1's, the release before 2.0; release 2.0's are in the table above.
 
 **Release 1.3.1** is commit `72d10be`, which the release record below names. It changes the hand-off constraints only. Stage 14 writes one constraint file for each mode and corner (`sundog_ebc_MODE_CORNER.sdc`, nine files), each in a session with that corner's Liberty and SPEF alone, so that each port budget's reference register is resolved at its own corner as sign-off resolves it. The routed clock report reads each corner's files at that corner and passes at all three; given the slow corner's files at the fast corner it fails, as it must (`make clock-report-wrong-corner`). The layout is release 1.3's: the final DEF, the netlist and the abstract LEF equal release 1.3's by SHA-256, and the GDS equals it on every layer by XOR (`make check-release-layout`). Tool commands stand only in `tools/`, and the equivalence targets are `equiv`, `equiv-placed`, `equiv-revision` and `equiv-revision-base`. Every figure of release 1.3 below holds for release 1.3.1, as the layout is the same.
 
@@ -92,11 +94,12 @@ Figures come from that sign-off run unless a row names another.
 
 The IR figure feeds the grid at all its TopMetal1 straps, as the block's supply pins stand; the chip must feed every strap for it to hold ([doc/integration.rst](doc/integration.rst)).
 
-### Closed and open toward release 2.0
+### Closed and open in release 2.0
 
-Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)); figures of layout run L unless a line names another:
+Closed in this release, each with its run (rows RT and GR of [doc/design_review.rst](doc/design_review.rst)); figures of layout run L unless a line names another:
 
 - Lock: `signoff/sundog_ebc_160.limits.toml` beside the unchanged `signoff/sundog_ebc.limits.toml`; sign-off `lock` 3 of 3.
+- `make signoff` from a clean clone of `175ebcc` with an empty HOME: EXIT 0 in 4,521 s ([runs/release_2.0.txt](runs/release_2.0.txt)).
 - Two configurations, one layout: `signoff/sundog_ebc.toml` and `signoff/sundog_ebc_160.toml` share `signoff/sundog_ebc_common.toml`; `make signoff` runs both. On layout run L both give SIGNOFF PASS, 29 checks each (`frozen`, `rebuilt`, `levels`, `faults` not applicable; `record` wrote the figures to `runs/signoff.csv`).
 - RTL changes with the 160 MHz report that calls for each, and the port-trace comparison of every bench run against release 1.3's RTL (13 of 13 equal; `runs/timing_160/port_compare.txt`, `make port-traces`).
 - Kernel read (GR-1): no stage between pop and first write; each SRAM clock pin leads its read registers (`make sram-lead`), and every read path meets at 6.25 ns.
@@ -109,7 +112,6 @@ Closed on main, each with its run (rows RT and GR of [doc/design_review.rst](doc
 
 Open, each with its reason:
 
-- `make signoff` from a clean clone for both configurations: not run; release 2.0 is not made.
 - `clk_link` branches of like cells: not built. On run L the slow corner's files pass the reference check at all three corners, the fast corner's fail at the slow corner (9.0 ps on clk_scan in shift); on run I the fast corner's failed there too (14.1 ps on clk_core). The per-corner files stay (RT-2, GR-5).
 - DRC with the extra rules on a 2.0 layout: not finished (the run on layout L takes about two hours on one core).
 - Spare area 2.73% of the standard-cell area against about 1% (103 islands).
@@ -142,12 +144,14 @@ Open, each with its reason, in the list below and in [tb/README.rst](tb/README.r
 
 ### Known gaps
 
-- Setup margin fell from +0.526 ns (release 1.2) to +0.165 ns at the slow corner: the all-ones detect of each counter takes its incrementer's carry chain, and the counters' gate enables now wait for it. The flow's timer reads +0.093 ns on the same path (`make revision-timing`).
-- The `STOPPED` flops are on no scan chain; a capture pattern gives them no state, so the capture test masks `u_regs.ack_rdata[2]` to `[5]`.
-- Spare area is 2.32% of the standard-cell area, against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
-- Power stands 0.70 mW under the 50 mW target; the only gate with a scan enable has drive strength 1, so the register groups need 2,081 gates of at most 4 flops ([runs/clock_gating.rst](runs/clock_gating.rst)).
-- Release 1.3's own SPEF files come from the router's extraction with 2 ohm vias: on them the flow's timer differs from sign-off by more than 20 ps on 20 of the 30 worst setup endpoints (56 to 75 ps less slack on the revision's gate enables, slow corner). The flow now extracts with OpenRCX at the technology LEF's via resistance in stages 11, 12 and 14. Stage 14's extraction of the release 1.3 layout, run again alone, gives sign-off's SPEF but for its date, and `make correlate` on it passes (30 of 30 within 0.001 ns). No layout has been built with the change yet ([runs/correlation.rst](runs/correlation.rst)).
-- Flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew (release 1.2's tree); the skew over flops and SRAMs meets the limit.
+Release 1.3's gaps, with release 2.0's state (layout run L) where it differs.
+
+- Release 1.3: setup margin fell from +0.526 ns (release 1.2) to +0.165 ns at the slow corner: the all-ones detect of each counter takes its incrementer's carry chain, and the counters' gate enables now wait for it. The flow's timer reads +0.093 ns on the same path (`make revision-timing`).
+- Release 1.3: the `STOPPED` flops are on no scan chain; a capture pattern gives them no state, so the capture test masks `u_regs.ack_rdata[2]` to `[5]`. Release 2.0: they are chain flops and nothing is masked for them.
+- Spare area is 2.32% of the standard-cell area in release 1.3 and 2.73% in release 2.0 (103 islands), against the plan's about 1%: the mix holds one cell of each named family (two of the most used) with its ties, about 190 um2 an island, and 81 islands reach every standard cell within 150 um.
+- Release 1.3: power stands 0.70 mW under the 50 mW target (release 2.0: 46.111 mW at 142.9 MHz, 50.461 mW at 160 MHz against 56 mW); the only gate with a scan enable has drive strength 1, so the register groups need 2,081 gates of at most 4 flops ([runs/clock_gating.rst](runs/clock_gating.rst)).
+- Release 1.3's own SPEF files come from the router's extraction with 2 ohm vias (release 2.0's from sign-off's extractor: `make correlate` 30 of 30 within 0.001 ns): on them the flow's timer differs from sign-off by more than 20 ps on 20 of the 30 worst setup endpoints (56 to 75 ps less slack on the revision's gate enables, slow corner). The flow now extracts with OpenRCX at the technology LEF's via resistance in stages 11, 12 and 14. Stage 14's extraction of the release 1.3 layout, run again alone, gives sign-off's SPEF but for its date, and `make correlate` on it passes (30 of 30 within 0.001 ns). No layout has been built with the change yet ([runs/correlation.rst](runs/correlation.rst)).
+- Release 1.3: flop spread reaches 0.324 ns at the slow corner against the plan's 0.3 ns share of the 0.6 ns skew (release 1.2's tree). Release 2.0: 0.232 ns, after stage 12's trim of leaf buffer sizes.
 - Sign-off's extraction can read a net as cut where four or more segment ends of one layer meet at a via, depending on the order of the net's DEF paths. Stage 12 finds such nets and routes them again, and `make check-route-junctions` holds the final DEF to the same check ([runs/rv3_extraction.rst](runs/rv3_extraction.rst)).
 - Four mutants survive the sign-off draw (4, 24, 25 and 99). Unit tests in `tests/unit` kill each; none can change a port of the block ([tb/README.rst](tb/README.rst)).
 - `tools/net_signatures.py` chose the change list's nets by simulation on random words; it proves nothing. The equivalence proof of the revised netlist does.
@@ -216,7 +220,7 @@ It runs the tool-name check (`make tool-names`: no file outside `tools/` names a
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
 | `make port-traces`, `make port-traces-failing` | every locked-bench run on release 1.3's RTL (`rtl/release_1.3` over `rtl/`) and on `rtl/`: clk_core ports cycle for cycle, `lnk_o` words in order ([tests/traces/README.rst](tests/traces/README.rst)); the bad copies that must fail it |
 | `signoff run signoff/sundog_ebc_160.toml` | the whole sign-off at 160 MHz on the same layout (release 2.0) |
-| `make signoff` | the release (main: the 2.0 candidate; release 1.3.1 from `72d10be`): synthesis, every stage to GDS with the ECO stage, the hand-off views, the own checks on the routed design (`make own-checks-routed`, with the revision's checks), `signoff run --release` into `build/signoff/release`, and the supply current density on that run |
+| `make signoff` | the release (release 2.0 from `175ebcc`; release 1.3.1 from `72d10be`): synthesis, every stage to GDS with the ECO stage, the hand-off views of both grades, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` of both configurations side by side into `build/signoff/release` (142.9 MHz) and `build/signoff/release_160` (160 MHz), and the supply current density on the 160 MHz run |
 
 ### Base-layer check
 
