@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst); what is see
 
 **Release 2.0** is commit `175ebcc`: the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout, the drop-in outline, pins, supply straps and port budgets of release 1.3. The layout is built from the synthesized RTL (no base netlist, no revision stage), synthesized and closed at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signed off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits).
 
-The design is **signed off** at release 2.0: `make signoff` on a clean clone of `175ebcc` with an empty HOME exits 0 in 4,521 s: every own check of the routed design passes, `signoff run signoff/sundog_ebc.toml --release` and `signoff run signoff/sundog_ebc_160.toml --release` each give `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them; `frozen`, `rebuilt`, `levels` and `faults` not applicable) in all three modes at the slow, typical and fast corners, and the supply current density passes ([runs/release_2.0.txt](runs/release_2.0.txt)). [signoff/pending](signoff/pending) is empty. The release run rebuilt layout run L's final DEF and netlist byte for byte; the figures below are run L's. What release 2.0 changes (section "Closed and open in release 2.0"; layout runs in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
+The design is **signed off** at release 2.0: `make signoff` on a clean clone of `175ebcc` with an empty HOME exits 0 in 4,521 s: every own check of the routed design passes, `signoff run signoff/sundog_ebc.toml --release` and `signoff run signoff/sundog_ebc_160.toml --release` each give `SIGNOFF PASS` with 30 checks (`record` 19 of 19 among them; `frozen`, `rebuilt`, `levels` and `faults` not applicable) in all three modes at the slow, typical and fast corners, and the supply current density passes ([runs/release_2.0.txt](runs/release_2.0.txt)). [signoff/pending](signoff/pending) is empty. CI (`.ci/run` on a clean clone of `175ebcc` with an empty HOME) exits 0 in 1,188 s. The release run rebuilt layout run L's final DEF and netlist byte for byte; the figures below are run L's. What release 2.0 changes (section "Closed and open in release 2.0"; layout runs in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
 
 - The mode constraints take clk_core's period from one variable, `core_period` (flow/sdc/clock_core.tcl); the 160 MHz files `flow/MODE_160.sdc` set 6.25 ns, and sign-off sets it by the mode's `vars`.
 - RTL changes named by the 160 MHz report `runs/timing_160/release_1.3_layout.txt`: the C-1 counters' all-ones detect from a flop loaded a cycle ahead (`rtl/ebc_regs.v`), and a registered selection in `u_xdet` that keeps every cycle of release 1.3 (`rtl/ebc_xdet.v`); release 1.3's files stay in `rtl/release_1.3` as the reference. `make port-traces`: every locked-bench run equals release 1.3's RTL on the clk_core ports cycle for cycle and on `lnk_o` word for word (13 of 13 runs).
