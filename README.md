@@ -113,7 +113,7 @@ Closed in this release, each with its run (rows RT and GR of [doc/design_review.
 Open, each with its reason:
 
 - `clk_link` branches of like cells: not built. On run L the slow corner's files pass the reference check at all three corners, the fast corner's fail at the slow corner (9.0 ps on clk_scan in shift); on run I the fast corner's failed there too (14.1 ps on clk_core). The per-corner files stay (RT-2, GR-5).
-- DRC with the extra rules on a 2.0 layout: not finished (the run on layout L takes about two hours on one core).
+- DRC with the extra rules on a 2.0 layout: not run to the end; the run on layout L (`signoff/drc_extra.toml`, one core) was stopped unfinished after three hours, before the landing. Release 1.3's layout met them (runs/drc_extra.rst).
 - Spare area 2.73% of the standard-cell area against about 1% (103 islands).
 
 ### Closed and open in release 1.3.1
