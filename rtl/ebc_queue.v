@@ -7,8 +7,16 @@
 // write-side count includes the words read ahead but not the head, as the
 // specification, section 6.6, counts them; room is reported while that count
 // is below THRESHOLD.
+// With STAMP_DEPTH above 0 the read side also keeps an arrival stamp of each word:
+// the value of rd_stamp in the cycle in which the word's write pointer arrives
+// through the synchronizer. The stamp travels with the word through the
+// read-ahead buffer and stands in head_stamp while the word is in the head
+// register. STAMP_DEPTH must be at least the number of words that can be
+// written and not yet read from the SRAM, which the room rule bounds by THRESHOLD.
 module ebc_queue #(
-    parameter THRESHOLD = 256
+    parameter THRESHOLD = 256,
+    parameter STAMP_WIDTH = 8,
+    parameter STAMP_DEPTH = 0
 ) (
     input  wire        tst_scan_en,
 
@@ -23,7 +31,9 @@ module ebc_queue #(
     input  wire        rd_rst_n,
     output wire        head_valid,
     output wire [31:0] head_data,
-    input  wire        head_pop
+    input  wire        head_pop,
+    input  wire [STAMP_WIDTH-1:0] rd_stamp,
+    output wire [STAMP_WIDTH-1:0] head_stamp
 );
 
     localparam BUFFER_DEPTH = 4;
@@ -223,5 +233,121 @@ module ebc_queue #(
 
     assign head_valid = buffer_valid[0];
     assign head_data = buffer_data[31:0];
+
+    // arrival stamps
+    generate
+        if (STAMP_DEPTH > 0) begin : gen_stamp
+            localparam INDEX_BITS = $clog2(STAMP_DEPTH);
+            localparam [INDEX_BITS-1:0] LAST_INDEX = STAMP_DEPTH - 1;
+
+            // The arrival pointer follows the synchronized write pointer one word a
+            // cycle, so it is never behind the SRAM read pointer: a word's stamp is
+            // written no later than the cycle in which its SRAM read is issued, and
+            // read from the store in the cycle after.
+            reg  [8:0] arrival_binary;
+            reg  [8:0] arrival_gray;
+            wire [8:0] arrival_binary_next;
+            wire       arrival;
+            reg  [INDEX_BITS-1:0] store_wr_index;
+            reg  [INDEX_BITS-1:0] store_rd_index;
+            reg  [INDEX_BITS-1:0] issued_index;
+            wire       store_clk;
+
+            reg  [STAMP_WIDTH-1:0] store [0:STAMP_DEPTH-1];
+            reg  [STAMP_WIDTH-1:0] capture_stamp;
+            reg  [STAMP_WIDTH*BUFFER_DEPTH-1:0] buffer_stamp;
+
+            assign arrival = (arrival_gray != wr_gray_at_rd);
+            assign arrival_binary_next = arrival_binary + 9'd1;
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    arrival_binary <= 9'd0;
+                    arrival_gray <= 9'd0;
+                    store_wr_index <= {INDEX_BITS{1'b0}};
+                end else if (arrival) begin
+                    arrival_binary <= arrival_binary_next;
+                    arrival_gray <= arrival_binary_next ^ (arrival_binary_next >> 1);
+                    if (store_wr_index == LAST_INDEX)
+                        store_wr_index <= {INDEX_BITS{1'b0}};
+                    else
+                        store_wr_index <= store_wr_index + 1'b1;
+                end
+            end
+
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    store_rd_index <= {INDEX_BITS{1'b0}};
+                    issued_index <= {INDEX_BITS{1'b0}};
+                end else if (read_enable) begin
+                    issued_index <= store_rd_index;
+                    if (store_rd_index == LAST_INDEX)
+                        store_rd_index <= {INDEX_BITS{1'b0}};
+                    else
+                        store_rd_index <= store_rd_index + 1'b1;
+                end
+            end
+
+            // The store is clocked only in a cycle in which a word arrives.
+            ebc_clkgate_scan u_store_gate (
+                .clk(rd_clk),
+                .enable(arrival),
+                .clk_gated(store_clk)
+            );
+
+            genvar w;
+            for (w = 0; w < STAMP_DEPTH; w = w + 1) begin : gen_store
+                localparam [INDEX_BITS-1:0] WORD = w;
+
+                always @(posedge store_clk or negedge rd_rst_n) begin
+                    if (!rd_rst_n) begin
+                        store[w] <= {STAMP_WIDTH{1'b0}};
+                    end else if (store_wr_index == WORD) begin
+                        store[w] <= rd_stamp;
+                    end
+                end
+            end
+
+            // the stamp of the word that read_issued marks, beside capture_data
+            always @(posedge rd_clk or negedge rd_rst_n) begin
+                if (!rd_rst_n) begin
+                    capture_stamp <= {STAMP_WIDTH{1'b0}};
+                end else begin
+                    capture_stamp <= store[issued_index];
+                end
+            end
+
+            for (e = 0; e < BUFFER_DEPTH; e = e + 1) begin : gen_entry_stamp
+                wire load_capture;
+                wire [STAMP_WIDTH-1:0] shifted_stamp;
+
+                if (e == 0) begin : gen_first
+                    assign load_capture = capture_valid & ~valid_after_pop[0];
+                end else begin : gen_next
+                    assign load_capture = capture_valid & ~valid_after_pop[e] & valid_after_pop[e - 1];
+                end
+
+                if (e == BUFFER_DEPTH - 1) begin : gen_last
+                    assign shifted_stamp = {STAMP_WIDTH{1'b0}};
+                end else begin : gen_inner
+                    assign shifted_stamp = buffer_stamp[STAMP_WIDTH*(e+1) +: STAMP_WIDTH];
+                end
+
+                always @(posedge rd_clk or negedge rd_rst_n) begin
+                    if (!rd_rst_n) begin
+                        buffer_stamp[STAMP_WIDTH*e +: STAMP_WIDTH] <= {STAMP_WIDTH{1'b0}};
+                    end else if (load_capture) begin
+                        buffer_stamp[STAMP_WIDTH*e +: STAMP_WIDTH] <= capture_stamp;
+                    end else if (pop) begin
+                        buffer_stamp[STAMP_WIDTH*e +: STAMP_WIDTH] <= shifted_stamp;
+                    end
+                end
+            end
+
+            assign head_stamp = buffer_stamp[STAMP_WIDTH-1:0];
+        end else begin : gen_no_stamp
+            assign head_stamp = {STAMP_WIDTH{1'b0}};
+        end
+    endgenerate
 
 endmodule

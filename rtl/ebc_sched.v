@@ -1,9 +1,10 @@
 // Scheduler: frame counter, window classification of the queue head, slot queue and issue.
 // The head is classified for the issue cycle P+1 of a pop in cycle P, against the last
 // drained sample of its channel's drain group in that cycle, which is kept one cycle
-// ahead in registers. Taken edges enter a four-slot queue in pop order and issue one
-// tap group a cycle: the drain first, then the first group of the edge popped in the
-// previous cycle, then the next group of the oldest edge.
+// ahead in registers, and against its arrival stamp: the drain count that u_qin recorded
+// when the event arrived on the core side. Taken edges enter a four-slot queue in pop
+// order and issue one tap group a cycle: the drain first, then the first group of the
+// edge popped in the previous cycle, then the next group of the oldest edge.
 module ebc_sched #(
     parameter LANES = 4
 ) (
@@ -19,7 +20,9 @@ module ebc_sched #(
     output wire        drain,
     input  wire        head_valid,
     input  wire [31:0] head_data,
+    input  wire [7:0]  head_arrival,
     output wire        head_pop,
+    output wire [7:0]  arrival_stamp,
     output wire        pend_valid,
     output wire [3:0]  pend_chan,
     output wire        pend_slot,
@@ -81,6 +84,12 @@ module ebc_sched #(
     wire drain_next;
     assign drain_next = (frame_pos[2:0] == 3'd3);
 
+    // Drain count of the next cycle, modulo 256: four times the sample plus the drain
+    // groups whose drain cycle lies before the next cycle, f >= 8q + 4 now. Drain group q
+    // then has drained sample (count - q - 1) div 4 (modulo 64) in the next cycle, as
+    // drained_next holds it. u_qin stamps each arriving event with it.
+    assign arrival_stamp = {sample_num, frame_pos[4:3]} + {7'd0, frame_pos[2]};
+
     // Last drained sample per drain group, as it will be in the next cycle: group q
     // takes the current sample at the end of the cycle before its drain cycle.
     // One gate a drain group.
@@ -134,12 +143,28 @@ module ebc_sched #(
     assign head_drained = drained_next[head_chan[3:2]];
     assign head_distance = head_n0 - head_drained;
 
-    // window classes, W = 2
+    // Arrival distance and age. The distance (n0 - d) mod 64 is taken at the event's
+    // arrival, where it is -31 to 32 for the events that the traffic admits, and the age
+    // counts the head's drain group's drains since then. The event is late once the age
+    // reaches the arrival distance, or if it arrived late; the age stays below 64 samples
+    // (specification, section 6.6).
+    wire [7:0]  arrival_group_count;
+    wire [5:0]  arrival_drained;
+    wire [5:0]  arrival_distance;
+    wire [5:0]  head_age;
+
+    assign arrival_group_count = head_arrival - {6'd0, head_chan[3:2]} - 8'd1;
+    assign arrival_drained = arrival_group_count[7:2];
+    assign arrival_distance = head_n0 - arrival_drained;
+    assign head_age = head_drained - arrival_drained;
+
+    // window classes, W = 2; when not late, head_distance is the arrival distance less
+    // the age, 1 to 32
     wire head_taken;
     wire head_late;
 
-    assign head_taken = (head_distance == 6'd1) | (head_distance == 6'd2);
-    assign head_late = (head_distance == 6'd0) | (head_distance[5] & (head_distance[4:0] != 5'd0));
+    assign head_late = (arrival_distance > 6'd32) | (arrival_distance <= head_age);
+    assign head_taken = ~head_late & ((head_distance == 6'd1) | (head_distance == 6'd2));
 
     // slot queue
     reg [2:0]  slot_count;
@@ -165,7 +190,9 @@ module ebc_sched #(
     assign pop_taken = running & head_valid & head_taken & ~drain_next & ~slot_count[2];
     assign pop_late = running & head_valid & head_late & ~drain_next;
     assign pop = pop_taken | pop_late;
-    assign head_pop = pop | (~enable & head_valid);
+    // While the block is not running (ENABLE 0, or the clear after it rises) every
+    // entry is read and discarded, so none is left for the next run.
+    assign head_pop = pop | (~running & head_valid);
 
     // head_to_write start stamp
     reg [7:0] stamp_count;

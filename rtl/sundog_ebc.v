@@ -60,6 +60,8 @@ module sundog_ebc #(
     wire         qin_head_valid;
     wire [31:0]  qin_head_data;
     wire         qin_head_pop;
+    wire [7:0]   qin_head_arrival;
+    wire [7:0]   arrival_stamp;
 
     // outbound queue
     wire         qout_wr_en;
@@ -208,7 +210,9 @@ module sundog_ebc #(
     );
 
     ebc_queue #(
-        .THRESHOLD(N)
+        .THRESHOLD(N),
+        .STAMP_WIDTH(8),
+        .STAMP_DEPTH(N)
     ) u_qin (
         .tst_scan_en(tst_scan_en),
         .wr_clk(link_clk),
@@ -221,7 +225,9 @@ module sundog_ebc #(
         .rd_rst_n(core_rst_n),
         .head_valid(qin_head_valid),
         .head_data(qin_head_data),
-        .head_pop(qin_head_pop)
+        .head_pop(qin_head_pop),
+        .rd_stamp(arrival_stamp),
+        .head_stamp(qin_head_arrival)
     );
 
     ebc_engine #(
@@ -235,7 +241,9 @@ module sundog_ebc #(
         .sample(sample),
         .head_valid(qin_head_valid),
         .head_data(qin_head_data),
+        .head_arrival(qin_head_arrival),
         .head_pop(qin_head_pop),
+        .arrival_stamp(arrival_stamp),
         .ker_rd_en(ker_rd_en),
         .ker_rd_addr(ker_rd_addr),
         .ker_rd_data(ker_rd_data),
@@ -510,7 +518,9 @@ module sundog_ebc #(
     );
 
     ebc_queue #(
-        .THRESHOLD(256)
+        .THRESHOLD(256),
+        .STAMP_WIDTH(1),
+        .STAMP_DEPTH(0)
     ) u_qout (
         .tst_scan_en(tst_scan_en),
         .wr_clk(core_clk),
@@ -523,7 +533,9 @@ module sundog_ebc #(
         .rd_rst_n(link_rst_n),
         .head_valid(qout_head_valid),
         .head_data(qout_head_data),
-        .head_pop(qout_head_pop)
+        .head_pop(qout_head_pop),
+        .rd_stamp(1'b0),
+        .head_stamp()
     );
 
     ebc_link_tx u_link_tx (
