@@ -238,7 +238,8 @@ module ebc_queue #(
     generate
         if (STAMP_DEPTH > 0) begin : gen_stamp
             localparam INDEX_BITS = $clog2(STAMP_DEPTH);
-            localparam [INDEX_BITS-1:0] LAST_INDEX = STAMP_DEPTH - 1;
+            localparam integer LAST_WORD = STAMP_DEPTH - 1;
+            localparam [INDEX_BITS-1:0] LAST_INDEX = LAST_WORD[INDEX_BITS-1:0];
 
             // The arrival pointer follows the synchronized write pointer one word a
             // cycle, so it is never behind the SRAM read pointer: a word's stamp is

@@ -148,13 +148,12 @@ module ebc_sched #(
     // counts the head's drain group's drains since then. The event is late once the age
     // reaches the arrival distance, or if it arrived late; the age stays below 64 samples
     // (specification, section 6.6).
-    wire [7:0]  arrival_group_count;
     wire [5:0]  arrival_drained;
     wire [5:0]  arrival_distance;
     wire [5:0]  head_age;
 
-    assign arrival_group_count = head_arrival - {6'd0, head_chan[3:2]} - 8'd1;
-    assign arrival_drained = arrival_group_count[7:2];
+    // (count - q - 1) div 4: the count's sample, less 1 while group q had not drained
+    assign arrival_drained = head_arrival[7:2] - {5'd0, (head_arrival[1:0] <= head_chan[3:2])};
     assign arrival_distance = head_n0 - arrival_drained;
     assign head_age = head_drained - arrival_drained;
 

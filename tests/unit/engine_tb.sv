@@ -1,7 +1,9 @@
 // Unit bench for ebc_engine with four ebc_kernel and four ebc_accbank banks.
 // A cycle-level reference in the bench follows the specification, sections 2 to 6 and 9:
-// it keeps its own frame counter, classifies the head, tracks the slot queue and the
-// issue order, accumulates taps and level steps per sample, and predicts every frame.
+// it keeps its own frame counter, classifies the head from its distance at arrival and
+// its age, tracks the slot queue and the issue order, accumulates taps and level steps
+// per sample, and predicts every frame. The bench stands in for u_qin: each event gets
+// the arrival stamp of the cycle in which the bench queues it.
 `timescale 1ns / 1ps
 
 module engine_tb #(
@@ -9,6 +11,9 @@ module engine_tb #(
 );
 
     localparam int GROUPS = (32 + LANES - 1) / LANES;
+    // threshold of the specification, section 6.6: the bench queues at most N events
+    // behind the head in the runs with early heads, as lnk_i_ready allows
+    localparam int N = 840 / GROUPS - 16;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -28,12 +33,17 @@ module engine_tb #(
     // head register fed from a bench queue, one entry a cycle
     logic        head_valid = 1'b0;
     logic [31:0] head_data = 32'd0;
+    logic [7:0]  head_arrival = 8'd0;
+    int          head_arrival_d = 0;
     logic [31:0] event_queue [$];
+    logic [7:0]  stamp_queue [$];
+    int          arrival_d_queue [$];
 
     wire         running;
     wire         clear_busy;
     wire [5:0]   sample;
     wire         head_pop;
+    wire [7:0]   arrival_stamp;
     wire [3:0]   ker_rd_en;
     wire [31:0]  ker_rd_addr;
     wire [127:0] ker_rd_data;
@@ -66,7 +76,9 @@ module engine_tb #(
         .sample(sample),
         .head_valid(head_valid),
         .head_data(head_data),
+        .head_arrival(head_arrival),
         .head_pop(head_pop),
+        .arrival_stamp(arrival_stamp),
         .ker_rd_en(ker_rd_en),
         .ker_rd_addr(ker_rd_addr),
         .ker_rd_data(ker_rd_data),
@@ -143,6 +155,8 @@ module engine_tb #(
         if (!head_valid || head_pop) begin
             if (event_queue.size() > 0) begin
                 head_data <= event_queue.pop_front();
+                head_arrival <= stamp_queue.pop_front();
+                head_arrival_d <= arrival_d_queue.pop_front();
                 head_valid <= 1'b1;
             end else begin
                 head_valid <= 1'b0;
@@ -232,11 +246,25 @@ module engine_tb #(
     int htw_max = 0;
     int slots_full = 0;
     int clear_cycles = 0;
+    int wrapped_late = 0;
+    int aged_late = 0;
+    int clear_flushed = 0;
 
     function automatic int drained(input int chan, input int pos, input int per);
         if (pos > 8 * (chan / 4) + 4)
             return per % 64;
         return (per + 63) % 64;
+    endfunction
+
+    // arrival stamp of a cycle of the run: four times the period plus the drain
+    // groups whose drain cycle is at or before f, modulo 256
+    function automatic logic [7:0] stamp_of(input int pos, input int per);
+        int groups;
+        groups = 0;
+        for (int q = 0; q < 4; q++)
+            if (pos >= 8 * q + 4)
+                groups++;
+        return 8'((4 * per + groups) % 256);
     endfunction
 
     task automatic start_run();
@@ -307,6 +335,8 @@ module engine_tb #(
         int chan;
         int n0;
         int distance;
+        int arrival_distance;
+        int age;
         int next_pos;
         int next_period;
 
@@ -348,6 +378,8 @@ module engine_tb #(
         if (clear_busy)
             clear_cycles++;
 
+        // While not running (ENABLE 0 or the clear) every entry is read and discarded
+        // (the specification, section 6.1).
         if (!running) begin
             was_running = 1'b0;
             expect_htw.delete();
@@ -356,9 +388,11 @@ module engine_tb #(
             flight_count = 0;
             new_edge = 1'b0;
             head_seen = 1'b0;
-            if (!enable && head_valid) begin
-                check(head_pop == 1'b1, "no flush pop while enable is 0");
+            if (head_valid) begin
+                check(head_pop == 1'b1, $sformatf("no flush pop while not running (enable %0b, clear_busy %0b)", enable, clear_busy));
                 flushed++;
+                if (enable)
+                    clear_flushed++;
             end else begin
                 check(head_pop == 1'b0, "pop while not running");
             end
@@ -374,6 +408,8 @@ module engine_tb #(
         period = run_count / 32;
         run_count++;
         check(sample == 6'(period % 64), $sformatf("sample %0d, expected %0d", sample, period % 64));
+        check(arrival_stamp == stamp_of(frame_pos, period % 64),
+              $sformatf("arrival_stamp %0d, expected %0d", arrival_stamp, stamp_of(frame_pos, period % 64)));
 
         // head classification for the issue cycle P+1
         next_pos = (frame_pos + 1) % 32;
@@ -386,8 +422,11 @@ module engine_tb #(
             n0 = (head_data[9:0] == 10'd0) ? int'(head_data[15:10]) : (int'(head_data[15:10]) + 1) % 64;
             d = drained(chan, next_pos, next_period);
             distance = (n0 - d + 64) % 64;
-            taken = (distance >= 1) && (distance <= 2);
-            late = (distance == 0) || (distance >= 33);
+            // section 6.2: distance at arrival and age in drains of the channel's group
+            arrival_distance = (n0 - head_arrival_d + 64) % 64;
+            age = (d - head_arrival_d + 64) % 64;
+            late = (arrival_distance == 0) || (arrival_distance >= 33) || (arrival_distance <= age);
+            taken = !late && (distance >= 1) && (distance <= 2);
             if (taken && !head_seen) begin
                 head_seen = 1'b1;
                 head_first = cycle;
@@ -457,6 +496,11 @@ module engine_tb #(
                         bypass_pairs++;
             end else begin
                 pops_late++;
+                // late by its age, where (n0 - d) mod 64 alone reads taken or early
+                if (distance >= 1 && distance <= 32)
+                    wrapped_late++;
+                if (arrival_distance >= 1 && arrival_distance <= 32)
+                    aged_late++;
             end
             model_pop(head_data, taken, d);
         end
@@ -478,6 +522,19 @@ module engine_tb #(
         frac = ($urandom_range(7) == 0) ? 0 : $urandom_range(1023, 1);
         index = (frac == 0) ? n0 : (n0 + 63) % 64;
         event_queue.push_back({4'(chan), 12'(step), 6'(index), 10'(frac)});
+        // The event arrives in this cycle, run cycle run_count: its stamp is this
+        // cycle's, and its distance at arrival counts from d of the next cycle. Events
+        // queued while not running are flushed and carry stamp 0.
+        if (running) begin
+            int run_cycle;
+            // the monitor starts the run's cycle count at its first cycle's falling edge
+            run_cycle = was_running ? run_count : 0;
+            stamp_queue.push_back(stamp_of(run_cycle % 32, (run_cycle / 32) % 64));
+            arrival_d_queue.push_back(drained(chan, (run_cycle + 1) % 32, (run_cycle + 1) / 32));
+        end else begin
+            stamp_queue.push_back(8'd0);
+            arrival_d_queue.push_back(0);
+        end
     endtask
 
     function automatic int random_delta();
@@ -516,6 +573,28 @@ module engine_tb #(
             end else if ($urandom_range(9) == 0) begin
                 push_event($urandom_range(15), random_delta(), random_step());
             end
+        end
+    endtask
+
+    // Early heads and late events behind them: up to N events queued, early by up to
+    // 32 samples ((n0 - d) mod 64 = 32) and late by up to 30 ((n0 - d) mod 64 = 34).
+    function automatic int far_delta();
+        int r;
+        r = $urandom_range(99);
+        if (r < 3)
+            return $urandom_range(32, 3);
+        if (r < 30)
+            return $urandom_range(63, 34);
+        if (r < 35)
+            return 0;
+        return $urandom_range(2, 1);
+    endfunction
+
+    task automatic far_traffic(input int cycles);
+        for (int t = 0; t < cycles; t++) begin
+            tick();
+            if ($urandom_range(9) == 0 && event_queue.size() < N)
+                push_event($urandom_range(15), far_delta(), random_step());
         end
     endtask
 
@@ -633,7 +712,46 @@ module engine_tb #(
         write_levels();
         check_levels();
 
+        // ENABLE 0 for 3 cycles with 40 events queued behind an early head: the flush
+        // runs on through the clear, so the new run finds the queue empty
+        enable = 1'b1;
+        wait_running();
+        push_event(3, 32, 500);
+        for (int i = 0; i < 40; i++)
+            push_event(3, 2, i + 1);
+        repeat (40) tick();
+        enable = 1'b0;
+        repeat (3) tick();
+        enable = 1'b1;
+        wait_running();
+        check(event_queue.size() == 0 && !head_valid, "queue not flushed by the end of the clear");
+        check(clear_flushed > 0, "no entry flushed during the clear");
+        repeat (64 * 32) tick();
+        check_levels();
+
+        // A late event behind an early head, then the same 20 and 1 samples late: each
+        // pops as late once the early one has left the head
+        push_event(2, 32, 10);
+        tick();
+        push_event(9, 60, 1000);
+        repeat (33 * 32) tick();
+        push_event(2, 32, 10);
+        tick();
+        push_event(9, 45, -1000);
+        repeat (33 * 32) tick();
+        push_event(2, 32, 10);
+        tick();
+        push_event(9, 0, 7);
+        drain_out();
+        check(wrapped_late >= 2, $sformatf("%0d late pops that (n0 - d) mod 64 alone reads as taken or early, expected 2 or more", wrapped_late));
+
+        // early heads with up to N events behind them
+        far_traffic(40000);
+        drain_out();
+
         // second run, saturated: the queue never empties
+        enable = 1'b0;
+        repeat (3) tick();
         enable = 1'b1;
         wait_running();
         for (int t = 0; t < 4000; t++) begin
@@ -645,9 +763,10 @@ module engine_tb #(
         traffic(3000);
         drain_out();
 
-        $display("engine_tb(LANES=%0d): %0d taken, %0d late, %0d flushed, %0d frames, %0d same-channel pairs in flight, %0d cycles with all slots full, largest head_to_write %0d",
-                 LANES, pops_taken, pops_late, flushed, frames_seen, bypass_pairs, slots_full, htw_max);
-        check(pops_taken > 500 && pops_late > 20 && frames_seen > 300 && bypass_pairs > 50 && slots_full > 100,
+        $display("engine_tb(LANES=%0d): %0d taken, %0d late (%0d late by age, %0d of them read taken or early by (n0 - d) mod 64), %0d flushed (%0d in a clear), %0d frames, %0d same-channel pairs in flight, %0d cycles with all slots full, largest head_to_write %0d",
+                 LANES, pops_taken, pops_late, aged_late, wrapped_late, flushed, clear_flushed, frames_seen, bypass_pairs, slots_full, htw_max);
+        check(pops_taken > 500 && pops_late > 20 && frames_seen > 300 && bypass_pairs > 50 && slots_full > 100
+              && wrapped_late > 10 && clear_flushed > 0,
               "coverage of the run too small");
         $display("engine_tb(LANES=%0d): %0d checks, %0d errors", LANES, checks, errors);
         if (errors == 0)

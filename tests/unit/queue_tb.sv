@@ -1,5 +1,5 @@
-// Unit bench of ebc_queue with ebc_link_rx: order, empty, full, threshold and latency.
-// Clock periods come from +wr_period_ps and +rd_period_ps.
+// Unit bench of ebc_queue with ebc_link_rx: order, empty, full, threshold, latency and
+// arrival stamps. Clock periods come from +wr_period_ps and +rd_period_ps.
 `timescale 1ns/1ps
 
 module queue_tb;
@@ -54,6 +54,8 @@ module queue_tb;
     wire        in_head_valid;
     wire [31:0] in_head_data;
     reg         in_pop = 1'b0;
+    reg  [7:0]  in_stamp = 8'd0;
+    wire [7:0]  in_head_stamp;
 
     ebc_link_rx u_rx (
         .clk(wr_clk),
@@ -69,7 +71,9 @@ module queue_tb;
     );
 
     ebc_queue #(
-        .THRESHOLD(N)
+        .THRESHOLD(N),
+        .STAMP_WIDTH(8),
+        .STAMP_DEPTH(N)
     ) u_qin (
         .tst_scan_en(1'b0),
         .wr_clk(wr_clk),
@@ -82,7 +86,9 @@ module queue_tb;
         .rd_rst_n(rd_rst_n),
         .head_valid(in_head_valid),
         .head_data(in_head_data),
-        .head_pop(in_pop)
+        .head_pop(in_pop),
+        .rd_stamp(in_stamp),
+        .head_stamp(in_head_stamp)
     );
 
     // full-depth queue written directly while it has room
@@ -94,7 +100,9 @@ module queue_tb;
     reg         full_pop = 1'b0;
 
     ebc_queue #(
-        .THRESHOLD(DEPTH)
+        .THRESHOLD(DEPTH),
+        .STAMP_WIDTH(1),
+        .STAMP_DEPTH(0)
     ) u_qfull (
         .tst_scan_en(1'b0),
         .wr_clk(wr_clk),
@@ -107,7 +115,9 @@ module queue_tb;
         .rd_rst_n(rd_rst_n),
         .head_valid(full_head_valid),
         .head_data(full_head_data),
-        .head_pop(full_pop)
+        .head_pop(full_pop),
+        .rd_stamp(1'b0),
+        .head_stamp()
     );
 
     integer errors = 0;
@@ -153,9 +163,55 @@ module queue_tb;
         end
     end
 
+    // Arrival stamps: rd_stamp is the number of the read-side cycle. A word whose write
+    // pointer moves at time t reaches the synchronizer's output at the second read edge
+    // after t, so it must carry the number of that cycle. With the read clock slower
+    // than the write clock the pointer can move by two words in one read cycle, and the
+    // store, which takes one word a cycle, may stamp a word later, but never earlier
+    // than that cycle and never after the word's pop.
+    real        write_time [0:65535];
+    real        rd_edge_time [0:524287];
+    integer     written = 0;
+    integer     stamps_exact = 0;
+    integer     stamps_late = 0;
+    integer     expected_edge;
+    integer     stamp_lag;
+
+    always @(posedge wr_clk) begin
+        if (in_wr_en) begin
+            write_time[written % 65536] = $realtime;
+            written = written + 1;
+        end
+    end
+
+    always @(posedge rd_clk) begin
+        rd_edge_time[rd_edges % 524288] = $realtime;
+        in_stamp <= 8'(rd_edges);
+    end
+
+    task automatic check_stamp(input integer word);
+        // number of the second read edge after the write: the first edge strictly
+        // after it, plus one
+        expected_edge = rd_edges;
+        while (expected_edge > 0 && rd_edge_time[(expected_edge - 1) % 524288] > write_time[word % 65536])
+            expected_edge = expected_edge - 1;
+        expected_edge = expected_edge + 1;
+        stamp_lag = (int'(in_head_stamp) - expected_edge) & 255;
+        if (stamp_lag == 0) begin
+            stamps_exact = stamps_exact + 1;
+        end else if (rd_period_ps > wr_period_ps && stamp_lag <= rd_edges - expected_edge) begin
+            stamps_late = stamps_late + 1;
+        end else begin
+            $display("ERROR stamp: word %0d written at %0.3f ns carries stamp %0d, expected %0d (cycle %0d)",
+                     word, write_time[word % 65536], in_head_stamp, expected_edge % 256, expected_edge);
+            errors = errors + 1;
+        end
+    endtask
+
     always @(posedge rd_clk) begin
         rd_edges <= rd_edges + 1;
         if (in_pop && in_head_valid) begin
+            check_stamp(popped);
             if (popped >= accepted) begin
                 $display("ERROR order: pop of word %0d, only %0d accepted", popped, accepted);
                 errors = errors + 1;
@@ -370,6 +426,12 @@ module queue_tb;
 
         $display("queue_tb: %0d inbound words, at most %0d queued behind the head, %0d full-depth words",
                  accepted, max_occupancy, full_written);
+        $display("queue_tb: arrival stamps: %0d exact, %0d later than the arrival (read clock slower)",
+                 stamps_exact, stamps_late);
+        if (stamps_exact + stamps_late != popped || (rd_period_ps < wr_period_ps && stamps_exact != popped)) begin
+            $display("ERROR stamp: %0d words popped, %0d stamps checked", popped, stamps_exact + stamps_late);
+            errors = errors + 1;
+        end
         if (errors == 0) begin
             $display("queue_tb: PASS");
         end else begin

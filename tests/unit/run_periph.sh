@@ -19,8 +19,9 @@ failed=0
 
 mkdir -p "$BUILD_DIR"
 
-# Warnings are waived for the kit's models only, and for the empty B_DOUT pin
-# of the ebc_sram2p wrapper. SPECIFYIGN is switched off on the command line
+# Warnings are waived for the kit's models only, for the empty B_DOUT pin
+# of the ebc_sram2p wrapper, and for the empty head_stamp pin of u_qout and the
+# unread rd_stamp input of its queue, which keeps no arrival stamps. SPECIFYIGN is switched off on the command line
 # because Verilator reports it while parsing, before the waiver file applies;
 # the RTL has no specify blocks.
 WAIVER=$BUILD_DIR/kit_waiver.vlt
@@ -29,6 +30,8 @@ cat > "$WAIVER" <<WAIVER_END
 lint_off -file "$SRAM_DIR/*"
 lint_off -file "$CELL_DIR/*"
 lint_off -rule PINCONNECTEMPTY -file "*/ebc_sram2p.v"
+lint_off -rule PINCONNECTEMPTY -file "*/sundog_ebc.v" -match "*'head_stamp'*"
+lint_off -rule UNUSEDSIGNAL -file "*/ebc_queue.v" -match "*'rd_stamp'*"
 WAIVER_END
 
 KIT_FILES=(
@@ -72,6 +75,7 @@ QUEUE_FILES=(
     "$RTL_DIR/ebc_sync.v"
     "$RTL_DIR/ebc_rstsync.v"
     "$RTL_DIR/ebc_sram2p.v"
+    "$RTL_DIR/ebc_clkgate_scan.v"
 )
 
 OCC_FILES=(
