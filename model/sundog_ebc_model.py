@@ -244,25 +244,40 @@ class EbcModel:
 
     # Inbound
 
-    def classify(self, event, k, f):
-        """Return 'taken', 'early' or 'late' for a first group issued at (k, f)."""
+    def classify(self, event, k, f, arrival=None):
+        """Return 'taken', 'early' or 'late' for a first group issued at (k, f).
+
+        arrival is the cycle (k, f) at whose d_c the event's distance at arrival is
+        taken (section 6.2); without it the event is classed as if it had arrived in
+        cycle (k, f).
+        """
         chan, _, index, frac = decode_event(event)
         n0, _, _ = n0_phase_weight(index, frac)
-        distance = (n0 - d_c(chan, k, f)) % SAMPLES
+        d = d_c(chan, k, f)
+        distance = (n0 - d) % SAMPLES
+        if arrival is not None:
+            d_arrival = d_c(chan, *arrival)
+            arrival_distance = (n0 - d_arrival) % SAMPLES
+            age = (d - d_arrival) % SAMPLES
+            if arrival_distance == 0 or arrival_distance > 32 or arrival_distance <= age:
+                return "late"
         if 1 <= distance <= WINDOW:
             return "taken"
         if WINDOW < distance <= 32:
             return "early"
         return "late"
 
-    def pop(self, event, k, f):
-        """Apply a taken or late edge whose first group issues at (k, f)."""
+    def pop(self, event, k, f, arrival=None):
+        """Apply a taken or late edge whose first group issues at (k, f).
+
+        arrival is as for classify.
+        """
         if f in DRAIN_CYCLES:
             raise ValueError(f"no tap group issues in drain cycle f = {f}")
         # A pop may issue in the current period or, from f = 31, in the next
         if (k - self.k) % SAMPLES not in (0, 1):
             raise ValueError(f"pop at period {k} while the model is at period {self.k}")
-        kind = self.classify(event, k, f)
+        kind = self.classify(event, k, f, arrival)
         if kind == "early":
             raise ValueError("early edge cannot pop")
         chan, step, index, frac = decode_event(event)

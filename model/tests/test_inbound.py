@@ -75,6 +75,45 @@ def test_window_class(distance, expected, frac, chan, k, f, d):
     assert EbcModel().classify(event, k, f) == expected
 
 
+# Distance at arrival and age, section 6.2
+
+@pytest.mark.parametrize(
+    "arrival_distance, waited, expected",
+    [
+        (60, 30, "late"),   # late by 5 at arrival, behind an early head for 30 samples
+        (45, 30, "late"),   # late by 20 at arrival
+        (0, 30, "late"),    # late by 1 at arrival
+        (34, 0, "late"),    # late by 30 at arrival, popped at once
+        (34, 40, "late"),   # (n0 - d) mod 64 reads 58 after 40 samples
+        (3, 40, "late"),    # early by one sample, then waited: reads 27, early, alone
+        (32, 30, "taken"),  # early by 30 at arrival, taken 30 samples later
+        (32, 29, "early"),
+        (32, 31, "taken"),
+        (32, 32, "late"),
+        (1, 0, "taken"),
+        (1, 1, "late"),
+        (20, 5, "early"),
+        (2, 63, "late"),
+    ],
+)
+def test_class_from_arrival_and_age(arrival_distance, waited, expected):
+    # channel 5 (drain group 1): d_c = k - 1 at f = 10, so d at arrival is 8 for k = 9
+    chan, k_arrival, f = 5, 9, 10
+    d_arrival = d_c(chan, k_arrival, f)
+    event = event_at(chan, (d_arrival + arrival_distance) % 64, 0)
+    model = EbcModel()
+    assert model.classify(event, k_arrival + waited, f, arrival=(k_arrival, f)) == expected
+
+
+def test_class_without_arrival_is_the_modulo_class():
+    # the same event 40 samples after a late arrival reads early by (n0 - d) mod 64 alone
+    chan, k_arrival, f = 5, 9, 10
+    d_arrival = d_c(chan, k_arrival, f)
+    event = event_at(chan, (d_arrival + 60) % 64, 0)
+    assert EbcModel().classify(event, k_arrival + 40, f) == "early"
+    assert EbcModel().classify(event, k_arrival + 40, f, arrival=(k_arrival, f)) == "late"
+
+
 def test_early_edge_does_not_pop():
     model = EbcModel()
     with pytest.raises(ValueError):
