@@ -248,8 +248,9 @@ class EbcModel:
         """Return 'taken', 'early' or 'late' for a first group issued at (k, f).
 
         arrival is the cycle (k, f) at whose d_c the event's distance at arrival is
-        taken (section 6.2); without it the event is classed as if it had arrived in
-        cycle (k, f).
+        taken (section 6.2): the distance is the distance at arrival, read from -30 to
+        33, less the samples drained since then. Without it the distance is
+        (n0 - d) mod 64 read from -31 to 32, and 33 to 63 are late.
         """
         chan, _, index, frac = decode_event(event)
         n0, _, _ = n0_phase_weight(index, frac)
@@ -258,8 +259,11 @@ class EbcModel:
         if arrival is not None:
             d_arrival = d_c(chan, *arrival)
             arrival_distance = (n0 - d_arrival) % SAMPLES
+            if arrival_distance >= 34:
+                arrival_distance -= SAMPLES
             age = (d - d_arrival) % SAMPLES
-            if arrival_distance == 0 or arrival_distance > 32 or arrival_distance <= age:
+            distance = arrival_distance - age
+            if distance <= 0:
                 return "late"
         if 1 <= distance <= WINDOW:
             return "taken"

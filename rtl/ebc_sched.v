@@ -1,10 +1,11 @@
 // Scheduler: frame counter, window classification of the queue head, slot queue and issue.
 // The head is classified for the issue cycle P+1 of a pop in cycle P, against the last
 // drained sample of its channel's drain group in that cycle, which is kept one cycle
-// ahead in registers, and against its arrival stamp: the drain count that u_qin recorded
-// when the event arrived on the core side. Taken edges enter a four-slot queue in pop
-// order and issue one tap group a cycle: the drain first, then the first group of the
-// edge popped in the previous cycle, then the next group of the oldest edge.
+// ahead in registers; its arrival stamp, the drain count that u_qin recorded when the
+// event arrived on the core side, tells a distance of -32 or less from one 64 higher.
+// Taken edges enter a four-slot queue in pop order and issue one tap group a cycle: the
+// drain first, then the first group of the edge popped in the previous cycle, then the
+// next group of the oldest edge.
 module ebc_sched #(
     parameter LANES = 4
 ) (
@@ -143,27 +144,33 @@ module ebc_sched #(
     assign head_drained = drained_next[head_chan[3:2]];
     assign head_distance = head_n0 - head_drained;
 
-    // Arrival distance and age. The distance (n0 - d) mod 64 is taken at the event's
-    // arrival, where it is -31 to 32 for the events that the traffic admits, and the age
-    // counts the head's drain group's drains since then. The event is late once the age
-    // reaches the arrival distance, or if it arrived late; the age stays below 64 samples
-    // (specification, section 6.6).
+    // Arrival distance and age. (n0 - d) mod 64 gives the distance n0 - d while it lies
+    // from -31 to 33. The arrival distance (n0 - d) mod 64 at the event's arrival lies from
+    // -30 to 33 for the traffic of the specification, section 6.6, and the age counts the
+    // head's drain group's drains since then, below 64 samples. Once the age reaches the
+    // arrival distance plus 32, the distance is -32 or less: the event is late, whatever
+    // (n0 - d) mod 64 reads. Arrival distances 32 and 33 never get there.
     wire [5:0]  arrival_drained;
     wire [5:0]  arrival_distance;
     wire [5:0]  head_age;
+    wire [5:0]  age_limit;
+    wire        age_limit_valid;
+    wire        aged_late;
 
     // (count - q - 1) div 4: the count's sample, less 1 while group q had not drained
     assign arrival_drained = head_arrival[7:2] - {5'd0, (head_arrival[1:0] <= head_chan[3:2])};
     assign arrival_distance = head_n0 - arrival_drained;
     assign head_age = head_drained - arrival_drained;
+    assign age_limit = arrival_distance + 6'd32;
+    assign age_limit_valid = (arrival_distance[5:1] != 5'b10000);
+    assign aged_late = age_limit_valid & (head_age >= age_limit);
 
-    // window classes, W = 2; when not late, head_distance is the arrival distance less
-    // the age, 1 to 32
+    // window classes, W = 2
     wire head_taken;
     wire head_late;
 
-    assign head_late = (arrival_distance > 6'd32) | (arrival_distance <= head_age);
-    assign head_taken = ~head_late & ((head_distance == 6'd1) | (head_distance == 6'd2));
+    assign head_taken = ~aged_late & ((head_distance == 6'd1) | (head_distance == 6'd2));
+    assign head_late = aged_late | (head_distance == 6'd0) | (head_distance[5] & (head_distance[4:0] != 5'd0));
 
     // slot queue
     reg [2:0]  slot_count;

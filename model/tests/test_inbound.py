@@ -94,6 +94,10 @@ def test_window_class(distance, expected, frac, chan, k, f, d):
         (1, 1, "late"),
         (20, 5, "early"),
         (2, 63, "late"),
+        (33, 0, "late"),    # (n0 - d) mod 64 = 33 at the head
+        (33, 1, "early"),   # 32 once the group has drained: early by the whole class
+        (33, 31, "taken"),
+        (35, 29, "late"),   # late by 30 at arrival, behind an early head
     ],
 )
 def test_class_from_arrival_and_age(arrival_distance, waited, expected):

@@ -337,6 +337,7 @@ module engine_tb #(
         int distance;
         int arrival_distance;
         int age;
+        int true_distance;
         int next_pos;
         int next_period;
 
@@ -422,11 +423,15 @@ module engine_tb #(
             n0 = (head_data[9:0] == 10'd0) ? int'(head_data[15:10]) : (int'(head_data[15:10]) + 1) % 64;
             d = drained(chan, next_pos, next_period);
             distance = (n0 - d + 64) % 64;
-            // section 6.2: distance at arrival and age in drains of the channel's group
+            // section 6.2: the distance is the distance at arrival, read from -30 to 33,
+            // less the age in drains of the channel's group
             arrival_distance = (n0 - head_arrival_d + 64) % 64;
+            if (arrival_distance >= 34)
+                arrival_distance -= 64;
             age = (d - head_arrival_d + 64) % 64;
-            late = (arrival_distance == 0) || (arrival_distance >= 33) || (arrival_distance <= age);
-            taken = !late && (distance >= 1) && (distance <= 2);
+            true_distance = arrival_distance - age;
+            late = (true_distance <= 0) || (true_distance >= 33);
+            taken = (true_distance >= 1) && (true_distance <= 2);
             if (taken && !head_seen) begin
                 head_seen = 1'b1;
                 head_first = cycle;
@@ -499,7 +504,7 @@ module engine_tb #(
                 // late by its age, where (n0 - d) mod 64 alone reads taken or early
                 if (distance >= 1 && distance <= 32)
                     wrapped_late++;
-                if (arrival_distance >= 1 && arrival_distance <= 32)
+                if (arrival_distance >= 1)
                     aged_late++;
             end
             model_pop(head_data, taken, d);
@@ -577,14 +582,16 @@ module engine_tb #(
     endtask
 
     // Early heads and late events behind them: up to N events queued, early by up to
-    // 32 samples ((n0 - d) mod 64 = 32) and late by up to 30 ((n0 - d) mod 64 = 34).
+    // 32 samples ((n0 - d) mod 64 up to 33 against d of the last cycle, 32 once the
+    // channel's group has drained) and late by up to 30 ((n0 - d) mod 64 = 35, 34 at
+    // the arrival).
     function automatic int far_delta();
         int r;
         r = $urandom_range(99);
         if (r < 3)
-            return $urandom_range(32, 3);
+            return $urandom_range(33, 3);
         if (r < 30)
-            return $urandom_range(63, 34);
+            return $urandom_range(63, 35);
         if (r < 35)
             return 0;
         return $urandom_range(2, 1);
