@@ -228,7 +228,7 @@ A word is transferred in each ``clk_link`` cycle in which ``lnk_i_valid`` and ``
 ``lnk_i_ready`` is a flop output: it does not depend on ``lnk_i_valid`` in the same cycle, and it may be high while ``lnk_i_valid`` is low.
 While it stays high, one word is accepted in every ``clk_link`` cycle with ``lnk_i_valid`` high.
 
-``lnk_i_ready`` is low:
+``lnk_i_ready`` is low in the following cases and high otherwise, from the ``clk_link`` edge after the last of them ends:
 
 - while the link domain is in reset;
 - while the core domain is in reset, has not finished its accumulator clear, or has ``ENABLE`` at 0, as seen through a two-flop synchronizer from the core flag ``core_ready``;
@@ -284,7 +284,7 @@ Every access is a 32-bit word.
      - ``apb_pready`` high in access-phase cycle
    * - fails at once
      - 2
-   * - register access, ``KERNEL`` write included
+   * - register access, ``KERNEL`` write and every error decided by the core (address, ``ENABLE``, read-only register) included
      - 7, eight ``clk_apb`` cycles with the setup phase
    * - ``THRESH`` read (1 core cycle more) and ``KERNEL`` read (2 core cycles more)
      - 7 or 8
@@ -391,7 +391,7 @@ A ``LEVEL`` write takes bits ``[19:0]`` of its data.
 
 - ``ENABLE`` rising starts the accumulator clear and restarts the frame counter at sample 0 once it ends. ``CLEAR_BUSY`` is high for 257 cycles from the cycle after the core performs the write. During the clear the frame counter stands at f = 0, s = 0, with every ``d_c`` at 63 (the specification, section 5). Levels keep their values.
 - While ``ENABLE`` is 0 the frame counter holds, so ``SAMPLE`` keeps the drain sample of the period in which ``ENABLE`` fell.
-- ``ENABLE`` written 0 stops the frame counter and the drain at once, drops the edges in flight and any partly filled frame, and flushes ``u_qin`` (the specification, section 6.1). ``smp_o_valid`` stays low, except for a frame whose f = 8 falls in the cycle in which ``ENABLE`` falls. Accumulator operations already inside a bank finish there; the clear at the next ``ENABLE`` removes them.
+- ``ENABLE`` written 0 stops the frame counter and the drain at once, drops the edges in flight and any partly filled frame, and flushes ``u_qin`` (the specification, section 6.1). ``smp_o_valid`` stays low, except for a frame whose f = 8 falls in the cycle after the one in which the core performs the write. Accumulator operations already inside a bank finish there; the clear at the next ``ENABLE`` removes them.
 - ``XDET_ENABLE`` written 0 drops crossings not yet divided and every division in flight. ``IN_INDEX`` restarts at 0 and stays 0 while ``XDET_ENABLE`` is 0. The first input frame after ``XDET_ENABLE`` rises only sets the detector's state (the specification, section 7.1).
 - A ``LEVEL[c]`` write sets the held level of channel c (the specification, section 6.5).
 
@@ -415,7 +415,7 @@ The clock controllers have reset synchronizers of their own, which test mode doe
      - after reset
    * - core
      - no pop; ``smp_o_valid`` low and ``smp_o_data`` 0; slices ignore ``smp_i_valid``; ``lnk_i_ready`` low (through ``core_ready``); APB accesses fail at once
-     - accumulator clear of 256 cycles, all four banks in parallel; ``ENABLE`` is 0, so nothing runs until software sets it (which clears again)
+     - accumulator clear of 256 cycles from the release of the core domain's reset synchronizer, with ``CLEAR_BUSY`` high until it ends, all four banks in parallel; ``ENABLE`` is 0, so nothing runs until software sets it (which clears again)
    * - link
      - ``lnk_i_ready`` low; ``lnk_o_valid`` low and ``lnk_o_data`` 0
      - both queues' link-side pointers are 0; the core side holds its own until its reset too
@@ -474,7 +474,7 @@ Every register, pointer synchronizer and handshake flag is cleared within that t
    * - An APB access while the core domain is in reset
      - It fails at once. The APB side sees the core reset state through a two-flop synchronizer on its clock.
    * - A core reset during an APB access that waits for the core
-     - The access ends at once with ``apb_pslverr``. The request stays up as after a time-out; the core performs it after its reset and that answer is discarded. ``rst_n`` resets the APB domain as well: ``apb_pready`` stays low until the APB domain leaves reset, and an access phase still held then is taken as a new access, which fails at once while the APB side sees the core domain in reset.
+     - The access gets no answer while ``rst_n`` is low, since ``rst_n`` resets the APB domain too. Its request falls, and the core does not perform the access after its own reset. ``rst_n`` resets the APB domain as well: ``apb_pready`` stays low until the APB domain leaves reset, and an access phase still held then is taken as a new access, which fails at once while the APB side sees the core domain in reset.
    * - A timed-out access whose late answer arrives
      - The answer is discarded. Accesses fail at once until the APB side has seen it. The next access waits for the core to drop its acknowledge, so it can end up to 2 ``clk_apb`` cycles later than section 4 gives.
    * - Two edges for one channel and sample

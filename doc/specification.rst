@@ -223,7 +223,7 @@ The add stage therefore compares its address with the two previous writes on its
 6.5 Held level and pending steps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel has a held level ``level[c]``, 20 bits signed, and W = 2 pending slots ``pend[c][n mod 2]``, 19 bits signed each. A pop adds the edge's step to slot ``n0 mod 2`` (taken) or ``(d + 1) mod 2`` (late). The drain of sample n reads slot ``n mod 2`` in its drain cycle and clears it. Only samples ``d + 1`` and ``d + 2`` are ever pending, so the two slots never alias. A slot gathers the steps of one sample over at most about 70 cycles, at most one a cycle, so 19 bits cannot overflow.
+Each channel has a held level ``level[c]``, 20 bits signed, and W = 2 pending slots ``pend[c][n mod 2]``, 19 bits signed each. A pop adds the edge's step to slot ``n0 mod 2`` (taken) or ``(d + 1) mod 2`` (late). In its drain cycle the drain of sample n adds slot ``n mod 2`` to ``level[c]`` (section 3) and clears the slot. Only samples ``d + 1`` and ``d + 2`` are ever pending, so the two slots never alias. A slot gathers the steps of one sample over at most about 70 cycles, at most one a cycle, so 19 bits cannot overflow.
 
 A pop in a drain cycle T can be a taken edge with ``n0 = d + 2``, whose slot is the one that the drain clears in T. Its step lands at the end of T+1, after the clear, so it survives. No pop happens in T-1, so an add never meets the clear of its slot in one cycle.
 
@@ -320,8 +320,8 @@ lies in 1 to 1024 and is kept to 11 bits. The event's time is ``index0 + q/1024`
 The figures below hold for this traffic, and the bench's workload and latency runs keep to it:
 
 - inbound events in time-stamp order across channels;
-- each event arrives less than one sample before its time, so its class is taken or early by at most one sample;
-- on average at most one event per ``40 / LANES`` core cycles (10 at four lanes, 20 at two), with bursts of at most four back to back.
+- each event is handshaken on ``lnk_i`` less than one sample before its time, counting cycle f of period k as time k + f/32, so its class is taken or early by at most one sample;
+- no run of n consecutive core cycles holds more than max(4, ceil(n x LANES / 40)) handshakes on ``lnk_i``: one event per ``40 / LANES`` core cycles (10 at four lanes, 20 at two) over long runs, and at most four back to back.
 
 .. list-table::
    :header-rows: 1
