@@ -82,7 +82,7 @@ Severity: *high* corrupts output data or hangs an interface; *medium* misses a s
    * - R2-4
      - The link accepts about 90 edges while the core is in reset or disabled; they pass later as new edges, 64 samples late, and none is counted.
      - high
-     - ``lnk_i_ready`` stays low until a synchronized ``core_ready`` (out of reset, cleared, enabled); ``u_qin`` is flushed while ``ENABLE`` is 0.
+     - ``lnk_i_ready`` stays low until a synchronized ``core_ready`` (out of reset, cleared, enabled); ``u_qin`` is flushed while the block is not running (``ENABLE`` 0 or the clear), P-8.
      - Bench reset run with ``clk_core`` stopped after ``rst_n`` rises; disable and enable in traffic.
    * - R2-5
      - A threshold lowered under the state, or the first frame after reset, makes the divider divide by zero or give a negative quotient.
@@ -399,3 +399,13 @@ These came from runs and from reasoning during the design. Each is listed with i
      - high
      - Every corner is extracted with the kit's pattern rules, as sign-off does.
      - Stage 11 report; sign-off ``slack`` on the routed layout.
+   * - P-8
+     - ``u_qin`` was flushed only while ``ENABLE`` was 0, one entry a cycle. At LANES 2, with 37 events queued behind an early head, ``CTRL`` written 0 and then 1 by two back-to-back APB writes (``ENABLE`` 0 for about 23 core cycles) left 14 events that the next run popped: ``EDGE_COUNT`` 14, ``LATE_COUNT`` 14, ``LEVEL[1]`` 413. At LANES 4 with 90 queued, 67 came back, 16 of them as taken edges with their residuals.
+     - high
+     - The flush runs while the block is not running, through the clear after ``ENABLE`` rises (the specification, section 6.1).
+     - ``inbound_tb`` (``tests/unit/run_inbound.sh``), LANES 2 and 4; ``engine_tb`` expects a flush pop in every cycle that the block is not running with the head valid.
+   * - P-9
+     - The head was classed from ``(n0 - d) mod 64`` alone. An event late at its handshake that waited behind an early head for 30 samples wrapped into the early class: event B on channel 9, step +1000, 5 samples late behind event A early by 30 samples, reached the head at ``(n0 - d) mod 64`` = 30, waited 28 samples more and was popped as taken, its step and residual 64 samples after its time.
+     - high
+     - ``u_qin`` stamps each entry with the drain count when it arrives on the core side. The head keeps the class of ``(n0 - d) mod 64``, and is late once its age reaches its distance at arrival plus 32, where its distance is -32 or less (the specification, sections 6.1, 6.2 and 6.6).
+     - ``inbound_tb``, LANES 2 and 4; ``engine_tb`` with early heads up to 32 samples and late events up to 30 samples behind them, LANES 2 to 4; ``queue_tb`` checks each entry's stamp; model tests of the class rule.

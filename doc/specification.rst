@@ -122,7 +122,9 @@ The link side counts the entries queued behind the head register: words in the S
 
 From a handshake on ``lnk_i`` to the event standing in the head register takes 36 to 43 ns (6 to 7 core edges), depending on the phase of the two clocks: one link cycle to the SRAM write and the Gray pointer, two core edges in the synchronizer, one to issue the read, one to capture at the macro and one to load the head.
 
-While ``ENABLE`` is 0 the core side reads and discards every entry of ``u_qin``. Events that the link accepted before ``ENABLE`` fell are therefore dropped and not counted.
+The core side gives each entry an arrival stamp in the cycle in which its write pointer leaves the synchronizer, three or four core edges after the handshake: the drain count ``4k + g`` modulo 256, where k is the period and g the number of drain groups q with ``f >= 8q + 4``. Drain group q then has ``d = (4k + g - q - 1) div 4`` (modulo 64) in the next cycle. The stamp moves with the entry through the read-ahead buffer to the head register. The stamp store keeps one stamp for each entry not yet read from the SRAM: N stamps, as at most N entries stand behind the head.
+
+While the block is not running (``ENABLE`` 0, or the clear after ``ENABLE`` rises) the core side reads and discards every entry of ``u_qin``, one a cycle. Events that the link accepted before ``ENABLE`` fell are therefore dropped and not counted. The queue holds at most N + 1 entries, so the flush ends within the 257 cycles of the clear, and none of them reaches the next run.
 
 6.2 Window classes
 ~~~~~~~~~~~~~~~~~~
@@ -146,6 +148,8 @@ For the event in the head register, the scheduler computes ``n0`` and predicts t
      - popped; level step stored for sample ``d + 1``; residual dropped; ``LATE_COUNT`` incremented
 
 W = 2 samples. The emulator's lead is under one sample, so W = 2 covers it with one sample of margin.
+
+``(n0 - d) mod 64`` stands for the distance ``n0 - d`` from -31 to 33. An event that waits behind an early head or a backlog can reach the head at a distance of -32 or less, which the table would read as taken or early. Its arrival stamp (section 6.1) tells it apart: with ``d_a`` the d of the channel's drain group in the cycle after the stamp, its distance at arrival is ``(n0 - d_a) mod 64``, read from -30 to 33, and its age ``(d - d_a) mod 64``, the samples that the group has drained since then. The distance is the distance at arrival less the age. Once the age reaches the distance at arrival plus 32, the event is late, whatever ``(n0 - d) mod 64`` reads. So for the traffic of section 6.6 an event is late once d has reached ``n0``, however long it has waited.
 
 A taken edge's first tap is written before the drain reads sample ``n0`` for its channel, and its last tap (sample ``n0 + 31 <= d + 33``) lies before the ring wraps at ``d + 64``. A late edge writes no accumulator word, so it never touches another edge's samples.
 
@@ -232,13 +236,17 @@ Pending slots are 0 whenever the block is not running. Levels keep their values 
 6.6 Inbound threshold N
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted edge must reach the head before it has waited ``32 - W`` = 30 samples, so that a late edge cannot wrap into the window. Ahead of it stand at most N - 1 queued events, the head register, and four edges in flight: N + 4 edges. Each takes at most G issue cycles, and 28 of every 32 cycles issue groups. So
+The classes of section 6.2 hold while an event's distance at arrival lies from -30 to 33 and its age stays below 64 samples.
+
+The stamp is taken three or four core edges after the handshake on ``lnk_i``, and d grows by at most one sample meanwhile, so the distance at arrival is the distance at the handshake or one less. It lies in range for every event handshaken with ``n0 - d`` from -29 (30 samples late) to 33 (early by the whole early class once its group has drained).
+
+An accepted event waits behind early heads and behind the edges ahead of it. An early head's class turns taken at most 31 samples after its own handshake (from ``n0 - d`` = 33 to W), which comes before the event's. From then on no edge ahead of the event is early. Ahead of it stand at most N - 1 queued events, the head register, and four edges in flight: N + 4 edges. Each takes at most G issue cycles, and 28 of every 32 cycles issue groups. N keeps this wait within 30 samples:
 
 ::
 
     (N + 4) * G * 32 / 28 <= 30 * 32,   N <= 30 * 28 / G - 4
 
-We keep a margin of 12 edges for the pointer synchronizers' lag and the head's own wait, so ``N = floor(840 / G) - 16``:
+We keep a margin of 12 edges for the pointer synchronizers' lag and the head's own wait, so ``N = floor(840 / G) - 16``, and the age stays below 60 samples:
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +764,7 @@ The accumulator row blocks Metal1 to Metal4 and Metal5 runs east-west, so every 
      - model, bench
    * - R2-4
      - link accepts edges while the core is in reset or disabled
-     - ``lnk_i_ready`` held low until ``core_ready``; ``u_qin`` flushed while disabled
+     - ``lnk_i_ready`` held low until ``core_ready``; ``u_qin`` flushed while not running (``ENABLE`` 0 or the clear)
      - reset run with ``clk_core`` stopped; disable and enable in traffic
      - bench
    * - R2-5
