@@ -182,6 +182,7 @@ test-model:
 test-unit:
 	tests/unit/run_engine.sh
 	tests/unit/run_periph.sh
+	tests/unit/run_inbound.sh
 
 signoff-function:
 	signoff run signoff/sundog_ebc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
