@@ -136,6 +136,23 @@ checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt $(SPARE_INPUTS)
 	CHECK_DB=$(CHECK_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(CHECK_DB))).txt \
 	    $(PNR) -exit scripts/check_spares.tcl
 
+# Bad input of the scan check: the routed database with one inverter ahead of a scan flop's SCD pin;
+# passes only when scripts/check_scan.tcl fails on it with an "inverted" line
+.PHONY: check-scan-failing
+
+check-scan-failing: $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt tests/scan/make_inverted_scan.tcl
+	@mkdir -p build/scan_bad
+	BAD_SCAN_DB=$(PNR_DIR)/final.odb BAD_SCAN_OUT=build/scan_bad/inverted.odb \
+	    $(PNR) -exit tests/scan/make_inverted_scan.tcl > build/scan_bad/make_inverted.log 2>&1 \
+	    || (tail -20 build/scan_bad/make_inverted.log; exit 1)
+	@if CHECK_DB=build/scan_bad/inverted.odb CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	        CHECK_CHAINS_OUT=build/scan_bad/chains.txt $(PNR) -exit scripts/check_scan.tcl \
+	        > build/scan_bad/check_scan.log 2>&1; then \
+	    echo "check-scan-failing: FAIL, the scan check passed an inverted scan path"; exit 1; fi
+	@grep -m1 "inverted" build/scan_bad/check_scan.log \
+	    || (echo "check-scan-failing: FAIL, the scan check failed without an 'inverted' line"; exit 1)
+	@echo "check-scan-failing: PASS, the scan check fails on an inverted scan path"
+
 # Spare-cell islands alone: the routed database unless CHECK_DB is given; SPARES_REPORT names the report
 SPARES_DB := $(if $(filter file,$(origin CHECK_DB)),$(PNR_DIR)/final.odb,$(CHECK_DB))
 SPARES_REPORT ?= $(PNR_DIR)/reports/check_spares_$(notdir $(basename $(SPARES_DB))).txt
@@ -215,6 +232,7 @@ own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
 	$(MAKE) sdf
 	$(MAKE) c1-test
 	$(MAKE) clock-report-routed clock-report-wrong-corner sram-lead
+	$(MAKE) check-scan-failing
 
 # Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
 # 1.2's, the revision stage refuses bad change lists and moved cells, the revised netlist is the C-1

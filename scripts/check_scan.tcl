@@ -113,26 +113,44 @@ proc source_text {source} {
     return "$kind $name[expr {$inversions % 2 ? ", inverted" : ""}]"
 }
 
-# The scan successors on a net, through buffers that repair may have put in: SCD pins of scan
-# flops, D pins of lockups, tst_so ports
-proc successors {net} {
+# The scan successors on a net, through buffers and inverters that repair may have put in: SCD pins
+# of scan flops, D pins of lockups, tst_so ports. Repair can drive an SCD pin through a pair of
+# inverters (rebuffer* cells of stage 12, layout of commit 5ac0c38); a successor behind an odd count
+# of inverters would shift inverted data, and fails.
+proc successors {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        set successor {}
         if {$pin eq "SCD" && [is_scan_flop $inst]} {
-            lappend found [list flop $inst]
-        } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::lockup_cell} {
-            lappend found [list lockup $inst]
-        } elseif {$pin eq "A" && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+            set successor [list flop $inst]
+        } elseif {$pin eq "D" && $master eq $::lockup_cell} {
+            set successor [list lockup $inst]
+        } elseif {$pin eq "A" && [string match {sg13g2_buf_*} $master]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
-                set found [concat $found [successors $out]]
+                set found [concat $found [successors $out $inversions]]
             }
+        } elseif {$pin eq "A" && [string match {sg13g2_inv_*} $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                set found [concat $found [successors $out [expr {$inversions + 1}]]]
+            }
+        }
+        if {[llength $successor]} {
+            if {$inversions % 2} {
+                fail "scan path to [$inst getName]/$pin through $inversions inverters from net [$net getName]: inverted"
+            }
+            lappend found $successor
         }
     }
     foreach bterm [$net getBTerms] {
         if {[string match {tst_so*} [$bterm getName]]} {
+            if {$inversions % 2} {
+                fail "scan path to [$bterm getName] through $inversions inverters: inverted"
+            }
             lappend found [list port $bterm]
         }
     }
