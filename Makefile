@@ -129,12 +129,15 @@ CHECK_CHAINS_OUT ?=
 SPARE_FLOP_MASKS ?=
 SPARE_INPUTS := scripts/check_spares.tcl scripts/spare_util.tcl flow/spare_mix.txt flow/spare_islands.txt
 
+# The three checks run whatever failed before them; the target fails at the end if one failed
 checks: $(CHECK_DB) $(PNR_DIR)/scan_chains.txt $(SPARE_INPUTS)
-	CHECK_DB=$(CHECK_DB) $(PNR) -exit scripts/check_floorplan.tcl
+	@failed=""; \
+	CHECK_DB=$(CHECK_DB) $(PNR) -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_CHAINS_OUT=$(CHECK_CHAINS_OUT) \
-	    SPARE_FLOP_MASKS=$(SPARE_FLOP_MASKS) $(PNR) -exit scripts/check_scan.tcl
+	    SPARE_FLOP_MASKS=$(SPARE_FLOP_MASKS) $(PNR) -exit scripts/check_scan.tcl || failed="$$failed scan"; \
 	CHECK_DB=$(CHECK_DB) SPARES_REPORT=$(PNR_DIR)/reports/check_spares_$(notdir $(basename $(CHECK_DB))).txt \
-	    $(PNR) -exit scripts/check_spares.tcl
+	    $(PNR) -exit scripts/check_spares.tcl || failed="$$failed spares"; \
+	if [ -n "$$failed" ]; then echo "checks of $(CHECK_DB) failed:$$failed"; exit 1; fi
 
 # Bad input of the scan check: the routed database with one inverter ahead of a scan flop's SCD pin;
 # passes only when scripts/check_scan.tcl fails on it with an "inverted" line
@@ -223,16 +226,22 @@ RELEASE_OUT_160 := build/signoff/release_160
 
 # The floorplan, scan and spare-cell checks read the routed database, after the clock trees and the
 # ECO stage; the scan check writes the routed chain description, which the flush reads
-own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
-	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS_OUT=$(PNR_DIR)/final_scan_chains.txt
-	$(MAKE) utilization
-	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt
-	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v
-	$(MAKE) exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ
-	$(MAKE) sdf
-	$(MAKE) c1-test
-	$(MAKE) clock-report-routed clock-report-wrong-corner sram-lead
-	$(MAKE) check-scan-failing
+# Every own check runs, whatever failed before it; the target fails at the end if one failed, and
+# names each failed step. The chain description of the routed database comes from the scan check of
+# make checks; the handoff target writes it first, so the flush runs on it even when the floorplan
+# check of make checks fails.
+own-checks-routed: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final_scan_chains.txt
+	@failed=""; \
+	$(MAKE) checks CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS_OUT=$(PNR_DIR)/final_scan_chains.txt || failed="$$failed checks"; \
+	$(MAKE) utilization || failed="$$failed utilization"; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/final_scan_chains.txt || failed="$$failed scan-flush"; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(PNR_DIR)/final.v || failed="$$failed xcheck"; \
+	for step in exceptions closure-report census check-lef-pins check-lef-release check-route-junctions handoff-list timed-occ \
+	        sdf c1-test clock-report-routed clock-report-wrong-corner sram-lead check-scan-failing; do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the routed design failed:$$failed"; exit 1; fi; \
+	echo "own checks of the routed design: every step passed"
 
 # Release 1.3, the metal-only revision: the base views are release 1.2's, the base layers equal release
 # 1.2's, the revision stage refuses bad change lists and moved cells, the revised netlist is the C-1

@@ -728,7 +728,6 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     if {$round == 1} {
         set balance_lines [balance_shift]
         set trim_lines [trim_flop_spread]
-        lassign [pull_far_cells] pulled pull_lines
     }
     free_scan_enable
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -742,6 +741,11 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
         set locked [lock_placed]
         repair_timing -hold -hold_margin $hold_margin
         unlock $locked
+    }
+    # The pull comes after the repairs, so that their new buffers are pulled too: on the layout of
+    # commit 5ac0c38 a hold buffer of round 1 (hold22722) stood 156.5 um from its island
+    if {$round == 1} {
+        lassign [pull_far_cells] pulled pull_lines
     }
 
     # New, resized and pulled cells placed; the others locked where they stand
