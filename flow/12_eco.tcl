@@ -602,8 +602,10 @@ proc trim_flop_spread {} {
 # Spare reach (scripts/check_spares.tcl: every standard cell within spare_reach_limit um of an island
 # centre, 150 um). A standard cell farther than pull_reach from the nearest centre moves toward it by
 # the difference; the round places it legally and routes its nets again. Layout run K had one, a clock
-# buffer of the tree builder 159.5 um from its island.
-set pull_reach 140.0
+# buffer of the tree builder 159.5 um from its island. Legal placement can put a pulled cell back by
+# some um: with pull_reach at 140 um, three cells of u_regs near spare_i64 came out at up to 154.9 um
+# (layout of commit 2276b71), hence 130 um.
+set pull_reach 130.0
 
 proc far_cells {} {
     set mix [read_spare_mix $::spare_mix_file]
