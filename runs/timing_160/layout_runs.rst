@@ -64,6 +64,22 @@ Runs
      - 014c6d6
      - K, with stage 12 trimming the flop spread (leaf buffers of early flops one size down, builder's buffers above late flops one size up, above 0.235 ns) and pulling standard cells over 140 um from an island centre toward it
      - Routed, GDS from stage 12. Stage 12: 1 leaf buffer down (the core reset synchronizer's early-clock buffer, ``sg13g2_buf_8`` to ``sg13g2_buf_4``), 24 builder's buffers up, 37 cells pulled toward their islands; flow setup +0.131 ns (func and capture, slow), hold +0.100 ns (shift, fast). ``make own-checks-routed`` passes (859 s): spare reach 148.5 um, scan 8 chains of 800 to 807, flop spread 0.232 ns, skew 0.393 ns, insertion 2.252 ns (slow, every mode, both grades). ``make correlate`` against sign-off at 160 MHz: 30 of 30 endpoints within 0.001 ns. Sign-off: section "Sign-off of run L".
+   * - M
+     - 5ac0c38
+     - L's flow, with the release 2.1 RTL: the flush of ``u_qin`` while the block is not running, and the arrival stamp store (``runs/inbound_repair.rst``); synthesis 29,353 cells, 6,804 registers
+     - Routed, GDS from synthesis in 9 min. Stage 8: setup -0.045 ns (ideal clocks). Flow after stage 12: setup +0.101 ns (func and capture, slow), hold +0.097 ns (shift, fast). Clock trim: flop spread 0.304 ns before, 0.278 ns after (298 early flops, 244 of them behind clock gates, which have no smaller size). ``make checks`` fails three ways: chains 4 and 5 break after ``u_xdet.div_den[120]`` and ``div_den[29]``, where stage 12's repair drove the next ``SCD`` through a pair of ``rebuffer`` inverters (the scan check followed buffers only; the flush passes on them); a hold buffer of round 1 (``hold22722``) stands 156.5 um from ``spare_i64``; utilization 54.29%. Sign-off ``--release`` at both grades: 28 passed, ``record`` failed on the figures of run L (setup +0.116 ns at 160 MHz, power 52.253 mW).
+   * - trim trial
+     - (not committed)
+     - M, with stage 12's trim also taking one size off the builder's buffer above an early flop's gate, and off the topmost builder's buffer whose every flop below is early
+     - Stage 12 only: 9 buffers one size down, spread 0.278 ns after the trim as in M. The earliest flops (1.934 ns) hang on ``sg13g2_buf_2`` leaves of tap ``clk_core_tap_e3``, under buffers that also drive later flops. Dropped.
+   * - M2
+     - 2276b71
+     - M, with the scan check following inverters (an odd count fails), and stage 12 pulling far cells after the round's repairs
+     - Stage 12 to GDS: setup +0.101 ns, hold +0.097 ns; the scan check passes (8 chains of 848 to 850 flops). Three cells of ``u_regs`` near ``spare_i64`` stand up to 154.9 um from it: legal placement put the pulled cells back.
+   * - M3
+     - 23c3d4d
+     - M2, with the pull from 130 um (140 before)
+     - Release 2.1's layout. Stage 12: 457 cells pulled, setup +0.099 ns (func and capture, slow), hold +0.098 ns; spread 0.278 ns after the trim. Sign-off ``--record`` at both grades: SIGNOFF PASS, 28 checks each (``runs/timing_160/signoff_run_M3.txt``): setup +0.114 ns at 160 MHz and +0.842 ns at 142.9 MHz, hold +0.111 ns, power 52.258 mW at 160 MHz and 47.720 mW at 142.9 MHz (``runs/timing_160/power_classes_M3.txt``). Own checks: every step passes but ``checks`` and ``utilization`` (utilization 54.29%); farthest standard cell 148.5 um from an island; scan flush 16 of 16; four-state 8 of 8; clock report at both grades and three corners: clk_core insertion 2.214 ns, flop spread 0.278 ns, skew of flops and SRAMs 0.430 ns, port flops 0.134 ns and SRAMs 0.278 ns from the mean (slow); ``make sram-lead``: leads 0.075 to 0.250 ns, read paths +0.099 ns or more at 6.25 ns (slow). ``make capture-test``: 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF.
 
 Clock tree slew aim (probes for run I)
 --------------------------------------
