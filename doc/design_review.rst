@@ -409,3 +409,8 @@ These came from runs and from reasoning during the design. Each is listed with i
      - high
      - ``u_qin`` stamps each entry with the drain count when it arrives on the core side. The head keeps the class of ``(n0 - d) mod 64``, and is late once its age reaches its distance at arrival plus 32, where its distance is -32 or less (the specification, sections 6.1, 6.2 and 6.6).
      - ``inbound_tb``, LANES 2 and 4; ``engine_tb`` with early heads up to 32 samples and late events up to 30 samples behind them, LANES 2 to 4; ``queue_tb`` checks each entry's stamp; model tests of the class rule.
+   * - P-10
+     - A first form of the P-9 repair classed every head from its distance at arrival read from -31 to 32. The locked ``window`` run's event "n0 = d + 32, early for 30 samples" on channel 6 is handshaken three cycles before its group drains: it arrived at distance 33, read as -31, and was popped late (``LATE_COUNT`` 0x21 for 0x20).
+     - high
+     - The head keeps the class of ``(n0 - d) mod 64``; the stamp only tells a distance of -32 or less, with the distance at arrival read from -30 to 33 (the specification, section 6.2).
+     - ``make port-traces`` against release 2.0's RTL: 13 of 13 locked runs equal at the ports.
