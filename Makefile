@@ -71,7 +71,8 @@ $(PNR_DIR)/6_global_place.stamp: $(PNR_DIR)/5_1_spares.odb FORCE
 $(PNR_DIR)/7_scan_stitch.stamp: $(PNR_DIR)/6_global_place.odb FORCE
 	$(call stamp,flow/7_scan_stitch.tcl $(COMMON) $(SDCS) $(PNR_DIR)/6_global_place.odb)
 $(PNR_DIR)/8_detail_place.stamp: $(PNR_DIR)/7_scan_stitch.odb FORCE
-	$(call stamp,flow/8_detail_place.tcl $(COMMON) $(SDCS) $(PNR_DIR)/7_scan_stitch.odb)
+	$(call stamp,flow/8_detail_place.tcl scripts/spare_util.tcl flow/spare_mix.txt flow/spare_islands.txt $(COMMON) $(SDCS) \
+	    $(PNR_DIR)/7_scan_stitch.odb)
 
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.stamp
 	$(call run_stage,$*)

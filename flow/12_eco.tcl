@@ -599,78 +599,7 @@ proc trim_flop_spread {} {
     return $lines
 }
 
-# Spare reach (scripts/check_spares.tcl: every standard cell within spare_reach_limit um of an island
-# centre, 150 um). A standard cell farther than pull_reach from the nearest centre moves toward it by
-# the difference; the round places it legally and routes its nets again. Layout run K had one, a clock
-# buffer of the tree builder 159.5 um from its island. Legal placement can put a pulled cell back by
-# some um: with pull_reach at 140 um, three cells of u_regs near spare_i64 came out at up to 154.9 um
-# (layout of commit 2276b71), hence 130 um.
-set pull_reach 130.0
-
-proc far_cells {} {
-    set mix [read_spare_mix $::spare_mix_file]
-    lassign [spare_island_size $mix] width height
-    set centres {}
-    foreach island [read_spare_islands $::spare_islands_file] {
-        lassign $island name kind x_um y_um region
-        lappend centres [list $name [expr {$x_um + $width / 2.0}] [expr {$y_um + $height / 2.0}]]
-    }
-    set far {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
-            continue
-        }
-        set skip 0
-        foreach pattern {*fill* *decap* *antenna* *tap*} {
-            if {[string match $pattern [$master getName]]} {
-                set skip 1
-            }
-        }
-        if {$skip || [is_spare_name [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [to_um [$box xMin]]
-        set y [to_um [$box yMin]]
-        set best -1
-        foreach centre $centres {
-            lassign $centre name cx cy
-            set d [expr {hypot($cx - $x, $cy - $y)}]
-            if {$best < 0 || $d < $best} {
-                set best $d
-                set nearest $centre
-            }
-        }
-        if {$best > $::pull_reach} {
-            lappend far [list $inst $best $nearest]
-        }
-    }
-    return $far
-}
-
-# Moves the far cells; returns {moved_instances report_lines}
-proc pull_far_cells {} {
-    set moved {}
-    set lines {}
-    foreach entry [far_cells] {
-        lassign $entry inst d centre
-        lassign $centre name cx cy
-        lassign [$inst getLocation] x y
-        set share [expr {($d - $::pull_reach) / $d}]
-        set nx [expr {round($x + $share * ([to_dbu $cx] - $x))}]
-        set ny [expr {round($y + $share * ([to_dbu $cy] - $y))}]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst setLocation $nx $ny
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch $held
-        lappend moved $inst
-        lappend lines [format "  %s (%s) %.1f um from %s: moved %.1f um toward it" [$inst getName] \
-            [[$inst getMaster] getName] $d $name [expr {$d - $::pull_reach}]]
-    }
-    return [list $moved $lines]
-}
+# Spare reach: pull_far_cells of scripts/spare_util.tcl, in round 1 after the repairs
 
 # Views: slow and fast corner; the router weighs slack
 foreach lib [concat $slow_libs $fast_libs] {
@@ -747,7 +676,7 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     # The pull comes after the repairs, so that their new buffers are pulled too: on the layout of
     # commit 5ac0c38 a hold buffer of round 1 (hold22722) stood 156.5 um from its island
     if {$round == 1} {
-        lassign [pull_far_cells] pulled pull_lines
+        lassign [pull_far_cells $pull_reach $pull_reach] pulled pull_lines
     }
 
     # New, resized and pulled cells placed; the others locked where they stand
@@ -758,6 +687,31 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
         }
     }
     detailed_placement -max_displacement $max_displacement
+    # Legal placement can put a pulled cell back over the limit where the rows near its island are
+    # full: on the layout of commit 23c3d4d with the placement's pull, u_regs.late_count[2] went to
+    # 130 um and was placed 157.7 um from spare_i64. A cell still over pull_check_reach goes again,
+    # each pass 10 um nearer, with every other cell held where it stands.
+    if {$round == 1} {
+        for {set pass 1} {$pass <= $pull_passes} {incr pass} {
+            lassign [pull_far_cells $pull_check_reach [expr {$pull_reach - 10.0 * $pass}]] again again_lines
+            if {![llength $again]} {
+                break
+            }
+            foreach line $again_lines {
+                lappend pull_lines "pass [expr {$pass + 1}]:$line"
+            }
+            set held {}
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $again} {
+                    $inst setPlacementStatus LOCKED
+                    lappend held $inst
+                }
+            }
+            detailed_placement -max_displacement $max_displacement
+            unlock $held
+            lappend pulled {*}$again
+        }
+    }
     unlock $locked
     connect_supplies
     check_placement -verbose -report_file_name $report_dir/12_check_placement.rpt

@@ -1,6 +1,7 @@
 # Stage 8: design and setup repair, detailed placement, and the placed database as DEF for the early sign-off
 source flow/settings.tcl
 source flow/util.tcl
+source scripts/spare_util.tcl
 
 open_stage 7_scan_stitch
 read_sdc $place_sdc
@@ -382,6 +383,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates after improve_placement: each among its flops again, $regathered more copies"
 detailed_placement -max_displacement $max_displacement
+# Spare reach at placement: make checks in CI reads this database. On the placement of commit 23c3d4d
+# u_regs.late_count[16] stood 167.8 um from spare_i64; stage 12 pulled it in the routed layout only.
+# Cells over place_pull_select from the nearest island centre move to place_pull_target from it, and
+# the legalizer places them.
+lassign [pull_far_cells $place_pull_select $place_pull_target] pulled pull_lines
+puts "spare reach: [llength $pulled] cells over $place_pull_select um from an island centre pulled toward it"
+foreach line $pull_lines {
+    puts $line
+}
+detailed_placement -max_displacement $max_displacement
 connect_supplies
 
 # Legality is a stage result: check_placement stops the flow on any violation
@@ -397,6 +408,10 @@ set report [open $report_dir/8_detail_place.txt w]
 puts $report "worst setup slack, func mode: [format %.3f [sta::worst_slack -max]] ns"
 puts $report "total negative slack, func mode: [format %.3f [sta::total_negative_slack -max]] ns"
 puts $report $port_line
+puts $report "spare reach: [llength $pulled] cells pulled toward their island centre"
+foreach line $pull_lines {
+    puts $report "spare reach: $line"
+}
 close $report
 report_design_area
 

@@ -188,3 +188,88 @@ proc spare_pin_nets {inst} {
     }
     return [join $parts " "]
 }
+
+# Spare reach (scripts/check_spares.tcl: every standard cell within spare_reach_limit um of an island
+# centre, 150 um). A standard cell farther than pull_reach from the nearest centre moves toward it by
+# the difference; the caller places it legally (stage 8 before its last legalization, stage 12 in its
+# first round, which also routes its nets again). Layout run K had one, a clock
+# buffer of the tree builder 159.5 um from its island. Legal placement can put a pulled cell back by
+# some um: with pull_reach at 140 um, three cells of u_regs near spare_i64 came out at up to 154.9 um
+# (layout of commit 2276b71), hence 130 um.
+set pull_reach 130.0
+# At placement (stage 8) only the cells over place_pull_select go, to place_pull_target: the placement
+# of commit 23c3d4d had 332 cells over 130 um and 45 over 145 um, and pulling all 332 of them
+# crowded the drain area to 12 tracks of global-route overflow
+set place_pull_select 145.0
+set place_pull_target 135.0
+# After stage 12's legal placement, cells still over pull_check_reach are pulled again, up to
+# pull_passes times, each pass 10 um nearer than the last
+set pull_check_reach 145.0
+set pull_passes 3
+
+# Standard cells farther than reach from the nearest island centre: {instance distance centre} each
+proc far_cells {reach} {
+    set mix [read_spare_mix $::spare_mix_file]
+    lassign [spare_island_size $mix] width height
+    set centres {}
+    foreach island [read_spare_islands $::spare_islands_file] {
+        lassign $island name kind x_um y_um region
+        lappend centres [list $name [expr {$x_um + $width / 2.0}] [expr {$y_um + $height / 2.0}]]
+    }
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
+            continue
+        }
+        set skip 0
+        foreach pattern {*fill* *decap* *antenna* *tap*} {
+            if {[string match $pattern [$master getName]]} {
+                set skip 1
+            }
+        }
+        if {$skip || [is_spare_name [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [to_um [$box xMin]]
+        set y [to_um [$box yMin]]
+        set best -1
+        foreach centre $centres {
+            lassign $centre name cx cy
+            set d [expr {hypot($cx - $x, $cy - $y)}]
+            if {$best < 0 || $d < $best} {
+                set best $d
+                set nearest $centre
+            }
+        }
+        if {$best > $reach} {
+            lappend far [list $inst $best $nearest]
+        }
+    }
+    return $far
+}
+
+# Moves the cells over select_reach to target_reach from their nearest island centre; returns
+# {moved_instances report_lines}
+proc pull_far_cells {select_reach target_reach} {
+    set moved {}
+    set lines {}
+    foreach entry [far_cells $select_reach] {
+        lassign $entry inst d centre
+        lassign $centre name cx cy
+        lassign [$inst getLocation] x y
+        set share [expr {($d - $target_reach) / $d}]
+        set nx [expr {round($x + $share * ([to_dbu $cx] - $x))}]
+        set ny [expr {round($y + $share * ([to_dbu $cy] - $y))}]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst setLocation $nx $ny
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch $held
+        lappend moved $inst
+        lappend lines [format "  %s (%s) %.1f um from %s: moved %.1f um toward it" [$inst getName] \
+            [[$inst getMaster] getName] $d $name [expr {$d - $target_reach}]]
+    }
+    return [list $moved $lines]
+}
