@@ -79,7 +79,15 @@ Runs
    * - M3
      - 23c3d4d
      - M2, with the pull from 130 um (140 before)
-     - Release 2.1's layout. Stage 12: 457 cells pulled, setup +0.099 ns (func and capture, slow), hold +0.098 ns; spread 0.278 ns after the trim. Sign-off ``--record`` at both grades: SIGNOFF PASS, 28 checks each (``runs/timing_160/signoff_run_M3.txt``): setup +0.114 ns at 160 MHz and +0.842 ns at 142.9 MHz, hold +0.111 ns, power 52.258 mW at 160 MHz and 47.720 mW at 142.9 MHz (``runs/timing_160/power_classes_M3.txt``). Own checks: every step passes but ``checks`` and ``utilization`` (utilization 54.29%); farthest standard cell 148.5 um from an island; scan flush 16 of 16; four-state 8 of 8; clock report at both grades and three corners: clk_core insertion 2.214 ns, flop spread 0.278 ns, skew of flops and SRAMs 0.430 ns, port flops 0.134 ns and SRAMs 0.278 ns from the mean (slow); ``make sram-lead``: leads 0.075 to 0.250 ns, read paths +0.099 ns or more at 6.25 ns (slow). ``make capture-test``: 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF.
+     - Release 2.1 candidate. Stage 12: 457 cells pulled, setup +0.099 ns (func and capture, slow), hold +0.098 ns; spread 0.278 ns after the trim. Sign-off ``--record`` at both grades: SIGNOFF PASS, 28 checks each (``runs/timing_160/signoff_run_M3.txt``): setup +0.114 ns at 160 MHz and +0.842 ns at 142.9 MHz, hold +0.111 ns, power 52.258 mW at 160 MHz and 47.720 mW at 142.9 MHz (``runs/timing_160/power_classes_M3.txt``). Own checks: every step passes but ``checks`` and ``utilization`` (utilization 54.29%); farthest standard cell 148.5 um from an island; scan flush 16 of 16; four-state 8 of 8; clock report at both grades and three corners: clk_core insertion 2.214 ns, flop spread 0.278 ns, skew of flops and SRAMs 0.430 ns, port flops 0.134 ns and SRAMs 0.278 ns from the mean (slow); ``make sram-lead``: leads 0.075 to 0.250 ns, read paths +0.099 ns or more at 6.25 ns (slow). ``make capture-test``: 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF. CI's ``make checks`` on its placement fails the spare reach: ``u_regs.late_count[16]`` 167.8 um from ``spare_i64`` (stage 12 pulls it in the routed layout only).
+   * - M3 with the placement's pull
+     - (not committed)
+     - M3, with stage 8 pulling every cell over 130 um from an island centre toward it
+     - Stage 10 stops: 332 cells pulled, global routing 12 tracks over in the channel east of ``u_acc1`` (the drain's pending registers).
+   * - M4
+     - ab7bd94
+     - M3, with stage 8 pulling the cells over 145 um to 135 um (45 cells), stage 12 pulling again the cells that legal placement put back over 145 um, and the global-route overflow limit at 15 tracks
+     - Release 2.1's layout. ``make checks`` on the placement passes (farthest standard cell 144.8 um, utilization 52.68%). Global routing 14 tracks over, detailed routing 0 markers. Stage 12: 452 cells pulled, 10 of them again in a second pass (``u_regs.late_count[2]`` from 157.7 um); flow setup +0.087 ns (func and capture, slow), hold +0.098 ns (shift, fast); flop spread 0.301 ns before the trim, 0.281 ns after. Routed: farthest standard cell 144.9 um, utilization 54.38%. ``make signoff`` on a clean clone of ``ab7bd94`` built the same final DEF and netlist and gave ``SIGNOFF PASS`` at both grades, 30 checks each (``runs/release_2.1.txt``): setup +0.088 ns at 160 MHz and +0.816 ns at 142.9 MHz, hold +0.111 ns, power 52.230 mW at 160 MHz and 47.694 mW at 142.9 MHz; own checks fail ``checks`` and ``utilization`` only (utilization). Own clock report (slow): clk_core insertion 2.251 ns, flop spread 0.281 ns, skew of flops and SRAMs 0.436 ns; ``make sram-lead``: leads 0.073 to 0.257 ns, read paths +0.087 ns or more at 6.25 ns. ``make capture-test`` (work tree): 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF.
 
 Clock tree slew aim (probes for run I)
 --------------------------------------
