@@ -850,6 +850,30 @@ On layout run L of release 2.0 (``runs/timing_160/reference_deviation_run_L.txt`
 On run L the slow corner's file of each mode stays within the 5 ps of the reference check at all three corners (4.7 ps at most); the fast corner's does not at the slow corner.
 The ``clk_link`` branches were not rebuilt of like cells, and on layout run I the fast corner's file missed at the slow corner by 14.1 ps on ``clk_core``: the per-corner files stay, and a view reads its own corner's file.
 
+On layout run M4 of release 2.1 (``runs/timing_160/reference_deviation_run_M4.txt``, 160 MHz files):
+
+.. list-table:: Largest deviation, ps, layout run M4
+   :header-rows: 1
+
+   * - timed at
+     - slow file
+     - typical file
+     - fast file
+   * - slow
+     - 0.4
+     - 10.0 (``clk_scan``, shift)
+     - 13.2 (``clk_core``, func)
+   * - typical
+     - 7.5 (``clk_scan``, shift)
+     - 0.2
+     - 4.5 (``clk_core``, func)
+   * - fast
+     - 10.8 (``clk_scan``, shift)
+     - 3.2 (``clk_scan``, shift)
+     - 0.1
+
+On run M4 no corner's file stays within the 5 ps at all three corners; each corner's own file passes the reference check (``make clock-report-routed``), and a view reads its own corner's file.
+
 Port budgets
 ~~~~~~~~~~~~
 
