@@ -57,6 +57,7 @@ Open, each with its reason:
 - DRC with the kit's extra rules on the 2.1 layout: not run to the end: the run on layout M4 (`signoff/drc_extra.toml`, two threads) had not finished at the landing. Release 1.3's layout met the extra rules (runs/drc_extra.rst).
 - `clk_link` branches of like cells: not built, as in release 2.0. On run M4 no corner's hand-off constraint file stays within the reference check's 5 ps at the other corners (the slow corner's file 10.8 ps off at the fast corner, `clk_scan` in shift; [runs/timing_160/reference_deviation_run_M4.txt](runs/timing_160/reference_deviation_run_M4.txt)); each corner's own file passes, and the integration notes give the table.
 - Spare area 2.58% of the standard-cell area against about 1% (103 islands), as in release 2.0.
+- Correlation: `make correlate` on run M4 against the release run's sign-off at 160 MHz gives 29 of 30 endpoints within 0.020 ns (release 2.0, run L: 30 of 30). The miss is the recovery check at `u_ker3.read_data[19]` `RESET_B` in shift: 0.642 ns in the flow, 0.801 ns at sign-off; the flow reads it 0.159 ns worse. Its path was not traced ([runs/timing_160/correlate_run_M4.txt](runs/timing_160/correlate_run_M4.txt)).
 - The scripts of release 1.3's metal-only revision (`flow/13_1_revision.tcl`, `flow/revision/`, `make own-checks-revision` and the base-layer checks) stay in the tree, outside the release 2.x flow and CI; they run at commit `72d10be` (release 1.3.1).
 
 **Release 2.0** is commit `175ebcc`: the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout, the drop-in outline, pins, supply straps and port budgets of release 1.3. The layout is built from the synthesized RTL (no base netlist, no revision stage), synthesized and closed at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signed off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits).
