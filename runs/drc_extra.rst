@@ -126,3 +126,16 @@ Release 1.3 layout
             note: density was not checked
 
 The main and extra rules find no marker on the revised layout. Wall time 1 h 59 min.
+
+Release 2.1 layout
+------------------
+
+``signoff run signoff/drc_extra.toml --only drc --out build/signoff/drc_extra -j 2`` on the GDS of layout run M4 (``make gds`` at ``ab7bd94`` in the work tree; the release run's clean clone built the same final DEF), started at 22:54 UTC beside the release run and CI:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6051 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main and extra rules find no marker. Wall time 1 h 41 min.

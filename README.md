@@ -49,12 +49,12 @@ Closed, each with its run:
 - The flush over a short disable and the class of a head that has waited: RTL, specification, model and tests ([runs/inbound_repair.rst](runs/inbound_repair.rst)).
 - Eight statements of the specification and the interface specification, closed as the block behaves; no RTL change for them.
 - Sign-off at both grades on layout run M4: `SIGNOFF PASS` with `--release` on a clean clone, 30 checks each (`record` among them, against run M3's figures in `runs/signoff.csv`).
+- DRC with the kit's extra rules on the 2.1 layout (open since release 2.0): no marker, 6,051 s (`signoff run signoff/drc_extra.toml --only drc`, run M4; [runs/drc_extra.rst](runs/drc_extra.rst)).
 
 Open, each with its reason:
 
 - Utilization 54.38% against 52%: the stamp store's 364 registers and their clock tree, in the outline fixed at RTL freeze. The placed layout of `make ci` stands at 52.68%. A project row in [signoff/pending](signoff/pending).
 - Flop spread 0.281 ns against the plan's 0.25 ns: on run M3 the earliest flops (1.934 ns) hung on `sg13g2_buf_2` leaves of one tap under buffers that also drive later flops, and stage 12's trim only resizes; a trial that also slowed whole early branches left it at 0.278 ns (runs/timing_160/layout_runs.rst). The skew of flops and SRAMs, 0.436 ns, meets the 0.6 ns limit.
-- DRC with the kit's extra rules on the 2.1 layout: not run to the end: the run on layout M4 (`signoff/drc_extra.toml`, two threads) had not finished at the landing. Release 1.3's layout met the extra rules (runs/drc_extra.rst).
 - `clk_link` branches of like cells: not built, as in release 2.0. On run M4 no corner's hand-off constraint file stays within the reference check's 5 ps at the other corners (the slow corner's file 10.8 ps off at the fast corner, `clk_scan` in shift; [runs/timing_160/reference_deviation_run_M4.txt](runs/timing_160/reference_deviation_run_M4.txt)); each corner's own file passes, and the integration notes give the table.
 - Spare area 2.58% of the standard-cell area against about 1% (103 islands), as in release 2.0.
 - Correlation: `make correlate` on run M4 against the release run's sign-off at 160 MHz gives 29 of 30 endpoints within 0.020 ns (release 2.0, run L: 30 of 30). The miss is the recovery check at `u_ker3.read_data[19]` `RESET_B` in shift: 0.642 ns in the flow, 0.801 ns at sign-off; the flow reads it 0.159 ns worse. Its path was not traced ([runs/timing_160/correlate_run_M4.txt](runs/timing_160/correlate_run_M4.txt)).
