@@ -289,7 +289,7 @@ Release 2.1 is commit `ab7bd94`. On a fresh clone of it with an empty HOME:
 | `make signoff` | EXIT 2 in 2,471 s: every own check of the routed design passes but `checks` and `utilization` (utilization 54.38%); `SIGNOFF PASS` at 160 MHz and at 142.9 MHz, 30 checks each (`lock` 3 of 3, `record` 19 of 19); supply current density pass | [runs/release_2.1.txt](runs/release_2.1.txt) |
 | `.ci/run` (`make ci`) | EXIT 0 in 756 s | [runs/release_2.1.txt](runs/release_2.1.txt) |
 
-The clean clone built the same `final.def` and `final.v` as run M4 in the work tree (SHA-256 equal). The commits after `ab7bd94` add run records, the routed picture of run M4, README lines and the pending row's figures (run M4's 54.38% for run M3's 54.29%); no stage, constraint, script of a check or RTL changes.
+The clean clone built the same `final.def` and `final.v` as run M4 in the work tree (SHA-256 equal). The commits after `ab7bd94` add run records, the routed picture of run M4, README lines, the integration notes' deviation table of run M4 and the pending row's figures (run M4's 54.38% for run M3's 54.29%); no stage, constraint, script of a check or RTL changes.
 
 Release 1.3.1 is commit `72d10be`. On a fresh clone of it with an empty HOME:
 
