@@ -128,7 +128,9 @@ hold_scan_enable
 if {$worst_setup < $route_setup_margin || $worst_hold < $hold_margin} {
     # -skip_pin_swap: see stage 8 (rebuilt cones broke a scan chain on layout run J)
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+    unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
 }
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $congestion_report

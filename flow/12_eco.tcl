@@ -670,7 +670,9 @@ for {set round 1} {$round <= $eco_rounds && !$clean_timing} {incr round} {
     # Hold repair shifts neighbours by a site to make room for its buffers; locked, they stay
     if {[worst_over_scenes min] < $hold_margin} {
         set locked [lock_placed]
+        unset_dont_use $hold_delay_cells
         repair_timing -hold -hold_margin $hold_margin
+        set_dont_use $hold_delay_cells
         unlock $locked
     }
     # The pull comes after the repairs, so that their new buffers are pulled too: on the layout of

@@ -14,6 +14,91 @@ set db [ord::get_db]
 repair_tie_fanout $tielo_cell/L_LO
 repair_tie_fanout $tiehi_cell/L_HI
 
+# SRAM pins tied to one level share tie cells: up to macro_tie_fanout neighbouring pins of one
+# macro edge within macro_tie_span um. The SRAMs hold about 2,000 tied pins (test inputs, byte
+# masks, the unused port's data): one tie cell each took 14,682 um2 on layout run M4.
+set merged_ties 0
+set kept_ties {}
+set tie_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tie_macros $inst
+    }
+}
+foreach macro $tie_macros {
+    foreach tie_master [list $tielo_cell $tiehi_cell] {
+        # Tied pins of this macro: edge, position along it, pin, tie cell
+        set tied {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    set tie [$other getInst]
+                }
+            }
+            if {[[$tie getMaster] getName] ne $tie_master} {
+                continue
+            }
+            set box [[$iterm getMTerm] getBBox]
+            set master [$macro getMaster]
+            if {[$box yMin] == 0 || [$box yMax] == [$master getHeight]} {
+                set edge [expr {[$box yMin] == 0 ? "south" : "north"}]
+                set position [expr {([$box xMin] + [$box xMax]) / 2}]
+            } else {
+                set edge [expr {[$box xMin] == 0 ? "west" : "east"}]
+                set position [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend tied [list $edge $position $iterm $tie]
+        }
+        # Groups in order along each edge. A pin joins the first open group of its edge that has
+        # room, spans at most macro_tie_span and whose last pin lies macro_tie_gap or more away:
+        # the router closed rings between neighbouring pins of one net, 0.51 um apart. The first
+        # pin's tie cell serves the group.
+        foreach edge {south north west east} {
+            set groups {}
+            foreach entry [lsort -index 1 -integer $tied] {
+                lassign $entry pin_edge position iterm tie
+                if {$pin_edge ne $edge} {
+                    continue
+                }
+                set joined 0
+                for {set index 0} {$index < [llength $groups]} {incr index} {
+                    lassign [lindex $groups $index] first last size net
+                    if {$size < $macro_tie_fanout && [to_um [expr {$position - $first}]] <= $macro_tie_span
+                            && [to_um [expr {$position - $last}]] >= $macro_tie_gap} {
+                        set own_net [$iterm getNet]
+                        $iterm disconnect
+                        $iterm connect $net
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $own_net
+                        lset groups $index [list $first $position [expr {$size + 1}] $net]
+                        incr merged_ties
+                        set joined 1
+                        break
+                    }
+                }
+                if {!$joined} {
+                    lappend groups [list $position $position 1 [$iterm getNet]]
+                    lappend kept_ties $tie
+                }
+            }
+        }
+    }
+}
+# Design repair would give each pin its own tie cell again (RSZ-9912)
+foreach tie $kept_ties {
+    $tie setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+puts "macro tie cells merged into a neighbour's: $merged_ties"
+
 # Areas of the netlist
 array set twin_of $scan_twins
 set cell_area 0.0
@@ -85,7 +170,7 @@ file mkdir $report_dir
 set report [open $report_dir/1_floorplan.txt w]
 set lines {}
 lappend lines "netlist                       $netlist"
-lappend lines [format "standard cells, ties split     %12.1f um2 (%d instances)" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]]
+lappend lines [format "standard cells with ties       %12.1f um2 (%d instances)" $cell_area [expr {[llength [$block getInsts]] - $macro_count}]]
 lappend lines [format "scan swap, %5d flops         %+12.1f um2" $swap_count $swap_delta]
 lappend lines [format "scan enable tree, %4d buffers %+12.1f um2" $tree_buffers [expr {$tree_buffers * $buffer_area}]]
 lappend lines [format "lockups and ties, %4d         %+12.1f um2" $lockup_count [expr {$lockup_count * ($lockup_area + $tie_area)}]]

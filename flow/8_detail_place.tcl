@@ -14,25 +14,57 @@ set block [ord::get_db_block]
 # gate_span is copied, and the flops are shared out among the copies by location, so that each copy
 # drives at most gate_fanout flops within gate_span and stands among them. The copies take the
 # gate's clock, enable and scan enable nets; design repair below then buffers the enable nets.
+# Clusters of at most limit points whose bounding box spans at most span (x plus y). Each cluster
+# starts from the remaining point of least x plus y and takes the point that widens its box least,
+# until it is full or no point fits. Halving the points by count, as the flow did up to release
+# 2.1, left 1,530 of 2,296 gates of layout run M4 with one or two flops.
 proc split_by_location {points limit span} {
-    set xs {}
-    set ys {}
-    foreach point $points {
-        lappend xs [lindex $point 1]
-        lappend ys [lindex $point 2]
+    set left $points
+    set clusters {}
+    while {[llength $left]} {
+        # Seed: least x plus y
+        set seed_index 0
+        set seed_key ""
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [lindex $left $index] iterm x y
+            if {$seed_key eq "" || $x + $y < $seed_key} {
+                set seed_key [expr {$x + $y}]
+                set seed_index $index
+            }
+        }
+        set cluster [list [lindex $left $seed_index]]
+        lassign [lindex $left $seed_index] iterm x_min y_min
+        set x_max $x_min
+        set y_max $y_min
+        set left [lreplace $left $seed_index $seed_index]
+
+        # Grow by the point that widens the box least
+        while {[llength $cluster] < $limit && [llength $left]} {
+            set best_index -1
+            set best_size ""
+            for {set index 0} {$index < [llength $left]} {incr index} {
+                lassign [lindex $left $index] iterm x y
+                set size [expr {max($x_max, $x) - min($x_min, $x) + max($y_max, $y) - min($y_min, $y)}]
+                if {$size <= $span && ($best_size eq "" || $size < $best_size)} {
+                    set best_size $size
+                    set best_index $index
+                }
+            }
+            if {$best_index < 0} {
+                break
+            }
+            set point [lindex $left $best_index]
+            lassign $point iterm x y
+            set x_min [expr {min($x_min, $x)}]
+            set x_max [expr {max($x_max, $x)}]
+            set y_min [expr {min($y_min, $y)}]
+            set y_max [expr {max($y_max, $y)}]
+            lappend cluster $point
+            set left [lreplace $left $best_index $best_index]
+        }
+        lappend clusters $cluster
     }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $limit && $dx + $dy <= $span || [llength $points] == 1} {
-        return [list $points]
-    }
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
-    set count [llength $sorted]
-    set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
-    set half [expr {$count * ($groups / 2) / $groups}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-        [split_by_location [lrange $sorted $half end] $limit $span]]
+    return $clusters
 }
 
 set group_gates {}

@@ -698,7 +698,9 @@ detailed_placement -max_displacement $max_displacement
 # check of make checks; runs/timing_160/layout_runs.rst).
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 join_groups $group_join_margin
 detailed_placement -max_displacement $max_displacement
 connect_supplies

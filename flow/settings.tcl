@@ -89,6 +89,13 @@ set tielo_cell sg13g2_tielo
 set scan_enable_buffer sg13g2_buf_2
 set scan_out_buffer sg13g2_buf_4
 
+# Tied SRAM pins that one tie cell serves (the Liberty's fanout limit), their span along the macro
+# edge in um (one bit of an SRAM is 17.68 um wide and holds up to 5 pins tied low), and the least
+# distance between two pins of one tie net, um
+set macro_tie_fanout 8
+set macro_tie_span 60.0
+set macro_tie_gap 2.0
+
 # 2 macros
 # Master of each planned macro (the specification, section 4)
 set macro_masters [list \
@@ -258,10 +265,12 @@ set engine_tap_drop 190.0
 # most gate_fanout flops within gate_span um (x plus y); the tree builder balances the branches
 # behind them against the rest of the tree. sg13g2_slgcp_1 is the kit's only such gate, of drive 1:
 # at 8 flops within 150 um (948 gates) sign-off read 229 ps at the flops' clock pins at the typical
-# corner against its 150 ps (2,157 pins over). Its output reaches 150 ps at about 35 fF there; 4
-# flops (12 fF) within 60 um (about 13 fF of wire) keep under it, with 2,036 gates.
+# corner against its 150 ps (2,157 pins over). Its output reaches 150 ps at about 35 fF there; 5
+# flops (15 fF) within 60 um (about 13 fF of wire) keep under it. On layout run N the flow's timer
+# read at most 113 ps at a gate's output at the typical corner, with 1,843 gates (run M4: 4 flops,
+# 2,296 gates, 106 ps).
 set group_clock_gate sg13g2_slgcp_1
-set gate_fanout 4
+set gate_fanout 5
 set gate_span 60.0
 # Below the taps, the tree builder; the kit's Liberty fanout limit of 8 binds clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -296,6 +305,10 @@ set scan_port_buffer sg13g2_buf_8
 set max_delay_buffers 40
 # Hold into the SRAMs needs a margin; hold is read at the fast corner too
 set hold_margin 0.1
+# Hold repair alone may use the delay cells, which the other repairs may not (dont_use_cells): one
+# sg13g2_dlygate4sd3_1 (16.3 um2) gives the hold delay of several sg13g2_buf_1 (7.3 um2 each). On
+# layout run M4, 3,296 buffers of hold repair took 25,106 um2, 0.82% of the core.
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # 10 global route
 # Signals and clocks on Metal1 to Metal5 (the specification, section 14)
