@@ -283,6 +283,12 @@ proc is_flop {inst} {
 }
 
 # The cell that drives a net, through buffers; returns {kind object}: inst, port, or none
+# A non-inverting buffer: the kit's buffers, and the delay cells that hold repair puts in (stages 9,
+# 10 and 12)
+proc buffer_master {name} {
+    return [expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_dlygate*} $name]}]
+}
+
 proc driver_through_buffers {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -300,7 +306,7 @@ proc driver_through_buffers {net} {
             return [list none ""]
         }
         set inst [$driver getInst]
-        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        if {![buffer_master [[$inst getMaster] getName]]} {
             return [list inst $inst]
         }
         set net [[$inst findITerm A] getNet]
@@ -344,7 +350,7 @@ proc loads_through_buffers {net pin_name} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq $pin_name} {
             lappend found $iterm
-        } elseif {$pin eq "A" && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [buffer_master [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
                 set found [concat $found [loads_through_buffers $out $pin_name]]

@@ -63,7 +63,7 @@ set classes [list \
     repair "repair and port buffers (stages 7 to 12)" \
         [list {rebuffer[0-9]*} {split[0-9]*} {wire[0-9]*} {fanout[0-9]*} {load_slew[0-9]*} {slew_driver*} {slew_repeater*} \
             {max_cap[0-9]*} {input[0-9]*} {output[0-9]*} {tst_*_port_buffer*} {scan_out_buf_[0-9]*}] {} \
-        [list {sg13g2_buf_*} {sg13g2_inv_*}] {} \
+        [list {sg13g2_buf_*} {sg13g2_inv_*} {sg13g2_dlygate*}] {} \
     remap "logic that timing repair built anew (stages 8 to 12)" \
         [list {remap[0-9]*}] {} [list {sg13g2_*}] [concat $tie_masters $physical_masters $group_clock_gate] \
     spare "spare cells of the islands, island gates and spare flops with them (stage 5_1)" \

@@ -113,10 +113,10 @@ proc source_text {source} {
     return "$kind $name[expr {$inversions % 2 ? ", inverted" : ""}]"
 }
 
-# The scan successors on a net, through buffers and inverters that repair may have put in: SCD pins
-# of scan flops, D pins of lockups, tst_so ports. Repair can drive an SCD pin through a pair of
-# inverters (rebuffer* cells of stage 12, layout of commit 5ac0c38); a successor behind an odd count
-# of inverters would shift inverted data, and fails.
+# The scan successors on a net, through buffers, delay cells and inverters that repair may have put
+# in: SCD pins of scan flops, D pins of lockups, tst_so ports. Repair can drive an SCD pin through a
+# pair of inverters (rebuffer* cells of stage 12, layout of commit 5ac0c38); a successor behind an
+# odd count of inverters would shift inverted data, and fails.
 proc successors {net {inversions 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -128,7 +128,7 @@ proc successors {net {inversions 0}} {
             set successor [list flop $inst]
         } elseif {$pin eq "D" && $master eq $::lockup_cell} {
             set successor [list lockup $inst]
-        } elseif {$pin eq "A" && [string match {sg13g2_buf_*} $master]} {
+        } elseif {$pin eq "A" && [buffer_master $master]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
                 set found [concat $found [successors $out $inversions]]
