@@ -414,3 +414,8 @@ These came from runs and from reasoning during the design. Each is listed with i
      - high
      - The head keeps the class of ``(n0 - d) mod 64``; the stamp only tells a distance of -32 or less, with the distance at arrival read from -30 to 33 (the specification, section 6.2).
      - ``make port-traces`` against release 2.0's RTL: 13 of 13 locked runs equal at the ports.
+   * - P-11
+     - The stamp store of the P-9 repair (364 registers) took the routed layout to 54.38% of the fixed core, over the floorplan check's 53% and ``make utilization``'s 52 +/- 2%. The flow, not the RTL, added most of what could go: one tie cell per tied SRAM pin (2,023 cells, 14,682 um2), hold repair with buffers alone (3,296 cells, 25,106 um2), and clock gate copies split by count (2,296 gates, 1,530 of them with one or two flops).
+     - medium
+     - Up to 8 neighbouring tied SRAM pins share a tie cell; hold repair may use the kit's delay cells; each gate copy takes the nearest flops, at most 5 within 60 um. The scan check and the tracing procedures follow delay cells as buffers.
+     - Layout run N: ``make own-checks-routed`` passes, utilization 52.86%; sign-off ``--record`` SIGNOFF PASS at both grades, clock pins within 150 ps at the typical corner (``runs/timing_160/layout_runs.rst``).

@@ -623,7 +623,7 @@ Not gated:
 - synchronizer stages, Gray pointers, the clock controllers' and reset synchronizers' flops, and the lockup latches;
 - registers that load in most workload cycles, and groups under 4 bits, except the two ``STOPPED`` groups of change C-1 (section 9.1).
 
-After global placement the layout copies each gate so that one copy drives at most 4 flops lying within 60 um (x plus y) of each other, and places each copy among its flops (stage 8). Design repair then buffers the enable nets to the copies. The gate has drive strength 1, and 4 flops keep the clock slew at the flops under the 150 ps that sign-off allows at the typical corner. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
+After global placement the layout copies each gate so that one copy drives at most 5 flops lying within 60 um (x plus y) of each other, and places each copy among its flops (stage 8). Each copy takes the flops nearest to the first, so that few copies drive one or two flops. Design repair then buffers the enable nets to the copies. The gate has drive strength 1, and 5 flops keep the clock slew at the flops under the 150 ps that sign-off allows at the typical corner. The tree builder below the taps takes the gates' clock pins as sinks and balances the branches behind them against the ungated flops, so a gate takes the place of a leaf stage rather than adding one. A gate's ``GATE`` pin is timed against its own clock pin in functional and capture modes at both corners, and its ``SCE`` as the flops' ``SCE`` pins are in shift. No gate pin has an exception of its own.
 
 12. Scan
 --------

@@ -46,7 +46,7 @@ set spare_names [list "${spare_prefix}*"]
 set classes [list \
     synthesized "synthesized logic (the synthesis tool's names; RTL cell instances)" \
         [list {_[0-9]*_} {*$_*} {u_*.u_cell}] {} [list {sg13g2_*}] [concat $tie_masters $physical_masters $group_clock_gate] \
-    tie "tie cells (stage 1, one a load; stage 7, lockups)" \
+    tie "tie cells (stage 1, one for up to 8 neighbouring SRAM pins, else one a load; stage 7, lockups)" \
         [list *] $spare_names $tie_masters {} \
     scan_enable "scan-enable buffers (stage 7)" \
         [list {scan_enable_buf_*}] {} [list {sg13g2_buf_*}] {} \

@@ -88,6 +88,30 @@ Runs
      - ab7bd94
      - M3, with stage 8 pulling the cells over 145 um to 135 um (45 cells), stage 12 pulling again the cells that legal placement put back over 145 um, and the global-route overflow limit at 15 tracks
      - Release 2.1's layout. ``make checks`` on the placement passes (farthest standard cell 144.8 um, utilization 52.68%). Global routing 14 tracks over, detailed routing 0 markers. Stage 12: 452 cells pulled, 10 of them again in a second pass (``u_regs.late_count[2]`` from 157.7 um); flow setup +0.087 ns (func and capture, slow), hold +0.098 ns (shift, fast); flop spread 0.301 ns before the trim, 0.281 ns after. Routed: farthest standard cell 144.9 um, utilization 54.38%. ``make signoff`` on a clean clone of ``ab7bd94`` built the same final DEF and netlist and gave ``SIGNOFF PASS`` at both grades, 30 checks each (``runs/release_2.1.txt``): setup +0.088 ns at 160 MHz and +0.816 ns at 142.9 MHz, hold +0.111 ns, power 52.230 mW at 160 MHz and 47.694 mW at 142.9 MHz; own checks fail ``checks`` and ``utilization`` only (utilization). Own clock report (slow): clk_core insertion 2.251 ns, flop spread 0.281 ns, skew of flops and SRAMs 0.436 ns; ``make sram-lead``: leads 0.073 to 0.257 ns, read paths +0.087 ns or more at 6.25 ns. ``make capture-test`` (work tree): 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF.
+   * - N1
+     - (not committed)
+     - M4, with up to 8 neighbouring tied SRAM pins within 30 um on one tie cell (stage 1), and hold repair free to use ``sg13g2_dlygate4sd1/2/3_1`` (stages 9, 10, 12)
+     - Stage 8's design repair gave 1,640 pins their own tie cell again (RSZ-9912). Stage 9: 634 hold cells inserted (run M4: 2,209 buffers).
+   * - N2
+     - (not committed)
+     - N1, with the kept tie cells and their nets ``dont_touch``
+     - Stage 11 stops: 18 rings on tie nets, each where neighbouring pins 0.51 um apart share the net (``net195``: ``A_DIN[19]``, ``A_BIST_DIN[19]``, ``B_BIST_DIN[19]`` of ``u_acc0``).
+   * - N3
+     - (not committed)
+     - N2, with two pins of one tie net 2 um apart or more (1,456 ties merged)
+     - Routed, 0 markers. Flow setup +0.207 ns, hold +0.104 ns. Utilization 53.10%.
+   * - N4 to N7
+     - (not committed)
+     - N3 with a 60 um span (1,694 ties merged), then with ``set_opt_config -spend_slack 1``, with ``-area_per_period 0.5``, and with that and 10% slew and load margins at placement
+     - Utilization 53.46%, 53.38%, 53.33% and 53.41%; flow setup +0.092 and +0.208 ns on the first two (not read on the others). Stage 6's timing-driven repair added 48,484 um2 with ``-area_per_period`` 0.5 as at the default. None of the settings cuts area beyond the spread of one placement to the next, about 0.3 points; none is kept.
+   * - N8
+     - (not committed)
+     - N4, with each clock gate copy filled from the nearest flops (stage 8), at most 4 within 60 um
+     - 1,946 gates (run M4: 2,296). Utilization 52.91%. Flow setup +0.140 ns; flop spread 0.266 ns after the trim.
+   * - N
+     - b040d78, 94f36fa
+     - N8, at most 5 flops a gate copy
+     - Release 2.2's layout. 1,843 gates, 329 SRAM tie cells (run M4: 2,023), 1,274 hold cells (run M4: 3,296 buffers). The flow's timer reads at most 113 ps at a gate output at the typical corner (sign-off limit 150 ps at the clock pins). Flow setup +0.267 ns, hold +0.100 ns; flop spread 0.235 ns. Routed utilization 52.86%. ``make own-checks-routed`` passes every step once the scan check follows delay cells (commit 94f36fa: hold repair had sized the ``tst_si`` port buffers of chains 4 to 7 into delay cells, and the check found no successor). Sign-off ``--record`` at both grades: SIGNOFF PASS, 28 checks each (``runs/timing_160/signoff_run_N.txt``): setup +0.267 ns at 160 MHz and +0.995 ns at 142.9 MHz, hold +0.100 ns, power 49.218 mW at 160 MHz and 44.994 mW at 142.9 MHz (``runs/timing_160/power_classes_N.txt``: clock gates 5.003 mW for 6.165, clock tree 14.632 mW for 16.124 on run M3). Own clock report (slow, 160 MHz): clk_core insertion 2.255 ns, skew of flops and SRAMs 0.399 ns (shift), port flops 0.115 ns and SRAMs 0.265 ns from the mean; ``make sram-lead``: leads 0.178 to 0.249 ns, read paths +0.267 ns or more at 6.25 ns.
 
 Clock tree slew aim (probes for run I)
 --------------------------------------
