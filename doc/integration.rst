@@ -874,6 +874,30 @@ On layout run M4 of release 2.1 (``runs/timing_160/reference_deviation_run_M4.tx
 
 On run M4 no corner's file stays within the 5 ps at all three corners; each corner's own file passes the reference check (``make clock-report-routed``), and a view reads its own corner's file.
 
+On layout run N of release 2.2 (``runs/timing_160/reference_deviation_run_N.txt``, 160 MHz files):
+
+.. list-table:: Largest deviation, ps, layout run N
+   :header-rows: 1
+
+   * - timed at
+     - slow file
+     - typical file
+     - fast file
+   * - slow
+     - 0.1
+     - 2.4 (``clk_core``, func)
+     - 23.3 (``clk_link``, func)
+   * - typical
+     - 2.8 (``clk_core``, func)
+     - 0.2
+     - 7.1 (``clk_link``, func)
+   * - fast
+     - 2.0 (``clk_core``, func)
+     - 1.8 (``clk_core``, func)
+     - 0.1
+
+On run N the slow and the typical corner's files stay within the 5 ps at all three corners (2.8 ps at most); the fast corner's file does not at the slow and typical corners. The per-corner files stay, and a view reads its own corner's file.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -318,6 +318,26 @@ In these records ``$PNR`` is the router's command as ``tools/tools.sh`` sets it.
      - A: 0 router markers
      - -
      - ``timing_160/layout_runs.rst``, ``timing_160/causes.rst``, ``correlation.rst``
+   * - layouts of releases 2.1 and 2.2, runs M to N (``timing_160/layout_runs.rst``)
+     - 23c3d4d to 94f36fa
+     - M4 (release 2.1): routed, utilization 54.38%, own utilization checks fail; N1 to N8: trials of SRAM tie sharing, delay cells in hold repair and filled clock gate copies; N (release 2.2): routed, utilization 52.86%, every own check passes, sign-off PASS at both grades
+     - M4: +0.088 (sign-off, 6.25 ns); N: +0.267 (sign-off, 6.25 ns)
+     - N: 0
+     - M4: +0.111; N: +0.100
+     - M4: 14 tracks; N: 3 tracks
+     - 0 router markers; N: extra DRC rules clean (``drc_extra.rst``)
+     - M4: 887,320; N: 841,080
+     - ``timing_160/layout_runs.rst``, ``timing_160/signoff_run_N.txt``, ``timing_160/power_classes_N.txt``
+   * - release 2.2 from a clean clone: layout run N
+     - 38ee536
+     - ``make signoff``: EXIT 0 in 2,843 s; every own check passes; SIGNOFF PASS at 160 MHz and 142.9 MHz, 30 checks each, record 19 of 19; current density pass; ``make correlate`` 30 of 30 within 0.001 ns
+     - +0.267 (sign-off, 6.25 ns); +0.995 (6.998 ns)
+     - 0
+     - +0.100
+     - 3 tracks
+     - 0 router markers; DRC and LVS clean
+     - 841,080
+     - ``release_2.2.txt``, ``timing_160/correlate_run_N.txt``, ``timing_160/reference_deviation_run_N.txt``
 
 Closure by class
 ----------------

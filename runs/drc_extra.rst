@@ -139,3 +139,16 @@ Release 2.1 layout
             note: density was not checked
 
 The main and extra rules find no marker. Wall time 1 h 41 min.
+
+Release 2.2 layout
+------------------
+
+``signoff run signoff/drc_extra.toml --only drc --out build/signoff/drc_extra_n -j 3`` on the GDS of layout run N (``make gds`` at ``b040d78`` in a worktree, final DEF SHA-256 ``3f92bac0...``; the release run's clean clone built the same final DEF), started at 02:25 UTC beside the sign-off runs of the same layout:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3422 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main and extra rules find no marker. Wall time 57 min.

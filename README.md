@@ -2,63 +2,73 @@
 
 Sundog-EBC is the event-to-sample boundary converter of the emulator interface chip. Inbound, it turns timed level-step events from the emulator link into band-limited sample frames: each edge inserts a minimum-phase step residual into per-channel accumulator rings, and a drain adds each channel's held level and sends 16 channels of 16-bit samples as a 256-bit frame every 32 core cycles. Outbound, it compares input frames with per-channel hysteresis thresholds and returns a timed event for every crossing. It is one flat block in IHP SG13G2 with ten 256x32 SRAMs, clocked at 142.9 MHz, with functional, scan shift and at-speed capture modes.
 
-![Routed layout of release 2.1 (layout run M4)](doc/routed.png)
+![Routed layout of release 2.2 (layout run N)](doc/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst); what is seen at the ports and registers is specified in [doc/interface.rst](doc/interface.rst), and the notes for the chip are [doc/integration.rst](doc/integration.rst). The review of the plan, with the weaknesses found since, is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.1** is commit `ab7bd94`: release 2.0's block with two repairs of the inbound path, laid out again from the synthesized RTL at both grades on one layout (layout run M4), with release 2.0's outline, pins, supply straps and port budgets. The layout is a new run of the flow, not an ECO of release 2.0's. The specifications state the repairs, and eight behaviours that a reader had to guess before.
+**Release 2.2** is commit `38ee536`: release 2.1's RTL and function, laid out again (layout run N) with three changes of the flow that take the routed layout from 54.38% to 52.86% of the core fixed at RTL freeze. Release 2.1 failed its own utilization checks; release 2.2 passes every own check of the routed design. It keeps release 2.0's outline, pins, supply straps and port budgets, and is closed at both grades on one layout.
 
-Release 2.1 is **not signed off** under the project's rule that every own check of the routed design passes: the routed layout stands at 54.38% of the core, over the utilization checks' 46% to 53% (floorplan check) and 52 +/- 2% (`make utilization`). Every other own check passes, and `signoff run --release` gives `SIGNOFF PASS` at both grades on a clean clone (release record below). The project row `utilization` in [signoff/pending](signoff/pending) says why: the arrival-stamp store adds 364 registers, and the outline is fixed from RTL freeze on (the locked `die_area_um2` goal).
+Release 2.2 is **signed off**: `make signoff` on a clean clone of `38ee536` with an empty HOME exits 0 in 2,843 s. Every own check of the routed design passes, `signoff run --release` gives `SIGNOFF PASS` at 160 MHz and at 142.9 MHz with 30 checks each (`lock` 3 of 3, `record` 19 of 19), and the supply current density passes ([runs/release_2.2.txt](runs/release_2.2.txt)). [signoff/pending](signoff/pending) is empty. The release run built the same final DEF and netlist as run N in the work tree (SHA-256 equal), and its sign-off figures equal those of run N's `--record` runs.
 
-What release 2.1 changes:
+What release 2.2 changes (design review row P-11; layout runs N1 to N in [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)):
+
+- SRAM tie cells: stage 1 gives up to 8 neighbouring tied pins of one SRAM edge, within 60 um and at least 2 um apart, one tie cell, under `dont_touch` so that design repair does not split them again. 329 tie cells outside the spare islands remain of 2,023 (run M4: 14,682 um2).
+- Hold repair may use the kit's delay cells `sg13g2_dlygate4sd1_1`, `sg13g2_dlygate4sd2_1` and `sg13g2_dlygate4sd3_1` (stages 9, 10 and 12); the other repairs may not. 1,274 hold cells take 13,173 um2 (run M4: 3,296 buffers, 25,106 um2).
+- Clock gate copies: stage 8 fills each copy with the flops nearest to its first, at most 5 within 60 um (before: 4, split by count). 1,843 gates (run M4: 2,296, 1,530 of them with one or two flops). The flow's timer reads at most 113 ps at a gate's output at the typical corner, under sign-off's 150 ps at the clock pins. At 142.9 MHz the clock gates draw 1.162 mW and the clock tree 1.492 mW less than on run M3.
+- The scan check, the census and the tracing procedures of the flow take delay cells as buffers: hold repair sized the `tst_si` port buffers of chains 4 to 7 into delay cells.
+
+Figures of layout run N, the release run's (`make signoff` on a clean clone of `38ee536`, [runs/release_2.2.txt](runs/release_2.2.txt); the same figures from the `--record` runs, [runs/timing_160/signoff_run_N.txt](runs/timing_160/signoff_run_N.txt)):
+
+| target | limit | run N (release 2.1, run M4) | run |
+|---|---|---|---|
+| setup, every mode, slow corner | at least 0 | +0.267 ns at 160 MHz, +0.995 ns at 142.9 MHz (+0.088, +0.816) | sign-off `slack` |
+| hold, every mode and corner | at least 0 | +0.100 ns (+0.111) | sign-off `slack` |
+| power, workload run, typical corner | 56 mW at 160 MHz (locked); 50 mW at 142.9 MHz (goal) | 49.218 mW at 160 MHz, 44.994 mW at 142.9 MHz (52.230, 47.694); clock gates 5.003 mW and clock tree 14.632 mW at 142.9 MHz, run M3 6.165 and 16.124 ([runs/timing_160/power_classes_N.txt](runs/timing_160/power_classes_N.txt)) | sign-off `power`, `goals` |
+| clock insertion, slow | under 3.0 ns | 2.255 ns (2.251) | `make clock-report-routed` |
+| skew of flops and SRAMs | 0.6 ns | 0.399 ns slow (0.436), every mode | `make clock-report-routed` |
+| flop spread | 0.25 ns (the plan, GR-2) | 0.235 ns slow (0.281) | `make clock-report-routed`, stage 12 report |
+| port registers from their mean | 0.3 ns flops, 0.5 ns SRAMs | 0.115 ns flops, 0.265 ns SRAMs (0.142, 0.273) | `make clock-report-routed` |
+| SRAM clock lead | about 0.25 ns, what each read path needs | 0.178 ns (`u_acc3`) to 0.249 ns; every read path +0.267 ns or more at 6.25 ns (slow) | `make sram-lead` |
+| hand-off reference registers | each written register at most 5 ps farther from the mean than the nearest | pass at both grades, three corners, one file a mode and corner; a wrong corner's files fail, as the check must show | `make clock-report-routed`, `make clock-report-wrong-corner` |
+| scan chains | 8 within 10%, lockups at domain changes | 8 of 847 to 851 flops (spread 0.47%), 8 lockups; flush 16 of 16; the check fails on an inverted path | `make checks`, `make scan-flush`, `make check-scan-failing` |
+| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
+| change C-1 | counters stop, `STOPPED` as specified | pass on the RTL and on the routed netlist with slow and fast SDF | `make c1-test` |
+| capture controllers at 6.25 ns | two whole pulses a request | 2 of 2 corners | `make timed-occ` |
+| capture at speed, clk_core 6.25 ns | every captured flop as predicted | 16 patterns, 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF (work tree, run N) | `make capture-test` |
+| spare-cell islands | every standard cell within about 150 um | 103 islands, 2.72% of the standard-cell area; farthest standard cell 144.8 um routed, 147.8 um placed | `make checks` |
+| utilization | 52% (own checks: 46% to 53% and 52 +/- 2%) | 52.86% routed (54.38%); 51.87% placed | `make utilization`, `make checks` |
+| cell census | every instance in one class | 164,745 instances in 12 classes (167,986) | `make census` |
+
+### Closed and open in release 2.2
+
+Closed, each with its run:
+
+- Utilization: 52.86% of the core on the routed layout; `make utilization` and the floorplan check of `make checks` pass, and [signoff/pending](signoff/pending) is empty.
+- Flop spread: 0.235 ns at the slow corner against the plan's 0.25 ns (release 2.1: 0.281 ns).
+- Sign-off at both grades on layout run N: `SIGNOFF PASS` with `--release` on a clean clone, 30 checks each (`record` 19 of 19 against run N's `--record` figures in `runs/signoff.csv`).
+- Own checks of the routed design: `make own-checks-routed` passes every step.
+- Correlation: `make correlate` on run N against the release run's sign-off at 160 MHz gives 30 of 30 endpoints within 0.001 ns (20 ps allowed; run M4: 29 of 30). Run M4's miss, the recovery check at `u_ker3.read_data[19]` `RESET_B` in shift, is not among run N's 30 worst endpoints; its path was not traced ([runs/timing_160/correlate_run_N.txt](runs/timing_160/correlate_run_N.txt)).
+- DRC with the kit's extra rules on the 2.2 layout: no marker, 3,422 s (`signoff run signoff/drc_extra.toml --only drc`, run N; [runs/drc_extra.rst](runs/drc_extra.rst)).
+
+Open, each with its reason:
+
+- `clk_link` branches of like cells: not built. On run N the slow and the typical corner's hand-off constraint files stay within the reference check's 5 ps at all three corners (2.8 ps at most); the fast corner's file is 23.3 ps off at the slow corner (`clk_link`, func). The per-corner files stay, and the integration notes give the table ([runs/timing_160/reference_deviation_run_N.txt](runs/timing_160/reference_deviation_run_N.txt)).
+- Spare area 2.72% of the standard-cell area against about 1% (103 islands); the share rises as the other cells shrink (run M4: 2.58%).
+- The scripts of release 1.3's metal-only revision (`flow/13_1_revision.tcl`, `flow/revision/`, `make own-checks-revision` and the base-layer checks) stay in the tree, outside the release 2.x flow and CI; they run at commit `72d10be` (release 1.3.1).
+
+### Release 2.1
+
+**Release 2.1** is commit `ab7bd94`: release 2.0's block with two repairs of the inbound path, laid out again (layout run M4). It was **not signed off**: the routed layout stood at 54.38% of the core, over the utilization checks (46% to 53% and 52 +/- 2%), though `signoff run --release` gave `SIGNOFF PASS` at both grades on a clean clone ([runs/release_2.1.txt](runs/release_2.1.txt)). Release 2.2 keeps its RTL. What release 2.1 changed:
 
 - Flush: `u_qin` is flushed whenever the block is not running, `ENABLE` 0 and the clear after it rises, so no event accepted before `ENABLE` fell reaches the next run (the specification, section 6.1). Before, the flush ran only while `ENABLE` was 0, one entry a cycle: `CTRL` written 0 and then 1 by two back-to-back APB writes left 14 of 37 queued events for the next run at LANES 2.
 - Class of a head that has waited: `u_qin` stamps each entry with the drain count when its write pointer reaches the core side, and the stamp moves with it to the head register. The head keeps the class of `(n0 - d) mod 64`, and is late once its age reaches its distance at arrival plus 32 (sections 6.2 and 6.6). Before, an event 5 samples late behind an event 30 samples early wrapped into the early class and was inserted 64 samples after its time. The stamp store and its pointers are 364 registers; synthesis gives 29,353 cells (release 2.0: 27,414).
 - Tests ([runs/inbound_repair.rst](runs/inbound_repair.rst)): `inbound_tb` at the ports of the block, LANES 2 and 4 (`tests/unit/run_inbound.sh`, in `make ci`), fails on release 2.0's RTL (43 and 50 errors) and passes on release 2.1's; `engine_tb` expects a flush in every cycle that the block is not running and runs early heads with up to N events behind them; `queue_tb` checks every entry's stamp; the model classes from arrival and age. Bad copies of the RTL fail each. The locked bench passes 13 of 13 runs, and `make port-traces` against release 2.0's RTL finds every locked run equal at the ports (13 of 13): no outcome of a locked run changes.
 - Specifications: the APB answer cycle of errors decided by the core, the traffic bound of section 8 as a bound on every window, a core reset during an APB access, the cycle in which the drain adds a pending step, `lnk_i_ready` high outside its low cases, the time of an event's arrival, the length of the clear after reset, and the frame sent after `ENABLE` falls (commit `3e23353`).
-- Flow: the scan check follows scan paths through inverters and fails an odd count (stage 12's repair drove two `SCD` pins through inverter pairs on run M), and `make check-scan-failing` sees it fail on an inverted path. Spare reach: stage 8 pulls the cells over 145 um from an island centre to 135 um before its last legalization, so that the placement that CI checks meets it; stage 12 pulls the cells over 130 um after the round's repairs, and again those that legal placement put back over 145 um. The global-route overflow let through to detailed routing is 15 tracks (run M4: 14, in the channel east of `u_acc1`; detailed routing 0 markers). `make checks` and `make own-checks-routed` run every step and name the failed ones.
+- Flow: the scan check follows scan paths through inverters and fails an odd count, and `make check-scan-failing` sees it fail on an inverted path. Spare reach is met at placement (stage 8) and again after stage 12's repairs. The global-route overflow let through to detailed routing is 15 tracks. `make checks` and `make own-checks-routed` run every step and name the failed ones.
 
-Figures of layout run M4, the release run's (`make signoff` on a clean clone of `ab7bd94`, [runs/release_2.1.txt](runs/release_2.1.txt)), which built the same final DEF and netlist as run M4 in the work tree:
-
-| target | limit | run M4 (release 2.0, run L) | run |
-|---|---|---|---|
-| setup, every mode, slow corner | at least 0 | +0.088 ns at 160 MHz, +0.816 ns at 142.9 MHz (+0.132, +0.860) | sign-off `slack` |
-| hold, every mode and corner | at least 0 | +0.111 ns (+0.080) | sign-off `slack` |
-| power, workload run, typical corner | 56 mW at 160 MHz (locked); 50 mW at 142.9 MHz (goal) | 52.230 mW at 160 MHz, 47.694 mW at 142.9 MHz (50.461, 46.111); on run M3 at 142.9 MHz flops +0.42 mW, clock gates +0.25 mW and clock tree +0.85 mW over run L ([runs/timing_160/power_classes_M3.txt](runs/timing_160/power_classes_M3.txt)) | sign-off `power`, `goals` |
-| clock insertion, slow | under 3.0 ns | 2.251 ns (2.252) | `make clock-report-routed` |
-| skew of flops and SRAMs | 0.6 ns | 0.436 ns slow (0.393), every mode | `make clock-report-routed` |
-| flop spread | 0.25 ns (the plan, GR-2) | 0.281 ns slow (0.232): not met; stage 12's trim took it from 0.301 ns | `make clock-report-routed`, stage 12 report |
-| port registers from their mean | 0.3 ns flops, 0.5 ns SRAMs | 0.142 ns flops, 0.273 ns SRAMs (0.117, 0.261) | `make clock-report-routed` |
-| SRAM clock lead | about 0.25 ns, what each read path needs | 0.073 ns (`u_ker3`) to 0.257 ns; every read path +0.087 ns or more at 6.25 ns (slow) | `make sram-lead` |
-| hand-off reference registers | each written register at most 5 ps farther from the mean than the nearest | pass at both grades, three corners, one file a mode and corner; a wrong corner's files fail, as the check must show | `make clock-report-routed`, `make clock-report-wrong-corner` |
-| scan chains | 8 within 10%, lockups at domain changes | 8 of 848 to 850 flops (spread 0.24%), 9 lockups; flush 16 of 16; the check fails on an inverted path | `make checks`, `make scan-flush`, `make check-scan-failing` |
-| no control output unknown after reset | four-state simulation | 8 of 8 on the routed netlist | `make xcheck` |
-| change C-1 | counters stop, `STOPPED` as specified | pass on the RTL and on the routed netlist with slow and fast SDF | `make c1-test` |
-| capture controllers at 6.25 ns | two whole pulses a request | 2 of 2 corners | `make timed-occ` |
-| capture at speed, clk_core 6.25 ns | every captured flop as predicted | 16 patterns, 51,008 bits compared a window, 3,312 masked, 0 mismatches at zero delay and with the slow and fast SDF (work tree, run M4) | `make capture-test` |
-| spare-cell islands | every standard cell within about 150 um | 103 islands, 2.58% of the standard-cell area; farthest standard cell 144.9 um routed, 144.8 um placed | `make checks` |
-| utilization | 52% | 54.38% (52.74%): not met, own checks fail; 52.68% placed | `make utilization`, `make checks` |
-| cell census | every instance in one class | 167,986 instances in 12 classes | `make census` |
-
-### Closed and open in release 2.1
-
-Closed, each with its run:
-
-- The flush over a short disable and the class of a head that has waited: RTL, specification, model and tests ([runs/inbound_repair.rst](runs/inbound_repair.rst)).
-- Eight statements of the specification and the interface specification, closed as the block behaves; no RTL change for them.
-- Sign-off at both grades on layout run M4: `SIGNOFF PASS` with `--release` on a clean clone, 30 checks each (`record` among them, against run M3's figures in `runs/signoff.csv`).
-- DRC with the kit's extra rules on the 2.1 layout (open since release 2.0): no marker, 6,051 s (`signoff run signoff/drc_extra.toml --only drc`, run M4; [runs/drc_extra.rst](runs/drc_extra.rst)).
-
-Open, each with its reason:
-
-- Utilization 54.38% against 52%: the stamp store's 364 registers and their clock tree, in the outline fixed at RTL freeze. The placed layout of `make ci` stands at 52.68%. A project row in [signoff/pending](signoff/pending).
-- Flop spread 0.281 ns against the plan's 0.25 ns: on run M3 the earliest flops (1.934 ns) hung on `sg13g2_buf_2` leaves of one tap under buffers that also drive later flops, and stage 12's trim only resizes; a trial that also slowed whole early branches left it at 0.278 ns (runs/timing_160/layout_runs.rst). The skew of flops and SRAMs, 0.436 ns, meets the 0.6 ns limit.
-- `clk_link` branches of like cells: not built, as in release 2.0. On run M4 no corner's hand-off constraint file stays within the reference check's 5 ps at the other corners (the slow corner's file 10.8 ps off at the fast corner, `clk_scan` in shift; [runs/timing_160/reference_deviation_run_M4.txt](runs/timing_160/reference_deviation_run_M4.txt)); each corner's own file passes, and the integration notes give the table.
-- Spare area 2.58% of the standard-cell area against about 1% (103 islands), as in release 2.0.
-- Correlation: `make correlate` on run M4 against the release run's sign-off at 160 MHz gives 29 of 30 endpoints within 0.020 ns (release 2.0, run L: 30 of 30). The miss is the recovery check at `u_ker3.read_data[19]` `RESET_B` in shift: 0.642 ns in the flow, 0.801 ns at sign-off; the flow reads it 0.159 ns worse. Its path was not traced ([runs/timing_160/correlate_run_M4.txt](runs/timing_160/correlate_run_M4.txt)).
-- The scripts of release 1.3's metal-only revision (`flow/13_1_revision.tcl`, `flow/revision/`, `make own-checks-revision` and the base-layer checks) stay in the tree, outside the release 2.x flow and CI; they run at commit `72d10be` (release 1.3.1).
+Release 2.1's figures (layout run M4, release run on a clean clone of `ab7bd94`): setup +0.088 ns at 160 MHz and +0.816 ns at 142.9 MHz, hold +0.111 ns, power 52.230 mW at 160 MHz and 47.694 mW at 142.9 MHz, flop spread 0.281 ns, skew 0.436 ns, spare area 2.58%, utilization 54.38% ([runs/release_2.1.txt](runs/release_2.1.txt), [runs/timing_160/layout_runs.rst](runs/timing_160/layout_runs.rst)). DRC with the kit's extra rules on run M4: no marker, 6,051 s ([runs/drc_extra.rst](runs/drc_extra.rst)). `make correlate` on run M4: 29 of 30 endpoints within 0.020 ns ([runs/timing_160/correlate_run_M4.txt](runs/timing_160/correlate_run_M4.txt)); reference deviation on run M4: 13.2 ps at most ([runs/timing_160/reference_deviation_run_M4.txt](runs/timing_160/reference_deviation_run_M4.txt)).
 
 **Release 2.0** is commit `175ebcc`: the same block closed at 160 MHz (clk_core 6.25 ns) as well as 142.9 MHz on one layout, the drop-in outline, pins, supply straps and port budgets of release 1.3. The layout is built from the synthesized RTL (no base netlist, no revision stage), synthesized and closed at the 160 MHz grade (`SYNTH_GRADE`, `FLOW_GRADE`), and signed off with two configurations on one layout: `signoff/sundog_ebc.toml` (142.9 MHz, the project's 50 mW goal) and `signoff/sundog_ebc_160.toml` (the locked 160 MHz limits).
 
@@ -222,7 +232,7 @@ Release 1.3's gaps, with release 2.0's state (layout run L) where it differs.
 
 ### Outline fixed at RTL freeze
 
-The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of standard cells and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. 229 rows of 3.78 um and 7,360 sites of 0.48 um give a core of 3532.80 x 865.62 um (3,058,062 um2, within 0.1%), and with the core margins a die of 3552.96 x 888.30 um. The release layout holds 810,471 um2 of standard cells, 51.86% of the core (`make utilization`).
+The routed layout of the first full pass (commit `3e313de`) held 815,497 um2 of standard cells and 775,554 um2 of macros: 1,591,050 um2. At 52% the core is 3,059,712 um2. 229 rows of 3.78 um and 7,360 sites of 0.48 um give a core of 3532.80 x 865.62 um (3,058,062 um2, within 0.1%), and with the core margins a die of 3552.96 x 888.30 um. Release 2.2's layout (run N) holds 841,080 um2 of standard cells, 52.86% of the core (`make utilization`).
 
 ## Size and LANES
 
@@ -272,7 +282,7 @@ It runs the tool-name check (`make tool-names`: no file outside `tools/` names a
 | `signoff run signoff/drc_extra.toml --only drc` | the kit's DRC with its extra rules (over 1.5 hours) |
 | `make port-traces`, `make port-traces-failing` | every locked-bench run on release 1.3's RTL (`rtl/release_1.3` over `rtl/`) and on `rtl/`: clk_core ports cycle for cycle, `lnk_o` words in order ([tests/traces/README.rst](tests/traces/README.rst)); the bad copies that must fail it |
 | `signoff run signoff/sundog_ebc_160.toml` | the whole sign-off at 160 MHz on the same layout (release 2.0) |
-| `make signoff` | the release (release 2.1 from `ab7bd94`; release 2.0 from `175ebcc`; release 1.3.1 from `72d10be`): synthesis, every stage to GDS with the ECO stage, the hand-off views of both grades, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` of both configurations side by side into `build/signoff/release` (142.9 MHz) and `build/signoff/release_160` (160 MHz), and the supply current density on the 160 MHz run |
+| `make signoff` | the release (release 2.2 from `38ee536`; release 2.1 from `ab7bd94`; release 2.0 from `175ebcc`; release 1.3.1 from `72d10be`): synthesis, every stage to GDS with the ECO stage, the hand-off views of both grades, the own checks on the routed design (`make own-checks-routed`), `signoff run --release` of both configurations side by side into `build/signoff/release` (142.9 MHz) and `build/signoff/release_160` (160 MHz), and the supply current density on the 160 MHz run |
 
 ### Base-layer check
 
@@ -281,6 +291,16 @@ Release 1.3 is a metal-only revision of release 1.2: every layer below Metal1 st
 `tests/base_layers/run_checks.sh REFERENCE.gds [SCRATCH]` makes bad candidates from the reference with KLayout (a standard cell moved by one 0.48 um site, a filler cell removed, a NAND2 swapped for a NOR2 of the same width, a base layer that the reference lacks, a renamed top cell, unreadable and empty files) and one good one (a Metal2 shape added), and reports a MISS where the check answers wrongly. On release 1.2's GDS it gives 13 of 13 in 1,444 s; one XOR of that GDS against itself takes about 215 s on 4 threads ([runs/base_layers_checks.txt](runs/base_layers_checks.txt)).
 
 ### Release record
+
+Release 2.2 is commit `38ee536`. On a fresh clone of it with an empty HOME:
+
+| run | result | record |
+|---|---|---|
+| `make signoff` | EXIT 0 in 2,843 s: every own check of the routed design passes (utilization 52.86%); `SIGNOFF PASS` at 160 MHz and at 142.9 MHz, 30 checks each (`lock` 3 of 3, `record` 19 of 19); supply current density pass | [runs/release_2.2.txt](runs/release_2.2.txt) |
+| `make correlate` after it, against the 160 MHz sign-off | 30 of 30 endpoints within 0.001 ns | [runs/timing_160/correlate_run_N.txt](runs/timing_160/correlate_run_N.txt) |
+| `.ci/run` (`make ci`) | @CI22@ | [runs/release_2.2.txt](runs/release_2.2.txt) |
+
+The clean clone built the same `final.def` and `final.v` as run N in the work tree (SHA-256 equal). The commits after `38ee536` add run records and README lines; no stage, constraint, script of a check or RTL changes.
 
 Release 2.1 is commit `ab7bd94`. On a fresh clone of it with an empty HOME:
 
