@@ -298,7 +298,7 @@ Release 2.2 is commit `38ee536`. On a fresh clone of it with an empty HOME:
 |---|---|---|
 | `make signoff` | EXIT 0 in 2,843 s: every own check of the routed design passes (utilization 52.86%); `SIGNOFF PASS` at 160 MHz and at 142.9 MHz, 30 checks each (`lock` 3 of 3, `record` 19 of 19); supply current density pass | [runs/release_2.2.txt](runs/release_2.2.txt) |
 | `make correlate` after it, against the 160 MHz sign-off | 30 of 30 endpoints within 0.001 ns | [runs/timing_160/correlate_run_N.txt](runs/timing_160/correlate_run_N.txt) |
-| `.ci/run` (`make ci`) | @CI22@ | [runs/release_2.2.txt](runs/release_2.2.txt) |
+| `.ci/run` (`make ci`) | EXIT 0 in 926 s | [runs/release_2.2.txt](runs/release_2.2.txt) |
 
 The clean clone built the same `final.def` and `final.v` as run N in the work tree (SHA-256 equal). The commits after `38ee536` add run records and README lines; no stage, constraint, script of a check or RTL changes.
 
